@@ -1,0 +1,442 @@
+.. ==========================================================================
+.. interface.rst : ports, formats and visible behaviour
+.. ==========================================================================
+
+=====================================
+Smolyan-MPS interface specification
+=====================================
+
+1 Overview
+==========
+
+Smolyan-MPS (``smolyan_mps``) accepts page operations for eight NAND
+channels on one command port, merges operations to the same die into
+multi-plane and cache-chain batches, sends each batch to its channel as
+one sub-op descriptor per slot, and returns one completion per parent
+command on the completion port. This document gives everything that is
+seen at the ports. It is the reference for the testbench and for the
+reference model, and it takes precedence over the block plan where they
+differ.
+
+Time is counted in core cycles (``core_clk``, 1.25 ns) unless a channel
+cycle (``chan_clk``, 2.5 ns) is named. Cycle 0 of a command is the core
+cycle in which ``cmd_valid`` and ``cmd_ready`` are both high at the
+rising edge.
+
+2 Ports
+=======
+
+2.1 Port list
+-------------
+
+The block has the ports listed below. Every port is synchronous to the
+clock given, and every valid/ready pair transfers on a rising edge at
+which both are high.
+
+=====================  =====  =========  ==========  =====================================
+Port                   Dir    Width      Clock       Function
+=====================  =====  =========  ==========  =====================================
+``core_clk``           in     1          --          core clock, 800 MHz
+``chan_clk``           in     1          --          channel clock, 400 MHz, asynchronous
+``core_rst_n``         in     1          async       core reset, active low
+``chan_rst_n``         in     1          async       channel reset, active low
+``cmd_valid``          in     1          core_clk    command descriptor valid
+``cmd_ready``          out    1          core_clk    command descriptor accepted
+``cmd_data``           in     128        core_clk    command descriptor (section 3)
+``cpl_valid``          out    1          core_clk    completion valid
+``cpl_ready``          in     1          core_clk    completion accepted
+``cpl_data``           out    64         core_clk    completion or answer (section 5)
+``chN_sub_valid``      out    1          chan_clk    sub-op descriptor valid, N = 0..7
+``chN_sub_ready``      in     1          chan_clk    sub-op descriptor accepted
+``chN_sub_data``       out    128        chan_clk    sub-op descriptor (section 4)
+``chN_done_valid``     in     1          chan_clk    sub-op completion valid
+``chN_done_ready``     out    1          chan_clk    sub-op completion accepted
+``chN_done_data``      in     40         chan_clk    sub-op completion (section 4.2)
+``scan_en``            in     1          shift       scan shift enable
+``scan_in``            in     16         shift       scan chain inputs
+``scan_out``           out    16         shift       scan chain outputs
+=====================  =====  =========  ==========  =====================================
+
+Channels 0 to 3 form the north half and channels 4 to 7 the south half.
+``scan_en`` must be low in functional operation. In the RTL the scan
+outputs are tied low; the chains are stitched after placement.
+
+2.2 Handshake rules
+-------------------
+
+A sender holds valid and data stable until the transfer. The block never
+lowers ``cpl_valid`` or ``chN_sub_valid`` before the transfer, and never
+changes their data while valid is high. ``cmd_ready``, ``chN_done_ready``
+and the outside ``cpl_ready`` and ``chN_sub_ready`` may change in any
+cycle. No ready depends combinationally on the valid of the same port.
+
+3 Command descriptors
+=====================
+
+3.1 Kinds
+---------
+
+Bits [127:126] of ``cmd_data`` give the kind of a descriptor.
+
+========  ==================  =========================================
+[127:126] Kind                Handling
+========  ==================  =========================================
+00        page operation      batched and sent to its channel
+01        configuration       writes a configuration register (3.3)
+10        status query        answered on ``cpl_data`` (3.4)
+11        reserved            accepted and dropped, counted as an error
+========  ==================  =========================================
+
+3.2 Page operation
+------------------
+
+A page operation has the fields below.
+
+===========  =====  ===================================================
+Bits         Width  Field
+===========  =====  ===================================================
+[127:126]    2      kind, 00
+[125:123]    3      opcode (table below)
+[122:120]    3      channel
+[119:117]    3      die within the channel
+[116:115]    2      plane
+[114:103]    12     block
+[102:93]     10     page
+[92:84]      9      parent tag
+[83:77]      7      parent operation count, 1 to 127
+[76:0]       77     host context, passed to the channel unchanged
+===========  =====  ===================================================
+
+The die index is {channel, die}, 0 to 63. The opcodes and their window
+classes are as follows.
+
+======  ===============  ============  ==============================
+Code    Operation        Window class  Batching
+======  ===============  ============  ==============================
+0       read             0             multi-plane
+1       program          1             multi-plane
+2       erase            2             multi-plane
+3       cache read       3             multi-plane or chain
+4       cache program    3             multi-plane or chain
+5..7    other            --            always a batch of one
+======  ===============  ============  ==============================
+
+Every operation of one parent carries the same tag and count. A count of
+0 is illegal and its behaviour is not specified. The host reuses a tag
+only after the parent's completion has left the block and any query of
+its locator has been answered.
+
+3.3 Configuration packet
+------------------------
+
+A configuration packet writes one register. Packets take effect in
+order with the operations around them.
+
+===========  =====  ==========================================
+Bits         Width  Field
+===========  =====  ==========================================
+[127:126]    2      kind, 01
+[125:123]    3      register select
+[122:117]    6      index
+[116:16]     101    ignored
+[15:0]       16     value
+===========  =====  ==========================================
+
+The registers are listed below with their reset values.
+
+======  ============================  ==========  =========  ==========  =========================
+Select  Register                      Index       Value      Reset       Legal values
+======  ============================  ==========  =========  ==========  =========================
+0       window length, core cycles    class 0..3  [7:0]      16          0 to 255
+1       plane count                   die 0..63   [2:0]      4           1 to 4
+2       credit limit                  channel 0..7  [4:0]    16          4 to 16
+3..7    reserved                      --          --         --          --
+======  ============================  ==========  =========  ==========  =========================
+
+A packet whose select, index or value is not legal changes nothing and
+returns a configuration error on ``cpl_data`` (section 5.3). A legal
+packet to select 0 or 1 first closes every open batch (section 6.3),
+whether or not the value changes. A credit limit below 4, the largest
+batch, would leave a four-slot batch waiting for credits that never
+come, so it is refused.
+
+3.4 Status query
+----------------
+
+A status query reads one sub-op status entry or one block counter.
+
+===========  =====  ===============================================
+Bits         Width  Field
+===========  =====  ===============================================
+[127:126]    2      kind, 10
+[125]        1      query type: 0 sub-op status, 1 block counter
+[124:115]    10     type 0: locator {half, batch identifier, slot}
+[124:122]    3      type 1: counter select (table below)
+===========  =====  ===============================================
+
+The block counters are listed below. Each is 16 bits and saturates.
+
+======  =============================================  ============
+Select  Counter                                        On read
+======  =============================================  ============
+0       completions dropped by the north half (6.7)    kept
+1       completions dropped by the south half (6.7)    kept
+2       worst fill latency in core cycles (6.5)        cleared
+3       configuration and reserved-kind errors         kept
+4..7    reserved, reads 0                              --
+======  =============================================  ============
+
+4 Channel interface
+===================
+
+4.1 Sub-op descriptor
+---------------------
+
+A sub-op descriptor on ``chN_sub_data`` is the page operation as
+received, with bits [92:77] replaced as below.
+
+===========  =====  ==================================================
+Bits         Width  Field
+===========  =====  ==================================================
+[127:93]     35     as received (kind 00, opcode, channel, die, plane,
+                    block, page)
+[92:86]      7      batch identifier within the half
+[85:84]      2      slot, 0 to 3, in arrival order within the batch
+[83:82]      2      batch size minus one
+[81]         1      cancelled (6.8); all other fields but batch
+                    identifier, slot and size are then 0
+[80:77]      4      0
+[76:0]       77     host context, as received
+===========  =====  ==================================================
+
+The descriptors of one batch leave on one channel in slot order, with no
+descriptor of another batch between them.
+
+4.2 Sub-op completion
+---------------------
+
+The channel controller returns exactly one completion on
+``chN_done_data`` for every sub-op descriptor it accepted, cancelled
+ones included, in any order.
+
+===========  =====  ===========================================
+Bits         Width  Field
+===========  =====  ===========================================
+[39:33]      7      batch identifier
+[32:31]      2      slot
+[30:15]      16     status; [15:8] is the severity, 0 for success
+[14:7]       8      ECC corrected bit count
+[6:0]        7      retry count
+===========  =====  ===========================================
+
+A channel reset resets the channel controller too, so that it returns no
+completion for a sub-op accepted before the reset.
+
+5 Completion port
+=================
+
+Bits [63:62] of ``cpl_data`` give the kind of a word.
+
+5.1 Parent completion
+---------------------
+
+One parent completion leaves for each parent, once all its operations
+have completed.
+
+===========  =====  ==================================================
+Bits         Width  Field
+===========  =====  ==================================================
+[63:62]      2      kind, 00
+[61:53]      9      parent tag
+[52:46]      7      parent operation count
+[45:38]      8      worst severity, the highest status[15:8] of the
+                    parent's sub-ops
+[37:28]      10     locator {half, batch identifier, slot} of a sub-op
+                    with the worst severity; which one is free
+[27:0]       28     0
+===========  =====  ==================================================
+
+A sub-op completed by a channel reset (6.9) has the abort status
+16'hFFFF.
+
+5.2 Query answer
+----------------
+
+===========  =====  ==================================================
+Bits         Width  Field
+===========  =====  ==================================================
+[63:62]      2      kind, 01
+[61]         1      query type
+[60:52]      9      type 0: parent tag of the slot, from the batch map
+[51:45]      7      type 0: parent operation count, from the batch map
+[44:29]      16     type 0: status
+[28:21]      8      type 0: ECC count
+[20:14]      7      type 0: retry count
+[13:4]       10     type 0: the locator queried
+[60:58]      3      type 1: counter select
+[15:0]       16     type 1: counter value
+===========  =====  ==================================================
+
+Unused bits are 0. An answer for a locator holds what the block last
+wrote there. Once a batch identifier is reused, the map gives the new
+batch's tag at dispatch, and the status entry changes when the new
+sub-op completes. An answer whose tag differs from the parent's shows
+that the entry was replaced. There is no fixed number of batches before
+an identifier is reused.
+
+5.3 Configuration error
+-----------------------
+
+===========  =====  ==================================================
+Bits         Width  Field
+===========  =====  ==================================================
+[63:62]      2      kind, 10
+[61:59]      3      register select as given
+[58:53]      6      index as given
+[52]         1      1 for a reserved descriptor kind
+[15:0]       16     value as given
+===========  =====  ==================================================
+
+5.4 Order
+---------
+
+Parent completions, answers and errors share the port. Their order is
+free, except that the answer to a query leaves after the answer to any
+earlier query.
+
+6 Behaviour
+===========
+
+6.1 Batching
+------------
+
+The block keeps an open batch for each die, with at most four
+operations in slots 0 to 3 in arrival order. Each page operation is
+decided in cycle 2 against its die's state, and either appends to the
+open batch or closes it and opens a new one with itself in slot 0.
+
+An operation appends when one of the following holds:
+
+* multi-plane: the batch is a single operation or multi-plane, the
+  opcode is the batch's, its plane is not yet in the batch, its page
+  equals the batch's page, and the batch holds fewer operations than the
+  die's plane count;
+* chain: the opcode is cache read or cache program and equal to the
+  batch's, the batch is a single operation or a chain, plane and block
+  equal the last operation's, its page is the last page plus one, and
+  the batch holds fewer than four operations.
+
+Opcodes 5 to 7 never append and are never appended to. The first
+appended operation fixes the batch as multi-plane or chain.
+
+6.2 Closing
+-----------
+
+A batch closes when one of the following happens:
+
+* an operation for its die cannot append;
+* by count, after the operation that makes a multi-plane batch reach the
+  die's plane count, a chain reach four operations, or a single
+  operation of opcode 0, 1 or 2 reach a plane count of 1, or after any
+  operation of opcode 5 to 7;
+* its window expires: a batch that opens in cycle t with window length W
+  of its opcode's class is closed at the end of cycle t + W if it is
+  still open, so that an operation decided in cycle t + W no longer
+  appends. With W = 0 every operation is a batch of one;
+* a legal configuration packet to select 0 or 1 is decided.
+
+6.3 Configuration packets
+-------------------------
+
+A configuration packet is decided in order with page operations. A
+window or plane-count packet closes every open batch, so no operation
+after it joins a batch opened before it. The new value applies from the
+next operation. A new window length applies to batches opened after the
+packet. A credit limit applies at once; a channel then holding more
+credits than the new limit starts no batch until completions bring it
+below the limit.
+
+6.4 Dispatch and credits
+------------------------
+
+A closed batch waits on its channel's ready list. It is started when
+its channel has as many credits free as the batch has slots and room in
+the channel queue for its first pair of slots. All credits of the batch
+are taken at its start, and each returns when the completion of its
+sub-op, real or abort, is processed. A batch gets a batch identifier of
+its half (0 to 127) at its start, and the identifier returns when every
+slot of the batch has completed. A channel with no credit holds back
+only its own batches. Batches of one channel start in the order in which
+they closed.
+
+6.5 Latency and throughput
+--------------------------
+
+With credits, identifiers and queue room available and no other
+traffic, the first descriptor of a batch closed by count is written into
+its channel queue at most 9 core cycles after cycle 0 of the operation
+that filled it. Block counter 2 keeps the worst such latency, measured
+for every batch closed by count, since it was last read.
+
+The command port accepts one descriptor per core cycle while credits,
+identifiers and queue room last, whatever the mix of page operations,
+packets and queries, and whichever half the traffic uses.
+
+6.6 Completion
+--------------
+
+The completion of a sub-op is matched to its batch identifier and slot.
+Its status is written to the status entry of its locator, and the
+parent's count of completed sub-ops goes up by one. When that count
+reaches the parent's operation count, the parent completion (5.1)
+leaves and the parent's counter is cleared.
+
+6.7 Completions that are not outstanding
+----------------------------------------
+
+A completion whose batch identifier and slot is not outstanding is
+accepted, dropped and counted in its half's counter.
+
+6.8 Core reset alone
+--------------------
+
+While ``core_rst_n`` is low, and until the clear sweep that follows its
+release ends, ``cmd_ready`` and ``cpl_valid`` are low, every
+``chN_sub_valid`` and ``chN_done_ready`` is low, and all core state,
+open batches, ready lists, credits, identifiers, parent counters and
+status entries are cleared. The clear sweep takes 256 core cycles after
+the reset's synchronized release.
+
+For each channel the channel side keeps the number of sub-ops that the
+controller accepted and has not completed. A core reset does not clear
+it. When the channel port comes back, the channel side first sends, as
+cancelled descriptors, the slots of a batch of which the controller has
+accepted only some, and counts them as outstanding. It then drops that
+many completions, the stale count, and accepts them without passing
+them on. It sends no new sub-op until the stale count is zero. A
+completion from before a core reset therefore never reaches the new
+state, however many core resets follow.
+
+6.9 Channel reset alone
+-----------------------
+
+While ``chan_rst_n`` is low, every ``chN_sub_valid`` and
+``chN_done_ready`` is low. The channel side of every queue and every
+completion FIFO is cleared, and so is the core side of each. Descriptors
+still in a queue and completions still in a FIFO are lost.
+
+The core side then completes with the abort status every sub-op of
+every batch that has an identifier and is not completed: those at the
+controllers, those dropped from the queues, and the slots of a batch
+whose first pair was queued and whose second was not. Parents complete
+normally as their counts fill, and each abort returns its credit. The
+dispatcher starts no batch until every abort is done and the channel
+side is out of reset. Closed batches that had not started, and open
+batches, are kept and sent afterwards.
+
+6.10 Ports after a reset
+------------------------
+
+No port accepts a transfer while the logic behind it is in reset or in
+the clear sweep. In the first cycle in which ``cmd_ready`` is high after
+a reset, a command is accepted and handled like any other.

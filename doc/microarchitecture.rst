@@ -1,0 +1,143 @@
+.. ==========================================================================
+.. microarchitecture.rst : units, pipeline and unit interfaces
+.. ==========================================================================
+
+=================================
+Smolyan-MPS microarchitecture
+=================================
+
+1 Units
+=======
+
+The RTL is flat below ``smolyan_mps``, one module per file, in the
+units below. The front end runs from the command port to the channel
+queues, and the back end from the channel ports to the completion port.
+
+=================  ======  ===================================================
+Unit               Group   Function
+=================  ======  ===================================================
+``cmd_ingress``    front   skid buffer on the command port, kind split
+``die_decoder``    front   die index, opcode class, one-hot die select
+``config_regs``    front   window lengths, plane counts, credit limits
+``window_engine``  front   die state array, append-or-close loop, windows
+``slot_store``     front   slot write queue, four slot macros, read lanes
+``dispatcher``     front   ready lists, credits, identifiers, map writes
+``chan_queue``     back    dual-clock sub-op FIFO, stale and cancel logic
+``done_fifo``      back    dual-clock completion FIFO, stale drop
+``cpl_unit``       back    per half: map, status bank, batch table, aborts
+``parent_counter`` back    two counter banks, read-modify-write
+``cpl_egress``     back    completion arbiter, queries, counters, skid buffer
+=================  ======  ===================================================
+
+2 Wrappers
+==========
+
+Every macro, clock gate and synchronizer stands behind a wrapper with
+the ports below. Read data of both memories is valid in the cycle after
+the read is issued.
+
+=====================  ==========================================================
+Wrapper                Ports
+=====================  ==========================================================
+``regfile_128x64``     clk, rd_en, rd_addr[6:0], rd_data[63:0], wr_en,
+                       wr_addr[6:0], wr_data[63:0], wr_mask[63:0]
+``sram_256x64``        clk, enable, write, addr[7:0], wr_data[63:0], rd_data[63:0]
+``clock_gate``         clk, enable, test_enable, gated_clk
+``sync_2ff``           #(WIDTH) clk, rst_n, d, q
+``reset_sync``         clk, rst_n_in, rst_n_out
+=====================  ==========================================================
+
+A register file read of a word that is written in the same cycle is
+not used by the design. ``test_enable`` of every clock gate is
+``scan_en``.
+
+3 Resets
+========
+
+The top makes four synchronized resets, each from a ``reset_sync``.
+
+==================  ==========  =================================
+Reset               Clock       Asserted by
+==================  ==========  =================================
+``core_rst_sync_n`` core_clk    ``core_rst_n``
+``chan_rst_sync_n`` chan_clk    ``chan_rst_n``
+``fifo_rst_core_n`` core_clk    ``core_rst_n`` or ``chan_rst_n``
+``fifo_rst_chan_n`` chan_clk    ``core_rst_n`` or ``chan_rst_n``
+==================  ==========  =================================
+
+All other flops use these synchronously. The FIFO resets clear both
+sides of every ``chan_queue`` and ``done_fifo``. A unit that sees
+``fifo_rst_core_n`` low while ``core_rst_sync_n`` is high is seeing a
+channel reset alone, and one that sees ``fifo_rst_chan_n`` low while
+``chan_rst_sync_n`` is high is seeing a core reset alone.
+
+4 Front-to-back interfaces
+==========================
+
+4.1 Channel queue write port
+----------------------------
+
+One set per channel n.
+
+==================  =====  ====  ===================================================
+Signal              Width  Dir   Meaning
+==================  =====  ====  ===================================================
+``q_wr_valid``      1      F>B   write one or two descriptors this cycle
+``q_wr_two``        1      F>B   two descriptors, ``q_wr_data0`` first
+``q_wr_data0``      128    F>B   first descriptor
+``q_wr_data1``      128    F>B   second descriptor
+``q_room``          3      B>F   free entries, counting every earlier write
+``q_ready``         1      B>F   core side out of reset
+==================  =====  ====  ===================================================
+
+The front end writes only when ``q_ready`` is high and ``q_room`` is at
+least the number of descriptors written.
+
+4.2 Batch start and map write
+-----------------------------
+
+One set per half h (0 north, 1 south).
+
+==================  =====  ====  ===================================================
+Signal              Width  Dir   Meaning
+==================  =====  ====  ===================================================
+``alloc_valid``     1      F>B   a batch starts with identifier ``alloc_id``
+``alloc_id``        7      F>B   batch identifier
+``alloc_size``      3      F>B   slots in the batch, 1 to 4
+``alloc_chan``      2      F>B   channel within the half
+``map_wr_valid``    1      F>B   write one pair of map slots
+``map_wr_id``       7      F>B   batch identifier
+``map_wr_pair``     1      F>B   0: slots 0 and 1, bits [31:0]; 1: slots 2, 3
+``map_wr_data``     32     F>B   {odd slot, even slot}, each {tag[8:0], count[6:0]}
+``cred_ret_valid``  1      B>F   one credit of ``cred_ret_chan`` returns
+``cred_ret_chan``   2      B>F   channel within the half
+``id_free_valid``   1      B>F   identifier ``id_free_id`` is free again
+``id_free_id``      7      B>F   batch identifier
+``hold``            1      B>F   a channel reset is being handled
+==================  =====  ====  ===================================================
+
+``alloc_valid`` comes no later than the first ``map_wr_valid`` of the
+batch, and each pair's map write comes no later than the cycle in which
+that pair is written into its queue. The front end starts no batch and
+writes no queue in the cycle after ``hold`` of either half rises, nor
+while it is high. At a channel reset it drops the unsent pair of a
+partly started batch and frees its slots, and the back end aborts that
+pair with the rest. The back end waits at least four cycles after
+``hold`` rises before it reads its batch table for the aborts.
+
+4.3 Queries, errors and counters
+--------------------------------
+
+==========================  =====  ====  =============================================
+Signal                      Width  Dir   Meaning
+==========================  =====  ====  =============================================
+``query_valid``             1      F>B   a status query
+``query_data``              12     F>B   {type, locator[9:0] or {select[2:0], 7'b0}}
+``query_ready``             1      B>F   query accepted
+``err_valid``               1      F>B   a configuration error or reserved kind
+``err_data``                26     F>B   {select[2:0], index[5:0], reserved, value[15:0]}
+``err_ready``               1      B>F   error accepted
+``fill_latency_worst``      8      F>B   block counter 2
+``fill_latency_clear``      1      B>F   counter 2 was read
+``sweep_busy``              1      B>F   clear sweep running; command port not ready
+==========================  =====  ====  =============================================
