@@ -15,8 +15,8 @@ multi-plane and cache-chain batches, sends each batch to its channel as
 one sub-op descriptor per slot, and returns one completion per parent
 command on the completion port. This document gives everything that is
 seen at the ports. It is the reference for the testbench and for the
-reference model, and it takes precedence over the block plan where they
-differ.
+reference model, and it takes precedence over the block specification
+where they differ.
 
 Time is counted in core cycles (``core_clk``, 1.25 ns) unless a channel
 cycle (``chan_clk``, 2.5 ns) is named. Cycle 0 of a command is the core

@@ -66,7 +66,9 @@ Reset               Clock       Asserted by
 ==================  ==========  =================================
 
 All other flops use these synchronously. The FIFO resets clear both
-sides of every ``chan_queue`` and ``done_fifo``. A unit that sees
+sides of every ``chan_queue`` and ``done_fifo``, except the channel
+side's count of sub-ops outstanding at the controller and its record of
+a partly accepted batch, which take ``chan_rst_sync_n`` alone. A unit that sees
 ``fifo_rst_core_n`` low while ``core_rst_sync_n`` is high is seeing a
 channel reset alone, and one that sees ``fifo_rst_chan_n`` low while
 ``chan_rst_sync_n`` is high is seeing a core reset alone.
@@ -132,7 +134,7 @@ pair with the rest. The back end waits at least four cycles after
 Signal                      Width  Dir   Meaning
 ==========================  =====  ====  =============================================
 ``query_valid``             1      F>B   a status query
-``query_data``              12     F>B   {type, locator[9:0] or {select[2:0], 7'b0}}
+``query_data``              11     F>B   {type, locator[9:0] or {select[2:0], 7'b0}}
 ``query_ready``             1      B>F   query accepted
 ``err_valid``               1      F>B   a configuration error or reserved kind
 ``err_data``                26     F>B   {select[2:0], index[5:0], reserved, value[15:0]}

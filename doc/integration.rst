@@ -1,0 +1,185 @@
+.. ==========================================================================
+.. integration.rst : notes for chip integration
+.. ==========================================================================
+
+===============================
+Smolyan-MPS integration notes
+===============================
+
+1 Block
+=======
+
+Smolyan-MPS (``smolyan_mps``) is a hard block of about 167 um by
+128 um on ASAP7 that serves eight NAND channels. The controller places
+two of them, one for channels 0 to 7 and one for channels 8 to 15. The
+ports and their behaviour are given in *Smolyan-MPS interface
+specification*, and the outline, floorplan and budgets in *Smolyan-MPS
+block specification*. The outline is fixed at RTL freeze, which is not
+yet declared.
+
+2 Clocks
+========
+
+The block takes the clocks below at the middle of its west edge.
+
+============  ==========  ==============================================
+Pin           Frequency   Requirement
+============  ==========  ==============================================
+``core_clk``  800 MHz     the clock of the command and completion ports
+``chan_clk``  400 MHz     the clock of all eight channel ports, any phase
+                          and frequency relation to ``core_clk``
+============  ==========  ==============================================
+
+In scan shift both pins carry the 100 MHz shift clock. Inside the block
+each clock has at most 350 ps of insertion delay and 80 ps of skew. The
+port budgets of section 4 are counted from the mean arrival of the clock
+at the block's registers. The chip's tree must therefore deliver the
+clock to the registers outside the block at that same time, which is
+about the block's insertion delay after its clock pin.
+
+3 Resets
+========
+
+Both resets are active low and asynchronous at the pin. Each is
+synchronized inside the block, so no outside synchronizer is needed.
+
+==============  ===============================================================
+Pin             Resets
+==============  ===============================================================
+``core_rst_n``  the core domain and both sides of every channel FIFO
+``chan_rst_n``  the channel domain and both sides of every channel FIFO
+==============  ===============================================================
+
+The order of the resets is free. Both clocks must run while a reset is
+low and while it is released, and a reset is held low for at least
+10 ns. At power-on both resets are asserted together and may be released
+in either order. The command port stays not ready until the core side
+is out of reset and the clear sweep of 256 core cycles after the release
+of ``core_rst_n`` has ended. A channel port opens when both of its
+sides are out of reset and the clear sweep has ended.
+
+Either reset may also be applied alone in operation. The effect of each
+is given in *Smolyan-MPS interface specification*, sections 6.8 and
+6.9. A core reset does not lose the count of sub-ops that the channel
+controllers hold, so the channel controllers need not be reset with it.
+
+4 Port timing budgets
+=====================
+
+The outside logic is given the share of each cycle listed below. The
+block's share is the rest of the period, less the setup uncertainty.
+
+==============================  ==========  =========  =======  ==========  ==========
+Ports                           Clock       Edge       Input    Output      Block
+                                                       delay    delay       share
+==============================  ==========  =========  =======  ==========  ==========
+``cmd_*``, ``cpl_*``            core_clk    west       560 ps   560 ps      652.5 ps
+``ch0_*`` to ``ch3_*``          chan_clk    north      1.0 ns   1.0 ns      1.425 ns
+``ch4_*`` to ``ch7_*``          chan_clk    south      1.0 ns   1.0 ns      1.425 ns
+==============================  ==========  =========  =======  ==========  ==========
+
+The minimum input and output delay is 0. The budgets assume that every
+input is driven by a ``BUFx2_ASAP7_75t_L`` and every output drives
+5 fF. Every port has a register next to its pins, and no ready output
+depends on the valid input of its own port within the cycle.
+
+5 Channel controller
+====================
+
+A channel controller must follow the rules below.
+
+1. It returns exactly one completion for every sub-op descriptor it
+   accepts, in any order, with the batch identifier and slot of that
+   descriptor.
+2. It completes a cancelled descriptor (bit 81 set) without performing
+   it. Such descriptors are sent after a core reset for the slots of a
+   batch of which the controller holds only a part.
+3. It is reset by ``chan_rst_n``, together with the block, and then
+   returns no completion for a sub-op accepted before the reset. The
+   eight controllers of a block share this reset.
+4. It may hold ``chN_sub_ready`` low at any time. In normal operation it
+   holds at most the channel's credit limit of sub-ops at once.
+5. It receives the descriptors of one batch in slot order, with no
+   other descriptor between them. The batch size and slot in each
+   descriptor tell it when the batch is complete.
+
+A completion that names a batch identifier and slot that is not
+outstanding is accepted, dropped and counted. It does no harm, but it
+shows a fault of the controller.
+
+6 Host
+======
+
+The host side must follow the rules below.
+
+1. Every page operation of one parent carries the same tag and the same
+   operation count, from 1 to 127.
+2. A tag is reused only after the parent's completion has left the
+   block and any query of its locator has been answered.
+3. Configuration packets take effect in order with the operations
+   around them. A window length or plane count packet closes every open
+   batch. The credit limit of a channel is 4 to 16. A packet with an
+   illegal value changes nothing and returns a configuration error.
+4. A status query names the locator from a parent completion. The
+   answer carries the tag and count that the block's map holds for that
+   locator, so an answer whose tag differs from the parent's shows that
+   the entry has been reused. Answers to queries leave in the order of
+   the queries.
+5. While the host holds ``cpl_ready`` low, completions back up into the
+   channel ports and credits stop returning. The command port stalls
+   once the credits are spent.
+
+7 Scan
+======
+
+The block has 16 scan chains, with the ports below, all on the west
+edge.
+
+==============  =====  ============================================================
+Port            Width  Use
+==============  =====  ============================================================
+``scan_en``     1      high selects shift in every scan flop and opens every clock
+                       gate, low in functional operation
+``scan_in``     16     chain inputs
+``scan_out``    16     chain outputs
+==============  =====  ============================================================
+
+The block is timed in two modes, functional and scan shift. In shift
+both clock pins carry 100 MHz. Every flop is on a chain except the
+reset and signal synchronizers. The chains are stitched by location
+after placement, so their order and length are given with the hand-off
+netlist.
+
+8 Power
+=======
+
+The block's supply pins are straps on M9. The block uses M8 and M9 for
+its own grid only, so chip signals do not cross it on those layers, and
+the chip grid connects to the M9 straps. The block keeps static IR
+drop within 2% of the supply on each rail, measured from its M9 pins,
+with 1.2 mW assumed for each of its ten SRAM macros. This 2% is the
+block's share, and the chip's own drop to the M9 pins adds to it, so
+the chip's IR budget must allow for both. The macro power is an
+assumption from abstract views, and the block's power figures that rest
+on it are estimates.
+
+9 Hand-off views
+================
+
+The build makes the views below from the routed block.
+
+===========  ==============================================================
+View         Content
+===========  ==============================================================
+GDS          layout, with the ten macros as empty ``fake*`` cells that the
+             chip's merge must accept
+LEF          abstract with pins, obstructions and the M9 supply straps
+Liberty      timing at the SS, TT and FF corners
+netlist      Verilog of the routed block, scan chains included
+SPEF         parasitics of the routed block
+SDC          constraints of the functional and shift modes
+===========  ==============================================================
+
+The macros have only a typical Liberty view with the same read time at
+every corner. Timing through them is therefore an estimate at SS and
+FF, and so are the block's Liberty arcs that pass through a macro.
