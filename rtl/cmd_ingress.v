@@ -1,0 +1,194 @@
+// ==========================================================================
+// cmd_ingress.v : command port register and packet kind split
+// ==========================================================================
+
+module cmd_ingress (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+
+    input  wire         cmd_valid,
+    output reg          cmd_ready,
+    input  wire [127:0] cmd_data,
+
+    input  wire         sweep_busy,
+    input  wire [3:0]   queue_free,
+    input  wire         dec_valid,
+    input  wire         dec_config,
+    input  wire         drain_busy,
+
+    output wire         op_valid,
+    output wire [127:0] op_data,
+
+    output wire         query_valid,
+    input  wire         query_ready,
+    output wire [11:0]  query_data,
+
+    output wire         err_valid,
+    input  wire         err_ready,
+    output wire [25:0]  err_data
+);
+
+    localparam BUFFER_DEPTH = 3;
+
+    // ----------------------------------------------------------------------
+    // Kind split of the incoming descriptor
+    // ----------------------------------------------------------------------
+    wire [1:0]  kind   = cmd_data[127:126];
+    wire [2:0]  select = cmd_data[125:123];
+    wire [5:0]  index  = cmd_data[122:117];
+    wire [15:0] value  = cmd_data[15:0];
+
+    wire legal_window = (select == 3'd0) & (index < 6'd4) & (value < 16'd256);
+    wire legal_planes = (select == 3'd1) & (value >= 16'd1) & (value <= 16'd4);
+    wire legal_credit = (select == 3'd2) & (index < 6'd8) & (value >= 16'd4) & (value <= 16'd16);
+    wire legal        = legal_window | legal_planes | legal_credit;
+
+    wire is_page      = (kind == 2'b00);
+    wire is_packet    = (kind == 2'b01) & legal;
+    wire is_query     = (kind == 2'b10);
+    wire is_error     = (kind == 2'b11) | ((kind == 2'b01) & ~legal);
+    wire is_close_all = is_packet & (select[2:1] == 2'b00);
+
+    wire accept = cmd_valid & cmd_ready;
+
+    // ----------------------------------------------------------------------
+    // Ingress register
+    // ----------------------------------------------------------------------
+    reg         head_valid;
+    reg [127:0] head_data;
+    reg         head_page;
+    reg         head_packet;
+    reg         head_query;
+    reg         head_error;
+    reg         head_close_all;
+    wire        head_clock;
+
+    clock_gate u_head_gate (
+        .clk         (clk),
+        .enable      (accept),
+        .test_enable (scan_en),
+        .gated_clk   (head_clock)
+    );
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            head_valid <= 1'b0;
+        end else begin
+            head_valid <= accept;
+        end
+    end
+
+    always @(posedge head_clock) begin
+        head_data      <= cmd_data;
+        head_page      <= is_page;
+        head_packet    <= is_packet;
+        head_query     <= is_query;
+        head_error     <= is_error;
+        head_close_all <= is_close_all;
+    end
+
+    assign op_valid = head_valid & (head_page | head_packet);
+    assign op_data  = head_data;
+
+    // ----------------------------------------------------------------------
+    // Query and error buffers
+    // ----------------------------------------------------------------------
+    reg  [10:0] query_entry [0:BUFFER_DEPTH-1];
+    reg  [1:0]  query_write;
+    reg  [1:0]  query_read;
+    reg  [1:0]  query_count;
+    reg  [25:0] error_entry [0:BUFFER_DEPTH-1];
+    reg  [1:0]  error_write;
+    reg  [1:0]  error_read;
+    reg  [1:0]  error_count;
+
+    wire query_push = head_valid & head_query;
+    wire query_pop  = query_valid & query_ready;
+    wire error_push = head_valid & head_error;
+    wire error_pop  = err_valid & err_ready;
+
+    wire [1:0] query_count_next = query_count + {1'b0, query_push} - {1'b0, query_pop};
+    wire [1:0] error_count_next = error_count + {1'b0, error_push} - {1'b0, error_pop};
+
+    wire buffer_clock;
+
+    clock_gate u_buffer_gate (
+        .clk         (clk),
+        .enable      (query_push | error_push),
+        .test_enable (scan_en),
+        .gated_clk   (buffer_clock)
+    );
+
+    always @(posedge buffer_clock) begin
+        if (query_push) begin
+            query_entry[query_write] <= {head_data[125], head_data[124:115]};
+        end
+        if (error_push) begin
+            error_entry[error_write] <= {head_data[125:117], head_data[127], head_data[15:0]};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            query_write <= 2'd0;
+            query_read  <= 2'd0;
+            query_count <= 2'd0;
+            error_write <= 2'd0;
+            error_read  <= 2'd0;
+            error_count <= 2'd0;
+        end else begin
+            if (query_push) begin
+                query_write <= (query_write == BUFFER_DEPTH - 1) ? 2'd0 : query_write + 2'd1;
+            end
+            if (query_pop) begin
+                query_read <= (query_read == BUFFER_DEPTH - 1) ? 2'd0 : query_read + 2'd1;
+            end
+            if (error_push) begin
+                error_write <= (error_write == BUFFER_DEPTH - 1) ? 2'd0 : error_write + 2'd1;
+            end
+            if (error_pop) begin
+                error_read <= (error_read == BUFFER_DEPTH - 1) ? 2'd0 : error_read + 2'd1;
+            end
+            query_count <= query_count_next;
+            error_count <= error_count_next;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert (!(query_push && query_count == BUFFER_DEPTH && !query_pop));
+            assert (!(error_push && error_count == BUFFER_DEPTH && !error_pop));
+        end
+    end
+
+    assign query_valid = (query_count != 2'd0);
+    assign query_data  = {1'b0, query_entry[query_read]};
+    assign err_valid   = (error_count != 2'd0);
+    assign err_data    = error_entry[error_read];
+
+    // ----------------------------------------------------------------------
+    // Command port ready
+    // ----------------------------------------------------------------------
+    // Nothing stops between the port and the decision, so the port takes a
+    // descriptor only when everything it and the descriptors ahead of it
+    // may need is free: a buffer entry, or a slot write queue entry for each
+    // page operation from the decode register back to the next one accepted.
+    // A packet that closes every batch holds the port until those batches
+    // have reached their ready lists.
+    wire [3:0] pages_ahead = {3'd0, dec_valid & ~dec_config} + {3'd0, head_valid & head_page} +
+                             {3'd0, accept & is_page} + 4'd1;
+    wire       queue_room  = (queue_free >= pages_ahead);
+    wire       query_room  = ({1'b0, query_count_next} + {2'd0, accept & is_query} + 3'd1 <= BUFFER_DEPTH);
+    wire       error_room  = ({1'b0, error_count_next} + {2'd0, accept & is_error} + 3'd1 <= BUFFER_DEPTH);
+    wire       closing     = drain_busy | (head_valid & head_close_all) | (accept & is_close_all);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            cmd_ready <= 1'b0;
+        end else begin
+            cmd_ready <= ~sweep_busy & queue_room & query_room & error_room & ~closing;
+        end
+    end
+
+endmodule

@@ -1,0 +1,362 @@
+// ==========================================================================
+// cpl_egress.v : completion port arbiter, query answers, counters
+// ==========================================================================
+
+module cpl_egress (
+    input  wire         core_clk,
+    input  wire         scan_en,
+    input  wire         core_rst_sync_n,
+
+    input  wire [1:0]   parent_valid,
+    input  wire [67:0]  parent_data,
+    output wire [1:0]   parent_stop,
+
+    input  wire         query_valid,
+    output wire         query_ready,
+    input  wire [11:0]  query_data,
+    output wire [1:0]   lookup_valid,
+    input  wire [1:0]   lookup_ready,
+    output wire [8:0]   lookup_entry,
+    output wire [1:0]   lookup_tag,
+    input  wire [1:0]   map_answer_valid,
+    input  wire [3:0]   map_answer_tag,
+    input  wire [31:0]  map_answer_data,
+    input  wire [1:0]   status_answer_valid,
+    input  wire [3:0]   status_answer_tag,
+    input  wire [61:0]  status_answer_data,
+
+    input  wire         err_valid,
+    output wire         err_ready,
+    input  wire [25:0]  err_data,
+
+    input  wire [15:0]  drop_count_north,
+    input  wire [15:0]  drop_count_south,
+    input  wire [7:0]   fill_latency_worst,
+    output wire         fill_latency_clear,
+
+    output wire         cpl_valid,
+    input  wire         cpl_ready,
+    output wire [63:0]  cpl_data
+);
+
+    // Output arbiter sources
+    localparam SOURCE_PARENT0 = 0;
+    localparam SOURCE_PARENT1 = 1;
+    localparam SOURCE_ANSWER  = 2;
+    localparam SOURCE_ERROR   = 3;
+
+    reg  [3:0]  source_grant;
+    wire [3:0]  source_valid;
+    wire        arbiter_open;
+
+    // ======================================================================
+    // Parent completion FIFOs
+    // ======================================================================
+
+    // Six entries each: the counter bank may still deliver three
+    // completions in flight and one just accepted after stop rises at
+    // three entries.
+    wire [67:0] parent_head;
+
+    genvar bank;
+    genvar member;
+    generate
+        for (bank = 0; bank < 2; bank = bank + 1) begin : parent_fifo
+            reg  [2:0]      write_pointer;
+            reg  [2:0]      read_pointer;
+            reg  [2:0]      count;
+            reg             stop;
+            wire [6*34-1:0] store;
+            wire            push       = parent_valid[bank];
+            wire            pop        = source_grant[bank];
+            wire [2:0]      count_next = count + {2'b00, push} - {2'b00, pop};
+
+            always @(posedge core_clk) begin
+                if (!core_rst_sync_n) begin
+                    write_pointer <= 3'd0;
+                    read_pointer  <= 3'd0;
+                    count         <= 3'd0;
+                    stop          <= 1'b0;
+                end else begin
+                    if (push) begin
+                        write_pointer <= (write_pointer == 3'd5) ? 3'd0 : write_pointer + 3'd1;
+                    end
+                    if (pop) begin
+                        read_pointer <= (read_pointer == 3'd5) ? 3'd0 : read_pointer + 3'd1;
+                    end
+                    count <= count_next;
+                    stop  <= (count_next >= 3'd3);
+                end
+            end
+
+            for (member = 0; member < 6; member = member + 1) begin : parent_entry
+                wire       entry_clk;
+                reg [33:0] word;
+
+                clock_gate u_gate (
+                    .clk         (core_clk),
+                    .enable      (push && (write_pointer == member)),
+                    .test_enable (scan_en),
+                    .gated_clk   (entry_clk)
+                );
+
+                always @(posedge entry_clk) begin
+                    word <= parent_data[bank*34 +: 34];
+                end
+
+                assign store[member*34 +: 34] = word;
+            end
+
+            assign parent_stop[bank]          = stop;
+            assign source_valid[bank]         = (count != 3'd0);
+            assign parent_head[bank*34 +: 34] = store[read_pointer*34 +: 34];
+        end
+    endgenerate
+
+    // ======================================================================
+    // Query tracker
+    // ======================================================================
+
+    // Answers leave in query order. A sub-op status query collects its map
+    // part from the unit of its half and its status part from the bank of
+    // its identifier's bit 0, in either order. A block counter query is
+    // complete when it is taken.
+    reg  [1:0]  track_alloc;
+    reg  [1:0]  track_head;
+    reg  [2:0]  track_count;
+    reg  [15:0] error_count;
+    reg  [15:0] counter_value;
+
+    // Query word {0, type, locator} or {0, type, select, 0}
+    wire        query_take    = query_valid && query_ready;
+    wire        query_counter = query_data[10];
+    wire [9:0]  query_locator = query_data[9:0];
+    wire [2:0]  query_select  = query_data[9:7];
+    wire        answer_pop    = source_grant[SOURCE_ANSWER];
+    wire        error_take    = err_valid && err_ready;
+
+    // An error waiting at this port is counted before a later query
+    // reads the error count.
+    assign query_ready        = (track_count != 3'd4) && lookup_ready[0] && lookup_ready[1] && !err_valid;
+    assign lookup_valid[0]    = query_take && !query_counter && !query_locator[9];
+    assign lookup_valid[1]    = query_take && !query_counter &&  query_locator[9];
+    assign lookup_entry       = query_locator[8:0];
+    assign lookup_tag         = track_alloc;
+    assign fill_latency_clear = query_take && query_counter && (query_select == 3'd2);
+
+    always @(*) begin
+        case (query_select)
+            3'd0:    counter_value = drop_count_north;
+            3'd1:    counter_value = drop_count_south;
+            3'd2:    counter_value = {8'd0, fill_latency_worst};
+            3'd3:    counter_value = error_count;
+            default: counter_value = 16'd0;
+        endcase
+    end
+
+    always @(posedge core_clk) begin
+        if (core_rst_sync_n && query_valid) begin
+            assert (!query_data[11]);
+        end
+    end
+
+    always @(posedge core_clk) begin
+        if (!core_rst_sync_n) begin
+            track_alloc <= 2'd0;
+            track_head  <= 2'd0;
+            track_count <= 3'd0;
+        end else begin
+            if (query_take) begin
+                track_alloc <= track_alloc + 2'd1;
+            end
+            if (answer_pop) begin
+                track_head <= track_head + 2'd1;
+            end
+            track_count <= track_count + {2'b00, query_take} - {2'b00, answer_pop};
+        end
+    end
+
+    // Error count
+    wire error_clk;
+
+    clock_gate u_error_gate (
+        .clk         (core_clk),
+        .enable      (error_take || !core_rst_sync_n),
+        .test_enable (scan_en),
+        .gated_clk   (error_clk)
+    );
+
+    always @(posedge error_clk) begin
+        if (!core_rst_sync_n) begin
+            error_count <= 16'd0;
+        end else if (error_count != 16'hFFFF) begin
+            error_count <= error_count + 16'd1;
+        end
+    end
+
+    // Tracker entries
+    wire [3:0]   entry_ready;
+    wire [4*64-1:0] entry_answer;
+
+    generate
+        for (member = 0; member < 4; member = member + 1) begin : track_entry
+            reg         counter_kind;
+            reg         map_done;
+            reg         status_done;
+            reg  [9:0]  locator;
+            reg  [15:0] map_part;
+            reg  [30:0] status_part;
+            wire        entry_clk;
+
+            wire        allocate   = query_take && (track_alloc == member);
+            wire        map0       = map_answer_valid[0]    && (map_answer_tag[1:0]    == member);
+            wire        map1       = map_answer_valid[1]    && (map_answer_tag[3:2]    == member);
+            wire        status0    = status_answer_valid[0] && (status_answer_tag[1:0] == member);
+            wire        status1    = status_answer_valid[1] && (status_answer_tag[3:2] == member);
+
+            clock_gate u_gate (
+                .clk         (core_clk),
+                .enable      (allocate || map0 || map1 || status0 || status1),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                if (allocate) begin
+                    counter_kind <= query_counter;
+                    locator      <= query_locator;
+                    status_part  <= {15'd0, counter_value};
+                end
+                if (map0 || map1) begin
+                    map_part <= map1 ? map_answer_data[31:16] : map_answer_data[15:0];
+                end
+                if (status0 || status1) begin
+                    status_part <= status1 ? status_answer_data[61:31] : status_answer_data[30:0];
+                end
+            end
+
+            always @(posedge core_clk) begin
+                if (!core_rst_sync_n) begin
+                    map_done    <= 1'b0;
+                    status_done <= 1'b0;
+                end else if (allocate) begin
+                    map_done    <= query_counter;
+                    status_done <= query_counter;
+                end else begin
+                    if (map0 || map1) begin
+                        map_done <= 1'b1;
+                    end
+                    if (status0 || status1) begin
+                        status_done <= 1'b1;
+                    end
+                end
+            end
+
+            assign entry_ready[member] = map_done && status_done;
+            assign entry_answer[member*64 +: 64] = counter_kind ?
+                {2'b01, 1'b1, locator[9:7], 42'd0, status_part[15:0]} :
+                {2'b01, 1'b0, map_part, status_part, locator, 4'd0};
+        end
+    endgenerate
+
+    assign source_valid[SOURCE_ANSWER] = (track_count != 3'd0) && entry_ready[track_head];
+    assign source_valid[SOURCE_ERROR]  = err_valid;
+    assign err_ready                   = source_grant[SOURCE_ERROR];
+
+    // ======================================================================
+    // Output arbiter
+    // ======================================================================
+
+    reg  [1:0]  source_last;
+    reg  [1:0]  source_choice;
+    reg         source_found;
+    reg  [63:0] source_word;
+    integer     offset;
+
+    always @(*) begin
+        source_grant  = 4'b0000;
+        source_found  = 1'b0;
+        source_choice = 2'd0;
+        for (offset = 1; offset <= 4; offset = offset + 1) begin
+            source_choice = source_last + offset[1:0];
+            if (!source_found && source_valid[source_choice]) begin
+                source_grant[source_choice] = arbiter_open;
+                source_found                = 1'b1;
+            end
+        end
+    end
+
+    always @(*) begin
+        case (1'b1)
+            source_grant[SOURCE_PARENT0]: source_word = {2'b00, parent_head[33:0],  28'd0};
+            source_grant[SOURCE_PARENT1]: source_word = {2'b00, parent_head[67:34], 28'd0};
+            source_grant[SOURCE_ANSWER]:  source_word = entry_answer[track_head*64 +: 64];
+            default:                      source_word = {2'b10, err_data[25:16], 36'd0, err_data[15:0]};
+        endcase
+    end
+
+    always @(posedge core_clk) begin
+        if (!core_rst_sync_n) begin
+            source_last <= 2'd3;
+        end else if (source_grant != 4'b0000) begin
+            source_last <= {source_grant[3] || source_grant[2], source_grant[3] || source_grant[1]};
+        end
+    end
+
+    // ======================================================================
+    // Skid buffer to the completion port
+    // ======================================================================
+
+    reg         out_valid;
+    reg  [63:0] out_data;
+    reg         skid_valid;
+    reg  [63:0] skid_data;
+
+    wire        in_valid  = (source_grant != 4'b0000);
+    wire        out_free  = !out_valid || cpl_ready;
+    wire        out_load  = out_free && (skid_valid || in_valid);
+    wire        skid_load = !out_free && in_valid;
+    wire        out_clk;
+    wire        skid_clk;
+
+    assign arbiter_open = !skid_valid;
+
+    clock_gate u_out_gate (
+        .clk         (core_clk),
+        .enable      (out_load),
+        .test_enable (scan_en),
+        .gated_clk   (out_clk)
+    );
+
+    clock_gate u_skid_gate (
+        .clk         (core_clk),
+        .enable      (skid_load),
+        .test_enable (scan_en),
+        .gated_clk   (skid_clk)
+    );
+
+    always @(posedge out_clk) begin
+        out_data <= skid_valid ? skid_data : source_word;
+    end
+
+    always @(posedge skid_clk) begin
+        skid_data <= source_word;
+    end
+
+    always @(posedge core_clk) begin
+        if (!core_rst_sync_n) begin
+            out_valid  <= 1'b0;
+            skid_valid <= 1'b0;
+        end else if (out_free) begin
+            out_valid  <= skid_valid || in_valid;
+            skid_valid <= 1'b0;
+        end else if (in_valid) begin
+            skid_valid <= 1'b1;
+        end
+    end
+
+    // The reset reaches the port at once, not at the next clock edge.
+    assign cpl_valid = out_valid && core_rst_sync_n;
+    assign cpl_data  = out_data;
+
+endmodule

@@ -1,0 +1,786 @@
+// ==========================================================================
+// cpl_unit.v : completion matching, batch table and status bank
+// ==========================================================================
+
+module cpl_unit #(
+    parameter HALF = 0
+) (
+    input  wire         core_clk,
+    input  wire         scan_en,
+    input  wire         core_rst_sync_n,
+    input  wire         fifo_rst_core_n,
+    input  wire         sweep_busy,
+    input  wire [7:0]   sweep_addr,
+
+    input  wire [3:0]   pop_valid,
+    output wire [3:0]   pop_ready,
+    input  wire [159:0] pop_data,
+
+    input  wire         alloc_valid,
+    input  wire [6:0]   alloc_id,
+    input  wire [2:0]   alloc_size,
+    input  wire [1:0]   alloc_chan,
+    input  wire         map_wr_valid,
+    input  wire [6:0]   map_wr_id,
+    input  wire         map_wr_pair,
+    input  wire [31:0]  map_wr_data,
+    output reg          cred_ret_valid,
+    output reg  [1:0]   cred_ret_chan,
+    output reg          id_free_valid,
+    output wire [6:0]   id_free_id,
+    output wire         hold,
+
+    output wire         update_valid,
+    input  wire         update_ready,
+    output wire [33:0]  update_data,
+
+    output wire         cross_valid,
+    input  wire         cross_ready,
+    output wire [42:0]  cross_data,
+    input  wire         peer_valid,
+    output wire         peer_ready,
+    input  wire [42:0]  peer_data,
+
+    input  wire         lookup_valid,
+    output wire         lookup_ready,
+    input  wire [8:0]   lookup_entry,
+    input  wire [1:0]   lookup_tag,
+    output reg          map_answer_valid,
+    output reg  [1:0]   map_answer_tag,
+    output reg  [15:0]  map_answer_data,
+    output reg          status_answer_valid,
+    output reg  [1:0]   status_answer_tag,
+    output reg  [30:0]  status_answer_data,
+
+    output reg  [15:0]  drop_count
+);
+
+    // Status request operations
+    localparam [1:0] OP_WRITE = 2'd0;
+    localparam [1:0] OP_MERGE = 2'd1;
+    localparam [1:0] OP_READ  = 2'd2;
+
+    // Channel reset handling
+    localparam [1:0] HOLD_IDLE   = 2'd0;
+    localparam [1:0] HOLD_WAIT   = 2'd1;
+    localparam [1:0] HOLD_SCAN   = 2'd2;
+    localparam [1:0] HOLD_FINISH = 2'd3;
+
+    localparam       LOCAL_BANK  = HALF;
+    localparam       CROSS_BANK  = 1 - HALF;
+    localparam [0:0] HALF_BIT    = HALF;
+
+    // ======================================================================
+    // Input registers
+    // ======================================================================
+
+    reg         map_in_valid;
+    reg  [6:0]  map_in_id;
+    reg         map_in_pair;
+    reg  [31:0] map_in_data;
+    reg         alloc_in_valid;
+    reg  [6:0]  alloc_in_id;
+    reg  [2:0]  alloc_in_size;
+    reg  [1:0]  alloc_in_chan;
+    reg         lookup_held;
+    reg  [8:0]  lookup_held_entry;
+    reg  [1:0]  lookup_held_tag;
+    wire        map_in_clk;
+    wire        alloc_in_clk;
+    wire        lookup_clk;
+    wire        lookup_take = lookup_valid && !lookup_held;
+    wire        lookup_issue;
+
+    assign lookup_ready = !lookup_held;
+
+    clock_gate u_map_in_gate (
+        .clk         (core_clk),
+        .enable      (map_wr_valid),
+        .test_enable (scan_en),
+        .gated_clk   (map_in_clk)
+    );
+
+    clock_gate u_alloc_in_gate (
+        .clk         (core_clk),
+        .enable      (alloc_valid),
+        .test_enable (scan_en),
+        .gated_clk   (alloc_in_clk)
+    );
+
+    clock_gate u_lookup_gate (
+        .clk         (core_clk),
+        .enable      (lookup_take),
+        .test_enable (scan_en),
+        .gated_clk   (lookup_clk)
+    );
+
+    always @(posedge map_in_clk) begin
+        map_in_id   <= map_wr_id;
+        map_in_pair <= map_wr_pair;
+        map_in_data <= map_wr_data;
+    end
+
+    always @(posedge alloc_in_clk) begin
+        alloc_in_id   <= alloc_id;
+        alloc_in_size <= alloc_size;
+        alloc_in_chan <= alloc_chan;
+    end
+
+    always @(posedge lookup_clk) begin
+        lookup_held_entry <= lookup_entry;
+        lookup_held_tag   <= lookup_tag;
+    end
+
+    always @(posedge core_clk) begin
+        if (!core_rst_sync_n) begin
+            map_in_valid   <= 1'b0;
+            alloc_in_valid <= 1'b0;
+            lookup_held    <= 1'b0;
+        end else begin
+            map_in_valid   <= map_wr_valid;
+            alloc_in_valid <= alloc_valid;
+            if (lookup_take) begin
+                lookup_held <= 1'b1;
+            end else if (lookup_issue) begin
+                lookup_held <= 1'b0;
+            end
+        end
+    end
+
+    // ======================================================================
+    // Pipeline registers and queue state
+    // ======================================================================
+
+    // Stage 1 holds {id, slot, status, ECC, retry}, and a lookup keeps
+    // its tag in the two low bits.
+    reg         s1_valid;
+    reg         s1_lookup;
+    reg  [39:0] s1_data;
+    reg         s2_valid;
+    reg         s2_lookup;
+    reg         s2_merge;
+    reg  [39:0] s2_data;
+    reg  [2:0]  update_count;
+    wire [5:0]  status_count;
+
+    wire [6:0]  s1_id   = s1_data[39:33];
+    wire [1:0]  s1_slot = s1_data[32:31];
+    wire [6:0]  s2_id   = s2_data[39:33];
+    wire [1:0]  s2_slot = s2_data[32:31];
+
+    // ======================================================================
+    // Issue stage
+    // ======================================================================
+
+    reg  [1:0]  hold_state;
+    reg  [2:0]  hold_wait;
+    reg  [6:0]  scan_id;
+    reg  [3:0]  scan_mask;
+    reg  [1:0]  fifo_last;
+    wire [511:0] pending_flat;
+
+    // Room for everything already in flight plus one more
+    wire [2:0]  in_flight      = {2'b00, s1_valid} + {2'b00, s2_valid};
+    wire [2:0]  bank0_flight   = {2'b00, s1_valid && !s1_id[0]} + {2'b00, s2_valid && !s2_id[0]};
+    wire [2:0]  bank1_flight   = {2'b00, s1_valid &&  s1_id[0]} + {2'b00, s2_valid &&  s2_id[0]};
+    wire        update_room    = (update_count + in_flight) < 3'd4;
+    wire [1:0]  bank_room      = {(status_count[5:3] + bank1_flight) < 3'd6,
+                                  (status_count[2:0] + bank0_flight) < 3'd6};
+
+    wire        s1_stall       = s1_valid && map_in_valid && (map_in_id == s1_id);
+    wire        issue_open     = !sweep_busy && !s1_stall;
+
+    // Abort scan candidate
+    wire [3:0]  scan_entry     = pending_flat[scan_id*4 +: 4] & ~scan_mask;
+    wire [3:0]  scan_bit       = scan_entry & (~scan_entry + 4'd1);
+    wire [1:0]  scan_slot      = {scan_bit[3] || scan_bit[2], scan_bit[3] || scan_bit[1]};
+    wire        scan_last      = (scan_entry & ~scan_bit) == 4'd0;
+    wire        scanning       = (hold_state == HOLD_SCAN);
+    wire        abort_issue    = issue_open && scanning && (scan_entry != 4'd0) && update_room && bank_room[scan_id[0]];
+
+    // Lookups and the input slots wait while the scan runs. The slots are
+    // empty then anyway, and the table mux stays off their path.
+    assign      lookup_issue   = issue_open && !scanning && lookup_held && bank_room[lookup_held_entry[2]];
+    wire        fifo_open      = issue_open && !scanning && !lookup_held && update_room;
+
+    // Input slots, one per done FIFO
+    // A slot takes a completion only when it is empty, so that pop_ready
+    // leaves a register for the long way back to the channel strips. One
+    // completion every two cycles still matches a channel's own rate.
+    wire [3:0]   slot_valid;
+    wire [159:0] slot_data;
+    wire [3:0]   slot_load = pop_valid & ~slot_valid;
+    wire [3:0]   fifo_eligible;
+    reg  [3:0]   fifo_grant;
+
+    assign pop_ready = ~slot_valid;
+
+    genvar fifo;
+    generate
+        for (fifo = 0; fifo < 4; fifo = fifo + 1) begin : input_slot
+            wire       slot_clk;
+            reg        full;
+            reg [39:0] word;
+
+            clock_gate u_gate (
+                .clk         (core_clk),
+                .enable      (slot_load[fifo]),
+                .test_enable (scan_en),
+                .gated_clk   (slot_clk)
+            );
+
+            always @(posedge slot_clk) begin
+                word <= pop_data[fifo*40 +: 40];
+            end
+
+            always @(posedge core_clk) begin
+                if (!core_rst_sync_n) begin
+                    full <= 1'b0;
+                end else if (slot_load[fifo]) begin
+                    full <= 1'b1;
+                end else if (fifo_grant[fifo]) begin
+                    full <= 1'b0;
+                end
+            end
+
+            assign slot_valid[fifo]         = full;
+            assign slot_data[fifo*40 +: 40] = word;
+
+            // Each completion needs room in the status queue of its bank
+            assign fifo_eligible[fifo] = full && bank_room[word[33]];
+        end
+    endgenerate
+
+    // Round robin over the input slots
+    reg  [39:0] fifo_word;
+    reg  [1:0]  fifo_choice;
+    reg         fifo_found;
+    integer     offset;
+    integer     slot_index;
+
+    always @(*) begin
+        fifo_grant  = 4'b0000;
+        fifo_found  = 1'b0;
+        fifo_choice = 2'd0;
+        for (offset = 1; offset <= 4; offset = offset + 1) begin
+            fifo_choice = fifo_last + offset[1:0];
+            if (!fifo_found && fifo_eligible[fifo_choice]) begin
+                fifo_grant[fifo_choice] = fifo_open;
+                fifo_found              = 1'b1;
+            end
+        end
+    end
+
+    always @(*) begin
+        fifo_word = 40'd0;
+        for (slot_index = 0; slot_index < 4; slot_index = slot_index + 1) begin
+            fifo_word = fifo_word | (slot_data[slot_index*40 +: 40] & {40{fifo_grant[slot_index]}});
+        end
+    end
+
+    wire        fifo_issue  = |fifo_grant;
+    wire        issue       = abort_issue || lookup_issue || fifo_issue;
+    wire [39:0] issue_word  = abort_issue  ? {scan_id, scan_slot, 16'hFFFF, 15'd0} :
+                              lookup_issue ? {lookup_held_entry, 29'd0, lookup_held_tag} :
+                                             fifo_word;
+
+    always @(posedge core_clk) begin
+        if (!core_rst_sync_n) begin
+            fifo_last <= 2'd3;
+        end else if (fifo_issue) begin
+            fifo_last <= {fifo_grant[3] || fifo_grant[2], fifo_grant[3] || fifo_grant[1]};
+        end
+    end
+
+    // Stage 1 register
+    wire s1_clk;
+
+    clock_gate u_s1_gate (
+        .clk         (core_clk),
+        .enable      (issue),
+        .test_enable (scan_en),
+        .gated_clk   (s1_clk)
+    );
+
+    always @(posedge s1_clk) begin
+        s1_lookup <= lookup_issue;
+        s1_data   <= issue_word;
+    end
+
+    always @(posedge core_clk) begin
+        if (!core_rst_sync_n) begin
+            s1_valid <= 1'b0;
+        end else if (!s1_stall) begin
+            s1_valid <= issue;
+        end
+    end
+
+    // ======================================================================
+    // Batch table
+    // ======================================================================
+
+    wire [3:0]  entry_pending;
+    wire [1:0]  entry_last;
+    wire [1:0]  entry_chan;
+    wire [255:0] last_flat;
+    wire [255:0] chan_flat;
+
+    wire [3:0]  slot_onehot      = 4'b0001 << s1_slot;
+    wire [1:0]  partner_slot     = s1_slot ^ 2'b01;
+    wire [3:0]  partner_onehot   = 4'b0001 << partner_slot;
+    wire        s1_hit           = !s1_lookup && ((entry_pending & slot_onehot) != 4'd0);
+    wire [3:0]  remaining        = entry_pending & ~slot_onehot;
+    wire        partner_in_batch = (partner_slot <= entry_last);
+    wire        partner_pending  = (entry_pending & partner_onehot) != 4'd0;
+    wire        s1_advance       = s1_valid && !s1_stall;
+    wire        table_clear      = s1_advance && s1_hit;
+    wire        s1_forward       = s1_advance && (s1_hit || s1_lookup);
+
+    assign entry_pending = pending_flat[s1_id*4 +: 4];
+    assign entry_last    = last_flat[s1_id*2 +: 2];
+    assign entry_chan    = chan_flat[s1_id*2 +: 2];
+
+    // Slots of a new batch
+    reg  [3:0]  alloc_mask;
+
+    always @(*) begin
+        case (alloc_in_size)
+            3'd1:    alloc_mask = 4'b0001;
+            3'd2:    alloc_mask = 4'b0011;
+            3'd3:    alloc_mask = 4'b0111;
+            default: alloc_mask = 4'b1111;
+        endcase
+    end
+
+    // Entries in groups of eight
+    // The table has no reset of its own: the clear sweep that follows
+    // every core reset empties it.
+    genvar group;
+    genvar member;
+    generate
+        for (group = 0; group < 16; group = group + 1) begin : table_group
+            wire group_clk;
+            wire group_write = (sweep_busy     && (sweep_addr[6:3]  == group)) ||
+                               (alloc_in_valid && (alloc_in_id[6:3] == group)) ||
+                               (table_clear    && (s1_id[6:3]       == group));
+
+            clock_gate u_gate (
+                .clk         (core_clk),
+                .enable      (group_write),
+                .test_enable (scan_en),
+                .gated_clk   (group_clk)
+            );
+
+            for (member = 0; member < 8; member = member + 1) begin : table_entry
+                localparam [6:0] ENTRY_ID = group * 8 + member;
+
+                reg [3:0] pending;
+                reg [1:0] last_slot;
+                reg [1:0] channel;
+
+                always @(posedge group_clk) begin
+                    if (sweep_busy && (sweep_addr[6:0] == ENTRY_ID)) begin
+                        pending   <= 4'd0;
+                    end else if (alloc_in_valid && (alloc_in_id == ENTRY_ID)) begin
+                        pending   <= alloc_mask;
+                        last_slot <= alloc_in_size[1:0] - 2'd1;
+                        channel   <= alloc_in_chan;
+                    end else if (table_clear && (s1_id == ENTRY_ID)) begin
+                        pending   <= remaining;
+                    end
+                end
+
+                assign pending_flat[ENTRY_ID*4 +: 4] = pending;
+                assign last_flat[ENTRY_ID*2 +: 2]    = last_slot;
+                assign chan_flat[ENTRY_ID*2 +: 2]    = channel;
+            end
+        end
+    endgenerate
+
+    // ======================================================================
+    // Stage 2: credit, identifier and map
+    // ======================================================================
+
+    wire s2_clk;
+
+    clock_gate u_s2_gate (
+        .clk         (core_clk),
+        .enable      (s1_forward),
+        .test_enable (scan_en),
+        .gated_clk   (s2_clk)
+    );
+
+    always @(posedge s2_clk) begin
+        s2_lookup     <= s1_lookup;
+        s2_merge      <= partner_in_batch && !partner_pending;
+        s2_data       <= s1_data;
+        cred_ret_chan <= entry_chan;
+    end
+
+    assign id_free_id = s2_id;
+
+    reg  drop_seen;
+    wire drop_clk;
+
+    always @(posedge core_clk) begin
+        if (!core_rst_sync_n) begin
+            s2_valid       <= 1'b0;
+            cred_ret_valid <= 1'b0;
+            id_free_valid  <= 1'b0;
+            drop_seen      <= 1'b0;
+        end else begin
+            s2_valid       <= s1_forward;
+            cred_ret_valid <= table_clear;
+            id_free_valid  <= table_clear && (remaining == 4'd0);
+            drop_seen      <= s1_advance && !s1_lookup && !s1_hit;
+        end
+    end
+
+    // Completions that are not outstanding, counted a cycle later
+    clock_gate u_drop_gate (
+        .clk         (core_clk),
+        .enable      (drop_seen || !core_rst_sync_n),
+        .test_enable (scan_en),
+        .gated_clk   (drop_clk)
+    );
+
+    always @(posedge drop_clk) begin
+        if (!core_rst_sync_n) begin
+            drop_count <= 16'd0;
+        end else if (drop_count != 16'hFFFF) begin
+            drop_count <= drop_count + 16'd1;
+        end
+    end
+
+    // Batch-to-parent map, cleared by the sweep so that a lookup of an
+    // identifier never used since reset answers zero
+    wire [63:0] map_rd_data;
+    wire        map_write = sweep_busy || map_in_valid;
+    wire [6:0]  map_row   = sweep_busy ? sweep_addr[6:0] : map_in_id;
+    wire [63:0] map_word  = sweep_busy ? 64'd0 : {map_in_data, map_in_data};
+    wire [63:0] map_mask  = sweep_busy  ? {64{1'b1}} :
+                            map_in_pair ? {{32{1'b1}}, 32'd0} :
+                                          {32'd0, {32{1'b1}}};
+
+    regfile_128x64 u_map (
+        .clk     (core_clk),
+        .rd_en   (s1_valid),
+        .rd_addr (s1_id),
+        .rd_data (map_rd_data),
+        .wr_en   (map_write),
+        .wr_addr (map_row),
+        .wr_data (map_word),
+        .wr_mask (map_mask)
+    );
+
+    // Parent counter update and status request
+    wire [15:0] slot_map       = map_rd_data[s2_slot*16 +: 16];
+    wire [33:0] update_word    = {slot_map, s2_data[30:23], HALF_BIT, s2_id, s2_slot};
+    wire [1:0]  status_op      = s2_lookup ? OP_READ : s2_merge ? OP_MERGE : OP_WRITE;
+    wire [31:0] status_payload = s2_lookup ? {30'd0, s2_data[1:0]} : {s2_data[30:0], 1'b0};
+    wire [42:0] status_word    = {status_op, HALF_BIT, s2_id[6:1], s2_slot[1], s2_slot[0], status_payload};
+    wire        update_push    = s2_valid && !s2_lookup;
+
+    // Lookup answer from the map
+    wire map_answer_clk;
+
+    clock_gate u_map_answer_gate (
+        .clk         (core_clk),
+        .enable      (s2_valid && s2_lookup),
+        .test_enable (scan_en),
+        .gated_clk   (map_answer_clk)
+    );
+
+    always @(posedge map_answer_clk) begin
+        map_answer_tag  <= s2_data[1:0];
+        map_answer_data <= slot_map;
+    end
+
+    always @(posedge core_clk) begin
+        if (!core_rst_sync_n) begin
+            map_answer_valid <= 1'b0;
+        end else begin
+            map_answer_valid <= s2_valid && s2_lookup;
+        end
+    end
+
+    // ======================================================================
+    // Request queues
+    // ======================================================================
+
+    // Parent counter queue
+    reg  [1:0]  update_write;
+    reg  [1:0]  update_read;
+    wire [4*34-1:0] update_store;
+    wire        update_pop = update_valid && update_ready;
+
+    assign update_valid = (update_count != 3'd0);
+    assign update_data  = update_store[update_read*34 +: 34];
+
+    always @(posedge core_clk) begin
+        if (!core_rst_sync_n) begin
+            update_write <= 2'd0;
+            update_read  <= 2'd0;
+            update_count <= 3'd0;
+        end else begin
+            if (update_push) begin
+                update_write <= update_write + 2'd1;
+            end
+            if (update_pop) begin
+                update_read <= update_read + 2'd1;
+            end
+            update_count <= update_count + {2'b00, update_push} - {2'b00, update_pop};
+        end
+    end
+
+    genvar entry;
+    generate
+        for (entry = 0; entry < 4; entry = entry + 1) begin : update_entry
+            wire       entry_clk;
+            reg [33:0] word;
+
+            clock_gate u_gate (
+                .clk         (core_clk),
+                .enable      (update_push && (update_write == entry)),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                word <= update_word;
+            end
+
+            assign update_store[entry*34 +: 34] = word;
+        end
+    endgenerate
+
+    // Status queues, one toward each bank
+    wire [1:0]  status_head_valid;
+    wire [85:0] status_head_data;
+    wire [1:0]  status_pop;
+    wire        grant_local;
+
+    genvar bank;
+    generate
+        for (bank = 0; bank < 2; bank = bank + 1) begin : status_queue
+            reg  [2:0]      write_pointer;
+            reg  [2:0]      read_pointer;
+            reg  [2:0]      count;
+            wire [6*43-1:0] store;
+            wire            push = s2_valid && (s2_id[0] == bank);
+
+            always @(posedge core_clk) begin
+                if (!core_rst_sync_n) begin
+                    write_pointer <= 3'd0;
+                    read_pointer  <= 3'd0;
+                    count         <= 3'd0;
+                end else begin
+                    if (push) begin
+                        write_pointer <= (write_pointer == 3'd5) ? 3'd0 : write_pointer + 3'd1;
+                    end
+                    if (status_pop[bank]) begin
+                        read_pointer <= (read_pointer == 3'd5) ? 3'd0 : read_pointer + 3'd1;
+                    end
+                    count <= count + {2'b00, push} - {2'b00, status_pop[bank]};
+                end
+            end
+
+            for (member = 0; member < 6; member = member + 1) begin : status_entry
+                wire       entry_clk;
+                reg [42:0] word;
+
+                clock_gate u_gate (
+                    .clk         (core_clk),
+                    .enable      (push && (write_pointer == member)),
+                    .test_enable (scan_en),
+                    .gated_clk   (entry_clk)
+                );
+
+                always @(posedge entry_clk) begin
+                    word <= status_word;
+                end
+
+                assign store[member*43 +: 43] = word;
+            end
+
+            assign status_count[bank*3 +: 3]       = count;
+            assign status_head_valid[bank]         = (count != 3'd0);
+            assign status_head_data[bank*43 +: 43] = store[read_pointer*43 +: 43];
+        end
+    endgenerate
+
+    assign cross_valid            = status_head_valid[CROSS_BANK];
+    assign cross_data             = status_head_data[CROSS_BANK*43 +: 43];
+    assign status_pop[CROSS_BANK] = cross_valid && cross_ready;
+    assign status_pop[LOCAL_BANK] = grant_local;
+
+    // ======================================================================
+    // Status bank
+    // ======================================================================
+
+    // Word {half, id[6:1], slot[1]} holds two slots of {status, ECC,
+    // retry, 0}, selected by slot[0]
+    reg         bank_turn;
+    reg         merge_pending;
+    reg         answer_pending;
+    reg  [7:0]  held_addr;
+    reg         held_lane;
+    reg  [31:0] held_data;
+    wire [63:0] bank_rd_data;
+
+    wire        local_valid = status_head_valid[LOCAL_BANK];
+    wire [42:0] local_data  = status_head_data[LOCAL_BANK*43 +: 43];
+    wire        bank_free   = !sweep_busy && !merge_pending;
+
+    assign      grant_local = bank_free && local_valid && (!peer_valid || !bank_turn);
+    wire        grant_peer  = bank_free && peer_valid  && (!local_valid || bank_turn);
+
+    assign peer_ready = grant_peer;
+
+    wire [42:0] request       = grant_local ? local_data : peer_data;
+    wire [1:0]  request_op    = request[42:41];
+    wire [7:0]  request_addr  = request[40:33];
+    wire        request_lane  = request[32];
+    wire [31:0] request_data  = request[31:0];
+    wire        request_valid = grant_local || grant_peer;
+
+    wire [63:0] write_word    = request_lane ? {request_data, 32'd0} : {32'd0, request_data};
+    wire [63:0] merged_word   = held_lane ? {held_data, bank_rd_data[31:0]} :
+                                            {bank_rd_data[63:32], held_data};
+
+    wire        bank_enable   = sweep_busy || merge_pending || request_valid;
+    wire        bank_write    = sweep_busy || merge_pending || (request_op == OP_WRITE);
+    wire [7:0]  bank_addr     = sweep_busy    ? sweep_addr :
+                                merge_pending ? held_addr  :
+                                                request_addr;
+    wire [63:0] bank_wr_data  = sweep_busy    ? 64'd0       :
+                                merge_pending ? merged_word :
+                                                write_word;
+
+    sram_256x64 u_status (
+        .clk     (core_clk),
+        .enable  (bank_enable),
+        .write   (bank_write),
+        .addr    (bank_addr),
+        .wr_data (bank_wr_data),
+        .rd_data (bank_rd_data)
+    );
+
+    // Held request for the second cycle of a merge or a read
+    wire start_merge = request_valid && (request_op == OP_MERGE);
+    wire start_read  = request_valid && (request_op == OP_READ);
+    wire held_clk;
+
+    clock_gate u_held_gate (
+        .clk         (core_clk),
+        .enable      (start_merge || start_read),
+        .test_enable (scan_en),
+        .gated_clk   (held_clk)
+    );
+
+    always @(posedge held_clk) begin
+        held_addr <= request_addr;
+        held_lane <= request_lane;
+        held_data <= request_data;
+    end
+
+    always @(posedge core_clk) begin
+        if (!core_rst_sync_n) begin
+            bank_turn      <= 1'b0;
+            merge_pending  <= 1'b0;
+            answer_pending <= 1'b0;
+        end else begin
+            merge_pending  <= start_merge;
+            answer_pending <= start_read;
+            if (grant_local) begin
+                bank_turn <= 1'b1;
+            end else if (grant_peer) begin
+                bank_turn <= 1'b0;
+            end
+        end
+    end
+
+    // Lookup answer from the bank
+    wire status_answer_clk;
+
+    clock_gate u_status_answer_gate (
+        .clk         (core_clk),
+        .enable      (answer_pending),
+        .test_enable (scan_en),
+        .gated_clk   (status_answer_clk)
+    );
+
+    always @(posedge status_answer_clk) begin
+        status_answer_tag  <= held_data[1:0];
+        status_answer_data <= held_lane ? bank_rd_data[63:33] : bank_rd_data[31:1];
+    end
+
+    always @(posedge core_clk) begin
+        if (!core_rst_sync_n) begin
+            status_answer_valid <= 1'b0;
+        end else begin
+            status_answer_valid <= answer_pending;
+        end
+    end
+
+    // ======================================================================
+    // Channel reset: abort every outstanding slot
+    // ======================================================================
+
+    wire pipeline_empty = !s1_valid && !s2_valid;
+    wire scan_advance   = (scan_entry == 4'd0) || (abort_issue && scan_last);
+
+    assign hold = (hold_state != HOLD_IDLE);
+
+    always @(posedge core_clk) begin
+        if (!core_rst_sync_n) begin
+            hold_state <= HOLD_IDLE;
+            hold_wait  <= 3'd0;
+            scan_id    <= 7'd0;
+            scan_mask  <= 4'd0;
+        end else begin
+            case (hold_state)
+                HOLD_IDLE: begin
+                    hold_wait <= 3'd0;
+                    if (!fifo_rst_core_n) begin
+                        hold_state <= HOLD_WAIT;
+                    end
+                end
+
+                // The scan starts after eight cycles without a batch start
+                // or map write, so that it sees the batches started as hold
+                // rose and the maps of the pairs that the front end drops.
+                HOLD_WAIT: begin
+                    scan_id   <= 7'd0;
+                    scan_mask <= 4'd0;
+                    if (alloc_valid || map_wr_valid) begin
+                        hold_wait <= 3'd0;
+                    end else if (hold_wait != 3'd7) begin
+                        hold_wait <= hold_wait + 3'd1;
+                    end else if (pipeline_empty && (slot_valid == 4'd0) && !sweep_busy) begin
+                        hold_state <= HOLD_SCAN;
+                    end
+                end
+
+                HOLD_SCAN: begin
+                    if (scan_advance) begin
+                        scan_mask <= 4'd0;
+                        scan_id   <= scan_id + 7'd1;
+                        if (scan_id == 7'd127) begin
+                            hold_state <= HOLD_FINISH;
+                        end
+                    end else if (abort_issue) begin
+                        scan_mask <= scan_mask | scan_bit;
+                    end
+                end
+
+                default: begin
+                    if (pipeline_empty && fifo_rst_core_n) begin
+                        hold_state <= HOLD_IDLE;
+                    end
+                end
+            endcase
+        end
+    end
+
+endmodule
