@@ -8,7 +8,7 @@ module cmd_ingress (
     input  wire         scan_en,
 
     input  wire         cmd_valid,
-    output reg          cmd_ready,
+    output wire         cmd_ready,
     input  wire [127:0] cmd_data,
 
     input  wire         sweep_busy,
@@ -50,7 +50,13 @@ module cmd_ingress (
     wire is_error     = (kind == 2'b11) | ((kind == 2'b01) & ~legal);
     wire is_close_all = is_packet & (select[2:1] == 2'b00);
 
+    // The port reads ready from a flop, gated by the synchronized reset,
+    // which falls asynchronously, and by the clear sweep, so that it is low
+    // from the first edge of either.
+    reg  ready_held;
     wire accept = cmd_valid & cmd_ready;
+
+    assign cmd_ready = ready_held & rst_n & ~sweep_busy;
 
     // ----------------------------------------------------------------------
     // Ingress register
@@ -122,7 +128,7 @@ module cmd_ingress (
 
     always @(posedge buffer_clock) begin
         if (query_push) begin
-            query_entry[query_write] <= {head_data[125], head_data[124:115]};
+            query_entry[query_write] <= {head_data[125], head_data[124:122], head_data[125] ? 7'd0 : head_data[121:115]};
         end
         if (error_push) begin
             error_entry[error_write] <= {head_data[125:117], head_data[127], head_data[15:0]};
@@ -185,9 +191,9 @@ module cmd_ingress (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            cmd_ready <= 1'b0;
+            ready_held <= 1'b0;
         end else begin
-            cmd_ready <= ~sweep_busy & queue_room & query_room & error_room & ~closing;
+            ready_held <= queue_room & query_room & error_room & ~closing;
         end
     end
 

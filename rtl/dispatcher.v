@@ -119,17 +119,6 @@ module dispatcher (
     reg         issue_by_count;
     reg [7:0]   issue_latency;
 
-    reg         fetch_valid;
-    reg         fetch_first;
-    reg [2:0]   fetch_channel;
-    reg         fetch_pair;
-    reg [1:0]   fetch_size;
-    reg [6:0]   fetch_id;
-    reg         fetch_two;
-    reg         fetch_discard;
-    reg         fetch_by_count;
-    reg [7:0]   fetch_latency;
-
     reg         lane_valid;
     reg         lane_first;
     reg [2:0]   lane_channel;
@@ -140,8 +129,6 @@ module dispatcher (
     reg         lane_discard;
     reg         lane_by_count;
     reg [7:0]   lane_latency;
-    reg [127:0] lane_even;
-    reg [127:0] lane_odd;
 
     assign read_die = {issue_channel, issue_die};
 
@@ -315,14 +302,14 @@ module dispatcher (
             assign head_by_count[c]           = head[9];
 
             // Fill latency if started now. The stamp is the decision cycle,
-            // two after the port, and the queue write comes three after the
+            // two after the port, and the queue write comes two after the
             // start. A stamp whose low byte is all ones wrapped in the cycle
             // it was taken.
             wire [8:0] age       = fill_time - head[18:10];
             wire       wrap_then = (head[17:10] == 8'hFF);
             wire       two_wraps = (older_twice != 5'd0) | (wrap_then & (older_once != 5'd0));
 
-            assign head_latency[c*8 +: 8] = (two_wraps | (age >= 9'd250)) ? 8'd255 : age[7:0] + 8'd5;
+            assign head_latency[c*8 +: 8] = (two_wraps | (age >= 9'd251)) ? 8'd255 : age[7:0] + 8'd4;
 
             // credits in use
             localparam [2:0] INDEX = c;
@@ -354,31 +341,31 @@ module dispatcher (
 
             assign credit_ok[c] = ~free[5] & (free[4:0] >= wanted);
 
-            // Queue room left after every pair already started. It is formed
-            // a cycle ahead from the room the back end gave then, which is
-            // low by whatever the channel freed in between.
-            reg  [3:0] room_base;
+            // Descriptors started and not yet written, held in a register
+            // formed a cycle ahead. The room the back end gives now is then
+            // compared with it, two descriptors or one.
+            reg  [3:0] in_flight;
             wire [3:0] issue_count = (read_valid  & (issue_channel == c)) ? (issue_two ? 4'd2 : 4'd1) : 4'd0;
-            wire [3:0] fetch_count = (fetch_valid & (fetch_channel == c)) ? (fetch_two ? 4'd2 : 4'd1) : 4'd0;
-            wire [3:0] lane_count  = (lane_valid  & (lane_channel  == c)) ? (lane_two  ? 4'd2 : 4'd1) : 4'd0;
-            wire [3:0] in_flight   = issue_count + fetch_count + lane_count;
-            wire [3:0] base_stay   = ({1'b0, q_room[c*3 +: 3]} > in_flight) ? {1'b0, q_room[c*3 +: 3]} - in_flight : 4'd0;
+            wire [3:0] flight_stay = issue_count;
             wire [3:0] first_need  = (head_size[c*2 +: 2] != 2'd0) ? 4'd2 : 4'd1;
             wire [3:0] second_need = (second_size[c*2 +: 2] == 2'd3) ? 4'd2 : 4'd1;
             wire       second_pop  = pick_second & (pick_channel == c);
+            wire [3:0] room        = {1'b0, q_room[c*3 +: 3]};
+            wire       room_one    = (room > in_flight);
+            wire       room_two    = (room > in_flight + 4'd1);
 
             always @(posedge clk) begin
                 if (!rst_n) begin
-                    room_base <= 4'd0;
+                    in_flight <= 4'd0;
                 end else begin
-                    room_base <= pop        ? base_stay - first_need  :
-                                 second_pop ? base_stay - second_need :
-                                              base_stay;
+                    in_flight <= pop        ? flight_stay + first_need  :
+                                 second_pop ? flight_stay + second_need :
+                                              flight_stay;
                 end
             end
 
-            assign room_first_ok[c]  = (room_base >= first_need);
-            assign room_second_ok[c] = (room_base >= second_need);
+            assign room_first_ok[c]  = head_size[c*2 +: 2] != 2'd0 ? room_two : room_one;
+            assign room_second_ok[c] = second_size[c*2 +: 2] == 2'd3 ? room_two : room_one;
         end
     endgenerate
 
@@ -590,67 +577,47 @@ module dispatcher (
     end
 
     // ----------------------------------------------------------------------
-    // Fetch and lane registers
+    // Lane register
     // ----------------------------------------------------------------------
-    wire fetch_clock;
+    // The pair's slot data comes out of the macros in this cycle and is
+    // written to its queue and to the map straight away. A stage less keeps
+    // each pair's queue room taken for two cycles, not three, which a queue
+    // four deep needs for one operation per cycle on one half.
     wire lane_clock;
-
-    clock_gate u_fetch_gate (
-        .clk         (clk),
-        .enable      (read_valid),
-        .test_enable (scan_en),
-        .gated_clk   (fetch_clock)
-    );
 
     clock_gate u_lane_gate (
         .clk         (clk),
-        .enable      (fetch_valid),
+        .enable      (read_valid),
         .test_enable (scan_en),
         .gated_clk   (lane_clock)
     );
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            fetch_valid <= 1'b0;
-            lane_valid  <= 1'b0;
+            lane_valid <= 1'b0;
         end else begin
-            fetch_valid <= read_valid;
-            lane_valid  <= fetch_valid;
+            lane_valid <= read_valid;
         end
     end
 
-    always @(posedge fetch_clock) begin
-        fetch_first    <= issue_first;
-        fetch_channel  <= issue_channel;
-        fetch_pair     <= read_pair;
-        fetch_size     <= issue_size;
-        fetch_id       <= issue_id;
-        fetch_two      <= issue_two;
-        fetch_discard  <= issue_discard | blocked[issue_channel];
-        fetch_by_count <= issue_by_count;
-        fetch_latency  <= issue_latency;
-    end
-
     always @(posedge lane_clock) begin
-        lane_first    <= fetch_first;
-        lane_channel  <= fetch_channel;
-        lane_pair     <= fetch_pair;
-        lane_size     <= fetch_size;
-        lane_id       <= fetch_id;
-        lane_two      <= fetch_two;
-        lane_discard  <= fetch_discard | blocked[fetch_channel];
-        lane_by_count <= fetch_by_count;
-        lane_latency  <= fetch_latency;
-        lane_even     <= read_data_even;
-        lane_odd      <= read_data_odd;
+        lane_first    <= issue_first;
+        lane_channel  <= issue_channel;
+        lane_pair     <= read_pair;
+        lane_size     <= issue_size;
+        lane_id       <= issue_id;
+        lane_two      <= issue_two;
+        lane_discard  <= issue_discard | blocked[issue_channel];
+        lane_by_count <= issue_by_count;
+        lane_latency  <= issue_latency;
     end
 
     // ----------------------------------------------------------------------
     // Batch start and map write
     // ----------------------------------------------------------------------
     wire [2:0]  start_size = {1'b0, issue_size} + 3'd1;
-    wire [15:0] map_even   = lane_even[92:77];
-    wire [15:0] map_odd    = lane_two ? lane_odd[92:77] : 16'd0;
+    wire [15:0] map_even   = read_data_even[92:77];
+    wire [15:0] map_odd    = lane_two ? read_data_odd[92:77] : 16'd0;
 
     assign alloc_valid  = {2{read_valid & issue_first}} & {issue_channel[2], ~issue_channel[2]};
     assign alloc_id     = {2{issue_id}};
@@ -666,8 +633,10 @@ module dispatcher (
     // Queue write
     // ----------------------------------------------------------------------
     wire         lane_write = lane_valid & ~lane_discard & ~blocked[lane_channel];
-    wire [127:0] sub_even   = {lane_even[127:93], lane_id, lane_pair, 1'b0, lane_size, 5'd0, lane_even[76:0]};
-    wire [127:0] sub_odd    = {lane_odd[127:93],  lane_id, lane_pair, 1'b1, lane_size, 5'd0, lane_odd[76:0]};
+    wire [127:0] sub_even   = {read_data_even[127:93], lane_id, lane_pair, 1'b0, lane_size, 5'd0,
+                               read_data_even[76:0]};
+    wire [127:0] sub_odd    = {read_data_odd[127:93],  lane_id, lane_pair, 1'b1, lane_size, 5'd0,
+                               read_data_odd[76:0]};
 
     assign q_wr_valid = {8{lane_write}} & (8'd1 << lane_channel);
     assign q_wr_two   = q_wr_valid & {8{lane_two}};
