@@ -1,0 +1,55 @@
+# ==========================================================================
+# tools.mk : commands of synthesis, layout, simulation and proof
+# ==========================================================================
+
+# The rest of the make flow names no tool: it calls the variables below.
+
+GATESYN := gatesyn
+LAYPNR  := $(shell command -v laypnr)
+EQCHECK := eqcheck
+POPPY   := poppy
+
+# --------------------------------------------------------------------------
+# Versions, part of every stage's inputs
+# --------------------------------------------------------------------------
+
+TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) -version; $(EQCHECK) --version; $(POPPY) --version
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+
+# $(call synthesize,OUT_DIR,PARAMETER=VALUE ..)
+define synthesize
+	@echo "synthesis: $(1)/synth.v $(2)"
+	@SYNTH_LIBS='$(SLOW_SYNTH_LIBS)' \
+	SYNTH_LEFS='$(SYNTH_LEFS)' \
+	SYNTH_VERILOG='$(RTL_FILES)' \
+	SYNTH_SDC='$(SDC_FUNC)' \
+	SYNTH_SDC_DIR='$(SIGNOFF_SDC_DIR)' \
+	DONT_USE_FILE='$(DONT_USE_FILE)' \
+	SYNTH_THREADS='$(NUM_CORES)' \
+	$(GATESYN) tools/synth.tcl $(1) $(2) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+endef
+
+SYNTH_SCRIPTS = tools/synth.tcl
+
+# --------------------------------------------------------------------------
+# Layout
+# --------------------------------------------------------------------------
+
+# The stock flow runs on the layout tool, which takes OpenROAD's command
+# line and Tcl but writes databases that OpenROAD itself can't read.
+LAYOUT_FLOW_SETTINGS = OPENROAD_EXE=$(LAYPNR)
+
+# $(call layout_script,SCRIPT,LOG)
+layout_script = $(LAYPNR) -no_splash -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+
+# --------------------------------------------------------------------------
+# Equivalence
+# --------------------------------------------------------------------------
+
+# $(call prove_equivalence,NETLIST,STAGES_DIR,OUT_DIR)
+prove_equivalence = RTL_FILES='$(RTL_FILES)' \
+	EQUIV_LIBS='$(SLOW_SYNTH_LIBS)' EQUIV_THREADS='$(NUM_CORES)' \
+	tools/equivalence.sh $(1) $(2) $(3)
