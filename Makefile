@@ -1,0 +1,286 @@
+# ==========================================================================
+# Makefile : synthesis, layout, sign-off and hand-off of smolyan_mps
+# ==========================================================================
+
+SHELL       := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -ec
+.SUFFIXES:
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := handoff
+
+DESIGN      := smolyan_mps
+RUN         ?= $(DESIGN)
+NUM_CORES   ?= 8
+FLOW_HOME   ?= /opt/orfs/flow
+SIGNOFF     ?= signoff
+
+BUILD_DIR     := build
+RUN_DIR       := $(BUILD_DIR)/$(RUN)
+STAMP_DIR     := $(RUN_DIR)/stamps
+PLATFORM_HOME := $(BUILD_DIR)/platform
+PLATFORM_DIR  := $(PLATFORM_HOME)/asap7
+KIT_DIR       := $(FLOW_HOME)/platforms/asap7
+ORFS_HOME     := $(RUN_DIR)/orfs
+RESULTS       := $(ORFS_HOME)/results/asap7/$(DESIGN)/base
+HANDOFF_DIR   := $(RUN_DIR)/handoff
+
+RTL_FILES       := $(sort $(wildcard rtl/*.v))
+SDC_FUNC        := flow/constraints/func.sdc
+SDC_SHIFT       := flow/constraints/shift.sdc
+SDC_FILES       := $(SDC_FUNC) $(SDC_SHIFT)
+SIGNOFF_SDC_DIR := /opt/signoff
+DONT_USE_FILE   := flow/cells/dont_use.txt
+VT_GROUPS_FILE  := flow/cells/vt_groups.txt
+SIGNOFF_CONFIG  := signoff/$(DESIGN).toml
+SIGNOFF_RUN     := $(SIGNOFF) run $(SIGNOFF_CONFIG) -D run=$(RUN)
+CI_CHECKS       := lock,design,bench
+
+# --------------------------------------------------------------------------
+# Flow settings
+# --------------------------------------------------------------------------
+
+# The names that config.mk defines are the settings whose values each
+# stage hashes, together with the files that those values name.
+VARIABLES_BEFORE_CONFIG := $(.VARIABLES)
+include flow/config.mk
+CONFIG_VARIABLES := $(filter-out $(VARIABLES_BEFORE_CONFIG) VARIABLES_BEFORE_CONFIG FLOW_DIR PROJECT_DIR SCRIPTS,$(.VARIABLES))
+
+include tools/tools.mk
+
+VT_TAGS     = $(patsubst %VT,%,$(ASAP7_USE_VT))
+LIB_NAMES   = AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SEQ_%_220123.lib SIMPLE_%_211120.lib.gz
+MACRO_LIBS  = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+corner_libs = $(foreach vt,$(ASAP7_USE_VT),$(foreach name,$(LIB_NAMES), \
+                  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(subst %,$(vt)_$(1)_nldm,$(name)))) $(MACRO_LIBS)
+
+SLOW_SYNTH_LIBS = $(call corner_libs,SS)
+FAST_SYNTH_LIBS = $(call corner_libs,FF)
+SYNTH_LEFS      = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+                  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(abspath flow/config.mk) \
+       WORK_HOME=$(abspath $(ORFS_HOME)) \
+       PLATFORM_HOME=$(abspath $(PLATFORM_HOME)) \
+       SYNTH_NETLIST_FILES=$(abspath $(RUN_DIR)/synth.v) \
+       NUM_CORES=$(NUM_CORES) \
+       $(LAYOUT_FLOW_SETTINGS)
+
+# --------------------------------------------------------------------------
+# Hash stamps
+# --------------------------------------------------------------------------
+
+# A stamp holds the settings of its stage and the hashes of its inputs,
+# and is rewritten only when these change. Each stage's result depends on
+# its stamp, so a stage is redone when the content of an input changes,
+# whatever the dates of the files.
+STAGE_MAP := $(shell tclsh flow/stages/stage_variables.tcl $(FLOW_HOME)/scripts/variables.yaml $(CONFIG_VARIABLES))
+ifneq ($(.SHELLSTATUS),0)
+$(error the stages of the flow settings could not be read)
+endif
+
+flow_stages_synth     := synth
+flow_stages_floorplan := synth floorplan
+flow_stages_place     := place
+flow_stages_cts       := place cts
+flow_stages_route     := grt route
+flow_stages_final     := final
+flow_stages_handoff   := final generate_abstract
+
+stage_variables = $(sort $(patsubst all:%,%,$(filter all:%,$(STAGE_MAP))) \
+                  $(foreach stage,$(flow_stages_$(1)),$(patsubst $(stage):%,%,$(filter $(stage):%,$(STAGE_MAP)))))
+
+HOOK_SCRIPTS   = $(foreach variable,$(CONFIG_VARIABLES),$(filter $(FLOW_DIR)/scripts/%,$($(variable))))
+SHARED_SCRIPTS = $(filter-out $(HOOK_SCRIPTS),$(wildcard $(FLOW_DIR)/scripts/*.tcl))
+
+PLATFORM_INPUTS  = flow/platform/make_platform.tcl $(DONT_USE_FILE) \
+                   $(KIT_DIR)/config.mk $(KIT_DIR)/setRC.tcl $(KIT_DIR)/rcx_patterns.rules
+INPUTS_synth     = $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPTS) $(VT_GROUPS_FILE) tools/tools.mk $(PLATFORM_HOME)/platform.sum
+INPUTS_floorplan = $(RUN_DIR)/synth.v $(SDC_FILES) flow/scripts/outline.tcl flow/stages/run_on_db.tcl \
+                   tools/tools.mk $(PLATFORM_HOME)/platform.sum $(SHARED_SCRIPTS)
+INPUTS_place     = $(RESULTS)/2_floorplan.odb flow/stages/check_placed.tcl $(SDC_FILES) $(VT_GROUPS_FILE) $(SHARED_SCRIPTS)
+INPUTS_cts       = $(RESULTS)/3_3_place_gp.odb $(SHARED_SCRIPTS)
+INPUTS_route     = $(RESULTS)/4_cts.odb $(SHARED_SCRIPTS)
+INPUTS_final     = $(RESULTS)/5_route.odb $(SHARED_SCRIPTS)
+INPUTS_handoff   = $(RUN_DIR)/final.def $(RUN_DIR)/final.gds $(RUN_DIR)/final.v $(RESULTS)/6_final.odb \
+                   $(RESULTS)/6_final.spef flow/stages/write_views.tcl $(SDC_FILES)
+
+.PHONY: FORCE
+FORCE:
+
+$(PLATFORM_HOME)/platform.sum: FORCE
+	@mkdir -p $(@D)
+	@{ echo 'KIT_DIR=$(KIT_DIR)'; sha256sum $(PLATFORM_INPUTS); } > $@.$$$$; \
+	 if cmp -s $@.$$$$ $@; then rm -f $@.$$$$; else mv -f $@.$$$$ $@; fi
+
+$(STAMP_DIR)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@{ $(foreach variable,$(call stage_variables,$*),echo '$(variable)=$($(variable))';) \
+	   $(TOOL_VERSIONS); \
+	   for file in $(sort $(foreach variable,$(call stage_variables,$*),$($(variable)))); do \
+	       if [ -f "$$file" ]; then sha256sum "$$file"; fi; \
+	   done; \
+	   sha256sum $(INPUTS_$*); } > $@.$$$$ 2>&1; \
+	 if cmp -s $@.$$$$ $@; then rm -f $@.$$$$; else mv -f $@.$$$$ $@; echo "$*: inputs changed"; fi
+
+$(STAMP_DIR)/synth.sum:     | $(PLATFORM_DIR)/config.mk
+$(STAMP_DIR)/floorplan.sum: | $(RUN_DIR)/synth.v
+$(STAMP_DIR)/place.sum:     | $(RESULTS)/2_floorplan.odb
+$(STAMP_DIR)/cts.sum:       | $(RUN_DIR)/place.def
+$(STAMP_DIR)/route.sum:     | $(RESULTS)/4_cts.odb
+$(STAMP_DIR)/final.sum:     | $(RESULTS)/5_route.odb
+$(STAMP_DIR)/handoff.sum:   | $(RUN_DIR)/final.def
+
+# --------------------------------------------------------------------------
+# Technology set-up
+# --------------------------------------------------------------------------
+
+.PHONY: platform
+platform: $(PLATFORM_DIR)/config.mk
+
+$(PLATFORM_DIR)/config.mk: $(PLATFORM_HOME)/platform.sum
+	tclsh flow/platform/make_platform.tcl $(KIT_DIR) $(PLATFORM_DIR)
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+
+.PHONY: synth
+synth: $(RUN_DIR)/synth.v
+
+$(RUN_DIR)/synth.v: $(STAMP_DIR)/synth.sum
+	@mkdir -p $(@D)
+	$(call synthesize,$(RUN_DIR))
+	@grep -h "FLOW-040" $(RUN_DIR)/synth.log
+
+# Cell counts over the range of QUEUE_DEPTH that the plan allows
+QUEUE_DEPTHS := 2 3 4 5 6
+
+.PHONY: queue-depths
+queue-depths: $(foreach depth,$(QUEUE_DEPTHS),$(BUILD_DIR)/queue_depth_$(depth)/synth.v)
+	@printf '%-12s %-8s %-10s %-10s\n' QUEUE_DEPTH cells registers 'area_um2'
+	@for depth in $(QUEUE_DEPTHS); do \
+	    sed -nE "s/.*FLOW-040\] ([0-9]+) cells, ([0-9]+) of them registers, area ([0-9.]+).*/$$depth \1 \2 \3/p" \
+	        $(BUILD_DIR)/queue_depth_$$depth/synth.log | awk '{ printf "%-12s %-8s %-10s %-10s\n", $$1, $$2, $$3, $$4 }'; \
+	done
+
+$(BUILD_DIR)/queue_depth_%/synth.v: FORCE | $(PLATFORM_DIR)/config.mk
+	@mkdir -p $(@D)
+	$(call synthesize,$(@D),QUEUE_DEPTH=$*)
+
+# --------------------------------------------------------------------------
+# Layout
+# --------------------------------------------------------------------------
+
+.PHONY: floorplan place cts route final
+floorplan: $(RESULTS)/2_floorplan.odb
+place:     $(RUN_DIR)/place.def
+cts:       $(RESULTS)/4_cts.odb
+route:     $(RESULTS)/5_route.odb
+final:     $(RUN_DIR)/final.def
+
+$(RESULTS)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sum
+	@mkdir -p $(RESULTS)
+	cp $(RUN_DIR)/synth.v $(RESULTS)/1_2_yosys.v
+	cp $(SDC_FUNC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	@STAGE_DB=$(RESULTS)/1_synth.odb STAGE_SCRIPT=flow/scripts/outline.tcl \
+	$(call layout_script,flow/stages/run_on_db.tcl,$(RUN_DIR)/outline.log)
+	grep -E '^export (DIE|CORE)_AREA' $(RUN_DIR)/outline.log > $(RUN_DIR)/outline.mk
+	@grep '^outline:' $(RUN_DIR)/outline.log
+	$(ORFS) OUTLINE_FILE=$(abspath $(RUN_DIR)/outline.mk) do-floorplan
+
+# Through global placement, then the constraints of each mode, the
+# macros, supplies and threshold flavours are checked, and the placed
+# design is written for the early sign-off.
+CHECK_PLACED = PLACED_ODB=$(RESULTS)/3_3_place_gp.odb CHECK_LIBS='$(SLOW_SYNTH_LIBS)' \
+               VT_GROUPS=$(VT_GROUPS_FILE)
+
+$(RUN_DIR)/place.def $(RUN_DIR)/place.v &: $(STAMP_DIR)/place.sum
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	@echo "placement checks: $(RUN_DIR)/check_placed_shift.log, $(RUN_DIR)/check_placed_func.log"
+	@$(CHECK_PLACED) CHECK_SDC=$(SDC_SHIFT) \
+	$(call layout_script,flow/stages/check_placed.tcl,$(RUN_DIR)/check_placed_shift.log)
+	@$(CHECK_PLACED) CHECK_SDC=$(SDC_FUNC) PLACED_DEF=$(RUN_DIR)/place.def PLACED_NETLIST=$(RUN_DIR)/place.v \
+	$(call layout_script,flow/stages/check_placed.tcl,$(RUN_DIR)/check_placed_func.log)
+	@grep -h "^threshold\|^check_placed" $(RUN_DIR)/check_placed_func.log $(RUN_DIR)/check_placed_shift.log
+
+$(RESULTS)/4_cts.odb: $(STAMP_DIR)/cts.sum
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts
+
+$(RESULTS)/5_route.odb: $(STAMP_DIR)/route.sum
+	$(ORFS) do-route
+
+$(RUN_DIR)/final.def $(RUN_DIR)/final.gds $(RUN_DIR)/final.v &: $(STAMP_DIR)/final.sum
+	$(ORFS) do-finish do-gds
+	cp $(RESULTS)/6_final.def $(RUN_DIR)/final.def
+	cp $(RESULTS)/6_final.gds $(RUN_DIR)/final.gds
+	cp $(RESULTS)/6_final.v   $(RUN_DIR)/final.v
+
+# --------------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------------
+
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef _slow.lib _fast.lib .v .spef) \
+                $(addprefix $(HANDOFF_DIR)/,$(notdir $(SDC_FILES)))
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF_VIEWS) &: $(STAMP_DIR)/handoff.sum
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	@FINAL_ODB=$(RESULTS)/6_final.odb FINAL_SPEF=$(RESULTS)/6_final.spef VIEW_SDC=$(SDC_FUNC) \
+	VIEW_DIR=$(HANDOFF_DIR) VIEW_CORNER=slow VIEW_LIBS='$(SLOW_SYNTH_LIBS)' \
+	$(call layout_script,flow/stages/write_views.tcl,$(HANDOFF_DIR)/views_slow.log)
+	@FINAL_ODB=$(RESULTS)/6_final.odb FINAL_SPEF=$(RESULTS)/6_final.spef VIEW_SDC=$(SDC_FUNC) \
+	VIEW_DIR=$(HANDOFF_DIR) VIEW_CORNER=fast VIEW_LIBS='$(FAST_SYNTH_LIBS)' \
+	$(call layout_script,flow/stages/write_views.tcl,$(HANDOFF_DIR)/views_fast.log)
+	cp $(RUN_DIR)/final.gds       $(HANDOFF_DIR)/$(DESIGN).gds
+	cp $(RUN_DIR)/final.v         $(HANDOFF_DIR)/$(DESIGN).v
+	cp $(RESULTS)/6_final.spef    $(HANDOFF_DIR)/$(DESIGN).spef
+	cp $(SDC_FILES)               $(HANDOFF_DIR)/
+
+# --------------------------------------------------------------------------
+# Checks of the placed design
+# --------------------------------------------------------------------------
+
+.PHONY: equivalence check-floorplan
+equivalence: $(RUN_DIR)/place.v
+	@echo "equivalence: $(RUN_DIR)/place.v against the RTL, in $(RUN_DIR)/equivalence"
+	@$(call prove_equivalence,$(RUN_DIR)/place.v,$(RUN_DIR)/stages,$(RUN_DIR)/equivalence)
+
+# Floorplan and scan targets, held by the floorplan check script
+check-floorplan: $(RUN_DIR)/place.def
+	@echo "floorplan check: $(RUN_DIR)/check_floorplan.log"
+	@CHECK_LAYOUT=$(RESULTS)/3_3_place_gp.odb \
+	$(call layout_script,scripts/check_floorplan.tcl,$(RUN_DIR)/check_floorplan.log)
+	@grep -h "^FAIL\|passed" $(RUN_DIR)/check_floorplan.log
+
+# --------------------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------------------
+
+.PHONY: early signoff
+early: $(RUN_DIR)/place.def
+	$(SIGNOFF_RUN) --early $(RUN_DIR)/place.def
+
+signoff: $(RUN_DIR)/final.def
+	$(SIGNOFF_RUN)
+
+# --------------------------------------------------------------------------
+# Continuous integration
+# --------------------------------------------------------------------------
+
+.PHONY: ci
+ci:
+	$(SIGNOFF_RUN) --only $(CI_CHECKS)
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory equivalence
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory check-floorplan
+
+.PHONY: clean
+clean:
+	rm -rf $(RUN_DIR)
