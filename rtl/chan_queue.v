@@ -17,7 +17,7 @@ module chan_queue #(
     input  wire         q_wr_two,
     input  wire [127:0] q_wr_data0,
     input  wire [127:0] q_wr_data1,
-    output reg  [2:0]   q_room,
+    output wire [2:0]   q_room,
     output wire         q_ready,
 
     output wire         sub_valid,
@@ -139,18 +139,16 @@ module chan_queue #(
         end
     end
 
-    // Free entries after this cycle's writes
+    // Free entries before this cycle's write
+    // The room is formed straight from the synchronized read pointer, with
+    // no register after it. A register there made the round trip of an
+    // entry one cycle longer, and a channel four deep then fell behind its
+    // port in a burst. The front end counts the pairs in its lanes itself.
     wire [POINTER_BITS-1:0] read_position_core = from_gray(read_gray_core);
-    wire [POINTER_BITS:0]   used_raw           = {1'b0, write_position_next} - {1'b0, read_position_core};
+    wire [POINTER_BITS:0]   used_raw           = {1'b0, write_position} - {1'b0, read_position_core};
     wire [POINTER_BITS:0]   used_count         = used_raw[POINTER_BITS] ? used_raw + LAP_COUNT : used_raw;
 
-    always @(posedge core_clk) begin
-        if (!fifo_rst_core_n) begin
-            q_room <= QUEUE_DEPTH[2:0];
-        end else begin
-            q_room <= QUEUE_DEPTH[2:0] - used_count[2:0];
-        end
-    end
+    assign q_room = QUEUE_DEPTH[2:0] - used_count[2:0];
 
     always @(posedge core_clk) begin
         if (fifo_rst_core_n) begin

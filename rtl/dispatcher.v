@@ -200,7 +200,12 @@ module dispatcher (
             reg [8*2-1:0]           bank_row;
             reg [8*ENTRY_WIDTH-1:0] bank_data;
             integer                 j;
+            integer                 b;
 
+            // Each bank compares the place with its own number, so that no
+            // part select is written at a computed position. Such a write
+            // becomes a negative shift in the flattened netlist, which one
+            // of the simulators reads as out of range.
             always @* begin
                 pushes     = 3'd0;
                 bank_write = 8'd0;
@@ -211,10 +216,12 @@ module dispatcher (
                     if (place >= LIST_DEPTH) begin
                         place = place - LIST_DEPTH;
                     end
-                    if (source_valid[j]) begin
-                        bank_write[place[2:0]]                           = 1'b1;
-                        bank_row[place[2:0]*2 +: 2]                      = place[4:3];
-                        bank_data[place[2:0]*ENTRY_WIDTH +: ENTRY_WIDTH] = source_data[j*ENTRY_WIDTH +: ENTRY_WIDTH];
+                    for (b = 0; b < 8; b = b + 1) begin
+                        if (source_valid[j] & (place[2:0] == b[2:0])) begin
+                            bank_write[b]                           = 1'b1;
+                            bank_row[b*2 +: 2]                      = place[4:3];
+                            bank_data[b*ENTRY_WIDTH +: ENTRY_WIDTH] = source_data[j*ENTRY_WIDTH +: ENTRY_WIDTH];
+                        end
                     end
                     pushes = pushes + {2'd0, source_valid[j]};
                 end
@@ -384,7 +391,7 @@ module dispatcher (
             reg  [6:0]   next_id;
             reg          next_valid;
             wire [127:0] next_bit     = 128'd1 << next_id;
-            wire [127:0] returned_bit = {127'd0, id_free_valid[h]} << id_free_id[h*7 +: 7];
+            wire [127:0] returned_bit = id_free_valid[h] ? (128'd1 << id_free_id[h*7 +: 7]) : 128'd0;
             wire [127:0] remaining    = free_map & ~next_bit;
             wire [7:0]   lowest       = lowest_set(free_map);
             wire [7:0]   after        = lowest_set(remaining);

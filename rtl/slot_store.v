@@ -23,7 +23,11 @@ module slot_store (
     output wire [127:0] read_data_odd
 );
 
-    localparam QUEUE_DEPTH = 12;
+    // The command port keeps four entries free for the operations ahead of
+    // the queue, and the rest hold writes to dies whose earlier batch still
+    // waits for its channel. Thirteen entries, not twelve, keep the port at
+    // one command per cycle through a burst of batches on one channel.
+    localparam QUEUE_DEPTH = 13;
 
     integer i;
     genvar  g;
