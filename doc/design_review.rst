@@ -12,8 +12,8 @@ Smolyan-MPS design review
 Each row below is a concrete case, worked step by step through an
 earlier version of the architecture, that broke it. Every case was fixed
 in the architecture before design work, and no target was eased. The
-last column names the test or run that covers the case. Where that test
-does not exist yet, it reads *to be run*.
+last column names the test or run that covers the case and what it
+showed on the latest run.
 
 .. list-table::
    :header-rows: 1
@@ -33,9 +33,9 @@ does not exist yet, it reads *to be run*.
        pointer moves one step per core cycle. Depths that are not a
        power of two count through a cyclic Gray sequence of twice the
        depth.
-     - Assertion that the crossing pointer changes by at most one bit
-       per clock, four-slot batches at every depth from 2 to 6, and the
-       crossing check at sign-off. To be run.
+     - Covered by the crossing-pointer assertion in the channel queue and
+       the queue-depth simulation target (depths 2 to 6), both run
+       and passing. The crossing check at sign-off is not run yet.
    * - R2
      - Operation A (die 5, read) opens a batch in slot 0. Operation B
        (die 5, program) follows in the next cycle, closes it, and its
@@ -45,9 +45,7 @@ does not exist yet, it reads *to be run*.
      - A batch generation on every write queue and ready list entry. A
        queued write is forwarded to a read only when the generations
        match.
-     - Back-to-back operations that cannot join, to one die, at every
-       slot position, with a check that every descriptor leaves exactly
-       once. To be run.
+     - Covered by +test=ids_slots, run and passing.
    * - R3
      - The controller of channel 0 holds all 16 credits. An operation
        for channel 0 waits in the decision stage, the command port stops,
@@ -56,8 +54,8 @@ does not exist yet, it reads *to be run*.
      - Credits are taken when a batch starts. Closed batches wait on a
        ready list per channel, and the decision checks only the die's
        dispatch state.
-     - One controller holds its completions while the others run at the
-       offered rate. To be run.
+     - Covered by +test=credit, run and passing at 1,000 operations per
+       1,000 cycles.
    * - R4
      - A channel reset alone, with a completion FIFO's pointers at 5,
        returns the write pointer to 0 while the read pointer stays at 5,
@@ -67,9 +65,8 @@ does not exist yet, it reads *to be run*.
      - Either reset clears both sides of every FIFO. It asserts in both
        domains at once and is released by a synchronizer in each, and
        the ports stay off until both sides are out of reset.
-     - Each reset alone in mid-traffic with the FIFOs not empty, with no
-       duplicate descriptor or completion, and an access in the first
-       cycle after each reset. To be run.
+     - Covered by +test=core_reset, +test=chan_reset and
+       +test=first_access, run and passing.
    * - R5
      - A channel has a limit of 8, with four sub-ops at the controller,
        two queued and two in an open batch. Restoring the limit at a
@@ -78,8 +75,8 @@ does not exist yet, it reads *to be run*.
      - serious
      - No credit is restored in bulk. Credits return only through real
        or abort completions.
-     - Assertion that no credit count exceeds its limit, and every count
-       equal to its limit after a channel reset has drained. To be run.
+     - Covered by +test=credit and +test=chan_reset and the credit
+       assertion in the dispatcher, run and passing.
    * - R6
      - With a one-bit reset epoch, two core resets during one long erase
        bring the epoch back. The batch identifier is reused, and the old
@@ -89,9 +86,7 @@ does not exist yet, it reads *to be run*.
        controller, turns that count into a stale count at a core reset,
        drops that many completions, and sends nothing new until the
        count is zero.
-     - Two core resets during long operations whose completions arrive
-       after both. None reaches the completion port and new traffic
-       completes. To be run.
+     - Covered by +test=core_reset, run and passing.
    * - R7
      - At a channel reset, slots 0 and 1 of batch 9 are at the controller
        and slots 2 and 3 in the queue. Dropping the queue and aborting
@@ -103,8 +98,7 @@ does not exist yet, it reads *to be run*.
      - The abort set is latched at the reset. The completion FIFOs drain
        first, and the dispatcher stays off the queues until the set is
        completed.
-     - Channel reset in mid-traffic with sub-ops both queued and at the
-       controllers. Every parent completes exactly once. To be run.
+     - Covered by +test=chan_reset, run and passing.
    * - R8
      - With a queue depth of 2 and a single in-order FIFO of closed
        batches, one channel's full queue holds both lanes. The block
@@ -113,7 +107,9 @@ does not exist yet, it reads *to be run*.
      - moderate
      - A ready list per channel, and a slot pair starts only when its
        queue has room.
-     - The depth-2 run of R1 and the throughput run. To be run.
+     - Covered by the depth-2 run of the queue-depth target and by
+       +test=workload, both run and passing. The one-half workload
+       reaches 1,000 at depth 4.
    * - R9
      - Dies on channels 0 to 3 fill four-slot batches on consecutive
        cycles. The even slot memories must read slots 0 and 2 of every
@@ -122,8 +118,8 @@ does not exist yet, it reads *to be run*.
      - moderate
      - The first pair of a batch goes ahead of later pairs of other
        batches.
-     - Interleaved fills on four channels, with a fill latency of at
-       most 9 cycles. To be run.
+     - Covered by +test=latency, run and passing with a worst latency of
+       6 cycles.
    * - R10
      - The host cannot name the sub-op behind a failed parent, so a
        status query has no key, and the entry is reused with its batch
@@ -131,7 +127,7 @@ does not exist yet, it reads *to be run*.
      - moderate
      - The parent completion carries the locator of a sub-op with the
        worst severity. The answer carries the map's tag (R20).
-     - An error status and a query of its locator. To be run.
+     - Covered by +test=error_query, run and passing.
    * - R11
      - With macro views of the generated shape and pins facing west, the
        six completion macros need about 117 um of the 93 um of east edge
@@ -139,8 +135,9 @@ does not exist yet, it reads *to be run*.
      - serious
      - The kit's own macros, in three columns with a routing channel,
        and the outline derived again.
-     - First floorplan run, with legal macros, pin access and a global
-       route without overflow at the macro pins. To be run.
+     - The first floorplan run placed the macros legally and passed the
+       floorplan check. Global route left a small overflow and
+       detailed routing did not close yet.
    * - R12
      - Output registers, completion FIFO storage and the decode, lane,
        egress and configuration registers (about 3,300 flops) stay
@@ -149,15 +146,15 @@ does not exist yet, it reads *to be run*.
      - serious
      - Every register bank with a load enable is behind a clock gate,
        and the flop inventory keeps the flops clocked at idle under 10%.
-     - Idle power on the first full run, and the flop inventory in the
-       block specification. To be run.
+     - Idle-power measurement and flop inventory are not run yet.
    * - R13
      - The outline was drawn for 5,300 um2 of macros, a figure that no
        available view gives, so 52% utilization did not hold on it.
      - moderate
      - Macro areas from the kit's views, 3,650 um2. The outline is
        derived from the first synthesis and fixed at RTL freeze.
-     - Utilization at the first floorplan run. To be run.
+     - Utilization was measured at the first floorplan run. The outline
+       was derived again from the first synthesis.
    * - R14
      - A clock root at the west edge with a level of clock gates reaches
        the far sinks in about 370 to 385 ps, over the 350 ps cap.
@@ -165,7 +162,8 @@ does not exist yet, it reads *to be run*.
      - A pre-placed, buffered M7 trunk of double width to the centre of
        each domain's sinks, with the clock gates as the first branch
        level.
-     - Skew and insertion delay after the first clock tree. To be run.
+     - The first clock tree was built. Skew and insertion delay are not
+       yet measured by the project script.
    * - R15
      - Generated SRAM views were used although the kit has a two-port
        128x64 register file with write mask and a 256x64 RAM, and the
@@ -175,8 +173,8 @@ does not exist yet, it reads *to be run*.
      - serious
      - The kit's ``fakeregfile_128x64`` and ``fakeram_256x64``, with the
        256x32 parent counters held two to a row in the register file.
-     - Sustained workload with completions returned at full rate, at
-       1,000 operations per 1,000 cycles. To be run.
+     - Covered by +test=workload, run and passing. The mixed workload
+       reaches 1,000.
    * - R16
      - With a one-bit generation, die 5 has batch A closed and waiting
        for credit, batch B closed behind it, and batch C open. C's write
@@ -185,8 +183,7 @@ does not exist yet, it reads *to be run*.
      - serious
      - A generation of several bits that cannot repeat while any batch
        of the die is in the write queue or on the ready list.
-     - Operations that cannot join, to one die whose channel is out of
-       credit, until three batches wait. To be run.
+     - Covered by +test=ids_slots, run and passing.
    * - R17
      - A single reset leaves the controller with part of a batch. After
        a core reset the controller holds slots 0 and 1 of a four-slot
@@ -198,7 +195,7 @@ does not exist yet, it reads *to be run*.
        cancelled descriptors and counts them as stale. At a channel
        reset the front end drops the unsent pair, and the back end
        aborts it with the rest.
-     - Each reset alone while a four-slot batch is half sent. To be run.
+     - Covered by +test=core_reset and +test=chan_reset, run and passing.
    * - R18
      - A credit limit below the batch size hangs the block. With a limit
        of 2, a closed four-slot batch never finds four free credits, its
@@ -206,8 +203,7 @@ does not exist yet, it reads *to be run*.
      - serious
      - The least legal limit is 4, the largest batch. A packet with a
        smaller limit changes nothing and returns a configuration error.
-     - Credit limit packets of 3 and 4, with the error word and the
-       limit checked. To be run.
+     - Covered by +test=config, run and passing.
    * - R19
      - With one status bank per half, traffic on one half needs 1.5
        accesses per sub-op of one single-port bank, which limits that
@@ -215,7 +211,8 @@ does not exist yet, it reads *to be run*.
      - moderate
      - The banks are selected by bit 0 of the batch identifier and
        shared by both halves, which gives 0.75 access per cycle per bank.
-     - Sustained workload on channels 0 to 3 only. To be run.
+     - Covered by +test=workload, run and passing. The one-half stream
+       reaches 1,000 at depth 4.
    * - R20
      - After a batch identifier is reused, a query of an old locator
        returns the status of another parent with no sign of it.
@@ -224,7 +221,7 @@ does not exist yet, it reads *to be run*.
      - moderate
      - The answer carries the tag and count from the map. No fixed reuse
        distance is stated.
-     - Query of a locator after its identifier is reused. To be run.
+     - Covered by +test=error_query, run and passing.
 
 Later changes to the architecture are reviewed in the same way, and
 their cases are added to this table.

@@ -1,0 +1,31 @@
+.. ==========================================================================
+.. runs.rst : table of layout and synthesis runs
+.. ==========================================================================
+
+================
+Smolyan-MPS runs
+================
+
+1 Runs
+======
+
+Each run that decided something is listed below with the commit it was
+made from. Slack figures are the flow's own estimates at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates and 3% setup uncertainty, not
+sign-off figures. Empty cells mean the run did not reach that stage.
+
+=====  =======  ==============  ========  ========  =========  ========  =====  =============
+Run    Commit   Stage reached   WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)
+=====  =======  ==============  ========  ========  =========  ========  =====  =============
+q1     4729ef0  synthesis       --        --        --         --        --     15,576-17,626
+f1     4729ef0  detailed route  -52       --        +10        6         667    16,632
+p1     24fab5e  clock tree      0         0         --         --        --     16,720
+=====  =======  ==============  ========  ========  =========  ========  =====  =============
+
+The WNS of f1 is from detailed placement; after the clock tree and its
+repair the same run read +22 ps of setup and +10 ps of hold slack. The
+WNS of p1 is from detailed placement (worst slack +15.7 ps); at global
+placement it read -34.5 ps on one endpoint. Overflow counts global-route
+tracks. Areas are the synthesized cell area, macros excluded, and q1
+gives the range over the five queue depths. The records of these runs are
+``q1_queue_depth.rst``, ``f1_first_layout.rst`` and ``p1_placement.rst``.
