@@ -53,3 +53,11 @@ layout_script = $(LAYPNR) -no_splash -exit $(1) > $(2) 2>&1 || { tail -30 $(2); 
 prove_equivalence = RTL_FILES='$(RTL_FILES)' \
 	EQUIV_LIBS='$(SLOW_SYNTH_LIBS)' EQUIV_THREADS='$(NUM_CORES)' \
 	tools/equivalence.sh $(1) $(2) $(3)
+
+# --------------------------------------------------------------------------
+# Simulation
+# --------------------------------------------------------------------------
+
+# Four-state run, with every register and memory word unknown at the start
+# $(call simulate,TOP,FILES,CELL_LIBRARIES,LOG)
+simulate = $(POPPY) sim $(addprefix -v ,$(3)) $(2) --top $(1) --seed 1 > $(4) 2>&1 || { tail -30 $(4); exit 1; }
