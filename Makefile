@@ -266,8 +266,14 @@ check-floorplan: $(RUN_DIR)/place.def
 early: $(RUN_DIR)/place.def
 	$(SIGNOFF_RUN) --early $(RUN_DIR)/place.def
 
+# The own checks run even when the sign-off run fails, and either miss
+# fails the target. The sign-off command stays on a line without a
+# recursive make, which make -n would otherwise run.
 signoff: $(RUN_DIR)/final.def
-	$(SIGNOFF_RUN)
+	@rm -f $(RUN_DIR)/signoff_misses
+	$(SIGNOFF_RUN) || echo "sign-off run" >> $(RUN_DIR)/signoff_misses
+	$(MAKE) --no-print-directory own-checks || echo "own checks" >> $(RUN_DIR)/signoff_misses
+	@if [ -s $(RUN_DIR)/signoff_misses ]; then echo "missed: $$(paste -sd, $(RUN_DIR)/signoff_misses)"; exit 1; fi
 
 # --------------------------------------------------------------------------
 # Continuous integration
@@ -284,3 +290,64 @@ ci:
 .PHONY: clean
 clean:
 	rm -rf $(RUN_DIR)
+
+# --------------------------------------------------------------------------
+# Own checks of targets that the sign-off command does not measure
+# --------------------------------------------------------------------------
+
+OWN_CHECK_DIR    := $(RUN_DIR)/own_checks
+OWN_CHECKS       := check-vt check-util check-clock check-reset-x
+
+VT_LAYOUT        ?= $(RESULTS)/6_final.odb
+FLOORPLAN_LAYOUT ?= $(RESULTS)/2_floorplan.odb
+PLACED_LAYOUT    ?= $(RESULTS)/3_5_place_dp.odb
+CLOCK_LAYOUT     ?= $(RESULTS)/4_cts.odb
+START_WINDOW     := 50 54
+
+RESET_X_TOP      := reset_x_tb
+RESET_X_FILES    := $(RTL_FILES) $(sort $(wildcard rtl/macros/*.v)) tests/cases/reset_x_tb.sv
+RESET_X_CELLS    := $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# The last line of every log counts the checks; anything else is a miss.
+own_verdict = grep -hE '^(PASS|FAIL|ERROR|utilization|[0-9]+ (passed|control))' $(1) || true; \
+              tail -1 $(1) | grep -qE '^[0-9]+ passed, 0 failed$$' || { echo "$(1): no clean verdict"; exit 1; }
+
+.PHONY: own-checks $(OWN_CHECKS)
+own-checks:
+	@status=0; \
+	 for check in $(OWN_CHECKS); do \
+	     $(MAKE) --no-print-directory $$check || status=1; \
+	 done; \
+	 exit $$status
+
+check-vt:
+	@mkdir -p $(OWN_CHECK_DIR)
+	@echo "threshold flavours of $(VT_LAYOUT): $(OWN_CHECK_DIR)/check_vt.log"
+	@CHECK_LAYOUT=$(VT_LAYOUT) VT_GROUPS=$(VT_GROUPS_FILE) \
+	$(call layout_script,scripts/check_vt.tcl,$(OWN_CHECK_DIR)/check_vt.log)
+	@$(call own_verdict,$(OWN_CHECK_DIR)/check_vt.log)
+
+check-util:
+	@mkdir -p $(OWN_CHECK_DIR)
+	@echo "utilization of $(PLACED_LAYOUT): $(OWN_CHECK_DIR)/check_util_placed.log"
+	@CHECK_LAYOUT=$(PLACED_LAYOUT) \
+	$(call layout_script,scripts/check_utilization.tcl,$(OWN_CHECK_DIR)/check_util_placed.log)
+	@$(call own_verdict,$(OWN_CHECK_DIR)/check_util_placed.log)
+	@echo "starting utilization of $(FLOORPLAN_LAYOUT): $(OWN_CHECK_DIR)/check_util_floorplan.log"
+	@CHECK_LAYOUT=$(FLOORPLAN_LAYOUT) UTIL_WINDOW='$(START_WINDOW)' \
+	$(call layout_script,scripts/check_utilization.tcl,$(OWN_CHECK_DIR)/check_util_floorplan.log)
+	@$(call own_verdict,$(OWN_CHECK_DIR)/check_util_floorplan.log)
+
+check-clock:
+	@mkdir -p $(OWN_CHECK_DIR)
+	@echo "clock skew and insertion delay of $(CLOCK_LAYOUT): $(OWN_CHECK_DIR)/check_clock.log"
+	@CHECK_LAYOUT=$(CLOCK_LAYOUT) CHECK_LIBS='$(SLOW_SYNTH_LIBS)' CHECK_SDC=$(SDC_FUNC) \
+	CHECK_RC=$(PLATFORM_DIR)/setRC.tcl \
+	$(call layout_script,scripts/check_clock.tcl,$(OWN_CHECK_DIR)/check_clock.log)
+	@$(call own_verdict,$(OWN_CHECK_DIR)/check_clock.log)
+
+check-reset-x:
+	@mkdir -p $(OWN_CHECK_DIR)
+	@echo "four-state reset simulation: $(OWN_CHECK_DIR)/check_reset_x.log"
+	@$(call simulate,$(RESET_X_TOP),$(RESET_X_FILES),$(RESET_X_CELLS),$(OWN_CHECK_DIR)/check_reset_x.log)
+	@$(call own_verdict,$(OWN_CHECK_DIR)/check_reset_x.log)
