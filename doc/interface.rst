@@ -174,7 +174,8 @@ Bits         Width  Field
 [124:122]    3      type 1: counter select (table below)
 ===========  =====  ===============================================
 
-The block counters are listed below. Each is 16 bits and saturates.
+The block counters are listed below. Each saturates at its largest
+value, 16'hFFFF for counters 0, 1 and 3 and 255 for counter 2.
 
 ======  =============================================  ============
 Select  Counter                                        On read

@@ -47,6 +47,14 @@ through every position during a run. Both resets are asserted together
 at power-on for 16 core cycles. A reset in mid-traffic is asserted
 0.2 ns after a channel clock edge and released between clock edges.
 
+The block may start in any state, as it does in gate-level simulation
+from a random start. Its reset synchronizers clear at their first edge
+with the reset low, and the flops behind them at the second. The
+testbench therefore judges no port of a clock domain, and takes no
+transfer on it, until the third edge of that clock after time 0 at
+which its resets have been low. Until then the controller models do
+not run and the command driver only holds its first command.
+
 1.2 Channel controller model
 ----------------------------
 
@@ -134,7 +142,8 @@ numbers refer to the interface specification.
      - At every clock edge at which a reset is low, and until 256 core
        cycles after a core reset is released, ``cmd_ready``,
        ``cpl_valid``, ``chN_sub_valid`` and ``chN_done_ready`` are low.
-       At power-on the check starts at the third edge.
+       For every reset after power-on the check starts at the first
+       edge at which the reset is sampled low.
      - 6.8, 6.9, 6.10
    * - Watchdogs
      - A run fails after 30,000 core cycles, after 6,000 core cycles
@@ -175,6 +184,11 @@ specification does not give as numbers.
    * - Transfer at the first edge of a reset
      - It fails the port check. The model still counts it, so that the
        runs after it stay meaningful.
+   * - Entries of a slot beyond a batch's size
+     - Once a batch holds an identifier, the map and status entries of
+       its slots beyond its size may read any value. The interface
+       specification gives no sub-op for them, and a status word holds
+       a slot pair that the first completion of the pair writes whole.
 
 4 Runs
 ======
@@ -201,9 +215,10 @@ the cases of the Smolyan-MPS design review that each run covers.
      - Batches closed by count, one at a time: four planes, plane counts
        1, 2 and 3, a chain of four, opcode 6, and four batches on four
        channels filled on consecutive cycles, in each half and across
-       halves, with plane batches and chains. Each first descriptor is
-       timed at its port, and block counter 2 is read through a status
-       query. The counter must read 1 to 9.
+       halves, with plane batches and chains. Then 40 four-plane
+       batches, five on each channel, spread over about 1,500 cycles.
+       Each first descriptor is timed at its port, and block counter 2
+       is read through a status query. The counter must read 1 to 9.
      - R9
    * - ``+test=batching``
      - Directed cases of every append and close rule: plane order,
@@ -237,13 +252,17 @@ the cases of the Smolyan-MPS design review that each run covers.
        reach the completion port, and no new sub-op may leave while a
        stale completion is outstanding. Then three batches accepted in
        part (2 of 4, 1 of 3, 3 of 4) at a core reset, which must be
-       finished by exactly 5 cancelled descriptors.
+       finished by exactly 5 cancelled descriptors. Then plane counts of
+       1 to 3 on all 64 dies and windows of 0, a core reset, and a
+       four-plane batch on every die, which must leave as four slots
+       (reset values of section 3.3).
      - R4, R6, R17
    * - ``+test=chan_reset``
      - A channel reset in mid-traffic with sub-ops queued, at the
        controllers and in the completion FIFOs. A four-slot batch behind
-       0 to 3 queued sub-ops with the controller stopped, and a
-       four-slot batch half sent, each at a channel reset. A channel
+       0 to 3 queued sub-ops with the controller stopped, on channels 3
+       and 0, and a four-slot batch half sent, each at a channel reset.
+       A second pair left unsent must be aborted and never sent later. A channel
        reset with the completion port stopped. Every parent completes
        once, and afterwards every channel admits exactly its credit
        limit.
@@ -321,3 +340,7 @@ The testbench leaves out the cases below.
 * The ECC and retry counts of an aborted sub-op in a query answer, which
   are not specified.
 * Scan shift, which has its own simulation.
+* Batch identifiers 64 to 127. A half has at most 64 credits, so at
+  most 64 of its batches hold an identifier at once, and the block
+  gives out the lowest free identifier, so the higher ones are never
+  used.

@@ -635,6 +635,8 @@ package mps_model_pkg;
             answer_masks.push_back(mask);
         endfunction
 
+        // A slot beyond the batch's size has no sub-op, and the interface
+        // does not say what its map and status entries then read.
         function void write_map(mps_batch batch);
             for (int slot = 0; slot < 4; slot++) begin
                 int locator;
@@ -645,6 +647,7 @@ package mps_model_pkg;
                 end else begin
                     map_tag.delete(locator);
                     map_count.delete(locator);
+                    forget_status(locator);
                 end
             end
         endfunction

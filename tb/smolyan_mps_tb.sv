@@ -121,6 +121,11 @@ module smolyan_mps_tb;
     localparam int PROGRESS_CYCLES   = 6000;
     localparam int TAGS              = 512;
 
+    // From a random start the reset synchronizers clear at their first edge
+    // and the flops behind them at the second, so the ports are not judged
+    // before the third edge of each clock after time 0.
+    localparam int ACT_EDGES         = 2;
+
     localparam int STREAM_NONE  = 0;
     localparam int STREAM_MIXED = 1;
     localparam int STREAM_HALF  = 2;
@@ -164,6 +169,7 @@ module smolyan_mps_tb;
     int stream_long_delay;
 
     // Core side
+    bit      core_judged = 1'b0;
     longint  core_cycle;
     longint  last_progress;
     int      core_low_edges;
@@ -182,6 +188,7 @@ module smolyan_mps_tb;
     int      first_accesses;
 
     // Channel side
+    bit      chan_judged = 1'b0;
     int      chan_low_edges;
     int      core_low_edges_chan;
     int      chan_handshakes;
@@ -231,10 +238,16 @@ module smolyan_mps_tb;
         bit core_off;
         report_time = $realtime;
 
-        // Ports off in reset and in the clear sweep
+        // Judging starts once the power-on reset has acted
         core_low_edges = core_rst_n ? 0 : core_low_edges + 1;
-        core_off = (core_low_edges >= (power_on ? 3 : 1)) ||
-                   (core_rst_n && !power_on && $realtime < core_release_ns + SWEEP_CYCLES * core_period);
+        if (!core_judged && core_low_edges > ACT_EDGES) begin
+            core_judged = 1'b1;
+        end
+
+        // Ports off in reset and in the clear sweep
+        core_off = core_judged &&
+                   ((core_low_edges >= 1) ||
+                    (core_rst_n && !power_on && $realtime < core_release_ns + SWEEP_CYCLES * core_period));
         if (core_off && (cmd_ready !== 1'b0 || cpl_valid !== 1'b0)) begin
             fail($sformatf("cmd_ready %b, cpl_valid %b at core edge %0d of the core reset, %0.3f ns after its release",
                            cmd_ready, cpl_valid, core_low_edges, core_rst_n ? $realtime - core_release_ns : 0.0));
@@ -259,7 +272,7 @@ module smolyan_mps_tb;
         end
 
         // Command handshake
-        if (cmd_valid && cmd_ready === 1'b1) begin
+        if (core_judged && cmd_valid && cmd_ready === 1'b1) begin
             board.on_command(cmd_data, core_cycle, $realtime);
             void'(command_queue.pop_front());
             commands_accepted++;
@@ -274,12 +287,12 @@ module smolyan_mps_tb;
                 fail("cpl_data changed while cpl_valid was high");
             end
         end
-        if (cpl_valid === 1'b1 && cpl_ready) begin
+        if (core_judged && cpl_valid === 1'b1 && cpl_ready) begin
             board.on_cpl(cpl_data);
             cpl_words++;
             last_progress = core_cycle;
         end
-        cpl_last_valid = cpl_valid === 1'b1;
+        cpl_last_valid = core_judged && cpl_valid === 1'b1;
         cpl_last_ready = cpl_ready;
         cpl_last_data  = cpl_data;
 
@@ -342,41 +355,51 @@ module smolyan_mps_tb;
         logic [7:0][39:0]  next_data;
         report_time = $realtime;
 
+        // Judging starts once both resets have acted on this side
         chan_low_edges      = chan_rst_n ? 0 : chan_low_edges + 1;
         core_low_edges_chan = core_rst_n ? 0 : core_low_edges_chan + 1;
-        ports_off = (chan_low_edges >= (power_on ? 3 : 1)) ||
-                    (core_low_edges_chan >= (power_on ? 3 : 1)) ||
+        if (!chan_judged && chan_low_edges > ACT_EDGES && core_low_edges_chan > ACT_EDGES) begin
+            chan_judged = 1'b1;
+        end
+        next_ready = 8'hFF;
+        next_valid = 8'h00;
+        next_data  = '0;
+
+        ports_off = (chan_low_edges >= 1) || (core_low_edges_chan >= 1) ||
                     (core_rst_n && !power_on && $realtime < core_release_ns + SWEEP_CYCLES * core_period);
         in_reset  = !chan_rst_n || !core_rst_n;
 
-        for (int n = 0; n < 8; n++) begin
-            done_event_t completion;
+        // Controllers, from the first judged edge
+        if (chan_judged) begin
+            for (int n = 0; n < 8; n++) begin
+                done_event_t completion;
 
-            // A transfer on the first edge of a core reset belongs to the old
-            // state, which the core reset clears at its own edge.
-            if (sub_valid[n] === 1'b1 && sub_ready[n]) begin
-                chan_handshakes++;
-                last_progress = core_cycle;
-                if (core_low_edges_chan == 0) begin
-                    board.on_sub(n, sub_data[n], $realtime);
+                // A transfer on the first edge of a core reset belongs to the old
+                // state, which the core reset clears at its own edge.
+                if (sub_valid[n] === 1'b1 && sub_ready[n]) begin
+                    chan_handshakes++;
+                    last_progress = core_cycle;
+                    if (core_low_edges_chan == 0) begin
+                        board.on_sub(n, sub_data[n], $realtime);
+                    end
                 end
-            end
-            if (!core_rst_n) begin
-                done_ready_fresh[n] = 1'b1;
-            end else if (done_ready_fresh[n] && done_ready[n] === 1'b1) begin
-                done_ready_fresh[n] = 1'b0;
-                if (done_wait_first && done_valid[n]) begin
-                    done_first_accesses++;
+                if (!core_rst_n) begin
+                    done_ready_fresh[n] = 1'b1;
+                end else if (done_ready_fresh[n] && done_ready[n] === 1'b1) begin
+                    done_ready_fresh[n] = 1'b0;
+                    if (done_wait_first && done_valid[n]) begin
+                        done_first_accesses++;
+                    end
                 end
-            end
-            completion = channel[n].edge_step(sub_valid[n], sub_data[n], sub_ready[n], done_ready[n],
-                                              in_reset, ports_off, board.effective_limit[n],
-                                              next_ready[n], next_valid[n], next_data[n]);
-            if (completion.valid) begin
-                chan_handshakes++;
-                last_progress = core_cycle;
-                if (core_low_edges_chan == 0) begin
-                    board.on_done(n, completion);
+                completion = channel[n].edge_step(sub_valid[n], sub_data[n], sub_ready[n], done_ready[n],
+                                                  in_reset, ports_off, board.effective_limit[n],
+                                                  next_ready[n], next_valid[n], next_data[n]);
+                if (completion.valid) begin
+                    chan_handshakes++;
+                    last_progress = core_cycle;
+                    if (core_low_edges_chan == 0) begin
+                        board.on_done(n, completion);
+                    end
                 end
             end
         end
@@ -969,6 +992,13 @@ module smolyan_mps_tb;
         end
         drain(1000, "latency interleaved chains");
 
+        // Batches on every channel, spread over more than 1,000 cycles
+        for (int step = 0; step < 40; step++) begin
+            four_plane_parent(1, step % 8, 4, 700 + step);
+            drain(1000, "latency spread");
+            wait_cycles(random_range(0, 24));
+        end
+
         board.check_latency = 1'b0;
         push_command(counter_query(2), 0);
         drain(1000, "latency read");
@@ -978,7 +1008,7 @@ module smolyan_mps_tb;
         if (worst > FILL_CYCLES || worst < 1) begin
             fail($sformatf("latency: block counter 2 reads %0d, expected 1 to %0d", worst, FILL_CYCLES));
         end
-        if (board.latency_batches < 20) begin
+        if (board.latency_batches < 60) begin
             fail($sformatf("latency: only %0d batches closed by count were timed", board.latency_batches));
         end
     endtask
@@ -1358,6 +1388,22 @@ module smolyan_mps_tb;
                 fail($sformatf("core reset: channel %0d was left inside a batch", n));
             end
         end
+
+        // Reset values: plane counts 1 to 3 and windows of 0 before the
+        // reset, so that a register left unreset splits the batches after it
+        for (int die = 0; die < DIES; die++) begin
+            push_config(1, die, 1 + die % 3);
+        end
+        for (int class_index = 0; class_index < WINDOW_CLASSES; class_index++) begin
+            push_config(0, class_index, 0);
+        end
+        drain(2000, "registers set");
+        core_reset_pulse(10, 1'b0);
+        wait_ready(READY_LATE_CYCLES + 20);
+        for (int die = 0; die < DIES; die++) begin
+            four_plane_parent(die % 3, die / 8, die % 8, 400 + die);
+        end
+        drain(4000, "reset values");
     endtask
 
     // ======================================================================
@@ -1365,6 +1411,9 @@ module smolyan_mps_tb;
     // ======================================================================
 
     task automatic run_chan_reset();
+        int targets[2];
+        targets = '{3, 0};
+
         // Mid-traffic, sub-ops queued and at the controllers
         set_channels(10, 40, 60);
         cpl_ready_percent = 70;
@@ -1380,18 +1429,21 @@ module smolyan_mps_tb;
             fail("channel reset: no parent completed with the abort severity");
         end
 
-        // A four-slot batch behind k queued sub-ops when the reset comes
-        for (int queued = 0; queued < 4; queued++) begin
-            channel[3].accept_budget = 0;
-            for (int i = 0; i < queued; i++) begin
-                single_parent(5, 3, i, 80 + i);
+        // A four-slot batch behind k queued sub-ops when the reset comes, on
+        // two channels, so that each drops a second pair left pending
+        foreach (targets[t]) begin
+            for (int queued = 0; queued < 4; queued++) begin
+                channel[targets[t]].accept_budget = 0;
+                for (int i = 0; i < queued; i++) begin
+                    single_parent(5, targets[t], i, 80 + i);
+                end
+                four_plane_parent(0, targets[t], 7, 90 + queued);
+                wait_commands_taken(200, "partly queued");
+                wait_cycles(40);
+                chan_reset_pulse(4);
+                channel[targets[t]].accept_budget = -1;
+                drain(3000, "partly queued");
             end
-            four_plane_parent(0, 3, 7, 90 + queued);
-            wait_commands_taken(200, "partly queued");
-            wait_cycles(40);
-            chan_reset_pulse(4);
-            channel[3].accept_budget = -1;
-            drain(3000, "partly queued");
         end
 
         // A four-slot batch half sent: slots 0 and 1 at the controller
