@@ -33,7 +33,7 @@ DONT_USE_FILE   := flow/cells/dont_use.txt
 VT_GROUPS_FILE  := flow/cells/vt_groups.txt
 SIGNOFF_CONFIG  := signoff/$(DESIGN).toml
 SIGNOFF_RUN     := $(SIGNOFF) run $(SIGNOFF_CONFIG) -D run=$(RUN)
-CI_CHECKS       := lock,design,bench
+CI_CHECKS       := lock,design,bench,coverage,mutants
 
 # --------------------------------------------------------------------------
 # Flow settings
