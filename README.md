@@ -27,43 +27,44 @@ the flow's own estimates until a sign-off run replaces them.
 | Hold at SS and FF | >= 0 | +10 ps after the clock tree (flow estimate) | f1, 4729ef0 |
 | Throughput | 1,000 page operations per 1,000 core cycles | 1,000 (mixed, one half, one channel out of credit) | bench, 24fab5e |
 | Fill to first queued descriptor | at most 9 core cycles | 6 | bench, 24fab5e |
-| Outline | 1.3:1 at 52% starting utilization | 209.52 x 162.54 um die, 51.7% | p1, 24fab5e |
+| Outline | 1.3:1 at 52% starting utilization | 209.52 x 162.54 um die; 51.7% before scan, 57.5% at the floorplan (own script) | p1, 24fab5e |
 | Cells | about 48,000 (ceiling 96,000) | 84,443 synthesized | p1, 24fab5e |
-| SLVT share | at most 25% of instances | 2.4% placed | p1, 24fab5e |
+| SLVT share | at most 25% of instances | 1.2% after the clock tree (own script) | p1, 24fab5e |
 | Routing layers | signals M1 to M7 | M1 to M7 set; routing not closed | f1, 4729ef0 |
-| Skew and insertion delay | 80 ps and 350 ps per domain | not measured; the flow report shows about 367 ps of insertion before repair | p1, 24fab5e |
+| Skew and insertion delay | 80 ps and 350 ps per domain | skew 30 ps (core) and 19 ps (channel); insertion 424 ps and 373 ps (own script) | p1, 24fab5e |
 | Static IR drop | within 2% per rail | not measured on this design | -- |
 | Idle power | at most 15% of full load | not measured | -- |
 | RC table | median wire-capacitance error within 8% | not measured | -- |
 | Margin table | placement and post-CTS within 30 ps of routed WNS | not measured | -- |
-| Coverage | 90% of lines and branches | 99.9% lines, 98.3% branches | sign-off, 24fab5e |
-| Mutants | 26 of 30, and 14 of 20 in control | 25 of 30, 18 of 20 | sign-off, 24fab5e |
+| Coverage | 90% of lines and branches | 99.9% lines, 98.5% branches | sign-off, 6057ba7 |
+| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 20 of 20 | sign-off, 6057ba7 |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/`), the full RTL with the ten macros, the
-reference model and self-checking testbench (every run passes), the
+reference model and self-checking testbench (every run passes, with
+coverage and mutants above their bars), the
 queue-depth simulations at depths 2 to 6, constraints for the functional
 and shift modes, the technology set-up generated from the installed kit,
 synthesis, the designed floorplan with macro and pin placement, power
 grid, clock trunks and scan chains, placement with timing at the slow
 corner, the equivalence proof of the placed netlist against the RTL, and
-the early sign-off of the placed design.
+the early sign-off of the placed design. The project's own checks of the
+Vt share, skew and the four-state reset simulation pass.
 
 Open, each with its figure in `tb/pending` or `signoff/pending` where the
 sign-off command judges it:
 
-- Mutants: 25 of 30 caught in the all-modules draw, against 26.
 - Detailed routing: 667 router violations on the first full layout
   (run f1), mostly at the macro pins on M4. The final report, GDS,
   hand-off views and the whole sign-off run wait for it.
-- The project's own scripts for skew and insertion delay, the four-state
-  reset simulation, idle power, the Vt share, utilization, and the RC and
-  margin correlation have not been written or run. The scan shift
-  simulation exists (`scripts/scan_shift.py`) and has not yet run in
-  `make signoff`.
-- The cell count is 76% over the planned 48,000 (run q1 explains it), and
-  the clock-tree insertion delay reads over 350 ps before repair.
+- The project's own scripts for idle power and for the RC and margin
+  correlation have not been written. The scan shift simulation exists
+  (`scripts/scan_shift.py`) and has not yet run in `make signoff`.
+- Insertion delay is over 350 ps in both domains and the starting
+  utilization reads 57.5%, because the outline is sized before the scan
+  flops and taps are added. Both are listed in `signoff/pending`.
+- The cell count is 76% over the planned 48,000 (run q1 explains it).
 - RTL freeze is not declared.
 
 ## Building and testing
