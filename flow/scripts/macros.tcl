@@ -4,7 +4,7 @@
 
 # The flow sources this file inside a procedure; the helpers below read
 # these variables as globals.
-global block track_y
+global block track_y m5_origin m5_pitch
 
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
@@ -22,6 +22,15 @@ set track_y  0.048
 set site_x   0.054
 set channel  6.048
 
+# Pin column grid
+# A pin column under an M5 track draws the router's via straight onto
+# the pins, and its M4 landing then meets the macro's supply stripes
+# 0.024 um behind them. Each x origin below keeps the column well clear
+# of the M5 tracks, so that every pin is reached along its own M4 track
+# from outside the macro.
+set m5_grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_pitch
+
 proc macros_of {master pattern count} {
     set found {}
     foreach inst [$::block getInsts] {
@@ -37,6 +46,47 @@ proc macros_of {master pattern count} {
 
 proc snap {value pitch} {
     return [expr {round($value / $pitch) * $pitch}]
+}
+
+# Pin column centre from the west edge of a placed macro
+proc pin_column {master orientation} {
+    set low  [$master getWidth]
+    set high 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set low  [expr {min($low, [$box xMin])}]
+                set high [expr {max($high, [$box xMax])}]
+            }
+        }
+    }
+    set column [expr {($low + $high) / 2}]
+    if {$orientation eq "MY"} {
+        set column [expr {[$master getWidth] - $column}]
+    }
+    return $column
+}
+
+# Largest x origin at or west of x that puts the pin column the given
+# distance past an M5 track, by default midway between two tracks
+proc clear_of_tracks {x master orientation {target ""}} {
+    if {$target eq ""} {
+        set target [expr {$::m5_pitch / 2}]
+    }
+    set centre [expr {[ord::microns_to_dbu $x] + [pin_column $master $orientation]}]
+    set phase  [expr {($centre - $::m5_origin) % $::m5_pitch}]
+    set shift  [expr {($phase - $target + $::m5_pitch) % $::m5_pitch}]
+    return [ord::dbu_to_microns [expr {[ord::microns_to_dbu $x] - $shift}]]
+}
+
+# Distance from the pin column to the nearest M5 track
+proc track_clearance {x master orientation} {
+    set centre [expr {[ord::microns_to_dbu $x] + [pin_column $master $orientation]}]
+    set phase  [expr {($centre - $::m5_origin) % $::m5_pitch}]
+    return [expr {min($phase, $::m5_pitch - $phase)}]
 }
 
 proc place {name x y orientation} {
@@ -60,30 +110,69 @@ set ram_height     [ord::dbu_to_microns [$ram_master getHeight]]
 # East band
 # Three columns meet at the middle line, north half above it. All pins
 # face west, across a routing channel to the next column.
-set status_x  [expr {$core_x1 - $ram_width}]
-set counter_x [snap [expr {$status_x - $channel - $regfile_width}] $site_x]
-set map_x     [snap [expr {$counter_x - $channel - $regfile_width}] $site_x]
+# The status RAMs stay flush with the east core edge. The outline's
+# width step keeps that edge on the M5 pitch, which leaves their pin
+# column a third of a pitch clear of the tracks.
+set status_x [expr {$core_x1 - $ram_width}]
+if {[track_clearance $status_x $ram_master R0] < $m5_pitch / 4} {
+    error "macros.tcl: the status RAM pin column at x $status_x um lies on an M5 track"
+}
+set counter_x [clear_of_tracks [snap [expr {$status_x - $channel - $regfile_width}] $site_x] $regfile_master R0]
+set map_x     [clear_of_tracks [snap [expr {$counter_x - $channel - $regfile_width}] $site_x] $regfile_master R0]
 
-place $north_status                 $status_x  $middle                             R0
-place $south_status                 $status_x  [expr {$middle - $ram_height}]      R0
-place [lindex $counter_macros 0]    $counter_x $middle                             R0
-place [lindex $counter_macros 1]    $counter_x [expr {$middle - $regfile_height}]  R0
-place $north_map                    $map_x     $middle                             R0
-place $south_map                    $map_x     [expr {$middle - $regfile_height}]  R0
+# The RAM's M4 obstruction covers its own pin column and counts as wide
+# metal, which needs 0.072 um to the obstruction of the RAM above and to
+# the wire on that RAM's lowest pin. Two M4 tracks between them give it.
+set ram_gap [expr {2 * $track_y}]
+
+place $north_status                 $status_x  $middle                                    R0
+place $south_status                 $status_x  [expr {$middle - $ram_gap - $ram_height}]  R0
+place [lindex $counter_macros 0]    $counter_x $middle                                    R0
+place [lindex $counter_macros 1]    $counter_x [expr {$middle - $regfile_height}]         R0
+place $north_map                    $map_x     $middle                                    R0
+place $south_map                    $map_x     [expr {$middle - $regfile_height}]         R0
 
 # Centre
-# Two back-to-back pairs, stacked at the middle of the core. The west
-# macro of a pair keeps its pins west, its mirror twin turns them east.
+# Two back-to-back pairs, one above the other at the middle of the
+# core. The west macro of a pair keeps its pins west, its mirror twin
+# turns them east. The twins abut, and their pin columns are not a whole
+# number of M5 pitches apart, so the pair's origin splits the difference
+# and leaves both columns equally clear of the nearest track.
+set twin_offset [expr {[$regfile_master getWidth] + [pin_column $regfile_master MY] - [pin_column $regfile_master R0]}]
+set twin_phase  [expr {($twin_offset + $m5_pitch / 2) % $m5_pitch - $m5_pitch / 2}]
+set pair_target [expr {$m5_pitch / 2 - $twin_phase / 2}]
+
 set slot_x [snap [expr {($core_x0 + $core_x1) / 2.0 - $regfile_width}] $site_x]
+set slot_x [clear_of_tracks $slot_x $regfile_master R0 $pair_target]
 set east_x [expr {$slot_x + $regfile_width}]
 
-place [lindex $slot_macros 0]  $slot_x $middle                             R0
-place [lindex $slot_macros 1]  $east_x $middle                             MY
-place [lindex $slot_macros 2]  $slot_x [expr {$middle - $regfile_height}]  R0
-place [lindex $slot_macros 3]  $east_x [expr {$middle - $regfile_height}]  MY
+# Over the macros M6 is the only horizontal layer, and the traffic
+# between the west and east halves overflowed it above a stack of two
+# abutting pairs. A channel between the pairs at the middle line gives
+# that traffic M2 to M6 through the stack. It is two keep-outs wide, so
+# that it holds no row, and its blockage no tap cell.
+set pair_gap   4.32
+set north_slot [expr {$middle + $pair_gap / 2}]
+set south_slot [expr {$middle - $pair_gap / 2 - $regfile_height}]
+
+place [lindex $slot_macros 0]  $slot_x $north_slot  R0
+place [lindex $slot_macros 1]  $east_x $north_slot  MY
+place [lindex $slot_macros 2]  $slot_x $south_slot  R0
+place [lindex $slot_macros 3]  $east_x $south_slot  MY
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         $inst setPlacementStatus FIRM
     }
+}
+
+# Pin columns against the M5 tracks
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        continue
+    }
+    set x [ord::dbu_to_microns [[$inst getBBox] xMin]]
+    puts [format "macros: %-48s x %8.3f um, pin column %.3f um clear of the M5 tracks" \
+              [$inst getName] $x [ord::dbu_to_microns [track_clearance $x $master [$inst getOrient]]]]
 }
