@@ -20,6 +20,7 @@ Run    Commit   Stage reached   WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    
 q1     4729ef0  synthesis       --        --        --         --        --     15,576-17,626
 f1     4729ef0  detailed route  -52       --        +10        6         667    16,632
 p1     24fab5e  clock tree      0         0         --         --        --     16,720
+r1     077416d  final report    +31       0         +5         9         0      16,720
 =====  =======  ==============  ========  ========  =========  ========  =====  =============
 
 The WNS of f1 is from detailed placement; after the clock tree and its
@@ -28,4 +29,6 @@ WNS of p1 is from detailed placement (worst slack +15.7 ps); at global
 placement it read -34.5 ps on one endpoint. Overflow counts global-route
 tracks. Areas are the synthesized cell area, macros excluded, and q1
 gives the range over the five queue depths. The records of these runs are
-``q1_queue_depth.rst``, ``f1_first_layout.rst`` and ``p1_placement.rst``.
+``q1_queue_depth.rst``, ``f1_first_layout.rst``, ``p1_placement.rst``
+and ``r1_routing.rst``. The WNS and hold of r1 are from the flow's final
+report after extraction.

@@ -8,11 +8,11 @@ as one sub-op descriptor per slot on a 400 MHz channel clock, and returns
 one completion per parent command. It is one flat block on ASAP7 at an
 800 MHz core clock, with ten kit SRAM macros.
 
-![Placed layout of run p1](runs/placed.png)
+![Routed layout of run r1](runs/routed.png)
 
 The block is **not signed off**. The RTL is complete at full size and
-passes its testbench; the layout is placed on the designed floorplan, but
-detailed routing has not closed, so no whole sign-off run has been made.
+passes its testbench, and the layout is routed on the designed floorplan
+with no router violation (run r1), but no whole sign-off run has passed.
 
 ## Targets
 
@@ -22,15 +22,15 @@ the flow's own estimates until a sign-off run replaces them.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS | 1.25 ns, WNS >= 0 | placed WNS 0 ps (worst +15.7 ps); -34.5 ps at global placement | p1, 24fab5e |
-| Channel clock, setup at SS | 2.5 ns, WNS >= 0 | included in the placed WNS above | p1, 24fab5e |
-| Hold at SS and FF | >= 0 | +10 ps after the clock tree (flow estimate) | f1, 4729ef0 |
+| Core clock, setup at SS | 1.25 ns, WNS >= 0 | +30.9 ps after routing and extraction (flow estimate); -34.5 ps at global placement | r1, 077416d; p1, 24fab5e |
+| Channel clock, setup at SS | 2.5 ns, WNS >= 0 | included in the WNS above | r1, 077416d |
+| Hold at SS and FF | >= 0 | +4.9 ps after routing and extraction (flow estimate) | r1, 077416d |
 | Throughput | 1,000 page operations per 1,000 core cycles | 1,000 (mixed, one half, one channel out of credit) | bench, 24fab5e |
 | Fill to first queued descriptor | at most 9 core cycles | 6 | bench, 24fab5e |
 | Outline | 1.3:1 at 52% starting utilization | 209.52 x 162.54 um die; 51.7% before scan, 57.5% at the floorplan (own script) | p1, 24fab5e |
 | Cells | about 48,000 (ceiling 96,000) | 84,443 synthesized | p1, 24fab5e |
 | SLVT share | at most 25% of instances | 1.2% after the clock tree (own script) | p1, 24fab5e |
-| Routing layers | signals M1 to M7 | M1 to M7 set; routing not closed | f1, 4729ef0 |
+| Routing | signals M1 to M7, no violation | M1 to M7; 0 router violations, 9 M6 tracks overflowed at global route | r1, 077416d |
 | Skew and insertion delay | 80 ps and 350 ps per domain | skew 30 ps (core) and 19 ps (channel); insertion 424 ps and 373 ps (own script) | p1, 24fab5e |
 | Static IR drop | within 2% per rail | not measured on this design | -- |
 | Idle power | at most 15% of full load | not measured | -- |
@@ -55,9 +55,9 @@ Vt share, skew and the four-state reset simulation pass.
 Open, each with its figure in `tb/pending` or `signoff/pending` where the
 sign-off command judges it:
 
-- Detailed routing: 667 router violations on the first full layout
-  (run f1), mostly at the macro pins on M4. The final report, GDS,
-  hand-off views and the whole sign-off run wait for it.
+- The whole sign-off run on the routed design (run r1) and the hand-off
+  views. The flow's final report shows 226 ps of setup skew against
+  80 ps.
 - The project's own scripts for idle power and for the RC and margin
   correlation have not been written. The scan shift simulation exists
   (`scripts/scan_shift.py`) and has not yet run in `make signoff`.
