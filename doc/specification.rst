@@ -383,6 +383,16 @@ The two status banks stacked measure 84 um, which is the whole height
 between the channel strips on a 128 um core. The strips must therefore
 be no deeper than 22 um where they pass over the east band.
 
+Every macro is placed so that its pin column lies 16 to 24 nm clear of
+the M5 tracks. A track over the pin column lets the router drop a via
+onto a pin whose M4 pad then meets the macro's own supply stripes, 24 nm
+behind the pins. The two status banks are two M4 tracks (0.096 um)
+apart, because each bank's M4 obstruction counts as wide metal next to
+the other's pins. The two slot pairs have a 4.32 um routing channel
+between them at the middle line, twice the 2.16 um keep-out, so that the
+channel holds no rows and its blockage takes no tap cell. These figures
+come from run r1.
+
 8.3 Pins
 --------
 
