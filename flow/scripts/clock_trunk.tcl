@@ -158,7 +158,9 @@ foreach port $clock_ports {
         set buffer [odb::dbInst_create $block $buffer_master "${port}_trunk_$index"]
         $buffer setLocation {*}$point
         $buffer setPlacementStatus PLACED
-        set output_net [odb::dbNet_create $block "${port}_trunk_$index"]
+        # A net named like its driver breaks netlist readers that keep
+        # cells and signals in one name space.
+        set output_net [odb::dbNet_create $block "${port}_trunk_net_$index"]
         $output_net setSigType CLOCK
         [$buffer findITerm A] connect $input_net
         [$buffer findITerm Y] connect $output_net
