@@ -21,6 +21,7 @@ q1     4729ef0  synthesis       --        --        --         --        --     
 f1     4729ef0  detailed route  -52       --        +10        6         667    16,632
 p1     24fab5e  clock tree      0         0         --         --        --     16,720
 r1     077416d  final report    +31       0         +5         9         0      16,720
+r2     6d46f97  sign-off        +31       0         +5         9         0      16,720
 =====  =======  ==============  ========  ========  =========  ========  =====  =============
 
 The WNS of f1 is from detailed placement; after the clock tree and its
@@ -30,5 +31,5 @@ placement it read -34.5 ps on one endpoint. Overflow counts global-route
 tracks. Areas are the synthesized cell area, macros excluded, and q1
 gives the range over the five queue depths. The records of these runs are
 ``q1_queue_depth.rst``, ``f1_first_layout.rst``, ``p1_placement.rst``
-and ``r1_routing.rst``. The WNS and hold of r1 are from the flow's final
+``r1_routing.rst`` and ``s1_signoff.rst`` (the sign-off run on r2). The WNS and hold of r1 are from the flow's final
 report after extraction.

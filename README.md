@@ -12,7 +12,11 @@ one completion per parent command. It is one flat block on ASAP7 at an
 
 The block is **not signed off**. The RTL is complete at full size and
 passes its testbench, and the layout is routed on the designed floorplan
-with no router violation (run r1), but no whole sign-off run has passed.
+with no router violation. The first whole sign-off run (run s1, commit
+6d46f97) passed setup and hold slack in both modes at every corner,
+electrical, parasitics, structure, equivalence, LVS, placement, grid and
+macros, and failed crossings for want of its entries; the rest of that
+run had not finished when it was recorded, so it has no verdict.
 
 ## Targets
 
@@ -22,9 +26,9 @@ the flow's own estimates until a sign-off run replaces them.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS | 1.25 ns, WNS >= 0 | +30.9 ps after routing and extraction (flow estimate); -34.5 ps at global placement | r1, 077416d; p1, 24fab5e |
-| Channel clock, setup at SS | 2.5 ns, WNS >= 0 | included in the WNS above | r1, 077416d |
-| Hold at SS and FF | >= 0 | +4.9 ps after routing and extraction (flow estimate) | r1, 077416d |
+| Core clock, setup at SS | 1.25 ns, WNS >= 0 | sign-off slack passes in both modes; +30.9 ps in the flow's final report | s1, 6d46f97 |
+| Channel clock, setup at SS | 2.5 ns, WNS >= 0 | sign-off slack passes in both modes | s1, 6d46f97 |
+| Hold at SS and FF | >= 0 | sign-off slack passes at SS and FF; +4.9 ps in the flow's final report | s1, 6d46f97 |
 | Throughput | 1,000 page operations per 1,000 core cycles | 1,000 (mixed, one half, one channel out of credit) | bench, 24fab5e |
 | Fill to first queued descriptor | at most 9 core cycles | 6 | bench, 24fab5e |
 | Outline | 1.3:1 at 52% starting utilization | 209.52 x 162.54 um die; 51.7% before scan, 57.5% at the floorplan (own script) | p1, 24fab5e |
@@ -55,9 +59,11 @@ Vt share, skew and the four-state reset simulation pass.
 Open, each with its figure in `tb/pending` or `signoff/pending` where the
 sign-off command judges it:
 
-- The whole sign-off run on the routed design (run r1) and the hand-off
-  views. The flow's final report shows 226 ps of setup skew against
-  80 ps.
+- The whole sign-off run: crossings fail until the `[[crossing]]`
+  entries are written (listed in `signoff/pending`), and drc, routing,
+  gatesim, power, ir, rtl, clocks, sdc, constrained, exceptions, goals
+  and record have no recorded result yet. The hand-off views have not
+  been built.
 - The project's own scripts for idle power and for the RC and margin
   correlation have not been written. The scan shift simulation exists
   (`scripts/scan_shift.py`) and has not yet run in `make signoff`.
