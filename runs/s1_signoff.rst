@@ -46,6 +46,8 @@ record was written.
             estimates: the timing views are typical only
     PASS  corners      11 of 11 items passed
     PASS  lvs          7 of 7 items passed
+    PASS  gatesim      20 of 20 items passed
+    PASS  drc          3 of 3 items passed
 
 Setup and hold slack pass in both modes at the slow and fast corners on
 extracted parasitics. Slack on paths through the macros rests on their
@@ -64,8 +66,8 @@ synchronizer, reset or qualified scheme.
 4 Not reached
 =============
 
-When this record was written the checks drc, routing, gatesim, power,
-ir, rtl, clocks, sdc, constrained, exceptions, goals and record had not
+When this record was written the checks routing, power, ir, rtl,
+clocks, sdc, constrained, exceptions, goals and record had not
 finished, so the run has no verdict line here and none of them is
 claimed. The run was made without ``--record``, so ``runs/signoff.csv``
 does not exist yet.

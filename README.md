@@ -14,8 +14,8 @@ The block is **not signed off**. The RTL is complete at full size and
 passes its testbench, and the layout is routed on the designed floorplan
 with no router violation. The first whole sign-off run (run s1, commit
 6d46f97) passed setup and hold slack in both modes at every corner,
-electrical, parasitics, structure, equivalence, LVS, placement, grid and
-macros, and failed crossings for want of its entries; the rest of that
+electrical, parasitics, structure, equivalence, gate-level simulation,
+DRC, LVS, placement, grid and macros, and failed crossings for want of its entries; the rest of that
 run had not finished when it was recorded, so it has no verdict.
 
 ## Targets
@@ -60,8 +60,7 @@ Open, each with its figure in `tb/pending` or `signoff/pending` where the
 sign-off command judges it:
 
 - The whole sign-off run: crossings fail until the `[[crossing]]`
-  entries are written (listed in `signoff/pending`), and drc, routing,
-  gatesim, power, ir, rtl, clocks, sdc, constrained, exceptions, goals
+  entries are written (listed in `signoff/pending`), and routing, power, ir, rtl, clocks, sdc, constrained, exceptions, goals
   and record have no recorded result yet. The hand-off views have not
   been built.
 - The project's own scripts for idle power and for the RC and margin
