@@ -70,7 +70,11 @@ export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/scan_stitch.tcl
 # Clock tree
 # --------------------------------------------------------------------------
 
-export CTS_BUF_LIST := $(shell awk '$$1 == "buffer" { print $$2 }' $(FLOW_DIR)/cells/clock_cells.txt)
+CLOCK_CELLS = $(FLOW_DIR)/cells/clock_cells.txt
+
+export CTS_BUF_LIST     := $(shell awk '$$1 == "buffer" { print $$2 }' $(CLOCK_CELLS))
+export CLOCK_TRUNK_CELL := $(shell awk '$$1 == "trunk" { print $$2 }' $(CLOCK_CELLS))
+export CLOCK_MACRO_CELL := $(shell awk '$$1 == "macro" { print $$2 }' $(CLOCK_CELLS))
 
 # The trunk script holds the macro clock pins off the tree, and the hook
 # after the tree hangs them on it, then reads the constraints again and

@@ -81,7 +81,9 @@ foreach inst [$block getInsts] {
 # One buffer for each macro, in front of its pins, fed by the net that
 # feeds the nearest leaf buffer: the macro sits one level below, as the
 # registers do, and its pins load no register's leaf net. Two macro clock
-# pins weigh as much as a hundred flops, so the buffer is an x8.
+# pins weigh as much as a hundred flops and lie a few um apart, so the
+# buffer is the strongest clock cell, to keep their slew near the
+# registers'.
 set added {}
 dict for {name pins} $held {
     set macro [$block findInst $name]
@@ -109,7 +111,10 @@ dict for {name pins} $held {
     }
     set feed [[$nearest findITerm A] getNet]
 
-    set master [[ord::get_db] findMaster [regsub {^BUFx[0-9a-z]+} [[$nearest getMaster] getName] BUFx8]]
+    set master [[ord::get_db] findMaster $::env(CLOCK_MACRO_CELL)]
+    if {$master eq "NULL"} {
+        error "clock_macros.tcl: no master $::env(CLOCK_MACRO_CELL)"
+    }
     set buffer [odb::dbInst_create $block $master "${name}_clock_buffer"]
     $buffer setLocation [expr {int($place_x)}] [expr {int($pin_y)}]
     $buffer setPlacementStatus PLACED

@@ -9,22 +9,14 @@ global block keepouts
 set block [ord::get_db_block]
 
 # Trunk rules
+# A buffer drives about 150 um of double-width M7 with a few ps of wire
+# delay, so the buffers are spaced for slew, not for wire delay. Each
+# buffer costs about 30 ps of insertion delay at the slow corner.
 set clock_ports    {core_clk chan_clk}
-set buffer_pitch   40.0
+set buffer_pitch   150.0
 set keepout_margin 3.0
 set trunk_rule     clock_trunk
-
-# Trunk buffers take the flops' threshold flavour
-set trunk_cell ""
-foreach inst [$block getInsts] {
-    if {[regexp {^SDFHx[0-9]+(_ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> flavour]} {
-        set trunk_cell "BUFx16f$flavour"
-        break
-    }
-}
-if {$trunk_cell eq ""} {
-    error "clock_trunk.tcl: no scan flop to take the threshold flavour from"
-}
+set trunk_cell     $::env(CLOCK_TRUNK_CELL)
 
 proc centre_of {inst} {
     set box [$inst getBBox]
