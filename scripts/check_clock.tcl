@@ -53,7 +53,16 @@ proc check_all {} {
     set ::clock_tree_built 1
     source $::env(CHECK_SDC)
     set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
+    if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+        if {![file exists $::env(CHECK_SPEF)]} {
+            error "$::env(CHECK_SPEF) does not exist"
+        }
+        read_spef $::env(CHECK_SPEF)
+        puts "parasitics: extracted, $::env(CHECK_SPEF)"
+    } else {
+        estimate_parasitics -placement
+        puts "parasitics: placement estimate"
+    }
 
     # Macro clock pins, which the register query may list only in part
     set macro_names [dict create]

@@ -56,6 +56,7 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?|\d+'[bhdBHD][0-9a
 def fail(message):
     print(f"scan_shift: {message}")
     print("SCAN FAIL")
+    print("0 passed, 1 failed")
     sys.exit(1)
 
 
@@ -280,6 +281,7 @@ def main():
             print(line)
     if result.returncode != 0 or "SCAN PASS" not in output.splitlines():
         fail(f"the simulation did not pass (exit {result.returncode}), see {arguments.work / 'simulation.log'}")
+    print(f"{len(chains)} passed, 0 failed")
 
 
 if __name__ == "__main__":
