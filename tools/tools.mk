@@ -58,6 +58,26 @@ prove_equivalence = RTL_FILES='$(RTL_FILES)' \
 # Simulation
 # --------------------------------------------------------------------------
 
+# Scan shift bench of a netlist, with {files} and {top} filled in by the
+# script that writes it
+SCAN_SIMULATOR = $(POPPY) sim -f {files} --top {top}
+
 # Four-state run, with every register and memory word unknown at the start
 # $(call simulate,TOP,FILES,CELL_LIBRARIES,LOG)
 simulate = $(POPPY) sim $(addprefix -v ,$(3)) $(2) --top $(1) --seed 1 > $(4) 2>&1 || { tail -30 $(4); exit 1; }
+
+# --------------------------------------------------------------------------
+# Workload activity
+# --------------------------------------------------------------------------
+
+# Compiled two-state build of the testbench with the activity harness,
+# which opens an activity file for each window given to the run. The
+# simulator counts toggles from the opening of a file but its durations
+# from time 0, which the harness takes back to the opening.
+# $(call build_activity,OUT_DIR,FILES)
+build_activity = $(POPPY) verilate --cc --exe --build --timing -j 4 --timescale 1ns/1ps -Wno-fatal \
+	--trace-saif --trace-underscore --top-module smolyan_mps_tb -Mdir $(1)/obj -o workload \
+	$(2) scripts/idle_power_harness.cpp > $(1)/build.log 2>&1 || { tail -30 $(1)/build.log; exit 1; }
+
+# $(call run_activity,OUT_DIR,PLUSARGS)
+run_activity = $(1)/obj/workload +verilator+rand+reset+2 $(2) > $(1)/run.log 2>&1 || { tail -30 $(1)/run.log; exit 1; }
