@@ -296,12 +296,17 @@ clean:
 # --------------------------------------------------------------------------
 
 OWN_CHECK_DIR    := $(RUN_DIR)/own_checks
-OWN_CHECKS       := check-vt check-util check-clock check-reset-x
+OWN_CHECKS       := check-scan check-vt check-util check-clock check-reset-x check-idle-power check-rc check-margins
 
 VT_LAYOUT        ?= $(RESULTS)/6_final.odb
 FLOORPLAN_LAYOUT ?= $(RESULTS)/2_floorplan.odb
 PLACED_LAYOUT    ?= $(RESULTS)/3_5_place_dp.odb
 CLOCK_LAYOUT     ?= $(RESULTS)/4_cts.odb
+PLACED_GP_LAYOUT ?= $(RESULTS)/3_3_place_gp.odb
+ROUTE_LAYOUT     ?= $(RESULTS)/5_1_grt.odb
+FINAL_LAYOUT     ?= $(RESULTS)/6_final.odb
+FINAL_DEF        ?= $(RESULTS)/6_final.def
+FINAL_SPEF       ?= $(RESULTS)/6_final.spef
 START_WINDOW     := 50 54
 
 RESET_X_TOP      := reset_x_tb
@@ -338,16 +343,115 @@ check-util:
 	$(call layout_script,scripts/check_utilization.tcl,$(OWN_CHECK_DIR)/check_util_floorplan.log)
 	@$(call own_verdict,$(OWN_CHECK_DIR)/check_util_floorplan.log)
 
+# Skew and insertion delay are measured on the routed tree with its
+# extracted parasitics.
 check-clock:
 	@mkdir -p $(OWN_CHECK_DIR)
-	@echo "clock skew and insertion delay of $(CLOCK_LAYOUT): $(OWN_CHECK_DIR)/check_clock.log"
-	@CHECK_LAYOUT=$(CLOCK_LAYOUT) CHECK_LIBS='$(SLOW_SYNTH_LIBS)' CHECK_SDC=$(SDC_FUNC) \
+	@echo "clock skew and insertion delay of $(FINAL_LAYOUT): $(OWN_CHECK_DIR)/check_clock.log"
+	@CHECK_LAYOUT=$(FINAL_LAYOUT) CHECK_SPEF=$(FINAL_SPEF) CHECK_LIBS='$(SLOW_SYNTH_LIBS)' CHECK_SDC=$(SDC_FUNC) \
 	CHECK_RC=$(PLATFORM_DIR)/setRC.tcl \
 	$(call layout_script,scripts/check_clock.tcl,$(OWN_CHECK_DIR)/check_clock.log)
 	@$(call own_verdict,$(OWN_CHECK_DIR)/check_clock.log)
+
+check-scan:
+	@mkdir -p $(OWN_CHECK_DIR)
+	@echo "scan shift through every chain of $(RUN_DIR)/final.v: $(OWN_CHECK_DIR)/check_scan.log"
+	@python3 scripts/scan_shift.py --netlist $(RUN_DIR)/final.v --kit-models $(KIT_DIR)/verilog/stdcell \
+	    --macro-models $(sort $(wildcard rtl/macros/*.v)) --work $(OWN_CHECK_DIR)/scan_shift \
+	    --simulator '$(SCAN_SIMULATOR)' > $(OWN_CHECK_DIR)/check_scan.log 2>&1 || true
+	@$(call own_verdict,$(OWN_CHECK_DIR)/check_scan.log)
 
 check-reset-x:
 	@mkdir -p $(OWN_CHECK_DIR)
 	@echo "four-state reset simulation: $(OWN_CHECK_DIR)/check_reset_x.log"
 	@$(call simulate,$(RESET_X_TOP),$(RESET_X_FILES),$(RESET_X_CELLS),$(OWN_CHECK_DIR)/check_reset_x.log)
 	@$(call own_verdict,$(OWN_CHECK_DIR)/check_reset_x.log)
+
+# RC table for pre-route estimates, fitted to the final extraction
+RC_TABLE       ?= flow/platform/rc_table.tcl
+RC_TECH_LEF    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+RC_INPUTS       = --def $(FINAL_DEF) --spef $(FINAL_SPEF) --lef $(RC_TECH_LEF) --kit $(KIT_DIR)/setRC.tcl
+
+.PHONY: rc-table margin-table
+rc-table: | $(PLATFORM_DIR)/config.mk
+	python3 scripts/rc_table.py fit $(RC_INPUTS) --run $(RUN) --out $(RC_TABLE)
+
+check-rc: | $(PLATFORM_DIR)/config.mk
+	@mkdir -p $(OWN_CHECK_DIR)
+	@echo "wire capacitance of $(RC_TABLE) against $(FINAL_SPEF): $(OWN_CHECK_DIR)/check_rc.log"
+	@ESTIMATE_LAYOUT=$(ROUTE_LAYOUT) ESTIMATE_LIBS='$(SLOW_SYNTH_LIBS)' ESTIMATE_RC=$(RC_TABLE) \
+	ESTIMATE_SPEF=$(OWN_CHECK_DIR)/rc_estimate.spef \
+	$(call layout_script,scripts/rc_estimate.tcl,$(OWN_CHECK_DIR)/rc_estimate.log)
+	@python3 scripts/rc_table.py check $(RC_INPUTS) --table $(RC_TABLE) \
+	    --estimate $(OWN_CHECK_DIR)/rc_estimate.spef > $(OWN_CHECK_DIR)/check_rc.log 2>&1 || true
+	@grep -hE '^(fitted|kit|global-route)' $(OWN_CHECK_DIR)/check_rc.log || true
+	@$(call own_verdict,$(OWN_CHECK_DIR)/check_rc.log)
+
+# Setup slack at each stage against the routed design, one layout
+# session per stage: name, database, parasitics, clock tree built
+MARGIN_TABLE  ?= $(OWN_CHECK_DIR)/margins.txt
+MARGIN_DIR    := $(OWN_CHECK_DIR)/margins
+MARGIN_STAGES  = global_placement:$(PLACED_GP_LAYOUT):placement:0 \
+                 detailed_placement:$(PLACED_LAYOUT):placement:0 \
+                 clock_tree:$(CLOCK_LAYOUT):placement:1 \
+                 global_route:$(ROUTE_LAYOUT):global_routing:1 \
+                 routed:$(FINAL_LAYOUT):extracted:1
+
+check-margins:
+	@rm -rf $(MARGIN_DIR)
+	@mkdir -p $(MARGIN_DIR)
+	@echo "setup slack by stage of $(RESULTS): $(OWN_CHECK_DIR)/check_margins.log"
+	@for entry in $(MARGIN_STAGES); do \
+	     IFS=: read -r stage layout parasitics tree <<< "$$entry"; \
+	     STAGE_NAME=$$stage STAGE_LAYOUT=$$layout STAGE_PARASITICS=$$parasitics STAGE_TREE_BUILT=$$tree \
+	     STAGE_SPEF=$(FINAL_SPEF) CHECK_LIBS='$(SLOW_SYNTH_LIBS)' CHECK_SDC=$(SDC_FUNC) \
+	     CHECK_RC=$(PLATFORM_DIR)/setRC.tcl \
+	     $(call layout_script,scripts/stage_slack.tcl,$(MARGIN_DIR)/$$stage.log); \
+	 done
+	@python3 scripts/margin_table.py --run $(RUN) --table $(MARGIN_TABLE) \
+	    $(foreach entry,$(MARGIN_STAGES),$(MARGIN_DIR)/$(firstword $(subst :, ,$(entry))).log) \
+	    > $(OWN_CHECK_DIR)/check_margins.log 2>&1 || true
+	@grep -hE '^[a-z_]+ +(placement|global_routing|extracted) ' $(OWN_CHECK_DIR)/check_margins.log || true
+	@$(call own_verdict,$(OWN_CHECK_DIR)/check_margins.log)
+
+margin-table:
+	@$(MAKE) --no-print-directory check-margins MARGIN_TABLE=flow/margins.txt
+
+# Workload activity of the final netlist over the full-load and idle
+# windows that an RTL run of the same workload prints
+IDLE_POWER_DIR    = $(OWN_CHECK_DIR)/idle_power
+FINAL_NETLIST    ?= $(RUN_DIR)/final.v
+POWER_SCOPE      := TOP/smolyan_mps_tb/dut
+BENCH_FILES      := tb/mps_model.sv tb/mps_bench_pkg.sv tb/smolyan_mps_tb.sv
+MACRO_MODELS     := $(sort $(wildcard rtl/macros/*.v))
+WORKLOAD_ARGS    := +test=workload +period_ns=1.25
+GATE_MODELS      := $(addprefix $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_,AO_RVT_TT_201020.v OA_RVT_TT_201020.v \
+                        SIMPLE_RVT_TT_201020.v INVBUF_RVT_TT_201020.v) scripts/idle_power_cells.v
+CELL_FLAVOURS    := R L SL
+
+window_figures = sed -nE 's/^FIGURE $(1)_(start|end)_ns ([0-9.]+)$$/\2/p' $(2) | paste -sd:
+
+check-idle-power:
+	@rm -rf $(IDLE_POWER_DIR)
+	@mkdir -p $(IDLE_POWER_DIR)/rtl $(IDLE_POWER_DIR)/netlist $(IDLE_POWER_DIR)/cells
+	@echo "idle power of $(FINAL_NETLIST): $(OWN_CHECK_DIR)/check_idle_power.log"
+	@$(call build_activity,$(IDLE_POWER_DIR)/rtl,$(BENCH_FILES) $(RTL_FILES) $(MACRO_MODELS) scripts/idle_power_cells.v)
+	@$(call run_activity,$(IDLE_POWER_DIR)/rtl,$(WORKLOAD_ARGS))
+	@for flavour in $(CELL_FLAVOURS); do \
+	     for model in $(GATE_MODELS); do \
+	         sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model > $(IDLE_POWER_DIR)/cells/$${flavour}_$$(basename $$model); \
+	     done; \
+	 done
+	@$(call build_activity,$(IDLE_POWER_DIR)/netlist,$(BENCH_FILES) $(FINAL_NETLIST) $(MACRO_MODELS) $(IDLE_POWER_DIR)/cells/*.v)
+	@load=$$($(call window_figures,load,$(IDLE_POWER_DIR)/rtl/run.log)); \
+	 idle=$$($(call window_figures,idle,$(IDLE_POWER_DIR)/rtl/run.log)); \
+	 $(call run_activity,$(IDLE_POWER_DIR)/netlist,$(WORKLOAD_ARGS) \
+	     +load_window=$$load:$(IDLE_POWER_DIR)/load.saif +idle_window=$$idle:$(IDLE_POWER_DIR)/idle.saif)
+	@python3 scripts/flop_inventory.py --scope $(POWER_SCOPE) $(FINAL_NETLIST) $(IDLE_POWER_DIR)/idle.saif \
+	     > $(OWN_CHECK_DIR)/flop_inventory.txt
+	@echo "flop inventory: $(OWN_CHECK_DIR)/flop_inventory.txt"; tail -1 $(OWN_CHECK_DIR)/flop_inventory.txt
+	@POWER_LAYOUT=$(FINAL_LAYOUT) POWER_SPEF=$(FINAL_SPEF) POWER_SDC=$(SDC_FUNC) POWER_LIBS='$(call corner_libs,TT)' \
+	POWER_LOAD_SAIF=$(IDLE_POWER_DIR)/load.saif POWER_IDLE_SAIF=$(IDLE_POWER_DIR)/idle.saif POWER_SCOPE=$(POWER_SCOPE) \
+	POWER_DIR=$(IDLE_POWER_DIR) POWER_WINDOW_LOG=$(IDLE_POWER_DIR)/rtl/run.log POWER_BENCH_LOG=$(IDLE_POWER_DIR)/netlist/run.log \
+	$(call layout_script,scripts/idle_power.tcl,$(OWN_CHECK_DIR)/check_idle_power.log)
+	@$(call own_verdict,$(OWN_CHECK_DIR)/check_idle_power.log)

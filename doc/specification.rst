@@ -317,26 +317,34 @@ flops' data.
 The block is idle when its clocks run, no operation is in flight and no
 batch is open. At idle only the gate enables, the synchronizers and the
 FIFO pointers are clocked, and these flops stay under 10% of all flops.
-The inventory below holds that figure. Its figures are to be counted at
-first synthesis, and each reads *to count* until then.
+The inventory below holds that figure. It is counted on the final
+netlist of run r2 by ``scripts/flop_inventory.py``, which traces each
+flop's clock pin through the clock buffers to a clock gate or a clock
+port. A flop counts as clocked at idle when its clock net toggles in the
+idle window of the workload run, simulated on that netlist. The
+synthesized netlist holds the same 23,530 flops and 256 clock gates.
 
 ====================  ==========  ==========  ==========  ================
 Unit                  Flops       Gated       Ungated     Clocked at idle
 ====================  ==========  ==========  ==========  ================
-``cmd_ingress``       to count    to count    to count    to count
-``die_decoder``       to count    to count    to count    to count
-``config_regs``       to count    to count    to count    to count
-``window_engine``     to count    to count    to count    to count
-``slot_store``        to count    to count    to count    to count
-``dispatcher``        to count    to count    to count    to count
-``chan_queue`` (8)    to count    to count    to count    to count
-``done_fifo`` (8)     to count    to count    to count    to count
-``cpl_unit`` (2)      to count    to count    to count    to count
-``parent_counter``    to count    to count    to count    to count
-``cpl_egress``        to count    to count    to count    to count
-synchronizers         to count    to count    to count    to count
-total                 to count    to count    to count    to count
+``cmd_ingress``       258         244         14          14
+``die_decoder``       239         238         1           1
+``config_regs``       200         200         0           0
+``window_engine``     3,563       3,528       35          35
+``slot_store``        2,128       2,076       52          52
+``dispatcher``        4,448       4,090       358         358
+``chan_queue`` (8)    5,424       5,208       216         216
+``done_fifo`` (8)     1,384       1,280       104         104
+``cpl_unit`` (2)      4,304       4,184       120         120
+``parent_counter``    511         499         12          12
+``cpl_egress``        823         784         39          39
+synchronizers         248         0           248         248
+total                 23,530      22,331      1,199       1,199
 ====================  ==========  ==========  ==========  ================
+
+At idle 1,199 of the 23,530 flops are clocked, 5.1%, which is under the
+10% bound. Every gated flop has its gate closed in the idle window, so
+the flops clocked at idle are exactly the ungated ones.
 
 8 Floorplan
 ===========
