@@ -94,7 +94,7 @@ stage_variables = $(sort $(patsubst all:%,%,$(filter all:%,$(STAGE_MAP))) \
 HOOK_SCRIPTS   = $(foreach variable,$(CONFIG_VARIABLES),$(filter $(FLOW_DIR)/scripts/%,$($(variable))))
 SHARED_SCRIPTS = $(filter-out $(HOOK_SCRIPTS),$(wildcard $(FLOW_DIR)/scripts/*.tcl))
 
-PLATFORM_INPUTS  = flow/platform/make_platform.tcl $(DONT_USE_FILE) \
+PLATFORM_INPUTS  = flow/platform/make_platform.tcl flow/platform/rc_table.tcl $(DONT_USE_FILE) \
                    $(KIT_DIR)/config.mk $(KIT_DIR)/setRC.tcl $(KIT_DIR)/rcx_patterns.rules
 INPUTS_synth     = $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPTS) $(VT_GROUPS_FILE) tools/tools.mk $(PLATFORM_HOME)/platform.sum
 INPUTS_floorplan = $(RUN_DIR)/synth.v $(SDC_FILES) flow/scripts/outline.tcl flow/stages/run_on_db.tcl \
@@ -408,7 +408,7 @@ check-margins:
 	     CHECK_RC=$(PLATFORM_DIR)/setRC.tcl \
 	     $(call layout_script,scripts/stage_slack.tcl,$(MARGIN_DIR)/$$stage.log); \
 	 done
-	@python3 scripts/margin_table.py --run $(RUN) --table $(MARGIN_TABLE) \
+	@python3 scripts/margin_table.py --run $(RUN) --table $(MARGIN_TABLE) --margins flow/margins.txt \
 	    $(foreach entry,$(MARGIN_STAGES),$(MARGIN_DIR)/$(firstword $(subst :, ,$(entry))).log) \
 	    > $(OWN_CHECK_DIR)/check_margins.log 2>&1 || true
 	@grep -hE '^[a-z_]+ +(placement|global_routing|extracted) ' $(OWN_CHECK_DIR)/check_margins.log || true

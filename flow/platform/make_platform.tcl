@@ -84,4 +84,13 @@ foreach line [read_lines $rc_file] {
 }
 append_text $rc_file [join [concat [list "" "# Power layers, from rcx_patterns.rules"] $added] \n]
 
+# Wire RC fitted to this block's extraction
+# Its lines come last, so they take the place of the kit's for every
+# signal layer, via and wire class that they name.
+set table_file [file normalize [file join [file dirname [info script]] rc_table.tcl]]
+if {![file exists $table_file]} {
+    fail "no RC table $table_file"
+}
+append_text $rc_file [join [concat [list "" "# Fitted per-layer table of the block"] [read_lines $table_file]] \n]
+
 puts "make_platform: $out_dir from $kit_dir, [llength $dont_use] don't-use patterns"
