@@ -78,9 +78,11 @@ foreach inst [$block getInsts] {
     }
 }
 
-# One buffer for each macro, in front of its pins, fed by the net that
-# feeds the nearest leaf buffer: the macro sits one level below, as the
-# registers do, and its pins load no register's leaf net. Two macro clock
+# One buffer for each macro, in front of its pins, fed by the input net
+# of the nearest leaf buffer's driver. The macro then sits at the level
+# of the leaf buffers and its pins load no register's leaf net. A macro
+# pin weighs as much as fifty flops, and one level lower it was the
+# latest clock pin of the block. Two macro clock
 # pins weigh as much as a hundred flops and lie a few um apart, so the
 # buffer is the strongest clock cell, to keep their slew near the
 # registers'.
@@ -109,7 +111,11 @@ dict for {name pins} $held {
             set nearest_distance $distance
         }
     }
-    set feed [[$nearest findITerm A] getNet]
+    set feed   [[$nearest findITerm A] getNet]
+    set parent [driver_of $feed]
+    if {$parent ne "NULL" && [regexp {^BUF} [[[$parent getInst] getMaster] getName]]} {
+        set feed [[[$parent getInst] findITerm A] getNet]
+    }
 
     set master [[ord::get_db] findMaster $::env(CLOCK_MACRO_CELL)]
     if {$master eq "NULL"} {
