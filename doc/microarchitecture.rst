@@ -13,21 +13,21 @@ The RTL is flat below ``smolyan_mps``, one module per file, in the
 units below. The front end runs from the command port to the channel
 queues, and the back end from the channel ports to the completion port.
 
-=================  ======  ===================================================
-Unit               Group   Function
-=================  ======  ===================================================
-``cmd_ingress``    front   skid buffer on the command port, kind split
-``die_decoder``    front   die index, opcode class, one-hot die select
-``config_regs``    front   window lengths, plane counts, credit limits
-``window_engine``  front   die state array, append-or-close loop, windows
-``slot_store``     front   slot write queue, four slot macros, read lanes
-``dispatcher``     front   ready lists, credits, identifiers, map writes
-``chan_queue``     back    dual-clock sub-op FIFO, stale and cancel logic
-``done_fifo``      back    dual-clock completion FIFO, stale drop
-``cpl_unit``       back    per half: map, status bank, batch table, aborts
-``parent_counter`` back    two counter banks, read-modify-write
-``cpl_egress``     back    completion arbiter, queries, counters, skid buffer
-=================  ======  ===================================================
+==================  ======  ===================================================
+Unit                Group   Function
+==================  ======  ===================================================
+``cmd_ingress``     front   skid buffer on the command port, kind split
+``die_decoder``     front   die index, opcode class, one-hot die select
+``config_regs``     front   window lengths, plane counts, credit limits
+``window_engine``   front   die state array, append-or-close loop, windows
+``slot_store``      front   slot write queue, four slot macros, read lanes
+``dispatcher``      front   ready lists, credits, identifiers, map writes
+``chan_queue``      back    dual-clock sub-op FIFO, stale and cancel logic
+``done_fifo``       back    dual-clock completion FIFO, stale drop
+``cpl_unit``        back    per half: map, status bank, batch table, aborts
+``parent_counter``  back    two counter banks, read-modify-write
+``cpl_egress``      back    completion arbiter, queries, counters, skid buffer
+==================  ======  ===================================================
 
 2 Wrappers
 ==========
@@ -39,9 +39,10 @@ the read is issued.
 =====================  ==========================================================
 Wrapper                Ports
 =====================  ==========================================================
-``regfile_128x64``     clk, rd_en, rd_addr[6:0], rd_data[63:0], wr_en,
+``regfile_128x64``     clk, scan_en, rd_en, rd_addr[6:0], rd_data[63:0], wr_en,
                        wr_addr[6:0], wr_data[63:0], wr_mask[63:0]
-``sram_256x64``        clk, enable, write, addr[7:0], wr_data[63:0], rd_data[63:0]
+``sram_256x64``        clk, scan_en, enable, write, addr[7:0], wr_data[63:0],
+                       rd_data[63:0]
 ``clock_gate``         clk, enable, test_enable, gated_clk
 ``sync_2ff``           #(WIDTH) clk, rst_n, d, q
 ``reset_sync``         clk, rst_n_in, rst_n_out
@@ -56,14 +57,14 @@ not used by the design. ``test_enable`` of every clock gate is
 
 The top makes four synchronized resets, each from a ``reset_sync``.
 
-==================  ==========  =================================
-Reset               Clock       Asserted by
-==================  ==========  =================================
-``core_rst_sync_n`` core_clk    ``core_rst_n``
-``chan_rst_sync_n`` chan_clk    ``chan_rst_n``
-``fifo_rst_core_n`` core_clk    ``core_rst_n`` or ``chan_rst_n``
-``fifo_rst_chan_n`` chan_clk    ``core_rst_n`` or ``chan_rst_n``
-==================  ==========  =================================
+===================  ==========  =================================
+Reset                Clock       Asserted by
+===================  ==========  =================================
+``core_rst_sync_n``  core_clk    ``core_rst_n``
+``chan_rst_sync_n``  chan_clk    ``chan_rst_n``
+``fifo_rst_core_n``  core_clk    ``core_rst_n`` or ``chan_rst_n``
+``fifo_rst_chan_n``  chan_clk    ``core_rst_n`` or ``chan_rst_n``
+===================  ==========  =================================
 
 All other flops use these synchronously. The FIFO resets clear both
 sides of every ``chan_queue`` and ``done_fifo``, except the channel
@@ -143,3 +144,44 @@ Signal                      Width  Dir   Meaning
 ``fill_latency_clear``      1      B>F   counter 2 was read
 ``sweep_busy``              1      B>F   clear sweep running; command port not ready
 ==========================  =====  ====  =============================================
+
+5 Clock gates of the bookkeeping registers
+==========================================
+
+Besides the gates of the storage, stage and output registers, the
+pointers, counts and flags that would otherwise be clocked at idle stand
+behind the gates in the table below. Each enable is true in every cycle
+in which one of the gate's registers can change, reset included, and
+is formed from registered state, so the registers hold exactly the
+values that an ungated clock would give them. Gray pointer registers
+share the gate of their position register, so a crossing only ever sees
+a held value.
+
+==========================================  ==================  ==========================================================  =====
+Gate                                        Unit                Enable                                                      Flops
+==========================================  ==================  ==========================================================  =====
+``channel[c].u_state_gate`` (8)             ``dispatcher``      reset, a ready list push, an entry, a pending second         36
+                                                                pair, descriptors in flight, a credit return
+``half[h].u_next_gate`` (2)                 ``dispatcher``      the free map's enable in this cycle or the last one          8
+``u_pick_gate``                             ``dispatcher``      reset, any ready list entry or pending second pair           35
+``u_latency_gate``                          ``dispatcher``      reset, a lane register load, a read of counter 2             8
+``u_expire_gate``                           ``window_engine``   reset, a die open without a window or pending, an expiry     32
+``u_queue_gate``                            ``slot_store``      reset, a slot write, a slot read, an entry or held match     52
+``u_core_pointer_gate`` (8)                 ``chan_queue``      FIFO reset, a queue write, a crossing pointer behind         11
+``u_chan_state_gate`` (8)                   ``chan_queue``      either reset, a load, an output or a completion taken,       15
+                                                                a drain
+``u_write_pointer_gate`` (8)                ``done_fifo``       FIFO reset, a completion stored                              6
+``u_read_pointer_gate`` (8)                 ``done_fifo``       FIFO reset, an entry to pop                                  6
+``u_hold_gate`` (2)                         ``cpl_unit``        reset, a FIFO reset, the hold machine away from idle         16
+``u_busy_gate`` (2)                         ``cpl_unit``        reset, work in an input slot, pipeline stage, queue,         41
+                                                                bank request or hold, a done FIFO or peer request
+``u_busy_gate``                             ``cpl_egress``      reset, a parent completion, query, answer or error,          39
+                                                                a held entry or a loaded port
+``u_pointer_gate``                          ``cmd_ingress``     reset, a command at the head, a query or error waiting       12
+``counter_bank[b].u_valid_gate`` (2)        ``parent_counter``  reset, a counter update offered or in the pipeline           5
+``u_read_gate``, ``u_write_gate`` (8)       ``regfile_128x64``  the port's read or write enable                              --
+``u_gate`` (2)                              ``sram_256x64``     the RAM's enable                                             --
+==========================================  ==================  ==========================================================  =====
+
+The flops column counts the flops behind one instance of the gate. The
+gates of the memory wrappers drive a macro clock pin and no flop.

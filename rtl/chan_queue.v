@@ -119,7 +119,18 @@ module chan_queue #(
     wire [POINTER_BITS-1:0] publish_gray_next     = to_gray(publish_position_next);
     wire [POINTER_BITS-1:0] publish_change        = publish_gray ^ publish_gray_next;
 
-    always @(posedge core_clk) begin
+    // The Gray pointer and its position move together under this gate, so
+    // the crossing sees a held value, never a new one.
+    wire core_pointer_clk;
+
+    clock_gate u_core_pointer_gate (
+        .clk         (core_clk),
+        .enable      (!fifo_rst_core_n || publish_step),
+        .test_enable (scan_en),
+        .gated_clk   (core_pointer_clk)
+    );
+
+    always @(posedge core_pointer_clk) begin
         if (!fifo_rst_core_n) begin
             write_index      <= {INDEX_BITS{1'b0}};
             write_position   <= FIRST_POSITION;
@@ -227,8 +238,21 @@ module chan_queue #(
     wire [POINTER_BITS-1:0] read_gray_next     = to_gray(read_position_next);
     wire [POINTER_BITS-1:0] read_change        = load_queue ? (read_gray ^ read_gray_next) : {POINTER_BITS{1'b0}};
 
+    // Channel side state clock
+    // The read pointer, the port flag and the controller counts change only
+    // on a load, an accepted or completed sub-op, a drain or a reset.
+    wire chan_state_clk;
+
+    clock_gate u_chan_state_gate (
+        .clk         (chan_clk),
+        .enable      (!fifo_rst_chan_n || !chan_rst_sync_n || load_queue || output_valid ||
+                      draining || done_taken),
+        .test_enable (scan_en),
+        .gated_clk   (chan_state_clk)
+    );
+
     // Read pointer
-    always @(posedge chan_clk) begin
+    always @(posedge chan_state_clk) begin
         if (!fifo_rst_chan_n) begin
             read_index    <= {INDEX_BITS{1'b0}};
             read_position <= FIRST_POSITION;
@@ -261,7 +285,7 @@ module chan_queue #(
         sub_data <= load_cancel ? cancel_word : storage[read_index*128 +: 128];
     end
 
-    always @(posedge chan_clk) begin
+    always @(posedge chan_state_clk) begin
         if (!fifo_rst_chan_n) begin
             output_valid <= 1'b0;
         end else if (load_queue || load_cancel) begin
@@ -297,7 +321,7 @@ module chan_queue #(
     end
 
     // Sub-ops at the controller
-    always @(posedge chan_clk) begin
+    always @(posedge chan_state_clk) begin
         if (!chan_rst_sync_n) begin
             outstanding <= 5'd0;
         end else if (accepted && !done_taken) begin
@@ -310,7 +334,7 @@ module chan_queue #(
     // Stale drain after a core reset
     // Nothing new is sent while draining, so the stale count equals the
     // outstanding count and needs no register of its own.
-    always @(posedge chan_clk) begin
+    always @(posedge chan_state_clk) begin
         if (!chan_rst_sync_n) begin
             draining <= 1'b0;
         end else if (!fifo_rst_chan_n) begin

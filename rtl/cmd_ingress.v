@@ -135,7 +135,17 @@ module cmd_ingress (
         end
     end
 
-    always @(posedge clk) begin
+    // Buffer pointers move only on a command at the head or a waiting entry
+    wire pointer_clock;
+
+    clock_gate u_pointer_gate (
+        .clk         (clk),
+        .enable      (~rst_n | head_valid | query_valid | err_valid),
+        .test_enable (scan_en),
+        .gated_clk   (pointer_clock)
+    );
+
+    always @(posedge pointer_clock) begin
         if (!rst_n) begin
             query_write <= 2'd0;
             query_read  <= 2'd0;

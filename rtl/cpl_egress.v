@@ -48,6 +48,7 @@ module cpl_egress (
     reg  [3:0]  source_grant;
     wire [3:0]  source_valid;
     wire        arbiter_open;
+    wire        busy_clk;
 
     // ======================================================================
     // Parent completion FIFOs
@@ -71,7 +72,7 @@ module cpl_egress (
             wire            pop        = source_grant[bank];
             wire [2:0]      count_next = count + {2'b00, push} - {2'b00, pop};
 
-            always @(posedge core_clk) begin
+            always @(posedge busy_clk) begin
                 if (!core_rst_sync_n) begin
                     write_pointer <= 3'd0;
                     read_pointer  <= 3'd0;
@@ -160,7 +161,7 @@ module cpl_egress (
         end
     end
 
-    always @(posedge core_clk) begin
+    always @(posedge busy_clk) begin
         if (!core_rst_sync_n) begin
             track_alloc <= 2'd0;
             track_head  <= 2'd0;
@@ -235,7 +236,7 @@ module cpl_egress (
                 end
             end
 
-            always @(posedge core_clk) begin
+            always @(posedge busy_clk) begin
                 if (!core_rst_sync_n) begin
                     map_done    <= 1'b0;
                     status_done <= 1'b0;
@@ -295,7 +296,7 @@ module cpl_egress (
         endcase
     end
 
-    always @(posedge core_clk) begin
+    always @(posedge busy_clk) begin
         if (!core_rst_sync_n) begin
             source_last <= 2'd3;
         end else if (source_grant != 4'b0000) begin
@@ -321,6 +322,19 @@ module cpl_egress (
 
     assign arbiter_open = !skid_valid;
 
+    // Port state clock
+    // FIFO pointers, the query tracker, the arbiter and the port valids only
+    // change while a source offers or holds work or the port is loaded.
+    clock_gate u_busy_gate (
+        .clk         (core_clk),
+        .enable      (!core_rst_sync_n || (|parent_valid) || source_valid[SOURCE_PARENT0] ||
+                      source_valid[SOURCE_PARENT1] || query_valid || (track_count != 3'd0) ||
+                      (|map_answer_valid) || (|status_answer_valid) || err_valid || out_valid ||
+                      skid_valid),
+        .test_enable (scan_en),
+        .gated_clk   (busy_clk)
+    );
+
     clock_gate u_out_gate (
         .clk         (core_clk),
         .enable      (out_load),
@@ -343,7 +357,7 @@ module cpl_egress (
         skid_data <= source_word;
     end
 
-    always @(posedge core_clk) begin
+    always @(posedge busy_clk) begin
         if (!core_rst_sync_n) begin
             out_valid  <= 1'b0;
             skid_valid <= 1'b0;

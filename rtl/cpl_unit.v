@@ -162,6 +162,7 @@ module cpl_unit #(
     reg  [39:0] s2_data;
     reg  [2:0]  update_count;
     wire [5:0]  status_count;
+    wire        busy_clk;
 
     wire [6:0]  s1_id   = s1_data[39:33];
     wire [1:0]  s1_slot = s1_data[32:31];
@@ -233,7 +234,7 @@ module cpl_unit #(
                 word <= pop_data[fifo*40 +: 40];
             end
 
-            always @(posedge core_clk) begin
+            always @(posedge busy_clk) begin
                 if (!core_rst_sync_n) begin
                     full <= 1'b0;
                 end else if (slot_load[fifo]) begin
@@ -284,7 +285,7 @@ module cpl_unit #(
                               lookup_issue ? {lookup_held_entry, 29'd0, lookup_held_tag} :
                                              fifo_word;
 
-    always @(posedge core_clk) begin
+    always @(posedge busy_clk) begin
         if (!core_rst_sync_n) begin
             fifo_last <= 2'd3;
         end else if (fifo_issue) begin
@@ -307,7 +308,7 @@ module cpl_unit #(
         s1_data   <= issue_word;
     end
 
-    always @(posedge core_clk) begin
+    always @(posedge busy_clk) begin
         if (!core_rst_sync_n) begin
             s1_valid <= 1'b0;
         end else if (!s1_stall) begin
@@ -422,7 +423,7 @@ module cpl_unit #(
     reg  drop_seen;
     wire drop_clk;
 
-    always @(posedge core_clk) begin
+    always @(posedge busy_clk) begin
         if (!core_rst_sync_n) begin
             s2_valid       <= 1'b0;
             cred_ret_valid <= 1'b0;
@@ -464,6 +465,7 @@ module cpl_unit #(
 
     regfile_128x64 u_map (
         .clk     (core_clk),
+        .scan_en (scan_en),
         .rd_en   (s1_valid),
         .rd_addr (s1_id),
         .rd_data (map_rd_data),
@@ -496,7 +498,7 @@ module cpl_unit #(
         map_answer_data <= slot_map;
     end
 
-    always @(posedge core_clk) begin
+    always @(posedge busy_clk) begin
         if (!core_rst_sync_n) begin
             map_answer_valid <= 1'b0;
         end else begin
@@ -517,7 +519,7 @@ module cpl_unit #(
     assign update_valid = (update_count != 3'd0);
     assign update_data  = update_store[update_read*34 +: 34];
 
-    always @(posedge core_clk) begin
+    always @(posedge busy_clk) begin
         if (!core_rst_sync_n) begin
             update_write <= 2'd0;
             update_read  <= 2'd0;
@@ -569,7 +571,7 @@ module cpl_unit #(
             wire [6*43-1:0] store;
             wire            push = s2_valid && (s2_id[0] == bank);
 
-            always @(posedge core_clk) begin
+            always @(posedge busy_clk) begin
                 if (!core_rst_sync_n) begin
                     write_pointer <= 3'd0;
                     read_pointer  <= 3'd0;
@@ -632,6 +634,20 @@ module cpl_unit #(
     wire [42:0] local_data  = status_head_data[LOCAL_BANK*43 +: 43];
     wire        bank_free   = !sweep_busy && !merge_pending;
 
+    // Unit state clock
+    // The input slots, pipeline valids, request queues and bank turn only
+    // change while one of them holds work, a done FIFO or the peer offers
+    // some, a lookup waits or the hold machine runs.
+    clock_gate u_busy_gate (
+        .clk         (core_clk),
+        .enable      (!core_rst_sync_n || (|pop_valid) || (|slot_valid) || hold || lookup_held ||
+                      s1_valid || s2_valid || drop_seen || map_answer_valid || update_valid ||
+                      (|status_head_valid) || peer_valid || merge_pending || answer_pending ||
+                      status_answer_valid),
+        .test_enable (scan_en),
+        .gated_clk   (busy_clk)
+    );
+
     assign      grant_local = bank_free && local_valid && (!peer_valid || !bank_turn);
     wire        grant_peer  = bank_free && peer_valid  && (!local_valid || bank_turn);
 
@@ -659,6 +675,7 @@ module cpl_unit #(
 
     sram_256x64 u_status (
         .clk     (core_clk),
+        .scan_en (scan_en),
         .enable  (bank_enable),
         .write   (bank_write),
         .addr    (bank_addr),
@@ -684,7 +701,7 @@ module cpl_unit #(
         held_data <= request_data;
     end
 
-    always @(posedge core_clk) begin
+    always @(posedge busy_clk) begin
         if (!core_rst_sync_n) begin
             bank_turn      <= 1'b0;
             merge_pending  <= 1'b0;
@@ -715,7 +732,7 @@ module cpl_unit #(
         status_answer_data <= held_lane ? bank_rd_data[63:33] : bank_rd_data[31:1];
     end
 
-    always @(posedge core_clk) begin
+    always @(posedge busy_clk) begin
         if (!core_rst_sync_n) begin
             status_answer_valid <= 1'b0;
         end else begin
@@ -732,7 +749,17 @@ module cpl_unit #(
 
     assign hold = (hold_state != HOLD_IDLE);
 
-    always @(posedge core_clk) begin
+    // Idle with a cleared wait count, the machine holds until a FIFO reset
+    wire hold_clk;
+
+    clock_gate u_hold_gate (
+        .clk         (core_clk),
+        .enable      (!core_rst_sync_n || !fifo_rst_core_n || hold || (hold_wait != 3'd0)),
+        .test_enable (scan_en),
+        .gated_clk   (hold_clk)
+    );
+
+    always @(posedge hold_clk) begin
         if (!core_rst_sync_n) begin
             hold_state <= HOLD_IDLE;
             hold_wait  <= 3'd0;

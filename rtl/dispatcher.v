@@ -246,6 +246,9 @@ module dispatcher (
                 end
             end
 
+            // channel state clock
+            wire state_clock;
+
             // The pick is late in the cycle, so every sum it steers is formed
             // beforehand and the pick only chooses.
             wire       pop         = pick_first & (pick_channel == c);
@@ -269,7 +272,7 @@ module dispatcher (
             wire [1:0] size_after    = after_written ? bank_data[after_read[2:0]*ENTRY_WIDTH + 7 +: 2] :
                                                        list_data[after_read][8:7];
 
-            always @(posedge clk) begin
+            always @(posedge state_clock) begin
                 head_size_held <= pop ? size_after : size_here;
             end
 
@@ -277,7 +280,7 @@ module dispatcher (
             // stamp's low byte are the first ones. The two counts hold how
             // many, from the head, were present at the last wrap and at the
             // one before.
-            always @(posedge clk) begin
+            always @(posedge state_clock) begin
                 if (!rst_n) begin
                     write_pointer <= 5'd0;
                     read_pointer  <= 5'd0;
@@ -299,6 +302,8 @@ module dispatcher (
                 if (rst_n) begin
                     assert ({1'b0, fill} + {3'd0, pushes} <= LIST_DEPTH);
                     assert (!(fill != 5'd0 && head_size_held != head[8:7]));
+                    assert (older_once <= fill);
+                    assert (older_twice <= older_once);
                 end
             end
 
@@ -331,7 +336,7 @@ module dispatcher (
             wire [4:0] grown   = taken - {4'd0, give};
             wire [5:0] free    = {1'b0, limit} - {1'b0, used};
 
-            always @(posedge clk) begin
+            always @(posedge state_clock) begin
                 if (!rst_n) begin
                     used <= 5'd0;
                 end else begin
@@ -361,7 +366,7 @@ module dispatcher (
             wire       room_one    = (room > in_flight);
             wire       room_two    = (room > in_flight + 4'd1);
 
-            always @(posedge clk) begin
+            always @(posedge state_clock) begin
                 if (!rst_n) begin
                     in_flight <= 4'd0;
                 end else begin
@@ -370,6 +375,18 @@ module dispatcher (
                                               flight_stay;
                 end
             end
+
+            // Pointers, counts, credits and the descriptors in flight only
+            // move while the channel has entries, pushes, a pending second
+            // pair, a pair in flight or a credit return. The wrap counts
+            // never exceed the fill, so an empty list has nothing to age.
+            clock_gate u_state_gate (
+                .clk         (clk),
+                .enable      (~rst_n | (|source_valid) | head_valid[c] | second_pending[c] |
+                              (in_flight != 4'd0) | give),
+                .test_enable (scan_en),
+                .gated_clk   (state_clock)
+            );
 
             assign room_first_ok[c]  = head_size[c*2 +: 2] != 2'd0 ? room_two : room_one;
             assign room_second_ok[c] = second_size[c*2 +: 2] == 2'd3 ? room_two : room_one;
@@ -395,13 +412,29 @@ module dispatcher (
             wire [127:0] remaining    = free_map & ~next_bit;
             wire [7:0]   lowest       = lowest_set(free_map);
             wire [7:0]   after        = lowest_set(remaining);
+            wire         map_enable   = ~rst_n | id_free_valid[h] | (|head_valid[h*4 +: 4]);
             wire         map_clock;
+            wire         next_clock;
+            reg          map_clocked;
 
             clock_gate u_map_gate (
                 .clk         (clk),
-                .enable      (~rst_n | id_free_valid[h] | (|head_valid[h*4 +: 4])),
+                .enable      (map_enable),
                 .test_enable (scan_en),
                 .gated_clk   (map_clock)
+            );
+
+            // The next identifier follows the map a cycle late, so its gate
+            // stays open for one cycle after the map's.
+            always @(posedge clk) begin
+                map_clocked <= map_enable;
+            end
+
+            clock_gate u_next_gate (
+                .clk         (clk),
+                .enable      (map_enable | map_clocked),
+                .test_enable (scan_en),
+                .gated_clk   (next_clock)
             );
 
             always @(posedge map_clock) begin
@@ -412,7 +445,7 @@ module dispatcher (
                 end
             end
 
-            always @(posedge clk) begin
+            always @(posedge next_clock) begin
                 if (!rst_n) begin
                     next_id    <= 7'd0;
                     next_valid <= 1'b1;
@@ -475,7 +508,17 @@ module dispatcher (
 
     wire [7:0] pick_latency = head_latency[pick_channel*8 +: 8];
 
-    always @(posedge clk) begin
+    // Pick state moves only while a list has entries or a second pair waits
+    wire pick_clock;
+
+    clock_gate u_pick_gate (
+        .clk         (clk),
+        .enable      (~rst_n | (|head_valid) | (|second_pending)),
+        .test_enable (scan_en),
+        .gated_clk   (pick_clock)
+    );
+
+    always @(posedge pick_clock) begin
         if (!rst_n) begin
             round_robin <= 3'd0;
         end else if (pick_valid) begin
@@ -506,7 +549,7 @@ module dispatcher (
         .gated_clk   (second_clock)
     );
 
-    always @(posedge clk) begin
+    always @(posedge pick_clock) begin
         if (!rst_n) begin
             second_pending <= 8'd0;
             second_discard <= 8'd0;
@@ -654,8 +697,16 @@ module dispatcher (
     // Worst fill latency
     // ----------------------------------------------------------------------
     wire record = lane_write & lane_first & lane_by_count;
+    wire latency_clock;
 
-    always @(posedge clk) begin
+    clock_gate u_latency_gate (
+        .clk         (clk),
+        .enable      (~rst_n | fill_latency_clear | lane_valid),
+        .test_enable (scan_en),
+        .gated_clk   (latency_clock)
+    );
+
+    always @(posedge latency_clock) begin
         if (!rst_n) begin
             fill_latency_worst <= 8'd0;
         end else if (fill_latency_clear) begin

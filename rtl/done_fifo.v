@@ -54,11 +54,22 @@ module done_fifo (
     assign done_ready = fifo_rst_chan_n && core_open_chan && (drop_stale || !fifo_full);
     assign done_taken = done_valid && done_ready;
 
-    always @(posedge chan_clk) begin
+    // The Gray pointer and its position move together under one gate. It
+    // opens only on a reset or a store, so the pointer needs no hold.
+    wire write_pointer_clk;
+
+    clock_gate u_write_pointer_gate (
+        .clk         (chan_clk),
+        .enable      (!fifo_rst_chan_n || store),
+        .test_enable (scan_en),
+        .gated_clk   (write_pointer_clk)
+    );
+
+    always @(posedge write_pointer_clk) begin
         if (!fifo_rst_chan_n) begin
             write_position <= 3'd0;
             write_gray     <= 3'd0;
-        end else if (store) begin
+        end else begin
             write_position <= write_position_next;
             write_gray     <= write_gray_next;
         end
@@ -117,7 +128,18 @@ module done_fifo (
     assign pop_valid = fifo_rst_core_n && (read_gray != write_gray_core);
     assign pop_data  = storage[read_position[1:0]*40 +: 40];
 
-    always @(posedge core_clk) begin
+    // Opened while the FIFO holds an entry, a superset of the pops that
+    // keeps the completion unit's ready off the enable
+    wire read_pointer_clk;
+
+    clock_gate u_read_pointer_gate (
+        .clk         (core_clk),
+        .enable      (!fifo_rst_core_n || pop_valid),
+        .test_enable (scan_en),
+        .gated_clk   (read_pointer_clk)
+    );
+
+    always @(posedge read_pointer_clk) begin
         if (!fifo_rst_core_n) begin
             read_position <= 3'd0;
             read_gray     <= 3'd0;

@@ -200,7 +200,18 @@ module parent_counter (
                 out_completion <= {tag, op_count, worst_new, where_new};
             end
 
-            always @(posedge core_clk) begin
+            // Valid pipeline, clocked while a request waits or moves
+            wire valid_clk;
+
+            clock_gate u_valid_gate (
+                .clk         (core_clk),
+                .enable      (!core_rst_sync_n || (|update_valid) || p1_valid || p2_valid || p3_valid ||
+                              p4_valid || out_valid),
+                .test_enable (scan_en),
+                .gated_clk   (valid_clk)
+            );
+
+            always @(posedge valid_clk) begin
                 if (!core_rst_sync_n) begin
                     p1_valid  <= 1'b0;
                     p2_valid  <= 1'b0;
@@ -226,6 +237,7 @@ module parent_counter (
 
             regfile_128x64 u_counters (
                 .clk     (core_clk),
+                .scan_en (scan_en),
                 .rd_en   (p1_valid),
                 .rd_addr (p1_request[33:27]),
                 .rd_data (rd_data),

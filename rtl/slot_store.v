@@ -137,6 +137,17 @@ module slot_store (
     wire [QUEUE_DEPTH-1:0] push_entry = push_select & {QUEUE_DEPTH{push}};
     wire [QUEUE_DEPTH-1:0] leave      = drain_even | drain_odd | consumed;
 
+    // Entry flags and held matches change only on a slot write, a read, or
+    // while an entry or a match is held
+    wire queue_clock;
+
+    clock_gate u_queue_gate (
+        .clk         (clk),
+        .enable      (~rst_n | sw_valid | read_valid | (|entry_valid) | (|consumed)),
+        .test_enable (scan_en),
+        .gated_clk   (queue_clock)
+    );
+
     generate
         for (e = 0; e < QUEUE_DEPTH; e = e + 1) begin : entry
             reg         valid;
@@ -156,7 +167,7 @@ module slot_store (
                 .gated_clk   (entry_clock)
             );
 
-            always @(posedge clk) begin
+            always @(posedge queue_clock) begin
                 if (!rst_n) begin
                     valid    <= 1'b0;
                     writable <= 1'b0;
@@ -199,7 +210,7 @@ module slot_store (
         queue_free = vacant - {3'd0, sw_valid};
     end
 
-    always @(posedge clk) begin
+    always @(posedge queue_clock) begin
         if (!rst_n) begin
             hit_even_held <= {QUEUE_DEPTH{1'b0}};
             hit_odd_held  <= {QUEUE_DEPTH{1'b0}};
@@ -250,6 +261,7 @@ module slot_store (
 
     regfile_128x64 u_even_low (
         .clk     (clk),
+        .scan_en (scan_en),
         .rd_en   (read_valid),
         .rd_addr (read_address),
         .rd_data (even_low_data),
@@ -261,6 +273,7 @@ module slot_store (
 
     regfile_128x64 u_even_high (
         .clk     (clk),
+        .scan_en (scan_en),
         .rd_en   (read_valid),
         .rd_addr (read_address),
         .rd_data (even_high_data),
@@ -272,6 +285,7 @@ module slot_store (
 
     regfile_128x64 u_odd_low (
         .clk     (clk),
+        .scan_en (scan_en),
         .rd_en   (read_valid),
         .rd_addr (read_address),
         .rd_data (odd_low_data),
@@ -283,6 +297,7 @@ module slot_store (
 
     regfile_128x64 u_odd_high (
         .clk     (clk),
+        .scan_en (scan_en),
         .rd_en   (read_valid),
         .rd_addr (read_address),
         .rd_data (odd_high_data),

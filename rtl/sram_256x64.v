@@ -4,6 +4,7 @@
 
 module sram_256x64 (
     input  wire        clk,
+    input  wire        scan_en,
     input  wire        enable,
     input  wire        write,
     input  wire [7:0]  addr,
@@ -11,8 +12,19 @@ module sram_256x64 (
     output wire [63:0] rd_data
 );
 
+    // The clock runs only in the cycles that use the RAM, so its clock pin
+    // and buffer stay still at idle.
+    wire ram_clock;
+
+    clock_gate u_gate (
+        .clk         (clk),
+        .enable      (enable),
+        .test_enable (scan_en),
+        .gated_clk   (ram_clock)
+    );
+
     fakeram_256x64 u_macro (
-        .clk     (clk),
+        .clk     (ram_clock),
         .ce_in   (enable),
         .we_in   (write),
         .addr_in (addr),

@@ -238,7 +238,20 @@ module window_engine (
         .gated_clk   (slot_clock)
     );
 
-    always @(posedge clk) begin
+    // Only a die that is open without a window, or pending, can expire. The
+    // enable is taken from the flags alone, because the slot pick is already
+    // the latest path into a gate enable.
+    wire expire_possible = |((open_flat & ~live_flat) | pending_flat);
+    wire expire_clock;
+
+    clock_gate u_expire_gate (
+        .clk         (clk),
+        .enable      (~rst_n | expire_possible | (|expire_valid)),
+        .test_enable (scan_en),
+        .gated_clk   (expire_clock)
+    );
+
+    always @(posedge expire_clock) begin
         if (!rst_n) begin
             expire_valid <= 32'd0;
         end else begin
