@@ -78,14 +78,14 @@ cycle. No ready depends combinationally on the valid of the same port.
 
 Bits [127:126] of ``cmd_data`` give the kind of a descriptor.
 
-========  ==================  =========================================
-[127:126] Kind                Handling
-========  ==================  =========================================
-00        page operation      batched and sent to its channel
-01        configuration       writes a configuration register (3.3)
-10        status query        answered on ``cpl_data`` (3.4)
-11        reserved            accepted and dropped, counted as an error
-========  ==================  =========================================
+=========  ==================  =========================================
+[127:126]  Kind                Handling
+=========  ==================  =========================================
+00         page operation      batched and sent to its channel
+01         configuration       writes a configuration register (3.3)
+10         status query        answered on ``cpl_data`` (3.4)
+11         reserved            accepted and dropped, counted as an error
+=========  ==================  =========================================
 
 3.2 Page operation
 ------------------
@@ -144,14 +144,14 @@ Bits         Width  Field
 
 The registers are listed below with their reset values.
 
-======  ============================  ==========  =========  ==========  =========================
-Select  Register                      Index       Value      Reset       Legal values
-======  ============================  ==========  =========  ==========  =========================
-0       window length, core cycles    class 0..3  [7:0]      16          0 to 255
-1       plane count                   die 0..63   [2:0]      4           1 to 4
-2       credit limit                  channel 0..7  [4:0]    16          4 to 16
-3..7    reserved                      --          --         --          --
-======  ============================  ==========  =========  ==========  =========================
+======  ============================  ============  =========  ==========  =========================
+Select  Register                      Index         Value      Reset       Legal values
+======  ============================  ============  =========  ==========  =========================
+0       window length, core cycles    class 0..3    [7:0]      16          0 to 255
+1       plane count                   die 0..63     [2:0]      4           1 to 4
+2       credit limit                  channel 0..7  [4:0]      16          4 to 16
+3..7    reserved                      --            --         --          --
+======  ============================  ============  =========  ==========  =========================
 
 A packet whose select, index or value is not legal changes nothing and
 returns a configuration error on ``cpl_data`` (section 5.3). A legal

@@ -309,42 +309,52 @@ A clock gate (``clock_gate``, the kit's ICG with its test enable on
 are the die state array in groups of eight dies, the window counters,
 each queue's storage and output register, the done FIFO storage, the
 decode, lane and egress registers, the configuration registers and each
-completion unit. The gate of a group of eight dies opens on the
+completion unit, and every macro clock pin, which runs only in the
+cycles that use its port. The bookkeeping registers are gated too: the ready list
+pointers, counts and credits of each channel, the identifier and pick
+state, the FIFO pointers of both sides, the expiry slots, the slot write
+queue flags and the queue, hold and tracker state of the completion
+path. Each of these gates opens whenever one of its registers can
+change, the synchronous reset included, and its enable is formed from
+registered signals through short logic. The gate of a group of eight dies opens on the
 registered die select from cycle 1, not on the decision, because the
 enable must arrive before the clock reaches the gate, earlier than the
 flops' data.
 
 The block is idle when its clocks run, no operation is in flight and no
-batch is open. At idle only the gate enables, the synchronizers and the
-FIFO pointers are clocked, and these flops stay under 10% of all flops.
-The inventory below holds that figure. It is counted on the final
-netlist of run r2 by ``scripts/flop_inventory.py``, which traces each
-flop's clock pin through the clock buffers to a clock gate or a clock
-port. A flop counts as clocked at idle when its clock net toggles in the
-idle window of the workload run, simulated on that netlist. The
-synthesized netlist holds the same 23,530 flops and 256 clock gates.
+batch is open. At idle only the synchronizers, the open flags that feed
+them, the fill latency time base and a few one-bit valid and gate enable
+registers are clocked, and these flops stay under 10% of all flops.
+The inventory below holds that figure. ``scripts/flop_inventory.py``
+counts it on the final netlist of run r7 by tracing each flop's clock
+pin through the clock buffers to a clock gate or a clock port. A flop
+counts as clocked at idle when its clock net toggles in the idle window
+of the workload run, simulated on that netlist. The netlist holds 23,532
+flops and 328 clock gates, 18 of them on the macro clock pins.
 
 ====================  ==========  ==========  ==========  ================
 Unit                  Flops       Gated       Ungated     Clocked at idle
 ====================  ==========  ==========  ==========  ================
-``cmd_ingress``       258         244         14          14
+``cmd_ingress``       258         256         2           2
 ``die_decoder``       239         238         1           1
 ``config_regs``       200         200         0           0
-``window_engine``     3,563       3,528       35          35
-``slot_store``        2,128       2,076       52          52
-``dispatcher``        4,448       4,090       358         358
-``chan_queue`` (8)    5,424       5,208       216         216
-``done_fifo`` (8)     1,384       1,280       104         104
-``cpl_unit`` (2)      4,304       4,184       120         120
-``parent_counter``    511         499         12          12
-``cpl_egress``        823         784         39          39
+``window_engine``     3,563       3,560       3           3
+``slot_store``        2,128       2,128       0           0
+``dispatcher``        4,450       4,437       13          13
+``chan_queue`` (8)    5,424       5,416       8           8
+``done_fifo`` (8)     1,384       1,376       8           8
+``cpl_unit`` (2)      4,304       4,298       6           6
+``parent_counter``    511         509         2           2
+``cpl_egress``        823         823         0           0
 synchronizers         248         0           248         248
-total                 23,530      22,331      1,199       1,199
+total                 23,532      23,241      291         291
 ====================  ==========  ==========  ==========  ================
 
-At idle 1,199 of the 23,530 flops are clocked, 5.1%, which is under the
-10% bound. Every gated flop has its gate closed in the idle window, so
-the flops clocked at idle are exactly the ungated ones.
+At idle 291 of the 23,532 flops are clocked, 1.2%, which is under the
+10% bound. Of these, 248 are synchronizer stages. The rest are the 16
+FIFO open flags, the nine-bit fill latency time base, two registered
+gate enables of the identifier lists, and 16 one-bit valid, ready and
+arbiter turn registers.
 
 8 Floorplan
 ===========
@@ -359,6 +369,19 @@ first estimate is 7,500 um2 of standard cells (48,000 cells, with about
 11,150 um2 at 52% gives a core of about 21,440 um2. At 1.3 to 1 this is
 a core of 167 um by 128 um. The outline is derived again from the first
 synthesis and is fixed at RTL freeze.
+
+The outline at RTL freeze comes from the synthesized netlist with every
+flop counted at its scan twin's area and the tap cells added, 18,707 um2
+in all, at 52% and 1.3 to 1. It is given below.
+
+===================  ======================================
+Item                 Value
+===================  ======================================
+die                  220.752 x 171.180 um, 37,788 um2
+core                 216.432 x 166.860 um, 36,114 um2
+core origin          (2.16, 2.16) um
+starting use         51.7% at the floorplan (run r7)
+===================  ======================================
 
 8.2 Regions
 -----------
@@ -631,5 +654,7 @@ margin table                        placement and post-CTS slack predictions
 12 Status
 =========
 
-RTL freeze is not yet declared. The outline and ``QUEUE_DEPTH`` are
-fixed at RTL freeze, from the first synthesis.
+RTL freeze is declared with the RTL of run r7. ``QUEUE_DEPTH`` is 4
+and the outline is the one of section 8.1. From RTL freeze on, an RTL
+change needs a reason from a report, a review or a failing test, and its
+commit records that reason.
