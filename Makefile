@@ -32,7 +32,8 @@ SIGNOFF_SDC_DIR := /opt/signoff
 DONT_USE_FILE   := flow/cells/dont_use.txt
 VT_GROUPS_FILE  := flow/cells/vt_groups.txt
 SIGNOFF_CONFIG  := signoff/$(DESIGN).toml
-SIGNOFF_RUN     := $(SIGNOFF) run $(SIGNOFF_CONFIG) -D run=$(RUN)
+SIGNOFF_FLAGS   ?=
+SIGNOFF_RUN     := $(SIGNOFF) run $(SIGNOFF_CONFIG) -D run=$(RUN) $(SIGNOFF_FLAGS)
 CI_CHECKS       := lock,design,bench,coverage,mutants
 
 # --------------------------------------------------------------------------
@@ -185,11 +186,12 @@ $(RESULTS)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sum
 	cp $(RUN_DIR)/synth.v $(RESULTS)/1_2_yosys.v
 	cp $(SDC_FUNC) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
+	@# The outline script reports what the outline rule gives for this
+	@# netlist; the outline itself is fixed in the flow settings.
 	@STAGE_DB=$(RESULTS)/1_synth.odb STAGE_SCRIPT=flow/scripts/outline.tcl \
 	$(call layout_script,flow/stages/run_on_db.tcl,$(RUN_DIR)/outline.log)
-	grep -E '^export (DIE|CORE)_AREA' $(RUN_DIR)/outline.log > $(RUN_DIR)/outline.mk
 	@grep '^outline:' $(RUN_DIR)/outline.log
-	$(ORFS) OUTLINE_FILE=$(abspath $(RUN_DIR)/outline.mk) do-floorplan
+	$(ORFS) do-floorplan
 
 # Through global placement, then the constraints of each mode, the
 # macros, supplies and threshold flavours are checked, and the placed
@@ -269,7 +271,7 @@ early: $(RUN_DIR)/place.def
 # The own checks run even when the sign-off run fails, and either miss
 # fails the target. The sign-off command stays on a line without a
 # recursive make, which make -n would otherwise run.
-signoff: $(RUN_DIR)/final.def
+signoff: $(RUN_DIR)/final.def $(HANDOFF_VIEWS)
 	@rm -f $(RUN_DIR)/signoff_misses
 	$(SIGNOFF_RUN) || echo "sign-off run" >> $(RUN_DIR)/signoff_misses
 	$(MAKE) --no-print-directory own-checks || echo "own checks" >> $(RUN_DIR)/signoff_misses

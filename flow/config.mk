@@ -42,12 +42,10 @@ export GDS_ALLOW_EMPTY = fake.*
 # Floorplan
 # --------------------------------------------------------------------------
 
-# The outline follows the synthesized area at 52% utilization and 1.3:1
-# until it is fixed: the floorplan stage runs the outline script on the
-# synthesized design and passes its result in OUTLINE_FILE.
-ifneq ($(OUTLINE_FILE),)
-include $(OUTLINE_FILE)
-endif
+# Outline, fixed at RTL freeze: the outline script's result on the
+# synthesized netlist of run r7, at 52% starting utilization and 1.3:1
+export DIE_AREA  = 0 0 220.752 171.180
+export CORE_AREA = 2.160 2.160 218.592 169.020
 
 export IO_CONSTRAINTS      = $(SCRIPTS)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(SCRIPTS)/macros.tcl

@@ -5,6 +5,10 @@
 include = "signoff/smolyan_mps.limits.toml"
 design  = "design.json"
 
+# The constraint audit of the shift mode at the slow corner ran past the
+# one-hour time-out in run s2, so every time-out is tripled.
+patience = 3
+
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
@@ -25,6 +29,16 @@ run = "smolyan_mps"
 synth = "build/$run/synth.v"
 def   = "build/$run/final.def"
 gds   = "build/$run/final.gds"
+
+# --------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# --------------------------------------------------------------------------
+
+# Die of 220.752 x 171.180 um from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 37780
+max    = 37800
 
 # --------------------------------------------------------------------------
 # Modes
