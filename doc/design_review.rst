@@ -35,7 +35,8 @@ showed on the latest run.
        depth.
      - Covered by the crossing-pointer assertion in the channel queue and
        the queue-depth simulation target (depths 2 to 6), both run
-       and passing. The crossing check at sign-off is not run yet.
+       and passing. The crossing check at sign-off passes in both
+       modes (runs s2 and r7).
    * - R2
      - Operation A (die 5, read) opens a batch in slot 0. Operation B
        (die 5, program) follows in the next cycle, closes it, and its
@@ -146,7 +147,9 @@ showed on the latest run.
      - serious
      - Every register bank with a load enable is behind a clock gate,
        and the flop inventory keeps the flops clocked at idle under 10%.
-     - Idle-power measurement and flop inventory are not run yet.
+     - The idle-power check measured 23.5% on run r2. With the
+       bookkeeping registers and macro clocks gated it reads 13.7% on
+       run r7, and 291 of 23,532 flops are clocked at idle.
    * - R13
      - The outline was drawn for 5,300 um2 of macros, a figure that no
        available view gives, so 52% utilization did not hold on it.
@@ -162,8 +165,10 @@ showed on the latest run.
      - A pre-placed, buffered M7 trunk of double width to the centre of
        each domain's sinks, with the clock gates as the first branch
        level.
-     - The first clock tree was built. Skew and insertion delay are not
-       yet measured by the project script.
+     - The project script measures the routed trees. Run r2 read 424 ps
+       with a buffer every 40 um of trunk. Run r7, with two SLVT trunk
+       buffers per domain, reads 279 ps and 259 ps of insertion delay
+       and 36 ps and 19 ps of skew.
    * - R15
      - Generated SRAM views were used although the kit has a two-port
        128x64 register file with write mask and a 256x64 RAM, and the

@@ -329,7 +329,34 @@ controllers, and all to one channel, with the same model and
 scoreboard. The script fails if any depth fails to build, to run or to
 pass. It covers R1 and R8 of the design review.
 
-7 Not checked
+7 Checks of the layout
+======================
+
+The sign-off command judges the netlist, layout and timing. The
+project's own checks, run by ``make own-checks`` after it, cover the
+targets that it does not measure. They are listed below, and each was
+seen to fail on a bad input.
+
+==================  ==========================================================  ===================
+Target              What it runs                                                Bound
+==================  ==========================================================  ===================
+check-scan          a shift of random bits through all 16 chains of the final   every bit
+                    netlist, in the simulator
+check-reset-x       four-state RTL run with every register unknown at start;    no X or Z
+                    control outputs sampled each cycle after both resets
+check-vt            threshold flavours of the final layout                      SLVT at most 25%
+check-util          cells, taps and macros over the core at the floorplan       50% to 54%
+check-clock         latest and earliest clock arrival per domain on the         80 ps skew,
+                    routed tree with extracted parasitics, slow corner          350 ps insertion
+check-idle-power    standard-cell power of the final netlist over the idle      15% of full load
+                    and full-load windows of the workload, typical corner
+check-rc            per-net wire capacitance of the RC table against the        median error 8%
+                    final extraction
+check-margins       routed WNS predicted from placement and post-CTS slack by   30 ps
+                    the committed margin table
+==================  ==========================================================  ===================
+
+8 Not checked
 =============
 
 The testbench leaves out the cases below.

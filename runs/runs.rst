@@ -22,6 +22,11 @@ f1     4729ef0  detailed route  -52       --        +10        6         667    
 p1     24fab5e  clock tree      0         0         --         --        --     16,720
 r1     077416d  final report    +31       0         +5         9         0      16,720
 r2     6d46f97  sign-off        +31       0         +5         9         0      16,720
+r3     e62b89b  sign-off        +123      0         +5         4         0      16,720
+r4     b4f73fc  final report    +83       0         +5         7         0      16,720
+r5     7bfa857  final report    +116      0         +4         9         0      16,720
+r6     b4fa09d  final report    +61       0         -2         6         0      16,772
+r7     b4fa09d  final report    +38       0         +7         9         0      16,738
 =====  =======  ==============  ========  ========  =========  ========  =====  =============
 
 The WNS of f1 is from detailed placement; after the clock tree and its
@@ -31,5 +36,9 @@ placement it read -34.5 ps on one endpoint. Overflow counts global-route
 tracks. Areas are the synthesized cell area, macros excluded, and q1
 gives the range over the five queue depths. The records of these runs are
 ``q1_queue_depth.rst``, ``f1_first_layout.rst``, ``p1_placement.rst``
-``r1_routing.rst`` and ``s1_signoff.rst`` (the sign-off run on r2). The WNS and hold of r1 are from the flow's final
-report after extraction.
+``r1_routing.rst``, ``s1_signoff.rst`` (the sign-off run on r2),
+``r3_clock_outline.rst``, ``s2_signoff.rst`` (the sign-off run on r3),
+``r4_r5_rc_table.rst`` and ``r6_r7_idle_gating.rst``. The WNS and hold
+of r1 and later runs are from the flow's final report after extraction.
+Run r6 had the gates of commit b4fa09d without those of the macro clock
+pins.
