@@ -130,14 +130,20 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks chan_clk] -to $synchr
 # No hold check into a synchronizer
 set_false_path -hold -from [get_clocks chan_clk] -to $synchronizers(core_clk)
 
+# A chain may end on a FIFO word, so the word bounds name the reading
+# registers: bounded by clock, they also took the scan output, whose
+# 2.5 ns budget no 1.25 ns bound leaves room for.
+set chan_registers [all_registers -clock chan_clk -data_pins]
+set core_registers [all_registers -clock core_clk -data_pins]
+
 # Queue words read by the channel side
-set_max_delay 1250 -ignore_clock_latency -from $queue_words -to [get_clocks chan_clk]
+set_max_delay 1250 -ignore_clock_latency -from $queue_words -to $chan_registers
 # No hold check on queue words
-set_false_path -hold -from $queue_words -to [get_clocks chan_clk]
+set_false_path -hold -from $queue_words -to $chan_registers
 # Completion words read by the core side
-set_max_delay 1250 -ignore_clock_latency -from $done_words -to [get_clocks core_clk]
+set_max_delay 1250 -ignore_clock_latency -from $done_words -to $core_registers
 # No hold check on completion words
-set_false_path -hold -from $done_words -to [get_clocks core_clk]
+set_false_path -hold -from $done_words -to $core_registers
 
 # --------------------------------------------------------------------------
 # Resets
