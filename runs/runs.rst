@@ -28,6 +28,7 @@ r5     7bfa857  final report    +116      0         +4         9         0      
 r6     b4fa09d  final report    +61       0         -2         6         0      16,772
 r7     b4fa09d  final report    +38       0         +7         9         0      16,738
 s3     ebfdf17  sign-off        +38       0         +7         9         0      16,738
+s4     8995d28  sign-off        +38       0         +7         9         0      16,738
 =====  =======  ==============  ========  ========  =========  ========  =====  =============
 
 The WNS of f1 is from detailed placement; after the clock tree and its
@@ -40,8 +41,9 @@ gives the range over the five queue depths. The records of these runs are
 ``r1_routing.rst``, ``s1_signoff.rst`` (the sign-off run on r2),
 ``r3_clock_outline.rst``, ``s2_signoff.rst`` (the sign-off run on r3),
 ``r4_r5_rc_table.rst``, ``r6_r7_idle_gating.rst`` and
-``s3_signoff.rst`` (``make signoff`` from a clean checkout, whose layout
-equals that of r7). The WNS and hold
+``s3_signoff.rst`` and ``s4_signoff.rst`` (``make signoff`` from a clean
+checkout, whose layout equals that of r7). The sign-off slack of s4 is
++52.6 ps of setup and +3.6 ps of hold. The WNS and hold
 of r1 and later runs are from the flow's final report after extraction.
 Run r6 had the gates of commit b4fa09d without those of the macro clock
 pins.

@@ -1,95 +1,122 @@
 # Smolyan-MPS
 
-Smolyan-MPS (`smolyan_mps`) is the multi-plane and cache-operation
-command splitter of an SSD controller. It takes page operations for eight
-NAND channels on one 128-bit command port, merges operations to one die
-into multi-plane and cache-chain batches, sends each batch to its channel
-as one sub-op descriptor per slot on a 400 MHz channel clock, and returns
+Smolyan-MPS (`smolyan_mps`) is the multi-plane and cache-operation command
+splitter of an SSD controller. It takes page operations for eight NAND
+channels on one 128-bit command port, merges operations to one die into
+multi-plane and cache-chain batches, sends each batch to its channel as
+one sub-op descriptor per slot on a 400 MHz channel clock, and returns
 one completion per parent command. It is one flat block on ASAP7 at an
 800 MHz core clock, with ten kit SRAM macros.
 
-![Routed layout of run r1](runs/routed.png)
+![Routed layout of run s4](runs/routed.png)
 
-The block is **not signed off**. The RTL is complete at full size and
-passes its testbench, and the layout is routed on the designed floorplan
-with no router violation. The first whole sign-off run (run s1, commit
-6d46f97) passed setup and hold slack in both modes at every corner,
-electrical, parasitics, structure, equivalence, gate-level simulation,
-DRC, LVS, placement, grid and macros, and failed crossings for want of its entries; the rest of that
-run had not finished when it was recorded, so it has no verdict.
+The block passes the sign-off command: `make signoff` from a clean
+checkout of commit 8995d28 (run s4) ended with **SIGNOFF PASS** in both
+modes at every corner. It is **not yet signed off as a whole**, because
+one of the project's own checks misses: the per-layer RC table's median
+wire-capacitance error is 11.75% against 8% (listed in
+`signoff/pending`). Every other own check passes, and the RTL is frozen.
+Run s4 wrote `runs/signoff.csv` with `--record`, so its record check
+compared nothing; the next `make signoff` compares against that file.
 
 ## Targets
 
-The table gives each target of the specification against the latest
-measured figure, with the run and commit that gave it. Layout figures are
-the flow's own estimates until a sign-off run replaces them.
+The table gives each target of the specification against the measured
+figure, with the run that gave it. Run s4 is `make signoff` from a clean
+checkout of commit 8995d28; its layout is identical to that of run r7.
+Sign-off figures are the `signoff` command's, the others come from the
+project's own checks in the same run. Paths and power that touch the
+macros rest on their typical-only views and are estimates.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.25 ns, WNS >= 0 | sign-off slack passes in both modes; +30.9 ps in the flow's final report | s1, 6d46f97 |
-| Channel clock, setup at SS | 2.5 ns, WNS >= 0 | sign-off slack passes in both modes | s1, 6d46f97 |
-| Hold at SS and FF | >= 0 | sign-off slack passes at SS and FF; +4.9 ps in the flow's final report | s1, 6d46f97 |
-| Throughput | 1,000 page operations per 1,000 core cycles | 1,000 (mixed, one half, one channel out of credit) | bench, 24fab5e |
-| Fill to first queued descriptor | at most 9 core cycles | 6 | bench, 24fab5e |
-| Outline | 1.3:1 at 52% starting utilization | 209.52 x 162.54 um die; 51.7% before scan, 57.5% at the floorplan (own script) | p1, 24fab5e |
-| Cells | about 48,000 (ceiling 96,000) | 84,443 synthesized | p1, 24fab5e |
-| SLVT share | at most 25% of instances | 1.2% after the clock tree (own script) | p1, 24fab5e |
-| Routing | signals M1 to M7, no violation | M1 to M7; 0 router violations, 9 M6 tracks overflowed at global route | r1, 077416d |
-| Skew and insertion delay | 80 ps and 350 ps per domain | skew 30 ps (core) and 19 ps (channel); insertion 424 ps and 373 ps (own script) | p1, 24fab5e |
-| Static IR drop | within 2% per rail | not measured on this design | -- |
-| Idle power | at most 15% of full load | not measured | -- |
-| RC table | median wire-capacitance error within 8% | not measured | -- |
-| Margin table | placement and post-CTS within 30 ps of routed WNS | not measured | -- |
-| Coverage | 90% of lines and branches | 99.9% lines, 98.5% branches | sign-off, 6057ba7 |
-| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 20 of 20 | sign-off, 6057ba7 |
+| Core clock, setup at SS | 1.25 ns, WNS >= 0 | +52.6 ps worst setup slack over both modes and all corners | s4 |
+| Channel clock, setup at SS | 2.5 ns, WNS >= 0 | passes in both modes (inside the worst figure above) | s4 |
+| Hold at SS and FF | >= 0 | +3.6 ps worst hold slack at SS, TT and FF | s4 |
+| Throughput | 1,000 page operations per 1,000 core cycles | 1,000 (mixed, one half, one channel out of credit) | s4 |
+| Fill to first queued descriptor | at most 9 core cycles | 6 | s4 |
+| Outline | 1.3:1 at 52% starting utilization, fixed at RTL freeze | die 220.752 x 171.180 um (37,788 um2), core 216.432 x 166.860 um; 51.7% at the floorplan | s4 |
+| Cells | about 48,000 (ceiling 96,000) | 84,769 synthesized (the sign-off count), 23,532 of them registers | s4 |
+| SLVT share | at most 25% of instances | 3.0% | s4 |
+| Routing | signals M1 to M7, no violation | M2 to M7, no router or DRC violation | s4 |
+| Skew, core_clk and chan_clk | 80 ps | 35.6 ps and 19.2 ps on the routed trees | s4 |
+| Insertion delay, core_clk and chan_clk | 350 ps | 278.5 ps and 258.7 ps on the routed trees | s4 |
+| Static IR drop | within 2% per rail | 0.43% on VDD, 0.41% on VSS, 1.2 mW per SRAM | s4 |
+| Idle power | standard cells at most 15% of full load | 13.7% (1.75 against 12.71 mW, typical corner) | s4 |
+| RC table | median per-net wire capacitance error within 8% | **11.75%, open** (kit table 14.34%) | s4 |
+| Margin table | placement and post-CTS predictions within 30 ps of routed WNS | 23.2 ps and 7.8 ps, with the table of run r6 | s4 |
+| Coverage | 90% of lines and branches | 99.9% lines, 98.5% branches | s4 |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | s4 |
+| Scan | every chain shifts | 16 chains of 1,344 to 1,489 flops | s4 |
+| Reset | no control output unknown after reset | no unknown sample of 18 control outputs in 1,541 samples | s4 |
+
+## RTL freeze
+
+The RTL is frozen at commit b4fa09d, with `QUEUE_DEPTH` of 4 and the
+outline above, which `flow/config.mk` fixes and a sign-off goal bounds
+(`die_area_um2`). From here an RTL change needs a reason from a report,
+a review or a failing test, recorded in its commit. The specification
+(`doc/specification.rst`, sections 8.1 and 12) gives the same.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the full RTL with the ten macros, the
-reference model and self-checking testbench (every run passes, with
-coverage and mutants above their bars), the
-queue-depth simulations at depths 2 to 6, constraints for the functional
-and shift modes, the technology set-up generated from the installed kit,
-synthesis, the designed floorplan with macro and pin placement, power
-grid, clock trunks and scan chains, placement with timing at the slow
-corner, the equivalence proof of the placed netlist against the RTL, and
-the early sign-off of the placed design. The project's own checks of the
-Vt share, skew and the four-state reset simulation pass.
+Closed:
 
-Open, each with its figure in `tb/pending` or `signoff/pending` where the
-sign-off command judges it:
+- The specification (`doc/`), the full RTL with the ten macros behind
+  wrappers, the reference model and the self-checking testbench.
+- Synthesis, the designed floorplan with macro and pin placement, power
+  grid to M9, clock trunks and trees, scan swap and stitching, placement,
+  repair at the slow and fast corners, routing, fill, GDS, final DEF and
+  netlist, and the hand-off views (`make handoff`: GDS, LEF, slow and
+  fast Liberty, netlist, SPEF, SDC).
+- The whole sign-off run, both modes and every corner: SIGNOFF PASS in
+  run s4, with its figures in `runs/signoff.csv`.
+- The own checks of scan shift, four-state reset, Vt share, utilization,
+  skew and insertion delay, idle power and the margin table.
+- RTL freeze, with the outline fixed.
 
-- The whole sign-off run: crossings fail until the `[[crossing]]`
-  entries are written (listed in `signoff/pending`), and routing, power, ir, rtl, clocks, sdc, constrained, exceptions, goals
-  and record have no recorded result yet. The hand-off views have not
-  been built.
-- The project's own scripts for idle power and for the RC and margin
-  correlation have not been written. The scan shift simulation exists
-  (`scripts/scan_shift.py`) and has not yet run in `make signoff`.
-- Insertion delay is over 350 ps in both domains and the starting
-  utilization reads 57.5%, because the outline is sized before the scan
-  flops and taps are added. Both are listed in `signoff/pending`.
-- The cell count is 76% over the planned 48,000 (run q1 explains it).
-- RTL freeze is not declared.
+Open:
+
+- The RC table: 11.75% median per-net error against 8%. Three fits
+  missed (`runs/r4_r5_rc_table.rst`), because a per-layer figure cannot
+  follow the coupling of each net to its neighbours.
+- The margin table is measured on run r6 and judged on run s4, whose
+  layout differs from r6 only by the macro clock gates. It has not yet
+  been tried on another block.
+- The cell count is 77% over the planned 48,000, under the ceiling of
+  96,000 (run q1 explains it).
+- The sign-off command's constraint audit of the shift mode takes about
+  50 minutes at the slow corner, so the configuration triples its
+  time-outs.
 
 ## Building and testing
 
 The project needs the installed `signoff` command, OpenROAD-flow-scripts
-in `$FLOW_HOME` with the ASAP7 platform, and the synthesis, layout,
-simulation and equivalence tools named in `tools/README.rst`.
+in `$FLOW_HOME` with the ASAP7 platform, OpenROAD and KLayout, Verilator,
+Python 3 with NumPy, and the synthesis, layout, simulation and
+equivalence tools named in `tools/README.rst`.
 
 The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off checks lock, design and bench, the flow through
-global placement (which fails on an unconstrained endpoint, a constraint
-that matches nothing, an illegal macro or an unconnected supply), the
-equivalence proof of the placed netlist, the early sign-off of the placed
-DEF and the floorplan and scan check. `make signoff` rebuilds every stage
-from a clean checkout and runs the whole sign-off; `make handoff` builds
-the hand-off views. `RUN=name` gives a run its own folder under `build/`,
-and `NUM_CORES` sets the thread count.
+It runs the sign-off checks lock, design, bench, coverage and mutants,
+the flow through global placement (which fails on an unconstrained
+endpoint, a constraint that matches nothing, an illegal macro or an
+unconnected supply), the equivalence proof of the placed netlist, the
+early sign-off of the placed DEF and the floorplan and scan check.
+
+`make signoff` rebuilds every stage from a clean checkout to GDS, builds
+the hand-off views, runs the whole sign-off and then the project's own
+checks (`make own-checks`: scan shift, four-state reset, Vt share,
+utilization, skew and insertion delay, idle power, RC table and margin
+table). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make
+handoff` builds the hand-off views (GDS, LEF, slow and fast Liberty,
+netlist, SPEF, SDC), `make rc-table` and `make margin-table` write the
+RC and margin tables from a run, and `make layout-image` draws its
+layout. `RUN=name` gives a run its own folder under `build/`, and
+`NUM_CORES` (default 8) sets the thread count; runs repeat exactly at a
+fixed count.
 
 ## Contents
 
@@ -97,10 +124,10 @@ and `NUM_CORES` sets the thread count.
 |---|---|
 | `rtl/` | RTL, one module per file, and the macro simulation models |
 | `tb/` | reference model and self-checking testbench |
-| `tests/` | queue-depth simulation target |
+| `tests/` | queue-depth simulation target and the four-state reset bench |
 | `doc/` | specification, interface, microarchitecture, integration notes, design review, verification plan |
-| `flow/` | technology set-up, cell lists, constraints, stage settings and layout scripts |
+| `flow/` | technology set-up, cell lists, RC table, margin table, constraints, stage settings and layout scripts |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration and the locked limits |
-| `runs/` | run table, run records and the layout picture |
+| `signoff/` | sign-off configuration, the locked limits and the open items |
+| `runs/` | run table, run records, sign-off record and the layout picture |
 | `tools/` | tool-specific make include, synthesis script and equivalence job |
