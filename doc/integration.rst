@@ -166,7 +166,8 @@ on it are estimates.
 9 Hand-off views
 ================
 
-The build makes the views below from the routed block.
+``make handoff`` makes the views below from the routed block, in
+``build/RUN/handoff``.
 
 ===========  ==============================================================
 View         Content
@@ -174,9 +175,11 @@ View         Content
 GDS          layout, with the ten macros as empty ``fake*`` cells that the
              chip's merge must accept
 LEF          abstract with pins, obstructions and the M9 supply straps
-Liberty      timing at the SS, TT and FF corners
+Liberty      timing at the SS and at the FF corner, each written in a
+             session with only that corner loaded, from constraints
+             without port drivers
 netlist      Verilog of the routed block, scan chains included
-SPEF         parasitics of the routed block
+SPEF         parasitics of the routed block, from the flow's extraction
 SDC          constraints of the functional and shift modes
 ===========  ==============================================================
 
