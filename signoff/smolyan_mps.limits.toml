@@ -76,3 +76,10 @@ min = 1000
 [[goal]]
 figure = "bench_fill_latency_cycles"
 max = 9
+
+# Outline at RTL freeze: die 220.752 x 171.180 um, from 52% starting
+# utilization at 1.3:1
+[[goal]]
+figure = "die_area_um2"
+min = 37780
+max = 37800

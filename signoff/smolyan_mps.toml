@@ -30,15 +30,8 @@ synth = "build/$run/synth.v"
 def   = "build/$run/final.def"
 gds   = "build/$run/final.gds"
 
-# --------------------------------------------------------------------------
-# Outline, fixed at RTL freeze
-# --------------------------------------------------------------------------
-
-# Die of 220.752 x 171.180 um from 52% starting utilization
-[[goal]]
-figure = "die_area_um2"
-min    = 37780
-max    = 37800
+# The outline goal (die_area_um2) stands in the limits file, which is
+# included unchanged and binds.
 
 # --------------------------------------------------------------------------
 # Modes

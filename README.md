@@ -53,7 +53,7 @@ macros rest on their typical-only views and are estimates.
 ## RTL freeze
 
 The RTL is frozen at commit b4fa09d, with `QUEUE_DEPTH` of 4 and the
-outline above, which `flow/config.mk` fixes and a sign-off goal bounds
+outline above, which `flow/config.mk` fixes and the locked limits bound
 (`die_area_um2`). From here an RTL change needs a reason from a report,
 a review or a failing test, recorded in its commit. The specification
 (`doc/specification.rst`, sections 8.1 and 12) gives the same.
