@@ -86,6 +86,7 @@ flow_stages_floorplan := synth floorplan
 flow_stages_place     := place
 flow_stages_cts       := place cts
 flow_stages_route     := grt route
+flow_stages_eco       := grt route
 flow_stages_final     := final
 flow_stages_handoff   := final generate_abstract
 
@@ -103,6 +104,8 @@ INPUTS_floorplan = $(RUN_DIR)/synth.v $(SDC_FILES) flow/scripts/outline.tcl flow
 INPUTS_place     = $(RESULTS)/2_floorplan.odb flow/stages/check_placed.tcl $(SDC_FILES) $(VT_GROUPS_FILE) $(SHARED_SCRIPTS)
 INPUTS_cts       = $(RESULTS)/3_3_place_gp.odb $(SHARED_SCRIPTS)
 INPUTS_route     = $(RESULTS)/4_cts.odb $(SHARED_SCRIPTS)
+INPUTS_eco       = $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc flow/stages/eco.tcl $(SLOW_SYNTH_LIBS) \
+                   $(FAST_SYNTH_LIBS) $(PLATFORM_HOME)/platform.sum tools/tools.mk $(SHARED_SCRIPTS)
 INPUTS_final     = $(RESULTS)/5_route.odb $(SHARED_SCRIPTS)
 INPUTS_handoff   = $(RUN_DIR)/final.def $(RUN_DIR)/final.gds $(RUN_DIR)/final.v $(RESULTS)/6_final.odb \
                    $(RESULTS)/6_final.spef flow/stages/write_views.tcl $(SDC_FILES)
@@ -130,6 +133,7 @@ $(STAMP_DIR)/floorplan.sum: | $(RUN_DIR)/synth.v
 $(STAMP_DIR)/place.sum:     | $(RESULTS)/2_floorplan.odb
 $(STAMP_DIR)/cts.sum:       | $(RUN_DIR)/place.def
 $(STAMP_DIR)/route.sum:     | $(RESULTS)/4_cts.odb
+$(STAMP_DIR)/eco.sum:       | $(RESULTS)/5_3_fillcell.odb
 $(STAMP_DIR)/final.sum:     | $(RESULTS)/5_route.odb
 $(STAMP_DIR)/handoff.sum:   | $(RUN_DIR)/final.def
 
@@ -174,11 +178,12 @@ $(BUILD_DIR)/queue_depth_%/synth.v: FORCE | $(PLATFORM_DIR)/config.mk
 # Layout
 # --------------------------------------------------------------------------
 
-.PHONY: floorplan place cts route final
+.PHONY: floorplan place cts route eco final
 floorplan: $(RESULTS)/2_floorplan.odb
 place:     $(RUN_DIR)/place.def
 cts:       $(RESULTS)/4_cts.odb
-route:     $(RESULTS)/5_route.odb
+route:     $(RESULTS)/5_3_fillcell.odb
+eco:       $(RESULTS)/5_route.odb
 final:     $(RUN_DIR)/final.def
 
 $(RESULTS)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sum
@@ -211,8 +216,21 @@ $(RUN_DIR)/place.def $(RUN_DIR)/place.v &: $(STAMP_DIR)/place.sum
 $(RESULTS)/4_cts.odb: $(STAMP_DIR)/cts.sum
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts
 
-$(RESULTS)/5_route.odb: $(STAMP_DIR)/route.sum
-	$(ORFS) do-route
+$(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc &: $(STAMP_DIR)/route.sum
+	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route.sdc
+
+# The ECO stage repairs what routing left, on extracted parasitics at
+# both corners, and writes the database of the final stage. Its margins
+# are zero: the flow's own margins act before routing.
+ECO_REPORT := $(RUN_DIR)/eco.rpt
+
+$(RESULTS)/5_route.odb: $(STAMP_DIR)/eco.sum
+	@echo "ECO stage: $(RUN_DIR)/eco.log"
+	@ECO_REPORT=$(abspath $(ECO_REPORT)) ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 \
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/stages/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco > $(RUN_DIR)/eco.log 2>&1 \
+	    || { tail -30 $(RUN_DIR)/eco.log; exit 1; }
+	@test -s $(ECO_REPORT) || { tail -30 $(RUN_DIR)/eco.log; echo "no ECO report"; exit 1; }
+	@cat $(ECO_REPORT)
 
 $(RUN_DIR)/final.def $(RUN_DIR)/final.gds $(RUN_DIR)/final.v &: $(STAMP_DIR)/final.sum
 	$(ORFS) do-finish do-gds
