@@ -108,7 +108,7 @@ INPUTS_eco       = $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc flow/stage
                    $(FAST_SYNTH_LIBS) $(PLATFORM_HOME)/platform.sum tools/tools.mk $(SHARED_SCRIPTS)
 INPUTS_final     = $(RESULTS)/5_route.odb $(SHARED_SCRIPTS)
 INPUTS_handoff   = $(RUN_DIR)/final.def $(RUN_DIR)/final.gds $(RUN_DIR)/final.v $(RESULTS)/6_final.odb \
-                   $(RESULTS)/6_final.spef flow/stages/write_views.tcl $(SDC_FILES)
+                   $(RESULTS)/6_final.spef flow/stages/write_views.tcl flow/stages/write_constraints.tcl $(SDC_FILES)
 
 .PHONY: FORCE
 FORCE:
@@ -242,8 +242,9 @@ $(RUN_DIR)/final.def $(RUN_DIR)/final.gds $(RUN_DIR)/final.v &: $(STAMP_DIR)/fin
 # Hand-off views
 # --------------------------------------------------------------------------
 
+MODES         = func shift
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef _slow.lib _fast.lib .v .spef) \
-                $(addprefix $(HANDOFF_DIR)/,$(notdir $(SDC_FILES)))
+                $(foreach mode,$(MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc)
 
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)
@@ -260,7 +261,14 @@ $(HANDOFF_VIEWS) &: $(STAMP_DIR)/handoff.sum
 	cp $(RUN_DIR)/final.gds       $(HANDOFF_DIR)/$(DESIGN).gds
 	cp $(RUN_DIR)/final.v         $(HANDOFF_DIR)/$(DESIGN).v
 	cp $(RESULTS)/6_final.spef    $(HANDOFF_DIR)/$(DESIGN).spef
-	cp $(SDC_FILES)               $(HANDOFF_DIR)/
+	@# Each mode's constraints as the sign-off command reads them, with
+	@# scan enable held at 0 in functional mode; the layout flow reads
+	@# the functional file with scan enable free.
+	@for mode in $(MODES); do \
+	     FINAL_ODB=$(RESULTS)/6_final.odb FINAL_SPEF=$(RESULTS)/6_final.spef VIEW_LIBS='$(SLOW_SYNTH_LIBS)' \
+	     VIEW_SDC=flow/constraints/$$mode.sdc VIEW_MODE=$$mode VIEW_FILE=$(HANDOFF_DIR)/$(DESIGN)_$$mode.sdc \
+	     $(call layout_script,flow/stages/write_constraints.tcl,$(HANDOFF_DIR)/constraints_$$mode.log); \
+	 done
 
 # Picture of the routed layout, for the README
 LAYOUT_IMAGE ?= $(RUN_DIR)/routed.png
