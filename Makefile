@@ -270,8 +270,8 @@ $(HANDOFF_VIEWS) &: $(STAMP_DIR)/handoff.sum
 	     $(call layout_script,flow/stages/write_constraints.tcl,$(HANDOFF_DIR)/constraints_$$mode.log); \
 	 done
 
-# Picture of the routed layout, for the README
-LAYOUT_IMAGE ?= $(RUN_DIR)/routed.png
+# Floorplan picture of the routed layout, for the README
+LAYOUT_IMAGE ?= $(RUN_DIR)/floorplan.png
 
 .PHONY: layout-image
 layout-image: $(RUN_DIR)/final.def
@@ -279,9 +279,9 @@ layout-image: $(RUN_DIR)/final.def
 	TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	SC_LEF='$(wordlist 2,$(words $(SYNTH_LEFS)),$(filter-out $(ADDITIONAL_LEFS),$(SYNTH_LEFS)))' \
 	ADDITIONAL_LEFS='$(ADDITIONAL_LEFS)' LAYOUT_DEF=$(RUN_DIR)/final.def LAYOUT_IMAGE=$(abspath $(LAYOUT_IMAGE)) \
-	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/scripts/layout_image.tcl > $(RUN_DIR)/layout_image.log 2>&1 \
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/layout_image.py > $(RUN_DIR)/layout_image.log 2>&1 \
 	    || { tail -20 $(RUN_DIR)/layout_image.log; exit 1; }
-	@# The GUI can end with status 0 after the script's own exit 1.
+	@# The written image decides, whatever the exit status.
 	@test -s $(LAYOUT_IMAGE) || { tail -20 $(RUN_DIR)/layout_image.log; echo "no image $(LAYOUT_IMAGE)"; exit 1; }
 
 # --------------------------------------------------------------------------

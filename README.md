@@ -8,7 +8,7 @@ one sub-op descriptor per slot on a 400 MHz channel clock, and returns
 one completion per parent command. It is one flat block on ASAP7 at an
 800 MHz core clock, with ten kit SRAM macros.
 
-![Routed layout of run s4](runs/routed.png)
+![Floorplan of run s4](runs/floorplan.png)
 
 The block passes the sign-off command: `make signoff` from a clean
 checkout of commit 8995d28 (run s4) ended with **SIGNOFF PASS** in both
