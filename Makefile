@@ -174,6 +174,15 @@ $(BUILD_DIR)/queue_depth_%/synth.v: FORCE | $(PLATFORM_DIR)/config.mk
 	@mkdir -p $(@D)
 	$(call synthesize,$(@D),QUEUE_DEPTH=$*)
 
+# Cells and registers per unit, and the registers of the fill latency
+# counter with the cells that serve only them
+FILL_STAMP_BITS := list_data\[\d+\]\[(9|1[0-8])\]
+FILL_AGE_REGS   := \.(fill_time|older_once|older_twice|issue_latency|lane_latency|issue_by_count|lane_by_count|fill_latency_worst|close_new_stamp|close_new_by_count)\b
+
+.PHONY: unit-cells
+unit-cells: $(RUN_DIR)/synth.v
+	python3 scripts/unit_cells.py $(RUN_DIR)/synth.v --group 'stamps=$(FILL_STAMP_BITS)' --group 'age=$(FILL_AGE_REGS)'
+
 # --------------------------------------------------------------------------
 # Layout
 # --------------------------------------------------------------------------

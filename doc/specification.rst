@@ -18,8 +18,9 @@ sends every batch to its channel as one sub-op descriptor per slot, and
 returns one completion for every parent command.
 
 The block is flat on ASAP7 with a core clock of 800 MHz and a channel
-clock of 400 MHz. It holds about 48,000 standard cells and ten SRAM
-macros of the kit. Ports, formats and visible behaviour are given in
+clock of 400 MHz. It was planned at about 48,000 standard cells and
+synthesizes to 84,769 (run s4, section 8.1), with ten SRAM macros of the
+kit. Ports, formats and visible behaviour are given in
 *Smolyan-MPS interface specification*, which is the reference wherever
 this document summarizes it. Unit boundaries and the signals between the
 front and back end are given in *Smolyan-MPS microarchitecture*.
@@ -356,31 +357,158 @@ FIFO open flags, the nine-bit fill latency time base, two registered
 gate enables of the identifier lists, and 16 one-bit valid, ready and
 arbiter turn registers.
 
+Block counter 2, the worst fill latency (*Smolyan-MPS interface
+specification*, section 6.5), costs most in the ready lists of the
+dispatcher. Each of the eight lists holds 24 entries of 19 bits, 192
+entries in all. Ten bits of every entry serve the counter: the nine-bit
+stamp of the decision cycle and the flag of a batch closed by count.
+Entries pushed at a window expiry or by a later operation carry zeros
+there, but the bits exist in every entry. The age logic adds the
+nine-bit time base, two five-bit wrap counts per list, the stamp and
+flag registers of the decision stage, the latency and flag in the issue
+and lane registers, and the worst-latency register. The table gives the
+cost on the synthesized netlist of run s4.
+
+=============================================  ==========  ===========
+Part of block counter 2                        Registers   Other cells
+=============================================  ==========  ===========
+stamp and flag of 192 ready list entries       1,920       3,799
+time base, wrap counts, age and worst latency  125         1,649
+total                                          2,045       5,448
+=============================================  ==========  ===========
+
+The registers were found by their RTL names (bits 9 to 18 of
+``list_data`` in ``dispatcher``, and ``fill_time``, ``older_once``,
+``older_twice``, ``issue_latency``, ``lane_latency``,
+``issue_by_count``, ``lane_by_count``, ``fill_latency_worst``,
+``close_new_stamp`` and ``close_new_by_count``). The other cells are
+those whose results reach only these registers, through other logic
+cells, as ``scripts/unit_cells.py`` counts them with the registers given
+as a group. The stamp cells are the write selection of the ten bits, and
+the age cells are the read of the head stamp, the age and wrap
+arithmetic and the worst-latency compare. Cells that also serve other
+registers, such as the bank write decode of the lists, are left out, so
+the cell figures are a lower bound. With its registers, the counter
+takes 7,493 cells, 8.8% of the block's 84,769, and one clock gate. Of
+the dispatcher's 4,450 flops, 1,920 are stamp and flag bits.
+
 8 Floorplan
 ===========
 
-8.1 Outline
------------
+8.1 Size and outline
+--------------------
 
 The core is a rectangle of 1.3 to 1 with its long side east-west, sized
 for 52% utilization with cells and macros counted over the core. The
-first estimate is 7,500 um2 of standard cells (48,000 cells, with about
+first estimate was 7,500 um2 of standard cells (48,000 cells, with about
 13,500 scan flops of 0.36 um2) and 3,650 um2 of macros. Their sum of
-11,150 um2 at 52% gives a core of about 21,440 um2. At 1.3 to 1 this is
-a core of 167 um by 128 um. The outline is derived again from the first
-synthesis and is fixed at RTL freeze.
+11,150 um2 at 52% gave a core of about 21,440 um2, which at 1.3 to 1 is
+167 um by 128 um. This estimate stays the planned size. The outline was
+derived again from the first synthesis and fixed at RTL freeze.
 
-The outline at RTL freeze comes from the synthesized netlist with every
-flop counted at its scan twin's area and the tap cells added, 18,707 um2
-in all, at 52% and 1.3 to 1. It is given below.
+The synthesized netlist of run s4 holds 84,769 standard cells, 23,532
+of them registers, and the ten macros. This is 77% over the estimate
+and under the ceiling of 96,000 cells in the sign-off limits. Registers
+and clock gates keep their instance paths and are assigned to units by
+the mapping of the flop inventory (section 7). Logic cells carry no
+unit name, so each one is counted with the unit whose registers, clock
+gates or macro inputs its result reaches through other logic cells.
+Cells that reach more than one unit have a row of their own, and the
+1,020 cells that drive only output ports, mostly inverters behind port
+registers, count with the unit that feeds them. ``scripts/unit_cells.py``
+makes this count (``make unit-cells``), which gives the table below.
+
+====================  ==========  ==========  ======
+Unit                  Cells       Registers   Share
+====================  ==========  ==========  ======
+``cmd_ingress``       539         258         0.6%
+``die_decoder``       604         239         0.7%
+``config_regs``       767         200         0.9%
+``window_engine``     14,641      3,563       17.3%
+``slot_store``        5,603       2,128       6.6%
+``dispatcher``        23,167      4,450       27.3%
+``chan_queue`` (8)    16,339      5,424       19.3%
+``done_fifo`` (8)     1,669       1,384       2.0%
+``cpl_unit`` (2)      15,812      4,304       18.7%
+``parent_counter``    1,809       511         2.1%
+``cpl_egress``        2,457       823         2.9%
+synchronizers         486         248         0.6%
+several units         860         0           1.0%
+top level             16          0           0.0%
+total                 84,769      23,532      100.0%
+====================  ==========  ==========  ======
+
+The 16 cells of the top level hold the scan outputs low until the
+chains are stitched. The 328 clock gates are counted in their units.
+
+The logic per register is close to the estimate. Besides its registers,
+the netlist of run s4 has 61,237 cells, 2.6 per register, and the
+estimate had 34,500 cells for 13,500 flops, also 2.6 per flop. The
+surplus therefore follows the registers, 23,532 against about 13,500,
+which is 74% more. The eight banks below hold 18,082 of them.
+
+====================================================  =================  =========
+Register bank                                         Unit               Registers
+====================================================  =================  =========
+queue storage, 8 queues of 4 descriptors of 128 bits  ``chan_queue``     4,096
+ready lists, 192 entries of 19 bits                   ``dispatcher``     3,648
+die state, 64 dies of 48 bits                         ``window_engine``  3,072
+batch tables, 2 halves of 128 entries of 8 bits       ``cpl_unit``       2,048
+slot write queue, 13 entries of 142 bits              ``slot_store``     1,846
+done FIFO storage, 8 FIFOs of 4 entries of 40 bits    ``done_fifo``      1,280
+status write queues, 4 of 6 entries of 43 bits        ``cpl_unit``       1,068
+queue output registers, 8 of 128 bits                 ``chan_queue``     1,024
+total                                                                    18,082
+====================================================  =================  =========
+
+The contributions that the counts isolate are listed below. Their cells
+include their registers.
+
+==========================================  ======  =========  ======
+Contribution                                Cells   Registers  Run
+==========================================  ======  =========  ======
+queue depth 4 against depth 2               6,637   2,136      q1
+stamps and age logic of block counter 2     7,493   2,045      s4
+registers kept by synthesis                 261     261        s4
+clock gates                                 328     0          s4
+RTL changes from run q1 to RTL freeze       136     122        q1, s4
+==========================================  ======  =========  ======
+
+The queue depth figures compare the netlists of run q1 at depths 2 and 4
+(77,996 and 84,633 standard cells), and 6,310 of the cells are in
+``chan_queue``. The record of run q1 counts the ten macros with the
+cells. The stamps are given in section 7. Synthesis keeps every register
+of the RTL, so that the netlist pairs with the RTL register by register.
+Of the kept registers, 204 have a constant input and 57 take the same
+input and clock as another register, and synthesis could otherwise
+remove or merge them. Scan adds no cell in synthesis, because the
+floorplan swaps each flop for its scan twin one for one, but it adds
+area.
+
+The cell area grows with the count. Run s4 synthesizes to 13,160 um2 of
+standard cells, and to 14,875 um2 with every flop at its scan twin's
+area, against the estimated 7,500 um2. The flops take 8,578 um2 of
+this, about 0.36 um2 each as estimated. The other cells take 6,298 um2,
+0.10 um2 each against 0.077 um2 in the estimate.
+
+The outline at RTL freeze comes from the synthesized netlist by the
+rule of ``flow/scripts/outline.tcl``. Every flop counts at its scan
+twin's area, and the tap cells are added. In run r3 this gave 14,857
+um2 of cells, 198 um2 of taps and 3,652 um2 of macros, 18,707 um2 in
+all. At 52% the core needs 35,975 um2, and at 1.3 to 1 a width of
+216.26 um. The width is rounded up to a step of 0.432 um (nine M5
+tracks) and the height of 166.49 um up to a step of 0.54 um (two cell
+rows). The channel pins set a least core width of 166.8 um (section
+8.3), so the area sets the outline. The netlist of run s4 gives 18,725
+um2 by the same rule and the same core. The outline is given below.
 
 ===================  ======================================
 Item                 Value
 ===================  ======================================
 die                  220.752 x 171.180 um, 37,788 um2
-core                 216.432 x 166.860 um, 36,114 um2
+core                 216.432 x 166.860 um, 36,114 um2, 1.297 to 1
 core origin          (2.16, 2.16) um
-starting use         51.7% at the floorplan (run r7)
+starting use         51.7% at the floorplan (run s4)
 ===================  ======================================
 
 8.2 Regions
@@ -396,12 +524,13 @@ Region                    Contents
 west band, middle         ``cmd_ingress``, ``die_decoder``, ``config_regs`` and the
                           window engine, next to the command pins
 centre                    the four slot macros as two back-to-back pairs, stacked
-                          (about 17 x 67 um), pins on the outer sides, with the slot
-                          write queue and the dispatcher's lanes on both sides
-north strip, 22 um deep   ``chan_queue`` and ``done_fifo`` of channels 0 to 3, each
+                          (16.72 x 71.52 um with the channel between the pairs), pins
+                          on the outer sides, with the slot write queue and the
+                          dispatcher's lanes on both sides
+north strip               ``chan_queue`` and ``done_fifo`` of channels 0 to 3, each
                           under its own pin segment, west to east
-south strip, 22 um deep   channels 4 to 7 in the same way
-east band, about 50 um    the six completion macros in three columns between the strips,
+south strip               channels 4 to 7 in the same way
+east band, 45.5 um        the six completion macros in three columns between the strips,
                           pins facing west across a routing channel, with the status
                           banks against the east edge, then the parent counters, then
                           the maps, and both ``cpl_unit`` and ``parent_counter`` west
@@ -410,9 +539,27 @@ west band, lower          ``cpl_egress``, fed from the east band by a registered
                           along the middle
 ========================  ================================================================
 
-The two status banks stacked measure 84 um, which is the whole height
-between the channel strips on a 128 um core. The strips must therefore
-be no deeper than 22 um where they pass over the east band.
+The macros of run s4 stand as follows. The two status banks are flush
+with the east core edge, the south bank from 43.488 um to 85.488 um and
+the north bank from 85.584 um to 127.584 um, 84.096 um together. On the
+core of 166.86 um this leaves 41.3 um below the stack and 41.4 um above
+it, so the channel strips can be up to 41 um deep where they pass over
+the east band. The counter and map columns stand west of the banks with
+6.05 um between columns, each 67.2 um tall about the middle line. The
+west edge of the map column, at 173.064 um, makes the east band 45.5 um
+wide. The slot pairs take x from 101.98 um to 118.70 um and y from
+49.824 um to 121.344 um.
+
+The regions are not fenced. The macros and pins fix them, and placement
+draws each unit's cells between its pins and its macros. In run s4,
+98.8% of the registers of channels 0 to 3 lie within 41.3 um of the
+north core edge, and half of them within 15.1 um. Of the registers of
+channels 4 to 7, 57.2% lie within 41.3 um of the south core edge. The
+other 1,510 are 1,257 queue storage bits, 251 queue output register bits
+and two synchronizer stages, placed at y from 43 um to 133 um around the
+slot macros. Part of each south queue is therefore not under its pin
+segment. The sign-off timing of run s4, with the port delays of section
+10.1, passes with this placement.
 
 Every macro is placed so that its pin column lies 16 to 24 nm clear of
 the M5 tracks. A track over the pin column lets the router drop a via
@@ -429,19 +576,50 @@ come from run r1.
 
 The pins are placed by edge as follows.
 
-=====  ======  ==========================================  =====  ==============
+=====  ======  ==========================================  =====  ================
 Edge   Pins    Ports                                       Layer  Pitch
-=====  ======  ==========================================  =====  ==============
-north  688     channels 0 to 3, 172 each                   M5     0.24 um
-south  688     channels 4 to 7, 172 each                   M5     0.24 um
-west   233     command, completion, scan, clocks, resets   M4     about 0.55 um
+=====  ======  ==========================================  =====  ================
+north  688     channels 0 to 3, 172 each                   M5     0.288 um
+south  688     channels 4 to 7, 172 each                   M5     0.288 um
+west   233     command, completion, scan, clocks, resets   M4     0.56 and 0.99 um
 east   0       none                                        --     --
-=====  ======  ==========================================  =====  ==============
+=====  ======  ==========================================  =====  ================
 
-A channel has 130 sub-op pins and 42 completion pins. At five M5 tracks
-of 0.048 um, 688 pins take 165 um of the 167 um edge, so the long side
-cannot shrink below about 166 um while the channel pins use one layer.
-Both clock pins are at the middle of the west edge.
+A channel has 130 sub-op pins and 42 completion pins. Each channel takes
+one contiguous segment, with channels 0 and 4 at the west end. The pins
+stand on the die edge, 2.16 um outside the core. The layout script puts
+every channel pin on an M5 track at least 3 um from the corners, spaces
+the pins of an edge by the largest whole number of tracks that still
+holds all 688, at least five tracks (0.24 um), and centres the row on
+the edge. On the frozen die that is six tracks of 0.048 um, 0.288 um.
+
+On the west edge ``core_clk`` takes the M4 track above the one nearest
+the middle and ``chan_clk`` the track below it, and the resets stand
+four tracks from the middle. The command port with eight scan pairs
+fills the upper half, and the completion port, ``scan_en`` and the other
+eight scan pairs fill the lower half. The script spreads each half's pins evenly over its M4
+tracks, from 3 um off the corner to 1 um short of the resets, with the
+scan pairs at equal steps along the port. The upper half holds 146 pins
+over 81.36 um, 0.56 um apart on average (11 or 12 tracks), and the lower
+half 83 pins over 81.36 um, 0.99 um apart (20 or 21 tracks).
+
+The pins of the routed DEF of run s4 take the edges as given below. The
+span runs from the first pin's centre to the last.
+
+=====  ======  ===========  ===========  =====================  =======
+Edge   Pins    Edge (um)    Span (um)    From, to (um)          Share
+=====  ======  ===========  ===========  =====================  =======
+north  688     220.752      197.856      11.436, 209.292        89.6%
+south  688     220.752      197.856      11.436, 209.292        89.6%
+west   233     171.180      165.120      3.036, 168.156         96.5%
+east   0       171.180      --           --                     --
+=====  ======  ===========  ===========  =====================  =======
+
+The channel pins leave 11.4 um free at each end of the long edges. At
+the least spacing of five tracks, 688 pins would span 164.88 um, so they
+limit the outline only below a core width of 166.8 um, which the outline
+rule keeps as its least width. Both clock pins are at the middle of the
+west edge.
 
 9 Power grid
 ============
@@ -550,9 +728,10 @@ QUEUE_DEPTH  per channel cycle      per core cycle         storage flops
 Traffic spread over all eight channels needs 0.125 descriptor per core
 cycle and channel, which every depth covers. The planned depth of 4
 keeps one operation per core cycle with traffic spread over three or
-more channels. Each step of depth adds 1,024 flops, about 370 um2 of
-cells, so the depth is chosen between 2 and 6 from the area of the first
-synthesis.
+more channels. Each step of depth adds 1,024 storage flops. In the trial
+synthesis of run q1 a step added about 1,070 registers, 2,800 cells and
+510 um2 of cell area on average, and the depth was chosen between 2 and
+6 from those counts.
 
 The credit limit bounds the sub-ops of one channel in its queue and at
 its controller together. Its reset value of 16 covers a full queue of
