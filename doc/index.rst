@@ -18,7 +18,10 @@ Document                                                               Contents
 `Smolyan-MPS interface specification <interface.rst>`_                 ports, formats and behaviour seen at the ports
 `Smolyan-MPS microarchitecture <microarchitecture.rst>`_               units, wrappers, resets and the signals between
                                                                        the front and back end
-`Smolyan-MPS integration notes <integration.rst>`_                     clocks, resets, budgets and rules for the chip
+`Smolyan-MPS integration notes <integration.rst>`_                     clocks, resets, budgets, rules for the chip and
+                                                                       the hand-off views
+`Smolyan-MPS implementation flow <flow.rst>`_                          stages, rebuilds, the files that carry over to a
+                                                                       next block, RC table and margin table
 `Smolyan-MPS verification <verification.rst>`_                         testbench, runs and results
 `Smolyan-MPS design review <design_review.rst>`_                       failing cases and the tests that cover them
 =====================================================================  ==================================================

@@ -9,13 +9,13 @@ Smolyan-MPS integration notes
 1 Block
 =======
 
-Smolyan-MPS (``smolyan_mps``) is a hard block of about 167 um by
-128 um on ASAP7 that serves eight NAND channels. The controller places
-two of them, one for channels 0 to 7 and one for channels 8 to 15. The
-ports and their behaviour are given in *Smolyan-MPS interface
-specification*, and the outline, floorplan and budgets in *Smolyan-MPS
-block specification*. The outline is fixed at RTL freeze, which is not
-yet declared.
+Smolyan-MPS (``smolyan_mps``) is a hard block of 220.752 um by
+171.180 um on ASAP7 that serves eight NAND channels. The controller
+places two of them, one for channels 0 to 7 and one for channels 8
+to 15. The ports and their behaviour are given in *Smolyan-MPS
+interface specification*, and the outline, floorplan and budgets in
+*Smolyan-MPS block specification*. The outline was fixed at RTL freeze
+and is given in its section 8.1.
 
 2 Clocks
 ========
@@ -166,23 +166,90 @@ on it are estimates.
 9 Hand-off views
 ================
 
-``make handoff`` makes the views below from the routed block, in
-``build/RUN/handoff``.
+9.1 Views
+---------
 
-===========  ==============================================================
-View         Content
-===========  ==============================================================
-GDS          layout, with the ten macros as empty ``fake*`` cells that the
-             chip's merge must accept
-LEF          abstract with pins, obstructions and the M9 supply straps
-Liberty      timing at the SS and at the FF corner, each written in a
-             session with only that corner loaded, from constraints
-             without port drivers
-netlist      Verilog of the routed block, scan chains included
-SPEF         parasitics of the routed block, from the flow's extraction
-SDC          constraints of the functional and shift modes
-===========  ==============================================================
+``make handoff`` writes the views below into ``build/RUN/handoff``
+from the final stage of the run. The table gives what each file was
+made from and what it leaves out.
 
-The macros have only a typical Liberty view with the same read time at
-every corner. Timing through them is therefore an estimate at SS and
-FF, and so are the block's Liberty arcs that pass through a macro.
+=========================  ======================================  ======================================
+File                       Made from                               Leaves out
+=========================  ======================================  ======================================
+``smolyan_mps.gds``        the GDS of the final stage, filler      metal density fill, and the layout of
+                           cells included, with pin shapes on      the ten SRAM macros, which the kit
+                           datatype 251 and pin labels on          does not have. Their cells
+                           datatype 2 of the kit's layer map       ``fakeregfile_128x64`` and
+                                                                   ``fakeram_256x64`` are empty, and
+                                                                   chip integration merges their layout.
+``smolyan_mps.lef``        an abstract of the routed block, with   routing over the block, since every
+                           signal pins on M4 (west) and M5         layer that it uses, M1 to M9
+                           (north and south), and ``VDD`` and      included, is obstructed over the
+                           ``VSS`` on M9                           whole outline
+``smolyan_mps_slow.lib``   a timing model of the routed database   power, noise and the paths inside the
+                           with the final SPEF, at SS, 0.63 V,     block, which the block's sign-off
+                           100 C, written with only the slow       covers
+                           libraries loaded
+``smolyan_mps_fast.lib``   the same at FF, 0.77 V, 0 C, with only  the same, and wire RC of its own,
+                           the fast libraries loaded               since it takes the one extraction
+                                                                   that the slow model takes
+``smolyan_mps.v``          the netlist of the final stage, with    supply connections, and the
+                           the stitched scan chains                physical-only cells (taps and
+                                                                   fillers)
+``smolyan_mps.spef``       the final stage's extraction, made by   pin capacitance, the supply nets and
+                           the flow's own RC extraction with the   the inside of the macros
+                           kit's rules at one corner
+``smolyan_mps_func.sdc``   the functional constraints as signed    the procedures of the sign-off
+                           off, written from the routed database   command that the source file calls,
+                           with every port budget resolved to the  and the clock arrival at FF, since
+                           clock arrival of this layout's tree at  the budgets are resolved at SS
+                           SS
+``smolyan_mps_shift.sdc``  the shift-mode constraints as signed    the same
+                           off, written in the same way
+=========================  ======================================  ======================================
+
+Each Liberty view is written by its own run of the layout tool, with
+only its corner's libraries loaded. With both corners loaded, the fast
+view would take the slow clock-to-output and hide hold paths at the
+chip level. The views are written from the functional constraints
+without their ``set_driving_cell`` lines, because a driving cell on a
+clock port would count into every arc of the model, and the chip has
+drivers of its own.
+
+The SPEF is not the extraction of the sign-off command, on which the
+block's sign-off figures rest. It is the extraction that the layout
+flow times and repairs with.
+
+9.2 Constraint variants
+-----------------------
+
+The functional constraints of the block, ``flow/constraints/func.sdc``,
+treat scan enable in two ways. When the layout flow reads them,
+``scan_en`` is free and timed against both clocks, so that repair also
+closes hold on the shift paths. When the sign-off command reads them,
+``scan_en`` is held at 0 by case analysis.
+
+``smolyan_mps_func.sdc`` is the sign-off variant, with ``scan_en`` held
+at 0, because it is what the block was signed off with in functional
+mode. ``smolyan_mps_shift.sdc`` is the shift mode as signed off, with
+``scan_en`` timed against both clocks and both clock pins at 100 MHz.
+The Liberty views are written from the layout flow's variant, with
+``scan_en`` free, so that they keep the arcs of ``scan_en``,
+``scan_in`` and ``scan_out``. The chip's functional constraints must
+hold ``scan_en`` at 0 themselves.
+
+The source files place every port budget at the block's mean clock
+arrival, which a procedure of the sign-off command finds on the built
+tree. The hand-off files hold the resolved delays instead, so they
+need no such procedure. They fit this netlist and layout only, and
+every new layout comes with new files.
+
+9.3 Estimates
+-------------
+
+The macros have only a typical Liberty view, with the same timing at
+every corner, and the constraints derate them by 10% early and late,
+twice the 5% of the cells. Every figure that rests on macro timing is
+therefore an estimate at SS and FF. This includes the arcs of both
+Liberty views that pass through a macro and the block's own paths into
+and out of the macros.

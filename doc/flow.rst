@@ -1,0 +1,480 @@
+.. ==========================================================================
+.. flow.rst : implementation flow, its files and its tables
+.. ==========================================================================
+
+=================================
+Smolyan-MPS implementation flow
+=================================
+
+1 Flow
+======
+
+The block is built from RTL to its hand-off views by one Makefile on
+the ASAP7 platform of OpenROAD-flow-scripts. The stock flow runs the
+layout stages, and the project's own hooks design the floorplan,
+macros, pins, power grid, scan chains, clock trunks and repair. Every
+setting of the layout stages stands in ``flow/config.mk``, arranged by
+stage. The Makefile runs the stages in a folder of its own for each
+run, ``build/RUN``, with the stock flow's databases under
+``build/RUN/orfs/results/asap7/smolyan_mps/base``.
+
+This document speaks of synthesis, the layout tool, the simulator and
+equivalence. The tool that runs each step, with its version, is given
+in *Smolyan-MPS tools*, section 2, in ``tools/``. The Makefile reaches
+the tools only through the make variables of ``tools/tools.mk``
+(``synthesize``, ``layout_script``, ``LAYOUT_FLOW_SETTINGS``,
+``prove_equivalence``, ``simulate``, ``build_activity`` and
+``run_activity``), so another tool changes that folder alone.
+
+2 Stages
+========
+
+2.1 Order
+---------
+
+The stages run in the order below. A script named in the second column
+is a hook that the stock flow sources at that point, or a script that
+the Makefile runs on the stage's database.
+
+====  ========================  ==========================================  ============================
+Step  Stage                     Script or setting                           Result
+====  ========================  ==========================================  ============================
+1     technology set-up         ``flow/platform/make_platform.tcl``         ``build/platform/asap7``
+2     synthesis                 synthesis script in ``tools/``,             ``build/RUN/synth.v``
+                                ``flow/cells/vt_groups.txt``
+3     floorplan outline         ``DIE_AREA``, ``CORE_AREA``,
+                                ``flow/scripts/outline.tcl``
+4     scan swap                 ``POST_FLOORPLAN_TCL``,
+                                ``flow/scripts/scan_swap.tcl``
+5     pins                      ``IO_CONSTRAINTS``,                         ``2_1_floorplan.odb``
+                                ``flow/scripts/pins.tcl``
+6     macros                    ``MACRO_PLACEMENT_TCL``,                    ``2_2_floorplan_macro.odb``
+                                ``flow/scripts/macros.tcl``
+7     keep-outs and taps        ``TAPCELL_TCL``,                            ``2_3_floorplan_tapcell.odb``
+                                ``flow/scripts/floorplan.tcl``
+8     power grid                ``PDN_TCL``, ``flow/scripts/pdn.tcl``       ``2_floorplan.odb``
+9     global placement          ``GPL_TIMING_DRIVEN``,                      ``3_3_place_gp.odb``
+                                ``GPL_ROUTABILITY_DRIVEN``
+10    scan stitch               ``POST_GLOBAL_PLACE_TCL``,
+                                ``flow/scripts/scan_stitch.tcl``
+11    placement checks          ``flow/stages/check_placed.tcl``            ``build/RUN/place.def``,
+                                                                            ``build/RUN/place.v``
+12    resizing and detailed     stock steps                                 ``3_place.odb``
+      placement
+13    clock trunks              ``PRE_CTS_TCL``,
+                                ``flow/scripts/clock_trunk.tcl``,
+                                ``flow/cells/clock_cells.txt``
+14    clock trees               ``CTS_BUF_LIST``,
+                                ``SKIP_CTS_REPAIR_TIMING``
+15    repair                    ``POST_CTS_TCL``,                           ``4_cts.odb``
+                                ``flow/stages/post_cts.tcl``,
+                                ``flow/scripts/clock_macros.tcl``
+16    routing                   ``MIN_ROUTING_LAYER``,                      ``5_3_fillcell.odb``
+                                ``MAX_ROUTING_LAYER``
+17    ECO                       ``flow/stages/eco.tcl``                     ``5_route.odb``,
+                                                                            ``build/RUN/eco.rpt``
+18    final                     stock steps                                 ``build/RUN/final.def``,
+                                                                            ``final.gds``, ``final.v``,
+                                                                            ``6_final.spef``
+19    hand-off views            ``flow/stages/write_views.tcl``,            ``build/RUN/handoff/``
+                                ``flow/stages/write_constraints.tcl``
+20    sign-off                  ``signoff/smolyan_mps.toml``                sign-off report
+21    own checks                ``scripts/``                                ``build/RUN/own_checks/``
+====  ========================  ==========================================  ============================
+
+2.2 Technology set-up
+---------------------
+
+The set-up is generated at build time from the installed kit.
+``make_platform.tcl`` copies the kit's ASAP7 platform into
+``build/platform/asap7`` and may only remove cells or tighten rules, so
+the kit's decks still apply to the layout. It adds the don't-use list of
+``flow/cells/dont_use.txt`` and stops signal routing at M7. It gives M8
+and M9 the resistance of the kit's extraction rules, because the kit's
+RC set-up leaves them without one and a grid on them would show no drop.
+Last it appends the fitted RC table, ``flow/platform/rc_table.tcl``, so
+that its lines replace the kit's for every layer, via and wire class
+they name. The script fails when the kit lacks a file it reads, when a
+resistance table is not understood, or when the kit already sets M8 or
+M9. No kit file is kept in the repository.
+
+2.3 Synthesis
+-------------
+
+Synthesis reads the slow libraries (SS, 0.63 V, 100 C) of every
+threshold flavour in ``flow/cells/vt_groups.txt``, the macro views and
+the functional constraints. Registers keep their RTL names and polarity,
+so that equivalence can pair them with the RTL. The log states the cell
+count, the register count and the area.
+
+2.4 Floorplan
+-------------
+
+The outline has been fixed in ``flow/config.mk`` since RTL freeze.
+``outline.tcl`` still runs on every floorplan and writes to
+``build/RUN/outline.log`` the outline that its rule gives for the
+current netlist. The rule counts every flop at its scan twin's area,
+adds the tap cells, and sizes the core at 52% utilization and 1.3 to 1.
+The long side is at least as wide as the 688 channel pins of one edge
+need. The printed outline changes nothing.
+
+The stock floorplan step then runs the hooks in the order of the table
+in section 2.1. The scan swap replaces every ``DFFHQN`` with the ``SDFH``
+of the same drive and flavour and ties its enable to ``scan_en``. The
+reset synchronizers have no scan twin and stay as they are. The pins,
+macros, keep-outs and power grid follow *Smolyan-MPS block
+specification*, sections 8 and 9. The regions of its section 8.2 are not
+fenced. The macros and the pins fix them, and timing-driven placement
+draws each unit's cells between its pins and its macros.
+
+2.5 Placement
+-------------
+
+Global placement is timing and routability driven. The scan chains are
+stitched after it, by clock domain and location. Each domain takes a
+share of the 16 chains by flop count, each chain runs east and back
+west in a band of its domain so that both of its ends lie at the west
+scan pins, and the two stages of a synchronizer stay together. The
+placement checks then fail on any constraint query of either mode that
+matches nothing, an unconstrained endpoint, a macro that is not fixed,
+outside the core, off the grid or overlapping another, an unconnected
+supply pin, a missing grid, or a threshold flavour over its share. They
+write ``place.def`` for the early sign-off and ``place.v`` for
+equivalence.
+
+2.6 Clock trunks, trees and repair
+----------------------------------
+
+Before the tree, ``clock_trunk.tcl`` gives each clock port a buffered
+trunk. The trunk runs east from the pin along its row, then north or
+south, to the centre of the domain's sinks, where a clock gate counts
+once for each register behind it. It has a buffer every 150 um and
+double width and spacing, and its buffers are fixed and kept from
+repair. The script holds the macro clock pins off the net, so that the
+tree builder gives them no branch of their own. The stock tree builder
+then grows each tree below its trunk from the buffers of
+``flow/cells/clock_cells.txt``, without its own repair.
+
+After the tree, ``post_cts.tcl`` hangs each macro's clock pins on a
+buffer of its own, fed from one level above the nearest leaf buffer. It
+reads the constraints again, because the port budgets count from the
+mean clock arrival at the registers, which exists only once the tree is
+built. It then repairs setup at a margin of 0 and hold at a margin of
+10 ps, which covers the difference between the flow's estimate and
+extracted parasitics at the fast corner, and legalizes the placement.
+
+2.7 Routing
+-----------
+
+Global routing runs on M2 to M7 with the stock repair after it, which
+works on global-route parasitics. Detailed routing and filler cells
+follow.
+
+2.8 ECO
+-------
+
+The ECO stage, ``flow/stages/eco.tcl``, closes what remains after
+routing. The Makefile runs it in the stock flow's environment on the
+routed database with filler cells (``5_3_fillcell.odb``), and it writes
+``5_route.odb``, which the final stage reads. It extracts the design
+with the kit's rules, reads the result at the slow and fast corners,
+and repairs the setup, hold, slew, capacitance and fanout misses that
+remain, with the usual sizing and buffering commands at a margin of 0.
+A margin is not needed here, because the slack it repairs is measured
+on extracted parasitics. It then legalizes the new and resized cells
+with every other cell held in place, routes the changed nets
+incrementally, places the filler cells again and extracts once more.
+
+The stage writes ``build/RUN/eco.rpt`` with the worst setup and hold
+slack at each corner and the slew, capacitance and fanout violations
+before and after, the cells added, removed, resized and moved, the nets
+routed again, and the router's violations. It fails when the router
+leaves a violation. On a clean layout it changes nothing, says so in
+the report, and copies the routed database unchanged, so that the final
+stage sees the same database as in a flow without the ECO stage. No
+recorded run includes the ECO stage yet.
+
+2.9 Final stage and views
+-------------------------
+
+The final stage extracts the routed design with the kit's extraction
+rules into ``6_final.spef``, writes the final report, DEF and netlist,
+and merges the GDS. The macros have no layout in the kit, so the merge
+is allowed to leave them empty (``GDS_ALLOW_EMPTY``). The Makefile copies
+the DEF, GDS and netlist to ``build/RUN``. ``make handoff`` then writes
+the views that *Smolyan-MPS integration notes*, section 9, describes.
+
+2.10 Sign-off and own checks
+----------------------------
+
+``make signoff`` builds every stage up to the hand-off views, runs the
+sign-off command with ``signoff/smolyan_mps.toml`` on the final DEF and
+GDS in both modes, and then runs the own checks even when the sign-off
+run fails. It fails when either misses and names the one that did. A
+miss that stays open is listed in ``signoff/pending`` with its figure.
+
+The own checks cover the targets that the sign-off command does not
+measure. They are listed below. Each writes a log under
+``build/RUN/own_checks`` whose last line counts the checks passed and
+failed, and anything else is a miss.
+
+====================  =====================================  ======================================
+Target                Script                                 Judges
+====================  =====================================  ======================================
+``check-scan``        ``scripts/scan_shift.py``              a shift through every chain of the
+                                                             final netlist in the simulator
+``check-vt``          ``scripts/check_vt.tcl``               threshold shares of the final layout
+``check-util``        ``scripts/check_utilization.tcl``      utilization at the floorplan, judged
+                                                             in a window of 50% to 54%
+``check-clock``       ``scripts/check_clock.tcl``            skew and insertion delay of the routed
+                                                             trees with extracted parasitics
+``check-reset-x``     ``tests/cases/reset_x_tb.sv``          no control output unknown after reset,
+                                                             in four states
+``check-idle-power``  ``scripts/idle_power.tcl``,            standard-cell power at idle against
+                      ``scripts/flop_inventory.py``          full load, and the flop inventory
+``check-rc``          ``scripts/rc_table.py``,               the RC table of section 5
+                      ``scripts/rc_estimate.tcl``
+``check-margins``     ``scripts/margin_table.py``,           the margin table of section 6
+                      ``scripts/stage_slack.tcl``
+====================  =====================================  ======================================
+
+3 Rebuilds and threads
+======================
+
+3.1 Hash stamps
+---------------
+
+Each stage has a stamp in ``build/RUN/stamps``, and its result depends
+on that stamp rather than on the dates of its inputs. A stamp holds the
+values of the settings of ``flow/config.mk`` that the stage reads, the
+hashes of the files that those settings name, the version lines of the
+tools, and the hashes of the stage's inputs, the previous stage's
+database among them. It is rewritten only when this content changes,
+and make then prints ``STAGE: inputs changed`` and redoes that stage,
+and each later stage whose inputs then change. A file that is touched
+but not changed redoes nothing, and a new tool version redoes every
+stage.
+
+The stages that read a setting are taken from the stock flow's list of
+variables. A setting that the stock flow does not know, such as
+``CLOCK_MACROS_TCL``, counts for every stage. Scripts in
+``flow/scripts`` that no setting names count for every layout stage,
+from the floorplan to the final stage, because a hook may source
+them.
+
+The technology set-up has its own stamp, ``build/platform/platform.sum``,
+over its script, the don't-use list, the RC table and the kit files
+it reads. The platform is shared by every run under ``build/``, and
+synthesis hashes its stamp, so a new RC table redoes every run from
+synthesis on.
+
+3.2 Threads
+-----------
+
+``NUM_CORES`` sets the threads of synthesis and of every layout stage,
+and the Makefile sets it to 8. The placer, the tree builder and the
+router give the same layout again at the same thread count. Runs s3 and
+s4, from clean checkouts, gave the same final DEF as run r7, and runs
+r3 to r7, s3 and s4 all ran on 8 threads. The stamps do not hold
+``NUM_CORES``, so a run at another count must have a ``RUN`` folder of
+its own.
+
+3.3 Make targets
+----------------
+
+The main targets are listed below. ``RUN=name`` selects the folder
+``build/name`` (by default ``build/smolyan_mps``).
+
+=========================  ===============================================================
+Target                     Work
+=========================  ===============================================================
+``platform``               technology set-up
+``synth``                  synthesis
+``floorplan``              through the power grid
+``place``                  through global placement, scan stitch and the placement checks
+``cts``                    through the clock trees and repair
+``route``                  through routing and filler cells
+``eco``                    through the ECO stage
+``final``                  through the final stage
+``handoff``                hand-off views, and the default target
+``layout-image``           picture of the routed layout
+``equivalence``            the placed netlist against the RTL
+``check-floorplan``        floorplan and scan targets on the placed design
+``early``                  early sign-off of ``place.def``
+``ci``                     the checks of continuous integration
+``signoff``                every stage, the sign-off run and the own checks
+``own-checks``             the own checks of section 2.10, each also a target of its own
+``rc-table``               a new ``flow/platform/rc_table.tcl`` from the run
+``margin-table``           a new ``flow/margins.txt`` from the run
+``clean``                  removes ``build/RUN``
+=========================  ===============================================================
+
+4 Files
+=======
+
+4.1 Files of this block
+-----------------------
+
+The files below hold this block's own design and are written again for
+a next block.
+
+====================================  ===============================================================
+File                                  Content
+====================================  ===============================================================
+``flow/config.mk``                    outline (``DIE_AREA``, ``CORE_AREA``), macro list, hold
+                                      margin, and the hook settings, whose structure carries over
+``flow/scripts/macros.tcl``           macro placement, by the instance names of the units
+``flow/scripts/pins.tcl``             pin edges and order, scan pins among the host pins
+``flow/constraints/func.sdc``,        constraints of both modes, with their exceptions and reasons
+``flow/constraints/shift.sdc``
+``signoff/smolyan_mps.toml``          sign-off configuration, crossings and port budgets
+``scripts/check_floorplan.tcl``       floorplan and scan targets, with the macro names and pin sides
+``scripts/flop_inventory.py``         the units of the flop inventory
+====================================  ===============================================================
+
+The regions have no file of their own. They follow from the macros and
+pins, as section 2.4 gives. The trunk end points are not written down
+either. ``clock_trunk.tcl`` finds them from each domain's sinks on
+every run.
+
+4.2 Files that carry over
+-------------------------
+
+The files below carry over unchanged to a next block, except for what
+the second column names.
+
+======================================  =================================================================
+File                                    This block's content
+======================================  =================================================================
+``flow/platform/make_platform.tcl``     signals stop at M7, as the routing targets ask
+``flow/platform/rc_table.tcl``          fitted on this block, replaced as section 5 gives
+``flow/margins.txt``                    measured on this block, replaced as section 6 gives
+``flow/cells/dont_use.txt``             none
+``flow/cells/vt_groups.txt``            none, the shares are the specification's limits
+``flow/cells/clock_cells.txt``          SLVT clock buffers, chosen for this block's insertion delay
+``flow/scripts/outline.tcl``            52% and 1.3 to 1 of the specification, and the least core
+                                        width that 688 channel pins at 0.24 um set
+``flow/scripts/floorplan.tcl``          none
+``flow/scripts/pdn.tcl``                the two macro kinds of the macro grid, and strap pitches
+                                        judged only against this block's IR drop
+``flow/scripts/scan_swap.tcl``          the port ``scan_en``
+``flow/scripts/scan_stitch.tcl``        16 chains, ``scan_in`` and ``scan_out``, and at most two clock
+                                        domains, beyond which the script stops with an error
+``flow/scripts/clock_trunk.tcl``        the ports ``core_clk`` and ``chan_clk``, and the 150 um buffer
+                                        pitch
+``flow/scripts/clock_macros.tcl``       none
+``scripts/layout_image.py``             the units' instance names and colours, the trunk buffer names
+                                        of ``clock_trunk.tcl`` and the power layers M8 and M9
+``scripts/unit_cells.py``               the unit mapping of ``flop_inventory.py``
+``flow/stages/*.tcl``                   the block name in the Liberty and LEF file names of
+                                        ``write_views.tcl``
+``Makefile``                            the design name, the queue-depth trial, and the workload, reset
+                                        bench, power scope and utilization window of the own checks
+``tools/``                              the top module, clocks, resets and scan ports in the synthesis
+                                        script and the equivalence job
+``scripts/rc_table.py``,                the 8% limit and the signal layers M1 to M7
+``scripts/rc_estimate.tcl``
+``scripts/margin_table.py``,            the 30 ps limit and the two judged stages
+``scripts/stage_slack.tcl``
+``scripts/check_clock.tcl``             the two clock names and the 80 ps and 350 ps limits
+``scripts/check_vt.tcl``                none
+``scripts/check_utilization.tcl``       none, but it stops with an error on a layout without macros
+``scripts/idle_power.tcl``,             the 15% limit, and the testbench's name in the harness
+``scripts/idle_power_harness.cpp``,
+``scripts/idle_power_cells.v``
+``scripts/scan_shift.py``               the default top module and the two clock names
+======================================  =================================================================
+
+The constraints of both modes source the SDC procedures of the sign-off
+command and place the port budgets at the mean clock arrival once the
+tree is built. A script that reads them after the tree sets
+``::clock_tree_built`` first, as ``post_cts.tcl`` and ``write_views.tcl``
+do.
+
+5 RC table
+==========
+
+5.1 Use
+-------
+
+The RC table gives per-layer wire resistance and capacitance, per-cut
+via resistance, and one layer-free value for signal and for clock nets.
+The flow uses it for every estimate before extraction, in placement,
+repair, the clock tree and global routing. Extraction uses the kit's
+rules and does not read it.
+
+5.2 Regenerating
+----------------
+
+A next block fits its own table from its first routed run, as follows.
+
+1. The first run is built to its final stage with the table that
+   carried over (``make final RUN=first``).
+2. ``make rc-table RUN=first`` fits a new table on that run's final DEF
+   and SPEF and writes it to ``flow/platform/rc_table.tcl``, with the
+   run's name in its header. Layers that carry under 0.1% of the routed
+   length keep the kit's values.
+3. The next build of any run sees the new table in the platform stamp,
+   makes the set-up again and redoes every stage (section 3.1).
+4. ``make check-rc`` on a later run judges the table against that run's
+   extraction. The judged figure is the median absolute per-net error
+   of the wire capacitance over all routed signal and clock nets, and
+   the limit is 8%.
+
+5.3 Figures
+-----------
+
+The table in the flow was fitted on run r2, whose folder name
+``route2`` its header gives, and entered the flow with runs r4 and r5. On run r7, and on run s4, whose layout equals r7's, its
+median error is 11.75% against the 8% limit, where the kit's table
+gives 14.34%. The miss stands in ``signoff/pending``. The fits that were
+tried and their figures are given in *Runs r4 and r5: fitted RC table
+and SLVT clock tree*, section 2.
+
+5.4 Limits
+----------
+
+Two effects limit a per-layer table, and a next block should expect
+them as well. Half the nets are shorter than 2 um, and the error is 16%
+on nets under 1 um against 9% on nets over 10 um. Coupling is a quarter
+of the extracted capacitance and varies with each net's neighbours,
+which no per-layer figure can follow. A fit with a capacitance per via
+cut came closer (10.7%), but the flow's RC commands cannot hold such a
+term.
+
+6 Margin table
+==============
+
+The margin table gives, for each stage, the stage's setup WNS minus the
+routed WNS of the same run, at the slow corner with the functional
+constraints as the layout flow reads them. The flow does not read it. A
+later run predicts its routed WNS as a stage's WNS minus that stage's
+margin. The specification judges the predictions from detailed placement
+and from the clock tree, each within 30 ps of the routed WNS.
+
+``make margin-table RUN=first`` measures the five stage databases of a
+run in the layout tool and writes ``flow/margins.txt``. It also judges
+the table it replaces on the same run, and ends with a failure when that
+old table misses, after the new table is written. On a next block's
+first run the old table is this block's, so that failure says nothing
+about the new one. ``make check-margins`` on a later run judges the new
+table.
+
+The table in the flow was measured on run r6 and is given below.
+
+====================  ==============  ========  ===========
+Stage                 Parasitics      WNS (ps)  Margin (ps)
+====================  ==============  ========  ===========
+global placement      placement       -134.4    -195.8
+detailed placement    placement       +23.1     -38.3
+clock tree            placement       +51.1     -10.3
+global route          global route    +39.6     -21.8
+routed                extracted       +61.4     0
+====================  ==============  ========  ===========
+
+On run s4 its predictions from detailed placement and from the clock
+tree came within 23.2 ps and 7.8 ps of the routed WNS, against 30 ps.
+Runs r6, r7 and s4 had no ECO stage. Where the ECO changes a later
+layout, the routed WNS that the table is judged against includes those
+changes. Where it changes nothing, the routed database is the same as
+without it.
