@@ -427,15 +427,17 @@ RC_INPUTS       = --def $(FINAL_DEF) --spef $(FINAL_SPEF) --lef $(RC_TECH_LEF) -
 rc-table: | $(PLATFORM_DIR)/config.mk
 	python3 scripts/rc_table.py fit $(RC_INPUTS) --run $(RUN) --out $(RC_TABLE)
 
+# Judged twice: the global-route estimate and the table on routed lengths
 check-rc: | $(PLATFORM_DIR)/config.mk
 	@mkdir -p $(OWN_CHECK_DIR)
-	@echo "wire capacitance of $(RC_TABLE) against $(FINAL_SPEF): $(OWN_CHECK_DIR)/check_rc.log"
+	@rm -f $(OWN_CHECK_DIR)/rc_estimate.spef
+	@echo "wire capacitance of $(RC_TABLE) at global route and on routed lengths against $(FINAL_SPEF): $(OWN_CHECK_DIR)/check_rc.log"
 	@ESTIMATE_LAYOUT=$(ROUTE_LAYOUT) ESTIMATE_LIBS='$(SLOW_SYNTH_LIBS)' ESTIMATE_RC=$(RC_TABLE) \
 	ESTIMATE_SPEF=$(OWN_CHECK_DIR)/rc_estimate.spef \
 	$(call layout_script,scripts/rc_estimate.tcl,$(OWN_CHECK_DIR)/rc_estimate.log)
 	@python3 scripts/rc_table.py check $(RC_INPUTS) --table $(RC_TABLE) \
 	    --estimate $(OWN_CHECK_DIR)/rc_estimate.spef > $(OWN_CHECK_DIR)/check_rc.log 2>&1 || true
-	@grep -hE '^(fitted|kit|global-route)' $(OWN_CHECK_DIR)/check_rc.log || true
+	@grep -hE '^(fitted|kit|global-route|limit)' $(OWN_CHECK_DIR)/check_rc.log || true
 	@$(call own_verdict,$(OWN_CHECK_DIR)/check_rc.log)
 
 # Setup slack at each stage against the routed design, one layout

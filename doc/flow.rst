@@ -417,30 +417,38 @@ A next block fits its own table from its first routed run, as follows.
 3. The next build of any run sees the new table in the platform stamp,
    makes the set-up again and redoes every stage (section 3.1).
 4. ``make check-rc`` on a later run judges the table against that run's
-   extraction. The judged figure is the median absolute per-net error
-   of the wire capacitance over all routed signal and clock nets, and
-   the limit is 8%.
+   extraction twice, with the global-route estimate that the table
+   gives and with the table applied to the routed lengths. Each judged
+   figure is the median absolute per-net error of the wire capacitance
+   over all routed signal and clock nets, and the limit is 8%. The
+   check also prints, as information, three fits on the run's own
+   routed lengths and the share of the error on short nets.
 
 5.3 Figures
 -----------
 
 The table in the flow was fitted on run r2, whose folder name
-``route2`` its header gives, and entered the flow with runs r4 and r5. On run r7, and on run s4, whose layout equals r7's, its
-median error is 11.75% against the 8% limit, where the kit's table
-gives 14.34%. The miss stands in ``signoff/pending``. The fits that were
-tried and their figures are given in *Runs r4 and r5: fitted RC table
-and SLVT clock tree*, section 2.
+``route2`` its header gives, and entered the flow with runs r4 and r5.
+On run s4 the global-route estimate with this table has a median error
+of 11.89%, and the table on the routed lengths 11.75%, both against the
+8% limit, where the kit's table gives 14.34%. The miss stands in
+``signoff/pending``. The figures and the fits are given in *Run s4: RC
+table at global route and after routing*.
 
 5.4 Limits
 ----------
 
-Two effects limit a per-layer table, and a next block should expect
-them as well. Half the nets are shorter than 2 um, and the error is 16%
-on nets under 1 um against 9% on nets over 10 um. Coupling is a quarter
-of the extracted capacitance and varies with each net's neighbours,
-which no per-layer figure can follow. A fit with a capacitance per via
-cut came closer (10.7%), but the flow's RC commands cannot hold such a
-term.
+The three fits on the routed lengths of run s4 gave 11.90% (least
+squares per layer), 11.67% (least median error per layer) and 10.55%
+(least median error per layer with a capacitance per via cut). The
+second is the floor of a per-layer table on these nets, and the fitted
+table lies 0.08 points above it. The third cannot be held by the flow's
+RC commands. Short nets set the limit. Half the nets are under 2 um,
+and they hold 56.6% of the nets over 8%, at 14.75% against 9.45% for
+the rest, with four times as many via cuts per um as the longer nets.
+Coupling is a quarter of the capacitance, but a per-layer table fitted
+without it reaches only 12.93%, so coupling does not set the limit. A
+next block should expect the same floor wherever short nets dominate.
 
 6 Margin table
 ==============

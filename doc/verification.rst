@@ -350,7 +350,8 @@ check-clock         latest and earliest clock arrival per domain on the         
                     routed tree with extracted parasitics, slow corner          350 ps insertion
 check-idle-power    standard-cell power of the final netlist over the idle      15% of full load
                     and full-load windows of the workload, typical corner
-check-rc            per-net wire capacitance of the RC table against the        median error 8%
+check-rc            per-net wire capacitance of the global-route estimate and   median error 8%,
+                    of the RC table on the routed lengths, each against the     each figure
                     final extraction
 check-margins       routed WNS predicted from placement and post-CTS slack by   30 ps
                     the committed margin table

@@ -40,7 +40,10 @@ tried on run r2: least squares per layer (11.7%), least median error
 per layer (11.6%) and per layer with a capacitance per via cut (10.7%),
 which ``set_layer_rc`` cannot hold. Fitted to the sign-off extraction of
 run r3, the per-layer error is 13.1%. The miss stands in
-``signoff/pending``.
+``signoff/pending``. The reading of coupling above was corrected later.
+A per-layer table fitted without coupling reaches only 12.93% on run s4,
+and the short nets set the limit (*Run s4: RC table at global route and
+after routing*, section 3).
 
 3 Clock tree
 ============

@@ -13,6 +13,11 @@ SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SIGNAL_VIAS   = ["V1", "V2", "V3", "V4", "V5", "V6"]
 ERROR_LIMIT   = 8.0
 
+# Nets that repair adds after global routing have no estimate and count
+# as full misses. A median hides misses up to half the nets, so an
+# estimate that lacks more than this share is not of this layout.
+MAX_MISSING_SHARE = 0.01
+
 # Layers that carry less than this share of the routed length keep the
 # kit's value, because the fit cannot see them.
 MIN_LENGTH_SHARE = 0.001
@@ -334,6 +339,74 @@ def fit_relative(columns, target, rounds=20):
     return values
 
 
+def split_layers(lengths):
+    share = lengths.sum(axis=0) / lengths.sum()
+    fitted_layers = [i for i, value in enumerate(share) if value >= MIN_LENGTH_SHARE]
+    kept_layers   = [i for i in range(len(SIGNAL_LAYERS)) if i not in fitted_layers]
+    return fitted_layers, kept_layers
+
+
+def median_error(columns, values, offset, extracted):
+    return numpy.median(relative_errors(columns @ values + offset, extracted))
+
+
+def nelder_mead(cost, start, scale, evaluations):
+    size = len(start)
+    steps = numpy.maximum(scale * numpy.abs(start), 0.1 * scale)
+    points = numpy.vstack([start] + [start + steps[i] * numpy.eye(size)[i] for i in range(size)])
+    costs = numpy.array([cost(point) for point in points])
+    count = size + 1
+    while count < evaluations:
+        order = numpy.argsort(costs)
+        points, costs = points[order], costs[order]
+        if costs[-1] - costs[0] < 1e-6:
+            break
+        centre = points[:-1].mean(axis=0)
+        reflected = 2 * centre - points[-1]
+        reflected_cost = cost(reflected)
+        count += 1
+        if reflected_cost < costs[0]:
+            expanded = 3 * centre - 2 * points[-1]
+            expanded_cost = cost(expanded)
+            count += 1
+            if expanded_cost < reflected_cost:
+                points[-1], costs[-1] = expanded, expanded_cost
+            else:
+                points[-1], costs[-1] = reflected, reflected_cost
+        elif reflected_cost < costs[-2]:
+            points[-1], costs[-1] = reflected, reflected_cost
+        else:
+            contracted = (centre + points[-1]) / 2
+            contracted_cost = cost(contracted)
+            count += 1
+            if contracted_cost < costs[-1]:
+                points[-1], costs[-1] = contracted, contracted_cost
+            else:
+                points[1:] = (points[0] + points[1:]) / 2
+                costs[1:] = [cost(point) for point in points[1:]]
+                count += size
+    best = int(numpy.argmin(costs))
+    return points[best], costs[best]
+
+
+def fit_least_median(columns, offset, extracted):
+    # The median is flat between nets and the search stalls on its steps,
+    # so it restarts four times from its best point with smaller steps.
+    target = extracted - offset
+    chosen = target > 0
+    values = fit_relative(columns[chosen], target[chosen])
+
+    def cost(point):
+        return median_error(columns, numpy.maximum(point, 0.0), offset, extracted)
+
+    best = cost(values)
+    for scale in (0.05, 0.025, 0.0125, 0.00625):
+        point, point_cost = nelder_mead(cost, values, scale, 400 * columns.shape[1])
+        if point_cost < best:
+            values, best = numpy.maximum(point, 0.0), point_cost
+    return values, best
+
+
 def fit(args):
     def_nets = read_def(args.def_file, args.lef)
     spef_nets, _ = read_spef(args.spef)
@@ -342,9 +415,7 @@ def fit(args):
     lengths, vias, clock, extracted_c, extracted_r = matrices(joined)
 
     wired = lengths.sum(axis=1) > 0
-    share = lengths.sum(axis=0) / lengths.sum()
-    fitted_layers = [i for i, value in enumerate(share) if value >= MIN_LENGTH_SHARE]
-    kept_layers   = [i for i in range(len(SIGNAL_LAYERS)) if i not in fitted_layers]
+    fitted_layers, kept_layers = split_layers(lengths)
 
     # Capacitance per layer, fF/um
     layer_c = numpy.array([kit["layer_c"][layer] for layer in SIGNAL_LAYERS])
@@ -400,14 +471,14 @@ def fit(args):
 # Evaluation
 # --------------------------------------------------------------------------
 
-def check(args):
-    passed = failed = 0
-
+def check(args, counts):
     def verdict(name, ok, detail):
-        nonlocal passed, failed
-        passed += ok
-        failed += not ok
+        counts["passed" if ok else "failed"] += 1
         print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+
+    for option in ("table", "estimate"):
+        if getattr(args, option) is None:
+            raise InputError(f"--{option} is not given")
 
     def_nets = read_def(args.def_file, args.lef)
     spef_nets, mismatched = read_spef(args.spef)
@@ -436,34 +507,111 @@ def check(args):
         print(f"{cut:6s} {count:11d} {'vias':>8s} {'':9s} {'':9s} {1e3 * table['via_r'].get(cut, 0.0):9.2f} "
               f"{1e3 * kit['via_r'].get(cut, 0.0):9.2f}")
 
-    # Errors of both tables
-    results = {}
+    # Both tables on the routed lengths
+    routed = {}
     for label, rc in (("fitted", table), ("kit", kit)):
         layer_c = numpy.array([rc["layer_c"][layer] for layer in SIGNAL_LAYERS])
         layer_r = numpy.array([rc["layer_r"][layer] * 1e3 for layer in SIGNAL_LAYERS])
         via_r   = numpy.array([rc["via_r"].get(cut, 0.0) * 1e3 for cut in SIGNAL_VIAS])
         c_error = relative_errors(lengths @ layer_c, extracted_c)
         r_error = relative_errors(lengths @ layer_r + vias @ via_r, numpy.maximum(extracted_r, 1e-6))
-        results[label] = numpy.median(c_error)
+        routed[label] = c_error
         print(f"{label:8s} table: capacitance error median {numpy.median(c_error):6.2f}%, "
               f"90th percentile {numpy.percentile(c_error, 90):6.2f}%, total {100 * (lengths @ layer_c).sum() / extracted_c.sum() - 100:+6.2f}%; "
               f"clock nets median {numpy.median(c_error[clock]):6.2f}%; "
               f"resistance error median {numpy.median(r_error[extracted_r > 0]):6.2f}%")
 
-    verdict("wire_capacitance", results["fitted"] <= ERROR_LIMIT,
-            f"median absolute error {results['fitted']:.2f}% over {len(joined)} nets, limit {ERROR_LIMIT:.0f}% "
-            f"(kit table {results['kit']:.2f}%)")
+    # Global-route estimate of the fitted table. A routed net that the
+    # estimate lacks is taken as estimated at zero, a full miss.
+    estimated, _ = read_spef(args.estimate)
+    names = [name for name, _, _ in joined]
+    missing = sum(name not in estimated for name in names)
+    estimate = numpy.array([estimated[name]["total"] if name in estimated else 0.0 for name in names])
+    estimate_error = relative_errors(estimate, extracted_c)
+    print(f"global-route estimate: capacitance error median {numpy.median(estimate_error):6.2f}%, "
+          f"90th percentile {numpy.percentile(estimate_error, 90):6.2f}%, total {100 * estimate.sum() / extracted_c.sum() - 100:+6.2f}%; "
+          f"clock nets median {numpy.median(estimate_error[clock]):6.2f}%; "
+          f"{missing} routed nets without an estimate, {len(estimated) - len(names) + missing} estimated nets not routed")
+    if missing > MAX_MISSING_SHARE * len(names):
+        raise InputError(f"{args.estimate} lacks {missing} of {len(names)} routed nets, "
+                         f"over {100 * MAX_MISSING_SHARE:.0f}%")
 
-    if args.estimate:
-        estimated, _ = read_spef(args.estimate)
-        common = [i for i, (name, _, _) in enumerate(joined) if name in estimated]
-        if not common:
-            raise InputError(f"{args.estimate} shares no net with the extraction")
-        estimate = numpy.array([estimated[joined[i][0]]["total"] for i in common])
-        error = relative_errors(estimate, extracted_c[common])
-        print(f"global-route estimate: capacitance error median {numpy.median(error):6.2f}%, "
-              f"90th percentile {numpy.percentile(error, 90):6.2f}% over {len(common)} nets (information)")
-    return passed, failed
+    # Verdicts
+    verdict("estimate_capacitance", numpy.median(estimate_error) <= ERROR_LIMIT,
+            f"global-route estimate with the fitted table, median absolute error {numpy.median(estimate_error):.2f}% "
+            f"over {len(joined)} nets, limit {ERROR_LIMIT:.0f}%")
+    verdict("routed_capacitance", numpy.median(routed["fitted"]) <= ERROR_LIMIT,
+            f"fitted table on the routed lengths, median absolute error {numpy.median(routed['fitted']):.2f}% "
+            f"over {len(joined)} nets, limit {ERROR_LIMIT:.0f}% (kit table {numpy.median(routed['kit']):.2f}%)")
+
+    ground_c   = numpy.array([extracted["ground"] for _, _, extracted in joined])
+    coupling_c = numpy.array([extracted["coupling"] for _, _, extracted in joined])
+    print_limits(lengths, vias, kit, extracted_c, ground_c, coupling_c, routed["fitted"], estimate_error)
+
+
+def print_limits(lengths, vias, kit, extracted_c, ground_c, coupling_c, routed_error, estimate_error):
+    # Fits on the routed lengths of this run, information only
+    fitted_layers, kept_layers = split_layers(lengths)
+    kit_c = numpy.array([kit["layer_c"][layer] for layer in SIGNAL_LAYERS])
+    offset = lengths[:, kept_layers] @ kit_c[kept_layers]
+    layer_columns = lengths[:, fitted_layers]
+    via_columns = numpy.hstack([layer_columns, vias])
+
+    # One round of the reweighted fit is plain least squares
+    target = extracted_c - offset
+    chosen = target > 0
+    squares = fit_relative(layer_columns[chosen], target[chosen], rounds=1)
+    squares_error = median_error(layer_columns, squares, offset, extracted_c)
+    median_fit, median_fit_error = fit_least_median(layer_columns, offset, extracted_c)
+    via_fit, via_fit_error = fit_least_median(via_columns, offset, extracted_c)
+    fits = [("least squares per layer", squares_error),
+            ("least median error per layer", median_fit_error),
+            ("least median error per layer and via cut", via_fit_error)]
+
+    print("limit fits on the routed lengths of this run, capacitance in fF/um and fF per cut:")
+    print(f"{'layer':6s} {'least_squares':>14s} {'least_median':>13s} {'with_vias':>10s}")
+    for column, i in enumerate(fitted_layers):
+        print(f"{SIGNAL_LAYERS[i]:6s} {squares[column]:14.4f} {median_fit[column]:13.4f} {via_fit[column]:10.4f}")
+    for column, cut in enumerate(SIGNAL_VIAS):
+        print(f"{cut:6s} {'':14s} {'':13s} {via_fit[len(fitted_layers) + column]:10.4f}")
+    for name, error in fits:
+        print(f"limit fit {name}: median error {error:.2f}%")
+    best_name, best_error = min(fits, key=lambda entry: entry[1])
+    print(f"limit best of the three fits: {best_error:.2f}% ({best_name}"
+          f"{', which set_layer_rc cannot hold' if 'via' in best_name else ''})")
+    print(f"limit floor of a per-layer table on these nets: {median_fit_error:.2f}%, "
+          f"against {numpy.median(routed_error):.2f}% for the fitted table")
+
+    # Short nets
+    total = lengths.sum(axis=1)
+    floor_estimate = layer_columns @ median_fit + offset
+    floor_error = relative_errors(floor_estimate, extracted_c)
+    via_error = relative_errors(via_columns @ via_fit + offset, extracted_c)
+    short = total < 2.0
+    over = routed_error > ERROR_LIMIT
+    cuts_per_um = vias.sum(axis=1) / numpy.maximum(total, 1e-3)
+    print(f"limit short nets: {int(short.sum())} of {len(total)} nets ({100 * short.mean():.1f}%) are under 2 um; "
+          f"median error under 2 um against the rest: fitted table {numpy.median(routed_error[short]):.2f}% "
+          f"against {numpy.median(routed_error[~short]):.2f}%, global-route estimate "
+          f"{numpy.median(estimate_error[short]):.2f}% against {numpy.median(estimate_error[~short]):.2f}%, "
+          f"floor {numpy.median(floor_error[short]):.2f}% against {numpy.median(floor_error[~short]):.2f}%, "
+          f"fit with via cuts {numpy.median(via_error[short]):.2f}% against {numpy.median(via_error[~short]):.2f}%")
+    print(f"limit short nets: {100 * (over & short).sum() / max(over.sum(), 1):.1f}% of the nets over "
+          f"{ERROR_LIMIT:.0f}% are under 2 um; fitted table {numpy.median(routed_error[total < 1.0]):.2f}% under 1 um "
+          f"and {numpy.median(routed_error[total > 10.0]):.2f}% over 10 um; the floor's signed median error is "
+          f"{numpy.median(100 * (floor_estimate - extracted_c)[short] / extracted_c[short]):+.2f}% under 2 um, "
+          f"with {numpy.median(cuts_per_um[short]):.1f} via cuts per um against {numpy.median(cuts_per_um[~short]):.1f}")
+
+    # Coupling
+    coupled = coupling_c > 0
+    grounded = ground_c > 0
+    _, ground_error = fit_least_median(layer_columns[grounded], offset[grounded], ground_c[grounded])
+    print(f"limit coupling: {100 * coupling_c.sum() / extracted_c.sum():.1f}% of the extracted "
+          f"capacitance, on {100 * coupled.mean():.1f}% of the nets ({100 * coupled[short].mean():.1f}% under 2 um); "
+          f"floor {numpy.median(floor_error[coupled]):.2f}% on nets with coupling against "
+          f"{numpy.median(floor_error[~coupled]):.2f}% without")
+    print(f"limit coupling: with coupling left out of the extraction a per-layer table reaches "
+          f"{ground_error:.2f}% over {int(grounded.sum())} nets, against the floor of {median_fit_error:.2f}%")
 
 
 def main():
@@ -487,14 +635,14 @@ def main():
             sys.exit(1)
         return
 
-    passed = failed = 0
+    counts = {"passed": 0, "failed": 0}
     try:
-        passed, failed = check(args)
-    except (InputError, OSError, ValueError, KeyError) as error:
+        check(args, counts)
+    except (InputError, OSError, ValueError, KeyError, numpy.linalg.LinAlgError) as error:
         print(f"ERROR check_rc: {error}")
-        failed += 1
-    print(f"{passed} passed, {failed} failed")
-    sys.exit(1 if failed else 0)
+        counts["failed"] += 1
+    print(f"{counts['passed']} passed, {counts['failed']} failed")
+    sys.exit(1 if counts["failed"] else 0)
 
 
 if __name__ == "__main__":
