@@ -317,7 +317,78 @@ Figure                                   Run             Meaning
 ``ops_per_kcycle_one_channel_held``      credit          operations while channel 2 has no credit
 =======================================  ==============  =========================================
 
-6 Queue depths
+6 Mutants
+=========
+
+The sign-off command's mutant check draws 30 mutants over all modules
+and 20 more in control logic. A mutant is caught when some run fails or
+hangs with it, and the bars are 85% of the 30 and 70% of the 20. The
+check was run with the bench and coverage checks alone
+(``signoff run signoff/smolyan_mps.toml --only bench,coverage,mutants
+-j 4``) on commit 5e09ed1, whose RTL and testbench are those of run s4.
+It caught 27 of the 30 mutants (90%) and 20 of the 20 in control logic
+(100%), as run s4 did. Every bench figure was that of run s4. The
+mutant check took 692 s on four threads.
+
+The three mutants that survive all change the batch table of a
+completion unit. They are listed below by their number in the check's
+list, with the reason that no run catches them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 26 52
+
+   * - Mutant
+     - Module, line
+     - Change
+     - Reason
+   * - 6
+     - ``cpl_unit``, 382
+     - South half, identifier 52. Bit 0 of the entry's last slot is
+       stuck at 1.
+     - Only a batch of one or three slots with this identifier is
+       affected. The completion of its last slot then reads and
+       rewrites the status word instead of writing it whole. The slot
+       beyond the batch's size keeps the status of its last sub-op
+       instead of reading 0, and the status bank is busy for one more
+       cycle. The interface specification gives no value for a slot
+       beyond a batch's size, which the testbench accepts as any value
+       (section 3), and no timing for the bank. No check written from
+       the specification can therefore catch the mutant.
+   * - 28
+     - ``cpl_unit``, 382
+     - North half, identifier 111. Bit 1 of the entry's last slot is
+       stuck at 0.
+     - Equivalent. Identifier 111 is never given out (section 9), so
+       the entry is never allocated. Its last slot is then read only
+       for a completion that is not outstanding or for a query, and
+       neither uses it.
+   * - 29
+     - ``cpl_unit``, 383
+     - South half, identifier 14. Bit 4 of the sweep address is stuck
+       at 0 in the entry's clear match.
+     - Equivalent. The entry also matches sweep addresses 30 and 158,
+       but its group of eight entries is clocked at those addresses
+       only for a batch start or a completion in that group. Neither
+       happens while the sweep runs, because the command port is not
+       ready, the ready lists are empty after the core reset and the
+       completion pipeline issues nothing.
+
+These reasons were checked in simulation, outside the testbench,
+because the testbench does not look inside the block. A directed case
+gave identifier 52 of the south half to batches of two, one, four and
+three slots in turn, behind 52 single batches with long completion
+delays, and queried the slots beyond each size. Every check passed
+with and without mutant 6. Every transfer at the ports was the same and
+in the same order, except the answers for slots 1 and 3, which showed
+the status of the earlier batches (16'h2222 and 16'h4003) instead of 0.
+The ten runs were then simulated with monitors on both batch tables. No
+batch start or completion reached a table during a sweep, and the
+highest identifier given out was 46. A stream of single batches that
+held every credit of the north half for about 13,000 core cycles raised
+it to 64.
+
+7 Queue depths
 ==============
 
 The main testbench runs the block at its default queue depth of 4. A
@@ -329,7 +400,7 @@ controllers, and all to one channel, with the same model and
 scoreboard. The script fails if any depth fails to build, to run or to
 pass. It covers R1 and R8 of the design review.
 
-7 Checks of the layout
+8 Checks of the layout
 ======================
 
 The sign-off command judges the netlist, layout and timing. The
@@ -357,7 +428,7 @@ check-margins       routed WNS predicted from placement and post-CTS slack by   
                     the committed margin table
 ==================  ==========================================================  ===================
 
-8 Not checked
+9 Not checked
 =============
 
 The testbench leaves out the cases below.
@@ -368,7 +439,9 @@ The testbench leaves out the cases below.
 * The ECC and retry counts of an aborted sub-op in a query answer, which
   are not specified.
 * Scan shift, which has its own simulation.
-* Batch identifiers 64 to 127. A half has at most 64 credits, so at
-  most 64 of its batches hold an identifier at once, and the block
-  gives out the lowest free identifier, so the higher ones are never
-  used.
+* Batch identifiers above 46, which the block gives out in no run. A
+  half has at most 64 credits, so at most 64 of its batches hold
+  credits at once, and the block gives out the lowest free identifier.
+  That identifier is found a cycle ahead, so a batch that starts on a
+  credit just returned can still take identifier 64. Identifiers 65 to
+  127 are never used.
