@@ -35,7 +35,8 @@ The WNS of f1 is from detailed placement; after the clock tree and its
 repair the same run read +22 ps of setup and +10 ps of hold slack. The
 WNS of p1 is from detailed placement (worst slack +15.7 ps); at global
 placement it read -34.5 ps on one endpoint. Overflow counts global-route
-tracks. Areas are the synthesized cell area, macros excluded, and q1
+tracks. Areas are the synthesized cell area with the ten macros (3,577 um2)
+included, and q1
 gives the range over the five queue depths. The records of these runs are
 ``q1_queue_depth.rst``, ``f1_first_layout.rst``, ``p1_placement.rst``
 ``r1_routing.rst``, ``s1_signoff.rst`` (the sign-off run on r2),
