@@ -8,7 +8,13 @@ one sub-op descriptor per slot on a 400 MHz channel clock, and returns
 one completion per parent command. It is one flat block on ASAP7 at an
 800 MHz core clock, with ten kit SRAM macros.
 
-![Floorplan of run s4](runs/floorplan.png)
+<img src="runs/floorplan.png" width="480" alt="Floorplan of run s4">
+
+Floorplan of run s4, drawn from its final DEF by `make layout-image`:
+standard cells shaded by unit, the ten macros by instance name with
+their pin edges in yellow, the port pins by edge, the two clock trunks
+from the west edge with their buffers, and the M8 and M9 power straps.
+Signal routing is not drawn.
 
 The block passes the sign-off command: `make signoff` from a clean
 checkout of commit 8995d28 (run s4) ended with **SIGNOFF PASS** in both
@@ -66,9 +72,12 @@ Closed:
   wrappers, the reference model and the self-checking testbench.
 - Synthesis, the designed floorplan with macro and pin placement, power
   grid to M9, clock trunks and trees, scan swap and stitching, placement,
-  repair at the slow and fast corners, routing, fill, GDS, final DEF and
-  netlist, and the hand-off views (`make handoff`: GDS, LEF, slow and
-  fast Liberty, netlist, SPEF, SDC).
+  repair at the slow and fast corners, routing, fill, the ECO stage on
+  the routed database, GDS, final DEF and netlist, and the hand-off
+  views (`make handoff`: GDS, LEF, slow and fast Liberty, netlist, SPEF,
+  and each mode's SDC as signed off). The flow, and what a next block
+  takes from it, is described in `doc/flow.rst`; the hand-off views are
+  listed in `doc/integration.rst`, section 9.
 - The whole sign-off run, both modes and every corner: SIGNOFF PASS in
   run s4, with its figures in `runs/signoff.csv`.
 - The own checks of scan shift, four-state reset, Vt share, utilization,
@@ -77,14 +86,23 @@ Closed:
 
 Open:
 
-- The RC table: 11.75% median per-net error against 8%. Three fits
-  missed (`runs/r4_r5_rc_table.rst`), because a per-layer figure cannot
-  follow the coupling of each net to its neighbours.
+- The RC table: in run s4 the median per-net wire-capacitance error is
+  11.89% for the global-route estimate and 11.75% for the table on the
+  routed lengths, against 8%. Three fits missed, the best at 10.55% (per
+  layer with a capacitance per via cut, which the flow's RC commands
+  cannot hold), and the floor of any per-layer table on these nets is
+  11.67%. Half the nets are under 2 um and carry most of the error
+  (`runs/s4_rc_check.rst`). The miss stands in `signoff/pending`.
 - The margin table is measured on run r6 and judged on run s4, whose
   layout differs from r6 only by the macro clock gates. It has not yet
   been tried on another block.
-- The cell count is 77% over the planned 48,000, under the ceiling of
-  96,000 (run q1 explains it).
+- The cell count is 84,769, 77% over the planned 48,000 and under the
+  ceiling of 96,000. The specification, section 8.1, gives cells and
+  registers per unit and why the design is larger.
+- One of the 30 mutants survives without being equivalent: it changes
+  only the status of a slot beyond a batch's size, which the interface
+  specification leaves open (`doc/verification.rst`, section 6). Two
+  more are equivalent.
 - The sign-off command's constraint audit of the shift mode takes about
   50 minutes at the slow corner, so the configuration triples its
   time-outs.
@@ -106,15 +124,17 @@ endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), the equivalence proof of the placed netlist, the
 early sign-off of the placed DEF and the floorplan and scan check.
 
-`make signoff` rebuilds every stage from a clean checkout to GDS, builds
-the hand-off views, runs the whole sign-off and then the project's own
+`make signoff` rebuilds every stage from a clean checkout to GDS, the
+ECO stage included (its report is `build/RUN/eco.rpt`), builds the
+hand-off views, runs the whole sign-off and then the project's own
 checks (`make own-checks`: scan shift, four-state reset, Vt share,
 utilization, skew and insertion delay, idle power, RC table and margin
 table). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make
 handoff` builds the hand-off views (GDS, LEF, slow and fast Liberty,
 netlist, SPEF, SDC), `make rc-table` and `make margin-table` write the
-RC and margin tables from a run, and `make layout-image` draws its
-layout. `RUN=name` gives a run its own folder under `build/`, and
+RC and margin tables from a run, `make layout-image` draws its
+floorplan picture and `make unit-cells` counts cells and registers per
+unit. `RUN=name` gives a run its own folder under `build/`, and
 `NUM_CORES` (default 8) sets the thread count; runs repeat exactly at a
 fixed count.
 
@@ -125,9 +145,9 @@ fixed count.
 | `rtl/` | RTL, one module per file, and the macro simulation models |
 | `tb/` | reference model and self-checking testbench |
 | `tests/` | queue-depth simulation target and the four-state reset bench |
-| `doc/` | specification, interface, microarchitecture, integration notes, design review, verification plan |
+| `doc/` | specification, interface, microarchitecture, integration notes with the hand-off views, implementation flow, design review, verification plan |
 | `flow/` | technology set-up, cell lists, RC table, margin table, constraints, stage settings and layout scripts |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks, the unit count and the floorplan picture |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
 | `runs/` | run table, run records, sign-off record and the layout picture |
 | `tools/` | tool-specific make include, synthesis script and equivalence job |
