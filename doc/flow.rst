@@ -188,11 +188,17 @@ incrementally, places the filler cells again and extracts once more.
 The stage writes ``build/RUN/eco.rpt`` with the worst setup and hold
 slack at each corner and the slew, capacitance and fanout violations
 before and after, the cells added, removed, resized and moved, the nets
-routed again, and the router's violations. It fails when the router
-leaves a violation. On a clean layout it changes nothing, says so in
-the report, and copies the routed database unchanged, so that the final
-stage sees the same database as in a flow without the ECO stage. No
-recorded run includes the ECO stage yet.
+routed again, and the router's violations. Violations that routing left count as misses too, and the
+stage fails when the router leaves a violation after its repair. On a
+clean layout it changes nothing, says so in the report, and copies the
+routed database unchanged, so that the final stage sees the same
+database as in a flow without the ECO stage. In run s5 it found +38.0 ps
+of setup slack at the slow corner and +6.8 ps of hold slack at the fast
+one, no limit violation and no router violation, and changed nothing.
+With margins of 45 ps for setup and 10 ps for hold, given by hand on
+the routed database of run s4 as a trial of its repair path, it added
+2,039 cells, resized 1,200, routed 6,298 nets again with no violation
+and ended at +45.6 ps and +11.7 ps.
 
 2.9 Final stage and views
 -------------------------

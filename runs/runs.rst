@@ -29,6 +29,8 @@ r6     b4fa09d  final report    +61       0         -2         6         0      
 r7     b4fa09d  final report    +38       0         +7         9         0      16,738
 s3     ebfdf17  sign-off        +38       0         +7         9         0      16,738
 s4     8995d28  sign-off        +38       0         +7         9         0      16,738
+e1     f29ca1c  hand-off views  +38       0         +7         9         0      16,738
+s5     6afdd6e  sign-off        +38       0         +7         9         0      16,738
 =====  =======  ==============  ========  ========  =========  ========  =====  =============
 
 The WNS of f1 is from detailed placement; after the clock tree and its
@@ -43,8 +45,14 @@ gives the range over the five queue depths. The records of these runs are
 ``r3_clock_outline.rst``, ``s2_signoff.rst`` (the sign-off run on r3),
 ``r4_r5_rc_table.rst``, ``r6_r7_idle_gating.rst`` and
 ``s3_signoff.rst`` and ``s4_signoff.rst`` (``make signoff`` from a clean
-checkout, whose layout equals that of r7). The sign-off slack of s4 is
-+52.6 ps of setup and +3.6 ps of hold. The WNS and hold
+checkout, whose layout equals that of r7), ``s4_rc_check.rst`` (the RC
+table at global route and after routing, on s4) and ``s5_release.rst``
+(release 1.0, ``make signoff`` from a clean checkout with the ECO stage,
+compared against the record of s4). Run e1 built the flow on commit
+f29ca1c with the ECO stage and the hand-off constraints of 34e3088 and
+7cc9479 not yet committed. Its final DEF equals that of s4, and
+``s5_release.rst`` gives it. The sign-off slack of s4 and s5 is +52.6 ps
+of setup and +3.6 ps of hold. The WNS and hold
 of r1 and later runs are from the flow's final report after extraction.
 Run r6 had the gates of commit b4fa09d without those of the macro clock
 pins.
