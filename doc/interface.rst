@@ -122,9 +122,17 @@ Code    Operation        Window class  Batching
 ======  ===============  ============  ==============================
 
 Every operation of one parent carries the same tag and count. A count of
-0 is illegal and its behaviour is not specified. The host reuses a tag
-only after the parent's completion has left the block and any query of
-its locator has been answered.
+0 is illegal. The host reuses a tag only after the parent's completion
+has left the block and any query of its locator has been answered.
+
+Release 1.1: a page operation with a count of 0 is dropped at ingress,
+before batching. It takes no batch, slot, credit, batch identifier or
+map entry, closes no open batch and sends no sub-op. It returns a
+zero-count error word on ``cpl_data`` (section 5.3) with its opcode,
+its die index and its parent tag, and block counter 3 counts it (section
+3.4). The tag stays free: a later legal parent may use it at once, and
+its completion is that of a parent with no earlier operations. In
+release 1.0 the behaviour of such an operation is not specified.
 
 3.3 Configuration packet
 ------------------------
@@ -175,7 +183,10 @@ Bits         Width  Field
 ===========  =====  ===============================================
 
 The block counters are listed below. Each saturates at its largest
-value, 16'hFFFF for counters 0, 1 and 3 and 255 for counter 2.
+value, 16'hFFFF for counters 0, 1 and 3 and 255 for counter 2. Counter
+3 counts the error words of section 5.3: illegal configuration packets,
+reserved descriptor kinds and, from release 1.1, page operations with a
+parent operation count of 0.
 
 ======  =============================================  ============
 Select  Counter                                        On read
@@ -183,7 +194,7 @@ Select  Counter                                        On read
 0       completions dropped by the north half (6.7)    kept
 1       completions dropped by the south half (6.7)    kept
 2       worst fill latency in core cycles (6.5)        cleared
-3       configuration and reserved-kind errors         kept
+3       error words sent (section 5.3)                 kept
 4..7    reserved, reads 0                              --
 ======  =============================================  ============
 
@@ -285,18 +296,53 @@ sub-op completes. An answer whose tag differs from the parent's shows
 that the entry was replaced. There is no fixed number of batches before
 an identifier is reused.
 
-5.3 Configuration error
------------------------
+The block writes the map and the status entries in slot pairs, slots 0
+and 1 and slots 2 and 3. A locator whose slot lies beyond its batch's
+size (slot ``s`` of a batch of ``n`` operations, ``s >= n``) therefore
+reads as follows, from the batch most recently dispatched with that
+identifier in that half:
+
+* Slot ``n`` of a batch of one or three operations, whose pair holds
+  the batch's last slot ``n - 1``: tag and count read 0 from the
+  dispatch of the pair. Status, ECC count and retry count read 0 once
+  the completion of slot ``n - 1`` has been written, and hold what was
+  there before until then. A query sent after the parent's completion
+  has left the block reads all five fields as 0.
+* Slots 2 and 3 of a batch of one or two operations, whose pair holds
+  none of the batch's slots: the batch writes neither entry, and both
+  read what an earlier batch with that identifier last wrote there, or
+  0 if none has since the last core reset.
+
+The zeros of the first case keep a host from reading an earlier
+parent's status under the locator of a smaller batch.
+
+5.3 Error word
+--------------
+
+An error word leaves for each illegal configuration packet, each
+descriptor of the reserved kind and, from release 1.1, each page
+operation with a parent operation count of 0 (section 3.2). Bits [61:53]
+and [15:0] are the descriptor's bits [125:117] and [15:0] for the first
+two, so that a reserved kind gives the fields of a configuration
+packet.
 
 ===========  =====  ==================================================
 Bits         Width  Field
 ===========  =====  ==================================================
 [63:62]      2      kind, 10
-[61:59]      3      register select as given
-[58:53]      6      index as given
+[61:59]      3      register select as given; opcode of a zero-count
+                    page operation
+[58:53]      6      index as given; die index {channel, die} of a
+                    zero-count page operation
 [52]         1      1 for a reserved descriptor kind
-[15:0]       16     value as given
+[51]         1      release 1.1: 1 for a zero-count page operation,
+                    0 otherwise
+[15:0]       16     value as given; parent tag in [8:0], with [15:9]
+                    0, for a zero-count page operation
 ===========  =====  ==================================================
+
+All other bits are 0. In release 1.0 bit [51] is always 0 and a
+zero-count page operation returns no error word.
 
 5.4 Order
 ---------

@@ -88,6 +88,14 @@ Case                                     Handling
 illegal configuration packet             changes nothing, a configuration error word leaves
 reserved descriptor kind                 dropped, an error word leaves, the error counter
                                          counts it
+page operation with parent operation     release 1.1: dropped in ``cmd_ingress`` before the
+count 0                                  window engine, so that it takes no batch, slot,
+                                         credit, identifier or map entry and closes no open
+                                         batch; an error word with bit 51 set, its opcode,
+                                         die index and parent tag leaves through the error
+                                         buffer, and the error counter (block counter 3)
+                                         counts it. Release 1.0 batched it like any other,
+                                         and its parent counter entry then never completed
 credit limit below 4                     refused as illegal, since a four-slot batch could
                                          never start
 credit limit lowered below the credits   the channel starts no batch until completions bring
