@@ -65,7 +65,8 @@
       "+test=chan_reset",
       "+test=first_access",
       "+test=ids_slots",
-      "+test=error_query"
+      "+test=error_query",
+      "+test=beyond_size"
     ]
   },
   "spec": "doc/interface.rst",

@@ -128,7 +128,12 @@ numbers refer to the interface specification.
      - 5.1, 6.6
    * - Query answers
      - Answers leave in query order and hold the map's tag and count and
-       the last status written at the locator, or the counter's value.
+       the last status written at the locator, or the counter's value. A
+       slot beyond its batch's size reads as the slot-pair rules give it:
+       tag and count 0 in the pair of the batch's last slot, and status,
+       ECC and retry counts 0 once that slot has completed. A pair with no
+       slot of the batch keeps the earlier batch's entries, or 0 since
+       the core reset.
      - 3.4, 5.2, 5.4
    * - Configuration errors
      - Every illegal packet and every reserved descriptor returns its
@@ -184,11 +189,16 @@ specification does not give as numbers.
    * - Transfer at the first edge of a reset
      - It fails the port check. The model still counts it, so that the
        runs after it stay meaningful.
-   * - Entries of a slot beyond a batch's size
-     - Once a batch holds an identifier, the map and status entries of
-       its slots beyond its size may read any value. The interface
-       specification gives no sub-op for them, and a status word holds
-       a slot pair that the first completion of the pair writes whole.
+   * - Time of an entry write
+     - The ports do not show when the block writes the map or a status
+       entry. The first pair's map entries count as written when the
+       batch's first descriptor reaches its port, the second pair's when
+       the slot 2 descriptor does. A status entry, and the zeros that the
+       last slot of a batch of one or three writes beside it, count as
+       written once the parent's completion has left or the identifier
+       has been given to another batch. Before that, and for a query
+       already accepted when a write happens, only the bits in which the
+       old and the new value agree are checked.
 
 4 Runs
 ======
@@ -290,6 +300,17 @@ the cases of the Smolyan-MPS design review that each run covers.
        queried identifier is used again, then the locator is queried and
        must show the new tag. Twelve queries back to back.
      - R10, R20
+   * - ``+test=beyond_size``
+     - In each half, single operations held at three controllers (and
+       beyond their credits, at a fourth) take the identifiers below a
+       target, 31 in the north and 52 in the south, so that every later
+       batch of the half takes the target. Batches of 4, 1, 4, 3, 2 and 1
+       operations with non-zero status then use it in turn on the fourth
+       channel. All four slots are queried after each parent completes,
+       and for the batches of one and three also while their controller
+       holds the completion. The run fails if a batch does not take the
+       target identifier.
+     - R10
 
 A run that fails on the RTL is not changed to pass. It stays in the
 list, and the sign-off pending list of the testbench names it with the
@@ -323,16 +344,24 @@ Figure                                   Run             Meaning
 The sign-off command's mutant check draws 30 mutants over all modules
 and 20 more in control logic. A mutant is caught when some run fails or
 hangs with it, and the bars are 85% of the 30 and 70% of the 20. The
-check was run with the bench and coverage checks alone
-(``signoff run signoff/smolyan_mps.toml --only bench,coverage,mutants
--j 4``) on commit 5e09ed1, whose RTL and testbench are those of run s4.
-It caught 27 of the 30 mutants (90%) and 20 of the 20 in control logic
-(100%), as run s4 did. Every bench figure was that of run s4. The
-mutant check took 692 s on four threads.
+check was run alone (``signoff run signoff/smolyan_mps.toml --only
+mutants -j 4``) with the ``beyond_size`` run in the bench, on the RTL of
+release 1.0. It caught 28 of the 30 mutants (93.3%) and 20 of the 20 in
+control logic (100%), in 570 s on four threads. Runs s4 and s5, before
+``beyond_size``, caught 27 of the 30.
 
-The three mutants that survive all change the batch table of a
-completion unit. They are listed below by their number in the check's
-list, with the reason that no run catches them.
+Mutant 6 (``cpl_unit`` line 382, south half, identifier 52, bit 0 of the
+entry's last slot stuck at 1) is caught by ``beyond_size``. With it, the
+completion of the last slot of a batch of one or three leaves the slot
+beyond it with the earlier batch's status, where the interface
+specification (section 5.2) requires 0. Put by hand into a copy of
+``cpl_unit.v``, it made ``beyond_size`` fail with 6 errors: locators
+2d1 and 2d3 (south, identifier 52, slots 1 and 3) read the earlier
+batch's status.
+
+The two mutants that survive change the batch table of a completion
+unit and are equivalent. They are listed below by their number in the
+check's list.
 
 .. list-table::
    :header-rows: 1
@@ -342,19 +371,6 @@ list, with the reason that no run catches them.
      - Module, line
      - Change
      - Reason
-   * - 6
-     - ``cpl_unit``, 382
-     - South half, identifier 52. Bit 0 of the entry's last slot is
-       stuck at 1.
-     - Only a batch of one or three slots with this identifier is
-       affected. The completion of its last slot then reads and
-       rewrites the status word instead of writing it whole. The slot
-       beyond the batch's size keeps the status of its last sub-op
-       instead of reading 0, and the status bank is busy for one more
-       cycle. The interface specification gives no value for a slot
-       beyond a batch's size, which the testbench accepts as any value
-       (section 3), and no timing for the bank. No check written from
-       the specification can therefore catch the mutant.
    * - 28
      - ``cpl_unit``, 382
      - North half, identifier 111. Bit 1 of the entry's last slot is
@@ -375,14 +391,7 @@ list, with the reason that no run catches them.
        completion pipeline issues nothing.
 
 These reasons were checked in simulation, outside the testbench,
-because the testbench does not look inside the block. A directed case
-gave identifier 52 of the south half to batches of two, one, four and
-three slots in turn, behind 52 single batches with long completion
-delays, and queried the slots beyond each size. Every check passed
-with and without mutant 6. Every transfer at the ports was the same and
-in the same order, except the answers for slots 1 and 3, which showed
-the status of the earlier batches (16'h2222 and 16'h4003) instead of 0.
-The ten runs were then simulated with monitors on both batch tables. No
+because the testbench does not look inside the block. The ten runs were then simulated with monitors on both batch tables. No
 batch start or completion reached a table during a sweep, and the
 highest identifier given out was 46. A stream of single batches that
 held every credit of the north half for about 13,000 core cycles raised
@@ -439,9 +448,75 @@ The testbench leaves out the cases below.
 * The ECC and retry counts of an aborted sub-op in a query answer, which
   are not specified.
 * Scan shift, which has its own simulation.
-* Batch identifiers above 46, which the block gives out in no run. A
+* Batch identifiers above 52. The ``beyond_size`` run raises the north
+  half to 31 and the south half to 52, and no other run goes above 46. A
   half has at most 64 credits, so at most 64 of its batches hold
   credits at once, and the block gives out the lowest free identifier.
   That identifier is found a cycle ahead, so a batch that starts on a
   credit just returned can still take identifier 64. Identifiers 65 to
   127 are never used.
+
+* How the ``beyond_size`` run reaches identifiers 31 and 52 rests on the
+  block giving out the lowest free identifier, which the runs show but
+  the interface specification does not fix. If that changes, the run
+  fails with a message that a batch did not take the target, rather
+  than passing without the case.
+* A query sent a few cycles before a batch's first descriptor reaches
+  its port, which could meet the map write; no run sends one.
+
+10 Release 1.1
+==============
+
+The change of release 1.1 stands as a patch of the model and the
+testbench (``eco/eco1/bench.patch``), with the RTL patch beside it, and
+the ECO's sign-off configuration runs the patched bench on the patched
+RTL. The reference model drops a page operation whose parent operation
+count is 0 (interface specification, section 3.2). It expects that
+operation's error word (section 5.3: kind 10, opcode in [61:59], die
+index in [58:53], bit 51 set, parent tag in [8:0], every other bit 0),
+and block counter 3 counts it (section 3.4). The model creates no
+parent, batch or sub-op for it and closes no open batch.
+
+One run is added, ``+test=zero_count``. It sends:
+
+* four open two-plane batches in both halves (channels 1, 6, 4, 2).
+  Behind each come two count-0 operations on that die, one that would
+  append or one of opcode 5 or 6 that would close, and then the parent
+  that reuses their tag and fills the batch to four slots. That parent
+  must complete with count 2 and severity 44.
+* an open cache-read chain with a count-0 operation on its next page,
+  then the chain's last two pages on the reused tag.
+* five count-0 operations back to back on four dies of both halves,
+  then two singles on the same tag.
+* 1,500 cycles of the mixed stream, in which 35% of parents have one to
+  three count-0 operations in front of them on their own tag, on random
+  dies and opcodes.
+
+Every error word must match exactly. Counter 3 is read by a status
+query and must equal the number of count-0 operations, and so must the
+number of error words. The number of sub-op descriptors must equal the
+number of legal page operations. The checks of section 2 cover
+batching, descriptors and parent completions.
+
+On the release 1.1 RTL all twelve runs pass in the simulator and in
+Verilator, and the eleven earlier runs print what they print on release
+1.0. ``zero_count`` sent 259 count-0 operations (271 in Verilator), and
+259 error words left, with counter 3 reading 259; seeds 2 to 5 pass
+too. On the release 1.0 RTL ``zero_count`` fails with 17 errors, in both
+simulators (seed 1)::
+
+    ERROR at 368.085 ns: channel 1: descriptor of operation 1
+          got      09600587e00808002c6f000000000001
+          expected 09600587e00c08002c6f000000000001
+    ERROR at 373.105 ns: channel 1: descriptor of no accepted operation: 09700687e02800000000000000000003
+    ...
+    ERROR at 385.655 ns: channel 1: completion of unknown operation 4
+    BENCH FAIL (17 errors)
+
+On release 1.0 the count-0 operation appends to the open batch, which
+leaves as three slots instead of four, both count-0 operations go out as
+sub-ops, no error word comes, and the parent that reuses the tag never
+completes.
+
+Not checked for release 1.1: count-0 operations during a reset or while
+the completion port is stopped, and counter 3 at saturation.

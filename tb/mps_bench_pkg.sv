@@ -70,6 +70,7 @@ package mps_bench_pkg;
         int unsigned serial;
         bit          cancelled;
         bit          bogus;
+        bit          held;
     } pending_completion_t;
 
     // What one channel edge produced for the scoreboard
@@ -87,6 +88,7 @@ package mps_bench_pkg;
 
         // Controls
         bit hold;
+        bit hold_new;
         int delay_min;
         int delay_max;
         int ready_percent;
@@ -116,6 +118,7 @@ package mps_bench_pkg;
         function new(int channel_index);
             index         = channel_index;
             hold          = 1'b0;
+            hold_new      = 1'b0;
             delay_min     = 2;
             delay_max     = 6;
             ready_percent = 100;
@@ -160,7 +163,15 @@ package mps_bench_pkg;
             entry.serial    = 0;
             entry.cancelled = 1'b0;
             entry.bogus     = 1'b1;
+            entry.held      = 1'b0;
             bogus_queue.push_back(entry);
+        endfunction
+
+        // Completions of sub-ops accepted under hold_new wait for this
+        function void release_held();
+            foreach (pending[i]) begin
+                pending[i].held = 1'b0;
+            end
         endfunction
 
         // ------------------------------------------------------------------
@@ -226,6 +237,7 @@ package mps_bench_pkg;
             entry.serial    = context_serial(data);
             entry.cancelled = cancelled;
             entry.bogus     = 1'b0;
+            entry.held      = hold_new;
             entry.due       = cycle + random_range(delay_min, delay_max) + context_delay(data);
             if (cancelled) begin
                 entry.data = sub_completion(identifier, slot, 16'h0, 8'h0, 7'h0);
@@ -307,7 +319,7 @@ package mps_bench_pkg;
                 choice    = -1;
                 due_count = 0;
                 foreach (pending[i]) begin
-                    if (pending[i].due <= cycle) begin
+                    if (pending[i].due <= cycle && !pending[i].held) begin
                         due_count++;
                         if (choice < 0 || random_range(1, due_count) == 1) begin
                             choice = i;
@@ -473,7 +485,10 @@ package mps_bench_pkg;
                     batch.state = BATCH_MAYBE_ABORTED;
                 end
                 position = waiting[batch.channel].size();
-                while (position > 0 && waiting[batch.channel][position - 1].close_cycle > batch.close_cycle) begin
+                while (position > 0) begin
+                    if (waiting[batch.channel][position - 1].close_cycle <= batch.close_cycle) begin
+                        break;
+                    end
                     position--;
                 end
                 waiting[batch.channel].insert(position, batch);
@@ -535,6 +550,9 @@ package mps_bench_pkg;
                 fail($sformatf("channel %0d: operation %0d of slot %0d sent as descriptor %0d of its batch",
                                channel, op.serial, op.slot, batch.seen));
             end
+            if (batch.seen == 2) begin
+                model.second_pair_sent(batch);
+            end
             batch.seen++;
             op.state = OP_AT_CONTROLLER;
             unseen[channel]--;
@@ -578,9 +596,11 @@ package mps_bench_pkg;
                 kept_after_reset++;
             end
             previous = holder[batch.half()][identifier];
-            if (previous != null && previous.finished < previous.size()) begin
-                fail($sformatf("channel %0d: identifier %0d of half %0d reused while %0d of its sub-ops are outstanding",
-                               channel, identifier, batch.half(), previous.size() - previous.finished));
+            if (previous != null) begin
+                if (previous.finished < previous.size()) begin
+                    fail($sformatf("channel %0d: identifier %0d of half %0d reused while %0d of its sub-ops are outstanding",
+                                   channel, identifier, batch.half(), previous.size() - previous.finished));
+                end
             end
             holder[batch.half()][identifier] = batch;
             batch.identifier    = identifier;
@@ -606,7 +626,6 @@ package mps_bench_pkg;
 
         function void on_done(int channel, done_event_t event_data);
             mps_op op;
-            int    locator;
             if (event_data.stale || event_data.cancelled) begin
                 return;
             end
@@ -625,13 +644,9 @@ package mps_bench_pkg;
                                op.state.name()));
                 return;
             end
-            op.state  = OP_COMPLETED;
-            op.status = event_data.data[30:15];
-            op.ecc    = event_data.data[14:7];
-            op.retry  = event_data.data[6:0];
+            op.state = OP_COMPLETED;
             op.batch.finished++;
-            locator = make_locator(op.half(), op.batch.identifier, op.slot);
-            model.write_status(locator, op.status, op.ecc, op.retry, 1'b1);
+            model.complete_op(op, event_data.data[30:15], event_data.data[14:7], event_data.data[6:0], '1);
             recent[channel].push_back(op);
             if (recent[channel].size() > RECENT_COMPLETIONS) begin
                 void'(recent[channel].pop_front());
@@ -705,6 +720,7 @@ package mps_bench_pkg;
             end
             last_parent_word[tag] = word;
             foreach (parent.ops[i]) begin
+                model.settle_op(parent.ops[i]);
                 model.ops.delete(parent.ops[i].serial);
             end
             model.parents.delete(tag);
@@ -721,8 +737,7 @@ package mps_bench_pkg;
                 fail($sformatf("query answer with no query outstanding: %h", word));
                 return;
             end
-            expected = model.expected_answers.pop_front();
-            mask     = model.answer_masks.pop_front();
+            model.next_answer(expected, mask);
             if ((word & mask) !== (expected & mask)) begin
                 fail($sformatf("query answer\n      got      %h\n      expected %h\n      mask     %h",
                                word, expected, mask));
@@ -756,8 +771,7 @@ package mps_bench_pkg;
                     unseen[batch.channel]--;
                     batch.finished++;
                     if (batch.identifier >= 0) begin
-                        model.write_status(make_locator(batch.half(), batch.identifier, i),
-                                           ABORT_STATUS, 8'h0, 7'h0, 1'b0);
+                        model.complete_op(batch.ops[i], ABORT_STATUS, 8'h0, 7'h0, {16'hFFFF, 15'h0});
                     end
                 end
             end
@@ -792,8 +806,7 @@ package mps_bench_pkg;
                     aborted_at_controller++;
                     op.state = OP_ABORTED;
                     op.batch.finished++;
-                    model.write_status(make_locator(op.half(), op.batch.identifier, op.slot),
-                                       ABORT_STATUS, 8'h0, 7'h0, 1'b0);
+                    model.complete_op(op, ABORT_STATUS, 8'h0, 7'h0, {16'hFFFF, 15'h0});
                 end
             end
 
@@ -804,7 +817,7 @@ package mps_bench_pkg;
                     op = recent[c][i];
                     if (op.state == OP_COMPLETED) begin
                         op.state = OP_COMPLETED_OR_ABORTED;
-                        model.forget_status(make_locator(op.half(), op.batch.identifier, op.slot));
+                        model.blur_op(op);
                     end
                 end
                 recent[c].delete();

@@ -26,6 +26,11 @@ package mps_model_pkg;
     localparam logic [15:0] ABORT_STATUS   = 16'hFFFF;
     localparam logic [7:0]  ABORT_SEVERITY = 8'hFF;
 
+    // A locator's entry as a query answer shows it, bits [60:14]: tag and
+    // count from the batch map, then status, ECC and retry counts
+    localparam logic [46:0] MAP_FIELDS    = {16'hFFFF, 31'h0};
+    localparam logic [46:0] STATUS_FIELDS = {16'h0, 31'h7FFF_FFFF};
+
     localparam int RESET_WINDOW      = 16;
     localparam int RESET_PLANE_COUNT = 4;
     localparam int RESET_CREDITS     = 16;
@@ -213,6 +218,7 @@ package mps_model_pkg;
         logic [15:0]  status;
         logic [7:0]   ecc;
         logic [6:0]   retry;
+        logic [30:0]  entry_known;
 
         function new(logic [127:0] word, longint cycle, realtime at_ns);
             command         = word;
@@ -234,10 +240,15 @@ package mps_model_pkg;
             status          = '0;
             ecc             = '0;
             retry           = '0;
+            entry_known     = '0;
         endfunction
 
         function int half();
             return channel / 4;
+        endfunction
+
+        function int locator();
+            return make_locator(half(), batch.identifier, slot);
         endfunction
 
         function int severity();
@@ -348,16 +359,19 @@ package mps_model_pkg;
         logic [63:0] expected_errors[$];
         logic [63:0] expected_answers[$];
         logic [63:0] answer_masks[$];
+        int          answer_locators[$];
 
         // Block counters
         int error_count;
         int dropped_count[2];
 
-        // Map and status entries, by locator, as last written
-        int          map_tag[int];
-        int          map_count[int];
-        logic [30:0] status_entry[int];
-        logic [30:0] status_known[int];
+        // Map and status entries by locator, and the bits of each that a
+        // query must show exactly
+        logic [46:0] entry_value[int];
+        logic [46:0] entry_known[int];
+
+        // Batch most recently dispatched with each identifier
+        mps_batch identifier_batch[2][IDENTIFIERS];
 
         function new();
             batch_numbers = 0;
@@ -387,13 +401,15 @@ package mps_model_pkg;
             expected_errors.delete();
             expected_answers.delete();
             answer_masks.delete();
+            answer_locators.delete();
             error_count      = 0;
             dropped_count[0] = 0;
             dropped_count[1] = 0;
-            map_tag.delete();
-            map_count.delete();
-            status_entry.delete();
-            status_known.delete();
+            entry_value.delete();
+            entry_known.delete();
+            foreach (identifier_batch[h, i]) begin
+                identifier_batch[h][i] = null;
+            end
         endfunction
 
         // ------------------------------------------------------------------
@@ -402,9 +418,10 @@ package mps_model_pkg;
 
         function void expire(longint cycle);
             foreach (open_batch[i]) begin
-                if (open_batch[i] != null && open_batch[i].expiry_cycle >= 0 &&
-                    open_batch[i].expiry_cycle <= cycle) begin
-                    close(open_batch[i], open_batch[i].expiry_cycle, CLOSE_WINDOW);
+                if (open_batch[i] != null) begin
+                    if (open_batch[i].expiry_cycle >= 0 && open_batch[i].expiry_cycle <= cycle) begin
+                        close(open_batch[i], open_batch[i].expiry_cycle, CLOSE_WINDOW);
+                    end
                 end
             end
         endfunction
@@ -504,6 +521,7 @@ package mps_model_pkg;
             mps_op    op;
             mps_batch batch;
             int       window;
+            bit       appends;
             op = new(word, cycle, at_ns);
             ops[op.serial] = op;
 
@@ -515,13 +533,23 @@ package mps_model_pkg;
             end
             parents[op.tag].ops.push_back(op);
 
-            // Append or close
-            batch = open_batch[op.die_index];
-            if (batch != null && op.opcode < 5 && batch.opcode < 5 && joins_multi_plane(batch, op)) begin
-                batch.shape = SHAPE_MULTI_PLANE;
-                batch.add(op);
-            end else if (batch != null && op.opcode < 5 && batch.opcode < 5 && joins_chain(batch, op)) begin
-                batch.shape = SHAPE_CHAIN;
+            // Append or close. The null test stands alone because a
+            // simulator may evaluate both sides of && when neither has a
+            // side effect.
+            batch   = open_batch[op.die_index];
+            appends = 1'b0;
+            if (batch != null) begin
+                if (op.opcode < 5 && batch.opcode < 5) begin
+                    if (joins_multi_plane(batch, op)) begin
+                        batch.shape = SHAPE_MULTI_PLANE;
+                        appends     = 1'b1;
+                    end else if (joins_chain(batch, op)) begin
+                        batch.shape = SHAPE_CHAIN;
+                        appends     = 1'b1;
+                    end
+                end
+            end
+            if (appends) begin
                 batch.add(op);
             end else begin
                 if (batch != null) begin
@@ -601,22 +629,19 @@ package mps_model_pkg;
         function void query_command(logic [127:0] word);
             logic [63:0] answer;
             logic [63:0] mask;
-            answer = '0;
-            mask   = '1;
+            int          locator;
+            answer  = '0;
+            mask    = '1;
+            locator = -1;
             answer[63:62] = WORD_ANSWER;
             answer[61]    = word[125];
             if (word[125] == 1'b0) begin
-                int locator;
                 locator = int'(word[124:115]);
-                if (map_tag.exists(locator)) begin
-                    answer[60:52] = map_tag[locator][8:0];
-                    answer[51:45] = map_count[locator][6:0];
+                if (entry_value.exists(locator)) begin
+                    answer[60:14] = entry_value[locator];
+                    mask[60:14]   = entry_known[locator];
                 end else begin
-                    mask[60:45] = '0;
-                end
-                if (status_entry.exists(locator)) begin
-                    answer[44:14] = status_entry[locator];
-                    mask[44:14]   = status_known[locator];
+                    mask[60:14]   = STATUS_FIELDS;
                 end
                 answer[13:4] = locator[9:0];
             end else begin
@@ -633,34 +658,145 @@ package mps_model_pkg;
             end
             expected_answers.push_back(answer);
             answer_masks.push_back(mask);
+            answer_locators.push_back(locator);
         endfunction
 
-        // A slot beyond the batch's size has no sub-op, and the interface
-        // does not say what its map and status entries then read.
-        function void write_map(mps_batch batch);
-            for (int slot = 0; slot < 4; slot++) begin
-                int locator;
-                locator = make_locator(batch.half(), batch.identifier, slot);
-                if (slot < batch.size()) begin
-                    map_tag[locator]   = batch.ops[slot].tag;
-                    map_count[locator] = batch.ops[slot].count;
-                end else begin
-                    map_tag.delete(locator);
-                    map_count.delete(locator);
-                    forget_status(locator);
+        function void next_answer(output logic [63:0] answer, output logic [63:0] mask);
+            answer = expected_answers.pop_front();
+            mask   = answer_masks.pop_front();
+            void'(answer_locators.pop_front());
+        endfunction
+
+        // ------------------------------------------------------------------
+        // Map and status entries
+        // ------------------------------------------------------------------
+
+        // The ports do not show when the block writes an entry, so a write
+        // is first taken as possible: the entry may then read the old or
+        // the new value, and only the bits in which they agree stay known.
+        // A query already accepted may also read either.
+        function void write_entry(int locator, logic [46:0] fields, logic [46:0] value,
+                                  logic [46:0] known, bit done);
+            logic [46:0] old_value;
+            logic [46:0] old_known;
+            logic [46:0] agree;
+            old_value = entry_value.exists(locator) ? entry_value[locator] : '0;
+            old_known = entry_known.exists(locator) ? entry_known[locator] : STATUS_FIELDS;
+            agree     = known & ~(old_value ^ value);
+            entry_value[locator] = (old_value & ~fields) | (value & fields);
+            if (done) begin
+                entry_known[locator] = (old_known & ~fields) | (known & fields);
+            end else begin
+                entry_known[locator] = (old_known & ~fields) | (old_known & agree & fields);
+            end
+            foreach (answer_locators[i]) begin
+                if (answer_locators[i] == locator) begin
+                    logic [46:0] shown;
+                    shown = answer_masks[i][60:14];
+                    shown &= ~fields | (known & ~(expected_answers[i][60:14] ^ value));
+                    answer_masks[i][60:14] = shown;
                 end
             end
         endfunction
 
-        function void write_status(int locator, logic [15:0] status, logic [7:0] ecc,
-                                   logic [6:0] retry, bit ecc_retry_known);
-            status_entry[locator] = {status, ecc, retry};
-            status_known[locator] = {16'hFFFF, {15{ecc_retry_known}}};
+        // A write taken as possible is now known to be done
+        function void settle_entry(int locator, logic [46:0] fields, logic [46:0] value,
+                                   logic [46:0] known);
+            entry_value[locator] = (entry_value[locator] & ~fields) | (value & fields);
+            entry_known[locator] = (entry_known[locator] & ~fields) | (known & fields);
         endfunction
 
-        function void forget_status(int locator);
-            status_entry[locator] = '0;
-            status_known[locator] = '0;
+        // Slot pairs 0-1 and 2-3 are written whole. A slot beyond the
+        // batch's size in the pair of its last slot reads tag and count 0,
+        // and a pair with no slot of the batch keeps what an earlier batch
+        // wrote, or 0 since the core reset.
+        function void write_map(mps_batch batch);
+            mps_batch previous;
+            previous = identifier_batch[batch.half()][batch.identifier];
+
+            // The earlier batch with this identifier has completed every slot
+            if (previous != null && previous != batch) begin
+                foreach (previous.ops[i]) begin
+                    settle_op(previous.ops[i]);
+                end
+            end
+            identifier_batch[batch.half()][batch.identifier] = batch;
+
+            // The first pair is written before the first descriptor leaves,
+            // the second may follow it
+            for (int slot = 0; slot < 4; slot++) begin
+                int locator;
+                locator = make_locator(batch.half(), batch.identifier, slot);
+                if (slot < batch.size()) begin
+                    write_entry(locator, MAP_FIELDS, {batch.ops[slot].tag[8:0], batch.ops[slot].count[6:0], 31'h0},
+                                MAP_FIELDS, slot < 2);
+                end else if (slot / 2 == (batch.size() - 1) / 2) begin
+                    write_entry(locator, MAP_FIELDS, '0, MAP_FIELDS, slot < 2);
+                end else if (!entry_value.exists(locator)) begin
+                    write_entry(locator, MAP_FIELDS, '0, MAP_FIELDS, 1'b1);
+                end
+            end
+        endfunction
+
+        // The second pair of a batch is written once its first descriptor
+        // has left
+        function void second_pair_sent(mps_batch batch);
+            for (int slot = 2; slot < 4; slot++) begin
+                int locator;
+                locator = make_locator(batch.half(), batch.identifier, slot);
+                if (slot < batch.size()) begin
+                    settle_entry(locator, MAP_FIELDS, {batch.ops[slot].tag[8:0], batch.ops[slot].count[6:0], 31'h0},
+                                 MAP_FIELDS);
+                end else begin
+                    settle_entry(locator, MAP_FIELDS, '0, MAP_FIELDS);
+                end
+            end
+        endfunction
+
+        // The completion of a sub-op, real or abort, writes its status
+        // entry, and the last slot of a batch of one or three clears the
+        // slot beyond it in the same word. Bits of known 0 are not checked.
+        function void complete_op(mps_op op, logic [15:0] status, logic [7:0] ecc,
+                                  logic [6:0] retry, logic [30:0] known);
+            op.status      = status;
+            op.ecc         = ecc;
+            op.retry       = retry;
+            op.entry_known = known;
+            write_entry(op.locator(), STATUS_FIELDS, {16'h0, status, ecc, retry}, {16'h0, known}, 1'b0);
+            if (op.slot == op.batch.size() - 1 && op.batch.size() % 2 == 1) begin
+                write_entry(op.locator() + 1, STATUS_FIELDS, '0, STATUS_FIELDS, 1'b0);
+            end
+        endfunction
+
+        // A completion that a channel reset may have lost: its status or
+        // the abort status
+        function void blur_op(mps_op op);
+            op.entry_known = '0;
+            write_entry(op.locator(), STATUS_FIELDS, '0, '0, 1'b0);
+        endfunction
+
+        // Once the parent's completion has left, or the identifier has
+        // been given again, the entries of a completed sub-op are written
+        function void settle_op(mps_op op);
+            mps_batch batch;
+            batch = op.batch;
+            if (batch == null) begin
+                return;
+            end
+            if (batch.identifier < 0) begin
+                return;
+            end
+            if (identifier_batch[batch.half()][batch.identifier] != batch) begin
+                return;
+            end
+            if (op.state == OP_WAITING || op.state == OP_AT_CONTROLLER) begin
+                return;
+            end
+            settle_entry(op.locator(), STATUS_FIELDS, {16'h0, op.status, op.ecc, op.retry},
+                         {16'h0, op.entry_known});
+            if (op.slot == batch.size() - 1 && batch.size() % 2 == 1) begin
+                settle_entry(op.locator() + 1, STATUS_FIELDS, '0, STATUS_FIELDS);
+            end
         endfunction
 
         // ------------------------------------------------------------------
@@ -709,7 +845,10 @@ package mps_model_pkg;
                         forced = ABORT_SEVERITY;
                     end
                     OP_WAITING : begin
-                        if (op.batch == null || op.batch.state != BATCH_MAYBE_ABORTED) begin
+                        if (op.batch == null) begin
+                            return $sformatf("operation %0d has not been sent", op.serial);
+                        end
+                        if (op.batch.state != BATCH_MAYBE_ABORTED) begin
                             return $sformatf("operation %0d has not been sent", op.serial);
                         end
                         forced = ABORT_SEVERITY;

@@ -1705,8 +1705,10 @@ module smolyan_mps_tb;
             wait_commands_taken(200, "identifier reuse");
             wait_cycles(8);
             holder = board.holder[0][identifier];
-            if (holder != null && holder.number >= start_number) begin
-                reused = batch + 1;
+            if (holder != null) begin
+                if (holder.number >= start_number) begin
+                    reused = batch + 1;
+                end
             end
         end
         drain(3000, "identifier reuse");
@@ -1730,6 +1732,167 @@ module smolyan_mps_tb;
             end
         end
         drain(2000, "query order");
+    endtask
+
+    // ======================================================================
+    // Run 11: slots beyond a batch's size on a reused identifier
+    // ======================================================================
+
+    task automatic wait_parent(int tag, int limit, string step);
+        int waited;
+        waited = 0;
+        while (board.model.parents.exists(tag) || command_queue.size() > 0) begin
+            @(posedge core_clk);
+            waited++;
+            if (waited > limit) begin
+                fail($sformatf("%s: parent %0d not completed after %0d core cycles", step, tag, limit));
+                return;
+            end
+        end
+    endtask
+
+    task automatic wait_answers(int limit, string step);
+        int waited;
+        waited = 0;
+        while (board.model.expected_answers.size() > 0 || command_queue.size() > 0) begin
+            @(posedge core_clk);
+            waited++;
+            if (waited > limit) begin
+                fail($sformatf("%s: %0d query answers missing after %0d core cycles", step,
+                               board.model.expected_answers.size(), limit));
+                return;
+            end
+        end
+    endtask
+
+    // Identifier of the batch of an operation, once it is at its controller
+    task automatic wait_sent(int unsigned serial, int limit, string step, output int identifier);
+        int    waited;
+        mps_op op;
+        waited     = 0;
+        identifier = -1;
+        wait_commands_taken(limit, step);
+        if (!board.model.ops.exists(serial)) begin
+            fail($sformatf("%s: operation %0d was not accepted", step, serial));
+            return;
+        end
+        op = board.model.ops[serial];
+        while (op.state == OP_WAITING) begin
+            @(posedge core_clk);
+            waited++;
+            if (waited > limit) begin
+                fail($sformatf("%s: operation %0d not at its controller after %0d core cycles", step, serial,
+                               limit));
+                return;
+            end
+        end
+        identifier = op.batch.identifier;
+    endtask
+
+    function automatic void query_slots(int half, int identifier);
+        for (int slot = 0; slot < 4; slot++) begin
+            push_command(status_query(make_locator(half, identifier, slot)), 0);
+        end
+    endfunction
+
+    // Single operations held at three controllers, and held at the test
+    // channel beyond their credits, take the identifiers below the target.
+    // The half then gives the target to each later batch while they last.
+    task automatic occupy_identifiers(int half, int target, int test_channel, int held[3]);
+        int used[4];
+        int identifier;
+        used = '{0, 0, 0, 0};
+        foreach (held[n]) begin
+            channel[held[n]].hold = 1'b1;
+        end
+        channel[test_channel].hold_new = 1'b1;
+        identifier = -1;
+        for (int count = 0; count < 60 && identifier < target - 1; count++) begin
+            int pick;
+            pick = (used[0] <= used[1] && used[0] <= used[2]) ? 0 : (used[1] <= used[2]) ? 1 : 2;
+            if (used[pick] >= RESET_CREDITS) begin
+                pick = 3;
+            end
+            if (pick == 3 && used[3] >= RESET_CREDITS - 4) begin
+                break;
+            end
+            used[pick]++;
+            add_op(5, (pick == 3) ? test_channel : held[pick], count % 7, 0, 100 + count, 300 + count, 0);
+            void'(send_parent());
+            wait_sent(next_serial, 200, "occupy identifiers", identifier);
+        end
+        channel[test_channel].hold_new = 1'b0;
+        if (identifier != target - 1) begin
+            fail($sformatf("beyond size: half %0d gave identifier %0d to the last held single, the run needs %0d",
+                           half, identifier, target - 1));
+        end
+    endtask
+
+    // A batch of one parent on the test channel, its status entries queried
+    // after its completion, and with hold_first also while its controller
+    // holds it. Returns the identifier that it took.
+    task automatic beyond_batch(int half, int channel_index, int size, int opcode, int page,
+                                logic [15:0] status_base, bit hold_first, string step,
+                                output int identifier);
+        int tag;
+        for (int plane = 0; plane < size; plane++) begin
+            add_op(opcode, channel_index, 7, plane, 20, page, 0);
+            set_status(status_base + 16'h0101 * plane);
+        end
+        channel[channel_index].hold = hold_first;
+        tag = send_parent();
+        wait_sent(next_serial, 300, step, identifier);
+        if (hold_first) begin
+            wait_cycles(20);
+            query_slots(half, identifier);
+            wait_answers(300, step);
+            channel[channel_index].hold = 1'b0;
+        end
+        wait_parent(tag, 600, step);
+        query_slots(half, identifier);
+        wait_answers(300, step);
+    endtask
+
+    task automatic beyond_size_half(int half, int target, int test_channel, int held[3],
+                                    inout int covered[2][4]);
+        int sizes[6];
+        int identifier;
+        sizes = '{4, 1, 4, 3, 2, 1};
+        occupy_identifiers(half, target, test_channel, held);
+        foreach (sizes[i]) begin
+            beyond_batch(half, test_channel, sizes[i], i % 3, 400 + i,
+                         16'h2111 + 16'h1000 * i, sizes[i] % 2 == 1, $sformatf("beyond size %0d", sizes[i]),
+                         identifier);
+            if (identifier != target) begin
+                fail($sformatf("beyond size: batch of %0d took identifier %0d of half %0d, the run needs %0d",
+                               sizes[i], identifier, half, target));
+            end else if (i > 0 && sizes[i] < sizes[i - 1]) begin
+                covered[half][sizes[i] - 1]++;
+            end
+        end
+
+        // Held singles complete
+        foreach (held[n]) begin
+            channel[held[n]].hold = 1'b0;
+        end
+        channel[test_channel].release_held();
+        drain(3000, "beyond size release");
+    endtask
+
+    task automatic run_beyond_size();
+        int covered[2][4];
+        stream_error_percent = 0;
+        foreach (covered[h, s]) begin
+            covered[h][s] = 0;
+        end
+        beyond_size_half(0, 31, 2, '{0, 1, 3}, covered);
+        beyond_size_half(1, 52, 5, '{4, 6, 7}, covered);
+        for (int half = 0; half < 2; half++) begin
+            if (covered[half][0] == 0 || covered[half][2] == 0) begin
+                fail($sformatf("beyond size: half %0d queried batches of one %0d times and of three %0d times after a larger one",
+                               half, covered[half][0], covered[half][2]));
+            end
+        end
     endtask
 
     // ======================================================================
@@ -1828,6 +1991,7 @@ module smolyan_mps_tb;
             "first_access" : run_first_access();
             "ids_slots"    : run_ids_slots();
             "error_query"  : run_error_query();
+            "beyond_size"  : run_beyond_size();
             default        : fail($sformatf("unknown test %s", test_name));
         endcase
         drain(5000, "end of run");
