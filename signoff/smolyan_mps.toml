@@ -2,20 +2,8 @@
 # smolyan_mps.toml : sign-off configuration of the block
 # ==========================================================================
 
-include = "signoff/smolyan_mps.limits.toml"
+include = ["signoff/smolyan_mps.limits.toml", "signoff/smolyan_mps.common.toml"]
 design  = "design.json"
-
-# The constraint audit of the shift mode at the slow corner ran past the
-# one-hour time-out in run s2, so every time-out is tripled.
-patience = 3
-
-[[macro]]
-name  = "fakeregfile_128x64"
-model = ["rtl/macros/fakeregfile_128x64.v"]
-
-[[macro]]
-name  = "fakeram_256x64"
-model = ["rtl/macros/fakeram_256x64.v"]
 
 # --------------------------------------------------------------------------
 # Flow results
@@ -33,137 +21,3 @@ gds   = "build/$run/final.gds"
 # The outline goal (die_area_um2) stands in the limits file, which is
 # included unchanged and binds.
 
-# --------------------------------------------------------------------------
-# Modes
-# --------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["flow/constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["flow/constraints/shift.sdc"]
-
-# --------------------------------------------------------------------------
-# Clock-domain crossings
-# --------------------------------------------------------------------------
-
-# Each reset is asserted asynchronously and released through its own
-# two-flop reset_sync. The FIFO resets take either port, so both ports
-# reach the FIFO reset synchronizers of both domains.
-[[crossing]]
-scheme = "reset"
-from   = ["core_rst_n"]
-to     = ["u_core_reset.stage*", "u_fifo_core_reset.stage*", "u_fifo_chan_reset.stage*"]
-reason = "core reset, released by the synchronizers of the core and of the FIFO resets"
-
-[[crossing]]
-scheme = "reset"
-from   = ["chan_rst_n"]
-to     = ["u_chan_reset.stage*", "u_fifo_core_reset.stage*", "u_fifo_chan_reset.stage*"]
-reason = "channel reset, released by the synchronizers of the channel side and of the FIFO resets"
-
-# Gray pointers and the open flags of both FIFO sides, into sync_2ff. The
-# synchronizers clear on their own side's FIFO reset.
-[[crossing]]
-scheme   = "synchroniser"
-from     = ["g_channel[*].u_chan_queue.publish_gray", "g_channel[*].u_chan_queue.read_gray",
-            "g_channel[*].u_chan_queue.core_open", "g_channel[*].u_done_fifo.write_gray",
-            "g_channel[*].u_done_fifo.read_gray", "g_channel[*].u_done_fifo.core_open"]
-gated_by = ["u_fifo_core_reset.stage2", "u_fifo_chan_reset.stage2"]
-reason   = "Gray-coded FIFO pointers and side-open flags, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme   = "synchroniser"
-from     = ["u_fifo_chan_reset.stage2"]
-to       = ["g_channel[*].u_chan_queue.u_chan_open_sync.stage1"]
-gated_by = ["u_fifo_core_reset.stage2"]
-reason   = "the channel side's FIFO reset release, taken into the core side as its open flag"
-
-# FIFO words are read only at entries that a synchronized pointer shows
-# as written, and they hold still while they are read.
-[[crossing]]
-scheme = "qualified"
-from   = ["g_channel[*].u_chan_queue.store[*].word"]
-to     = ["g_channel[*].u_chan_queue.sub_data"]
-reason = "channel queue storage, read on the channel clock behind the synchronized publish pointer"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["g_channel[*].u_done_fifo.store_entry[*].word"]
-to     = ["u_cpl_north.input_slot[*].word", "u_cpl_south.input_slot[*].word"]
-reason = "done FIFO storage, read on the core clock behind the synchronized write pointer"
-
-# --------------------------------------------------------------------------
-# Scan
-# --------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "the scan flops are swapped in at the floorplan and the chains stitched after placement"
-
-# --------------------------------------------------------------------------
-# Port budgets that the specification's limits leave out
-# --------------------------------------------------------------------------
-
-# Clocks and resets have drivers only. The scan ports are timed against
-# both clocks in both modes, and the functional ports keep their budgets
-# while shifting.
-[[timing.port]]
-name   = "*_clk"
-driver = "BUFx2_ASAP7_75t_L"
-
-[[timing.port]]
-name   = "*_rst_n"
-driver = "BUFx2_ASAP7_75t_L"
-
-[[timing.port]]
-name      = "scan_*"
-modes     = ["func"]
-input_ns  = [0.0, 0.25]
-output_ns = [0.0, 0.25]
-driver    = "BUFx2_ASAP7_75t_L"
-load_ff   = 5
-
-[[timing.port]]
-name      = "scan_*"
-modes     = ["shift"]
-input_ns  = [0.0, 2.5]
-output_ns = [0.0, 2.5]
-driver    = "BUFx2_ASAP7_75t_L"
-load_ff   = 5
-
-[[timing.port]]
-name      = "cmd_*"
-modes     = ["shift"]
-input_ns  = [0.0, 0.56]
-output_ns = [0.0, 0.56]
-driver    = "BUFx2_ASAP7_75t_L"
-load_ff   = 5
-
-[[timing.port]]
-name      = "cpl_*"
-modes     = ["shift"]
-input_ns  = [0.0, 0.56]
-output_ns = [0.0, 0.56]
-driver    = "BUFx2_ASAP7_75t_L"
-load_ff   = 5
-
-[[timing.port]]
-name      = "ch*_sub_*"
-modes     = ["shift"]
-input_ns  = [0.0, 1.0]
-output_ns = [0.0, 1.0]
-driver    = "BUFx2_ASAP7_75t_L"
-load_ff   = 5
-
-[[timing.port]]
-name      = "ch*_done_*"
-modes     = ["shift"]
-input_ns  = [0.0, 1.0]
-output_ns = [0.0, 1.0]
-driver    = "BUFx2_ASAP7_75t_L"
-load_ff   = 5
