@@ -6,7 +6,7 @@ SHELL       := /usr/bin/env bash
 .SHELLFLAGS := -o pipefail -ec
 .SUFFIXES:
 .DELETE_ON_ERROR:
-.DEFAULT_GOAL := handoff
+.DEFAULT_GOAL := all
 
 DESIGN      := smolyan_mps
 RUN         ?= $(DESIGN)
@@ -35,6 +35,7 @@ SIGNOFF_CONFIG  := signoff/$(DESIGN).toml
 SIGNOFF_FLAGS   ?=
 SIGNOFF_RUN     := $(SIGNOFF) run $(SIGNOFF_CONFIG) -D run=$(RUN) $(SIGNOFF_FLAGS)
 CI_CHECKS       := lock,design,bench,coverage,mutants
+ECO_CI_CHECKS   := lock,design,bench
 
 # --------------------------------------------------------------------------
 # Flow settings
@@ -251,6 +252,10 @@ $(RUN_DIR)/final.def $(RUN_DIR)/final.gds $(RUN_DIR)/final.v &: $(STAMP_DIR)/fin
 # Hand-off views
 # --------------------------------------------------------------------------
 
+# The default goal: the views of release 1.0 and of the ECO (below)
+.PHONY: all
+all: handoff
+
 MODES         = func shift
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef _slow.lib _fast.lib .v .spef) \
                 $(foreach mode,$(MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc)
@@ -259,25 +264,31 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef _slow.lib _fast.l
 handoff: $(HANDOFF_VIEWS)
 
 $(HANDOFF_VIEWS) &: $(STAMP_DIR)/handoff.sum
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)
-	@FINAL_ODB=$(RESULTS)/6_final.odb FINAL_SPEF=$(RESULTS)/6_final.spef VIEW_SDC=$(SDC_FUNC) \
-	VIEW_DIR=$(HANDOFF_DIR) VIEW_CORNER=slow VIEW_LIBS='$(SLOW_SYNTH_LIBS)' \
-	$(call layout_script,flow/stages/write_views.tcl,$(HANDOFF_DIR)/views_slow.log)
-	@FINAL_ODB=$(RESULTS)/6_final.odb FINAL_SPEF=$(RESULTS)/6_final.spef VIEW_SDC=$(SDC_FUNC) \
-	VIEW_DIR=$(HANDOFF_DIR) VIEW_CORNER=fast VIEW_LIBS='$(FAST_SYNTH_LIBS)' \
-	$(call layout_script,flow/stages/write_views.tcl,$(HANDOFF_DIR)/views_fast.log)
-	cp $(RUN_DIR)/final.gds       $(HANDOFF_DIR)/$(DESIGN).gds
-	cp $(RUN_DIR)/final.v         $(HANDOFF_DIR)/$(DESIGN).v
-	cp $(RESULTS)/6_final.spef    $(HANDOFF_DIR)/$(DESIGN).spef
+	$(call write_handoff,$(RESULTS),$(RUN_DIR),$(HANDOFF_DIR))
+
+# $(call write_handoff,RESULTS,FINAL_DIR,HANDOFF_DIR): the views of the
+# final database in RESULTS and of the final files in FINAL_DIR
+define write_handoff
+	rm -rf $(3)
+	mkdir -p $(3)
+	@FINAL_ODB=$(1)/6_final.odb FINAL_SPEF=$(1)/6_final.spef VIEW_SDC=$(SDC_FUNC) \
+	VIEW_DIR=$(3) VIEW_CORNER=slow VIEW_LIBS='$(SLOW_SYNTH_LIBS)' \
+	$(call layout_script,flow/stages/write_views.tcl,$(3)/views_slow.log)
+	@FINAL_ODB=$(1)/6_final.odb FINAL_SPEF=$(1)/6_final.spef VIEW_SDC=$(SDC_FUNC) \
+	VIEW_DIR=$(3) VIEW_CORNER=fast VIEW_LIBS='$(FAST_SYNTH_LIBS)' \
+	$(call layout_script,flow/stages/write_views.tcl,$(3)/views_fast.log)
+	cp $(2)/final.gds       $(3)/$(DESIGN).gds
+	cp $(2)/final.v         $(3)/$(DESIGN).v
+	cp $(1)/6_final.spef    $(3)/$(DESIGN).spef
 	@# Each mode's constraints as the sign-off command reads them, with
 	@# scan enable held at 0 in functional mode; the layout flow reads
 	@# the functional file with scan enable free.
 	@for mode in $(MODES); do \
-	     FINAL_ODB=$(RESULTS)/6_final.odb FINAL_SPEF=$(RESULTS)/6_final.spef VIEW_LIBS='$(SLOW_SYNTH_LIBS)' \
-	     VIEW_SDC=flow/constraints/$$mode.sdc VIEW_MODE=$$mode VIEW_FILE=$(HANDOFF_DIR)/$(DESIGN)_$$mode.sdc \
-	     $(call layout_script,flow/stages/write_constraints.tcl,$(HANDOFF_DIR)/constraints_$$mode.log); \
+	     FINAL_ODB=$(1)/6_final.odb FINAL_SPEF=$(1)/6_final.spef VIEW_LIBS='$(SLOW_SYNTH_LIBS)' \
+	     VIEW_SDC=flow/constraints/$$mode.sdc VIEW_MODE=$$mode VIEW_FILE=$(3)/$(DESIGN)_$$mode.sdc \
+	     $(call layout_script,flow/stages/write_constraints.tcl,$(3)/constraints_$$mode.log); \
 	 done
+endef
 
 # Floorplan picture of the routed layout, for the README
 LAYOUT_IMAGE ?= $(RUN_DIR)/floorplan.png
@@ -324,7 +335,147 @@ signoff: $(RUN_DIR)/final.def $(HANDOFF_VIEWS)
 	@rm -f $(RUN_DIR)/signoff_misses
 	$(SIGNOFF_RUN) || echo "sign-off run" >> $(RUN_DIR)/signoff_misses
 	$(MAKE) --no-print-directory own-checks || echo "own checks" >> $(RUN_DIR)/signoff_misses
+	$(ECO_SIGNOFF) || echo "ECO sign-off run" >> $(RUN_DIR)/signoff_misses
+	$(MAKE) --no-print-directory eco-own-checks || echo "ECO own checks" >> $(RUN_DIR)/signoff_misses
 	@if [ -s $(RUN_DIR)/signoff_misses ]; then echo "missed: $$(paste -sd, $(RUN_DIR)/signoff_misses)"; exit 1; fi
+
+# --------------------------------------------------------------------------
+# Functional ECO on the released database
+# --------------------------------------------------------------------------
+
+# The change of release 1.1 stands in eco/$(ECO) as patches of the RTL,
+# the model, the testbench and the design file. They are applied to a
+# copy under the run's folder; rtl/ and tb/ stay those of release 1.0,
+# and so does every stage above. The ECO starts from the released final
+# database and writes its own final database, views and sign-off run.
+ECO          ?= eco1
+ECO_DIR      := $(RUN_DIR)/$(ECO)
+ECO_SRC      := $(ECO_DIR)/src
+ECO_PATCHES  := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_RTL      := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_BENCH     = $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
+ECO_RESULTS  := $(ORFS_HOME)/results/asap7/$(DESIGN)/$(ECO)
+ECO_PATCH_REPORT := $(ECO_DIR)/eco.rpt
+ECO_HANDOFF  := $(ECO_DIR)/handoff
+ECO_CONFIG   := signoff/$(DESIGN)-$(ECO).toml
+ECO_SIGNOFF  := $(SIGNOFF) run $(ECO_CONFIG) -D run=$(RUN) $(SIGNOFF_FLAGS)
+ECO_VIEWS     = $(addprefix $(ECO_HANDOFF)/$(DESIGN),.gds .lef _slow.lib _fast.lib .v .spef) \
+                $(foreach mode,$(MODES),$(ECO_HANDOFF)/$(DESIGN)_$(mode).sdc)
+ECO_LEFS      = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+ECO_LIBS      = $(foreach vt,$(ASAP7_USE_VT),$(foreach name,AO INVBUF OA SIMPLE, \
+                    $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(name)_$(vt)_SS_nldm_2*.lib.gz)))
+
+INPUTS_eco_src    = $(RTL_FILES) $(BENCH_FILES) design.json $(ECO_PATCHES)
+INPUTS_eco_synth  = $(ECO_RTL) $(SDC_FUNC) $(SYNTH_SCRIPTS) $(VT_GROUPS_FILE) tools/tools.mk \
+                    $(PLATFORM_HOME)/platform.sum
+INPUTS_eco_edits  = $(RUN_DIR)/synth.v $(ECO_DIR)/synth.v scripts/eco_cones.py $(PLATFORM_HOME)/platform.sum
+INPUTS_eco_layout = $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_DIR)/edits.txt flow/stages/eco_patch.tcl \
+                    tools/tools.mk $(PLATFORM_HOME)/platform.sum $(SHARED_SCRIPTS)
+INPUTS_eco_final  = $(ECO_RESULTS)/5_route.odb $(SHARED_SCRIPTS)
+INPUTS_eco_views  = $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/final.v $(ECO_RESULTS)/6_final.odb \
+                    $(ECO_RESULTS)/6_final.spef flow/stages/write_views.tcl flow/stages/write_constraints.tcl $(SDC_FILES)
+flow_stages_eco_layout := grt route
+flow_stages_eco_final  := final
+flow_stages_eco_views  := final generate_abstract
+
+$(STAMP_DIR)/eco_synth.sum:  | $(ECO_DIR)/src.done $(PLATFORM_DIR)/config.mk
+$(STAMP_DIR)/eco_edits.sum:  | $(RUN_DIR)/synth.v $(ECO_DIR)/synth.v
+$(STAMP_DIR)/eco_layout.sum: | $(RUN_DIR)/final.def $(ECO_DIR)/edits.txt
+$(STAMP_DIR)/eco_final.sum:  | $(ECO_RESULTS)/5_route.odb
+$(STAMP_DIR)/eco_views.sum:  | $(ECO_DIR)/final.def
+
+.PHONY: eco-src eco-synth eco-edits eco-layout eco-final eco-handoff eco-signoff eco-own-checks
+eco-src:     $(ECO_DIR)/src.done
+eco-synth:   $(ECO_DIR)/synth.v
+eco-edits:   $(ECO_DIR)/edits.txt
+eco-layout:  $(ECO_RESULTS)/5_route.odb
+eco-final:   $(ECO_DIR)/final.def
+eco-handoff: $(ECO_VIEWS)
+
+# Patched copy of the RTL, model, testbench and design file; the design
+# file's paths are moved to the copy.
+$(ECO_DIR)/src.done: $(STAMP_DIR)/eco_src.sum
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp --parents $(RTL_FILES) $(BENCH_FILES) design.json $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	     echo "patch: $$patch"; patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; \
+	 done
+	sed -i -E 's#"(rtl|tb)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.json
+	touch $@
+
+# Synthesis of the patched copy, in a make call of its own that reads
+# the copy as its RTL
+$(ECO_DIR)/synth.v: $(STAMP_DIR)/eco_synth.sum
+	$(MAKE) --no-print-directory eco-synthesize RTL_FILES='$(ECO_RTL)'
+
+.PHONY: eco-synthesize
+eco-synthesize:
+	$(call synthesize,$(ECO_DIR))
+	@grep -h "FLOW-040" $(ECO_DIR)/synth.log
+
+# What the patch changes, as an edit list of the released layout
+$(ECO_DIR)/edits.txt: $(STAMP_DIR)/eco_edits.sum
+	python3 scripts/eco_cones.py --base $(RUN_DIR)/synth.v --patched $(ECO_DIR)/synth.v \
+	    --lef $(ECO_LEFS) --lib $(ECO_LIBS) --prefix $(ECO)_ --edits $@.tmp > $(ECO_DIR)/cones.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/cones.log; exit 1; }
+	mv $@.tmp $@
+	@grep -v '^changed:' $(ECO_DIR)/cones.log
+
+# The patch on a copy of the released final database, as the routed
+# database of the ECO's own flow variant
+$(ECO_RESULTS)/5_route.odb: $(STAMP_DIR)/eco_layout.sum
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
+	@echo "ECO: $(ECO_DIR)/eco.log"
+	@ECO_EDITS=$(abspath $(ECO_DIR)/edits.txt) ECO_REPORT=$(abspath $(ECO_PATCH_REPORT)) ECO_PREFIX=$(ECO)_ \
+	$(ORFS) FLOW_VARIANT=$(ECO) run RUN_SCRIPT=$(abspath flow/stages/eco_patch.tcl) RUN_LOG_NAME_STEM=5_4_eco_patch \
+	    > $(ECO_DIR)/eco.log 2>&1 || { tail -30 $(ECO_DIR)/eco.log; exit 1; }
+	@test -s $(ECO_PATCH_REPORT) || { tail -30 $(ECO_DIR)/eco.log; echo "no ECO report"; exit 1; }
+	@cat $(ECO_PATCH_REPORT)
+
+$(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/final.v &: $(STAMP_DIR)/eco_final.sum
+	$(ORFS) FLOW_VARIANT=$(ECO) do-finish do-gds
+	cp $(ECO_RESULTS)/6_final.def $(ECO_DIR)/final.def
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/final.gds
+	cp $(ECO_RESULTS)/6_final.v   $(ECO_DIR)/final.v
+
+$(ECO_VIEWS) &: $(STAMP_DIR)/eco_views.sum
+	$(call write_handoff,$(ECO_RESULTS),$(ECO_DIR),$(ECO_HANDOFF))
+
+eco-signoff: $(ECO_DIR)/final.def $(ECO_VIEWS)
+	$(ECO_SIGNOFF)
+
+# make handoff and make signoff take in the ECO as well
+handoff: $(ECO_VIEWS)
+signoff: $(ECO_DIR)/final.def $(ECO_VIEWS)
+
+# The [frozen] table of the ECO's configuration names the cells that the
+# ECO added and removed; it is written from the ECO stage's cell lists
+# and committed with this generator.
+ECO_FROZEN := eco/$(ECO)/frozen.toml
+
+.PHONY: eco-frozen
+eco-frozen: $(ECO_RESULTS)/5_route.odb
+	python3 scripts/eco_frozen.py --cells $(ECO_PATCH_REPORT).cells --prefix $(ECO)_ \
+	    --start 'build/$$run/final.def' --out $(ECO_FROZEN)
+
+# The own checks that judge a layout, on the ECO's database; the RC and
+# margin tables are the flow's and are not fitted again.
+ECO_OWN_CHECKS := check-scan check-vt check-util check-clock check-reset-x check-idle-power
+
+eco-own-checks:
+	@status=0; \
+	 for check in $(ECO_OWN_CHECKS); do \
+	     $(MAKE) --no-print-directory $$check OWN_CHECK_DIR=$(ECO_DIR)/own_checks \
+	         RTL_FILES='$(ECO_RTL)' BENCH_FILES='$(ECO_BENCH)' FINAL_NETLIST=$(ECO_DIR)/final.v \
+	         VT_LAYOUT=$(ECO_RESULTS)/6_final.odb PLACED_LAYOUT=$(ECO_RESULTS)/6_final.odb \
+	         FINAL_LAYOUT=$(ECO_RESULTS)/6_final.odb FINAL_DEF=$(ECO_RESULTS)/6_final.def \
+	         FINAL_SPEF=$(ECO_RESULTS)/6_final.spef || status=1; \
+	 done; \
+	 exit $$status
 
 # --------------------------------------------------------------------------
 # Continuous integration
@@ -333,6 +484,8 @@ signoff: $(RUN_DIR)/final.def $(HANDOFF_VIEWS)
 .PHONY: ci
 ci:
 	$(SIGNOFF_RUN) --only $(CI_CHECKS)
+	$(MAKE) --no-print-directory eco-src
+	$(ECO_SIGNOFF) --only $(ECO_CI_CHECKS)
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early
@@ -406,8 +559,8 @@ check-clock:
 
 check-scan:
 	@mkdir -p $(OWN_CHECK_DIR)
-	@echo "scan shift through every chain of $(RUN_DIR)/final.v: $(OWN_CHECK_DIR)/check_scan.log"
-	@python3 scripts/scan_shift.py --netlist $(RUN_DIR)/final.v --kit-models $(KIT_DIR)/verilog/stdcell \
+	@echo "scan shift through every chain of $(FINAL_NETLIST): $(OWN_CHECK_DIR)/check_scan.log"
+	@python3 scripts/scan_shift.py --netlist $(FINAL_NETLIST) --kit-models $(KIT_DIR)/verilog/stdcell \
 	    --macro-models $(sort $(wildcard rtl/macros/*.v)) --work $(OWN_CHECK_DIR)/scan_shift \
 	    --simulator '$(SCAN_SIMULATOR)' > $(OWN_CHECK_DIR)/check_scan.log 2>&1 || true
 	@$(call own_verdict,$(OWN_CHECK_DIR)/check_scan.log)
