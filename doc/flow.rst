@@ -80,7 +80,14 @@ Step  Stage                     Script or setting                           Resu
                                 ``flow/stages/write_constraints.tcl``
 20    sign-off                  ``signoff/smolyan_mps.toml``                sign-off report
 21    own checks                ``scripts/``                                ``build/RUN/own_checks/``
+22    functional ECO            ``eco/ECO/*.patch``,                        ``build/RUN/ECO/``,
+                                ``scripts/eco_cones.py``,                   ``results/.../ECO/``
+                                ``flow/stages/eco_patch.tcl``,
+                                ``signoff/smolyan_mps-ECO.toml``
 ====  ========================  ==========================================  ============================
+
+Steps 1 to 21 build release 1.0. Step 22, section 2.11, makes a
+functional change on its final database without changing any of them.
 
 2.2 Technology set-up
 ---------------------
@@ -213,11 +220,14 @@ the views that *Smolyan-MPS integration notes*, section 9, describes.
 2.10 Sign-off and own checks
 ----------------------------
 
-``make signoff`` builds every stage up to the hand-off views, runs the
-sign-off command with ``signoff/smolyan_mps.toml`` on the final DEF and
-GDS in both modes, and then runs the own checks even when the sign-off
-run fails. It fails when either misses and names the one that did. A
-miss that stays open is listed in ``signoff/pending`` with its figure.
+``make signoff`` builds every stage up to the hand-off views, and the
+ECO of section 2.11 with its views, runs the sign-off command with
+``signoff/smolyan_mps.toml`` on the final DEF and GDS in both modes, and
+then runs the own checks even when the sign-off run fails. It then does
+the same for the ECO, with ``signoff/smolyan_mps-eco1.toml`` and the own
+checks that judge a layout (``make eco-own-checks``). It fails when any
+of the four misses and names the ones that did. A miss that stays open
+is listed in ``signoff/pending`` with its figure.
 
 The own checks cover the targets that the sign-off command does not
 measure. They are listed below. Each writes a log under
@@ -243,6 +253,98 @@ Target                Script                                 Judges
 ``check-margins``     ``scripts/margin_table.py``,           the margin table of section 6
                       ``scripts/stage_slack.tcl``
 ====================  =====================================  ======================================
+
+2.11 Functional ECO
+-------------------
+
+A functional change after release is made as an ECO on the released
+final database, so that the RTL, the testbench and every script of
+steps 1 to 21 stay as they are and ``make`` still rebuilds the released
+database. Release 1.1 is the first such change (``eco/eco1``, whose
+``README.rst`` describes it). The ECO's stages have hash stamps of their
+own, under the names ``eco_src`` to ``eco_views``, and its results lie
+in ``build/RUN/ECO`` and in the stock flow's variant ``ECO`` of the run
+(``FLOW_VARIANT``); ``ECO`` is ``eco1`` by default.
+
+=================  =================================================  ================================
+Target             Work                                               Result
+=================  =================================================  ================================
+``eco-src``        copies ``rtl/``, ``tb/`` and ``design.json`` and   ``build/RUN/ECO/src/``
+                   applies ``eco/ECO/*.patch`` to the copy in name
+                   order; the copy's design file names the copy
+``eco-synth``      synthesis of the patched copy, with the settings   ``build/RUN/ECO/synth.v``
+                   of step 2
+``eco-edits``      ``scripts/eco_cones.py``: the changed endpoints    ``build/RUN/ECO/edits.txt``,
+                   and the cones to copy                              ``cones.log``
+``eco-layout``     ``flow/stages/eco_patch.tcl`` on a copy of the     ``5_route.odb`` of the variant,
+                   released ``6_final.odb``                           ``build/RUN/ECO/eco.rpt``
+``eco-final``      the stock final stage of step 18 on the variant    ``build/RUN/ECO/final.def``,
+                                                                      ``final.gds``, ``final.v``
+``eco-handoff``    the views of step 19 from the ECO's database       ``build/RUN/ECO/handoff/``
+``eco-frozen``     ``scripts/eco_frozen.py``: the ``[frozen]`` table  ``eco/ECO/frozen.toml``
+                   of the ECO's configuration, from the stage's
+                   cell lists (committed)
+``eco-signoff``    the sign-off run of ``signoff/smolyan_mps-ECO``    sign-off report
+``eco-own-checks`` the own checks that judge a layout (scan,          ``build/RUN/ECO/own_checks/``
+                   four-state reset, Vt share, utilization, skew
+                   and insertion, idle power) on the ECO's database
+                   and patched RTL and bench
+=================  =================================================  ================================
+
+The changed logic is found by comparing the synthesized netlists of the
+released and the patched RTL endpoint by endpoint. Endpoints are the
+data and enable inputs of registers, clock gates and macros, and the
+output ports; a cone ends at registers, clock gates, macros and input
+ports, which both netlists name alike. Synthesis restructures much of
+an unchanged design (16,542 endpoints of release 1.1 had another
+structure), so the endpoints whose structure differs are compared by
+function: both cones go into one miter over the same sources, and a SAT
+sweep with the open ABC tool proves equal all but the changed ones
+(59 for release 1.1, among them the port ready register, whose change
+shows only for a rare mix of queue room and error-buffer room). An
+endpoint not proved equal counts as changed, so an undecided proof only
+makes the patch larger. The whole cone of each changed endpoint is
+copied from the patched netlist under new names (the ECO's prefix); only
+its sources are taken from the database, behind the input buffer of a
+port.
+
+The ECO stage then works on the database in six steps: (1) it creates
+the new cells and the patch's new registers, each as the scan twin of
+its synthesized flop on the clock and scan-enable nets of a released
+register of the same clock gate, stitched into that register's chain
+just ahead of it; (2) it moves the changed endpoints to the new cones
+and removes the cells that then drive nothing, round by round; (3) it
+places each new cell at the mean of the placed cells it connects to and
+legalizes with every released cell locked, putting back any released
+cell that a step shifted; (4) it routes the touched nets again
+incrementally; (5) where the patch left a negative slack, it repairs
+setup or hold at both corners with every released cell held, so that
+only new cells are resized and only buffers are added, and hold repair
+works to a margin just under 0 so that it pads no endpoint that already
+meets hold; (6) it puts the fill back and writes ``5_route.odb`` with the
+released constraints. The report gives the worst slacks of the released
+database, of the patched one and of the result at both corners, the
+cells added, removed, resized and moved, the nets routed again and the
+router's violations; the stage fails on a router violation or an
+unrouted net, and the cell lists beside the report feed ``eco-frozen``.
+
+The ECO's sign-off configuration includes the locked limits and
+``signoff/smolyan_mps.common.toml`` unchanged, names the patched design
+file, the patched netlist as ``files.synth`` (the equivalence check then
+proves the ECO's netlist equal to it) and the ECO's DEF and GDS, takes
+its ``[frozen]`` table from ``eco/ECO/frozen.toml`` (start: the released
+final DEF; kept: ports, pins, pin order, outline, placement and clock
+tree; exceptions: the new registers and the removed cells by name), and
+sets its own goals on cells added, removed and moved and nets routed
+again, derived from the size of the cones before the ECO runs. The RC
+and margin tables are the flow's and are not fitted again.
+
+A next change reuses all of this: its patches go into a new folder
+``eco/NAME``, a configuration ``signoff/smolyan_mps-NAME.toml`` is made
+from that of ``eco1`` with its own goals, and ``make ECO=NAME
+eco-frozen`` and ``make ECO=NAME eco-signoff`` build and sign it off. A
+change that drops registers or moves an output port is refused by the
+stage as it stands, which says so.
 
 3 Rebuilds and threads
 ======================
@@ -302,16 +404,18 @@ Target                     Work
 ``route``                  through routing and filler cells
 ``eco``                    through the ECO stage
 ``final``                  through the final stage
-``handoff``                hand-off views, and the default target
+``handoff``                hand-off views of release 1.0 and of the ECO, and the default
+                           target
 ``layout-image``           picture of the routed layout
 ``equivalence``            the placed netlist against the RTL
 ``check-floorplan``        floorplan and scan targets on the placed design
 ``early``                  early sign-off of ``place.def``
 ``ci``                     the checks of continuous integration
-``signoff``                every stage, the sign-off run and the own checks
+``signoff``                every stage and the ECO, both sign-off runs and the own checks
 ``own-checks``             the own checks of section 2.10, each also a target of its own
 ``rc-table``               a new ``flow/platform/rc_table.tcl`` from the run
 ``margin-table``           a new ``flow/margins.txt`` from the run
+``eco-*``                  the functional ECO of section 2.11
 ``clean``                  removes ``build/RUN``
 =========================  ===============================================================
 
