@@ -120,6 +120,9 @@ The host side must follow the rules below.
    around them. A window length or plane count packet closes every open
    batch. The credit limit of a channel is 4 to 16. A packet with an
    illegal value changes nothing and returns a configuration error.
+   From release 1.1 a page operation with a count of 0 is dropped and
+   returns an error word with bit 51 set and its parent tag; its tag
+   stays free (interface specification, sections 3.2 and 5.3).
 4. A status query names the locator from a parent completion. The
    answer carries the tag and count that the block's map holds for that
    locator, so an answer whose tag differs from the parent's shows that
@@ -219,6 +222,16 @@ drivers of its own.
 The SPEF is not the extraction of the sign-off command, on which the
 block's sign-off figures rest. It is the extraction that the layout
 flow times and repairs with.
+
+Release 1.1 has the same views, under the same names, in
+``build/RUN/eco1/handoff``, written the same way from the ECO's final
+database (*Smolyan-MPS implementation flow*, section 2.11). Its outline,
+pins, pin order and clock trees are those of release 1.0, which the
+ECO's sign-off holds by its frozen check, so its LEF takes the place of
+1.0's as it is. Its netlist, SPEF and Liberty views differ: the ingress
+error buffer has three more scan flops, in the chains of their
+neighbours, and the completion port's bit 51 is no longer constant 0 in
+error words (interface specification, section 5.3).
 
 9.2 Constraint variants
 -----------------------
