@@ -356,6 +356,8 @@ ECO_RTL      := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_BENCH     = $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
 ECO_RESULTS  := $(ORFS_HOME)/results/asap7/$(DESIGN)/$(ECO)
 ECO_PATCH_REPORT := $(ECO_DIR)/eco.rpt
+# Buffer between an input port and the new cones where the port has none
+ECO_PORT_BUFFER  := BUFx2_ASAP7_75t_R
 ECO_HANDOFF  := $(ECO_DIR)/handoff
 ECO_CONFIG   := signoff/$(DESIGN)-$(ECO).toml
 ECO_SIGNOFF  := $(SIGNOFF) run $(ECO_CONFIG) -D run=$(RUN) $(SIGNOFF_FLAGS)
@@ -431,6 +433,7 @@ $(ECO_RESULTS)/5_route.odb: $(STAMP_DIR)/eco_layout.sum
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
 	@echo "ECO: $(ECO_DIR)/eco.log"
 	@ECO_EDITS=$(abspath $(ECO_DIR)/edits.txt) ECO_REPORT=$(abspath $(ECO_PATCH_REPORT)) ECO_PREFIX=$(ECO)_ \
+	ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) \
 	$(ORFS) FLOW_VARIANT=$(ECO) run RUN_SCRIPT=$(abspath flow/stages/eco_patch.tcl) RUN_LOG_NAME_STEM=5_4_eco_patch \
 	    > $(ECO_DIR)/eco.log 2>&1 || { tail -30 $(ECO_DIR)/eco.log; exit 1; }
 	@test -s $(ECO_PATCH_REPORT) || { tail -30 $(ECO_DIR)/eco.log; echo "no ECO report"; exit 1; }

@@ -12,6 +12,7 @@
 # which no exception may cover.
 
 import argparse
+import re
 import sys
 
 
@@ -42,7 +43,11 @@ def main():
                 fail(f"{args.cells}:{number}: unread line: {line.strip()}")
     if not added:
         fail(f"{args.cells}: the ECO added nothing")
-    registers = sorted(name for name in added if not name.startswith(args.prefix))
+    # A new register's name keeps the brackets of its RTL array, which the
+    # layout escapes; its exception stands for both spellings, with each
+    # bracket as a wildcard.
+    registers = sorted(re.sub(r"\*+", "*", re.sub(r"\\?[][]", "*", name))
+                       for name in added if not name.startswith(args.prefix))
 
     def quoted(names):
         return "".join(f'    "{name}",\n' for name in names)

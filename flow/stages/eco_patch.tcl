@@ -26,7 +26,7 @@
 # each corner, and the router violations. Anything left unplaced or
 # unrouted stops the script.
 
-foreach name {ECO_EDITS ECO_REPORT ECO_PREFIX RCX_RULES CORNERS RESULTS_DIR REPORTS_DIR FILL_CELLS
+foreach name {ECO_EDITS ECO_REPORT ECO_PREFIX ECO_PORT_BUFFER RCX_RULES CORNERS RESULTS_DIR REPORTS_DIR FILL_CELLS
               MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "eco_patch: $name is not set"
@@ -58,8 +58,17 @@ proc note {text} {
 # Helpers
 # --------------------------------------------------------------------------
 
+# A register of the synthesized netlist has an escaped name there, and
+# the database keeps the brackets of such a name escaped.
+proc db_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
 proc find_inst {name} {
-    set inst [$::block findInst $name]
+    set inst [$::block findInst [db_name $name]]
+    if {$inst eq "NULL"} {
+        set inst [$::block findInst $name]
+    }
     if {$inst eq "NULL"} {
         error "eco_patch: no instance $name in the database"
     }
@@ -198,7 +207,7 @@ foreach line $edits {
         error "eco_patch: no master SDFHx${drive}_$flavour"
     }
     set sibling [find_inst $sibling_name]
-    set flop [odb::dbInst_create $block $scan_master $name]
+    set flop [odb::dbInst_create $block $scan_master [db_name $name]]
     foreach pin {CLK SE} {
         set net [[find_iterm $sibling $pin] getNet]
         if {$net eq "NULL"} {
@@ -214,7 +223,7 @@ foreach line $edits {
     }
     $scan_in disconnect
     [find_iterm $flop SI] connect $chain_net
-    set scan_out [new_net "${name}_scan"]
+    set scan_out [new_net "$::env(ECO_PREFIX)[regsub -all {[^A-Za-z0-9]+} $name _]_qn"]
     [find_iterm $flop QN] connect $scan_out
     $scan_in connect $scan_out
     dict set nets "$name/QN" $scan_out
@@ -234,14 +243,24 @@ foreach line $edits {
             error "eco_patch: no port $instance"
         }
         set net [$bterm getNet]
-        # Cones read an input port behind its input buffer
-        set loads [lsearch -all -inline -not -exact [$net getITerms] NULL]
+        # Cones read an input port behind a buffer: the port's own input
+        # buffer where that is its only load, or else a buffer of the ECO
+        # beside the port's other loads.
+        set loads [$net getITerms]
+        set load_inst NULL
         if {[llength $loads] == 1} {
-            set load [lindex $loads 0]
-            set load_inst [$load getInst]
-            if {[string match BUF* [[$load_inst getMaster] getName]]} {
-                set net [[find_iterm $load_inst Y] getNet]
-            }
+            set load_inst [[lindex $loads 0] getInst]
+        }
+        if {$load_inst ne "NULL" && [string match BUF* [[$load_inst getMaster] getName]]} {
+            set net [[find_iterm $load_inst Y] getNet]
+        } else {
+            set buffer [odb::dbInst_create $block [$db findMaster $::env(ECO_PORT_BUFFER)] \
+                            "$::env(ECO_PREFIX)input_[regsub -all {[^A-Za-z0-9]+} $instance _]"]
+            [find_iterm $buffer A] connect $net
+            touch $net
+            set net [new_net "$::env(ECO_PREFIX)input_net_[regsub -all {[^A-Za-z0-9]+} $instance _]"]
+            [find_iterm $buffer Y] connect $net
+            lappend new_cells $buffer
         }
     } elseif {[dict exists $flops $instance]} {
         set net [dict get $nets "$instance/$pin"]
@@ -453,12 +472,18 @@ legalize_new
 # 4. Incremental routing
 # --------------------------------------------------------------------------
 
-proc route_touched {drc_report} {
+# A round of routing takes the nets whose pins changed since the round
+# began (touched by an edit, or on a cell that is new, resized or moved
+# since the baseline), removes their wires and routes them again; the
+# incremental global route gives guides to exactly those nets. Every net
+# routed again in any round counts in the report.
+set rerouted {}
+proc route_touched {baseline drc_report} {
     foreach inst [$::block getInsts] {
         set name [$inst getName]
         if {[[$inst getMaster] isFiller]} continue
-        if {[dict exists $::start_cells $name]} {
-            set before [dict get $::start_cells $name]
+        if {[dict exists $baseline $name]} {
+            set before [dict get $baseline $name]
             set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
             if {$before eq $now} continue
         }
@@ -471,15 +496,17 @@ proc route_touched {drc_report} {
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
+        dict set ::rerouted $name 1
     }
     global_route -end_incremental
     detailed_route -output_drc $drc_report \
         -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
         -top_routing_layer $::env(MAX_ROUTING_LAYER) \
         -verbose 1
+    set ::touched {}
 }
 global_connect
-route_touched $::env(REPORTS_DIR)/5_eco_patch_drc.rpt
+route_touched $start_cells $::env(REPORTS_DIR)/5_eco_patch_drc.rpt
 set patched_state [timing_state $::env(RESULTS_DIR)/eco_patched.spef]
 report_state patched $patched_state
 
@@ -494,6 +521,10 @@ report_state patched $patched_state
 # as the released database does.
 set repair_setup 0
 set repair_hold 0
+set repair_rules [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
+                        [sta::max_fanout_violation_count] > 0}]
+note "patched slew, capacitance and fanout violations: [sta::max_slew_violation_count],\
+      [sta::max_capacitance_violation_count], [sta::max_fanout_violation_count]"
 foreach corner $::env(CORNERS) {
     if {[dict get $patched_state setup_$corner] < 0} {
         set repair_setup 1
@@ -502,13 +533,17 @@ foreach corner $::env(CORNERS) {
         set repair_hold 1
     }
 }
-if {$repair_setup || $repair_hold} {
+if {$repair_rules || $repair_setup || $repair_hold} {
+    set round_cells [cell_snapshot]
     foreach inst [$block getInsts] {
         if {[dict exists $start_cells [$inst getName]]} {
             $inst setDoNotTouch 1
         }
     }
     global_route -start_incremental
+    if {$repair_rules} {
+        repair_design
+    }
     if {$repair_setup} {
         repair_timing -setup -setup_margin 0 -skip_placing_again
     }
@@ -516,7 +551,7 @@ if {$repair_setup || $repair_hold} {
         repair_timing -hold -hold_margin -0.1
     }
     legalize_new
-    route_touched $route_drc
+    route_touched $round_cells $route_drc
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $start_cells $name]} {
@@ -530,7 +565,7 @@ if {$repair_setup || $repair_hold} {
     }
 } else {
     file copy -force $::env(REPORTS_DIR)/5_eco_patch_drc.rpt $route_drc
-    note "repair: none, no negative slack after the patch"
+    note "repair: none, no negative slack and no limit violation after the patch"
 }
 
 # --------------------------------------------------------------------------
@@ -580,7 +615,7 @@ foreach name $moved_names {
 }
 close $lists
 note [format "changes: %d cells added, %d removed, %d resized, %d moved, %d nets routed again" \
-          $added $gone $resized $moved [dict size $touched]]
+          $added $gone $resized $moved [dict size $rerouted]]
 set violations [router_violations $route_drc]
 note "router violations: $violations"
 set unrouted 0
@@ -593,6 +628,8 @@ foreach net [$block getNets] {
 }
 note "unrouted nets: $unrouted"
 report_state after [timing_state $::env(RESULTS_DIR)/eco_after.spef]
+note "after   slew, capacitance and fanout violations: [sta::max_slew_violation_count],\
+      [sta::max_capacitance_violation_count], [sta::max_fanout_violation_count]"
 
 write_db $eco_db
 file copy -force $::env(RESULTS_DIR)/eco_start.sdc $::env(RESULTS_DIR)/5_route.sdc
