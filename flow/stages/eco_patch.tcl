@@ -229,7 +229,7 @@ foreach line $edits {
     dict set nets "$name/QN" $scan_out
     touch $chain_net
     touch $scan_out
-    dict set flops $name $sibling_name
+    dict set flops [db_name $name] $sibling_name
     lappend new_cells $flop
 }
 
@@ -262,7 +262,7 @@ foreach line $edits {
             [find_iterm $buffer Y] connect $net
             lappend new_cells $buffer
         }
-    } elseif {[dict exists $flops $instance]} {
+    } elseif {[dict exists $flops [db_name $instance]]} {
         set net [dict get $nets "$instance/$pin"]
     } else {
         set iterm [find_iterm [find_inst $instance] $pin]
@@ -566,6 +566,13 @@ if {$repair_rules || $repair_setup || $repair_hold} {
 } else {
     file copy -force $::env(REPORTS_DIR)/5_eco_patch_drc.rpt $route_drc
     note "repair: none, no negative slack and no limit violation after the patch"
+}
+
+# The new registers keep the names of the patched netlist
+dict for {name sibling} $flops {
+    if {[$block findInst $name] eq "NULL"} {
+        error "eco_patch: new register $name has lost its name"
+    }
 }
 
 # --------------------------------------------------------------------------
