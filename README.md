@@ -21,7 +21,8 @@ of that commit, on an empty build folder and without `--record` (run
 s5, `runs/s5_release.rst`), ended with **SIGNOFF PASS**: 29 checks
 passed in both modes at every corner, and the record check found every
 figure equal to `runs/signoff.csv`. The ECO stage found nothing to
-repair and changed nothing. Six of the seven own checks pass.
+repair and changed nothing. Seven of the eight own checks pass; the
+RC table check fails (below).
 
 The block is **not signed off as a whole**, because the RC table misses
 its 8% target: the median per-net wire-capacitance error is 11.89% for
