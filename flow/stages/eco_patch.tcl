@@ -533,6 +533,33 @@ foreach corner $::env(CORNERS) {
         set repair_hold 1
     }
 }
+# Slew, capacitance and fanout repair on the ECO's own nets. The repair
+# reads the estimate of the incremental global route, and with no margin
+# one pin came out 0.02 ps over its slew limit in the routed extraction:
+# a margin of 10% covers that difference. The released nets are held, so
+# that the margin adds no buffer to a net that the released database
+# already met its limits on.
+set rule_margin 10
+proc repair_eco_rules {} {
+    set eco_nets {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isFiller] || [dict exists $::start_cells [$inst getName]]} continue
+        foreach net [signal_nets $inst] {
+            dict set eco_nets [$net getName] 1
+        }
+    }
+    set held {}
+    foreach net [$::block getNets] {
+        if {[$net isSpecial] || [dict exists $eco_nets [$net getName]] || [$net isDoNotTouch]} continue
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+    repair_design -slew_margin $::rule_margin -cap_margin $::rule_margin
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+}
+
 if {$repair_rules || $repair_setup || $repair_hold} {
     set round_cells [cell_snapshot]
     foreach inst [$block getInsts] {
@@ -541,14 +568,16 @@ if {$repair_rules || $repair_setup || $repair_hold} {
         }
     }
     global_route -start_incremental
-    if {$repair_rules} {
-        repair_design
-    }
+    repair_eco_rules
     if {$repair_setup} {
         repair_timing -setup -setup_margin 0 -skip_placing_again
     }
     if {$repair_hold} {
         repair_timing -hold -hold_margin -0.1
+    }
+    # Again on the nets of the timing repair's buffers
+    if {$repair_setup || $repair_hold} {
+        repair_eco_rules
     }
     legalize_new
     route_touched $round_cells $route_drc
