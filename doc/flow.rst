@@ -317,10 +317,14 @@ and removes the cells that then drive nothing, round by round; (3) it
 places each new cell at the mean of the placed cells it connects to and
 legalizes with every released cell locked, putting back any released
 cell that a step shifted; (4) it routes the touched nets again
-incrementally; (5) where the patch left a negative slack, it repairs
-setup or hold at both corners with every released cell held, so that
-only new cells are resized and only buffers are added, and hold repair
-works to a margin just under 0 so that it pads no endpoint that already
+incrementally; (5) where the patch left a negative slack or a broken
+slew, capacitance or fanout limit, it repairs at both corners with
+every released cell held, so that only new cells are resized and only
+buffers are added: the limits first and again after timing repair, on
+the ECO's own nets only and to a margin of 10% (the repair reads the
+global route's estimate, and one pin came out 0.02 ps over its slew
+limit in the routed extraction with no margin), then setup, and hold
+to a margin just under 0 so that it pads no endpoint that already
 meets hold; (6) it puts the fill back and writes ``5_route.odb`` with the
 released constraints. The report gives the worst slacks of the released
 database, of the patched one and of the result at both corners, the
