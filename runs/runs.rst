@@ -31,6 +31,7 @@ s3     ebfdf17  sign-off        +38       0         +7         9         0      
 s4     8995d28  sign-off        +38       0         +7         9         0      16,738
 e1     f29ca1c  hand-off views  +38       0         +7         9         0      16,738
 s5     6afdd6e  sign-off        +38       0         +7         9         0      16,738
+e2     ff49c3b  sign-off        +7        0         +7         --        0      16,750
 =====  =======  ==============  ========  ========  =========  ========  =====  =============
 
 The WNS of f1 is from detailed placement; after the clock tree and its
@@ -48,7 +49,13 @@ gives the range over the five queue depths. The records of these runs are
 checkout, whose layout equals that of r7), ``s4_rc_check.rst`` (the RC
 table at global route and after routing, on s4) and ``s5_release.rst``
 (release 1.0, ``make signoff`` from a clean checkout with the ECO stage,
-compared against the record of s4). Run e1 built the flow on commit
+compared against the record of s4) and ``e2_eco1.rst`` (the functional ECO
+of release 1.1 on the released database, with its sign-off run, which
+wrote the ECO configuration's rows of ``runs/signoff.csv``). The figures
+of e2 are those of the ECO's variant of the flow's final report; its
+area is that of the patched netlist, and no global route ran, so its
+overflow is empty. Its sign-off slack is +27.2 ps of setup and +3.1 ps
+of hold. Run e1 built the flow on commit
 f29ca1c with the ECO stage and the hand-off constraints of 34e3088 and
 7cc9479 not yet committed. Its final DEF equals that of s4, and
 ``s5_release.rst`` gives it. The sign-off slack of s4 and s5 is +52.6 ps
