@@ -32,6 +32,7 @@ s4     8995d28  sign-off        +38       0         +7         9         0      
 e1     f29ca1c  hand-off views  +38       0         +7         9         0      16,738
 s5     6afdd6e  sign-off        +38       0         +7         9         0      16,738
 e2     ff49c3b  sign-off        +7        0         +7         --        0      16,750
+s6     94bf265  sign-off        +38       0         +7         9         0      16,738
 =====  =======  ==============  ========  ========  =========  ========  =====  =============
 
 The WNS of f1 is from detailed placement; after the clock tree and its
@@ -55,7 +56,10 @@ wrote the ECO configuration's rows of ``runs/signoff.csv``). The figures
 of e2 are those of the ECO's variant of the flow's final report; its
 area is that of the patched netlist, and no global route ran, so its
 overflow is empty. Its sign-off slack is +27.2 ps of setup and +3.1 ps
-of hold. Run e1 built the flow on commit
+of hold. Run s6 (``s6_release.rst``) is the release run of 1.1, ``make
+signoff`` from a clean checkout of 94bf265: its row gives release 1.0's
+layout, the same as that of s4 and s5, and its release 1.1 layout is
+that of e2, byte for byte. Run e1 built the flow on commit
 f29ca1c with the ECO stage and the hand-off constraints of 34e3088 and
 7cc9479 not yet committed. Its final DEF equals that of s4, and
 ``s5_release.rst`` gives it. The sign-off slack of s4 and s5 is +52.6 ps
