@@ -348,7 +348,9 @@ check was run alone (``signoff run signoff/smolyan_mps.toml --only
 mutants -j 4``) with the ``beyond_size`` run in the bench, on the RTL of
 release 1.0. It caught 28 of the 30 mutants (93.3%) and 20 of the 20 in
 control logic (100%), in 570 s on four threads. Runs s4 and s5, before
-``beyond_size``, caught 27 of the 30.
+``beyond_size``, caught 27 of the 30. The release run of 1.1 (run s6)
+caught 28 of 30 and 20 of 20 in both sign-off configurations, on the
+RTL and bench of release 1.0 and on the patched copy of release 1.1.
 
 Mutant 6 (``cpl_unit`` line 382, south half, identifier 52, bit 0 of the
 entry's last slot stuck at 1) is caught by ``beyond_size``. With it, the
