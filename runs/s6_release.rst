@@ -208,9 +208,10 @@ File                        Release 1.0   Release 1.1
 7 Not run
 =========
 
-``make ci`` was not part of this run. It ran from a fresh clone of
-commit e034c1b with an empty home folder and passed in 18 minutes 44
-seconds, the ECO configuration's lock, design and bench checks among
-its steps; the run on the release commit is given in the README. The
+``make ci`` was not part of this run. After it, ``.ci/run`` ran from a
+fresh clone of the release commit 94bf265 with an empty home folder and
+passed in 14 minutes 24 seconds, the ECO configuration's lock, design
+and bench checks among its steps (and in 18 minutes 44 seconds on
+commit e034c1b, before the run). The
 layout picture was not drawn again, since release 1.0's layout is
 unchanged.

@@ -199,8 +199,9 @@ endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), the equivalence proof of the placed netlist, the
 early sign-off of the placed DEF and the floorplan and scan check, and
 then the ECO configuration's lock, design and bench checks on the
-patched copy (`make eco-src`). From a fresh clone with an empty home
-folder it took 18 minutes 44 seconds on commit e034c1b.
+patched copy (`make eco-src`). Through `.ci/run`, from a fresh clone of
+the release commit 94bf265 with an empty home folder, it passed in 14
+minutes 24 seconds (18 minutes 44 seconds on commit e034c1b).
 
 `make signoff` rebuilds every stage from a clean checkout to GDS, the
 ECO stage included (its report is `build/RUN/eco.rpt`), builds the
