@@ -35,7 +35,6 @@ SIGNOFF_CONFIG  := signoff/$(DESIGN).toml
 SIGNOFF_FLAGS   ?=
 SIGNOFF_RUN     := $(SIGNOFF) run $(SIGNOFF_CONFIG) -D run=$(RUN) $(SIGNOFF_FLAGS)
 CI_CHECKS       := lock,design,bench,coverage,mutants
-ECO_CI_CHECKS   := lock,design,bench
 
 # --------------------------------------------------------------------------
 # Flow settings
@@ -252,7 +251,7 @@ $(RUN_DIR)/final.def $(RUN_DIR)/final.gds $(RUN_DIR)/final.v &: $(STAMP_DIR)/fin
 # Hand-off views
 # --------------------------------------------------------------------------
 
-# The default goal: the views of release 1.0 and of the ECO (below)
+# The default goal: the hand-off views
 .PHONY: all
 all: handoff
 
@@ -335,20 +334,26 @@ signoff: $(RUN_DIR)/final.def $(HANDOFF_VIEWS)
 	@rm -f $(RUN_DIR)/signoff_misses
 	$(SIGNOFF_RUN) || echo "sign-off run" >> $(RUN_DIR)/signoff_misses
 	$(MAKE) --no-print-directory own-checks || echo "own checks" >> $(RUN_DIR)/signoff_misses
-	$(ECO_SIGNOFF) || echo "ECO sign-off run" >> $(RUN_DIR)/signoff_misses
-	$(MAKE) --no-print-directory eco-own-checks || echo "ECO own checks" >> $(RUN_DIR)/signoff_misses
 	@if [ -s $(RUN_DIR)/signoff_misses ]; then echo "missed: $$(paste -sd, $(RUN_DIR)/signoff_misses)"; exit 1; fi
 
 # --------------------------------------------------------------------------
 # Functional ECO on the released database
 # --------------------------------------------------------------------------
 
-# The change of release 1.1 stands in eco/$(ECO) as patches of the RTL,
-# the model, the testbench and the design file. They are applied to a
-# copy under the run's folder; rtl/ and tb/ stay those of release 1.0,
-# and so does every stage above. The ECO starts from the released final
-# database and writes its own final database, views and sign-off run.
-ECO          ?= eco1
+# A functional change after a release stands in eco/$(ECO) as patches of
+# the RTL, the model, the testbench and the design file (release 1.1 was
+# made so, from release 1.0's database, and is now part of rtl/ and tb/).
+# The patches are applied to a copy under the run's folder; rtl/ and tb/
+# stay those of the release, and so does every stage above. The ECO
+# starts from the released final database and writes its own final
+# database, views and sign-off run. No ECO is open: the targets below
+# need ECO=NAME with eco/NAME in place.
+ECO          ?=
+ifneq ($(filter eco-%,$(MAKECMDGOALS)),)
+ifeq ($(ECO),)
+$(error the ECO targets need ECO=NAME, with the patches in eco/NAME)
+endif
+endif
 ECO_DIR      := $(RUN_DIR)/$(ECO)
 ECO_SRC      := $(ECO_DIR)/src
 ECO_PATCHES  := $(sort $(wildcard eco/$(ECO)/*.patch))
@@ -451,10 +456,6 @@ $(ECO_VIEWS) &: $(STAMP_DIR)/eco_views.sum
 eco-signoff: $(ECO_DIR)/final.def $(ECO_VIEWS)
 	$(ECO_SIGNOFF)
 
-# make handoff and make signoff take in the ECO as well
-handoff: $(ECO_VIEWS)
-signoff: $(ECO_DIR)/final.def $(ECO_VIEWS)
-
 # The [frozen] table of the ECO's configuration names the cells that the
 # ECO added and removed; it is written from the ECO stage's cell lists
 # and committed with this generator.
@@ -487,8 +488,6 @@ eco-own-checks:
 .PHONY: ci
 ci:
 	$(SIGNOFF_RUN) --only $(CI_CHECKS)
-	$(MAKE) --no-print-directory eco-src
-	$(ECO_SIGNOFF) --only $(ECO_CI_CHECKS)
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early

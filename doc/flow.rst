@@ -260,11 +260,15 @@ Target                Script                                 Judges
 A functional change after release is made as an ECO on the released
 final database, so that the RTL, the testbench and every script of
 steps 1 to 21 stay as they are and ``make`` still rebuilds the released
-database. Release 1.1 is the first such change (``eco/eco1``, whose
-``README.rst`` describes it). The ECO's stages have hash stamps of their
-own, under the names ``eco_src`` to ``eco_views``, and its results lie
-in ``build/RUN/ECO`` and in the stock flow's variant ``ECO`` of the run
-(``FLOW_VARIANT``); ``ECO`` is ``eco1`` by default.
+database. Release 1.1 was the first such change: its patches stood in
+``eco/eco1`` on release 1.0's database (commit 94bf265 holds them, with
+their configuration ``signoff/smolyan_mps-eco1.toml``). From release 1.2
+the change is part of ``rtl/`` and ``tb/`` and the block is built by the
+full flow; no ECO is open, so ``eco/`` holds none. The ECO's stages have
+hash stamps of their own, under the names ``eco_src`` to ``eco_views``,
+and its results lie in ``build/RUN/ECO`` and in the stock flow's variant
+``ECO`` of the run (``FLOW_VARIANT``); every ECO target needs
+``ECO=NAME``.
 
 =================  =================================================  ================================
 Target             Work                                               Result
@@ -343,12 +347,20 @@ sets its own goals on cells added, removed and moved and nets routed
 again, derived from the size of the cones before the ECO runs. The RC
 and margin tables are the flow's and are not fitted again.
 
-A next change reuses all of this: its patches go into a new folder
-``eco/NAME``, a configuration ``signoff/smolyan_mps-NAME.toml`` is made
-from that of ``eco1`` with its own goals, and ``make ECO=NAME
-eco-frozen`` and ``make ECO=NAME eco-signoff`` build and sign it off. A
-change that drops registers or moves an output port is refused by the
-stage as it stands, which says so.
+A next change reuses all of this and starts from release 1.2's
+database: ``make final`` at the release commit rebuilds that database
+(its final DEF is the one the release run signed off, which its frozen
+check compares); the change's patches of ``rtl/``, ``tb/`` and
+``design.json`` go into a new folder ``eco/NAME``; a configuration
+``signoff/smolyan_mps-NAME.toml`` is made after that of ``eco1`` in
+commit 94bf265 (the locked limits and the common settings included,
+the patched design file and netlist, ``eco/NAME/frozen.toml``, and goals
+of its own derived from the cones); and ``make ECO=NAME eco-frozen`` and
+``make ECO=NAME eco-signoff`` build and sign it off, with ``make ECO=NAME
+eco-own-checks`` for the layout checks. A change that drops registers or
+moves an output port is refused by the stage as it stands, which says
+so. When the change is released, its patches are folded into ``rtl/``
+and ``tb/`` and ``eco/NAME`` leaves the main line, as for release 1.1.
 
 3 Rebuilds and threads
 ======================

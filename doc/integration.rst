@@ -223,15 +223,10 @@ The SPEF is not the extraction of the sign-off command, on which the
 block's sign-off figures rest. It is the extraction that the layout
 flow times and repairs with.
 
-Release 1.1 has the same views, under the same names, in
+Release 1.1 had the same views, under the same names, in
 ``build/RUN/eco1/handoff``, written the same way from the ECO's final
-database (*Smolyan-MPS implementation flow*, section 2.11). Its outline,
-pins, pin order and clock trees are those of release 1.0, which the
-ECO's sign-off holds by its frozen check, so its LEF takes the place of
-1.0's as it is. Its netlist, SPEF and Liberty views differ: the ingress
-error buffer has three more scan flops, in the chains of their
-neighbours, and the completion port's bit 51 is no longer constant 0 in
-error words (interface specification, section 5.3).
+database of commit 94bf265. From release 1.2 the block is built by the
+full flow again and its views stand in ``build/RUN/handoff`` as above.
 
 9.2 Constraint variants
 -----------------------

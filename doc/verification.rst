@@ -469,10 +469,14 @@ The testbench leaves out the cases below.
 10 Release 1.1
 ==============
 
-The change of release 1.1 stands as a patch of the model and the
-testbench (``eco/eco1/bench.patch``), with the RTL patch beside it, and
-the ECO's sign-off configuration runs the patched bench on the patched
-RTL. The reference model drops a page operation whose parent operation
+The change of release 1.1 was made as a patch of the model and the
+testbench, with the RTL patch beside it (``eco/eco1`` in commit 94bf265),
+and the ECO's sign-off configuration ran the patched bench on the patched
+RTL. From release 1.2 the patches are folded into ``rtl/`` and ``tb/``,
+and the testbench of release 1.1 is the locked one: it does not change
+while the power recovery of release 1.2 runs, and a check that this
+work needs beyond it goes into ``tests/`` with a make target of its
+own. The reference model drops a page operation whose parent operation
 count is 0 (interface specification, section 3.2). It expects that
 operation's error word (section 5.3: kind 10, opcode in [61:59], die
 index in [58:53], bit 51 set, parent tag in [8:0], every other bit 0),

@@ -27,7 +27,7 @@ module cpl_egress (
 
     input  wire         err_valid,
     output wire         err_ready,
-    input  wire [25:0]  err_data,
+    input  wire [26:0]  err_data,
 
     input  wire [15:0]  drop_count_north,
     input  wire [15:0]  drop_count_south,
@@ -292,7 +292,7 @@ module cpl_egress (
             source_grant[SOURCE_PARENT0]: source_word = {2'b00, parent_head[33:0],  28'd0};
             source_grant[SOURCE_PARENT1]: source_word = {2'b00, parent_head[67:34], 28'd0};
             source_grant[SOURCE_ANSWER]:  source_word = entry_answer[track_head*64 +: 64];
-            default:                      source_word = {2'b10, err_data[25:16], 36'd0, err_data[15:0]};
+            default:                      source_word = {2'b10, err_data[25:16], err_data[26], 35'd0, err_data[15:0]};
         endcase
     end
 

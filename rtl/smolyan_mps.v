@@ -184,7 +184,7 @@ module smolyan_mps #(
     wire [11:0]    query_data;
     wire           err_valid;
     wire           err_ready;
-    wire [25:0]    err_data;
+    wire [26:0]    err_data;
     wire [7:0]     q_wr_valid;
     wire [7:0]     q_wr_two;
     wire [1023:0]  q_wr_data0;

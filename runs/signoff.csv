@@ -23,27 +23,3 @@ smolyan_mps,setup_slack_ns,0.052586
 smolyan_mps,synth_cells,84769
 smolyan_mps,timed_endpoints,122560
 smolyan_mps,wire_length_um,792942
-smolyan_mps-eco1,bench_commands_per_kcycle_mixed_kinds,1000
-smolyan_mps-eco1,bench_fill_latency_cycles,6
-smolyan_mps-eco1,bench_fill_latency_port_ns,17.42
-smolyan_mps-eco1,bench_idle_end_ns,8586.88
-smolyan_mps-eco1,bench_idle_start_ns,7336.88
-smolyan_mps-eco1,bench_load_end_ns,3720.62
-smolyan_mps-eco1,bench_load_start_ns,720.625
-smolyan_mps-eco1,bench_ops_per_kcycle,1000
-smolyan_mps-eco1,bench_ops_per_kcycle_half,1000
-smolyan_mps-eco1,bench_ops_per_kcycle_mixed,1000
-smolyan_mps-eco1,bench_ops_per_kcycle_one_channel_held,1000
-smolyan_mps-eco1,cell_area_um2,16366.6
-smolyan_mps-eco1,core_area_um2,36113.8
-smolyan_mps-eco1,die_area_um2,37788.3
-smolyan_mps-eco1,excepted_endpoints,5890
-smolyan_mps-eco1,exceptions,21
-smolyan_mps-eco1,hold_slack_ns,0.003066
-smolyan_mps-eco1,max_delays_ns,1.25
-smolyan_mps-eco1,period_ns,1.25
-smolyan_mps-eco1,power_mw,39.1637
-smolyan_mps-eco1,setup_slack_ns,0.02717
-smolyan_mps-eco1,synth_cells,84787
-smolyan_mps-eco1,timed_endpoints,122575
-smolyan_mps-eco1,wire_length_um,803295

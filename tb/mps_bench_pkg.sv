@@ -755,7 +755,7 @@ package mps_bench_pkg;
                     return;
                 end
             end
-            fail($sformatf("configuration error word not expected: %h", word));
+            fail($sformatf("error word not expected: %h", word));
         endfunction
 
         // ------------------------------------------------------------------
@@ -862,7 +862,7 @@ package mps_bench_pkg;
                 fail($sformatf("%0d query answers never came", model.expected_answers.size()));
             end
             foreach (model.expected_errors[i]) begin
-                fail($sformatf("configuration error never came: %h", model.expected_errors[i]));
+                fail($sformatf("error word never came: %h", model.expected_errors[i]));
             end
         endfunction
     endclass

@@ -192,6 +192,17 @@ package mps_model_pkg;
         return word;
     endfunction
 
+    function automatic logic [63:0] zero_count_word(int opcode, int die_index, int tag);
+        logic [63:0] word;
+        word        = '0;
+        word[63:62] = WORD_ERROR;
+        word[61:59] = opcode[2:0];
+        word[58:53] = die_index[5:0];
+        word[51]    = 1'b1;
+        word[8:0]   = tag[8:0];
+        return word;
+    endfunction
+
     // ======================================================================
     // Records
     // ======================================================================
@@ -507,6 +518,10 @@ package mps_model_pkg;
             longint decided;
             decided = cycle + 2;
             expire(decided);
+            if (word[127:126] == KIND_PAGE && word[83:77] == 7'd0) begin
+                zero_count_command(word);
+                return null;
+            end
             case (word[127:126])
                 KIND_PAGE     : return page_command(word, cycle, decided, at_ns);
                 KIND_CONFIG   : config_command(word, decided);
@@ -602,6 +617,13 @@ package mps_model_pkg;
                 end
                 default : credit_limit[index] = value;
             endcase
+        endfunction
+
+        // Dropped at ingress: no batch, no parent, open batches stay open
+        function void zero_count_command(logic [127:0] word);
+            expected_errors.push_back(zero_count_word(int'(word[125:123]), int'(word[122:117]),
+                                                      int'(word[92:84])));
+            count_error();
         endfunction
 
         function void reserved_command(logic [127:0] word);

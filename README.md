@@ -18,6 +18,13 @@ the M8 and M9 power straps. Signal routing is not drawn. Release 1.1
 adds 555 cells to this layout for the command ingress and completion
 egress logic, removes 147 and moves none.
 
+**The main line is being taken to release 1.2**, a power recovery at the
+same function, clocks, outline and pins. Release 1.1's change is now
+folded into `rtl/` and `tb/`, and its testbench is the locked one. The
+figures below are still those of release 1.1 (run s6) until release
+1.2's run replaces them; section "Rebuilding a release" says how each
+release is rebuilt from its commit.
+
 **Release 1.1 is commit 94bf265.** `make signoff` from a clean checkout
 of that commit, on an empty build folder, with an empty home folder and
 without `--record` (run s6, `runs/s6_release.rst`), ended with **SIGNOFF
@@ -197,22 +204,20 @@ It runs the sign-off checks lock, design, bench, coverage and mutants,
 the flow through global placement (which fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), the equivalence proof of the placed netlist, the
-early sign-off of the placed DEF and the floorplan and scan check, and
-then the ECO configuration's lock, design and bench checks on the
-patched copy (`make eco-src`). Through `.ci/run`, from a fresh clone of
-the release commit 94bf265 with an empty home folder, it passed in 14
-minutes 24 seconds (18 minutes 44 seconds on commit e034c1b).
+early sign-off of the placed DEF and the floorplan and scan check.
+Through `.ci/run`, from a fresh clone of the release commit 94bf265 with
+an empty home folder, it passed in 14 minutes 24 seconds (that commit
+also checked the ECO configuration; 18 minutes 44 seconds on commit
+e034c1b).
 
 `make signoff` rebuilds every stage from a clean checkout to GDS, the
 ECO stage included (its report is `build/RUN/eco.rpt`), builds the
 hand-off views, runs the whole sign-off and then the project's own
 checks (`make own-checks`: scan shift, four-state reset, Vt share,
 utilization, skew and insertion delay, idle power, RC table and margin
-table). It then does the same for release 1.1: the ECO stages
-(`make eco-final`, report in `build/RUN/eco1/eco.rpt`), the ECO's views,
-its sign-off (`make eco-signoff`) and the own checks that judge a layout
-(`make eco-own-checks`). `make eco-frozen` writes the ECO's `[frozen]`
-table from the ECO stage's cell lists. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make
+table). The functional ECO targets (`make ECO=NAME eco-final`,
+`eco-signoff`, `eco-own-checks`, `eco-frozen`) take a change's patches
+from `eco/NAME`; none is open. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make
 handoff` builds the hand-off views (GDS, LEF, slow and fast Liberty,
 netlist, SPEF, SDC), `make rc-table` and `make margin-table` write the
 RC and margin tables from a run, `make layout-image` draws its
@@ -220,6 +225,19 @@ floorplan picture and `make unit-cells` counts cells and registers per
 unit. `RUN=name` gives a run its own folder under `build/`, and
 `NUM_CORES` (default 8) sets the thread count; runs repeat exactly at a
 fixed count.
+
+## Rebuilding a release
+
+Each release is rebuilt from its own commit, on an empty build folder:
+
+| Release | Commit | Rebuild | What it builds and signs off |
+|---|---|---|---|
+| 1.0 | 6afdd6e | `git checkout 6afdd6e && make signoff` | the 1.0 database (run s5) |
+| 1.1 | 94bf265 | `git checkout 94bf265 && make signoff` | the 1.0 database, then release 1.1 as an ECO on it from `eco/eco1` (run s6) |
+
+From release 1.2 the change of 1.1 is part of `rtl/` and `tb/`, and
+`eco/eco1`, its sign-off configuration and its rows of `runs/signoff.csv`
+have left the main line; the commit 94bf265 holds them.
 
 ## Contents
 
@@ -231,7 +249,7 @@ fixed count.
 | `doc/` | specification, interface, microarchitecture, integration notes with the hand-off views, implementation flow, design review, verification plan |
 | `flow/` | technology set-up, cell lists, RC table, margin table, constraints, stage settings and layout scripts |
 | `scripts/` | the project's own checks, the unit count, the floorplan picture, and the ECO's cone comparison and frozen table |
-| `eco/` | the functional change of release 1.1 as patches of the RTL, model, testbench and design file, and its generated `[frozen]` table |
-| `signoff/` | sign-off configurations of releases 1.0 and 1.1, their shared settings, the locked limits and the open items |
+| `eco/` | where a functional change after a release stands as patches; none is open (release 1.1 stood here until it was folded into `rtl/` and `tb/`) |
+| `signoff/` | the block's sign-off configuration, its shared settings, the locked limits and the open items |
 | `runs/` | run table, run records, sign-off record and the layout picture |
 | `tools/` | tool-specific make include, synthesis script and equivalence job |
