@@ -663,3 +663,20 @@ check-idle-power:
 	POWER_DIR=$(IDLE_POWER_DIR) POWER_WINDOW_LOG=$(IDLE_POWER_DIR)/rtl/run.log POWER_BENCH_LOG=$(IDLE_POWER_DIR)/netlist/run.log \
 	$(call layout_script,scripts/idle_power.tcl,$(OWN_CHECK_DIR)/check_idle_power.log)
 	@$(call own_verdict,$(OWN_CHECK_DIR)/check_idle_power.log)
+
+# Power of every instance at full load and at idle, on the activity of
+# the idle power check, by group and by unit
+POWER_BREAKDOWN_DIR = $(OWN_CHECK_DIR)/power_breakdown
+
+.PHONY: power-breakdown
+power-breakdown:
+	@test -s $(IDLE_POWER_DIR)/load.saif || { echo "run make check-idle-power first"; exit 1; }
+	@mkdir -p $(POWER_BREAKDOWN_DIR)
+	@echo "power by instance of $(FINAL_LAYOUT): $(POWER_BREAKDOWN_DIR)/power_breakdown.log"
+	@POWER_LAYOUT=$(FINAL_LAYOUT) POWER_SPEF=$(FINAL_SPEF) POWER_SDC=$(SDC_FUNC) POWER_LIBS='$(call corner_libs,TT)' \
+	POWER_LOAD_SAIF=$(IDLE_POWER_DIR)/load.saif POWER_IDLE_SAIF=$(IDLE_POWER_DIR)/idle.saif POWER_SCOPE=$(POWER_SCOPE) \
+	POWER_DIR=$(POWER_BREAKDOWN_DIR) \
+	$(call layout_script,scripts/power_breakdown.tcl,$(POWER_BREAKDOWN_DIR)/power_breakdown.log)
+	python3 scripts/power_breakdown.py --load $(POWER_BREAKDOWN_DIR)/instances_load.tsv \
+	    --idle $(POWER_BREAKDOWN_DIR)/instances_idle.tsv \
+	    | tee $(POWER_BREAKDOWN_DIR)/breakdown.txt

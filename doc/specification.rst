@@ -838,7 +838,163 @@ margin table                        placement and post-CTS slack predictions
                                     within 30 ps of the extracted post-route WNS
 ==================================  ===============================================
 
-12 Status
+12 Power
+========
+
+12.1 Where the power goes
+-------------------------
+
+The power target of release 1.2 is standard-cell power on the sign-off
+workload at the typical corner, at least 15% below release 1.1's, with
+idle power at most 15% of full load and no higher than release 1.1's
+1.76 mW. Macro power rests on typical-only views and is reported, but
+does not count.
+
+The table gives the standard-cell power of run b0, the release 1.1 RTL
+through the release 1.1 flow, in the full-load and idle windows of the
+workload (``make power-breakdown``, which takes the activity of the
+idle power check). Clock buffers are split at the clock gates, and flop
+power into the part that the clock pin alone draws, with the data pins
+held, and the rest.
+
+=================================  =========  =======  =========  =======
+Group                              Load, mW   Share    Idle, mW   Share
+=================================  =========  =======  =========  =======
+clock buffers above the gates      1.176      9.4%     1.176      64.0%
+clock buffers below the gates      2.044      16.3%    0.000      0.0%
+clock gates                        0.167      1.3%     0.080      4.4%
+flop clock pins                    2.856      22.8%    0.179      9.8%
+flop data                          1.889      15.1%    0.083      4.5%
+logic                              4.318      34.5%    0.230      12.5%
+leakage, RVT                       0.014      0.1%     0.016      0.9%
+leakage, LVT                       0.002      0.0%     0.003      0.1%
+leakage, SLVT                      0.061      0.5%     0.070      3.8%
+standard cells                     12.527              1.838      14.7%
+=================================  =========  =======  =========  =======
+
+Half of the full-load power is in the clock network, and the clock
+network below the gates and the flops' clock pins draw 4.9 mW. In the
+full-load window the flops see 8.68 million clock edges, and 11.1% of
+them change the flop (``scripts/gate_activity.py`` on the SAIF of the
+window). The edges that change nothing are concentrated in a few
+gates, each of which clocks a whole bank for a write to one part of it.
+
+==========================================  =====  ==========  ========
+Gate                                        Flops  Edges/flop  Useful
+==========================================  =====  ==========  ========
+die state flags and window counters, each   88     1,520 to    4.0 to
+of 8 groups of eight dies                          1,785       4.4%
+die state batch fields, each of 8 groups    296    256 to 345  4.4 to
+                                                               4.8%
+ready list storage, each of 8 channels      456    169 to 211  1.6 to
+                                                               1.9%
+identifier free map, each of 2 halves       128    1,659 to    0.7%
+                                                   1,707
+expiry entries of the 32 expiry slots       288    1,050       3.2%
+==========================================  =====  ==========  ========
+
+These five kinds of gate give 3.06 million of the 8.68 million edges.
+The die state flag bank of a group is clocked whenever any of its eight
+dies is open, 68% of the cycles, but a die is open 12.3% of the time on
+average (T1 of the ``open`` flops in the SAIF). Leakage is 0.6% of the
+total, so a threshold-voltage swap saves little by itself. At idle 64%
+of the power is the clock tree above the gates, which reaches all 328
+gates and the 291 ungated flops and toggles in every cycle.
+
+12.2 Measures
+-------------
+
+Each measure below is judged by the flow through the final netlist and
+the power breakdown of the idle power check, then by the sign-off
+command's power check. The savings are estimates from run b0. A flop
+clock edge costs about 1.0 fJ in the flop and 0.7 fJ in the clock
+network below its gate, so 1 million edges in the 3 us load window are
+about 0.57 mW.
+
+===  ===========================================  ==========  ==========
+No.  Measure                                      Load, mW    Idle, mW
+===  ===========================================  ==========  ==========
+1    one gate for each die's flags and one for    -0.9        0
+     its batch fields, below the group's gates
+2    one gate for each ready list entry, below    -0.35       0
+     the channel's list gate
+3    free map gates for 16 identifiers each,      -0.2        0
+     below the half's map gate
+4    expiry entry gates by channel, below the     -0.15       0
+     slot gate
+5    unit gates above the gates of the two        small       -0.1 to
+     completion units, the slot store and the                 -0.2
+     dispatcher
+6    power recovery after the clock tree: sizes   -0.2 to     small
+     and threshold voltages on paths with slack   -0.4
+7    clock tree leaves at a slower slew aim       -0.2 to     -0.05
+                                                  -0.4
+===  ===========================================  ==========  ==========
+
+1. The enable of a die's batch field gate is the fire of a page
+   operation and the registered one-hot die select of cycle 1, as the
+   group gate's enable is now with the group select. The enable of a
+   die's flag gate adds the die's own open and pending flags, the
+   close-all of a configuration packet and the reset. A die that is
+   neither open nor pending keeps its window counter still, where
+   release 1.1 counted it down. Its value is not used, because the
+   counter is loaded again by the decision that opens the die's next
+   batch, and an append needs an open die. Each new gate stands below
+   its group's gate, so the tree above the gates keeps its 328 sinks.
+   Risks: the decision loop's own paths are unchanged, but the gate
+   enables add 128 loads to the die select and the flags, and an
+   enable that misses the die's decision would lose a write.
+2. A ready list entry is written when its bank is written at its row.
+   The enable of an entry's gate is that term, formed from the
+   registered push valids and the write pointer. It is the latest of
+   the new enables and is timed like the list's data.
+3. A half's free map changes at most at the identifier handed out,
+   which is the registered next identifier, and at the identifier
+   returned. Each of the eight gates of a half opens when either falls
+   in its group of 16, or at reset.
+4. The expiry entries of a channel are written only when one of that
+   channel's four slots is picked, so the slot gate is split by channel,
+   each enable being the OR of four picks instead of 32.
+5. A unit gate opens when any gate below it opens: its enable is the OR
+   of their enables, so no write below it can be lost. At idle the tree
+   above the gates then ends at the unit gate, and the 100 gates of the
+   completion units, the 30 of the slot store and the 25 of the
+   dispatcher are off the idle tree. Risks: one more gate of insertion
+   delay on those flops (about 20 ps against 63 ps of margin to the
+   350 ps limit in run b0), and an enable that is an OR of up to 50
+   enables and must arrive at a gate higher in the tree.
+6. ``repair_timing -recover_power`` after the clock tree, keeping a
+   setup margin of 5% of the period, downsizes cells and moves them to
+   higher threshold voltages on paths with slack. Logic and flop data
+   draw 6.2 mW at full load, and a saving of 3 to 6% of it is expected.
+   Risks: slack given away before routing, and the hold fixes that
+   slower cells can need. The threshold voltage check reports the
+   share of every class.
+7. The tree's leaves aim at a 37.5 ps slew at the registers in run b0,
+   with 1,053 leaf buffers on the core clock. A slower aim lets each
+   leaf drive more registers. Risks: skew and insertion (run b0: 29.6 ps
+   and 286.9 ps against 80 ps and 350 ps), and the flops' own clock
+   power, which rises with the slew.
+
+Measures 1 to 4 lower full-load power and leave idle power where it is,
+so idle as a share of full load rises: 1.84 mW against about 10.9 mW is
+16.9%, over the 15% limit, and 1.84 mW is over release 1.1's 1.76 mW.
+Measure 5 and the tree's own power at idle must make up for it. Holding
+idle logic at constant inputs is not taken up: logic draws 0.23 mW at
+idle, and at full load its inputs move with real operations. The
+decision loop's select and compare take the registered decode, whose
+gate is closed at idle. The drivers of the macros' address and data
+inputs were not traced.
+
+12.3 Placement of the completion egress
+---------------------------------------
+
+Section 8.2 places ``cpl_egress`` in the lower west band, next to its
+port. In release 1.1 its registers lie in the south-east, centred at
+(183, 30) um, beside the completion units (section 8.2 is corrected in
+release 1.2 with the wire-length figures of its run).
+
+13 Status
 =========
 
 RTL freeze is declared with the RTL of run r7. ``QUEUE_DEPTH`` is 4
