@@ -230,3 +230,154 @@ showed on the latest run.
 
 Later changes to the architecture are reviewed in the same way, and
 their cases are added to this table.
+
+2 Power plan of release 1.2
+===========================
+
+The power plan of release 1.2 (specification, section 12) changes gate
+enables inside the decision loop and in both clock domains, so it was
+reviewed before its RTL changes, against the requirements, the
+specification and the plan alone. Each row is a case that the review
+worked through the plan. Where a case rested on a detail that the plan
+did not give, the fix column says what the design does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - The idle share misses 15% on the plan's own figures: with every
+       measure at the middle of its range, 1.64 mW idle against
+       10.33 mW full load is 15.9%. Each 1 mW cut from full load needs
+       0.15 mW cut from idle.
+     - serious
+     - Unit gates over the completion units, the parent counter and the
+       completion egress, whose branches hold 0.25 mW of the idle tree,
+       and the slower leaf slew aim, which saves 0.17 mW at idle on its
+       own. Unit gates placed at the trunk end were tried and dropped
+       (run m15).
+     - The idle power check of run m16: 1.520 mW against 10.900 mW,
+       13.95%.
+   * - P2
+     - New gate levels are not budgeted. Flops below a unit gate and an
+       entry gate get two more gate levels, which takes insertion delay
+       from 286.9 ps to 327 to 347 ps against 350 ps if the tree is
+       balanced, or skew over 80 ps if it is not.
+     - serious
+     - The dispatcher has no unit gate, so no flop gets more than one
+       added level, and the insertion delay is measured at every run.
+     - Clock check of run m16: 330.7 ps insertion, 36.2 ps skew on the
+       core clock.
+   * - P3
+     - Release 1.1's idle power is given as 1.838 mW (run b0) and as
+       1.76 mW (the target).
+     - moderate
+     - Both stand, on different layouts: 1.76 mW is the own check on
+       release 1.1's ECO database (run s6), 1.838 mW on the same RTL
+       through the full flow (run b0). The target is the lower one.
+     - Runs s6 and b0, both named in section 12.1.
+   * - P4
+     - Balancing the new levels adds delay buffers above the gates,
+       which toggle at idle.
+     - moderate
+     - None needed beyond measuring: the tree above the gates fell from
+       1.176 mW to 0.890 mW.
+     - Power breakdown of run m16.
+   * - P5
+     - If the batch generation lives under the per-die field gate and
+       steps at an expiry close, the close's write is lost and a
+       generation repeats.
+     - moderate
+     - None needed: the generation and every other batch field are
+       written only by the die's own decision, whose fire and die
+       select open the gate; an expiry changes only the flags.
+     - The shadow test of the window engine, every bench run at two
+       seeds, no mismatch.
+   * - P6
+     - Two pushes to one 24-entry ready list in one cycle at write
+       pointer 23 must write rows 23 and 0, or a batch is lost.
+     - moderate
+     - The entry enable is the same bank and row decode that selects
+       the write data.
+     - The shadow test of the dispatcher, every bench run at two seeds,
+       no mismatch.
+   * - P7
+     - The decision loop's skew budget of 20 ps is spread over 128
+       per-die gates with 11 and 37 flops, and the fire signal gains
+       128 loads.
+     - moderate
+     - None in the RTL. The loop's paths are timed with the built tree
+       at both corners.
+     - Sign-off timing of the release run.
+   * - P8
+     - The leaf slew measure counts leaves that the finer gates now
+       drive straight, so its saving overlaps theirs.
+     - moderate
+     - The aim is stated (60 ps) and the measure is judged with the
+       finer gates in place.
+     - Runs f7 (alone) and m16 (with the others).
+   * - P9
+     - Power recovery before hold repair lets lighter loads speed up
+       short paths at the fast corner, and a fixed 5% margin is not tied
+       to the margin table.
+     - moderate
+     - Dropped with measure 6: the recovery changed no cell with the
+       flow's cell lists (run f6).
+     - Run f6.
+   * - P10
+     - Gates whose enables come from ungated flops can miss the
+       clock-gating hold check once a unit gate delays their clock.
+     - minor
+     - None needed: the gate enable pins are timed for hold at the fast
+       corner like any register input.
+     - Sign-off hold at the fast corner.
+   * - P11
+     - The unit gate enables, an OR of up to 50 enables at a gate high
+       in the tree, have no timing budget.
+     - minor
+     - They are timed with the built tree, and the enables are formed
+       from the gates' own enables.
+     - Sign-off setup at the slow corner.
+   * - P12
+     - The ready list entry enable is said to be timed like the list's
+       data, but a gate enable is due earlier by the gate's delay and
+       leaf net.
+     - minor
+     - Text corrected.
+     - Section 12.2.
+   * - P13
+     - Measure 4 reads both as a split of the slot gate and as gates
+       below it.
+     - minor
+     - Text corrected: eight gates below the slot gate.
+     - Section 12.2.
+   * - P14
+     - Hazard rule 9 hands out identifiers in freed order, but the
+       plan's free map with a registered next identifier gives the
+       lowest free one.
+     - minor
+     - Rule 9 corrected to the lowest free identifier of the map, which
+       the RTL has done since release 1.0.
+     - Section 5.2 and the one-half throughput run of the bench.
+   * - P15
+     - The new gates add about 100 um2 on a fixed outline, and the
+       counts of section 7 no longer hold.
+     - minor
+     - Counts taken again on the release 1.2 netlist.
+     - Utilization check and flop inventory of the release run.
+   * - P16
+     - The plan gives no channel clock figures.
+     - minor
+     - Added.
+     - Clock check of every run.
+   * - P17
+     - Some figures do not add up as printed (16.9% for 16.8%, rounded
+       idle shares).
+     - minor
+     - Text corrected.
+     - Section 12.

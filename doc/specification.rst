@@ -229,9 +229,9 @@ The rules below close the hazards between these stages.
    Where ``QUEUE_DEPTH`` is not a power of two, the pointers count
    through a cyclic Gray sequence of 2 x ``QUEUE_DEPTH``.
 9. The status banks are selected by bit 0 of the batch identifier, and
-   both halves use both banks. Each half hands out identifiers from a
-   free list in the order in which they were freed, which spreads
-   sustained traffic over both banks. The balance is not guaranteed for
+   both halves use both banks. Each half hands out the lowest free
+   identifier of its 128-bit free map, found a cycle ahead, which
+   spreads sustained traffic over both banks. The balance is not guaranteed for
    every pattern, and the one-half throughput run measures it.
 10. A query answer carries the tag and count from the map, read at the
     same time as the status. Identifiers return out of order, so no
