@@ -41,7 +41,7 @@ module window_engine (
     output wire [18:0]       close_new_entry,
 
     output reg  [8*4-1:0]    expire_valid,
-    output reg  [8*4*9-1:0]  expire_entry
+    output wire [8*4*9-1:0]  expire_entry
 );
 
     // A closed batch is passed on as {size_minus_one[1:0], generation[3:0],
@@ -259,9 +259,27 @@ module window_engine (
         end
     end
 
-    always @(posedge slot_clock) begin
-        expire_entry <= slot_entry;
-    end
+    // The entries of a channel load only when one of its slots is picked.
+    generate
+        for (c = 0; c < 8; c = c + 1) begin : expire_channel
+            wire entry_clock;
+
+            clock_gate u_entry_gate (
+                .clk         (slot_clock),
+                .enable      (|slot_pick[c*4 +: 4]),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clock)
+            );
+
+            reg [35:0] entries;
+
+            always @(posedge entry_clock) begin
+                entries <= slot_entry[c*36 +: 36];
+            end
+
+            assign expire_entry[c*36 +: 36] = entries;
+        end
+    endgenerate
 
     assign drain_busy = (|pending_flat) | close_all;
 
@@ -285,8 +303,29 @@ module window_engine (
 
             wire decided = fire_page & dec_group_select[d / 8] & dec_member_select[d % 8];
 
+            // Clock gates of the die, below its group's
+            // A die that is neither open nor pending keeps its window
+            // counter still. The next decision on the die loads it again
+            // before it is read, since an append needs an open die.
+            wire die_field_clock;
+            wire die_flag_clock;
+
+            clock_gate u_die_field_gate (
+                .clk         (field_clock[d / 8]),
+                .enable      (~rst_n | (fire_page & dec_die_select[d])),
+                .test_enable (scan_en),
+                .gated_clk   (die_field_clock)
+            );
+
+            clock_gate u_die_flag_gate (
+                .clk         (flag_clock[d / 8]),
+                .enable      (~rst_n | (fire_page & dec_die_select[d]) | close_all | open | pending),
+                .test_enable (scan_en),
+                .gated_clk   (die_flag_clock)
+            );
+
             // flags and window counter
-            always @(posedge flag_clock[d / 8]) begin
+            always @(posedge die_flag_clock) begin
                 if (!rst_n) begin
                     open    <= 1'b0;
                     pending <= 1'b0;
@@ -303,7 +342,7 @@ module window_engine (
 
             // The live flag is the counter's nonzero test, held in a flop to
             // keep it out of the decision loop.
-            always @(posedge flag_clock[d / 8]) begin
+            always @(posedge die_flag_clock) begin
                 if (decided & ~append) begin
                     window <= dec_window_load;
                     live   <= load_live;
@@ -314,7 +353,7 @@ module window_engine (
             end
 
             // batch fields
-            always @(posedge field_clock[d / 8]) begin
+            always @(posedge die_field_clock) begin
                 if (!rst_n) begin
                     generation <= 4'hF;
                 end else if (dec_member_select[d % 8]) begin
@@ -322,7 +361,7 @@ module window_engine (
                 end
             end
 
-            always @(posedge field_clock[d / 8]) begin
+            always @(posedge die_field_clock) begin
                 if (dec_member_select[d % 8]) begin
                     opcode <= op_opcode;
                     multi  <= new_multi;
