@@ -60,6 +60,8 @@ module dispatcher (
     integer i;
     genvar  c;
     genvar  h;
+    genvar  e;
+    genvar  g;
 
     // Lowest set bit of 128, as {found, index}, searched in groups of eight
     function [7:0] lowest_set;
@@ -174,12 +176,12 @@ module dispatcher (
         for (c = 0; c < 8; c = c + 1) begin : channel
 
             // ready list, eight banks of three rows
-            reg [ENTRY_WIDTH-1:0] list_data [0:LIST_DEPTH-1];
-            reg [4:0]             write_pointer;
-            reg [4:0]             read_pointer;
-            reg [4:0]             fill;
-            reg [4:0]             older_once;
-            reg [4:0]             older_twice;
+            wire [ENTRY_WIDTH-1:0] list_data [0:LIST_DEPTH-1];
+            reg  [4:0]             write_pointer;
+            reg  [4:0]             read_pointer;
+            reg  [4:0]             fill;
+            reg  [4:0]             older_once;
+            reg  [4:0]             older_twice;
 
             // Pushes of one cycle share one close time, so their order among
             // themselves is free. They go to consecutive places, which fall
@@ -236,14 +238,25 @@ module dispatcher (
                 .gated_clk   (list_clock)
             );
 
-            integer k;
+            // One gate for each entry, below the list's gate
+            for (e = 0; e < LIST_DEPTH; e = e + 1) begin : entry
+                wire entry_write = bank_write[e % 8] & (bank_row[(e % 8)*2 +: 2] == e / 8);
+                wire entry_clock;
 
-            always @(posedge list_clock) begin
-                for (k = 0; k < LIST_DEPTH; k = k + 1) begin
-                    if (bank_write[k % 8] & (bank_row[(k % 8)*2 +: 2] == k[4:3])) begin
-                        list_data[k] <= bank_data[(k % 8)*ENTRY_WIDTH +: ENTRY_WIDTH];
-                    end
+                clock_gate u_entry_gate (
+                    .clk         (list_clock),
+                    .enable      (entry_write),
+                    .test_enable (scan_en),
+                    .gated_clk   (entry_clock)
+                );
+
+                reg [ENTRY_WIDTH-1:0] word;
+
+                always @(posedge entry_clock) begin
+                    word <= bank_data[(e % 8)*ENTRY_WIDTH +: ENTRY_WIDTH];
                 end
+
+                assign list_data[e] = word;
             end
 
             // channel state clock
@@ -404,7 +417,7 @@ module dispatcher (
 
     generate
         for (h = 0; h < 2; h = h + 1) begin : half
-            reg  [127:0] free_map;
+            wire [127:0] free_map;
             reg  [6:0]   next_id;
             reg          next_valid;
             wire [127:0] next_bit     = 128'd1 << next_id;
@@ -437,12 +450,31 @@ module dispatcher (
                 .gated_clk   (next_clock)
             );
 
-            always @(posedge map_clock) begin
-                if (!rst_n) begin
-                    free_map <= {128{1'b1}};
-                end else begin
-                    free_map <= (allocate[h] ? remaining : free_map) | returned_bit;
+            // The map changes only at the identifier handed out, which is
+            // the registered next one, and at the one returned, so each
+            // group of 16 has a gate below the map's.
+            for (g = 0; g < 8; g = g + 1) begin : map_group
+                wire group_clock;
+
+                clock_gate u_group_gate (
+                    .clk         (map_clock),
+                    .enable      (~rst_n | (id_free_valid[h] & (id_free_id[h*7 + 4 +: 3] == g)) |
+                                  ((|head_valid[h*4 +: 4]) & (next_id[6:4] == g))),
+                    .test_enable (scan_en),
+                    .gated_clk   (group_clock)
+                );
+
+                reg [15:0] group_map;
+
+                always @(posedge group_clock) begin
+                    if (!rst_n) begin
+                        group_map <= 16'hFFFF;
+                    end else begin
+                        group_map <= (allocate[h] ? remaining[g*16 +: 16] : group_map) | returned_bit[g*16 +: 16];
+                    end
                 end
+
+                assign free_map[g*16 +: 16] = group_map;
             end
 
             always @(posedge next_clock) begin
