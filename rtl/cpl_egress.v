@@ -59,6 +59,8 @@ module cpl_egress (
     // three entries.
     wire [67:0] parent_head;
 
+    wire unit_clk;
+
     genvar bank;
     genvar member;
     generate
@@ -95,7 +97,7 @@ module cpl_egress (
                 reg [33:0] word;
 
                 clock_gate u_gate (
-                    .clk         (core_clk),
+                    .clk         (unit_clk),
                     .enable      (push && (write_pointer == member)),
                     .test_enable (scan_en),
                     .gated_clk   (entry_clk)
@@ -181,7 +183,7 @@ module cpl_egress (
     wire error_clk;
 
     clock_gate u_error_gate (
-        .clk         (core_clk),
+        .clk         (unit_clk),
         .enable      (error_take || !core_rst_sync_n),
         .test_enable (scan_en),
         .gated_clk   (error_clk)
@@ -216,7 +218,7 @@ module cpl_egress (
             wire        status1    = status_answer_valid[1] && (status_answer_tag[3:2] == member);
 
             clock_gate u_gate (
-                .clk         (core_clk),
+                .clk         (unit_clk),
                 .enable      (allocate || map0 || map1 || status0 || status1),
                 .test_enable (scan_en),
                 .gated_clk   (entry_clk)
@@ -325,25 +327,27 @@ module cpl_egress (
     // Port state clock
     // FIFO pointers, the query tracker, the arbiter and the port valids only
     // change while a source offers or holds work or the port is loaded.
+    wire busy_enable = !core_rst_sync_n || (|parent_valid) || source_valid[SOURCE_PARENT0] ||
+                       source_valid[SOURCE_PARENT1] || query_valid || (track_count != 3'd0) ||
+                       (|map_answer_valid) || (|status_answer_valid) || err_valid || out_valid ||
+                       skid_valid;
+
     clock_gate u_busy_gate (
-        .clk         (core_clk),
-        .enable      (!core_rst_sync_n || (|parent_valid) || source_valid[SOURCE_PARENT0] ||
-                      source_valid[SOURCE_PARENT1] || query_valid || (track_count != 3'd0) ||
-                      (|map_answer_valid) || (|status_answer_valid) || err_valid || out_valid ||
-                      skid_valid),
+        .clk         (unit_clk),
+        .enable      (busy_enable),
         .test_enable (scan_en),
         .gated_clk   (busy_clk)
     );
 
     clock_gate u_out_gate (
-        .clk         (core_clk),
+        .clk         (unit_clk),
         .enable      (out_load),
         .test_enable (scan_en),
         .gated_clk   (out_clk)
     );
 
     clock_gate u_skid_gate (
-        .clk         (core_clk),
+        .clk         (unit_clk),
         .enable      (skid_load),
         .test_enable (scan_en),
         .gated_clk   (skid_clk)
@@ -368,6 +372,20 @@ module cpl_egress (
             skid_valid <= 1'b1;
         end
     end
+
+    // Unit clock gate
+    // The gate above every gate of the unit opens when any of them can, so
+    // that no write below it is lost, and the unit's branch of the tree is
+    // still at idle. The parent FIFO entries and the tracker entries load
+    // only on terms of the busy enable.
+    wire unit_enable = busy_enable || error_take || out_load || skid_load;
+
+    clock_gate u_unit_gate (
+        .clk         (core_clk),
+        .enable      (unit_enable),
+        .test_enable (scan_en),
+        .gated_clk   (unit_clk)
+    );
 
     // The reset reaches the port at once, not at the next clock edge.
     assign cpl_valid = out_valid && core_rst_sync_n;

@@ -85,6 +85,7 @@ module cpl_unit #(
     reg         lookup_held;
     reg  [8:0]  lookup_held_entry;
     reg  [1:0]  lookup_held_tag;
+    wire        unit_clk;
     wire        map_in_clk;
     wire        alloc_in_clk;
     wire        lookup_clk;
@@ -94,21 +95,21 @@ module cpl_unit #(
     assign lookup_ready = !lookup_held;
 
     clock_gate u_map_in_gate (
-        .clk         (core_clk),
+        .clk         (unit_clk),
         .enable      (map_wr_valid),
         .test_enable (scan_en),
         .gated_clk   (map_in_clk)
     );
 
     clock_gate u_alloc_in_gate (
-        .clk         (core_clk),
+        .clk         (unit_clk),
         .enable      (alloc_valid),
         .test_enable (scan_en),
         .gated_clk   (alloc_in_clk)
     );
 
     clock_gate u_lookup_gate (
-        .clk         (core_clk),
+        .clk         (unit_clk),
         .enable      (lookup_take),
         .test_enable (scan_en),
         .gated_clk   (lookup_clk)
@@ -131,7 +132,7 @@ module cpl_unit #(
         lookup_held_tag   <= lookup_tag;
     end
 
-    always @(posedge core_clk) begin
+    always @(posedge unit_clk) begin
         if (!core_rst_sync_n) begin
             map_in_valid   <= 1'b0;
             alloc_in_valid <= 1'b0;
@@ -224,7 +225,7 @@ module cpl_unit #(
             reg [39:0] word;
 
             clock_gate u_gate (
-                .clk         (core_clk),
+                .clk         (unit_clk),
                 .enable      (slot_load[fifo]),
                 .test_enable (scan_en),
                 .gated_clk   (slot_clk)
@@ -297,7 +298,7 @@ module cpl_unit #(
     wire s1_clk;
 
     clock_gate u_s1_gate (
-        .clk         (core_clk),
+        .clk         (unit_clk),
         .enable      (issue),
         .test_enable (scan_en),
         .gated_clk   (s1_clk)
@@ -366,7 +367,7 @@ module cpl_unit #(
                                (table_clear    && (s1_id[6:3]       == group));
 
             clock_gate u_gate (
-                .clk         (core_clk),
+                .clk         (unit_clk),
                 .enable      (group_write),
                 .test_enable (scan_en),
                 .gated_clk   (group_clk)
@@ -405,7 +406,7 @@ module cpl_unit #(
     wire s2_clk;
 
     clock_gate u_s2_gate (
-        .clk         (core_clk),
+        .clk         (unit_clk),
         .enable      (s1_forward),
         .test_enable (scan_en),
         .gated_clk   (s2_clk)
@@ -439,7 +440,7 @@ module cpl_unit #(
 
     // Completions that are not outstanding, counted a cycle later
     clock_gate u_drop_gate (
-        .clk         (core_clk),
+        .clk         (unit_clk),
         .enable      (drop_seen || !core_rst_sync_n),
         .test_enable (scan_en),
         .gated_clk   (drop_clk)
@@ -464,7 +465,7 @@ module cpl_unit #(
                                           {32'd0, {32{1'b1}}};
 
     regfile_128x64 u_map (
-        .clk     (core_clk),
+        .clk     (unit_clk),
         .scan_en (scan_en),
         .rd_en   (s1_valid),
         .rd_addr (s1_id),
@@ -487,7 +488,7 @@ module cpl_unit #(
     wire map_answer_clk;
 
     clock_gate u_map_answer_gate (
-        .clk         (core_clk),
+        .clk         (unit_clk),
         .enable      (s2_valid && s2_lookup),
         .test_enable (scan_en),
         .gated_clk   (map_answer_clk)
@@ -542,7 +543,7 @@ module cpl_unit #(
             reg [33:0] word;
 
             clock_gate u_gate (
-                .clk         (core_clk),
+                .clk         (unit_clk),
                 .enable      (update_push && (update_write == entry)),
                 .test_enable (scan_en),
                 .gated_clk   (entry_clk)
@@ -592,7 +593,7 @@ module cpl_unit #(
                 reg [42:0] word;
 
                 clock_gate u_gate (
-                    .clk         (core_clk),
+                    .clk         (unit_clk),
                     .enable      (push && (write_pointer == member)),
                     .test_enable (scan_en),
                     .gated_clk   (entry_clk)
@@ -638,12 +639,14 @@ module cpl_unit #(
     // The input slots, pipeline valids, request queues and bank turn only
     // change while one of them holds work, a done FIFO or the peer offers
     // some, a lookup waits or the hold machine runs.
+    wire busy_enable = !core_rst_sync_n || (|pop_valid) || (|slot_valid) || hold || lookup_held ||
+                       s1_valid || s2_valid || drop_seen || map_answer_valid || update_valid ||
+                       (|status_head_valid) || peer_valid || merge_pending || answer_pending ||
+                       status_answer_valid;
+
     clock_gate u_busy_gate (
-        .clk         (core_clk),
-        .enable      (!core_rst_sync_n || (|pop_valid) || (|slot_valid) || hold || lookup_held ||
-                      s1_valid || s2_valid || drop_seen || map_answer_valid || update_valid ||
-                      (|status_head_valid) || peer_valid || merge_pending || answer_pending ||
-                      status_answer_valid),
+        .clk         (unit_clk),
+        .enable      (busy_enable),
         .test_enable (scan_en),
         .gated_clk   (busy_clk)
     );
@@ -674,7 +677,7 @@ module cpl_unit #(
                                                 write_word;
 
     sram_256x64 u_status (
-        .clk     (core_clk),
+        .clk     (unit_clk),
         .scan_en (scan_en),
         .enable  (bank_enable),
         .write   (bank_write),
@@ -689,7 +692,7 @@ module cpl_unit #(
     wire held_clk;
 
     clock_gate u_held_gate (
-        .clk         (core_clk),
+        .clk         (unit_clk),
         .enable      (start_merge || start_read),
         .test_enable (scan_en),
         .gated_clk   (held_clk)
@@ -721,7 +724,7 @@ module cpl_unit #(
     wire status_answer_clk;
 
     clock_gate u_status_answer_gate (
-        .clk         (core_clk),
+        .clk         (unit_clk),
         .enable      (answer_pending),
         .test_enable (scan_en),
         .gated_clk   (status_answer_clk)
@@ -752,9 +755,11 @@ module cpl_unit #(
     // Idle with a cleared wait count, the machine holds until a FIFO reset
     wire hold_clk;
 
+    wire hold_enable = !core_rst_sync_n || !fifo_rst_core_n || hold || (hold_wait != 3'd0);
+
     clock_gate u_hold_gate (
-        .clk         (core_clk),
-        .enable      (!core_rst_sync_n || !fifo_rst_core_n || hold || (hold_wait != 3'd0)),
+        .clk         (unit_clk),
+        .enable      (hold_enable),
         .test_enable (scan_en),
         .gated_clk   (hold_clk)
     );
@@ -809,5 +814,26 @@ module cpl_unit #(
             endcase
         end
     end
+
+    // ======================================================================
+    // Unit clock gate
+    // ======================================================================
+
+    // The gate above every gate of the unit opens when any of them can, so
+    // that no write below it is lost, and the unit's branch of the tree is
+    // still at idle. The terms follow the gates in order; the table groups,
+    // input slots and status entries come in as the OR of their enables.
+    wire unit_enable = map_wr_valid || alloc_valid || lookup_take || (|slot_load) || issue ||
+                       sweep_busy || alloc_in_valid || table_clear || s1_forward || drop_seen ||
+                       !core_rst_sync_n || s1_valid || map_write || s2_valid || update_push ||
+                       busy_enable || bank_enable || start_merge || start_read || answer_pending ||
+                       hold_enable || map_in_valid || lookup_issue;
+
+    clock_gate u_unit_gate (
+        .clk         (core_clk),
+        .enable      (unit_enable),
+        .test_enable (scan_en),
+        .gated_clk   (unit_clk)
+    );
 
 endmodule

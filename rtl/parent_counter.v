@@ -23,10 +23,12 @@ module parent_counter (
     // Clear sweep
     // ======================================================================
 
-    wire sweep_clk;
+    wire       unit_clk;
+    wire       sweep_clk;
+    wire [1:0] bank_busy;
 
     clock_gate u_sweep_gate (
-        .clk         (core_clk),
+        .clk         (unit_clk),
         .enable      (sweep_busy || !core_rst_sync_n),
         .test_enable (scan_en),
         .gated_clk   (sweep_clk)
@@ -64,7 +66,7 @@ module parent_counter (
             assign grant_unit0[bank] = open && want0 && (!want1 || !turn);
             assign grant_unit1[bank] = open && want1 && (!want0 ||  turn);
 
-            always @(posedge core_clk) begin
+            always @(posedge unit_clk) begin
                 if (!core_rst_sync_n) begin
                     turn <= 1'b0;
                 end else if (want0 && want1 && open) begin
@@ -109,7 +111,7 @@ module parent_counter (
             wire p1_clk;
 
             clock_gate u_p1_gate (
-                .clk         (core_clk),
+                .clk         (unit_clk),
                 .enable      (accept),
                 .test_enable (scan_en),
                 .gated_clk   (p1_clk)
@@ -129,7 +131,7 @@ module parent_counter (
             wire        half         = tag[1];
 
             clock_gate u_p2_gate (
-                .clk         (core_clk),
+                .clk         (unit_clk),
                 .enable      (p1_valid),
                 .test_enable (scan_en),
                 .gated_clk   (p2_clk)
@@ -165,21 +167,21 @@ module parent_counter (
             wire out_clk;
 
             clock_gate u_p3_gate (
-                .clk         (core_clk),
+                .clk         (unit_clk),
                 .enable      (p2_valid),
                 .test_enable (scan_en),
                 .gated_clk   (p3_clk)
             );
 
             clock_gate u_p4_gate (
-                .clk         (core_clk),
+                .clk         (unit_clk),
                 .enable      (p3_valid),
                 .test_enable (scan_en),
                 .gated_clk   (p4_clk)
             );
 
             clock_gate u_out_gate (
-                .clk         (core_clk),
+                .clk         (unit_clk),
                 .enable      (p2_valid && complete),
                 .test_enable (scan_en),
                 .gated_clk   (out_clk)
@@ -203,10 +205,12 @@ module parent_counter (
             // Valid pipeline, clocked while a request waits or moves
             wire valid_clk;
 
+            assign bank_busy[bank] = !core_rst_sync_n || (|update_valid) || p1_valid || p2_valid || p3_valid ||
+                                     p4_valid || out_valid;
+
             clock_gate u_valid_gate (
-                .clk         (core_clk),
-                .enable      (!core_rst_sync_n || (|update_valid) || p1_valid || p2_valid || p3_valid ||
-                              p4_valid || out_valid),
+                .clk         (unit_clk),
+                .enable      (bank_busy[bank]),
                 .test_enable (scan_en),
                 .gated_clk   (valid_clk)
             );
@@ -236,7 +240,7 @@ module parent_counter (
                                                     {32'd0, {32{1'b1}}};
 
             regfile_128x64 u_counters (
-                .clk     (core_clk),
+                .clk     (unit_clk),
                 .scan_en (scan_en),
                 .rd_en   (p1_valid),
                 .rd_addr (p1_request[33:27]),
@@ -251,5 +255,19 @@ module parent_counter (
             assign parent_data[bank*34 +: 34]  = out_completion;
         end
     endgenerate
+
+    // ======================================================================
+    // Unit clock gate
+    // ======================================================================
+
+    // The gate above every gate of the unit opens when any of them can, so
+    // that no write below it is lost, and the unit's branch of the tree is
+    // still at idle. The counter banks write on the sweep or a valid stage.
+    clock_gate u_unit_gate (
+        .clk         (core_clk),
+        .enable      (sweep_busy || !core_rst_sync_n || (|bank_busy)),
+        .test_enable (scan_en),
+        .gated_clk   (unit_clk)
+    );
 
 endmodule
