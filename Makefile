@@ -102,7 +102,7 @@ INPUTS_synth     = $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPTS) $(VT_GROUPS_FILE) t
 INPUTS_floorplan = $(RUN_DIR)/synth.v $(SDC_FILES) flow/scripts/outline.tcl flow/stages/run_on_db.tcl \
                    tools/tools.mk $(PLATFORM_HOME)/platform.sum $(SHARED_SCRIPTS)
 INPUTS_place     = $(RESULTS)/2_floorplan.odb flow/stages/check_placed.tcl $(SDC_FILES) $(VT_GROUPS_FILE) $(SHARED_SCRIPTS)
-INPUTS_cts       = $(RESULTS)/3_3_place_gp.odb $(SHARED_SCRIPTS)
+INPUTS_cts       = $(RESULTS)/3_3_place_gp.odb tools/tools.mk $(SHARED_SCRIPTS)
 INPUTS_route     = $(RESULTS)/4_cts.odb $(SHARED_SCRIPTS)
 INPUTS_eco       = $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc flow/stages/eco.tcl $(SLOW_SYNTH_LIBS) \
                    $(FAST_SYNTH_LIBS) $(PLATFORM_HOME)/platform.sum tools/tools.mk $(SHARED_SCRIPTS)

@@ -74,6 +74,12 @@ export CTS_BUF_LIST     := $(shell awk '$$1 == "buffer" { print $$2 }' $(CLOCK_C
 export CLOCK_TRUNK_CELL := $(shell awk '$$1 == "trunk" { print $$2 }' $(CLOCK_CELLS))
 export CLOCK_MACRO_CELL := $(shell awk '$$1 == "macro" { print $$2 }' $(CLOCK_CELLS))
 
+# Slew that the tree's leaves aim at on register clock pins, in ps. The
+# libraries' own aim is 37.5 ps; at 60 ps a leaf drives about 1.7 times
+# the load, and a flop's clock pin power changes by under 1% between 40
+# and 80 ps of slew.
+export CTS_LEAF_SLEW = 60
+
 # The trunk script holds the macro clock pins off the tree, and the hook
 # after the tree hangs them on it, then reads the constraints again and
 # repairs timing against the built tree.

@@ -106,13 +106,23 @@ proc check_all {} {
         error "no logic instance in the design"
     }
 
-    # Shares against their limits
+    # Share of every flavour
+    set shares {}
     puts [format "%-6s %8s %8s %8s" flavour cells share_pct limit_pct]
     foreach flavour $flavours {
         lassign $flavour name suffix limit
         set count [expr {[dict exists $counts $name] ? [dict get $counts $name] : 0}]
         set share [expr {100.0 * $count / $total}]
+        dict set shares $name [list $count $share $limit]
         puts [format "%-6s %8d %8.2f %8.0f" $name $count $share $limit]
+    }
+    dict for {name figures} $shares {
+        puts [format "FIGURE vt_share_pct_%s %.2f" $name [lindex $figures 1]]
+    }
+
+    # Shares against their limits
+    dict for {name figures} $shares {
+        lassign $figures count share limit
         if {$limit < 100} {
             verdict vt_share_$name [expr {$share <= $limit}] \
                 [format "%d of %d logic instances, %.2f%%, limit %.0f%%" $count $total $share $limit]

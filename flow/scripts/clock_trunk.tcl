@@ -23,6 +23,27 @@ proc centre_of {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Registers behind a clock gate, through the gates below it
+proc registers_behind {inst} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+        return 1
+    }
+    set count 0
+    foreach iterm [$gated getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set sink [$iterm getInst]
+        if {[regexp {^ICG} [[$sink getMaster] getName]]} {
+            incr count [registers_behind $sink]
+        } else {
+            incr count
+        }
+    }
+    return [expr {max(1, $count)}]
+}
+
 proc in_keepout {x y} {
     global keepouts
     foreach box $keepouts {
@@ -80,8 +101,7 @@ foreach port $clock_ports {
         lappend sinks $iterm
         set count 1
         if {[regexp {^ICG} [[$inst getMaster] getName]]} {
-            set gated [[$inst findITerm GCLK] getNet]
-            set count [expr {$gated eq "NULL" ? 1 : max(1, [llength [$gated getITerms]] - 1)}]
+            set count [registers_behind $inst]
         }
         lassign [centre_of $inst] x y
         set sum_x  [expr {$sum_x + $count * $x}]
