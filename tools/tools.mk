@@ -40,7 +40,10 @@ SYNTH_SCRIPTS = tools/synth.tcl
 
 # The stock flow runs on the layout tool, which takes OpenROAD's command
 # line and Tcl but writes databases that OpenROAD itself can't read.
-LAYOUT_FLOW_SETTINGS = OPENROAD_EXE=$(LAYPNR)
+# The tree builder's aim for the leaf slew is an option of its own, so the
+# stock clock tree arguments are given whole.
+LAYOUT_FLOW_SETTINGS = OPENROAD_EXE=$(LAYPNR) \
+                       CTS_ARGS='-sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -max_slew $(CTS_LEAF_SLEW)'
 
 # $(call layout_script,SCRIPT,LOG)
 layout_script = $(LAYPNR) -no_splash -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
