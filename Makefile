@@ -176,7 +176,7 @@ $(BUILD_DIR)/queue_depth_%/synth.v: FORCE | $(PLATFORM_DIR)/config.mk
 
 # Cells and registers per unit, and the registers of the fill latency
 # counter with the cells that serve only them
-FILL_STAMP_BITS := list_data\[\d+\]\[(9|1[0-8])\]
+FILL_STAMP_BITS := entry\[\d+\]\.word\[(9|1[0-8])\]
 FILL_AGE_REGS   := \.(fill_time|older_once|older_twice|issue_latency|lane_latency|issue_by_count|lane_by_count|fill_latency_worst|close_new_stamp|close_new_by_count)\b
 
 .PHONY: unit-cells
@@ -501,8 +501,11 @@ clean:
 # Own checks of targets that the sign-off command does not measure
 # --------------------------------------------------------------------------
 
+# Release 1.1's re-gated units beside the block's, in every bench run
+include tests/gate_shadow/gate_shadow.mk
+
 OWN_CHECK_DIR    := $(RUN_DIR)/own_checks
-OWN_CHECKS       := check-scan check-vt check-util check-clock check-reset-x check-idle-power check-rc check-margins
+OWN_CHECKS       := check-scan check-vt check-util check-clock check-reset-x check-idle-power check-rc check-margins gate-shadow
 
 VT_LAYOUT        ?= $(RESULTS)/6_final.odb
 FLOORPLAN_LAYOUT ?= $(RESULTS)/2_floorplan.odb

@@ -1,0 +1,89 @@
+# ==========================================================================
+# gate_shadow.mk : release 1.1 units compared in the bench runs
+# ==========================================================================
+
+# Included by the Makefile, whose RTL_FILES, BENCH_FILES, MACRO_MODELS,
+# KIT_DIR and OWN_CHECK_DIR it takes.
+
+GATE_SHADOW_SRC     := tests/gate_shadow
+GATE_SHADOW_DIR      = $(OWN_CHECK_DIR)/gate_shadow
+GATE_SHADOW_LOG      = $(GATE_SHADOW_DIR)/gate_shadow.log
+
+# --------------------------------------------------------------------------
+# Reference units
+# --------------------------------------------------------------------------
+
+GATE_SHADOW_UNITS   := rtl/window_engine.v rtl/slot_store.v rtl/dispatcher.v rtl/cpl_unit.v \
+                       rtl/parent_counter.v rtl/cpl_egress.v
+GATE_SHADOW_RELEASE := 1.1
+GATE_SHADOW_COMMIT  := 94bf265
+# Release 1.1 was an ECO on release 1.0: at its commit rtl/ still holds
+# 1.0, and the ECO's RTL patch (which changes cpl_egress) makes it 1.1.
+GATE_SHADOW_PATCHES := eco/eco1/rtl.patch
+GATE_SHADOW_MAKE_REFERENCE = python3 $(GATE_SHADOW_SRC)/make_reference.py --release $(GATE_SHADOW_RELEASE) \
+                             --commit $(GATE_SHADOW_COMMIT) $(addprefix --patch ,$(GATE_SHADOW_PATCHES)) \
+                             --suffix _r11 --out $(GATE_SHADOW_SRC)/reference $(GATE_SHADOW_UNITS)
+
+.PHONY: gate-shadow-reference
+gate-shadow-reference:
+	$(GATE_SHADOW_MAKE_REFERENCE)
+
+# --------------------------------------------------------------------------
+# Runs
+# --------------------------------------------------------------------------
+
+# Every run of the bench in the design file, at two seeds, in the
+# four-state simulator: a register that no reset reaches starts unknown
+# in the reference and in the block alike, where two-state starts would
+# differ at random.
+GATE_SHADOW_TESTS   := $(shell python3 -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("design.json"))["bench"]["plusargs"] if arg.startswith("+test=")))' 2>/dev/null)
+GATE_SHADOW_SEEDS   ?= 1 2
+# expiry: the window engine's expiry entries are compared only where
+# their valid is 1, every other output bit by bit; qualified: every
+# payload bit whose valid is 0 in the reference is left out and counted
+# apart; strict: every bit of every output. The expiry entries are gated
+# by channel, so a channel's entries keep older values while their valid
+# is 0, and strict fails on them.
+GATE_SHADOW_PAYLOAD ?= expiry
+GATE_SHADOW_SECONDS ?= 300
+GATE_SHADOW_THREADS ?= 4
+GATE_SHADOW_CELLS   := $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+GATE_SHADOW_FILES    = $(BENCH_FILES) $(RTL_FILES) $(MACRO_MODELS) \
+                       $(sort $(wildcard $(GATE_SHADOW_SRC)/reference/*_r11.v)) $(GATE_SHADOW_SRC)/gate_shadow.sv
+
+# The simulator starts a thread for each processor that it may run on, so
+# the runs are held to GATE_SHADOW_THREADS processors.
+.PHONY: gate-shadow
+gate-shadow:
+	@rm -rf $(GATE_SHADOW_DIR)
+	@mkdir -p $(GATE_SHADOW_DIR)
+	@echo "release 1.1 units beside the block: $(GATE_SHADOW_LOG)"
+	@if $(GATE_SHADOW_MAKE_REFERENCE) --check > $(GATE_SHADOW_DIR)/reference.log 2>&1; then \
+	     echo "PASS reference: the copies in $(GATE_SHADOW_SRC)/reference match release $(GATE_SHADOW_RELEASE) (commit $(GATE_SHADOW_COMMIT))"; \
+	 else \
+	     echo "FAIL reference: $$(grep -v ' matches ' $(GATE_SHADOW_DIR)/reference.log | head -1)"; \
+	 fi > $(GATE_SHADOW_LOG)
+	@if [ -z "$(GATE_SHADOW_TESTS)" ]; then echo "FAIL runs: no bench run found in design.json" >> $(GATE_SHADOW_LOG); fi
+	@taskset -cp 0-$$(( $(GATE_SHADOW_THREADS) - 1 )) $$$$ > /dev/null; \
+	 for seed in $(GATE_SHADOW_SEEDS); do \
+	     for test in $(GATE_SHADOW_TESTS); do \
+	         run=$$test-seed$$seed; \
+	         log=$(GATE_SHADOW_DIR)/$$run.log; \
+	         status=0; \
+	         export test seed log; \
+	         timeout $(GATE_SHADOW_SECONDS) bash -c '$(call simulate,smolyan_mps_tb,$(GATE_SHADOW_FILES) +test=$$test +seed=$$seed +shadow_payload=$(GATE_SHADOW_PAYLOAD),$(GATE_SHADOW_CELLS),$$log)' \
+	             > /dev/null 2>&1 || status=$$?; \
+	         bench=$$(grep -hE '^BENCH (PASS|FAIL)' $$log | tail -1 || true); \
+	         echo "NOTE  $$run: simulator exit $$status, $${bench:-no bench verdict}" >> $(GATE_SHADOW_LOG); \
+	         if grep -qE '^[0-9]+ passed, [0-9]+ failed$$' $$log; then \
+	             grep -hE '^(PASS|FAIL) ' $$log >> $(GATE_SHADOW_LOG); \
+	         else \
+	             echo "FAIL $$run: no verdict from the checker, see $$log" >> $(GATE_SHADOW_LOG); \
+	         fi; \
+	     done; \
+	 done
+	@passed=$$(grep -c '^PASS ' $(GATE_SHADOW_LOG) || true); \
+	 failed=$$(grep -c '^FAIL ' $(GATE_SHADOW_LOG) || true); \
+	 echo "$$passed passed, $$failed failed" >> $(GATE_SHADOW_LOG)
+	@grep -h '^MISMATCH ' $(GATE_SHADOW_DIR)/*.log | head -10 || true
+	@$(call own_verdict,$(GATE_SHADOW_LOG))
