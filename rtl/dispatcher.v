@@ -722,8 +722,16 @@ module dispatcher (
 
     assign q_wr_valid = {8{lane_write}} & (8'd1 << lane_channel);
     assign q_wr_two   = q_wr_valid & {8{lane_two}};
-    assign q_wr_data0 = {8{sub_even}};
-    assign q_wr_data1 = {8{sub_odd}};
+    // Each channel's queue sees the lane data only while the lane is for
+    // it, so that the long buses to the other seven stay still.
+    generate
+        for (c = 0; c < 8; c = c + 1) begin : lane_isolation
+            wire lane_here = (lane_channel == c);
+
+            assign q_wr_data0[c*128 +: 128] = sub_even & {128{lane_here}};
+            assign q_wr_data1[c*128 +: 128] = sub_odd  & {128{lane_here}};
+        end
+    endgenerate
 
     // ----------------------------------------------------------------------
     // Worst fill latency
