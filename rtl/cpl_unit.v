@@ -379,8 +379,19 @@ module cpl_unit #(
                 reg [3:0] pending;
                 reg [1:0] last_slot;
                 reg [1:0] channel;
+                wire      entry_clk;
 
-                always @(posedge group_clk) begin
+                // One gate for each entry, below the group's
+                clock_gate u_entry_gate (
+                    .clk         (group_clk),
+                    .enable      ((sweep_busy && (sweep_addr[6:0] == ENTRY_ID)) ||
+                                  (alloc_in_valid && (alloc_in_id == ENTRY_ID)) ||
+                                  (table_clear && (s1_id == ENTRY_ID))),
+                    .test_enable (scan_en),
+                    .gated_clk   (entry_clk)
+                );
+
+                always @(posedge entry_clk) begin
                     if (sweep_busy && (sweep_addr[6:0] == ENTRY_ID)) begin
                         pending   <= 4'd0;
                     end else if (alloc_in_valid && (alloc_in_id == ENTRY_ID)) begin
