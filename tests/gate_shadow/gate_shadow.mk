@@ -38,12 +38,14 @@ gate-shadow-reference:
 # differ at random.
 GATE_SHADOW_TESTS   := $(shell python3 -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("design.json"))["bench"]["plusargs"] if arg.startswith("+test=")))' 2>/dev/null)
 GATE_SHADOW_SEEDS   ?= 1 2
-# expiry: the window engine's expiry entries are compared only where
-# their valid is 1, every other output bit by bit; qualified: every
-# payload bit whose valid is 0 in the reference is left out and counted
-# apart; strict: every bit of every output. The expiry entries are gated
-# by channel, so a channel's entries keep older values while their valid
-# is 0, and strict fails on them.
+# expiry: the window engine's expiry entries and the dispatcher's queue
+# write data are compared only where their valid is 1, every other
+# output bit by bit; qualified: every payload bit whose valid is 0 in the
+# reference is left out and counted apart; strict: every bit of every
+# output. The expiry entries are gated by channel, so a channel's entries
+# keep older values while their valid is 0, and the queue write data is
+# held at 0 toward the channels that a lane is not for, so strict fails
+# on both.
 GATE_SHADOW_PAYLOAD ?= expiry
 GATE_SHADOW_SECONDS ?= 300
 GATE_SHADOW_THREADS ?= 4

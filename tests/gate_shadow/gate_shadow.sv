@@ -357,6 +357,14 @@ module gate_shadow;
         return idle;
     endfunction
 
+    // Payloads that release 1.2 lets change while their valid is 0: the
+    // expiry entries, gated by channel, and the queue write data, held at
+    // 0 toward the channels that a lane is not for
+    function automatic bit changed_payload(int unit, string name);
+        return (unit == WINDOW && name == "expire_entry") ||
+               (unit == DISPATCH && (name == "q_wr_data0" || name == "q_wr_data1"));
+    endfunction
+
     // A bit differs where the reference is known and the block's bit is
     // not the same, an unknown bit of the block included.
     function automatic void compare(int unit, string name, int width, wide_t reference_value, wide_t block_value,
@@ -401,7 +409,7 @@ module gate_shadow;
                 signal_idle_only[{unit_name[unit], ".", name}] = 1;
             end
         end
-        if (only_idle && (qualified_payload || (expiry_payload && unit == WINDOW && name == "expire_entry"))) begin
+        if (only_idle && (qualified_payload || (expiry_payload && changed_payload(unit, name)))) begin
             return;
         end
         mismatches[unit]++;
@@ -629,7 +637,8 @@ module gate_shadow;
             string detail;
             detail = $sformatf("%0d rising edges after reset, %0d mismatching samples, %0d samples %s payload whose valid is 0, %0d samples with an unknown reference bit",
                                edges[u], mismatches[u], idle_only[u],
-                               (qualified_payload || (expiry_payload && u == WINDOW)) ? "left out as" : "of them in",
+                               (qualified_payload || (expiry_payload && (u == WINDOW || u == DISPATCH))) ?
+                               "left out as" : "of them in",
                                unknown[u]);
             if (edges[u] == 0) begin
                 $display("FAIL %s.%s: no edge compared, the unit's reset was never released", run_name, unit_name[u]);
