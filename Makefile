@@ -670,6 +670,8 @@ check-idle-power:
 # Power of every instance at full load and at idle, on the activity of
 # the idle power check, by group and by unit
 POWER_BREAKDOWN_DIR = $(OWN_CHECK_DIR)/power_breakdown
+# instances.tsv of a sign-off run's power check on the same layout
+SIGNOFF_POWER      ?=
 
 .PHONY: power-breakdown
 power-breakdown:
@@ -681,5 +683,5 @@ power-breakdown:
 	POWER_DIR=$(POWER_BREAKDOWN_DIR) \
 	$(call layout_script,scripts/power_breakdown.tcl,$(POWER_BREAKDOWN_DIR)/power_breakdown.log)
 	python3 scripts/power_breakdown.py --load $(POWER_BREAKDOWN_DIR)/instances_load.tsv \
-	    --idle $(POWER_BREAKDOWN_DIR)/instances_idle.tsv \
+	    --idle $(POWER_BREAKDOWN_DIR)/instances_idle.tsv $(if $(SIGNOFF_POWER),--signoff $(SIGNOFF_POWER)) \
 	    | tee $(POWER_BREAKDOWN_DIR)/breakdown.txt

@@ -122,6 +122,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--load", required=True)
     parser.add_argument("--idle", required=True)
+    parser.add_argument("--signoff", help="instances.tsv of the sign-off power check, for the whole workload")
     arguments = parser.parse_args()
 
     load = read_window(arguments.load)
@@ -143,6 +144,9 @@ def main():
     print(f"{'macros (not counted)':34} {1e3 * load_macros:9.4f} {'':7} {1e3 * idle_macros:9.4f}")
     print()
 
+    if arguments.signoff:
+        signoff_table(arguments.signoff, load)
+
     print("Standard-cell power by unit, mW: clock is buffers, gates and flop clock pins")
     print(f"{'unit':20} {'load':>9} {'clock':>9} {'data':>9} {'leakage':>9} {'idle':>9} {'idle clock':>10}")
     clock_keys   = ("clock_above", "clock_below", "clock_gates", "flop_clock")
@@ -156,6 +160,62 @@ def main():
         print(f"{unit:20} {1e3 * total:9.4f} {1e3 * clock:9.4f} {1e3 * (total - clock - leakage):9.4f} "
               f"{1e3 * leakage:9.4f} {1e3 * sum(row_idle.values()):9.4f} "
               f"{1e3 * sum(row_idle[key] for key in clock_keys):10.4f}")
+
+
+# The sign-off check's own instance power over the whole workload, in the
+# groups of the windows; its flops are not split at the clock pin.
+SIGNOFF_COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+
+
+def signoff_table(path, classified):
+    by_name = {name.replace("\\", ""): row for name, row in classified.items()}
+    groups  = {"clock_above": 0.0, "clock_below": 0.0, "clock_gates": 0.0, "flops": 0.0, "logic": 0.0,
+               "leakage_R": 0.0, "leakage_L": 0.0, "leakage_SL": 0.0}
+    macros  = 0.0
+    try:
+        handle = open(path, newline="")
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    with handle:
+        reader = csv.reader(handle, delimiter="\t")
+        if next(reader, None) != SIGNOFF_COLUMNS:
+            fail(f"{path}: unexpected header")
+        for line, fields in enumerate(reader, start=2):
+            if len(fields) != len(SIGNOFF_COLUMNS):
+                fail(f"{path}:{line}: {len(fields)} fields")
+            name, master = fields[0], fields[1]
+            internal, switching, leakage, total = (number(value, f"{path}:{line}") for value in fields[2:])
+            if MACRO_CELLS.match(master):
+                macros += total
+                continue
+            row = by_name.get(name)
+            if row is None or row["master"] != master:
+                fail(f"{path}:{line}: {name} ({master}) is not in the windows' layout")
+            vt = VT_SUFFIX.search(master)
+            if vt is None:
+                fail(f"{name}: no threshold flavour in {master}")
+            groups[f"leakage_{vt.group(1)}"] += leakage
+            if row["class"] == "buffer_above":
+                key = "clock_above"
+            elif row["class"] == "buffer_below":
+                key = "clock_below"
+            elif row["class"] == "gate":
+                key = "clock_gates"
+            elif FLOP_CELLS.match(master):
+                key = "flops"
+            else:
+                key = "logic"
+            groups[key] += internal + switching
+    labels = {"clock_above": "clock buffers above the gates", "clock_below": "clock buffers below the gates",
+              "clock_gates": "clock gates", "flops": "flops, clock pins and data", "logic": "logic",
+              "leakage_R": "leakage, RVT", "leakage_L": "leakage, LVT", "leakage_SL": "leakage, SLVT"}
+    total = sum(groups.values())
+    print("Standard-cell power by group over the sign-off workload, mW (typical corner)")
+    for key, value in groups.items():
+        print(f"{labels[key]:34} {1e3 * value:9.4f} {100 * value / total:6.1f}%")
+    print(f"{'standard cells':34} {1e3 * total:9.4f}")
+    print(f"{'macros, as listed (not counted)':34} {1e3 * macros:9.4f}")
+    print()
 
 
 if __name__ == "__main__":
