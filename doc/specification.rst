@@ -330,21 +330,38 @@ registered die select from cycle 1, not on the decision, because the
 enable must arrive before the clock reaches the gate, earlier than the
 flops' data.
 
+Release 1.2 loads registers only where their data changes (section 12).
+Below the group gates stand one gate for each die's flags and window
+counter and one for its batch fields, on the same registered die
+select. Below their bank gates stand one gate for each ready list entry,
+on the bank and row decode that steers its write data, one for each
+group of 16 identifiers of a free map, on the registered next
+identifier and the returned one, one for each channel's expiry entries,
+and one for each completion table entry. A gate below a gate adds one
+level to its flops' clock path, and no flop has more than one added
+level. The completion units, the parent counter and the completion
+egress each have a unit gate above all their gates, whose enable is the
+OR of the gates' enables, so that no write below it is lost and the
+unit's branch of the tree is still at idle. A die that is neither open
+nor pending keeps its window counter still, because the decision that
+opens its next batch loads the counter before it is read.
+
 The block is idle when its clocks run, no operation is in flight and no
 batch is open. At idle only the synchronizers, the open flags that feed
 them, the fill latency time base and a few one-bit valid and gate enable
 registers are clocked, and these flops stay under 10% of all flops.
 The inventory below holds that figure. ``scripts/flop_inventory.py``
-counts it on the final netlist of run r7 by tracing each flop's clock
+counts it on the final netlist of run m18 by tracing each flop's clock
 pin through the clock buffers to a clock gate or a clock port. A flop
 counts as clocked at idle when its clock net toggles in the idle window
-of the workload run, simulated on that netlist. The netlist holds 23,532
-flops and 328 clock gates, 18 of them on the macro clock pins.
+of the workload run, simulated on that netlist. The netlist holds 23,535
+flops and 932 clock gates, 18 of them on the macro clock pins (release
+1.1: 23,532 flops and 328 gates, run r7).
 
 ====================  ==========  ==========  ==========  ================
 Unit                  Flops       Gated       Ungated     Clocked at idle
 ====================  ==========  ==========  ==========  ================
-``cmd_ingress``       258         256         2           2
+``cmd_ingress``       261         259         2           2
 ``die_decoder``       239         238         1           1
 ``config_regs``       200         200         0           0
 ``window_engine``     3,563       3,560       3           3
@@ -352,18 +369,20 @@ Unit                  Flops       Gated       Ungated     Clocked at idle
 ``dispatcher``        4,450       4,437       13          13
 ``chan_queue`` (8)    5,424       5,416       8           8
 ``done_fifo`` (8)     1,384       1,376       8           8
-``cpl_unit`` (2)      4,304       4,298       6           6
-``parent_counter``    511         509         2           2
+``cpl_unit`` (2)      4,304       4,304       0           0
+``parent_counter``    511         511         0           0
 ``cpl_egress``        823         823         0           0
 synchronizers         248         0           248         248
-total                 23,532      23,241      291         291
+total                 23,535      23,252      283         283
 ====================  ==========  ==========  ==========  ================
 
-At idle 291 of the 23,532 flops are clocked, 1.2%, which is under the
+At idle 283 of the 23,535 flops are clocked, 1.2%, which is under the
 10% bound. Of these, 248 are synchronizer stages. The rest are the 16
 FIFO open flags, the nine-bit fill latency time base, two registered
-gate enables of the identifier lists, and 16 one-bit valid, ready and
-arbiter turn registers.
+gate enables of the identifier lists, and 8 one-bit valid, ready and
+arbiter turn registers. The completion units' three input valids and
+the parent counter's arbiter turn flags, ungated in release 1.1, are
+now behind their unit gates.
 
 Block counter 2, the worst fill latency (*Smolyan-MPS interface
 specification*, section 6.5), costs most in the ready lists of the
@@ -543,8 +562,9 @@ east band, 45.5 um        the six completion macros in three columns between the
                           banks against the east edge, then the parent counters, then
                           the maps, and both ``cpl_unit`` and ``parent_counter`` west
                           of them
-west band, lower          ``cpl_egress``, fed from the east band by a registered path
-                          along the middle
+south-east                ``cpl_egress``, below the map and counter columns and beside the
+                          completion units and the parent counter that feed it; its output
+                          register drives the west completion pins through repeaters
 ========================  ================================================================
 
 The macros of run s4 stand as follows. The two status banks are flush
@@ -557,6 +577,31 @@ the east band. The counter and map columns stand west of the banks with
 west edge of the map column, at 173.064 um, makes the east band 45.5 um
 wide. The slot pairs take x from 101.98 um to 118.70 um and y from
 49.824 um to 121.344 um.
+
+The completion egress is placed beside its sources and not beside its
+port. In run m16 its 823 registers are centred at (179, 31) um, and its
+registers, clock gates and logic lie between x = 141 um and 205 um and
+between y = 21 um and 50 um. The egress takes 208 bits from the
+completion units and the parent counter and 8 bits from the dispatcher.
+It sends 65 bits to the completion pins, which stand on the west edge
+from y = 4 um to 84 um. The placement is chosen for wire length. In run
+m16 the 208 input bits are routed with 5,485 um of wire and the 65
+output bits with 11,526 um. With the egress moved into the lower west
+band and every other cell left in place, the input bits would need about
+38,500 um and the output bits about 1,200 um. These are half-perimeter
+lengths scaled by 1.03, the ratio of routed to half-perimeter length of
+the long connections of run m16. The placement in the south-east
+therefore saves about 22,600 um of wire on these 273 bits. Their
+switching power at full load is about 21 uW in either placement, because
+the output bits toggle about as often in total as the input bits. Both
+placements meet the port budgets of section 10.1. At the slow corner of
+run m16 the data outputs keep at least 294 ps of setup slack and
+``cpl_ready`` keeps 159 ps. The worst output, ``cpl_valid``, keeps 139 ps
+on a path that starts at the core reset synchronizer and depends little
+on the egress position. The query and error buffers of ``cmd_ingress``
+(128 registers) are drawn to the egress as well and lie at about
+(150, 44) um. Release 1.0's plan put the egress in the lower west band;
+no layout of the block placed it there.
 
 The regions are not fenced. The macros and pins fix them, and placement
 draws each unit's cells between its pins and its macros. In run s4,
@@ -945,16 +990,19 @@ No.  Measure                                      Load, mW    Idle, mW
    enables add 128 loads to the die select and the flags, and an
    enable that misses the die's decision would lose a write.
 2. A ready list entry is written when its bank is written at its row.
-   The enable of an entry's gate is that term, formed from the
-   registered push valids and the write pointer. It is the latest of
-   the new enables and is timed like the list's data.
+   The enable of an entry's gate is that term, the same decode that
+   steers the write data, formed from the registered push valids and
+   the write pointer. It is the latest of the new enables, and it is due
+   earlier than the list's data by the gate's delay and leaf net.
 3. A half's free map changes at most at the identifier handed out,
    which is the registered next identifier, and at the identifier
    returned. Each of the eight gates of a half opens when either falls
    in its group of 16, or at reset.
 4. The expiry entries of a channel are written only when one of that
-   channel's four slots is picked, so the slot gate is split by channel,
-   each enable being the OR of four picks instead of 32.
+   channel's four slots is picked, so eight gates stand below the slot
+   gate, one for each channel, each enable being the OR of four picks.
+   A channel with no pick keeps its older entries while their valid
+   bits are 0, and the dispatcher reads an entry only under its valid.
 5. A unit gate opens when any gate below it opens: its enable is the OR
    of their enables, so no write below it can be lost. At idle the tree
    above the gates then ends at the unit gate, and the 100 gates of the
@@ -977,8 +1025,8 @@ No.  Measure                                      Load, mW    Idle, mW
    power, which rises with the slew.
 
 Measures 1 to 4 lower full-load power and leave idle power where it is,
-so idle as a share of full load rises: 1.84 mW against about 10.9 mW is
-16.9%, over the 15% limit, and 1.84 mW is over release 1.1's 1.76 mW.
+so idle as a share of full load rises: 1.838 mW against about 10.9 mW
+is 16.8%, over the 15% limit, and 1.84 mW is over release 1.1's 1.76 mW.
 Measure 5 and the tree's own power at idle must make up for it. Holding
 idle logic at constant inputs is not taken up: logic draws 0.23 mW at
 idle, and at full load its inputs move with real operations. The
@@ -989,10 +1037,12 @@ inputs were not traced.
 12.3 Placement of the completion egress
 ---------------------------------------
 
-Section 8.2 places ``cpl_egress`` in the lower west band, next to its
-port. In release 1.1 its registers lie in the south-east, centred at
-(183, 30) um, beside the completion units (section 8.2 is corrected in
-release 1.2 with the wire-length figures of its run).
+Release 1.0's plan placed ``cpl_egress`` in the lower west band, next
+to its port, but every layout put its registers in the south-east,
+beside the completion units (centred at (183, 30) um in run b0). Section
+8.2 now states that placement and its reason: a west egress would need
+about 22,600 um more wire on its 273 port and input bits for the same
+switching power, about 21 uW at full load (run m16).
 
 13 Status
 =========
