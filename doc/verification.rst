@@ -526,3 +526,51 @@ completes.
 
 Not checked for release 1.1: count-0 operations during a reset or while
 the completion port is stopped, and counter 3 at saturation.
+
+11 Release 1.2
+==============
+
+Release 1.2 changes no function, and its testbench is release 1.1's,
+which does not change while the power work runs. Its finer clock gates
+and unit gates are checked beyond the bench by the shadow test,
+``make gate-shadow`` (``tests/gate_shadow``), which ``make own-checks``
+runs.
+
+The test binds release 1.1's copies of the units whose gating changed
+(the window engine, slot store, dispatcher, both completion units,
+parent counter and completion egress) beside the block's own units in
+the locked testbench. ``tests/gate_shadow/make_reference.py`` generates
+the copies from commit 94bf265, with its ECO patch applied, under names
+ending in ``_r11``, and the test first checks that the committed copies
+still match that commit. Each copy takes the inputs of the block's unit
+of the same name and the core clock, and every output of the two is
+compared on every core clock edge after the unit's reset is released,
+in all twelve bench runs at seeds 1 and 2 in the four-state simulator.
+A bit counts as different where the copy's bit is known and the
+block's is not the same, an unknown bit included. Two outputs are
+compared only where their valid is 1, because release 1.2 lets them
+change while it is 0: the window engine's expiry entries, now gated by
+channel, and the dispatcher's queue write data, held at 0 toward the
+channels that a lane is not for. Every reader of these two takes them
+only under their valid.
+
+On the RTL of commit 8d4833c all 169 items pass (seven units in 24
+runs, and the check of the copies) in 35 s. Each of the following
+one-term drops, made by hand in a copy of the RTL (of release 1.1 for
+the first four, of release 1.2 for the rest), fails the unit it breaks
+and no other: the flag gate's group term in the window engine, the returned
+identifier in the free map's enable, the FIFO reset term of a
+completion unit's hold gate (only in the runs with a channel reset),
+the slot write term of the slot store's queue gate, the sweep and the
+bank valids in the parent counter's unit gate, and the output valid,
+the parent valids and the query valid in the egress's unit gate. A
+changed copy fails the copy check. With the reset term dropped from the
+egress's busy gate and unit gate enables, the bench still passes in the
+run ``first_access`` at seed 1, and the shadow test fails the egress
+there at 575 samples.
+
+Not seen by the test: a difference inside a unit that never reaches its
+outputs in these runs, outputs whose reference value is still unknown,
+a gate enable that arrives too late or a glitch (the simulation has no
+delays; timing covers these), and scan shift, which the scan check
+covers on the netlist.
