@@ -155,12 +155,22 @@ equivalence.
 Before the tree, ``clock_trunk.tcl`` gives each clock port a buffered
 trunk. The trunk runs east from the pin along its row, then north or
 south, to the centre of the domain's sinks, where a clock gate counts
-once for each register behind it. It has a buffer every 150 um and
+once for each register behind it, through the gates below it. It has a
+buffer every 150 um and
 double width and spacing, and its buffers are fixed and kept from
 repair. The script holds the macro clock pins off the net, so that the
 tree builder gives them no branch of their own. The stock tree builder
 then grows each tree below its trunk from the buffers of
-``flow/cells/clock_cells.txt``, without its own repair.
+``flow/cells/clock_cells.txt``, without its own repair. Its leaves aim
+at a slew of 60 ps at the register clock pins (``CTS_LEAF_SLEW``), where
+the libraries would give 37.5 ps, so that a leaf drives about 1.7 times
+the load; a flop's clock pin power moves by under 1% between 40 and
+80 ps of slew, and the aim took 0.36 mW off full load and 0.17 mW off
+idle on release 1.1's RTL (run f7). The unit gates of the east units
+stay where placement puts them, beside their units: placed beside the
+trunk's last buffer, each unit's branch ran on its own from the middle
+of the block and cost more at full load than it saved at idle (run
+m15).
 
 After the tree, ``post_cts.tcl`` hangs each macro's clock pins on a
 buffer of its own, fed from one level above the nearest leaf buffer. It
