@@ -115,7 +115,9 @@ def trace_chains(ports, aliases, cells, count):
                 return ("flop", name, root(pins["QN"]), 1)
         if target in port_of.get(net, set()):
             return ("port", target, net, 0)
-        if depth > 6:
+        # Hold repair can put a dozen buffers on a scan path from a port
+        # or between two flops, so the search follows long chains.
+        if depth > 48:
             return None
         for master, name, pin, pins in loads.get(net, []):
             if pin == "A" and (PASS_CELLS.match(master) or INVERT_CELLS.match(master)):
