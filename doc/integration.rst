@@ -204,9 +204,10 @@ File                       Made from                               Leaves out
                            kit's rules at one corner
 ``smolyan_mps_func.sdc``   the functional constraints as signed    the procedures of the sign-off
                            off, written from the routed database   command that the source file calls,
-                           with every port budget resolved to the  and the clock arrival at FF, since
-                           clock arrival of this layout's tree at  the budgets are resolved at SS
-                           SS
+                           with every port budget resolved to the  the Tcl variables and loops of the
+                           clock arrival of this layout's tree at  source file, and the clock arrival at
+                           SS                                      FF, since the budgets are resolved at
+                                                                   SS
 ``smolyan_mps_shift.sdc``  the shift-mode constraints as signed    the same
                            off, written in the same way
 =========================  ======================================  ======================================
@@ -248,9 +249,39 @@ hold ``scan_en`` at 0 themselves.
 
 The source files place every port budget at the block's mean clock
 arrival, which a procedure of the sign-off command finds on the built
-tree. The hand-off files hold the resolved delays instead, so they
+tree. In the hand-off files each budget takes the clock pin of the
+register nearest that arrival as its reference pin instead, so they
 need no such procedure. They fit this netlist and layout only, and
 every new layout comes with new files.
+
+Each hand-off file repeats the constraint commands of its source file
+in their order, under the source's section titles and comments, and
+names their objects with the source's own queries: port buses such as
+``cmd_data[*]``, the FIFO word pattern ``*store[*].word*`` and, in
+shift mode, ``all_registers -clock chan_clk -data_pins``. The source
+picks the synchronizer inputs of each clock in a Tcl loop, and the
+hand-off files give them as bus patterns over the eight channels, one
+for each synchronizer of a channel, such as
+``g_channel[*].u_chan_queue.u_read_sync.stage1[*]$_SDFF_PP0_/D``.
+Every query is run again as the file is written and must return exactly
+the objects of its source command, or no file is written.
+
+The table below gives the size of each file written from the final
+database of run m19, whose layout the release run rebuilds, and the
+size of the same constraints written object by object, as release 1.1
+wrote its files, from the database of run m16.
+
+=========================  ======  =====  ================
+File                       Size    Lines  Object by object
+=========================  ======  =====  ================
+``smolyan_mps_func.sdc``   9.0 kB  182    1.6 MB
+``smolyan_mps_shift.sdc``  9.7 kB  196    12.8 MB
+=========================  ======  =====  ================
+
+Both forms of each mode constrain the same paths. Loaded on the
+database of run m16, they gave the same timed and unconstrained
+endpoints, the same false paths and maximum delays over the same
+endpoints, and the same setup and hold slack at every endpoint at SS.
 
 9.3 Estimates
 -------------
