@@ -99,7 +99,7 @@ port nets, which the bench moves at idle too. In the full-load window
 the flops saw 8.68 million clock edges, of which 11.1% changed the flop
 (``scripts/gate_activity.py``). The gates that clocked whole banks for a
 write to a part are listed in the specification, section 12.1, and the
-measures taken from them in ``p1_power_measures.rst``.
+measures taken from them in ``m14_m18_power_measures.rst``.
 
 4 Not run
 =========

@@ -33,6 +33,15 @@ e1     f29ca1c  hand-off views  +38       0         +7         9         0      
 s5     6afdd6e  sign-off        +38       0         +7         9         0      16,738
 e2     ff49c3b  sign-off        +7        0         +7         --        0      16,750
 s6     94bf265  sign-off        +38       0         +7         9         0      16,738
+b0     df26c0c  sign-off        +41       0         +7         --        0      16,750
+r11    94bf265  power check     +7        0         +7         --        0      16,750
+m14    e724677  final report    +89       0         +4         --        0      16,274
+f6     47590ce  final report    +42       0         +4         --        0      16,750
+f7     8d3f6f2  final report    +25       0         +6         --        0      16,750
+m16    e74640d  final report    +35       0         +4         --        0      16,320
+m17    d8831a5  final report    +70       0         +9         --        0      16,420
+m18    5f37a0e  final report    +78       0         +1         --        0      16,483
+m19    0d1c02e  final report    +41       0         +1         --        0      16,483
 =====  =======  ==============  ========  ========  =========  ========  =====  =============
 
 The WNS of f1 is from detailed placement; after the clock tree and its
@@ -67,3 +76,15 @@ of setup and +3.6 ps of hold. The WNS and hold
 of r1 and later runs are from the flow's final report after extraction.
 Run r6 had the gates of commit b4fa09d without those of the macro clock
 pins.
+
+Runs b0 to m19 are the power work of release 1.2. Run b0 is release
+1.1's RTL through release 1.1's flow, with its whole sign-off run, and
+r11 is release 1.1 rebuilt from 94bf265 with the power check alone
+(``b0_power_baseline.rst``); r11's slack figures are those of the ECO
+report of e2. Runs m14 to m18, f6 and f7 judge the power measures, and
+m19 is m18's RTL with the RC table fitted again on m18
+(``m14_m18_power_measures.rst``). f6 and f7 ran on b0's RTL; f6 is
+commit 47590ce with the power recovery step, which was not committed.
+The hold figures of these runs are the flow's at the fast corner, and
+their overflow was not read.
+

@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. p1_power_measures.rst : power measures of release 1.2, run by run
+.. m14_m18_power_measures.rst : power measures of release 1.2, run by run
 .. ==========================================================================
 
 =============================================================
