@@ -121,6 +121,7 @@ $(PLATFORM_HOME)/platform.sum: FORCE
 $(STAMP_DIR)/%.sum: FORCE
 	@mkdir -p $(@D)
 	@{ $(foreach variable,$(call stage_variables,$*),echo '$(variable)=$($(variable))';) \
+	   echo '$(STAGE_SETTINGS_$*)'; \
 	   $(TOOL_VERSIONS); \
 	   for file in $(sort $(foreach variable,$(call stage_variables,$*),$($(variable)))); do \
 	       if [ -f "$$file" ]; then sha256sum "$$file"; fi; \
@@ -229,13 +230,18 @@ $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc &: $(STAMP_DIR)/route.sum
 	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route.sdc
 
 # The ECO stage repairs what routing left, on extracted parasitics at
-# both corners, and writes the database of the final stage. Its margins
-# are zero: the flow's own margins act before routing.
-ECO_REPORT := $(RUN_DIR)/eco.rpt
+# both corners, and writes the database of the final stage. Its setup
+# margin is zero, since the flow's own margins act before routing. Its
+# hold margin of 5 ps covers the difference between the flow's
+# extraction and the sign-off command's at the fast corner, where run
+# m19 read +1.4 ps and the sign-off -0.5 ps on one endpoint.
+ECO_REPORT   := $(RUN_DIR)/eco.rpt
+ECO_MARGINS  := ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=5
+STAGE_SETTINGS_eco = $(ECO_MARGINS)
 
 $(RESULTS)/5_route.odb: $(STAMP_DIR)/eco.sum
 	@echo "ECO stage: $(RUN_DIR)/eco.log"
-	@ECO_REPORT=$(abspath $(ECO_REPORT)) ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 \
+	@ECO_REPORT=$(abspath $(ECO_REPORT)) $(ECO_MARGINS) \
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/stages/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco > $(RUN_DIR)/eco.log 2>&1 \
 	    || { tail -30 $(RUN_DIR)/eco.log; exit 1; }
 	@test -s $(ECO_REPORT) || { tail -30 $(RUN_DIR)/eco.log; echo "no ECO report"; exit 1; }
