@@ -140,7 +140,9 @@ global_route -start_incremental
 
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_placing_again
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+# Only the ends under the margin are repaired, so that the routed
+# database changes as little as it can.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only
 
 # Legalize the new and resized cells only
 set block [ord::get_db_block]
