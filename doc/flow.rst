@@ -196,9 +196,15 @@ routed database with filler cells (``5_3_fillcell.odb``), and it writes
 ``5_route.odb``, which the final stage reads. It extracts the design
 with the kit's rules, reads the result at the slow and fast corners,
 and repairs the setup, hold, slew, capacitance and fanout misses that
-remain, with the usual sizing and buffering commands at a margin of 0.
-A margin is not needed here, because the slack it repairs is measured
-on extracted parasitics. It then legalizes the new and resized cells
+remain, with the usual sizing and buffering commands, at a setup margin
+of 0 and a hold margin of 5 ps. The slack it repairs is measured on
+extracted parasitics, but the sign-off command extracts again: on run
+m19 the flow read +1.4 ps of hold slack at the fast corner where the
+sign-off read -0.5 ps on one endpoint. Hold is repaired only at the
+ends under the margin (``-hold_missed_only``): a full hold repair at
+5 ps reworked 1,987 cells of run m20 for two ends and sized a port
+buffer down past its slew limit, where the repair of the two ends
+resizes one cell. It then legalizes the new and resized cells
 with every other cell held in place, routes the changed nets
 incrementally, places the filler cells again and extracts once more.
 

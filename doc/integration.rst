@@ -267,15 +267,15 @@ Every query is run again as the file is written and must return exactly
 the objects of its source command, or no file is written.
 
 The table below gives the size of each file written from the final
-database of run m19, whose layout the release run rebuilds, and the
+database of run m20, whose layout the release run rebuilds, and the
 size of the same constraints written object by object, as release 1.1
 wrote its files, from the database of run m16.
 
 =========================  ======  =====  ================
 File                       Size    Lines  Object by object
 =========================  ======  =====  ================
-``smolyan_mps_func.sdc``   9.0 kB  182    1.6 MB
-``smolyan_mps_shift.sdc``  9.7 kB  196    12.8 MB
+``smolyan_mps_func.sdc``   8.8 kB  182    1.6 MB
+``smolyan_mps_shift.sdc``  9.5 kB  196    12.8 MB
 =========================  ======  =====  ================
 
 Both forms of each mode constrain the same paths. Loaded on the
