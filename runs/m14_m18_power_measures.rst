@@ -35,6 +35,9 @@ m16    e74640d      m14 with unit gates over the completion units, the
 m17    d8831a5      m16 with each channel's queue write data held at 0
                     unless the lane is for that channel
 m18    5f37a0e      m17 with a gate for each completion table entry
+m19    0d1c02e      m18 with the RC table fitted again on m18
+m20    f9c56f4      m18's RTL and RC table, with the ECO stage's hold
+                    margin of 5 ps on the missed ends only
 =====  ===========  ==================================================
 
 2 Figures
@@ -58,6 +61,7 @@ f7     12.172    1.671     13.73%   +24.7    +6.3     291.0       36.9
 m16    10.900    1.520     13.95%   +35.4    +3.5     330.7       36.2
 m17    10.636    1.419     13.34%   +69.8    +8.7     331.5       43.5
 m18    10.484    1.320     12.59%   +77.6    +1.4     342.1       46.9
+m19    10.570    1.496     14.15%   +40.6    +10.4    346.5       48.3
 =====  ========  ========  =======  =======  =======  ==========  =====
 
 The sign-off command's power check gave these standard-cell figures
@@ -71,6 +75,7 @@ b0     9.266       0.9%
 m16    8.157       12.8%
 m17    8.020       14.3%
 m18    7.847       16.1%
+m19    7.9515      15.0%
 =====  ==========  ==========
 
 3 Cause and reading
@@ -113,6 +118,21 @@ builds of one netlist differ by up to 0.06 mW above the gates.
 
 Insertion delay grew with each gate level, from 286.9 ps in b0 to
 342.1 ps in m18, against the limit of 350 ps.
+
+Run m19 took the RC table fitted again on m18 into the flow. Its clock
+tree above the gates came out with 135 buffers against m18's 92 (26
+BUFx12 against 14) and 0.806 mW against 0.670 mW, and its idle power
+rose to 1.496 mW. The sign-off run s7 on m19, stopped after its power
+check to save the hour of the rest, read 7.9515 mW of standard cells,
+0.0005 mW over the goal, and its hold check missed by 0.5 ps at the
+fast corner on one endpoint that the flow's own extraction put at
++1.4 ps. The fitted table estimates release 1.2's nets no better than
+release 1.0's (the pending list gives the figures), so release 1.2
+keeps release 1.0's table, and the ECO stage
+now repairs hold to 5 ps at the ends under it. Run m20 is therefore
+m18's layout with one cell resized by the ECO stage, +6.1 ps of hold at
+the fast corner and no limit violation; its figures are those of the
+record run s8 (``s8_signoff.rst``).
 
 4 Not run
 =========

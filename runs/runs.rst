@@ -41,7 +41,9 @@ f7     8d3f6f2  final report    +25       0         +6         --        0      
 m16    e74640d  final report    +35       0         +4         --        0      16,320
 m17    d8831a5  final report    +70       0         +9         --        0      16,420
 m18    5f37a0e  final report    +78       0         +1         --        0      16,483
-m19    0d1c02e  final report    +41       0         +1         --        0      16,483
+m19    0d1c02e  final report    +41       0         +10        --        0      16,483
+s7     2604c95  sign-off        +41       0         +10        --        0      16,483
+m20    f9c56f4  final report    +78       0         +6         --        0      16,483
 =====  =======  ==============  ========  ========  =========  ========  =====  =============
 
 The WNS of f1 is from detailed placement; after the clock tree and its
@@ -83,7 +85,10 @@ r11 is release 1.1 rebuilt from 94bf265 with the power check alone
 (``b0_power_baseline.rst``); r11's slack figures are those of the ECO
 report of e2. Runs m14 to m18, f6 and f7 judge the power measures, and
 m19 is m18's RTL with the RC table fitted again on m18
-(``m14_m18_power_measures.rst``). f6 and f7 ran on b0's RTL; f6 is
+(``m14_m18_power_measures.rst``); its row gives the layout after the ECO
+stage's 5 ps hold repair of commit 2604c95, on which the sign-off run
+s7 ran and was stopped after its power check. Run m20 is m18's layout
+with the ECO stage of commit f9c56f4, and the record run s8 ran on it. f6 and f7 ran on b0's RTL; f6 is
 commit 47590ce with the power recovery step, which was not committed.
 The hold figures of these runs are the flow's at the fast corner, and
 their overflow was not read.
