@@ -968,8 +968,8 @@ No.  Measure                                      Load, mW    Idle, mW
 4    expiry entry gates by channel, below the     -0.15       0
      slot gate
 5    unit gates above the gates of the two        small       -0.1 to
-     completion units, the slot store and the                 -0.2
-     dispatcher
+     completion units, the parent counter and                 -0.2
+     the completion egress
 6    power recovery after the clock tree: sizes   -0.2 to     small
      and threshold voltages on paths with slack   -0.4
 7    clock tree leaves at a slower slew aim       -0.2 to     -0.05
@@ -1005,9 +1005,11 @@ No.  Measure                                      Load, mW    Idle, mW
    bits are 0, and the dispatcher reads an entry only under its valid.
 5. A unit gate opens when any gate below it opens: its enable is the OR
    of their enables, so no write below it can be lost. At idle the tree
-   above the gates then ends at the unit gate, and the 100 gates of the
-   completion units, the 30 of the slot store and the 25 of the
-   dispatcher are off the idle tree. Risks: one more gate of insertion
+   above the gates then ends at the unit gate, and the gates of the
+   completion units, the parent counter and the completion egress are
+   off the idle tree. Their branches held 0.25 mW of the idle tree in
+   run b0. The slot store and the dispatcher, near the trunk's end, get
+   no unit gate, so that no flop has two added gate levels. Risks: one more gate of insertion
    delay on those flops (about 20 ps against 63 ps of margin to the
    350 ps limit in run b0), and an enable that is an OR of up to 50
    enables and must arrive at a gate higher in the tree.
@@ -1043,6 +1045,34 @@ beside the completion units (centred at (183, 30) um in run b0). Section
 8.2 now states that placement and its reason: a west egress would need
 about 22,600 um more wire on its 273 port and input bits for the same
 switching power, about 21 uW at full load (run m16).
+
+12.4 Results
+------------
+
+The table gives release 1.1 (run r11, release 1.1's database rebuilt
+from its commit) against release 1.2 (run m20, whose layout the
+release run rebuilds), by group, in mW at the typical corner. Full load
+and idle are the idle check's windows.
+
+=================================  ========  ========  ========  ========
+Group                              1.1 load  1.2 load  1.1 idle  1.2 idle
+=================================  ========  ========  ========  ========
+clock buffers above the gates      1.085     0.670     1.085     0.670
+clock buffers below the gates      2.156     1.914     0.000     0.000
+clock gates                        0.170     0.217     0.082     0.046
+flop clock pins                    2.859     1.864     0.180     0.173
+flop data                          1.901     1.460     0.085     0.080
+logic                              4.468     4.281     0.224     0.263
+leakage, all classes               0.093     0.078     0.107     0.088
+standard cells                     12.733    10.484    1.762     1.320
+=================================  ========  ========  ========  ========
+
+Full-load power fell by 17.7% and idle power by 25.1%, to 12.6% of full
+load. The measures that were kept are 1 to 5 and 7 of section 12.2, and
+the queue write data held at 0 toward the channels that a lane is not
+for, which the breakdown of the first full pass showed (run m16).
+Measure 6 changed no cell and was dropped. The sign-off figure is
+given in the README and in the record run's report.
 
 13 Status
 =========
