@@ -44,6 +44,7 @@ m18    5f37a0e  final report    +78       0         +1         --        0      
 m19    0d1c02e  final report    +41       0         +10        --        0      16,483
 s7     2604c95  sign-off        +41       0         +10        --        0      16,483
 m20    f9c56f4  final report    +78       0         +6         --        0      16,483
+s8     f9c56f4  sign-off        +78       0         +6         --        0      16,483
 =====  =======  ==============  ========  ========  =========  ========  =====  =============
 
 The WNS of f1 is from detailed placement; after the clock tree and its
@@ -88,7 +89,9 @@ m19 is m18's RTL with the RC table fitted again on m18
 (``m14_m18_power_measures.rst``); its row gives the layout after the ECO
 stage's 5 ps hold repair of commit 2604c95, on which the sign-off run
 s7 ran and was stopped after its power check. Run m20 is m18's layout
-with the ECO stage of commit f9c56f4, and the record run s8 ran on it. f6 and f7 ran on b0's RTL; f6 is
+with the ECO stage of commit f9c56f4, and the record run s8
+(``s8_signoff.rst``) ran on it: SIGNOFF PASS, +88.2 ps of setup and
++6.1 ps of hold slack at sign-off, 7.847 mW of standard cells. f6 and f7 ran on b0's RTL; f6 is
 commit 47590ce with the power recovery step, which was not committed.
 The hold figures of these runs are the flow's at the fast corner, and
 their overflow was not read.

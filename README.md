@@ -8,193 +8,193 @@ one sub-op descriptor per slot on a 400 MHz channel clock, and returns
 one completion per parent command. It is one flat block on ASAP7 at an
 800 MHz core clock, with ten kit SRAM macros.
 
-<img src="runs/floorplan.png" width="480" alt="Floorplan of runs s4 and s5">
+<img src="runs/floorplan.png" width="480" alt="Floorplan of release 1.2, run m20">
 
-Floorplan of release 1.0, run s5 (the same final DEF as runs s4 and s6),
-drawn by `make layout-image`: standard cells shaded by unit, the ten
-macros by instance name with their pin edges in yellow, the port pins by
-edge, the two clock trunks from the west edge with their buffers, and
-the M8 and M9 power straps. Signal routing is not drawn. Release 1.1
-adds 555 cells to this layout for the command ingress and completion
-egress logic, removes 147 and moves none.
+Floorplan of release 1.2, run m20 (the layout of the record run s8,
+which the release run rebuilds), drawn by `make layout-image`: standard cells shaded
+by unit, the ten macros by instance name with their pin edges in yellow,
+the port pins by edge, the two clock trunks from the west edge with
+their buffers, and the M8 and M9 power straps. Signal routing is not
+drawn.
 
-**The main line is being taken to release 1.2**, a power recovery at the
-same function, clocks, outline and pins. Release 1.1's change is now
-folded into `rtl/` and `tb/`, and its testbench is the locked one. The
-figures below are still those of release 1.1 (run s6) until release
-1.2's run replaces them; section "Rebuilding a release" says how each
-release is rebuilt from its commit.
+**Release 1.2 is being made from this main line.** The record run
+s8 on the layout of run m20 ended with **SIGNOFF PASS** (28 checks, both
+modes, every corner, the power goal included) and wrote
+`runs/signoff.csv`; the release run, `make signoff` from a clean
+checkout of the release commit, follows. Eight of the nine own checks
+pass on m20; the RC table check fails, so the block is **not signed off
+as a whole**.
 
-**Release 1.1 is commit 94bf265.** `make signoff` from a clean checkout
-of that commit, on an empty build folder, with an empty home folder and
-without `--record` (run s6, `runs/s6_release.rst`), ended with **SIGNOFF
-PASS** for both of the block's sign-off configurations: `smolyan_mps`,
-the release 1.0 database that the same run rebuilt byte for byte, and
-`smolyan_mps-eco1`, release 1.1. The first passed 29 checks and the
-second 30, its frozen check included, in both modes at every corner, and
-the record check found every figure equal to
-`runs/signoff.csv` (the base rows of run s4, the ECO's rows of run e2).
-Seven of the eight own checks pass on release 1.0; the six that judge a
-layout also pass on release 1.1.
+Release 1.1 is commit 94bf265 (run s6), release 1.0 commit 6afdd6e
+(run s5).
 
-Release 1.0 is commit 6afdd6e (run s5).
+## Release 1.2
 
-The block is **not signed off as a whole**, because the RC table misses
-its 8% target: the median per-net wire-capacitance error is 11.89% for
-the global-route estimate and 11.75% for the table on the routed
-lengths. Three fits have missed it, and the floor of a per-layer table
-on this block's nets is 11.67%, so the miss stands in `signoff/pending`
-with its best figure and cause. Release 1.1 changes no RC or margin
-table: they are the flow's, and were not fitted again on the ECO.
+Release 1.2 is a power recovery with the function of release 1.1, the
+same 800 MHz and 400 MHz clocks, outline, pins and port budgets, and
+every locked limit. Its standard-cell power on the sign-off workload at
+the typical corner is 7.847 mW against release 1.1's 9.354 mW,
+16.1% below, and the goal of at least 15% stands in
+`signoff/smolyan_mps.toml`. Release 1.1 is first folded into the main
+line: its patches are part of `rtl/` and `tb/`, and its testbench is the
+locked one.
 
-## Release 1.1
+The measures come from a breakdown of release 1.1's power by group and
+unit (`make power-breakdown`, `runs/b0_power_baseline.rst`): half of the
+full-load power was in the clock network, only 11.1% of the flops' clock
+edges changed a flop, and 64% of idle power was the clock tree above the
+gates. Each was judged on the final netlist
+(`runs/m14_m18_power_measures.rst`; specification, section 12):
 
-Release 1.1 defines the page operation with a parent operation count of
-0. Release 1.0 batched it like any other; its parent counter then never
-completed, and a later legal parent on the same tag inherited the entry.
-Release 1.1 drops it at ingress, before the window engine, so that it
-takes no batch, slot, credit, identifier or map entry, and answers it
-with an error word on the completion port: bit 51 marks a zero-count
-page operation, and the word carries its opcode, die and parent tag.
-Block counter 3 counts it. Nothing else at the ports changes (interface
-specification, sections 3.2, 3.4 and 5.3; specification, section 2.3).
+- gates below the existing gates, so that a write clocks only what it
+  writes: one per die for its flags and one for its batch fields, one
+  per ready list entry, one per 16 free-map identifiers, one per
+  channel's expiry entries and one per completion table entry (604 new
+  gates, 932 in all);
+- a unit gate above all gates of each completion unit, the parent
+  counter and the completion egress, whose enable is the OR of the
+  gates' enables, so that their branches of the tree are still at idle;
+- each channel's queue write data held at 0 unless the lane is for
+  that channel, where release 1.1 sent every descriptor to all eight
+  queues;
+- the clock tree's leaves aiming at a 60 ps slew instead of 37.5 ps.
 
-The change is made as an ECO on the released database, as the
-specification prescribes for a change after release:
+Power recovery by sizes and threshold voltages after the clock tree
+changed no cell and was dropped, and unit gates placed beside the
+clock trunk cost more at full load than they saved at idle. The plan was
+reviewed before its RTL changes (`doc/design_review.rst`, section 2).
+The shadow test (`make gate-shadow`) runs release 1.1's copies of the
+seven re-gated units beside the block's in every bench run and finds
+every output equal.
 
-- `eco/eco1/` holds the change as patches of the RTL, the model and
-  testbench, and the design file; make applies them to a copy under
-  `build/`. The RTL, scripts and testbench of 1.0 stay as they are, and
-  `make` still rebuilds the 1.0 database.
-- The ECO stage synthesizes the patched copy, finds the 59 changed
-  endpoints by a SAT-swept miter, copies their cones into the released
-  database (545 cells and 3 new scan flops, stitched into chain 3),
-  removes the 147 cells that then drive nothing, places the new cells
-  beside their logic with the released cells locked, routes the touched
-  nets again, repairs the changed paths at both corners and puts the
-  fill back (`doc/flow.rst`, section 2.11; report in `runs/e2_eco1.rst`).
-- `signoff/smolyan_mps-eco1.toml` signs it off with the block's locked
-  limits, the patched design and netlist, a `[frozen]` table (start: the
-  1.0 final DEF; ports, pins, pin order, outline, placement and clock
-  tree kept; the exceptions are the new registers and the removed cells)
-  and its own goals on cells added, removed and moved and nets routed
-  again, set from the size of the cones before the ECO ran.
-- The testbench run `zero_count` sends zero-count operations amid
-  traffic, on tags that legal parents then reuse. It fails on the 1.0
-  RTL with 17 errors and passes on 1.1 (`doc/verification.rst`,
-  section 10).
-
-Alongside, the interface specification (section 5.2) now states what a
-query of a slot beyond its batch's size reads, as the 1.0 RTL already
-behaves: the block writes the status entries in slot pairs, so the slot
-that shares its pair with the batch's last slot reads 0 once that slot's
-completion is written, and not the status of an earlier batch with the
-same identifier. The testbench run `beyond_size` checks it, and catches
-a mutant that survived in release 1.0.
+Alongside, the hand-off constraints are written in their source files'
+own terms, 9.0 kB and 9.7 kB for the two modes against 1.6 MB and
+12.8 MB (`doc/integration.rst`, section 9.2), the RC and margin tables
+are fitted again on release 1.2, and section 8.2 of the specification
+now places the completion egress beside the units that feed it, which
+saves about 22,600 um of wire against a west placement.
 
 ## Targets
 
 The table gives each target of the specification against the measured
-figures of release 1.0 and release 1.1, both from run s6, the release
-run of 1.1 (`make signoff` from a clean checkout of 94bf265). Its 1.0
-layout is identical to that of runs s4 and s5, and its 1.1 layout to
-that of run e2. Sign-off figures are the `signoff` command's, the others
-come from the project's own checks in the same run. Paths and power that
-touch the macros rest on their typical-only views and are estimates.
+figures of release 1.1 (run s6, its release run; power groups from run
+r11, the same layout rebuilt) and release 1.2 (run s8, the sign-off
+run with `--record` on the layout of run m20, and the own checks of m20).
+Sign-off figures are the `signoff` command's, the others come from the
+project's own checks. Paths and power that touch the macros rest on
+their typical-only views and are estimates.
 
-| Target | Specification | Release 1.0 | Release 1.1 |
+| Target | Specification | Release 1.1 | Release 1.2 |
 |---|---|---|---|
-| Core clock, setup at SS | 1.25 ns, WNS >= 0 | +52.6 ps worst setup slack over both modes and all corners | +27.2 ps |
-| Channel clock, setup at SS | 2.5 ns, WNS >= 0 | passes in both modes (inside the worst figure above) | passes in both modes |
-| Hold at SS and FF | >= 0 | +3.6 ps worst hold slack at SS, TT and FF | +3.1 ps |
-| Throughput | 1,000 page operations per 1,000 core cycles | 1,000 (mixed, one half, one channel out of credit) | 1,000 |
+| Core clock, setup at SS | 1.25 ns, WNS >= 0 | +27.2 ps worst setup slack over both modes and all corners | +88.2 ps |
+| Channel clock, setup at SS | 2.5 ns, WNS >= 0 | passes in both modes | passes in both modes |
+| Hold at SS and FF | >= 0 | +3.1 ps | +6.1 ps (FF, `ch4_done_data[15]` into a done FIFO word) |
+| Standard-cell power, sign-off workload, TT | goal: at most 7.951 mW, 85% of release 1.1's | 9.354 mW (run r11, `power_mw` 39.164 less `macro_power_mw` 29.810) | **7.847 mW, 16.1% below** (`power_mw` 37.649) |
+| Idle power | standard cells at most 15% of full load, and at most release 1.1's 1.76 mW | 13.8% (1.762 against 12.733 mW) | 12.6% (1.320 against 10.484 mW) |
+| Throughput | 1,000 page operations per 1,000 core cycles | 1,000 | 1,000 |
 | Fill to first queued descriptor | at most 9 core cycles | 6 | 6 |
-| Outline | 1.3:1 at 52% starting utilization, fixed at RTL freeze | die 220.752 x 171.180 um (37,788 um2), core 216.432 x 166.860 um; 51.7% at the floorplan | the same outline and floorplan; 55.7% after the ECO |
-| Cells | about 48,000 (ceiling 96,000) | 84,769 synthesized (the sign-off count), 23,532 of them registers | 84,787, 23,535 of them registers |
-| SLVT share | at most 25% of instances | 3.0% | 3.1% |
-| Routing | signals M1 to M7, no violation | M2 to M7, no router or DRC violation | no router or DRC violation |
-| Skew, core_clk and chan_clk | 80 ps | 35.6 ps and 19.2 ps on the routed trees | 35.7 ps and 19.3 ps |
-| Insertion delay, core_clk and chan_clk | 350 ps | 278.5 ps and 258.7 ps on the routed trees | 279.4 ps and 259.1 ps |
-| Static IR drop | within 2% per rail | 0.43% on VDD, 0.41% on VSS, 1.2 mW per SRAM | 0.52% on VDD, 0.41% on VSS |
-| Idle power | standard cells at most 15% of full load | 13.7% (1.75 against 12.71 mW, typical corner) | 13.8% (1.76 against 12.73 mW) |
-| RC table | median per-net wire capacitance error within 8% | **open**: 11.89% for the global-route estimate, 11.75% for the table on routed lengths (kit table 14.34%) | the same table, not fitted again |
-| Margin table | placement and post-CTS predictions within 30 ps of routed WNS | 23.2 ps and 7.8 ps, with the table of run r6 | the same table, not judged again (the ECO has no placement or tree stage) |
-| Coverage | 90% of lines and branches | 99.9% lines, 98.7% branches (98.5% in run s5, before the run `beyond_size`) | 99.9% lines, 98.7% branches |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (the other two equivalent; 27 in run s5, before `beyond_size`), 20 of 20 | 28 of 30 (the other two equivalent), 20 of 20 |
-| Scan | every chain shifts | 16 chains of 1,344 to 1,489 flops | 16 chains of 1,344 to 1,491 flops |
-| Reset | no control output unknown after reset | no unknown sample of 18 control outputs in 1,541 samples | the same |
-| ECO size | the ECO's own goals | -- | 555 cells added (at most 684), 147 removed (760), 0 moved (0), 1,277 nets routed again (1,629) |
+| Outline | 1.3:1 at 52% starting utilization, fixed at RTL freeze | die 220.752 x 171.180 um (37,788 um2) | the same; 50.97% at the floorplan |
+| Cells | about 48,000 (ceiling 96,000) | 84,787 synthesized, 23,535 of them registers | 80,575, 23,535 registers, 932 clock gates (328 in 1.1) |
+| SLVT share | at most 25% of instances | 3.1% | 2.83% (RVT 95.02%, LVT 2.15%) |
+| Routing | signals M1 to M7, no violation | no router or DRC violation | no router or DRC violation |
+| Skew, core_clk and chan_clk | 80 ps | 35.7 ps and 19.3 ps | 46.9 ps and 27.1 ps |
+| Insertion delay, core_clk and chan_clk | 350 ps | 279.4 ps and 259.1 ps | 342.1 ps and 252.3 ps |
+| Static IR drop | within 2% per rail | 0.52% | 0.41% |
+| RC table | median per-net wire capacitance error within 8% | **open**: 11.89% and 11.75% (release 1.0's table) | **open**: 11.46% at global route, 11.84% on routed lengths (release 1.0's table; fitted again, 11.69% and 11.77% on run m18) |
+| Margin table | placement and post-CTS predictions within 30 ps of routed WNS | not judged on the ECO | 0.0 ps and 0.0 ps, fitted on m20 itself; the table of m19 misses m20 by 63 and 65 ps |
+| Coverage | 90% of lines and branches | 99.9% lines, 98.7% branches | 99.9% lines, 98.3% branches |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 19 of 20 (three survivors in `signoff/pending`) |
+| Scan | every chain shifts | 16 chains of 1,344 to 1,491 flops | 16 chains of 1,344 to 1,489 flops |
+| Reset | no control output unknown after reset | no unknown sample in 1,541 | no unknown sample in 1,541 |
+| Shadow test | re-gated units give release 1.1's outputs | -- | 169 of 169 items pass |
 
-## RTL freeze
+Power by group, in mW at the typical corner (`make power-breakdown`;
+full load and idle are the idle check's windows, workload is the
+sign-off check's whole run):
 
-The RTL is frozen at commit b4fa09d, with `QUEUE_DEPTH` of 4 and the
-outline above, which `flow/config.mk` fixes and the locked limits bound
-(`die_area_um2`). From here an RTL change needs a reason from a report,
-a review or a failing test, recorded in its commit. The specification
-(`doc/specification.rst`, sections 8.1 and 12) gives the same.
-Release 1.1 leaves `rtl/` and `tb/` as they are: its change is the set of
-patches in `eco/eco1/`, applied to a copy.
+| Group | 1.1 full load | 1.2 full load | 1.1 idle | 1.2 idle | 1.1 workload | 1.2 workload |
+|---|---|---|---|---|---|---|
+| clock buffers above the gates | 1.085 | 0.670 | 1.085 | 0.670 | 1.077 | 0.664 |
+| clock buffers below the gates | 2.156 | 1.914 | 0.000 | 0.000 | 1.506 | 1.404 |
+| clock gates | 0.170 | 0.217 | 0.082 | 0.046 | 0.150 | 0.173 |
+| flop clock pins | 2.859 | 1.864 | 0.180 | 0.173 | 3.410 (flops) | 2.532 (flops) |
+| flop data | 1.901 | 1.460 | 0.085 | 0.080 | | |
+| logic | 4.468 | 4.281 | 0.224 | 0.263 | 3.115 | 2.995 |
+| leakage, all classes | 0.093 | 0.078 | 0.107 | 0.088 | 0.095 | 0.079 |
+| standard cells | 12.733 | 10.484 | 1.762 | 1.320 | 9.354 | 7.847 |
+
+## Releases and how to rebuild them
+
+Each release is rebuilt from its own commit, on an empty build folder:
+
+| Release | Commit | Rebuild | What it builds and signs off |
+|---|---|---|---|
+| 1.0 | 6afdd6e | `git checkout 6afdd6e && make signoff` | the 1.0 database (run s5) |
+| 1.1 | 94bf265 | `git checkout 94bf265 && make signoff` | the 1.0 database, then release 1.1 as an ECO on it from `eco/eco1` (run s6) |
+| 1.2 | the commit that this README's release statement names | `make signoff` at that commit | the 1.2 database from the full flow |
+
+From release 1.2 the change of 1.1 is part of `rtl/` and `tb/`, and
+`eco/eco1`, its sign-off configuration and its rows of `runs/signoff.csv`
+have left the main line; commit 94bf265 holds them. A next functional
+change starts from release 1.2's database as an ECO (`doc/flow.rst`,
+section 2.11).
 
 ## What is closed and what is open
 
 Closed:
 
 - The specification (`doc/`), the full RTL with the ten macros behind
-  wrappers, the reference model and the self-checking testbench.
+  wrappers, the reference model and the locked self-checking testbench.
 - Synthesis, the designed floorplan with macro and pin placement, power
   grid to M9, clock trunks and trees, scan swap and stitching, placement,
   repair at the slow and fast corners, routing, fill, the ECO stage on
   the routed database, GDS, final DEF and netlist, and the hand-off
   views (`make handoff`: GDS, LEF, slow and fast Liberty, netlist, SPEF,
-  and each mode's SDC as signed off). The flow, and what a next block
-  takes from it, is described in `doc/flow.rst`; the hand-off views are
-  listed in `doc/integration.rst`, section 9.
-- The functional ECO of release 1.1 on the released database (`eco/`,
-  the ECO stages of `doc/flow.rst`, section 2.11), with the views of its
-  database (`make handoff` writes both releases' views).
-- The whole sign-off run of both configurations, both modes and every
-  corner: SIGNOFF PASS for `smolyan_mps` and `smolyan_mps-eco1` in run
-  s6, with every figure equal to `runs/signoff.csv` (runs s4 and e2),
-  the ECO's frozen check and its goals included.
+  and each mode's SDC as signed off). The flow is described in
+  `doc/flow.rst`, the hand-off views in `doc/integration.rst`, section 9.
+- The whole sign-off run, both modes and every corner, with the power
+  goal: SIGNOFF PASS (28 checks) in run s8, which wrote `runs/signoff.csv`.
 - The own checks of scan shift, four-state reset, Vt share, utilization,
-  skew and insertion delay, idle power and the margin table on release
-  1.0, and the six that judge a layout on release 1.1.
-- RTL freeze, with the outline fixed.
+  skew and insertion delay, idle power, the margin table and the shadow
+  test on release 1.2.
 
 Open:
 
-- The RC table: in runs s4, s5 and s6 the median per-net wire-capacitance
-  error is 11.89% for the global-route estimate and 11.75% for the table
-  on the routed lengths, against 8%. Three fits missed, the best at
-  10.55% (per layer with a capacitance per via cut, which the flow's RC
-  commands cannot hold), and the floor of any per-layer table on these
-  nets is 11.67%. Half the nets are under 2 um and carry most of the
-  error (`runs/s4_rc_check.rst`). The miss stands in `signoff/pending`.
-  Release 1.1 uses the same table, which was not fitted again, so the
-  block is not signed off as a whole in either release.
-- The margin table is measured on run r6 and judged on runs s4 to s6,
-  whose layout differs from r6 only by the macro clock gates. It has not
-  yet been tried on another block, nor judged on the ECO, which has no
-  placement or clock tree stage of its own.
-- The cell count is 84,769 (84,787 in release 1.1), 77% over the planned
-  48,000 and under the ceiling of 96,000. The specification, section
-  8.1, gives cells and registers per unit and why the design is larger.
-- Two of the 30 mutants survive; both are equivalent, with the reasons
-  in `doc/verification.rst`, section 6. The third survivor of release
-  1.0 is now caught by the run `beyond_size`.
-- In release 1.1 the worst hold path moved to `cmd_data[12]`, one of the
-  ports whose new logic the ECO feeds through a buffer of its own; why
-  that released path lost slack (+3.1 ps against +3.6 ps) was not traced.
-- The sign-off command's timing checks take about an hour (56 minutes for release 1.0
-  and 61 for release 1.1 in run s6),
-  so the configuration triples its time-outs.
+- The RC table: release 1.0's table reads 11.46% at global route and
+  11.84% on the routed lengths of run m20 against 8%. Fitted again on
+  run m18, a table reads 11.69% and 11.77% there; built into the flow
+  (run m19) it read 11.79% and 12.10%, and that layout's clock tree came
+  out 0.14 mW higher, so release 1.2 keeps release 1.0's table. The floor
+  of any per-layer table on these nets is 11.61%, and the best of three
+  fits, 10.51%, needs a capacitance per via cut that the flow's RC
+  commands cannot hold. The miss stands in `signoff/pending`, so the
+  block is not signed off as a whole.
+- The margin table is fitted on run m20, whose layout the release run
+  rebuilds, so it predicts that layout exactly by construction. The
+  table of run m19, another build of the same RTL, misses m20 by 63 ps
+  after detailed placement and 65 ps after the clock tree: the table
+  does not carry from one build of this block to another.
+- Insertion delay on the core clock is 342.1 ps against the 350 ps
+  limit; each new gate level added to it (286.9 ps in run b0).
+- The power goal is met by 0.10 mW. Two builds of the same RTL with
+  different RC tables differed by 0.14 mW in the clock tree above the gates (runs m18 and
+  m19), so a rebuild with other settings can lose the margin.
+- Three mutants of the new draw survive, each in an enable term that
+  another term or a gate covers (19, 27 and 94, with reasons in
+  `signoff/pending` and `runs/s8_signoff.rst`). The locked testbench
+  cannot see them, since none changes a value at the ports.
+- The cell count is 80,575 synthesized, 68% over the planned 48,000
+  and under the ceiling of 96,000 (specification, section 8.1).
+- The sign-off command's timing checks take about an hour, so the
+  configuration triples its time-outs.
 
 ## Building and testing
 
 The project needs the installed `signoff` command, OpenROAD-flow-scripts
 in `$FLOW_HOME` with the ASAP7 platform, OpenROAD and KLayout, Verilator,
-Python 3 with NumPy, and the synthesis, layout, simulation and
-equivalence tools named in `tools/README.rst`.
+Python 3 with NumPy, git (the shadow test reads release 1.1's units from
+its commit), and the synthesis, layout, simulation and equivalence tools
+named in `tools/README.rst`.
 
 The test command, which CI runs through `.ci/run`, is:
 
@@ -205,51 +205,39 @@ the flow through global placement (which fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), the equivalence proof of the placed netlist, the
 early sign-off of the placed DEF and the floorplan and scan check.
-Through `.ci/run`, from a fresh clone of the release commit 94bf265 with
-an empty home folder, it passed in 14 minutes 24 seconds (that commit
-also checked the ECO configuration; 18 minutes 44 seconds on commit
-e034c1b).
+Through `.ci/run`, from a fresh clone of release 1.1's commit 94bf265
+with an empty home folder, it passed in 14 minutes 24 seconds; it has
+not been timed again on release 1.2.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS, the
 ECO stage included (its report is `build/RUN/eco.rpt`), builds the
 hand-off views, runs the whole sign-off and then the project's own
 checks (`make own-checks`: scan shift, four-state reset, Vt share,
-utilization, skew and insertion delay, idle power, RC table and margin
-table). The functional ECO targets (`make ECO=NAME eco-final`,
-`eco-signoff`, `eco-own-checks`, `eco-frozen`) take a change's patches
-from `eco/NAME`; none is open. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make
-handoff` builds the hand-off views (GDS, LEF, slow and fast Liberty,
-netlist, SPEF, SDC), `make rc-table` and `make margin-table` write the
-RC and margin tables from a run, `make layout-image` draws its
-floorplan picture and `make unit-cells` counts cells and registers per
-unit. `RUN=name` gives a run its own folder under `build/`, and
+utilization, skew and insertion delay, idle power, RC table, margin
+table and the shadow test). `make power-breakdown` splits power by
+group and unit after the idle check (`SIGNOFF_POWER=` adds a sign-off
+run's power table). The functional ECO targets (`make ECO=NAME
+eco-final`, `eco-signoff`, `eco-own-checks`, `eco-frozen`) take a
+change's patches from `eco/NAME`; none is open.
+`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make handoff`
+builds the hand-off views, `make rc-table` and `make margin-table`
+write the RC and margin tables from a run, `make layout-image` draws
+its floorplan picture and `make unit-cells` counts cells and registers
+per unit. `RUN=name` gives a run its own folder under `build/`, and
 `NUM_CORES` (default 8) sets the thread count; runs repeat exactly at a
 fixed count.
-
-## Rebuilding a release
-
-Each release is rebuilt from its own commit, on an empty build folder:
-
-| Release | Commit | Rebuild | What it builds and signs off |
-|---|---|---|---|
-| 1.0 | 6afdd6e | `git checkout 6afdd6e && make signoff` | the 1.0 database (run s5) |
-| 1.1 | 94bf265 | `git checkout 94bf265 && make signoff` | the 1.0 database, then release 1.1 as an ECO on it from `eco/eco1` (run s6) |
-
-From release 1.2 the change of 1.1 is part of `rtl/` and `tb/`, and
-`eco/eco1`, its sign-off configuration and its rows of `runs/signoff.csv`
-have left the main line; the commit 94bf265 holds them.
 
 ## Contents
 
 | Folder | Content |
 |---|---|
 | `rtl/` | RTL, one module per file, and the macro simulation models |
-| `tb/` | reference model and self-checking testbench |
-| `tests/` | queue-depth simulation target and the four-state reset bench |
-| `doc/` | specification, interface, microarchitecture, integration notes with the hand-off views, implementation flow, design review, verification plan |
+| `tb/` | reference model and self-checking testbench (locked) |
+| `tests/` | queue-depth simulation target, the four-state reset bench and the shadow test of the re-gated units |
+| `doc/` | specification with the power plan, interface, microarchitecture, integration notes with the hand-off views, implementation flow, design review, verification plan |
 | `flow/` | technology set-up, cell lists, RC table, margin table, constraints, stage settings and layout scripts |
-| `scripts/` | the project's own checks, the unit count, the floorplan picture, and the ECO's cone comparison and frozen table |
-| `eco/` | where a functional change after a release stands as patches; none is open (release 1.1 stood here until it was folded into `rtl/` and `tb/`) |
-| `signoff/` | the block's sign-off configuration, its shared settings, the locked limits and the open items |
+| `scripts/` | the project's own checks, the power breakdown and gate activity count, the unit count, the floorplan picture, and the ECO's cone comparison and frozen table |
+| `eco/` | where a functional change after a release stands as patches; none is open |
+| `signoff/` | the block's sign-off configuration with the power goal, its shared settings, the locked limits and the open items |
 | `runs/` | run table, run records, sign-off record and the layout picture |
 | `tools/` | tool-specific make include, synthesis script and equivalence job |
