@@ -399,6 +399,49 @@ highest identifier given out was 46. A stream of single batches that
 held every credit of the north half for about 13,000 core cycles raised
 it to 64.
 
+The RTL of release 1.2 gives the check a new draw. In the record run
+s8 it caught 28 of the 30 mutants (93.3%) and 19 of the 20 in control
+logic (95%), and proved one of the 30 and two of the 20 equivalent.
+Three mutants survive the locked testbench. Each sits in an enable term
+that another term or a gate covers, so none changes a value at the
+ports, and each stands in ``signoff/pending`` with its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 26 52
+
+   * - Mutant
+     - Module, line
+     - Change
+     - Reason
+   * - 19
+     - ``dispatcher``, 461
+     - Half 1, free map group 2. The reset term of the group gate's
+       enable is stuck at 1.
+     - The group gate opens in every cycle that its half's map gate
+       opens. Its 16 flops then load their own value whenever the
+       group's other terms are 0, so only the clock activity changes.
+   * - 27
+     - ``cpl_unit``, 395
+     - South half, identifier 14. Bit 4 of the sweep address is stuck
+       at 0 in the entry's clear match.
+     - The same change as mutant 29 of release 1.0. The entry is now
+       clocked only through its own gate, whose enable compares the
+       whole address, and no batch start or completion reaches the
+       table during a sweep, for the reasons given above.
+   * - 94
+     - ``window_engine``, 322
+     - Die 17. The close-all term of the die's flag gate is stuck at 0.
+     - A close-all clears the open flag and sets the pending flag of an
+       open die, and changes nothing in a die that is neither open nor
+       pending. An open or pending die's own terms open the gate, so
+       only the clock activity of a closed die changes.
+
+A test that would catch 19 and 94 asserts, for each new gate, that its
+gated clock runs exactly in the cycles that its enable's terms name.
+Mutant 27 can be told apart only by a batch start or completion during
+the sweep, which the block does not allow. Neither test is written.
+
 7 Queue depths
 ==============
 
