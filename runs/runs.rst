@@ -45,6 +45,7 @@ m19    0d1c02e  final report    +41       0         +10        --        0      
 s7     2604c95  sign-off        +41       0         +10        --        0      16,483
 m20    f9c56f4  final report    +78       0         +6         --        0      16,483
 s8     f9c56f4  sign-off        +78       0         +6         --        0      16,483
+s9     afe51c8  sign-off        +78       0         +6         --        0      16,483
 =====  =======  ==============  ========  ========  =========  ========  =====  =============
 
 The WNS of f1 is from detailed placement; after the clock tree and its
@@ -95,4 +96,7 @@ with the ECO stage of commit f9c56f4, and the record run s8
 commit 47590ce with the power recovery step, which was not committed.
 The hold figures of these runs are the flow's at the fast corner, and
 their overflow was not read.
-
+Run s9 (``s9_release.rst``) is the release run of 1.2, ``make
+signoff`` from a clean checkout of afe51c8: its final DEF is that of
+m20 and s8, byte for byte, and its record check found every figure
+equal to s8's.

@@ -17,13 +17,15 @@ the port pins by edge, the two clock trunks from the west edge with
 their buffers, and the M8 and M9 power straps. Signal routing is not
 drawn.
 
-**Release 1.2 is being made from this main line.** The record run
-s8 on the layout of run m20 ended with **SIGNOFF PASS** (28 checks, both
-modes, every corner, the power goal included) and wrote
-`runs/signoff.csv`; the release run, `make signoff` from a clean
-checkout of the release commit, follows. Eight of the nine own checks
-pass on m20; the RC table check fails, so the block is **not signed off
-as a whole**.
+**Release 1.2 is commit afe51c8.** `make signoff` from a clean checkout
+of that commit, on an empty build folder, with an empty home folder and
+without `--record` (run s9, `runs/s9_release.rst`), ended with
+**SIGNOFF PASS**: 28 checks in both modes at every corner, the power
+goal included, and the record check found every figure equal to
+`runs/signoff.csv`, which the record run s8 wrote. Its final DEF is byte
+for byte that of s8 and of run m20. Eight of the nine own checks pass;
+the RC table check fails, so `make signoff` ends with "missed: own
+checks" and the block is **not signed off as a whole**.
 
 Release 1.1 is commit 94bf265 (run s6), release 1.0 commit 6afdd6e
 (run s5).
@@ -65,12 +67,14 @@ clock trunk cost more at full load than they saved at idle. The plan was
 reviewed before its RTL changes (`doc/design_review.rst`, section 2).
 The shadow test (`make gate-shadow`) runs release 1.1's copies of the
 seven re-gated units beside the block's in every bench run and finds
-every output equal.
+every output equal (the expiry entries and queue write data under their
+valid).
 
 Alongside, the hand-off constraints are written in their source files'
-own terms, 9.0 kB and 9.7 kB for the two modes against 1.6 MB and
-12.8 MB (`doc/integration.rst`, section 9.2), the RC and margin tables
-are fitted again on release 1.2, and section 8.2 of the specification
+own terms, 8.8 kB and 9.5 kB for the two modes against 1.6 MB and
+12.8 MB (`doc/integration.rst`, section 9.2), the margin table is fitted
+again on release 1.2, the RC table is fitted again and recorded (release
+1.0's stays in the flow, see below), and section 8.2 of the specification
 now places the completion egress beside the units that feed it, which
 saves about 22,600 um of wire against a west placement.
 
@@ -78,8 +82,9 @@ saves about 22,600 um of wire against a west placement.
 
 The table gives each target of the specification against the measured
 figures of release 1.1 (run s6, its release run; power groups from run
-r11, the same layout rebuilt) and release 1.2 (run s8, the sign-off
-run with `--record` on the layout of run m20, and the own checks of m20).
+r11, the same layout rebuilt) and release 1.2 (run s9, its release run,
+whose sign-off figures equal those of the record run s8 and whose own
+checks equal those of run m20).
 Sign-off figures are the `signoff` command's, the others come from the
 project's own checks. Paths and power that touch the macros rest on
 their typical-only views and are estimates.
@@ -131,7 +136,7 @@ Each release is rebuilt from its own commit, on an empty build folder:
 |---|---|---|---|
 | 1.0 | 6afdd6e | `git checkout 6afdd6e && make signoff` | the 1.0 database (run s5) |
 | 1.1 | 94bf265 | `git checkout 94bf265 && make signoff` | the 1.0 database, then release 1.1 as an ECO on it from `eco/eco1` (run s6) |
-| 1.2 | the commit that this README's release statement names | `make signoff` at that commit | the 1.2 database from the full flow |
+| 1.2 | afe51c8 | `git checkout afe51c8 && make signoff` | the 1.2 database from the full flow (run s9) |
 
 From release 1.2 the change of 1.1 is part of `rtl/` and `tb/`, and
 `eco/eco1`, its sign-off configuration and its rows of `runs/signoff.csv`
@@ -153,7 +158,8 @@ Closed:
   and each mode's SDC as signed off). The flow is described in
   `doc/flow.rst`, the hand-off views in `doc/integration.rst`, section 9.
 - The whole sign-off run, both modes and every corner, with the power
-  goal: SIGNOFF PASS (28 checks) in run s8, which wrote `runs/signoff.csv`.
+  goal: SIGNOFF PASS (28 checks) in the record run s8, which wrote
+  `runs/signoff.csv`, and in the release run s9, which matched it.
 - The own checks of scan shift, four-state reset, Vt share, utilization,
   skew and insertion delay, idle power, the margin table and the shadow
   test on release 1.2.
@@ -205,9 +211,9 @@ the flow through global placement (which fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), the equivalence proof of the placed netlist, the
 early sign-off of the placed DEF and the floorplan and scan check.
-Through `.ci/run`, from a fresh clone of release 1.1's commit 94bf265
-with an empty home folder, it passed in 14 minutes 24 seconds; it has
-not been timed again on release 1.2.
+Through `.ci/run`, from a fresh clone of the release commit afe51c8
+with an empty home folder, it passed in 13 minutes 43 seconds, beside
+the release run.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS, the
 ECO stage included (its report is `build/RUN/eco.rpt`), builds the
