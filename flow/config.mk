@@ -73,6 +73,8 @@ CLOCK_CELLS = $(FLOW_DIR)/cells/clock_cells.txt
 export CTS_BUF_LIST     := $(shell awk '$$1 == "buffer" { print $$2 }' $(CLOCK_CELLS))
 export CLOCK_TRUNK_CELL := $(shell awk '$$1 == "trunk" { print $$2 }' $(CLOCK_CELLS))
 export CLOCK_MACRO_CELL := $(shell awk '$$1 == "macro" { print $$2 }' $(CLOCK_CELLS))
+export CLOCK_UPPER_GATE_CELL := $(shell awk '$$1 == "upper_gate" { print $$2 }' $(CLOCK_CELLS))
+export CLOCK_LEAF_GATE_CELL  := $(shell awk '$$1 == "leaf_gate" { print $$2 }' $(CLOCK_CELLS))
 
 # Slew that the tree's leaves aim at on register clock pins, in ps. The
 # libraries' own aim is 37.5 ps; at 60 ps a leaf drives about 1.7 times

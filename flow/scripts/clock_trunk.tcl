@@ -72,6 +72,45 @@ foreach blockage [$block getBlockages] {
     }
 }
 
+# Gate cells
+# A gate with other gates below it is on the path to every register of
+# its branch, and the tree is balanced to the slowest branch, so such
+# gates take the faster cell. Leaf gates keep theirs unless one is given.
+proc drives_gate {inst} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set gate_cells [dict create upper $::env(CLOCK_UPPER_GATE_CELL) leaf $::env(CLOCK_LEAF_GATE_CELL)]
+set gate_count [dict create upper 0 leaf 0]
+foreach inst [$block getInsts] {
+    if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set level [expr {[drives_gate $inst] ? "upper" : "leaf"}]
+    dict incr gate_count $level
+    set cell [dict get $gate_cells $level]
+    if {$cell eq ""} {
+        continue
+    }
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} {
+        error "clock_trunk.tcl: no master $cell"
+    }
+    $inst swapMaster $master
+}
+puts [format "clock_trunk: %d upper gates as %s, %d leaf gates as %s" \
+          [dict get $gate_count upper] [expr {[dict get $gate_cells upper] eq "" ? "built" : [dict get $gate_cells upper]}] \
+          [dict get $gate_count leaf] [expr {[dict get $gate_cells leaf] eq "" ? "built" : [dict get $gate_cells leaf]}]]
+
 # Trunk nets are not leaves, so the flow's clock layer range keeps them
 # on the upper layers; this rule doubles their width and spacing.
 create_ndr -name $trunk_rule -width {*2} -spacing {*2}
