@@ -16,6 +16,45 @@ set_clock_uncertainty -setup 75   [get_clocks chan_clk]
 set_clock_uncertainty -hold  8    [get_clocks {core_clk chan_clk}]
 
 # --------------------------------------------------------------------------
+# Clock gates before the tree
+# --------------------------------------------------------------------------
+
+# With ideal clocks a gate's enable is timed as if the gate were clocked
+# with its registers, but the tree reaches a gate earlier by the levels
+# below it. Until the tree is built each gate's clock pin gets the lead
+# that the tree of run m21b gave its level (ps, core_clk levels 1 to 3,
+# chan_clk level 1), so that placement repairs enables as the tree will
+# time them. The clock tree stage drops these latencies.
+set gate_leads [dict create core_clk {90 65 40} chan_clk {65}]
+
+proc gate_level {clock_pin} {
+    set level 1
+    while {1} {
+        set driver {}
+        foreach pin [get_pins -of_objects [get_nets -of_objects $clock_pin]] {
+            if {[get_property $pin direction] eq "output"} {
+                set driver $pin
+            }
+        }
+        if {![llength $driver] || ![string match ICG* [get_property [get_cells -of_objects $driver] ref_name]]} {
+            return $level
+        }
+        set clock_pin [get_pins -of_objects [get_cells -of_objects $driver] -filter "lib_pin_name == CLK"]
+        incr level
+    }
+}
+
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+        set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+        set clock     [get_name [lindex [get_property $clock_pin clocks] 0]]
+        set leads     [dict get $gate_leads $clock]
+        set lead      [lindex $leads [expr {min([gate_level $clock_pin], [llength $leads]) - 1}]]
+        set_clock_latency -[expr {$lead}] $clock_pin
+    }
+}
+
+# --------------------------------------------------------------------------
 # Derates
 # --------------------------------------------------------------------------
 

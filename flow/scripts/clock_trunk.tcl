@@ -72,6 +72,9 @@ foreach blockage [$block getBlockages] {
     }
 }
 
+# Gate latencies of the placement constraints give way to the tree's
+unset_clock_latency [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == CLK"]
+
 # Gate cells
 # A gate with other gates below it is on the path to every register of
 # its branch, and the tree is balanced to the slowest branch, so such
