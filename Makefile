@@ -606,18 +606,30 @@ check-rc: | $(PLATFORM_DIR)/config.mk
 
 # Setup slack at each stage against the routed design, one layout
 # session per stage: name, database, parasitics, clock tree built
-MARGIN_TABLE  ?= $(OWN_CHECK_DIR)/margins.txt
-MARGIN_DIR    := $(OWN_CHECK_DIR)/margins
-MARGIN_STAGES  = global_placement:$(PLACED_GP_LAYOUT):placement:0 \
-                 detailed_placement:$(PLACED_LAYOUT):placement:0 \
-                 clock_tree:$(CLOCK_LAYOUT):placement:1 \
-                 global_route:$(ROUTE_LAYOUT):global_routing:1 \
-                 routed:$(FINAL_LAYOUT):extracted:1
+MARGIN_TABLE       ?= flow/margins.txt
+MARGIN_TABLE_EXTRA ?=
+MARGIN_DIR         := $(OWN_CHECK_DIR)/margins
+MARGIN_STAGES       = global_placement:$(PLACED_GP_LAYOUT):placement:0 \
+                      detailed_placement:$(PLACED_LAYOUT):placement:0 \
+                      clock_tree:$(CLOCK_LAYOUT):placement:1 \
+                      global_route:$(ROUTE_LAYOUT):global_routing:1 \
+                      routed:$(FINAL_LAYOUT):extracted:1
+MARGIN_STAGE_NAMES  = $(foreach entry,$(MARGIN_STAGES),$(firstword $(subst :, ,$(entry))))
+
+# The check records beside the stage logs the hashes of the final DEF,
+# the extraction, the stage databases and the RC and constraint files,
+# taken before the stage sessions and compared after them, so that a
+# table fitted on these logs names its layouts and not only its runs.
+# A table that shares one of those layouts with the judged run, or was
+# measured with other RC or constraint files, is refused.
+MARGIN_FILES = --logs $(MARGIN_DIR) --final-def $(FINAL_DEF) --spef $(FINAL_SPEF) \
+               --rc $(PLATFORM_DIR)/setRC.tcl --constraints $(SDC_FUNC) --stage-entries $(MARGIN_STAGES)
 
 check-margins:
 	@rm -rf $(MARGIN_DIR)
 	@mkdir -p $(MARGIN_DIR)
 	@echo "setup slack by stage of $(RESULTS): $(OWN_CHECK_DIR)/check_margins.log"
+	@python3 scripts/margin_table.py hash $(MARGIN_FILES)
 	@for entry in $(MARGIN_STAGES); do \
 	     IFS=: read -r stage layout parasitics tree <<< "$$entry"; \
 	     STAGE_NAME=$$stage STAGE_LAYOUT=$$layout STAGE_PARASITICS=$$parasitics STAGE_TREE_BUILT=$$tree \
@@ -625,14 +637,23 @@ check-margins:
 	     CHECK_RC=$(PLATFORM_DIR)/setRC.tcl \
 	     $(call layout_script,scripts/stage_slack.tcl,$(MARGIN_DIR)/$$stage.log); \
 	 done
-	@python3 scripts/margin_table.py --run $(RUN) --table $(MARGIN_TABLE) --margins flow/margins.txt \
-	    $(foreach entry,$(MARGIN_STAGES),$(MARGIN_DIR)/$(firstword $(subst :, ,$(entry))).log) \
+	@python3 scripts/margin_table.py check --run $(RUN) --table $(MARGIN_TABLE) \
+	    $(if $(MARGIN_TABLE_EXTRA),--extra-table $(MARGIN_TABLE_EXTRA)) $(MARGIN_FILES) \
 	    > $(OWN_CHECK_DIR)/check_margins.log 2>&1 || true
-	@grep -hE '^[a-z_]+ +(placement|global_routing|extracted) ' $(OWN_CHECK_DIR)/check_margins.log || true
+	@grep -hE '^(judged|table|routed WNS|stage |[a-z_]+ +(placement|global_routing|extracted) |INFO extra )' \
+	    $(OWN_CHECK_DIR)/check_margins.log || true
 	@$(call own_verdict,$(OWN_CHECK_DIR)/check_margins.log)
 
+# The table is fitted on the stage logs that check-margins left in each
+# fit run, the margin of a stage being the mean over the runs. The fit
+# runs are builds other than the one the table will be judged on.
+MARGIN_FIT_RUNS ?=
+MARGIN_FIT_LOGS ?= $(BUILD_DIR)/%/own_checks/margins
+
 margin-table:
-	@$(MAKE) --no-print-directory check-margins MARGIN_TABLE=flow/margins.txt
+	@test -n "$(MARGIN_FIT_RUNS)" || { echo "margin-table: MARGIN_FIT_RUNS names no run"; exit 1; }
+	python3 scripts/margin_table.py fit --out $(MARGIN_TABLE) --stages $(MARGIN_STAGE_NAMES) \
+	    $(foreach run,$(MARGIN_FIT_RUNS),--fit-run $(run) $(patsubst %,$(MARGIN_FIT_LOGS),$(run)))
 
 # Workload activity of the final netlist over the full-load and idle
 # windows that an RTL run of the same workload prints
