@@ -45,6 +45,12 @@ SYNTH_SCRIPTS = tools/synth.tcl
 LAYOUT_FLOW_SETTINGS = OPENROAD_EXE=$(LAYPNR) \
                        CTS_ARGS='-sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -max_slew $(CTS_LEAF_SLEW)'
 
+# Seed of the placer's random choices, empty for the placer's default.
+# A build with another seed is another build of the same netlist and
+# flow, as the margin table's fit and the power spread need.
+PLACEMENT_SEED ?=
+LAYOUT_FLOW_SETTINGS += $(if $(PLACEMENT_SEED),GLOBAL_PLACEMENT_ARGS='-random_seed $(PLACEMENT_SEED)')
+
 # $(call layout_script,SCRIPT,LOG)
 layout_script = $(LAYPNR) -no_splash -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
