@@ -208,6 +208,9 @@ $(RESULTS)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sum
 	@grep '^outline:' $(RUN_DIR)/outline.log
 	$(ORFS) do-floorplan
 
+# A placement seed other than the default makes another build
+STAGE_SETTINGS_place = PLACEMENT_SEED=$(PLACEMENT_SEED)
+
 # Through global placement, then the constraints of each mode, the
 # macros, supplies and threshold flavours are checked, and the placed
 # design is written for the early sign-off.
