@@ -63,6 +63,12 @@ prove_equivalence = RTL_FILES='$(RTL_FILES)' \
 	EQUIV_LIBS='$(SLOW_SYNTH_LIBS)' EQUIV_THREADS='$(NUM_CORES)' \
 	tools/equivalence.sh $(1) $(2) $(3)
 
+# Proof of one unit's RTL against a reference unit, from the resets given
+# $(call prove_unit,REFERENCE_TOP,UNIT_TOP,PARAMETER=VALUE,REFERENCE_FILES,UNIT_FILES,CLOCK,RESETS,THREADS,OUT_DIR)
+prove_unit = PROOF_REFERENCE_FILES='$(4)' PROOF_UNIT_FILES='$(5)' PROOF_LIBS='$(SLOW_SYNTH_LIBS)' \
+	PROOF_CLOCK='$(6)' PROOF_RESETS='$(7)' PROOF_THREADS='$(8)' \
+	tools/unit_proof.sh $(1) $(2) $(3) $(9)
+
 # --------------------------------------------------------------------------
 # Simulation
 # --------------------------------------------------------------------------
