@@ -513,8 +513,12 @@ clean:
 # Release 1.1's re-gated units beside the block's, in every bench run
 include tests/gate_shadow/gate_shadow.mk
 
+# Release 1.2's new gate enables against their write terms, and the
+# completion units against release 1.1 with the gates held open
+include tests/gate_enable/gate_enable.mk
+
 OWN_CHECK_DIR    := $(RUN_DIR)/own_checks
-OWN_CHECKS       := check-scan check-vt check-util check-clock check-reset-x check-idle-power check-rc check-margins gate-shadow
+OWN_CHECKS       := check-scan check-vt check-util check-clock check-reset-x check-idle-power check-rc check-margins gate-shadow gate-enable
 
 VT_LAYOUT        ?= $(RESULTS)/6_final.odb
 FLOORPLAN_LAYOUT ?= $(RESULTS)/2_floorplan.odb

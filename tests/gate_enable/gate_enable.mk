@@ -1,0 +1,121 @@
+# ==========================================================================
+# gate_enable.mk : release 1.2 gate enables and completion unit proof
+# ==========================================================================
+
+# Included by the Makefile after the shadow test, whose reference copies
+# it takes with BENCH_FILES, MACRO_MODELS, KIT_DIR, PLATFORM_DIR and
+# OWN_CHECK_DIR.
+
+GATE_ENABLE_SRC     := tests/gate_enable
+GATE_ENABLE_DIR      = $(OWN_CHECK_DIR)/gate_enable
+GATE_ENABLE_LOG      = $(GATE_ENABLE_DIR)/gate_enable.log
+
+# The RTL under test can be a folder with a changed copy of rtl/*.v, such
+# as a mutant. The macro models stay those of the checkout.
+GATE_ENABLE_RTL     ?= rtl
+GATE_ENABLE_FILES    = $(BENCH_FILES) $(sort $(wildcard $(GATE_ENABLE_RTL)/*.v)) $(MACRO_MODELS) \
+                       $(GATE_ENABLE_SRC)/gate_enable.sv
+GATE_ENABLE_CELLS   := $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+GATE_ENABLE_SEEDS   ?= 1 2
+GATE_ENABLE_SECONDS ?= 300
+GATE_ENABLE_THREADS ?= 4
+
+# --------------------------------------------------------------------------
+# Gates below the unit gates
+# --------------------------------------------------------------------------
+
+# Each entry names a unit and its file, then the instances and the
+# register blocks on its unit clock that the test lists. A memory wrapper
+# counts as one instance here, and the test takes its gates.
+GATE_ENABLE_UNITS   := cpl_unit:cpl_unit.v:17:1 parent_counter:parent_counter.v:8:1 cpl_egress:cpl_egress.v:6:0
+
+# --------------------------------------------------------------------------
+# Completion unit proof
+# --------------------------------------------------------------------------
+
+# Each half's completion unit against release 1.1's copy, with every
+# clock gate of both held open, so that each register's next state is
+# its data logic alone. The gates themselves are the simulation's part.
+GATE_ENABLE_OPEN    := $(GATE_ENABLE_SRC)/clock_gate_open.v
+GATE_ENABLE_WRAPPERS = regfile_128x64.v sram_256x64.v
+GATE_ENABLE_PROOF_REFERENCE = $(GATE_SHADOW_SRC)/reference/cpl_unit_r11.v $(GATE_ENABLE_OPEN) \
+                              $(addprefix rtl/,$(GATE_ENABLE_WRAPPERS))
+GATE_ENABLE_PROOF_UNIT      = $(GATE_ENABLE_RTL)/cpl_unit.v $(GATE_ENABLE_OPEN) \
+                              $(addprefix $(GATE_ENABLE_RTL)/,$(GATE_ENABLE_WRAPPERS))
+GATE_ENABLE_RESETS  := core_rst_sync_n: 0, fifo_rst_core_n: 0
+GATE_ENABLE_HALVES  ?= 0 1
+
+# --------------------------------------------------------------------------
+# Runs
+# --------------------------------------------------------------------------
+
+# Every run of the bench in the design file, in the four-state simulator,
+# which starts a thread for each processor that it may run on, so the
+# runs and the proofs are held to GATE_ENABLE_THREADS processors.
+.PHONY: gate-enable
+gate-enable: | $(PLATFORM_DIR)/config.mk
+	@rm -rf $(GATE_ENABLE_DIR)
+	@mkdir -p $(GATE_ENABLE_DIR)
+	@echo "release 1.2 gate enables and completion unit proof, RTL of $(GATE_ENABLE_RTL): $(GATE_ENABLE_LOG)"
+	@if $(GATE_SHADOW_MAKE_REFERENCE) --check > $(GATE_ENABLE_DIR)/reference.log 2>&1; then \
+	     echo "PASS reference: the copies in $(GATE_SHADOW_SRC)/reference match release $(GATE_SHADOW_RELEASE) (commit $(GATE_SHADOW_COMMIT))"; \
+	 else \
+	     echo "FAIL reference: $$(grep -v ' matches ' $(GATE_ENABLE_DIR)/reference.log | head -1)"; \
+	 fi > $(GATE_ENABLE_LOG)
+	@for unit in $(GATE_ENABLE_UNITS); do \
+	     IFS=: read -r name file instances registers <<< "$$unit"; \
+	     found=$$(grep -cE '\.clk +\(unit_clk\)' $(GATE_ENABLE_RTL)/$$file || true); \
+	     clocked=$$(grep -cE 'posedge unit_clk' $(GATE_ENABLE_RTL)/$$file || true); \
+	     if [ "$$found" = "$$instances" ] && [ "$$clocked" = "$$registers" ]; then \
+	         echo "PASS structure.$$name: $$found instances and $$clocked register blocks on the unit clock, as the test lists"; \
+	     else \
+	         echo "FAIL structure.$$name: $$found instances and $$clocked register blocks on the unit clock, the test lists $$instances and $$registers"; \
+	     fi; \
+	 done >> $(GATE_ENABLE_LOG)
+	@if [ -z "$(GATE_SHADOW_TESTS)" ]; then echo "FAIL runs: no bench run found in design.json" >> $(GATE_ENABLE_LOG); fi
+	@taskset -cp 0-$$(( $(GATE_ENABLE_THREADS) - 1 )) $$$$ > /dev/null; \
+	 for seed in $(GATE_ENABLE_SEEDS); do \
+	     for test in $(GATE_SHADOW_TESTS); do \
+	         run=$$test-seed$$seed; \
+	         log=$(GATE_ENABLE_DIR)/$$run.log; \
+	         status=0; \
+	         export test seed log; \
+	         timeout $(GATE_ENABLE_SECONDS) bash -c '$(call simulate,smolyan_mps_tb,$(GATE_ENABLE_FILES) +test=$$test +seed=$$seed,$(GATE_ENABLE_CELLS),$$log)' \
+	             > /dev/null 2>&1 || status=$$?; \
+	         bench=$$(grep -hE '^BENCH (PASS|FAIL)' $$log | tail -1 || true); \
+	         echo "NOTE  $$run: simulator exit $$status, $${bench:-no bench verdict}" >> $(GATE_ENABLE_LOG); \
+	         if grep -qE '^[0-9]+ passed, [0-9]+ failed$$' $$log; then \
+	             grep -hE '^(PASS|FAIL) ' $$log >> $(GATE_ENABLE_LOG); \
+	         else \
+	             echo "FAIL $$run: no verdict from the checker, see $$log" >> $(GATE_ENABLE_LOG); \
+	         fi; \
+	     done; \
+	 done
+	@cat $(GATE_ENABLE_DIR)/*-seed*.log | awk '$$1 == "COVER" { \
+	     kinds[$$2] = 1; \
+	     for (i = 1; i <= length($$3); i++) { if (substr($$3, i, 1) == "1") open[$$2, i] = 1; } \
+	     for (i = 1; i <= length($$4); i++) { if (substr($$4, i, 1) == "1") closed[$$2, i] = 1; } \
+	     size[$$2] = length($$3); } \
+	     END { \
+	     for (kind in kinds) { \
+	         opened = 0; shut = 0; \
+	         for (i = 1; i <= size[kind]; i++) { opened += ((kind, i) in open); shut += ((kind, i) in closed); } \
+	         verdict = (opened == size[kind] && shut == size[kind]) ? "PASS" : "FAIL"; \
+	         printf "%s coverage.%s: %d of %d gates seen open and %d seen closed over all runs\n", verdict, kind, opened, size[kind], shut; \
+	     } }' | sort -k2 >> $(GATE_ENABLE_LOG)
+	@grep -qE '^(PASS|FAIL) coverage\.' $(GATE_ENABLE_LOG) || echo "FAIL coverage: no gate was sampled in any run" >> $(GATE_ENABLE_LOG)
+	@taskset -cp 0-$$(( $(GATE_ENABLE_THREADS) - 1 )) $$$$ > /dev/null; \
+	 for half in $(GATE_ENABLE_HALVES); do \
+	     out=$(GATE_ENABLE_DIR)/proof_half$$half; \
+	     if $(call prove_unit,cpl_unit_r11,cpl_unit,HALF=$$half,$(GATE_ENABLE_PROOF_REFERENCE),$(GATE_ENABLE_PROOF_UNIT),core_clk,$(GATE_ENABLE_RESETS),$(GATE_ENABLE_THREADS),$$out) \
+	            > $$out.log 2>&1; then \
+	         echo "PASS proof.cpl_unit_half$$half: $$(grep '^proof: ' $$out.log | tail -1)"; \
+	     else \
+	         echo "FAIL proof.cpl_unit_half$$half: $$(grep '^proof: ' $$out.log | tail -1 || tail -1 $$out.log)"; \
+	     fi >> $(GATE_ENABLE_LOG); \
+	 done
+	@passed=$$(grep -c '^PASS ' $(GATE_ENABLE_LOG) || true); \
+	 failed=$$(grep -c '^FAIL ' $(GATE_ENABLE_LOG) || true); \
+	 echo "$$passed passed, $$failed failed" >> $(GATE_ENABLE_LOG)
+	@grep -h '^MISMATCH ' $(GATE_ENABLE_DIR)/*-seed*.log | head -10 || true
+	@$(call own_verdict,$(GATE_ENABLE_LOG))
