@@ -437,10 +437,29 @@ ports, and each stands in ``signoff/pending`` with its reason.
        pending. An open or pending die's own terms open the gate, so
        only the clock activity of a closed die changes.
 
-A test that would catch 19 and 94 asserts, for each new gate, that its
-gated clock runs exactly in the cycles that its enable's terms name.
-Mutant 27 can be told apart only by a batch start or completion during
-the sweep, which the block does not allow. Neither test is written.
+The gate enable test of section 12 catches all three. Each was made by
+hand in a copy of the RTL, and the locked testbench passed in all 24 runs
+of every copy.
+
+Mutant 19 opens the gate of half 1's group 2 in cycles in which no
+identifier of the group is handed out or returned. The test fails the
+free map group gates in all 24 runs, at 875 to 6,853 samples a run.
+
+Mutant 94 leaves die 17's flag gate closed when a packet to select 0 or
+1 is decided while the die is neither open nor pending. The test fails
+the die flag gates in the ten runs that decide such a packet then
+(``workload``, ``latency``, ``batching``, ``config`` and ``core_reset`` at
+seeds 1 and 2), at 3 to 68 samples a run.
+
+Mutant 27 changes the entry's data logic and no enable, so the
+simulation passes with it. The proof of the south completion unit
+against release 1.1, with the clock gates held open, ends not equivalent
+after 11 min 37 s on four processors and names the pending bits of
+identifier 14. The north unit is proved equal. The proof is stricter
+than the ports: no batch start or completion reaches the table during a
+sweep, so the mutant still changes nothing that the block shows, and the
+three survivors stay in the pending list with the sign-off count of 28
+of 30 and 19 of 20.
 
 7 Queue depths
 ==============
@@ -478,8 +497,13 @@ check-idle-power    standard-cell power of the final netlist over the idle      
 check-rc            per-net wire capacitance of the global-route estimate and   median error 8%,
                     of the RC table on the routed lengths, each against the     each figure
                     final extraction
-check-margins       routed WNS predicted from placement and post-CTS slack by   30 ps
-                    the committed margin table
+check-margins       routed WNS predicted from placement and post-CTS slack by   30 ps, table fitted
+                    the committed margin table                                  on other builds
+gate-shadow         release 1.1's re-gated units beside the block's, outputs    equal outputs
+                    compared in all bench runs
+gate-enable         each release 1.2 gate's enable against its write terms in   every cycle, proof
+                    all bench runs, and the completion units proved against     equivalent
+                    release 1.1
 ==================  ==========================================================  ===================
 
 9 Not checked
@@ -617,3 +641,61 @@ outputs in these runs, outputs whose reference value is still unknown,
 a gate enable that arrives too late or a glitch (the simulation has no
 delays; timing covers these), and scan shift, which the scan check
 covers on the netlist.
+
+12 Gate enable test
+===================
+
+The gate enable test, ``make gate-enable`` (``tests/gate_enable``),
+which ``make own-checks`` runs, checks each of the 604 clock gates that
+release 1.2 added. For every gate it forms, from the block's registered
+signals, the OR of the terms that ask for a write of the registers
+behind it, as sections 7 and 12.2 of the specification describe them. It
+compares this with the gate's enable at every rising core clock edge
+from the first core reset on, in all twelve bench runs at seeds 1 and 2
+in the four-state simulator. A kind fails in a run when a gate is open
+while no term asks, closed while a term asks, or unknown while its
+terms are known. The terms are written from the meaning of each write,
+as the table shows.
+
+=========================  ======  ==============================================
+Gates                      Number  Terms
+=========================  ======  ==============================================
+die batch fields           64      reset, a page operation decided on the die
+die flags and counter      64      reset, a page operation decided on the die, a
+                                   packet to select 0 or 1, the die's open flag,
+                                   its pending flag
+channel expiry entries     8       a die of the channel that may expire, open
+                                   with its window run out or pending, and
+                                   neither decided on nor closed in the cycle
+ready list entry           192     the entry is among the places written in the
+                                   cycle, counted from the write pointer
+free map group             16      reset, a batch at a ready list head of the
+                                   half with the next identifier in the group,
+                                   an identifier of the group returned
+completion table entry     256     the sweep at the entry's row modulo 128, the
+                                   allocation of the entry, a completion of a
+                                   pending slot of the entry leaving stage 1
+unit gate                  4       every gate below it (50, 50, 17 and 20
+                                   gates) and the registers it clocks directly
+=========================  ======  ==============================================
+
+Every identifier handed out must fall under the hand-out term. A count
+of the gates and register blocks on each unit clock guards the unit
+gates' lists, and every gate must be seen open and closed over the 24
+runs.
+
+Each completion unit is also proved against release 1.1's copy, one
+proof for each half, with every clock gate held open. Every register is
+then clocked in every cycle, so the proof shows that its data logic is
+release 1.1's. Both proofs start from four cycles of the core and FIFO
+resets with scan held off. With the gates kept, the proof did not
+decide within 7 minutes, so the gates are left to the simulation.
+
+On the RTL of release 1.2 all 181 items pass in 62 s on four
+processors. Each surviving mutant of section 6 fails the test. A copy
+with the egress's output gate moved off the unit clock fails its count,
+and one that hands out identifiers with no batch at a head fails the
+free map groups. Not seen by the test: a lost write whose enable is
+right (the shadow test covers outputs), enable timing, glitches, the
+gates that release 1.1 had, and scan shift. The test runs in the
+four-state simulator only, not in the sign-off command's Verilator.
