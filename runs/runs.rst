@@ -46,6 +46,9 @@ s7     2604c95  sign-off        +41       0         +10        --        0      
 m20    f9c56f4  final report    +78       0         +6         --        0      16,483
 s8     f9c56f4  sign-off        +78       0         +6         --        0      16,483
 s9     afe51c8  sign-off        +78       0         +6         --        0      16,483
+m21d   be3a1ec  final report    +38       0         +4         --        0      16,406
+n1     be3a1ec  final report    +38       0         +4         --        0      16,406
+n2     c6ada6d  clock tree      --        --        --         --        --     16,406
 =====  =======  ==============  ========  ========  =========  ========  =====  =============
 
 The WNS of f1 is from detailed placement; after the clock tree and its
@@ -77,7 +80,10 @@ f29ca1c with the ECO stage and the hand-off constraints of 34e3088 and
 7cc9479 not yet committed. Its final DEF equals that of s4, and
 ``s5_release.rst`` gives it. The sign-off slack of s4 and s5 is +52.6 ps
 of setup and +3.6 ps of hold. The WNS and hold
-of r1 and later runs are from the flow's final report after extraction.
+of r1 and later runs are from the flow's final report after extraction. Runs m21a to m21d, n1 and n2 (``m21_clock_gates.rst``) set the clock
+gate cells by level and the gates' lead before the tree; n1 is m21d on
+eight threads with the same final DEF, and n2 is n1's netlist placed
+with seed 2.
 Run r6 had the gates of commit b4fa09d without those of the macro clock
 pins.
 
