@@ -84,8 +84,10 @@ export CTS_LEAF_SLEW = 60
 
 # The trunk script holds the macro clock pins off the tree, and the hook
 # after the tree hangs them on it, then reads the constraints again and
-# repairs timing against the built tree.
-export PRE_CTS_TCL            = $(SCRIPTS)/clock_trunk.tcl
+# repairs timing against the built tree. The hook before the tree builds
+# the trunks and then places the spare cells.
+export PRE_CTS_TCL            = $(FLOW_DIR)/stages/pre_cts.tcl
+export CLOCK_TRUNK_TCL        = $(SCRIPTS)/clock_trunk.tcl
 export CLOCK_MACROS_TCL       = $(SCRIPTS)/clock_macros.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/stages/post_cts.tcl
@@ -94,6 +96,12 @@ export POST_CTS_TCL           = $(FLOW_DIR)/stages/post_cts.tcl
 # estimate and extracted parasitics at the fast corner.
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 10
+
+# Spare cells for metal-only changes, in clusters clear of the trunks,
+# macro halos and pin bands, fixed before the tree is built. Every
+# register lies within SPARE_DISTANCE um, Manhattan, of a cluster.
+export SPARES_TCL     = $(SCRIPTS)/spares.tcl
+export SPARE_DISTANCE = 36
 
 # --------------------------------------------------------------------------
 # Routing
