@@ -298,8 +298,10 @@ define write_handoff
 	 done
 endef
 
-# Floorplan picture of the routed layout, for the README
-LAYOUT_IMAGE ?= $(RUN_DIR)/floorplan.png
+# Floorplan picture of the routed layout, for the README. With
+# LAYOUT_SPARES=1 the spare clusters are marked and numbered.
+LAYOUT_IMAGE  ?= $(RUN_DIR)/floorplan.png
+LAYOUT_SPARES ?=
 
 .PHONY: layout-image
 layout-image: $(RUN_DIR)/final.def
@@ -307,6 +309,7 @@ layout-image: $(RUN_DIR)/final.def
 	TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	SC_LEF='$(wordlist 2,$(words $(SYNTH_LEFS)),$(filter-out $(ADDITIONAL_LEFS),$(SYNTH_LEFS)))' \
 	ADDITIONAL_LEFS='$(ADDITIONAL_LEFS)' LAYOUT_DEF=$(RUN_DIR)/final.def LAYOUT_IMAGE=$(abspath $(LAYOUT_IMAGE)) \
+	LAYOUT_SPARES='$(LAYOUT_SPARES)' \
 	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/layout_image.py > $(RUN_DIR)/layout_image.log 2>&1 \
 	    || { tail -20 $(RUN_DIR)/layout_image.log; exit 1; }
 	@# The written image decides, whatever the exit status.
@@ -518,7 +521,8 @@ include tests/gate_shadow/gate_shadow.mk
 include tests/gate_enable/gate_enable.mk
 
 OWN_CHECK_DIR    := $(RUN_DIR)/own_checks
-OWN_CHECKS       := check-scan check-vt check-util check-clock check-reset-x check-idle-power check-rc check-margins gate-shadow gate-enable
+OWN_CHECKS       := check-scan check-vt check-util check-clock check-reset-x check-idle-power check-rc check-margins gate-shadow \
+                    gate-enable spare-report
 
 VT_LAYOUT        ?= $(RESULTS)/6_final.odb
 FLOORPLAN_LAYOUT ?= $(RESULTS)/2_floorplan.odb
@@ -588,6 +592,24 @@ check-reset-x:
 	@echo "four-state reset simulation: $(OWN_CHECK_DIR)/check_reset_x.log"
 	@$(call simulate,$(RESET_X_TOP),$(RESET_X_FILES),$(RESET_X_CELLS),$(OWN_CHECK_DIR)/check_reset_x.log)
 	@$(call own_verdict,$(OWN_CHECK_DIR)/check_reset_x.log)
+
+# Spare cells of the final layout: mix, ties and state, and the distance
+# from each unit's registers to the nearest cluster, at most the flow's
+# SPARE_DISTANCE unless another is given
+SPARE_REPORT_DISTANCE ?= $(SPARE_DISTANCE)
+
+.PHONY: spare-report
+spare-report:
+	@mkdir -p $(OWN_CHECK_DIR)
+	@echo "spare cells of $(FINAL_LAYOUT): $(OWN_CHECK_DIR)/spare_report.log"
+	@rm -f $(OWN_CHECK_DIR)/spare_report.txt
+	@# The table is printed whatever the verdict, which the log's last
+	@# line then gives.
+	@(CHECK_LAYOUT=$(FINAL_LAYOUT) CHECK_LIBS='$(call corner_libs,TT)' SPARE_DISTANCE=$(SPARE_REPORT_DISTANCE) \
+	  SPARE_REPORT=$(OWN_CHECK_DIR)/spare_report.txt \
+	  $(call layout_script,scripts/spare_report.tcl,$(OWN_CHECK_DIR)/spare_report.log)) > /dev/null || true
+	@grep -v '^PASS\|^FAIL\|^ERROR\|^[0-9]* passed' $(OWN_CHECK_DIR)/spare_report.txt 2>/dev/null || true
+	@$(call own_verdict,$(OWN_CHECK_DIR)/spare_report.log)
 
 # RC table for pre-route estimates, fitted to the final extraction
 RC_TABLE       ?= flow/platform/rc_table.tcl

@@ -99,6 +99,7 @@ proc check_all {} {
     set arrivals  [dict create]
     set unclocked {}
     set foreign   {}
+    set spares    0
     foreach {kind pins} [list registers $register_pins macros $macro_pins] {
         foreach domain $domains {
             dict set arrivals "$kind $domain" {}
@@ -108,7 +109,13 @@ proc check_all {} {
             set clocks  [lsort -unique [lmap clock [get_property $pin clocks] {get_name $clock}]]
             set arrival [get_property $pin arrival_max_rise]
             if {![llength $clocks] || ![string is double -strict $arrival]} {
-                lappend unclocked $name
+                # A spare flop waits with its clock pin tied low, so it has
+                # no arrival until a change connects it to the tree.
+                if {[string match spare_* $name]} {
+                    incr spares
+                } else {
+                    lappend unclocked $name
+                }
                 continue
             }
             foreach clock $clocks {
@@ -122,6 +129,7 @@ proc check_all {} {
     }
     verdict clock_pins_timed [expr {[llength $unclocked] == 0 && [llength $foreign] == 0}] \
         "[llength $unclocked] clock pins without an arrival, [llength $foreign] on other clocks [lrange [concat $unclocked $foreign] 0 3]"
+    puts "spare flops: $spares clock pins held low, left out of the figures"
 
     # Figures by domain
     puts [format "%-9s %9s %7s %12s %12s %12s %10s" domain registers macros earliest_ps latest_reg_ps latest_all_ps skew_ps]

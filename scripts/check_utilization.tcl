@@ -65,8 +65,10 @@ proc check_all {} {
     }
 
     # Areas by kind
-    set area  [dict create cells 0.0 taps 0.0 macros 0.0]
-    set count [dict create cells 0 taps 0 macros 0]
+    # Spare cells take core area like the function's cells, and are
+    # counted apart from them.
+    set area  [dict create cells 0.0 spares 0.0 taps 0.0 macros 0.0]
+    set count [dict create cells 0 spares 0 taps 0 macros 0]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set name   [$master getName]
@@ -77,6 +79,8 @@ proc check_all {} {
             set kind macros
         } elseif {[$master getType] eq "CORE_WELLTAP" || [regexp {^TAPCELL} $name]} {
             set kind taps
+        } elseif {[string match spare_* [$inst getName]]} {
+            set kind spares
         } else {
             set kind cells
         }
@@ -92,16 +96,18 @@ proc check_all {} {
     if {$core_area <= 0.0} {
         error "the core has no area"
     }
-    set used [expr {[dict get $area cells] + [dict get $area taps] + [dict get $area macros]}]
+    set used [expr {[dict get $area cells] + [dict get $area spares] + [dict get $area taps] + [dict get $area macros]}]
     set utilization [expr {100.0 * $used / $core_area}]
+    set function_utilization [expr {100.0 * ($used - [dict get $area spares]) / $core_area}]
 
     # Figures
     puts [format "%-8s %8s %10s" kind count area_um2]
-    foreach kind {cells taps macros} {
+    foreach kind {cells spares taps macros} {
         puts [format "%-8s %8d %10.1f" $kind [dict get $count $kind] [dict get $area $kind]]
     }
     puts [format "%-8s %8s %10.1f" core "" $core_area]
-    puts [format "utilization %s: %.2f%%" [file tail $::env(CHECK_LAYOUT)] $utilization]
+    puts [format "utilization %s: %.2f%%, %.2f%% without the spare cells" [file tail $::env(CHECK_LAYOUT)] \
+              $utilization $function_utilization]
 
     if {$judged} {
         verdict utilization [expr {$utilization >= $window_low && $utilization <= $window_high}] \

@@ -76,9 +76,12 @@ proc check_all {} {
 
     # Count logic instances by flavour
     # Taps, fill and decap carry no logic, so they are left out of the
-    # count to keep them from thinning the share.
+    # count to keep them from thinning the share. Spare cells are counted
+    # apart for the same reason, and the shares are judged without them.
     set counts   [dict create]
+    set spares   [dict create]
     set total    0
+    set spare_total 0
     set unknown  {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -88,7 +91,12 @@ proc check_all {} {
         if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
             continue
         }
-        incr total
+        set spare [string match spare_* [$inst getName]]
+        if {$spare} {
+            incr spare_total
+        } else {
+            incr total
+        }
         set matched ""
         foreach flavour $flavours {
             lassign $flavour name suffix
@@ -98,6 +106,8 @@ proc check_all {} {
         }
         if {$matched eq ""} {
             lappend unknown [$master getName]
+        } elseif {$spare} {
+            dict incr spares $matched
         } else {
             dict incr counts $matched
         }
@@ -108,14 +118,17 @@ proc check_all {} {
 
     # Share of every flavour
     set shares {}
-    puts [format "%-6s %8s %8s %8s" flavour cells share_pct limit_pct]
+    puts [format "%-6s %8s %8s %8s %8s %12s" flavour cells share_pct spares limit_pct with_spares_pct]
     foreach flavour $flavours {
         lassign $flavour name suffix limit
         set count [expr {[dict exists $counts $name] ? [dict get $counts $name] : 0}]
+        set spare [expr {[dict exists $spares $name] ? [dict get $spares $name] : 0}]
         set share [expr {100.0 * $count / $total}]
+        set with  [expr {100.0 * ($count + $spare) / ($total + $spare_total)}]
         dict set shares $name [list $count $share $limit]
-        puts [format "%-6s %8d %8.2f %8.0f" $name $count $share $limit]
+        puts [format "%-6s %8d %8.2f %8d %8.0f %12.2f" $name $count $share $spare $limit $with]
     }
+    puts "logic instances: $total of the function, $spare_total spare cells"
     dict for {name figures} $shares {
         puts [format "FIGURE vt_share_pct_%s %.2f" $name [lindex $figures 1]]
     }

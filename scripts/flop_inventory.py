@@ -10,6 +10,8 @@ import sys
 FLOP_CELLS   = re.compile(r"^(SDFH|DFFASRHQN|DFFHQN)")
 GATE_CELLS   = re.compile(r"^ICG")
 BUFFER_CELLS = re.compile(r"^(BUF|HB|INV)")
+TIE_CELLS    = re.compile(r"^TIE(HI|LO)")
+SPARE_NAMES  = re.compile(r"^spare_")
 CLOCK_PORTS  = ("core_clk", "chan_clk")
 
 INSTANCE = re.compile(r"^\s*([A-Za-z][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*?)\);", re.S | re.M)
@@ -57,6 +59,7 @@ def read_netlist(path):
         fail(f"cannot read {path}: {error}")
     instances = {}
     drivers   = {}
+    tie_nets  = set()
     for master, name, body in INSTANCE.findall(text):
         if master in ("module", "input", "output", "wire", "assign"):
             continue
@@ -67,9 +70,11 @@ def read_netlist(path):
             drivers[pins["GCLK"]] = name
         elif BUFFER_CELLS.match(master) and "Y" in pins:
             drivers[pins["Y"]] = name
+        elif TIE_CELLS.match(master):
+            tie_nets.update(pins.values())
     if not instances:
         fail(f"{path} holds no instance")
-    return instances, drivers
+    return instances, drivers, tie_nets
 
 
 # Net toggles in the idle window, from the design's own scope
@@ -120,15 +125,29 @@ def main():
     parser.add_argument("--scope", default="TOP/smolyan_mps_tb/dut")
     arguments = parser.parse_args()
 
-    instances, drivers = read_netlist(arguments.netlist)
+    instances, drivers, tie_nets = read_netlist(arguments.netlist)
     toggles = read_idle_toggles(arguments.idle_activity, arguments.scope)
 
     # Each flop by unit, gate and idle clock
+    # Spare flops are counted apart: clock pin tied low, or on the tree
+    # once a change has used them.
     rows       = {unit: [0, 0, 0, 0] for unit, _ in UNITS}
+    spares     = [0, 0, 0]
     unresolved = []
     unknown    = []
     for name, (master, pins) in instances.items():
         if not FLOP_CELLS.match(master):
+            continue
+        if SPARE_NAMES.match(name):
+            spares[0] += 1
+            if pins.get("CLK", "") in tie_nets:
+                spares[1] += 1
+                continue
+            gate, _ = clock_source(pins.get("CLK", ""), instances, drivers)
+            if gate is None or pins["CLK"] not in toggles:
+                unresolved.append(name)
+                continue
+            spares[2] += toggles[pins["CLK"]] > 0
             continue
         unit = unit_of(name)
         if unit not in rows:
@@ -161,9 +180,14 @@ def main():
     print(f"{'total':<20}  " + "  ".join(f"{value:<10,}" for value in total[:3]) + f"  {total[3]:,}")
     print(rule)
 
+    print(f"spare flops: {spares[0]:,}, {spares[1]:,} with the clock pin tied low, "
+          f"{spares[0] - spares[1]:,} on the tree, {spares[2]:,} of them clocked at idle")
+
     share = 100.0 * total[3] / total[0]
+    with_spares = 100.0 * (total[3] + spares[2]) / (total[0] + spares[0])
     print(f"clocked at idle: {total[3]:,} of {total[0]:,} flops, {share:.1f}%, "
-          f"{'under' if share < 10.0 else 'not under'} 10%")
+          f"{'under' if share < 10.0 else 'not under'} 10%; "
+          f"with the spare flops {total[3] + spares[2]:,} of {total[0] + spares[0]:,}, {with_spares:.1f}%")
 
 
 if __name__ == "__main__":

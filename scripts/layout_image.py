@@ -49,12 +49,14 @@ HOST_PINS     = "#505050"
 STRAP_COLOURS = {"M8": "#7b3f00", "M9": "#303060"}
 STRAP_ALPHA   = 150
 TRUNK_COLOURS = ["#000000", "#d0008c"]
+SPARE_COLOUR  = "#c00000"
 
 # Sizes in pixels
 MARGIN         = 8
 PIN_TICK       = 10
 TRUNK_WIDTH    = 3.0
 BUFFER_SIZE    = 11
+SPARE_MARK     = 16
 MACRO_EDGE     = 4
 LABEL_SIZE     = 13
 MACRO_SIZE     = 11
@@ -154,6 +156,7 @@ WIRE_START = re.compile(r"\+\s+ROUTED\s|\sNEW\s")
 ROW        = re.compile(r"ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+(\S+)"
                         r"(?:\s+DO\s+(\d+)\s+BY\s+\d+(?:\s+STEP\s+(\d+)\s+\d+)?)?")
 TRUNK      = re.compile(r"^(\w+)_trunk_(\d+)$")
+SPARE      = re.compile(r"^spare_(\d+)_")
 
 
 def unescape(name):
@@ -171,6 +174,7 @@ class Design:
         self.trunk_buffers = {}
         self.trunk_wires = {}
         self.connections = []
+        self.spares = {}
 
 
 def handle_component(design, text):
@@ -184,6 +188,9 @@ def handle_component(design, text):
     trunk = TRUNK.match(name)
     if trunk:
         design.trunk_buffers[name] = trunk.group(1)
+    spare = SPARE.match(name)
+    if spare:
+        design.spares[name] = int(spare.group(1))
 
 
 def handle_pin(design, text):
@@ -411,8 +418,10 @@ class Canvas:
         return pya.QFontMetricsF(font(size)).horizontalAdvance(string)
 
 
-def legend_entries(ports):
+def legend_entries(ports, spares):
     entries = [("cells", fill, text) for text, fill, _ in UNIT_GROUPS] + [("cells", OTHER_GROUP[1], OTHER_GROUP[0])]
+    if spares:
+        entries += [("spare", SPARE_COLOUR, "spare cluster and its cells")]
     entries += [("macro", MACRO_FILL, "macro, named by instance"), ("edge", MACRO_PINS, "macro pin edge")]
     entries += [("strap", STRAP_COLOURS[layer], f"{layer} power straps") for layer in POWER_LAYERS]
     entries += [("trunk", TRUNK_COLOURS[number % len(TRUNK_COLOURS)], f"{port} trunk and its buffers")
@@ -420,23 +429,23 @@ def legend_entries(ports):
     return entries
 
 
-def draw(design, masters, sites, groups, path):
+def draw(design, masters, sites, groups, path, spares):
     die = tuple(value / design.units for value in design.die)
     ports = sorted(set(design.trunk_buffers.values()))
-    entries = legend_entries(ports)
+    entries = legend_entries(ports, spares)
     rows = (len(entries) + LEGEND_COLUMNS - 1) // LEGEND_COLUMNS
     top_space = MARGIN + PIN_TICK + LABEL_SIZE + 6
     bottom_space = PIN_TICK + LABEL_SIZE + 16 + rows * LEGEND_ROW + MARGIN
     canvas = Canvas(die, top_space, bottom_space)
     try:
-        paint(canvas, design, masters, sites, groups, ports, entries, rows)
+        paint(canvas, design, masters, sites, groups, ports, entries, rows, spares)
     finally:
         canvas.painter.end()
     if not canvas.image.save(path, "PNG"):
         raise InputError(f"could not write {path}")
 
 
-def paint(canvas, design, masters, sites, groups, ports, entries, rows):
+def paint(canvas, design, masters, sites, groups, ports, entries, rows, spares):
     scale = 1.0 / design.units
     die = canvas.die
 
@@ -452,9 +461,10 @@ def paint(canvas, design, masters, sites, groups, ports, entries, rows):
     fills = [pya.QBrush(colour(fill)) for _, fill, _ in UNIT_GROUPS] + [pya.QBrush(colour(OTHER_GROUP[1]))]
     canvas.painter.setPen(pya.QPen(pya.Qt.NoPen))
     canvas.painter.setRenderHint(pya.QPainter.Antialiasing, False)
+    spare_fill = pya.QBrush(colour(SPARE_COLOUR))
     for name, master, x, y, orientation in design.components:
         if name in groups:
-            canvas.painter.setBrush(fills[groups[name]])
+            canvas.painter.setBrush(spare_fill if spares and name in design.spares else fills[groups[name]])
             canvas.painter.drawRect(canvas.rect(placed_box(masters[master], x * scale, y * scale, orientation)))
     canvas.painter.setRenderHint(pya.QPainter.Antialiasing, True)
 
@@ -553,6 +563,23 @@ def paint(canvas, design, masters, sites, groups, ports, entries, rows):
             if index >= last_buffer.get(port, (-1,))[0]:
                 last_buffer[port] = (index, centre_x, centre_y)
 
+    # Spare clusters, numbered at the centre of their cells
+    if spares:
+        centres = {}
+        for name, master, x, y, orientation in design.components:
+            if name in design.spares:
+                box = placed_box(masters[master], x * scale, y * scale, orientation)
+                sums = centres.setdefault(design.spares[name], [0.0, 0.0, 0])
+                sums[0] += (box[0] + box[2]) / 2
+                sums[1] += (box[1] + box[3]) / 2
+                sums[2] += 1
+        for number, (sum_x, sum_y, count) in sorted(centres.items()):
+            centre_x, centre_y = canvas.x(sum_x / count), canvas.y(sum_y / count)
+            canvas.painter.setPen(pen(SPARE_COLOUR, 2.5))
+            canvas.painter.setBrush(pya.QBrush(colour("#ffffff")))
+            canvas.painter.drawEllipse(pya.QPointF(centre_x, centre_y), SPARE_MARK / 2, SPARE_MARK / 2)
+            canvas.text(str(number), centre_x, centre_y, LEGEND_SIZE - 2, SPARE_COLOUR, None, bold=True)
+
     # Each trunk's name at its end, on the side away from the other trunks
     middle = sum(end[2] for end in last_buffer.values()) / len(last_buffer)
     for number, port in enumerate(ports):
@@ -581,6 +608,11 @@ def paint(canvas, design, masters, sites, groups, ports, entries, rows):
         elif kind == "edge":
             canvas.fill(box, MACRO_FILL, "#000000")
             canvas.fill(pya.QRectF(x, y - LEGEND_SIZE / 2, MACRO_EDGE, LEGEND_SIZE), ink)
+        elif kind == "spare":
+            canvas.fill(box, CORE_FILL)
+            canvas.painter.setPen(pen(ink, 2.5))
+            canvas.painter.setBrush(pya.QBrush(colour("#ffffff")))
+            canvas.painter.drawEllipse(pya.QPointF(x + swatch / 2, y), SPARE_MARK / 2, SPARE_MARK / 2)
         elif kind == "strap":
             canvas.fill(box, CORE_FILL)
             vertical = any(strap[2] == strap[4] for strap in design.straps if text.startswith(strap[1] + " "))
@@ -612,6 +644,7 @@ def paint(canvas, design, masters, sites, groups, ports, entries, rows):
 def main():
     names = ["TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "LAYOUT_DEF", "LAYOUT_IMAGE"]
     settings = {name: os.environ.get(name, "").split() for name in names}
+    spares = os.environ.get("LAYOUT_SPARES", "") not in ("", "0")
     try:
         for name in names:
             if not settings[name]:
@@ -648,14 +681,19 @@ def main():
         if missing:
             raise InputError(f"no routed trunk net for {', '.join(missing)}")
 
+        if spares and not design.spares:
+            raise InputError(f"{def_file} has no spare cells to mark")
+
         groups = unit_groups_of_cells(design, masters)
         counts = Counter(groups.values())
         for index, text in enumerate([text for text, _, _ in UNIT_GROUPS] + [OTHER_GROUP[0]]):
             print(f"layout_image: {counts[index]:6d} cells  {text}")
+        if spares:
+            print(f"layout_image: {len(design.spares):6d} spare cells in {len(set(design.spares.values()))} clusters, marked")
 
         if os.path.exists(image):
             os.remove(image)
-        draw(design, masters, sites, groups, image)
+        draw(design, masters, sites, groups, image, spares)
         if not os.path.isfile(image) or os.path.getsize(image) == 0:
             raise InputError(f"no image written to {image}")
     except InputError as error:

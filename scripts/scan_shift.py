@@ -14,6 +14,7 @@ PHYSICAL_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 PASS_CELLS     = re.compile(r"^(BUF|HB)")
 INVERT_CELLS   = re.compile(r"^INV")
 SCAN_CELLS     = re.compile(r"^SDFH")
+SPARE_NAMES    = re.compile(r"^spare_")
 KIT_FLAVOUR    = "_ASAP7_75t_R"
 
 # Behavioural models of the sequential cells. Non-blocking updates keep
@@ -149,9 +150,16 @@ def trace_chains(ports, aliases, cells, count):
         if length == 0:
             fail(f"chain {index} holds no flop")
         chains.append((length, inversions % 2))
-    scan_count = sum(1 for master, name, pins in cells if SCAN_CELLS.match(master))
-    if len(used) != scan_count:
-        fail(f"chains hold {len(used)} of {scan_count} scan flops")
+    # Spare flops wait outside the chains with scan enable held low, and
+    # a change that uses one stitches it in, so only they may be left out.
+    scan_flops = {name for master, name, pins in cells if SCAN_CELLS.match(master)}
+    outside = scan_flops - used
+    strays = sorted(name for name in outside if not SPARE_NAMES.match(name))
+    if strays:
+        fail(f"chains hold {len(used)} of {len(scan_flops) - len(outside) + len(strays)} scan flops, "
+             f"{len(strays)} left out such as {strays[:3]}")
+    print(f"scan_shift: {len(used)} flops in the chains, {len(outside)} spare flops outside them, "
+          f"{len(scan_flops)} scan flops in all")
     return chains
 
 
