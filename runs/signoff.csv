@@ -10,17 +10,17 @@ smolyan_mps,bench_ops_per_kcycle,1000
 smolyan_mps,bench_ops_per_kcycle_half,1000
 smolyan_mps,bench_ops_per_kcycle_mixed,1000
 smolyan_mps,bench_ops_per_kcycle_one_channel_held,1000
-smolyan_mps,cell_area_um2,16085.7
-smolyan_mps,cell_power_mw,7.84679
+smolyan_mps,cell_area_um2,15892.1
+smolyan_mps,cell_power_mw,7.74824
 smolyan_mps,core_area_um2,36113.8
 smolyan_mps,die_area_um2,37788.3
-smolyan_mps,excepted_endpoints,5890
+smolyan_mps,excepted_endpoints,5888
 smolyan_mps,exceptions,21
-smolyan_mps,hold_slack_ns,0.006126
+smolyan_mps,hold_slack_ns,0.002616
 smolyan_mps,max_delays_ns,1.25
 smolyan_mps,period_ns,1.25
-smolyan_mps,power_mw,37.6493
-smolyan_mps,setup_slack_ns,0.088165
-smolyan_mps,synth_cells,80575
+smolyan_mps,power_mw,37.5455
+smolyan_mps,setup_slack_ns,0.06344
+smolyan_mps,synth_cells,79024
 smolyan_mps,timed_endpoints,124387
-smolyan_mps,wire_length_um,804393
+smolyan_mps,wire_length_um,794121
