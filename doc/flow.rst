@@ -61,8 +61,10 @@ Step  Stage                     Script or setting                           Resu
                                                                             ``build/RUN/place.v``
 12    resizing and detailed     stock steps                                 ``3_place.odb``
       placement
-13    clock trunks              ``PRE_CTS_TCL``,
+13    clock trunks, gate        ``PRE_CTS_TCL``,
+      cells and spare cells     ``flow/stages/pre_cts.tcl``,
                                 ``flow/scripts/clock_trunk.tcl``,
+                                ``flow/scripts/spares.tcl``,
                                 ``flow/cells/clock_cells.txt``
 14    clock trees               ``CTS_BUF_LIST``,
                                 ``SKIP_CTS_REPAIR_TIMING``
@@ -172,6 +174,29 @@ trunk's last buffer, each unit's branch ran on its own from the middle
 of the block and cost more at full load than it saved at idle (run
 m15).
 
+The clock gates are placed as synthesis mapped them, all
+``ICGx1_ASAP7_75t_R``. At the start of the stage ``clock_trunk.tcl``
+gives the 63 gates that have gates below them the SLVT cell and the
+other 869 the LVT cell (``upper_gate`` and ``leaf_gate`` in
+``clock_cells.txt``). The tree builder balances every branch to the
+slowest one, which passes two or three gates, so the faster gates
+shorten the whole tree. This took the core tree at the clock tree stage
+from 342.0 ps to 297.1 ps (runs m21c and m21b). Until the tree is
+built, the functional constraints give each gate's clock pin a negative
+latency, the lead by which the tree reaches a gate before its registers
+(90, 65 and 40 ps for core gates of levels 1 to 3, 65 ps for channel
+gates, measured on m21b). Placement and its repair then time a gate's
+enable as the tree will. Without it, run m20's clock tree database had
+its worst setup at a unit gate's enable (+17.5 ps), which global
+routing's sizing then took to +159 ps. The trunk script drops these
+latencies before the tree is built.
+
+``pre_cts.tcl`` runs the trunk script and then ``spares.tcl``, which
+places the spare cells of the specification's section 13. The spares
+keep clear of the trunks, so they come after them, and they come before
+the tree so that the tree and the repairs after it are built around
+them. Only the spares move in their legalization.
+
 After the tree, ``post_cts.tcl`` hangs each macro's clock pins on a
 buffer of its own, fed from one level above the nearest leaf buffer. It
 reads the constraints again, because the port budgets count from the
@@ -236,13 +261,11 @@ the views that *Smolyan-MPS integration notes*, section 9, describes.
 2.10 Sign-off and own checks
 ----------------------------
 
-``make signoff`` builds every stage up to the hand-off views, and the
-ECO of section 2.11 with its views, runs the sign-off command with
-``signoff/smolyan_mps.toml`` on the final DEF and GDS in both modes, and
-then runs the own checks even when the sign-off run fails. It then does
-the same for the ECO, with ``signoff/smolyan_mps-eco1.toml`` and the own
-checks that judge a layout (``make eco-own-checks``). It fails when any
-of the four misses and names the ones that did. A miss that stays open
+``make signoff`` builds every stage up to the hand-off views, runs the
+sign-off command with ``signoff/smolyan_mps.toml`` on the final DEF and
+GDS in both modes, and then runs the own checks even when the sign-off
+run fails. It fails when either misses and names the one that did. No
+ECO is open, so it builds none (section 2.11). A miss that stays open
 is listed in ``signoff/pending`` with its figure.
 
 The own checks cover the targets that the sign-off command does not
@@ -268,6 +291,13 @@ Target                Script                                 Judges
                       ``scripts/rc_estimate.tcl``
 ``check-margins``     ``scripts/margin_table.py``,           the margin table of section 6
                       ``scripts/stage_slack.tcl``
+``gate-shadow``       ``tests/gate_shadow``                  release 1.1's re-gated units beside
+                                                             the block's, outputs equal
+``gate-enable``       ``tests/gate_enable``                  each release 1.2 gate's enable
+                                                             against its write terms, and the
+                                                             completion units against release 1.1
+``spare-report``      ``scripts/spare_report.tcl``           the spare cells of the final database
+                                                             against the plan's distance
 ====================  =====================================  ======================================
 
 2.11 Functional ECO
@@ -286,30 +316,30 @@ and its results lie in ``build/RUN/ECO`` and in the stock flow's variant
 ``ECO`` of the run (``FLOW_VARIANT``); every ECO target needs
 ``ECO=NAME``.
 
-=================  =================================================  ================================
-Target             Work                                               Result
-=================  =================================================  ================================
-``eco-src``        copies ``rtl/``, ``tb/`` and ``design.json`` and   ``build/RUN/ECO/src/``
-                   applies ``eco/ECO/*.patch`` to the copy in name
-                   order; the copy's design file names the copy
-``eco-synth``      synthesis of the patched copy, with the settings   ``build/RUN/ECO/synth.v``
-                   of step 2
-``eco-edits``      ``scripts/eco_cones.py``: the changed endpoints    ``build/RUN/ECO/edits.txt``,
-                   and the cones to copy                              ``cones.log``
-``eco-layout``     ``flow/stages/eco_patch.tcl`` on a copy of the     ``5_route.odb`` of the variant,
-                   released ``6_final.odb``                           ``build/RUN/ECO/eco.rpt``
-``eco-final``      the stock final stage of step 18 on the variant    ``build/RUN/ECO/final.def``,
-                                                                      ``final.gds``, ``final.v``
-``eco-handoff``    the views of step 19 from the ECO's database       ``build/RUN/ECO/handoff/``
-``eco-frozen``     ``scripts/eco_frozen.py``: the ``[frozen]`` table  ``eco/ECO/frozen.toml``
-                   of the ECO's configuration, from the stage's
-                   cell lists (committed)
-``eco-signoff``    the sign-off run of ``signoff/smolyan_mps-ECO``    sign-off report
-``eco-own-checks`` the own checks that judge a layout (scan,          ``build/RUN/ECO/own_checks/``
-                   four-state reset, Vt share, utilization, skew
-                   and insertion, idle power) on the ECO's database
-                   and patched RTL and bench
-=================  =================================================  ================================
+==================  =================================================  ================================
+Target              Work                                               Result
+==================  =================================================  ================================
+``eco-src``         copies ``rtl/``, ``tb/`` and ``design.json`` and   ``build/RUN/ECO/src/``
+                    applies ``eco/ECO/*.patch`` to the copy in name
+                    order; the copy's design file names the copy
+``eco-synth``       synthesis of the patched copy, with the settings   ``build/RUN/ECO/synth.v``
+                    of step 2
+``eco-edits``       ``scripts/eco_cones.py``: the changed endpoints    ``build/RUN/ECO/edits.txt``,
+                    and the cones to copy                              ``cones.log``
+``eco-layout``      ``flow/stages/eco_patch.tcl`` on a copy of the     ``5_route.odb`` of the variant,
+                    released ``6_final.odb``                           ``build/RUN/ECO/eco.rpt``
+``eco-final``       the stock final stage of step 18 on the variant    ``build/RUN/ECO/final.def``,
+                                                                       ``final.gds``, ``final.v``
+``eco-handoff``     the views of step 19 from the ECO's database       ``build/RUN/ECO/handoff/``
+``eco-frozen``      ``scripts/eco_frozen.py``: the ``[frozen]`` table  ``eco/ECO/frozen.toml``
+                    of the ECO's configuration, from the stage's
+                    cell lists (committed)
+``eco-signoff``     the sign-off run of ``signoff/smolyan_mps-ECO``    sign-off report
+``eco-own-checks``  the own checks that judge a layout (scan,          ``build/RUN/ECO/own_checks/``
+                    four-state reset, Vt share, utilization, skew
+                    and insertion, idle power) on the ECO's database
+                    and patched RTL and bench
+==================  =================================================  ================================
 
 The changed logic is found by comparing the synthesized netlists of the
 released and the patched RTL endpoint by endpoint. Endpoints are the
@@ -415,9 +445,13 @@ synthesis on.
 and the Makefile sets it to 8. The placer, the tree builder and the
 router give the same layout again at the same thread count. Runs s3 and
 s4, from clean checkouts, gave the same final DEF as run r7, and runs
-r3 to r7, s3 and s4 all ran on 8 threads. The stamps do not hold
-``NUM_CORES``, so a run at another count must have a ``RUN`` folder of
-its own.
+r3 to r7, s3 and s4 all ran on 8 threads. Runs m21d and n1 of release 1.3, on 4 and 8
+threads, gave the same final DEF too, so a thread count does not make
+another build. The stamps do not hold ``NUM_CORES``. Another build of
+the same netlist and flow comes from another placer seed
+(``PLACEMENT_SEED``, empty for the placer's default), which the
+placement stage's stamp holds. The margin table is fitted on such
+builds (section 6).
 
 3.3 Make targets
 ----------------
@@ -446,7 +480,8 @@ Target                     Work
 ``signoff``                every stage and the ECO, both sign-off runs and the own checks
 ``own-checks``             the own checks of section 2.10, each also a target of its own
 ``rc-table``               a new ``flow/platform/rc_table.tcl`` from the run
-``margin-table``           a new ``flow/margins.txt`` from the run
+``margin-table``           a new ``flow/margins.txt`` from the runs in ``MARGIN_FIT_RUNS``
+``spare-report``           spare cells of the final database by unit and clock domain
 ``eco-*``                  the functional ECO of section 2.11
 ``clean``                  removes ``build/RUN``
 =========================  ===============================================================
@@ -472,6 +507,8 @@ File                                  Content
 ``signoff/smolyan_mps.toml``          sign-off configuration, crossings and port budgets
 ``scripts/check_floorplan.tcl``       floorplan and scan targets, with the macro names and pin sides
 ``scripts/flop_inventory.py``         the units of the flop inventory
+``flow/scripts/spares.tcl``           spare cell mix, cluster rules and distance, by the units'
+                                      instance names
 ====================================  ===============================================================
 
 The regions have no file of their own. They follow from the macros and
@@ -595,36 +632,67 @@ next block should expect the same floor wherever short nets dominate.
 6 Margin table
 ==============
 
-The margin table gives, for each stage, the stage's setup WNS minus the
-routed WNS of the same run, at the slow corner with the functional
+The margin table gives, for each stage, the setup WNS of the stage minus
+the routed WNS of the same build, at the slow corner with the functional
 constraints as the layout flow reads them. The flow does not read it. A
-later run predicts its routed WNS as a stage's WNS minus that stage's
+later build predicts its routed WNS as a stage's WNS minus that stage's
 margin. The specification judges the predictions from detailed placement
-and from the clock tree, each within 30 ps of the routed WNS.
+and from the clock tree, each within 30 ps of the routed WNS of the
+release build.
 
-``make margin-table RUN=first`` measures the five stage databases of a
-run in the layout tool and writes ``flow/margins.txt``. It also judges
-the table it replaces on the same run, and ends with a failure when that
-old table misses, after the new table is written. On a next block's
-first run the old table is this block's, so that failure says nothing
-about the new one. ``make check-margins`` on a later run judges the new
-table.
+6.1 Method
+----------
 
-The table in the flow was measured on run r6 and is given below.
+``make check-margins RUN=name`` times the five stage databases of a
+build in the layout tool and writes one log per stage. Before and after
+these sessions it takes the sha256 of the final DEF, the extraction,
+each stage database and the RC and constraint files that the stages are
+timed with, and keeps them beside the logs. A file that changes during
+the sessions fails the check, and its logs cannot be fitted on.
 
-====================  ==============  ========  ===========
-Stage                 Parasitics      WNS (ps)  Margin (ps)
-====================  ==============  ========  ===========
-global placement      placement       -134.4    -195.8
-detailed placement    placement       +23.1     -38.3
-clock tree            placement       +51.1     -10.3
-global route          global route    +39.6     -21.8
-routed                extracted       +61.4     0
-====================  ==============  ========  ===========
+``make margin-table MARGIN_FIT_RUNS="a b"`` fits ``flow/margins.txt`` on
+the logs of those builds. The margin of a stage is the mean of the
+builds' margins. The table also gives each build's margin, the spread
+between the largest and the smallest, and the hashes of every fit
+build. The fit refuses logs without hashes, a build whose layout has
+changed since it was timed, two builds that share a stage database, and
+builds timed with different RC or constraint files.
 
-On run s4 its predictions from detailed placement and from the clock
-tree came within 23.2 ps and 7.8 ps of the routed WNS, against 30 ps.
-Runs r6, r7 and s4 had no ECO stage. Where the ECO changes a later
-layout, the routed WNS that the table is judged against includes those
-changes. Where it changes nothing, the routed database is the same as
-without it.
+The table is fitted on builds of the release netlist and flow other
+than the release build, placed with other seeds, and the release build
+judges it. The check refuses a table that shares the final DEF or a
+stage database with the judged build, because its predictions would
+then repeat its own fit. It also refuses a table timed with other RC or
+constraint files, and a table without hashes. A second table can be
+judged on the same build for information with ``MARGIN_TABLE_EXTRA``.
+Its lines begin with ``INFO extra`` and do not count in the verdict.
+
+6.2 Figures
+-----------
+
+The table in the flow is fitted on builds v2 and v3 of release 1.3,
+placed with seeds 2 and 3, and judged on the release build, whose
+placer seed is the default. The margins and the predictions on the
+release build are given below.
+
+====================  ===========  ===========  ============  ==============  ========
+Stage                 Margin (ps)  Spread (ps)  Release WNS   Predicted (ps)  Off (ps)
+====================  ===========  ===========  ============  ==============  ========
+global placement      -239.5       160.6        -138.1        +101.4          +53.6
+detailed placement    -45.8        17.5         +12.5         +58.3           +10.5
+clock tree            -19.5        5.1          +43.9         +63.4           +15.6
+global route          -18.3        2.1          +27.3         +45.6           -2.2
+routed                0            0            +47.8         +47.8           0
+====================  ===========  ===========  ============  ==============  ========
+
+Release 1.2's table, fitted on run m20 alone, predicts the same build
++8.2 ps off from detailed placement and +56.2 ps off from the clock
+tree. Its post-CTS margin of -60.1 ps came from a gate enable that was
+the worst path of m20's clock tree database (section 2.6). With the
+gates' lead in the constraints before the tree, the clock tree stage's
+worst path is a register path, and its margin moves by 5.1 ps between
+the two fit builds. Global placement times the enables against that
+lead before any repair, so its margin varies by 160 ps and it is no
+predictor. Judged on run m20 with release 1.2's constraints, a table
+fitted on run m19 missed by 66.3 ps and 67.9 ps, and one fitted on m20
+itself was refused.

@@ -292,3 +292,64 @@ twice the 5% of the cells. Every figure that rests on macro timing is
 therefore an estimate at SS and FF. This includes the arcs of both
 Liberty views that pass through a macro and the block's own paths into
 and out of the macros.
+
+10 Metal-only changes
+=====================
+
+This section is a draft. The procedure below has not been run on the
+block.
+
+A fault found after the base masks is mended in metal alone with the
+spare cells of *Smolyan-MPS block specification*, section 13. Every
+register lies within 36 um of a cluster of 19 spare gates and 2 spare
+flops, whose inputs are tied and whose outputs are open. Such a change
+keeps every cell, fill cell included, in its place and changes only
+wires and vias, so the chip's base masks stay valid.
+
+A metal-only change is a variant of the stock flow of its own
+(``FLOW_VARIANT``), in the way of a functional ECO. Its RTL, testbench
+and design file changes stand as patches in ``eco/NAME``, from which
+the changed cones are found as for a functional ECO. Its layout script
+works on a copy of the release's ``6_final.odb`` in these steps.
+
+1. The constraints of the release are read, and the router's
+   incremental mode is started (``global_route -start_incremental``).
+2. Each gate of the changed cones is mapped onto a free spare of the
+   same function in the cluster nearest to the registers it feeds, by
+   name pattern ``spare_*``. A function that the cluster lacks is built
+   from its other cells, a two-way select from AO22 and an inverter.
+3. The spares are connected by database edits. Each used pin is taken
+   off its tie net and put on the function's net, each used output
+   drives its loads, and the endpoint that the change moves is taken
+   off its old driver. The used spares lose their don't-touch setting.
+   A tie net that is left without a load keeps its tie cell.
+4. A used spare flop has its clock pin connected to the nearest leaf
+   clock net of its domain, or below the clock gate of the registers it
+   joins, and its scan enable to the scan enable net. It is stitched
+   into a chain of its domain between two neighbouring flops of that
+   chain.
+5. The wires of every net whose pins changed are destroyed
+   (``odb::dbWire_destroy``), tie nets included. Then
+   ``global_route -end_incremental`` and ``detailed_route`` route them
+   again. No cell is added, moved, resized or removed, and the fill
+   stays, so no filler is taken out for the routing.
+6. Hold or slew that the new wires break is mended with the spare
+   buffers and inverter pairs of the same cluster only.
+7. The result is written as ``6_1_fill.odb`` with its constraints in
+   the variant's results, and the stock final stage
+   (``do-6_report do-gds``) writes its DEF, GDS and netlist.
+
+The sign-off configuration of the change includes the locked limits and
+the common settings unchanged, names the patched design file and
+netlist, and holds a ``[frozen]`` table whose start is the release's
+final DEF, with ``keep = ["base_layers"]`` together with the ports,
+pins, pin order and outline. The check then fails on any cell that was
+added, removed, moved or resized. The sign-off command, the scan shift
+check and the spare report of the specification, section 13.6, must pass
+on the changed layout. The spare report then counts the used spares and
+fails on a spare that is left half connected.
+
+A change that needs more cells than the clusters near its registers
+hold, or a path whose slack does not allow the wire to the spares, is
+not a metal-only change and goes through the functional ECO flow
+instead.

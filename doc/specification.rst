@@ -261,6 +261,16 @@ branch level. For ``chan_clk`` the sinks lie in the north and south
 strips, so the tree divides at the centre into a north and a south
 branch.
 
+The tree is balanced to its slowest branch, and the slowest branches
+pass two or three clock gates. Gates that have gates below them are
+therefore SLVT cells and the other gates LVT cells, which took the core
+tree from 342 ps to under 311 ps of insertion delay (release 1.3,
+runs m21a to m21d). Before the tree is built, each gate's clock pin is
+given the lead by which the tree reaches the gate before its registers
+(90, 65 and 40 ps for core gates one, two and three levels below the
+trunk, 65 ps for channel gates), so that placement times every enable
+against the clock the gate will have.
+
 6.2 Crossings
 -------------
 
@@ -880,7 +890,8 @@ size                                about 48,000 cells and ten SRAM macros
 pre-route RC                        median absolute per-net wire capacitance
                                     error within 8% over all signal nets
 margin table                        placement and post-CTS slack predictions
-                                    within 30 ps of the extracted post-route WNS
+                                    within 30 ps of the extracted post-route WNS,
+                                    from a table fitted on other builds
 ==================================  ===============================================
 
 12 Power
@@ -1074,7 +1085,294 @@ for, which the breakdown of the first full pass showed (run m16).
 Measure 6 changed no cell and was dropped. The sign-off figure is
 given in the README and in the record run's report.
 
-13 Status
+12.5 Release 1.3
+----------------
+
+Release 1.3 changes the clock gate cells by level (section 6.1) and adds
+the spare cells of section 13. The table gives release 1.2 (run m20)
+against release 1.3 (run s10's layout) by group, in mW at the typical
+corner over the idle check's windows.
+
+=================================  ========  ========  ========  ========
+Group                              1.2 load  1.3 load  1.2 idle  1.3 idle
+=================================  ========  ========  ========  ========
+clock buffers above the gates      0.670     0.737     0.670     0.737
+clock buffers below the gates      1.914     1.890     0.000     0.000
+clock gates                        0.217     0.268     0.046     0.063
+flop clock pins                    1.864     1.866     0.173     0.173
+flop data                          1.460     1.477     0.080     0.080
+logic                              4.281     3.963     0.263     0.183
+leakage, all classes               0.078     0.084     0.088     0.094
+standard cells                     10.484    10.285    1.320     1.330
+=================================  ========  ========  ========  ========
+
+The faster gates draw 0.05 mW more at full load and the tree above them
+0.07 mW more, while synthesis, with the gates' lead in the constraints,
+gave 1,551 fewer cells and 0.32 mW less logic power. Idle power rose by
+0.010 mW to 12.94% of full load, under the 15% target. The 806 spare
+cells leak 0.072 uW.
+
+On the sign-off workload the standard cells draw 7.748 mW against the
+goal of 7.951 mW (record run s10). Two other builds of the same netlist,
+placed with other seeds, read 7.842 mW and 7.748 mW, so the spread
+between builds is 0.094 mW and the smallest margin of the three
+0.109 mW.
+
+13 Spare cells
+==============
+
+The block carries clusters of spare gates and flops, so that a fault
+found after the base masks can be mended by a change in metal alone.
+The layout flow places them at the start of the clock tree stage,
+once the clock trunks are built and the scan chains stitched, and fixes
+them there. They are not part of the RTL. Every spare cell and tie cell
+is named ``spare_<cluster>_<kind>_<n>``, and its tie net takes the tie
+cell's name with ``_net``, so that a check or a sign-off setting can
+name them all as ``spare_*``.
+
+13.1 Cluster content
+--------------------
+
+The fixes that this block is likely to need are of the kinds its RTL is
+made of. The append decision of the window engine is an AND of flags
+and short compares (``same_opcode`` compares 3 bits, ``chain_room``
+2 bits), some of them inverted (``multi_fit``), and an OR of two such
+terms (``append``). The clock gate enables are ORs of a reset term and
+a few valid bits, and the new count and generation of a die are
+two-way selects. A fix of such a term, or a register bit for a missing
+state, takes a few gates of two or three inputs, an AND-OR or OR-AND
+term, an exclusive OR for a compare, a select and one or two flops.
+Each cluster therefore holds the cells below, with each input held at
+the level given.
+
+=========================  =====  ============  ===========================
+Cell                       Count  Inputs held   Use
+=========================  =====  ============  ===========================
+``INVx1_ASAP7_75t_R``      2      high          polarity, select of a mux
+``BUFx2_ASAP7_75t_R``      1      low           drive, hold delay
+``NAND2x1_ASAP7_75t_R``    2      low           terms of two inputs
+``NOR2x1_ASAP7_75t_R``     1      high
+``AND2x2_ASAP7_75t_R``     1      low
+``OR2x2_ASAP7_75t_R``      1      high
+``NAND3x1_ASAP7_75t_R``    1      low           terms of three inputs
+``NOR3x1_ASAP7_75t_R``     1      high
+``AND3x1_ASAP7_75t_R``     1      low
+``OR3x1_ASAP7_75t_R``      1      high
+``AOI21x1_ASAP7_75t_R``    1      high          AND-OR and OR-AND terms
+``OAI21x1_ASAP7_75t_R``    1      low
+``AOI22x1_ASAP7_75t_R``    1      high          inverting two-way select
+``AO22x1_ASAP7_75t_R``     1      high          two-way select
+``XOR2x1_ASAP7_75t_R``     1      high          compares
+``XNOR2x1_ASAP7_75t_R``    2      high
+``SDFHx1_ASAP7_75t_R``     2      low           register bits
+``TIELOx1_ASAP7_75t_R``    2      --            low inputs, 24 pins
+``TIEHIx1_ASAP7_75t_R``    3      --            high inputs, 29 pins
+=========================  =====  ============  ===========================
+
+The kit has no two-way multiplexer, so AO22 with one of the inverters
+on the select stands in for it, and AOI22 gives the inverted output.
+The gates are RVT, the flavour of 95% of the block's logic instances
+and of its flops, so that a spare in a changed path has the delay of the
+cells that synthesis chose around it and the SLVT share of section 11
+is not touched. The sizes are the smallest that the flow's don't-use
+list allows for each function. The flops are the block's own scan flop,
+so that a spare flop that a change uses can join a chain like any other.
+
+13.2 Placement
+--------------
+
+Every register of the block lies within 36 um, Manhattan, of the centre
+of a cluster. This distance D covers both clock domains, the channel
+clock logic along the north and south edges included. The flow finds
+rows, registers by unit and clock domain, macros, hard blockages, port
+pins and the clock trunks by query, and sets the sites in four steps.
+
+1. The core is cut into tiles of about 33 um, 7 by 5. A tile with at
+   least 40 registers gets a cluster at the centre of its registers.
+2. A unit in one clock domain with at least 100 registers whose box
+   holds no cluster gets one at the centre of its registers. In the
+   layout of release 1.3 these are the channel sides of the done FIFOs
+   of channels 2, 6 and 7, each a strip along its pin segment.
+3. While a register lies farther than 34 um from every cluster, a
+   cluster goes to the centre of the uncovered registers around it.
+4. The cluster that serves the fewest registers is removed while the
+   others still hold every register within 34 um and every unit box of
+   step 2.
+
+A site moves to the nearest point at which an 8 um by 4 um footprint
+lies on rows and clear of the macros with their 2.16 um halo, the hard
+blockages, the pin-access bands and the clock trunks. A pin-access band
+runs along the pins of an edge, from the die edge to 5 um inside the
+core. A trunk keeps 3 um clear on each side of its path from the pin
+through its buffers. Sites are planned to 34 um, 2 um inside D, because
+legalization moves the cells by a few sites. The spares are legalized
+with every other cell locked, so the placement of the function stays as
+placement left it, and are then fixed. The gates and tie cells are also
+set don't-touch, so that no repair resizes, buffers or removes them.
+The flops are only fixed, because a don't-touch flop stops the tree
+builder.
+
+The figure shows the clusters of release 1.3's layout, numbered from the
+north-west (``make layout-image LAYOUT_SPARES=1``).
+
+.. figure:: ../runs/spares.png
+   :width: 100%
+
+   Spare clusters of release 1.3, with the units, macros, pins and trunks
+   of the floorplan figure.
+
+The steps gave 34 tile clusters, 3 unit clusters and 1 cover cluster,
+and 7 clusters were then removed. The flow writes each
+cluster's planned and placed centre and its step into ``spares.txt``
+among the stock flow's reports. The results of ``make spare-report`` on
+that layout are given below.
+
+================================  ========================================
+Item                              Value
+================================  ========================================
+clusters                          31
+cells                             806, of them 589 gates, 62 flops and
+                                  155 tie cells
+share of the cells                1.02% of the 79,034 synthesized cells,
+                                  0.86% of the 93,829 cells of the final
+                                  layout, taps and fill aside
+area                              95.4 um2, 0.26% of the core
+utilization, final layout         54.42%, 54.15% without the spares
+farthest register, core clock     33.9 um, a ``window_engine`` register
+farthest register, channel clock  31.9 um, a channel 4 ``chan_queue``
+                                  register
+mean distance                     15.8 um core clock, 13.5 um channel clock
+clusters nearest to one unit      1 to 16
+================================  ========================================
+
+13.3 Ties, outputs and power
+----------------------------
+
+Every input of a spare is held by a tie cell of its own cluster, at most
+12 pins to a tie cell. Neither the kit's Liberty nor the sign-off limits
+give the tie cells a fanout limit. The bound keeps each tie net inside
+its cluster, so a change that takes a pin off it routes a short net
+again. Each gate's inputs are held at the level that gives it the least
+leakage in the kit's typical Liberty, low for NAND, AND, OAI21 and the
+buffer, high for the others. A NAND2x1 leaks 54 pW with both inputs low
+against 91 pW on the average of its states, and a NOR2x1 31 pW with
+both high against 82 pW. The outputs are open.
+
+The flops have their clock, data, scan enable and scan input held low.
+They draw no clock power at full load or at idle, and keep whatever
+state they power up in. At the typical corner the 806 spare cells leak
+0.072 uW, 0.09% of the 78.1 uW of all standard cells, which is
+0.00007 mW against the power goal's margin. The idle power check of
+release 1.3 gives 1.330 mW at idle and 10.285 mW at full load, 12.94%,
+against 1.320 mW, 10.484 mW and 12.59% for release 1.2 (run m20). The
+differences come from the clock gate cells, the clock tree and the
+repairs after it, which the flow builds again around the fixed spares.
+
+13.4 Scan and clocks
+--------------------
+
+The spare flops join no chain, because a held clock would stop the
+shift. A change that uses a spare flop connects its clock pin to the
+nearest leaf clock net of the wanted domain, below a clock gate if the
+new register has a load enable of its own, and stitches the flop into
+a chain of that domain in metal, between two neighbouring flops of the
+chain. The new flop then counts in the skew, insertion and scan shift
+checks like any other.
+
+13.5 Size of a change
+---------------------
+
+One cluster takes a change of the size that section 13.1 describes. For
+example, a sticky flag set when a 2-bit field matches a configured value
+while a valid bit is set and a mode bit is clear uses 8 of its 21
+cells: two XNOR2 and the AND2 for the compare, the AND3 and one inverter
+for the term, and the OAI21, the other inverter and one flop for the
+flag, whose next state is the set term or its held value unless it is
+cleared. The cluster then still has 12 gates and a flop for a second
+bit of that kind or for the buffers that a hold repair needs. One
+cluster therefore takes two such changes, or one change of up to 19
+gates and two register bits whose functions match its cells.
+
+The spares near a unit are those of the clusters that are the nearest
+to at least one of its registers. In release 1.3 the channel sides of
+the done FIFOs of channels 0 and 6, the core sides of those of channels
+1, 3 and 7, and the four reset synchronizers reach one cluster, 19 gates
+and 2 flops. The window engine reaches 16 clusters, 304 gates and 32
+flops, and the dispatcher, the command ingress and the die decoder 13
+clusters, 247 gates and 26 flops. ``make spare-report`` gives the figures for every unit
+and domain. A spare up to 36 um from its registers adds up to about
+72 um of wire to the changed path. Whether that path has the slack for
+it is decided by the sign-off timing of the changed layout.
+
+13.6 Checks and sign-off
+------------------------
+
+``make spare-report`` reads the final database and judges the spares. It
+fails when the clusters differ in content, when a spare is not fixed or
+a gate or tie cell not don't-touch, when a spare is half connected
+(an input off its tie net while its output is still open), when a tie
+cell drives more than 12 pins or a pin of another cluster, when a
+register lies farther than D from every cluster, and when a cluster is
+the nearest to no register. It is one of the own checks of ``make
+own-checks``, and ``SPARE_REPORT_DISTANCE`` sets another distance. On
+release 1.2's layout rebuilt with the spares it failed with 30 um on 24
+of the 46 units and domains. On a scratch copy of that database with
+one cluster removed, one spare input moved to ``scan_en`` and one spare
+unfixed, it failed the distance, state, fixed and don't-touch items.
+
+The own checks that count cells take the spares apart from the
+function's cells, as the table shows.
+
+===============================  ==========================================
+Check                            Spares
+===============================  ==========================================
+clock skew and insertion delay   spare flop clock pins without an arrival
+                                 are counted and left out of the figures
+scan shift                       spare flops outside the chains are
+                                 counted, and any other flop left out fails
+flop inventory                   spare flops are counted on a line of
+                                 their own, and the idle share is given
+                                 with and without them
+threshold flavours               shares are judged on the function's
+                                 instances and given with the spares too
+utilization                      spare cells are a kind of their own, and
+                                 utilization is given with and without them
+===============================  ==========================================
+
+The sign-off command passed on release 1.3 with the spares in (record
+run s10), with nothing listed for them in the sign-off configuration.
+Tied inputs, open outputs and the held clock pins of the spare flops
+are no fault for its structure, timing and equivalence checks, and the
+spares stand in the final netlist, the GDS and the hand-off netlist.
+
+13.7 Readiness
+--------------
+
+The flow with the spares was first run on release 1.2's sources (the
+layout of run m20 with the spares placed at the clock tree stage), where
+setup came out at +80.1 ps and hold at +5.2 ps in the sign-off command's
+structure, timing and equivalence checks, against +88.2 ps and +6.1 ps
+without the spares (run s8). Release 1.3 carries them in its record run
+s10, whose figures are given below.
+
+=======================================  ======================
+Figure                                   Release 1.3 (run s10)
+=======================================  ======================
+sign-off setup slack, SS                 +63.4 ps
+sign-off hold slack, FF                  +2.6 ps
+core clock skew, insertion delay         46.2 ps, 310.3 ps
+channel clock skew, insertion delay      16.8 ps, 232.3 ps
+function instances, spare cells          92,559 and 806
+SLVT share of the function               3.21%
+idle power share                         12.94%
+=======================================  ======================
+
+The clock, scan shift, threshold flavour, utilization, idle power and
+spare checks passed on that layout, and so did the whole sign-off run.
+Not run is a metal-only change that uses the spares, whose procedure
+*Smolyan-MPS integration notes*, section 10, gives as a draft.
+
+14 Status
 =========
 
 RTL freeze is declared with the RTL of run r7. ``QUEUE_DEPTH`` is 4

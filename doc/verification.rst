@@ -437,7 +437,10 @@ ports, and each stands in ``signoff/pending`` with its reason.
        pending. An open or pending die's own terms open the gate, so
        only the clock activity of a closed die changes.
 
-The gate enable test of section 12 catches all three. Each was made by
+In the record run of release 1.3 (s10) the sign-off command proved
+mutant 94 equivalent, so its control draw reads 20 of 20 and mutants 19
+and 27 are the two that survive. The gate enable test of section 12
+catches all three. Each was made by
 hand in a copy of the RTL, and the locked testbench passed in all 24 runs
 of every copy.
 
@@ -458,8 +461,8 @@ after 11 min 37 s on four processors and names the pending bits of
 identifier 14. The north unit is proved equal. The proof is stricter
 than the ports: no batch start or completion reaches the table during a
 sweep, so the mutant still changes nothing that the block shows, and the
-three survivors stay in the pending list with the sign-off count of 28
-of 30 and 19 of 20.
+survivors stay in the pending list, with the sign-off count of 28 of 30
+in the draw of all mutants.
 
 7 Queue depths
 ==============

@@ -49,6 +49,9 @@ s9     afe51c8  sign-off        +78       0         +6         --        0      
 m21d   be3a1ec  final report    +38       0         +4         --        0      16,406
 n1     be3a1ec  final report    +38       0         +4         --        0      16,406
 n2     c6ada6d  clock tree      --        --        --         --        --     16,406
+v2     b04df63  final report    +50       0         +7         --        0      16,406
+v3     b04df63  final report    +46       0         +9         --        0      16,406
+s10    b04df63  sign-off        +48       0         +6         --        0      16,406
 =====  =======  ==============  ========  ========  =========  ========  =====  =============
 
 The WNS of f1 is from detailed placement; after the clock tree and its
@@ -83,7 +86,10 @@ of setup and +3.6 ps of hold. The WNS and hold
 of r1 and later runs are from the flow's final report after extraction. Runs m21a to m21d, n1 and n2 (``m21_clock_gates.rst``) set the clock
 gate cells by level and the gates' lead before the tree; n1 is m21d on
 eight threads with the same final DEF, and n2 is n1's netlist placed
-with seed 2.
+with seed 2. Run s10 (``s10_signoff.rst``) is the record run of
+release 1.3, with the spare cells, and v2 and v3 are its netlist placed
+with seeds 2 and 3, on which the margin table is fitted. Its sign-off
+slack is +63.4 ps of setup and +2.6 ps of hold.
 Run r6 had the gates of commit b4fa09d without those of the macro clock
 pins.
 
