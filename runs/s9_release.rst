@@ -28,8 +28,9 @@ The sign-off run ended with::
 Every figure of the record equals the row of run s8 in
 ``runs/signoff.csv``: setup slack +88.2 ps, hold slack +6.1 ps,
 ``power_mw`` 37.649, ``cell_power_mw`` 7.847 against the goal of at
-most 7.951. The clone has no ``../shared/lock``, so the lock check had
-nothing to compare; ``signoff lock`` in the working tree passes.
+most 7.951. The clone lies outside the folder that holds the locked
+limits, so the lock check had nothing to compare; ``signoff lock`` in
+the working tree passes.
 
 The own checks then gave:
 
