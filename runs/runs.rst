@@ -52,6 +52,7 @@ n2     c6ada6d  clock tree      --        --        --         --        --     
 v2     b04df63  final report    +50       0         +7         --        0      16,406
 v3     b04df63  final report    +46       0         +9         --        0      16,406
 s10    b04df63  sign-off        +48       0         +6         --        0      16,406
+s11    ea5b646  sign-off        +48       0         +6         --        0      16,406
 =====  =======  ==============  ========  ========  =========  ========  =====  =============
 
 The WNS of f1 is from detailed placement; after the clock tree and its
@@ -89,7 +90,9 @@ eight threads with the same final DEF, and n2 is n1's netlist placed
 with seed 2. Run s10 (``s10_signoff.rst``) is the record run of
 release 1.3, with the spare cells, and v2 and v3 are its netlist placed
 with seeds 2 and 3, on which the margin table is fitted. Its sign-off
-slack is +63.4 ps of setup and +2.6 ps of hold.
+slack is +63.4 ps of setup and +2.6 ps of hold. Run s11
+(``s11_release.rst``) is the release run of 1.3, ``make signoff`` from a
+clean clone of ea5b646, whose final DEF equals that of s10.
 Run r6 had the gates of commit b4fa09d without those of the macro clock
 pins.
 

@@ -17,12 +17,17 @@ the two clock trunks from the west edge with their buffers, and the M8
 and M9 power straps. Signal routing is not drawn. The spare cell
 clusters are drawn in `runs/spares.png` (specification, section 13).
 
-**Release 1.3** is built from this commit's sources; its record run s10
-(`runs/s10_signoff.rst`, layout built on commit b04df63) ended with
-**SIGNOFF PASS**: 28 checks in both modes at every corner, the power
-goal included, with 806 spare cells in the layout. Ten of the eleven
-own checks pass. The RC table check fails, so `make signoff` ends with
-"missed: own checks" and the block is **not signed off as a whole**.
+**Release 1.3 is commit ea5b646.** `make signoff` from a clean checkout
+of that commit, on an empty build folder, with an empty home folder and
+without `--record` (run s11, `runs/s11_release.rst`), ended with
+**SIGNOFF PASS**: 29 checks in both modes at every corner, the lock and
+the power goal included, with 806 spare cells in the layout, and the
+record check found every figure equal to `runs/signoff.csv`, which the
+record run s10 wrote (`runs/s10_signoff.rst`). Its final DEF is byte for
+byte that of s10. Ten of the eleven own checks pass. The RC table check
+fails, so `make signoff` ends with "missed: own checks" and the block is
+**not signed off as a whole**: it meets the margin table figure and
+misses the RC table figure.
 
 Release 1.2 is commit afe51c8 (run s9), release 1.1 commit 94bf265 (run
 s6), release 1.0 commit 6afdd6e (run s5).
@@ -70,8 +75,8 @@ changes and takes the findings of the review of release 1.2.
 
 The table gives each target of the specification against the measured
 figures of release 1.2 (run s9, its release run, equal to the record run
-s8; own checks of run m20) and release 1.3 (record run s10 and its own
-checks). Sign-off figures are the `signoff` command's, the others come
+s8; own checks of run m20) and release 1.3 (run s11, its release run,
+equal to the record run s10, with its own checks). Sign-off figures are the `signoff` command's, the others come
 from the project's own checks. Paths and power that touch the macros
 rest on their typical-only views and are estimates.
 
@@ -123,7 +128,7 @@ Each release is rebuilt from its own commit, on an empty build folder:
 | 1.0 | 6afdd6e | `git checkout 6afdd6e && make signoff` | the 1.0 database (run s5) |
 | 1.1 | 94bf265 | `git checkout 94bf265 && make signoff` | the 1.0 database, then release 1.1 as an ECO on it from `eco/eco1` (run s6) |
 | 1.2 | afe51c8 | `git checkout afe51c8 && make signoff` | the 1.2 database from the full flow (run s9) |
-| 1.3 | the commit that holds this table, named with its release run | `make signoff` | the 1.3 database from the full flow, spare cells included (record run s10) |
+| 1.3 | ea5b646 | `git checkout ea5b646 && make signoff` | the 1.3 database from the full flow, spare cells included (run s11) |
 
 From release 1.2 the change of 1.1 is part of `rtl/` and `tb/`, and
 `eco/eco1`, its sign-off configuration and its rows of `runs/signoff.csv`
@@ -148,7 +153,8 @@ Closed:
   views in `doc/integration.rst`, section 9.
 - The whole sign-off run, both modes and every corner, with the power
   goal and the spare cells in: SIGNOFF PASS (28 checks) in the record run
-  s10, which wrote `runs/signoff.csv`.
+  s10, which wrote `runs/signoff.csv`, and in the release run s11
+  (29 checks with the lock), which matched it.
 - The own checks of scan shift, four-state reset, Vt share, utilization,
   skew and insertion delay, idle power, the margin table (fitted on other
   builds), the shadow test, the gate enable test and the spare report on
@@ -192,9 +198,9 @@ the flow through global placement (which fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), the equivalence proof of the placed netlist, the
 early sign-off of the placed DEF and the floorplan and scan check.
-Through `.ci/run`, from a fresh clone of release 1.2's commit afe51c8
-with an empty home folder, it passed in 13 minutes 43 seconds, beside
-that release run.
+Through `.ci/run`, from a fresh clone of the release commit ea5b646
+with an empty home folder, it passed in 9 minutes 36 seconds, beside
+the release run.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS, the
 ECO stage included (its report is `build/RUN/eco.rpt`), builds the
