@@ -93,6 +93,11 @@ capture flop's setup time for a rising instead of a falling input and
 17 ps the smaller common clock path, so it follows the build more than
 the change.
 
+The first attempt of m21d stopped at the placement checks with 932
+faults: the constraints looked up each gate's driver with a query that
+matched nothing where the driver is the clock port, and the checks count
+every empty match. The lookup now walks the net's pins instead.
+
 The own idle power check on m21d read 10.352 mW at full load and
 1.321 mW at idle (12.76%), against 10.484 and 1.320 mW on m20. A
 post-CTS second setup pass after hold repair was also tried (m21a). It
