@@ -439,7 +439,9 @@ ports, and each stands in ``signoff/pending`` with its reason.
 
 In the record run of release 1.3 (s10) the sign-off command proved
 mutant 94 equivalent, so its control draw reads 20 of 20 and mutants 19
-and 27 are the two that survive. The gate enable test of section 12
+and 27 are the two that survive. The proof is held to 39 s of processor
+time and took 30.8 s in s10, while in s8 it reached the limit, so the
+verdict on mutant 94 follows the load of the machine. The gate enable test of section 12
 catches all three. Each was made by
 hand in a copy of the RTL, and the locked testbench passed in all 24 runs
 of every copy.

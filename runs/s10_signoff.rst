@@ -51,9 +51,34 @@ The worst setup path runs from ``u_window_engine.expire_valid[18]`` to
 in s8. The worst hold path is from the input ``cmd_data[93]`` into
 ``u_cmd_ingress.head_data[93]`` at the fast corner. The structure,
 equivalence and RTL checks passed with nothing listed for the spare
-cells. The mutant check now proves mutant 94 equivalent, which survived
-in s8, so the control draw reads 20 of 20 and the pending row of mutant
-94 was removed. Mutants 19 and 27 still survive the locked testbench.
+cells. The mutant check scores mutant 94 equivalent, which survived in
+s8, so mutant 112 takes its place in the control draw, which reads 20
+of 20, and the pending row of mutant 94 was removed. Mutants 19 and 27
+still survive the locked testbench.
+
+The draw and the proof model of mutant 94 are the same in s8 and s10.
+A surviving mutant is cleared by a proof that the command holds to 39 s
+of processor time. In s10 it ended "Property proved" after 30.8 s; in
+s8, with the timing checks running beside it, it reached the limit and
+the mutant was scored a survivor. A run of the mutant check alone on
+the release 1.3 RTL took 35.3 s over the proof and scored it equivalent
+again. The verdict on mutant 94 therefore follows the load of the
+machine, and a later run can score it a survivor again.
+
+The synthesized cell count fell from 80,575 in s8 to 79,024 in s10 with
+the RTL and synthesis script of release 1.2. The count is that of the
+project's own netlist (``files.synth``), less the ten macros, and the
+netlist itself changed: synthesis reads the functional constraints,
+and commit be3a1ec added to them the clock gates' lead before the tree
+(a latency of -90, -65 or -40 ps on each gate's clock pin by level,
+-65 ps on the channel clock). Swapping only that file between the
+commits of releases 1.2 and 1.3 switches synthesis between the two
+netlists, byte for byte in both directions (80,585 and 79,034 cells
+with the macros). The figures of the README and the specification
+that rest on the count use 79,024. The lead also reaches the registers
+behind each gate while the clocks are ideal, so that before the tree
+paths between gated and ungated registers are timed 40 to 90 ps off.
+Its effect on the layout was not measured.
 
 3 Own checks
 ============
