@@ -121,6 +121,9 @@ Code    Operation        Window class  Batching
 5..7    other            --            always a batch of one
 ======  ===============  ============  ==============================
 
+From release 1.4 cache reads and cache programs are batched as chains
+only while the cache chain enable of section 3.3 is 1.
+
 Every operation of one parent carries the same tag and count. A count of
 0 is illegal. The host reuses a tag only after the parent's completion
 has left the block and any query of its locator has been answered.
@@ -158,7 +161,8 @@ Select  Register                      Index         Value      Reset       Legal
 0       window length, core cycles    class 0..3    [7:0]      16          0 to 255
 1       plane count                   die 0..63     [2:0]      4           1 to 4
 2       credit limit                  channel 0..7  [4:0]      16          4 to 16
-3..7    reserved                      --            --         --          --
+3       cache chain enable            0             [0]        1           0 or 1, [15:1] at 0
+4..7    reserved                      --            --         --          --
 ======  ============================  ============  =========  ==========  =========================
 
 A packet whose select, index or value is not legal changes nothing and
@@ -167,6 +171,14 @@ packet to select 0 or 1 first closes every open batch (section 6.3),
 whether or not the value changes. A credit limit below 4, the largest
 batch, would leave a four-slot batch waiting for credits that never
 come, so it is refused.
+
+Release 1.4: select 3 is the cache chain enable. While it is 0, cache
+reads and cache programs are batched by the multi-plane rule alone
+(section 6.1). A packet to select 3 with an index of 1 to 63, or with a
+value of 2 or more in the 16-bit value field, is illegal. Only packets
+to select 0 and 1 close the open batches, so a packet to select 3
+closes no batch and does not hold the command port. In releases 1.0 to
+1.3 select 3 is reserved, and every packet to it is illegal.
 
 3.4 Status query
 ----------------
@@ -368,13 +380,20 @@ An operation appends when one of the following holds:
   opcode is the batch's, its plane is not yet in the batch, its page
   equals the batch's page, and the batch holds fewer operations than the
   die's plane count;
-* chain: the opcode is cache read or cache program and equal to the
-  batch's, the batch is a single operation or a chain, plane and block
-  equal the last operation's, its page is the last page plus one, and
-  the batch holds fewer than four operations.
+* chain, while the cache chain enable is 1: the opcode is cache read or
+  cache program and equal to the batch's, the batch is a single
+  operation or a chain, plane and block equal the last operation's, its
+  page is the last page plus one, and the batch holds fewer than four
+  operations.
 
 Opcodes 5 to 7 never append and are never appended to. The first
 appended operation fixes the batch as multi-plane or chain.
+
+Release 1.4: the chain rule reads the cache chain enable (section 3.3)
+in the operation's decision cycle. While the register is 0, a cache
+read or cache program appends only by the multi-plane rule. With the
+register at 1 the batching is that of release 1.3, and in releases 1.0
+to 1.3 the chain rule always applies.
 
 6.2 Closing
 -----------
@@ -392,6 +411,19 @@ A batch closes when one of the following happens:
   appends. With W = 0 every operation is a batch of one;
 * a legal configuration packet to select 0 or 1 is decided.
 
+Release 1.4 adds no way of closing a batch, and a packet to select 3
+closes none. A chain batch that is open when chaining is turned off
+takes no further operation while the register is 0, because the
+multi-plane rule needs a batch that is a single operation or
+multi-plane. While the register stays 0, it is closed by its window,
+by the next operation to its die, which cannot append to it, or by a
+packet to select 0 or 1. If chaining is turned on again while the batch
+is still open, the batch takes chain pages again and closes by count as
+before. Note that a batch of one cache operation on a die with a plane
+count of 1 is not closed by count, with chaining on or off. With
+chaining off it can take no further operation and is closed in the
+same three ways.
+
 6.3 Configuration packets
 -------------------------
 
@@ -402,6 +434,64 @@ next operation. A new window length applies to batches opened after the
 packet. A credit limit applies at once; a channel then holding more
 credits than the new limit starts no batch until completions bring it
 below the limit.
+
+Release 1.4: a packet to select 3 is decided in cycle 2 like a page
+operation, and the register is written at the end of that cycle. An
+operation decided after the packet sees the new value, and one decided
+before it the old. The packet closes no batch, so an operation after it
+can join a batch opened before it by whichever rule the new value
+allows.
+
+The table lists every case in which a packet to select 3 and the
+operations of one die meet. A and B are cache operations of one opcode
+to that die, with one plane and block, and B is on the page after A. B
+is decided after A and inside the window of A's batch, with no other
+operation for the die between them. Chaining is on before the packet
+unless the row says otherwise.
+
+==========  ================================  ====================================================
+Value       Packet decided                    Result
+==========  ================================  ====================================================
+0           between A and B, with A in an     B cannot append. It closes the batch, which holds
+            open chain or a batch of one      the pages up to A, and opens a new batch with B in
+                                              slot 0
+0, then 1   both between A and B              B sees 1 and joins A's batch as its next chain
+                                              page, as if neither packet had come
+0           before A, with no batch open      A opens a batch of one and B closes it. While
+            for the die                       chaining stays off, every page of the sequence is
+                                              a batch of its own unless operations on other
+                                              planes join it by the multi-plane rule
+0           with an open batch of one cache   The batch takes a second operation only by the
+            operation                         multi-plane rule, with its opcode and page on
+                                              another plane, and then becomes multi-plane. B
+                                              closes it
+0 or 1      with an open multi-plane batch    Nothing changes. The multi-plane rule does not
+                                              read the register, and a multi-plane batch never
+                                              takes a chain page
+0           with an open chain batch, in the  The batch closes at the end of its window (section
+            last cycle of its window or       6.2) with the pages it holds, as before. The
+            earlier, with no operation for    packet does not change the window
+            the die before the window ends
+1           with chaining off and a batch     A batch of one cache operation takes B as a chain
+            open for the die                  page when B is decided after the packet, and
+                                              becomes a chain. A chain batch opened before
+                                              chaining was turned off, and still open, takes
+                                              chain pages again. A multi-plane batch stays
+                                              multi-plane
+0           in the cycle directly after A     A is decided with the value 1 and B, in a later
+                                              cycle, with 0. B closes A's batch as in the first
+                                              row
+0           in the cycle directly before B    B sees 0, because the register is written at the
+                                              end of the packet's decision cycle. B closes A's
+                                              batch as in the first row
+unchanged   at any time                       Nothing changes. No batch closes, and the batching
+                                              is the same as without the packet
+==========  ================================  ====================================================
+
+The rows for the cycle directly after A and the cycle directly before B
+hold in the same way for a packet of value 1 with chaining off. A packet
+that turns chaining on in the cycle directly before B therefore lets B
+join A's batch as a chain page.
 
 6.4 Dispatch and credits
 ------------------------
@@ -464,6 +554,12 @@ them on. It sends no new sub-op until the stale count is zero. A
 completion from before a core reset therefore never reaches the new
 state, however many core resets follow.
 
+Release 1.4: a core reset returns the cache chain enable to 1, as it
+returns the other configuration registers to their reset values
+(section 3.3). Like theirs, its reset is synchronous, and it takes
+effect on the core clock edges at which the synchronized reset is low,
+before ``cmd_ready`` rises again.
+
 6.9 Channel reset alone
 -----------------------
 
@@ -480,6 +576,9 @@ normally as their counts fill, and each abort returns its credit. The
 dispatcher starts no batch until every abort is done and the channel
 side is out of reset. Closed batches that had not started, and open
 batches, are kept and sent afterwards.
+
+Release 1.4: a channel reset leaves the cache chain enable at its value,
+as it leaves the other configuration registers.
 
 6.10 Ports after a reset
 ------------------------

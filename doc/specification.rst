@@ -19,8 +19,8 @@ returns one completion for every parent command.
 
 The block is flat on ASAP7 with a core clock of 800 MHz and a channel
 clock of 400 MHz. It was planned at about 48,000 standard cells and
-synthesizes to 84,769 (run s4, section 8.1), with ten SRAM macros of the
-kit. Ports, formats and visible behaviour are given in
+synthesized to 84,769 in release 1.0 (run s4, section 8.1) and to
+79,024 in release 1.3 (run s10), with ten SRAM macros of the kit. Ports, formats and visible behaviour are given in
 *Smolyan-MPS interface specification*, which is the reference wherever
 this document summarizes it. Unit boundaries and the signals between the
 front and back end are given in *Smolyan-MPS microarchitecture*.
@@ -44,9 +44,10 @@ open batch or closes that batch and opens a new one. It joins a
 multi-plane batch when it has the batch's opcode and page and a plane
 that the batch does not yet hold. It joins a chain when it is the next
 page of the same plane and block in a cache-read or cache-program
-chain. A batch holds at most four operations. It closes by count, when
-an operation cannot join, when its window expires, or when a legal
-window or plane-count packet is decided.
+chain, and from release 1.4 only while the cache chain enable is 1
+(section 2.2). A batch holds at most four operations. It closes by
+count, when an operation cannot join, when its window expires, or when
+a legal window or plane-count packet is decided.
 
 A closed batch waits on its channel's ready list. The dispatcher starts
 it when the channel has a free credit for every slot and room in its
@@ -73,7 +74,10 @@ of its batch completes.
 
 Configuration packets set the window length of each of the four window
 classes, the plane count of each die and the credit limit of each
-channel. They take effect in order with the operations around them. A
+channel. They take effect in order with the operations around them.
+Release 1.4 adds the cache chain enable (select 3, reset value 1). While
+it is 0, cache reads and cache programs join batches by the multi-plane
+rule alone, and a chain batch already open takes no further page. A
 status query reads the status entry of one locator, or one of the block
 counters, and is answered on the completion port.
 
@@ -96,6 +100,16 @@ count 0                                  window engine, so that it takes no batc
                                          buffer, and the error counter (block counter 3)
                                          counts it. Release 1.0 batched it like any other,
                                          and its parent counter entry then never completed
+illegal packet to select 3               release 1.4: a packet to select 3 with an index of
+                                         1 to 63, or a value of 2 and above, changes nothing
+                                         and a configuration error word leaves. Releases 1.0
+                                         to 1.3 refuse every packet to select 3
+legal packet to select 3                 release 1.4: closes no open batch and does not hold
+                                         the command port, like a credit limit packet. A
+                                         chain batch open when chaining is turned off takes
+                                         no further page while it stays off, and closes by
+                                         its window, at the next operation to its die or at
+                                         a window or plane-count packet
 credit limit below 4                     refused as illegal, since a four-slot batch could
                                          never start
 credit limit lowered below the credits   the channel starts no batch until completions bring
@@ -118,7 +132,8 @@ Unit                Instances  Clocks       Main storage
 ==================  =========  ===========  =================================================
 ``cmd_ingress``     1          core         skid buffer
 ``die_decoder``     1          core         decode register, one-hot die select
-``config_regs``     1          core         4 window lengths, 64 plane counts, 8 credit limits
+``config_regs``     1          core         4 window lengths, 64 plane counts, 8 credit limits,
+                                            cache chain enable (release 1.4)
 ``window_engine``   1          core         state of 64 dies, window counters
 ``slot_store``      1          core         slot write queue, four slot macros
 ``dispatcher``      1          core         ready lists, credit counters, identifier lists
@@ -236,6 +251,12 @@ The rules below close the hazards between these stages.
 10. A query answer carries the tag and count from the map, read at the
     same time as the status. Identifiers return out of order, so no
     fixed number of batches passes before an identifier is reused.
+11. Release 1.4: the cache chain enable is written at the end of its
+    packet's decision cycle and read in each operation's decision
+    cycle, next to the operation's registered cache flag. An operation
+    decided in the cycle after the packet therefore sees the new value
+    with no bypass, where the window length and plane count, which the
+    decoder reads a cycle earlier, are forwarded from the packet.
 
 6 Clocks and resets
 ===================
@@ -392,7 +413,9 @@ FIFO open flags, the nine-bit fill latency time base, two registered
 gate enables of the identifier lists, and 8 one-bit valid, ready and
 arbiter turn registers. The completion units' three input valids and
 the parent counter's arbiter turn flags, ungated in release 1.1, are
-now behind their unit gates.
+now behind their unit gates. Release 1.4 adds one flop to
+``config_regs``, the cache chain enable, which the netlist of run m18
+does not hold.
 
 Block counter 2, the worst fill latency (*Smolyan-MPS interface
 specification*, section 6.5), costs most in the ready lists of the
@@ -477,6 +500,8 @@ total                 84,769      23,532      100.0%
 
 The 16 cells of the top level hold the scan outputs low until the
 chains are stitched. The 328 clock gates are counted in their units.
+Release 1.4 adds one register to ``config_regs``, the cache chain
+enable, which the netlist of run s4 does not hold.
 
 The logic per register is close to the estimate. Besides its registers,
 the netlist of run s4 has 61,237 cells, 2.6 per register, and the
@@ -1233,7 +1258,7 @@ Item                              Value
 clusters                          31
 cells                             806, of them 589 gates, 62 flops and
                                   155 tie cells
-share of the cells                1.02% of the 79,034 synthesized cells,
+share of the cells                1.02% of the 79,024 synthesized cells,
                                   0.86% of the 93,829 cells of the final
                                   layout, taps and fill aside
 area                              95.4 um2, 0.26% of the core
@@ -1378,4 +1403,5 @@ Not run is a metal-only change that uses the spares, whose procedure
 RTL freeze is declared with the RTL of run r7. ``QUEUE_DEPTH`` is 4
 and the outline is the one of section 8.1. From RTL freeze on, an RTL
 change needs a reason from a report, a review or a failing test, and its
-commit records that reason.
+commit records that reason. Release 1.4 adds the cache chain enable of
+section 2.2 and is made as a metal-only change on release 1.3's layout.
