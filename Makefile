@@ -339,38 +339,30 @@ check-floorplan: $(RUN_DIR)/place.def
 early: $(RUN_DIR)/place.def
 	$(SIGNOFF_RUN) --early $(RUN_DIR)/place.def
 
-# The own checks run even when the sign-off run fails, and either miss
-# fails the target. The sign-off command stays on a line without a
-# recursive make, which make -n would otherwise run.
-signoff: $(RUN_DIR)/final.def $(HANDOFF_VIEWS)
-	@rm -f $(RUN_DIR)/signoff_misses
-	$(SIGNOFF_RUN) || echo "sign-off run" >> $(RUN_DIR)/signoff_misses
-	$(MAKE) --no-print-directory own-checks || echo "own checks" >> $(RUN_DIR)/signoff_misses
-	@if [ -s $(RUN_DIR)/signoff_misses ]; then echo "missed: $$(paste -sd, $(RUN_DIR)/signoff_misses)"; exit 1; fi
-
 # --------------------------------------------------------------------------
-# Functional ECO on the released database
+# Changes on the released database
 # --------------------------------------------------------------------------
 
-# A functional change after a release stands in eco/$(ECO) as patches of
-# the RTL, the model, the testbench and the design file (release 1.1 was
-# made so, from release 1.0's database, and is now part of rtl/ and tb/).
-# The patches are applied to a copy under the run's folder; rtl/ and tb/
-# stay those of the release, and so does every stage above. The ECO
-# starts from the released final database and writes its own final
-# database, views and sign-off run. No ECO is open: the targets below
-# need ECO=NAME with eco/NAME in place.
-ECO          ?=
-ifneq ($(filter eco-%,$(MAKECMDGOALS)),)
-ifeq ($(ECO),)
-$(error the ECO targets need ECO=NAME, with the patches in eco/NAME)
-endif
-endif
+# A change after a release stands in eco/$(ECO) as patches of the RTL,
+# the model, the testbench, the design file and the own tests. The
+# patches are applied to a copy under the run's folder; rtl/ and tb/ stay
+# those of the release, and so does every stage above. The change starts
+# from the released final database and writes its own final database,
+# views and sign-off run.
+#
+# Release 1.4 (eco/eco2) is a metal-only change: eco/eco2/spares.txt
+# maps it onto the spare cells of release 1.3, and the layout stage
+# connects them by wires alone. A change without spares.txt is a
+# functional ECO with new cells, as release 1.1 was (eco/eco1 at commit
+# 94bf265, since folded into rtl/ and tb/).
+ECO          ?= eco2
 ECO_DIR      := $(RUN_DIR)/$(ECO)
 ECO_SRC      := $(ECO_DIR)/src
 ECO_PATCHES  := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_SPARES   := $(wildcard eco/$(ECO)/spares.txt)
 ECO_RTL      := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_BENCH     = $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
+ECO_TESTS    := $(sort $(shell find tests/gate_shadow tests/gate_enable -type f))
 ECO_RESULTS  := $(ORFS_HOME)/results/asap7/$(DESIGN)/$(ECO)
 ECO_PATCH_REPORT := $(ECO_DIR)/eco.rpt
 # Buffer between an input port and the new cones where the port has none
@@ -383,13 +375,22 @@ ECO_VIEWS     = $(addprefix $(ECO_HANDOFF)/$(DESIGN),.gds .lef _slow.lib _fast.l
 ECO_LEFS      = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 ECO_LIBS      = $(foreach vt,$(ASAP7_USE_VT),$(foreach name,AO INVBUF OA SIMPLE, \
                     $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(name)_$(vt)_SS_nldm_2*.lib.gz)))
+ECO_TAPS     := $(ECO_DIR)/taps.txt
+ECO_SPARE_TABLE := $(ECO_DIR)/spares_used.txt
 
-INPUTS_eco_src    = $(RTL_FILES) $(BENCH_FILES) design.json $(ECO_PATCHES)
+INPUTS_eco_src    = $(RTL_FILES) $(BENCH_FILES) $(ECO_TESTS) design.json $(ECO_PATCHES)
 INPUTS_eco_synth  = $(ECO_RTL) $(SDC_FUNC) $(SYNTH_SCRIPTS) $(VT_GROUPS_FILE) tools/tools.mk \
                     $(PLATFORM_HOME)/platform.sum
 INPUTS_eco_edits  = $(RUN_DIR)/synth.v $(ECO_DIR)/synth.v scripts/eco_cones.py $(PLATFORM_HOME)/platform.sum
+INPUTS_eco_taps   = $(RUN_DIR)/final.v $(ECO_SPARES) scripts/spare_taps.py scripts/eco_cones.py \
+                    $(PLATFORM_HOME)/platform.sum
+ifneq ($(ECO_SPARES),)
+INPUTS_eco_layout = $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_SPARES) $(ECO_TAPS) \
+                    flow/stages/spare_patch.tcl tools/tools.mk $(PLATFORM_HOME)/platform.sum $(SHARED_SCRIPTS)
+else
 INPUTS_eco_layout = $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_DIR)/edits.txt flow/stages/eco_patch.tcl \
                     tools/tools.mk $(PLATFORM_HOME)/platform.sum $(SHARED_SCRIPTS)
+endif
 INPUTS_eco_final  = $(ECO_RESULTS)/5_route.odb $(SHARED_SCRIPTS)
 INPUTS_eco_views  = $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/final.v $(ECO_RESULTS)/6_final.odb \
                     $(ECO_RESULTS)/6_final.spef flow/stages/write_views.tcl flow/stages/write_constraints.tcl $(SDC_FILES)
@@ -399,24 +400,26 @@ flow_stages_eco_views  := final generate_abstract
 
 $(STAMP_DIR)/eco_synth.sum:  | $(ECO_DIR)/src.done $(PLATFORM_DIR)/config.mk
 $(STAMP_DIR)/eco_edits.sum:  | $(RUN_DIR)/synth.v $(ECO_DIR)/synth.v
-$(STAMP_DIR)/eco_layout.sum: | $(RUN_DIR)/final.def $(ECO_DIR)/edits.txt
+$(STAMP_DIR)/eco_taps.sum:   | $(RUN_DIR)/final.def
+$(STAMP_DIR)/eco_layout.sum: | $(RUN_DIR)/final.def $(if $(ECO_SPARES),$(ECO_TAPS),$(ECO_DIR)/edits.txt)
 $(STAMP_DIR)/eco_final.sum:  | $(ECO_RESULTS)/5_route.odb
 $(STAMP_DIR)/eco_views.sum:  | $(ECO_DIR)/final.def
 
-.PHONY: eco-src eco-synth eco-edits eco-layout eco-final eco-handoff eco-signoff eco-own-checks
+.PHONY: eco-src eco-synth eco-edits eco-taps eco-layout eco-final eco-handoff eco-signoff eco-own-checks
 eco-src:     $(ECO_DIR)/src.done
 eco-synth:   $(ECO_DIR)/synth.v
 eco-edits:   $(ECO_DIR)/edits.txt
+eco-taps:    $(ECO_TAPS)
 eco-layout:  $(ECO_RESULTS)/5_route.odb
 eco-final:   $(ECO_DIR)/final.def
 eco-handoff: $(ECO_VIEWS)
 
-# Patched copy of the RTL, model, testbench and design file; the design
-# file's paths are moved to the copy.
+# Patched copy of the RTL, model, testbench, design file and own tests;
+# the design file's paths are moved to the copy.
 $(ECO_DIR)/src.done: $(STAMP_DIR)/eco_src.sum
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp --parents $(RTL_FILES) $(BENCH_FILES) design.json $(ECO_SRC)/
+	cp --parents $(RTL_FILES) $(BENCH_FILES) $(ECO_TESTS) design.json $(ECO_SRC)/
 	@for patch in $(ECO_PATCHES); do \
 	     echo "patch: $$patch"; patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; \
 	 done
@@ -424,7 +427,8 @@ $(ECO_DIR)/src.done: $(STAMP_DIR)/eco_src.sum
 	touch $@
 
 # Synthesis of the patched copy, in a make call of its own that reads
-# the copy as its RTL
+# the copy as its RTL. Its netlist is the reference of the equivalence
+# proof; a metal-only change takes no cell from it.
 $(ECO_DIR)/synth.v: $(STAMP_DIR)/eco_synth.sum
 	$(MAKE) --no-print-directory eco-synthesize RTL_FILES='$(ECO_RTL)'
 
@@ -433,7 +437,7 @@ eco-synthesize:
 	$(call synthesize,$(ECO_DIR))
 	@grep -h "FLOW-040" $(ECO_DIR)/synth.log
 
-# What the patch changes, as an edit list of the released layout
+# What a functional patch changes, as an edit list of the released layout
 $(ECO_DIR)/edits.txt: $(STAMP_DIR)/eco_edits.sum
 	python3 scripts/eco_cones.py --base $(RUN_DIR)/synth.v --patched $(ECO_DIR)/synth.v \
 	    --lef $(ECO_LEFS) --lib $(ECO_LIBS) --prefix $(ECO)_ --edits $@.tmp > $(ECO_DIR)/cones.log 2>&1 \
@@ -441,18 +445,37 @@ $(ECO_DIR)/edits.txt: $(STAMP_DIR)/eco_edits.sum
 	mv $@.tmp $@
 	@grep -v '^changed:' $(ECO_DIR)/cones.log
 
-# The patch on a copy of the released final database, as the routed
-# database of the ECO's own flow variant
+# Logic taps of a metal-only change, found by function in the released
+# final netlist
+$(ECO_TAPS): $(STAMP_DIR)/eco_taps.sum
+	@mkdir -p $(@D)
+	python3 scripts/spare_taps.py --netlist $(RUN_DIR)/final.v --patch $(ECO_SPARES) \
+	    --lef $(ECO_LEFS) --lib $(ECO_LIBS) --out $@.tmp > $(ECO_DIR)/taps.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/taps.log; exit 1; }
+	mv $@.tmp $@
+	@cat $(ECO_DIR)/taps.log
+
+# The change on a copy of the released final database, as the routed
+# database of the change's own flow variant
 $(ECO_RESULTS)/5_route.odb: $(STAMP_DIR)/eco_layout.sum
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
-	@echo "ECO: $(ECO_DIR)/eco.log"
+	@echo "change: $(ECO_DIR)/eco.log"
+ifneq ($(ECO_SPARES),)
+	@SPARE_PATCH=$(abspath $(ECO_SPARES)) SPARE_TAPS=$(abspath $(ECO_TAPS)) SPARE_TABLE=$(abspath $(ECO_SPARE_TABLE)) \
+	SPARE_NET_PREFIX=$(ECO)_ ECO_REPORT=$(abspath $(ECO_PATCH_REPORT)) \
+	$(ORFS) FLOW_VARIANT=$(ECO) run RUN_SCRIPT=$(abspath flow/stages/spare_patch.tcl) RUN_LOG_NAME_STEM=5_4_spare_patch \
+	    > $(ECO_DIR)/eco.log 2>&1 || { tail -30 $(ECO_DIR)/eco.log; exit 1; }
+	@test -s $(ECO_SPARE_TABLE) || { echo "no table of spares used"; exit 1; }
+	@cat $(ECO_SPARE_TABLE)
+else
 	@ECO_EDITS=$(abspath $(ECO_DIR)/edits.txt) ECO_REPORT=$(abspath $(ECO_PATCH_REPORT)) ECO_PREFIX=$(ECO)_ \
 	ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) \
 	$(ORFS) FLOW_VARIANT=$(ECO) run RUN_SCRIPT=$(abspath flow/stages/eco_patch.tcl) RUN_LOG_NAME_STEM=5_4_eco_patch \
 	    > $(ECO_DIR)/eco.log 2>&1 || { tail -30 $(ECO_DIR)/eco.log; exit 1; }
+endif
 	@test -s $(ECO_PATCH_REPORT) || { tail -30 $(ECO_DIR)/eco.log; echo "no ECO report"; exit 1; }
 	@cat $(ECO_PATCH_REPORT)
 
@@ -468,30 +491,48 @@ $(ECO_VIEWS) &: $(STAMP_DIR)/eco_views.sum
 eco-signoff: $(ECO_DIR)/final.def $(ECO_VIEWS)
 	$(ECO_SIGNOFF)
 
-# The [frozen] table of the ECO's configuration names the cells that the
-# ECO added and removed; it is written from the ECO stage's cell lists
-# and committed with this generator.
-ECO_FROZEN := eco/$(ECO)/frozen.toml
+# The hand-off views are the change's
+handoff: $(ECO_VIEWS)
 
-.PHONY: eco-frozen
-eco-frozen: $(ECO_RESULTS)/5_route.odb
-	python3 scripts/eco_frozen.py --cells $(ECO_PATCH_REPORT).cells --prefix $(ECO)_ \
-	    --start 'build/$$run/final.def' --out $(ECO_FROZEN)
+# The own checks that judge a layout, on the change's database. The
+# stage databases up to global routing are the release's, which the
+# change leaves as they are; the routed layout, its extraction and the
+# netlist are the change's. The shadow and gate enable tests run from
+# the patched copy of tests/.
+ECO_OWN_CHECKS := check-scan check-vt check-util check-clock check-reset-x check-idle-power check-rc check-margins \
+                  gate-shadow gate-enable spare-report
+ECO_OWN_SETTINGS = OWN_CHECK_DIR=$(ECO_DIR)/own_checks RTL_FILES='$(ECO_RTL)' BENCH_FILES='$(ECO_BENCH)' \
+                   DESIGN_FILE=$(ECO_SRC)/design.json TESTS_DIR=$(ECO_SRC)/tests FINAL_NETLIST=$(ECO_DIR)/final.v \
+                   VT_LAYOUT=$(ECO_RESULTS)/6_final.odb FINAL_LAYOUT=$(ECO_RESULTS)/6_final.odb \
+                   FINAL_DEF=$(ECO_RESULTS)/6_final.def FINAL_SPEF=$(ECO_RESULTS)/6_final.spef \
+                   GATE_ENABLE_RTL=$(ECO_SRC)/rtl SPARE_TABLE_USED=$(ECO_SPARE_TABLE)
 
-# The own checks that judge a layout, on the ECO's database; the RC and
-# margin tables are the flow's and are not fitted again.
-ECO_OWN_CHECKS := check-scan check-vt check-util check-clock check-reset-x check-idle-power
+# Utilization is read on the change's layout; the margin check keeps the
+# release's placed database as its placement stage.
+ECO_OWN_SETTINGS_check-util = PLACED_LAYOUT=$(ECO_RESULTS)/6_final.odb
 
 eco-own-checks:
 	@status=0; \
-	 for check in $(ECO_OWN_CHECKS); do \
-	     $(MAKE) --no-print-directory $$check OWN_CHECK_DIR=$(ECO_DIR)/own_checks \
-	         RTL_FILES='$(ECO_RTL)' BENCH_FILES='$(ECO_BENCH)' FINAL_NETLIST=$(ECO_DIR)/final.v \
-	         VT_LAYOUT=$(ECO_RESULTS)/6_final.odb PLACED_LAYOUT=$(ECO_RESULTS)/6_final.odb \
-	         FINAL_LAYOUT=$(ECO_RESULTS)/6_final.odb FINAL_DEF=$(ECO_RESULTS)/6_final.def \
-	         FINAL_SPEF=$(ECO_RESULTS)/6_final.spef || status=1; \
-	 done; \
+	 $(foreach check,$(ECO_OWN_CHECKS),$(MAKE) --no-print-directory $(check) $(ECO_OWN_SETTINGS) $(ECO_OWN_SETTINGS_$(check)) || status=1;) \
 	 exit $$status
+
+# make signoff builds release 1.3's database, then the change on it, and
+# signs off the change. The own checks run even when the sign-off run
+# fails, and either miss fails the target. The sign-off command stays on a line without a
+# recursive make, which make -n would otherwise run.
+signoff: $(RUN_DIR)/final.def $(ECO_DIR)/final.def $(ECO_VIEWS)
+	@rm -f $(RUN_DIR)/signoff_misses
+	$(ECO_SIGNOFF) || echo "sign-off run" >> $(RUN_DIR)/signoff_misses
+	$(MAKE) --no-print-directory eco-own-checks || echo "own checks" >> $(RUN_DIR)/signoff_misses
+	@if [ -s $(RUN_DIR)/signoff_misses ]; then echo "missed: $$(paste -sd, $(RUN_DIR)/signoff_misses)"; exit 1; fi
+
+# Release 1.3 itself, without the change
+.PHONY: signoff-base
+signoff-base: $(RUN_DIR)/final.def $(HANDOFF_VIEWS)
+	@rm -f $(RUN_DIR)/signoff_misses
+	$(SIGNOFF_RUN) || echo "sign-off run" >> $(RUN_DIR)/signoff_misses
+	$(MAKE) --no-print-directory own-checks || echo "own checks" >> $(RUN_DIR)/signoff_misses
+	@if [ -s $(RUN_DIR)/signoff_misses ]; then echo "missed: $$(paste -sd, $(RUN_DIR)/signoff_misses)"; exit 1; fi
 
 # --------------------------------------------------------------------------
 # Continuous integration

@@ -1,16 +1,24 @@
 .. ==========================================================================
-.. eco/README.rst : functional changes made on a released database
+.. eco/README.rst : changes made on a released database
 .. ==========================================================================
 
-Functional ECOs
-===============
+Changes on a released database
+==============================
 
-A functional change after a release is made as an ECO on the released
-final database: its patches of ``rtl/``, ``tb/`` and ``design.json`` go
-into a folder ``eco/NAME`` of their own, and ``make ECO=NAME ...`` runs
-the ECO stages on a patched copy (*Smolyan-MPS implementation flow*,
-section 2.11). No ECO is open.
+A change after a release is made on the released final database. Its
+patches of ``rtl/``, ``tb/``, ``design.json`` and the own tests go into
+a folder ``eco/NAME`` of their own, and ``make ECO=NAME ...`` runs the
+change's stages on a patched copy (*Smolyan-MPS implementation flow*,
+section 2.11). ``make signoff`` builds release 1.3's database and then
+the change of ``eco/eco2``.
 
-Release 1.1 was such a change (``eco/eco1``, on release 1.0's database).
-Release 1.2 folds it into ``rtl/`` and ``tb/``; commit 94bf265 holds its
-patches, its ``[frozen]`` table and its sign-off configuration.
+Release 1.4 is ``eco/eco2``, a metal-only change on release 1.3: the
+cache chain enable, configuration select 3. Its file ``spares.txt``
+gives the change as gates of the spare cell mix, with the nets that
+they tap and the loads that move to them, and the layout stage maps it
+onto free spares of release 1.3's clusters.
+
+Release 1.1 was a functional ECO with new cells (``eco/eco1``, on
+release 1.0's database). Release 1.2 folds it into ``rtl/`` and ``tb/``;
+commit 94bf265 holds its patches, its ``[frozen]`` table and its
+sign-off configuration.
