@@ -236,7 +236,8 @@ proc report {} {
     # State of each spare
     # A free spare has every input on a tie net of its own cluster and its
     # output open, a free flop its clock held low. A used spare drives a
-    # load. Anything between is a change left half done.
+    # load and has no input left on a tie, a used flop its clock on a
+    # clock net. Anything between is a change left half done.
     set free       [dict create]
     set used       [dict create]
     set broken     {}
@@ -271,6 +272,7 @@ proc report {} {
         }
         set tied    1
         set untied  0
+        set on_ties 0
         set loaded  0
         set clock   ""
         foreach iterm [$inst getITerms] {
@@ -292,14 +294,16 @@ proc report {} {
             if {!$on_tie} {
                 set tied 0
                 incr untied
+            } else {
+                incr on_ties
             }
             if {[[$iterm getMTerm] getName] eq "CLK"} {
                 set clock [expr {$on_tie ? [role_of [$driver getInst]] : "net"}]
             }
         }
-        if {$loaded} {
+        if {$loaded && $on_ties == 0 && ($role ne "flop" || $clock eq "net")} {
             dict set used $name $kind
-        } elseif {$tied && ($role ne "flop" || $clock eq "tielo")} {
+        } elseif {!$loaded && $tied && ($role ne "flop" || $clock eq "tielo")} {
             dict set free $name $kind
         } else {
             lappend broken $name
@@ -308,6 +312,27 @@ proc report {} {
     set spare_cells [expr {[dict size $free] + [dict size $used] + [llength $broken]}]
     verdict spare_state [expr {[llength $broken] == 0}] \
         "$spare_cells spare gates and flops, [dict size $free] free, [dict size $used] used, [llength $broken] half connected[examples $broken]"
+
+    # Spares used by changes, by cluster
+    set used_by_cluster [dict create]
+    dict for {name kind} $used {
+        dict lappend used_by_cluster [lindex [dict get $spares $name] 1] $kind
+    }
+    say ""
+    say [format "used spares: %d in %d clusters" [dict size $used] [dict size $used_by_cluster]]
+    foreach cluster [lsort [dict keys $used_by_cluster]] {
+        set counts [dict create]
+        foreach kind [dict get $used_by_cluster $cluster] {
+            dict incr counts $kind
+        }
+        set text {}
+        foreach kind [lsort [dict keys $counts]] {
+            lappend text "$kind [dict get $counts $kind]"
+        }
+        say [format "spare_%-3s %3d used: %s" $cluster [llength [dict get $used_by_cluster $cluster]] [join $text {, }]]
+    }
+    say [format "FIGURE spares_used %d" [dict size $used]]
+    say ""
     set most [tcl::mathfunc::max 0 {*}[dict values $tie_loads]]
     set idle 0
     dict for {name count} $tie_loads {
