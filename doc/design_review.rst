@@ -381,3 +381,126 @@ did not give, the fix column says what the design does.
      - minor
      - Text corrected.
      - Section 12.
+
+3 Cache chain enable of release 1.4
+===================================
+
+The change of release 1.4 was reviewed in the same way before its RTL
+and testbench were written. The reviewer had the requirements, the
+block and interface specifications and the text of the change, and
+worked cases on die 5 at a plane count of 4 and a window of 16, with
+cache reads A, B and C on pages 10, 11 and 12 of one plane and block,
+and packets P0 and P1 to select 3 with value 0 and 1. The rows below
+are its findings. The runs named are cases of the bench run
+``chain_enable`` (``+case=NAME``) unless another run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - The change names no cycle for the register's write and read. With
+       the read in decode and the write at the packet's decision, A, P0,
+       B lets B chain; with the write at ingress and the read at the
+       decision, A, B, P0 stops B from chaining.
+     - serious
+     - The packet writes at the end of its decision cycle and each
+       operation reads the register in its own decision cycle, next to
+       its registered cache flag (specification, rule 11 of section
+       5.2, and interface, section 6.3). No bypass is needed.
+     - ``between``, with the packet in the cycle before and after the
+       second page in both directions. A copy of the RTL whose register
+       takes effect a cycle late fails it.
+   * - C2
+     - A, B (chain open), P0, P1, C: the order rule lets C chain, while
+       "takes no further chain page" reads as for good. The closings
+       of such a batch leave out a window or plane count packet.
+     - minor
+     - Interface section 6.2: no chain page while the register is 0,
+       chain pages again once it is 1, and every way the batch closes.
+     - ``open``: off then on again before the next page, which appends;
+       the chain closed by the next page, by a read and by its window.
+   * - C3
+     - The register table gives the value as bit 0, so 16'h0002 and
+       16'h0003 read as legal writes, while the change makes them
+       errors.
+     - minor
+     - Interface section 3.3: legal values 0 or 1 with bits [15:1] at
+       0, and the 16-bit value field named in the text.
+     - ``illegal``: every high bit alone and with bit 0 set, 0xFFFE,
+       0xFFFF and random values, each with its error word; counter 3
+       rises by the 261 illegal packets sent.
+   * - C4
+     - At a plane count of 1 with chaining off, a lone cache operation
+       can never append, is not closed by count and waits for its
+       window.
+     - minor
+     - None in the design: the change adds no closing rule, and the
+       9-cycle bound of interface section 6.5 holds for batches closed
+       by count. The case is stated in interface section 6.2.
+     - ``open``, step at plane count 1.
+   * - C5
+     - A window length applies only to batches opened after its packet,
+       so select 3 could be read the same way, and B would chain onto A
+       after P0.
+     - minor
+     - Interface section 6.3: the packet closes no batch, and a later
+       operation joins a batch opened before it by whatever rule the
+       new value allows.
+     - ``between`` and ``open``.
+   * - C6
+     - "With 1 the block behaves exactly as release 1.3" is false for
+       the packet itself, which release 1.3 answers with an error word.
+     - minor
+     - Interface section 6.1 says that the batching is release 1.3's,
+       and the special cases of specification section 2.3 give the
+       legal and illegal select 3 packets beside release 1.1's row.
+     - ``config`` (legal select 3 packets in mid-traffic, no error
+       word) and ``illegal``.
+   * - C7
+     - The spare flop has no reset pin and powers up unknown. Taken from
+       a channel reset it would lose its value there, and clocked below
+       a gate that opens only for selects 0 to 2 it would miss its
+       writes.
+     - note
+     - The register's reset is a term of its data logic on the
+       synchronized core reset, and it is clocked below the
+       configuration gate, which opens on every packet and in reset
+       (integration notes, section 10).
+     - ``core_reset`` and ``chan_reset`` cases, the four-state reset
+       simulation of the changed RTL, and the sign-off equivalence and
+       RTL checks of the changed layout.
+   * - C8
+     - A cache read to channel 0, die 0 has the bits [125:117] of a
+       select 3 packet at index 0, and so can a reserved-kind
+       descriptor. A decode without the kind writes the register.
+     - note
+     - The change gates the error flag's kind bit 126 and adds to the
+       packet flag only descriptors with kind 01.
+     - Sign-off equivalence and RTL checks of the changed layout. No
+       directed bench case sends that bit pattern.
+   * - C9
+     - Interface section 3.2, specification sections 2.1 and 2.2, and
+       interface sections 6.8 and 6.9 say nothing of the register, and
+       the host cannot read it back.
+     - note
+     - Text added in each section. The host writes select 3 after every
+       core reset and before its first cache operation when chaining is
+       to stay off (integration notes, section 6).
+     - Documents.
+
+The reviewer also worked these cases and found no fault in them: P0,
+A, B gives two batches of one; A, B, P0, C closes {A, B} at C; A, P1, B
+with the register at 1 chains; multi-plane appends with chaining off;
+a chain batch takes no multi-plane operation; window ends with
+chaining off; chaining turned on over an open multi-plane batch and
+over a batch of one; select 0 and 1 packets still close every batch; a
+packet held by ``cmd_ready``; the first cycle after each reset; the
+error decode of selects 3 to 7; an illegal select 3 packet between
+chain pages; the other registers left untouched; zero-count
+operations and opcodes 5 to 7.

@@ -312,6 +312,12 @@ the cases of the Smolyan-MPS design review that each run covers.
        target identifier.
      - R10
 
+In release 1.4 the runs ``error_query`` and ``beyond_size`` run one
+after the other in one simulation, as the design file's entry
+``+test=error_query+beyond_size``, because the sign-off command takes
+at most 12 runs and release 1.4 adds ``+test=chain_enable``
+(section 13). Both keep every check.
+
 A run that fails on the RTL is not changed to pass. It stays in the
 list, and the sign-off pending list of the testbench names it with the
 figure or port behaviour that misses and the section of the interface
@@ -704,3 +710,127 @@ free map groups. Not seen by the test: a lost write whose enable is
 right (the shadow test covers outputs), enable timing, glitches, the
 gates that release 1.1 had, and scan shift. The test runs in the
 four-state simulator only, not in the sign-off command's Verilator.
+
+13 Release 1.4
+==============
+
+Release 1.4 adds the cache chain enable, configuration select 3
+(*Smolyan-MPS interface specification*, sections 3.3 and 6.1 to 6.3).
+The model, the scoreboard and the testbench stand in ``eco/eco2`` as
+patches of release 1.3's, and make applies them to a copy together with
+the RTL patch. They were written from the specification and the text of
+the change, not from the RTL.
+
+The model holds the register, which a core reset sets to 1 and a
+channel reset leaves. It takes select 3 as legal only at index 0 with
+a value field of 0 or 1, and with the register at 0 it applies the
+multi-plane rule alone. The scoreboard records the batch size in which
+each operation left, so that the directed cases compare it with sizes
+written by hand and a model that ignored the register could not hide a
+wrong RTL. Random traffic sends select 3 packets of value 0 and 1 in
+every random run but ``workload``, whose traffic stays that of release
+1.3, since it gives the throughput figure and the activity of the power
+figure. Its log is line for line that of release 1.3.
+
+The new run ``+test=chain_enable`` holds the cases below, each also
+alone with ``+case=NAME``. Every step also checks that its commands
+were accepted in consecutive cycles, so that a select 3 packet neither
+holds the port nor stands anywhere but in the cycle between its
+operations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Case
+     - Checks
+   * - ``first``
+     - Chaining off as the first command. Next pages of one die leave
+       singly, for both opcodes and both halves, while multi-plane pairs
+       and fours still batch. A next page, then a second plane, leaves as
+       1, 2, 2 (release 1.3 gives 2, 2, 1).
+   * - ``between``
+     - The packet in the cycle before and in the cycle after the second
+       page of a chain, turning chaining off and on, for both opcodes.
+   * - ``open``
+     - Chaining turned off with a chain open in a window of 200: nothing
+       leaves for 60 cycles, and the next page closes the chain. A chain
+       of three with a fourth page refused, a read closing a chain, off
+       and on again before the next page (which appends), neither value
+       closing a multi-plane batch, a lone cache operation taking a
+       second plane, a chain closed by its window, and a plane count of
+       1 with chaining off.
+   * - ``illegal``
+     - At each register value: indexes 1 to 63, values 2, 3, 0xFFFE,
+       0xFFFF and random ones, every bit of [15:1] alone and with bit 0
+       set, random index with random value, and selects 4 to 7 at index
+       0. Each gives its error word, and a chain afterwards shows the
+       register unchanged. Illegal packets inside an open chain change
+       nothing. Counter 3 rises by exactly the 261 illegal packets.
+   * - ``port``
+     - 48 packets back to back, then packets alternating with
+       operations.
+   * - ``traffic``
+     - Chaining off and on again in mid-traffic, dense and mixed, and
+       at random.
+   * - ``core_reset``
+     - A core reset in mid-traffic with the register at 0. Chains that
+       wait at the port are taken at the first ``cmd_ready`` and leave as
+       batches of four.
+   * - ``chan_reset``
+     - A channel reset in mid-traffic with the register at 0. A command
+       is taken in the first core cycle after the release, chains then
+       leave singly, and chaining can be turned on again.
+
+The run ``config`` sends 24 select 3 packets, legal and illegal, in
+mid-traffic, and select 3 joins its mixed stream that must run at one
+command per cycle. The run ``core_reset`` turns chaining off before the
+core reset of its reset-value step, and its chains of four on all eight
+channels must leave as batches of four.
+
+One outcome of release 1.3's bench changes: a packet to select 3 at
+index 0 with value 0 or 1 was a configuration error in the model and is
+now a legal write. Only ``config`` could send one, and at seed 1 it did
+not.
+
+Each new check was seen to fail. With release 1.3's RTL, ``chain_enable``
+fails, as does each of its cases alone, and so do ``batching``,
+``config``, ``credit``, ``core_reset``, ``chan_reset``,
+``first_access`` and ``zero_count`` through their random packets. With
+release 1.3's RTL and model together, the hand-written sizes still fail
+every case but ``traffic`` and ``core_reset``. Copies of the release 1.4
+RTL with a fault each failed as listed below.
+
+==========================================  ==========================
+Fault in the copy                           Fails
+==========================================  ==========================
+index ignored                               ``illegal``, ``config``
+only value bits [7:0] decoded               ``illegal``
+select 3 holds the port                     ``port``, ``config``
+select 3 closes every batch                 ``open``
+register takes effect a cycle late          ``between``
+register not reset by a core reset          ``core_reset``
+register set by a channel reset             ``chan_reset``,
+                                            ``first_access``
+lone cache operation closed at plane        ``open``
+count 1
+==========================================  ==========================
+
+On the release 1.4 RTL, with ``signoff run --only
+design,bench,coverage,mutants``, every run passed in the simulator of
+the sign-off command and in the four-state simulator, coverage was
+99.895% of lines and 98.301% of branches (as in release 1.3; the line
+not covered is the default arm of the configuration write), and the
+mutant check caught 28 of 30 and 20 of 20 in control. The survivors
+are mutants 19 and 27 of section 6. No drawn mutant touched the
+changed lines, so the faulty copies above stand in for mutants of the
+change.
+
+A weakness found while the bench was written, and not of the change:
+the mixed-kinds rate check of ``config`` reads 999, and once 998, per
+1,000 cycles at some seeds. Over seeds 1 to 30 it failed at seeds 11 and
+19 with release 1.3's bench and at seeds 7, 12, 15 and 22 with release
+1.4's. The stalls come from ``cmd_ingress`` finding no slot write queue
+room, and a select 3 packet stood among the commands before them only
+at seed 7. The sign-off command runs seed 1, which passes. The check is
+left as it is and listed here.
