@@ -488,7 +488,7 @@ $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/final.v &: $(STAMP_DIR)/eco
 $(ECO_VIEWS) &: $(STAMP_DIR)/eco_views.sum
 	$(call write_handoff,$(ECO_RESULTS),$(ECO_DIR),$(ECO_HANDOFF))
 
-eco-signoff: $(ECO_DIR)/final.def $(ECO_VIEWS)
+eco-signoff: $(ECO_DIR)/src.done $(ECO_DIR)/final.def $(ECO_VIEWS)
 	$(ECO_SIGNOFF)
 
 # The hand-off views are the change's
@@ -511,7 +511,7 @@ ECO_OWN_SETTINGS = OWN_CHECK_DIR=$(ECO_DIR)/own_checks RTL_FILES='$(ECO_RTL)' BE
 # release's placed database as its placement stage.
 ECO_OWN_SETTINGS_check-util = PLACED_LAYOUT=$(ECO_RESULTS)/6_final.odb
 
-eco-own-checks:
+eco-own-checks: $(ECO_DIR)/src.done
 	@status=0; \
 	 $(foreach check,$(ECO_OWN_CHECKS),$(MAKE) --no-print-directory $(check) $(ECO_OWN_SETTINGS) $(ECO_OWN_SETTINGS_$(check)) || status=1;) \
 	 exit $$status
@@ -520,7 +520,7 @@ eco-own-checks:
 # signs off the change. The own checks run even when the sign-off run
 # fails, and either miss fails the target. The sign-off command stays on a line without a
 # recursive make, which make -n would otherwise run.
-signoff: $(RUN_DIR)/final.def $(ECO_DIR)/final.def $(ECO_VIEWS)
+signoff: $(RUN_DIR)/final.def $(ECO_DIR)/src.done $(ECO_DIR)/final.def $(ECO_VIEWS)
 	@rm -f $(RUN_DIR)/signoff_misses
 	$(ECO_SIGNOFF) || echo "sign-off run" >> $(RUN_DIR)/signoff_misses
 	$(MAKE) --no-print-directory eco-own-checks || echo "own checks" >> $(RUN_DIR)/signoff_misses
@@ -539,8 +539,12 @@ signoff-base: $(RUN_DIR)/final.def $(HANDOFF_VIEWS)
 # --------------------------------------------------------------------------
 
 .PHONY: ci
+# The bench, coverage and mutants run on release 1.3 as built and on
+# the patched copy of release 1.4.
 ci:
 	$(SIGNOFF_RUN) --only $(CI_CHECKS)
+	$(MAKE) --no-print-directory eco-src
+	$(ECO_SIGNOFF) --only $(CI_CHECKS) --out $(BUILD_DIR)/signoff/$(DESIGN)-$(ECO)-ci
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early
