@@ -502,10 +502,23 @@ handoff: $(ECO_VIEWS)
 ECO_OWN_CHECKS := check-scan check-vt check-util check-clock check-reset-x check-idle-power check-rc check-margins \
                   gate-shadow gate-enable spare-report
 ECO_OWN_SETTINGS = OWN_CHECK_DIR=$(ECO_DIR)/own_checks RTL_FILES='$(ECO_RTL)' BENCH_FILES='$(ECO_BENCH)' \
-                   DESIGN_FILE=$(ECO_SRC)/design.json TESTS_DIR=$(ECO_SRC)/tests FINAL_NETLIST=$(ECO_DIR)/final.v \
+                   FINAL_NETLIST=$(ECO_DIR)/final.v \
                    VT_LAYOUT=$(ECO_RESULTS)/6_final.odb FINAL_LAYOUT=$(ECO_RESULTS)/6_final.odb \
                    FINAL_DEF=$(ECO_RESULTS)/6_final.def FINAL_SPEF=$(ECO_RESULTS)/6_final.spef \
-                   GATE_ENABLE_RTL=$(ECO_SRC)/rtl SPARE_TABLE_USED=$(ECO_SPARE_TABLE)
+                   $(ECO_GATE_SETTINGS)
+
+# The shadow and gate enable tests take the patched design file and
+# monitors. Where a change alters a unit that the shadow test compares,
+# its RTL patch is named here, and the release 1.1 copies of those units
+# take the same change.
+ECO_RELEASE_eco2        := 1.4
+ECO_SHADOW_CHANGES_eco2 := eco/eco2/rtl.patch
+ECO_GATE_SETTINGS  = GATE_SHADOW_DESIGN=$(ECO_SRC)/design.json \
+                     GATE_SHADOW_MONITOR=$(ECO_SRC)/$(GATE_SHADOW_SRC)/gate_shadow.sv \
+                     GATE_SHADOW_CHANGES='$(ECO_SHADOW_CHANGES_$(ECO))' \
+                     GATE_SHADOW_CHANGE_RELEASE=$(ECO_RELEASE_$(ECO)) \
+                     GATE_ENABLE_RTL=$(ECO_SRC)/rtl \
+                     GATE_ENABLE_MONITOR=$(ECO_SRC)/$(GATE_ENABLE_SRC)/gate_enable.sv
 
 # Utilization is read on the change's layout; the margin check keeps the
 # release's placed database as its placement stage.

@@ -11,10 +11,12 @@ GATE_ENABLE_DIR      = $(OWN_CHECK_DIR)/gate_enable
 GATE_ENABLE_LOG      = $(GATE_ENABLE_DIR)/gate_enable.log
 
 # The RTL under test can be a folder with a changed copy of rtl/*.v, such
-# as a mutant. The macro models stay those of the checkout.
+# as a mutant or an ECO's patched copy, which also gives its monitor. The
+# macro models stay those of the checkout.
 GATE_ENABLE_RTL     ?= rtl
+GATE_ENABLE_MONITOR ?= $(GATE_ENABLE_SRC)/gate_enable.sv
 GATE_ENABLE_FILES    = $(BENCH_FILES) $(sort $(wildcard $(GATE_ENABLE_RTL)/*.v)) $(MACRO_MODELS) \
-                       $(GATE_ENABLE_SRC)/gate_enable.sv
+                       $(GATE_ENABLE_MONITOR)
 GATE_ENABLE_CELLS   := $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 GATE_ENABLE_SEEDS   ?= 1 2
 GATE_ENABLE_SECONDS ?= 300
@@ -72,7 +74,7 @@ gate-enable: | $(PLATFORM_DIR)/config.mk
 	         echo "FAIL structure.$$name: $$found instances and $$clocked register blocks on the unit clock, the test lists $$instances and $$registers"; \
 	     fi; \
 	 done >> $(GATE_ENABLE_LOG)
-	@if [ -z "$(GATE_SHADOW_TESTS)" ]; then echo "FAIL runs: no bench run found in design.json" >> $(GATE_ENABLE_LOG); fi
+	@if [ -z "$(GATE_SHADOW_TESTS)" ]; then echo "FAIL runs: no bench run found in $(GATE_SHADOW_DESIGN)" >> $(GATE_ENABLE_LOG); fi
 	@taskset -cp 0-$$(( $(GATE_ENABLE_THREADS) - 1 )) $$$$ > /dev/null; \
 	 for seed in $(GATE_ENABLE_SEEDS); do \
 	     for test in $(GATE_SHADOW_TESTS); do \

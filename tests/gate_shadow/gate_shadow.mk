@@ -28,6 +28,19 @@ GATE_SHADOW_MAKE_REFERENCE = python3 $(GATE_SHADOW_SRC)/make_reference.py --rele
 gate-shadow-reference:
 	$(GATE_SHADOW_MAKE_REFERENCE)
 
+# A later release that changes a compared unit, such as an ECO, gives its
+# RTL patch here. Its sections of the compared units are applied to the
+# release 1.1 copies, which are then made in the run's folder on each
+# run, and the committed copies are still checked against their commit.
+# The monitor must then connect every port of the changed copies.
+GATE_SHADOW_CHANGES        ?=
+GATE_SHADOW_CHANGE_RELEASE ?=
+GATE_SHADOW_REFERENCE       = $(if $(GATE_SHADOW_CHANGES),$(GATE_SHADOW_DIR)/reference,$(GATE_SHADOW_SRC)/reference)
+GATE_SHADOW_MAKE_CHANGED    = python3 $(GATE_SHADOW_SRC)/make_reference.py --release $(GATE_SHADOW_RELEASE) \
+                              --commit $(GATE_SHADOW_COMMIT) $(addprefix --patch ,$(GATE_SHADOW_PATCHES)) \
+                              $(addprefix --change ,$(GATE_SHADOW_CHANGES)) --monitor $(GATE_SHADOW_MONITOR) \
+                              --suffix _r11 --out $(GATE_SHADOW_DIR)/reference $(GATE_SHADOW_UNITS)
+
 # --------------------------------------------------------------------------
 # Runs
 # --------------------------------------------------------------------------
@@ -35,8 +48,10 @@ gate-shadow-reference:
 # Every run of the bench in the design file, at two seeds, in the
 # four-state simulator: a register that no reset reaches starts unknown
 # in the reference and in the block alike, where two-state starts would
-# differ at random.
-GATE_SHADOW_TESTS   := $(shell python3 -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("design.json"))["bench"]["plusargs"] if arg.startswith("+test=")))' 2>/dev/null)
+# differ at random. An ECO gives its patched design file and monitor.
+GATE_SHADOW_DESIGN  ?= design.json
+GATE_SHADOW_MONITOR ?= $(GATE_SHADOW_SRC)/gate_shadow.sv
+GATE_SHADOW_TESTS   := $(shell python3 -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("$(GATE_SHADOW_DESIGN)"))["bench"]["plusargs"] if arg.startswith("+test=")))' 2>/dev/null)
 GATE_SHADOW_SEEDS   ?= 1 2
 # expiry: the window engine's expiry entries and the dispatcher's queue
 # write data are compared only where their valid is 1, every other
@@ -51,7 +66,8 @@ GATE_SHADOW_SECONDS ?= 300
 GATE_SHADOW_THREADS ?= 4
 GATE_SHADOW_CELLS   := $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 GATE_SHADOW_FILES    = $(BENCH_FILES) $(RTL_FILES) $(MACRO_MODELS) \
-                       $(sort $(wildcard $(GATE_SHADOW_SRC)/reference/*_r11.v)) $(GATE_SHADOW_SRC)/gate_shadow.sv
+                       $(sort $(patsubst rtl/%.v,$(GATE_SHADOW_REFERENCE)/%_r11.v,$(GATE_SHADOW_UNITS))) \
+                       $(GATE_SHADOW_MONITOR)
 
 # The simulator starts a thread for each processor that it may run on, so
 # the runs are held to GATE_SHADOW_THREADS processors.
@@ -59,13 +75,27 @@ GATE_SHADOW_FILES    = $(BENCH_FILES) $(RTL_FILES) $(MACRO_MODELS) \
 gate-shadow:
 	@rm -rf $(GATE_SHADOW_DIR)
 	@mkdir -p $(GATE_SHADOW_DIR)
-	@echo "release 1.1 units beside the block: $(GATE_SHADOW_LOG)"
+	@echo "release 1.1 units$(if $(GATE_SHADOW_CHANGES), with the release $(GATE_SHADOW_CHANGE_RELEASE) change of $(GATE_SHADOW_CHANGES)) beside the block: $(GATE_SHADOW_LOG)"
 	@if $(GATE_SHADOW_MAKE_REFERENCE) --check > $(GATE_SHADOW_DIR)/reference.log 2>&1; then \
 	     echo "PASS reference: the copies in $(GATE_SHADOW_SRC)/reference match release $(GATE_SHADOW_RELEASE) (commit $(GATE_SHADOW_COMMIT))"; \
 	 else \
 	     echo "FAIL reference: $$(grep -v ' matches ' $(GATE_SHADOW_DIR)/reference.log | head -1)"; \
 	 fi > $(GATE_SHADOW_LOG)
-	@if [ -z "$(GATE_SHADOW_TESTS)" ]; then echo "FAIL runs: no bench run found in design.json" >> $(GATE_SHADOW_LOG); fi
+	@if [ -n "$(GATE_SHADOW_CHANGES)" ]; then \
+	     if $(GATE_SHADOW_MAKE_CHANGED) > $(GATE_SHADOW_DIR)/reference_change.log 2>&1; then \
+	         units=$$(sed -n 's#^make_reference: .* from rtl/\(.*\)\.v, changed by .*#\1#p' $(GATE_SHADOW_DIR)/reference_change.log | paste -sd ' '); \
+	         if [ -z "$$units" ]; then \
+	             echo "FAIL reference.change: $(GATE_SHADOW_CHANGES) changes none of the compared units"; \
+	         elif [ -z "$(GATE_SHADOW_CHANGE_RELEASE)" ]; then \
+	             echo "FAIL reference.change: GATE_SHADOW_CHANGE_RELEASE names no release for $(GATE_SHADOW_CHANGES)"; \
+	         else \
+	             echo "PASS reference.change: release $(GATE_SHADOW_RELEASE) copies made in $(GATE_SHADOW_REFERENCE), with $$units changed by $(GATE_SHADOW_CHANGES) for release $(GATE_SHADOW_CHANGE_RELEASE)"; \
+	         fi; \
+	     else \
+	         echo "FAIL reference.change: $$(tail -1 $(GATE_SHADOW_DIR)/reference_change.log)"; \
+	     fi >> $(GATE_SHADOW_LOG); \
+	 fi
+	@if [ -z "$(GATE_SHADOW_TESTS)" ]; then echo "FAIL runs: no bench run found in $(GATE_SHADOW_DESIGN)" >> $(GATE_SHADOW_LOG); fi
 	@taskset -cp 0-$$(( $(GATE_SHADOW_THREADS) - 1 )) $$$$ > /dev/null; \
 	 for seed in $(GATE_SHADOW_SEEDS); do \
 	     for test in $(GATE_SHADOW_TESTS); do \

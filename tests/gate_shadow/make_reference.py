@@ -7,9 +7,12 @@
 # units' own submodules keep their names and are shared with the design.
 # With --commit the sources are read from that commit, not from the work
 # tree. Each --patch, read from the same place, is applied in order to the
-# files that it names before the rename. With --check the outputs are
-# compared with what would be written, and the script exits 1 on any
-# difference.
+# files that it names before the rename. Each --change, a later release's
+# patch read from the work tree, is applied after them to the units given
+# and to nothing else. With --check the outputs are compared with what
+# would be written, and the script exits 1 on any difference. With
+# --monitor every instance of a copy in that file must connect each of
+# the copy's ports.
 
 import argparse
 import os
@@ -39,6 +42,58 @@ def read_source(path, commit):
     return result.stdout
 
 
+# A patch's file sections, each as its target path and its text. The
+# target is the new name with its first folder taken off, as patch -p1
+# takes it. Hunk lengths are counted, so that a removed line which starts
+# with two dashes is not read as a file header.
+def patch_sections(patch, patch_text):
+    lines = patch_text.splitlines(keepends=True)
+    sections = []
+    index = 0
+    while index < len(lines):
+        line = lines[index]
+        if not (line.startswith("--- ") and index + 1 < len(lines) and lines[index + 1].startswith("+++ ")):
+            index += 1
+            continue
+        new_name = lines[index + 1][4:].split("\t")[0].strip()
+        if "/" not in new_name:
+            fail(f"{patch}: target {new_name} has no folder to take off")
+        body = [line, lines[index + 1]]
+        index += 2
+        while index < len(lines) and lines[index].startswith("@@ "):
+            counts = re.match(r"@@ -\d+(?:,(\d+))? \+\d+(?:,(\d+))? @@", lines[index])
+            if not counts:
+                fail(f"{patch}: hunk header '{lines[index].strip()}' not understood")
+            old_left = int(counts.group(1) if counts.group(1) is not None else 1)
+            new_left = int(counts.group(2) if counts.group(2) is not None else 1)
+            body.append(lines[index])
+            index += 1
+            while (old_left > 0 or new_left > 0) and index < len(lines):
+                hunk_line = lines[index]
+                if hunk_line.startswith("\\"):
+                    body.append(hunk_line)
+                    index += 1
+                    continue
+                if hunk_line.startswith("-"):
+                    old_left -= 1
+                elif hunk_line.startswith("+"):
+                    new_left -= 1
+                else:
+                    old_left -= 1
+                    new_left -= 1
+                body.append(hunk_line)
+                index += 1
+            if old_left != 0 or new_left != 0:
+                fail(f"{patch}: a hunk of {new_name} ends early")
+            while index < len(lines) and lines[index].startswith("\\"):
+                body.append(lines[index])
+                index += 1
+        sections.append((new_name.split("/", 1)[1], "".join(body)))
+    if not sections:
+        fail(f"{patch}: names no file")
+    return sections
+
+
 # A patch is applied whole, with no fuzz, to copies of every file that it
 # names, so that a hunk which no longer fits fails here.
 def apply_patch(patch, texts, commit):
@@ -46,6 +101,21 @@ def apply_patch(patch, texts, commit):
     targets = re.findall(r"^\+\+\+ b/(\S+)", patch_text, flags=re.MULTILINE)
     if not targets:
         fail(f"{patch}: names no file")
+    return run_patch(patch, patch_text, targets, texts, commit)
+
+
+# A later change is applied only to the units given, in their state after
+# the release's own patches, again with no fuzz. Its other files belong to
+# units that the copies do not hold.
+def apply_change(patch, texts, commit, units):
+    sections = patch_sections(patch, read_source(patch, None))
+    taken = [(target, body) for target, body in sections if target in units]
+    if not taken:
+        return []
+    return run_patch(patch, "".join(body for _, body in taken), [target for target, _ in taken], texts, commit)
+
+
+def run_patch(patch, patch_text, targets, texts, commit):
     with tempfile.TemporaryDirectory() as folder:
         for target in targets:
             text = texts[target] if target in texts else read_source(target, commit)
@@ -62,7 +132,7 @@ def apply_patch(patch, texts, commit):
     return targets
 
 
-def reference_text(path, text, suffix, release, commit, patches):
+def reference_text(path, text, suffix, release, commit, patches, changes):
     unit = os.path.splitext(os.path.basename(path))[0]
     modules = re.findall(r"^\s*module\s+(\w+)", text, flags=re.MULTILINE)
     if modules != [unit]:
@@ -85,9 +155,41 @@ def reference_text(path, text, suffix, release, commit, patches):
     origin = f"commit {commit}" if commit else "the work tree"
     if patches:
         origin += " with " + ", ".join(patches)
-    header = (f"// Generated by {GENERATOR} from {path} of release {release} ({origin}); "
+    changed = ""
+    if changes:
+        changed = f", changed by its part of {', '.join(changes)} from the work tree"
+    header = (f"// Generated by {GENERATOR} from {path} of release {release} ({origin}){changed}; "
               f"do not edit.\n")
     return renamed, header + text
+
+
+# Port names of a module header, one port to a declaration
+def port_names(text, module):
+    header = re.search(rf"^\s*module\s+{module}\b.*?\);", text, flags=re.MULTILINE | re.DOTALL)
+    if not header:
+        fail(f"{module}: module header not found")
+    return re.findall(r"\b(?:input|output|inout)\b(?:\s+(?:wire|reg|logic|signed))*\s*(?:\[[^\]]*\]\s*)*(\w+)",
+                      header.group(0))
+
+
+# An input that a change adds and the monitor leaves open would hold the
+# reference unknown wherever it counts, and the comparison skips unknown
+# reference bits, so an open port fails here.
+def check_monitor(monitor, module, ports):
+    try:
+        with open(monitor) as handle:
+            text = handle.read()
+    except OSError as error:
+        fail(f"{monitor}: {error.strerror}")
+    instances = list(re.finditer(rf"^\s*{module}\b(?:\s*#\s*\(.*?\))?\s+(\w+)\s*\((.*?)\);", text,
+                                 flags=re.MULTILINE | re.DOTALL))
+    if not instances:
+        fail(f"{monitor}: no instance of {module}")
+    for instance in instances:
+        connected = set(re.findall(r"\.(\w+)\s*\(", instance.group(2)))
+        missing = [port for port in ports if port not in connected]
+        if missing:
+            fail(f"{monitor}: {instance.group(1)}, the instance of {module}, does not connect {', '.join(missing)}")
 
 
 def main():
@@ -96,8 +198,11 @@ def main():
     parser.add_argument("--commit", help="read the sources from this commit")
     parser.add_argument("--suffix", required=True, help="suffix of the module names, such as _r11")
     parser.add_argument("--patch", action="append", default=[], help="patch to apply to the sources, in order")
+    parser.add_argument("--change", action="append", default=[],
+                        help="later patch from the work tree, applied to the sources that it names, in order")
     parser.add_argument("--out", required=True, help="folder of the copies")
     parser.add_argument("--check", action="store_true", help="compare the copies, write nothing")
+    parser.add_argument("--monitor", help="file whose instances must connect every port of the copies")
     parser.add_argument("sources", nargs="+", help="unit files, one module each")
     args = parser.parse_args()
 
@@ -110,12 +215,19 @@ def main():
         for target in apply_patch(patch, texts, args.commit):
             patched.setdefault(target, []).append(patch)
 
+    changed = {}
+    for patch in args.change:
+        for target in apply_change(patch, texts, args.commit, args.sources):
+            changed.setdefault(target, []).append(patch)
+
     differ = 0
     for path in args.sources:
         text = texts[path] if path in texts else read_source(path, args.commit)
         renamed, copy = reference_text(path, text, args.suffix, args.release, args.commit,
-                                       patched.get(path, []))
+                                       patched.get(path, []), changed.get(path, []))
         target = os.path.join(args.out, renamed + ".v")
+        if args.monitor:
+            check_monitor(args.monitor, renamed, port_names(copy, renamed))
         if args.check:
             try:
                 with open(target) as handle:
@@ -131,7 +243,10 @@ def main():
             os.makedirs(args.out, exist_ok=True)
             with open(target, "w") as handle:
                 handle.write(copy)
-            print(f"make_reference: {target} from {path}")
+            if path in changed:
+                print(f"make_reference: {target} from {path}, changed by {', '.join(changed[path])}")
+            else:
+                print(f"make_reference: {target} from {path}")
 
     if differ:
         sys.exit(1)
