@@ -304,12 +304,15 @@ LAYOUT_IMAGE  ?= $(RUN_DIR)/floorplan.png
 LAYOUT_SPARES ?=
 
 .PHONY: layout-image
-layout-image: $(RUN_DIR)/final.def
+LAYOUT_DEF         ?= $(RUN_DIR)/final.def
+LAYOUT_USED_SPARES ?=
+
+layout-image: $(LAYOUT_DEF)
 	@rm -f $(LAYOUT_IMAGE)
 	TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	SC_LEF='$(wordlist 2,$(words $(SYNTH_LEFS)),$(filter-out $(ADDITIONAL_LEFS),$(SYNTH_LEFS)))' \
-	ADDITIONAL_LEFS='$(ADDITIONAL_LEFS)' LAYOUT_DEF=$(RUN_DIR)/final.def LAYOUT_IMAGE=$(abspath $(LAYOUT_IMAGE)) \
-	LAYOUT_SPARES='$(LAYOUT_SPARES)' \
+	ADDITIONAL_LEFS='$(ADDITIONAL_LEFS)' LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_IMAGE=$(abspath $(LAYOUT_IMAGE)) \
+	LAYOUT_SPARES='$(LAYOUT_SPARES)' LAYOUT_USED_SPARES='$(LAYOUT_USED_SPARES)' \
 	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/layout_image.py > $(RUN_DIR)/layout_image.log 2>&1 \
 	    || { tail -20 $(RUN_DIR)/layout_image.log; exit 1; }
 	@# The written image decides, whatever the exit status.

@@ -88,8 +88,9 @@ Step  Stage                     Script or setting                           Resu
                                 ``signoff/smolyan_mps-ECO.toml``
 ====  ========================  ==========================================  ============================
 
-Steps 1 to 21 build release 1.0. Step 22, section 2.11, makes a
-functional change on its final database without changing any of them.
+Steps 1 to 21 build the released database. Step 22, section 2.11,
+makes a change on its final database without changing any of them,
+from release 1.4 a metal-only one.
 
 2.2 Technology set-up
 ---------------------
@@ -261,11 +262,14 @@ the views that *Smolyan-MPS integration notes*, section 9, describes.
 2.10 Sign-off and own checks
 ----------------------------
 
-``make signoff`` builds every stage up to the hand-off views, runs the
-sign-off command with ``signoff/smolyan_mps.toml`` on the final DEF and
-GDS in both modes, and then runs the own checks even when the sign-off
-run fails. It fails when either misses and names the one that did. No
-ECO is open, so it builds none (section 2.11). A miss that stays open
+``make signoff`` builds every stage of release 1.3 up to its final
+database, then the change of ``eco/eco2`` on it up to the change's
+hand-off views (section 2.11), runs the sign-off command with
+``signoff/smolyan_mps-eco2.toml`` on the change's final DEF and GDS in
+both modes, and then runs the own checks on the changed layout even
+when the sign-off run fails. It fails when either misses and names the
+one that did. ``make signoff-base`` signs off release 1.3's own
+layout with ``signoff/smolyan_mps.toml`` and its own checks. A miss that stays open
 is listed in ``signoff/pending`` with its figure.
 
 The own checks cover the targets that the sign-off command does not
@@ -300,34 +304,42 @@ Target                Script                                 Judges
                                                              against the plan's distance
 ====================  =====================================  ======================================
 
-2.11 Functional ECO
--------------------
+2.11 Changes on a released database
+-----------------------------------
 
-A functional change after release is made as an ECO on the released
-final database, so that the RTL, the testbench and every script of
-steps 1 to 21 stay as they are and ``make`` still rebuilds the released
-database. Release 1.1 was the first such change: its patches stood in
-``eco/eco1`` on release 1.0's database (commit 94bf265 holds them, with
-their configuration ``signoff/smolyan_mps-eco1.toml``). From release 1.2
-the change is part of ``rtl/`` and ``tb/`` and the block is built by the
-full flow; no ECO is open, so ``eco/`` holds none. The ECO's stages have
-hash stamps of their own, under the names ``eco_src`` to ``eco_views``,
-and its results lie in ``build/RUN/ECO`` and in the stock flow's variant
-``ECO`` of the run (``FLOW_VARIANT``); every ECO target needs
-``ECO=NAME``.
+A change after release is made on the released final database, so that
+the RTL, the testbench and every script of steps 1 to 21 stay as they
+are and ``make`` still rebuilds the released database. Release 1.1 was
+the first such change, a functional ECO with new cells: its patches
+stood in ``eco/eco1`` on release 1.0's database (commit 94bf265 holds
+them, with their configuration ``signoff/smolyan_mps-eco1.toml``), and
+release 1.2 folded it into ``rtl/`` and ``tb/``. Release 1.4 is a
+metal-only change on release 1.3's database, ``eco/eco2``, which also
+holds ``spares.txt`` (*Smolyan-MPS integration notes*, section 10); a
+change with that file takes the metal-only stages below. The change's
+stages have hash stamps of their own, under the names ``eco_src`` to
+``eco_views``, and its results lie in ``build/RUN/ECO`` and in the stock
+flow's variant ``ECO`` of the run (``FLOW_VARIANT``). ``ECO`` is
+``eco2`` unless another is given, and ``make signoff`` builds release
+1.3's database and then the change, and signs off the change.
 
 ==================  =================================================  ================================
 Target              Work                                               Result
 ==================  =================================================  ================================
-``eco-src``         copies ``rtl/``, ``tb/`` and ``design.json`` and   ``build/RUN/ECO/src/``
-                    applies ``eco/ECO/*.patch`` to the copy in name
-                    order; the copy's design file names the copy
+``eco-src``         copies ``rtl/``, ``tb/``, the shadow and gate      ``build/RUN/ECO/src/``
+                    enable tests and ``design.json`` and applies
+                    ``eco/ECO/*.patch`` to the copy in name order; the
+                    copy's design file names the copy
 ``eco-synth``       synthesis of the patched copy, with the settings   ``build/RUN/ECO/synth.v``
                     of step 2
 ``eco-edits``       ``scripts/eco_cones.py``: the changed endpoints    ``build/RUN/ECO/edits.txt``,
                     and the cones to copy                              ``cones.log``
-``eco-layout``      ``flow/stages/eco_patch.tcl`` on a copy of the     ``5_route.odb`` of the variant,
-                    released ``6_final.odb``                           ``build/RUN/ECO/eco.rpt``
+``eco-taps``        metal-only: ``scripts/spare_taps.py``, the logic   ``build/RUN/ECO/taps.txt``
+                    taps of ``spares.txt`` found by function in the
+                    released final netlist
+``eco-layout``      ``flow/stages/eco_patch.tcl``, or for a            ``5_route.odb`` of the variant,
+                    metal-only change ``flow/stages/spare_patch.tcl``, ``build/RUN/ECO/eco.rpt``,
+                    on a copy of the released ``6_final.odb``          ``spares_used.txt``
 ``eco-final``       the stock final stage of step 18 on the variant    ``build/RUN/ECO/final.def``,
                                                                        ``final.gds``, ``final.v``
 ``eco-handoff``     the views of step 19 from the ECO's database       ``build/RUN/ECO/handoff/``
@@ -335,10 +347,14 @@ Target              Work                                               Result
                     of the ECO's configuration, from the stage's
                     cell lists (committed)
 ``eco-signoff``     the sign-off run of ``signoff/smolyan_mps-ECO``    sign-off report
-``eco-own-checks``  the own checks that judge a layout (scan,          ``build/RUN/ECO/own_checks/``
-                    four-state reset, Vt share, utilization, skew
-                    and insertion, idle power) on the ECO's database
-                    and patched RTL and bench
+``eco-own-checks``  the own checks on the change's database and       ``build/RUN/ECO/own_checks/``
+                    patched RTL, bench and tests: scan, four-state
+                    reset, Vt share, utilization, skew and insertion,
+                    idle power, RC and margin tables (with the
+                    release's stage databases up to global routing),
+                    shadow and gate enable tests (the release 1.1
+                    copies of a unit that the change alters take the
+                    change's part of that unit) and the spare report
 ==================  =================================================  ================================
 
 The changed logic is found by comparing the synthesized netlists of the
@@ -393,7 +409,13 @@ sets its own goals on cells added, removed and moved and nets routed
 again, derived from the size of the cones before the ECO runs. The RC
 and margin tables are the flow's and are not fitted again.
 
-A next change reuses all of this and starts from release 1.2's
+A metal-only change takes no cell from the patched netlist. Its
+layout stage maps the groups of ``spares.txt`` onto free spares and
+connects them, and stops on any cell added, removed, moved or resized;
+its configuration keeps the base layers frozen (*Smolyan-MPS
+integration notes*, section 10).
+
+A functional ECO reuses all of this and starts from the released
 database: ``make final`` at the release commit rebuilds that database
 (its final DEF is the one the release run signed off, which its frozen
 check compares); the change's patches of ``rtl/``, ``tb/`` and
@@ -482,7 +504,7 @@ Target                     Work
 ``rc-table``               a new ``flow/platform/rc_table.tcl`` from the run
 ``margin-table``           a new ``flow/margins.txt`` from the runs in ``MARGIN_FIT_RUNS``
 ``spare-report``           spare cells of the final database by unit and clock domain
-``eco-*``                  the functional ECO of section 2.11
+``eco-*``                  the change on the released database, section 2.11
 ``clean``                  removes ``build/RUN``
 =========================  ===============================================================
 

@@ -50,6 +50,7 @@ STRAP_COLOURS = {"M8": "#7b3f00", "M9": "#303060"}
 STRAP_ALPHA   = 150
 TRUNK_COLOURS = ["#000000", "#d0008c"]
 SPARE_COLOUR  = "#c00000"
+USED_COLOUR   = "#0070ff"
 
 # Sizes in pixels
 MARGIN         = 8
@@ -157,6 +158,7 @@ ROW        = re.compile(r"ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+(\S+)"
                         r"(?:\s+DO\s+(\d+)\s+BY\s+\d+(?:\s+STEP\s+(\d+)\s+\d+)?)?")
 TRUNK      = re.compile(r"^(\w+)_trunk_(\d+)$")
 SPARE      = re.compile(r"^spare_(\d+)_")
+USED_SPARE = re.compile(r"\bspare_\d+_[a-z0-9]+_\d+\b")
 
 
 def unescape(name):
@@ -175,6 +177,7 @@ class Design:
         self.trunk_wires = {}
         self.connections = []
         self.spares = {}
+        self.used = set()
 
 
 def handle_component(design, text):
@@ -418,10 +421,12 @@ class Canvas:
         return pya.QFontMetricsF(font(size)).horizontalAdvance(string)
 
 
-def legend_entries(ports, spares):
+def legend_entries(ports, spares, used):
     entries = [("cells", fill, text) for text, fill, _ in UNIT_GROUPS] + [("cells", OTHER_GROUP[1], OTHER_GROUP[0])]
     if spares:
         entries += [("spare", SPARE_COLOUR, "spare cluster and its cells")]
+    if used:
+        entries += [("spare", USED_COLOUR, "cluster with spares in use, and those spares")]
     entries += [("macro", MACRO_FILL, "macro, named by instance"), ("edge", MACRO_PINS, "macro pin edge")]
     entries += [("strap", STRAP_COLOURS[layer], f"{layer} power straps") for layer in POWER_LAYERS]
     entries += [("trunk", TRUNK_COLOURS[number % len(TRUNK_COLOURS)], f"{port} trunk and its buffers")
@@ -432,7 +437,7 @@ def legend_entries(ports, spares):
 def draw(design, masters, sites, groups, path, spares):
     die = tuple(value / design.units for value in design.die)
     ports = sorted(set(design.trunk_buffers.values()))
-    entries = legend_entries(ports, spares)
+    entries = legend_entries(ports, spares, bool(design.used))
     rows = (len(entries) + LEGEND_COLUMNS - 1) // LEGEND_COLUMNS
     top_space = MARGIN + PIN_TICK + LABEL_SIZE + 6
     bottom_space = PIN_TICK + LABEL_SIZE + 16 + rows * LEGEND_ROW + MARGIN
@@ -462,9 +467,13 @@ def paint(canvas, design, masters, sites, groups, ports, entries, rows, spares):
     canvas.painter.setPen(pya.QPen(pya.Qt.NoPen))
     canvas.painter.setRenderHint(pya.QPainter.Antialiasing, False)
     spare_fill = pya.QBrush(colour(SPARE_COLOUR))
+    used_fill = pya.QBrush(colour(USED_COLOUR))
     for name, master, x, y, orientation in design.components:
         if name in groups:
-            canvas.painter.setBrush(spare_fill if spares and name in design.spares else fills[groups[name]])
+            if spares and name in design.used:
+                canvas.painter.setBrush(used_fill)
+            else:
+                canvas.painter.setBrush(spare_fill if spares and name in design.spares else fills[groups[name]])
             canvas.painter.drawRect(canvas.rect(placed_box(masters[master], x * scale, y * scale, orientation)))
     canvas.painter.setRenderHint(pya.QPainter.Antialiasing, True)
 
@@ -573,12 +582,14 @@ def paint(canvas, design, masters, sites, groups, ports, entries, rows, spares):
                 sums[0] += (box[0] + box[2]) / 2
                 sums[1] += (box[1] + box[3]) / 2
                 sums[2] += 1
+        in_use = {design.spares[name] for name in design.used}
         for number, (sum_x, sum_y, count) in sorted(centres.items()):
             centre_x, centre_y = canvas.x(sum_x / count), canvas.y(sum_y / count)
-            canvas.painter.setPen(pen(SPARE_COLOUR, 2.5))
+            ink = USED_COLOUR if number in in_use else SPARE_COLOUR
+            canvas.painter.setPen(pen(ink, 2.5))
             canvas.painter.setBrush(pya.QBrush(colour("#ffffff")))
             canvas.painter.drawEllipse(pya.QPointF(centre_x, centre_y), SPARE_MARK / 2, SPARE_MARK / 2)
-            canvas.text(str(number), centre_x, centre_y, LEGEND_SIZE - 2, SPARE_COLOUR, None, bold=True)
+            canvas.text(str(number), centre_x, centre_y, LEGEND_SIZE - 2, ink, None, bold=True)
 
     # Each trunk's name at its end, on the side away from the other trunks
     middle = sum(end[2] for end in last_buffer.values()) / len(last_buffer)
@@ -645,6 +656,7 @@ def main():
     names = ["TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "LAYOUT_DEF", "LAYOUT_IMAGE"]
     settings = {name: os.environ.get(name, "").split() for name in names}
     spares = os.environ.get("LAYOUT_SPARES", "") not in ("", "0")
+    used_table = os.environ.get("LAYOUT_USED_SPARES", "")
     try:
         for name in names:
             if not settings[name]:
@@ -683,6 +695,14 @@ def main():
 
         if spares and not design.spares:
             raise InputError(f"{def_file} has no spare cells to mark")
+        if used_table:
+            if not spares or not os.path.isfile(used_table):
+                raise InputError(f"used spares {used_table}: missing, or spares are not marked")
+            design.used = set(USED_SPARE.findall(open(used_table).read()))
+            unknown_used = sorted(design.used - set(design.spares))
+            if not design.used or unknown_used:
+                raise InputError(f"{used_table} names no spare of {def_file}: {unknown_used[:3]}")
+            print(f"layout_image: {len(design.used):6d} spare cells in use, marked")
 
         groups = unit_groups_of_cells(design, masters)
         counts = Counter(groups.values())
