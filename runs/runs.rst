@@ -53,6 +53,10 @@ v2     b04df63  final report    +50       0         +7         --        0      
 v3     b04df63  final report    +46       0         +9         --        0      16,406
 s10    b04df63  sign-off        +48       0         +6         --        0      16,406
 s11    ea5b646  sign-off        +48       0         +6         --        0      16,406
+m22a   a04eeba  metal patch     -29       --        +6         --        0      16,406
+m22b   a04eeba  metal patch     -32       --        +6         --        0      16,406
+m22c   a04eeba  metal patch     +48       0         +6         --        0      16,406
+s12    e1e282d  sign-off        +42       0         +6         --        0      16,406
 =====  =======  ==============  ========  ========  =========  ========  =====  =============
 
 The WNS of f1 is from detailed placement; after the clock tree and its
@@ -115,3 +119,14 @@ Run s9 (``s9_release.rst``) is the release run of 1.2, ``make
 signoff`` from a clean checkout of afe51c8: its final DEF is that of
 m20 and s8, byte for byte, and its record check found every figure
 equal to s8's.
+
+Runs m22a to m22c are the three mappings of release 1.4's ingress
+logic onto the spares, on a copy of s11's final database
+(``m22_metal_change.rst``); m22a and m22b ran from uncommitted versions
+of ``eco/eco2/spares.txt`` before commit a04eeba, which holds m22c's.
+Their WNS is the worst setup path through the new logic, and their
+hold the flow's worst at the fast corner. Run s12 (``s12_signoff.rst``)
+is the record run of release 1.4 on m22c's layout: SIGNOFF PASS for
+``signoff/smolyan_mps-eco2.toml``, +60.0 ps of setup and +1.5 ps of
+hold slack at sign-off, 7.754 mW of standard cells, no cell added,
+removed, resized or moved.
