@@ -24,3 +24,28 @@ smolyan_mps,setup_slack_ns,0.06344
 smolyan_mps,synth_cells,79024
 smolyan_mps,timed_endpoints,124387
 smolyan_mps,wire_length_um,794121
+smolyan_mps-eco2,bench_commands_per_kcycle_mixed_kinds,1000
+smolyan_mps-eco2,bench_fill_latency_cycles,6
+smolyan_mps-eco2,bench_fill_latency_port_ns,17.42
+smolyan_mps-eco2,bench_idle_end_ns,8586.88
+smolyan_mps-eco2,bench_idle_start_ns,7336.88
+smolyan_mps-eco2,bench_load_end_ns,3720.62
+smolyan_mps-eco2,bench_load_start_ns,720.625
+smolyan_mps-eco2,bench_ops_per_kcycle,1000
+smolyan_mps-eco2,bench_ops_per_kcycle_half,1000
+smolyan_mps-eco2,bench_ops_per_kcycle_mixed,1000
+smolyan_mps-eco2,bench_ops_per_kcycle_one_channel_held,1000
+smolyan_mps-eco2,cell_area_um2,15892.1
+smolyan_mps-eco2,cell_power_mw,7.75408
+smolyan_mps-eco2,core_area_um2,36113.8
+smolyan_mps-eco2,die_area_um2,37788.3
+smolyan_mps-eco2,excepted_endpoints,5888
+smolyan_mps-eco2,exceptions,21
+smolyan_mps-eco2,hold_slack_ns,0.001528
+smolyan_mps-eco2,max_delays_ns,1.25
+smolyan_mps-eco2,period_ns,1.25
+smolyan_mps-eco2,power_mw,37.5514
+smolyan_mps-eco2,setup_slack_ns,0.059997
+smolyan_mps-eco2,synth_cells,78856
+smolyan_mps-eco2,timed_endpoints,124392
+smolyan_mps-eco2,wire_length_um,794801
