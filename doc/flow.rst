@@ -328,8 +328,8 @@ Target              Work                                               Result
 ==================  =================================================  ================================
 ``eco-src``         copies ``rtl/``, ``tb/``, the shadow and gate      ``build/RUN/ECO/src/``
                     enable tests and ``design.json`` and applies
-                    ``eco/ECO/*.patch`` to the copy in name order; the
-                    copy's design file names the copy
+                    ``eco/ECO/*.patch`` to the copy in name order;
+                    the copy's design file names the copy
 ``eco-synth``       synthesis of the patched copy, with the settings   ``build/RUN/ECO/synth.v``
                     of step 2
 ``eco-edits``       ``scripts/eco_cones.py``: the changed endpoints    ``build/RUN/ECO/edits.txt``,
@@ -338,8 +338,9 @@ Target              Work                                               Result
                     taps of ``spares.txt`` found by function in the
                     released final netlist
 ``eco-layout``      ``flow/stages/eco_patch.tcl``, or for a            ``5_route.odb`` of the variant,
-                    metal-only change ``flow/stages/spare_patch.tcl``, ``build/RUN/ECO/eco.rpt``,
-                    on a copy of the released ``6_final.odb``          ``spares_used.txt``
+                    metal-only change                                  ``build/RUN/ECO/eco.rpt``,
+                    ``flow/stages/spare_patch.tcl``, on a copy of the  ``spares_used.txt``
+                    released ``6_final.odb``
 ``eco-final``       the stock final stage of step 18 on the variant    ``build/RUN/ECO/final.def``,
                                                                        ``final.gds``, ``final.v``
 ``eco-handoff``     the views of step 19 from the ECO's database       ``build/RUN/ECO/handoff/``
@@ -347,14 +348,15 @@ Target              Work                                               Result
                     of the ECO's configuration, from the stage's
                     cell lists (committed)
 ``eco-signoff``     the sign-off run of ``signoff/smolyan_mps-ECO``    sign-off report
-``eco-own-checks``  the own checks on the change's database and       ``build/RUN/ECO/own_checks/``
+``eco-own-checks``  the own checks on the change's database and        ``build/RUN/ECO/own_checks/``
                     patched RTL, bench and tests: scan, four-state
-                    reset, Vt share, utilization, skew and insertion,
-                    idle power, RC and margin tables (with the
-                    release's stage databases up to global routing),
-                    shadow and gate enable tests (the release 1.1
-                    copies of a unit that the change alters take the
-                    change's part of that unit) and the spare report
+                    reset, Vt share, utilization, skew and
+                    insertion, idle power, RC and margin tables
+                    (with the release's stage databases up to global
+                    routing), shadow and gate enable tests (the
+                    release 1.1 copies of a unit that the change
+                    alters take the change's part of that unit) and
+                    the spare report
 ==================  =================================================  ================================
 
 The changed logic is found by comparing the synthesized netlists of the

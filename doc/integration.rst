@@ -123,6 +123,10 @@ The host side must follow the rules below.
    From release 1.1 a page operation with a count of 0 is dropped and
    returns an error word with bit 51 set and its parent tag; its tag
    stays free (interface specification, sections 3.2 and 5.3).
+   From release 1.4 select 3 turns cache chains on and off. A core
+   reset turns them on again, so a host that wants them off writes
+   select 3 after every core reset and before its first cache
+   operation.
 4. A status query names the locator from a parent completion. The
    answer carries the tag and count that the block's map holds for that
    locator, so an answer whose tag differs from the parent's shows that
@@ -296,60 +300,154 @@ and out of the macros.
 10 Metal-only changes
 =====================
 
-This section is a draft. The procedure below has not been run on the
-block.
+10.1 Procedure
+--------------
 
-A fault found after the base masks is mended in metal alone with the
-spare cells of *Smolyan-MPS block specification*, section 13. Every
-register lies within 36 um of a cluster of 19 spare gates and 2 spare
-flops, whose inputs are tied and whose outputs are open. Such a change
-keeps every cell, fill cell included, in its place and changes only
-wires and vias, so the chip's base masks stay valid.
+A change after the base masks is made in metal alone with the spare
+cells of *Smolyan-MPS block specification*, section 13. Every register
+lies within 36 um of a cluster of 19 spare gates and 2 spare flops,
+whose inputs are tied and whose outputs are open. Such a change keeps
+every cell, fill cell included, in its place and changes only wires and
+vias, so the chip's base masks stay valid. Release 1.4 was made so, on
+release 1.3's routed database, and the steps below are those that it
+ran.
 
-A metal-only change is a variant of the stock flow of its own
-(``FLOW_VARIANT``), in the way of a functional ECO. Its RTL, testbench
-and design file changes stand as patches in ``eco/NAME``, from which
-the changed cones are found as for a functional ECO. Its layout script
-works on a copy of the release's ``6_final.odb`` in these steps.
+The change stands in ``eco/NAME`` as patches of the RTL, the model, the
+testbench and the design file, and as ``spares.txt``, which gives the
+changed logic as gates of the spare mix (inverter, buffer, NAND2,
+NOR2, AND2, OR2, NAND3, NOR3, AND3, OR3, AOI21, OAI21, AOI22, AO22,
+XOR2, XNOR2 and the scan flop SDFH), grouped so that each group fits
+one cluster. Each input of the gates is a tap: the net behind an input
+port's buffer, the net on a register pin, a net of the reset or clock
+tree, or a logic net found by its function. Each output either feeds
+other gates of the change or takes loads off a tap. ``make signoff``
+runs the steps in order.
 
-1. The constraints of the release are read, and the router's
-   incremental mode is started (``global_route -start_incremental``).
-2. Each gate of the changed cones is mapped onto a free spare of the
-   same function in the cluster nearest to the registers it feeds, by
-   name pattern ``spare_*``. A function that the cluster lacks is built
-   from its other cells, a two-way select from AO22 and an inverter.
-3. The spares are connected by database edits. Each used pin is taken
-   off its tie net and put on the function's net, each used output
-   drives its loads, and the endpoint that the change moves is taken
-   off its old driver. The used spares lose their don't-touch setting.
-   A tie net that is left without a load keeps its tie cell.
-4. A used spare flop has its clock pin connected to the nearest leaf
-   clock net of its domain, or below the clock gate of the registers it
-   joins, and its scan enable to the scan enable net. It is stitched
-   into a chain of its domain between two neighbouring flops of that
-   chain.
-5. The wires of every net whose pins changed are destroyed
-   (``odb::dbWire_destroy``), tie nets included. Then
-   ``global_route -end_incremental`` and ``detailed_route`` route them
-   again. No cell is added, moved, resized or removed, and the fill
-   stays, so no filler is taken out for the routing.
-6. Hold or slew that the new wires break is mended with the spare
-   buffers and inverter pairs of the same cluster only.
-7. The result is written as ``6_1_fill.odb`` with its constraints in
-   the variant's results, and the stock final stage
-   (``do-6_report do-gds``) writes its DEF, GDS and netlist.
+1. ``make eco-src`` applies the patches to a copy under the run's
+   folder, and ``make eco-synth`` synthesizes its RTL, as the
+   reference of the equivalence proof. No cell of that netlist enters
+   the layout.
+2. ``make eco-taps`` (``scripts/spare_taps.py``) simulates the fan-in
+   cone of a named register pin in the released netlist over biased
+   random descriptors and lists every net whose values equal each logic
+   tap's expression. A tap that matches no net stops the step.
+3. ``make eco-layout`` (``flow/stages/spare_patch.tcl``) starts from a
+   copy of the release's ``6_final.odb``. Each group takes the cluster
+   whose centre is nearest, summed over its taps' pins and the loads
+   that it takes, among those with free spares of every kind that it
+   needs. A spare is free while its output is open. Each used input
+   leaves its tie net for its tap, the nearest candidate where a tap has
+   several, and each output gets a net of its own.
+4. A used spare flop is clocked from the leaf net of the clock gate
+   that the tap names, and stitched into the scan chain just ahead of
+   the nearest register on that leaf whose scan input comes straight
+   from another register. It takes that register's scan enable net.
+5. The moved loads leave their taps for the change's outputs, all loads
+   but scan inputs, or only the load on one named cell. The used gates
+   keep their don't-touch mark. A used spare with an input left on a tie,
+   or an open pin, stops the step.
+6. The wires of every net whose pins changed are destroyed, tie nets
+   included, and the incremental global route and the detailed router
+   route them again. Fill stays, and the step stops on any cell that was
+   added, removed, moved or resized, on a router violation, on an
+   unrouted net and on an antenna violation.
+7. The step writes the table of the spares used (``spares_used.txt``):
+   each spare with its group, cluster, kind, the nets on its pins with
+   their routed length, the used flop's clock, scan enable and chain
+   neighbours, and the loads moved. The report (``eco.rpt``) gives the
+   worst setup and hold slack at both corners and the worst path through
+   each used spare, on the flow's own extraction.
+8. ``make eco-final`` runs the stock final stage of the change's flow
+   variant, and ``make eco-handoff`` writes the hand-off views of the
+   changed layout (section 9) into ``build/RUN/eco2/handoff``.
 
-The sign-off configuration of the change includes the locked limits and
-the common settings unchanged, names the patched design file and
-netlist, and holds a ``[frozen]`` table whose start is the release's
-final DEF, with ``keep = ["base_layers"]`` together with the ports,
-pins, pin order and outline. The check then fails on any cell that was
-added, removed, moved or resized. The sign-off command, the scan shift
-check and the spare report of the specification, section 13.6, must pass
-on the changed layout. The spare report then counts the used spares and
-fails on a spare that is left half connected.
+The sign-off configuration of the change
+(``signoff/smolyan_mps-eco2.toml``) includes the locked limits and the
+common settings unchanged, keeps the power goal, names the patched
+design file and the patched RTL's netlist, and holds a ``[frozen]``
+table whose start is release 1.3's final DEF, with ``keep =
+["base_layers", "ports", "pins", "pin_order", "outline"]``, and goals of
+0 for cells added, removed, resized and moved. ``make signoff`` then
+runs the sign-off command on the change and the own checks on the
+changed layout (``make eco-own-checks``), among them the spare report,
+which counts the used spares per cluster and fails on a spare left half
+connected.
 
-A change that needs more cells than the clusters near its registers
-hold, or a path whose slack does not allow the wire to the spares, is
-not a metal-only change and goes through the functional ECO flow
-instead.
+A change that needs more cells than the clusters near its taps hold,
+or a path that the spares' wires break beyond three well-founded
+attempts, is not a metal-only change and goes through the functional
+ECO flow of section 2.11 of the implementation flow instead.
+
+10.2 Release 1.4
+----------------
+
+Release 1.4 used 17 spares in two clusters. The ingress group (8
+gates, cluster ``spare_14``) makes select 3 at index 0 with value 0 or
+1 legal: it gates the kind bit 126 input of the error flag's gate with
+"not a legal select 3 packet", and adds the legal select 3 packets to
+the packet flag ahead of its register. The chain group (8 gates and a
+flop, cluster ``spare_19``) holds the cache chain enable and gates the
+registered cache flag of the decision cycle with it. The flop is
+clocked from a leaf below the configuration gate, which opens on every
+packet and in reset, takes its reset as a term of its data logic on the
+synchronized core reset, and stands in a chain between two plane count
+registers of ``config_regs``. The table below lists the spares used,
+from run s12.
+
+============  ======================  ======  ==================================================================
+Group         Spare                   Kind    Function
+============  ======================  ======  ==================================================================
+ingress, 14   ``spare_14_or3_0``      OR3     index bits [5:3] or select bit 2, kind bit 127, value bit 1
+ingress, 14   ``spare_14_nor3_0``     NOR3    index bits [2:0] all 0
+ingress, 14   ``spare_14_nand2_0``    NAND2   select bits [1:0] not both 1
+ingress, 14   ``spare_14_nor2_0``     NOR2    none of the early terms
+ingress, 14   ``spare_14_nand2_1``    NAND2   not a select 3 packet by its early bits
+ingress, 14   ``spare_14_ao22_0``     AO22    kind bit 126 for the error flag, cleared for a legal select 3 packet
+ingress, 14   ``spare_14_inv_0``      INV     packet flag inverted
+ingress, 14   ``spare_14_oai21_0``    OAI21   packet flag with the legal select 3 packets
+chain, 19     ``spare_19_nor2_0``     NOR2    decoded select bits [1:0] both 1
+chain, 19     ``spare_19_and2_0``     AND2    decoded select is 3
+chain, 19     ``spare_19_nand2_0``    NAND2   decoded select is not 3
+chain, 19     ``spare_19_inv_0``      INV     value bit 0
+chain, 19     ``spare_19_inv_1``      INV     the enable, from the flop's QN
+chain, 19     ``spare_19_aoi22_0``    AOI22   next value inverted: the written bit or the held value
+chain, 19     ``spare_19_nand2_1``    NAND2   next value, 1 while the core reset is asserted
+chain, 19     ``spare_19_flop_0``     SDFH    the cache chain enable
+chain, 19     ``spare_19_or2_0``      OR2     registered cache flag inverted, or chaining off
+============  ======================  ======  ==================================================================
+
+The flop is clocked from ``clknet_leaf_0__024955_`` below
+``u_config_regs.u_config_gate``, takes scan enable from ``net6018``
+and stands in scan chain 5 between ``u_config_regs.planes[7][1]`` and
+``u_config_regs.planes[12][0]``, which now holds 1,490 flops. The loads
+moved are the kind input A1 of the error flag's AO21, the data pin of
+``u_cmd_ingress.head_packet`` and input A of the NOR2 in which the
+registered cache flag enters the chain rule. Run s12 gave these
+figures on the changed layout.
+
+=====================================  =====================================
+Figure                                 Run s12
+=====================================  =====================================
+cells added, removed, resized, moved   0, 0, 0, 0 (frozen check passed)
+nets routed again                      48 (46 connected again by the change)
+router, DRC, antenna violations        0, 0, none (the kit has no antenna
+                                       rules; the stage's own check found 0)
+worst setup through the new logic      +62.4 ps at SS, ``cmd_data[125]`` to
+                                       ``u_cmd_ingress.ready_held``
+worst hold through the new logic       +32.4 ps at FF, into the flop's data
+                                       pin
+setup and hold of the block            +60.0 ps (SS) and +1.5 ps (FF)
+standard-cell power                    7.754 mW, goal at most 7.951 mW
+=====================================  =====================================
+
+The slack through the new logic comes from a timing session of the
+layout tool on the sign-off command's extraction in functional mode.
+
+Three mappings were tried for the ingress group, all on the same
+cluster distance of about 35 um (run record m22). Gating the legal
+decode's last gate put that gate's slow x1 output on the wire to the
+cluster and back and left -29.3, then -11.8 ps at the slow corner;
+gating the window class input instead loaded the decode's x1 OR gates
+and left -32.0 ps. The mapping of release 1.4 gates the kind bit,
+whose input to the error flag had 372.9 ps to spare, and left the
+legal decode as it was: +48.3 ps through the new logic.
