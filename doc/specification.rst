@@ -1394,8 +1394,11 @@ idle power share                         12.94%
 
 The clock, scan shift, threshold flavour, utilization, idle power and
 spare checks passed on that layout, and so did the whole sign-off run.
-Not run is a metal-only change that uses the spares, whose procedure
-*Smolyan-MPS integration notes*, section 10, gives as a draft.
+Release 1.4, the cache chain enable of section 2.2, is the first
+metal-only change on the spares. It used 17 of them in clusters 14 and
+19 and left 634 free gates and flops, with every unit still within
+36 um of free spares of every kind (run s12). Its procedure and figures
+are in *Smolyan-MPS integration notes*, section 10.
 
 14 Status
 =========
