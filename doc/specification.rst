@@ -1396,8 +1396,11 @@ The clock, scan shift, threshold flavour, utilization, idle power and
 spare checks passed on that layout, and so did the whole sign-off run.
 Release 1.4, the cache chain enable of section 2.2, is the first
 metal-only change on the spares. It used 17 of them in clusters 14 and
-19 and left 634 free gates and flops, with every unit still within
-36 um of free spares of every kind (run s12). Its procedure and figures
+19 and left 634 free gates and flops (run s12). Every register still
+lies within 36 um of a cluster, but the three reset synchronizers,
+whose nearest cluster is 14, no longer find a free NAND2, NOR2, NOR3,
+OR3, OAI21 or AO22 there; every other unit finds every kind in its
+nearest clusters. Its procedure and figures
 are in *Smolyan-MPS integration notes*, section 10.
 
 14 Status

@@ -53,8 +53,10 @@ goal and every locked limit are those of release 1.3.
   1.3's final DEF; kept: base layers, ports, pins, pin order, outline)
   passed with 0 cells added, removed, resized and moved, and 48 nets
   routed again. 789 spares are left: 634 free gates and flops and the
-  155 tie cells, and every unit still reaches free spares of every kind
-  within 36 um. The procedure as run is `doc/integration.rst`, section
+  155 tie cells. Every register still lies within 36 um of a cluster,
+  and every unit but the three reset synchronizers, whose nearest
+  cluster is 14, finds free spares of every kind in its nearest
+  clusters. The procedure as run is `doc/integration.rst`, section
   10; its change file is `eco/eco2/spares.txt`.
 - **Timing.** The worst path through the new logic has +62.4 ps of setup
   at SS (`cmd_data[125]` into the command port's ready register) and
@@ -94,7 +96,7 @@ estimates.
 | Outline | 1.3:1 at 52% starting utilization, fixed at RTL freeze | die 220.752 x 171.180 um; 50.80% at the floorplan | the same layout |
 | Base layers | unchanged from release 1.3 (this release) | -- | 0 cells added, removed, resized or moved, fill kept; 48 nets routed again |
 | Cells | about 48,000 (ceiling 96,000) | 79,024 synthesized, 23,535 registers | release 1.3's cells; the patched RTL synthesizes to 78,856 with 23,536 registers for the equivalence proof |
-| Spare cells | clusters within 36 um of every register | 31 clusters, 806 cells, none used | 17 used (clusters 14 and 19), 634 gates and flops free, every unit within 33.9 um of a cluster |
+| Spare cells | clusters within 36 um of every register | 31 clusters, 806 cells, none used | 17 used (clusters 14 and 19), 634 gates and flops free, every register within 33.9 um of a cluster; the reset synchronizers' nearest cluster has 6 kinds used up |
 | SLVT share | at most 25% of instances | 3.21% | 3.21% |
 | Routing | signals M1 to M7, no violation | no router or DRC violation | no router or DRC violation |
 | Skew, core_clk and chan_clk | 80 ps | 46.2 ps and 16.8 ps | 46.2 ps and 16.8 ps |
