@@ -56,7 +56,7 @@ s11    ea5b646  sign-off        +48       0         +6         --        0      
 m22a   a04eeba  metal patch     -29       --        +6         --        0      16,406
 m22b   a04eeba  metal patch     -32       --        +6         --        0      16,406
 m22c   a04eeba  metal patch     +48       0         +6         --        0      16,406
-s12    e1e282d  sign-off        +42       0         +6         --        0      16,406
+s12    6c147c6  sign-off        +42       0         +6         --        0      16,406
 =====  =======  ==============  ========  ========  =========  ========  =====  =============
 
 The WNS of f1 is from detailed placement; after the clock tree and its

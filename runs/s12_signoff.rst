@@ -10,13 +10,13 @@ Run s12: the record run of release 1.4
 =====
 
 Run s12 is ``make eco-signoff SIGNOFF_FLAGS=--record`` on commit
-e1e282d, followed by ``make eco-own-checks``, on eight threads. The base
+6c147c6, followed by ``make eco-own-checks``, on eight threads. The base
 is release 1.3's database of run s11's layout (final DEF
 ``f6c0c610...``, rebuilt in this build folder by the unchanged flow),
 and the change is the mapping of run m22c (``runs/m22_metal_change.rst``).
 A first start of the run was stopped after its lock check, because
 the change's patched copy was older than the testbench patch: make did
-not yet rebuild the copy before the sign-off, which commit e1e282d
+not yet rebuild the copy before the sign-off, which commit 6c147c6
 corrected.
 
 2 Sign-off

@@ -20,7 +20,7 @@ drawn in blue. Signal routing is not drawn.
 **Release 1.4** is built from this commit's sources. `make signoff`
 builds release 1.3's database from the unchanged `rtl/` and flow, then
 release 1.4 as a metal-only change on it, and signs off the change. Its
-record run s12 (`runs/s12_signoff.rst`, on commit e1e282d) ended with
+record run s12 (`runs/s12_signoff.rst`, on commit 6c147c6) ended with
 **SIGNOFF PASS** for the change's configuration: 29 checks in both
 modes at every corner, with the frozen check of the base layers, the
 power goal and the goals of 0 cells added, removed, resized and moved.
