@@ -431,7 +431,8 @@ $(ECO_DIR)/src.done: $(STAMP_DIR)/eco_src.sum
 
 # Synthesis of the patched copy, in a make call of its own that reads
 # the copy as its RTL. Its netlist is the reference of the equivalence
-# proof; a metal-only change takes no cell from it.
+# proof; a metal-only change takes no cell from it, so only the sign-off
+# targets need it.
 $(ECO_DIR)/synth.v: $(STAMP_DIR)/eco_synth.sum
 	$(MAKE) --no-print-directory eco-synthesize RTL_FILES='$(ECO_RTL)'
 
@@ -491,7 +492,7 @@ $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/final.v &: $(STAMP_DIR)/eco
 $(ECO_VIEWS) &: $(STAMP_DIR)/eco_views.sum
 	$(call write_handoff,$(ECO_RESULTS),$(ECO_DIR),$(ECO_HANDOFF))
 
-eco-signoff: $(ECO_DIR)/src.done $(ECO_DIR)/final.def $(ECO_VIEWS)
+eco-signoff: $(ECO_DIR)/src.done $(ECO_DIR)/synth.v $(ECO_DIR)/final.def $(ECO_VIEWS)
 	$(ECO_SIGNOFF)
 
 # The hand-off views are the change's
@@ -536,7 +537,7 @@ eco-own-checks: $(ECO_DIR)/src.done
 # signs off the change. The own checks run even when the sign-off run
 # fails, and either miss fails the target. The sign-off command stays on a line without a
 # recursive make, which make -n would otherwise run.
-signoff: $(RUN_DIR)/final.def $(ECO_DIR)/src.done $(ECO_DIR)/final.def $(ECO_VIEWS)
+signoff: $(RUN_DIR)/final.def $(ECO_DIR)/src.done $(ECO_DIR)/synth.v $(ECO_DIR)/final.def $(ECO_VIEWS)
 	@rm -f $(RUN_DIR)/signoff_misses
 	$(ECO_SIGNOFF) || echo "sign-off run" >> $(RUN_DIR)/signoff_misses
 	$(MAKE) --no-print-directory eco-own-checks || echo "own checks" >> $(RUN_DIR)/signoff_misses
