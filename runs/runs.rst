@@ -57,6 +57,7 @@ m22a   a04eeba  metal patch     -29       --        +6         --        0      
 m22b   a04eeba  metal patch     -32       --        +6         --        0      16,406
 m22c   a04eeba  metal patch     +48       0         +6         --        0      16,406
 s12    6c147c6  sign-off        +42       0         +6         --        0      16,406
+s13    f80dc0c  sign-off        +42       0         +6         --        0      16,406
 =====  =======  ==============  ========  ========  =========  ========  =====  =============
 
 The WNS of f1 is from detailed placement; after the clock tree and its
@@ -129,4 +130,7 @@ hold the flow's worst at the fast corner. Run s12 (``s12_signoff.rst``)
 is the record run of release 1.4 on m22c's layout: SIGNOFF PASS for
 ``signoff/smolyan_mps-eco2.toml``, +60.0 ps of setup and +1.5 ps of
 hold slack at sign-off, 7.754 mW of standard cells, no cell added,
-removed, resized or moved.
+removed, resized or moved. Run s13 (``s13_release.rst``), the first
+release run of release 1.4, failed its size, equivalence and gate-level
+checks because no stage built the patched RTL's netlist, which commit
+f32380f mends.
