@@ -58,6 +58,7 @@ m22b   a04eeba  metal patch     -32       --        +6         --        0      
 m22c   a04eeba  metal patch     +48       0         +6         --        0      16,406
 s12    6c147c6  sign-off        +42       0         +6         --        0      16,406
 s13    f80dc0c  sign-off        +42       0         +6         --        0      16,406
+s14    512c766  sign-off        +42       0         +6         --        0      16,406
 =====  =======  ==============  ========  ========  =========  ========  =====  =============
 
 The WNS of f1 is from detailed placement; after the clock tree and its
@@ -133,4 +134,7 @@ hold slack at sign-off, 7.754 mW of standard cells, no cell added,
 removed, resized or moved. Run s13 (``s13_release.rst``), the first
 release run of release 1.4, failed its size, equivalence and gate-level
 checks because no stage built the patched RTL's netlist, which commit
-f32380f mends.
+f32380f mends. Run s14 (``s14_release.rst``) is the release run of 1.4,
+``make signoff`` from a clean clone of 512c766: SIGNOFF PASS with the
+lock, its record equal to s12's rows, and every layout file byte for
+byte that of s12.

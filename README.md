@@ -17,18 +17,21 @@ west edge, the M8 and M9 power straps, and the 31 spare cell clusters;
 the two clusters whose spares release 1.4 uses, and those spares, are
 drawn in blue. Signal routing is not drawn.
 
-**Release 1.4** is built from this commit's sources. `make signoff`
-builds release 1.3's database from the unchanged `rtl/` and flow, then
-release 1.4 as a metal-only change on it, and signs off the change. Its
-record run s12 (`runs/s12_signoff.rst`, on commit 6c147c6) ended with
-**SIGNOFF PASS** for the change's configuration: 29 checks in both
-modes at every corner, with the frozen check of the base layers, the
-power goal and the goals of 0 cells added, removed, resized and moved.
-Ten of the eleven own checks pass on the changed layout. The RC table
-check fails, as in release 1.3, so `make signoff` ends with "missed: own
+**Release 1.4 is commit 512c766.** `make signoff` builds release 1.3's
+database from the unchanged `rtl/` and flow, then release 1.4 as a
+metal-only change on it, and signs off the change. From a clean checkout
+of that commit, on an empty build folder, with an empty home folder and
+without `--record` (run s14, `runs/s14_release.rst`), it ended with
+**SIGNOFF PASS** for the change's configuration: 30 checks in both
+modes at every corner, with the lock, the frozen check of the base
+layers, the power goal and the goals of 0 cells added, removed,
+resized and moved, and the record check found every figure equal to
+`runs/signoff.csv`, which the record run s12 wrote
+(`runs/s12_signoff.rst`). Its layout is byte for byte that of s12. Ten
+of the eleven own checks pass on the changed layout. The RC table check
+fails, as in release 1.3, so `make signoff` ends with "missed: own
 checks" and the block is **not signed off as a whole**: it meets the
-margin table figure and misses the RC table figure. The release run
-from a clean checkout of this commit is recorded after it.
+margin table figure and misses the RC table figure.
 
 Release 1.3 is commit ea5b646 (run s11), release 1.2 commit afe51c8
 (run s9), release 1.1 commit 94bf265 (run s6), release 1.0 commit
@@ -79,7 +82,8 @@ goal and every locked limit are those of release 1.3.
 
 The table gives each target of the specification against release 1.3
 (release run s11, equal to the record run s10, with its own checks) and
-release 1.4 (record run s12 with its own checks on the changed layout). Sign-off figures are the `signoff`
+release 1.4 (release run s14, equal to the record run s12, with its own
+checks on the changed layout). Sign-off figures are the `signoff`
 command's, the others come from the project's own checks. Paths and
 power that touch the macros rest on their typical-only views and are
 estimates.
@@ -120,7 +124,7 @@ Each release is rebuilt from its own commit, on an empty build folder:
 | 1.1 | 94bf265 | `git checkout 94bf265 && make signoff` | the 1.0 database, then release 1.1 as an ECO on it from `eco/eco1` (run s6) |
 | 1.2 | afe51c8 | `git checkout afe51c8 && make signoff` | the 1.2 database from the full flow (run s9) |
 | 1.3 | ea5b646 | `git checkout ea5b646 && make signoff` | the 1.3 database from the full flow, spare cells included (run s11) |
-| 1.4 | the commit that holds this table, named with its release run | `make signoff` | the 1.3 database, then release 1.4 as a metal-only change on it from `eco/eco2` (record run s12) |
+| 1.4 | 512c766 | `git checkout 512c766 && make signoff` | the 1.3 database, then release 1.4 as a metal-only change on it from `eco/eco2` (run s14) |
 
 At the release 1.4 commit, `make signoff-base` signs off release 1.3's
 own layout. The hand-off views (`make handoff`) are those of the
@@ -144,7 +148,8 @@ Closed:
 - The whole sign-off run of release 1.4, both modes and every corner,
   with the frozen base layers and the power goal: SIGNOFF PASS
   (29 checks) in the record run s12, which wrote its rows of
-  `runs/signoff.csv`.
+  `runs/signoff.csv`, and in the release run s14 (30 checks with the
+  lock), which matched it.
 - The own checks on the changed layout: scan shift, four-state reset,
   Vt share, utilization, skew and insertion delay, idle power, the
   margin table, the shadow test, the gate enable test and the spare
@@ -196,9 +201,9 @@ global placement (which fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), the equivalence proof of the placed netlist, the
 early sign-off of the placed DEF and the floorplan and scan check.
-Through `.ci/run`, from a fresh clone of release 1.3's commit ea5b646
-with an empty home folder, it passed in 9 minutes 36 seconds; the run of
-release 1.4's commit is recorded with its release run.
+Through `.ci/run`, from a fresh clone of the release commit 512c766 with
+an empty home folder, it passed in 16 minutes 58 seconds, beside the
+release run.
 
 `make signoff` rebuilds every stage of release 1.3 from a clean checkout
 to its final database, the ECO stage included (its report is
