@@ -31,7 +31,10 @@ SDC_FILES       := $(SDC_FUNC) $(SDC_SHIFT)
 SIGNOFF_SDC_DIR := /opt/signoff
 DONT_USE_FILE   := flow/cells/dont_use.txt
 VT_GROUPS_FILE  := flow/cells/vt_groups.txt
-SIGNOFF_CONFIG  := signoff/$(DESIGN).toml
+# The 900 MHz grade; the 800 MHz grade (signoff/smolyan_mps.limits.toml)
+# is built from the commits of releases 1.0 to 1.4.
+GRADE           := 900
+SIGNOFF_CONFIG  := signoff/$(DESIGN)-$(GRADE).toml
 SIGNOFF_FLAGS   ?=
 SIGNOFF_RUN     := $(SIGNOFF) run $(SIGNOFF_CONFIG) -D run=$(RUN) $(SIGNOFF_FLAGS)
 CI_CHECKS       := lock,design,bench,coverage,mutants
@@ -353,12 +356,13 @@ early: $(RUN_DIR)/place.def
 # from the released final database and writes its own final database,
 # views and sign-off run.
 #
-# Release 1.4 (eco/eco2) is a metal-only change: eco/eco2/spares.txt
-# maps it onto the spare cells of release 1.3, and the layout stage
-# connects them by wires alone. A change without spares.txt is a
+# A change with eco/$(ECO)/spares.txt is a metal-only change that the
+# layout stage maps onto the spare cells and connects by wires alone, as
+# release 1.4 was (eco/eco2 at commit 512c766). A change without it is a
 # functional ECO with new cells, as release 1.1 was (eco/eco1 at commit
-# 94bf265, since folded into rtl/ and tb/).
-ECO          ?= eco2
+# 94bf265). Both have since been folded into rtl/ and tb/, so no change is
+# open and every target below needs ECO=NAME.
+ECO          ?=
 ECO_DIR      := $(RUN_DIR)/$(ECO)
 ECO_SRC      := $(ECO_DIR)/src
 ECO_PATCHES  := $(sort $(wildcard eco/$(ECO)/*.patch))
@@ -420,6 +424,7 @@ eco-handoff: $(ECO_VIEWS)
 # Patched copy of the RTL, model, testbench, design file and own tests;
 # the design file's paths are moved to the copy.
 $(ECO_DIR)/src.done: $(STAMP_DIR)/eco_src.sum
+	@test -n "$(ECO)" || { echo "no change is open: give ECO=NAME of a folder in eco/"; exit 1; }
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp --parents $(RTL_FILES) $(BENCH_FILES) $(ECO_TESTS) design.json $(ECO_SRC)/
@@ -495,9 +500,6 @@ $(ECO_VIEWS) &: $(STAMP_DIR)/eco_views.sum
 eco-signoff: $(ECO_DIR)/src.done $(ECO_DIR)/synth.v $(ECO_DIR)/final.def $(ECO_VIEWS)
 	$(ECO_SIGNOFF)
 
-# The hand-off views are the change's
-handoff: $(ECO_VIEWS)
-
 # The own checks that judge a layout, on the change's database. The
 # stage databases up to global routing are the release's, which the
 # change leaves as they are; the routed layout, its extraction and the
@@ -513,14 +515,13 @@ ECO_OWN_SETTINGS = OWN_CHECK_DIR=$(ECO_DIR)/own_checks RTL_FILES='$(ECO_RTL)' BE
 
 # The shadow and gate enable tests take the patched design file and
 # monitors. Where a change alters a unit that the shadow test compares,
-# its RTL patch is named here, and the release 1.1 copies of those units
-# take the same change.
-ECO_RELEASE_eco2        := 1.4
-ECO_SHADOW_CHANGES_eco2 := eco/eco2/rtl.patch
+# its RTL patch is given as ECO_SHADOW_CHANGES_NAME with its release as
+# ECO_RELEASE_NAME, and the release 1.1 copies of those units take it
+# after the changes already in rtl/.
 ECO_GATE_SETTINGS  = GATE_SHADOW_DESIGN=$(ECO_SRC)/design.json \
                      GATE_SHADOW_MONITOR=$(ECO_SRC)/$(GATE_SHADOW_SRC)/gate_shadow.sv \
-                     GATE_SHADOW_CHANGES='$(ECO_SHADOW_CHANGES_$(ECO))' \
-                     GATE_SHADOW_CHANGE_RELEASE=$(ECO_RELEASE_$(ECO)) \
+                     GATE_SHADOW_CHANGES='$(GATE_SHADOW_CHANGES) $(ECO_SHADOW_CHANGES_$(ECO))' \
+                     GATE_SHADOW_CHANGE_RELEASE=$(or $(ECO_RELEASE_$(ECO)),$(GATE_SHADOW_CHANGE_RELEASE)) \
                      GATE_ENABLE_RTL=$(ECO_SRC)/rtl \
                      GATE_ENABLE_MONITOR=$(ECO_SRC)/$(GATE_ENABLE_SRC)/gate_enable.sv
 
@@ -533,19 +534,24 @@ eco-own-checks: $(ECO_DIR)/src.done
 	 $(foreach check,$(ECO_OWN_CHECKS),$(MAKE) --no-print-directory $(check) $(ECO_OWN_SETTINGS) $(ECO_OWN_SETTINGS_$(check)) || status=1;) \
 	 exit $$status
 
-# make signoff builds release 1.3's database, then the change on it, and
-# signs off the change. The own checks run even when the sign-off run
-# fails, and either miss fails the target. The sign-off command stays on a line without a
-# recursive make, which make -n would otherwise run.
-signoff: $(RUN_DIR)/final.def $(ECO_DIR)/src.done $(ECO_DIR)/synth.v $(ECO_DIR)/final.def $(ECO_VIEWS)
-	@rm -f $(RUN_DIR)/signoff_misses
-	$(ECO_SIGNOFF) || echo "sign-off run" >> $(RUN_DIR)/signoff_misses
-	$(MAKE) --no-print-directory eco-own-checks || echo "own checks" >> $(RUN_DIR)/signoff_misses
-	@if [ -s $(RUN_DIR)/signoff_misses ]; then echo "missed: $$(paste -sd, $(RUN_DIR)/signoff_misses)"; exit 1; fi
+# A change's own sign-off run and own checks on its layout
+.PHONY: eco-signoff-all
+eco-signoff-all: $(ECO_DIR)/src.done $(ECO_DIR)/synth.v $(ECO_DIR)/final.def $(ECO_VIEWS)
+	@rm -f $(ECO_DIR)/signoff_misses
+	$(ECO_SIGNOFF) || echo "sign-off run" >> $(ECO_DIR)/signoff_misses
+	$(MAKE) --no-print-directory eco-own-checks || echo "own checks" >> $(ECO_DIR)/signoff_misses
+	@if [ -s $(ECO_DIR)/signoff_misses ]; then echo "missed: $$(paste -sd, $(ECO_DIR)/signoff_misses)"; exit 1; fi
 
-# Release 1.3 itself, without the change
-.PHONY: signoff-base
-signoff-base: $(RUN_DIR)/final.def $(HANDOFF_VIEWS)
+# --------------------------------------------------------------------------
+# Sign-off of the grade
+# --------------------------------------------------------------------------
+
+# make signoff builds the layout from the RTL, writes the hand-off views,
+# and runs the sign-off command and the own checks. The own checks run
+# even when the sign-off run fails, and either miss fails the target. The
+# sign-off command stays on a line without a recursive make, which make
+# -n would otherwise run.
+signoff: $(RUN_DIR)/final.def $(HANDOFF_VIEWS)
 	@rm -f $(RUN_DIR)/signoff_misses
 	$(SIGNOFF_RUN) || echo "sign-off run" >> $(RUN_DIR)/signoff_misses
 	$(MAKE) --no-print-directory own-checks || echo "own checks" >> $(RUN_DIR)/signoff_misses
@@ -556,12 +562,8 @@ signoff-base: $(RUN_DIR)/final.def $(HANDOFF_VIEWS)
 # --------------------------------------------------------------------------
 
 .PHONY: ci
-# The bench, coverage and mutants run on release 1.3 as built and on
-# the patched copy of release 1.4.
 ci:
 	$(SIGNOFF_RUN) --only $(CI_CHECKS)
-	$(MAKE) --no-print-directory eco-src
-	$(ECO_SIGNOFF) --only $(CI_CHECKS) --out $(BUILD_DIR)/signoff/$(DESIGN)-$(ECO)-ci
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early
@@ -753,7 +755,8 @@ FINAL_NETLIST    ?= $(RUN_DIR)/final.v
 POWER_SCOPE      := TOP/smolyan_mps_tb/dut
 BENCH_FILES      := tb/mps_model.sv tb/mps_bench_pkg.sv tb/smolyan_mps_tb.sv
 MACRO_MODELS     := $(sort $(wildcard rtl/macros/*.v))
-WORKLOAD_ARGS    := +test=workload +period_ns=1.25
+CORE_PERIOD_NS   := 1.111
+WORKLOAD_ARGS    := +test=workload +period_ns=$(CORE_PERIOD_NS)
 GATE_MODELS      := $(addprefix $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_,AO_RVT_TT_201020.v OA_RVT_TT_201020.v \
                         SIMPLE_RVT_TT_201020.v INVBUF_RVT_TT_201020.v) scripts/idle_power_cells.v
 CELL_FLAVOURS    := R L SL

@@ -23,13 +23,13 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 1.25,
-      "target_ns": 1.25
+      "period_ns": 1.111,
+      "target_ns": 1.111
     },
     {
       "port": "chan_clk",
-      "period_ns": 2.5,
-      "target_ns": 2.5
+      "period_ns": 2.222,
+      "target_ns": 2.222
     }
   ],
   "reset": {
@@ -65,9 +65,9 @@
       "+test=chan_reset",
       "+test=first_access",
       "+test=ids_slots",
-      "+test=error_query",
-      "+test=beyond_size",
-      "+test=zero_count"
+      "+test=error_query+beyond_size",
+      "+test=zero_count",
+      "+test=chain_enable"
     ]
   },
   "spec": "doc/interface.rst",

@@ -42,7 +42,9 @@ module cmd_ingress (
     wire legal_window = (select == 3'd0) & (index < 6'd4) & (value < 16'd256);
     wire legal_planes = (select == 3'd1) & (value >= 16'd1) & (value <= 16'd4);
     wire legal_credit = (select == 3'd2) & (index < 6'd8) & (value >= 16'd4) & (value <= 16'd16);
-    wire legal        = legal_window | legal_planes | legal_credit;
+    // Release 1.4: select 3 is the cache chain enable
+    wire legal_chain  = (select == 3'd3) & (index == 6'd0) & (value <= 16'd1);
+    wire legal        = legal_window | legal_planes | legal_credit | legal_chain;
 
     // Release 1.1: a page operation with a parent operation count of 0 is
     // dropped here and answered by an error word, like an illegal packet.

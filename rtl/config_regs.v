@@ -1,5 +1,5 @@
 // ==========================================================================
-// config_regs.v : window lengths, plane counts and credit limits
+// config_regs.v : window, plane, credit and chain registers
 // ==========================================================================
 
 module config_regs (
@@ -14,7 +14,8 @@ module config_regs (
 
     output wire [31:0]  window_lengths,
     output wire [127:0] plane_last_slot,
-    output wire [39:0]  credit_limits
+    output wire [39:0]  credit_limits,
+    output reg          chain_enable
 );
 
     // Reset values
@@ -53,11 +54,13 @@ module config_regs (
             for (i = 0; i < 8; i = i + 1) begin
                 credit[i] <= CREDIT_RESET;
             end
+            chain_enable <= 1'b1;
         end else begin
             case (write_select)
                 3'd0:    window[write_index[1:0]] <= write_value;
                 3'd1:    planes[write_index]      <= write_value[1:0] - 2'd1;
                 3'd2:    credit[write_index[2:0]] <= write_value[4:0];
+                3'd3:    chain_enable             <= write_value[0];
                 default: ;
             endcase
         end

@@ -227,6 +227,7 @@ module smolyan_mps #(
     wire           dec_page_nonzero;
     wire           dec_batchable;
     wire           dec_cache;
+    wire           chain_enable;
     wire           dec_close_alone;
     wire           dec_window_zero;
     wire [7:0]     dec_window_load;
@@ -286,7 +287,8 @@ module smolyan_mps #(
         .write_value     (dec_data[7:0]),
         .window_lengths  (window_lengths),
         .plane_last_slot (plane_last_slot),
-        .credit_limits   (credit_limits)
+        .credit_limits   (credit_limits),
+        .chain_enable    (chain_enable)
     );
 
     // Die decoder
@@ -335,6 +337,7 @@ module smolyan_mps #(
         .dec_window_zero   (dec_window_zero),
         .dec_window_load   (dec_window_load),
         .dec_plane_last    (dec_plane_last),
+        .chain_enable      (chain_enable),
         .fill_time         (fill_time),
         .config_write      (config_write),
         .drain_busy        (drain_busy),

@@ -22,6 +22,7 @@ module window_engine (
     input  wire              dec_window_zero,
     input  wire [7:0]        dec_window_load,
     input  wire [1:0]        dec_plane_last,
+    input  wire              chain_enable,
 
     input  wire [8:0]        fill_time,
 
@@ -134,7 +135,7 @@ module window_engine (
     wire chain_room  = (selected_count != 2'd3);
 
     wire multi_fit = ~selected_chain & ~plane_taken & same_page & multi_room;
-    wire chain_fit = dec_cache & ~selected_multi & plane_taken & same_block & next_page & chain_room;
+    wire chain_fit = dec_cache & chain_enable & ~selected_multi & plane_taken & same_block & next_page & chain_room;
 
     wire append = selected_open & selected_live & dec_batchable & same_opcode & (multi_fit | chain_fit);
 

@@ -1,6 +1,5 @@
 # ==========================================================================
-# smolyan_mps.common.toml : sign-off settings of every configuration of
-# the block: release 1.0 (smolyan_mps.toml) and its ECOs
+# smolyan_mps.common.toml : sign-off settings shared by the block's grades
 # ==========================================================================
 
 # The constraint audit of the shift mode at the slow corner ran past the

@@ -395,6 +395,10 @@ package mps_bench_pkg;
         int          kept_after_reset;
         logic [63:0] last_parent_word[int];
 
+        // Batch size of each operation as sent, by serial
+        bit          record_sent;
+        int          sent_size[int unsigned];
+
         function new();
             model = new();
             check_latency    = 1'b0;
@@ -411,6 +415,7 @@ package mps_bench_pkg;
             aborted_at_controller = 0;
             aborted_unsent   = 0;
             kept_after_reset = 0;
+            record_sent      = 1'b0;
             chan_reset_seen  = 1'b0;
             chan_reset_cycle = 0;
             foreach (counter_value[i]) begin
@@ -509,6 +514,9 @@ package mps_bench_pkg;
             end
             sub_ops++;
             identifier = int'(data[92:86]);
+            if (record_sent) begin
+                sent_size[context_serial(data)] = int'(data[83:82]) + 1;
+            end
             if (!model.ops.exists(context_serial(data))) begin
                 fail($sformatf("channel %0d: descriptor of no accepted operation: %h", channel, data));
                 return;

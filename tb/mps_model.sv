@@ -34,6 +34,7 @@ package mps_model_pkg;
     localparam int RESET_WINDOW      = 16;
     localparam int RESET_PLANE_COUNT = 4;
     localparam int RESET_CREDITS     = 16;
+    localparam bit RESET_CHAIN       = 1'b1;
 
     // A batch that closes this many core cycles after a channel reset is
     // asserted may still have taken an identifier before the dispatcher
@@ -357,6 +358,10 @@ package mps_model_pkg;
         int plane_count[DIES];
         int credit_limit[CHANNELS];
 
+        // Cache chain enable. Only a core reset sets it back to 1, so a
+        // channel reset leaves it as written.
+        bit chain_enable;
+
         // Batching state
         mps_batch open_batch[DIES];
         mps_batch closed_batches[$];
@@ -403,6 +408,7 @@ package mps_model_pkg;
             foreach (credit_limit[i]) begin
                 credit_limit[i] = RESET_CREDITS;
             end
+            chain_enable = RESET_CHAIN;
             foreach (open_batch[i]) begin
                 open_batch[i] = null;
             end
@@ -483,6 +489,9 @@ package mps_model_pkg;
 
         function bit joins_chain(mps_batch batch, mps_op op);
             mps_op last;
+            if (!chain_enable) begin
+                return 1'b0;
+            end
             if (op.opcode != 3 && op.opcode != 4) begin
                 return 1'b0;
             end
@@ -590,6 +599,7 @@ package mps_model_pkg;
                 0       : return index < WINDOW_CLASSES && value <= 255;
                 1       : return value >= 1 && value <= 4;
                 2       : return index < CHANNELS && value >= 4 && value <= 16;
+                3       : return index == 0 && value <= 1;
                 default : return 1'b0;
             endcase
         endfunction
@@ -615,7 +625,10 @@ package mps_model_pkg;
                     close_all(decided);
                     plane_count[index] = value;
                 end
-                default : credit_limit[index] = value;
+                2 : credit_limit[index] = value;
+
+                // Chain enable closes no open batch
+                3 : chain_enable = value[0];
             endcase
         endfunction
 

@@ -8,11 +8,11 @@
 # Clocks
 # --------------------------------------------------------------------------
 
-create_clock -name core_clk -period 1250 [get_ports core_clk]
-create_clock -name chan_clk -period 2500 [get_ports chan_clk]
+create_clock -name core_clk -period 1111 [get_ports core_clk]
+create_clock -name chan_clk -period 2222 [get_ports chan_clk]
 
-set_clock_uncertainty -setup 37.5 [get_clocks core_clk]
-set_clock_uncertainty -setup 75   [get_clocks chan_clk]
+set_clock_uncertainty -setup 33.3 [get_clocks core_clk]
+set_clock_uncertainty -setup 66.7 [get_clocks chan_clk]
 set_clock_uncertainty -hold  8    [get_clocks {core_clk chan_clk}]
 
 # --------------------------------------------------------------------------
@@ -171,20 +171,20 @@ foreach clock {core_clk chan_clk} {
 }
 
 # Pointers and flags into the channel side
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to $synchronizers(chan_clk)
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to $synchronizers(chan_clk)
 # No hold check into a synchronizer
 set_false_path -hold -from [get_clocks core_clk] -to $synchronizers(chan_clk)
 # Pointers and flags into the core side
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks chan_clk] -to $synchronizers(core_clk)
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks chan_clk] -to $synchronizers(core_clk)
 # No hold check into a synchronizer
 set_false_path -hold -from [get_clocks chan_clk] -to $synchronizers(core_clk)
 
 # Queue words read by the channel side
-set_max_delay 1250 -ignore_clock_latency -from $queue_words -to [get_clocks chan_clk]
+set_max_delay 1111 -ignore_clock_latency -from $queue_words -to [get_clocks chan_clk]
 # No hold check on queue words
 set_false_path -hold -from $queue_words -to [get_clocks chan_clk]
 # Completion words read by the core side
-set_max_delay 1250 -ignore_clock_latency -from $done_words -to [get_clocks core_clk]
+set_max_delay 1111 -ignore_clock_latency -from $done_words -to [get_clocks core_clk]
 # No hold check on completion words
 set_false_path -hold -from $done_words -to [get_clocks core_clk]
 
@@ -198,6 +198,6 @@ set_false_path -hold -from $done_words -to [get_clocks core_clk]
 set reset_ports [get_ports {core_rst_n chan_rst_n}]
 
 # Reset release within a core period
-set_max_delay 1250 -ignore_clock_latency -from $reset_ports
+set_max_delay 1111 -ignore_clock_latency -from $reset_ports
 # No hold check on an unclocked reset
 set_false_path -hold -from $reset_ports

@@ -122,26 +122,26 @@ foreach clock {core_clk chan_clk} {
 }
 
 # Pointers and flags into the channel side
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to $synchronizers(chan_clk)
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to $synchronizers(chan_clk)
 # No hold check into a synchronizer
 set_false_path -hold -from [get_clocks core_clk] -to $synchronizers(chan_clk)
 # Pointers and flags into the core side
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks chan_clk] -to $synchronizers(core_clk)
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks chan_clk] -to $synchronizers(core_clk)
 # No hold check into a synchronizer
 set_false_path -hold -from [get_clocks chan_clk] -to $synchronizers(core_clk)
 
 # A chain may end on a FIFO word, so the word bounds name the reading
 # registers: bounded by clock, they also took the scan output, whose
-# 2.5 ns budget no 1.25 ns bound leaves room for.
+# 2.5 ns budget no 1.111 ns bound leaves room for.
 set chan_registers [all_registers -clock chan_clk -data_pins]
 set core_registers [all_registers -clock core_clk -data_pins]
 
 # Queue words read by the channel side
-set_max_delay 1250 -ignore_clock_latency -from $queue_words -to $chan_registers
+set_max_delay 1111 -ignore_clock_latency -from $queue_words -to $chan_registers
 # No hold check on queue words
 set_false_path -hold -from $queue_words -to $chan_registers
 # Completion words read by the core side
-set_max_delay 1250 -ignore_clock_latency -from $done_words -to $core_registers
+set_max_delay 1111 -ignore_clock_latency -from $done_words -to $core_registers
 # No hold check on completion words
 set_false_path -hold -from $done_words -to $core_registers
 
@@ -155,6 +155,6 @@ set_false_path -hold -from $done_words -to $core_registers
 set reset_ports [get_ports {core_rst_n chan_rst_n}]
 
 # Reset release within a core period
-set_max_delay 1250 -ignore_clock_latency -from $reset_ports
+set_max_delay 1111 -ignore_clock_latency -from $reset_ports
 # No hold check on an unclocked reset
 set_false_path -hold -from $reset_ports

@@ -10,8 +10,8 @@ module reset_x_tb;
     // Clocks, resets and ports
     // ======================================================================
 
-    localparam realtime CORE_PERIOD = 1.25;
-    localparam realtime CHAN_PERIOD = 2.5;
+    localparam realtime CORE_PERIOD = 1.111;
+    localparam realtime CHAN_PERIOD = 2.222;
     localparam integer  SWEEP_WAIT  = 400;
     localparam integer  OPERATIONS  = 32;
     localparam integer  TRAFFIC_END = 2000;

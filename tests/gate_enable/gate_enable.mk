@@ -82,7 +82,7 @@ gate-enable: | $(PLATFORM_DIR)/config.mk
 	         log=$(GATE_ENABLE_DIR)/$$run.log; \
 	         status=0; \
 	         export test seed log; \
-	         timeout $(GATE_ENABLE_SECONDS) bash -c '$(call simulate,smolyan_mps_tb,$(GATE_ENABLE_FILES) +test=$$test +seed=$$seed,$(GATE_ENABLE_CELLS),$$log)' \
+	         timeout $(GATE_ENABLE_SECONDS) bash -c '$(call simulate,smolyan_mps_tb,$(GATE_ENABLE_FILES) +test=$$test +seed=$$seed +period_ns=$(CORE_PERIOD_NS),$(GATE_ENABLE_CELLS),$$log)' \
 	             > /dev/null 2>&1 || status=$$?; \
 	         bench=$$(grep -hE '^BENCH (PASS|FAIL)' $$log | tail -1 || true); \
 	         echo "NOTE  $$run: simulator exit $$status, $${bench:-no bench verdict}" >> $(GATE_ENABLE_LOG); \

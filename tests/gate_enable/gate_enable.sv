@@ -202,7 +202,9 @@ module gate_enable;
     // ======================================================================
 
     // A page operation is decided on the die that its die field names, and
-    // a legal packet to select 0 or 1 closes every open batch.
+    // a legal packet to select 0 or 1 closes every open batch. A packet to
+    // select 2, or to select 3 (the chain enable of release 1.4), closes
+    // none, so it is in no gate's terms.
     wire       window_reset = ~`WINDOW.rst_n;
     wire       page_fired   = `WINDOW.dec_valid & ~`WINDOW.dec_config;
     wire [5:0] page_die     = `WINDOW.dec_data[122:117];

@@ -28,13 +28,15 @@ GATE_SHADOW_MAKE_REFERENCE = python3 $(GATE_SHADOW_SRC)/make_reference.py --rele
 gate-shadow-reference:
 	$(GATE_SHADOW_MAKE_REFERENCE)
 
-# A later release that changes a compared unit, such as an ECO, gives its
-# RTL patch here. Its sections of the compared units are applied to the
+# A later release that changes a compared unit gives its RTL change
+# here as a patch. Its sections of the compared units are applied to the
 # release 1.1 copies, which are then made in the run's folder on each
 # run, and the committed copies are still checked against their commit.
 # The monitor must then connect every port of the changed copies.
-GATE_SHADOW_CHANGES        ?=
-GATE_SHADOW_CHANGE_RELEASE ?=
+# Release 1.4 gave the window engine the chain enable term, now part of
+# rtl/; chain_enable.patch is that term alone.
+GATE_SHADOW_CHANGES        ?= $(GATE_SHADOW_SRC)/chain_enable.patch
+GATE_SHADOW_CHANGE_RELEASE ?= 1.4
 GATE_SHADOW_REFERENCE       = $(if $(GATE_SHADOW_CHANGES),$(GATE_SHADOW_DIR)/reference,$(GATE_SHADOW_SRC)/reference)
 GATE_SHADOW_MAKE_CHANGED    = python3 $(GATE_SHADOW_SRC)/make_reference.py --release $(GATE_SHADOW_RELEASE) \
                               --commit $(GATE_SHADOW_COMMIT) $(addprefix --patch ,$(GATE_SHADOW_PATCHES)) \
@@ -103,7 +105,7 @@ gate-shadow:
 	         log=$(GATE_SHADOW_DIR)/$$run.log; \
 	         status=0; \
 	         export test seed log; \
-	         timeout $(GATE_SHADOW_SECONDS) bash -c '$(call simulate,smolyan_mps_tb,$(GATE_SHADOW_FILES) +test=$$test +seed=$$seed +shadow_payload=$(GATE_SHADOW_PAYLOAD),$(GATE_SHADOW_CELLS),$$log)' \
+	         timeout $(GATE_SHADOW_SECONDS) bash -c '$(call simulate,smolyan_mps_tb,$(GATE_SHADOW_FILES) +test=$$test +seed=$$seed +period_ns=$(CORE_PERIOD_NS) +shadow_payload=$(GATE_SHADOW_PAYLOAD),$(GATE_SHADOW_CELLS),$$log)' \
 	             > /dev/null 2>&1 || status=$$?; \
 	         bench=$$(grep -hE '^BENCH (PASS|FAIL)' $$log | tail -1 || true); \
 	         echo "NOTE  $$run: simulator exit $$status, $${bench:-no bench verdict}" >> $(GATE_SHADOW_LOG); \

@@ -101,6 +101,9 @@ module gate_shadow;
     // part of what is compared.
     wire core_clk = `DESIGN.core_clk;
 
+    // Release 1.4 adds the chain enable to the window engine. Its reference
+    // is the release 1.1 copy with the same change, made from the window
+    // engine's part of the release's RTL patch.
     window_engine_r11 reference_window_engine (
         .clk               (core_clk),
         .rst_n             (`DESIGN.u_window_engine.rst_n),
@@ -120,6 +123,7 @@ module gate_shadow;
         .dec_window_zero   (`DESIGN.u_window_engine.dec_window_zero),
         .dec_window_load   (`DESIGN.u_window_engine.dec_window_load),
         .dec_plane_last    (`DESIGN.u_window_engine.dec_plane_last),
+        .chain_enable      (`DESIGN.u_window_engine.chain_enable),
         .fill_time         (`DESIGN.u_window_engine.fill_time),
         .config_write      (),
         .drain_busy        (),

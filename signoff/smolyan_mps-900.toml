@@ -1,8 +1,12 @@
 # ==========================================================================
-# smolyan_mps.toml : sign-off configuration of the block
+# smolyan_mps-900.toml : sign-off configuration of the 900 MHz grade
 # ==========================================================================
 
-include = ["signoff/smolyan_mps.limits.toml", "signoff/smolyan_mps.common.toml"]
+# Release 1.5, the 900 MHz grade: core_clk 1.111 ns and chan_clk 2.222 ns,
+# with release 1.4's function in rtl/ and tb/. The grade's limits and the
+# common settings are included unchanged.
+include = ["signoff/smolyan_mps-900.limits.toml", "signoff/smolyan_mps.common.toml"]
+name    = "smolyan_mps-900"
 design  = "design.json"
 
 # --------------------------------------------------------------------------
@@ -18,21 +22,15 @@ synth = "build/$run/synth.v"
 def   = "build/$run/final.def"
 gds   = "build/$run/final.gds"
 
-# The outline goal (die_area_um2) stands in the limits file, which is
-# included unchanged and binds.
-
-
 # --------------------------------------------------------------------------
-# Power goal of release 1.2
+# Power goal of the grade
 # --------------------------------------------------------------------------
 
-# Standard-cell power on the sign-off workload at the typical corner at
-# least 15% below release 1.1's. Release 1.1, rebuilt from commit 94bf265
-# with the final DEF of its release run s6 (run r11), gives power_mw
-# 39.164 and macro_power_mw 29.810, so 9.354 mW of standard cells, and
-# the goal is 0.85 of it. The own idle power check gave release 1.1
-# 12.733 mW at full load and 1.762 mW at idle (run s6).
+# Standard-cell power on the sign-off workload at the typical corner.
+# Release 1.2's goal at 800 MHz was 7.951 mW (0.85 of release 1.1's
+# 9.354 mW). The same energy per operation at 900 MHz is 7.951 mW times
+# 900/800, so 8.945 mW.
 [[goal]]
 figure = "cell_power_mw"
 value  = "power_mw - macro_power_mw - pad_power_mw"
-max    = 7.951
+max    = 8.945
