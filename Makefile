@@ -748,6 +748,27 @@ margin-table:
 	python3 scripts/margin_table.py fit --out $(MARGIN_TABLE) --stages $(MARGIN_STAGE_NAMES) \
 	    $(foreach run,$(MARGIN_FIT_RUNS),--fit-run $(run) $(patsubst %,$(MARGIN_FIT_LOGS),$(run)))
 
+# Setup slack of the clock tree database timed three ways: ideal clocks
+# with the gates' lead carried to their registers (release 1.3), with the
+# lead at the gates alone (the constraints' way), and the tree itself.
+# It measures and does not judge: the table goes into the run record.
+GATE_LEAD_DIR := $(OWN_CHECK_DIR)/gate_lead
+
+.PHONY: gate-lead-check
+gate-lead-check:
+	@rm -rf $(GATE_LEAD_DIR)
+	@mkdir -p $(GATE_LEAD_DIR)
+	@echo "gate lead methods on $(CLOCK_LAYOUT): $(GATE_LEAD_DIR)"
+	@printf 'set ::gate_lead_to_registers 1\nsource %s\n' $(abspath $(SDC_FUNC)) > $(GATE_LEAD_DIR)/registers.sdc
+	@for method in registers:$(GATE_LEAD_DIR)/registers.sdc:0 gates:$(SDC_FUNC):0 tree:$(SDC_FUNC):1; do \
+	     IFS=: read -r name sdc tree <<< "$$method"; \
+	     STAGE_LAYOUT=$(CLOCK_LAYOUT) STAGE_PARASITICS=placement STAGE_TREE_BUILT=$$tree CHECK_LIBS='$(SLOW_SYNTH_LIBS)' \
+	     CHECK_SDC=$$sdc CHECK_RC=$(PLATFORM_DIR)/setRC.tcl SLACK_FILE=$(GATE_LEAD_DIR)/$$name.txt \
+	     $(call layout_script,scripts/endpoint_slack.tcl,$(GATE_LEAD_DIR)/$$name.log); \
+	 done
+	python3 scripts/gate_lead_compare.py --registers $(GATE_LEAD_DIR)/registers.txt --gates $(GATE_LEAD_DIR)/gates.txt \
+	    --tree $(GATE_LEAD_DIR)/tree.txt | tee $(GATE_LEAD_DIR)/compare.txt
+
 # Workload activity of the final netlist over the full-load and idle
 # windows that an RTL run of the same workload prints
 IDLE_POWER_DIR    = $(OWN_CHECK_DIR)/idle_power

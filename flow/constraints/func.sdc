@@ -25,6 +25,16 @@ set_clock_uncertainty -hold  8    [get_clocks {core_clk chan_clk}]
 # that the tree of run m21b gave its level (ps, core_clk levels 1 to 3,
 # chan_clk level 1), so that placement repairs enables as the tree will
 # time them. The clock tree stage drops these latencies.
+#
+# The lead is the gate's alone. The tree balances the registers behind a
+# gate with every other register, so each gate's output is set back to
+# no latency. Carried on to those registers, as in release 1.3, the lead
+# predicted post-CTS slack 48.8 ps off on the endpoints under 100 ps,
+# against 13.5 ps without it (run g1). make gate-lead-check sets
+# gate_lead_to_registers to time release 1.3's way beside this one.
+if {![info exists ::gate_lead_to_registers]} {
+    set ::gate_lead_to_registers 0
+}
 set gate_leads [dict create core_clk {90 65 40} chan_clk {65}]
 
 proc gate_level {clock_pin} {
@@ -51,6 +61,9 @@ if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
         set leads     [dict get $gate_leads $clock]
         set lead      [lindex $leads [expr {min([gate_level $clock_pin], [llength $leads]) - 1}]]
         set_clock_latency -[expr {$lead}] $clock_pin
+        if {!$::gate_lead_to_registers} {
+            set_clock_latency 0 [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]
+        }
     }
 }
 
