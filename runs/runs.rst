@@ -59,6 +59,9 @@ m22c   a04eeba  metal patch     +48       0         +6         --        0      
 s12    6c147c6  sign-off        +42       0         +6         --        0      16,406
 s13    f80dc0c  sign-off        +42       0         +6         --        0      16,406
 s14    512c766  sign-off        +42       0         +6         --        0      16,406
+g1     492123c  final report    +24       0         +5         --        0      16,455
+g2     e84bb8d  final report    +6        0         +6         --        0      16,455
+g3     97adf3f  final report    +41       0         +5         --        0      16,455
 =====  =======  ==============  ========  ========  =========  ========  =====  =============
 
 The WNS of f1 is from detailed placement; after the clock tree and its
@@ -138,3 +141,13 @@ f32380f mends. Run s14 (``s14_release.rst``) is the release run of 1.4,
 ``make signoff`` from a clean clone of 512c766: SIGNOFF PASS with the
 lock, its record equal to s12's rows, and every layout file byte for
 byte that of s12.
+
+Runs g1 to g3 are the first layouts of the 900 MHz grade, at 1.111 ns
+and 2.222 ns, with release 1.4's function folded into ``rtl/``
+(``g1_first_layouts.rst``). g1 kept release 1.3's gate lead on the
+gated registers; g2 kept the lead at the gates, and its final
+constraints still held the gates' output latencies, so its sign-off run
+missed setup by 257.7 ps on the command port; g3, with the clock tree
+stage clearing those latencies (commit 97adf3f), read +52.0 ps of
+setup and +2.6 ps of hold slack at sign-off, slack and electrical
+checks only.

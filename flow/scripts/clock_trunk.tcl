@@ -72,8 +72,12 @@ foreach blockage [$block getBlockages] {
     }
 }
 
-# Gate latencies of the placement constraints give way to the tree's
-unset_clock_latency [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == CLK"]
+# Gate latencies of the placement constraints give way to the tree's.
+# Both pins of each gate carry one, and a latency left on a gate's output
+# would hide the tree below it from every later stage.
+set gate_cells [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+unset_clock_latency [get_pins -of_objects $gate_cells -filter "lib_pin_name == CLK"]
+unset_clock_latency [get_pins -of_objects $gate_cells -filter "lib_pin_name == GCLK"]
 
 # Gate cells
 # A gate with other gates below it is on the path to every register of
