@@ -96,3 +96,15 @@ build_activity = $(POPPY) verilate --cc --exe --build --timing -j 4 --timescale 
 
 # $(call run_activity,OUT_DIR,PLUSARGS)
 run_activity = $(1)/obj/workload +verilator+rand+reset+2 $(2) > $(1)/run.log 2>&1 || { tail -30 $(1)/run.log; exit 1; }
+
+# Build of the testbench alone in Verilator, with the design's assertions
+# on, as the sign-off command runs it. The bench draws random numbers in
+# the arguments of one call, whose order the language leaves open, and
+# Poppy's compiled build takes them in another order than Verilator,
+# so it runs another stimulus and reads other figures (1000 at 1.05 and
+# 1.2 ns on release 1.4's RTL, where Verilator reads 995 and 999).
+# The C++ is compiled without optimization: an optimized build took 25
+# minutes against about one, and a run then takes 4 s instead of 1.
+# $(call build_bench,OUT_DIR,FILES): the program is OUT_DIR/obj/workload
+build_bench = verilator --binary --timing --assert -j 4 -CFLAGS -O0 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	--top-module smolyan_mps_tb --Mdir $(1)/obj -o workload $(2) > $(1)/build.log 2>&1 || { tail -30 $(1)/build.log; exit 1; }
