@@ -583,10 +583,11 @@ include tests/gate_shadow/gate_shadow.mk
 # Release 1.2's new gate enables against their write terms, and the
 # completion units against release 1.1 with the gates held open
 include tests/gate_enable/gate_enable.mk
+include tests/throughput_sweep/throughput_sweep.mk
 
 OWN_CHECK_DIR    := $(RUN_DIR)/own_checks
 OWN_CHECKS       := check-scan check-vt check-util check-clock check-reset-x check-idle-power check-rc check-margins gate-shadow \
-                    gate-enable spare-report
+                    gate-enable spare-report throughput-sweep
 
 VT_LAYOUT        ?= $(RESULTS)/6_final.odb
 FLOORPLAN_LAYOUT ?= $(RESULTS)/2_floorplan.odb
