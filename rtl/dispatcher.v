@@ -663,8 +663,8 @@ module dispatcher (
     // ----------------------------------------------------------------------
     // The pair's slot data comes out of the macros in this cycle and is
     // written to its queue and to the map straight away. A stage less keeps
-    // each pair's queue room taken for two cycles, not three, which a queue
-    // four deep needs for one operation per cycle on one half.
+    // each pair's queue room taken for two cycles, not three, which shortens
+    // every queue's refill loop by a core cycle.
     wire lane_clock;
 
     clock_gate u_lane_gate (

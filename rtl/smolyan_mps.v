@@ -2,8 +2,11 @@
 // smolyan_mps.v : multi-plane and cache-operation command splitter
 // ==========================================================================
 
+// A channel queue refills over about six channel cycles through both
+// crossings, so six entries let a channel with batches waiting send a
+// descriptor on every channel cycle while its credits last.
 module smolyan_mps #(
-    parameter QUEUE_DEPTH = 4
+    parameter QUEUE_DEPTH = 6
 ) (
     input  wire         core_clk,
     input  wire         chan_clk,
