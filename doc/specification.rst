@@ -17,8 +17,10 @@ merges operations to one die into multi-plane and cache-chain batches,
 sends every batch to its channel as one sub-op descriptor per slot, and
 returns one completion for every parent command.
 
-The block is flat on ASAP7 with a core clock of 800 MHz and a channel
-clock of 400 MHz. It was planned at about 48,000 standard cells and
+The block is flat on ASAP7 with a core clock of 900 MHz and a channel
+clock of 450 MHz (release 1.5). Releases 1.0 to 1.4 are the 800 MHz
+grade, with a channel clock of 400 MHz, on the same outline, pins and
+macros. It was planned at about 48,000 standard cells and
 synthesized to 84,769 in release 1.0 (run s4, section 8.1) and to
 79,024 in release 1.3 (run s10), with ten SRAM macros of the kit. Ports, formats and visible behaviour are given in
 *Smolyan-MPS interface specification*, which is the reference wherever
@@ -270,8 +272,8 @@ below.
 ==========  ==========  =========  ==============================================
 Clock       Period      Mode       Source
 ==========  ==========  =========  ==============================================
-core_clk    1.25 ns     func       ``core_clk`` port
-chan_clk    2.5 ns      func       ``chan_clk`` port, asynchronous to core_clk
+core_clk    1.111 ns    func       ``core_clk`` port
+chan_clk    2.222 ns    func       ``chan_clk`` port, asynchronous to core_clk
 shift       10 ns       shift      both clock ports, keeping the names above
 ==========  ==========  =========  ==============================================
 
@@ -290,7 +292,11 @@ runs m21a to m21d). Before the tree is built, each gate's clock pin is
 given the lead by which the tree reaches the gate before its registers
 (90, 65 and 40 ps for core gates one, two and three levels below the
 trunk, 65 ps for channel gates), so that placement times every enable
-against the clock the gate will have.
+against the clock the gate will have. The lead is the gate's alone, and
+each gate's output is given no latency, since the tree balances the
+registers behind a gate with all others. Carried on to the registers,
+as in release 1.3, the lead predicted post-CTS slack 48.8 ps off on the
+endpoints under 100 ps, against 13.5 ps at the gates alone (run g1).
 
 6.2 Crossings
 -------------
@@ -738,16 +744,17 @@ M9 pins.
 -------------------
 
 The budgets below hold at SS, 0.63 V and 100 C with 5% OCV early and
-late. Hold is also met at FF.
+late. Hold is also met at FF. The port budgets are fixed in ns, so the
+faster grade takes its whole gain from the inside share.
 
 ===============================  ============  ============  ============
 Item                             core_clk      chan_clk      shift
 ===============================  ============  ============  ============
-period                           1,250 ps      2,500 ps      10,000 ps
-setup uncertainty, 3%            37.5 ps       75 ps         300 ps
+period                           1,111 ps      2,222 ps      10,000 ps
+setup uncertainty, 3%            33.3 ps       66.7 ps       300 ps
 hold uncertainty                 8 ps          8 ps          8 ps
 outside share of a port path     560 ps        1,000 ps      --
-inside share of a port path      652.5 ps      1,425 ps      --
+inside share of a port path      517.7 ps      1,155.3 ps    --
 skew cap                         80 ps         80 ps         --
 insertion delay cap              350 ps        350 ps        --
 ===============================  ============  ============  ============
@@ -755,79 +762,149 @@ insertion delay cap              350 ps        350 ps        --
 The inside share is the period less the outside share and the setup
 uncertainty. It covers the clock-to-output and the setup of the port
 register, the wire to the pin and any buffer. Every port is served by a
-register next to its pins, so the inside share is mostly wire.
+register next to its pins, so the inside share is mostly wire. The
+800 MHz grade had 652.5 ps and 1,425 ps.
+
+The command port's ready register is the exception. It takes the kind
+of the descriptor accepted in the same cycle, so its input path decodes
+``cmd_data``. On the first layouts of the 900 MHz grade (run g3) that
+path kept +68.5 ps of slack at SS within its 517.7 ps, and the
+completion port's valid output +84.6 ps.
 
 10.2 Decision loop
 ------------------
 
 The decision reads one die's state and writes it back in the same cycle,
-so it is the block's critical loop. Its budget is shown below, from the
-kit's LVT flops at SS. These figures are estimates until first
-synthesis.
+so it is the block's critical loop. Its budget at 1.111 ns is shown
+below beside the 800 MHz grade's plan and the worst loop path of run g3
+at sign-off parasitics (``u_window_engine.die[20].live`` into
+``die[22].pending``, SS). The plan's figures are for the kit's LVT flops.
 
-============================================================  ==========
-Part of the cycle                                             Budget
-============================================================  ==========
-period                                                        1,250 ps
-setup uncertainty                                             37.5 ps
-OCV, 5% of the data path                                      55 ps
-skew within the die state array                               20 ps
-clock to output of a state flop                               70 ps
-setup of a state flop                                         30 ps
-logic and wire                                                1,037.5 ps
-============================================================  ==========
+==================================  ==========  ==========  ============
+Part of the cycle                   1.25 ns     1.111 ns    Run g3
+==================================  ==========  ==========  ============
+period                              1,250 ps    1,111 ps    1,111 ps
+setup uncertainty                   37.5 ps     33.3 ps     33.3 ps
+OCV, 5% of the data path            55 ps       50 ps       in the rows
+skew within the die state array     20 ps       20 ps       10.0 ps
+clock to output of a state flop     70 ps       70 ps       163.1 ps
+setup of a state flop               30 ps       30 ps       33.8 ps
+logic and wire                      1,037.5 ps  907.7 ps    741.4 ps
+slack                               --          --          129.3 ps
+==================================  ==========  ==========  ============
 
-The logic and wire share is divided as follows.
+The measured clock to output is that of the RVT scan flop with its
+inverted output, which synthesis chose, and the skew is the capture
+clock's early arrival less the common path pessimism removed. The
+logic and wire share of the 1.111 ns budget is divided as follows.
 
 ============================================================  ==========
 Step                                                          Budget
 ============================================================  ==========
-state of one die out of 64, on the registered one-hot select  250 ps
-opcode, plane mask, page, chain, count and dispatch compares   200 ps
-append-or-close decision                                      120 ps
-new state and its broadcast to the 64 entries                 250 ps
-reserve                                                       217.5 ps
+state of one die out of 64, on the registered one-hot select  220 ps
+opcode, plane mask, page, chain, count and dispatch compares   175 ps
+append-or-close decision                                      105 ps
+new state and its broadcast to the 64 entries                 220 ps
+reserve                                                       187.7 ps
 ============================================================  ==========
 
 An LVT gate with a fanout of four takes 20 to 30 ps at SS, so the loop
-has room for about 35 gate levels.
+has room for about 30 gate levels. The path of run g3 has 16 gate levels,
+all RVT, so cell choice alone still holds a reserve.
 
 10.3 Queue depth and credits
 ----------------------------
 
-A queue refills over a loop through both clock domains. The read
-pointer needs about three core cycles to cross, the scheduler, slot read
-and lane take about four more before the next write, and the write
-pointer needs two to three channel cycles to cross back. The loop is
-about six channel cycles, so a queue of depth D lets its channel send
-about D/6 descriptors per channel cycle. The estimate for each depth is
-below, with the storage of all eight queues.
+A channel queue refills over a loop through both clock domains. When
+the channel side moves an entry into its output register, the read
+pointer crosses to ``core_clk``, the dispatcher sees the room and
+starts a slot pair, the pair is read and written into the queue, and
+the write pointer crosses back to ``chan_clk``, where the new entry is
+loaded. Run t1 timed each step, entry by entry, on the sustained
+workload's two-plane batches of one half at depth 4 and at every phase
+of the two clocks. The steps are listed below with the cycles of their
+own clock and the values measured at 1.111 ns.
 
-===========  =====================  =====================  ================
-QUEUE_DEPTH  per channel cycle      per core cycle         storage flops
-===========  =====================  =====================  ================
-2            0.33                   0.17                   2,048
-3            0.50                   0.25                   3,072
-4            0.67                   0.33                   4,096
-5            0.83                   0.42                   5,120
-6            1.00                   0.50                   6,144
-===========  =====================  =====================  ================
+===========================  ==============  =================================
+Step                         Cycles          Measured at 1.111 ns
+===========================  ==============  =================================
+read pointer crossing        1 to 2 core     1.06 to 1.94 by phase, mean 1.50
+pick, slot read, lane        3 core          included in the next row
+room to pair published       4 to 5 core     mean 5.0, longer behind other
+                                             channels' picks
+write pointer crossing       1 to 2 channel  1.28 to 1.67 by phase, mean 1.50
+load into output register    1 channel       mean 1.4 with older entries
+                                             ahead
+loop of one entry            6 channel       5 to 8, mean 6.1
+===========================  ==============  =================================
 
-Traffic spread over all eight channels needs 0.125 descriptor per core
-cycle and channel, which every depth covers. The planned depth of 4
-keeps one operation per core cycle with traffic spread over three or
-more channels. Each step of depth adds 1,024 storage flops. In the trial
-synthesis of run q1 a step added about 1,070 registers, 2,800 cells and
-510 um2 of cell area on average, and the depth was chosen between 2 and
-6 from those counts.
+A two-descriptor pair needs two free entries, so the first entry freed
+waits for its partner one channel cycle later, and the second entry is
+published one core cycle after the first. The two crossings change
+with the phase in opposite directions, so the loop is six channel
+cycles at every phase, with means of 6.0, 6.1, 6.4 and 6.3 channel
+cycles at 1.05, 1.111, 1.2 and 1.25 ns. The loop in channel cycles is
+the same at both speed grades.
+
+A queue of depth D therefore lets a channel with batches waiting send
+about D/6 descriptors per channel cycle, up to one. The table below
+gives this bound, the rate that run t1 measured on channels with at
+least two batches waiting and credit to start them, the workload's
+figure on two-plane batches of one half at four periods, the number of
+periods from 0.900 to 1.300 ns in 2 ps steps with that figure below
+1,000, and the storage of all eight queues.
+
+===========  =====  ========  =====  =====  =====  =====  ===========  =======
+QUEUE_DEPTH  Bound  Measured  1.05   1.111  1.2    1.25   Below 1,000  Storage
+===========  =====  ========  =====  =====  =====  =====  ===========  =======
+2            0.33   0.33      622    579    613    633    not run      2,048
+3            0.50   0.40      744    704    732    737    not run      3,072
+4            0.67   0.66      995    997    999    1,000  50 of 201    4,096
+5            0.83   0.79      1,000  1,000  1,000  1,000  12 of 201    5,120
+6            1.00   --        1,000  1,000  1,000  1,000  8 of 201     6,144
+===========  =====  ========  =====  =====  =====  =====  ===========  =======
+
+At depth 3 a pair still needs two free entries, so the third entry
+shortens the wait only part of the time, and the measured rate is 0.40.
+At depth 6 no channel waited long enough with credit to measure the
+rate, because the credits bind first.
+
+Traffic spread evenly over all eight channels needs 0.125 descriptor per
+core cycle and channel, which every depth covers. The half stream gives
+each of its four channels 0.25 descriptor per core cycle, about 0.5 per
+channel cycle, on channels drawn at random. At depth 4 a burst on one
+channel above 0.66 per channel cycle leaves batches on its ready list
+(seven to nine at the stalls of run t1), later operations to those dies
+wait in the slot write queue, and the command port stalls once that
+queue has fewer free entries than the operations ahead of the port.
+
+A batch takes its credits at its start, and they return when the
+completion unit has processed the completions. On the half stream a
+credit is out 34 to 40 core cycles on average, about 2 in the
+dispatcher, 8 in the queue, 13 to 17 at the controller and 11 to 13 in
+the completion path. The completion unit of a half takes at most one
+completion per core cycle, which is the whole rate of the half stream,
+so completions wait in the done FIFOs and at the controllers. The
+reset limit of 16 thus carries about 0.43 descriptor per core cycle
+on one channel, 0.87 per channel cycle. From depth 5 up the credits,
+not the queue, bound a channel's burst, and every period of the wide
+sweep that stays below 1,000 at depth 6 shows a channel at 15 or 16
+credits.
+
+The block uses ``QUEUE_DEPTH`` 6. It is the only depth from 2 to 6
+that reads 1,000 on both streams at every period from 1.100 to
+1.122 ns and from 1.240 to 1.260 ns in 1 ps steps and at 0.95, 1.0,
+1.05, 1.15 and 1.2 ns. Depth 5 reads 999 at 1.102, 1.114 and 1.120 ns.
+Each step of depth adds 1,024 storage flops. In the trial synthesis of
+run q1 the two steps from 4 to 6 added 2,136 registers, 4,581 cells and
+994 um2 of cell area.
 
 The credit limit bounds the sub-ops of one channel in its queue and at
 its controller together. Its reset value of 16 covers a full queue of
-four and three four-slot batches at the controller. The least legal
-limit is 4, the largest batch, because a batch takes all its credits at
-its start. A half has four channels, so at most 64 of its batches are
-outstanding under the largest limit, and its 128 identifiers never run
-out.
+six and ten sub-ops at the controller. The least legal limit is 4, the
+largest batch, because a batch takes all its credits at its start. A
+half has four channels, so at most 64 of its batches are outstanding
+under the largest limit, and its 128 identifiers never run out.
 
 10.4 Memory access rates
 ------------------------
@@ -890,8 +967,9 @@ The block is held to the targets below.
 ==================================  ===============================================
 Target                              Value
 ==================================  ===============================================
-core clock                          800 MHz
-channel clock                       400 MHz, asynchronous to the core clock
+core clock                          900 MHz (800 MHz in releases 1.0 to 1.4)
+channel clock                       450 MHz, asynchronous to the core clock
+                                    (400 MHz in releases 1.0 to 1.4)
 scan shift clock                    100 MHz
 modes                               functional and scan shift
 analysis corners                    setup at SS, 0.63 V, 100 C with OCV, hold at
@@ -904,12 +982,17 @@ channel ports                       0 to 3 north, 4 to 7 south, 1.0 ns input and
 outline                             rectangle 1.3 to 1, long side east-west, 52%
                                     starting utilization, fixed at RTL freeze
 routing layers                      signals on M1 to M7, M8 and M9 for power only
-static IR drop                      2% per rail, with 1.2 mW per SRAM
+static IR drop                      2% per rail, with 1.35 mW per SRAM
+                                    (1.2 mW at 800 MHz)
 threshold voltage mix               SLVT at most 25% of instances, LVT free
 clock skew                          80 ps in each domain
 insertion delay                     350 ps in each domain
 idle power                          standard cells at most 15% of full load
-throughput                          one page operation per core cycle
+standard-cell power                 at most 8.945 mW on the sign-off workload at
+                                    TT (7.951 mW at 800 MHz, the same energy per
+                                    operation)
+throughput                          one page operation per core cycle, at every
+                                    phase of the two clocks
 fill latency                        at most 9 core cycles without contention
 size                                about 48,000 cells and ten SRAM macros
 pre-route RC                        median absolute per-net wire capacitance
