@@ -504,3 +504,129 @@ packet held by ``cmd_ready``; the first cycle after each reset; the
 error decode of selects 3 to 7; an illegal select 3 packet between
 chain pages; the other registers left untouched; zero-count
 operations and opcodes 5 to 7.
+
+4 Speed grade of 900 MHz
+========================
+
+The plan of the 900 MHz grade (both clocks one eighth faster, the
+outline, pins, macros and every other target kept) was reviewed before
+the grade's layouts. The reviewer had the requirements, the plan and
+the released project, and hunted faults against the budgets. Its rows
+are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-16
+     - The plan kept the throughput in cycles because the clock ratio
+       is unchanged, yet release 1.4 reads 997 operations per 1,000
+       cycles on two-plane batches of one half at 1.111 ns (999 at 1.2,
+       995 at 1.05, 1,000 at 1.25 ns). Depth 4 was chosen at 1.25 ns
+       alone.
+     - serious
+     - The queue refill loop is six channel cycles at every phase (run
+       t1), so each channel queue is now six deep (specification,
+       section 10.3).
+     - The workload run of the sign-off bench at 1.111 ns, and ``make
+       throughput-sweep``, which fails on any figure under 1,000 from
+       1.100 to 1.122 ns and from 1.240 to 1.260 ns in 1 ps steps. Both
+       pass with depth 6.
+   * - DR-17
+     - The margin table was fitted at 1.25 ns and its check refuses
+       other constraint files, so the 900 MHz layout cannot be judged
+       with it, and repair's gain after global routing depends on the
+       distance from closure.
+     - moderate
+     - The table is fitted again on two builds of this grade placed
+       with placer seeds 2 and 3, and judged on the release build.
+     - The margin check of the release run.
+   * - DR-18
+     - The completion port's valid output kept 139 ps at 800 MHz and
+       would keep about 4 ps at 1.111 ns. The command port's decode
+       into its ready register misses the new inside share of 517.7 ps
+       by about 72 ps.
+     - moderate
+     - Both port paths were watched at each stage of the first layouts.
+       Fresh synthesis at 1.111 ns left the decode well inside its
+       share, so the RTL was not changed for it (run g3).
+     - Placed timing by path group and the sign-off port budgets. In
+       run g3 the command port path kept +68.5 ps and ``cpl_valid``
+       +84.6 ps at SS.
+
+The change to depth 6 was then reviewed on its own by a reviewer who
+had only the requirements, the specification and the change. Its rows
+follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - V1
+     - A credit is out 34 to 40 core cycles, so a channel at its full
+       port rate holds 17 to 20 credits against the largest limit of
+       16. At depth 6 the half stream still reads 996 to 999 at 8 of
+       201 periods from 0.900 to 1.300 ns in 2 ps steps, each with a
+       channel at 15 or 16 credits. 1.128 ns is one of them.
+     - serious
+     - None in this release. More credits change the interface, and a
+       completion unit slot that refills in its grant cycle (which read
+       1,000 at all 201 periods in a trial) changes a unit that the
+       shadow and gate enable tests compare with release 1.1. The
+       specification's text on the credits was corrected, and the
+       residual is listed as an open item.
+     - Run t1's wide sweep. Not a check of the project: ``make
+       throughput-sweep`` covers 1.100 to 1.122 ns and 1.240 to
+       1.260 ns.
+   * - V2
+     - Depth 6 adds about 1,100 um2 to the fixed outline, so the
+       starting utilization rises to about 55% against the 52% that
+       sized the outline.
+     - serious
+     - None that keeps the throughput: depth 5 misses 999 at three
+       periods of the sweep. The outline is locked, so the layout
+       takes the higher utilization, and the floorplan check's window
+       of 50 to 54% is missed and listed as pending.
+     - ``make check-util``: 54.38% at the floorplan in run g4.
+   * - V3
+     - The interface specification still gave 1.25 ns and 800 MHz,
+       and it takes precedence over the block specification.
+     - moderate
+     - Interface sections 1 and 2.1 give the 900 MHz grade and name
+       releases 1.0 to 1.4 as the 800 MHz grade.
+     - Documents, and the sign-off bench at 1.111 ns.
+   * - V4
+     - Specification section 14 still said that the depth is 4.
+     - minor
+     - Corrected.
+     - Documents.
+   * - V5
+     - No run holds one phase of the two clocks. The bench's channel
+       period of 2.008 core periods turns the phase about every 370
+       core cycles, while real clocks a few ppm apart stay near one
+       phase far longer. At the slowest phase of run t1 (a loop of 6.24
+       channel cycles) depth 6 allows 0.96 descriptor per channel
+       cycle.
+     - note
+     - None shown: the credits bind first. The locked bench has no
+       phase offset, so fixed-phase runs are listed as not run.
+     - Not covered.
+
+The reviewer also worked these cases and found no fault in them: the
+Gray sequence of 12 codes with one bit changing at every step and the
+wrap, two descriptors written in one core cycle with one pointer step
+per cycle, full, empty and room at six entries, the register count,
+the queue storage's read bound of one core period, a core reset alone
+and a channel reset alone with a full queue, a credit limit of 4 with
+the identifiers, the fill latency, the recomputed budgets of the grade,
+the idle share and the power goal (an estimate with a thin margin).

@@ -20,13 +20,15 @@ and is given in its section 8.1.
 2 Clocks
 ========
 
-The block takes the clocks below at the middle of its west edge.
+The block takes the clocks below at the middle of its west edge. They
+are those of the 900 MHz grade, release 1.5. Releases 1.0 to 1.4 are
+the 800 MHz grade, at 800 and 400 MHz, on the same outline and pins.
 
 ============  ==========  ==============================================
 Pin           Frequency   Requirement
 ============  ==========  ==============================================
-``core_clk``  800 MHz     the clock of the command and completion ports
-``chan_clk``  400 MHz     the clock of all eight channel ports, any phase
+``core_clk``  900 MHz     the clock of the command and completion ports
+``chan_clk``  450 MHz     the clock of all eight channel ports, any phase
                           and frequency relation to ``core_clk``
 ============  ==========  ==============================================
 
@@ -73,15 +75,17 @@ block's share is the rest of the period, less the setup uncertainty.
 Ports                           Clock       Edge       Input    Output      Block
                                                        delay    delay       share
 ==============================  ==========  =========  =======  ==========  ==========
-``cmd_*``, ``cpl_*``            core_clk    west       560 ps   560 ps      652.5 ps
-``ch0_*`` to ``ch3_*``          chan_clk    north      1.0 ns   1.0 ns      1.425 ns
-``ch4_*`` to ``ch7_*``          chan_clk    south      1.0 ns   1.0 ns      1.425 ns
+``cmd_*``, ``cpl_*``            core_clk    west       560 ps   560 ps      517.7 ps
+``ch0_*`` to ``ch3_*``          chan_clk    north      1.0 ns   1.0 ns      1.155 ns
+``ch4_*`` to ``ch7_*``          chan_clk    south      1.0 ns   1.0 ns      1.155 ns
 ==============================  ==========  =========  =======  ==========  ==========
 
 The minimum input and output delay is 0. The budgets assume that every
 input is driven by a ``BUFx2_ASAP7_75t_L`` and every output drives
 5 fF. Every port has a register next to its pins, and no ready output
-depends on the valid input of its own port within the cycle.
+depends on the valid input of its own port within the cycle. The
+outside shares are those of the 800 MHz grade, whose block shares were
+652.5 ps and 1.425 ns.
 
 5 Channel controller
 ====================

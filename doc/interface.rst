@@ -18,10 +18,12 @@ seen at the ports. It is the reference for the testbench and for the
 reference model, and it takes precedence over the block specification
 where they differ.
 
-Time is counted in core cycles (``core_clk``, 1.25 ns) unless a channel
-cycle (``chan_clk``, 2.5 ns) is named. Cycle 0 of a command is the core
-cycle in which ``cmd_valid`` and ``cmd_ready`` are both high at the
-rising edge.
+Time is counted in core cycles (``core_clk``, 1.111 ns) unless a channel
+cycle (``chan_clk``, 2.222 ns) is named. These are the clocks of the
+900 MHz grade, release 1.5. Releases 1.0 to 1.4 are the 800 MHz grade
+(1.25 ns and 2.5 ns), and every figure in cycles is the same in both.
+Cycle 0 of a command is the core cycle in which ``cmd_valid`` and
+``cmd_ready`` are both high at the rising edge.
 
 2 Ports
 =======
@@ -36,8 +38,8 @@ which both are high.
 =====================  =====  =========  ==========  =====================================
 Port                   Dir    Width      Clock       Function
 =====================  =====  =========  ==========  =====================================
-``core_clk``           in     1          --          core clock, 800 MHz
-``chan_clk``           in     1          --          channel clock, 400 MHz, asynchronous
+``core_clk``           in     1          --          core clock, 900 MHz
+``chan_clk``           in     1          --          channel clock, 450 MHz, asynchronous
 ``core_rst_n``         in     1          async       core reset, active low
 ``chan_rst_n``         in     1          async       channel reset, active low
 ``cmd_valid``          in     1          core_clk    command descriptor valid

@@ -507,7 +507,11 @@ total                 84,769      23,532      100.0%
 The 16 cells of the top level hold the scan outputs low until the
 chains are stitched. The 328 clock gates are counted in their units.
 Release 1.4 adds one register to ``config_regs``, the cache chain
-enable, which the netlist of run s4 does not hold.
+enable, which the netlist of run s4 does not hold. Release 1.5 makes
+every channel queue six deep (section 10.3), which takes the queue
+storage below to 6,144 registers. Its netlist (run g4) has 86,943 cells,
+25,672 of them registers, and 17,550 um2 of cell area, against 79,360,
+23,536 and 16,455 um2 at depth 4 (run g1).
 
 The logic per register is close to the estimate. Besides its registers,
 the netlist of run s4 has 61,237 cells, 2.6 per register, and the
@@ -899,9 +903,13 @@ Each step of depth adds 1,024 storage flops. In the trial synthesis of
 run q1 the two steps from 4 to 6 added 2,136 registers, 4,581 cells and
 994 um2 of cell area.
 
-The credit limit bounds the sub-ops of one channel in its queue and at
-its controller together. Its reset value of 16 covers a full queue of
-six and ten sub-ops at the controller. The least legal limit is 4, the
+The credit limit bounds the sub-ops of one channel from the start of
+their batch until the completion unit has processed their completions,
+so a credit is held in the dispatcher, the queue and its output
+register, at the controller and on the completion path. At the half
+stream's rates 16 credits carry 0.80 to 0.94 descriptor per channel
+cycle, under the queue's bound at depth 6, so the longest bursts of a
+channel are held by its credits (design review, row V1). The least legal limit is 4, the
 largest batch, because a batch takes all its credits at its start. A
 half has four channels, so at most 64 of its batches are outstanding
 under the largest limit, and its 128 identifiers never run out.
@@ -1489,8 +1497,13 @@ are in *Smolyan-MPS integration notes*, section 10.
 14 Status
 =========
 
-RTL freeze is declared with the RTL of run r7. ``QUEUE_DEPTH`` is 4
-and the outline is the one of section 8.1. From RTL freeze on, an RTL
-change needs a reason from a report, a review or a failing test, and its
-commit records that reason. Release 1.4 adds the cache chain enable of
-section 2.2 and is made as a metal-only change on release 1.3's layout.
+RTL freeze is declared with the RTL of run r7, with ``QUEUE_DEPTH`` 4
+and the outline of section 8.1. From RTL freeze on, an RTL change needs
+a reason from a report, a review or a failing test, and its commit
+records that reason. Release 1.4 adds the cache chain enable of section
+2.2 and is made as a metal-only change on release 1.3's layout.
+
+Release 1.5 is the 900 MHz grade. It folds release 1.4's change into
+the RTL, sets ``QUEUE_DEPTH`` to 6 for the throughput at every phase of
+the clocks (section 10.3, run t1), and is a new layout from synthesis
+on the same outline, pins and macros.

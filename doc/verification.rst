@@ -40,10 +40,12 @@ four-state simulator.
 1.1 Clocks and resets
 ---------------------
 
-The core clock has the period given by ``+period_ns`` (1.25 ns). The
-channel clock runs at 2.008 times that period (2.51 ns), 0.4% slower
-than its nominal 2.5 ns, so that its phase against the core clock moves
-through every position during a run. Both resets are asserted together
+The core clock has the period given by ``+period_ns`` (1.111 ns in the
+sign-off runs of the 900 MHz grade; the bench's own default is 1.25 ns).
+The channel clock runs at 2.008 times that period (2.230 ns at
+1.111 ns), 0.4% slower than its nominal 2.222 ns, so that its phase
+against the core clock moves through every position during a run, once
+in about 370 core cycles. The bench rounds each half period to 1 ps. Both resets are asserted together
 at power-on for 16 core cycles. A reset in mid-traffic is asserted
 0.2 ns after a channel clock edge and released between clock edges.
 
@@ -175,9 +177,9 @@ specification does not give as numbers.
      - Between 256 and 270 core cycles after the release.
    * - First descriptor of a batch closed by count
      - At the channel port within 9 core cycles and 5 channel cycles
-       (23.8 ns) of the filling operation's handshake, with no other
-       traffic. The 5 channel cycles cover the queue's pointer crossing
-       and the channel output register.
+       (21.2 ns at 1.111 ns) of the filling operation's handshake, with
+       no other traffic. The 5 channel cycles cover the queue's pointer
+       crossing and the channel output register.
    * - Closed batch at a channel reset
      - A batch that closed before the reset, or within 8 core cycles
        after it, and had no descriptor at its port may be aborted or
@@ -475,7 +477,7 @@ in the draw of all mutants.
 7 Queue depths
 ==============
 
-The main testbench runs the block at its default queue depth of 4. A
+The main testbench runs the block at its default queue depth of 6. A
 separate target, ``tests/run_queue_depths.sh``, builds the block at
 every ``QUEUE_DEPTH`` from 2 to 6 with its own small testbench
 (``tests/queue_depth/queue_depth_tb.sv``). At each depth it sends 368
@@ -515,6 +517,8 @@ gate-shadow         release 1.1's re-gated units beside the block's, outputs    
 gate-enable         each release 1.2 gate's enable against its write terms in   every cycle, proof
                     all bench runs, and the completion units proved against     equivalent
                     release 1.1
+throughput-sweep    the workload run at every core period from 1.100 to         1,000 at every
+                    1.122 ns and from 1.240 to 1.260 ns in 1 ps steps           period
 ==================  ==========================================================  ===================
 
 9 Not checked
@@ -716,9 +720,9 @@ four-state simulator only, not in the sign-off command's Verilator.
 
 Release 1.4 adds the cache chain enable, configuration select 3
 (*Smolyan-MPS interface specification*, sections 3.3 and 6.1 to 6.3).
-The model, the scoreboard and the testbench stand in ``eco/eco2`` as
-patches of release 1.3's, and make applies them to a copy together with
-the RTL patch. They were written from the specification and the text of
+The model, the scoreboard and the testbench stood in ``eco/eco2`` as
+patches of release 1.3's, and make applied them to a copy together with
+the RTL patch. Release 1.5 folded them into ``tb/``. They were written from the specification and the text of
 the change, not from the RTL.
 
 The model holds the register, which a core reset sets to 1 and a
@@ -834,3 +838,66 @@ the mixed-kinds rate check of ``config`` reads 999, and once 998, per
 room, and a select 3 packet stood among the commands before them only
 at seed 7. The sign-off command runs seed 1, which passes. The check is
 left as it is and listed here.
+
+14 Release 1.5
+==============
+
+Release 1.5 is the 900 MHz grade. Its testbench is release 1.4's, now
+in ``tb/``, and every sign-off run gives it ``+period_ns=1.111``. The
+throughput target must hold at every phase of the two clocks, and the
+workload run at one period samples only the phases that its clocks
+pass through. The own test ``make throughput-sweep`` therefore builds
+the bench once in Verilator, as the sign-off command does, and runs
+``+test=workload`` at every core period from 1.100 to 1.122 ns and from
+1.240 to 1.260 ns in 1 ps steps, four runs at a time. The bench rounds
+each half period to 1 ps and sets the channel period to 2.008 core
+periods, so each step moves the edges of the two clocks against each
+other. A period fails when either figure of the run (the mixed stream
+and the two-plane batches of one half) is under 1,000, when a figure is
+missing, when the run does not end with ``BENCH PASS`` or when it runs
+past 60 s. A failed build fails every period.
+
+The simulator's own compiled build takes the bench's random draws in
+another order, since the bench draws several numbers among the
+arguments of one call and the language leaves their order open. It ran
+another stimulus and read 1,000 at 1.05 and 1.2 ns where Verilator
+reads 995 and 999, so the sweep stays in Verilator.
+
+On release 1.4's RTL, with queues four deep, the sweep failed 14 of its
+44 periods, every one on the two-plane batches of one half. The table
+gives the failing periods by figure.
+It also failed on a bench that does not build and on a run time limit
+of 1 s.
+
+=================  ===============================================
+Two-plane batches  Periods (ns)
+of one half
+=================  ===============================================
+995                1.120
+997                1.111, 1.115, 1.117, 1.240, 1.247
+998                1.109, 1.245, 1.257, 1.259
+999                1.102, 1.121, 1.254, 1.258
+=================  ===============================================
+
+At the other 30 periods it read 1,000, and the mixed stream read 1,000
+at every period. With queues six deep (run t1) the sweep passes all 44
+periods.
+
+Run t1 also swept 0.900 to 1.300 ns in 2 ps steps, outside the test. At
+depth 6 the two-plane batches of one half read 996 to 999 at 8 of the
+201 periods, 0.924, 0.996, 1.018, 1.044, 1.128, 1.162, 1.202 and
+1.284 ns, each with a channel at 15 or 16 of its 16 credits. These
+misses are open (design review, row V1). No run holds one phase of the
+two clocks, since the bench has no phase offset (row V5).
+
+A two-state start with every register random, in either simulator,
+fires the design's assertions at the first clock edge when a reset
+synchronizer starts at 1, because the assertions are gated by the
+synchronized reset, which is then high until that edge. In 132 runs
+of the simulator (12 tests, one four-state and ten random starts each)
+and in 84 Verilator runs, every log was otherwise line for line that
+of the same test from a zero or unknown start, and the workload run's
+port traces from three random starts equalled the four-state run's
+wherever a value was known. The sign-off command starts from zero, and
+the four-state simulator from unknown, so neither shows these
+assertion lines.
