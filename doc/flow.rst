@@ -80,7 +80,7 @@ Step  Stage                     Script or setting                           Resu
                                                                             ``6_final.spef``
 19    hand-off views            ``flow/stages/write_views.tcl``,            ``build/RUN/handoff/``
                                 ``flow/stages/write_constraints.tcl``
-20    sign-off                  ``signoff/smolyan_mps.toml``                sign-off report
+20    sign-off                  ``signoff/smolyan_mps-900.toml``            sign-off report
 21    own checks                ``scripts/``                                ``build/RUN/own_checks/``
 22    functional ECO            ``eco/ECO/*.patch``,                        ``build/RUN/ECO/``,
                                 ``scripts/eco_cones.py``,                   ``results/.../ECO/``
@@ -88,9 +88,9 @@ Step  Stage                     Script or setting                           Resu
                                 ``signoff/smolyan_mps-ECO.toml``
 ====  ========================  ==========================================  ============================
 
-Steps 1 to 21 build the released database. Step 22, section 2.11,
-makes a change on its final database without changing any of them,
-from release 1.4 a metal-only one.
+Steps 1 to 21 build the released database of the 900 MHz grade. Step
+22, section 2.11, makes a change on a released final database without
+changing any of them. No change is open in release 1.5.
 
 2.2 Technology set-up
 ---------------------
@@ -189,8 +189,17 @@ latency, the lead by which the tree reaches a gate before its registers
 gates, measured on m21b). Placement and its repair then time a gate's
 enable as the tree will. Without it, run m20's clock tree database had
 its worst setup at a unit gate's enable (+17.5 ps), which global
-routing's sizing then took to +159 ps. The trunk script drops these
-latencies before the tree is built.
+routing's sizing then took to +159 ps. Each gate's output gets no
+latency, so that the lead stays with the gate and the registers behind
+it are timed as the tree balances them. In release 1.3 the lead passed
+on to those registers, and on run g1's clock tree database it then
+predicted post-CTS slack 48.8 ps off on the endpoints under 100 ps,
+against 13.5 ps with the lead at the gates (``make gate-lead-check``
+times a clock tree database both ways and with its tree). The trunk
+script drops the latencies of both pins of every gate before the tree
+is built. Left on the gates' outputs, they stayed in every constraint
+file that the flow wrote after the tree and cut the tree below each
+gate, and run g2's late repairs saw the command inputs 285 ps early.
 
 ``pre_cts.tcl`` runs the trunk script and then ``spares.tcl``, which
 places the spare cells of the specification's section 13. The spares
@@ -262,15 +271,12 @@ the views that *Smolyan-MPS integration notes*, section 9, describes.
 2.10 Sign-off and own checks
 ----------------------------
 
-``make signoff`` builds every stage of release 1.3 up to its final
-database, then the change of ``eco/eco2`` on it up to the change's
-hand-off views (section 2.11), runs the sign-off command with
-``signoff/smolyan_mps-eco2.toml`` on the change's final DEF and GDS in
-both modes, and then runs the own checks on the changed layout even
-when the sign-off run fails. It fails when either misses and names the
-one that did. ``make signoff-base`` signs off release 1.3's own
-layout with ``signoff/smolyan_mps.toml`` and its own checks. A miss that stays open
-is listed in ``signoff/pending`` with its figure.
+``make signoff`` builds every stage up to the final database and the
+hand-off views, runs the sign-off command with
+``signoff/smolyan_mps-900.toml`` on the final DEF and GDS in both
+modes, and then runs the own checks even when the sign-off run fails.
+It fails when either misses and names the one that did. A miss that
+stays open is listed in ``signoff/pending`` with its figure.
 
 The own checks cover the targets that the sign-off command does not
 measure. They are listed below. Each writes a log under
@@ -302,6 +308,9 @@ Target                Script                                 Judges
                                                              completion units against release 1.1
 ``spare-report``      ``scripts/spare_report.tcl``           the spare cells of the final database
                                                              against the plan's distance
+``throughput-sweep``  ``tests/throughput_sweep``             the workload's figures at every core
+                                                             period from 1.100 to 1.122 ns and
+                                                             from 1.240 to 1.260 ns in 1 ps steps
 ====================  =====================================  ======================================
 
 2.11 Changes on a released database
@@ -315,13 +324,15 @@ stood in ``eco/eco1`` on release 1.0's database (commit 94bf265 holds
 them, with their configuration ``signoff/smolyan_mps-eco1.toml``), and
 release 1.2 folded it into ``rtl/`` and ``tb/``. Release 1.4 is a
 metal-only change on release 1.3's database, ``eco/eco2``, which also
-holds ``spares.txt`` (*Smolyan-MPS integration notes*, section 10); a
-change with that file takes the metal-only stages below. The change's
-stages have hash stamps of their own, under the names ``eco_src`` to
-``eco_views``, and its results lie in ``build/RUN/ECO`` and in the stock
-flow's variant ``ECO`` of the run (``FLOW_VARIANT``). ``ECO`` is
-``eco2`` unless another is given, and ``make signoff`` builds release
-1.3's database and then the change, and signs off the change.
+held ``spares.txt`` (*Smolyan-MPS integration notes*, section 10); a
+change with that file takes the metal-only stages below. Commit 512c766
+holds it, with ``signoff/smolyan_mps-eco2.toml``, and release 1.5 folded
+it into ``rtl/``, ``tb/`` and ``tests/``. The change's stages have hash
+stamps of their own, under the names ``eco_src`` to ``eco_views``, and
+its results lie in ``build/RUN/ECO`` and in the stock flow's variant
+``ECO`` of the run (``FLOW_VARIANT``). No change is open, so every
+target below needs ``ECO=NAME`` of a folder in ``eco/``, and
+``make eco-signoff-all`` runs a change's sign-off and own checks.
 
 ==================  =================================================  ================================
 Target              Work                                               Result
