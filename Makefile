@@ -749,6 +749,18 @@ margin-table:
 	python3 scripts/margin_table.py fit --out $(MARGIN_TABLE) --stages $(MARGIN_STAGE_NAMES) \
 	    $(foreach run,$(MARGIN_FIT_RUNS),--fit-run $(run) $(patsubst %,$(MARGIN_FIT_LOGS),$(run)))
 
+# Worst setup path of each budgeted class (decision loop, port paths,
+# SRAM access, crossings) on the final layout at the slow corner, with
+# the final extraction or the SPEF that PATH_SPEF names
+PATH_SPEF ?= $(FINAL_SPEF)
+
+.PHONY: path-budgets
+path-budgets:
+	@mkdir -p $(OWN_CHECK_DIR)
+	@STAGE_LAYOUT=$(FINAL_LAYOUT) STAGE_SPEF=$(PATH_SPEF) CHECK_LIBS='$(SLOW_SYNTH_LIBS)' CHECK_SDC=$(SDC_FUNC) \
+	$(call layout_script,scripts/path_budgets.tcl,$(OWN_CHECK_DIR)/path_budgets.log)
+	@grep -E '^[a-zA-Z ]+ +slack' $(OWN_CHECK_DIR)/path_budgets.log
+
 # Setup slack of the clock tree database timed three ways: ideal clocks
 # with the gates' lead carried to their registers (release 1.3), with the
 # lead at the gates alone (the constraints' way), and the tree itself.

@@ -61,7 +61,11 @@ s13    f80dc0c  sign-off        +42       0         +6         --        0      
 s14    512c766  sign-off        +42       0         +6         --        0      16,406
 g1     492123c  final report    +24       0         +5         --        0      16,455
 g2     e84bb8d  final report    +6        0         +6         --        0      16,455
-g3     97adf3f  final report    +41       0         +5         --        0      16,455
+g3     d8306a8  final report    +41       0         +5         --        0      16,455
+g4     a0b36fd  final report    +28       0         +5         --        0      17,550
+p5     bf4f420  final report    +21       0         +5         --        0      17,550
+p6     bf4f420  final report    +37       0         +5         --        0      17,550
+p7     bf4f420  final report    +35       0         +5         --        0      17,550
 =====  =======  ==============  ========  ========  =========  ========  =====  =============
 
 The WNS of f1 is from detailed placement; after the clock tree and its
@@ -148,6 +152,15 @@ and 2.222 ns, with release 1.4's function folded into ``rtl/``
 gated registers; g2 kept the lead at the gates, and its final
 constraints still held the gates' output latencies, so its sign-off run
 missed setup by 257.7 ps on the command port; g3, with the clock tree
-stage clearing those latencies (commit 97adf3f), read +52.0 ps of
+stage clearing those latencies (commit d8306a8), read +52.0 ps of
 setup and +2.6 ps of hold slack at sign-off, slack and electrical
 checks only.
+
+Run t1 (``t1_throughput.rst``) timed the queue refill loop in the
+simulator, entry by entry, and chose queues six deep. Run g4 is the
+first layout with them (commit a0b36fd, with the RC table fitted on g3):
+slack passed at sign-off (+37.3 ps of setup, +6.0 ps of hold) and the
+standard cells drew 9.238 mW against the goal of 8.945 mW. Runs p5 to p7
+tried three flow measures against that on release 1.0's RC table, with
+the settings on make's command line (``g4_power.rst``).
+
