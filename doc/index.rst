@@ -7,8 +7,8 @@ Smolyan-MPS
 =============
 
 Smolyan-MPS is the multi-plane and cache-operation command splitter of
-an SSD controller, a flat ASAP7 block at 800 MHz. Its documents are
-listed below in the order of reading.
+an SSD controller, a flat ASAP7 block at 900 MHz (800 MHz up to release
+1.4). Its documents are listed below in the order of reading.
 
 =====================================================================  ==================================================
 Document                                                               Contents
