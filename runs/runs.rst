@@ -66,6 +66,8 @@ g4     a0b36fd  final report    +28       0         +5         --        0      
 p5     bf4f420  final report    +21       0         +5         --        0      17,550
 p6     bf4f420  final report    +37       0         +5         --        0      17,550
 p7     bf4f420  final report    +35       0         +5         --        0      17,550
+g5     722f231  final report    +30       0         +7         --        0      17,550
+s15    722f231  sign-off        +30       0         +7         --        0      17,550
 =====  =======  ==============  ========  ========  =========  ========  =====  =============
 
 The WNS of f1 is from detailed placement; after the clock tree and its
@@ -163,4 +165,12 @@ slack passed at sign-off (+37.3 ps of setup, +6.0 ps of hold) and the
 standard cells drew 9.238 mW against the goal of 8.945 mW. Runs p5 to p7
 tried three flow measures against that on release 1.0's RC table, with
 the settings on make's command line (``g4_power.rst``).
+
+Run g5 is the release build of 1.5 on the flow of commit 722f231
+(release 1.0's RC table, no flow measure), and s15 (``s15_signoff.rst``)
+its record run: SIGNOFF OPEN for ``signoff/smolyan_mps-900.toml`` on the
+power goal alone (9.137 mW against 8.945 mW), +42.9 ps of setup and
++6.7 ps of hold slack at sign-off, and nine of the twelve own checks
+passing (utilization, RC table and the margin table's placement figure
+missed).
 
