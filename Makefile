@@ -585,9 +585,12 @@ include tests/gate_shadow/gate_shadow.mk
 include tests/gate_enable/gate_enable.mk
 include tests/throughput_sweep/throughput_sweep.mk
 
+# A channel queue's cancel load against a gap inside a batch
+include tests/cancel_gap/cancel_gap.mk
+
 OWN_CHECK_DIR    := $(RUN_DIR)/own_checks
 OWN_CHECKS       := check-scan check-vt check-util check-clock check-reset-x check-idle-power check-rc check-margins gate-shadow \
-                    gate-enable spare-report throughput-sweep
+                    gate-enable spare-report throughput-sweep cancel-gap
 
 VT_LAYOUT        ?= $(RESULTS)/6_final.odb
 FLOORPLAN_LAYOUT ?= $(RESULTS)/2_floorplan.odb

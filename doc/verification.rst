@@ -519,6 +519,8 @@ gate-enable         each release 1.2 gate's enable against its write terms in   
                     release 1.1
 throughput-sweep    the workload run at every core period from 1.100 to         1,000 at every
                     1.122 ns and from 1.240 to 1.260 ns in 1 ps steps           period
+cancel-gap          one channel queue six deep with a gap between slots 1 and   every descriptor
+                    2 of a four-slot batch, in the simulator                    as written
 ==================  ==========================================================  ===================
 
 9 Not checked
@@ -901,3 +903,20 @@ port traces from three random starts equalled the four-state run's
 wherever a value was known. The sign-off command starts from zero, and
 the four-state simulator from unknown, so neither shows these
 assertion lines.
+
+With queues six deep two mutants survive the locked testbench for the
+first time (record run s15). Mutant 21 keeps a dispatcher's second pair
+from being dropped while its channel is blocked, and mutant 112 lets a
+channel queue's cancel load act at any gap inside a batch, outside the
+stale drain after a core reset. Both change what the ports see, but the
+bench no longer reaches either case at 1.111 ns: the targeted case of
+``chan_reset`` fills a queue of four, so a six-deep queue takes the
+whole batch and no second pair waits, and no run leaves a gap inside a
+batch (none in 78 runs at seeds 1 to 3 and periods from 1.0 to 2.0 ns).
+With queues four deep the bench catches both. The bench's own
+``chan_reset`` run catches mutant 21 at 1.0 and 2.0 ns, seed 1, and
+``make cancel-gap``, a unit bench of one queue, catches mutant 112.
+Mutant 21 has no catching test at the sign-off period, and the loss of
+the targeted case's reach at depth 6 is a weakness of the locked bench
+that is listed, not mended.
+
