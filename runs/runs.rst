@@ -68,6 +68,7 @@ p6     bf4f420  final report    +37       0         +5         --        0      
 p7     bf4f420  final report    +35       0         +5         --        0      17,550
 g5     722f231  final report    +30       0         +7         --        0      17,550
 s15    722f231  sign-off        +30       0         +7         --        0      17,550
+s16    2b65d43  sign-off        +30       0         +7         --        0      17,550
 =====  =======  ==============  ========  ========  =========  ========  =====  =============
 
 The WNS of f1 is from detailed placement; after the clock tree and its
@@ -173,4 +174,9 @@ power goal alone (9.137 mW against 8.945 mW), +42.9 ps of setup and
 +6.7 ps of hold slack at sign-off, and nine of the twelve own checks
 passing (utilization, RC table and the margin table's placement figure
 missed).
+
+Run s16 (``s16_release.rst``) is the release run of 1.5, ``make
+signoff`` from a clean clone of 2b65d43: SIGNOFF OPEN on the power goal
+alone with the lock, its record equal to s15's rows, its layout byte
+for byte that of s15, and the same own check verdicts.
 

@@ -17,15 +17,18 @@ edges in yellow, the port pins by edge, the two clock trunks from the
 west edge, the M8 and M9 power straps, and the 34 spare cell clusters.
 Signal routing is not drawn.
 
-**Release 1.5 is this commit.** It is the 900 MHz grade: core_clk
+**Release 1.5 is commit 2b65d43.** It is the 900 MHz grade: core_clk
 1.111 ns, chan_clk 2.222 ns, with release 1.4's function folded into the
 source and every channel queue six descriptors deep. `make signoff`
 builds it from the RTL through the full flow and signs it off with
-`signoff/smolyan_mps-900.toml`. In the record run s15
-(`runs/s15_signoff.rst`) the sign-off command passed every check in both
-modes at every corner, 27 checks with the lock, and of the goals the
-throughput, fill latency and outline. It ended with **SIGNOFF OPEN** on
-the power goal, which is listed.
+`signoff/smolyan_mps-900.toml`. From a clean checkout of that commit,
+on an empty build folder, with an empty home folder and without
+`--record` (run s16, `runs/s16_release.rst`), the sign-off command
+passed every check in both modes at every corner, 28 checks with the
+lock, and the record check found every figure equal to the record run
+s15 (`runs/s15_signoff.rst`); its layout is byte for byte that of s15.
+Of the goals, the throughput, fill latency and outline pass, and the
+run ended with **SIGNOFF OPEN** on the power goal, which is listed.
 
 **The grade is not signed off.** The sign-off command passes every
 check but one goal: the standard cells draw 9.137 mW on the sign-off
@@ -77,7 +80,8 @@ a command port path falls from 652.5 to 517.7 ps.
 
 The table gives each target of the specification against release 1.4
 (800 MHz, release run s14, with its own checks on the changed layout)
-and release 1.5 (900 MHz, record run s15). Sign-off figures
+and release 1.5 (900 MHz, record run s15, equal to the release run
+s16). Sign-off figures
 are the `signoff` command's, the others come from the project's own
 checks. Paths and power that touch the macros rest on their
 typical-only views and are estimates.
@@ -119,7 +123,7 @@ Each release is rebuilt from its own commit, on an empty build folder:
 | 1.2 | afe51c8 | `git checkout afe51c8 && make signoff` | the 1.2 database from the full flow (run s9) |
 | 1.3 | ea5b646 | `git checkout ea5b646 && make signoff` | the 1.3 database from the full flow, spare cells included (run s11) |
 | 1.4 | 512c766 | `git checkout 512c766 && make signoff` | the 1.3 database, then release 1.4 as a metal-only change on it from `eco/eco2` (run s14) |
-| 1.5 | this commit | `make signoff` | the 900 MHz grade from the full flow, `signoff/smolyan_mps-900.toml` (record run s15) |
+| 1.5 | 2b65d43 | `git checkout 2b65d43 && make signoff` | the 900 MHz grade from the full flow, `signoff/smolyan_mps-900.toml` (run s16) |
 
 The configurations of the 800 MHz grade (`signoff/smolyan_mps.toml`,
 `signoff/smolyan_mps-eco2.toml`) and release 1.4's patches live at their
@@ -174,8 +178,11 @@ Open:
   999, each with a channel at 15 or 16 of its 16 credits (run t1;
   design review, row V1). No run holds one phase of the clocks (row V5).
 - **Mutants.** 19 and 27 survive as before (`make gate-enable` kills
-  both); 21 and 112 survive for the first time in run s15 and have no
-  catching own test yet.
+  both). 21 and 112 survive for the first time in run s15: the bench's
+  targeted channel reset case fills a queue of four, and no run leaves a
+  gap inside a batch, with queues six deep. `make cancel-gap` (added
+  after the release commit) kills 112; 21 is caught by the bench only at
+  other periods and has no catching test at 1.111 ns.
 - **Thin hold at inputs.** The worst hold, +6.7 ps at FF, is a channel
   input taken straight into a done FIFO word whose gated clock arrives
   after the mean arrival that the input delay counts from; the ECO
@@ -206,7 +213,9 @@ the flow through global placement at 1.111 ns (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), the equivalence proof of the placed
 netlist, the early sign-off of the placed DEF and the floorplan and scan
-check.
+check. Through `.ci/run`, from a fresh clone of the release commit
+2b65d43 with an empty home folder, it passed in 23 minutes 14 seconds,
+beside the release run and at a lower priority than it.
 
 `make signoff` rebuilds every stage from a clean checkout to the final
 database, the ECO stage included (its report is `build/RUN/eco.rpt`),
@@ -214,7 +223,8 @@ writes the hand-off views, runs the whole sign-off of
 `signoff/smolyan_mps-900.toml` and then the project's own checks (`make
 own-checks`: scan shift, four-state reset, Vt share, utilization, skew
 and insertion delay, idle power, RC table, margin table, the shadow
-test, the gate enable test, the spare report and the throughput sweep).
+test, the gate enable test, the spare report, the throughput sweep and,
+after the release commit, `make cancel-gap`).
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make
 throughput-sweep` runs the workload over core periods in 1 ps steps
 (`THROUGHPUT_SWEEP_RANGES`), `make gate-lead-check` times a clock tree
