@@ -20,8 +20,9 @@ where they differ.
 
 Time is counted in core cycles (``core_clk``, 1.111 ns) unless a channel
 cycle (``chan_clk``, 2.222 ns) is named. These are the clocks of the
-900 MHz grade, release 1.5. Releases 1.0 to 1.4 are the 800 MHz grade
-(1.25 ns and 2.5 ns), and every figure in cycles is the same in both.
+900 MHz grade, releases 1.5 and 1.6. Releases 1.0 to 1.4 are the
+800 MHz grade (1.25 ns and 2.5 ns), and every figure in cycles is the
+same in both.
 Cycle 0 of a command is the core cycle in which ``cmd_valid`` and
 ``cmd_ready`` are both high at the rising edge.
 
@@ -71,6 +72,15 @@ lowers ``cpl_valid`` or ``chN_sub_valid`` before the transfer, and never
 changes their data while valid is high. ``cmd_ready``, ``chN_done_ready``
 and the outside ``cpl_ready`` and ``chN_sub_ready`` may change in any
 cycle. No ready depends combinationally on the valid of the same port.
+
+2.3 Scan
+--------
+
+The scan ports serve the shift mode alone. Every flop but the
+synchronizers is on a chain, from release 1.6 the completion units'
+input buffers included, and ``scan_en`` high opens every clock gate. A
+shift overwrites the state of the block, so functional operation after
+a shift starts with both resets, which together are the power-on reset.
 
 3 Command descriptors
 =====================
@@ -530,6 +540,27 @@ parent's count of completed sub-ops goes up by one. When that count
 reaches the parent's operation count, the parent completion (5.1)
 leaves and the parent's counter is cleared.
 
+The completions of one channel are processed in the order in which the
+channel returned them. The completion unit of a half takes its four
+channels in turn, so the order between completions of different
+channels is free. A status query and a completion of the locator that
+it names can be in the block at the same time, and the order between
+them is free, so the answer can hold the status from before or after
+that completion.
+
+Each half processes at most one sub-op completion per core cycle.
+Release 1.6: each channel's completions pass from the channel's FIFO
+into an input buffer of two entries in front of the completion unit.
+A completion that enters an empty buffer can be processed in the next
+core cycle, so the buffer adds no latency. The half processes one
+buffered completion in every core cycle in which a buffer holds one
+whose status bank queue and parent counter queue have room, except
+while a status query goes first, a map write to the batch of the
+completion ahead holds the pipeline, the clear sweep runs or the abort
+scan of a channel reset runs (6.9). In releases 1.0 to 1.5 each channel
+had a single-entry slot there, and a channel's completions were taken at
+most every second core cycle.
+
 6.7 Completions that are not outstanding
 ----------------------------------------
 
@@ -556,6 +587,13 @@ them on. It sends no new sub-op until the stale count is zero. A
 completion from before a core reset therefore never reaches the new
 state, however many core resets follow.
 
+A completion that the channel side accepted before the core reset and
+that is still in the block, in a completion FIFO or, from release 1.6,
+in a completion unit's input buffer, is lost with the core state, as is
+the parent it belongs to. The channel side counted it as completed when
+it accepted it, so it is not part of the stale count, and the
+controller returns nothing more for it.
+
 Release 1.4: a core reset returns the cache chain enable to 1, as it
 returns the other configuration registers to their reset values
 (section 3.3). Like theirs, its reset is synchronous, and it takes
@@ -570,13 +608,22 @@ While ``chan_rst_n`` is low, every ``chN_sub_valid`` and
 completion FIFO is cleared, and so is the core side of each. Descriptors
 still in a queue and completions still in a FIFO are lost.
 
+A completion that the channel side accepted before the reset and that
+had already left its FIFO for the completion unit's input buffer (up to
+two per channel from release 1.6, one in earlier releases) is processed
+with its own status. The abort scan starts only when every such buffer
+is empty.
+
 The core side then completes with the abort status every sub-op of
 every batch that has an identifier and is not completed: those at the
-controllers, those dropped from the queues, and the slots of a batch
-whose first pair was queued and whose second was not. Parents complete
-normally as their counts fill, and each abort returns its credit. The
-dispatcher starts no batch until every abort is done and the channel
-side is out of reset. Closed batches that had not started, and open
+controllers, those dropped from the queues, those whose completions
+were lost in a FIFO, and the slots of a batch whose first pair was
+queued and whose second was not. A completion accepted shortly before
+the reset can therefore end either way, with its own status or with the
+abort status, and which one is free. No sub-op gets both. Parents
+complete normally as their counts fill, and each abort returns its
+credit. The dispatcher starts no batch until every abort is done and
+the channel side is out of reset. Closed batches that had not started, and open
 batches, are kept and sent afterwards.
 
 Release 1.4: a channel reset leaves the cache chain enable at its value,

@@ -18,9 +18,9 @@ sends every batch to its channel as one sub-op descriptor per slot, and
 returns one completion for every parent command.
 
 The block is flat on ASAP7 with a core clock of 900 MHz and a channel
-clock of 450 MHz (release 1.5). Releases 1.0 to 1.4 are the 800 MHz
-grade, with a channel clock of 400 MHz, on the same outline, pins and
-macros. It was planned at about 48,000 standard cells and
+clock of 450 MHz (releases 1.5 and 1.6). Releases 1.0 to 1.4 are the
+800 MHz grade, with a channel clock of 400 MHz, on the same outline,
+pins and macros. It was planned at about 48,000 standard cells and
 synthesized to 84,769 in release 1.0 (run s4, section 8.1) and to
 79,024 in release 1.3 (run s10), with ten SRAM macros of the kit. Ports, formats and visible behaviour are given in
 *Smolyan-MPS interface specification*, which is the reference wherever
@@ -62,9 +62,10 @@ batch-to-parent map of the half records the tag and count of every
 slot.
 
 The channel controller returns one completion for every sub-op. The
-completion unit of the half looks up the parent in the map, writes the
-sub-op's status into the status bank, and adds one to the parent's
-counter. The completion leaves on the completion port when the counter
+completion unit of the half takes the completions of its four channels
+in turn, each channel's in the order returned. It looks up the parent in
+the map, writes the sub-op's status into the status bank, and adds one
+to the parent's counter. The completion leaves on the completion port when the counter
 reaches the parent's operation count. It carries the worst severity of
 the parent's sub-ops and the locator (half, batch identifier, slot) of a
 sub-op that has it. The credit of each sub-op returns when its
@@ -142,7 +143,9 @@ Unit                Instances  Clocks       Main storage
 ``chan_queue``      8          core, chan   QUEUE_DEPTH descriptors, output register,
                                             outstanding and stale counts
 ``done_fifo``       8          core, chan   four completions
-``cpl_unit``        2          core         batch table, map macro, abort set
+``cpl_unit``        2          core         batch table, map macro, abort set,
+                                            input buffer of two completions per
+                                            done FIFO (release 1.6)
 ``parent_counter``  1          core         two counter macros, forwarding registers
 ``cpl_egress``      1          core         block counters, skid buffer
 ==================  =========  ===========  =================================================
@@ -260,6 +263,54 @@ The rules below close the hazards between these stages.
     with no bypass, where the window length and plane count, which the
     decoder reads a cycle earlier, are forwarded from the packet.
 
+5.3 Completion path
+-------------------
+
+Each completion unit serves the four done FIFOs of its half, and each
+FIFO feeds the unit through an input buffer of two entries (release
+1.6). The pop request of a buffer to its FIFO is the inverse of the
+buffer's full flag, a register, so no path runs in one cycle from the
+unit's arbiter back to the FIFOs in the channel strips. A completion
+passes the stages below. Cycle 0 is the core cycle in which it leaves
+its done FIFO.
+
+======  ==================================================================
+Cycle   Stage
+======  ==================================================================
+0       pop, written into the buffer entry that the write pointer names
+1       issue, round robin over the four buffers, stage 1 register written
+2       stage 1, batch table entry read and the slot cleared, map read
+3       stage 2, map data, credit and identifier returned, counter and
+        status requests queued
+from 4  counter queue to the parent counter, status queue to its bank
+======  ==================================================================
+
+A word that enters an empty buffer can issue in the next cycle, so the
+buffer adds no latency. While one entry waits for its grant, the other
+takes the next word, and a FIFO that offers words keeps its buffer
+holding one. Each entry has a clock gate of its own and is written
+once for each word. A read pointer selects the head, and only the head
+of a buffer can issue, so the completions of one done FIFO issue in
+the order of that FIFO.
+
+The unit issues at most one completion, lookup or abort per cycle. It
+issues a buffered completion in every cycle in which a buffer holds a
+word whose status queue and counter queue have room, except in the
+cases below:
+
+* the abort scan of a channel reset runs (section 6.3);
+* the clear sweep runs;
+* a status lookup is held, since it goes first;
+* stage 1 stalls on a map write to its own batch identifier.
+
+The status queue is that of the bank that bit 0 of the batch identifier
+selects. The round robin starts after the buffer granted last and
+passes over a buffer whose head has no room in its status queue. In
+releases 1.0 to 1.5 each done FIFO fed a single-entry slot, which took a
+new word only in the cycle after its grant, so one FIFO gave at most one
+completion every two cycles and the unit could stand idle with words
+waiting in the FIFOs.
+
 6 Clocks and resets
 ===================
 
@@ -332,20 +383,37 @@ alone               identifiers and both sides of every FIFO. The parent counter
                     cancelled descriptors. The count, with these, becomes the
                     stale count. That many completions are accepted and dropped,
                     and no new sub-op is sent until the count is zero.
+                    Completions in a done FIFO or in a completion unit's input
+                    buffer are lost with the core state and are not part of
+                    the stale count.
 ``chan_rst_n``      Clears the channel side and both sides of every FIFO, and
 alone               resets the channel controllers. Descriptors still queued
-                    and completions still in a FIFO are lost. The front end drops the unsent pair
-                    of a batch whose first pair was queued. The completion units
-                    latch the set of sub-ops that hold an identifier and are not
-                    completed, drain their FIFOs, and complete the set with the
-                    abort status. Credits return only through these aborts. The
-                    dispatcher starts no batch until the set is done. Closed
-                    batches that had not started, and open batches, are kept.
+                    and completions still in a FIFO are lost. The front end
+                    drops the unsent pair of a batch whose first pair was
+                    queued. Completions that had already left their FIFO for a
+                    completion unit's input buffer are real completions and are
+                    processed first. Once both entries of every buffer are
+                    empty, each completion unit completes with the abort status
+                    every sub-op that holds an identifier and is not completed.
+                    Credits return only through these completions. The
+                    dispatcher starts no batch until the aborts are done.
+                    Closed batches that had not started, and open batches, are
+                    kept.
 ==================  ================================================================
 
 No port accepts a transfer while the logic behind it is in reset or in
 the clear sweep. A command in the first cycle in which ``cmd_ready``
 rises after a reset is handled like any other.
+
+The input buffers of release 1.6 take the core reset with the rest of
+the completion unit. Their occupancy flags and pointers are cleared, and
+their entries are left as they are, because no entry is read while its
+flag is clear. A word in a buffer at a core reset is therefore lost in
+the same way as a word in the done FIFO's storage. The channel side
+lowered its count of sub-ops outstanding at the controller when it
+accepted that word, so the word is not part of the stale count and the
+controller returns nothing more for it. The parent it belonged to is
+cleared by the same reset.
 
 7 Clock gating and flop inventory
 =================================
@@ -422,6 +490,32 @@ the parent counter's arbiter turn flags, ungated in release 1.1, are
 now behind their unit gates. Release 1.4 adds one flop to
 ``config_regs``, the cache chain enable, which the netlist of run m18
 does not hold.
+
+Release 1.6 replaces the single-entry input slot of each done FIFO in
+the completion units with a buffer of two entries (section 5.3). Each
+entry is written through a clock gate of its own, which opens only for
+the write to that entry. The two occupancy flags (one word held, both
+entries full) and the write and read pointers are clocked by the unit's
+busy gate with the unit's other bookkeeping, and the unit gate's enable
+takes the buffer loads. The table gives the counts from the RTL for the
+eight buffers of both units together.
+
+=====================  ===========  ===========  ======
+Item                   Release 1.5  Release 1.6  Change
+=====================  ===========  ===========  ======
+data flops             320          640          +320
+control flops          8            32           +24
+clock gates            8            16           +8
+flops clocked at idle  0            0            0
+=====================  ===========  ===========  ======
+
+Each buffer has 2 x 40 data flops and four control flops, against 40
+data flops and one full flag for a slot, so the two units gain 344
+flops. At idle no done FIFO offers a word and no buffer holds one, so
+the busy gate and the entry gates stay closed. The inventory above is
+that of run m18 and has not been taken again on a release 1.6 netlist.
+The entries, flags and pointers are scan flops like every other
+register, and in shift ``scan_en`` opens their gates.
 
 Block counter 2, the worst fill latency (*Smolyan-MPS interface
 specification*, section 6.5), costs most in the ready lists of the
@@ -1507,3 +1601,12 @@ Release 1.5 is the 900 MHz grade. It folds release 1.4's change into
 the RTL, sets ``QUEUE_DEPTH`` to 6 for the throughput at every phase of
 the clocks (section 10.3, run t1), and is a new layout from synthesis
 on the same outline, pins and macros.
+
+Release 1.6 is to close the 900 MHz grade. Release 1.5 is not signed
+off, because it misses the standard-cell power goal, the starting
+utilization, the RC table and the margin table's placement figure.
+Release 1.6 gives each done FIFO a two-entry input buffer in its
+completion unit (section 5.3), so that the completion unit adds no idle
+cycle to the credit loop of section 10.3, and the queue depth is chosen
+again with the new unit. The outline, pins, macros and spare clusters
+stay those of release 1.5.
