@@ -200,60 +200,98 @@ module cpl_unit #(
     wire        scanning       = (hold_state == HOLD_SCAN);
     wire        abort_issue    = issue_open && scanning && (scan_entry != 4'd0) && update_room && bank_room[scan_id[0]];
 
-    // Lookups and the input slots wait while the scan runs. The slots are
-    // empty then anyway, and the table mux stays off their path.
+    // Lookups and the input buffers wait while the scan runs. The buffers
+    // are empty then anyway, and the table mux stays off their path.
     assign      lookup_issue   = issue_open && !scanning && lookup_held && bank_room[lookup_held_entry[2]];
     wire        fifo_open      = issue_open && !scanning && !lookup_held && update_room;
 
-    // Input slots, one per done FIFO
-    // A slot takes a completion only when it is empty, so that pop_ready
-    // leaves a register for the long way back to the channel strips. One
-    // completion every two cycles still matches a channel's own rate.
-    wire [3:0]   slot_valid;
+    // Input buffers, two entries per done FIFO
+    // The pop request is the inverse of a register, so that no path runs
+    // from the arbiter to the done FIFOs at the channel strips in one
+    // cycle. A second entry takes the next word while the first waits for
+    // its grant, so a FIFO with words keeps the unit busy in every cycle.
+    wire [3:0]   buffer_valid;
+    wire [3:0]   buffer_full;
     wire [159:0] slot_data;
-    wire [3:0]   slot_load = pop_valid & ~slot_valid;
+    wire [3:0]   buffer_load = pop_valid & ~buffer_full;
     wire [3:0]   fifo_eligible;
     reg  [3:0]   fifo_grant;
 
-    assign pop_ready = ~slot_valid;
+    assign pop_ready = ~buffer_full;
 
     genvar fifo;
     generate
-        for (fifo = 0; fifo < 4; fifo = fifo + 1) begin : input_slot
-            wire       slot_clk;
+        for (fifo = 0; fifo < 4; fifo = fifo + 1) begin : input_buffer
+            wire       entry0_clk;
+            wire       entry1_clk;
+            reg        held;
             reg        full;
-            reg [39:0] word;
+            reg        write_entry;
+            reg        read_entry;
+            reg [39:0] word0;
+            reg [39:0] word1;
 
-            clock_gate u_gate (
+            wire load = buffer_load[fifo];
+            wire take = fifo_grant[fifo];
+
+            clock_gate u_entry0_gate (
                 .clk         (unit_clk),
-                .enable      (slot_load[fifo]),
+                .enable      (load && !write_entry),
                 .test_enable (scan_en),
-                .gated_clk   (slot_clk)
+                .gated_clk   (entry0_clk)
             );
 
-            always @(posedge slot_clk) begin
-                word <= pop_data[fifo*40 +: 40];
+            clock_gate u_entry1_gate (
+                .clk         (unit_clk),
+                .enable      (load && write_entry),
+                .test_enable (scan_en),
+                .gated_clk   (entry1_clk)
+            );
+
+            always @(posedge entry0_clk) begin
+                word0 <= pop_data[fifo*40 +: 40];
             end
 
+            always @(posedge entry1_clk) begin
+                word1 <= pop_data[fifo*40 +: 40];
+            end
+
+            // Occupancy and pointers
             always @(posedge busy_clk) begin
                 if (!core_rst_sync_n) begin
-                    full <= 1'b0;
-                end else if (slot_load[fifo]) begin
-                    full <= 1'b1;
-                end else if (fifo_grant[fifo]) begin
-                    full <= 1'b0;
+                    held        <= 1'b0;
+                    full        <= 1'b0;
+                    write_entry <= 1'b0;
+                    read_entry  <= 1'b0;
+                end else begin
+                    if (load && !take) begin
+                        held <= 1'b1;
+                        full <= held;
+                    end else if (take && !load) begin
+                        held <= full;
+                        full <= 1'b0;
+                    end
+                    if (load) begin
+                        write_entry <= !write_entry;
+                    end
+                    if (take) begin
+                        read_entry <= !read_entry;
+                    end
                 end
             end
 
-            assign slot_valid[fifo]         = full;
-            assign slot_data[fifo*40 +: 40] = word;
+            wire [39:0] head = read_entry ? word1 : word0;
+
+            assign buffer_valid[fifo]       = held;
+            assign buffer_full[fifo]        = full;
+            assign slot_data[fifo*40 +: 40] = head;
 
             // Each completion needs room in the status queue of its bank
-            assign fifo_eligible[fifo] = full && bank_room[word[33]];
+            assign fifo_eligible[fifo] = held && bank_room[head[33]];
         end
     endgenerate
 
-    // Round robin over the input slots
+    // Round robin over the input buffers
     reg  [39:0] fifo_word;
     reg  [1:0]  fifo_choice;
     reg         fifo_found;
@@ -647,10 +685,10 @@ module cpl_unit #(
     wire        bank_free   = !sweep_busy && !merge_pending;
 
     // Unit state clock
-    // The input slots, pipeline valids, request queues and bank turn only
+    // The input buffers, pipeline valids, request queues and bank turn only
     // change while one of them holds work, a done FIFO or the peer offers
     // some, a lookup waits or the hold machine runs.
-    wire busy_enable = !core_rst_sync_n || (|pop_valid) || (|slot_valid) || hold || lookup_held ||
+    wire busy_enable = !core_rst_sync_n || (|pop_valid) || (|buffer_valid) || hold || lookup_held ||
                        s1_valid || s2_valid || drop_seen || map_answer_valid || update_valid ||
                        (|status_head_valid) || peer_valid || merge_pending || answer_pending ||
                        status_answer_valid;
@@ -800,7 +838,7 @@ module cpl_unit #(
                         hold_wait <= 3'd0;
                     end else if (hold_wait != 3'd7) begin
                         hold_wait <= hold_wait + 3'd1;
-                    end else if (pipeline_empty && (slot_valid == 4'd0) && !sweep_busy) begin
+                    end else if (pipeline_empty && (buffer_valid == 4'd0) && !sweep_busy) begin
                         hold_state <= HOLD_SCAN;
                     end
                 end
@@ -833,8 +871,8 @@ module cpl_unit #(
     // The gate above every gate of the unit opens when any of them can, so
     // that no write below it is lost, and the unit's branch of the tree is
     // still at idle. The terms follow the gates in order; the table groups,
-    // input slots and status entries come in as the OR of their enables.
-    wire unit_enable = map_wr_valid || alloc_valid || lookup_take || (|slot_load) || issue ||
+    // input buffers and status entries come in as the OR of their enables.
+    wire unit_enable = map_wr_valid || alloc_valid || lookup_take || (|buffer_load) || issue ||
                        sweep_busy || alloc_in_valid || table_clear || s1_forward || drop_seen ||
                        !core_rst_sync_n || s1_valid || map_write || s2_valid || update_push ||
                        busy_enable || bank_enable || start_merge || start_read || answer_pending ||

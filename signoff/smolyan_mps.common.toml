@@ -73,7 +73,8 @@ reason = "channel queue storage, read on the channel clock behind the synchroniz
 [[crossing]]
 scheme = "qualified"
 from   = ["g_channel[*].u_done_fifo.store_entry[*].word"]
-to     = ["u_cpl_north.input_slot[*].word", "u_cpl_south.input_slot[*].word"]
+to     = ["u_cpl_north.input_buffer[*].word0", "u_cpl_north.input_buffer[*].word1",
+          "u_cpl_south.input_buffer[*].word0", "u_cpl_south.input_buffer[*].word1"]
 reason = "done FIFO storage, read on the core clock behind the synchronized write pointer"
 
 # --------------------------------------------------------------------------
