@@ -588,9 +588,15 @@ include tests/throughput_sweep/throughput_sweep.mk
 # A channel queue's cancel load against a gap inside a batch
 include tests/cancel_gap/cancel_gap.mk
 
+# The completion unit's issue rate and order against its input buffers
+include tests/completion_issue/completion_issue.mk
+
+# A second pair that waits at a channel reset
+include tests/second_discard/second_discard.mk
+
 OWN_CHECK_DIR    := $(RUN_DIR)/own_checks
 OWN_CHECKS       := check-scan check-vt check-util check-clock check-reset-x check-idle-power check-rc check-margins gate-shadow \
-                    gate-enable spare-report throughput-sweep cancel-gap
+                    gate-enable spare-report throughput-sweep cancel-gap completion-issue second-discard
 
 VT_LAYOUT        ?= $(RESULTS)/6_final.odb
 FLOORPLAN_LAYOUT ?= $(RESULTS)/2_floorplan.odb
