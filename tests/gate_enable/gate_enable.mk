@@ -29,18 +29,19 @@ GATE_ENABLE_THREADS ?= 4
 # Each entry names a unit and its file, then the instances and the
 # register blocks on its unit clock that the test lists. A memory wrapper
 # counts as one instance here, and the test takes its gates.
-GATE_ENABLE_UNITS   := cpl_unit:cpl_unit.v:17:1 parent_counter:parent_counter.v:8:1 cpl_egress:cpl_egress.v:6:0
+GATE_ENABLE_UNITS   := cpl_unit:cpl_unit.v:18:1 parent_counter:parent_counter.v:8:1 cpl_egress:cpl_egress.v:6:0
 
 # --------------------------------------------------------------------------
 # Completion unit proof
 # --------------------------------------------------------------------------
 
-# Each half's completion unit against release 1.1's copy, with every
-# clock gate of both held open, so that each register's next state is
-# its data logic alone. The gates themselves are the simulation's part.
+# Each half's completion unit against the shadow test's copy of the unit
+# with the two-entry input buffers, with every clock gate of both held
+# open, so that each register's next state is its data logic alone. The
+# gates themselves are the simulation's part.
 GATE_ENABLE_OPEN    := $(GATE_ENABLE_SRC)/clock_gate_open.v
 GATE_ENABLE_WRAPPERS = regfile_128x64.v sram_256x64.v
-GATE_ENABLE_PROOF_REFERENCE = $(GATE_SHADOW_SRC)/reference/cpl_unit_r11.v $(GATE_ENABLE_OPEN) \
+GATE_ENABLE_PROOF_REFERENCE = $(GATE_SHADOW_SRC)/reference/cpl_unit_open.v $(GATE_ENABLE_OPEN) \
                               $(addprefix rtl/,$(GATE_ENABLE_WRAPPERS))
 GATE_ENABLE_PROOF_UNIT      = $(GATE_ENABLE_RTL)/cpl_unit.v $(GATE_ENABLE_OPEN) \
                               $(addprefix $(GATE_ENABLE_RTL)/,$(GATE_ENABLE_WRAPPERS))
@@ -59,11 +60,7 @@ gate-enable: | $(PLATFORM_DIR)/config.mk
 	@rm -rf $(GATE_ENABLE_DIR)
 	@mkdir -p $(GATE_ENABLE_DIR)
 	@echo "release 1.2 gate enables and completion unit proof, RTL of $(GATE_ENABLE_RTL): $(GATE_ENABLE_LOG)"
-	@if $(GATE_SHADOW_MAKE_REFERENCE) --check > $(GATE_ENABLE_DIR)/reference.log 2>&1; then \
-	     echo "PASS reference: the copies in $(GATE_SHADOW_SRC)/reference match release $(GATE_SHADOW_RELEASE) (commit $(GATE_SHADOW_COMMIT))"; \
-	 else \
-	     echo "FAIL reference: $$(grep -v ' matches ' $(GATE_ENABLE_DIR)/reference.log | head -1)"; \
-	 fi > $(GATE_ENABLE_LOG)
+	@$(call gate_shadow_check_references,$(GATE_ENABLE_DIR),$(GATE_ENABLE_LOG))
 	@for unit in $(GATE_ENABLE_UNITS); do \
 	     IFS=: read -r name file instances registers <<< "$$unit"; \
 	     found=$$(grep -cE '\.clk +\(unit_clk\)' $(GATE_ENABLE_RTL)/$$file || true); \
@@ -109,7 +106,7 @@ gate-enable: | $(PLATFORM_DIR)/config.mk
 	@taskset -cp 0-$$(( $(GATE_ENABLE_THREADS) - 1 )) $$$$ > /dev/null; \
 	 for half in $(GATE_ENABLE_HALVES); do \
 	     out=$(GATE_ENABLE_DIR)/proof_half$$half; \
-	     if $(call prove_unit,cpl_unit_r11,cpl_unit,HALF=$$half,$(GATE_ENABLE_PROOF_REFERENCE),$(GATE_ENABLE_PROOF_UNIT),core_clk,$(GATE_ENABLE_RESETS),$(GATE_ENABLE_THREADS),$$out) \
+	     if $(call prove_unit,cpl_unit_open,cpl_unit,HALF=$$half,$(GATE_ENABLE_PROOF_REFERENCE),$(GATE_ENABLE_PROOF_UNIT),core_clk,$(GATE_ENABLE_RESETS),$(GATE_ENABLE_THREADS),$$out) \
 	            > $$out.log 2>&1; then \
 	         echo "PASS proof.cpl_unit_half$$half: $$(grep '^proof: ' $$out.log | tail -1)"; \
 	     else \

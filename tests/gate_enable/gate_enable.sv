@@ -35,8 +35,10 @@
 // that it clocks directly
 `define CPL_UNIT_TERMS(UNIT) \
     (UNIT.u_map_in_gate.enable | UNIT.u_alloc_in_gate.enable | UNIT.u_lookup_gate.enable | \
-     UNIT.input_slot[0].u_gate.enable | UNIT.input_slot[1].u_gate.enable | \
-     UNIT.input_slot[2].u_gate.enable | UNIT.input_slot[3].u_gate.enable | \
+     UNIT.input_buffer[0].u_entry0_gate.enable | UNIT.input_buffer[0].u_entry1_gate.enable | \
+     UNIT.input_buffer[1].u_entry0_gate.enable | UNIT.input_buffer[1].u_entry1_gate.enable | \
+     UNIT.input_buffer[2].u_entry0_gate.enable | UNIT.input_buffer[2].u_entry1_gate.enable | \
+     UNIT.input_buffer[3].u_entry0_gate.enable | UNIT.input_buffer[3].u_entry1_gate.enable | \
      UNIT.u_s1_gate.enable | \
      UNIT.table_group[0].u_gate.enable  | UNIT.table_group[1].u_gate.enable  | \
      UNIT.table_group[2].u_gate.enable  | UNIT.table_group[3].u_gate.enable  | \

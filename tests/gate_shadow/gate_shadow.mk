@@ -1,5 +1,5 @@
 # ==========================================================================
-# gate_shadow.mk : release 1.1 units compared in the bench runs
+# gate_shadow.mk : reference units compared in the bench runs
 # ==========================================================================
 
 # Included by the Makefile, whose RTL_FILES, BENCH_FILES, MACRO_MODELS,
@@ -13,8 +13,8 @@ GATE_SHADOW_LOG      = $(GATE_SHADOW_DIR)/gate_shadow.log
 # Reference units
 # --------------------------------------------------------------------------
 
-GATE_SHADOW_UNITS   := rtl/window_engine.v rtl/slot_store.v rtl/dispatcher.v rtl/cpl_unit.v \
-                       rtl/parent_counter.v rtl/cpl_egress.v
+GATE_SHADOW_UNITS   := rtl/window_engine.v rtl/slot_store.v rtl/dispatcher.v rtl/parent_counter.v \
+                       rtl/cpl_egress.v
 GATE_SHADOW_RELEASE := 1.1
 GATE_SHADOW_COMMIT  := 94bf265
 # Release 1.1 was an ECO on release 1.0: at its commit rtl/ still holds
@@ -24,14 +24,33 @@ GATE_SHADOW_MAKE_REFERENCE = python3 $(GATE_SHADOW_SRC)/make_reference.py --rele
                              --commit $(GATE_SHADOW_COMMIT) $(addprefix --patch ,$(GATE_SHADOW_PATCHES)) \
                              --suffix _r11 --out $(GATE_SHADOW_SRC)/reference $(GATE_SHADOW_UNITS)
 
+# The completion unit's two-entry input buffers keep the pop request high
+# while one word is held, where release 1.1's unit held it low, so its
+# reference is the unit with the buffers: release 1.5 and the buffer
+# change. The gates that release 1.2 added to it, the unit gate and the
+# table entry gates, only save power, and their enables are tied to 1.
+# The other gates stay, because their registers load on every edge that
+# they pass.
+GATE_SHADOW_OPEN_UNITS   := rtl/cpl_unit.v
+GATE_SHADOW_OPEN_RELEASE := 1.5
+GATE_SHADOW_OPEN_COMMIT  := 2b65d43
+GATE_SHADOW_OPEN_BASE    := $(GATE_SHADOW_SRC)/cpl_buffer.patch
+GATE_SHADOW_OPEN_GATES   := u_unit_gate u_entry_gate
+GATE_SHADOW_MAKE_OPEN     = python3 $(GATE_SHADOW_SRC)/make_reference.py --release $(GATE_SHADOW_OPEN_RELEASE) \
+                            --commit $(GATE_SHADOW_OPEN_COMMIT) --change $(GATE_SHADOW_OPEN_BASE) \
+                            $(addprefix --open-gate ,$(GATE_SHADOW_OPEN_GATES)) \
+                            --suffix _open --out $(GATE_SHADOW_SRC)/reference $(GATE_SHADOW_OPEN_UNITS)
+
 .PHONY: gate-shadow-reference
 gate-shadow-reference:
 	$(GATE_SHADOW_MAKE_REFERENCE)
+	$(GATE_SHADOW_MAKE_OPEN)
 
 # A later release that changes a compared unit gives its RTL change
 # here as a patch. Its sections of the compared units are applied to the
 # release 1.1 copies, which are then made in the run's folder on each
 # run, and the committed copies are still checked against their commit.
+# The completion unit's copy takes the change after the buffer change.
 # The monitor must then connect every port of the changed copies.
 # Release 1.4 gave the window engine the chain enable term, now part of
 # rtl/; chain_enable.patch is that term alone.
@@ -42,6 +61,26 @@ GATE_SHADOW_MAKE_CHANGED    = python3 $(GATE_SHADOW_SRC)/make_reference.py --rel
                               --commit $(GATE_SHADOW_COMMIT) $(addprefix --patch ,$(GATE_SHADOW_PATCHES)) \
                               $(addprefix --change ,$(GATE_SHADOW_CHANGES)) --monitor $(GATE_SHADOW_MONITOR) \
                               --suffix _r11 --out $(GATE_SHADOW_DIR)/reference $(GATE_SHADOW_UNITS)
+GATE_SHADOW_MAKE_OPEN_CHANGED = python3 $(GATE_SHADOW_SRC)/make_reference.py --release $(GATE_SHADOW_OPEN_RELEASE) \
+                              --commit $(GATE_SHADOW_OPEN_COMMIT) --change $(GATE_SHADOW_OPEN_BASE) \
+                              $(addprefix --change ,$(GATE_SHADOW_CHANGES)) --monitor $(GATE_SHADOW_MONITOR) \
+                              $(addprefix --open-gate ,$(GATE_SHADOW_OPEN_GATES)) \
+                              --suffix _open --out $(GATE_SHADOW_DIR)/reference $(GATE_SHADOW_OPEN_UNITS)
+
+# Both reference checks, one line each, for this test and the gate
+# enable test
+define gate_shadow_check_references
+	if $(GATE_SHADOW_MAKE_REFERENCE) --check > $(1)/reference.log 2>&1; then \
+	     echo "PASS reference: the copies in $(GATE_SHADOW_SRC)/reference match release $(GATE_SHADOW_RELEASE) (commit $(GATE_SHADOW_COMMIT))"; \
+	 else \
+	     echo "FAIL reference: $$(grep -v ' matches ' $(1)/reference.log | head -1)"; \
+	 fi > $(2); \
+	 if $(GATE_SHADOW_MAKE_OPEN) --check > $(1)/reference_open.log 2>&1; then \
+	     echo "PASS reference.open: the copies of $(GATE_SHADOW_OPEN_UNITS) in $(GATE_SHADOW_SRC)/reference match release $(GATE_SHADOW_OPEN_RELEASE) (commit $(GATE_SHADOW_OPEN_COMMIT)) with $(GATE_SHADOW_OPEN_BASE), enables of $(GATE_SHADOW_OPEN_GATES) tied to 1"; \
+	 else \
+	     echo "FAIL reference.open: $$(grep -v ' matches ' $(1)/reference_open.log | head -1)"; \
+	 fi >> $(2)
+endef
 
 # --------------------------------------------------------------------------
 # Runs
@@ -69,6 +108,7 @@ GATE_SHADOW_THREADS ?= 4
 GATE_SHADOW_CELLS   := $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 GATE_SHADOW_FILES    = $(BENCH_FILES) $(RTL_FILES) $(MACRO_MODELS) \
                        $(sort $(patsubst rtl/%.v,$(GATE_SHADOW_REFERENCE)/%_r11.v,$(GATE_SHADOW_UNITS))) \
+                       $(sort $(patsubst rtl/%.v,$(GATE_SHADOW_REFERENCE)/%_open.v,$(GATE_SHADOW_OPEN_UNITS))) \
                        $(GATE_SHADOW_MONITOR)
 
 # The simulator starts a thread for each processor that it may run on, so
@@ -77,21 +117,19 @@ GATE_SHADOW_FILES    = $(BENCH_FILES) $(RTL_FILES) $(MACRO_MODELS) \
 gate-shadow:
 	@rm -rf $(GATE_SHADOW_DIR)
 	@mkdir -p $(GATE_SHADOW_DIR)
-	@echo "release 1.1 units$(if $(GATE_SHADOW_CHANGES), with the release $(GATE_SHADOW_CHANGE_RELEASE) change of $(GATE_SHADOW_CHANGES)) beside the block: $(GATE_SHADOW_LOG)"
-	@if $(GATE_SHADOW_MAKE_REFERENCE) --check > $(GATE_SHADOW_DIR)/reference.log 2>&1; then \
-	     echo "PASS reference: the copies in $(GATE_SHADOW_SRC)/reference match release $(GATE_SHADOW_RELEASE) (commit $(GATE_SHADOW_COMMIT))"; \
-	 else \
-	     echo "FAIL reference: $$(grep -v ' matches ' $(GATE_SHADOW_DIR)/reference.log | head -1)"; \
-	 fi > $(GATE_SHADOW_LOG)
+	@echo "release 1.1 units and the completion units with gates open$(if $(GATE_SHADOW_CHANGES), with the release $(GATE_SHADOW_CHANGE_RELEASE) change of $(GATE_SHADOW_CHANGES)) beside the block: $(GATE_SHADOW_LOG)"
+	@$(call gate_shadow_check_references,$(GATE_SHADOW_DIR),$(GATE_SHADOW_LOG))
 	@if [ -n "$(GATE_SHADOW_CHANGES)" ]; then \
-	     if $(GATE_SHADOW_MAKE_CHANGED) > $(GATE_SHADOW_DIR)/reference_change.log 2>&1; then \
-	         units=$$(sed -n 's#^make_reference: .* from rtl/\(.*\)\.v, changed by .*#\1#p' $(GATE_SHADOW_DIR)/reference_change.log | paste -sd ' '); \
+	     if $(GATE_SHADOW_MAKE_CHANGED) > $(GATE_SHADOW_DIR)/reference_change.log 2>&1 && \
+	        $(GATE_SHADOW_MAKE_OPEN_CHANGED) >> $(GATE_SHADOW_DIR)/reference_change.log 2>&1; then \
+	         units=$$(sed -n '\#, changed by $(GATE_SHADOW_OPEN_BASE)$$#d; s#^make_reference: .* from rtl/\(.*\)\.v, changed by .*#\1#p' \
+	                      $(GATE_SHADOW_DIR)/reference_change.log | paste -sd ' '); \
 	         if [ -z "$$units" ]; then \
 	             echo "FAIL reference.change: $(GATE_SHADOW_CHANGES) changes none of the compared units"; \
 	         elif [ -z "$(GATE_SHADOW_CHANGE_RELEASE)" ]; then \
 	             echo "FAIL reference.change: GATE_SHADOW_CHANGE_RELEASE names no release for $(GATE_SHADOW_CHANGES)"; \
 	         else \
-	             echo "PASS reference.change: release $(GATE_SHADOW_RELEASE) copies made in $(GATE_SHADOW_REFERENCE), with $$units changed by $(GATE_SHADOW_CHANGES) for release $(GATE_SHADOW_CHANGE_RELEASE)"; \
+	             echo "PASS reference.change: reference copies made in $(GATE_SHADOW_REFERENCE), with $$units changed by $(GATE_SHADOW_CHANGES) for release $(GATE_SHADOW_CHANGE_RELEASE)"; \
 	         fi; \
 	     else \
 	         echo "FAIL reference.change: $$(tail -1 $(GATE_SHADOW_DIR)/reference_change.log)"; \

@@ -1,5 +1,5 @@
 // ==========================================================================
-// gate_shadow.sv : release 1.1 units compared beside the block
+// gate_shadow.sv : reference units compared beside the block
 // ==========================================================================
 
 `timescale 1ns/1ps
@@ -98,7 +98,9 @@ module gate_shadow;
     // Every reference takes the block's core clock, which release 1.1 gave
     // each of these units directly, and every other input from the port of
     // the block's own unit. A unit gate placed in the block is therefore
-    // part of what is compared.
+    // part of what is compared. The completion units' reference is the
+    // unit with the two-entry input buffers, with its unit gate and table
+    // entry gates held open.
     wire core_clk = `DESIGN.core_clk;
 
     // Release 1.4 adds the chain enable to the window engine. Its reference
@@ -203,7 +205,7 @@ module gate_shadow;
         .fill_latency_clear (`DESIGN.u_dispatcher.fill_latency_clear)
     );
 
-    cpl_unit_r11 #(
+    cpl_unit_open #(
         .HALF (0)
     ) reference_cpl_north (
         .core_clk            (core_clk),
@@ -250,7 +252,7 @@ module gate_shadow;
         .drop_count          ()
     );
 
-    cpl_unit_r11 #(
+    cpl_unit_open #(
         .HALF (1)
     ) reference_cpl_south (
         .core_clk            (core_clk),
