@@ -1,5 +1,5 @@
 # ==========================================================================
-# throughput_sweep.mk : workload throughput over core periods
+# throughput_sweep.mk : workload throughput over core periods and seeds
 # ==========================================================================
 
 # Included by the Makefile, whose BENCH_FILES, RTL_FILES, MACRO_MODELS
@@ -13,10 +13,20 @@ THROUGHPUT_SWEEP_BENCH          = $(THROUGHPUT_SWEEP_DIR)/bench
 
 # The bench sets the channel period to 2.008 core periods and rounds each
 # half period to 1 ps, so every 1 ps step of the core period moves the
-# edges of the two clocks against each other. Each range is FIRST:LAST
-# in ns, here around the 900 MHz and the 800 MHz grade.
-THROUGHPUT_SWEEP_RANGES        ?= 1.100:1.122 1.240:1.260
-THROUGHPUT_SWEEP_THREADS       ?= 4
+# edges of the two clocks against each other. Each range is
+# FIRST:LAST:STEP in ns, 1 ps steps where no step is given: the wide sweep
+# in 2 ps steps, and 1 ps around the 900 MHz and the 800 MHz grade.
+THROUGHPUT_SWEEP_RANGES        ?= 0.900:1.300:0.002 1.100:1.122 1.240:1.260
+
+# The period runs take the bench's own seed, as the sign-off's workload
+# run does. The seed runs repeat the workload at each grade's period.
+THROUGHPUT_SWEEP_SEEDS         ?= 1:40
+THROUGHPUT_SWEEP_SEED_PERIODS  ?= 1.111 1.250
+
+# Each run is one single-threaded process of about 12 MB and 5 s. Six
+# threads take the 302 runs in about four minutes after a two-minute
+# build, and leave room for an 8-core flow job beside them.
+THROUGHPUT_SWEEP_THREADS       ?= 6
 THROUGHPUT_SWEEP_SECONDS       ?= 60
 THROUGHPUT_SWEEP_BUILD_SECONDS ?= 900
 THROUGHPUT_SWEEP_MINIMUM       := 1000
@@ -30,18 +40,20 @@ THROUGHPUT_SWEEP_FILES          = $(BENCH_FILES) $(RTL_FILES) $(MACRO_MODELS) $(
 # Sweep
 # --------------------------------------------------------------------------
 
-# One build, then one workload run per period. A build that fails or
-# runs out of time leaves no program, and every period then fails.
+# One build, then one workload run per period and seed. A build that
+# fails or runs out of time leaves no program, and every run then fails.
 .PHONY: throughput-sweep
 throughput-sweep:
 	@rm -rf $(THROUGHPUT_SWEEP_DIR)
 	@mkdir -p $(THROUGHPUT_SWEEP_BENCH) $(THROUGHPUT_SWEEP_DIR)/runs
-	@echo "workload throughput over $(THROUGHPUT_SWEEP_RANGES) ns: $(THROUGHPUT_SWEEP_LOG)"
+	@echo "workload throughput over $(THROUGHPUT_SWEEP_RANGES) ns and seeds $(THROUGHPUT_SWEEP_SEEDS)" \
+	      "at $(THROUGHPUT_SWEEP_SEED_PERIODS) ns: $(THROUGHPUT_SWEEP_LOG)"
 	@timeout $(THROUGHPUT_SWEEP_BUILD_SECONDS) bash -c '$(call build_bench,$(THROUGHPUT_SWEEP_BENCH),$(THROUGHPUT_SWEEP_FILES))' \
 	     || { echo "bench build failed: $(THROUGHPUT_SWEEP_BENCH)/build.log"; rm -f $(THROUGHPUT_SWEEP_BENCH)/obj/workload; }
 
 	@# Runs
 	@python3 $(THROUGHPUT_SWEEP_SRC)/throughput_sweep.py --ranges '$(THROUGHPUT_SWEEP_RANGES)' \
+	     --seeds '$(THROUGHPUT_SWEEP_SEEDS)' --seed-periods '$(THROUGHPUT_SWEEP_SEED_PERIODS)' \
 	     --program $(THROUGHPUT_SWEEP_BENCH)/obj/workload --plusargs '$(THROUGHPUT_SWEEP_ARGS)' \
 	     --build-log $(THROUGHPUT_SWEEP_BENCH)/build.log --work $(THROUGHPUT_SWEEP_DIR)/runs \
 	     --threads $(THROUGHPUT_SWEEP_THREADS) --seconds $(THROUGHPUT_SWEEP_SECONDS) \
