@@ -708,15 +708,18 @@ check-rc: | $(PLATFORM_DIR)/config.mk
 	@$(call own_verdict,$(OWN_CHECK_DIR)/check_rc.log)
 
 # Setup slack at each stage against the routed design, one layout
-# session per stage: name, database, parasitics, clock tree built
+# session per stage: name, database, parasitics, clock tree built, repair.
+# Detailed placement is timed after the setup repair of the step after the
+# tree, done in its session alone, because the flow repairs no setup on
+# the placed design and its unrepaired worst path changes with the seed.
 MARGIN_TABLE       ?= flow/margins.txt
 MARGIN_TABLE_EXTRA ?=
 MARGIN_DIR         := $(OWN_CHECK_DIR)/margins
-MARGIN_STAGES       = global_placement:$(PLACED_GP_LAYOUT):placement:0 \
-                      detailed_placement:$(PLACED_LAYOUT):placement:0 \
-                      clock_tree:$(CLOCK_LAYOUT):placement:1 \
-                      global_route:$(ROUTE_LAYOUT):global_routing:1 \
-                      routed:$(FINAL_LAYOUT):extracted:1
+MARGIN_STAGES       = global_placement:$(PLACED_GP_LAYOUT):placement:0:none \
+                      detailed_placement:$(PLACED_LAYOUT):placement:0:setup \
+                      clock_tree:$(CLOCK_LAYOUT):placement:1:none \
+                      global_route:$(ROUTE_LAYOUT):global_routing:1:none \
+                      routed:$(FINAL_LAYOUT):extracted:1:none
 MARGIN_STAGE_NAMES  = $(foreach entry,$(MARGIN_STAGES),$(firstword $(subst :, ,$(entry))))
 
 # The check records beside the stage logs the hashes of the final DEF,
@@ -726,7 +729,8 @@ MARGIN_STAGE_NAMES  = $(foreach entry,$(MARGIN_STAGES),$(firstword $(subst :, ,$
 # A table that shares one of those layouts with the judged run, or was
 # measured with other RC or constraint files, is refused.
 MARGIN_FILES = --logs $(MARGIN_DIR) --final-def $(FINAL_DEF) --spef $(FINAL_SPEF) \
-               --rc $(PLATFORM_DIR)/setRC.tcl --constraints $(SDC_FUNC) --stage-entries $(MARGIN_STAGES)
+               --rc $(PLATFORM_DIR)/setRC.tcl --constraints $(SDC_FUNC) --dont-use $(DONT_USE_FILE) \
+               --stage-entries $(MARGIN_STAGES)
 
 check-margins:
 	@rm -rf $(MARGIN_DIR)
@@ -734,8 +738,10 @@ check-margins:
 	@echo "setup slack by stage of $(RESULTS): $(OWN_CHECK_DIR)/check_margins.log"
 	@python3 scripts/margin_table.py hash $(MARGIN_FILES)
 	@for entry in $(MARGIN_STAGES); do \
-	     IFS=: read -r stage layout parasitics tree <<< "$$entry"; \
+	     IFS=: read -r stage layout parasitics tree repair <<< "$$entry"; \
 	     STAGE_NAME=$$stage STAGE_LAYOUT=$$layout STAGE_PARASITICS=$$parasitics STAGE_TREE_BUILT=$$tree \
+	     STAGE_REPAIR=$$repair REPAIR_DONT_USE=$(DONT_USE_FILE) REPAIR_SETUP_MARGIN=$(SETUP_SLACK_MARGIN) \
+	     REPAIR_THREADS=$(NUM_CORES) \
 	     STAGE_SPEF=$(FINAL_SPEF) CHECK_LIBS='$(SLOW_SYNTH_LIBS)' CHECK_SDC=$(SDC_FUNC) \
 	     CHECK_RC=$(PLATFORM_DIR)/setRC.tcl \
 	     $(call layout_script,scripts/stage_slack.tcl,$(MARGIN_DIR)/$$stage.log); \
@@ -743,7 +749,7 @@ check-margins:
 	@python3 scripts/margin_table.py check --run $(RUN) --table $(MARGIN_TABLE) \
 	    $(if $(MARGIN_TABLE_EXTRA),--extra-table $(MARGIN_TABLE_EXTRA)) $(MARGIN_FILES) \
 	    > $(OWN_CHECK_DIR)/check_margins.log 2>&1 || true
-	@grep -hE '^(judged|table|routed WNS|stage |[a-z_]+ +(placement|global_routing|extracted) |INFO extra )' \
+	@grep -hE '^(judged|table|routed WNS|stage |[a-z_]+ +(placement|global_routing|extracted) +(none|setup) |INFO extra )' \
 	    $(OWN_CHECK_DIR)/check_margins.log || true
 	@$(call own_verdict,$(OWN_CHECK_DIR)/check_margins.log)
 

@@ -11,15 +11,26 @@ proc require_env {names} {
 }
 
 proc measure {} {
-    require_env {STAGE_NAME STAGE_LAYOUT STAGE_PARASITICS CHECK_LIBS CHECK_SDC CHECK_RC}
+    require_env {STAGE_NAME STAGE_LAYOUT STAGE_PARASITICS STAGE_REPAIR CHECK_LIBS CHECK_SDC CHECK_RC}
     set parasitics $::env(STAGE_PARASITICS)
     if {$parasitics ni {placement global_routing extracted}} {
         error "STAGE_PARASITICS is $parasitics, not placement, global_routing or extracted"
+    }
+    set repair $::env(STAGE_REPAIR)
+    if {$repair ni {none setup}} {
+        error "STAGE_REPAIR is $repair, not none or setup"
+    }
+    if {$repair eq "setup" && $parasitics ne "placement"} {
+        error "setup repair is done on placement parasitics only, and the stage has $parasitics"
     }
     set inputs [concat $::env(CHECK_LIBS) $::env(STAGE_LAYOUT) $::env(CHECK_SDC) $::env(CHECK_RC)]
     if {$parasitics eq "extracted"} {
         require_env STAGE_SPEF
         lappend inputs $::env(STAGE_SPEF)
+    }
+    if {$repair eq "setup"} {
+        require_env {REPAIR_DONT_USE REPAIR_SETUP_MARGIN REPAIR_THREADS}
+        lappend inputs $::env(REPAIR_DONT_USE)
     }
     foreach path $inputs {
         if {![file exists $path]} {
@@ -56,6 +67,28 @@ proc measure {} {
         extracted      { read_spef $::env(STAGE_SPEF) }
     }
 
+    # Setup repair, in this session only
+    # A placed database has had no setup repair, so its worst path is the
+    # deep path that the seed's placement stretched most, which the repair
+    # after the tree then fixes. The stage is timed after that repair.
+    if {$repair eq "setup"} {
+        set dont_use {}
+        set file [open $::env(REPAIR_DONT_USE)]
+        foreach line [split [read $file] "\n"] {
+            if {[regexp {^\s*([^#\s]\S*)} $line -> pattern]} {
+                lappend dont_use $pattern
+            }
+        }
+        close $file
+        if {![llength $dont_use]} {
+            error "$::env(REPAIR_DONT_USE) names no cell"
+        }
+        set_thread_count $::env(REPAIR_THREADS)
+        set_dont_use $dont_use
+        repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -repair_tns 100
+        estimate_parasitics -placement
+    }
+
     # Worst setup path
     set worst [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack]
     if {![llength $worst]} {
@@ -67,8 +100,8 @@ proc measure {} {
     if {![string is double -strict $worst_slack] || ![string is double -strict $total]} {
         error "slack not read: '$worst_slack' '$total'"
     }
-    puts [format "stage %s parasitics %s wns_ps %.1f tns_ps %.1f endpoint %s" \
-              $::env(STAGE_NAME) $parasitics $worst_slack $total $endpoint]
+    puts [format "stage %s parasitics %s repair %s wns_ps %.1f tns_ps %.1f endpoint %s" \
+              $::env(STAGE_NAME) $parasitics $repair $worst_slack $total $endpoint]
 }
 
 if {[catch {measure} message]} {
