@@ -46,12 +46,17 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs {core_rst_n chan_rst_n}
 
+# Constants
+# Layout gives every pin of a tie cell's net a tie cell of its own, so
+# tied pins share one buffer in groups of 32.
+set_tie_cells -group 32
+
 # Design
 read_rtl -top smolyan_mps {*}$parameters {*}$::env(SYNTH_VERILOG)
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
 # Build
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 
 report_results               > $out_dir/synth_results.txt
 report_cell_usage            > $out_dir/synth_cells.txt
