@@ -185,7 +185,7 @@ module chan_queue #(
             wire        take_first  = q_wr_valid && (write_index == entry);
             wire        take_second = q_wr_valid && q_wr_two && (second_index == entry);
             wire        entry_clk;
-            reg [127:0] word;
+            reg [122:0] word;
 
             clock_gate u_gate (
                 .clk         (core_clk),
@@ -194,11 +194,18 @@ module chan_queue #(
                 .gated_clk   (entry_clk)
             );
 
+            // Each entry sees the lane data only in the cycle it is written,
+            // so the data pins of the other entries stay still. Bits [81:77]
+            // of a queued sub-op are always 0, since the cancelled flag is
+            // set only in the output register, so they are not stored.
+            wire [127:0] entry_data = ({128{take_first}}  & q_wr_data0) |
+                                      ({128{take_second}} & q_wr_data1);
+
             always @(posedge entry_clk) begin
-                word <= take_first ? q_wr_data0 : q_wr_data1;
+                word <= {entry_data[127:82], entry_data[76:0]};
             end
 
-            assign storage[entry*128 +: 128] = word;
+            assign storage[entry*128 +: 128] = {word[122:77], 5'd0, word[76:0]};
         end
     endgenerate
 
