@@ -301,16 +301,25 @@ Target                Script                                 Judges
                       ``scripts/rc_estimate.tcl``
 ``check-margins``     ``scripts/margin_table.py``,           the margin table of section 6
                       ``scripts/stage_slack.tcl``
-``gate-shadow``       ``tests/gate_shadow``                  release 1.1's re-gated units beside
-                                                             the block's, outputs equal
+``gate-shadow``       ``tests/gate_shadow``                  reference units beside the block's,
+                                                             outputs equal (release 1.1's, and the
+                                                             release 1.6 completion unit)
 ``gate-enable``       ``tests/gate_enable``                  each release 1.2 gate's enable
                                                              against its write terms, and the
-                                                             completion units against release 1.1
+                                                             completion units against the release
+                                                             1.6 unit with every gate open
 ``spare-report``      ``scripts/spare_report.tcl``           the spare cells of the final database
                                                              against the plan's distance
-``throughput-sweep``  ``tests/throughput_sweep``             the workload's figures at every core
-                                                             period from 1.100 to 1.122 ns and
-                                                             from 1.240 to 1.260 ns in 1 ps steps
+``throughput-sweep``  ``tests/throughput_sweep``             the workload's figures from 0.900 to
+                                                             1.300 ns in 2 ps steps, in 1 ps steps
+                                                             around 1.111 and 1.25 ns, and at
+                                                             seeds 1 to 40 at 1.111 and 1.25 ns
+``cancel-gap``        ``tests/cancel_gap``                   one channel queue's cancel load
+                                                             against a gap inside a batch
+``completion-issue``  ``tests/completion_issue``             one completion unit's issue rate,
+                                                             refill and order
+``second-discard``    ``tests/second_discard``               a second pair waiting at a channel
+                                                             reset is dropped, at 1.111 ns
 ====================  =====================================  ======================================
 
 2.11 Changes on a released database
@@ -702,24 +711,50 @@ constraint files, and a table without hashes. A second table can be
 judged on the same build for information with ``MARGIN_TABLE_EXTRA``.
 Its lines begin with ``INFO extra`` and do not count in the verdict.
 
+The flow repairs no setup on the placed design: the resizing step
+after placement repairs only slew, capacitance and fanout, and the first
+setup repair follows the clock tree. Before that repair the worst path
+at detailed placement is the deep path that the placer's seed happened
+to stretch most. In release 1.5 this was the dispatcher's issue logic
+fed from a channel queue's read-pointer synchronizer, at -4.9 ps with
+the default seed and at -59.2 and -55.6 ps with seeds 2 and 3, and the
+repair after the tree took it above +58 ps in every build. The check
+therefore times the detailed placement database after that same setup
+repair, with the flow's setup margin and don't-use list, in its own
+session and without writing the database (the ``repair`` column of the
+table). Timed this way the three builds read +48.3, +49.8 and +53.6 ps.
+The thread count does not make another build: seeds 2 and 3 placed on
+8 and on 3 threads gave the same stage databases, final DEF and
+extraction byte for byte. A table whose repair column differs from the
+measurement is refused.
+
 6.2 Figures
 -----------
 
-The table in the flow is fitted on builds v2 and v3 of release 1.3,
-placed with seeds 2 and 3, and judged on the release build, whose
-placer seed is the default. The margins and the predictions on the
-release build are given below.
+The table in the flow is fitted on builds b3s2 and b3s3 of release 1.6,
+the release netlist placed with seeds 2 and 3 on eight threads as the
+release build is, and judged on the release build, whose placer seed is
+the default. Its margins are given below. The predictions on the
+release build are in the run record of the release.
 
-====================  ===========  ===========  ============  ==============  ========
-Stage                 Margin (ps)  Spread (ps)  Release WNS   Predicted (ps)  Off (ps)
-====================  ===========  ===========  ============  ==============  ========
-global placement      -239.5       160.6        -138.1        +101.4          +53.6
-detailed placement    -45.8        17.5         +12.5         +58.3           +10.5
-clock tree            -19.5        5.1          +43.9         +63.4           +15.6
-global route          -18.3        2.1          +27.3         +45.6           -2.2
-routed                0            0            +47.8         +47.8           0
-====================  ===========  ===========  ============  ==============  ========
+====================  ======  ===========  ===========
+Stage                 Repair  Margin (ps)  Spread (ps)
+====================  ======  ===========  ===========
+global placement      none    -179.0       121.8
+detailed placement    setup   +20.7        1.8
+clock tree            none    -2.0         4.0
+global route          none    -11.5        0.1
+routed                none    0            0
+====================  ======  ===========  ===========
 
+The table fitted on release 1.5's netlist (seeds 2 and 3) predicted
+b3s2 and b3s3 within 1.0 ps from detailed placement and 3.4 ps from the
+clock tree. Global placement is timed before any repair, so its margin
+varies by over 100 ps between seeds and it is no predictor.
+
+Earlier tables, for the record: release 1.3's table, fitted on builds
+v2 and v3, predicted its release build +10.5 ps off from detailed
+placement and +15.6 ps off from the clock tree.
 Release 1.2's table, fitted on run m20 alone, predicts the same build
 +8.2 ps off from detailed placement and +56.2 ps off from the clock
 tree. Its post-CTS margin of -60.1 ps came from a gate enable that was

@@ -946,7 +946,7 @@ the same at both speed grades.
 
 A queue of depth D therefore lets a channel with batches waiting send
 about D/6 descriptors per channel cycle, up to one. The table below
-gives this bound, the rate that run t1 measured on channels with at
+gives, for release 1.5's completion units, this bound, the rate that run t1 measured on channels with at
 least two batches waiting and credit to start them, the workload's
 figure on two-plane batches of one half at four periods, the number of
 periods from 0.900 to 1.300 ns in 2 ps steps with that figure below
@@ -988,6 +988,29 @@ on one channel, 0.87 per channel cycle. From depth 5 up the credits,
 not the queue, bound a channel's burst, and every period of the wide
 sweep that stays below 1,000 at depth 6 shows a channel at 15 or 16
 credits.
+
+Release 1.6 measured the depths again with the two-entry input buffers
+of the completion units (section 5.3), through the throughput sweep of
+the own checks. The table gives, for each depth, the runs with a
+figure below 1,000 on either stream: periods of the wide sweep, periods
+of the 1 ps ranges from 1.100 to 1.122 ns and from 1.240 to 1.260 ns,
+and seeds 1 to 40 at 1.111 and 1.25 ns.
+
+===========  ==========  ==============  ============  ============
+QUEUE_DEPTH  Wide sweep  1 ps ranges     Seeds at      Seeds at
+             of 201      of 44           1.111 ns      1.25 ns
+===========  ==========  ==============  ============  ============
+4            53          6               7 of 40       6 of 40
+5            3           0               0 of 40       0 of 40
+6            0           0               0 of 40       0 of 40
+===========  ==========  ==============  ============  ============
+
+Release 1.5's completion units with depth 6 read below 1,000 at 8 of
+the 201 wide-sweep periods and at seed 40 at 1.25 ns, all on the half
+stream. With the buffers, depth 5 still reads 999 on the mixed stream
+at 0.970, 1.280 and 1.282 ns, as its refill bound of about 0.79
+descriptor per channel cycle predicts, so the block keeps depth 6. The
+credit hold times were not measured again in release 1.6.
 
 The block uses ``QUEUE_DEPTH`` 6. It is the only depth from 2 to 6
 that reads 1,000 on both streams at every period from 1.100 to
