@@ -579,15 +579,21 @@ follow.
        201 periods from 0.900 to 1.300 ns in 2 ps steps, each with a
        channel at 15 or 16 credits. 1.128 ns is one of them.
      - serious
-     - None in this release. More credits change the interface, and a
+     - None in release 1.5. More credits change the interface, and a
        completion unit slot that refills in its grant cycle (which read
        1,000 at all 201 periods in a trial) changes a unit that the
        shadow and gate enable tests compare with release 1.1. The
        specification's text on the credits was corrected, and the
-       residual is listed as an open item.
-     - Run t1's wide sweep. Not a check of the project: ``make
+       residual is listed as an open item. Release 1.6 takes the idle
+       cycles out of the completion units. Each input slot becomes a
+       two-entry buffer whose pop request comes from a register, so a
+       done FIFO with words keeps its unit busy without a path from the
+       unit's arbiter to the channel strips (specification, section
+       5.3, and rows DR-19 to DR-22).
+     - Run t1's wide sweep for release 1.5, whose ``make
        throughput-sweep`` covers 1.100 to 1.122 ns and 1.240 to
-       1.260 ns.
+       1.260 ns. From release 1.6 ``make throughput-sweep`` covers the
+       wide sweep too (row DR-19).
    * - V2
      - Depth 6 adds about 1,100 um2 to the fixed outline, so the
        starting utilization rises to about 55% against the 52% that
@@ -630,3 +636,109 @@ the queue storage's read bound of one core period, a core reset alone
 and a channel reset alone with a full queue, a credit limit of 4 with
 the identifiers, the fill latency, the recomputed budgets of the grade,
 the idle share and the power goal (an estimate with a thin margin).
+
+5 Closing the 900 MHz grade, release 1.6
+========================================
+
+The plan of release 1.6 gives each done FIFO a two-entry input buffer
+in its completion unit, chooses the queue depth again with the new
+unit, breaks down the standard-cell power and aims at 8.85 mW, and
+removes the spread of the margin table's placement figure at its cause.
+It was reviewed by one reviewer who had the requirements, the plan and
+release 1.5, and who hunted faults against the budgets, at limits, at
+resets and at mode changes. Its rows are below. A covering run that has
+not yet been made is marked as to be run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-19
+     - The plan counted on depth 5 once the completion units lose no
+       cycle. The queue refill loop, about six channel cycles, does not
+       pass through the completion path, so depth 5 keeps its bound of
+       about 0.79 descriptor per channel cycle. At the eight misses of
+       depth 6 a channel already carried at least 16 credits in 40 core
+       cycles, 0.80 per channel cycle, with more demand behind it. With
+       depth 6 and the new buffers (about 160 um2) the starting
+       utilization comes to about 54.8%.
+     - serious
+     - The depth is measured again, not assumed. Each depth tried is
+       swept with the new completion unit before anything depends on
+       it. If depth 6 stays, about 300 um2 must be removed elsewhere to
+       bring the starting utilization into 50 to 54%, or the miss stays
+       listed with this cause.
+     - ``make throughput-sweep`` at each depth tried, on both streams:
+       0.900 to 1.300 ns in 2 ps steps, 1.100 to 1.122 ns and 1.240 to
+       1.260 ns in 1 ps steps, and seeds 1 to 40 at 1.111 and 1.25 ns.
+       ``make check-util`` on the release build. To be run.
+   * - DR-20
+     - The power plan has no margin. From 9.137 mW, one step less of
+       queue depth saves about 0.25 mW (the own check's full-load
+       figure scaled by 0.75 to the sign-off workload), and the 32
+       control flops of the buffers, clocked with their unit, add about
+       0.03 mW. That gives about 8.92 mW, 0.025 mW under the goal of
+       8.945 mW, while two seed builds of one netlist differ by
+       0.094 mW. At depth 6 about 0.22 mW must be found, and the plan
+       named no measure for it.
+     - serious
+     - The design aims at 8.85 mW or less with the buffers counted. RTL
+       measures, each with its estimated saving, are named before they
+       are built, starting with the largest causes that the breakdown
+       shows (the queues' read path, the clock tree, and the buffers
+       that placement's repairs add). A result is judged on two
+       placement seeds.
+     - The power breakdown of run w1, and the sign-off power check on
+       the release build with the figures of two seed builds. To be
+       run.
+   * - DR-21
+     - The shadow test and the completion unit proof compare each
+       completion unit with release 1.1's copy. That unit holds its pop
+       request low while its slot is full, where the new buffer holding
+       one word keeps it high, so both checks would fail at the first
+       such cycle of any run.
+     - moderate
+     - The reference of the completion units becomes the new unit,
+       release 1.5's with the buffer change, with its release 1.2
+       gates (the unit gate and the table entry gates) held open in the
+       shadow test and every gate held open in the proof. The units
+       that do not change keep release 1.1's copies as reference.
+     - ``make gate-shadow`` and ``make gate-enable`` on the release
+       build, each to be seen failing once on a faulty copy of the
+       unit. To be run.
+   * - DR-22
+     - The plan's property, no idle cycle while any done FIFO of the
+       half holds a word, cannot hold. A word whose pointer has just
+       crossed is popped at the end of cycle t and issued in t + 1, and
+       a full status queue or counter queue also stalls the unit. An
+       assertion written from it would fire at the start of every
+       burst.
+     - minor
+     - The property is stated on the buffers. The unit issues in every
+       cycle in which a buffer holds a word whose status queue and
+       counter queue have room, apart from the abort scan, the clear
+       sweep, a held status lookup and a stage 1 stall on a map write
+       (specification, section 5.3).
+     - ``make completion-issue``, a bench of one completion unit that
+       asserts the property and the order of each FIFO. A copy of the
+       unit with the one-cycle refill gap fails it. The run on the
+       release build is to be run.
+
+The reviewer also worked the cases below and found no fault in them:
+
+* one completion per cycle from a two-entry buffer, and no cycle added
+  by the buffer to the credit loop;
+* about 87,700 cells at depth 6 against the ceiling of 96,000;
+* a core reset alone, at which the buffers clear with the unit and the
+  stale count stays exact;
+* a channel reset alone, at which buffered words are processed as real
+  completions before the abort scan, which waits until both entries of
+  every buffer are empty;
+* scan shift, and the pop request and data registered at both ends at
+  1.111 ns;
+* the margin table fitted on builds other than the one it judges.

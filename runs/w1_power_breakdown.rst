@@ -1,11 +1,6 @@
-.. ==========================================================================
-.. w1_power_breakdown.rst : standard-cell power of s15 by cause
-.. ==========================================================================
-
-==========================================================
-Runs w1 and w2: the power of release 1.5 by cause, and two
-data pin measures
-==========================================================
+.. ==============================================================================
+Runs w1 and w2: the power of release 1.5 by cause, and two data pin measures
+==============================================================================
 
 1 Runs
 ======
