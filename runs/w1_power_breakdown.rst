@@ -107,16 +107,16 @@ first driver that synthesis made to its final sinks. Placement's timing
 repair inserted the ``rebuffer`` cells against the slew, capacitance
 and fanout of long or wide nets, as the table shows.
 
-====================================  ======  ========
-Nets behind ``rebuffer`` cells        Cells   mW
-====================================  ======  ========
-32 sinks or more, span 60 um or more  2,127   0.598
-8 to 31 sinks, span 60 um or more     1,078   0.437
-32 sinks or more, span under 60 um    494     0.179
-8 to 31 sinks, span under 60 um       929     0.083
-under 8 sinks                         1,262   0.114
-behind an input port                 1,280   0.115 (with 1,225 hold cells)
-====================================  ======  ========
+======================================  ======  ========
+Nets behind ``rebuffer`` cells          Cells   mW
+======================================  ======  ========
+32 sinks or more, span 60 um or more    2,127   0.598
+8 to 31 sinks, span 60 um or more       1,078   0.437
+32 sinks or more, span under 60 um      494     0.179
+8 to 31 sinks, span under 60 um         929     0.083
+under 8 sinks                           1,262   0.114
+behind an input port (and 1,225 hold)  1,280   0.115
+======================================  ======  ========
 
 The nets with 32 sinks or more are selects and resets: the synchronized
 resets (up to 1,676 sinks and 89 buffers), the decoder's member selects
