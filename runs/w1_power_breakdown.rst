@@ -115,7 +115,7 @@ Nets behind ``rebuffer`` cells          Cells   mW
 32 sinks or more, span under 60 um      494     0.179
 8 to 31 sinks, span under 60 um         929     0.083
 under 8 sinks                           1,262   0.114
-behind an input port (and 1,225 hold)  1,280   0.115
+behind an input port (and 1,225 hold)   1,280   0.115
 ======================================  ======  ========
 
 The nets with 32 sinks or more are selects and resets: the synchronized
