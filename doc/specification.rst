@@ -301,10 +301,14 @@ cases below:
 * the abort scan of a channel reset runs (section 6.3);
 * the clear sweep runs;
 * a status lookup is held, since it goes first;
-* stage 1 stalls on a map write to its own batch identifier.
+* stage 1 stalls on a map write to the batch identifier of the
+  completion, query or abort that it holds.
 
 The status queue is that of the bank that bit 0 of the batch identifier
-selects. The round robin starts after the buffer granted last and
+selects. A queue has room when its count plus the entries of stages 1
+and 2 bound for it is below its depth, 6 for a status queue and 4 for
+the counter queue, so a query or a dropped completion in flight also
+takes room. The round robin starts after the buffer granted last and
 passes over a buffer whose head has no room in its status queue. In
 releases 1.0 to 1.5 each done FIFO fed a single-entry slot, which took a
 new word only in the cycle after its grant, so one FIFO gave at most one
