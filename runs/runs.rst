@@ -69,6 +69,12 @@ p7     bf4f420  final report    +35       0         +5         --        0      
 g5     722f231  final report    +30       0         +7         --        0      17,550
 s15    722f231  sign-off        +30       0         +7         --        0      17,550
 s16    2b65d43  sign-off        +30       0         +7         --        0      17,550
+b1     1464eaa  sign-off slack  +41       0         +6         --        0      17,708
+b2     --       sign-off slack  +33       0         +3         --        0      17,552
+b3     3b0cfef  final report    +49       0         +3         --        0      17,401
+b3s2   3b0cfef  final report    +33       0         --         --        0      17,401
+b3s3   3b0cfef  final report    +35       0         --         --        0      17,401
+s17    a9726b2  sign-off        +55       0         +3         --        0      17,401
 =====  =======  ==============  ========  ========  =========  ========  =====  =============
 
 The WNS of f1 is from detailed placement; after the clock tree and its
@@ -180,3 +186,18 @@ signoff`` from a clean clone of 2b65d43: SIGNOFF OPEN on the power goal
 alone with the lock, its record equal to s15's rows, its layout byte
 for byte that of s15, and the same own check verdicts.
 
+
+Release 1.6 gives the completion units two-entry input buffers
+(``w1_power_breakdown.rst`` gives the power breakdown and the two data
+pin measures). Build b1 (the buffers alone) read +40.6 ps of setup and
+9.295 mW at sign-off, slack, electrical and power checks only; b2 (with
+high-effort synthesis, the queue entry and window engine data pin
+measures and the unstored queue bits, not committed) read +33.5 ps and 8.614 mW, and
+failed the shadow test after a core reset on the window engine measure.
+Build b3 drops that measure, and b3s2 and b3s3 are its seeds 2 and 3,
+on which the margin table is fitted. Run s17 (``s17_signoff.rst``) is
+b3's record run: every check and goal passes (+54.8 ps setup, +2.7 ps
+hold, 8.727 mW against 8.945 mW), and the run fails only on the power
+goal's pending row, which no longer covers a miss and was removed. Of
+the own checks, the starting utilization (54.30%) and the RC table
+(11.46%) miss.

@@ -26,29 +26,29 @@ smolyan_mps,timed_endpoints,124387
 smolyan_mps,wire_length_um,794121
 smolyan_mps-900,bench_commands_per_kcycle_mixed_kinds,1000
 smolyan_mps-900,bench_fill_latency_cycles,6
-smolyan_mps-900,bench_fill_latency_port_ns,15.573
-smolyan_mps-900,bench_idle_end_ns,7612.2
-smolyan_mps-900,bench_idle_start_ns,6500.2
+smolyan_mps-900,bench_fill_latency_port_ns,15.563
+smolyan_mps-900,bench_idle_end_ns,7607.75
+smolyan_mps-900,bench_idle_start_ns,6495.75
 smolyan_mps-900,bench_load_end_ns,3309.87
 smolyan_mps-900,bench_load_start_ns,641.068
 smolyan_mps-900,bench_ops_per_kcycle,1000
 smolyan_mps-900,bench_ops_per_kcycle_half,1000
 smolyan_mps-900,bench_ops_per_kcycle_mixed,1000
 smolyan_mps-900,bench_ops_per_kcycle_one_channel_held,1000
-smolyan_mps-900,cell_area_um2,17451
-smolyan_mps-900,cell_power_mw,9.1371
+smolyan_mps-900,cell_area_um2,17401.2
+smolyan_mps-900,cell_power_mw,8.72728
 smolyan_mps-900,core_area_um2,36113.8
 smolyan_mps-900,die_area_um2,37788.3
-smolyan_mps-900,excepted_endpoints,5954
+smolyan_mps-900,excepted_endpoints,7072
 smolyan_mps-900,exceptions,21
-smolyan_mps-900,hold_slack_ns,0.006749
+smolyan_mps-900,hold_slack_ns,0.002664
 smolyan_mps-900,max_delays_ns,1.111
 smolyan_mps-900,period_ns,1.111
-smolyan_mps-900,power_mw,42.5139
-smolyan_mps-900,setup_slack_ns,0.042881
-smolyan_mps-900,synth_cells,86933
-smolyan_mps-900,timed_endpoints,134960
-smolyan_mps-900,wire_length_um,885998
+smolyan_mps-900,power_mw,42.1218
+smolyan_mps-900,setup_slack_ns,0.054812
+smolyan_mps-900,synth_cells,85984
+smolyan_mps-900,timed_endpoints,135920
+smolyan_mps-900,wire_length_um,857976
 smolyan_mps-eco2,bench_commands_per_kcycle_mixed_kinds,1000
 smolyan_mps-eco2,bench_fill_latency_cycles,6
 smolyan_mps-eco2,bench_fill_latency_port_ns,17.42

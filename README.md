@@ -9,108 +9,103 @@ one completion per parent command. It is one flat block on ASAP7 at a
 900 MHz core clock, with ten kit SRAM macros. Releases 1.0 to 1.4 are
 its 800 MHz grade.
 
-<img src="runs/layout_900.png" width="480" alt="Layout of release 1.5, run s15">
+<img src="runs/layout_900.png" width="480" alt="Layout of release 1.6, run s17">
 
-Layout of release 1.5, run s15, drawn by `make layout-image`: standard
-cells shaded by unit, the ten macros by instance name with their pin
-edges in yellow, the port pins by edge, the two clock trunks from the
-west edge, the M8 and M9 power straps, and the 34 spare cell clusters.
-Signal routing is not drawn.
+Layout of release 1.6, record run s17, drawn by `make layout-image`:
+standard cells shaded by unit, the ten macros by instance name with
+their pin edges in yellow, the port pins by edge, the two clock trunks
+from the west edge and the M8 and M9 power straps. Signal routing is
+not drawn.
 
-**Release 1.5 is commit 2b65d43.** It is the 900 MHz grade: core_clk
-1.111 ns, chan_clk 2.222 ns, with release 1.4's function folded into the
-source and every channel queue six descriptors deep. `make signoff`
-builds it from the RTL through the full flow and signs it off with
-`signoff/smolyan_mps-900.toml`. From a clean checkout of that commit,
-on an empty build folder, with an empty home folder and without
-`--record` (run s16, `runs/s16_release.rst`), the sign-off command
-passed every check in both modes at every corner, 28 checks with the
-lock, and the record check found every figure equal to the record run
-s15 (`runs/s15_signoff.rst`); its layout is byte for byte that of s15.
-Of the goals, the throughput, fill latency and outline pass, and the
-run ended with **SIGNOFF OPEN** on the power goal, which is listed.
+**Release 1.6 is the commit tagged v1.6.** It closes the 900 MHz grade
+(core_clk 1.111 ns, chan_clk 2.222 ns). Its record run s17
+(`runs/s17_signoff.rst`, `make signoff SIGNOFF_FLAGS=--record` on the
+release build) passed every check and every goal of `signoff/smolyan_mps-900.toml`
+in both modes at every corner, the power goal among them (8.727 mW
+against 8.945 mW), and failed only on release 1.5's pending row of that
+goal, which no longer covered a miss and is removed in the release
+commit. The release run, `make signoff` from a clean checkout of the
+release commit on an empty build folder (run s18), is recorded in
+`runs/s18_release.rst` after the release commit.
 
-**The grade is not signed off.** The sign-off command passes every
-check but one goal: the standard cells draw 9.137 mW on the sign-off
-workload at TT against the grade's goal of 8.945 mW. Of the own
-checks, the RC table, the margin table's placement figure and the
-starting utilization miss. All four stand in `signoff/pending` with
-their figures and causes.
+**The block is not signed off as a whole.** Two own checks miss: the
+starting utilization reads 54.30% against the window of 50% to 54%,
+and the RC table's median error reads 11.46% against 8%. Both stand in
+`signoff/pending` with their figures and causes.
 
-Release 1.4 is commit 512c766 (run s14), release 1.3 commit ea5b646
-(run s11), release 1.2 commit afe51c8 (run s9), release 1.1 commit
-94bf265 (run s6), release 1.0 commit 6afdd6e (run s5).
+Release 1.5 is commit 2b65d43 (runs s15 and s16), release 1.4 commit
+512c766 (run s14), release 1.3 commit ea5b646 (run s11), release 1.2
+commit afe51c8 (run s9), release 1.1 commit 94bf265 (run s6), release
+1.0 commit 6afdd6e (run s5).
 
-## Release 1.5
+## Release 1.6
 
-Both clocks rise by one eighth, so every latency in cycles, the port
-budgets in ns, the outline, pins, macros and spare cell plan stay those
-of release 1.4 (specification, sections 10 and 11). The block's share of
-a command port path falls from 652.5 to 517.7 ps.
-
-- **Fold.** Release 1.4's patches (`eco/eco2` at commit 512c766) are in
-  `rtl/`, `tb/`, `design.json` and `tests/`; `tb/` is the locked copy.
-  No change on a released database is open.
-- **Queues six deep (RTL).** At 1.111 ns release 1.4 read 997 page
-  operations per 1,000 core cycles on two-plane batches of one half,
-  and 14 of 44 periods around 1.111 and 1.25 ns read under 1,000. The
-  queue refill loop through both crossings is six channel cycles at
-  every phase of the clocks (run t1, measured entry by entry), so four
-  entries let a busy channel send 0.66 descriptor per channel cycle.
-  With `QUEUE_DEPTH` 6 the workload reads 1,000 at every period of
-  `make throughput-sweep`. This is the grade's only RTL change; it adds
-  2,136 registers, 7,583 cells and 1,095 um2 (specification, section
-  10.3; design review, section 4).
-- **Timing without RTL changes.** Fresh synthesis and placement at
-  1.111 ns put the worst placed path at 2% of the period, so no path
-  was changed in the RTL. The command port's decode into its ready
-  register keeps +50.1 ps within its 517.7 ps, `cpl_valid` +114.6 ps,
-  and the decision loop +93.5 ps at SS.
-- **Gate lead.** Before the tree the gates' lead now stays at the gates,
-  and each gate's output has no latency. Carried on to the registers as
-  in release 1.3, it predicted post-CTS slack 48.8 ps off on the
-  endpoints under 100 ps, against 13.5 ps (run g1, `make
-  gate-lead-check`). Both latencies are cleared before the tree; one left
-  on the gates' outputs hid the tree below each gate from later repairs
-  and cost 257.7 ps of setup at sign-off (run g2).
-- **Power.** Three flow measures did not recover the 0.3 mW that the
-  deeper queues cost (runs g4 and p5 to p7, `runs/g4_power.rst`).
+- **Completion input buffers (RTL).** Each done FIFO now feeds a
+  two-entry buffer in its completion unit, where release 1.5 had a
+  single-entry slot that took a new word only in the cycle after its
+  grant. The unit issues in every cycle in which a buffer holds a word
+  with room, and the pop request stays the inverse of a register
+  (specification, section 5.3). The wide sweep of `make
+  throughput-sweep` (0.900 to 1.300 ns in 2 ps steps, 1 ps steps
+  around 1.111 and 1.25 ns, seeds 1 to 40 at both) reads 1,000 in all
+  302 runs, where release 1.5 missed 9.
+- **Queue depth tried again.** With the new unit, depth 4 misses 66
+  runs of the sweep, depth 5 three (999 on the mixed stream) and depth
+  6 none, so the queues stay six deep (specification, section 10.3).
+- **Power at its cause.** Run w1 broke release 1.5's 9.137 mW down
+  (`runs/w1_power_breakdown.rst`). The largest single cause was the
+  channel queues' storage, whose every entry saw each lane write on its
+  data pins. Each entry now sees the lane data only in the cycle it is
+  written. A second measure in the window engine was left out because
+  the shadow test failed it after a core reset.
+- **Area.** Synthesis at high effort, tie cells shared in groups of 32
+  and five always-zero bits of each queue entry no longer stored take
+  the starting utilization from 54.88% (release 1.5 with the buffers)
+  to 54.30% with the queue entry measure in (53.91% without it).
+- **Margin table.** The detailed placement stage is now timed after the
+  setup repair that the flow makes after the tree, since the unrepaired
+  worst path there moved with the placement seed (flow notes, section
+  6). The table is fitted on seeds 2 and 3 of the release netlist on
+  eight threads.
+- **New own checks.** `make completion-issue` (the buffers' issue rule,
+  refill and order), `make second-discard` (mutant 21 at 1.111 ns), and
+  the shadow test and unit proof with the new completion unit as
+  reference.
 
 ## Targets
 
-The table gives each target of the specification against release 1.4
-(800 MHz, release run s14, with its own checks on the changed layout)
-and release 1.5 (900 MHz, record run s15, equal to the release run
-s16). Sign-off figures
-are the `signoff` command's, the others come from the project's own
-checks. Paths and power that touch the macros rest on their
-typical-only views and are estimates.
+The table gives each target of the specification against release 1.5
+(record run s15, equal to its release run s16) and release 1.6 (record
+run s17), both at 900 MHz. Sign-off figures are the `signoff`
+command's, the others come from the project's own checks. Paths and
+power that touch the macros rest on their typical-only views and are
+estimates.
 
-| Target | Specification | Release 1.4 (800 MHz) | Release 1.5 (900 MHz) |
+| Target | Specification | Release 1.5 | Release 1.6 |
 |---|---|---|---|
-| Core clock, setup at SS | 1.25 ns (1.4), 1.111 ns (1.5), WNS >= 0 | +60.0 ps | +42.9 ps |
-| Channel clock, setup at SS | 2.5 ns (1.4), 2.222 ns (1.5), WNS >= 0 | passes in both modes | passes in both modes |
-| Hold at SS and FF | >= 0 | +1.5 ps (FF, `cmd_data[93]`) | +6.7 ps (FF, `ch4_done_data[9]`) |
-| Command port path, inside share | 652.5 ps (1.4), 517.7 ps (1.5) | passes | passes; `cmd_data` into `ready_held` +68.5 ps in run g3 |
-| Standard-cell power, sign-off workload, TT | at most 7.951 mW (1.4), 8.945 mW (1.5) | 7.754 mW | **open**: 9.137 mW |
-| Idle power | standard cells at most 15% of full load | 13.0% (1.337 of 10.291 mW) | 14.0% (1.701 of 12.147 mW) |
-| Throughput | 1,000 page operations per 1,000 core cycles | 1,000 | 1,000; 44 of 44 periods of the sweep |
+| Core clock, setup at SS | 1.111 ns, WNS >= 0 | +42.9 ps | +54.8 ps |
+| Channel clock, setup at SS | 2.222 ns, WNS >= 0 | passes in both modes | passes in both modes |
+| Hold at SS and FF | >= 0 | +6.7 ps (FF, `ch4_done_data[9]`) | +2.7 ps (FF, `ch3_done_data[19]`) |
+| Command port path, inside share | 517.7 ps | passes | passes |
+| Standard-cell power, sign-off workload, TT | at most 8.945 mW | **open**: 9.137 mW | 8.727 mW |
+| Idle power | standard cells at most 15% of full load | 14.0% (1.701 of 12.147 mW) | 12.9% (1.501 of 11.657 mW) |
+| Throughput | 1,000 page operations per 1,000 core cycles | 1,000; 44 of 44 periods of the sweep, 8 of 201 wide-sweep periods under 1,000 | 1,000; 302 of 302 runs of the wide sweep |
 | Fill to first queued descriptor | at most 9 core cycles | 6 | 6 |
-| Outline | 1.3:1 at 52% starting utilization, fixed at RTL freeze | die 220.752 x 171.180 um; 50.80% at the floorplan | the same die; **open**: 54.38% at the floorplan against the check's 50% to 54% |
-| Cells | about 48,000 (ceiling 96,000) | 78,856 synthesized, 23,536 registers | 86,933 synthesized, 25,672 registers |
-| Spare cells | clusters within 36 um of every register | 17 used, 634 free | 34 clusters, 714 free, every register within 33.9 um |
-| SLVT share | at most 25% of instances | 3.21% | 3.46% |
+| Outline | 1.3:1 at 52% starting utilization, fixed at RTL freeze | die 220.752 x 171.180 um; **open**: 54.38% at the floorplan against the check's 50% to 54% | the same die; **open**: 54.30% |
+| Cells | about 48,000 (ceiling 96,000) | 86,933 synthesized, 25,672 registers | 85,984 synthesized, 25,776 registers |
+| Spare cells | clusters within 36 um of every register | 34 clusters, 714 free | spare report 9 of 9 |
+| SLVT share | at most 25% of instances | 3.46% | 3.77% |
 | Routing | signals M1 to M7, no violation | no router or DRC violation | no router or DRC violation |
-| Skew, core_clk and chan_clk | 80 ps | 46.2 ps and 16.8 ps | 41.7 ps and 30.6 ps |
-| Insertion delay, core_clk and chan_clk | 350 ps | 310.3 ps and 232.4 ps | 313.9 ps and 244.0 ps |
-| Static IR drop | within 2% per rail (1.2 mW, then 1.35 mW per SRAM) | 0.41% | 0.50% |
-| RC table | median per-net wire capacitance error within 8% | **open**: 11.44% and 11.47% | **open**: 11.53% at global route, 11.77% on routed lengths |
-| Margin table | placement and post-CTS predictions within 30 ps of routed WNS | +16.4 ps and +21.5 ps | **open**: +53.6 ps from placement; +7.0 ps post-CTS |
+| Skew, core_clk and chan_clk | 80 ps | 41.7 ps and 30.6 ps | 38.0 ps and 31.7 ps |
+| Insertion delay, core_clk and chan_clk | 350 ps | 313.9 ps and 244.0 ps | 303.8 ps and 244.1 ps |
+| Static IR drop | within 2% per rail (1.35 mW per SRAM) | 0.50% | 0.64% |
+| RC table | median per-net wire capacitance error within 8% | **open**: 11.53% and 11.77% | **open**: 11.46% at global route, 11.41% on routed lengths |
+| Margin table | placement and post-CTS predictions within 30 ps of routed WNS | **open**: +53.6 ps from placement; +7.0 ps post-CTS | -1.3 ps from placement; -22.6 ps post-CTS |
 | Coverage | 90% of lines and branches | 99.9% lines, 98.3% branches | 99.9% lines, 98.3% branches |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | 27 of 30, 19 of 20 (19, 21, 27 and 112 survive) |
-| Scan | every chain shifts | 16 chains, 23,528 flops | 16 chains, 25,664 flops |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 (19, 21, 26 and 94 survive) |
+| Scan | every chain shifts | 16 chains, 25,664 flops | 16 chains |
 | Reset | no control output unknown after reset | no unknown sample | no unknown sample |
-| Shadow and gate enable tests | re-gated units give release 1.1's outputs; gates open exactly on their terms | 170 of 170 and 181 of 181 | 170 of 170 and 181 of 181 |
+| Shadow and gate enable tests | reference units' outputs; gates open exactly on their terms | 170 of 170 and 181 of 181 | 171 of 171 and 182 of 182 |
 
 ## Releases and how to rebuild them
 
@@ -124,6 +119,7 @@ Each release is rebuilt from its own commit, on an empty build folder:
 | 1.3 | ea5b646 | `git checkout ea5b646 && make signoff` | the 1.3 database from the full flow, spare cells included (run s11) |
 | 1.4 | 512c766 | `git checkout 512c766 && make signoff` | the 1.3 database, then release 1.4 as a metal-only change on it from `eco/eco2` (run s14) |
 | 1.5 | 2b65d43 | `git checkout 2b65d43 && make signoff` | the 900 MHz grade from the full flow, `signoff/smolyan_mps-900.toml` (run s16) |
+| 1.6 | tag v1.6 | `git checkout v1.6 && make signoff` | the 900 MHz grade with the completion buffers (runs s17, s18) |
 
 The configurations of the 800 MHz grade (`signoff/smolyan_mps.toml`,
 `signoff/smolyan_mps-eco2.toml`) and release 1.4's patches live at their
@@ -136,64 +132,54 @@ layout's, and its constraints by mode carry the new periods.
 
 Closed:
 
-- The specification (`doc/`) of the 900 MHz grade with its budgets,
-  the decision loop and the queue depth derived again, the RTL with
-  release 1.4's function and queues six deep, the reference model and
-  the self-checking testbench (the locked copy).
+- The specification (`doc/`) of the 900 MHz grade, with the completion
+  buffers of release 1.6, the queue depth measured again and the design
+  review of the change, the RTL, the reference model and the
+  self-checking testbench (the locked copy).
 - Synthesis, the designed floorplan with macro and pin placement, power
   grid to M9, clock trunks with gate cells by level, spare cell
   clusters, clock trees, scan swap and stitching, placement, repair at
   the slow and fast corners, routing, fill, the ECO stage, GDS, final
-  DEF and netlist, and the hand-off views at the new clocks.
-- The sign-off run of release 1.5 in both modes at every corner: every
-  check passes, the lock included; of the goals, the throughput, fill
-  latency and outline pass.
-- Nine of the twelve own checks: scan shift, four-state reset, Vt
-  share, skew and insertion delay, idle power, the shadow and gate
-  enable tests, the spare report and the throughput sweep.
+  DEF and netlist, and the hand-off views.
+- Every check and every goal of the sign-off command for release 1.6
+  (record run s17), the power goal included.
+- Eleven of the thirteen own checks that judge: scan shift, four-state
+  reset, Vt share, skew and insertion delay, idle power, the margin
+  table, the shadow and gate enable tests, the spare report, the wide
+  throughput sweep, and the unit benches `cancel-gap`,
+  `completion-issue` and `second-discard`.
 
 Open:
 
-- **Power goal.** The standard cells draw 9.137 mW on the sign-off
-  workload at TT (run s15) against 8.945 mW. Queues six deep cost about
-  0.65 mW of full load in the own idle check (runs g3 and g4), and three
-  flow measures stayed within 0.08 mW of the first figure
-  (`runs/g4_power.rst`). Listed in `signoff/pending`, so **the grade is
-  not signed off**. Depth 4 would meet it, by an estimate, and miss the
-  throughput.
-- **Starting utilization.** 54.38% at the floorplan against the own
-  check's window of 50% to 54% on the outline fixed at release 1.0,
-  from the 1,095 um2 of the deeper queues (design review, row V2).
-- **RC table.** Release 1.0's table reads 11.53% at global route and
-  11.77% on the routed lengths of run s15 against 8%. The floor of any
-  per-layer table on these nets is 11.53%, and a table fitted again on
-  run g3 gained 0.01 points and was not kept.
-- **Margin table.** Fitted on two seed builds of this grade, it predicts
-  the release build's routed WNS 7.0 ps off from the clock tree stage
-  but 53.6 ps off from detailed placement, where the worst endpoint with
-  ideal clocks moves between builds (-4.9 ps against -59.2 and
-  -55.6 ps).
-- **Throughput beyond the sweep.** At 8 of 201 periods from 0.900 to
-  1.300 ns in 2 ps steps the two-plane batches of one half read 996 to
-  999, each with a channel at 15 or 16 of its 16 credits (run t1;
-  design review, row V1). No run holds one phase of the clocks (row V5).
-- **Mutants.** 19 and 27 survive as before (`make gate-enable` kills
-  both). 21 and 112 survive for the first time in run s15: the bench's
-  targeted channel reset case fills a queue of four, and no run leaves a
-  gap inside a batch, with queues six deep. `make cancel-gap` (added
-  after the release commit) kills 112; 21 is caught by the bench only at
-  other periods and has no catching test at 1.111 ns.
-- **Thin hold at inputs.** The worst hold, +6.7 ps at FF, is a channel
+- **Starting utilization.** 54.30% at the floorplan against the own
+  check's window of 50% to 54% on the outline fixed at release 1.0.
+  Queues six deep and the completion buffers add about 1,250 um2; the
+  area measures of release 1.6 removed about 350 um2, and the power
+  measure on the queue entries' data pins costs about 140 um2.
+- **RC table.** Release 1.0's table reads 11.46% at global route and
+  11.41% on the routed lengths of run s17 against 8%. The floor of any
+  per-layer table on these nets is 11.21%. No new fit was tried.
+- **Power aim.** The goal is met on the release build (8.727 mW), but
+  the aim of 8.85 mW was judged on two seeds only for builds w2 and w2s2
+  (8.868 and 8.853 mW), which held a window engine measure that was
+  taken out; the seeds of the release netlist were not measured.
+- **Mutants.** 19, 21, 26 and 94 survive the locked testbench. `make
+  gate-enable` kills 19 and `make second-discard` kills 21. 26 (release
+  1.5's 27) is no longer caught by the unit proof with the new
+  completion unit as reference, and 94 (drawn for the first time) is
+  caught by no own test; by reasoning it changes only a closed die's
+  window counter, which is not proved.
+- **Thin hold at inputs.** The worst hold, +2.7 ps at FF, is a channel
   input taken straight into a done FIFO word whose gated clock arrives
-  after the mean arrival that the input delay counts from; the ECO
-  stage repairs hold to 5 ps.
+  after the mean arrival that the input delay counts from.
+- No run holds one phase of the clocks (design review, row V5).
 - A select 3 packet's bit pattern sent as a cache read to channel 0,
   die 0 or as a reserved kind has no directed bench case (design
   review, row C8).
 - The mixed-kinds rate check of the `config` run reads 999 per 1,000
   cycles at some seeds other than the sign-off's (verification plan,
   section 13).
-- The cell count is 86,933 synthesized, 81% over the planned 48,000
+- The cell count is 85,984 synthesized, 79% over the planned 48,000
   and under the ceiling of 96,000.
 
 ## Building and testing
@@ -223,11 +209,11 @@ writes the hand-off views, runs the whole sign-off of
 `signoff/smolyan_mps-900.toml` and then the project's own checks (`make
 own-checks`: scan shift, four-state reset, Vt share, utilization, skew
 and insertion delay, idle power, RC table, margin table, the shadow
-test, the gate enable test, the spare report, the throughput sweep and,
-after the release commit, `make cancel-gap`).
+test, the gate enable test, the spare report, the throughput sweep,
+`make cancel-gap`, `make completion-issue` and `make second-discard`).
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make
-throughput-sweep` runs the workload over core periods in 1 ps steps
-(`THROUGHPUT_SWEEP_RANGES`), `make gate-lead-check` times a clock tree
+throughput-sweep` runs the workload over the wide sweep and the seeds
+(`THROUGHPUT_SWEEP_RANGES`, `THROUGHPUT_SWEEP_SEEDS`), `make gate-lead-check` times a clock tree
 database with and without the gates' lead on their registers, `make
 path-budgets` gives the worst path of each budgeted class, `make
 power-breakdown` splits power by group and unit after the idle check,
@@ -245,7 +231,7 @@ sets the thread count; runs repeat exactly at a fixed count.
 |---|---|
 | `rtl/` | RTL, one module per file, and the macro simulation models |
 | `tb/` | reference model and self-checking testbench, the locked copy of release 1.4's |
-| `tests/` | queue-depth simulation target, the four-state reset bench, the shadow test of the re-gated units, the gate enable test and the throughput sweep |
+| `tests/` | queue-depth simulation target, the four-state reset bench, the shadow test of the re-gated units, the gate enable test, the throughput sweep and the unit benches of one channel queue, one completion unit and the second pair at a channel reset |
 | `doc/` | specification with the power plan, interface, microarchitecture, integration notes with the hand-off views, implementation flow, design review, verification plan |
 | `flow/` | technology set-up, cell lists, RC table, margin table, constraints, stage settings and layout scripts |
 | `scripts/` | the project's own checks, the spare report, the power breakdown and gate activity count, the unit count, the slack reports by unit, endpoint and budget, the floorplan picture, and the ECO scripts |
