@@ -581,7 +581,7 @@ clean:
 include tests/gate_shadow/gate_shadow.mk
 
 # Release 1.2's new gate enables against their write terms, and the
-# completion units against release 1.1 with the gates held open
+# completion units against the release 1.6 unit with the gates held open
 include tests/gate_enable/gate_enable.mk
 include tests/throughput_sweep/throughput_sweep.mk
 

@@ -647,7 +647,7 @@ removes the spread of the margin table's placement figure at its cause.
 It was reviewed by one reviewer who had the requirements, the plan and
 release 1.5, and who hunted faults against the budgets, at limits, at
 resets and at mode changes. Its rows are below. A covering run that has
-not yet been made is marked as to be run.
+not yet been made is marked as not run.
 
 .. list-table::
    :header-rows: 1
@@ -676,7 +676,11 @@ not yet been made is marked as to be run.
      - ``make throughput-sweep`` at each depth tried, on both streams:
        0.900 to 1.300 ns in 2 ps steps, 1.100 to 1.122 ns and 1.240 to
        1.260 ns in 1 ps steps, and seeds 1 to 40 at 1.111 and 1.25 ns.
-       ``make check-util`` on the release build. To be run.
+       At depth 6 all 302 runs read 1,000, at depth 5 three periods
+       read 999 on the mixed stream, at depth 4 67 runs miss, so the
+       block keeps depth 6 (specification, section 10.3).
+       ``make check-util`` on record run s17: 54.30%, missed and
+       listed.
    * - DR-20
      - The power plan has no margin. From 9.137 mW, one step less of
        queue depth saves about 0.25 mW (the own check's full-load
@@ -694,8 +698,11 @@ not yet been made is marked as to be run.
        that placement's repairs add). A result is judged on two
        placement seeds.
      - The power breakdown of run w1, and the sign-off power check on
-       the release build with the figures of two seed builds. To be
-       run.
+       the release build: 8.727 mW in record run s17 against the
+       goal of 8.945 mW. Two seeds (8.868 and 8.853 mW) were measured
+       only on builds w2 and w2s2, which held a window engine measure
+       that the release leaves out; the release netlist's seeds were
+       not measured.
    * - DR-21
      - The shadow test and the completion unit proof compare each
        completion unit with release 1.1's copy. That unit holds its pop
@@ -709,8 +716,10 @@ not yet been made is marked as to be run.
        shadow test and every gate held open in the proof. The units
        that do not change keep release 1.1's copies as reference.
      - ``make gate-shadow`` and ``make gate-enable`` on the release
-       build, each to be seen failing once on a faulty copy of the
-       unit. To be run.
+       build: 171 of 171 and 182 of 182 in record run s17. Faulty
+       copies of the unit fail the shadow test (four copies) and the
+       gate enable test (three of them; a wrong enable on the second
+       entry's gate passes it).
    * - DR-22
      - The plan's property, no idle cycle while any done FIFO of the
        half holds a word, cannot hold. A word whose pointer has just
@@ -726,8 +735,9 @@ not yet been made is marked as to be run.
        (specification, section 5.3).
      - ``make completion-issue``, a bench of one completion unit that
        asserts the property and the order of each FIFO. A copy of the
-       unit with the one-cycle refill gap fails it. The run on the
-       release build is to be run.
+       unit with the one-cycle refill gap fails its refill and stream
+       rate checks (the issue property alone does not show the gap),
+       and so does release 1.5's unit. 9 of 9 in record run s17.
 
 The reviewer also worked the cases below and found no fault in them:
 
@@ -742,3 +752,49 @@ The reviewer also worked the cases below and found no fault in them:
 * scan shift, and the pop request and data registered at both ends at
   1.111 ns;
 * the margin table fitted on builds other than the one it judges.
+
+The buffer change itself was reviewed by one reviewer who had only the
+requirements, the specification and the change. The rows below give its
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - B1
+     - The crossing entry of the sign-off configuration still named
+       the slot registers of release 1.5, so the done FIFO's 640 new
+       crossings into the buffer entries matched no listed scheme and
+       the crossings check would fail.
+     - serious
+     - The entry names both entries of every buffer.
+     - The crossings check, 10 of 10 in record run s17.
+   * - B2
+     - The interface listed only a map write to the batch of the
+       completion ahead as a stall, but the stall holds for any
+       completion, query or abort in stage 1, and room counts the
+       entries of stages 1 and 2, so a bench written from the interface
+       would count missed cycles.
+     - minor
+     - The interface (section 6.6) and the specification (section 5.3)
+       state the stall and how room is counted.
+     - ``make completion-issue``, which takes room from the unit.
+   * - B3
+     - The interface read as if the slots of earlier releases were not
+       on a scan chain.
+     - note
+     - None made in this release.
+     - ``make check-scan``.
+   * - B4
+     - ``slot_data``, ``slot_index`` and ``held`` now name buffer
+       heads and occupancy beside the batch slots and the bank's held
+       request.
+     - note
+     - Names kept, since the shadow test's reference copy is made from
+       the same source.
+     - --

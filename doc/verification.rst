@@ -708,6 +708,18 @@ release 1.1's. Both proofs start from four cycles of the core and FIFO
 resets with scan held off. With the gates kept, the proof did not
 decide within 7 minutes, so the gates are left to the simulation.
 
+From release 1.6 the reference of both proofs is the release 1.6
+completion unit with every gate held open (a fixed copy in
+``tests/gate_shadow/reference``), since its input buffers hold the pop
+request high where release 1.1's slot held it low, and the shadow test
+runs the same copy with the unit gate and the table entry gates held
+open. Both tests were seen to fail on faulty copies of the new unit,
+except that a wrong enable on a buffer's second entry gate passes the
+gate enable test and fails only the shadow test. Mutant 26 (release
+1.5's 27) is no longer caught by the proof with this reference. In
+record run s17 the shadow test passes 171 of 171 items and the gate
+enable test 182 of 182.
+
 On the RTL of release 1.2 all 181 items pass in 62 s on four
 processors. Each surviving mutant of section 6 fails the test. A copy
 with the egress's output gate moved off the unit clock fails its count,
