@@ -24,9 +24,12 @@ release build) passed every check and every goal of `signoff/smolyan_mps-900.tom
 in both modes at every corner, the power goal among them (8.727 mW
 against 8.945 mW), and failed only on release 1.5's pending row of that
 goal, which no longer covered a miss and is removed in the release
-commit. The release run, `make signoff` from a clean checkout of the
-release commit on an empty build folder (run s18), is recorded in
-`runs/s18_release.rst` after the release commit.
+commit. **The release run was not made**: `make signoff` from a clean
+checkout of the release commit takes about 80 minutes on this machine,
+more than was left after the record run, so no run has yet confirmed
+SIGNOFF PASS for the release commit itself. The release commit differs
+from commit a9726b2, on which s17 ran its own checks, only in
+`doc/`, `runs/`, `signoff/pending` and the README.
 
 **The block is not signed off as a whole.** Two own checks miss: the
 starting utilization reads 54.30% against the window of 50% to 54%,
@@ -49,7 +52,7 @@ commit afe51c8 (run s9), release 1.1 commit 94bf265 (run s6), release
   throughput-sweep` (0.900 to 1.300 ns in 2 ps steps, 1 ps steps
   around 1.111 and 1.25 ns, seeds 1 to 40 at both) reads 1,000 in all
   302 runs, where release 1.5 missed 9.
-- **Queue depth tried again.** With the new unit, depth 4 misses 66
+- **Queue depth tried again.** With the new unit, depth 4 misses 67
   runs of the sweep, depth 5 three (999 on the mixed stream) and depth
   6 none, so the queues stay six deep (specification, section 10.3).
 - **Power at its cause.** Run w1 broke release 1.5's 9.137 mW down
@@ -119,7 +122,7 @@ Each release is rebuilt from its own commit, on an empty build folder:
 | 1.3 | ea5b646 | `git checkout ea5b646 && make signoff` | the 1.3 database from the full flow, spare cells included (run s11) |
 | 1.4 | 512c766 | `git checkout 512c766 && make signoff` | the 1.3 database, then release 1.4 as a metal-only change on it from `eco/eco2` (run s14) |
 | 1.5 | 2b65d43 | `git checkout 2b65d43 && make signoff` | the 900 MHz grade from the full flow, `signoff/smolyan_mps-900.toml` (run s16) |
-| 1.6 | tag v1.6 | `git checkout v1.6 && make signoff` | the 900 MHz grade with the completion buffers (runs s17, s18) |
+| 1.6 | tag v1.6 | `git checkout v1.6 && make signoff` | the 900 MHz grade with the completion buffers (run s17; release run not made) |
 
 The configurations of the 800 MHz grade (`signoff/smolyan_mps.toml`,
 `signoff/smolyan_mps-eco2.toml`) and release 1.4's patches live at their
