@@ -202,9 +202,9 @@ the flow through global placement at 1.111 ns (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), the equivalence proof of the placed
 netlist, the early sign-off of the placed DEF and the floorplan and scan
-check. Through `.ci/run`, from a fresh clone of the release commit
-2b65d43 with an empty home folder, it passed in 23 minutes 14 seconds,
-beside the release run and at a lower priority than it.
+check. Through `.ci/run`, from a fresh clone of release 1.6 (tag v1.6)
+with an empty home folder, it passed in 15 minutes 41 seconds, alone on
+the machine.
 
 `make signoff` rebuilds every stage from a clean checkout to the final
 database, the ECO stage included (its report is `build/RUN/eco.rpt`),
