@@ -75,6 +75,7 @@ b3     3b0cfef  final report    +49       0         +3         --        0      
 b3s2   3b0cfef  final report    +33       0         --         --        0      17,401
 b3s3   3b0cfef  final report    +35       0         --         --        0      17,401
 s17    a9726b2  sign-off        +55       0         +3         --        0      17,401
+s18    afb8eac  sign-off        +55       0         +3         --        0      17,401
 =====  =======  ==============  ========  ========  =========  ========  =====  =============
 
 The WNS of f1 is from detailed placement; after the clock tree and its
@@ -201,3 +202,8 @@ hold, 8.727 mW against 8.945 mW), and the run fails only on the power
 goal's pending row, which no longer covers a miss and was removed. Of
 the own checks, the starting utilization (54.30%) and the RC table
 (11.46%) miss.
+
+Run s18 (``s18_release.rst``) is the release run of 1.6, ``make
+signoff`` from a clean clone of afb8eac on an empty build folder:
+SIGNOFF PASS with the lock, its record equal to s17's rows, and the same
+own check verdicts (utilization and RC table missed).

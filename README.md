@@ -17,19 +17,16 @@ their pin edges in yellow, the port pins by edge, the two clock trunks
 from the west edge and the M8 and M9 power straps. Signal routing is
 not drawn.
 
-**Release 1.6 is the commit tagged v1.6.** It closes the 900 MHz grade
-(core_clk 1.111 ns, chan_clk 2.222 ns). Its record run s17
-(`runs/s17_signoff.rst`, `make signoff SIGNOFF_FLAGS=--record` on the
-release build) passed every check and every goal of `signoff/smolyan_mps-900.toml`
-in both modes at every corner, the power goal among them (8.727 mW
-against 8.945 mW), and failed only on release 1.5's pending row of that
-goal, which no longer covered a miss and is removed in the release
-commit. **The release run was not made**: `make signoff` from a clean
-checkout of the release commit takes about 80 minutes on this machine,
-more than was left after the record run, so no run has yet confirmed
-SIGNOFF PASS for the release commit itself. The release commit differs
-from commit a9726b2, on which s17 ran its own checks, only in
-`doc/`, `runs/`, `signoff/pending` and the README.
+**Release 1.6 is commit afb8eac.** It closes the 900 MHz grade
+(core_clk 1.111 ns, chan_clk 2.222 ns). Its release run s18
+(`runs/s18_release.rst`, `make signoff` from a clean clone of afb8eac
+on an empty build folder) ended with **SIGNOFF PASS** for
+`signoff/smolyan_mps-900.toml`: every check and every goal passed in
+both modes at every corner with the lock, the power goal among them
+(8.727 mW against 8.945 mW), and every figure equalled the rows of the
+record run s17 (`runs/s17_signoff.rst`, `make signoff
+SIGNOFF_FLAGS=--record` on the release build). The figures below are
+from s17 and s18, which agree.
 
 **The block is not signed off as a whole.** Two own checks miss: the
 starting utilization reads 54.30% against the window of 50% to 54%,
@@ -79,7 +76,7 @@ commit afe51c8 (run s9), release 1.1 commit 94bf265 (run s6), release
 
 The table gives each target of the specification against release 1.5
 (record run s15, equal to its release run s16) and release 1.6 (record
-run s17), both at 900 MHz. Sign-off figures are the `signoff`
+run s17, equal to its release run s18), both at 900 MHz. Sign-off figures are the `signoff`
 command's, the others come from the project's own checks. Paths and
 power that touch the macros rest on their typical-only views and are
 estimates.
@@ -122,7 +119,7 @@ Each release is rebuilt from its own commit, on an empty build folder:
 | 1.3 | ea5b646 | `git checkout ea5b646 && make signoff` | the 1.3 database from the full flow, spare cells included (run s11) |
 | 1.4 | 512c766 | `git checkout 512c766 && make signoff` | the 1.3 database, then release 1.4 as a metal-only change on it from `eco/eco2` (run s14) |
 | 1.5 | 2b65d43 | `git checkout 2b65d43 && make signoff` | the 900 MHz grade from the full flow, `signoff/smolyan_mps-900.toml` (run s16) |
-| 1.6 | tag v1.6 | `git checkout v1.6 && make signoff` | the 900 MHz grade with the completion buffers (run s17; release run not made) |
+| 1.6 | afb8eac | `git checkout afb8eac && make signoff` | the 900 MHz grade with the completion buffers (runs s17 and s18) |
 
 The configurations of the 800 MHz grade (`signoff/smolyan_mps.toml`,
 `signoff/smolyan_mps-eco2.toml`) and release 1.4's patches live at their
@@ -144,8 +141,9 @@ Closed:
   clusters, clock trees, scan swap and stitching, placement, repair at
   the slow and fast corners, routing, fill, the ECO stage, GDS, final
   DEF and netlist, and the hand-off views.
-- Every check and every goal of the sign-off command for release 1.6
-  (record run s17), the power goal included.
+- Every check and every goal of the sign-off command for release 1.6,
+  the power goal included: SIGNOFF PASS in the release run s18 from a
+  clean clone of afb8eac (record run s17).
 - Eleven of the thirteen own checks that judge: scan shift, four-state
   reset, Vt share, skew and insertion delay, idle power, the margin
   table, the shadow and gate enable tests, the spare report, the wide
@@ -160,7 +158,7 @@ Open:
   area measures of release 1.6 removed about 350 um2, and the power
   measure on the queue entries' data pins costs about 140 um2.
 - **RC table.** Release 1.0's table reads 11.46% at global route and
-  11.41% on the routed lengths of run s17 against 8%. The floor of any
+  11.41% on the routed lengths of runs s17 and s18 against 8%. The floor of any
   per-layer table on these nets is 11.21%. No new fit was tried.
 - **Power aim.** The goal is met on the release build (8.727 mW), but
   the aim of 8.85 mW was judged on two seeds only for builds w2 and w2s2
@@ -202,7 +200,7 @@ the flow through global placement at 1.111 ns (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), the equivalence proof of the placed
 netlist, the early sign-off of the placed DEF and the floorplan and scan
-check. Through `.ci/run`, from a fresh clone of release 1.6 (tag v1.6)
+check. Through `.ci/run`, from a fresh clone of release 1.6 (commit afb8eac)
 with an empty home folder, it passed in 15 minutes 41 seconds, alone on
 the machine.
 
