@@ -207,3 +207,8 @@ Run s18 (``s18_release.rst``) is the release run of 1.6, ``make
 signoff`` from a clean clone of afb8eac on an empty build folder:
 SIGNOFF PASS with the lock, its record equal to s17's rows, and the same
 own check verdicts (utilization and RC table missed).
+
+Run w3 (``w3_power_seeds.rst``) ran the power check alone on b3s2 and
+b3s3, built again from the release netlist: 8.901 and 8.793 mW against
+the goal of 8.945 mW and the aim of 8.85 mW, with the spread in the
+clock network's power.

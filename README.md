@@ -160,10 +160,11 @@ Open:
 - **RC table.** Release 1.0's table reads 11.46% at global route and
   11.41% on the routed lengths of runs s17 and s18 against 8%. The floor of any
   per-layer table on these nets is 11.21%. No new fit was tried.
-- **Power aim.** The goal is met on the release build (8.727 mW), but
-  the aim of 8.85 mW was judged on two seeds only for builds w2 and w2s2
-  (8.868 and 8.853 mW), which held a window engine measure that was
-  taken out; the seeds of the release netlist were not measured.
+- **Power aim.** The goal is met on the release build (8.727 mW) and on
+  placement seeds 2 and 3 of the release netlist (8.901 and 8.793 mW,
+  run w3), but seed 2 misses the aim of 8.85 mW by 0.05 mW. The spread
+  lies in the clock network's power (2.64 to 2.84 mW), and no measure
+  on it was tried.
 - **Mutants.** 19, 21, 26 and 94 survive the locked testbench. `make
   gate-enable` kills 19 and `make second-discard` kills 21. 26 (release
   1.5's 27) is no longer caught by the unit proof with the new
