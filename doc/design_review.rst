@@ -699,10 +699,10 @@ not yet been made is marked as not run.
        placement seeds.
      - The power breakdown of run w1, and the sign-off power check on
        the release build: 8.727 mW in record run s17 against the
-       goal of 8.945 mW. Two seeds (8.868 and 8.853 mW) were measured
-       only on builds w2 and w2s2, which held a window engine measure
-       that the release leaves out; the release netlist's seeds were
-       not measured.
+       goal of 8.945 mW. Run w3 measured the release netlist on
+       placement seeds 2 and 3: 8.901 and 8.793 mW, so the goal holds
+       on both and seed 2 misses the aim by 0.05 mW, a spread in the
+       clock network's power.
    * - DR-21
      - The shadow test and the completion unit proof compare each
        completion unit with release 1.1's copy. That unit holds its pop
