@@ -594,9 +594,12 @@ include tests/completion_issue/completion_issue.mk
 # A second pair that waits at a channel reset
 include tests/second_discard/second_discard.mk
 
+# The batch table's clear match against the clear sweep, by proof
+include tests/table_sweep/table_sweep.mk
+
 OWN_CHECK_DIR    := $(RUN_DIR)/own_checks
 OWN_CHECKS       := check-scan check-vt check-util check-clock check-reset-x check-idle-power check-rc check-margins gate-shadow \
-                    gate-enable spare-report throughput-sweep cancel-gap completion-issue second-discard
+                    gate-enable spare-report throughput-sweep cancel-gap completion-issue second-discard table-sweep
 
 VT_LAYOUT        ?= $(RESULTS)/6_final.odb
 FLOORPLAN_LAYOUT ?= $(RESULTS)/2_floorplan.odb

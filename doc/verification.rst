@@ -729,6 +729,49 @@ right (the shadow test covers outputs), enable timing, glitches, the
 gates that release 1.1 had, and scan shift. The test runs in the
 four-state simulator only, not in the sign-off command's Verilator.
 
+Mutant 26 changes only the data logic of the south unit's table entry
+14, whose clear match then also takes sweep addresses 30 and 158. The
+entry's own gate compares the whole address, so the changed match
+decides only in a cycle in which the sweep meets an allocation of the
+entry or a completion that clears it. The release 1.6 reference leaves
+the sweep inputs of the unit proof free, and with the mutant copy of
+``tests/table_sweep/mutant_26.patch`` the south proof ends not
+equivalent, with the sweep at address 30 and the entry allocated. That
+case lies outside the unit's use, since the block starts no batch and
+issues no completion while the sweep runs.
+
+``make table-sweep`` (``tests/table_sweep``) decides the mutant on the
+unit's use. Two copies of the south unit, one from ``rtl/`` and one
+from the folder under proof (by default ``rtl/`` with the patch), each
+stand with the parent counter's clear sweep and the block's two reset
+synchronizers (``table_sweep_harness.v``) and form a sequential miter
+of every output. The clock gates keep their latches, every macro is
+cut at its pins (its inputs compared, its outputs shared), and both
+copies start from zeros with scan held off. Every input of the unit is
+free at every step but the batch start, which is held low while the
+sweep runs, because the core reset empties the front end and the
+command port is not ready until the sweep ends (*Smolyan-MPS interface
+specification*, sections 6.8 and 6.10). Signal correspondence in the
+open ABC tool merges the registers that agree, and property directed
+reachability must then prove the miter's output 0 in every reachable
+state. The equivalence checker left the same pair undecided (exit 2 after
+10 min 30 s), so the open tools take this step.
+
+The results are given in the table below.
+
+===========================================  ===================================  ============
+Unit under proof                             Result                               Time
+===========================================  ===================================  ============
+mutant 26                                    equivalent                           458 s
+mutant 26, batch start free during the       not equivalent at frame 65, about    379 s
+sweep (``TABLE_SWEEP_FRONT_END=0``)          32 core cycles
+map row with bit 4 of the sweep address at   not equivalent at frame 35           3 s
+0, both units
+===========================================  ===================================  ============
+
+The proof covers one unit. That the block starts no batch while the
+sweep runs rests on the reset and the command port as stated above.
+
 13 Release 1.4
 ==============
 
