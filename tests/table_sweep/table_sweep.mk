@@ -35,8 +35,12 @@ TABLE_SWEEP_ENV = SWEEP_HARNESS=$(TABLE_SWEEP_SRC)/table_sweep_harness.v \
                   SWEEP_FRONT_END=$(TABLE_SWEEP_FRONT_END) \
                   SWEEP_REFERENCE=rtl SWEEP_CANDIDATE=$(TABLE_SWEEP_RTL) \
                   SWEEP_WORK=$(TABLE_SWEEP_DIR)
-TABLE_SWEEP_ABC = read_aiger $(TABLE_SWEEP_DIR)/miter.aig; print_stats; &get -n; &scorr -v; &put; print_stats; \
-                  pdr -v -T $(TABLE_SWEEP_SECONDS)
+
+# Where signal correspondence merges every register, the miter's output
+# is a constant, which property directed reachability reports as
+# undecided, so a combinational check of the output follows it.
+TABLE_SWEEP_ABC = read_aiger miter.aig; print_stats; &get -n; &scorr -v; &put; print_stats; \
+                  pdr -v -T $(TABLE_SWEEP_SECONDS); comb; sat
 
 .PHONY: table-sweep
 table-sweep:
@@ -55,11 +59,13 @@ table-sweep:
 	 else \
 	     echo "PASS table_sweep.miter: $$(head -1 $(TABLE_SWEEP_DIR)/miter.aig | cut -d' ' -f4) registers over both sides"; \
 	     status=0; \
-	     ( time timeout $$(( $(TABLE_SWEEP_SECONDS) + 300 )) yosys-abc -c '$(TABLE_SWEEP_ABC)' ) \
+	     ( cd $(TABLE_SWEEP_DIR) && time timeout $$(( $(TABLE_SWEEP_SECONDS) + 300 )) yosys-abc -c '$(TABLE_SWEEP_ABC)' ) \
 	         > $(TABLE_SWEEP_DIR)/proof.log 2>&1 || status=$$?; \
 	     seconds=$$(sed -nE 's/^real\t([0-9]+)m([0-9.]+)s$$/\1 \2/p' $(TABLE_SWEEP_DIR)/proof.log | awk '{ printf "%.0f", $$1 * 60 + $$2 }'); \
 	     if grep -q '^Property proved' $(TABLE_SWEEP_DIR)/proof.log; then \
 	         echo "PASS table_sweep.proof: equivalent, the miter's output is 0 in every reachable state ($$seconds s)"; \
+	     elif grep -q '^UNSATISFIABLE' $(TABLE_SWEEP_DIR)/proof.log; then \
+	         echo "PASS table_sweep.proof: equivalent, the miter's output is 0 in every state ($$seconds s)"; \
 	     elif grep -qE 'was asserted in frame' $(TABLE_SWEEP_DIR)/proof.log; then \
 	         echo "FAIL table_sweep.proof: not equivalent, $$(grep -hE 'was asserted in frame' $(TABLE_SWEEP_DIR)/proof.log | head -1)"; \
 	     else \

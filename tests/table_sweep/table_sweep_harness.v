@@ -79,8 +79,8 @@ module table_sweep_harness #(
     // Clear sweep
     // ======================================================================
 
-    // Only the sweep of the counter unit is used here. Its counter banks
-    // see no update, and the synthesis drops them.
+    // Only the counter unit's sweep is used here, and its counter banks
+    // see no update.
     parent_counter u_parent_counter (
         .core_clk        (core_clk),
         .scan_en         (scan_en),
