@@ -757,13 +757,15 @@ reachability must then prove the miter's output 0 in every reachable
 state. The equivalence checker left the same pair undecided (exit 2 after
 10 min 30 s), so the open tools take this step.
 
-The results are given in the table below.
+The results are given in the table below, with the proof's time on one
+processor. Building the miter takes about 20 s more, and ``rtl/``
+against itself passes in 2 s.
 
 ===========================================  ===================================  ============
 Unit under proof                             Result                               Time
 ===========================================  ===================================  ============
-mutant 26                                    equivalent                           458 s
-mutant 26, batch start free during the       not equivalent at frame 65, about    379 s
+mutant 26                                    equivalent                           410 s
+mutant 26, batch start free during the       not equivalent at frame 65, about    348 s
 sweep (``TABLE_SWEEP_FRONT_END=0``)          32 core cycles
 map row with bit 4 of the sweep address at   not equivalent at frame 35           3 s
 0, both units
