@@ -715,10 +715,13 @@ request high where release 1.1's slot held it low, and the shadow test
 runs the same copy with the unit gate and the table entry gates held
 open. Both tests were seen to fail on faulty copies of the new unit,
 except that a wrong enable on a buffer's second entry gate passes the
-gate enable test and fails only the shadow test. Mutant 26 (release
-1.5's 27) is no longer caught by the proof with this reference. In
-record run s17 the shadow test passes 171 of 171 items and the gate
-enable test 182 of 182.
+gate enable test and fails only the shadow test. With this reference
+the south proof still fails on mutant 26 (release 1.5's 27). With
+``tests/table_sweep/mutant_26.patch`` applied to a copy of ``rtl/``
+given as ``GATE_ENABLE_RTL``, ``make gate-enable`` ends with 181 of 182
+items and ``proof.cpl_unit_half1`` not equivalent (run k1). In record run s17
+the shadow test passes 171 of 171 items and the gate enable test 182 of
+182.
 
 On the RTL of release 1.2 all 181 items pass in 62 s on four
 processors. Each surviving mutant of section 6 fails the test. A copy

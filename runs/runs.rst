@@ -212,3 +212,8 @@ Run w3 (``w3_power_seeds.rst``) ran the power check alone on b3s2 and
 b3s3, built again from the release netlist: 8.901 and 8.793 mW against
 the goal of 8.945 mW and the aim of 8.85 mW, with the spread in the
 clock network's power.
+
+Run k1 (``k1_mutant_26.rst``) applied mutant 26 to a copy of the RTL:
+``make gate-enable`` fails on it (south unit proof not equivalent), and
+``make table-sweep`` proves that it cannot change the south unit's
+outputs while no batch starts during the clear sweep.
