@@ -597,9 +597,13 @@ include tests/second_discard/second_discard.mk
 # The batch table's clear match against the clear sweep, by proof
 include tests/table_sweep/table_sweep.mk
 
+# The window engine without the close-all term of one die's flag gate
+include tests/closed_window/closed_window.mk
+
 OWN_CHECK_DIR    := $(RUN_DIR)/own_checks
 OWN_CHECKS       := check-scan check-vt check-util check-clock check-reset-x check-idle-power check-rc check-margins gate-shadow \
-                    gate-enable spare-report throughput-sweep cancel-gap completion-issue second-discard table-sweep
+                    gate-enable spare-report throughput-sweep cancel-gap completion-issue second-discard table-sweep \
+                    closed-window
 
 VT_LAYOUT        ?= $(RESULTS)/6_final.odb
 FLOORPLAN_LAYOUT ?= $(RESULTS)/2_floorplan.odb

@@ -323,6 +323,9 @@ Target                Script                                 Judges
 ``table-sweep``       ``tests/table_sweep``                  the south completion unit with mutant
                                                              26 proved equal to ``rtl/``'s through
                                                              the clear sweep
+``closed-window``     ``tests/closed_window``                the window engine equals a copy
+                                                             without the close-all term of die
+                                                             17's flag gate, by induction
 ====================  =====================================  ======================================
 
 2.11 Changes on a released database

@@ -474,6 +474,24 @@ sweep, so the mutant still changes nothing that the block shows, and the
 survivors stay in the pending list, with the sign-off count of 28 of 30
 in the draw of all mutants.
 
+Mutant 94 was drawn again in release 1.6, on line 323, and survives the
+locked testbench (run b3). ``make closed-window`` proves it equivalent.
+The window engine and a copy with the close-all term of die 17's flag
+gate held at 0 share one decoder, and the outputs of both engines are
+compared in every cycle by induction from reset. Both engines power up
+in the same state and the reset is low in the first cycle. Every other
+input is free in every cycle, the reset and ``scan_en`` included. Each
+clock gate is taken as the enable of the registers behind it. The
+proof holds each pair of die registers equal, and the window counter
+and live flag of die 17 equal while the die is open. It also holds the
+decoder's selects to one die in both forms once the decode register has
+loaded, and before that holds die 17's window equal too. The decision
+reads the selected die's live flag in every cycle, and during a reset
+its result is written into the die fields, but a loaded decoder selects
+one die, and a closed die gives no append whatever its live flag. The
+same target with the term ``open`` held at 0
+(``CLOSED_WINDOW_TERM=open``) fails.
+
 7 Queue depths
 ==============
 
@@ -516,11 +534,21 @@ gate-shadow         release 1.1's re-gated units beside the block's, outputs    
                     compared in all bench runs
 gate-enable         each release 1.2 gate's enable against its write terms in   every cycle, proof
                     all bench runs, and the completion units proved against     equivalent
-                    release 1.1
-throughput-sweep    the workload run at every core period from 1.100 to         1,000 at every
-                    1.122 ns and from 1.240 to 1.260 ns in 1 ps steps           period
+                    the release 1.6 unit with every gate held open
+throughput-sweep    the workload run at every core period from 0.900 to         1,000 in every
+                    1.300 ns in 2 ps steps, from 1.100 to 1.122 ns and from     run
+                    1.240 to 1.260 ns in 1 ps steps, and at seeds 1 to 40 at
+                    1.111 and 1.25 ns
 cancel-gap          one channel queue six deep with a gap between slots 1 and   every descriptor
                     2 of a four-slot batch, in the simulator                    as written
+completion-issue    one completion unit with its input buffers, in the          issue, refill and
+                    simulator                                                   order rules
+second-discard      the block at 1.111 ns with queues six deep, a second pair   pair dropped
+                    waiting at a channel reset
+table-sweep         the south completion unit with mutant 26 against            equal outputs,
+                    ``rtl/``'s, beside the clear sweep, by proof                proof complete
+closed-window       the window engine against a copy without the close-all      equal outputs,
+                    term of die 17's flag gate, proved by induction from reset  proof complete
 ==================  ==========================================================  ===================
 
 9 Not checked

@@ -217,3 +217,6 @@ Run k1 (``k1_mutant_26.rst``) applied mutant 26 to a copy of the RTL:
 ``make gate-enable`` fails on it (south unit proof not equivalent), and
 ``make table-sweep`` proves that it cannot change the south unit's
 outputs while no batch starts during the clear sweep.
+
+Run k2 (``k2_mutant_94.rst``) is ``make closed-window``: mutant 94 is
+proved equivalent, by induction from reset with every input free.

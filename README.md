@@ -169,9 +169,9 @@ Open:
   gate-enable` kills 19 and 26 (run k1) and `make second-discard` kills
   21. `make table-sweep` proves that 26 cannot change the south
   completion unit's outputs while no batch starts during the clear
-  sweep. 94 (drawn for the first time) is caught by no own test; by
-  reasoning it changes only a closed die's window counter, which is not
-  proved.
+  sweep. 94 (drawn for the first time) is proved equivalent by `make
+  closed-window`: it changes only a closed die's window counter, which
+  no output reads before the die's next decision loads it.
 - **Thin hold at inputs.** The worst hold, +2.7 ps at FF, is a channel
   input taken straight into a done FIFO word whose gated clock arrives
   after the mean arrival that the input delay counts from.
@@ -213,8 +213,8 @@ writes the hand-off views, runs the whole sign-off of
 own-checks`: scan shift, four-state reset, Vt share, utilization, skew
 and insertion delay, idle power, RC table, margin table, the shadow
 test, the gate enable test, the spare report, the throughput sweep,
-`make cancel-gap`, `make completion-issue`, `make second-discard` and
-`make table-sweep`).
+`make cancel-gap`, `make completion-issue`, `make second-discard`,
+`make table-sweep` and the window engine proof `make closed-window`).
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make
 throughput-sweep` runs the workload over the wide sweep and the seeds
 (`THROUGHPUT_SWEEP_RANGES`, `THROUGHPUT_SWEEP_SEEDS`), `make gate-lead-check` times a clock tree
