@@ -190,8 +190,9 @@ Open:
 The project needs the installed `signoff` command, OpenROAD-flow-scripts
 in `$FLOW_HOME` with the ASAP7 platform, OpenROAD and KLayout, Verilator,
 Python 3 with NumPy, git (the shadow test reads release 1.1's units from
-its commit), and the synthesis, layout, simulation and equivalence tools
-named in `tools/README.rst`.
+its commit), Yosys with ABC, and sby with Yices (the proofs of `make
+table-sweep` and `make closed-window`), and the synthesis, layout,
+simulation and equivalence tools named in `tools/README.rst`.
 
 The test command, which CI runs through `.ci/run`, is:
 
