@@ -76,6 +76,7 @@ b3s2   3b0cfef  final report    +33       0         --         --        0      
 b3s3   3b0cfef  final report    +35       0         --         --        0      17,401
 s17    a9726b2  sign-off        +55       0         +3         --        0      17,401
 s18    afb8eac  sign-off        +55       0         +3         --        0      17,401
+s19    7573291  sign-off        +55       0         +3         --        0      17,401
 =====  =======  ==============  ========  ========  =========  ========  =====  =============
 
 The WNS of f1 is from detailed placement; after the clock tree and its
@@ -220,3 +221,7 @@ outputs while no batch starts during the clear sweep.
 
 Run k2 (``k2_mutant_94.rst``) is ``make closed-window``: mutant 94 is
 proved equivalent, by induction from reset with every input free.
+
+Run s19 (``s19_signoff.rst``) is ``make signoff`` from a clean clone of
+7573291, release 1.6 with the two proofs among the own checks: SIGNOFF
+PASS, the layout byte for byte s18's, and both proofs passed.

@@ -26,7 +26,10 @@ both modes at every corner with the lock, the power goal among them
 (8.727 mW against 8.945 mW), and every figure equalled the rows of the
 record run s17 (`runs/s17_signoff.rst`, `make signoff
 SIGNOFF_FLAGS=--record` on the release build). The figures below are
-from s17 and s18, which agree.
+from s17 and s18, which agree. Run s19 (`runs/s19_signoff.rst`, `make
+signoff` from a clean clone of commit 7573291, which adds two mutant
+proofs to the own checks and changes no RTL or flow) gave SIGNOFF PASS
+again, with a layout byte for byte s18's and both proofs passing.
 
 **The block is not signed off as a whole.** Two own checks miss: the
 starting utilization reads 54.30% against the window of 50% to 54%,
@@ -144,11 +147,12 @@ Closed:
 - Every check and every goal of the sign-off command for release 1.6,
   the power goal included: SIGNOFF PASS in the release run s18 from a
   clean clone of afb8eac (record run s17).
-- Eleven of the thirteen own checks that judge: scan shift, four-state
+- Thirteen of the fifteen own checks that judge: scan shift, four-state
   reset, Vt share, skew and insertion delay, idle power, the margin
   table, the shadow and gate enable tests, the spare report, the wide
-  throughput sweep, and the unit benches `cancel-gap`,
-  `completion-issue` and `second-discard`.
+  throughput sweep, the unit benches `cancel-gap`, `completion-issue`
+  and `second-discard`, and the mutant proofs `table-sweep` and
+  `closed-window` (run s19).
 
 Open:
 
