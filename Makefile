@@ -862,3 +862,22 @@ power-breakdown:
 	python3 scripts/power_breakdown.py --load $(POWER_BREAKDOWN_DIR)/instances_load.tsv \
 	    --idle $(POWER_BREAKDOWN_DIR)/instances_idle.tsv $(if $(SIGNOFF_POWER),--signoff $(SIGNOFF_POWER)) \
 	    | tee $(POWER_BREAKDOWN_DIR)/breakdown.txt
+
+# Cell area of the synthesized netlist by unit, register bank and class,
+# beside the floorplan and the placed layout where they exist.
+# AREA_SUMMARY=1 prints the summary table of the netlist alone.
+AREA_BREAKDOWN_DIR = $(RUN_DIR)/area_breakdown
+AREA_SUMMARY      ?=
+AREA_STAGES        = $(if $(AREA_SUMMARY),,$(if $(wildcard $(FLOORPLAN_LAYOUT)),floorplan) $(if $(wildcard $(PLACED_LAYOUT)),placed))
+
+.PHONY: area-breakdown
+area-breakdown:
+	@test -s $(RUN_DIR)/synth.v || { echo "no netlist $(RUN_DIR)/synth.v"; exit 1; }
+	@mkdir -p $(AREA_BREAKDOWN_DIR)
+	$(if $(filter floorplan,$(AREA_STAGES)),STAGE_LAYOUT=$(FLOORPLAN_LAYOUT) STAGE_DEF=$(AREA_BREAKDOWN_DIR)/floorplan.def \
+	$(call layout_script,scripts/write_stage_def.tcl,$(AREA_BREAKDOWN_DIR)/floorplan.log))
+	$(if $(filter placed,$(AREA_STAGES)),STAGE_LAYOUT=$(PLACED_LAYOUT) STAGE_DEF=$(AREA_BREAKDOWN_DIR)/placed.def \
+	$(call layout_script,scripts/write_stage_def.tcl,$(AREA_BREAKDOWN_DIR)/placed.log))
+	python3 scripts/area_breakdown.py $(RUN_DIR)/synth.v --lef-dir $(PLATFORM_DIR)/lef --lib-dir $(PLATFORM_DIR)/lib/NLDM \
+	    $(if $(AREA_SUMMARY),--summary) $(foreach stage,$(AREA_STAGES),--stage $(stage)=$(AREA_BREAKDOWN_DIR)/$(stage).def) \
+	    | tee $(AREA_BREAKDOWN_DIR)/$(if $(AREA_SUMMARY),summary,breakdown).txt; test $${PIPESTATUS[0]} -eq 0

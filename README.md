@@ -230,8 +230,11 @@ power-breakdown` splits power by group and unit after the idle check,
 `make rc-table` writes the RC table from a run and `make margin-table
 MARGIN_FIT_RUNS="a b"` the margin table from other builds
 (`PLACEMENT_SEED=N` places one with another seed), `make spare-report`
-lists the spare cells, `make layout-image` draws the floorplan picture
-and `make unit-cells` counts cells and registers per unit. `RUN=name`
+lists the spare cells, `make layout-image` draws the floorplan picture,
+`make unit-cells` counts cells and registers per unit and `make
+area-breakdown` splits the netlist's cell area by unit, register bank
+and class beside the floorplan and placed layouts (`AREA_SUMMARY=1`
+prints its summary table alone). `RUN=name`
 gives a run its own folder under `build/`, and `NUM_CORES` (default 8)
 sets the thread count; runs repeat exactly at a fixed count.
 
