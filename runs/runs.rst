@@ -77,6 +77,7 @@ b3s3   3b0cfef  final report    +35       0         --         --        0      
 s17    a9726b2  sign-off        +55       0         +3         --        0      17,401
 s18    afb8eac  sign-off        +55       0         +3         --        0      17,401
 s19    7573291  sign-off        +55       0         +3         --        0      17,401
+a1     7573291  area breakdown  --        --        --         --        --     17,531
 =====  =======  ==============  ========  ========  =========  ========  =====  =============
 
 The WNS of f1 is from detailed placement; after the clock tree and its
@@ -225,3 +226,14 @@ proved equivalent, by induction from reset with every input free.
 Run s19 (``s19_signoff.rst``) is ``make signoff`` from a clean clone of
 7573291, release 1.6 with the two proofs among the own checks: SIGNOFF
 PASS, the layout byte for byte s18's, and both proofs passed.
+
+Run a1 (``a1_area_breakdown.rst``) is ``make area-breakdown`` on the
+build of s19, nothing rebuilt: the cell area of release 1.6 by unit,
+register bank and class, counted as the utilization check counts
+(15,831.6 um2 of cells at synthesis, 15,848.9 um2 at the floorplan and
+16,521.9 um2 after placement's repairs), with 969.5 um2 of cells that
+serve only the registers' feedback, 76 constant and 57 twin registers.
+Its area is the synthesized area with the macros, as the note above
+defines the column. The 17,401 um2 in the row of s19 equals the
+standard cell area of its final layout with the spare cells
+(17,401.2 um2), not that of its netlist.
