@@ -594,6 +594,9 @@ include tests/completion_issue/completion_issue.mk
 # A second pair that waits at a channel reset
 include tests/second_discard/second_discard.mk
 
+# A batch half accepted at a channel across each reset alone
+include tests/reset_record/reset_record.mk
+
 # The batch table's clear match against the clear sweep, by proof
 include tests/table_sweep/table_sweep.mk
 
@@ -602,8 +605,8 @@ include tests/closed_window/closed_window.mk
 
 OWN_CHECK_DIR    := $(RUN_DIR)/own_checks
 OWN_CHECKS       := check-scan check-vt check-util check-clock check-reset-x check-idle-power check-rc check-margins gate-shadow \
-                    gate-enable spare-report throughput-sweep cancel-gap completion-issue second-discard table-sweep \
-                    closed-window
+                    gate-enable spare-report throughput-sweep cancel-gap completion-issue second-discard reset-record \
+                    table-sweep closed-window
 
 VT_LAYOUT        ?= $(RESULTS)/6_final.odb
 FLOORPLAN_LAYOUT ?= $(RESULTS)/2_floorplan.odb

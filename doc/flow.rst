@@ -320,6 +320,9 @@ Target                Script                                 Judges
                                                              refill and order
 ``second-discard``    ``tests/second_discard``               a second pair waiting at a channel
                                                              reset is dropped, at 1.111 ns
+``reset-record``      ``tests/reset_record``                 a four-slot batch half taken by its
+                                                             channel, across a channel reset alone
+                                                             and a core reset alone
 ``table-sweep``       ``tests/table_sweep``                  the south completion unit with mutant
                                                              26 proved equal to ``rtl/``'s through
                                                              the clear sweep

@@ -545,6 +545,9 @@ completion-issue    one completion unit with its input buffers, in the          
                     simulator                                                   order rules
 second-discard      the block at 1.111 ns with queues six deep, a second pair   pair dropped
                     waiting at a channel reset
+reset-record        the block at 1.111 ns with a four-slot batch half taken     section 15
+                    by its channel, across a channel reset alone and a core
+                    reset alone (section 15)
 table-sweep         the south completion unit with mutant 26 against            equal outputs,
                     ``rtl/``'s, beside the clear sweep, by proof                proof complete
 closed-window       the window engine against a copy without the close-all      equal outputs,
@@ -1007,4 +1010,106 @@ With queues four deep the bench catches both. The bench's own
 Mutant 21 has no catching test at the sign-off period, and the loss of
 the targeted case's reach at depth 6 is a weakness of the locked bench
 that is listed, not mended.
+
+15 Reset record test
+====================
+
+``make reset-record`` runs ``tests/reset_record`` on the whole block at
+1.111 ns, with queues six deep and the channel clock at 2.230 ns. Its
+expectations come from *Smolyan-MPS interface specification* alone,
+and it reads the ports only. The controller of channel 2 takes slots 0
+and 1 of a four-slot batch and no more, so slot 2 waits at the port.
+Five singles (three in case B) are held at channel 3 before it, so the
+batch takes a nonzero identifier (5, and 3 in case B). Case A then
+gives a channel reset alone and, once the aborts are done, a core reset
+alone. Case B gives a core reset alone on the same case. Each reset is
+asserted 0.2 ns after a clock edge and released between edges, with
+held sub-ops at channels 2 and 3. The bench ends with a third core
+reset with nothing outstanding.
+
+The checks and the sections of the interface specification that they
+rest on are listed below.
+
+=================================  ==========  ==========================================================
+Check                              Section     Expected at the ports
+=================================  ==========  ==========================================================
+a_case_reached, b_case_reached     4.1         slots 0 and 1 taken, one nonzero identifier, size 4, slot
+                                               2 waiting
+a_channel_reset_aborts             6.9, 5.1    the batch's parent and the five held singles complete
+                                               once with severity FF
+a_no_cancel_after_channel_reset    6.9         no cancelled descriptor on any channel, nothing on
+                                               channel 2
+a_first_after_channel_reset        6.10        a single sent in the first core cycle after the release
+                                               is taken at once and reaches channel 3 as written
+a_first_after_core_reset,          6.10        a command held at the port is taken at the first edge
+b_first_after_core_reset                       with ``cmd_ready`` high after the clear sweep
+a_no_cancel_after_core_reset       6.8, 4.2    no cancelled descriptor, since the channel reset left the
+                                               controller holding no batch
+a_credits, b_credits               3.3, 6.4    16 sub-ops of four new batches leave with no completion
+                                               returned, and a single waits for a returned credit
+a_fill_stale_holds,                6.8         channel 3 sends nothing until its stale completions (1
+a_fill_stale_ends,                             in case A, 3 in case B) are returned, then its new
+b_fill_stale_holds,                            single
+b_fill_stale_ends
+b_cancelled_slots                  6.8, 4.1    exactly two descriptors, cancelled slots 2 and 3 of the
+                                               batch, size field 3, every other bit 0
+b_no_other_cancel                  6.8         no cancelled descriptor on another channel
+b_drain_holds                      6.8         three of the four stale completions returned, nothing
+                                               new sent
+b_drain_ends, b_new_batch          6.8, 6.6    after the fourth the new batch leaves as written and its
+                                               parent completes once, on its own four completions
+a_new_traffic, b_credits_return    6.4, 6.6    every parent after the reset completes once with
+                                               severity 00; the parent held at the core reset never
+                                               completes
+b_outstanding_zero                 6.8         after a core reset with nothing outstanding, no
+                                               cancelled descriptor and a new batch sent with every
+                                               completion held
+no_drop                            6.7         block counter 0 reads 0, so no stale completion reached
+                                               the north completion unit
+closed_in_reset                    6.8, 6.9    no ready or valid high from the second edge of a reset
+=================================  ==========  ==========================================================
+
+On ``rtl/`` of release 1.6 (commit 1a2c379) the test gives 24 passed, 0
+failed, in 0.75 s of wall time. It was run on two bad copies of
+``rtl/``, each made from a patch in ``tests/reset_record`` with the
+commands below (``record_hold`` likewise).
+
+.. code-block:: sh
+
+   mkdir -p build/reset_record_copy_record_reset
+   cp -r rtl build/reset_record_copy_record_reset/
+   patch -p1 -d build/reset_record_copy_record_reset < tests/reset_record/record_reset.patch
+   make reset-record RESET_RECORD_RTL=build/reset_record_copy_record_reset/rtl RUN=reset_record_record_reset
+
+The results are listed below.
+
+=================  ==========================================  ===========  ====================================================
+Copy               Change in ``chan_queue``                    Result       Failing checks
+=================  ==========================================  ===========  ====================================================
+record_reset       the record of the last accepted descriptor  21 passed,   a_no_cancel_after_core_reset (cancelled slots 2 and
+                   (``sent_id``, ``sent_slot``,                3 failed     3 of batch 5, which the reset controller never
+                   ``sent_last``) loses its reset and the                   held), a_credits (2 sub-ops sent, the drain waits for
+                   reset term of its gate                                   their completions), a_new_traffic
+record_hold        the record's gate also opens on the         17 passed,   a_no_cancel_after_core_reset (slot 3 of batch 5
+                   channel-side FIFO reset, which a core       7 failed     cancelled), a_credits, a_new_traffic,
+                   reset alone asserts; the record has no                   b_cancelled_slots (none sent), b_drain_holds (the new
+                   hold beside its gate                                     batch leaves after two stale completions),
+                                                                            b_drain_ends, b_new_batch
+=================  ==========================================  ===========  ====================================================
+
+In ``record_hold`` the record loads the output register while the core
+reset is low, and in case B it ends on slot 3, as a probe of its
+registers (not part of the test) showed. The channel then sees no batch
+held in part, sends no cancelled slot, counts 2 stale completions
+instead of 4 and sends the new batch after the second. Two further copies, not kept as patches, also
+fail: the record without its reset but with the reset term of its gate
+(21 passed, 3 failed, one cancelled slot in case A) and the outstanding
+count without its channel reset (12 passed, 12 failed).
+
+The test does not cover a batch of three taken in part, a controller
+that returns completions out of order, other phases of the two clocks
+at a reset, or a completion offered in the first channel cycle after a
+channel reset, since the reset controller holds none. The absence of a
+sub-op is judged over fixed windows of 100 to 300 core cycles. The test
+runs in the four-state simulator only.
 
