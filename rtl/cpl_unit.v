@@ -418,27 +418,42 @@ module cpl_unit #(
                 reg [1:0] last_slot;
                 reg [1:0] channel;
                 wire      entry_clk;
+                wire      alloc_clk;
+                wire      sweep_hit = sweep_busy     && (sweep_addr[6:0] == ENTRY_ID);
+                wire      alloc_hit = alloc_in_valid && (alloc_in_id     == ENTRY_ID);
+                wire      clear_hit = table_clear    && (s1_id           == ENTRY_ID);
 
                 // One gate for each entry, below the group's
+                // The gate opens only in cycles that write the pending mask,
+                // so the mask has no hold term.
                 clock_gate u_entry_gate (
                     .clk         (group_clk),
-                    .enable      ((sweep_busy && (sweep_addr[6:0] == ENTRY_ID)) ||
-                                  (alloc_in_valid && (alloc_in_id == ENTRY_ID)) ||
-                                  (table_clear && (s1_id == ENTRY_ID))),
+                    .enable      (sweep_hit || alloc_hit || clear_hit),
                     .test_enable (scan_en),
                     .gated_clk   (entry_clk)
                 );
 
+                // Batch size and channel load on an allocation alone
+                clock_gate u_alloc_gate (
+                    .clk         (group_clk),
+                    .enable      (alloc_hit),
+                    .test_enable (scan_en),
+                    .gated_clk   (alloc_clk)
+                );
+
                 always @(posedge entry_clk) begin
-                    if (sweep_busy && (sweep_addr[6:0] == ENTRY_ID)) begin
-                        pending   <= 4'd0;
-                    end else if (alloc_in_valid && (alloc_in_id == ENTRY_ID)) begin
-                        pending   <= alloc_mask;
-                        last_slot <= alloc_in_size[1:0] - 2'd1;
-                        channel   <= alloc_in_chan;
-                    end else if (table_clear && (s1_id == ENTRY_ID)) begin
-                        pending   <= remaining;
+                    if (sweep_hit) begin
+                        pending <= 4'd0;
+                    end else if (alloc_hit) begin
+                        pending <= alloc_mask;
+                    end else begin
+                        pending <= remaining & {4{clear_hit}};
                     end
+                end
+
+                always @(posedge alloc_clk) begin
+                    last_slot <= alloc_in_size[1:0] - 2'd1;
+                    channel   <= alloc_in_chan;
                 end
 
                 assign pending_flat[ENTRY_ID*4 +: 4] = pending;
