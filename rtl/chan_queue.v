@@ -185,7 +185,7 @@ module chan_queue #(
             wire        take_first  = q_wr_valid && (write_index == entry);
             wire        take_second = q_wr_valid && q_wr_two && (second_index == entry);
             wire        entry_clk;
-            reg [122:0] word;
+            reg [120:0] word;
 
             clock_gate u_gate (
                 .clk         (core_clk),
@@ -195,17 +195,18 @@ module chan_queue #(
             );
 
             // Each entry sees the lane data only in the cycle it is written,
-            // so the data pins of the other entries stay still. Bits [81:77]
-            // of a queued sub-op are always 0, since the cancelled flag is
-            // set only in the output register, so they are not stored.
+            // so the data pins of the other entries stay still. A queued
+            // sub-op is a page operation, so its kind [127:126] is 00, and
+            // bits [81:77] are always 0, since the cancelled flag is set
+            // only in the output register. None of them is stored.
             wire [127:0] entry_data = ({128{take_first}}  & q_wr_data0) |
                                       ({128{take_second}} & q_wr_data1);
 
             always @(posedge entry_clk) begin
-                word <= {entry_data[127:82], entry_data[76:0]};
+                word <= {entry_data[125:82], entry_data[76:0]};
             end
 
-            assign storage[entry*128 +: 128] = {word[122:77], 5'd0, word[76:0]};
+            assign storage[entry*128 +: 128] = {2'b00, word[120:77], 5'd0, word[76:0]};
         end
     endgenerate
 
