@@ -604,7 +604,7 @@ module cpl_unit #(
     generate
         for (entry = 0; entry < 4; entry = entry + 1) begin : update_entry
             wire       entry_clk;
-            reg [33:0] word;
+            reg [32:0] word;
 
             clock_gate u_gate (
                 .clk         (unit_clk),
@@ -614,10 +614,11 @@ module cpl_unit #(
             );
 
             always @(posedge entry_clk) begin
-                word <= update_word;
+                word <= {update_word[33:10], update_word[8:0]};
             end
 
-            assign update_store[entry*34 +: 34] = word;
+            // Bit 9 is the unit's half, so it is not stored
+            assign update_store[entry*34 +: 34] = {word[32:9], HALF_BIT, word[8:0]};
         end
     endgenerate
 
@@ -654,7 +655,7 @@ module cpl_unit #(
 
             for (member = 0; member < 6; member = member + 1) begin : status_entry
                 wire       entry_clk;
-                reg [42:0] word;
+                reg [41:0] word;
 
                 clock_gate u_gate (
                     .clk         (unit_clk),
@@ -664,10 +665,11 @@ module cpl_unit #(
                 );
 
                 always @(posedge entry_clk) begin
-                    word <= status_word;
+                    word <= {status_word[42:41], status_word[39:0]};
                 end
 
-                assign store[member*43 +: 43] = word;
+                // Bit 40 is the unit's half, so it is not stored
+                assign store[member*43 +: 43] = {word[41:40], HALF_BIT, word[39:0]};
             end
 
             assign status_count[bank*3 +: 3]       = count;

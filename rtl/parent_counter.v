@@ -87,22 +87,33 @@ module parent_counter (
     // The row read in stage 1 misses the writes of the two requests ahead
     // of it, so stage 2 takes whole rows forwarded from stage 3 and from
     // the row written a cycle earlier.
+    // Every request of a bank has tag[0] (bit 25) equal to the bank, and
+    // the seven low bits of each counter are 0 in every row written since
+    // the clear sweep, so the pipeline registers leave those bits out.
     generate
         for (bank = 0; bank < 2; bank = bank + 1) begin : counter_bank
+            localparam [0:0] BANK_BIT = bank;
+
             reg         p1_valid;
-            reg  [33:0] p1_request;
+            reg  [32:0] p1_stored;
             reg         p2_valid;
-            reg  [33:0] p2_request;
+            reg  [32:0] p2_stored;
             reg         p3_valid;
             reg  [6:0]  p3_row;
             reg         p3_half;
-            reg  [63:0] p3_word;
+            reg  [49:0] p3_counters;
             reg         p4_valid;
             reg  [6:0]  p4_row;
-            reg  [63:0] p4_word;
+            reg  [49:0] p4_counters;
             reg         out_valid;
-            reg  [33:0] out_completion;
+            reg  [32:0] out_stored;
             wire [63:0] rd_data;
+
+            wire [33:0] p1_request     = {p1_stored[32:25], BANK_BIT, p1_stored[24:0]};
+            wire [33:0] p2_request     = {p2_stored[32:25], BANK_BIT, p2_stored[24:0]};
+            wire [63:0] p3_word        = {p3_counters[49:25], 7'd0, p3_counters[24:0], 7'd0};
+            wire [63:0] p4_word        = {p4_counters[49:25], 7'd0, p4_counters[24:0], 7'd0};
+            wire [33:0] out_completion = {out_stored[32:25], BANK_BIT, out_stored[24:0]};
 
             wire        accept  = grant_unit0[bank] || grant_unit1[bank];
             wire [33:0] request = grant_unit1[bank] ? update_data[67:34] : update_data[33:0];
@@ -118,7 +129,7 @@ module parent_counter (
             );
 
             always @(posedge p1_clk) begin
-                p1_request <= request;
+                p1_stored <= {request[33:26], request[24:0]};
             end
 
             // Stage 2 fields
@@ -138,7 +149,7 @@ module parent_counter (
             );
 
             always @(posedge p2_clk) begin
-                p2_request <= p1_request;
+                p2_stored <= p1_stored;
             end
 
             // Forwarding
@@ -188,18 +199,18 @@ module parent_counter (
             );
 
             always @(posedge p3_clk) begin
-                p3_row  <= row;
-                p3_half <= half;
-                p3_word <= row_new;
+                p3_row      <= row;
+                p3_half     <= half;
+                p3_counters <= {row_new[63:39], row_new[31:7]};
             end
 
             always @(posedge p4_clk) begin
-                p4_row  <= p3_row;
-                p4_word <= p3_word;
+                p4_row      <= p3_row;
+                p4_counters <= p3_counters;
             end
 
             always @(posedge out_clk) begin
-                out_completion <= {tag, op_count, worst_new, where_new};
+                out_stored <= {tag[8:1], op_count, worst_new, where_new};
             end
 
             // Valid pipeline, clocked while a request waits or moves
