@@ -209,33 +209,56 @@ module cpl_egress (
             reg  [9:0]  locator;
             reg  [15:0] map_part;
             reg  [30:0] status_part;
-            wire        entry_clk;
+            wire        allocate_clk;
+            wire        map_clk;
+            wire        status_clk;
 
             wire        allocate   = query_take && (track_alloc == member);
             wire        map0       = map_answer_valid[0]    && (map_answer_tag[1:0]    == member);
             wire        map1       = map_answer_valid[1]    && (map_answer_tag[3:2]    == member);
             wire        status0    = status_answer_valid[0] && (status_answer_tag[1:0] == member);
             wire        status1    = status_answer_valid[1] && (status_answer_tag[3:2] == member);
+            wire        status_in  = status0 || status1;
 
-            clock_gate u_gate (
+            // One gate for each field group, opened only in the cycles that
+            // write it, so no field has a hold term
+            clock_gate u_allocate_gate (
                 .clk         (unit_clk),
-                .enable      (allocate || map0 || map1 || status0 || status1),
+                .enable      (allocate),
                 .test_enable (scan_en),
-                .gated_clk   (entry_clk)
+                .gated_clk   (allocate_clk)
             );
 
-            always @(posedge entry_clk) begin
-                if (allocate) begin
-                    counter_kind <= query_counter;
-                    locator      <= query_locator;
-                    status_part  <= {15'd0, counter_value};
-                end
-                if (map0 || map1) begin
-                    map_part <= map1 ? map_answer_data[31:16] : map_answer_data[15:0];
-                end
-                if (status0 || status1) begin
-                    status_part <= status1 ? status_answer_data[61:31] : status_answer_data[30:0];
-                end
+            clock_gate u_map_gate (
+                .clk         (unit_clk),
+                .enable      (map0 || map1),
+                .test_enable (scan_en),
+                .gated_clk   (map_clk)
+            );
+
+            clock_gate u_status_gate (
+                .clk         (unit_clk),
+                .enable      (allocate || status_in),
+                .test_enable (scan_en),
+                .gated_clk   (status_clk)
+            );
+
+            always @(posedge allocate_clk) begin
+                counter_kind <= query_counter;
+                locator      <= query_locator;
+            end
+
+            always @(posedge map_clk) begin
+                map_part <= map1 ? map_answer_data[31:16] : map_answer_data[15:0];
+            end
+
+            // An answer to a counter query reads only bits [15:0], so bits
+            // [30:16] take the status answer lanes in every opening.
+            always @(posedge status_clk) begin
+                status_part[30:16] <= status1 ? status_answer_data[61:47] : status_answer_data[30:16];
+                status_part[15:0]  <= !status_in ? counter_value :
+                                      status1    ? status_answer_data[46:31] :
+                                                   status_answer_data[15:0];
             end
 
             always @(posedge busy_clk) begin
