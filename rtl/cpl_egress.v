@@ -65,6 +65,8 @@ module cpl_egress (
     genvar member;
     generate
         for (bank = 0; bank < 2; bank = bank + 1) begin : parent_fifo
+            localparam [0:0] BANK_BIT = bank;
+
             reg  [2:0]      write_pointer;
             reg  [2:0]      read_pointer;
             reg  [2:0]      count;
@@ -94,7 +96,7 @@ module cpl_egress (
 
             for (member = 0; member < 6; member = member + 1) begin : parent_entry
                 wire       entry_clk;
-                reg [33:0] word;
+                reg [32:0] word;
 
                 clock_gate u_gate (
                     .clk         (unit_clk),
@@ -104,10 +106,12 @@ module cpl_egress (
                 );
 
                 always @(posedge entry_clk) begin
-                    word <= parent_data[bank*34 +: 34];
+                    word <= {parent_data[bank*34+26 +: 8], parent_data[bank*34 +: 25]};
                 end
 
-                assign store[member*34 +: 34] = word;
+                // Bit 25 is tag[0], the bank of the counter that sent it,
+                // so it is not stored
+                assign store[member*34 +: 34] = {word[32:25], BANK_BIT, word[24:0]};
             end
 
             assign parent_stop[bank]          = stop;
