@@ -185,3 +185,30 @@ Gate                                        Unit                Enable          
 
 The flops column counts the flops behind one instance of the gate. The
 gates of the memory wrappers drive a macro clock pin and no flop.
+
+6 Completion path storage
+=========================
+
+Some bits of the completion path's registers hold a value that the
+specification fixes, so they are not stored and the logic that reads the
+register sees the fixed value in their place (release 1.7). The table
+lists them.
+
+================================================  ==================  ==============  =========================================
+Register                                          Unit                Bits            Value put back
+================================================  ==================  ==============  =========================================
+``store[e].word`` (6 per queue)                   ``chan_queue``      [127:126]       00, the kind of a page operation
+``store[e].word`` (6 per queue)                   ``chan_queue``      [81:77]         0, the cancelled flag and the zero field
+``status_queue[b].status_entry[e].word``          ``cpl_unit``        [40]            the unit's half
+``update_entry[e].word``                          ``cpl_unit``        [9]             the unit's half
+``counter_bank[b].p1_stored``, ``p2_stored``      ``parent_counter``  [25]            the bank, bit 0 of every tag routed to it
+``counter_bank[b].out_stored``                    ``parent_counter``  [25]            the bank
+``counter_bank[b].p3_counters``, ``p4_counters``  ``parent_counter``  [38:32], [6:0]  0, the bits below each counter of a row
+``parent_fifo[b].parent_entry[e].word``            ``cpl_egress``      [25]            the bank, bit 0 of the parent tag
+================================================  ==================  ==============  =========================================
+
+The bits below each counter are 0 in every row that the clear sweep or
+a counter update has written, and no update reads a row before the
+sweep after a core reset has written it. The counter macros still hold
+these bits, and they are written as 0. The channel queue's output
+register keeps all 128 bits.

@@ -521,6 +521,32 @@ that of run m18 and has not been taken again on a release 1.6 netlist.
 The entries, flags and pointers are scan flops like every other
 register, and in shift ``scan_en`` opens their gates.
 
+Release 1.7 takes the hold multiplexers off the completion path's
+storage where a gate opens only in cycles that write its registers. Each
+batch table entry has two gates below its group gate. The entry gate
+opens on a sweep, allocation or clear of the entry, and every one of
+those cycles writes the pending mask. The allocation gate opens on the
+entry's allocation alone and loads the batch size and channel. Each
+query tracker entry in ``cpl_egress`` has one gate for the query type
+and locator (allocation), one for the map part (map answer) and one for
+the status part (allocation or status answer). None of these gates has
+a reset term, since none of their registers has a reset, so each one
+holds its registers in every cycle in which it is closed. The write data
+of a pending mask is still selected per entry, so the data pins of the
+other entries stay still while the completion being matched changes.
+The batch size and channel pins see the allocation input registers,
+which change only on an allocation, at an estimated 7 uW more at full
+load than the hold multiplexers' input pins. The table gives the flops of both
+units and the egress together.
+
+======================================  =====  ===========  ===============
+Registers                               Flops  Clock gates  Hold terms
+======================================  =====  ===========  ===============
+pending masks, 2 x 128 entries          1,024  256          removed
+batch sizes and channels, 2 x 128       1,024  256 (new)    removed
+query tracker entries, 4                232    12 (was 4)   removed
+======================================  =====  ===========  ===============
+
 Block counter 2, the worst fill latency (*Smolyan-MPS interface
 specification*, section 6.5), costs most in the ready lists of the
 dispatcher. Each of the eight lists holds 24 entries of 19 bits, 192
