@@ -198,6 +198,7 @@ lists them.
 Register                                          Unit                Bits            Value put back
 ================================================  ==================  ==============  =========================================
 ``store[e].word`` (6 per queue)                   ``chan_queue``      [127:126]       00, the kind of a page operation
+``store[e].word`` (6 per queue)                   ``chan_queue``      [122:120]       the queue's channel (parameter ``CHANNEL``)
 ``store[e].word`` (6 per queue)                   ``chan_queue``      [81:77]         0, the cancelled flag and the zero field
 ``status_queue[b].status_entry[e].word``          ``cpl_unit``        [40]            the unit's half
 ``update_entry[e].word``                          ``cpl_unit``        [9]             the unit's half

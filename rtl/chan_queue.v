@@ -3,7 +3,8 @@
 // ==========================================================================
 
 module chan_queue #(
-    parameter QUEUE_DEPTH = 4
+    parameter QUEUE_DEPTH = 4,
+    parameter CHANNEL     = 0
 ) (
     input  wire         core_clk,
     input  wire         chan_clk,
@@ -44,6 +45,7 @@ module chan_queue #(
     localparam [INDEX_BITS-1:0]   LAST_INDEX     = INDEX_VALUE[INDEX_BITS-1:0];
     localparam [POINTER_BITS:0]   LAP_COUNT      = LAP[POINTER_BITS:0];
     localparam [POINTER_BITS:0]   DEPTH_COUNT    = QUEUE_DEPTH[POINTER_BITS:0];
+    localparam [2:0]              CHANNEL_BITS   = CHANNEL;
 
     function [POINTER_BITS-1:0] next_position;
         input [POINTER_BITS-1:0] position;
@@ -185,7 +187,7 @@ module chan_queue #(
             wire        take_first  = q_wr_valid && (write_index == entry);
             wire        take_second = q_wr_valid && q_wr_two && (second_index == entry);
             wire        entry_clk;
-            reg [120:0] word;
+            reg [117:0] word;
 
             clock_gate u_gate (
                 .clk         (core_clk),
@@ -196,17 +198,18 @@ module chan_queue #(
 
             // Each entry sees the lane data only in the cycle it is written,
             // so the data pins of the other entries stay still. A queued
-            // sub-op is a page operation, so its kind [127:126] is 00, and
+            // sub-op is a page operation of this channel, so its kind
+            // [127:126] is 00 and its channel [122:120] is CHANNEL, and
             // bits [81:77] are always 0, since the cancelled flag is set
             // only in the output register. None of them is stored.
             wire [127:0] entry_data = ({128{take_first}}  & q_wr_data0) |
                                       ({128{take_second}} & q_wr_data1);
 
             always @(posedge entry_clk) begin
-                word <= {entry_data[125:82], entry_data[76:0]};
+                word <= {entry_data[125:123], entry_data[119:82], entry_data[76:0]};
             end
 
-            assign storage[entry*128 +: 128] = {2'b00, word[120:77], 5'd0, word[76:0]};
+            assign storage[entry*128 +: 128] = {2'b00, word[117:115], CHANNEL_BITS, word[114:77], 5'd0, word[76:0]};
         end
     endgenerate
 

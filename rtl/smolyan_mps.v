@@ -434,7 +434,8 @@ module smolyan_mps #(
     generate
         for (channel = 0; channel < 8; channel = channel + 1) begin : g_channel
             chan_queue #(
-                .QUEUE_DEPTH (QUEUE_DEPTH)
+                .QUEUE_DEPTH (QUEUE_DEPTH),
+                .CHANNEL     (channel)
             ) u_chan_queue (
                 .core_clk        (core_clk),
                 .chan_clk        (chan_clk),

@@ -25,7 +25,8 @@ module cancel_gap_tb;
     wire          drop_stale;
 
     chan_queue #(
-        .QUEUE_DEPTH (QUEUE_DEPTH)
+        .QUEUE_DEPTH (QUEUE_DEPTH),
+        .CHANNEL     (2)
     ) dut (
         .core_clk        (core_clk),
         .chan_clk        (chan_clk),
