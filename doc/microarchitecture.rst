@@ -200,6 +200,9 @@ Register                                          Unit                Bits      
 ``store[e].word`` (6 per queue)                   ``chan_queue``      [127:126]       00, the kind of a page operation
 ``store[e].word`` (6 per queue)                   ``chan_queue``      [122:120]       the queue's channel (parameter ``CHANNEL``)
 ``store[e].word`` (6 per queue)                   ``chan_queue``      [81:77]         0, the cancelled flag and the zero field
+``output_word``                                   ``chan_queue``      [127:126]       00
+``output_word``                                   ``chan_queue``      [122:120]       the queue's channel, 0 in a cancelled sub-op
+``output_word``                                   ``chan_queue``      [80:77]         0
 ``status_queue[b].status_entry[e].word``          ``cpl_unit``        [40]            the unit's half
 ``update_entry[e].word``                          ``cpl_unit``        [9]             the unit's half
 ``counter_bank[b].p1_stored``, ``p2_stored``      ``parent_counter``  [25]            the bank, bit 0 of every tag routed to it
@@ -212,4 +215,6 @@ The bits below each counter are 0 in every row that the clear sweep or
 a counter update has written, and no update reads a row before the
 sweep after a core reset has written it. The counter macros still hold
 these bits, and they are written as 0. The channel queue's output
-register keeps all 128 bits.
+register, ``output_word``, holds the other 119 bits of
+``chN_sub_data``; the port takes the channel field from the cancelled
+flag, bit [81], since a cancelled sub-op carries 0 there.

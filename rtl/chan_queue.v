@@ -23,7 +23,7 @@ module chan_queue #(
 
     output wire         sub_valid,
     input  wire         sub_ready,
-    output reg  [127:0] sub_data,
+    output wire [127:0] sub_data,
 
     input  wire         done_taken,
     output wire         drop_stale
@@ -292,9 +292,20 @@ module chan_queue #(
         .gated_clk   (output_clk)
     );
 
+    // The kind [127:126] and bits [80:77] of a sub-op are always 0, and
+    // its channel [122:120] is CHANNEL unless it is cancelled, so the
+    // register holds the other 119 bits.
+    wire [127:0] output_next = load_cancel ? cancel_word : storage[read_index*128 +: 128];
+    reg  [118:0] output_word;
+
     always @(posedge output_clk) begin
-        sub_data <= load_cancel ? cancel_word : storage[read_index*128 +: 128];
+        output_word <= {output_next[125:123], output_next[119:81], output_next[76:0]};
     end
+
+    wire       output_cancelled = output_word[77];
+    wire [2:0] output_channel   = output_cancelled ? 3'd0 : CHANNEL_BITS;
+
+    assign sub_data = {2'b00, output_word[118:116], output_channel, output_word[115:77], 4'd0, output_word[76:0]};
 
     always @(posedge chan_state_clk) begin
         if (!fifo_rst_chan_n) begin

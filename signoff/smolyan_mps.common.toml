@@ -67,7 +67,7 @@ reason   = "the channel side's FIFO reset release, taken into the core side as i
 [[crossing]]
 scheme = "qualified"
 from   = ["g_channel[*].u_chan_queue.store[*].word"]
-to     = ["g_channel[*].u_chan_queue.sub_data"]
+to     = ["g_channel[*].u_chan_queue.output_word"]
 reason = "channel queue storage, read on the channel clock behind the synchronized publish pointer"
 
 [[crossing]]
