@@ -419,6 +419,18 @@ accepted that word, so the word is not part of the stale count and the
 controller returns nothing more for it. The parent it belonged to is
 cleared by the same reset.
 
+From release 1.7 the batch fields of a die (opcode, block, page, planes,
+count and the multi-plane and chain flags) have no load enable. Their
+gate opens only while the core reset is low and on a decision for that
+die, so in the reset cycles they take what the write-back bus of their
+group of eight dies carries, which depends on the last descriptor
+decoded. A core reset alone leaves such values there, and a channel
+reset alone leaves the fields as they were. No port or decision shows
+them, because a field is read only while its die is open or pending,
+the core reset clears both flags, and the decision that sets either
+flag writes every field in the same cycle. The generation of each die
+keeps its reset value.
+
 7 Clock gating and flop inventory
 =================================
 

@@ -164,8 +164,30 @@ module window_engine (
     wire [7:0] flag_clock;
     wire [7:0] group_busy;
 
+    // Write-back bus, one copy per group of eight dies
+    // The die fields load in every cycle that their gate opens, so each
+    // group sees the bus only while the decided die is one of its own. The
+    // other 56 dies keep their data pins still.
+    wire [8*3-1:0]  group_opcode;
+    wire [7:0]      group_multi;
+    wire [7:0]      group_chain;
+    wire [8*2-1:0]  group_count;
+    wire [8*4-1:0]  group_planes;
+    wire [8*12-1:0] group_block;
+    wire [8*10-1:0] group_page;
+    wire [8*4-1:0]  group_generation;
+
     generate
         for (c = 0; c < 8; c = c + 1) begin : group
+            assign group_opcode[c*3 +: 3]      = op_opcode      & {3{dec_group_select[c]}};
+            assign group_multi[c]              = new_multi      & dec_group_select[c];
+            assign group_chain[c]              = new_chain      & dec_group_select[c];
+            assign group_count[c*2 +: 2]       = new_count      & {2{dec_group_select[c]}};
+            assign group_planes[c*4 +: 4]      = new_planes     & {4{dec_group_select[c]}};
+            assign group_block[c*12 +: 12]     = op_block       & {12{dec_group_select[c]}};
+            assign group_page[c*10 +: 10]      = op_page        & {10{dec_group_select[c]}};
+            assign group_generation[c*4 +: 4]  = new_generation & {4{dec_group_select[c]}};
+
             assign group_busy[c]   = |(open_flat[c*8 +: 8] | pending_flat[c*8 +: 8]);
             assign field_enable[c] = ~rst_n | (fire_page & dec_group_select[c]);
             assign flag_enable[c]  = ~rst_n | (fire_page & dec_group_select[c]) | close_all | group_busy[c];
@@ -354,24 +376,27 @@ module window_engine (
             end
 
             // batch fields
+            // The field gate opens only in reset and on a decision for this
+            // die, so the fields need no load enable. In reset the fields
+            // other than the generation take whatever the bus holds. They
+            // are read only while the die is open or pending, and the
+            // decision that sets either flag writes every field first.
             always @(posedge die_field_clock) begin
                 if (!rst_n) begin
                     generation <= 4'hF;
-                end else if (dec_member_select[d % 8]) begin
-                    generation <= new_generation;
+                end else begin
+                    generation <= group_generation[(d / 8)*4 +: 4];
                 end
             end
 
             always @(posedge die_field_clock) begin
-                if (dec_member_select[d % 8]) begin
-                    opcode <= op_opcode;
-                    multi  <= new_multi;
-                    chain  <= new_chain;
-                    count  <= new_count;
-                    planes <= new_planes;
-                    block  <= op_block;
-                    page   <= op_page;
-                end
+                opcode <= group_opcode[(d / 8)*3 +: 3];
+                multi  <= group_multi[d / 8];
+                chain  <= group_chain[d / 8];
+                count  <= group_count[(d / 8)*2 +: 2];
+                planes <= group_planes[(d / 8)*4 +: 4];
+                block  <= group_block[(d / 8)*12 +: 12];
+                page   <= group_page[(d / 8)*10 +: 10];
             end
 
             always @(posedge clk) begin
