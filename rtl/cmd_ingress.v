@@ -105,11 +105,11 @@ module cmd_ingress (
     // ----------------------------------------------------------------------
     // Query and error buffers
     // ----------------------------------------------------------------------
-    reg  [10:0] query_entry [0:BUFFER_DEPTH-1];
+    wire [10:0] query_entry [0:BUFFER_DEPTH-1];
     reg  [1:0]  query_write;
     reg  [1:0]  query_read;
     reg  [1:0]  query_count;
-    reg  [26:0] error_entry [0:BUFFER_DEPTH-1];
+    wire [26:0] error_entry [0:BUFFER_DEPTH-1];
     reg  [1:0]  error_write;
     reg  [1:0]  error_read;
     reg  [1:0]  error_count;
@@ -127,23 +127,48 @@ module cmd_ingress (
     wire [1:0] query_count_next = query_count + {1'b0, query_push} - {1'b0, query_pop};
     wire [1:0] error_count_next = error_count + {1'b0, error_push} - {1'b0, error_pop};
 
-    wire buffer_clock;
+    // One gate for each buffer entry
+    // An entry loads in every cycle its gate opens, so the buses carry the
+    // head only in a cycle that pushes to their buffer.
+    wire [10:0] query_word = {head_data[125], head_data[124:122], head_data[125] ? 7'd0 : head_data[121:115]} &
+                             {11{query_push}};
+    wire [26:0] error_word = {error_zero, head_data[125:117], head_data[127], error_value} & {27{error_push}};
 
-    clock_gate u_buffer_gate (
-        .clk         (clk),
-        .enable      (query_push | error_push),
-        .test_enable (scan_en),
-        .gated_clk   (buffer_clock)
-    );
+    genvar b;
+    generate
+        for (b = 0; b < BUFFER_DEPTH; b = b + 1) begin : buffer
+            wire query_clock;
+            wire error_clock;
 
-    always @(posedge buffer_clock) begin
-        if (query_push) begin
-            query_entry[query_write] <= {head_data[125], head_data[124:122], head_data[125] ? 7'd0 : head_data[121:115]};
+            clock_gate u_query_gate (
+                .clk         (clk),
+                .enable      (query_push & (query_write == b)),
+                .test_enable (scan_en),
+                .gated_clk   (query_clock)
+            );
+
+            clock_gate u_error_gate (
+                .clk         (clk),
+                .enable      (error_push & (error_write == b)),
+                .test_enable (scan_en),
+                .gated_clk   (error_clock)
+            );
+
+            reg [10:0] query_held;
+            reg [26:0] error_held;
+
+            always @(posedge query_clock) begin
+                query_held <= query_word;
+            end
+
+            always @(posedge error_clock) begin
+                error_held <= error_word;
+            end
+
+            assign query_entry[b] = query_held;
+            assign error_entry[b] = error_held;
         end
-        if (error_push) begin
-            error_entry[error_write] <= {error_zero, head_data[125:117], head_data[127], error_value};
-        end
-    end
+    endgenerate
 
     // Buffer pointers move only on a command at the head or a waiting entry
     wire pointer_clock;
