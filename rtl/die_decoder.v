@@ -14,7 +14,7 @@ module die_decoder (
     input  wire [127:0] plane_last_slot,
 
     output reg          dec_valid,
-    output reg          dec_config,
+    output wire         dec_config,
     output reg  [127:0] dec_data,
     output reg  [63:0]  dec_die_select,
     output reg  [7:0]   dec_group_select,
@@ -84,8 +84,10 @@ module die_decoder (
         end
     end
 
+    // The packet kind is bit 126 of the held descriptor.
+    assign dec_config = dec_data[126];
+
     always @(posedge decode_clock) begin
-        dec_config        <= is_config;
         dec_data          <= op_data;
         dec_die_select    <= {63'd0, ~is_config} << die;
         dec_group_select  <= {7'd0, ~is_config} << die[5:3];

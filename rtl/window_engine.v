@@ -37,7 +37,7 @@ module window_engine (
 
     output reg               close_old_valid,
     output reg               close_new_valid,
-    output reg  [2:0]        close_channel,
+    output wire [2:0]        close_channel,
     output wire [8:0]        close_old_entry,
     output wire [18:0]       close_new_entry,
 
@@ -428,11 +428,8 @@ module window_engine (
     // ----------------------------------------------------------------------
     // Slot write and close registers
     // ----------------------------------------------------------------------
-    reg [2:0] close_die;
     reg [3:0] close_old_generation;
     reg [1:0] close_old_count;
-    reg [3:0] close_new_generation;
-    reg [1:0] close_new_count;
     reg       close_new_by_count;
     reg [8:0] close_new_stamp;
 
@@ -462,18 +459,17 @@ module window_engine (
         sw_slot              <= new_count;
         sw_generation        <= new_generation;
         sw_data              <= dec_data;
-        close_channel        <= op_die[5:3];
-        close_die            <= op_die[2:0];
         close_old_generation <= selected_generation;
         close_old_count      <= selected_count;
-        close_new_generation <= new_generation;
-        close_new_count      <= new_count;
         close_new_by_count   <= close_by_count;
         close_new_stamp      <= fill_time;
     end
 
-    assign close_old_entry = {close_old_count, close_old_generation, close_die};
+    // The new batch's die, slot count and generation are those of the slot
+    // write, so the close entries take them from its register.
+    assign close_channel   = sw_die[5:3];
+    assign close_old_entry = {close_old_count, close_old_generation, sw_die[2:0]};
     assign close_new_entry = {close_new_stamp, close_new_by_count,
-                              close_new_count, close_new_generation, close_die};
+                              sw_slot, sw_generation, sw_die[2:0]};
 
 endmodule
