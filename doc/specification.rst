@@ -467,6 +467,16 @@ unit's branch of the tree is still at idle. A die that is neither open
 nor pending keeps its window counter still, because the decision that
 opens its next batch loads the counter before it is read.
 
+Release 1.7 drops the load enable of registers whose gate opens only for
+their own write, so that the gate alone loads them. These are each die's
+batch fields (section 6.3) and each entry of the ingress query and error
+buffers, which has a gate of its own in place of one gate for both
+buffers. The die fields take the write-back bus through a copy for each
+group of eight dies, gated by the registered group select, and the
+buffer entries take their buffer's word gated by its push. The data pins
+of registers that are not written therefore stay still, as the hold
+multiplexers kept them in release 1.6.
+
 The block is idle when its clocks run, no operation is in flight and no
 batch is open. At idle only the synchronizers, the open flags that feed
 them, the fill latency time base and a few one-bit valid and gate enable
