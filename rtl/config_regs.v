@@ -21,13 +21,15 @@ module config_regs (
     // Reset values
     localparam [7:0] WINDOW_RESET = 8'd16;
     localparam [1:0] PLANES_RESET = 2'd3;
-    localparam [4:0] CREDIT_RESET = 5'd16;
+    localparam [3:0] CREDIT_RESET = 4'd0;
 
     integer i;
 
     reg [7:0] window [0:3];
     reg [1:0] planes [0:63];
-    reg [4:0] credit [0:7];
+    // A legal credit limit is 4 to 16, so 16 is the only limit with bit 4 set
+    // and its low bits 0. Bits [3:0] are held, and bit 4 is formed from them.
+    reg [3:0] credit [0:7];
 
     wire config_clock;
 
@@ -59,7 +61,7 @@ module config_regs (
             case (write_select)
                 3'd0:    window[write_index[1:0]] <= write_value;
                 3'd1:    planes[write_index]      <= write_value[1:0] - 2'd1;
-                3'd2:    credit[write_index[2:0]] <= write_value[4:0];
+                3'd2:    credit[write_index[2:0]] <= write_value[3:0];
                 3'd3:    chain_enable             <= write_value[0];
                 default: ;
             endcase
@@ -78,7 +80,7 @@ module config_regs (
             assign plane_last_slot[g*2 +: 2] = planes[g];
         end
         for (g = 0; g < 8; g = g + 1) begin : credit_out
-            assign credit_limits[g*5 +: 5] = credit[g];
+            assign credit_limits[g*5 +: 5] = {credit[g] == 4'd0, credit[g]};
         end
     endgenerate
 

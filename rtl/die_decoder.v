@@ -15,7 +15,7 @@ module die_decoder (
 
     output reg          dec_valid,
     output wire         dec_config,
-    output reg  [127:0] dec_data,
+    output wire [127:0] dec_data,
     output reg  [63:0]  dec_die_select,
     output reg  [7:0]   dec_group_select,
     output reg  [7:0]   dec_member_select,
@@ -84,11 +84,15 @@ module die_decoder (
         end
     end
 
-    // The packet kind is bit 126 of the held descriptor.
-    assign dec_config = dec_data[126];
+    // Only page operations and legal packets load the register, so bit 127
+    // of the descriptor is 0 and is not held. The packet kind is bit 126.
+    reg [126:0] dec_held;
+
+    assign dec_data   = {1'b0, dec_held};
+    assign dec_config = dec_held[126];
 
     always @(posedge decode_clock) begin
-        dec_data          <= op_data;
+        dec_held          <= op_data[126:0];
         dec_die_select    <= {63'd0, ~is_config} << die;
         dec_group_select  <= {7'd0, ~is_config} << die[5:3];
         dec_member_select <= {7'd0, ~is_config} << die[2:0];

@@ -76,6 +76,9 @@ module slot_store (
     // ----------------------------------------------------------------------
     // Write queue entries
     // ----------------------------------------------------------------------
+    // Only page operations reach the queue, so the kind bits [127:126] of an
+    // entry's word are 00, and its die bits [122:117] are the entry's die.
+    // Neither is held in the word.
     wire [QUEUE_DEPTH-1:0]     entry_valid;
     wire [QUEUE_DEPTH-1:0]     entry_writable;
     wire [QUEUE_DEPTH*6-1:0]   entry_die;
@@ -155,7 +158,7 @@ module slot_store (
             reg [5:0]   die;
             reg [1:0]   slot;
             reg [3:0]   generation;
-            reg [127:0] data;
+            reg [119:0] data;
             wire        entry_clock;
 
             wire promote = owner_advance & (die == read_die) & (generation == read_generation + 4'd1);
@@ -181,7 +184,7 @@ module slot_store (
                 die        <= sw_die;
                 slot       <= sw_slot;
                 generation <= sw_generation;
-                data       <= sw_data;
+                data       <= {sw_data[125:123], sw_data[116:0]};
             end
 
             assign entry_valid[e]                = valid;
@@ -189,7 +192,7 @@ module slot_store (
             assign entry_die[e*6 +: 6]           = die;
             assign entry_slot[e*2 +: 2]          = slot;
             assign entry_generation[e*4 +: 4]    = generation;
-            assign entry_data[e*128 +: 128]      = data;
+            assign entry_data[e*128 +: 128]      = {2'b00, data[119:117], die, data[116:0]};
         end
     endgenerate
 
@@ -245,6 +248,9 @@ module slot_store (
             even_write_data    = even_write_data    | (entry_data[i*128 +: 128] & {128{drain_even[i]}});
             odd_write_data     = odd_write_data     | (entry_data[i*128 +: 128] & {128{drain_odd[i]}});
         end
+        // The die bits of the word are those of the write address.
+        even_write_data[122:117] = even_write_address[6:1];
+        odd_write_data[122:117]  = odd_write_address[6:1];
     end
 
     wire even_write = drain_even_any | direct_even;
@@ -314,16 +320,23 @@ module slot_store (
     // at the end of that cycle, so its data is taken here beside the macro
     // word instead of being copied. It may also drain in the cycle it
     // matches, which writes the same word and changes nothing.
+    // Both held matches are for the die of one read, so one select gives the
+    // die bits of both forwarded words.
     reg [127:0] forward_even;
     reg [127:0] forward_odd;
+    reg [5:0]   forward_die;
 
     always @* begin
         forward_even = 128'd0;
         forward_odd  = 128'd0;
+        forward_die  = 6'd0;
         for (i = 0; i < QUEUE_DEPTH; i = i + 1) begin
             forward_even = forward_even | (entry_data[i*128 +: 128] & {128{hit_even_held[i]}});
             forward_odd  = forward_odd  | (entry_data[i*128 +: 128] & {128{hit_odd_held[i]}});
+            forward_die  = forward_die  | (entry_die[i*6 +: 6] & {6{consumed[i]}});
         end
+        forward_even[122:117] = forward_die;
+        forward_odd[122:117]  = forward_die;
     end
 
     assign read_data_even = |hit_even_held ? forward_even : {even_high_data, even_low_data};

@@ -33,7 +33,7 @@ module window_engine (
     output reg  [5:0]        sw_die,
     output reg  [1:0]        sw_slot,
     output reg  [3:0]        sw_generation,
-    output reg  [127:0]      sw_data,
+    output wire [127:0]      sw_data,
 
     output reg               close_old_valid,
     output reg               close_new_valid,
@@ -428,6 +428,12 @@ module window_engine (
     // ----------------------------------------------------------------------
     // Slot write and close registers
     // ----------------------------------------------------------------------
+    // The slot write register loads only on a page operation, whose kind
+    // bits are 00, and its die bits are those of sw_die, so neither is held
+    // twice.
+    reg [2:0]   sw_opcode;
+    reg [116:0] sw_rest;
+
     reg [3:0] close_old_generation;
     reg [1:0] close_old_count;
     reg       close_new_by_count;
@@ -458,12 +464,15 @@ module window_engine (
         sw_die               <= op_die;
         sw_slot              <= new_count;
         sw_generation        <= new_generation;
-        sw_data              <= dec_data;
+        sw_opcode            <= op_opcode;
+        sw_rest              <= dec_data[116:0];
         close_old_generation <= selected_generation;
         close_old_count      <= selected_count;
         close_new_by_count   <= close_by_count;
         close_new_stamp      <= fill_time;
     end
+
+    assign sw_data = {2'b00, sw_opcode, sw_die, sw_rest};
 
     // The new batch's die, slot count and generation are those of the slot
     // write, so the close entries take them from its register.
