@@ -477,6 +477,29 @@ buffer entries take their buffer's word gated by its push. The data pins
 of registers that are not written therefore stay still, as the hold
 multiplexers kept them in release 1.6.
 
+Release 1.7 also holds no descriptor bit that is constant or held twice
+on the way to the slot macros. Only page operations and legal packets
+load the decode register, so bit 127 of its descriptor is 0 and is not
+held. The slot write register and each of the 13 slot write queue
+entries load only page operations, whose kind bits [127:126] are 00, and
+their die bits [122:117] equal the die register beside them, so neither
+is held in the word. The word written to the slot macros takes the die
+bits from the write address, and a word forwarded from the queue takes
+them from the entry's die, so the macros and the sub-op descriptors hold
+the same bits as before. A legal credit limit is 4 to 16, so each of the
+eight limits is held in four bits, 16 as 0000. The table lists the
+registers that go, counted on the RTL.
+
+==============================================  =========
+Registers                                       Count
+==============================================  =========
+decode register, kind bit 127                   1
+slot write register, kind and die bits          8
+slot write queue, 13 entries of 8 bits          104
+credit limits, bit 4 of 8 limits                8
+total                                           121
+==============================================  =========
+
 The block is idle when its clocks run, no operation is in flight and no
 batch is open. At idle only the synchronizers, the open flags that feed
 them, the fill latency time base and a few one-bit valid and gate enable
