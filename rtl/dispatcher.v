@@ -21,7 +21,7 @@ module dispatcher (
     output reg              read_valid,
     output wire [5:0]       read_die,
     output reg  [3:0]       read_generation,
-    output reg              read_pair,
+    output wire             read_pair,
     output reg              read_last,
     input  wire [127:0]     read_data_even,
     input  wire [127:0]     read_data_odd,
@@ -124,7 +124,7 @@ module dispatcher (
     reg         lane_valid;
     reg         lane_first;
     reg [2:0]   lane_channel;
-    reg         lane_pair;
+    wire        lane_pair;
     reg [1:0]   lane_size;
     reg [6:0]   lane_id;
     reg         lane_two;
@@ -132,7 +132,10 @@ module dispatcher (
     reg         lane_by_count;
     reg [7:0]   lane_latency;
 
-    assign read_die = {issue_channel, issue_die};
+    // A first pair reads slots 0 and 1 and a second pair slots 2 and 3.
+    assign read_die  = {issue_channel, issue_die};
+    assign read_pair = ~issue_first;
+    assign lane_pair = ~lane_first;
 
     // A channel that is held or whose queue is in reset drops what it has
     // in flight. Its credits and identifiers come back through the aborts.
@@ -636,7 +639,6 @@ module dispatcher (
     always @(posedge issue_clock) begin
         issue_first     <= pick_first;
         issue_channel   <= pick_channel;
-        read_pair       <= ~pick_first;
         issue_by_count  <= pick_first & head_by_count[pick_channel];
         issue_latency   <= pick_latency;
         if (pick_first) begin
@@ -685,7 +687,6 @@ module dispatcher (
     always @(posedge lane_clock) begin
         lane_first    <= issue_first;
         lane_channel  <= issue_channel;
-        lane_pair     <= read_pair;
         lane_size     <= issue_size;
         lane_id       <= issue_id;
         lane_two      <= issue_two;

@@ -76,7 +76,6 @@ module window_engine (
     wire [63:0]      pending_flat;
     wire [63:0]      live_flat;
     wire [64*3-1:0]  opcode_flat;
-    wire [63:0]      multi_flat;
     wire [63:0]      chain_flat;
     wire [64*2-1:0]  count_flat;
     wire [64*4-1:0]  planes_flat;
@@ -90,7 +89,6 @@ module window_engine (
     reg        selected_open;
     reg        selected_live;
     reg [2:0]  selected_opcode;
-    reg        selected_multi;
     reg        selected_chain;
     reg [1:0]  selected_count;
     reg [3:0]  selected_planes;
@@ -102,7 +100,6 @@ module window_engine (
         selected_open       = 1'b0;
         selected_live       = 1'b0;
         selected_opcode     = 3'd0;
-        selected_multi      = 1'b0;
         selected_chain      = 1'b0;
         selected_count      = 2'd0;
         selected_planes     = 4'd0;
@@ -113,7 +110,6 @@ module window_engine (
             selected_open       = selected_open       | (open_flat[i]  & dec_die_select[i]);
             selected_live       = selected_live       | (live_flat[i]  & dec_die_select[i]);
             selected_opcode     = selected_opcode     | (opcode_flat[i*3 +: 3]     & {3{dec_die_select[i]}});
-            selected_multi      = selected_multi      | (multi_flat[i] & dec_die_select[i]);
             selected_chain      = selected_chain      | (chain_flat[i] & dec_die_select[i]);
             selected_count      = selected_count      | (count_flat[i*2 +: 2]      & {2{dec_die_select[i]}});
             selected_planes     = selected_planes     | (planes_flat[i*4 +: 4]     & {4{dec_die_select[i]}});
@@ -126,6 +122,11 @@ module window_engine (
     // ----------------------------------------------------------------------
     // Append or close
     // ----------------------------------------------------------------------
+    // A batch with one operation is neither multi-plane nor chain, and a
+    // larger one is multi-plane when it is not a chain, so no die holds a
+    // multi-plane flag.
+    wire selected_multi = (selected_count != 2'd0) & ~selected_chain;
+
     wire same_opcode = (selected_opcode == op_opcode);
     wire plane_taken = |(selected_planes & dec_plane_select);
     wire same_page   = (selected_page == op_page);
@@ -151,7 +152,6 @@ module window_engine (
     wire [1:0] new_count      = append ? count_plus_one : 2'd0;
     wire [3:0] new_generation = append ? selected_generation : selected_generation + 4'd1;
     wire [3:0] new_planes     = (append ? selected_planes : 4'd0) | dec_plane_select;
-    wire       new_multi      = append & multi_fit;
     wire       new_chain      = append & chain_fit;
     wire       new_open       = ~close_new;
 
@@ -169,7 +169,6 @@ module window_engine (
     // group sees the bus only while the decided die is one of its own. The
     // other 56 dies keep their data pins still.
     wire [8*3-1:0]  group_opcode;
-    wire [7:0]      group_multi;
     wire [7:0]      group_chain;
     wire [8*2-1:0]  group_count;
     wire [8*4-1:0]  group_planes;
@@ -180,7 +179,6 @@ module window_engine (
     generate
         for (c = 0; c < 8; c = c + 1) begin : group
             assign group_opcode[c*3 +: 3]      = op_opcode      & {3{dec_group_select[c]}};
-            assign group_multi[c]              = new_multi      & dec_group_select[c];
             assign group_chain[c]              = new_chain      & dec_group_select[c];
             assign group_count[c*2 +: 2]       = new_count      & {2{dec_group_select[c]}};
             assign group_planes[c*4 +: 4]      = new_planes     & {4{dec_group_select[c]}};
@@ -316,7 +314,6 @@ module window_engine (
             reg        live;
             reg [7:0]  window;
             reg [2:0]  opcode;
-            reg        multi;
             reg        chain;
             reg [1:0]  count;
             reg [3:0]  planes;
@@ -325,6 +322,10 @@ module window_engine (
             reg [3:0]  generation;
 
             wire decided = fire_page & dec_group_select[d / 8] & dec_member_select[d % 8];
+
+            // The multi-plane flag is formed from the count and the chain
+            // flag, and no register holds it.
+            wire multi = (count != 2'd0) & ~chain;
 
             // Clock gates of the die, below its group's
             // A die that is neither open nor pending keeps its window
@@ -391,7 +392,6 @@ module window_engine (
 
             always @(posedge die_field_clock) begin
                 opcode <= group_opcode[(d / 8)*3 +: 3];
-                multi  <= group_multi[d / 8];
                 chain  <= group_chain[d / 8];
                 count  <= group_count[(d / 8)*2 +: 2];
                 planes <= group_planes[(d / 8)*4 +: 4];
@@ -409,7 +409,6 @@ module window_engine (
             assign pending_flat[d]           = pending;
             assign live_flat[d]              = live;
             assign opcode_flat[d*3 +: 3]     = opcode;
-            assign multi_flat[d]             = multi;
             assign chain_flat[d]             = chain;
             assign count_flat[d*2 +: 2]      = count;
             assign planes_flat[d*4 +: 4]     = planes;
