@@ -603,8 +603,9 @@ effect on the core clock edges at which the synchronized reset is low,
 before ``cmd_ready`` rises again.
 
 Release 1.7: the batch fields of each die's open batch (opcode, block,
-page, plane mask, slot count, and the multi-plane and chain flags) are
-not reset. During a core reset they load the window engine's write-back
+page, plane mask, slot count and chain flag) are not reset. The
+multi-plane flag is not held: it reads 1 for a batch of more than one
+operation that is not a chain. During a core reset they load the window engine's write-back
 bus, so after it they hold values that depend on the last descriptor
 decoded. No output, decision or count reads them before the decision
 that opens the die's next batch writes them, since the core reset

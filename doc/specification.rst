@@ -420,7 +420,7 @@ controller returns nothing more for it. The parent it belonged to is
 cleared by the same reset.
 
 From release 1.7 the batch fields of a die (opcode, block, page, planes,
-count and the multi-plane and chain flags) have no load enable. Their
+count and the chain flag) have no load enable. Their
 gate opens only while the core reset is low and on a decision for that
 die, so in the reset cycles they take what the write-back bus of their
 group of eight dies carries, which depends on the last descriptor
@@ -487,8 +487,16 @@ is held in the word. The word written to the slot macros takes the die
 bits from the write address, and a word forwarded from the queue takes
 them from the entry's die, so the macros and the sub-op descriptors hold
 the same bits as before. A legal credit limit is 4 to 16, so each of the
-eight limits is held in four bits, 16 as 0000. The table lists the
-registers that go, counted on the RTL.
+eight limits is held in four bits, 16 as 0000. A die's batch is
+multi-plane exactly when it holds more than one operation and is not a
+chain, because a decision writes the count and both flags together (0
+and neither flag for a new batch, the count plus one and exactly one
+flag for an append), so the multi-plane flag is formed from the count
+and the chain flag and no register holds it. The dispatcher reads a
+second pair whenever the issue register holds no first pair, so the
+pair bit of the slot read and of the lane is formed from the first-pair
+bit beside it. The table lists the registers that go, counted on the
+RTL.
 
 ==============================================  =========
 Registers                                       Count
@@ -497,7 +505,9 @@ decode register, kind bit 127                   1
 slot write register, kind and die bits          8
 slot write queue, 13 entries of 8 bits          104
 credit limits, bit 4 of 8 limits                8
-total                                           121
+multi-plane flag of 64 dies                     64
+read pair and lane pair bits                    2
+total                                           187
 ==============================================  =========
 
 The block is idle when its clocks run, no operation is in flight and no
