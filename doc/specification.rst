@@ -581,7 +581,9 @@ storage where a gate opens only in cycles that write its registers. Each
 batch table entry has two gates below its group gate. The entry gate
 opens on a sweep, allocation or clear of the entry, and every one of
 those cycles writes the pending mask. The allocation gate opens on the
-entry's allocation alone and loads the batch size and channel. Each
+entry's allocation alone and loads the batch size and channel. The
+sweep takes priority over an allocation of the same entry, for the
+size and channel as for the mask, as in release 1.6. Each
 query tracker entry in ``cpl_egress`` has one gate for the query type
 and locator (allocation), one for the map part (map answer) and one for
 the status part (allocation or status answer). None of these gates has

@@ -433,10 +433,12 @@ module cpl_unit #(
                     .gated_clk   (entry_clk)
                 );
 
-                // Batch size and channel load on an allocation alone
+                // Batch size and channel load on an allocation alone.
+                // The sweep takes priority, as it does for the mask, so an
+                // allocation that meets it leaves both as they were.
                 clock_gate u_alloc_gate (
                     .clk         (group_clk),
-                    .enable      (alloc_hit),
+                    .enable      (alloc_hit && !sweep_hit),
                     .test_enable (scan_en),
                     .gated_clk   (alloc_clk)
                 );
