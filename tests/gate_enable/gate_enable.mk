@@ -29,7 +29,7 @@ GATE_ENABLE_THREADS ?= 4
 # Each entry names a unit and its file, then the instances and the
 # register blocks on its unit clock that the test lists. A memory wrapper
 # counts as one instance here, and the test takes its gates.
-GATE_ENABLE_UNITS   := cpl_unit:cpl_unit.v:18:1 parent_counter:parent_counter.v:8:1 cpl_egress:cpl_egress.v:6:0
+GATE_ENABLE_UNITS   := cpl_unit:cpl_unit.v:18:1 parent_counter:parent_counter.v:8:1 cpl_egress:cpl_egress.v:8:0
 
 # --------------------------------------------------------------------------
 # Completion unit proof
@@ -41,10 +41,34 @@ GATE_ENABLE_UNITS   := cpl_unit:cpl_unit.v:18:1 parent_counter:parent_counter.v:
 # gates themselves are the simulation's part.
 GATE_ENABLE_OPEN    := $(GATE_ENABLE_SRC)/clock_gate_open.v
 GATE_ENABLE_WRAPPERS = regfile_128x64.v sram_256x64.v
-GATE_ENABLE_PROOF_REFERENCE = $(GATE_SHADOW_SRC)/reference/cpl_unit_open.v $(GATE_ENABLE_OPEN) \
+GATE_ENABLE_PROOF_REFERENCE = $(GATE_ENABLE_DIR)/reference/cpl_unit_open.v $(GATE_ENABLE_OPEN) \
                               $(addprefix rtl/,$(GATE_ENABLE_WRAPPERS))
-GATE_ENABLE_PROOF_UNIT      = $(GATE_ENABLE_RTL)/cpl_unit.v $(GATE_ENABLE_OPEN) \
+
+# Release 1.7 leaves the unit's half bit out of the status and update
+# queue entries. That change holds no gate or load term, and the proof's
+# reference takes it, so that the registers of both designs pair by name.
+GATE_ENABLE_CHANGES        ?= $(GATE_ENABLE_SRC)/half_bit.patch
+GATE_ENABLE_MAKE_REFERENCE  = python3 $(GATE_SHADOW_SRC)/make_reference.py --release $(GATE_SHADOW_OPEN_RELEASE) \
+                              --commit $(GATE_SHADOW_OPEN_COMMIT) --change $(GATE_SHADOW_OPEN_BASE) \
+                              $(addprefix --change ,$(GATE_ENABLE_CHANGES)) \
+                              $(addprefix --open-gate ,$(GATE_SHADOW_OPEN_GATES)) \
+                              --suffix _open --out $(GATE_ENABLE_DIR)/reference $(GATE_SHADOW_OPEN_UNITS)
+GATE_ENABLE_PROOF_UNIT      = $(GATE_ENABLE_DIR)/unit/cpl_unit_loaded.v $(GATE_ENABLE_OPEN) \
                               $(addprefix $(GATE_ENABLE_RTL)/,$(GATE_ENABLE_WRAPPERS))
+
+# Gates whose registers have no hold multiplexer (release 1.7), one line
+# each as UNIT:LABEL.INSTANCE. With its gate held open such a register
+# would load in every cycle, so the unit under proof is a copy in which
+# each listed gate becomes a load enable on its registers, with the
+# gate's own enable from the RTL under test: that enable is what the
+# proof checks. The reference keeps release 1.6's hold multiplexers,
+# whose load terms are fixed in its copy and never taken from the RTL
+# under test, and every other gate of both stays held open.
+GATE_ENABLE_LOAD_GATES := cpl_unit:table_entry.u_entry_gate \
+                          cpl_unit:table_entry.u_alloc_gate
+GATE_ENABLE_MAKE_UNIT   = python3 $(GATE_SHADOW_SRC)/make_reference.py --release 'under test' --suffix _loaded \
+                          $(addprefix --load-gate ,$(patsubst cpl_unit:%,%,$(filter cpl_unit:%,$(GATE_ENABLE_LOAD_GATES)))) \
+                          --out $(GATE_ENABLE_DIR)/unit $(GATE_ENABLE_RTL)/cpl_unit.v
 GATE_ENABLE_RESETS  := core_rst_sync_n: 0, fifo_rst_core_n: 0
 GATE_ENABLE_HALVES  ?= 0 1
 
@@ -103,10 +127,20 @@ gate-enable: | $(PLATFORM_DIR)/config.mk
 	         printf "%s coverage.%s: %d of %d gates seen open and %d seen closed over all runs\n", verdict, kind, opened, size[kind], shut; \
 	     } }' | sort -k2 >> $(GATE_ENABLE_LOG)
 	@grep -qE '^(PASS|FAIL) coverage\.' $(GATE_ENABLE_LOG) || echo "FAIL coverage: no gate was sampled in any run" >> $(GATE_ENABLE_LOG)
+	@if $(GATE_ENABLE_MAKE_REFERENCE) > $(GATE_ENABLE_DIR)/reference_change.log 2>&1; then \
+	     echo "PASS reference.change: $(GATE_ENABLE_DIR)/reference/cpl_unit_open.v made with $(or $(GATE_ENABLE_CHANGES),no change)"; \
+	 else \
+	     echo "FAIL reference.change: $$(tail -1 $(GATE_ENABLE_DIR)/reference_change.log)"; \
+	 fi >> $(GATE_ENABLE_LOG)
+	@if $(GATE_ENABLE_MAKE_UNIT) > $(GATE_ENABLE_DIR)/unit.log 2>&1; then \
+	     echo "PASS load.cpl_unit: $(GATE_ENABLE_RTL)/cpl_unit.v copied with $(or $(patsubst cpl_unit:%,%,$(filter cpl_unit:%,$(GATE_ENABLE_LOAD_GATES))),no gate) as load enables"; \
+	 else \
+	     echo "FAIL load.cpl_unit: $$(tail -1 $(GATE_ENABLE_DIR)/unit.log)"; \
+	 fi >> $(GATE_ENABLE_LOG)
 	@taskset -cp 0-$$(( $(GATE_ENABLE_THREADS) - 1 )) $$$$ > /dev/null; \
 	 for half in $(GATE_ENABLE_HALVES); do \
 	     out=$(GATE_ENABLE_DIR)/proof_half$$half; \
-	     if $(call prove_unit,cpl_unit_open,cpl_unit,HALF=$$half,$(GATE_ENABLE_PROOF_REFERENCE),$(GATE_ENABLE_PROOF_UNIT),core_clk,$(GATE_ENABLE_RESETS),$(GATE_ENABLE_THREADS),$$out) \
+	     if $(call prove_unit,cpl_unit_open,cpl_unit_loaded,HALF=$$half,$(GATE_ENABLE_PROOF_REFERENCE),$(GATE_ENABLE_PROOF_UNIT),core_clk,$(GATE_ENABLE_RESETS),$(GATE_ENABLE_THREADS),$$out) \
 	            > $$out.log 2>&1; then \
 	         echo "PASS proof.cpl_unit_half$$half: $$(grep '^proof: ' $$out.log | tail -1)"; \
 	     else \

@@ -85,8 +85,14 @@
      UNIT.parent_fifo[1].parent_entry[2].u_gate.enable | UNIT.parent_fifo[1].parent_entry[3].u_gate.enable | \
      UNIT.parent_fifo[1].parent_entry[4].u_gate.enable | UNIT.parent_fifo[1].parent_entry[5].u_gate.enable | \
      UNIT.u_error_gate.enable | \
-     UNIT.track_entry[0].u_gate.enable | UNIT.track_entry[1].u_gate.enable | \
-     UNIT.track_entry[2].u_gate.enable | UNIT.track_entry[3].u_gate.enable | \
+     UNIT.track_entry[0].u_allocate_gate.enable | UNIT.track_entry[0].u_map_gate.enable | \
+     UNIT.track_entry[0].u_status_gate.enable | \
+     UNIT.track_entry[1].u_allocate_gate.enable | UNIT.track_entry[1].u_map_gate.enable | \
+     UNIT.track_entry[1].u_status_gate.enable | \
+     UNIT.track_entry[2].u_allocate_gate.enable | UNIT.track_entry[2].u_map_gate.enable | \
+     UNIT.track_entry[2].u_status_gate.enable | \
+     UNIT.track_entry[3].u_allocate_gate.enable | UNIT.track_entry[3].u_map_gate.enable | \
+     UNIT.track_entry[3].u_status_gate.enable | \
      UNIT.u_busy_gate.enable | UNIT.u_out_gate.enable | UNIT.u_skid_gate.enable)
 
 module gate_enable;

@@ -53,9 +53,14 @@ gate-shadow-reference:
 # The completion unit's copy takes the change after the buffer change.
 # The monitor must then connect every port of the changed copies.
 # Release 1.4 gave the window engine the chain enable term, now part of
-# rtl/; chain_enable.patch is that term alone.
-GATE_SHADOW_CHANGES        ?= $(GATE_SHADOW_SRC)/chain_enable.patch
-GATE_SHADOW_CHANGE_RELEASE ?= 1.4
+# rtl/; chain_enable.patch is that term alone. From release 1.7 a core
+# reset leaves the batch fields of every die open, since they load the
+# write-back bus in the reset cycles (the specification's section on a
+# core reset alone). reset_fields.patch has the copy load unknown values
+# there, so that no output bit formed from a field that has not been
+# written since the reset is compared.
+GATE_SHADOW_CHANGES        ?= $(GATE_SHADOW_SRC)/chain_enable.patch $(GATE_SHADOW_SRC)/reset_fields.patch
+GATE_SHADOW_CHANGE_RELEASE ?= 1.4 and 1.7
 GATE_SHADOW_REFERENCE       = $(if $(GATE_SHADOW_CHANGES),$(GATE_SHADOW_DIR)/reference,$(GATE_SHADOW_SRC)/reference)
 GATE_SHADOW_MAKE_CHANGED    = python3 $(GATE_SHADOW_SRC)/make_reference.py --release $(GATE_SHADOW_RELEASE) \
                               --commit $(GATE_SHADOW_COMMIT) $(addprefix --patch ,$(GATE_SHADOW_PATCHES)) \

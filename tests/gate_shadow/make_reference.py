@@ -10,7 +10,12 @@
 # files that it names before the rename. Each --change, a later release's
 # patch read from the work tree, is applied after them to the units given
 # and to nothing else. Each --open-gate names clock gate instances whose
-# enable the copies tie to 1. With --check the outputs are compared with
+# enable the copies tie to 1. Each --load-gate names clock gate instances
+# that become load enables: the copy ties the gate's enable to 1 and gives
+# every register block on its gated clock that enable as a load condition,
+# which is how the registers behave behind the real gate once their hold
+# multiplexer is gone. A name LABEL.INSTANCE takes only the instances
+# whose innermost generate block is LABEL. With --check the outputs are compared with
 # what would be written, and the script exits 1 on any difference. With
 # --monitor every instance of a copy in that file must connect each of
 # the copy's ports.
@@ -163,7 +168,107 @@ def open_gates(path, text, names):
     return text
 
 
-def reference_text(path, text, suffix, release, commit, patches, changes, opened):
+# Comments blanked out, every other character kept in place, so that a
+# position in the copy is the same position in the source.
+def blank_comments(text):
+    def blank(match):
+        return re.sub(r"[^\n]", " ", match.group(0))
+    return re.sub(r"//[^\n]*|/\*.*?\*/", blank, text, flags=re.DOTALL)
+
+
+# Span of the innermost named or unnamed block around a position: the
+# start of its begin and the end of its end, or the whole text.
+def enclosing_block(code, position):
+    stack = []
+    for token in re.finditer(r"\b(begin|end)\b(\s*:\s*(\w+))?", code):
+        if token.start() >= position:
+            break
+        if token.group(1) == "begin":
+            stack.append((token.start(), token.group(3)))
+        elif stack:
+            stack.pop()
+    if not stack:
+        return 0, len(code), None
+    start, label = stack[-1]
+    depth = 0
+    for token in re.finditer(r"\b(begin|end)\b", code[start:]):
+        depth += 1 if token.group(1) == "begin" else -1
+        if depth == 0:
+            return start, start + token.end(), label
+    fail(f"block {label or 'unnamed'} at {start} is not closed")
+
+
+# Text of a port connection .PORT ( ... ) within an instance, as the span
+# of what stands between its parentheses
+def port_span(path, name, code, start, end, port):
+    connection = re.compile(rf"\.{port}\s*\(").search(code, start, end)
+    if not connection:
+        fail(f"{path}: {name} has no {port} connection")
+    depth = 1
+    index = connection.end()
+    while depth > 0 and index < end:
+        depth += {"(": 1, ")": -1}.get(code[index], 0)
+        index += 1
+    if depth != 0:
+        fail(f"{path}: the {port} connection of {name} is not closed")
+    return connection.end(), index - 1
+
+
+# Each instance of that name (LABEL.INSTANCE: only where the innermost
+# block around it is LABEL) becomes a load enable. Every use of its gated
+# clock in the block around the instance must be the clock of a register
+# block, the gate's own output or the wire's declaration, so that no
+# other gate or memory runs on it; the register blocks then take the
+# enable, and the gate's enable is tied to 1. A name that matches no
+# instance, or a gate with no register block, fails.
+def load_gates(path, text, names):
+    for qualified in names:
+        label, _, name = qualified.rpartition(".")
+        count = 0
+        position = 0
+        while True:
+            code = blank_comments(text)
+            instance = re.compile(rf"^\s*clock_gate\s+{name}\s*\(", re.MULTILINE).search(code, position)
+            if not instance:
+                break
+            end = code.find(");", instance.end())
+            if end < 0:
+                fail(f"{path}: {name} is not closed")
+            block_start, block_end, block_label = enclosing_block(code, instance.start())
+            if label and block_label != label:
+                position = end
+                continue
+            enable_start, enable_end = port_span(path, name, code, instance.end(), end, "enable")
+            clock_start, clock_end = port_span(path, name, code, instance.end(), end, "gated_clk")
+            enable = " ".join(text[enable_start:enable_end].split())
+            clock = code[clock_start:clock_end].strip()
+            if not re.fullmatch(r"\w+", clock):
+                fail(f"{path}: the gated clock of {qualified} is {clock}, not a plain wire")
+            if enable == "1'b1":
+                fail(f"{path}: the enable of {qualified} is already tied to 1")
+
+            uses = [use.start() for use in re.finditer(rf"\b{clock}\b", code[block_start:block_end])]
+            blocks = [match.end() for match in
+                      re.finditer(rf"\balways\s*@\s*\(\s*posedge\s+{clock}\s*\)", code[block_start:block_end])]
+            declared = re.findall(rf"\bwire\s+{clock}\s*[;,]", code[block_start:block_end])
+            if not blocks:
+                fail(f"{path}: no register block runs on the gated clock {clock} of {qualified}")
+            if len(uses) != len(blocks) + len(declared) + 1:
+                fail(f"{path}: the gated clock {clock} of {qualified} has uses other than register blocks")
+
+            # From the end backwards, so that earlier positions stay valid
+            edits = [(block_start + offset, block_start + offset, f" if ({enable})") for offset in blocks]
+            edits.append((enable_start, enable_end, "1'b1"))
+            for start, stop, insert in sorted(edits, reverse=True):
+                text = text[:start] + insert + text[stop:]
+            position = instance.end()
+            count += 1
+        if count == 0:
+            fail(f"{path}: no clock gate instance {qualified}")
+    return text
+
+
+def reference_text(path, text, suffix, release, commit, patches, changes, opened, loaded=()):
     unit = os.path.splitext(os.path.basename(path))[0]
     modules = re.findall(r"^\s*module\s+(\w+)", text, flags=re.MULTILINE)
     if modules != [unit]:
@@ -189,6 +294,9 @@ def reference_text(path, text, suffix, release, commit, patches, changes, opened
     changed = ""
     if changes:
         changed = f", changed by its part of {', '.join(changes)} from the work tree"
+    if loaded:
+        text = load_gates(path, text, loaded)
+        changed += f", with {', '.join(loaded)} turned into load enables"
     if opened:
         text = open_gates(path, text, opened)
         changed += f", with the enables of {', '.join(opened)} tied to 1"
@@ -236,6 +344,8 @@ def main():
                         help="later patch from the work tree, applied to the sources that it names, in order")
     parser.add_argument("--open-gate", action="append", default=[],
                         help="clock gate instance name whose enable the copies tie to 1")
+    parser.add_argument("--load-gate", action="append", default=[],
+                        help="clock gate instance, or LABEL.INSTANCE, that the copies turn into a load enable")
     parser.add_argument("--out", required=True, help="folder of the copies")
     parser.add_argument("--check", action="store_true", help="compare the copies, write nothing")
     parser.add_argument("--monitor", help="file whose instances must connect every port of the copies")
@@ -260,7 +370,8 @@ def main():
     for path in args.sources:
         text = texts[path] if path in texts else read_source(path, args.commit)
         renamed, copy = reference_text(path, text, args.suffix, args.release, args.commit,
-                                       patched.get(path, []), changed.get(path, []), args.open_gate)
+                                       patched.get(path, []), changed.get(path, []), args.open_gate,
+                                       args.load_gate)
         target = os.path.join(args.out, renamed + ".v")
         if args.monitor:
             check_monitor(args.monitor, renamed, port_names(copy, renamed))
