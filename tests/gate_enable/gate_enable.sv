@@ -26,6 +26,9 @@
                           UNIT.table_group[group].table_entry[member].u_entry_gate.enable, \
                           $sformatf("%s entry %0d: sweep %b, allocation %b, completion %b", NAME, ENTRY, \
                                     swept, allocated, completed)); \
+                    check(ALLOCATION, BASE + ENTRY, allocated & ~swept, \
+                          UNIT.table_group[group].table_entry[member].u_alloc_gate.enable, \
+                          $sformatf("%s entry %0d: sweep %b, allocation %b", NAME, ENTRY, swept, allocated)); \
                 end \
             end \
         end \
@@ -107,15 +110,19 @@ module gate_enable;
     localparam int LIST   = 3;
     localparam int MAP    = 4;
     localparam int TABLE  = 5;
-    localparam int UNIT   = 6;
-    localparam int KINDS  = 7;
+    localparam int UNIT       = 6;
+    localparam int INGRESS    = 7;
+    localparam int ALLOCATION = 8;
+    localparam int TRACKER    = 9;
+    localparam int KINDS      = 10;
 
     localparam int WIDEST = 256;
     localparam int SHOWN  = 5;
 
     string kind_name [KINDS] = '{"die_field", "die_flag", "expiry_entry", "ready_list_entry", "free_map_group",
-                                 "completion_table_entry", "unit"};
-    int    instances [KINDS] = '{64, 64, 8, 192, 16, 256, 4};
+                                 "completion_table_entry", "unit", "ingress_buffer_entry",
+                                 "completion_table_allocation", "query_tracker_field"};
+    int    instances [KINDS] = '{64, 64, 8, 192, 16, 256, 4, 6, 256, 12};
 
     longint samples      [KINDS];
     longint opened       [KINDS];
@@ -337,6 +344,61 @@ module gate_enable;
 
     if (1) begin : south_table
         `TABLE_GATES(`DESIGN.u_cpl_south, "u_cpl_south", 128)
+    end
+
+    // ======================================================================
+    // Command ingress: query and error buffer entry gates
+    // ======================================================================
+
+    // Release 1.7 gives each buffer entry its own gate, which is then the
+    // entry's only load term: an entry is written when a query or an
+    // error word at the head of the port is pushed while the buffer's
+    // write pointer is at the entry.
+    `define INGRESS `DESIGN.u_cmd_ingress
+
+    for (genvar entry = 0; entry < 3; entry++) begin : ingress_gates
+        wire query_written = `INGRESS.head_valid & `INGRESS.head_query & (`INGRESS.query_write == entry);
+        wire error_written = `INGRESS.head_valid & `INGRESS.head_error & (`INGRESS.error_write == entry);
+
+        always @(posedge core_clk) begin
+            if (comparing) begin
+                check(INGRESS, entry, query_written, `INGRESS.buffer[entry].u_query_gate.enable,
+                      $sformatf("query entry %0d: write pointer %0d", entry, `INGRESS.query_write));
+                check(INGRESS, 3 + entry, error_written, `INGRESS.buffer[entry].u_error_gate.enable,
+                      $sformatf("error entry %0d: write pointer %0d", entry, `INGRESS.error_write));
+            end
+        end
+    end
+
+    // ======================================================================
+    // Completion egress: query tracker field gates
+    // ======================================================================
+
+    // Release 1.7 splits each tracker entry's gate in three, each the only
+    // load term of its fields: the allocation fields on the entry's
+    // allocation, the map part on a map answer tagged with the entry, and
+    // the status part on the allocation (a counter query's value) or a
+    // status answer tagged with the entry.
+    `define EGRESS `DESIGN.u_cpl_egress
+
+    for (genvar entry = 0; entry < 4; entry++) begin : tracker_gates
+        wire allocated = `EGRESS.query_valid & `EGRESS.query_ready & (`EGRESS.track_alloc == entry);
+        wire mapped    = (`EGRESS.map_answer_valid[0] & (`EGRESS.map_answer_tag[1:0] == entry)) |
+                         (`EGRESS.map_answer_valid[1] & (`EGRESS.map_answer_tag[3:2] == entry));
+        wire answered  = (`EGRESS.status_answer_valid[0] & (`EGRESS.status_answer_tag[1:0] == entry)) |
+                         (`EGRESS.status_answer_valid[1] & (`EGRESS.status_answer_tag[3:2] == entry));
+
+        always @(posedge core_clk) begin
+            if (comparing) begin
+                check(TRACKER, entry * 3, allocated, `EGRESS.track_entry[entry].u_allocate_gate.enable,
+                      $sformatf("entry %0d allocation fields: allocation %b", entry, allocated));
+                check(TRACKER, entry * 3 + 1, mapped, `EGRESS.track_entry[entry].u_map_gate.enable,
+                      $sformatf("entry %0d map part: map answer %b", entry, mapped));
+                check(TRACKER, entry * 3 + 2, allocated | answered, `EGRESS.track_entry[entry].u_status_gate.enable,
+                      $sformatf("entry %0d status part: allocation %b, status answer %b", entry, allocated,
+                                answered));
+            end
+        end
     end
 
     // ======================================================================
