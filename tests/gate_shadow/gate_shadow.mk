@@ -55,8 +55,8 @@ gate-shadow-reference:
 # Release 1.4 gave the window engine the chain enable term, now part of
 # rtl/; chain_enable.patch is that term alone. From release 1.7 a core
 # reset leaves the batch fields of every die open, since they load the
-# write-back bus in the reset cycles (the specification's section on a
-# core reset alone). reset_fields.patch has the copy load unknown values
+# write-back bus in the reset cycles (the specification's section on
+# resets). reset_fields.patch has the copy load unknown values
 # there, so that no output bit formed from a field that has not been
 # written since the reset is compared.
 GATE_SHADOW_CHANGES        ?= $(GATE_SHADOW_SRC)/chain_enable.patch $(GATE_SHADOW_SRC)/reset_fields.patch

@@ -12,13 +12,13 @@
 # and to nothing else. Each --open-gate names clock gate instances whose
 # enable the copies tie to 1. Each --load-gate names clock gate instances
 # that become load enables: the copy ties the gate's enable to 1 and gives
-# every register block on its gated clock that enable as a load condition,
-# which is how the registers behave behind the real gate once their hold
-# multiplexer is gone. A name LABEL.INSTANCE takes only the instances
-# whose innermost generate block is LABEL. With --check the outputs are compared with
-# what would be written, and the script exits 1 on any difference. With
-# --monitor every instance of a copy in that file must connect each of
-# the copy's ports.
+# every register block on its gated clock that enable as a load
+# condition, which is how the registers behave behind the real gate once
+# their hold multiplexer is gone. A name LABEL.INSTANCE takes only the
+# instances whose innermost generate block is LABEL. With --check the
+# outputs are compared with what would be written, and the script exits 1
+# on any difference. With --monitor every instance of a copy in that file
+# must connect each of the copy's ports.
 
 import argparse
 import os
