@@ -532,9 +532,11 @@ check-margins       routed WNS predicted from placement and post-CTS slack by   
                     the committed margin table                                  on other builds
 gate-shadow         release 1.1's re-gated units beside the block's, outputs    equal outputs
                     compared in all bench runs
-gate-enable         each release 1.2 gate's enable against its write terms in   every cycle, proof
-                    all bench runs, and the completion units proved against     equivalent
-                    the release 1.6 unit with every gate held open
+gate-enable         each release 1.2 and 1.7 gate's enable against its write    every cycle, proof
+                    terms in all bench runs, and the completion units proved    equivalent
+                    against the release 1.6 unit with every gate held open,
+                    except that each gate without a hold multiplexer behind
+                    it is a load enable in the unit under proof
 throughput-sweep    the workload run at every core period from 0.900 to         1,000 in every
                     1.300 ns in 2 ps steps, from 1.100 to 1.122 ns and from     run
                     1.240 to 1.260 ns in 1 ps steps, and at seeds 1 to 40 at
@@ -695,7 +697,7 @@ covers on the netlist.
 
 The gate enable test, ``make gate-enable`` (``tests/gate_enable``),
 which ``make own-checks`` runs, checks each of the 604 clock gates that
-release 1.2 added. For every gate it forms, from the block's registered
+release 1.2 added and the 274 that release 1.7 added. For every gate it forms, from the block's registered
 signals, the OR of the terms that ask for a write of the registers
 behind it, as sections 7 and 12.2 of the specification describe them. It
 compares this with the gate's enable at every rising core clock edge
@@ -723,14 +725,25 @@ free map group             16      reset, a batch at a ready list head of the
 completion table entry     256     the sweep at the entry's row modulo 128, the
                                    allocation of the entry, a completion of a
                                    pending slot of the entry leaving stage 1
-unit gate                  4       every gate below it (50, 50, 17 and 20
+unit gate                  4       every gate below it (50, 50, 17 and 28
                                    gates) and the registers it clocks directly
+ingress buffer entry       6       a query or error word pushed while its
+                                   buffer's write pointer is at the entry
+                                   (release 1.7)
+completion table           256     the allocation of the entry, unless the sweep
+allocation                         is at its row (release 1.7)
+query tracker field        12      allocation fields: the entry's allocation;
+                                   map part: a map answer tagged with the entry;
+                                   status part: the allocation or a status
+                                   answer tagged with the entry (release 1.7)
 =========================  ======  ==============================================
 
 Every identifier handed out must fall under the hand-out term. A count
 of the gates and register blocks on each unit clock guards the unit
 gates' lists, and every gate must be seen open and closed over the 24
-runs.
+runs. The bench allocates batch identifiers 0 to 51 of each half and
+no higher (section 9), so of the table allocation gates only those 104
+must be seen open. The sweep opens every table entry gate.
 
 Each completion unit is also proved against release 1.1's copy, one
 proof for each half, with every clock gate held open. Every register is
@@ -807,6 +820,123 @@ map row with bit 4 of the sweep address at   not equivalent at frame 35         
 
 The proof covers one unit. That the block starts no batch while the
 sweep runs rests on the reset and the command port as stated above.
+
+12.1 Registers loaded by their gate alone
+-----------------------------------------
+
+From release 1.7 some register banks have no hold multiplexer: their
+gate opens only in cycles that write them, so the gate alone loads them
+(*Smolyan-MPS block specification*, section 7). A gate held open would load
+such a bank in every cycle. The unit proof holds every gate open, so
+the unit under proof is now a copy of the completion unit in which each
+listed gate becomes a load enable on the register blocks that it
+clocks, with that gate's own enable from the RTL under test, which is
+the term under check. ``tests/gate_shadow/make_reference.py
+--load-gate`` makes the copy, and it was seen to fail on a name that
+matches no gate and on a group gate whose clock drives the entry gates
+below it. The
+reference stays the release 1.6 unit, a fixed copy, whose hold
+multiplexers give the load terms of the same registers, so no load term
+of the reference is taken from the RTL under test and a wrong enable
+shows as a difference. Every other gate of both designs stays held
+open. Each bank is one line of ``GATE_ENABLE_LOAD_GATES``
+(``UNIT:LABEL.INSTANCE``, the gate instance within its generate block).
+
+The proof's reference also takes release 1.7's half bit change
+(``tests/gate_enable/half_bit.patch``), since the status and update
+queue entries no longer store the unit's half. Without it the registers
+of the two designs do not pair, and both proofs ended undecided at the
+900 s budget.
+
+The shadow test's copies are release 1.1's units and release 1.6's
+completion unit, with their hold multiplexers, so a hold-less bank of the block is compared
+against the release's load terms with no change to the copies. From
+release 1.7 a core reset leaves the batch fields of every die open,
+because they load the write-back bus in the reset cycles (*Smolyan-MPS
+block specification*, section 6.3). On the release 1.7 RTL the shadow test
+failed the window engine in the runs ``core_reset`` and
+``first_access`` at both seeds (98, 114, 2 and 2 samples), all of them
+in ``close_old_entry`` while its valid was 0, where the block carries
+the count of a die that has not been decided on since the reset. The
+window engine's copy therefore takes ``tests/gate_shadow/reset_fields.patch``,
+under which those fields load unknown values in a reset cycle, so that
+no output bit formed from a field not written since the reset is
+compared. In ``core_reset`` at seed 1 the unknown reference samples of
+``close_old_entry`` rise from 681 to 1,091, and no valid output has an
+unknown reference bit.
+
+The table gives the banks of release 1.7 and the checks that cover each.
+
+==============================  =====  ============================  ==========  ===============
+Bank                            Gates  Enable against write terms    Unit proof  Shadow copy
+==============================  =====  ============================  ==========  ===============
+die batch fields                64     die batch fields              none        release 1.1
+ingress query and error         6      ingress buffer entry          none        none
+buffer entries
+completion table pending mask   256    completion table entry        both units  release 1.6
+completion table batch size     256    completion table allocation   both units  release 1.6
+and channel
+query tracker fields            12     query tracker field           none        release 1.1
+==============================  =====  ============================  ==========  ===============
+
+Both tests were run on the RTL of this release (commit aa258aa, the
+front end's and the completion path's area measures merged) and on
+copies of its ``rtl/`` with one change each, given as
+``GATE_ENABLE_RTL`` and as the shadow test's ``RTL_FILES``, on three
+processors (runs ``ev_*``). The copies with a wrong enable term start from the second
+row, so that the proof fails on the wrong term alone. The results are
+given in the table below, with the items passed and the time.
+
+=================================  ====================================  ======================
+RTL                                Gate enable test                      Shadow test
+=================================  ====================================  ======================
+this release                       257 of 259, 148 s; both proofs not    171 of 171, 61 s
+                                   equivalent (see below)
+allocation gates opened only       259 of 259, 97 s; both proofs         171 of 171, 72 s
+without a sweep at the entry       equivalent
+die 5's field gate also opens on   239 of 259: die batch fields fail in  151 of 171: window
+a decision for die 6               18 runs                               engine in 18 runs
+die 5's field gate without the     221 of 259: die batch fields in 20    153 of 171: window
+decision term                      runs, expiry entries in 16            engine in 18 runs
+entry 5's allocation gate also     234 of 259: table allocation in 23    135 of 171: completion
+opens on the allocation of         runs; both proofs not equivalent at   units in 36 runs
+entry 6                            frame 25 (26 s each)
+entry 5's allocation gate never    233 of 259: table allocation in 23    134 of 171: completion
+opens                              runs; both proofs not equivalent at   units in 36 runs,
+                                   frame 43 (25 s each)                  egress in 1
+entry 5's entry gate also opens    table entries fail in 22 runs; the    137 of 171: completion
+on the allocation of entry 6       north proof was stopped undecided     units in 34 runs
+                                   after 7 minutes
+entry 5's entry gate without its   235 of 258: table entries in 22       137 of 171: completion
+clear term                         runs; north proof not equivalent at   units in 34 runs
+                                   frame 494 (710 s), south not run
+ingress query entry 0's gate also  249 of 257: ingress buffer entries    not compared
+opens on an error push             in 8 runs (proofs not run)
+tracker entry 1's map gate         255 of 257: tracker fields in the 2   169 of 171: egress in
+without lane 1's map answers       ``error_query`` runs (proofs not      the same 2 runs
+                                   run)
+=================================  ====================================  ======================
+
+On the RTL of this release both proofs end not equivalent: the batch
+size and channel of table entry 0 load on an allocation of the entry in
+a cycle in which the clear sweep is at its row, where release 1.6's
+hold multiplexer gave the sweep priority and kept them. The block
+specification has the allocation gate open on the entry's allocation
+alone (section 7). The case lies outside the unit's use, because the
+block starts no batch while the sweep runs, as for mutant 26 above, and
+the bench never meets it, so the simulation's term for these gates (the
+allocation unless the sweep is at the row) agrees with the gates in
+every run. With the term of release 1.6 in the RTL's gate enable the
+test passes whole (second row). Until the RTL or the
+specification settles the case the two proofs stay listed as failing.
+
+The ingress buffer entries are checked only against their terms in the
+simulation, since no unit proof or shadow copy holds the command
+ingress. The die fields and the tracker fields are checked by the
+simulation and the shadow test but not proved, since only the
+completion unit has a unit proof. A proof of each such unit against its
+release 1.6 copy, with the listed gates as load enables, would close
+this.
 
 13 Release 1.4
 ==============
