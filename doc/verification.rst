@@ -890,10 +890,11 @@ given in the table below, with the items passed and the time.
 =================================  ====================================  ======================
 RTL                                Gate enable test                      Shadow test
 =================================  ====================================  ======================
-this release                       257 of 259, 148 s; both proofs not    171 of 171, 61 s
+area measures merged (aa258aa)     257 of 259, 148 s; both proofs not    171 of 171, 61 s
                                    equivalent (see below)
 allocation gates opened only       259 of 259, 97 s; both proofs         171 of 171, 72 s
 without a sweep at the entry       equivalent
+(the release's term, 09198c0)
 die 5's field gate also opens on   239 of 259: die batch fields fail in  151 of 171: window
 a decision for die 6               18 runs                               engine in 18 runs
 die 5's field gate without the     221 of 259: die batch fields in 20    153 of 171: window
@@ -917,18 +918,18 @@ without lane 1's map answers       ``error_query`` runs (proofs not      the sam
                                    run)
 =================================  ====================================  ======================
 
-On the RTL of this release both proofs end not equivalent: the batch
+On the merged area measures both proofs ended not equivalent: the batch
 size and channel of table entry 0 load on an allocation of the entry in
 a cycle in which the clear sweep is at its row, where release 1.6's
-hold multiplexer gave the sweep priority and kept them. The block
-specification has the allocation gate open on the entry's allocation
-alone (section 7). The case lies outside the unit's use, because the
-block starts no batch while the sweep runs, as for mutant 26 above, and
-the bench never meets it, so the simulation's term for these gates (the
-allocation unless the sweep is at the row) agrees with the gates in
-every run. With the term of release 1.6 in the RTL's gate enable the
-test passes whole (second row). Until the RTL or the
-specification settles the case the two proofs stay listed as failing.
+hold multiplexer gave the sweep priority and kept them. The case lies
+outside the unit's use, because the block starts no batch while the
+sweep runs, as for mutant 26 above, and the bench never meets it. The
+RTL of the release therefore opens the allocation gate only while the
+sweep is not at the entry, which keeps release 1.6's priority (commit
+09198c0, *Smolyan-MPS block specification*, section 7), and both tests
+pass whole on it (second row; on the release's main line, run ``lead``,
+the shadow test passed 171 of 171 and the gate enable test 259 of 259
+on four processors).
 
 The ingress buffer entries are checked only against their terms in the
 simulation, since no unit proof or shadow copy holds the command
