@@ -323,10 +323,6 @@ module window_engine (
 
             wire decided = fire_page & dec_group_select[d / 8] & dec_member_select[d % 8];
 
-            // The multi-plane flag is formed from the count and the chain
-            // flag, and no register holds it.
-            wire multi = (count != 2'd0) & ~chain;
-
             // Clock gates of the die, below its group's
             // A die that is neither open nor pending keeps its window
             // counter still. The next decision on the die loads it again

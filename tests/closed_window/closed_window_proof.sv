@@ -168,7 +168,6 @@ module closed_window_proof #(
                 (u_reference.die[d].open       == u_changed.die[d].open) &
                 (u_reference.die[d].pending    == u_changed.die[d].pending) &
                 (u_reference.die[d].opcode     == u_changed.die[d].opcode) &
-                (u_reference.die[d].multi      == u_changed.die[d].multi) &
                 (u_reference.die[d].chain      == u_changed.die[d].chain) &
                 (u_reference.die[d].count      == u_changed.die[d].count) &
                 (u_reference.die[d].planes     == u_changed.die[d].planes) &
