@@ -603,10 +603,13 @@ include tests/table_sweep/table_sweep.mk
 # The window engine without the close-all term of one die's flag gate
 include tests/closed_window/closed_window.mk
 
+# Every legal credit limit on every channel, counted at the ports
+include tests/credit_limits/credit_limits.mk
+
 OWN_CHECK_DIR    := $(RUN_DIR)/own_checks
 OWN_CHECKS       := check-scan check-vt check-util check-clock check-reset-x check-idle-power check-rc check-margins gate-shadow \
                     gate-enable spare-report throughput-sweep cancel-gap completion-issue second-discard reset-record \
-                    table-sweep closed-window
+                    table-sweep closed-window credit-limits
 
 VT_LAYOUT        ?= $(RESULTS)/6_final.odb
 FLOORPLAN_LAYOUT ?= $(RESULTS)/2_floorplan.odb
