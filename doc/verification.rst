@@ -550,10 +550,14 @@ second-discard      the block at 1.111 ns with queues six deep, a second pair   
 reset-record        the block at 1.111 ns with a four-slot batch half taken     section 15
                     by its channel, across a channel reset alone and a core
                     reset alone (section 15)
-table-sweep         the south completion unit with mutant 26 against            equal outputs,
-                    ``rtl/``'s, beside the clear sweep, by proof                proof complete
+table-sweep         the south completion unit with mutant 26 and the north      equal outputs,
+                    unit with mutant 2 against ``rtl/``'s, beside the clear     proof complete
+                    sweep, by proof (sections 12 and 16)
 closed-window       the window engine against a copy without the close-all      equal outputs,
                     term of die 17's flag gate, proved by induction from reset  proof complete
+credit-limits       the block at 1.111 ns with every channel's completions      exactly the limit
+                    held, at its reset limit and at every legal limit, 4 to     outstanding
+                    16 (section 16)
 ==================  ==========================================================  ===================
 
 9 Not checked
@@ -820,6 +824,8 @@ map row with bit 4 of the sweep address at   not equivalent at frame 35         
 
 The proof covers one unit. That the block starts no batch while the
 sweep runs rests on the reset and the command port as stated above.
+The table gives release 1.6's check. Release 1.7 changed the check as
+section 16 describes.
 
 12.1 Registers loaded by their gate alone
 -----------------------------------------
@@ -1244,3 +1250,207 @@ channel reset, since the reset controller holds none. The absence of a
 sub-op is judged over fixed windows of 100 to 300 core cycles. The test
 runs in the four-state simulator only.
 
+
+16 Release 1.7 survivors
+========================
+
+The mutant check of run c1_ci, on the RTL of release 1.7 (commit
+2932c85) and the locked testbench, leaves the survivors below, listed
+with the check written for each or the section that says why there is
+none. The design is not changed for any of them.
+
+======  =====================================================  ===========================
+Mutant  Change                                                 Covered by
+======  =====================================================  ===========================
+9       ``config_regs`` line 83, bit 0 of channel 5's credit   ``make credit-limits``
+        limit read as 0, so 5 reads 4, 7 reads 6, and so on    (section 16.1)
+2       ``cpl_unit`` line 422, north half, identifier 58. Bit  ``make table-sweep``,
+        2 of the sweep address inverted in the entry's sweep   undecided (section 16.2)
+        match, so the entry is cleared at address 62, not 58
+96      ``cpl_unit`` line 423, north half, identifier 71. The  not covered (section 16.3)
+        entry's allocation match inverted
+108     ``cpl_unit`` line 431, north half, identifier 95. The  not covered (section 16.3)
+        clear term of the entry's gate enable stuck at 0
+======  =====================================================  ===========================
+
+16.1 Credit limit test
+----------------------
+
+``make credit-limits`` runs ``tests/credit_limits`` on the whole block at
+1.111 ns, with queues six deep and the channel clock at 2.222 ns. Its
+expectations come from *Smolyan-MPS interface specification* alone, and
+it reads the ports only. Every operation is a parent of one operation of
+opcode 5, which is always a batch of one (section 6.2), so each sub-op
+takes one credit. Each channel controller accepts every sub-op at once
+and returns its completions in order, but only as many as the test lets
+through (section 4.2 allows any time). A sub-op is outstanding from its
+transfer on ``chN_sub_data`` to the transfer of its completion on
+``chN_done_data``.
+
+The test runs 15 rounds, each on all eight channels at once. The first
+keeps the reset limit, 16 (section 3.3). In each of the next 13 a legal
+packet to select 2 gives channel c the limit 4 + (r + c) mod 13, for
+round r from 0 to 12, so
+every channel sees every legal limit from 4 to 16 once, odd and even,
+and the eight channels hold different limits in every round. Packets
+with the values 3, 0 and 17 then go to every channel, and the last
+round runs on the limits of the round before. In each round a channel
+is sent its limit plus two operations. Each round has the steps below
+for each channel.
+
+==========  ==========  ===========================================================
+Step        Section     Expected at the ports
+==========  ==========  ===========================================================
+fill        3.3, 6.3,   400 core cycles after the last command, exactly the limit
+            6.4         sent and never more than the limit outstanding
+resume 1,   6.4         after one completion is let through, exactly one more sub-op
+resume 2                sent, and never more than the limit outstanding
+drain       5.1, 6.6    with every completion let through, all sub-ops sent and
+                        every parent completed once
+==========  ==========  ===========================================================
+
+The log gives the checks below, each over all 15 rounds.
+
+=====================  ==========  ================================================
+Check                  Section     Passes when
+=====================  ==========  ================================================
+channel_0 to           3.3, 6.3,   all 60 steps of the channel are as expected
+channel_7              6.4, 6.6
+illegal.errors         3.3, 5.3    24 error words for the 24 illegal packets, each
+                                   with select 2, its index and value, and every
+                                   other bit 0
+parents                5.1         every parent completion has count 1 and worst
+                                   severity 00
+=====================  ==========  ================================================
+
+On ``rtl/`` the test gives 10 passed, 0 failed, in 2.0 s of wall time.
+It was run on two bad copies of ``rtl/``, each made from a patch in
+``tests/credit_limits`` as in section 15 (``make credit-limits
+CREDIT_LIMITS_RTL=build/credit_limits_copy_mutant_9/rtl``). The results
+are listed below.
+
+==========  ==========================================  ===========  ==============================================
+Copy        Change in ``config_regs``                   Result       Failing checks
+==========  ==========================================  ===========  ==============================================
+mutant_9    mutant 9: bit 0 of channel 5's held limit   9 passed,    channel_5: 18 of 60 steps, the fill and both
+            read as 0, for bits [3:0] and for the test  1 failed     resumes of the six odd limits (first: limit
+            that forms bit 4                                         9, 8 sent)
+limit_bit4  bit 4 of every limit formed from bits       2 passed,    channel_0 to channel_7: limit 8 (1000) reads
+            [2:0] alone                                 8 failed     24, and all 10 operations are sent
+==========  ==========================================  ===========  ==============================================
+
+The test does not lower a limit below the credits in use (section 6.3),
+send batches of more than one slot against a limit, or return
+completions out of order. The absence of a sub-op is judged over fixed
+windows of 400 core cycles, and two operations beyond the limit are
+sent, so a limit two or more too high shows only as all operations sent.
+The test runs in the four-state simulator only.
+
+16.2 Clear sweep proofs
+-----------------------
+
+Release 1.7 names each entry's sweep match (``sweep_hit`` in
+``cpl_unit``), and the match now opens the entry's own gate as well as
+clearing its pending mask. Release 1.6's patch for mutant 26 no longer
+applies. ``make table-sweep`` now runs two cases side by side, one
+processor each, each from a patch in ``tests/table_sweep`` applied to a
+copy of ``rtl/``.
+
+=========  ====  ==============================================================
+Case       Half  Change in the entry's ``sweep_hit``
+=========  ====  ==============================================================
+mutant_26  1     identifier 14, bit 4 of the sweep address at 0 (release 1.6's
+                 mutant 26 on the new line), so the entry also matches
+                 addresses 30 and 158
+mutant_2   0     identifier 58, bit 2 of the sweep address inverted (mutant 2),
+                 so the entry matches addresses 62 and 190 and not 58 and 186
+=========  ====  ==============================================================
+
+``TABLE_SWEEP_RTL`` names a folder to prove for both halves instead, and
+``TABLE_SWEEP_FRONT_END=0`` leaves the batch start free during the sweep.
+The harness takes the half as a parameter.
+
+Release 1.6's miter cut the macros with an exposure of the whole
+design, which also made every named internal wire of both units an
+output of the miter. The check then compared every named wire, not only
+the ports, and a mutant of a named wire such as ``sweep_hit`` fails at
+once. From release 1.7 only the macro instances are exposed, and the
+miter compares the unit's outputs, the parent counter's sweep outputs
+and the macro pins. With ``rtl/`` given for both halves, both proofs pass
+in 3 s each (run table_sweep_self).
+
+The results are given in the table below, with each proof's time on one
+processor. The two held cases ran side by side with a limit of 1,800 s
+(build smolyan_mps), the free case alone (build
+table_sweep_free_mutant_2), and the map row copy with ``TABLE_SWEEP_RTL``
+(build table_sweep_map_row).
+
+==========================================  ===========  ========================================  ==========
+Unit under proof                            Front end    Result                                    Time
+==========================================  ===========  ========================================  ==========
+``rtl/``, both halves                       held         equivalent                                3 s each
+mutant_26, south                            held         undecided, no counterexample up to        1,800 s
+                                                         frame 432
+mutant_2, north                             held         undecided, no counterexample up to        1,800 s
+                                                         frame 429
+mutant_2, north                             free         undecided, no counterexample up to        763 s
+                                                         frame 409 (stopped)
+map row with bit 4 of the sweep address at  held         not equivalent at frame 35                2 s
+0, north
+==========================================  ===========  ========================================  ==========
+
+Neither mutant is decided, so ``make table-sweep`` fails, and it stays
+in as a miss. With the proofs held to 780 s each by default, the check
+ends in about 14 minutes. Property directed reachability advances one
+frame at a time through the clear sweep, which takes 256 core cycles, or
+about 520 frames with the clock as an input. Both mutants leave a
+difference in the state during the sweep: mutant 26 in the latch of
+entry 14's gate at addresses 30 and 158, and mutant 2 in entry 58's
+mask, which it keeps from address 58 to address 62 of each pass. A
+completion or an abort reads the table only after the sweep, so such a
+difference can reach the outputs only beyond about frame 520, and the
+proof must show that it never does.
+For the same reason the free batch start gives no counterexample within
+the time. Release 1.6's mutant 26 left no register different and was
+decided by the comparison of every named wire. A proof that takes each
+clock gate as the enable of its registers, as ``make closed-window``
+does, would halve the frames, and was not tried.
+
+16.3 Gate enable test on mutants 2, 96 and 108
+----------------------------------------------
+
+Mutants 2, 96 and 108 were each put by hand into a copy of ``rtl/``
+and given to ``make gate-enable`` as ``GATE_ENABLE_RTL``, with the test
+as it stands at commit 2932c85 (one processor, runs
+gate_enable_mutant_2, gate_enable_mutant_96 and gate_enable_mutant_108).
+Mutant 2 is ``tests/table_sweep/mutant_2.patch``. The other two change
+one line of ``cpl_unit.v`` for one entry of the north half
+(``HALF == 0``):
+
+* mutant 96, line 423: ``alloc_hit`` of group 8, member 7 is
+  ``alloc_in_valid && !(alloc_in_id == ENTRY_ID)``;
+* mutant 108, line 431: in the enable of the entry gate of group 11,
+  member 7, ``clear_hit`` is replaced by 0.
+
+The test does not run on release 1.7's RTL. Every bench run stops at
+elaboration, because its monitor names a gate (``u_gate``, line 342 of
+``tests/gate_enable/gate_enable.sv``) that the RTL no longer has. The
+structure count finds 8 gate instances on the egress unit clock where
+the test lists 6, no gate is sampled, and both completion unit proofs
+end not equivalent. On ``rtl/`` it gives 4 passed, 28 failed (run
+gate_enable_rtl, 38 s), and on each of the three copies the same 4
+passed, 28 failed with the same failing items, in 55 to 57 s. The test
+therefore catches none of the three: its verdict on a mutant copy
+cannot be told from its verdict on ``rtl/``. The test was not changed.
+
+Mutants 96 and 108 touch entries that the block does not use.
+Identifier 95 is never given out (section 9), so entry 95 is never
+pending and no completion clears it, and mutant 108 changes only its
+clock activity. Mutant 96 loads entry 71 on an allocation of another
+identifier, but only in a cycle in which group 8's gate is open, which
+needs an allocation or a completion of identifiers 64 to 70 in that
+cycle. Of these only 64 can be given out.
+After such an allocation a completion of identifier 71, which is not
+outstanding, would be taken as outstanding instead of being dropped and
+counted (interface specification, section 6.7). No test reaches that
+case.

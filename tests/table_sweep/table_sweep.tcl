@@ -9,6 +9,7 @@ set gate_model  $::env(SWEEP_GATE_MODEL)
 set macros      $::env(SWEEP_MACROS)
 set units       $::env(SWEEP_UNITS)
 set front_end   $::env(SWEEP_FRONT_END)
+set half        $::env(SWEEP_HALF)
 set work        $::env(SWEEP_WORK)
 
 # One side of the miter from an RTL folder
@@ -16,7 +17,7 @@ set work        $::env(SWEEP_WORK)
 # miter compares, and its outputs inputs that both sides share. Clock
 # gates keep their latch, so the registers behind a closed gate hold.
 proc unit_side {rtl_dir name} {
-    global harness gate_model macros units front_end work
+    global harness gate_model macros units front_end half work
     design -reset
     set files [list $harness $gate_model]
     foreach unit $units {
@@ -24,7 +25,7 @@ proc unit_side {rtl_dir name} {
     }
     read_verilog -sv {*}$files
     read_verilog -sv -lib {*}$macros
-    hierarchy -check -top table_sweep_harness -chparam FRONT_END_OK $front_end
+    hierarchy -check -top table_sweep_harness -chparam HALF $half -chparam FRONT_END_OK $front_end
     yosys proc
     flatten
 
@@ -32,8 +33,15 @@ proc unit_side {rtl_dir name} {
     connect -set scan_en 1'b0
     delete -port table_sweep_harness/scan_en
 
+    # Only the macro instances are selected, so that no internal wire
+    # becomes an output and the miter compares the unit's ports and the
+    # macro pins alone.
+    set macro_cells {}
+    foreach macro $macros {
+        lappend macro_cells t:[file rootname [file tail $macro]]
+    }
     opt_clean
-    expose -evert
+    expose -evert {*}$macro_cells
     clk2fflogic
     opt -fast
     setundef -zero
