@@ -1381,8 +1381,8 @@ in 3 s each (run table_sweep_self).
 
 The results are given in the table below, with each proof's time on one
 processor. The two held cases ran side by side with a limit of 1,800 s
-(build smolyan_mps), the free case alone (build
-table_sweep_free_mutant_2), and the map row copy with ``TABLE_SWEEP_RTL``
+(build smolyan_mps), the free cases one at a time (builds
+table_sweep_free_mutant_2 and table_sweep_free_mutant_26), and the map row copy with ``TABLE_SWEEP_RTL``
 (build table_sweep_map_row).
 
 ==========================================  ===========  ========================================  ==========
@@ -1395,6 +1395,7 @@ mutant_2, north                             held         undecided, no counterex
                                                          frame 429
 mutant_2, north                             free         undecided, no counterexample up to        763 s
                                                          frame 409 (stopped)
+mutant_26, south                            free         equivalent, proved at frame 415           561 s
 map row with bit 4 of the sweep address at  held         not equivalent at frame 35                2 s
 0, north
 ==========================================  ===========  ========================================  ==========
@@ -1410,8 +1411,14 @@ mask, which it keeps from address 58 to address 62 of each pass. A
 completion or an abort reads the table only after the sweep, so such a
 difference can reach the outputs only beyond about frame 520, and the
 proof must show that it never does.
-For the same reason the free batch start gives no counterexample within
-the time. Release 1.6's mutant 26 left no register different and was
+For the same reason the free batch start gives no counterexample for
+mutant 2 within the time. For mutant 26 with the batch start free (build
+table_sweep_free_mutant_26, 780 s limit) the proof ends equivalent, which
+is not understood: an allocation of identifier 14 at sweep addresses
+143 to 157, followed by an allocation in group 1 at address 158, should
+leave the entry pending in ``rtl/``'s unit and cleared in the mutant's
+once the sweep ends. Until that case has been simulated, the proofs'
+equivalent verdicts should not be relied on. Release 1.6's mutant 26 left no register different and was
 decided by the comparison of every named wire. A proof that takes each
 clock gate as the enable of its registers, as ``make closed-window``
 does, would halve the frames, and was not tried.
