@@ -378,8 +378,9 @@ power-on reset.
 Reset               Effect
 ==================  ================================================================
 ``core_rst_n``      Clears all core state, open and closed batches, credits,
-alone               identifiers and both sides of every FIFO. The parent counters
-                    and status banks are swept for 256 cycles after release. The
+alone               identifiers and both sides of every FIFO. The parent counters,
+                    status banks and batch tables are swept for 256 cycles after
+                    release. The
                     channel side keeps, for each channel, the count of sub-ops
                     that the controller has accepted and not completed. When the
                     channel port comes back it first sends the remaining slots
@@ -430,6 +431,32 @@ them, because a field is read only while its die is open or pending,
 the core reset clears both flags, and the decision that sets either
 flag writes every field in the same cycle. The generation of each die
 keeps its reset value.
+
+The entries of the ingress query and error buffers have no reset and,
+from release 1.7, no load enable either. A core reset clears their
+counts and pointers, and its first edge can load one entry from the
+head register, so a core reset alone leaves old or newly loaded words
+there. No port shows them, because an entry is read only while its
+buffer's count covers it. A channel reset alone does not touch them.
+
+The batch table entries of each completion unit (pending mask, batch
+size and channel) have no reset. After a core reset alone the clear
+sweep writes every pending mask to 0 before the command port opens, and
+the sizes and channels keep their old values. After a channel reset
+alone the abort scan completes every sub-op still pending, which clears
+the pending bits, and the sizes and channels are kept. No port shows an
+old size or channel, because they are read only for a slot whose
+pending bit an allocation after the sweep has set, and that allocation
+writes them in the same cycle.
+
+The query tracker entries of ``cpl_egress`` have no reset. A core reset
+alone clears the tracker's pointers and count and leaves the fields as
+they were, and
+a channel reset alone leaves the whole tracker as it was. From release
+1.7 the allocation of a counter query loads bits [30:16] of the status
+part from the status answer lanes, where release 1.6 loaded 0. No port
+shows this, because a counter answer uses only bits [15:0] and a status
+answer is taken only when its lanes are done.
 
 7 Clock gating and flop inventory
 =================================
@@ -495,7 +522,10 @@ flag for an append), so the multi-plane flag is formed from the count
 and the chain flag and no register holds it. The dispatcher reads a
 second pair whenever the issue register holds no first pair, so the
 pair bit of the slot read and of the lane is formed from the first-pair
-bit beside it. The table lists the registers that go, counted on the
+bit beside it. The close entries take their die, channel, generation
+and slot count from the slot write register, and the decoder's
+configuration flag is bit 126 of the decode register, so neither is
+held twice. The table lists the registers that go, counted on the
 RTL.
 
 ==============================================  =========
@@ -507,7 +537,9 @@ slot write queue, 13 entries of 8 bits          104
 credit limits, bit 4 of 8 limits                8
 multi-plane flag of 64 dies                     64
 read pair and lane pair bits                    2
-total                                           187
+close entry die, channel, generation and count  12
+decoder configuration flag (decode bit 126)     1
+total                                           200
 ==============================================  =========
 
 The block is idle when its clocks run, no operation is in flight and no
