@@ -798,3 +798,148 @@ findings.
      - Names kept, since the shadow test's reference copy is made from
        the same source.
      - --
+
+6 Area recovery of the 900 MHz grade, release 1.7
+=================================================
+
+The plan of release 1.7 takes the starting utilization from 54.30% to
+the specification's 52% on the same outline, by removing hold
+multiplexers behind gates that open only for their own write, registers
+that hold a value the specification fixes and registers that repeat
+another. It was reviewed by one reviewer who had the requirements, the
+plan and release 1.6. Its rows are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-23
+     - A bank whose gate opens only on its own write loses its hold
+       multiplexer, but the gate enable and shadow tests hold every gate
+       open in their copies. Entry 5 of a list would then load every
+       push of its channel, the die fields of all 64 dies the state of
+       each decided die, so both checks fail on correct RTL, and
+       exempting the banks leaves their enables unchecked where an
+       extra opening overwrites data.
+     - serious
+     - Each gate whose registers lose the hold multiplexer becomes a
+       load enable on those registers in the copy under proof, with its
+       own enable, against a fixed reference whose hold multiplexers
+       give the load terms; every other gate stays held open.
+     - ``make gate-enable`` (259 of 259) and ``make gate-shadow`` (171
+       of 171) on the release RTL, each failed by copies with one
+       enable term wrong (verification plan, section 12.1).
+   * - DR-24
+     - Channel 2 accepts slots 0 and 1 of a four-slot batch, a channel
+       reset alone aborts it, then a core reset alone. If the channel
+       side's record of the last accepted descriptor lost its reset, it
+       would still name that batch and the channel would send cancelled
+       slots of a batch the reset controller never held. Without the
+       channel reset, a record whose gate carried the core reset term
+       would lose its hold in the core reset, and slots 2 and 3 would
+       never be cancelled.
+     - serious
+     - A reset is removed only where the value is written again before
+       any read since the last reset of either domain, and a hold only
+       where the gate holds the register in every cycle it opens, reset
+       cycles included. The record, the outstanding count and buffered
+       completions keep reset and hold. No reset was removed in this
+       release.
+     - ``make reset-record``, 24 checks at the ports, failed by copies
+       whose record loses its reset (3 failed) or loads in a core reset
+       (7 failed).
+   * - DR-25
+     - Synthesis buffers removed at the floorplan lower the starting
+       figure, and placement's repair puts equivalent buffers back, so
+       the saving exists only in the starting utilization.
+     - moderate
+     - A saving counts only if it stands after placement's repairs. No
+       measure of this release acts on buffers.
+     - Run a2 gives each measure's area at synthesis, at the floorplan
+       and after placement's repairs.
+   * - DR-26
+     - A bank on a broadcast bus that loses its hold multiplexer sees
+       the bus on its data pins in every cycle, as the queue entries did
+       before release 1.6's power measure, so an area measure can undo
+       the power goal.
+     - moderate
+     - The queue entry measure stays. The die fields take the write-back
+       bus through a copy for each group of eight dies, the ingress
+       entries their word gated by the push, and the table's size and
+       channel registers that change only on an allocation.
+     - The sign-off power check on the release build and two seed
+       builds (run a2): 8.335, 8.422 and 8.447 mW against the aim of
+       8.85 mW.
+
+The change itself was reviewed at resets and mode changes by one
+reviewer who had only the requirements, the specification and the
+change. The reviewer also ran release 1.6's and the changed RTL side by
+side from one random stimulus on seven seeds, with about 60 resets of
+each kind a seed, and their ports agreed in every cycle. That stimulus
+was the reviewer's own and is not part of the project. The rows below
+give its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - A1
+     - A core reset whose first edge finds a query at the ingress head
+       loads one buffer entry and clears the pointers and count in the
+       same edge, and the specification said nothing of what either
+       reset leaves in these entries, which lost their hold.
+     - minor
+     - The specification (section 6.3) states it and why no port shows
+       it.
+     - -- (no test of the project reaches the case; the locked bench's
+       reset runs pass)
+   * - A2
+     - The batch table entries lost their hold, and the specification
+       named neither what each reset leaves there nor the table among
+       the arrays that the core reset sweeps.
+     - minor
+     - The specification (section 6.3) states both.
+     - ``make reset-record``; ``make gate-enable``.
+   * - A3
+     - The query tracker entries lost their hold, a counter query now
+       loads bits [30:16] of the status part from the answer lanes
+       where release 1.6 loaded 0, and the specification said neither.
+     - minor
+     - The specification (section 6.3) states both and why no port
+       shows them.
+     - ``make gate-shadow``, whose egress copy is release 1.1's.
+   * - A4
+     - The table of registers removed counted 187 and left out the 13
+       duplicates of the close entries and the decoder.
+     - minor
+     - The table counts 200.
+     - --
+   * - A5
+     - A per-die wire of the window engine, the multi-plane flag
+       formed from the count and chain flag, drove nothing.
+     - minor
+     - Removed, with its comparison in the window engine proof; the
+       netlist is unchanged.
+     - ``make closed-window``.
+
+The reviewer worked these cases without showing a fault: a core reset
+whose first edge falls on an append decision; unknown die fields at
+power-up in four-state simulation; the multi-plane flag formed from
+the count and chain flag, also when a die is read in the cycle after it
+is written; the slot write path with forwarding and draining; the
+dispatcher's pair bits and the close entries; the credit limit held in
+four bits; a core reset with a batch half accepted, whose cancelled
+sub-ops carry channel 0; the fixed bits put back in the completion
+path; an allocation meeting the sweep of its entry; a status answer in
+the cycle of an allocation; a scan shift followed by both resets; and
+a command in the first cycle after each reset.
