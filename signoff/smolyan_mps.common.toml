@@ -77,6 +77,20 @@ to     = ["u_cpl_north.input_buffer[*].word0", "u_cpl_north.input_buffer[*].word
           "u_cpl_south.input_buffer[*].word0", "u_cpl_south.input_buffer[*].word1"]
 reason = "done FIFO storage, read on the core clock behind the synchronized write pointer"
 
+# Sub-op bits that the interface fixes: the kind is 00, bits [80:77] are
+# 0, and the channel field is the channel's number or 0 when cancelled,
+# so its zero bits are constant on each channel. The queue's output
+# register does not hold them.
+[[allow]]
+what   = "constant_output"
+names  = ["ch*_sub_data[127]", "ch*_sub_data[126]", "ch*_sub_data[80]", "ch*_sub_data[79]",
+          "ch*_sub_data[78]", "ch*_sub_data[77]",
+          "ch0_sub_data[122]", "ch0_sub_data[121]", "ch0_sub_data[120]",
+          "ch1_sub_data[122]", "ch1_sub_data[121]", "ch2_sub_data[122]", "ch2_sub_data[120]",
+          "ch3_sub_data[122]", "ch4_sub_data[121]", "ch4_sub_data[120]", "ch5_sub_data[121]",
+          "ch6_sub_data[120]"]
+reason = "sub-op bits fixed by the interface specification (sections 3.2 and 4.1): kind, zero field and the channel field's zero bits"
+
 # --------------------------------------------------------------------------
 # Scan
 # --------------------------------------------------------------------------
