@@ -323,12 +323,16 @@ Target                Script                                 Judges
 ``reset-record``      ``tests/reset_record``                 a four-slot batch half taken by its
                                                              channel, across a channel reset alone
                                                              and a core reset alone
-``table-sweep``       ``tests/table_sweep``                  the south completion unit with mutant
-                                                             26 proved equal to ``rtl/``'s through
-                                                             the clear sweep
+``table-sweep``       ``tests/table_sweep``                  the completion units with mutants 26
+                                                             and 2 proved equal to ``rtl/``'s
+                                                             through the clear sweep (undecided
+                                                             in release 1.7)
 ``closed-window``     ``tests/closed_window``                the window engine equals a copy
                                                              without the close-all term of die
                                                              17's flag gate, by induction
+``credit-limits``     ``tests/credit_limits``                exactly the credit limit outstanding
+                                                             on every channel at every legal
+                                                             limit
 ====================  =====================================  ======================================
 
 2.11 Changes on a released database

@@ -1254,23 +1254,29 @@ runs in the four-state simulator only.
 16 Release 1.7 survivors
 ========================
 
-The mutant check of run c1_ci, on the RTL of release 1.7 (commit
-2932c85) and the locked testbench, leaves the survivors below, listed
-with the check written for each or the section that says why there is
-none. The design is not changed for any of them.
+The mutant check of record run r17, on the RTL of release 1.7 and the
+locked testbench, leaves the survivors below, each listed with the own
+check that fails with the mutation applied to a copy of ``rtl/``
+(``GATE_ENABLE_RTL``, ``CANCEL_GAP_QUEUE`` or the test's own copy). The
+design is not changed for any of them. Mutants 19 and 21 are release
+1.6's and keep their checks. The earlier run c1_ci, on commit 2932c85,
+drew 108 where r17 draws 111, and numbered 110 as 111.
 
 ======  =====================================================  ===========================
-Mutant  Change                                                 Covered by
+Mutant  Change                                                 Caught by
 ======  =====================================================  ===========================
+2       ``cpl_unit`` line 422, north half, identifier 58. Bit  ``make gate-enable``
+        2 of the sweep address inverted in the entry's sweep   (section 16.3);
+        match, so the entry is cleared at address 62, not 58   ``make table-sweep``
+                                                               undecided (section 16.2)
 9       ``config_regs`` line 83, bit 0 of channel 5's credit   ``make credit-limits``
         limit read as 0, so 5 reads 4, 7 reads 6, and so on    (section 16.1)
-2       ``cpl_unit`` line 422, north half, identifier 58. Bit  ``make table-sweep``,
-        2 of the sweep address inverted in the entry's sweep   undecided (section 16.2)
-        match, so the entry is cleared at address 62, not 58
-96      ``cpl_unit`` line 423, north half, identifier 71. The  not covered (section 16.3)
-        entry's allocation match inverted
-108     ``cpl_unit`` line 431, north half, identifier 95. The  not covered (section 16.3)
-        clear term of the entry's gate enable stuck at 0
+96      ``cpl_unit`` line 423, north half, identifier 71. The  ``make gate-enable``
+        entry's allocation match inverted                      (section 16.3)
+110     ``chan_queue`` line 246, channel 6. The draining term  ``make cancel-gap``
+        of the cancel load stuck at 1
+111     ``cpl_unit`` line 422, north half, identifier 101.     ``make gate-enable``
+        The entry's sweep match inverted                       (section 16.3)
 ======  =====================================================  ===========================
 
 16.1 Credit limit test
@@ -1423,6 +1429,11 @@ decided by the comparison of every named wire. A proof that takes each
 clock gate as the enable of its registers, as ``make closed-window``
 does, would halve the frames, and was not tried.
 
+In record run r17, on eight processors beside the rest of the own
+checks, the proof of mutant 2 ended equivalent in 672 s and that of
+mutant 26 undecided at 783 s, so the check failed with 3 of 4 items.
+For the reason above, that equivalent verdict is not relied on either.
+
 16.3 Gate enable test on mutants 2, 96 and 108
 ----------------------------------------------
 
@@ -1439,16 +1450,24 @@ one line of ``cpl_unit.v`` for one entry of the north half
 * mutant 108, line 431: in the enable of the entry gate of group 11,
   member 7, ``clear_hit`` is replaced by 0.
 
-The test does not run on release 1.7's RTL. Every bench run stops at
-elaboration, because its monitor names a gate (``u_gate``, line 342 of
-``tests/gate_enable/gate_enable.sv``) that the RTL no longer has. The
-structure count finds 8 gate instances on the egress unit clock where
-the test lists 6, no gate is sampled, and both completion unit proofs
-end not equivalent. On ``rtl/`` it gives 4 passed, 28 failed (run
-gate_enable_rtl, 38 s), and on each of the three copies the same 4
-passed, 28 failed with the same failing items, in 55 to 57 s. The test
-therefore catches none of the three: its verdict on a mutant copy
-cannot be told from its verdict on ``rtl/``. The test was not changed.
+The test as it stood at commit 2932c85 did not run on release 1.7's
+RTL: every bench run stopped at elaboration, because its monitor named
+a gate (``u_gate``) that the RTL no longer had, so on ``rtl/`` and on
+each copy it gave the same 4 passed, 28 failed, and caught none of the
+three. With the test of section 12.1 (load gates, release 1.7's gate
+names) and the release's allocation gate term, the copies were run
+again on two processors (runs mut2, mut96, mut108 and mut111n):
+
+* mutant 2: the table entry gate check fails in every run (a gate open
+  with no term and one closed with a term);
+* mutant 96: the table entry and allocation gate checks fail in every
+  run (2,183 openings with no term in the workload run);
+* mutant 108: the north unit proof ends not equivalent (258 of 259);
+* mutant 111 of run r17 (identifier 101's sweep match inverted): the
+  table entry gate check fails in every run (270 openings with no
+  term).
+
+On ``rtl/`` the same test passes 259 of 259.
 
 Mutants 96 and 108 touch entries that the block does not use.
 Identifier 95 is never given out (section 9), so entry 95 is never
