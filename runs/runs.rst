@@ -78,6 +78,13 @@ s17    a9726b2  sign-off        +55       0         +3         --        0      
 s18    afb8eac  sign-off        +55       0         +3         --        0      17,401
 s19    7573291  sign-off        +55       0         +3         --        0      17,401
 a1     7573291  area breakdown  --        --        --         --        --     17,531
+c1     2932c85  final report    +27       0         +5         --        0      16,696
+c1s2   2932c85  final report    +28       0         +7         --        0      16,696
+c1s3   2932c85  final report    +28       0         +7         --        0      16,696
+c2     09198c0  sign-off slack  +72       0         +5         --        0      16,701
+c2s2   09198c0  final report    +41       0         +5         --        0      16,701
+c2s3   09198c0  final report    +31       0         +5         --        0      16,701
+r17    b1bc367  sign-off        +72       0         +5         --        0      16,701
 =====  =======  ==============  ========  ========  =========  ========  =====  =============
 
 The WNS of f1 is from detailed placement; after the clock tree and its
@@ -237,3 +244,22 @@ Its area is the synthesized area with the macros, as the note above
 defines the column. The 17,401 um2 in the row of s19 equals the
 standard cell area of its final layout with the spare cells
 (17,401.2 um2), not that of its netlist.
+
+Run a2 (``a2_area_measures.rst``) gives release 1.7's area measures,
+each with its estimate and its area at synthesis, at the floorplan and
+after placement's repairs, built on four threads as runs rc, rp and rc2.
+Builds c1 (every measure) and c2 (with the batch table's allocation
+gate kept behind the sweep, the release netlist) and their placement
+seeds 2 and 3 were made on eight threads as the release is made. c2
+starts at 51.87% utilization against release 1.6's 54.30%, and the
+sign-off power check reads 8.335, 8.422 and 8.447 mW on c2 and its
+seeds. The sign-off slack and electrical checks passed on c1 and c2;
+the row of c2 gives the sign-off figures, the rows of c1 and the seeds
+the flow's. Their area is the synthesized area with the macros.
+
+Run r17 (``r17_signoff.rst``) is release 1.7's record run, ``make
+signoff RUN=r17 SIGNOFF_FLAGS=--record``, whose final DEF is byte for
+byte c2's. It failed only the structure check, on 60 constant sub-op
+outputs that the configuration did not list. Run r17b is the whole
+sign-off again on the same build, with them listed and ``--record``.
+

@@ -9,37 +9,81 @@ one completion per parent command. It is one flat block on ASAP7 at a
 900 MHz core clock, with ten kit SRAM macros. Releases 1.0 to 1.4 are
 its 800 MHz grade.
 
-<img src="runs/layout_900.png" width="480" alt="Layout of release 1.6, run s17">
+<img src="runs/layout_900.png" width="480" alt="Layout of release 1.7, run r17">
 
-Layout of release 1.6, record run s17, drawn by `make layout-image`:
+Layout of release 1.7, record run r17, drawn by `make layout-image`:
 standard cells shaded by unit, the ten macros by instance name with
 their pin edges in yellow, the port pins by edge, the two clock trunks
 from the west edge and the M8 and M9 power straps. Signal routing is
 not drawn.
 
-**Release 1.6 is commit afb8eac.** It closes the 900 MHz grade
-(core_clk 1.111 ns, chan_clk 2.222 ns). Its release run s18
-(`runs/s18_release.rst`, `make signoff` from a clean clone of afb8eac
-on an empty build folder) ended with **SIGNOFF PASS** for
-`signoff/smolyan_mps-900.toml`: every check and every goal passed in
-both modes at every corner with the lock, the power goal among them
-(8.727 mW against 8.945 mW), and every figure equalled the rows of the
-record run s17 (`runs/s17_signoff.rst`, `make signoff
-SIGNOFF_FLAGS=--record` on the release build). The figures below are
-from s17 and s18, which agree. Run s19 (`runs/s19_signoff.rst`, `make
-signoff` from a clean clone of commit 7573291, which adds two mutant
-proofs to the own checks and changes no RTL or flow) gave SIGNOFF PASS
-again, with a layout byte for byte s18's and both proofs passing.
+**Release 1.7** is the commit that adds the records of runs r17 and
+r17b (a later commit names its hash). It takes the 900 MHz grade
+(core_clk 1.111 ns, chan_clk 2.222 ns) to the specification's starting
+utilization of 52% on the outline of release 1.0: 51.87% at the
+floorplan, where release 1.6 read 54.30%. Its record run r17
+(`runs/r17_signoff.rst`, `make signoff RUN=r17
+SIGNOFF_FLAGS=--record`) passed every check and goal of the sign-off
+command but one, the structure check, which failed on 60 constant
+sub-op outputs that the configuration did not yet list. With them
+listed, the same build's whole sign-off was run again with `--record`
+(run r17b): **SIGNOFF PASS** for `signoff/smolyan_mps-900.toml`,
+every check and goal in both modes at every corner with the lock,
+the power goal among them (8.335 mW against 8.945 mW). The figures below are
+from r17 and r17b.
 
 **The block is not signed off as a whole.** Two own checks miss: the
-starting utilization reads 54.30% against the window of 50% to 54%,
-and the RC table's median error reads 11.46% against 8%. Both stand in
-`signoff/pending` with their figures and causes.
+RC table's median error reads 11.08% at global route against 8%, and
+the rewritten clear sweep proof of `make table-sweep` leaves one of
+its two mutants undecided.
+Both stand in `signoff/pending` with their figures and causes.
 
-Release 1.5 is commit 2b65d43 (runs s15 and s16), release 1.4 commit
-512c766 (run s14), release 1.3 commit ea5b646 (run s11), release 1.2
-commit afe51c8 (run s9), release 1.1 commit 94bf265 (run s6), release
-1.0 commit 6afdd6e (run s5).
+Release 1.6 is commit afb8eac (runs s17 and s18), release 1.5 commit
+2b65d43 (runs s15 and s16), release 1.4 commit 512c766 (run s14),
+release 1.3 commit ea5b646 (run s11), release 1.2 commit afe51c8 (run
+s9), release 1.1 commit 94bf265 (run s6), release 1.0 commit 6afdd6e
+(run s5).
+
+## Release 1.7
+
+Release 1.7 takes the 900 MHz grade to the specification's starting
+utilization of 52% on the outline of release 1.0, with every function,
+the queue depth of 6, the completion buffers, the scan chains, the
+spare clusters and the power goal of release 1.6 kept. Run a1
+(`runs/a1_area_breakdown.rst`) broke release 1.6's cell area down by
+cause first, and run a2 (`runs/a2_area_measures.rst`) gives each
+measure with its estimate and its area at synthesis, at the floorplan
+and after placement's repairs.
+
+- **Registers loaded by their gate alone (RTL).** Where a clock gate
+  opens only in cycles that write its registers, the hold multiplexer
+  is gone: each die's batch fields in the window engine (2,368 flops,
+  303 um2 at the floorplan), each completion table entry's pending mask
+  and, under a new allocation gate, its batch size and channel (2,048
+  flops, 184 um2), the query tracker fields (40 um2) and the ingress
+  query and error buffer entries. The die fields take the write-back
+  bus through a copy for each group of eight dies, so the data pins of
+  dies that are not written stay still. The specification (sections
+  6.3 and 7) states what each reset alone leaves in these registers and
+  why no port or decision shows it. No reset was removed.
+- **Registers that hold a fixed value (RTL).** The channel queues no
+  longer store a sub-op's kind and channel fields (240 flops a block,
+  174 um2), the queue output register holds 119 bits, the decode, slot
+  write and slot queue registers drop the kind and die bits held beside
+  them, the credit limits keep four bits, and the completion path drops
+  its half, bank and zero bits (microarchitecture, section 6).
+- **Duplicate registers (RTL).** The multi-plane flag is formed from a
+  die's count and chain flag, and the close entries, the decoder's
+  configuration flag and the dispatcher's pair bits come from the
+  registers they repeated: 79 registers.
+- **Result.** 618 fewer registers and 9,574 fewer cells at synthesis.
+  The starting utilization reads 51.87% (54.30% in release 1.6), and
+  standard-cell power fell from 8.727 to 8.335 mW on the release build
+  (8.422 and 8.447 mW on placement seeds 2 and 3).
+- **New own checks.** `make reset-record` (a batch half accepted across
+  a channel reset and a core reset, DR-24), `make credit-limits` (every
+  legal credit limit on every channel, which catches mutant 9), and the
+  gate enable and shadow tests with the new load gates (DR-23).
 
 ## Release 1.6
 
@@ -77,38 +121,38 @@ commit afe51c8 (run s9), release 1.1 commit 94bf265 (run s6), release
 
 ## Targets
 
-The table gives each target of the specification against release 1.5
-(record run s15, equal to its release run s16) and release 1.6 (record
-run s17, equal to its release run s18), both at 900 MHz. Sign-off figures are the `signoff`
-command's, the others come from the project's own checks. Paths and
-power that touch the macros rest on their typical-only views and are
-estimates.
+The table gives each target of the specification against release 1.6
+(record run s17, equal to its release run s18) and release 1.7 (record
+runs r17 and r17b), both at 900 MHz. Sign-off figures are the
+`signoff` command's, the others come from the project's own checks.
+Paths and power that touch the macros rest on their typical-only views
+and are estimates.
 
-| Target | Specification | Release 1.5 | Release 1.6 |
+| Target | Specification | Release 1.6 | Release 1.7 |
 |---|---|---|---|
-| Core clock, setup at SS | 1.111 ns, WNS >= 0 | +42.9 ps | +54.8 ps |
+| Core clock, setup at SS | 1.111 ns, WNS >= 0 | +54.8 ps | +72.5 ps |
 | Channel clock, setup at SS | 2.222 ns, WNS >= 0 | passes in both modes | passes in both modes |
-| Hold at SS and FF | >= 0 | +6.7 ps (FF, `ch4_done_data[9]`) | +2.7 ps (FF, `ch3_done_data[19]`) |
+| Hold at SS and FF | >= 0 | +2.7 ps (FF, `ch3_done_data[19]`) | +4.9 ps (FF, `ch7_done_data[14]`) |
 | Command port path, inside share | 517.7 ps | passes | passes |
-| Standard-cell power, sign-off workload, TT | at most 8.945 mW | **open**: 9.137 mW | 8.727 mW |
-| Idle power | standard cells at most 15% of full load | 14.0% (1.701 of 12.147 mW) | 12.9% (1.501 of 11.657 mW) |
-| Throughput | 1,000 page operations per 1,000 core cycles | 1,000; 44 of 44 periods of the sweep, 8 of 201 wide-sweep periods under 1,000 | 1,000; 302 of 302 runs of the wide sweep |
+| Standard-cell power, sign-off workload, TT | at most 8.945 mW, aim 8.85 mW | 8.727 mW (seeds 2 and 3: 8.901 and 8.793 mW) | 8.335 mW (seeds 2 and 3: 8.422 and 8.447 mW, run a2) |
+| Idle power | standard cells at most 15% of full load | 12.9% (1.501 of 11.657 mW) | 14.6% (1.625 of 11.128 mW) |
+| Throughput | 1,000 page operations per 1,000 core cycles | 1,000; 302 of 302 runs of the wide sweep | 1,000; 302 of 302 runs of the wide sweep |
 | Fill to first queued descriptor | at most 9 core cycles | 6 | 6 |
-| Outline | 1.3:1 at 52% starting utilization, fixed at RTL freeze | die 220.752 x 171.180 um; **open**: 54.38% at the floorplan against the check's 50% to 54% | the same die; **open**: 54.30% |
-| Cells | about 48,000 (ceiling 96,000) | 86,933 synthesized, 25,672 registers | 85,984 synthesized, 25,776 registers |
-| Spare cells | clusters within 36 um of every register | 34 clusters, 714 free | spare report 9 of 9 |
-| SLVT share | at most 25% of instances | 3.46% | 3.77% |
+| Outline | 1.3:1 at 52% starting utilization, fixed at RTL freeze | die 220.752 x 171.180 um; **open**: 54.30% | the same die; 51.87% |
+| Cells | about 48,000 (ceiling 96,000) | 85,984 synthesized, 25,776 registers | 76,410 synthesized, 25,158 registers |
+| Spare cells | clusters within 36 um of every register | spare report 9 of 9 | spare report 9 of 9 |
+| SLVT share | at most 25% of instances | 3.77% | 5.02% |
 | Routing | signals M1 to M7, no violation | no router or DRC violation | no router or DRC violation |
-| Skew, core_clk and chan_clk | 80 ps | 41.7 ps and 30.6 ps | 38.0 ps and 31.7 ps |
-| Insertion delay, core_clk and chan_clk | 350 ps | 313.9 ps and 244.0 ps | 303.8 ps and 244.1 ps |
-| Static IR drop | within 2% per rail (1.35 mW per SRAM) | 0.50% | 0.64% |
-| RC table | median per-net wire capacitance error within 8% | **open**: 11.53% and 11.77% | **open**: 11.46% at global route, 11.41% on routed lengths |
-| Margin table | placement and post-CTS predictions within 30 ps of routed WNS | **open**: +53.6 ps from placement; +7.0 ps post-CTS | -1.3 ps from placement; -22.6 ps post-CTS |
-| Coverage | 90% of lines and branches | 99.9% lines, 98.3% branches | 99.9% lines, 98.3% branches |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 (19, 21, 26 and 94 survive) |
-| Scan | every chain shifts | 16 chains, 25,664 flops | 16 chains |
+| Skew, core_clk and chan_clk | 80 ps | 38.0 ps and 31.7 ps | 37.7 ps and 30.0 ps |
+| Insertion delay, core_clk and chan_clk | 350 ps | 303.8 ps and 244.1 ps | 301.9 ps and 242.9 ps |
+| Static IR drop | within 2% per rail (1.35 mW per SRAM) | 0.64% | 0.53% |
+| RC table | median per-net wire capacitance error within 8% | **open**: 11.46% at global route, 11.41% on routed lengths | **open**: 11.08% at global route, 11.18% on routed lengths |
+| Margin table | placement and post-CTS predictions within 30 ps of routed WNS | -1.3 ps from placement; -22.6 ps post-CTS | -2.2 ps from placement; -20.3 ps post-CTS |
+| Coverage | 90% of lines and branches | 99.9% lines, 98.3% branches | 99.9% lines, 98.7% branches |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (19, 21, 26 and 94 survive) | 26 of 30, 17 of 20 (2, 9, 19, 21, 96, 110 and 111 survive, each caught by an own check) |
+| Scan | every chain shifts | 16 chains | 16 chains |
 | Reset | no control output unknown after reset | no unknown sample | no unknown sample |
-| Shadow and gate enable tests | reference units' outputs; gates open exactly on their terms | 170 of 170 and 181 of 181 | 171 of 171 and 182 of 182 |
+| Shadow and gate enable tests | reference units' outputs; gates open exactly on their terms | 171 of 171 and 182 of 182 | 171 of 171 and 259 of 259 |
 
 ## Releases and how to rebuild them
 
@@ -123,6 +167,7 @@ Each release is rebuilt from its own commit, on an empty build folder:
 | 1.4 | 512c766 | `git checkout 512c766 && make signoff` | the 1.3 database, then release 1.4 as a metal-only change on it from `eco/eco2` (run s14) |
 | 1.5 | 2b65d43 | `git checkout 2b65d43 && make signoff` | the 900 MHz grade from the full flow, `signoff/smolyan_mps-900.toml` (run s16) |
 | 1.6 | afb8eac | `git checkout afb8eac && make signoff` | the 900 MHz grade with the completion buffers (runs s17 and s18) |
+| 1.7 | the commit of the r17b record | `make signoff` at that commit | the 900 MHz grade at 52% starting utilization (runs r17 and r17b) |
 
 The configurations of the 800 MHz grade (`signoff/smolyan_mps.toml`,
 `signoff/smolyan_mps-eco2.toml`) and release 1.4's patches live at their
@@ -135,50 +180,56 @@ layout's, and its constraints by mode carry the new periods.
 
 Closed:
 
-- The specification (`doc/`) of the 900 MHz grade, with the completion
-  buffers of release 1.6, the queue depth measured again and the design
-  review of the change, the RTL, the reference model and the
-  self-checking testbench (the locked copy).
+- The specification (`doc/`) of the 900 MHz grade with release 1.7's
+  area measures, what each reset alone leaves in the registers that
+  lost their hold multiplexer, and the design review of the change, the
+  RTL, the reference model and the self-checking testbench (the locked
+  copy).
 - Synthesis, the designed floorplan with macro and pin placement, power
   grid to M9, clock trunks with gate cells by level, spare cell
   clusters, clock trees, scan swap and stitching, placement, repair at
   the slow and fast corners, routing, fill, the ECO stage, GDS, final
   DEF and netlist, and the hand-off views.
-- Every check and every goal of the sign-off command for release 1.6,
-  the power goal included: SIGNOFF PASS in the release run s18 from a
-  clean clone of afb8eac (record run s17).
-- Thirteen of the fifteen own checks that judge: scan shift, four-state
-  reset, Vt share, skew and insertion delay, idle power, the margin
-  table, the shadow and gate enable tests, the spare report, the wide
-  throughput sweep, the unit benches `cancel-gap`, `completion-issue`
-  and `second-discard`, and the mutant proofs `table-sweep` and
-  `closed-window` (run s19).
+- Every check and every goal of the sign-off command for release 1.7,
+  the power goal included, in run r17b on the build of record run r17.
+- The starting utilization: 51.87% at the floorplan, inside the
+  specification's 52%, with the cell area after placement's repairs
+  down from 56.16% to 53.72% of the core (run a2).
+- The power aim: 8.335 mW on the release build and 8.422 and 8.447 mW
+  on placement seeds 2 and 3, against the aim of 8.85 mW.
+- Seventeen of the nineteen own checks, in record run r17: scan
+  shift, four-state reset, Vt share, utilization, skew and insertion
+  delay, idle power, the margin table (fitted on seeds 2 and 3 of the
+  release netlist), the shadow and gate enable tests, the spare report,
+  the wide throughput sweep, the unit benches `cancel-gap`,
+  `completion-issue` and `second-discard`, the block benches
+  `reset-record` and `credit-limits`, and the window engine proof
+  `closed-window`. The RC table and `table-sweep` miss.
 
 Open:
 
-- **Starting utilization.** 54.30% at the floorplan against the own
-  check's window of 50% to 54% on the outline fixed at release 1.0.
-  Queues six deep and the completion buffers add about 1,250 um2; the
-  area measures of release 1.6 removed about 350 um2, and the power
-  measure on the queue entries' data pins costs about 140 um2.
-- **RC table.** Release 1.0's table reads 11.46% at global route and
-  11.41% on the routed lengths of runs s17 and s18 against 8%. The floor of any
-  per-layer table on these nets is 11.21%. No new fit was tried.
-- **Power aim.** The goal is met on the release build (8.727 mW) and on
-  placement seeds 2 and 3 of the release netlist (8.901 and 8.793 mW,
-  run w3), but seed 2 misses the aim of 8.85 mW by 0.05 mW. The spread
-  lies in the clock network's power (2.64 to 2.84 mW), and no measure
-  on it was tried.
-- **Mutants.** 19, 21, 26 and 94 survive the locked testbench. `make
-  gate-enable` kills 19 and 26 (run k1) and `make second-discard` kills
-  21. `make table-sweep` proves that 26 cannot change the south
-  completion unit's outputs while no batch starts during the clear
-  sweep. 94 (drawn for the first time) is proved equivalent by `make
-  closed-window`: it changes only a closed die's window counter, which
-  no output reads before the die's next decision loads it.
-- **Thin hold at inputs.** The worst hold, +2.7 ps at FF, is a channel
-  input taken straight into a done FIFO word whose gated clock arrives
-  after the mean arrival that the input delay counts from.
+- **RC table.** Release 1.0's table reads 11.08% at global route and
+  11.18% on the routed lengths of run r17 against 8%. The floor of a
+  per-layer table measured on release 1.6's nets is 11.21%. No new fit
+  was tried.
+- **Clear sweep proof.** `make table-sweep`, rewritten for the new
+  table RTL with mutants 26 (release 1.6's) and 2, proved mutant 2
+  equivalent in 672 s in run r17 but left mutant 26 undecided at its
+  limit of 780 s a proof, so it fails. Mutant 2 is caught by `make
+  gate-enable`, so no survivor rests on the proof. Its equivalent
+  verdict for mutant 26 with the batch start free, where a
+  counterexample was expected, is not relied on (verification plan,
+  section 16).
+- **Mutants.** 2, 9, 19, 21, 96, 110 and 111 survive the locked
+  testbench, within its bars. `make gate-enable` catches 2, 19, 96 and
+  111, `make credit-limits` catches 9, `make second-discard` catches
+  21 and `make cancel-gap` catches 110, each with the mutation applied
+  to a copy of the RTL (`signoff/pending`).
+- **Thin hold at inputs.** The worst hold, +4.9 ps at FF, is a channel
+  input taken straight into a done FIFO word.
+- **Idle power.** 14.6% of full load against 15%: the own check's full
+  load fell from 11.657 to 11.128 mW and its idle figure rose from
+  1.501 to 1.625 mW, and the cause of the rise was not looked into.
 - No run holds one phase of the clocks (design review, row V5).
 - A select 3 packet's bit pattern sent as a cache read to channel 0,
   die 0 or as a reserved kind has no directed bench case (design
@@ -186,7 +237,11 @@ Open:
 - The mixed-kinds rate check of the `config` run reads 999 per 1,000
   cycles at some seeds other than the sign-off's (verification plan,
   section 13).
-- The cell count is 85,984 synthesized, 79% over the planned 48,000
+- The ingress buffer entries, the die fields and the query tracker
+  fields that lost their hold multiplexer are checked by simulation
+  against their write terms, not by a unit proof (verification plan,
+  section 12.1).
+- The cell count is 76,410 synthesized, 59% over the planned 48,000
   and under the ceiling of 96,000.
 
 ## Building and testing
@@ -220,8 +275,8 @@ own-checks`: scan shift, four-state reset, Vt share, utilization, skew
 and insertion delay, idle power, RC table, margin table, the shadow
 test, the gate enable test, the spare report, the throughput sweep,
 `make cancel-gap`, `make completion-issue`, `make second-discard`,
-`make reset-record`, `make table-sweep` and the window engine proof
-`make closed-window`).
+`make reset-record`, `make credit-limits`, `make table-sweep` and the
+window engine proof `make closed-window`).
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make
 throughput-sweep` runs the workload over the wide sweep and the seeds
 (`THROUGHPUT_SWEEP_RANGES`, `THROUGHPUT_SWEEP_SEEDS`), `make gate-lead-check` times a clock tree
@@ -245,7 +300,7 @@ sets the thread count; runs repeat exactly at a fixed count.
 |---|---|
 | `rtl/` | RTL, one module per file, and the macro simulation models |
 | `tb/` | reference model and self-checking testbench, the locked copy of release 1.4's |
-| `tests/` | queue-depth simulation target, the four-state reset bench, the shadow test of the re-gated units, the gate enable test, the throughput sweep and the unit benches of one channel queue, one completion unit and the second pair at a channel reset |
+| `tests/` | queue-depth simulation target, the four-state reset bench, the shadow test of the re-gated units, the gate enable test, the throughput sweep, the unit benches of one channel queue, one completion unit and the second pair at a channel reset, the block benches of the descriptor record across resets and of the credit limits, and the two mutant proofs |
 | `doc/` | specification with the power plan, interface, microarchitecture, integration notes with the hand-off views, implementation flow, design review, verification plan |
 | `flow/` | technology set-up, cell lists, RC table, margin table, constraints, stage settings and layout scripts |
 | `scripts/` | the project's own checks, the spare report, the power breakdown and gate activity count, the unit count, the slack reports by unit, endpoint and budget, the floorplan picture, and the ECO scripts |
