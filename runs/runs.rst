@@ -85,6 +85,8 @@ c2     09198c0  sign-off slack  +72       0         +5         --        0      
 c2s2   09198c0  final report    +41       0         +5         --        0      16,701
 c2s3   09198c0  final report    +31       0         +5         --        0      16,701
 r17    b1bc367  sign-off        +72       0         +5         --        0      16,701
+r17b   0b509f7  sign-off        +72       0         +5         --        0      16,701
+r18    87f35dc  sign-off        +72       0         +5         --        0      16,701
 =====  =======  ==============  ========  ========  =========  ========  =====  =============
 
 The WNS of f1 is from detailed placement; after the clock tree and its
@@ -262,4 +264,11 @@ signoff RUN=r17 SIGNOFF_FLAGS=--record``, whose final DEF is byte for
 byte c2's. It failed only the structure check, on 60 constant sub-op
 outputs that the configuration did not list. Run r17b is the whole
 sign-off again on the same build, with them listed and ``--record``.
+
+Run r18 (``r18_release.rst``) is the release run of 1.7, ``make
+signoff`` from a clean clone of 87f35dc on an empty build folder:
+SIGNOFF PASS with its record equal to r17b's rows and its final DEF
+byte for byte r17's. Its clone had no lock folder beside it, so the
+lock check was run alone on a second clean clone (3 of 3 passed). The
+own checks gave r17's verdicts (RC table and clear sweep proof missed).
 

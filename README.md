@@ -17,8 +17,7 @@ their pin edges in yellow, the port pins by edge, the two clock trunks
 from the west edge and the M8 and M9 power straps. Signal routing is
 not drawn.
 
-**Release 1.7** is the commit that adds the records of runs r17 and
-r17b (a later commit names its hash). It takes the 900 MHz grade
+**Release 1.7 is commit 87f35dc.** It takes the 900 MHz grade
 (core_clk 1.111 ns, chan_clk 2.222 ns) to the specification's starting
 utilization of 52% on the outline of release 1.0: 51.87% at the
 floorplan, where release 1.6 read 54.30%. Its record run r17
@@ -29,8 +28,14 @@ sub-op outputs that the configuration did not yet list. With them
 listed, the same build's whole sign-off was run again with `--record`
 (run r17b): **SIGNOFF PASS** for `signoff/smolyan_mps-900.toml`,
 every check and goal in both modes at every corner with the lock,
-the power goal among them (8.335 mW against 8.945 mW). The figures below are
-from r17 and r17b.
+the power goal among them (8.335 mW against 8.945 mW). Its release run
+r18 (`runs/r18_release.rst`, `make signoff` from a clean clone of
+87f35dc on an empty build folder with an empty home folder) ended with
+**SIGNOFF PASS**, every figure equal to r17b's record, and a final DEF
+byte for byte r17's. That clone had no lock folder beside it, so its
+lock check read "not applicable"; the lock check run alone on a second
+clean clone of 87f35dc beside the lock passed, as it did in r17 and
+r17b. The figures below are from r17, r17b and r18, which agree.
 
 **The block is not signed off as a whole.** Two own checks miss: the
 RC table's median error reads 11.08% at global route against 8%, and
@@ -67,7 +72,7 @@ and after placement's repairs.
   6.3 and 7) states what each reset alone leaves in these registers and
   why no port or decision shows it. No reset was removed.
 - **Registers that hold a fixed value (RTL).** The channel queues no
-  longer store a sub-op's kind and channel fields (240 flops a block,
+  longer store a sub-op's kind and channel fields (240 flops over the eight queues,
   174 um2), the queue output register holds 119 bits, the decode, slot
   write and slot queue registers drop the kind and die bits held beside
   them, the credit limits keep four bits, and the completion path drops
@@ -123,7 +128,7 @@ and after placement's repairs.
 
 The table gives each target of the specification against release 1.6
 (record run s17, equal to its release run s18) and release 1.7 (record
-runs r17 and r17b), both at 900 MHz. Sign-off figures are the
+runs r17 and r17b, equal to its release run r18), both at 900 MHz. Sign-off figures are the
 `signoff` command's, the others come from the project's own checks.
 Paths and power that touch the macros rest on their typical-only views
 and are estimates.
@@ -167,7 +172,7 @@ Each release is rebuilt from its own commit, on an empty build folder:
 | 1.4 | 512c766 | `git checkout 512c766 && make signoff` | the 1.3 database, then release 1.4 as a metal-only change on it from `eco/eco2` (run s14) |
 | 1.5 | 2b65d43 | `git checkout 2b65d43 && make signoff` | the 900 MHz grade from the full flow, `signoff/smolyan_mps-900.toml` (run s16) |
 | 1.6 | afb8eac | `git checkout afb8eac && make signoff` | the 900 MHz grade with the completion buffers (runs s17 and s18) |
-| 1.7 | the commit of the r17b record | `make signoff` at that commit | the 900 MHz grade at 52% starting utilization (runs r17 and r17b) |
+| 1.7 | 87f35dc | `git checkout 87f35dc && make signoff` | the 900 MHz grade at 52% starting utilization (runs r17, r17b and r18) |
 
 The configurations of the 800 MHz grade (`signoff/smolyan_mps.toml`,
 `signoff/smolyan_mps-eco2.toml`) and release 1.4's patches live at their
@@ -191,13 +196,15 @@ Closed:
   the slow and fast corners, routing, fill, the ECO stage, GDS, final
   DEF and netlist, and the hand-off views.
 - Every check and every goal of the sign-off command for release 1.7,
-  the power goal included, in run r17b on the build of record run r17.
+  the power goal included: SIGNOFF PASS in run r17b on the build of
+  record run r17 and in the release run r18 from a clean clone of
+  87f35dc.
 - The starting utilization: 51.87% at the floorplan, inside the
   specification's 52%, with the cell area after placement's repairs
   down from 56.16% to 53.72% of the core (run a2).
 - The power aim: 8.335 mW on the release build and 8.422 and 8.447 mW
   on placement seeds 2 and 3, against the aim of 8.85 mW.
-- Seventeen of the nineteen own checks, in record run r17: scan
+- Seventeen of the nineteen own checks, in runs r17 and r18: scan
   shift, four-state reset, Vt share, utilization, skew and insertion
   delay, idle power, the margin table (fitted on seeds 2 and 3 of the
   release netlist), the shadow and gate enable tests, the spare report,
