@@ -1752,3 +1752,12 @@ completion unit (section 5.3), so that the completion unit adds no idle
 cycle to the credit loop of section 10.3, and the queue depth is chosen
 again with the new unit. The outline, pins, macros and spare clusters
 stay those of release 1.5.
+
+Release 1.7 takes the 900 MHz grade to the starting utilization of 52%
+that section 8.1 sets, since release 1.6 started at
+54.30% on the fixed outline. It removes hold multiplexers behind clock
+gates that open only for their own write, registers that hold a value
+this specification fixes and registers that repeat another (section 7
+and *Smolyan-MPS microarchitecture*, section 6), and keeps every
+function, the queue depth of 6, the completion buffers, the scan
+chains, the spare clusters, the outline, pins, macros and power grid.
