@@ -272,7 +272,8 @@ netlist, the early sign-off of the placed DEF and the floorplan and scan
 check. Through `.ci/run`, from a fresh clone of release 1.6 (commit afb8eac)
 with an empty home folder, it passed in 15 minutes 41 seconds, alone on
 the machine. From a fresh clone of commit 34ff59f it passed in 12
-minutes 5 seconds, alone on the machine.
+minutes 5 seconds, and from a fresh clone of release 1.7 (commit
+87f35dc) in 13 minutes 31 seconds, each alone on the machine.
 
 `make signoff` rebuilds every stage from a clean checkout to the final
 database, the ECO stage included (its report is `build/RUN/eco.rpt`),
