@@ -401,7 +401,9 @@ module smolyan_mps_tb;
         next_valid = 8'h00;
         next_data  = '0;
 
-        ports_off = (chan_low_edges >= 1) || (core_low_edges_chan >= 1) ||
+        // A core reset acts on the channel ports at the first channel edge
+        // after it falls, so a transfer at that edge is the old state's.
+        ports_off = (chan_low_edges >= 1) || (core_low_edges_chan >= 2) ||
                     (core_rst_n && !power_on && $realtime < core_release_ns + SWEEP_CYCLES * core_period);
         in_reset  = !chan_rst_n || !core_rst_n;
 
