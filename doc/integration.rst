@@ -53,12 +53,13 @@ Pin             Resets
 ==============  ===============================================================
 
 The order of the resets is free. Both clocks must run while a reset is
-low and while it is released, and a reset is held low for at least
-10 ns. At power-on both resets are asserted together and may be released
-in either order. The command port stays not ready until the core side
-is out of reset and the clear sweep of 256 core cycles after the release
-of ``core_rst_n`` has ended. A channel port opens when both of its
-sides are out of reset and the clear sweep has ended.
+low and while it is released, and a reset is held low for at least 10 ns
+and for at least two periods of each clock. At power-on both resets are
+asserted together and may be released in either order. The command port
+stays not ready until the core side is out of reset and the clear sweep
+of 256 core cycles after the release of ``core_rst_n`` has ended. A
+channel port opens when both of its sides are out of reset and the clear
+sweep has ended.
 
 Either reset may also be applied alone in operation. The effect of each
 is given in *Smolyan-MPS interface specification*, sections 6.8 and

@@ -178,7 +178,9 @@ Select  Register                      Index         Value      Reset       Legal
 ======  ============================  ============  =========  ==========  =========================
 
 A packet whose select, index or value is not legal changes nothing and
-returns a configuration error on ``cpl_data`` (section 5.3). A legal
+returns a configuration error on ``cpl_data`` (section 5.3). The value
+is the whole 16-bit field, so a packet with a bit set above the Value
+column is illegal. A legal
 packet to select 0 or 1 first closes every open batch (section 6.3),
 whether or not the value changes. A credit limit below 4, the largest
 batch, would leave a four-slot batch waiting for credits that never
@@ -206,11 +208,15 @@ Bits         Width  Field
 [124:122]    3      type 1: counter select (table below)
 ===========  =====  ===============================================
 
+Other bits of a query are ignored.
+
 The block counters are listed below. Each saturates at its largest
 value, 16'hFFFF for counters 0, 1 and 3 and 255 for counter 2. Counter
 3 counts the error words of section 5.3: illegal configuration packets,
 reserved descriptor kinds and, from release 1.1, page operations with a
-parent operation count of 0.
+parent operation count of 0. Counter 3 counts an error word when it
+is queued for the completion port, so a counter query counts the error
+words of every descriptor accepted before it.
 
 ======  =============================================  ============
 Select  Counter                                        On read
@@ -318,7 +324,8 @@ wrote there. Once a batch identifier is reused, the map gives the new
 batch's tag at dispatch, and the status entry changes when the new
 sub-op completes. An answer whose tag differs from the parent's shows
 that the entry was replaced. There is no fixed number of batches before
-an identifier is reused.
+an identifier is reused. A query accepted after a parent completion has
+left sees the status written by every sub-op of that parent.
 
 The block writes the map and the status entries in slot pairs, slots 0
 and 1 and slots 2 and 3. A locator whose slot lies beyond its batch's
@@ -395,8 +402,8 @@ An operation appends when one of the following holds:
 * chain, while the cache chain enable is 1: the opcode is cache read or
   cache program and equal to the batch's, the batch is a single
   operation or a chain, plane and block equal the last operation's, its
-  page is the last page plus one, and the batch holds fewer than four
-  operations.
+  page is the last page plus one, and no page follows page 1023, and
+  the batch holds fewer than four operations.
 
 Opcodes 5 to 7 never append and are never appended to. The first
 appended operation fixes the batch as multi-plane or chain.
@@ -516,7 +523,9 @@ sub-op, real or abort, is processed. A batch gets a batch identifier of
 its half (0 to 127) at its start, and the identifier returns when every
 slot of the batch has completed. A channel with no credit holds back
 only its own batches. Batches of one channel start in the order in which
-they closed.
+they closed. Batches of one channel that close in the same cycle start
+in any order, except that those of one die start in the order of their
+operations.
 
 6.5 Latency and throughput
 --------------------------
@@ -529,7 +538,10 @@ for every batch closed by count, since it was last read.
 
 The command port accepts one descriptor per core cycle while credits,
 identifiers and queue room last, whatever the mix of page operations,
-packets and queries, and whichever half the traffic uses.
+packets and queries, and whichever half the traffic uses. A legal
+packet to select 0 or 1 holds the port while the batches that it
+closes join their ready lists, so the next command is accepted up to
+12 core cycles after the packet.
 
 6.6 Completion
 --------------
@@ -546,7 +558,9 @@ channels in turn, so the order between completions of different
 channels is free. A status query and a completion of the locator that
 it names can be in the block at the same time, and the order between
 them is free, so the answer can hold the status from before or after
-that completion.
+that completion. A query and the start of a batch that takes its
+identifier can also meet, and the answer then holds the map from before
+or after that start; which one is free.
 
 Each half processes at most one sub-op completion per core cycle.
 Release 1.6: each channel's completions pass from the channel's FIFO
@@ -626,8 +640,8 @@ two per channel from release 1.6, one in earlier releases) is processed
 with its own status. The abort scan starts only when every such buffer
 is empty.
 
-The core side then completes with the abort status every sub-op of
-every batch that has an identifier and is not completed: those at the
+The core side then completes with the abort status 16'hFFFF and ECC
+and retry counts of 0 every sub-op of every batch that has an identifier and is not completed: those at the
 controllers, those dropped from the queues, those whose completions
 were lost in a FIFO, and the slots of a batch whose first pair was
 queued and whose second was not. A completion accepted shortly before
