@@ -587,11 +587,21 @@ accepted, dropped and counted in its half's counter.
 --------------------
 
 While ``core_rst_n`` is low, and until the clear sweep that follows its
-release ends, ``cmd_ready`` and ``cpl_valid`` are low, every
-``chN_sub_valid`` and ``chN_done_ready`` is low, and all core state,
-open batches, ready lists, credits, identifiers, parent counters and
+release ends, ``cmd_ready``, ``cpl_valid``, every ``chN_sub_valid`` and
+every ``chN_done_ready`` are low from the edges given below, and all
+core state, open batches, ready lists, credits, identifiers, parent counters and
 status entries are cleared. The clear sweep takes 256 core cycles after
 the reset's synchronized release.
+
+``cmd_ready`` and ``cpl_valid`` fall as soon as ``core_rst_n`` falls,
+between core_clk edges. A command or completion word that the outside
+logic takes at the first core_clk edge of the reset is lost with the
+core state. The channel ports change only on chan_clk edges. A transfer
+at the first rising chan_clk edge at which the channel side sees
+``core_rst_n`` low is taken by the block and by the controller alike
+and belongs to the old state: a sub-op taken there is part of the stale
+count below, and a completion taken there is lost with the core state.
+From that edge on the channel ports are low.
 
 For each channel the channel side keeps the number of sub-ops that the
 controller accepted and has not completed. A core reset does not clear

@@ -390,7 +390,9 @@ alone               identifiers and both sides of every FIFO. The parent counter
                     and no new sub-op is sent until the count is zero.
                     Completions in a done FIFO or in a completion unit's input
                     buffer are lost with the core state and are not part of
-                    the stale count.
+                    the stale count. The channel ports close at a chan_clk
+                    edge, and a transfer at that edge is counted as the
+                    controller counts it.
 ``chan_rst_n``      Clears the channel side and both sides of every FIFO, and
 alone               resets the channel controllers. Descriptors still queued
                     and completions still in a FIFO are lost. The front end

@@ -317,8 +317,10 @@ module chan_queue #(
         end
     end
 
-    // The reset reaches the port at once, not at the next clock edge.
-    assign sub_valid = output_valid && fifo_rst_chan_n;
+    // A channel reset closes the port at once. A core reset clears the
+    // output register at the next edge, so that a sub-op taken at that
+    // edge is counted here as the controller counts it.
+    assign sub_valid = output_valid && chan_rst_sync_n;
 
     // Last descriptor the controller accepted
     wire tracking_clk;

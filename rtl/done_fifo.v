@@ -8,6 +8,7 @@ module done_fifo (
     input  wire        scan_en,
     input  wire        fifo_rst_core_n,
     input  wire        fifo_rst_chan_n,
+    input  wire        chan_rst_sync_n,
     input  wire        sweep_busy,
 
     input  wire        done_valid,
@@ -50,8 +51,10 @@ module done_fifo (
     wire [2:0] write_gray_next     = to_gray(write_position_next);
     wire [2:0] write_change        = store ? (write_gray ^ write_gray_next) : 3'b000;
 
-    // The reset reaches the port at once, not at the next clock edge.
-    assign done_ready = fifo_rst_chan_n && core_open_chan && (drop_stale || !fifo_full);
+    // A channel reset closes the port at once. A core reset closes it at
+    // the next edge, through the open flag, so that a completion taken at
+    // that edge is taken by the controller and by this side alike.
+    assign done_ready = chan_rst_sync_n && core_open_chan && (drop_stale || !fifo_full);
     assign done_taken = done_valid && done_ready;
 
     // The Gray pointer and its position move together under one gate. It

@@ -463,6 +463,7 @@ module smolyan_mps #(
                 .scan_en         (scan_en),
                 .fifo_rst_core_n (fifo_rst_core_n),
                 .fifo_rst_chan_n (fifo_rst_chan_n),
+                .chan_rst_sync_n (chan_rst_sync_n),
                 .sweep_busy      (sweep_busy),
                 .done_valid      (done_valid[channel]),
                 .done_ready      (done_ready[channel]),
