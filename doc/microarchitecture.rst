@@ -55,24 +55,33 @@ not used by the design. ``test_enable`` of every clock gate is
 3 Resets
 ========
 
-The top makes four synchronized resets, each from a ``reset_sync``.
+The top synchronizes each reset pin into both domains with a
+``reset_sync`` and forms the FIFO reset of each domain as the AND of
+that domain's two synchronized resets.
 
-===================  ==========  =================================
-Reset                Clock       Asserted by
-===================  ==========  =================================
-``core_rst_sync_n``  core_clk    ``core_rst_n``
-``chan_rst_sync_n``  chan_clk    ``chan_rst_n``
-``fifo_rst_core_n``  core_clk    ``core_rst_n`` or ``chan_rst_n``
-``fifo_rst_chan_n``  chan_clk    ``core_rst_n`` or ``chan_rst_n``
-===================  ==========  =================================
+===================  ==========  ==================================================
+Reset                Clock       Source
+===================  ==========  ==================================================
+``core_rst_sync_n``  core_clk    ``u_core_reset``, from ``core_rst_n``
+``chan_rst_core_n``  core_clk    ``u_chan_core_reset``, from ``chan_rst_n``
+``chan_rst_sync_n``  chan_clk    ``u_chan_reset``, from ``chan_rst_n``
+``core_rst_chan_n``  chan_clk    ``u_core_chan_reset``, from ``core_rst_n``
+``fifo_rst_core_n``  core_clk    ``core_rst_sync_n`` AND ``chan_rst_core_n``
+``fifo_rst_chan_n``  chan_clk    ``chan_rst_sync_n`` AND ``core_rst_chan_n``
+===================  ==========  ==================================================
 
-All other flops use these synchronously. The FIFO resets clear both
+All other flops use the resets of their domain synchronously. The FIFO resets clear both
 sides of every ``chan_queue`` and ``done_fifo``, except the channel
 side's count of sub-ops outstanding at the controller and its record of
 a partly accepted batch, which take ``chan_rst_sync_n`` alone. A unit that sees
 ``fifo_rst_core_n`` low while ``core_rst_sync_n`` is high is seeing a
 channel reset alone, and one that sees ``fifo_rst_chan_n`` low while
-``chan_rst_sync_n`` is high is seeing a core reset alone.
+``chan_rst_sync_n`` is high is seeing a core reset alone. A reset alone
+releases a FIFO reset on the same edge as the domain's own reset,
+because the FIFO reset is formed from it. The channel handshakes
+``sub_valid`` and ``done_ready`` take ``chan_rst_sync_n`` at once and a
+core reset only through registers, so a core reset changes them on a
+chan_clk edge.
 
 4 Front-to-back interfaces
 ==========================

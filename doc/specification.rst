@@ -402,8 +402,10 @@ alone               resets the channel controllers. Descriptors still queued
                     processed first. Once both entries of every buffer are
                     empty, each completion unit completes with the abort status
                     every sub-op that holds an identifier and is not completed.
-                    Credits return only through these completions. The
-                    dispatcher starts no batch until the aborts are done.
+                    Its scan visits, in rising order, only the identifiers
+                    with a pending slot. Credits return only through these
+                    completions. The dispatcher starts no batch until the
+                    aborts are done and the channel side is out of reset.
                     Closed batches that had not started, and open batches, are
                     kept.
 ==================  ================================================================

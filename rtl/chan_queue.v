@@ -92,6 +92,7 @@ module chan_queue #(
     reg  [POINTER_BITS-1:0] publish_position;
     reg  [POINTER_BITS-1:0] publish_gray;
     reg                     core_open;
+    reg                     chan_open;
     wire [POINTER_BITS-1:0] read_gray_core;
     wire                    chan_open_core;
     reg  [INDEX_BITS-1:0]   read_index;
@@ -223,13 +224,20 @@ module chan_queue #(
     sync_2ff #(.WIDTH(1)) u_chan_open_sync (
         .clk   (core_clk),
         .rst_n (fifo_rst_core_n),
-        .d     (fifo_rst_chan_n),
+        .d     (chan_open),
         .q     (chan_open_core)
     );
 
     // ======================================================================
     // Channel side
     // ======================================================================
+
+    // Port state toward the core side
+    // The FIFO reset is the AND of two synchronized resets, so it is
+    // registered before it crosses.
+    always @(posedge chan_clk) begin
+        chan_open <= fifo_rst_chan_n;
+    end
 
     reg                     output_valid;
     reg  [4:0]              outstanding;

@@ -818,6 +818,34 @@ module cpl_unit #(
     wire pipeline_empty = !s1_valid && !s2_valid;
     wire scan_advance   = (scan_entry == 4'd0) || (abort_issue && scan_last);
 
+    // Next identifier with a pending slot
+    // The scan visits only identifiers with pending slots, in rising
+    // order, so the hold lasts one cycle for each abort rather than one
+    // for each identifier.
+    wire [127:0] id_pending;
+    wire [127:0] scan_above = scanning ? ~((128'd2 << scan_id) - 128'd1) : {128{1'b1}};
+    wire [127:0] scan_candidates = id_pending & scan_above;
+    reg  [6:0]   next_id;
+    integer      candidate;
+
+    genvar id_index;
+    generate
+        for (id_index = 0; id_index < 128; id_index = id_index + 1) begin : id_pending_bit
+            assign id_pending[id_index] = |pending_flat[id_index*4 +: 4];
+        end
+    endgenerate
+
+    always @(*) begin
+        next_id = 7'd0;
+        for (candidate = 127; candidate >= 0; candidate = candidate - 1) begin
+            if (scan_candidates[candidate]) begin
+                next_id = candidate[6:0];
+            end
+        end
+    end
+
+    wire next_found = |scan_candidates;
+
     assign hold = (hold_state != HOLD_IDLE);
 
     // Idle with a cleared wait count, the machine holds until a FIFO reset
@@ -851,22 +879,22 @@ module cpl_unit #(
                 // or map write, so that it sees the batches started as hold
                 // rose and the maps of the pairs that the front end drops.
                 HOLD_WAIT: begin
-                    scan_id   <= 7'd0;
+                    scan_id   <= next_id;
                     scan_mask <= 4'd0;
                     if (alloc_valid || map_wr_valid) begin
                         hold_wait <= 3'd0;
                     end else if (hold_wait != 3'd7) begin
                         hold_wait <= hold_wait + 3'd1;
                     end else if (pipeline_empty && (buffer_valid == 4'd0) && !sweep_busy) begin
-                        hold_state <= HOLD_SCAN;
+                        hold_state <= next_found ? HOLD_SCAN : HOLD_FINISH;
                     end
                 end
 
                 HOLD_SCAN: begin
                     if (scan_advance) begin
                         scan_mask <= 4'd0;
-                        scan_id   <= scan_id + 7'd1;
-                        if (scan_id == 7'd127) begin
+                        scan_id   <= next_id;
+                        if (!next_found) begin
                             hold_state <= HOLD_FINISH;
                         end
                     end else if (abort_issue) begin

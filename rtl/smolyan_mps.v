@@ -85,11 +85,10 @@ module smolyan_mps #(
     // Reset synchronizers
     wire core_rst_sync_n;
     wire chan_rst_sync_n;
+    wire chan_rst_core_n;
+    wire core_rst_chan_n;
     wire fifo_rst_core_n;
     wire fifo_rst_chan_n;
-    wire either_rst_n;
-
-    assign either_rst_n = core_rst_n & chan_rst_n;
 
     reset_sync u_core_reset (
         .clk       (core_clk),
@@ -103,17 +102,25 @@ module smolyan_mps #(
         .rst_n_out (chan_rst_sync_n)
     );
 
-    reset_sync u_fifo_core_reset (
+    reset_sync u_chan_core_reset (
         .clk       (core_clk),
-        .rst_n_in  (either_rst_n),
-        .rst_n_out (fifo_rst_core_n)
+        .rst_n_in  (chan_rst_n),
+        .rst_n_out (chan_rst_core_n)
     );
 
-    reset_sync u_fifo_chan_reset (
+    reset_sync u_core_chan_reset (
         .clk       (chan_clk),
-        .rst_n_in  (either_rst_n),
-        .rst_n_out (fifo_rst_chan_n)
+        .rst_n_in  (core_rst_n),
+        .rst_n_out (core_rst_chan_n)
     );
+
+    // FIFO resets
+    // Each domain's FIFO reset is its own reset AND the other one, both
+    // synchronized in that domain. A reset alone then releases the FIFO
+    // reset on the same edge as the domain's own reset, so no unit takes
+    // it for a reset of the other domain.
+    assign fifo_rst_core_n = core_rst_sync_n & chan_rst_core_n;
+    assign fifo_rst_chan_n = chan_rst_sync_n & core_rst_chan_n;
 
     // Channel ports as vectors
     wire [7:0]     sub_valid;

@@ -13,7 +13,7 @@ from eco_cones import read_functions
 from flop_inventory import UNITS, unit_of
 
 HOLD_LEVELS  = 4
-RESET_SOURCE = re.compile(r"^(u_core_reset|u_chan_reset|u_fifo_core_reset|u_fifo_chan_reset)\.stage2\$")
+RESET_SOURCE = re.compile(r"^(u_core_reset|u_chan_reset|u_chan_core_reset|u_core_chan_reset)\.stage2\$")
 ANONYMOUS    = re.compile(r"^_\d+_$")
 SCAN_FLOP    = re.compile(r"^DFFHQNx([123])_(ASAP7_75t_[A-Z]+)$")
 SHARED       = "several"
@@ -595,7 +595,7 @@ def classify_banks(registers):
             bank["use"] = "pipeline"
         else:
             bank["use"] = "control"
-        if "_sync." in name or name.split(".")[0] in ("u_fifo_core_reset", "u_fifo_chan_reset"):
+        if "_sync." in name or name.split(".")[0] in ("u_chan_core_reset", "u_core_chan_reset"):
             bank["use"] = "control"
     return banks
 

@@ -33,7 +33,7 @@ UNITS = [
     ("u_cpl_egress",     "``cpl_egress``"),
     ("synchronizers",    "synchronizers"),
 ]
-RESET_SYNCHRONIZERS = ("u_core_reset", "u_chan_reset", "u_fifo_core_reset", "u_fifo_chan_reset")
+RESET_SYNCHRONIZERS = ("u_core_reset", "u_chan_reset", "u_chan_core_reset", "u_core_chan_reset")
 
 
 def fail(message):

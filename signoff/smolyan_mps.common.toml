@@ -30,20 +30,20 @@ sdc  = ["flow/constraints/shift.sdc"]
 # Clock-domain crossings
 # --------------------------------------------------------------------------
 
-# Each reset is asserted asynchronously and released through its own
-# two-flop reset_sync. The FIFO resets take either port, so both ports
-# reach the FIFO reset synchronizers of both domains.
+# Each reset is asserted asynchronously and released through a two-flop
+# reset_sync in each domain. A domain's FIFO reset is the AND of the two
+# synchronized resets of that domain.
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
-to     = ["u_core_reset.stage*", "u_fifo_core_reset.stage*", "u_fifo_chan_reset.stage*"]
-reason = "core reset, released by the synchronizers of the core and of the FIFO resets"
+to     = ["u_core_reset.stage*", "u_core_chan_reset.stage*"]
+reason = "core reset, released by its synchronizers in the core and channel domains"
 
 [[crossing]]
 scheme = "reset"
 from   = ["chan_rst_n"]
-to     = ["u_chan_reset.stage*", "u_fifo_core_reset.stage*", "u_fifo_chan_reset.stage*"]
-reason = "channel reset, released by the synchronizers of the channel side and of the FIFO resets"
+to     = ["u_chan_reset.stage*", "u_chan_core_reset.stage*"]
+reason = "channel reset, released by its synchronizers in the channel and core domains"
 
 # Gray pointers and the open flags of both FIFO sides, into sync_2ff. The
 # synchronizers clear on their own side's FIFO reset.
@@ -51,16 +51,10 @@ reason = "channel reset, released by the synchronizers of the channel side and o
 scheme   = "synchroniser"
 from     = ["g_channel[*].u_chan_queue.publish_gray", "g_channel[*].u_chan_queue.read_gray",
             "g_channel[*].u_chan_queue.core_open", "g_channel[*].u_done_fifo.write_gray",
-            "g_channel[*].u_done_fifo.read_gray", "g_channel[*].u_done_fifo.core_open"]
-gated_by = ["u_fifo_core_reset.stage2", "u_fifo_chan_reset.stage2"]
+            "g_channel[*].u_done_fifo.read_gray", "g_channel[*].u_done_fifo.core_open",
+            "g_channel[*].u_chan_queue.chan_open"]
+gated_by = ["u_core_reset.stage2", "u_chan_core_reset.stage2", "u_chan_reset.stage2", "u_core_chan_reset.stage2"]
 reason   = "Gray-coded FIFO pointers and side-open flags, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme   = "synchroniser"
-from     = ["u_fifo_chan_reset.stage2"]
-to       = ["g_channel[*].u_chan_queue.u_chan_open_sync.stage1"]
-gated_by = ["u_fifo_core_reset.stage2"]
-reason   = "the channel side's FIFO reset release, taken into the core side as its open flag"
 
 # FIFO words are read only at entries that a synchronized pointer shows
 # as written, and they hold still while they are read.
