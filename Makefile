@@ -606,10 +606,13 @@ include tests/closed_window/closed_window.mk
 # Every legal credit limit on every channel, counted at the ports
 include tests/credit_limits/credit_limits.mk
 
+# Status queries back to back, counted at the command port
+include tests/query_rate/query_rate.mk
+
 OWN_CHECK_DIR    := $(RUN_DIR)/own_checks
 OWN_CHECKS       := check-scan check-vt check-util check-clock check-reset-x check-idle-power check-rc check-margins gate-shadow \
                     gate-enable spare-report throughput-sweep cancel-gap completion-issue second-discard reset-record \
-                    table-sweep closed-window credit-limits
+                    table-sweep closed-window credit-limits query-rate
 
 VT_LAYOUT        ?= $(RESULTS)/6_final.odb
 FLOORPLAN_LAYOUT ?= $(RESULTS)/2_floorplan.odb
