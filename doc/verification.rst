@@ -1480,3 +1480,150 @@ After such an allocation a completion of identifier 71, which is not
 outstanding, would be taken as outstanding instead of being dropped and
 counted (interface specification, section 6.7). No test reaches that
 case.
+
+
+17 Command port rate tests
+==========================
+
+Two block-level tests judge the rule of section 6.5 of *Smolyan-MPS
+interface specification*, one descriptor per core cycle at the command
+port whatever the mix of kinds. Both run the whole block at 1.111 ns,
+with queues six deep and the channel clock at 2.222 ns, take their
+expectations from that specification alone and read the ports only.
+``cpl_ready`` is held high. Each channel controller takes every sub-op
+at once and offers its completion from the sixth channel edge after the
+edge that took it, in order, so a completion passes at the seventh edge
+at the earliest. The host context carries the operation's serial
+number, and every sub-op is compared with its operation (section 4.1).
+On release 1.7's RTL (commit 87f35dc) both tests fail, as section 17.3
+gives.
+
+17.1 Query rate test
+--------------------
+
+``make query-rate`` runs ``tests/query_rate``. After power-on and the
+clear sweep the test writes known contents: 48 four-plane read batches
+on random dies, each operation a parent of one with a tag of its own
+and a random status, ECC count and retry count from the controller. It
+then sends 5 reserved-kind descriptors, so that block counter 3 reads 5,
+and reads block counter 2 once, so that it reads 0 afterwards. The test
+waits until every parent and error word has left, so nothing is in
+flight when the runs start.
+
+Each run offers 100 queries back to back, each in the cycle after the
+one before is taken, and waits for the answers. The runs are listed
+below, with the locators {half, batch identifier, slot} that they
+query.
+
+====================  =====================================================
+Run                   Queries
+====================  =====================================================
+random                status queries, locators drawn from all 1,024
+one_locator           status queries, one locator written by the batches
+written               status queries, locators written by the batches
+north_half            status queries, locators of the north half
+south_half            status queries, locators of the south half
+alternate_halves      status queries, north and south in turn
+even_identifiers      status queries, batch identifier bit 0 at 0
+counters              block counter queries, selects 0 to 7 at random
+====================  =====================================================
+
+The log gives the checks below.
+
+====================  ==========  ================================================
+Check                 Section     Passes when
+====================  ==========  ================================================
+fill                  4.1, 5.1,   192 parents and 5 error words leave, and every
+                      5.3         sub-op is its operation with a batch size of 4
+each run              6.5, 5.2,   the 100 queries are taken in exactly 100 core
+                      5.4         cycles from the first offer, so ``cmd_ready``
+                                  is high in each, and 100 answers leave in query
+                                  order, each equal to the answer that the
+                                  locator's contents or the counter give, with no
+                                  other word on the port
+====================  ==========  ================================================
+
+An answer of a locator that no batch wrote reads 0 in every field but
+the locator (section 5.2). The counters read 0, 0, 0 and 5 for selects 0 to 3, and 0 for
+the reserved selects.
+
+17.2 Error word rate test
+-------------------------
+
+``make error-word-rate`` runs ``tests/error_word_rate``. After power-on
+and the clear sweep a packet to select 1 gives every die a plane count
+of 2. Each run then offers groups of descriptors back to back, with no
+gap, until at least 1,500 are taken and the last group is whole. A
+group is a burst of error descriptors followed by two-plane pairs. A
+pair is two read operations on planes 0 and 1 of one die, block and
+page, on a random channel and die, forming one parent with a count of
+2. Each sub-op returns a random status with a severity of 0 to 3. The
+runs are listed below.
+
+================  ============================================================  =================
+Run               Error descriptors                                             Group
+================  ============================================================  =================
+packets_8_8       configuration packets to selects 4 to 7, random index,        8 errors, 8 pairs
+                  value and ignored bits
+reserved_8_8      reserved kind, every other bit random                         8 errors, 8 pairs
+packets_3_2       as packets_8_8                                                3 errors, 2 pairs
+================  ============================================================  =================
+
+The groups of 8 and 8 need 0.67 completion words per core cycle, and
+those of 3 and 2 need 0.71. The command port is judged over core cycles
+201 to 1,200 of each run, counted from the first cycle in which a
+descriptor is offered, so the first 200 cycles fill the block. The log
+gives two checks for each run.
+
+==========  ==========  ===========================================================
+Check       Section     Passes when
+==========  ==========  ===========================================================
+rate        6.5         1,000 descriptors are taken in the 1,000 core cycles of
+                        the window
+words       5.1, 5.3,   every parent completes once with count 2, the worst
+            5.4, 4.1    severity of its two sub-ops and the locator of a sub-op
+                        with that severity; every error descriptor returns one
+                        error word with its fields and nothing else, in any
+                        order; every sub-op is its operation in a batch of two,
+                        plane 0 in slot 0
+==========  ==========  ===========================================================
+
+17.3 Results
+------------
+
+On release 1.7's RTL (commit 87f35dc) ``make query-rate`` gives 2
+passed, 7 failed, in 1.2 s of wall time, and ``make error-word-rate``
+gives 3 passed, 3 failed, in 1.9 s. Every answer, parent completion and
+error word is as expected, and only the rate is missed. The figures are
+listed below.
+
+==============================  ================================  ==========
+Run                             Measured                          Required
+==============================  ================================  ==========
+query_rate, each status run     196 core cycles for 100 queries   100
+query_rate counters             100 core cycles for 100 queries   100
+error_word_rate packets_8_8     839 descriptors per 1,000 cycles  1,000
+error_word_rate reserved_8_8    836 descriptors per 1,000 cycles  1,000
+error_word_rate packets_3_2     953 descriptors per 1,000 cycles  1,000
+==============================  ================================  ==========
+
+The content checks were each run on a bad copy of ``rtl/``, made from a
+patch in the test's folder as in section 15. The results are listed
+below.
+
+===============  ======================================  ===========  ==========================================
+Copy             Change in ``cpl_egress``                Result       Failing content checks
+===============  ======================================  ===========  ==========================================
+answer_count     bit 0 of the count field of every       2 passed,    every status run: 100 of 100 answers
+                 status answer at 0                      7 failed     wrong in one_locator and written, 1 to 5
+                                                                      in the others
+reserved_flag    bit 52 of every error word at 0         2 passed,    reserved_8_8.words: 504 error words not
+                                                         4 failed     as sent
+===============  ======================================  ===========  ==========================================
+
+The tests do not mix queries with page operations or packets, return
+completions out of order or late, or hold ``cpl_ready`` low. No query
+run reads a locator while its status is being written. The error word runs use one completion delay and one window
+position, and the window is judged on one seed, so a stall that comes
+only at another phase of the two clocks can be missed. The tests run in
+the four-state simulator only.
