@@ -333,6 +333,17 @@ Target                Script                                 Judges
 ``credit-limits``     ``tests/credit_limits``                exactly the credit limit outstanding
                                                              on every channel at every legal
                                                              limit
+``query-rate``        ``tests/query_rate``                   runs of 100 queries taken in 100 core
+                                                             cycles and answered as sent
+``error-word-rate``   ``tests/error_word_rate``              1,000 descriptors per 1,000 cycles
+                                                             with illegal packets among pairs
+``core-reset-edge``   ``tests/core_reset_edge``              the channel handshakes change only on
+                                                             chan_clk edges at a core reset, and
+                                                             the stale drain agrees with the
+                                                             controllers, at 1.111 and 1.25 ns
+``reset-hold``        ``tests/reset_hold``                   the first batch after a channel reset
+                                                             or a power-on with core_rst_n
+                                                             released first within the fill bound
 ====================  =====================================  ======================================
 
 2.11 Changes on a released database

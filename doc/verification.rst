@@ -558,6 +558,17 @@ closed-window       the window engine against a copy without the close-all      
 credit-limits       the block at 1.111 ns with every channel's completions      exactly the limit
                     held, at its reset limit and at every legal limit, 4 to     outstanding
                     16 (section 16)
+query-rate          runs of 100 status queries and of 100 counter queries       100 cycles a run,
+                    back to back with nothing in flight (section 17)            answers as sent
+error-word-rate     illegal packets or reserved kinds among two-plane pairs     1,000 per 1,000
+                    with plane count 2 on every die (section 17)                cycles, every word
+core-reset-edge     two blocks at 1.111 and 1.25 ns, a core reset falling       section 18
+                    just after a sub-op or a completion is offered, over the
+                    whole channel period (section 18)
+reset-hold          the block at 1.111 ns, a single after a channel reset of    fill bound,
+                    the idle block and at a power-on with core_rst_n            counter 2 at most 9
+                    released first, and aborts at a channel reset (section
+                    19)
 ==================  ==========================================================  ===================
 
 9 Not checked
@@ -1627,3 +1638,179 @@ run reads a locator while its status is being written. The error word runs use o
 position, and the window is judged on one seed, so a stall that comes
 only at another phase of the two clocks can be missed. The tests run in
 the four-state simulator only.
+
+18 Core reset edge test
+=======================
+
+``make core-reset-edge`` runs ``tests/core_reset_edge`` on two whole
+blocks side by side, one at 1.111 and 2.222 ns and one at 1.25 and
+2.5 ns, each clock exact to 1 ps, with queues six deep. Its expectations
+come from *Smolyan-MPS interface specification*, sections 2.1 and 6.8,
+and *Smolyan-MPS integration notes*, sections 3 and 4, and it reads the
+ports only. The register of each channel controller sees ``sub_valid``,
+``sub_data`` and ``done_ready`` as they were 1.0 ns before each rising
+``chan_clk`` edge, the outside share of section 4, and the controller
+drives its own outputs 0.1 ns after the edge. A channel reset clears a
+controller, a core reset does not.
+
+Each point starts from a power-on reset. One opcode-5 single (the old
+sub-op, its completion status 8000h) goes to each channel of the point.
+A channel of the sub-op handshake keeps its ready low while the single
+waits at its port, a channel of the completion handshake takes the
+single and holds its completion. Just after a rising edge E the first
+raises ready and the second raises valid, and ``core_rst_n`` falls a
+given time before edge E+1 and stays low for 20 ns. Ten core cycles
+after ``cmd_ready`` rises, a new single (status 0000h) goes to each
+channel. The controllers hold every completion for 80 core cycles, then
+return only the old ones for 60, then the rest, in the order taken.
+
+The points are cases A and B of a fall 300 ps before E+1 on channel 0,
+the completion and the sub-op handshake alone, and a sweep of the fall
+from 35 ps before E+1 to one channel period in 50 ps steps (44 points
+at 2.222 ns, 50 at 2.5 ns). A sweep point runs the sub-op handshake on
+channel i mod 4 and 4 + (i + 2) mod 4 and the completion handshake on
+(i + 1) mod 4 and 4 + (i + 3) mod 4, so every channel takes both. The
+checks of a case are printed one by one; those of a sweep point give
+one verdict.
+
+================================  ==========  ==========================================================
+Check                             Section     Expected at the ports
+================================  ==========  ==========================================================
+reached                           4.1         the old singles wait at the sub-op ports and are held
+                                              at the other controllers
+ports_on_edges                    2.1, 6.8    ``chN_sub_valid`` and ``chN_done_ready`` change only at
+                                              a rising ``chan_clk`` edge while ``chan_rst_n`` is high
+low_from_second_edge              6.8         both low at the pin and 1.0 ns before it, at every
+                                              ``chan_clk`` edge from the second of the core reset
+                                              until ``cmd_ready`` rises
+chN_new_sub_op                    6.8, 6.5    with nothing owed, the new single at its port within the
+                                              fill bound of its cycle 0
+chN_drain_holds, chN_drain_ends   6.8         with the old completion owed, nothing sent until it is
+                                              returned, then the new single within the fill bound
+chN_parent_waits, chN_new_parent  6.6, 6.8    the new parent completes only after its own completion,
+                                              once, with severity 00
+chN_old_parent                    6.8         the parent from before the reset never completes
+dropped                           6.7, 6.8    block counters 0 and 1 read 0
+no_error_words                    5.3         no error word
+================================  ==========  ==========================================================
+
+The fill bound at the port is 9 core cycles from cycle 0 to the queue
+(section 6.5), then two ``chan_clk`` edges through the write pointer
+synchronizer and one into the output register (*Smolyan-MPS block
+specification*, section 10.3): 16.665 ns at 1.111 ns and 18.75 ns at
+1.25 ns.
+
+On ``rtl/`` of release 1.7 (commit 87f35dc) the test gives 18 passed,
+112 failed, in 7 s of wall time. Every sweep point changes both ports
+at the fall of ``core_rst_n``, between edges. The figures of the sweep
+are listed below.
+
+==================================  ==========  ==========
+Figure                              1.111 ns    1.25 ns
+==================================  ==========  ==========
+points                              44          50
+ports changed between edges         44          50
+ports high from the second edge     0           0
+controller and block disagree       20          20
+==================================  ==========  ==========
+
+The points that disagree are the falls 35 to 985 ps before E+1, inside
+the controller's 1.0 ns. In case A the controller takes the completion,
+the block does not count it, and channel 0 sends nothing after the
+sweep. In case B the controller takes the sub-op that the block does
+not count, the new single leaves at once, its parent completes with
+severity 80h on the old completion before its own is returned, and
+block counter 0 reads 1. A copy of ``rtl/`` in which ``sub_valid`` and
+``done_ready`` are no longer gated by the channel-side FIFO reset passes
+130 of 130.
+
+In a zero-delay simulation the block's outputs change at the edge, so
+the test shows a fall between edges and a transfer at E+1, but not the
+output delay of the layout, nor a fall so close to E+1 that the
+channel side's reset synchronizer goes metastable. ``cmd_ready`` and
+``cpl_valid`` are not judged between ``core_clk`` edges. Batches of more
+than one slot, cancelled slots and more than one old sub-op a channel
+are left to ``make reset-record``. The absence of a sub-op or a parent
+is judged over fixed windows of 80 and 60 core cycles. The test runs in
+the four-state simulator only.
+
+19 Reset hold test
+==================
+
+``make reset-hold`` runs ``tests/reset_hold`` on the whole block at
+1.111 and 2.222 ns, each clock exact to 1 ps, with queues six deep. Its
+expectations come from *Smolyan-MPS interface specification*, sections
+3.4, 6.5, 6.9 and 6.10, and *Smolyan-MPS integration notes*, section 3,
+and it reads the ports only. Each controller takes every sub-op and
+returns its completion, status 0000h, at the next edge unless the test
+holds it.
+
+Case A resets the channel domain of the idle block alone. ``chan_rst_n``
+falls 0.3 ns after a ``chan_clk`` edge, stays low for 20 ns and rises
+0.4 ns after a ``core_clk`` edge. One opcode-5 single, a batch closed
+by count, is taken k core cycles after the release, for k from 0 to 20
+and then every fifth to 150, on channel k mod 8. Case B is a power-on
+with both resets low for 20 ns, ``core_rst_n`` released first and
+``chan_rst_n`` 1.5, 2.5, 5, 10, 20, 40 and then every 20 to 200 ns
+later, before the clear sweep ends. The single is held at the command
+port through the reset and taken in the first cycle of ``cmd_ready``.
+
+Each single is timed from its cycle 0 to the rise of its
+``chN_sub_valid``, against the fill bound of section 18, 16.665 ns. A
+queue has room only once both of its sides are out of reset, two
+``chan_clk`` edges and then two ``core_clk`` edges after ``chan_rst_n``
+rises, so when cycle 0 comes before that point the time to it is added.
+The check of each point, ``a_kK`` or ``b_lag_Tps``, passes when the
+single reaches its port within the bound, block counter 2 then reads at
+most 9, and its parent completes once with severity 00.
+
+A last part holds sub-ops at the controllers at a channel reset: one
+single, one four-plane batch and 16 singles at channel 1, and 16
+singles at each of channels 1 and 5. After the release a single for
+channel 2 is sent in the first core cycle. Each check, ``one_aborts``,
+``batch_aborts``, ``credits_aborts`` and ``halves_aborts``, passes when
+every held parent completes once with severity FFh and the single's
+parent once with 00. The test prints, as ``FIGURE reset_hold
+hold_aborts_N``, the time from the release of ``chan_rst_n`` to the
+single at its port, and from the channel side's release two
+``chan_clk`` edges later. No bound is judged on it.
+
+On ``rtl/`` of release 1.7 (commit 87f35dc) the test gives 13 passed,
+53 failed, in 2 s of wall time. The figures are listed below.
+
+============================================  ===================  ==================
+Case                                          Cycle 0 to the port  Block counter 2
+============================================  ===================  ==================
+A, k = 0                                      139.8 ns             121
+A, k = 60                                     73.1 ns              61
+A, k = 100                                    28.7 ns              21
+A, k = 110                                    17.6 ns              11
+A, k = 115 to 150 (pass)                      12.0 to 13.1 ns      6
+B, every lag from 1.5 to 200 ns               152.0 ns             132
+============================================  ===================  ==================
+
+Every single of case A before k = 115 reaches its port 126.5 core
+cycles after the release, whenever it was taken. The abort part passes, and
+the time from the release to the next single at the port is listed
+below.
+
+======  ======================  =======================
+Aborts  From the release        From the channel side's
+                                release
+======  ======================  =======================
+1       140.5 ns, 126.5 cycles  136.1 ns, 122.5 cycles
+4       145.0 ns, 130.5 cycles  140.5 ns, 126.5 cycles
+16      140.5 ns, 126.5 cycles  136.1 ns, 122.5 cycles
+32      149.4 ns, 134.5 cycles  145.0 ns, 130.5 cycles
+======  ======================  =======================
+
+A copy of ``rtl/`` whose hold machine starts only while a slot of its
+half is pending passes 66 of 66, with 13.1 ns and counter 2 at 6 at
+worst.
+
+The test does not show a core reset alone whose two synchronizers of
+``core_rst_n`` release on different ``core_clk`` edges, since a
+zero-delay simulation releases both on one edge. It runs at one clock
+phase, with the clocks in a fixed ratio of two, at 1.111 ns only, and
+on the four-state simulator only. The abort part judges the aborts but
+not the length of the hold.

@@ -283,8 +283,9 @@ own-checks`: scan shift, four-state reset, Vt share, utilization, skew
 and insertion delay, idle power, RC table, margin table, the shadow
 test, the gate enable test, the spare report, the throughput sweep,
 `make cancel-gap`, `make completion-issue`, `make second-discard`,
-`make reset-record`, `make credit-limits`, `make table-sweep` and the
-window engine proof `make closed-window`).
+`make reset-record`, `make credit-limits`, `make table-sweep`, the
+window engine proof `make closed-window`, `make query-rate`, `make
+error-word-rate`, `make core-reset-edge` and `make reset-hold`).
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make
 throughput-sweep` runs the workload over the wide sweep and the seeds
 (`THROUGHPUT_SWEEP_RANGES`, `THROUGHPUT_SWEEP_SEEDS`), `make gate-lead-check` times a clock tree
