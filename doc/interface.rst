@@ -659,8 +659,20 @@ the reset can therefore end either way, with its own status or with the
 abort status, and which one is free. No sub-op gets both. Parents
 complete normally as their counts fill, and each abort returns its
 credit. The dispatcher starts no batch until every abort is done and
-the channel side is out of reset. Closed batches that had not started, and open
-batches, are kept and sent afterwards.
+the channel side is out of reset. Closed batches that had not started,
+and open batches, are kept and sent afterwards.
+
+The hold of the dispatcher starts at the first core_clk edge at which
+the core side sees ``chan_rst_n`` low. Counted from that edge, a half
+with no sub-op to abort holds it for 9 core cycles, and a half with
+``A`` sub-ops to abort for ``11 + A`` core cycles. The hold is longer by
+one core cycle for each cycle in which an abort waits for room in a
+status bank queue or the parent counter queue, and for each cycle after
+the 8th in which an input buffer of the half holds a word or the clear
+sweep runs. A batch start or map write of the half in the first 8 cycles
+starts the count again. The hold never ends before the third core_clk
+edge after ``chan_rst_n`` rises, when the core side of the queues and
+FIFOs is out of reset. A core reset alone starts no hold.
 
 Release 1.4: a channel reset leaves the cache chain enable at its value,
 as it leaves the other configuration registers.

@@ -823,28 +823,39 @@ module cpl_unit #(
     // order, so the hold lasts one cycle for each abort rather than one
     // for each identifier.
     wire [127:0] id_pending;
-    wire [127:0] scan_above = scanning ? ~((128'd2 << scan_id) - 128'd1) : {128{1'b1}};
+    wire [127:0] scan_above;
     wire [127:0] scan_candidates = id_pending & scan_above;
-    reg  [6:0]   next_id;
-    integer      candidate;
 
     genvar id_index;
     generate
         for (id_index = 0; id_index < 128; id_index = id_index + 1) begin : id_pending_bit
             assign id_pending[id_index] = |pending_flat[id_index*4 +: 4];
+            assign scan_above[id_index] = !scanning || (scan_id < id_index);
         end
     endgenerate
 
+    // Lowest candidate by a tree of pairs
+    // Each level halves the nodes, so the depth is seven muxes rather than
+    // a chain of 128.
+    reg  [127:0] tree_valid;
+    reg  [895:0] tree_index;
+    integer      level;
+    integer      node;
+
     always @(*) begin
-        next_id = 7'd0;
-        for (candidate = 127; candidate >= 0; candidate = candidate - 1) begin
-            if (scan_candidates[candidate]) begin
-                next_id = candidate[6:0];
+        tree_valid = scan_candidates;
+        tree_index = 896'd0;
+        for (level = 0; level < 7; level = level + 1) begin
+            for (node = 0; node < (64 >> level); node = node + 1) begin
+                tree_index[node*7 +: 7] = tree_valid[2*node] ? tree_index[2*node*7 +: 7] :
+                                                               (tree_index[(2*node+1)*7 +: 7] | (7'd1 << level));
+                tree_valid[node]        = tree_valid[2*node] | tree_valid[2*node+1];
             end
         end
     end
 
-    wire next_found = |scan_candidates;
+    wire [6:0] next_id    = tree_index[6:0];
+    wire       next_found = tree_valid[0];
 
     assign hold = (hold_state != HOLD_IDLE);
 
