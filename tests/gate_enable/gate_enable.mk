@@ -51,9 +51,11 @@ GATE_ENABLE_PROOF_REFERENCE = $(GATE_ENABLE_DIR)/reference/cpl_unit_open.v $(GAT
                               $(addprefix rtl/,$(GATE_ENABLE_WRAPPERS))
 
 # Release 1.7 leaves the unit's half bit out of the status and update
-# queue entries. That change holds no gate or load term, and the proof's
-# reference takes it, so that the registers of both designs pair by name.
-GATE_ENABLE_CHANGES        ?= $(GATE_ENABLE_SRC)/half_bit.patch
+# queue entries, and release 1.8's abort scan visits only the identifiers
+# with a pending slot (the shadow test's hold_scan.patch). Neither change
+# holds a gate or load term, and the proof's reference takes both, so
+# that the registers of both designs pair by name and agree in function.
+GATE_ENABLE_CHANGES        ?= $(GATE_ENABLE_SRC)/half_bit.patch $(GATE_SHADOW_SRC)/hold_scan.patch
 GATE_ENABLE_MAKE_REFERENCE  = python3 $(GATE_SHADOW_SRC)/make_reference.py --release $(GATE_SHADOW_OPEN_RELEASE) \
                               --commit $(GATE_SHADOW_OPEN_COMMIT) --change $(GATE_SHADOW_OPEN_BASE) \
                               $(addprefix --change ,$(GATE_ENABLE_CHANGES)) \

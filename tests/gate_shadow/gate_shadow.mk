@@ -58,9 +58,12 @@ gate-shadow-reference:
 # write-back bus in the reset cycles (the specification's section on
 # resets). reset_fields.patch has the copy load unknown values
 # there, so that no output bit formed from a field that has not been
-# written since the reset is compared.
-GATE_SHADOW_CHANGES        ?= $(GATE_SHADOW_SRC)/chain_enable.patch $(GATE_SHADOW_SRC)/reset_fields.patch
-GATE_SHADOW_CHANGE_RELEASE ?= 1.4 and 1.7
+# written since the reset is compared. Release 1.8's abort scan visits
+# only the identifiers with a pending slot; hold_scan.patch is that
+# change of the completion unit alone.
+GATE_SHADOW_CHANGES        ?= $(GATE_SHADOW_SRC)/chain_enable.patch $(GATE_SHADOW_SRC)/reset_fields.patch \
+                              $(GATE_SHADOW_SRC)/hold_scan.patch
+GATE_SHADOW_CHANGE_RELEASE ?= 1.4, 1.7 and 1.8
 GATE_SHADOW_REFERENCE       = $(if $(GATE_SHADOW_CHANGES),$(GATE_SHADOW_DIR)/reference,$(GATE_SHADOW_SRC)/reference)
 GATE_SHADOW_MAKE_CHANGED    = python3 $(GATE_SHADOW_SRC)/make_reference.py --release $(GATE_SHADOW_RELEASE) \
                               --commit $(GATE_SHADOW_COMMIT) $(addprefix --patch ,$(GATE_SHADOW_PATCHES)) \
