@@ -16,8 +16,9 @@ RESET_HOLD_CELLS := $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 # of the idle block, k core cycles after the release, and in the first
 # cycle of cmd_ready at a power-on with core_rst_n released first, is
 # timed from its cycle 0 to its channel port, and block counter 2 is
-# read after it. Sub-ops held at the controllers at a channel reset are
-# all aborted, and the hold of the next single is printed.
+# read after it. Sub-ops held at the controllers at a channel reset of
+# 20 or 10 ns are all aborted, and the next single must reach its port
+# within the fill bound of the end of the dispatcher's hold.
 .PHONY: reset-hold
 reset-hold:
 	@rm -rf $(RESET_HOLD_DIR)

@@ -287,17 +287,39 @@ module reset_hold_tb;
         repeat (4) @(posedge core_clk);
     endtask
 
-    // chan_rst_n low for 20 ns, released 0.4 ns after a core edge
-    task automatic channel_reset(output realtime release_time);
+    // chan_rst_n low for 20 ns and released 0.4 ns after a core edge, or
+    // for the least length, 10 ns (integration notes, section 3)
+    task automatic channel_reset(input bit short_reset, output realtime release_time);
         @(posedge chan_clk);
         #(0.3);
         chan_rst_n = 1'b0;
-        #(20.0);
-        @(posedge core_clk);
-        #(0.4);
+        if (short_reset) begin
+            #(10.0);
+        end else begin
+            #(20.0);
+            @(posedge core_clk);
+            #(0.4);
+        end
         chan_rst_n   = 1'b1;
         release_time = $realtime;
     endtask
+
+    // Fall of chan_rst_n, the first core edge with it low and the third
+    // core edge after it rises
+    realtime reset_fall;
+    realtime reset_low_edge;
+    realtime reset_open_edge;
+
+    always @(negedge chan_rst_n) begin
+        reset_fall = $realtime;
+        @(posedge core_clk);
+        reset_low_edge = $realtime;
+    end
+
+    always @(posedge chan_rst_n) begin
+        repeat (3) @(posedge core_clk);
+        reset_open_edge = $realtime;
+    end
 
     // ======================================================================
     // Checks
@@ -369,7 +391,7 @@ module reset_hold_tb;
         tag     = 1 + k;
         first   = taken[channel].size();
         parent_count.delete();
-        channel_reset(release_time);
+        channel_reset(1'b0, release_time);
         send_after(page_op(3'd5, channel, 1, 0, tag, 1), k, cycle_zero, waited);
         judge_single($sformatf("a_k%0d", k), channel, tag, first, cycle_zero, release_time + OPEN_DELAY,
                      $sformatf("taken %0d core cycles after chan_rst_n rose, %0.3f ns after it",
@@ -429,21 +451,42 @@ module reset_hold_tb;
     // Sub-ops outstanding at a channel reset
     // ======================================================================
 
-    // The controllers of the given channels take every sub-op and hold
-    // its completion; the channel reset aborts them all. A single for an
-    // idle channel is sent in the first core cycle after the release.
-    task automatic abort_point(input string name, input int channels [$], input int singles, input bit four_plane);
-        int      aborts;
-        int      tag;
-        int      first_tag;
+    // Hold of the dispatcher in core cycles, counted from the first core
+    // edge with chan_rst_n low, for a half without and with aborts
+    // (interface specification, section 6.9)
+    localparam int HOLD_IDLE  = 9;
+    localparam int HOLD_ABORT = 11;
+
+    // The controllers of the channels with a count take every sub-op and
+    // hold its completion; the channel reset aborts them all. A single
+    // for new_channel is sent in the first core cycle after the release.
+    //
+    // An abort that waits for queue room lengthens the hold, so the
+    // workload gives none. Four singles of a channel make one parent,
+    // because two parent completions a cycle, one from each half, would
+    // back up from the completion port into the counter queues. North
+    // tags are even and south tags odd, so the halves never share a
+    // counter bank. A single's abort writes its status word once, and
+    // the four-plane batch gives four entries, below a status queue's 6.
+    task automatic abort_point(input string name, input int counts [8], input bit four_plane, input bit short_reset,
+                               input int new_channel);
+        int      aborts [2];
+        int      tags [$];
+        int      next_tag [2];
+        int      most;
         int      first;
         int      waited;
         int      new_tag;
-        int      new_channel;
+        int      held_total;
+        int      hold_cycles;
         bit      right;
+        bit      sent;
         realtime release_time;
         realtime cycle_zero;
         realtime arrival;
+        realtime hold_end;
+        realtime latest;
+        string   layout;
 
         power_on();
         parent_count.delete();
@@ -451,80 +494,101 @@ module reset_hold_tb;
             accept_left[channel]  = UNLIMITED;
             release_left[channel] = UNLIMITED;
         end
-        aborts    = 0;
-        tag       = 300;
-        first_tag = tag;
-        foreach (channels[index]) begin
-            release_left[channels[index]] = 0;
+        aborts   = '{0, 0};
+        next_tag = '{300, 301};
+        layout   = "";
+        for (int channel = 0; channel < 8; channel++) begin
+            int half;
+            if (counts[channel] == 0) begin
+                continue;
+            end
+            half = channel / 4;
+            release_left[channel] = 0;
+            layout = {layout, layout == "" ? "" : ", ", $sformatf("%0d at channel %0d", four_plane ? 4 : counts[channel], channel)};
             if (four_plane) begin
                 for (int plane = 0; plane < 4; plane++) begin
-                    send(page_op(3'd0, channels[index], 2, plane, tag, 4));
+                    send(page_op(3'd0, channel, 2, plane, next_tag[half], 4));
                 end
-                tag++;
-                aborts += 4;
+                tags.push_back(next_tag[half]);
+                next_tag[half] += 2;
+                aborts[half]   += 4;
             end else begin
-                for (int single = 0; single < singles; single++) begin
-                    send(page_op(3'd5, channels[index], single % 8, 0, tag, 1));
-                    tag++;
-                    aborts++;
+                for (int single = 0; single < counts[channel]; single++) begin
+                    int group;
+                    group = counts[channel] - (single / 4) * 4;
+                    send(page_op(3'd5, channel, single % 8, 0, next_tag[half], group < 4 ? group : 4));
+                    aborts[half]++;
+                    if (single % 4 == 3 || single == counts[channel] - 1) begin
+                        tags.push_back(next_tag[half]);
+                        next_tag[half] += 2;
+                    end
                 end
             end
         end
-        foreach (channels[index]) begin
-            wait_taken(channels[index], taken[channels[index]].size() + (four_plane ? 4 : singles), 0);
+        for (int channel = 0; channel < 8; channel++) begin
+            if (counts[channel] != 0) begin
+                wait_taken(channel, taken[channel].size() + (four_plane ? 4 : counts[channel]), 0);
+            end
         end
         repeat (200) @(posedge core_clk);
-        right = 1'b1;
-        begin
-            int held_total;
-            held_total = 0;
-            foreach (channels[index]) begin
-                held_total += held[channels[index]].size();
-            end
-            right = held_total == aborts;
+        held_total = 0;
+        for (int channel = 0; channel < 8; channel++) begin
+            held_total += held[channel].size();
         end
+        right = held_total == aborts[0] + aborts[1];
 
-        new_channel = 2;
-        new_tag     = 400;
-        first       = taken[new_channel].size();
-        channel_reset(release_time);
+        new_tag = 450;
+        first   = taken[new_channel].size();
+        channel_reset(short_reset, release_time);
         for (int channel = 0; channel < 8; channel++) begin
             release_left[channel] = UNLIMITED;
         end
         send_after(page_op(3'd5, new_channel, 1, 0, new_tag, 1), 0, cycle_zero, waited);
         wait_taken(new_channel, first + 1, 2000);
-        for (int parent = first_tag; parent < tag; parent++) begin
-            wait_parent(parent, 2000);
+        foreach (tags[index]) begin
+            wait_parent(tags[index], 2000);
         end
         wait_parent(new_tag, 400);
         repeat (20) @(posedge core_clk);
 
-        for (int parent = first_tag; parent < tag; parent++) begin
-            right &= parent_count.exists(parent) && parent_count[parent] == 1 && parent_worst[parent] == 8'hFF;
+        foreach (tags[index]) begin
+            right &= parent_count.exists(tags[index]) && parent_count[tags[index]] == 1 && parent_worst[tags[index]] == 8'hFF;
         end
-        right &= taken[new_channel].size() == first + 1 && is_single(taken[new_channel][first], new_channel, 1, new_tag) &&
-                 parent_count.exists(new_tag) && parent_count[new_tag] == 1 && parent_worst[new_tag] == 8'h00;
-        arrival = taken[new_channel].size() > first ? taken_rise[new_channel][first] : -1.0;
+        sent  = taken[new_channel].size() == first + 1 && is_single(taken[new_channel][first], new_channel, 1, new_tag);
+        right &= sent && parent_count.exists(new_tag) && parent_count[new_tag] == 1 && parent_worst[new_tag] == 8'h00;
         check({name, "_aborts"}, right,
-              $sformatf("%0d sub-ops held at channel %s: each parent completed once with worst severity FFh; the single to channel %0d completed once with 00h",
-                        aborts, channel_list(channels), new_channel));
+              $sformatf("%0d north and %0d south sub-ops held (%s): each parent completed once with worst severity FFh; the single to channel %0d completed once with 00h",
+                        aborts[0], aborts[1], layout, new_channel));
+
+        // The hold ends 9 or 11 + A core cycles after the first edge with
+        // chan_rst_n low, for the half with most aborts, and never before
+        // the third edge after the release. The single waits on its ready
+        // list, so the end of the hold stands for its cycle 0 in the fill
+        // bound, as the queue room does in case A.
+        most        = aborts[0] > aborts[1] ? aborts[0] : aborts[1];
+        hold_cycles = most == 0 ? HOLD_IDLE : HOLD_ABORT + most;
+        hold_end    = reset_low_edge + hold_cycles * CORE_PERIOD;
+        if (reset_open_edge > hold_end) begin
+            hold_end = reset_open_edge;
+        end
+        latest  = (cycle_zero > hold_end ? cycle_zero : hold_end) + FILL_BOUND;
+        arrival = taken[new_channel].size() > first ? taken_rise[new_channel][first] : -1.0;
+        check({name, "_hold"}, arrival >= 0.0 && arrival <= latest,
+              $sformatf("chan_rst_n low %0.3f ns; %0d aborts in the larger half, hold of %0d core cycles, ends %0.1f core cycles after the first edge with chan_rst_n low (%s); single to channel %0d %s, latest %0.1f",
+                        release_time - reset_fall,
+                        most, hold_cycles, (hold_end - reset_low_edge) / CORE_PERIOD,
+                        hold_end == reset_open_edge ? "the release sets it" : "the aborts set it", new_channel,
+                        arrival >= 0.0 ? $sformatf("at its port %0.1f core cycles after that edge", (arrival - reset_low_edge) / CORE_PERIOD) :
+                                         "never at its port",
+                        (latest - reset_low_edge) / CORE_PERIOD));
         if (arrival >= 0.0) begin
-            $display("FIGURE reset_hold hold_aborts_%0d %0.3f ns from chan_rst_n rising to the new sub-op at the port (%0.1f core cycles), %0.3f ns from its cycle 0; %0.3f ns (%0.1f core cycles) after the channel side leaves reset",
-                     aborts, arrival - release_time, (arrival - release_time) / CORE_PERIOD, arrival - cycle_zero,
-                     arrival - release_time - 2.0 * CHAN_PERIOD, (arrival - release_time - 2.0 * CHAN_PERIOD) / CORE_PERIOD);
+            $display("FIGURE reset_hold hold_%s %0d aborts in the larger half: new sub-op at the port %0.1f core cycles after the first edge with chan_rst_n low, bound %0.1f (hold end %0.1f), margin %0.3f ns; %0.1f core cycles after chan_rst_n rose",
+                     name, most, (arrival - reset_low_edge) / CORE_PERIOD, (latest - reset_low_edge) / CORE_PERIOD,
+                     (hold_end - reset_low_edge) / CORE_PERIOD, latest - arrival, (arrival - release_time) / CORE_PERIOD);
         end else begin
-            $display("FIGURE reset_hold hold_aborts_%0d none: the new sub-op never reached the port", aborts);
+            $display("FIGURE reset_hold hold_%s none: the new sub-op never reached the port", name);
         end
     endtask
-
-    function automatic string channel_list(input int channels [$]);
-        string text;
-        text = "";
-        foreach (channels[index]) begin
-            text = {text, index == 0 ? "" : " and ", $sformatf("%0d", channels[index])};
-        end
-        return text;
-    endfunction
 
     // ======================================================================
     // Sequence
@@ -569,11 +633,17 @@ module reset_hold_tb;
         $display("FIGURE reset_hold power_on_core_first worst latency %0.3f ns, worst block counter 2 %0d, %0d points failed",
                  worst_idle_latency, worst_idle_counter, idle_failures);
 
-        // Aborts against the hold length
-        abort_point("one", {1}, 1, 1'b0);
-        abort_point("batch", {1}, 0, 1'b1);
-        abort_point("credits", {1}, 16, 1'b0);
-        abort_point("halves", {1, 5}, 16, 1'b0);
+        // Aborts against the hold length, sub-ops held at channels 0 to 7
+        abort_point("one", '{0, 1, 0, 0, 0, 0, 0, 0}, 1'b0, 1'b0, 2);
+        abort_point("batch", '{0, 1, 0, 0, 0, 0, 0, 0}, 1'b1, 1'b0, 2);
+        abort_point("credits", '{0, 16, 0, 0, 0, 0, 0, 0}, 1'b0, 1'b0, 2);
+        abort_point("halves", '{0, 16, 0, 0, 0, 16, 0, 0}, 1'b0, 1'b0, 2);
+
+        // Least reset length, so that the aborts set the end of the hold
+        abort_point("short_north", '{16, 16, 0, 0, 0, 0, 0, 0}, 1'b0, 1'b1, 2);
+        abort_point("short_south", '{0, 0, 0, 0, 0, 16, 0, 0}, 1'b0, 1'b1, 2);
+        abort_point("short_halves", '{16, 16, 0, 0, 16, 16, 0, 0}, 1'b0, 1'b1, 2);
+        abort_point("short_uneven", '{0, 8, 0, 0, 16, 16, 0, 0}, 1'b0, 1'b1, 2);
 
         check("no_error_words", error_words == 0, $sformatf("%0d error words on the completion port", error_words));
         $display("%0d passed, %0d failed", passed, failed);
