@@ -566,9 +566,9 @@ core-reset-edge     two blocks at 1.111 and 1.25 ns, a core reset falling       
                     just after a sub-op or a completion is offered, over the
                     whole channel period (section 18)
 reset-hold          the block at 1.111 ns, a single after a channel reset of    fill bound,
-                    the idle block and at a power-on with core_rst_n            counter 2 at most 9
-                    released first, and aborts at a channel reset (section
-                    19)
+                    the idle block and at a power-on with core_rst_n            counter 2 at most 9,
+                    released first, and aborts at a channel reset of 20 and     hold of 11 + A
+                    10 ns (section 19)                                          cycles
 ==================  ==========================================================  ===================
 
 9 Not checked
@@ -1740,10 +1740,11 @@ the four-state simulator only.
 ``make reset-hold`` runs ``tests/reset_hold`` on the whole block at
 1.111 and 2.222 ns, each clock exact to 1 ps, with queues six deep. Its
 expectations come from *Smolyan-MPS interface specification*, sections
-3.4, 6.5, 6.9 and 6.10, and *Smolyan-MPS integration notes*, section 3,
-and it reads the ports only. Each controller takes every sub-op and
-returns its completion, status 0000h, at the next edge unless the test
-holds it.
+3.4, 6.5, 6.9 and 6.10, *Smolyan-MPS integration notes*, section 3, and
+*Smolyan-MPS block specification*, sections 5.3, 6.3 and 10.4, and it
+reads the ports only. Each controller takes every sub-op and returns
+its completion, status 0000h, at the next edge unless the test holds
+it.
 
 Case A resets the channel domain of the idle block alone. ``chan_rst_n``
 falls 0.3 ns after a ``chan_clk`` edge, stays low for 20 ns and rises
@@ -1764,19 +1765,123 @@ The check of each point, ``a_kK`` or ``b_lag_Tps``, passes when the
 single reaches its port within the bound, block counter 2 then reads at
 most 9, and its parent completes once with severity 00.
 
-A last part holds sub-ops at the controllers at a channel reset: one
-single, one four-plane batch and 16 singles at channel 1, and 16
-singles at each of channels 1 and 5. After the release a single for
-channel 2 is sent in the first core cycle. Each check, ``one_aborts``,
-``batch_aborts``, ``credits_aborts`` and ``halves_aborts``, passes when
-every held parent completes once with severity FFh and the single's
-parent once with 00. The test prints, as ``FIGURE reset_hold
-hold_aborts_N``, the time from the release of ``chan_rst_n`` to the
-single at its port, and from the channel side's release two
-``chan_clk`` edges later. No bound is judged on it.
+19.1 Aborts at a channel reset
+------------------------------
 
-On ``rtl/`` of release 1.7 (commit 87f35dc) the test gives 13 passed,
-53 failed, in 2 s of wall time. The figures are listed below.
+The last part holds sub-ops at the controllers at a channel reset and
+judges the hold of the dispatcher that follows. Each run starts from a
+power-on reset, sends the held sub-ops, waits 200 core cycles and then
+resets the channel domain. A single for channel 2 is sent in the first
+core cycle after the release. The long reset is that of case A. The
+short reset holds ``chan_rst_n`` low for exactly 10 ns, the least length
+that the integration notes allow at these clocks, so that the aborts and
+not the release end the hold.
+The runs are listed below, with A the number of aborts in the half that
+has most.
+
+============  =======  ==================================================  ===
+Run           Reset    Sub-ops held                                        A
+============  =======  ==================================================  ===
+one           long     one single at channel 1                             1
+batch         long     one four-plane batch at channel 1                   4
+credits       long     16 singles at channel 1                             16
+halves        long     16 singles at each of channels 1 and 5              16
+short_north   short    16 singles at each of channels 0 and 1              32
+short_south   short    16 singles at channel 5                             16
+short_halves  short    16 singles at each of channels 0, 1, 4 and 5        32
+short_uneven  short    8 singles at channel 1, 16 at each of channels      32
+                       4 and 5
+============  =======  ==================================================  ===
+
+Each run has two checks. ``NAME_aborts`` passes when every held parent
+completes once with severity FFh and the single's parent once with 00h.
+``NAME_hold`` passes when the single reaches its port no later than the
+bound below.
+
+The core side sees ``chan_rst_n`` low at the first ``core_clk`` edge
+after it falls, E0, because its reset synchronizer asserts at once. A
+half holds the dispatcher for 9 core cycles from E0 with nothing to
+abort and for 11 + A with A aborts, and the dispatcher starts no batch
+until both halves are done, so the half with most aborts sets the end.
+The hold never ends before the third ``core_clk`` edge after
+``chan_rst_n`` rises, which is E0 + 21 cycles for the long reset and
+E0 + 11 cycles for the short one. The single waits on its ready list
+through the hold, so the end of the hold takes the place of its cycle 0
+in the fill bound, as the queue room does in case A. The latest arrival
+is therefore the later of E0 + (11 + A) core cycles and the third edge,
+plus 16.665 ns.
+
+The hold is longer for each cycle in which an abort waits for room in a
+status bank queue or the counter queue, and for input buffer words or
+the clear sweep after its 8th cycle, and it starts again on a batch
+start or map write in its first 8 cycles. The workload gives none of
+these, so the bound adds nothing for them. The held completions never
+leave their controllers, the clear sweep has ended, and no batch starts
+in the 200 cycles before the reset. Each held single is a batch of one,
+whose abort writes its status word once, and the four-plane batch gives
+four entries to one status queue of depth 6. The held batches of a half
+have consecutive identifiers, which alternate between the two status
+banks, so each bank takes at most one access a cycle on average. Four
+singles of a channel make one parent, so at most one parent completion
+leaves for every four aborts of a half. North tags are even and south
+tags odd, so the two halves never share a parent counter bank, and one
+bank keeps pace with one update a cycle.
+
+The parents of four matter. With one parent for each single, aborts in
+both halves complete two parents a cycle, the completion port takes one
+word a cycle, and the counter queues fill. In that workload ``halves``
+reached its port 8 core cycles later than ``credits``, and
+``short_halves`` 22 cycles later than ``short_north``, both beyond the
+bound.
+
+The test gives 78 passed, 0 failed on ``rtl/`` of commit 7f0ec21, in
+about 3 s of wall time. Case A reaches its port within 15.368 ns with
+block counter 2 at most 8, and case B within 12.035 ns with the counter
+at 6. The figures of the abort runs are listed below, in core cycles
+after E0.
+
+============  ====  ==========  ===========  =====  =======  =========
+Run           A     Hold ends   Set by       Bound  At port  Margin
+============  ====  ==========  ===========  =====  =======  =========
+one           1     21.0        release      36.0   32.8     3.519 ns
+batch         4     21.0        release      36.0   32.8     3.519 ns
+credits       16    27.0        aborts       42.0   34.8     7.963 ns
+halves        16    27.0        aborts       42.0   34.8     7.963 ns
+short_north   32    43.0        aborts       58.0   50.8     7.963 ns
+short_south   16    27.0        aborts       42.0   34.8     7.963 ns
+short_halves  32    43.0        aborts       58.0   50.8     7.963 ns
+short_uneven  32    43.0        aborts       58.0   50.8     7.963 ns
+============  ====  ==========  ===========  =====  =======  =========
+
+Where the aborts end the hold, the single reaches its port 7.8 core
+cycles after the end. A probe of the completion units, which is not
+part of the test, showed holds of exactly 11 + A core cycles there.
+
+The test was run on two bad copies of ``rtl/``, each made from a patch
+in ``tests/reset_hold`` with the commands below (``wait_longer``
+likewise).
+
+.. code-block:: sh
+
+   mkdir -p build/reset_hold_copy_scan_step
+   cp -r rtl build/reset_hold_copy_scan_step/
+   patch -p1 -d build/reset_hold_copy_scan_step < tests/reset_hold/scan_step.patch
+   make reset-hold RESET_HOLD_RTL=build/reset_hold_copy_scan_step/rtl RUN=reset_hold_scan_step
+
+The results are listed below.
+
+===========  ========================================  ===========  =============================================
+Copy         Change in ``cpl_unit``                    Result       Failing checks
+===========  ========================================  ===========  =============================================
+scan_step    the abort scan of release 1.7, from       17 passed,   every ``NAME_hold``, the single at 144.8 to
+             identifier 0 to 127, one identifier a     61 failed    148.8 core cycles after E0; cases A and B
+             core cycle                                             before k = 115 and at every lag
+wait_longer  the wait before the scan lasts 16 cycles  72 passed,   the ``NAME_hold`` of the six runs that the
+             without a batch start instead of 8        6 failed     aborts end, each 0.925 ns late
+===========  ========================================  ===========  =============================================
+
+In ``scan_step`` the figures of cases A and B are those of release 1.7
+(commit 87f35dc), listed below.
 
 ============================================  ===================  ==================
 Case                                          Cycle 0 to the port  Block counter 2
@@ -1789,28 +1894,19 @@ A, k = 115 to 150 (pass)                      12.0 to 13.1 ns      6
 B, every lag from 1.5 to 200 ns               152.0 ns             132
 ============================================  ===================  ==================
 
-Every single of case A before k = 115 reaches its port 126.5 core
-cycles after the release, whenever it was taken. The abort part passes, and
-the time from the release to the next single at the port is listed
-below.
-
-======  ======================  =======================
-Aborts  From the release        From the channel side's
-                                release
-======  ======================  =======================
-1       140.5 ns, 126.5 cycles  136.1 ns, 122.5 cycles
-4       145.0 ns, 130.5 cycles  140.5 ns, 126.5 cycles
-16      140.5 ns, 126.5 cycles  136.1 ns, 122.5 cycles
-32      149.4 ns, 134.5 cycles  145.0 ns, 130.5 cycles
-======  ======================  =======================
-
-A copy of ``rtl/`` whose hold machine starts only while a slot of its
-half is pending passes 66 of 66, with 13.1 ns and counter 2 at 6 at
-worst.
+In ``wait_longer`` the runs ``one`` and ``batch`` pass, because the
+release ends their hold later than the aborts. The bound leaves 7.2
+core cycles beyond the 7.8 that the block takes after the hold, since
+the fill bound counts the ingress, decode and decision cycles that a
+waiting batch has already passed, and the crossing at its longest. A hold up to 7 cycles too long
+therefore passes.
 
 The test does not show a core reset alone whose two synchronizers of
 ``core_rst_n`` release on different ``core_clk`` edges, since a
 zero-delay simulation releases both on one edge. It runs at one clock
 phase, with the clocks in a fixed ratio of two, at 1.111 ns only, and
-on the four-state simulator only. The abort part judges the aborts but
-not the length of the hold.
+on the four-state simulator only. The abort runs give none of the extra
+cycles of the hold, so the bound with them is not judged, nor is the
+earliest start after the hold. Completions in flight at the reset, a
+batch started in the hold's first 8 cycles and aborts of more than 32
+sub-ops in a half are not run.
