@@ -127,10 +127,13 @@ module cpl_egress (
     // Answers leave in query order. A sub-op status query collects its map
     // part from the unit of its half and its status part from the bank of
     // its identifier's bit 0, in either order. A block counter query is
-    // complete when it is taken.
-    reg  [1:0]  track_alloc;
-    reg  [1:0]  track_head;
-    reg  [2:0]  track_count;
+    // complete when it is taken. Eight entries cover the seven cycles from
+    // a query taken to its answer granted, so queries go at one per cycle.
+    localparam TRACK_DEPTH = 8;
+
+    reg  [2:0]  track_alloc;
+    reg  [2:0]  track_head;
+    reg  [3:0]  track_count;
     reg  [15:0] error_count;
     reg  [15:0] counter_value;
 
@@ -144,12 +147,18 @@ module cpl_egress (
 
     // An error waiting at this port is counted before a later query
     // reads the error count.
-    assign query_ready        = (track_count != 3'd4) && lookup_ready[0] && lookup_ready[1] && !err_valid;
+    assign query_ready        = (track_count != TRACK_DEPTH) && lookup_ready[0] && lookup_ready[1] && !err_valid;
     assign lookup_valid[0]    = query_take && !query_counter && !query_locator[9];
     assign lookup_valid[1]    = query_take && !query_counter &&  query_locator[9];
     assign lookup_entry       = query_locator[8:0];
-    assign lookup_tag         = track_alloc;
     assign fill_latency_clear = query_take && query_counter && (query_select == 3'd2);
+
+    // Lookup tag {bank, half}
+    // A unit answers its lookups from the map in the order taken, and a
+    // bank answers the reads of each unit in the order queued, so every
+    // answer belongs to the oldest entry of its tag that still waits for
+    // that part. The tag names the stream and not the entry.
+    assign lookup_tag = {query_locator[2], query_locator[9]};
 
     always @(*) begin
         case (query_select)
@@ -169,17 +178,17 @@ module cpl_egress (
 
     always @(posedge busy_clk) begin
         if (!core_rst_sync_n) begin
-            track_alloc <= 2'd0;
-            track_head  <= 2'd0;
-            track_count <= 3'd0;
+            track_alloc <= 3'd0;
+            track_head  <= 3'd0;
+            track_count <= 4'd0;
         end else begin
             if (query_take) begin
-                track_alloc <= track_alloc + 2'd1;
+                track_alloc <= track_alloc + 3'd1;
             end
             if (answer_pop) begin
-                track_head <= track_head + 2'd1;
+                track_head <= track_head + 3'd1;
             end
-            track_count <= track_count + {2'b00, query_take} - {2'b00, answer_pop};
+            track_count <= track_count + {3'b000, query_take} - {3'b000, answer_pop};
         end
     end
 
@@ -201,15 +210,56 @@ module cpl_egress (
         end
     end
 
+    // Oldest waiting entry of each answer's tag
+    wire [TRACK_DEPTH-1:0]   map_waiting;
+    wire [TRACK_DEPTH-1:0]   status_waiting;
+    wire [2*TRACK_DEPTH-1:0] entry_tag;
+    wire [TRACK_DEPTH-1:0]   map_match [0:1];
+    wire [TRACK_DEPTH-1:0]   status_match [0:1];
+    wire [TRACK_DEPTH-1:0]   map_pick [0:1];
+    wire [TRACK_DEPTH-1:0]   status_pick [0:1];
+    wire [TRACK_DEPTH-1:0]   from_head = {TRACK_DEPTH{1'b1}} << track_head;
+
+    function [TRACK_DEPTH-1:0] first_from_head;
+        input [TRACK_DEPTH-1:0] candidates;
+        input [TRACK_DEPTH-1:0] head_mask;
+        reg   [TRACK_DEPTH-1:0] later;
+        begin
+            later = candidates & head_mask;
+            if (later != {TRACK_DEPTH{1'b0}}) begin
+                first_from_head = later & (~later + 1'b1);
+            end else begin
+                first_from_head = candidates & (~candidates + 1'b1);
+            end
+        end
+    endfunction
+
+    genvar source;
+    generate
+        for (source = 0; source < 2; source = source + 1) begin : answer_source
+            for (member = 0; member < TRACK_DEPTH; member = member + 1) begin : match
+                assign map_match[source][member]    = map_waiting[member] &&
+                                                      (entry_tag[member*2 +: 2] == map_answer_tag[source*2 +: 2]);
+                assign status_match[source][member] = status_waiting[member] &&
+                                                      (entry_tag[member*2 +: 2] == status_answer_tag[source*2 +: 2]);
+            end
+
+            assign map_pick[source]    = first_from_head(map_match[source], from_head) &
+                                         {TRACK_DEPTH{map_answer_valid[source]}};
+            assign status_pick[source] = first_from_head(status_match[source], from_head) &
+                                         {TRACK_DEPTH{status_answer_valid[source]}};
+        end
+    endgenerate
+
     // Tracker entries
-    wire [3:0]   entry_ready;
-    wire [4*64-1:0] entry_answer;
+    wire [TRACK_DEPTH-1:0]    entry_ready;
+    wire [TRACK_DEPTH*64-1:0] entry_answer;
 
     generate
-        for (member = 0; member < 4; member = member + 1) begin : track_entry
+        for (member = 0; member < TRACK_DEPTH; member = member + 1) begin : track_entry
             reg         counter_kind;
-            reg         map_done;
-            reg         status_done;
+            reg         map_wait;
+            reg         status_wait;
             reg  [9:0]  locator;
             reg  [15:0] map_part;
             reg  [30:0] status_part;
@@ -218,10 +268,10 @@ module cpl_egress (
             wire        status_clk;
 
             wire        allocate   = query_take && (track_alloc == member);
-            wire        map0       = map_answer_valid[0]    && (map_answer_tag[1:0]    == member);
-            wire        map1       = map_answer_valid[1]    && (map_answer_tag[3:2]    == member);
-            wire        status0    = status_answer_valid[0] && (status_answer_tag[1:0] == member);
-            wire        status1    = status_answer_valid[1] && (status_answer_tag[3:2] == member);
+            wire        map0       = map_pick[0][member];
+            wire        map1       = map_pick[1][member];
+            wire        status0    = status_pick[0][member];
+            wire        status1    = status_pick[1][member];
             wire        status_in  = status0 || status1;
 
             // One gate for each field group, opened only in the cycles that
@@ -265,31 +315,37 @@ module cpl_egress (
                                                    status_answer_data[15:0];
             end
 
+            // Waiting flags
+            // A free entry waits for nothing, so an answer can only pick
+            // an entry between the head and the next allocation.
             always @(posedge busy_clk) begin
                 if (!core_rst_sync_n) begin
-                    map_done    <= 1'b0;
-                    status_done <= 1'b0;
+                    map_wait    <= 1'b0;
+                    status_wait <= 1'b0;
                 end else if (allocate) begin
-                    map_done    <= query_counter;
-                    status_done <= query_counter;
+                    map_wait    <= !query_counter;
+                    status_wait <= !query_counter;
                 end else begin
                     if (map0 || map1) begin
-                        map_done <= 1'b1;
+                        map_wait <= 1'b0;
                     end
-                    if (status0 || status1) begin
-                        status_done <= 1'b1;
+                    if (status_in) begin
+                        status_wait <= 1'b0;
                     end
                 end
             end
 
-            assign entry_ready[member] = map_done && status_done;
+            assign map_waiting[member]            = map_wait;
+            assign status_waiting[member]         = status_wait;
+            assign entry_tag[member*2 +: 2]       = {locator[2], locator[9]};
+            assign entry_ready[member]            = !map_wait && !status_wait;
             assign entry_answer[member*64 +: 64] = counter_kind ?
                 {2'b01, 1'b1, locator[9:7], 42'd0, status_part[15:0]} :
                 {2'b01, 1'b0, map_part, status_part, locator, 4'd0};
         end
     endgenerate
 
-    assign source_valid[SOURCE_ANSWER] = (track_count != 3'd0) && entry_ready[track_head];
+    assign source_valid[SOURCE_ANSWER] = (track_count != 4'd0) && entry_ready[track_head];
     assign source_valid[SOURCE_ERROR]  = err_valid;
     assign err_ready                   = source_grant[SOURCE_ERROR];
 
@@ -355,7 +411,7 @@ module cpl_egress (
     // FIFO pointers, the query tracker, the arbiter and the port valids only
     // change while a source offers or holds work or the port is loaded.
     wire busy_enable = !core_rst_sync_n || (|parent_valid) || source_valid[SOURCE_PARENT0] ||
-                       source_valid[SOURCE_PARENT1] || query_valid || (track_count != 3'd0) ||
+                       source_valid[SOURCE_PARENT1] || query_valid || (track_count != 4'd0) ||
                        (|map_answer_valid) || (|status_answer_valid) || err_valid || out_valid ||
                        skid_valid;
 

@@ -85,14 +85,25 @@ module cpl_unit #(
     reg         lookup_held;
     reg  [8:0]  lookup_held_entry;
     reg  [1:0]  lookup_held_tag;
+    reg         lookup_spare;
+    reg  [8:0]  lookup_spare_entry;
+    reg  [1:0]  lookup_spare_tag;
     wire        unit_clk;
     wire        map_in_clk;
     wire        alloc_in_clk;
     wire        lookup_clk;
-    wire        lookup_take = lookup_valid && !lookup_held;
+    wire        lookup_spare_clk;
+    wire        lookup_take = lookup_valid && !lookup_spare;
     wire        lookup_issue;
 
-    assign lookup_ready = !lookup_held;
+    // Lookup register and a second entry
+    // The second entry takes a lookup that arrives while the held one
+    // cannot issue, so ready is a register and a held lookup that issues
+    // makes room for the next one in the same cycle.
+    wire        lookup_head_load  = (!lookup_held || lookup_issue) && (lookup_spare || lookup_take);
+    wire        lookup_spare_load = lookup_held && !lookup_issue && lookup_take;
+
+    assign lookup_ready = !lookup_spare;
 
     clock_gate u_map_in_gate (
         .clk         (unit_clk),
@@ -110,9 +121,16 @@ module cpl_unit #(
 
     clock_gate u_lookup_gate (
         .clk         (unit_clk),
-        .enable      (lookup_take),
+        .enable      (lookup_head_load),
         .test_enable (scan_en),
         .gated_clk   (lookup_clk)
+    );
+
+    clock_gate u_lookup_spare_gate (
+        .clk         (unit_clk),
+        .enable      (lookup_spare_load),
+        .test_enable (scan_en),
+        .gated_clk   (lookup_spare_clk)
     );
 
     always @(posedge map_in_clk) begin
@@ -128,8 +146,13 @@ module cpl_unit #(
     end
 
     always @(posedge lookup_clk) begin
-        lookup_held_entry <= lookup_entry;
-        lookup_held_tag   <= lookup_tag;
+        lookup_held_entry <= lookup_spare ? lookup_spare_entry : lookup_entry;
+        lookup_held_tag   <= lookup_spare ? lookup_spare_tag   : lookup_tag;
+    end
+
+    always @(posedge lookup_spare_clk) begin
+        lookup_spare_entry <= lookup_entry;
+        lookup_spare_tag   <= lookup_tag;
     end
 
     always @(posedge unit_clk) begin
@@ -137,13 +160,15 @@ module cpl_unit #(
             map_in_valid   <= 1'b0;
             alloc_in_valid <= 1'b0;
             lookup_held    <= 1'b0;
+            lookup_spare   <= 1'b0;
         end else begin
             map_in_valid   <= map_wr_valid;
             alloc_in_valid <= alloc_valid;
-            if (lookup_take) begin
-                lookup_held <= 1'b1;
-            end else if (lookup_issue) begin
-                lookup_held <= 1'b0;
+            if (lookup_held && !lookup_issue) begin
+                lookup_spare <= lookup_spare || lookup_take;
+            end else begin
+                lookup_held  <= lookup_spare || lookup_take;
+                lookup_spare <= 1'b0;
             end
         end
     end
