@@ -353,23 +353,22 @@ module cpl_egress (
     // Output arbiter
     // ======================================================================
 
-    reg  [1:0]  source_last;
-    reg  [1:0]  source_choice;
-    reg         source_found;
+    // Error words go first and answers next, because both hold the command
+    // port while they wait, and there is at most one of them for each
+    // descriptor taken. The two parent FIFOs share the other cycles in turn.
+    reg         parent_last;
     reg  [63:0] source_word;
-    integer     offset;
+
+    wire        command_source = source_valid[SOURCE_ERROR] || source_valid[SOURCE_ANSWER];
+    wire        parent0_first  = !source_valid[SOURCE_PARENT1] || parent_last;
 
     always @(*) begin
-        source_grant  = 4'b0000;
-        source_found  = 1'b0;
-        source_choice = 2'd0;
-        for (offset = 1; offset <= 4; offset = offset + 1) begin
-            source_choice = source_last + offset[1:0];
-            if (!source_found && source_valid[source_choice]) begin
-                source_grant[source_choice] = arbiter_open;
-                source_found                = 1'b1;
-            end
-        end
+        source_grant                 = 4'b0000;
+        source_grant[SOURCE_ERROR]   = arbiter_open && source_valid[SOURCE_ERROR];
+        source_grant[SOURCE_ANSWER]  = arbiter_open && source_valid[SOURCE_ANSWER] && !source_valid[SOURCE_ERROR];
+        source_grant[SOURCE_PARENT0] = arbiter_open && !command_source && source_valid[SOURCE_PARENT0] && parent0_first;
+        source_grant[SOURCE_PARENT1] = arbiter_open && !command_source && source_valid[SOURCE_PARENT1] &&
+                                       !(source_valid[SOURCE_PARENT0] && parent0_first);
     end
 
     always @(*) begin
@@ -383,9 +382,9 @@ module cpl_egress (
 
     always @(posedge busy_clk) begin
         if (!core_rst_sync_n) begin
-            source_last <= 2'd3;
-        end else if (source_grant != 4'b0000) begin
-            source_last <= {source_grant[3] || source_grant[2], source_grant[3] || source_grant[1]};
+            parent_last <= 1'b1;
+        end else if (source_grant[SOURCE_PARENT0] || source_grant[SOURCE_PARENT1]) begin
+            parent_last <= source_grant[SOURCE_PARENT1];
         end
     end
 
