@@ -60,9 +60,14 @@ gate-shadow-reference:
 # there, so that no output bit formed from a field that has not been
 # written since the reset is compared. Release 1.8's abort scan visits
 # only the identifiers with a pending slot; hold_scan.patch is that
-# change of the completion unit alone.
+# change of the completion unit alone. Release 1.8 also takes a status
+# query in every cycle: lookup_entry.patch gives the completion unit its
+# second lookup entry and the egress its eight-entry tracker, which
+# matches answers by stream. error_first.patch gives the egress's port
+# arbiter, which serves error words and answers ahead of parents.
 GATE_SHADOW_CHANGES        ?= $(GATE_SHADOW_SRC)/chain_enable.patch $(GATE_SHADOW_SRC)/reset_fields.patch \
-                              $(GATE_SHADOW_SRC)/hold_scan.patch
+                              $(GATE_SHADOW_SRC)/hold_scan.patch $(GATE_SHADOW_SRC)/lookup_entry.patch \
+                              $(GATE_SHADOW_SRC)/error_first.patch
 GATE_SHADOW_CHANGE_RELEASE ?= 1.4, 1.7 and 1.8
 GATE_SHADOW_REFERENCE       = $(if $(GATE_SHADOW_CHANGES),$(GATE_SHADOW_DIR)/reference,$(GATE_SHADOW_SRC)/reference)
 GATE_SHADOW_MAKE_CHANGED    = python3 $(GATE_SHADOW_SRC)/make_reference.py --release $(GATE_SHADOW_RELEASE) \
