@@ -28,8 +28,9 @@ GATE_ENABLE_THREADS ?= 4
 
 # Each entry names a unit and its file, then the instances and the
 # register blocks on its unit clock that the test lists. A memory wrapper
-# counts as one instance here, and the test takes its gates.
-GATE_ENABLE_UNITS   := cpl_unit:cpl_unit.v:18:1 parent_counter:parent_counter.v:8:1 cpl_egress:cpl_egress.v:8:0
+# counts as one instance here, and the test takes its gates. The
+# completion unit's 19 include release 1.8's second lookup entry gate.
+GATE_ENABLE_UNITS   := cpl_unit:cpl_unit.v:19:1 parent_counter:parent_counter.v:8:1 cpl_egress:cpl_egress.v:8:0
 
 # The bench allocates batch identifiers 0 to 51 in each half and no
 # higher, so the table allocation gates are asked to be seen open only
@@ -51,11 +52,14 @@ GATE_ENABLE_PROOF_REFERENCE = $(GATE_ENABLE_DIR)/reference/cpl_unit_open.v $(GAT
                               $(addprefix rtl/,$(GATE_ENABLE_WRAPPERS))
 
 # Release 1.7 leaves the unit's half bit out of the status and update
-# queue entries, and release 1.8's abort scan visits only the identifiers
-# with a pending slot (the shadow test's hold_scan.patch). Neither change
-# holds a gate or load term, and the proof's reference takes both, so
-# that the registers of both designs pair by name and agree in function.
-GATE_ENABLE_CHANGES        ?= $(GATE_ENABLE_SRC)/half_bit.patch $(GATE_SHADOW_SRC)/hold_scan.patch
+# queue entries, release 1.8's abort scan visits only the identifiers
+# with a pending slot (the shadow test's hold_scan.patch), and release
+# 1.8's second lookup entry makes lookup_ready a register (the unit's part
+# of lookup_entry.patch). None of them holds a load term of a listed
+# gate, and the proof's reference takes all three, so that the registers
+# of both designs pair by name and agree in function.
+GATE_ENABLE_CHANGES        ?= $(GATE_ENABLE_SRC)/half_bit.patch $(GATE_SHADOW_SRC)/hold_scan.patch \
+                              $(GATE_SHADOW_SRC)/lookup_entry.patch
 GATE_ENABLE_MAKE_REFERENCE  = python3 $(GATE_SHADOW_SRC)/make_reference.py --release $(GATE_SHADOW_OPEN_RELEASE) \
                               --commit $(GATE_SHADOW_OPEN_COMMIT) --change $(GATE_SHADOW_OPEN_BASE) \
                               $(addprefix --change ,$(GATE_ENABLE_CHANGES)) \

@@ -38,6 +38,7 @@
 // that it clocks directly
 `define CPL_UNIT_TERMS(UNIT) \
     (UNIT.u_map_in_gate.enable | UNIT.u_alloc_in_gate.enable | UNIT.u_lookup_gate.enable | \
+     UNIT.u_lookup_spare_gate.enable | \
      UNIT.input_buffer[0].u_entry0_gate.enable | UNIT.input_buffer[0].u_entry1_gate.enable | \
      UNIT.input_buffer[1].u_entry0_gate.enable | UNIT.input_buffer[1].u_entry1_gate.enable | \
      UNIT.input_buffer[2].u_entry0_gate.enable | UNIT.input_buffer[2].u_entry1_gate.enable | \
@@ -96,6 +97,14 @@
      UNIT.track_entry[2].u_status_gate.enable | \
      UNIT.track_entry[3].u_allocate_gate.enable | UNIT.track_entry[3].u_map_gate.enable | \
      UNIT.track_entry[3].u_status_gate.enable | \
+     UNIT.track_entry[4].u_allocate_gate.enable | UNIT.track_entry[4].u_map_gate.enable | \
+     UNIT.track_entry[4].u_status_gate.enable | \
+     UNIT.track_entry[5].u_allocate_gate.enable | UNIT.track_entry[5].u_map_gate.enable | \
+     UNIT.track_entry[5].u_status_gate.enable | \
+     UNIT.track_entry[6].u_allocate_gate.enable | UNIT.track_entry[6].u_map_gate.enable | \
+     UNIT.track_entry[6].u_status_gate.enable | \
+     UNIT.track_entry[7].u_allocate_gate.enable | UNIT.track_entry[7].u_map_gate.enable | \
+     UNIT.track_entry[7].u_status_gate.enable | \
      UNIT.u_busy_gate.enable | UNIT.u_out_gate.enable | UNIT.u_skid_gate.enable)
 
 module gate_enable;
@@ -122,7 +131,7 @@ module gate_enable;
     string kind_name [KINDS] = '{"die_field", "die_flag", "expiry_entry", "ready_list_entry", "free_map_group",
                                  "completion_table_entry", "unit", "ingress_buffer_entry",
                                  "completion_table_allocation", "query_tracker_field"};
-    int    instances [KINDS] = '{64, 64, 8, 192, 16, 256, 4, 6, 256, 12};
+    int    instances [KINDS] = '{64, 64, 8, 192, 16, 256, 4, 6, 256, 24};
 
     longint samples      [KINDS];
     longint opened       [KINDS];
@@ -376,17 +385,87 @@ module gate_enable;
 
     // Release 1.7 splits each tracker entry's gate in three, each the only
     // load term of its fields: the allocation fields on the entry's
-    // allocation, the map part on a map answer tagged with the entry, and
-    // the status part on the allocation (a counter query's value) or a
-    // status answer tagged with the entry.
+    // allocation, the map part on a map answer for the entry, and the
+    // status part on the allocation (a counter query's value) or a status
+    // answer for the entry. From release 1.8 the tracker has eight entries
+    // and an answer's tag is its stream {bank, half}. An answer is for the
+    // first entry from the head, in allocation order, that still waits for
+    // that part and whose locator gives the same stream. The waiting flags
+    // and streams are kept here from the query port, not read from the
+    // tracker.
     `define EGRESS `DESIGN.u_cpl_egress
 
-    for (genvar entry = 0; entry < 4; entry++) begin : tracker_gates
-        wire allocated = `EGRESS.query_valid & `EGRESS.query_ready & (`EGRESS.track_alloc == entry);
-        wire mapped    = (`EGRESS.map_answer_valid[0] & (`EGRESS.map_answer_tag[1:0] == entry)) |
-                         (`EGRESS.map_answer_valid[1] & (`EGRESS.map_answer_tag[3:2] == entry));
-        wire answered  = (`EGRESS.status_answer_valid[0] & (`EGRESS.status_answer_tag[1:0] == entry)) |
-                         (`EGRESS.status_answer_valid[1] & (`EGRESS.status_answer_tag[3:2] == entry));
+    localparam int TRACK_DEPTH = 8;
+
+    wire                   query_taken  = `EGRESS.query_valid & `EGRESS.query_ready;
+    wire [2:0]             track_alloc  = `EGRESS.track_alloc;
+    wire [2:0]             track_head   = `EGRESS.track_head;
+    logic [TRACK_DEPTH-1:0] map_waiting;
+    logic [TRACK_DEPTH-1:0] status_waiting;
+    logic [2*TRACK_DEPTH-1:0] stream;
+    logic [TRACK_DEPTH-1:0] map_for    [2];
+    logic [TRACK_DEPTH-1:0] status_for [2];
+
+    // First waiting entry of a stream, counted from the head
+    function automatic logic [TRACK_DEPTH-1:0] answer_entry(logic valid, logic [1:0] tag,
+                                                            logic [TRACK_DEPTH-1:0] waiting,
+                                                            logic [2*TRACK_DEPTH-1:0] streams, logic [2:0] head);
+        answer_entry = '0;
+        if ($isunknown(valid) || (valid && ($isunknown(waiting) || $isunknown(head) || $isunknown(tag)))) begin
+            return 'x;
+        end
+        if (valid) begin
+            for (int distance = 0; distance < TRACK_DEPTH; distance++) begin
+                int entry;
+                entry = (head + distance) % TRACK_DEPTH;
+                if (waiting[entry] && $isunknown(streams[entry*2 +: 2])) begin
+                    return 'x;
+                end
+                if (waiting[entry] && streams[entry*2 +: 2] == tag) begin
+                    answer_entry[entry] = 1'b1;
+                    break;
+                end
+            end
+        end
+    endfunction
+
+    always @(*) begin
+        for (int lane = 0; lane < 2; lane++) begin
+            map_for[lane]    = answer_entry(`EGRESS.map_answer_valid[lane], `EGRESS.map_answer_tag[lane*2 +: 2],
+                                            map_waiting, stream, track_head);
+            status_for[lane] = answer_entry(`EGRESS.status_answer_valid[lane],
+                                            `EGRESS.status_answer_tag[lane*2 +: 2], status_waiting, stream,
+                                            track_head);
+        end
+    end
+
+    // Waiting flags and streams of the entries
+    always @(posedge core_clk) begin
+        if (`EGRESS.core_rst_sync_n !== 1'b1) begin
+            map_waiting    <= '0;
+            status_waiting <= '0;
+        end else begin
+            for (int entry = 0; entry < TRACK_DEPTH; entry++) begin
+                if (query_taken && track_alloc == entry) begin
+                    map_waiting[entry]    <= !`EGRESS.query_data[10];
+                    status_waiting[entry] <= !`EGRESS.query_data[10];
+                    stream[entry*2 +: 2]  <= {`EGRESS.query_data[2], `EGRESS.query_data[9]};
+                end else begin
+                    if (map_for[0][entry] || map_for[1][entry]) begin
+                        map_waiting[entry] <= 1'b0;
+                    end
+                    if (status_for[0][entry] || status_for[1][entry]) begin
+                        status_waiting[entry] <= 1'b0;
+                    end
+                end
+            end
+        end
+    end
+
+    for (genvar entry = 0; entry < TRACK_DEPTH; entry++) begin : tracker_gates
+        wire allocated = query_taken & (track_alloc == entry);
+        wire mapped    = map_for[0][entry] | map_for[1][entry];
+        wire answered  = status_for[0][entry] | status_for[1][entry];
 
         always @(posedge core_clk) begin
             if (comparing) begin
