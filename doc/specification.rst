@@ -1765,3 +1765,17 @@ this specification fixes and registers that repeat another (section 7
 and *Smolyan-MPS microarchitecture*, section 6), and keeps every
 function, the queue depth of 6, the completion buffers, the scan
 chains, the spare clusters, the outline, pins, macros and power grid.
+
+Release 1.8 mends four faults seen at the ports of release 1.7 and
+keeps everything else. The channel handshakes close on a chan_clk edge
+at a core reset (*Smolyan-MPS interface specification*, section 6.8).
+Each domain's FIFO reset is formed from that domain's two synchronized
+resets, and the abort scan of a channel reset visits only identifiers
+with a pending slot, so the dispatcher's hold lasts only while
+something is left to abort (section 6.9 there). Each completion unit
+takes a lookup in every cycle and the query tracker has eight entries,
+so status queries are taken at one per core cycle, and the completion
+port serves error words and answers ahead of parent completions, so
+error words no longer hold the command port. It is a new layout from
+synthesis on the same outline, pins, macros, power grid and spare
+clusters.
