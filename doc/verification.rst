@@ -701,6 +701,17 @@ egress's busy gate and unit gate enables, the bench still passes in the
 run ``first_access`` at seed 1, and the shadow test fails the egress
 there at 575 samples.
 
+Release 1.8 takes a status query in every cycle, and the copies take
+that change as ``tests/gate_shadow/lookup_entry.patch`` (each completion
+unit's second lookup entry, and the egress's eight-entry tracker, which
+gives an answer to the oldest waiting entry of its stream) and
+``tests/gate_shadow/error_first.patch`` (the port arbiter, which serves
+error words and answers ahead of parent completions). Without them the
+test passed 143 of 171 items on that RTL, and with them it passes 171 of
+171 (run ``tgate``). A copy whose lookup entry gate loses its take term
+fails the north unit and the parent counter in both ``error_query``
+runs (167 of 171).
+
 Not seen by the test: a difference inside a unit that never reaches its
 outputs in these runs, outputs whose reference value is still unknown,
 a gate enable that arrives too late or a glitch (the simulation has no
@@ -740,17 +751,18 @@ free map group             16      reset, a batch at a ready list head of the
 completion table entry     256     the sweep at the entry's row modulo 128, the
                                    allocation of the entry, a completion of a
                                    pending slot of the entry leaving stage 1
-unit gate                  4       every gate below it (50, 50, 17 and 28
+unit gate                  4       every gate below it (51, 51, 17 and 40
                                    gates) and the registers it clocks directly
 ingress buffer entry       6       a query or error word pushed while its
                                    buffer's write pointer is at the entry
                                    (release 1.7)
 completion table           256     the allocation of the entry, unless the sweep
 allocation                         is at its row (release 1.7)
-query tracker field        12      allocation fields: the entry's allocation;
-                                   map part: a map answer tagged with the entry;
+query tracker field        24      allocation fields: the entry's allocation;
+                                   map part: a map answer for the entry;
                                    status part: the allocation or a status
-                                   answer tagged with the entry (release 1.7)
+                                   answer for the entry (release 1.7, eight
+                                   entries from release 1.8)
 =========================  ======  ==============================================
 
 Every identifier handed out must fall under the hand-out term. A count
@@ -759,6 +771,18 @@ gates' lists, and every gate must be seen open and closed over the 24
 runs. The bench allocates batch identifiers 0 to 51 of each half and
 no higher (section 9), so of the table allocation gates only those 104
 must be seen open. The sweep opens every table entry gate.
+
+From release 1.8 the tracker has eight entries and an answer's tag names
+its stream, {bank, half}, rather than the entry. The monitor keeps each
+entry's waiting flags and stream from the query port and takes an
+answer as being for the first waiting entry of its stream from the head,
+so the map and status terms do not come from the tracker's own match.
+The proof's reference takes the unit's part of ``lookup_entry.patch``,
+and the unit's count includes its second lookup entry gate. On that RTL
+the test passes 259 of 259 items (run ``tgate``). A copy whose map gates
+open for every entry of the answer's stream, waiting or not, fails the
+tracker fields in both ``error_query`` runs (325 openings with no term),
+and a copy whose held lookup loads the wrong entry fails both proofs.
 
 Each completion unit is also proved against release 1.1's copy, one
 proof for each half, with every clock gate held open. Every register is
@@ -893,7 +917,7 @@ buffer entries
 completion table pending mask   256    completion table entry        both units  release 1.6
 completion table batch size     256    completion table allocation   both units  release 1.6
 and channel
-query tracker fields            12     query tracker field           none        release 1.1
+query tracker fields            24     query tracker field           none        release 1.1
 ==============================  =====  ============================  ==========  ===============
 
 Both tests were run on the RTL of this release (commit aa258aa, the
