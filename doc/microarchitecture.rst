@@ -184,7 +184,7 @@ Gate                                        Unit                Enable          
 ``u_hold_gate`` (2)                         ``cpl_unit``        reset, a FIFO reset, the hold machine away from idle         16
 ``u_busy_gate`` (2)                         ``cpl_unit``        reset, work in an input slot, pipeline stage, queue,         41
                                                                 bank request or hold, a done FIFO or peer request
-``u_busy_gate``                             ``cpl_egress``      reset, a parent completion, query, answer or error,          39
+``u_busy_gate``                             ``cpl_egress``      reset, a parent completion, query, answer or error,          49
                                                                 a held entry or a loaded port
 ``u_pointer_gate``                          ``cmd_ingress``     reset, a command at the head, a query or error waiting       12
 ``counter_bank[b].u_valid_gate`` (2)        ``parent_counter``  reset, a counter update offered or in the pipeline           5
@@ -227,3 +227,34 @@ these bits, and they are written as 0. The channel queue's output
 register, ``output_word``, holds the other 119 bits of
 ``chN_sub_data``; the port takes the channel field from the cancelled
 flag, bit [81], since a cancelled sub-op carries 0 there.
+
+7 Lookups and answers
+=====================
+
+The completion egress sends each sub-op status query to the completion
+unit of its half as a lookup, and takes the two parts of the answer
+back from the units. The signals are listed below, with h the half of
+the unit, b its status bank, and the direction from the egress to the
+unit (E>U) or back (U>E).
+
+============================  =====  ====  =============================================
+Signal                        Width  Dir   Meaning
+============================  =====  ====  =============================================
+``lookup_valid[h]``           1      E>U   a lookup for half h
+``lookup_ready[h]``           1      U>E   the unit's second lookup entry is empty
+``lookup_entry``              9      E>U   {batch identifier, slot}
+``lookup_tag``                2      E>U   {identifier bit 0, half}, the answer stream
+``map_answer_valid[h]``       1      U>E   map part of a lookup of half h
+``map_answer_tag``            2      U>E   tag of that lookup
+``map_answer_data``           16     U>E   {tag[8:0], count[6:0]} of the slot
+``status_answer_valid[b]``    1      U>E   status part read from bank b
+``status_answer_tag``         2      U>E   tag of the read
+``status_answer_data``        31     U>E   {status, ECC count, retry count}
+============================  =====  ====  =============================================
+
+The egress offers a lookup only while both units' ``lookup_ready`` are
+high. The tag names a stream, not a tracker entry. A unit answers its
+lookups from the map in lookup order, and a bank answers the reads of
+each unit in the order that unit queued them, so the egress gives each
+part to the oldest tracker entry of the same tag that still waits for
+that part (*Smolyan-MPS block specification*, section 5.4).

@@ -133,7 +133,8 @@ their clock domains and main storage.
 ==================  =========  ===========  =================================================
 Unit                Instances  Clocks       Main storage
 ==================  =========  ===========  =================================================
-``cmd_ingress``     1          core         skid buffer
+``cmd_ingress``     1          core         skid buffer, query and error buffers of three
+                                            entries
 ``die_decoder``     1          core         decode register, one-hot die select
 ``config_regs``     1          core         4 window lengths, 64 plane counts, 8 credit limits,
                                             cache chain enable (release 1.4)
@@ -147,7 +148,8 @@ Unit                Instances  Clocks       Main storage
                                             input buffer of two completions per
                                             done FIFO (release 1.6)
 ``parent_counter``  1          core         two counter macros, forwarding registers
-``cpl_egress``      1          core         block counters, skid buffer
+``cpl_egress``      1          core         eight-entry query tracker, two parent FIFOs,
+                                            block counters, skid buffer
 ==================  =========  ===========  =================================================
 
 The two status banks are shared by both completion units through a
@@ -315,6 +317,80 @@ new word only in the cycle after its grant, so one FIFO gave at most one
 completion every two cycles and the unit could stand idle with words
 waiting in the FIFOs.
 
+5.4 Queries, answers and error words
+------------------------------------
+
+A status query or an error word (an illegal packet, a reserved kind or
+a zero-count page operation) leaves the ingress register in cycle 1
+after its descriptor is accepted and is pushed into the query or the
+error buffer of ``cmd_ingress``. Each buffer has three entries. The
+ready register of the command port is formed a cycle ahead, so it
+reserves an entry for the descriptor accepted in the current cycle and
+one for the descriptor that may be accepted in the next. A buffer that
+loses a word in every cycle in which it gains one therefore holds at
+most one word and never stops the port.
+
+The completion egress takes a query from its buffer in the cycle in
+which the word arrives, provided that the query tracker has a free
+entry, that the lookup registers of both completion units can take a
+lookup and that no error word waits in the error buffer. The last
+condition lets block counter 3 count every error word that was
+accepted before the query. A block counter query reads its counter when
+it is taken and is complete at once. A sub-op status query passes the
+stages below. Cycle 0 is the cycle in which the egress takes it.
+
+======  ==================================================================
+Cycle   Stage
+======  ==================================================================
+0       tracker entry allocated, lookup written into the lookup register
+        of the unit of its half
+1       lookup issued ahead of completions, stage 1 register written
+2       stage 1, map read
+3       stage 2, map data, read request queued for the status bank
+        selected by bit 0 of the batch identifier
+4       map part written into the tracker entry, bank read granted
+5       bank read data
+6       status part written into the tracker entry
+7       answer at the tracker head granted at the completion port
+8       answer in the port's output register
+======  ==================================================================
+
+A lookup that cannot issue (no room in its status queue, a stage 1
+stall, the clear sweep or the abort scan) stays in the lookup register.
+A second entry behind it takes the next lookup, so a unit's lookup
+ready is a register, the second entry empty, and a held lookup that
+issues makes room for the next one in the same cycle.
+
+The tracker entry of a query is counted from cycle 1 to its grant in
+cycle 7, and a query is taken only while the registered count is below
+the tracker depth. At one query per cycle the queries taken in the
+seven cycles before hold seven entries, so the tracker has eight
+entries and takes a query in every cycle when no answer waits longer
+than cycle 7. An answer that waits longer, behind completions at its
+status bank or behind error words at the completion port, keeps its
+entry, and the command port stops taking queries while all eight
+entries are held.
+
+Answers leave in query order from the tracker head, but the parts of
+different entries can arrive out of query order, because the two units
+issue their lookups independently and queue their reads for one bank
+separately. The tag that a lookup
+carries through the unit is therefore its stream, {bank, half}, and not
+its entry. A unit returns its map parts in the order of its lookups,
+and a bank returns the reads of each unit in the order queued, so each
+map or status part belongs to the oldest entry of its tag that still
+waits for that part. Every entry has a flag for each part that it waits
+for, set at the allocation of a status query and cleared by the part.
+
+The completion port's arbiter grants error words first, then answers,
+and gives the remaining cycles to the two parent FIFOs in turn. Error
+words and answers both hold the command port while they wait, and there
+is at most one of them for each descriptor accepted. Parent completions
+wait only while error words or answers are offered. A parent FIFO that
+holds three completions raises its stop flag, which holds its parent
+counter bank and, behind it, the completion units, so a long wait holds
+credits and not the command port directly.
+
 6 Clocks and resets
 ===================
 
@@ -454,9 +530,11 @@ pending bit an allocation after the sweep has set, and that allocation
 writes them in the same cycle.
 
 The query tracker entries of ``cpl_egress`` have no reset. A core reset
-alone clears the tracker's pointers and count and leaves the fields as
-they were, and
-a channel reset alone leaves the whole tracker as it was. From release
+alone clears the tracker's pointers, count and waiting flags and leaves
+the fields as they were, and a channel reset alone leaves the whole
+tracker as it was. The two lookup entries of each completion unit
+behave in the same way: a core reset clears their valid flags and
+leaves their fields. From release
 1.7 the allocation of a counter query loads bits [30:16] of the status
 part from the status answer lanes, where release 1.6 loaded 0. No port
 shows this, because a counter answer uses only bits [15:0] and a status
@@ -637,7 +715,7 @@ Registers                               Flops  Clock gates  Hold terms
 ======================================  =====  ===========  ===============
 pending masks, 2 x 128 entries          1,024  256          removed
 batch sizes and channels, 2 x 128       1,024  256 (new)    removed
-query tracker entries, 4                232    12 (was 4)   removed
+query tracker entries, 8                464    24           removed
 ======================================  =====  ===========  ===============
 
 Block counter 2, the worst fill latency (*Smolyan-MPS interface
@@ -1196,7 +1274,9 @@ the whole rate with no margin.
 The command port accepts one descriptor per core cycle while credits,
 identifiers and queue room last. Every stage up to the queue write
 takes one operation per cycle, the slot lanes read two slots per cycle,
-and each queue's crossing pointer moves once per core cycle. The
+and each queue's crossing pointer moves once per core cycle. Status
+queries and error words are taken at the same rate under the
+conditions of section 5.4. The
 sustained workload reports the accepted page operations per 1,000 core
 cycles, with a target of 1,000.
 
