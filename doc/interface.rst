@@ -380,7 +380,8 @@ zero-count page operation returns no error word.
 
 Parent completions, answers and errors share the port. Their order is
 free, except that the answer to a query leaves after the answer to any
-earlier query.
+earlier query. Error words and answers go ahead of parent completions,
+so a parent completion waits while error words or answers are ready.
 
 6 Behaviour
 ===========
