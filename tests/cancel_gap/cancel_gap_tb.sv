@@ -1,10 +1,32 @@
 // ==========================================================================
-// cancel_gap_tb.sv : channel queue with a gap inside a batch
+// cancel_gap_tb.sv : channel queues with a gap inside a batch
 // ==========================================================================
 
 `timescale 1ns/1ps
 
+// One queue of each channel number, each on its own bench
 module cancel_gap_tb;
+
+    wire [7:0] done;
+
+    for (genvar channel = 0; channel < 8; channel++) begin : bench
+        cancel_gap_bench #(.CHANNEL (channel)) queue_bench (.done (done[channel]));
+    end
+
+    initial begin
+        wait (&done);
+        #(1.0);
+        $finish;
+    end
+
+endmodule
+
+// One channel queue and its controller
+module cancel_gap_bench #(
+    parameter int CHANNEL = 2
+) (
+    output logic done
+);
 
     localparam int QUEUE_DEPTH = 6;
 
@@ -26,7 +48,7 @@ module cancel_gap_tb;
 
     chan_queue #(
         .QUEUE_DEPTH (QUEUE_DEPTH),
-        .CHANNEL     (2)
+        .CHANNEL     (CHANNEL)
     ) dut (
         .core_clk        (core_clk),
         .chan_clk        (chan_clk),
@@ -56,10 +78,12 @@ module cancel_gap_tb;
         forever #(2.230 / 2.0) chan_clk = ~chan_clk;
     end
 
-    // Descriptor of one slot of batch 5, size 4
+    // Descriptor of one slot of batch 5, size 4, on this channel
     function automatic logic [127:0] descriptor(input int slot);
         logic [127:0] word;
         word = {35'h12345_678 + slot, 7'd5, slot[1:0], 2'd3, 1'b0, 4'd0, 77'h1_2345_6789_ABCD_EF01 + slot};
+        // A queued sub-op carries its queue's channel
+        word[122:120] = 3'(CHANNEL);
         return word;
     endfunction
 
@@ -84,14 +108,15 @@ module cancel_gap_tb;
         if (sub_valid && sub_ready) begin
             if (sub_data !== descriptor(accepted)) begin
                 errors++;
-                $display("MISMATCH slot %0d at %0.3f ns: got id %0d slot %0d cancelled %b, expected the queued descriptor",
-                         accepted, $realtime, sub_data[92:86], sub_data[85:84], sub_data[81]);
+                $display("MISMATCH channel %0d slot %0d at %0.3f ns: got id %0d slot %0d cancelled %b, expected the queued descriptor",
+                         CHANNEL, accepted, $realtime, sub_data[92:86], sub_data[85:84], sub_data[81]);
             end
             accepted++;
         end
     end
 
     initial begin
+        done       = 1'b0;
         core_rst_n = 1'b0;
         chan_rst_n = 1'b0;
         q_wr_valid = 1'b0;
@@ -112,7 +137,7 @@ module cancel_gap_tb;
         repeat (10) @(posedge chan_clk);
         if (accepted != 2) begin
             errors++;
-            $display("MISMATCH first pair: %0d descriptors accepted, expected 2", accepted);
+            $display("MISMATCH channel %0d first pair: %0d descriptors accepted, expected 2", CHANNEL, accepted);
         end
 
         // Second pair after the gap
@@ -120,15 +145,16 @@ module cancel_gap_tb;
         repeat (10) @(posedge chan_clk);
         if (accepted != 4) begin
             errors++;
-            $display("MISMATCH second pair: %0d descriptors accepted in all, expected 4", accepted);
+            $display("MISMATCH channel %0d second pair: %0d descriptors accepted in all, expected 4", CHANNEL, accepted);
         end
         if (drop_stale) begin
             errors++;
-            $display("MISMATCH drop_stale high with no core reset");
+            $display("MISMATCH channel %0d drop_stale high with no core reset", CHANNEL);
         end
 
-        $display("%s cancel_gap: %0d descriptors accepted, %0d errors", (errors == 0) ? "PASS" : "FAIL", accepted, errors);
-        $finish;
+        $display("%s cancel_gap channel %0d: %0d descriptors accepted, %0d errors",
+                 (errors == 0) ? "PASS" : "FAIL", CHANNEL, accepted, errors);
+        done = 1'b1;
     end
 
 endmodule
