@@ -618,11 +618,14 @@ include tests/core_reset_edge/core_reset_edge.mk
 # The first batch after a channel reset with nothing to abort
 include tests/reset_hold/reset_hold.mk
 
+# Error words held back while the error buffer fills
+include tests/error_backlog/error_backlog.mk
+
 OWN_CHECK_DIR    := $(RUN_DIR)/own_checks
 OWN_CHECKS       := check-scan check-vt check-util check-clock check-reset-x check-idle-power check-rc check-margins gate-shadow \
                     gate-enable spare-report throughput-sweep cancel-gap completion-issue second-discard reset-record \
                     table-sweep closed-window credit-limits query-rate error-word-rate \
-                    core-reset-edge reset-hold
+                    core-reset-edge reset-hold error-backlog
 
 VT_LAYOUT        ?= $(RESULTS)/6_final.odb
 FLOORPLAN_LAYOUT ?= $(RESULTS)/2_floorplan.odb
