@@ -621,11 +621,14 @@ include tests/reset_hold/reset_hold.mk
 # Error words held back while the error buffer fills
 include tests/error_backlog/error_backlog.mk
 
+# The abort scan of a channel reset at chosen identifiers
+include tests/abort_scan/abort_scan.mk
+
 OWN_CHECK_DIR    := $(RUN_DIR)/own_checks
 OWN_CHECKS       := check-scan check-vt check-util check-clock check-reset-x check-idle-power check-rc check-margins gate-shadow \
                     gate-enable spare-report throughput-sweep cancel-gap completion-issue second-discard reset-record \
                     table-sweep closed-window credit-limits query-rate error-word-rate \
-                    core-reset-edge reset-hold error-backlog
+                    core-reset-edge reset-hold error-backlog abort-scan
 
 VT_LAYOUT        ?= $(RESULTS)/6_final.odb
 FLOORPLAN_LAYOUT ?= $(RESULTS)/2_floorplan.odb
