@@ -541,8 +541,9 @@ throughput-sweep    the workload run at every core period from 0.900 to         
                     1.300 ns in 2 ps steps, from 1.100 to 1.122 ns and from     run
                     1.240 to 1.260 ns in 1 ps steps, and at seeds 1 to 40 at
                     1.111 and 1.25 ns
-cancel-gap          one channel queue six deep with a gap between slots 1 and   every descriptor
-                    2 of a four-slot batch, in the simulator                    as written
+cancel-gap          one channel queue six deep of each channel number 0 to 7,   every descriptor
+                    with a gap between slots 1 and 2 of a four-slot batch, in   as written
+                    the simulator
 completion-issue    one completion unit with its input buffers, in the          issue, refill and
                     simulator                                                   order rules
 second-discard      the block at 1.111 ns with queues six deep, a second pair   pair dropped
@@ -569,6 +570,10 @@ reset-hold          the block at 1.111 ns, a single after a channel reset of    
                     the idle block and at a power-on with core_rst_n            counter 2 at most 9,
                     released first, and aborts at a channel reset of 20 and     hold of 11 + A
                     10 ns (section 19)                                          cycles
+error-backlog       the block at 1.111 ns, bursts of 3 to 12 error              stall, resume,
+                    descriptors with ``cpl_ready`` held low (section 20)        every word once
+abort-scan          the north completion unit, a channel reset with batches     each abort once
+                    at chosen identifiers (section 20)                          in order, hold ends
 ==================  ==========================================================  ===================
 
 9 Not checked
@@ -1178,7 +1183,8 @@ whole batch and no second pair waits, and no run leaves a gap inside a
 batch (none in 78 runs at seeds 1 to 3 and periods from 1.0 to 2.0 ns).
 With queues four deep the bench catches both. The bench's own
 ``chan_reset`` run catches mutant 21 at 1.0 and 2.0 ns, seed 1, and
-``make cancel-gap``, a unit bench of one queue, catches mutant 112.
+``make cancel-gap``, a unit bench of one queue of each channel number,
+catches mutant 112.
 Mutant 21 has no catching test at the sign-off period, and the loss of
 the targeted case's reach at depth 6 is a weakness of the locked bench
 that is listed, not mended.
@@ -1934,3 +1940,78 @@ cycles of the hold, so the bound with them is not judged, nor is the
 earliest start after the hold. Completions in flight at the reset, a
 batch started in the hold's first 8 cycles and aborts of more than 32
 sub-ops in a half are not run.
+
+20 Error backlog and abort scan tests
+=====================================
+
+Four mutants survived the locked testbench and every earlier own check:
+mutant 1 (the gate of entry 0 of the ingress error buffer also opens on
+a write to entry 2), mutant 19 (the abort scan of the north unit picks
+40, 41, 44 or 45 for 42, 43, 46 or 47 when 32 to 39 hold nothing),
+mutant 25 (identifier 107 of the north unit stays a scan candidate
+after the scan passes it) and mutant 110 (channel 6's cancel load acts
+outside the stale drain). The tests below, with their expectations from
+*Smolyan-MPS interface specification*, sections 3.3, 5.3, 5.4, 6.5 and
+6.9, and *Smolyan-MPS block specification*, sections 5.4 and 6.3,
+catch each of them.
+
+``make cancel-gap`` runs its queue bench once for each channel number
+0 to 7, each descriptor carrying its queue's channel. Each queue gives
+its own verdict, and fewer than eight verdicts is a failure. What each
+queue is judged on is unchanged.
+
+``make error-backlog`` runs ``tests/error_backlog`` on the whole block
+at 1.111 ns with queues six deep and no page operations. Each round
+lowers ``cpl_ready`` and offers a burst of error descriptors back to
+back, each with a value of its own: configuration packets to selects
+4 to 7 or reserved kinds, bursts of 3 to 8 each held 10 cycles, a
+burst of 12 held 200 cycles and a burst of 6 released at once. A held
+word fits in the error buffer's three entries, the egress skid buffer or
+the port's output register, so the port must stall after 3 to 5 of a
+burst of more than 5. The checks of each round are ``stall`` (bursts
+of more than 5), ``resume`` (every descriptor taken once ``cpl_ready``
+rises) and ``words`` (one error word for each descriptor, with its
+fields, none twice, none other, and no offered word withdrawn or
+changed while ``cpl_ready`` is low). A last check counts no sub-op.
+
+``make abort-scan`` runs ``tests/abort_scan`` on one north completion
+unit (``rtl/cpl_unit.v``, or the copy named by ``ABORT_SCAN_UNIT``).
+The block hands out identifiers in order, so the bench allocates
+batches of 1 to 4 slots at chosen identifiers instead, with their maps
+and no completions, then drops the channel side's FIFO reset for 30
+cycles. The rounds are 5, 42, 46, 107 and 120; 107, 47, 43 and 100;
+40 to 47; 107 alone; 127 and 107; and 33 and 42. Each round checks
+``aborts`` (every pending slot gives one counter update with severity
+FFh, that of status FFFFh, and its map, in rising identifier and slot
+order, and nothing else), ``free`` (each identifier freed once) and
+``hold`` (the hold rises during the reset and falls within 300 cycles
+after it).
+
+==============  ===========================  ===========  =================================================
+Test            Copy                         Result       Failing checks
+==============  ===========================  ===========  =================================================
+cancel-gap      ``rtl/``                     8 passed,    none
+                                             0 failed
+cancel-gap      mutant 110                   7 passed,    channel 6: slot 0 unknown, slot 2 cancelled
+                                             1 failed
+cancel-gap      mutant 110 on every channel  0 passed,    every channel
+                                             8 failed
+error-backlog   ``rtl/``                     37 passed,   none; 5 descriptors taken while held in each
+                                             0 failed     burst of more than 5
+error-backlog   mutant 1                     33 passed,   ``words`` of packets_5, packets_8, reserved_5 and
+                                             4 failed     reserved_8: one word lost, one sent twice
+abort-scan      ``rtl/``                     18 passed,   none; the hold falls 2 or 3 cycles after the
+                                             0 failed     reset
+abort-scan      mutant 19                    0 passed,    the scan aborts 40 and 41, which hold nothing,
+                                             18 failed    then stays at 40 and the hold never ends
+abort-scan      mutant 25                    15 passed,   ``aborts`` of only_107 (none) and 107_127
+                                             3 failed     (127 before 107), ``free`` of only_107
+==============  ===========================  ===========  =================================================
+
+The backlog test holds ``cpl_ready`` low with error words alone, never
+with parent completions or answers waiting, and does not send
+zero-count page operations. The abort scan test runs the north unit
+only, without completions in flight, at one start of the reset, and
+checks the status FFFFh through the severity of the counter update
+rather than by a status query. All three run on the four-state
+simulator only.
