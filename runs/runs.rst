@@ -87,6 +87,10 @@ c2s3   09198c0  final report    +31       0         +5         --        0      
 r17    b1bc367  sign-off        +72       0         +5         --        0      16,701
 r17b   0b509f7  sign-off        +72       0         +5         --        0      16,701
 r18    87f35dc  sign-off        +72       0         +5         --        0      16,701
+i12a   bcbff20  final report    -46       --        +6         --        0      16,804
+i12b   7f0ec21  final report    +55       0         +6         --        0      16,816
+i13    42f09ec  final report    +39       0         +6         --        0      16,984
+r19    42f09ec  sign-off        +50       0         +6         --        0      16,984
 =====  =======  ==============  ========  ========  =========  ========  =====  =============
 
 The WNS of f1 is from detailed placement; after the clock tree and its
@@ -271,4 +275,13 @@ SIGNOFF PASS with its record equal to r17b's rows and its final DEF
 byte for byte r17's. Its clone had no lock folder beside it, so the
 lock check was run alone on a second clean clone (3 of 3 passed). The
 own checks gave r17's verdicts (RC table and clear sweep proof missed).
+
+Builds i12 and i13 (``r19_signoff.rst``) judged release 1.8's RTL: in
+i12a the abort scan's next identifier was a chain of 128 multiplexers
+and missed setup by 45.8 ps, and i12b, with a tree of pairs, met it by
+55.2 ps. Build i13 added the query path and the completion port's
+order. Run r19 is release 1.8's record run, ``make signoff RUN=r19
+SIGNOFF_FLAGS=--record``, whose final DEF is byte for byte i13's. It
+failed only the mutant bar of the locked testbench (23 of 30), listed
+in ``signoff/pending`` with each survivor's catching own check.
 

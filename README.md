@@ -9,45 +9,81 @@ one completion per parent command. It is one flat block on ASAP7 at a
 900 MHz core clock, with ten kit SRAM macros. Releases 1.0 to 1.4 are
 its 800 MHz grade.
 
-<img src="runs/layout_900.png" width="480" alt="Layout of release 1.7, run r17">
+<img src="runs/layout_900.png" width="480" alt="Layout of release 1.8, run r19">
 
-Layout of release 1.7, record run r17, drawn by `make layout-image`:
+Layout of release 1.8, record run r19, drawn by `make layout-image`:
 standard cells shaded by unit, the ten macros by instance name with
 their pin edges in yellow, the port pins by edge, the two clock trunks
 from the west edge and the M8 and M9 power straps. Signal routing is
 not drawn.
 
-**Release 1.7 is commit 87f35dc.** It takes the 900 MHz grade
-(core_clk 1.111 ns, chan_clk 2.222 ns) to the specification's starting
-utilization of 52% on the outline of release 1.0: 51.87% at the
-floorplan, where release 1.6 read 54.30%. Its record run r17
-(`runs/r17_signoff.rst`, `make signoff RUN=r17
-SIGNOFF_FLAGS=--record`) passed every check and goal of the sign-off
-command but one, the structure check, which failed on 60 constant
-sub-op outputs that the configuration did not yet list. With them
-listed, the same build's whole sign-off was run again with `--record`
-(run r17b): **SIGNOFF PASS** for `signoff/smolyan_mps-900.toml`,
-every check and goal in both modes at every corner with the lock,
-the power goal among them (8.335 mW against 8.945 mW). Its release run
-r18 (`runs/r18_release.rst`, `make signoff` from a clean clone of
-87f35dc on an empty build folder with an empty home folder) ended with
-**SIGNOFF PASS**, every figure equal to r17b's record, and a final DEF
-byte for byte r17's. That clone had no lock folder beside it, so its
-lock check read "not applicable"; the lock check run alone on a second
-clean clone of 87f35dc beside the lock passed, as it did in r17 and
-r17b. The figures below are from r17, r17b and r18, which agree.
+**Release 1.8 is commit c1265cc.** Its RTL and flow are those of
+commit 42f09ec, on which record run r19 was made; the commits between
+add own tests, the shadow and gate enable tests' references, documents
+and the pending list, and the commits after it add records only. It mends four faults of release 1.7 seen at the ports
+and keeps everything else: the channel handshakes at a core reset, the
+dispatcher's hold after a channel reset, the status query rate and the
+error word rate (below). It is a new layout from synthesis on the same
+outline, pins, macros, power grid and spare clusters. Its record run
+r19 (`runs/r19_signoff.rst`, `make signoff RUN=r19
+SIGNOFF_FLAGS=--record` on 42f09ec) passed every check and goal of the
+sign-off command in both modes at every corner, with the lock, except
+the mutant bar: the locked testbench catches 23 of the 30 mutants of
+the new RTL's draw, against 85%. It ended **SIGNOFF FAIL**, and with
+that miss listed in `signoff/pending` the verdict is SIGNOFF OPEN. No
+release run from a clean clone was made for 1.8; r19's final DEF is
+byte for byte that of build i13 of the same commit. The figures below
+are from r19.
 
-**The block is not signed off as a whole.** Two own checks miss: the
-RC table's median error reads 11.08% at global route against 8%, and
-the rewritten clear sweep proof of `make table-sweep` leaves one of
-its two mutants undecided.
-Both stand in `signoff/pending` with their figures and causes.
+**The block is not signed off.** The mutant bar of the sign-off
+command misses, and two own checks miss as in release 1.7: the RC
+table's median error reads 11.16% at global route against 8%, and the
+clear sweep proof of `make table-sweep` leaves a mutant undecided. All
+stand in `signoff/pending` with their figures and causes.
 
-Release 1.6 is commit afb8eac (runs s17 and s18), release 1.5 commit
+Release 1.7 is commit 87f35dc (runs r17, r17b and r18, SIGNOFF PASS),
+release 1.6 commit afb8eac (runs s17 and s18), release 1.5 commit
 2b65d43 (runs s15 and s16), release 1.4 commit 512c766 (run s14),
 release 1.3 commit ea5b646 (run s11), release 1.2 commit afe51c8 (run
 s9), release 1.1 commit 94bf265 (run s6), release 1.0 commit 6afdd6e
 (run s5).
+
+## Release 1.8
+
+- **Channel handshakes at a core reset (RTL).** `chN_sub_valid` and
+  `chN_done_ready` no longer fall between chan_clk edges when
+  `core_rst_n` falls. A transfer at the first channel edge of a core
+  reset is counted by the block as the controller counts it (a sub-op
+  in the stale count, a completion lost with the core state), and the
+  ports are low from then on (interface, section 6.8, which also states
+  that `cmd_ready` and `cpl_valid` fall between core edges). The
+  locked testbench judges the channel ports from the second channel
+  edge of a core reset.
+- **Hold after a channel reset (RTL).** The abort scan visits only the
+  identifiers with a pending slot, so an idle block no longer holds
+  every batch for about 130 core cycles after a channel reset or a
+  power-on with `core_rst_n` released first. Each domain's FIFO reset
+  is the AND of that domain's two synchronized resets, so a core reset
+  alone never starts the hold. Interface 6.9 gives the hold's length
+  in core cycles.
+- **Status query rate (RTL).** Each completion unit takes a lookup in
+  every cycle and the query tracker has eight entries, so status
+  queries back to back are taken at one per core cycle (196 cycles for
+  100 before).
+- **Error word rate (RTL).** The completion port serves error words and
+  answers ahead of parent completions (interface 5.4), so bursts of
+  illegal packets among page operations no longer stall the command
+  port (839 per 1,000 cycles before, 1,000 now).
+- **New own checks.** `make core-reset-edge`, `make reset-hold`, `make
+  query-rate` and `make error-word-rate` fail on release 1.7's RTL and
+  pass on 1.8's. `make error-backlog`, `make abort-scan` and `make
+  cancel-gap` on every channel number catch the survivors of the
+  mutant run that no own check caught. The shadow and gate enable
+  tests take the new abort scan and query path as changes of their
+  references.
+- **Cost.** 78,546 cells at synthesis (76,420 in 1.7), starting
+  utilization 52.70% (51.87%), setup +50.3 ps (+72.5 ps) and
+  standard-cell power 8.590 mW (8.335 mW), all within their limits.
 
 ## Release 1.7
 
@@ -126,38 +162,38 @@ and after placement's repairs.
 
 ## Targets
 
-The table gives each target of the specification against release 1.6
-(record run s17, equal to its release run s18) and release 1.7 (record
-runs r17 and r17b, equal to its release run r18), both at 900 MHz. Sign-off figures are the
+The table gives each target of the specification against release 1.7
+(record runs r17 and r17b, equal to its release run r18) and release
+1.8 (record run r19), both at 900 MHz. Sign-off figures are the
 `signoff` command's, the others come from the project's own checks.
 Paths and power that touch the macros rest on their typical-only views
 and are estimates.
 
-| Target | Specification | Release 1.6 | Release 1.7 |
+| Target | Specification | Release 1.7 | Release 1.8 |
 |---|---|---|---|
-| Core clock, setup at SS | 1.111 ns, WNS >= 0 | +54.8 ps | +72.5 ps |
+| Core clock, setup at SS | 1.111 ns, WNS >= 0 | +72.5 ps | +50.3 ps |
 | Channel clock, setup at SS | 2.222 ns, WNS >= 0 | passes in both modes | passes in both modes |
-| Hold at SS and FF | >= 0 | +2.7 ps (FF, `ch3_done_data[19]`) | +4.9 ps (FF, `ch7_done_data[14]`) |
+| Hold at SS and FF | >= 0 | +4.9 ps (FF, `ch7_done_data[14]`) | +5.6 ps (FF, `ch3_done_data[36]`) |
 | Command port path, inside share | 517.7 ps | passes | passes |
-| Standard-cell power, sign-off workload, TT | at most 8.945 mW, aim 8.85 mW | 8.727 mW (seeds 2 and 3: 8.901 and 8.793 mW) | 8.335 mW (seeds 2 and 3: 8.422 and 8.447 mW, run a2) |
-| Idle power | standard cells at most 15% of full load | 12.9% (1.501 of 11.657 mW) | 14.6% (1.625 of 11.128 mW) |
+| Standard-cell power, sign-off workload, TT | at most 8.945 mW, aim 8.85 mW | 8.335 mW (seeds 2 and 3: 8.422 and 8.447 mW, run a2) | 8.590 mW (no other placement seed measured) |
+| Idle power | standard cells at most 15% of full load | 14.6% (1.625 of 11.128 mW) | 14.5% (1.657 of 11.418 mW) |
 | Throughput | 1,000 page operations per 1,000 core cycles | 1,000; 302 of 302 runs of the wide sweep | 1,000; 302 of 302 runs of the wide sweep |
 | Fill to first queued descriptor | at most 9 core cycles | 6 | 6 |
-| Outline | 1.3:1 at 52% starting utilization, fixed at RTL freeze | die 220.752 x 171.180 um; **open**: 54.30% | the same die; 51.87% |
-| Cells | about 48,000 (ceiling 96,000) | 85,984 synthesized, 25,776 registers | 76,410 synthesized, 25,158 registers |
+| Outline | 1.3:1 at 52% starting utilization, fixed at RTL freeze | the same die; 51.87% | the same die; 52.70% (own check window 50 to 54%) |
+| Cells | about 48,000 (ceiling 96,000) | 76,410 synthesized, 25,158 registers | 78,546 synthesized, 25,432 registers |
 | Spare cells | clusters within 36 um of every register | spare report 9 of 9 | spare report 9 of 9 |
-| SLVT share | at most 25% of instances | 3.77% | 5.02% |
+| SLVT share | at most 25% of instances | 5.02% | 4.31% |
 | Routing | signals M1 to M7, no violation | no router or DRC violation | no router or DRC violation |
-| Skew, core_clk and chan_clk | 80 ps | 38.0 ps and 31.7 ps | 37.7 ps and 30.0 ps |
-| Insertion delay, core_clk and chan_clk | 350 ps | 303.8 ps and 244.1 ps | 301.9 ps and 242.9 ps |
-| Static IR drop | within 2% per rail (1.35 mW per SRAM) | 0.64% | 0.53% |
-| RC table | median per-net wire capacitance error within 8% | **open**: 11.46% at global route, 11.41% on routed lengths | **open**: 11.08% at global route, 11.18% on routed lengths |
-| Margin table | placement and post-CTS predictions within 30 ps of routed WNS | -1.3 ps from placement; -22.6 ps post-CTS | -2.2 ps from placement; -20.3 ps post-CTS |
-| Coverage | 90% of lines and branches | 99.9% lines, 98.3% branches | 99.9% lines, 98.7% branches |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (19, 21, 26 and 94 survive) | 26 of 30, 17 of 20 (2, 9, 19, 21, 96, 110 and 111 survive, each caught by an own check) |
+| Skew, core_clk and chan_clk | 80 ps | 37.7 ps and 30.0 ps | 34.2 ps and 17.0 ps |
+| Insertion delay, core_clk and chan_clk | 350 ps | 301.9 ps and 242.9 ps | 297.5 ps and 236.9 ps |
+| Static IR drop | within 2% per rail (1.35 mW per SRAM) | 0.53% | 0.54% |
+| RC table | median per-net wire capacitance error within 8% | **open**: 11.08% at global route, 11.18% on routed lengths | **open**: 11.16% at global route, 11.02% on routed lengths |
+| Margin table | placement and post-CTS predictions within 30 ps of routed WNS | -2.2 ps from placement; -20.3 ps post-CTS | -2.6 ps from placement; +4.1 ps post-CTS |
+| Coverage | 90% of lines and branches | 99.9% lines, 98.7% branches | 99.4% lines, 98.3% branches |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 (2, 9, 19, 21, 96, 110 and 111 survive, each caught by an own check) | **open**: 23 of 30, 18 of 20 (1, 2, 9, 19, 20, 23, 25, 96 and 110 survive, each caught by an own check) |
 | Scan | every chain shifts | 16 chains | 16 chains |
 | Reset | no control output unknown after reset | no unknown sample | no unknown sample |
-| Shadow and gate enable tests | reference units' outputs; gates open exactly on their terms | 171 of 171 and 182 of 182 | 171 of 171 and 259 of 259 |
+| Shadow and gate enable tests | reference units' outputs; gates open exactly on their terms | 171 of 171 and 259 of 259 | 171 of 171 and 259 of 259 |
 
 ## Releases and how to rebuild them
 
@@ -173,6 +209,7 @@ Each release is rebuilt from its own commit, on an empty build folder:
 | 1.5 | 2b65d43 | `git checkout 2b65d43 && make signoff` | the 900 MHz grade from the full flow, `signoff/smolyan_mps-900.toml` (run s16) |
 | 1.6 | afb8eac | `git checkout afb8eac && make signoff` | the 900 MHz grade with the completion buffers (runs s17 and s18) |
 | 1.7 | 87f35dc | `git checkout 87f35dc && make signoff` | the 900 MHz grade at 52% starting utilization (runs r17, r17b and r18) |
+| 1.8 | c1265cc | `git checkout c1265cc && make signoff` | the 900 MHz grade with the four port faults of 1.7 mended (run r19, on the RTL and flow of 42f09ec) |
 
 The configurations of the 800 MHz grade (`signoff/smolyan_mps.toml`,
 `signoff/smolyan_mps-eco2.toml`) and release 1.4's patches live at their
@@ -185,58 +222,79 @@ layout's, and its constraints by mode carry the new periods.
 
 Closed:
 
-- The specification (`doc/`) of the 900 MHz grade with release 1.7's
-  area measures, what each reset alone leaves in the registers that
-  lost their hold multiplexer, and the design review of the change, the
-  RTL, the reference model and the self-checking testbench (the locked
-  copy).
+- The specification (`doc/`) of the 900 MHz grade with release 1.8's
+  statements of the channel handshakes at a core reset (interface 6.8),
+  the hold after a channel reset (6.9), the query path and the order
+  of the completion port (5.4), and the statements that the interface
+  and integration notes left open; the RTL, the reference model and
+  the self-checking testbench (the locked copy).
 - Synthesis, the designed floorplan with macro and pin placement, power
   grid to M9, clock trunks with gate cells by level, spare cell
   clusters, clock trees, scan swap and stitching, placement, repair at
   the slow and fast corners, routing, fill, the ECO stage, GDS, final
   DEF and netlist, and the hand-off views.
-- Every check and every goal of the sign-off command for release 1.7,
-  the power goal included: SIGNOFF PASS in run r17b on the build of
-  record run r17 and in the release run r18 from a clean clone of
-  87f35dc.
-- The starting utilization: 51.87% at the floorplan, inside the
-  specification's 52%, with the cell area after placement's repairs
-  down from 56.16% to 53.72% of the core (run a2).
-- The power aim: 8.335 mW on the release build and 8.422 and 8.447 mW
-  on placement seeds 2 and 3, against the aim of 8.85 mW.
-- Seventeen of the nineteen own checks, in runs r17 and r18: scan
-  shift, four-state reset, Vt share, utilization, skew and insertion
-  delay, idle power, the margin table (fitted on seeds 2 and 3 of the
-  release netlist), the shadow and gate enable tests, the spare report,
-  the wide throughput sweep, the unit benches `cancel-gap`,
-  `completion-issue` and `second-discard`, the block benches
-  `reset-record` and `credit-limits`, and the window engine proof
-  `closed-window`. The RC table and `table-sweep` miss.
+- Every check and every goal of the sign-off command for release 1.8
+  but the mutant bar, in record run r19: timing in both modes at every
+  corner, crossings with the new reset synchronizers, equivalence,
+  DRC, LVS, IR drop and the power goal (8.590 mW against 8.945 mW).
+- The four port faults of release 1.7, each with an own test that
+  fails on 1.7's RTL and passes on 1.8's: `make core-reset-edge` (130
+  of 130), `make reset-hold` (78 of 78), `make query-rate` (9 of 9)
+  and `make error-word-rate` (6 of 6), on commit 42f09ec's RTL.
+- Twenty-one of the twenty-three own checks in run r19: scan shift,
+  four-state reset, Vt share, utilization, skew and insertion delay,
+  idle power, the margin table, the shadow and gate enable tests, the
+  spare report, the wide throughput sweep (302 of 302), `cancel-gap`,
+  `completion-issue`, `second-discard`, `reset-record`,
+  `credit-limits`, `closed-window`, `query-rate`, `error-word-rate`,
+  `core-reset-edge` and `reset-hold`. The RC table and `table-sweep`
+  miss. `make error-backlog` (37 of 37), `make abort-scan` (18 of 18)
+  and `make cancel-gap` on every channel number (8 of 8) were written
+  after r19's own checks had started and were run on the same RTL
+  beside them.
 
 Open:
 
-- **RC table.** Release 1.0's table reads 11.08% at global route and
-  11.18% on the routed lengths of run r17 against 8%. The floor of a
-  per-layer table measured on release 1.6's nets is 11.21%. No new fit
-  was tried.
-- **Clear sweep proof.** `make table-sweep`, rewritten for the new
-  table RTL with mutants 26 (release 1.6's) and 2, proved mutant 2
-  equivalent in 672 s in run r17 but left mutant 26 undecided at its
-  limit of 780 s a proof, so it fails. Mutant 2 is caught by `make
-  gate-enable`, so no survivor rests on the proof. Its equivalent
-  verdict for mutant 26 with the batch start free, where a
-  counterexample was expected, is not relied on (verification plan,
-  section 16).
-- **Mutants.** 2, 9, 19, 21, 96, 110 and 111 survive the locked
-  testbench, within its bars. `make gate-enable` catches 2, 19, 96 and
-  111, `make credit-limits` catches 9, `make second-discard` catches
-  21 and `make cancel-gap` catches 110, each with the mutation applied
-  to a copy of the RTL (`signoff/pending`).
-- **Thin hold at inputs.** The worst hold, +4.9 ps at FF, is a channel
+- **Mutant bar.** The locked testbench catches 23 of the 30 mutants of
+  release 1.8's draw of all (76.7% against 85%; control 18 of 20).
+  The new RTL brings survivors 1, 19 and 25, and the testbench cannot
+  take new runs. Every survivor is caught by an own check with the
+  mutation applied to a copy of the RTL (`signoff/pending`): `make
+  error-backlog` (1), `make gate-enable` (2, 20 and 96), `make
+  credit-limits` (9), `make abort-scan` (19 and 25), `make
+  second-discard` (23) and `make cancel-gap` (110).
+- **RC table.** Release 1.0's table reads 11.16% at global route and
+  11.02% on the routed lengths of run r19 against 8%. The best
+  per-layer fit on these nets reads 10.78%. No new fit was tried.
+- **Clear sweep proof.** `make table-sweep` proved release 1.6's
+  mutant 26 equivalent in 784 s in run r19 but left mutant 2 undecided
+  at its limit of 780 s a proof (in r17 the two were the other way
+  round), so it fails. Mutant 2 is caught by `make gate-enable`, so no
+  survivor rests on the proof, and its equivalent verdicts are not
+  relied on (verification plan, section 16).
+- **Query rate in mixed traffic.** Status queries mixed with page
+  operations were measured at 978 to 997 descriptors per 1,000 cycles
+  with the eight-entry tracker, in a bench outside the project, because
+  status bank writes delay answers beyond the tracker's depth. A
+  sixteen-entry tracker read 999 to 1,000 there. The interface's rate
+  "whatever the mix" is therefore not shown for this mix, and no own
+  test judges it.
+- **Parent completions behind error words.** A parent completion waits
+  for as long as error words or answers are ready (interface 5.4), so a
+  host that sends illegal packets or queries back to back delays
+  parent completions without bound.
+- **Review of the change.** Release 1.8's changes to the reset
+  synchronizers, the abort scan, the query path and the completion
+  port's order have had no design review of their own.
+- **Test gaps.** No test reaches the second lookup entry of a
+  completion unit as a gate of its own (the shadow test passed a copy
+  whose gate never opens), the two reset synchronizers of one pin
+  releasing on different edges cannot be shown in a zero-delay
+  simulation, and `cmd_ready` and `cpl_valid` are not judged between
+  core edges.
+- **Thin hold at inputs.** The worst hold, +5.6 ps at FF, is a channel
   input taken straight into a done FIFO word.
-- **Idle power.** 14.6% of full load against 15%: the own check's full
-  load fell from 11.657 to 11.128 mW and its idle figure rose from
-  1.501 to 1.625 mW, and the cause of the rise was not looked into.
+- **Idle power.** 14.5% of full load against 15%.
 - No run holds one phase of the clocks (design review, row V5).
 - A select 3 packet's bit pattern sent as a cache read to channel 0,
   die 0 or as a reserved kind has no directed bench case (design
@@ -248,8 +306,10 @@ Open:
   fields that lost their hold multiplexer are checked by simulation
   against their write terms, not by a unit proof (verification plan,
   section 12.1).
-- The cell count is 76,410 synthesized, 59% over the planned 48,000
-  and under the ceiling of 96,000.
+- The cell count is 78,546 synthesized, 64% over the planned 48,000
+  and under the ceiling of 96,000, and the starting utilization of
+  52.70% is over the specification's 52%, inside the own check's
+  window.
 
 ## Building and testing
 
@@ -273,7 +333,10 @@ check. Through `.ci/run`, from a fresh clone of release 1.6 (commit afb8eac)
 with an empty home folder, it passed in 15 minutes 41 seconds, alone on
 the machine. From a fresh clone of commit 34ff59f it passed in 12
 minutes 5 seconds, and from a fresh clone of release 1.7 (commit
-87f35dc) in 13 minutes 31 seconds, each alone on the machine.
+87f35dc) in 13 minutes 31 seconds, each alone on the machine. From a
+fresh clone of commit 839e7b9 (release 1.8 with its pending list) it
+passed in 19 minutes 26 seconds, beside the own checks of run r19;
+its mutant run ends open on the listed miss of the mutant bar.
 
 `make signoff` rebuilds every stage from a clean checkout to the final
 database, the ECO stage included (its report is `build/RUN/eco.rpt`),
@@ -285,7 +348,8 @@ test, the gate enable test, the spare report, the throughput sweep,
 `make cancel-gap`, `make completion-issue`, `make second-discard`,
 `make reset-record`, `make credit-limits`, `make table-sweep`, the
 window engine proof `make closed-window`, `make query-rate`, `make
-error-word-rate`, `make core-reset-edge` and `make reset-hold`).
+error-word-rate`, `make core-reset-edge`, `make reset-hold`, `make
+error-backlog` and `make abort-scan`).
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make
 throughput-sweep` runs the workload over the wide sweep and the seeds
 (`THROUGHPUT_SWEEP_RANGES`, `THROUGHPUT_SWEEP_SEEDS`), `make gate-lead-check` times a clock tree
@@ -309,7 +373,7 @@ sets the thread count; runs repeat exactly at a fixed count.
 |---|---|
 | `rtl/` | RTL, one module per file, and the macro simulation models |
 | `tb/` | reference model and self-checking testbench, the locked copy of release 1.4's |
-| `tests/` | queue-depth simulation target, the four-state reset bench, the shadow test of the re-gated units, the gate enable test, the throughput sweep, the unit benches of one channel queue, one completion unit and the second pair at a channel reset, the block benches of the descriptor record across resets and of the credit limits, and the two mutant proofs |
+| `tests/` | queue-depth simulation target, the four-state reset bench, the shadow test of the re-gated units, the gate enable test, the throughput sweep, the unit benches of one channel queue at each channel number, one completion unit, the abort scan and the second pair at a channel reset, the block benches of the descriptor record across resets, the credit limits, the channel handshakes at a core reset, the hold after a channel reset, the query and error word rates and the error backlog, and the two mutant proofs |
 | `doc/` | specification with the power plan, interface, microarchitecture, integration notes with the hand-off views, implementation flow, design review, verification plan |
 | `flow/` | technology set-up, cell lists, RC table, margin table, constraints, stage settings and layout scripts |
 | `scripts/` | the project's own checks, the spare report, the power breakdown and gate activity count, the unit count, the slack reports by unit, endpoint and budget, the floorplan picture, and the ECO scripts |
