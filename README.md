@@ -17,23 +17,23 @@ their pin edges in yellow, the port pins by edge, the two clock trunks
 from the west edge and the M8 and M9 power straps. Signal routing is
 not drawn.
 
-**Release 1.8 is commit c1265cc.** Its RTL and flow are those of
-commit 42f09ec, on which record run r19 was made; the commits between
-add own tests, the shadow and gate enable tests' references, documents
-and the pending list, and the commits after it add records only. It mends four faults of release 1.7 seen at the ports
-and keeps everything else: the channel handshakes at a core reset, the
-dispatcher's hold after a channel reset, the status query rate and the
-error word rate (below). It is a new layout from synthesis on the same
-outline, pins, macros, power grid and spare clusters. Its record run
-r19 (`runs/r19_signoff.rst`, `make signoff RUN=r19
-SIGNOFF_FLAGS=--record` on 42f09ec) passed every check and goal of the
-sign-off command in both modes at every corner, with the lock, except
-the mutant bar: the locked testbench catches 23 of the 30 mutants of
-the new RTL's draw, against 85%. It ended **SIGNOFF FAIL**, and with
-that miss listed in `signoff/pending` the verdict is SIGNOFF OPEN. No
-release run from a clean clone was made for 1.8; r19's final DEF is
-byte for byte that of build i13 of the same commit. The figures below
-are from r19.
+**Release 1.8 is commit c1265cc.** Its RTL and flow are those of commit
+42f09ec, on which record run r19 was made; the commits between add own
+tests, the shadow and gate enable tests' references, documents and the
+pending list, and the commits after it add records only. It mends four
+faults of release 1.7 seen at the ports and keeps everything else: the
+channel handshakes at a core reset, the dispatcher's hold after a
+channel reset, the status query rate and the error word rate (below). It
+is a new layout from synthesis on the same outline, pins, macros, power
+grid and spare clusters. Its record run r19 (`runs/r19_signoff.rst`,
+`make signoff RUN=r19 SIGNOFF_FLAGS=--record` on 42f09ec) passed every
+check and goal of the sign-off command in both modes at every corner,
+with the lock, except the mutant bar: the locked testbench catches 23 of
+the 30 mutants of the new RTL's draw, against 85%. It ended **SIGNOFF
+FAIL**, and with that miss listed in `signoff/pending` the verdict is
+SIGNOFF OPEN. No release run from a clean clone was made for 1.8; r19's
+final DEF is byte for byte that of build i13 of the same commit. The
+figures below are from r19.
 
 **The block is not signed off.** The mutant bar of the sign-off
 command misses, and two own checks miss as in release 1.7: the RC
