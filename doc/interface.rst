@@ -564,6 +564,9 @@ identifier can also meet, and the answer then holds the map from before
 or after that start; which one is free.
 
 Each half processes at most one sub-op completion per core cycle.
+Status queries go ahead of completions, at the issue of a half and at
+the status banks, so completions wait while queries are offered in
+every cycle.
 Release 1.6: each channel's completions pass from the channel's FIFO
 into an input buffer of two entries in front of the completion unit.
 A completion that enters an empty buffer can be processed in the next

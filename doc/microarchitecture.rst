@@ -182,9 +182,9 @@ Gate                                        Unit                Enable          
 ``u_write_pointer_gate`` (8)                ``done_fifo``       FIFO reset, a completion stored                              6
 ``u_read_pointer_gate`` (8)                 ``done_fifo``       FIFO reset, an entry to pop                                  6
 ``u_hold_gate`` (2)                         ``cpl_unit``        reset, a FIFO reset, the hold machine away from idle         16
-``u_busy_gate`` (2)                         ``cpl_unit``        reset, work in an input slot, pipeline stage, queue,         41
+``u_busy_gate`` (2)                         ``cpl_unit``        reset, work in an input slot, pipeline stage, queue,         60
                                                                 bank request or hold, a done FIFO or peer request
-``u_busy_gate``                             ``cpl_egress``      reset, a parent completion, query, answer or error,          49
+``u_busy_gate``                             ``cpl_egress``      reset, a parent completion, query, answer or error,          51
                                                                 a held entry or a loaded port
 ``u_pointer_gate``                          ``cmd_ingress``     reset, a command at the head, a query or error waiting       12
 ``counter_bank[b].u_valid_gate`` (2)        ``parent_counter``  reset, a counter update offered or in the pipeline           5
@@ -212,7 +212,7 @@ Register                                          Unit                Bits      
 ``output_word``                                   ``chan_queue``      [127:126]       00
 ``output_word``                                   ``chan_queue``      [122:120]       the queue's channel, 0 in a cancelled sub-op
 ``output_word``                                   ``chan_queue``      [80:77]         0
-``status_queue[b].status_entry[e].word``          ``cpl_unit``        [40]            the unit's half
+``status_queue[b].status_entry[e].word``          ``cpl_unit``        [39]            the unit's half
 ``update_entry[e].word``                          ``cpl_unit``        [9]             the unit's half
 ``counter_bank[b].p1_stored``, ``p2_stored``      ``parent_counter``  [25]            the bank, bit 0 of every tag routed to it
 ``counter_bank[b].out_stored``                    ``parent_counter``  [25]            the bank
@@ -248,7 +248,7 @@ Signal                        Width  Dir   Meaning
 ``map_answer_tag``            2      U>E   tag of that lookup
 ``map_answer_data``           16     U>E   {tag[8:0], count[6:0]} of the slot
 ``status_answer_valid[b]``    1      U>E   status part read from bank b
-``status_answer_tag``         2      U>E   tag of the read
+``status_answer_tag``         2      U>E   {b, half of the unit that read}
 ``status_answer_data``        31     U>E   {status, ECC count, retry count}
 ============================  =====  ====  =============================================
 
@@ -258,3 +258,26 @@ lookups from the map in lookup order, and a bank answers the reads of
 each unit in the order that unit queued them, so the egress gives each
 part to the oldest tracker entry of the same tag that still waits for
 that part (*Smolyan-MPS block specification*, section 5.4).
+
+Each unit queues its status reads toward the two banks in two read
+queues of six entries, {identifier[6:1], slot}, beside its two status
+queues. The read queue toward the other unit's bank reaches that bank
+over a read channel of its own, next to the status queue's channel, so
+that a read never queues behind a write. The signals are listed below
+for the read channel from unit h to the bank of the other unit.
+
+============================  =====  ====  =============================================
+Signal                        Width  Dir   Meaning
+============================  =====  ====  =============================================
+``cross_read_valid``          1      h>b   a read at the head of the read queue
+``cross_read_ready``          1      b>h   the bank grants it in this cycle
+``cross_read_data``           40     h>b   {identifier[6:1], slot, forwarded, lane}
+============================  =====  ====  =============================================
+
+The forwarded flag and the 31-bit lane come from the reading unit's own
+status queue toward that bank, which holds every write of the reading
+half to it (*Smolyan-MPS block specification*, section 5.4). The bank
+latches them with the read and answers with the lane in place of its
+read data when the flag is set, so the answer stream of each
+{bank, half} keeps the order of the unit's read queue.
+

@@ -148,7 +148,7 @@ Unit                Instances  Clocks       Main storage
                                             input buffer of two completions per
                                             done FIFO (release 1.6)
 ``parent_counter``  1          core         two counter macros, forwarding registers
-``cpl_egress``      1          core         eight-entry query tracker, two parent FIFOs,
+``cpl_egress``      1          core         twelve-entry query tracker, two parent FIFOs,
                                             block counters, skid buffer
 ==================  =========  ===========  =================================================
 
@@ -309,8 +309,9 @@ cases below:
 The status queue is that of the bank that bit 0 of the batch identifier
 selects. A queue has room when its count plus the entries of stages 1
 and 2 bound for it is below its depth, 6 for a status queue and 4 for
-the counter queue, so a query or a dropped completion in flight also
-takes room. The round robin starts after the buffer granted last and
+the counter queue, so a dropped completion in flight also takes room.
+A lookup takes room in the unit's read queue toward its bank instead
+(section 5.4). The round robin starts after the buffer granted last and
 passes over a buffer whose head has no room in its status queue. In
 releases 1.0 to 1.5 each done FIFO fed a single-entry slot, which took a
 new word only in the cycle after its grant, so one FIFO gave at most one
@@ -346,30 +347,52 @@ Cycle   Stage
         of the unit of its half
 1       lookup issued ahead of completions, stage 1 register written
 2       stage 1, map read
-3       stage 2, map data, read request queued for the status bank
-        selected by bit 0 of the batch identifier
+3       stage 2, map data, read queued in the unit's read queue toward
+        the status bank selected by bit 0 of the batch identifier
 4       map part written into the tracker entry, bank read granted
+        ahead of completions, lane forwarded from a queued write
 5       bank read data
 6       status part written into the tracker entry
 7       answer at the tracker head granted at the completion port
 8       answer in the port's output register
 ======  ==================================================================
 
-A lookup that cannot issue (no room in its status queue, a stage 1
+A lookup that cannot issue (no room in its read queue, a stage 1
 stall, the clear sweep or the abort scan) stays in the lookup register.
 A second entry behind it takes the next lookup, so a unit's lookup
 ready is a register, the second entry empty, and a held lookup that
 issues makes room for the next one in the same cycle.
 
-The tracker entry of a query is counted from cycle 1 to its grant in
-cycle 7, and a query is taken only while the registered count is below
-the tracker depth. At one query per cycle the queries taken in the
-seven cycles before hold seven entries, so the tracker has eight
-entries and takes a query in every cycle when no answer waits longer
-than cycle 7. An answer that waits longer, behind completions at its
-status bank or behind error words at the completion port, keeps its
-entry, and the command port stops taking queries while all eight
-entries are held.
+Each unit has a read queue of six entries toward each bank, beside
+its status queue, and a lookup issues only while its read queue has
+room for it and the reads of stages 1 and 2, as a completion needs room
+in its status queue. At a bank, reads go ahead of the writes and merges
+of both status queues, and the two units' read queues take turns. A
+read therefore waits only for another read, for the second cycle of a
+merge already granted and for the clear sweep, never for completions;
+a write or merge waits while reads are offered to its bank. A read
+does not wait for a queued write of its own word either: the read at
+the head of a read queue takes its lane from the youngest word of the
+unit's status queue toward the same bank that decides that lane. A
+write or merge of the same lane gives its status, a write of the other
+lane of the word gives 0, as the bank holds after that write, and a
+merge of the other lane leaves the lane to older words. With no such
+word the lane comes from the bank. The answer is therefore the status
+that the bank holds once the writes queued ahead of the read are done,
+and a query accepted after a parent completion has left sees the
+status of every sub-op of that parent (*Smolyan-MPS interface
+specification*, section 5.2).
+
+The tracker entry of a query is counted from cycle 1 to its grant, and
+a query is taken only while the registered count is below the tracker
+depth, twelve entries. At one query per cycle the queries of the seven
+cycles before cycle 7 hold seven entries, and the other five cover an
+answer that waits for other reads, for a merge's second cycle or for
+stage 1 stalls. How long an answer waits does not depend on the
+completions at the status banks. An answer that waits behind error
+words or a low ``cpl_ready`` at the completion port keeps its entry,
+and the command port stops taking queries while all twelve entries are
+held.
 
 Answers leave in query order from the tracker head, but the parts of
 different entries can arrive out of query order, because the two units
@@ -715,7 +738,7 @@ Registers                               Flops  Clock gates  Hold terms
 ======================================  =====  ===========  ===============
 pending masks, 2 x 128 entries          1,024  256          removed
 batch sizes and channels, 2 x 128       1,024  256 (new)    removed
-query tracker entries, 8                464    24           removed
+query tracker entries, 12               696    36           removed
 ======================================  =====  ===========  ===============
 
 Block counter 2, the worst fill latency (*Smolyan-MPS interface

@@ -127,12 +127,15 @@ module cpl_egress (
     // Answers leave in query order. A sub-op status query collects its map
     // part from the unit of its half and its status part from the bank of
     // its identifier's bit 0, in either order. A block counter query is
-    // complete when it is taken. Eight entries cover the seven cycles from
-    // a query taken to its answer granted, so queries go at one per cycle.
-    localparam TRACK_DEPTH = 8;
+    // complete when it is taken. A status read goes ahead of completions at
+    // its bank, so an answer waits at most a few cycles past the seven from
+    // a query taken to its answer granted, for other reads and map writes
+    // but not for completions; twelve entries cover that at one query per
+    // cycle.
+    localparam TRACK_DEPTH = 12;
 
-    reg  [2:0]  track_alloc;
-    reg  [2:0]  track_head;
+    reg  [3:0]  track_alloc;
+    reg  [3:0]  track_head;
     reg  [3:0]  track_count;
     reg  [15:0] error_count;
     reg  [15:0] counter_value;
@@ -178,15 +181,15 @@ module cpl_egress (
 
     always @(posedge busy_clk) begin
         if (!core_rst_sync_n) begin
-            track_alloc <= 3'd0;
-            track_head  <= 3'd0;
+            track_alloc <= 4'd0;
+            track_head  <= 4'd0;
             track_count <= 4'd0;
         end else begin
             if (query_take) begin
-                track_alloc <= track_alloc + 3'd1;
+                track_alloc <= (track_alloc == TRACK_DEPTH - 1) ? 4'd0 : track_alloc + 4'd1;
             end
             if (answer_pop) begin
-                track_head <= track_head + 3'd1;
+                track_head <= (track_head == TRACK_DEPTH - 1) ? 4'd0 : track_head + 4'd1;
             end
             track_count <= track_count + {3'b000, query_take} - {3'b000, answer_pop};
         end

@@ -36,10 +36,16 @@ module cpl_unit #(
 
     output wire         cross_valid,
     input  wire         cross_ready,
-    output wire [42:0]  cross_data,
+    output wire [40:0]  cross_data,
     input  wire         peer_valid,
     output wire         peer_ready,
-    input  wire [42:0]  peer_data,
+    input  wire [40:0]  peer_data,
+    output wire         cross_read_valid,
+    input  wire         cross_read_ready,
+    output wire [39:0]  cross_read_data,
+    input  wire         peer_read_valid,
+    output wire         peer_read_ready,
+    input  wire [39:0]  peer_read_data,
 
     input  wire         lookup_valid,
     output wire         lookup_ready,
@@ -55,10 +61,12 @@ module cpl_unit #(
     output reg  [15:0]  drop_count
 );
 
-    // Status request operations
-    localparam [1:0] OP_WRITE = 2'd0;
-    localparam [1:0] OP_MERGE = 2'd1;
-    localparam [1:0] OP_READ  = 2'd2;
+    // Status write operations, bit 40 of a status queue word
+    localparam [0:0] OP_WRITE = 1'b0;
+    localparam [0:0] OP_MERGE = 1'b1;
+
+    // Read queue depth, toward each bank
+    localparam       READ_DEPTH = 6;
 
     // Channel reset handling
     localparam [1:0] HOLD_IDLE   = 2'd0;
@@ -188,6 +196,7 @@ module cpl_unit #(
     reg  [39:0] s2_data;
     reg  [2:0]  update_count;
     wire [5:0]  status_count;
+    wire [5:0]  read_count;
     wire        busy_clk;
 
     wire [6:0]  s1_id   = s1_data[39:33];
@@ -206,13 +215,22 @@ module cpl_unit #(
     reg  [1:0]  fifo_last;
     wire [511:0] pending_flat;
 
-    // Room for everything already in flight plus one more
+    // Room for everything already in flight plus one more. Status queues
+    // take completions and aborts, read queues take lookups.
+    wire        s1_write       = s1_valid && !s1_lookup;
+    wire        s2_write       = s2_valid && !s2_lookup;
+    wire        s1_read        = s1_valid &&  s1_lookup;
+    wire        s2_read        = s2_valid &&  s2_lookup;
     wire [2:0]  in_flight      = {2'b00, s1_valid} + {2'b00, s2_valid};
-    wire [2:0]  bank0_flight   = {2'b00, s1_valid && !s1_id[0]} + {2'b00, s2_valid && !s2_id[0]};
-    wire [2:0]  bank1_flight   = {2'b00, s1_valid &&  s1_id[0]} + {2'b00, s2_valid &&  s2_id[0]};
+    wire [2:0]  bank0_flight   = {2'b00, s1_write && !s1_id[0]} + {2'b00, s2_write && !s2_id[0]};
+    wire [2:0]  bank1_flight   = {2'b00, s1_write &&  s1_id[0]} + {2'b00, s2_write &&  s2_id[0]};
+    wire [2:0]  read0_flight   = {2'b00, s1_read  && !s1_id[0]} + {2'b00, s2_read  && !s2_id[0]};
+    wire [2:0]  read1_flight   = {2'b00, s1_read  &&  s1_id[0]} + {2'b00, s2_read  &&  s2_id[0]};
     wire        update_room    = (update_count + in_flight) < 3'd4;
     wire [1:0]  bank_room      = {(status_count[5:3] + bank1_flight) < 3'd6,
                                   (status_count[2:0] + bank0_flight) < 3'd6};
+    wire [1:0]  read_room      = {(read_count[5:3] + read1_flight) < READ_DEPTH,
+                                  (read_count[2:0] + read0_flight) < READ_DEPTH};
 
     wire        s1_stall       = s1_valid && map_in_valid && (map_in_id == s1_id);
     wire        issue_open     = !sweep_busy && !s1_stall;
@@ -227,7 +245,7 @@ module cpl_unit #(
 
     // Lookups and the input buffers wait while the scan runs. The buffers
     // are empty then anyway, and the table mux stays off their path.
-    assign      lookup_issue   = issue_open && !scanning && lookup_held && bank_room[lookup_held_entry[2]];
+    assign      lookup_issue   = issue_open && !scanning && lookup_held && read_room[lookup_held_entry[2]];
     wire        fifo_open      = issue_open && !scanning && !lookup_held && update_room;
 
     // Input buffers, two entries per done FIFO
@@ -570,10 +588,9 @@ module cpl_unit #(
     // Parent counter update and status request
     wire [15:0] slot_map       = map_rd_data[s2_slot*16 +: 16];
     wire [33:0] update_word    = {slot_map, s2_data[30:23], HALF_BIT, s2_id, s2_slot};
-    wire [1:0]  status_op      = s2_lookup ? OP_READ : s2_merge ? OP_MERGE : OP_WRITE;
-    wire [31:0] status_payload = s2_lookup ? {30'd0, s2_data[1:0]} : {s2_data[30:0], 1'b0};
-    wire [42:0] status_word    = {status_op, HALF_BIT, s2_id[6:1], s2_slot[1], s2_slot[0], status_payload};
-    wire        update_push    = s2_valid && !s2_lookup;
+    wire [0:0]  status_op      = s2_merge ? OP_MERGE : OP_WRITE;
+    wire [40:0] status_word    = {status_op, HALF_BIT, s2_id[6:1], s2_slot[1], s2_slot[0], s2_data[30:0]};
+    wire        update_push    = s2_write;
 
     // Lookup answer from the map
     wire map_answer_clk;
@@ -650,10 +667,15 @@ module cpl_unit #(
     endgenerate
 
     // Status queues, one toward each bank
-    wire [1:0]  status_head_valid;
-    wire [85:0] status_head_data;
-    wire [1:0]  status_pop;
-    wire        grant_local;
+    // A word is {op, half, id[6:1], slot[1], slot[0], status, ECC,
+    // retry}: bits [39:32] address the bank and bit 31 selects the lane.
+    wire [1:0]   status_head_valid;
+    wire [81:0]  status_head_data;
+    wire [1:0]   status_pop;
+    wire [491:0] status_store;
+    wire [5:0]   status_write_pointer;
+    wire [5:0]   status_read_pointer;
+    wire         grant_local;
 
     genvar bank;
     generate
@@ -661,8 +683,8 @@ module cpl_unit #(
             reg  [2:0]      write_pointer;
             reg  [2:0]      read_pointer;
             reg  [2:0]      count;
-            wire [6*43-1:0] store;
-            wire            push = s2_valid && (s2_id[0] == bank);
+            wire [6*41-1:0] store;
+            wire            push = s2_write && (s2_id[0] == bank);
 
             always @(posedge busy_clk) begin
                 if (!core_rst_sync_n) begin
@@ -682,7 +704,7 @@ module cpl_unit #(
 
             for (member = 0; member < 6; member = member + 1) begin : status_entry
                 wire       entry_clk;
-                reg [41:0] word;
+                reg [39:0] word;
 
                 clock_gate u_gate (
                     .clk         (unit_clk),
@@ -692,50 +714,189 @@ module cpl_unit #(
                 );
 
                 always @(posedge entry_clk) begin
-                    word <= {status_word[42:41], status_word[39:0]};
+                    word <= {status_word[40], status_word[38:0]};
                 end
 
-                // Bit 40 is the unit's half, so it is not stored
-                assign store[member*43 +: 43] = {word[41:40], HALF_BIT, word[39:0]};
+                // Bit 39 is the unit's half, so it is not stored
+                assign store[member*41 +: 41] = {word[39], HALF_BIT, word[38:0]};
             end
 
-            assign status_count[bank*3 +: 3]       = count;
-            assign status_head_valid[bank]         = (count != 3'd0);
-            assign status_head_data[bank*43 +: 43] = store[read_pointer*43 +: 43];
+            assign status_count[bank*3 +: 3]         = count;
+            assign status_write_pointer[bank*3 +: 3] = write_pointer;
+            assign status_read_pointer[bank*3 +: 3]  = read_pointer;
+            assign status_store[bank*246 +: 246]     = store;
+            assign status_head_valid[bank]           = (count != 3'd0);
+            assign status_head_data[bank*41 +: 41]   = store[read_pointer*41 +: 41];
         end
     endgenerate
 
     assign cross_valid            = status_head_valid[CROSS_BANK];
-    assign cross_data             = status_head_data[CROSS_BANK*43 +: 43];
+    assign cross_data             = status_head_data[CROSS_BANK*41 +: 41];
     assign status_pop[CROSS_BANK] = cross_valid && cross_ready;
     assign status_pop[LOCAL_BANK] = grant_local;
+
+    // Read queues, one toward each bank
+    // A status lookup leaves stage 2 into the read queue of its bank, in
+    // the order of the unit's lookups. A word is {id[6:1], slot}; the bank
+    // is the queue's and the half is the unit's.
+    wire [1:0]  read_head_valid;
+    wire [15:0] read_head_data;
+    wire [1:0]  read_pop;
+    wire        grant_read_local;
+
+    generate
+        for (bank = 0; bank < 2; bank = bank + 1) begin : read_queue
+            reg  [2:0]     write_pointer;
+            reg  [2:0]     read_pointer;
+            reg  [2:0]     count;
+            wire [6*8-1:0] store;
+            wire           push = s2_read && (s2_id[0] == bank);
+
+            always @(posedge busy_clk) begin
+                if (!core_rst_sync_n) begin
+                    write_pointer <= 3'd0;
+                    read_pointer  <= 3'd0;
+                    count         <= 3'd0;
+                end else begin
+                    if (push) begin
+                        write_pointer <= (write_pointer == 3'd5) ? 3'd0 : write_pointer + 3'd1;
+                    end
+                    if (read_pop[bank]) begin
+                        read_pointer <= (read_pointer == 3'd5) ? 3'd0 : read_pointer + 3'd1;
+                    end
+                    count <= count + {2'b00, push} - {2'b00, read_pop[bank]};
+                end
+            end
+
+            for (member = 0; member < READ_DEPTH; member = member + 1) begin : read_entry
+                wire      entry_clk;
+                reg [7:0] word;
+
+                clock_gate u_gate (
+                    .clk         (unit_clk),
+                    .enable      (push && (write_pointer == member)),
+                    .test_enable (scan_en),
+                    .gated_clk   (entry_clk)
+                );
+
+                always @(posedge entry_clk) begin
+                    word <= {s2_id[6:1], s2_slot};
+                end
+
+                assign store[member*8 +: 8] = word;
+            end
+
+            assign read_count[bank*3 +: 3]    = count;
+            assign read_head_valid[bank]      = (count != 3'd0);
+            assign read_head_data[bank*8 +: 8] = store[read_pointer*8 +: 8];
+        end
+    endgenerate
+
+    // Forwarding from the status queue of the read's bank
+    // A read at the head of a read queue takes its lane from the youngest
+    // word of the unit's status queue toward the same bank that decides
+    // it: a write or merge of its own lane gives that word's status, a
+    // write of the other lane of its address gives 0, and a merge of the
+    // other lane leaves it to older words. With no such word, the bank
+    // holds the lane. A read therefore never waits for a write.
+    function [5:0] youngest_first;
+        input [5:0] candidates;
+        input [2:0] pointer;
+        reg   [5:0] by_age;
+        reg   [5:0] pick;
+        integer     age;
+        begin
+            // by_age[0] is the entry written last
+            for (age = 0; age < 6; age = age + 1) begin
+                by_age[age] = candidates[(pointer + 5 - age) % 6];
+            end
+            pick           = by_age & (~by_age + 6'd1);
+            youngest_first = 6'd0;
+            for (age = 0; age < 6; age = age + 1) begin
+                youngest_first[(pointer + 5 - age) % 6] = pick[age];
+            end
+        end
+    endfunction
+
+    wire [1:0]  read_forward;
+    wire [61:0] read_forward_data;
+
+    generate
+        for (bank = 0; bank < 2; bank = bank + 1) begin : read_forward_bank
+            wire [7:0] head      = read_head_data[bank*8 +: 8];
+            wire [2:0] base      = status_read_pointer[bank*3 +: 3];
+            wire [2:0] count     = status_count[bank*3 +: 3];
+            wire [5:0] decides;
+            wire [5:0] winner;
+            wire [185:0] lane_value;
+
+            for (member = 0; member < 6; member = member + 1) begin : forward_entry
+                wire [40:0] word     = status_store[bank*246 + member*41 +: 41];
+                wire [2:0]  position = (member >= base) ? (member - base) : (member + 6 - base);
+                wire        in_queue = (position < count);
+                wire        same     = (word[38:32] == head[7:1]);
+                wire        own_lane = (word[31] == head[0]);
+
+                assign decides[member]             = in_queue && same && (own_lane || (word[40] == OP_WRITE));
+                assign lane_value[member*31 +: 31] = own_lane ? word[30:0] : 31'd0;
+            end
+
+            assign winner = youngest_first(decides, status_write_pointer[bank*3 +: 3]);
+
+            integer pick_index;
+            reg [30:0] picked;
+
+            always @(*) begin
+                picked = 31'd0;
+                for (pick_index = 0; pick_index < 6; pick_index = pick_index + 1) begin
+                    picked = picked | (lane_value[pick_index*31 +: 31] & {31{winner[pick_index]}});
+                end
+            end
+
+            assign read_forward[bank]              = (decides != 6'd0);
+            assign read_forward_data[bank*31 +: 31] = picked;
+        end
+    endgenerate
+
+    assign cross_read_valid       = read_head_valid[CROSS_BANK];
+    assign cross_read_data        = {read_head_data[CROSS_BANK*8 +: 8], read_forward[CROSS_BANK],
+                                     read_forward_data[CROSS_BANK*31 +: 31]};
+    assign read_pop[CROSS_BANK]   = cross_read_valid && cross_read_ready;
+    assign read_pop[LOCAL_BANK]   = grant_read_local;
 
     // ======================================================================
     // Status bank
     // ======================================================================
 
     // Word {half, id[6:1], slot[1]} holds two slots of {status, ECC,
-    // retry, 0}, selected by slot[0]
+    // retry, 0}, selected by slot[0]. Reads go ahead of writes and merges,
+    // so a read waits only for another read, the second cycle of a merge
+    // or the clear sweep.
     reg         bank_turn;
+    reg         read_turn;
     reg         merge_pending;
     reg         answer_pending;
     reg  [7:0]  held_addr;
     reg         held_lane;
-    reg  [31:0] held_data;
+    reg  [30:0] held_data;
+    reg         held_forward;
+    reg         held_peer;
     wire [63:0] bank_rd_data;
 
-    wire        local_valid = status_head_valid[LOCAL_BANK];
-    wire [42:0] local_data  = status_head_data[LOCAL_BANK*43 +: 43];
-    wire        bank_free   = !sweep_busy && !merge_pending;
+    wire        local_valid      = status_head_valid[LOCAL_BANK];
+    wire [40:0] local_data       = status_head_data[LOCAL_BANK*41 +: 41];
+    wire        read_local_valid = read_head_valid[LOCAL_BANK];
+    wire        bank_free        = !sweep_busy && !merge_pending;
+    wire        reading          = read_local_valid || peer_read_valid;
 
     // Unit state clock
-    // The input buffers, pipeline valids, request queues and bank turn only
-    // change while one of them holds work, a done FIFO or the peer offers
-    // some, a lookup waits or the hold machine runs.
+    // The input buffers, pipeline valids, request queues and bank turns
+    // only change while one of them holds work, a done FIFO or the peer
+    // offers some, a lookup waits or the hold machine runs.
     wire busy_enable = !core_rst_sync_n || (|pop_valid) || (|buffer_valid) || hold || lookup_held ||
                        s1_valid || s2_valid || drop_seen || map_answer_valid || update_valid ||
-                       (|status_head_valid) || peer_valid || merge_pending || answer_pending ||
-                       status_answer_valid;
+                       (|status_head_valid) || peer_valid || (|read_head_valid) || peer_read_valid ||
+                       merge_pending || answer_pending || status_answer_valid;
 
     clock_gate u_busy_gate (
         .clk         (unit_clk),
@@ -744,24 +905,34 @@ module cpl_unit #(
         .gated_clk   (busy_clk)
     );
 
-    assign      grant_local = bank_free && local_valid && (!peer_valid || !bank_turn);
-    wire        grant_peer  = bank_free && peer_valid  && (!local_valid || bank_turn);
+    assign      grant_read_local = bank_free && read_local_valid && (!peer_read_valid || !read_turn);
+    wire        grant_read_peer  = bank_free && peer_read_valid  && (!read_local_valid || read_turn);
+    assign      grant_local      = bank_free && !reading && local_valid && (!peer_valid || !bank_turn);
+    wire        grant_peer       = bank_free && !reading && peer_valid  && (!local_valid || bank_turn);
 
-    assign peer_ready = grant_peer;
+    assign peer_ready      = grant_peer;
+    assign peer_read_ready = grant_read_peer;
 
-    wire [42:0] request       = grant_local ? local_data : peer_data;
-    wire [1:0]  request_op    = request[42:41];
-    wire [7:0]  request_addr  = request[40:33];
-    wire        request_lane  = request[32];
-    wire [31:0] request_data  = request[31:0];
-    wire        request_valid = grant_local || grant_peer;
+    // Read request {address, lane, forwarded, lane value}
+    wire [40:0] local_read    = {HALF_BIT, read_head_data[LOCAL_BANK*8 +: 8], read_forward[LOCAL_BANK],
+                                 read_forward_data[LOCAL_BANK*31 +: 31]};
+    wire [40:0] peer_read     = {~HALF_BIT, peer_read_data};
+    wire [40:0] read_request  = grant_read_local ? local_read : peer_read;
+    wire        start_read    = grant_read_local || grant_read_peer;
 
-    wire [63:0] write_word    = request_lane ? {request_data, 32'd0} : {32'd0, request_data};
-    wire [63:0] merged_word   = held_lane ? {held_data, bank_rd_data[31:0]} :
-                                            {bank_rd_data[63:32], held_data};
+    wire [40:0] request       = grant_local ? local_data : peer_data;
+    wire        request_op    = request[40];
+    wire [7:0]  request_addr  = start_read ? read_request[40:33] : request[39:32];
+    wire        request_lane  = start_read ? read_request[32]    : request[31];
+    wire [30:0] request_data  = start_read ? read_request[30:0]  : request[30:0];
+    wire        write_valid   = grant_local || grant_peer;
 
-    wire        bank_enable   = sweep_busy || merge_pending || request_valid;
-    wire        bank_write    = sweep_busy || merge_pending || (request_op == OP_WRITE);
+    wire [63:0] write_word    = request_lane ? {request_data, 1'b0, 32'd0} : {32'd0, request_data, 1'b0};
+    wire [63:0] merged_word   = held_lane ? {held_data, 1'b0, bank_rd_data[31:0]} :
+                                            {bank_rd_data[63:32], held_data, 1'b0};
+
+    wire        bank_enable   = sweep_busy || merge_pending || write_valid || start_read;
+    wire        bank_write    = sweep_busy || merge_pending || (write_valid && (request_op == OP_WRITE));
     wire [7:0]  bank_addr     = sweep_busy    ? sweep_addr :
                                 merge_pending ? held_addr  :
                                                 request_addr;
@@ -780,8 +951,7 @@ module cpl_unit #(
     );
 
     // Held request for the second cycle of a merge or a read
-    wire start_merge = request_valid && (request_op == OP_MERGE);
-    wire start_read  = request_valid && (request_op == OP_READ);
+    wire start_merge = write_valid && (request_op == OP_MERGE);
     wire held_clk;
 
     clock_gate u_held_gate (
@@ -792,14 +962,17 @@ module cpl_unit #(
     );
 
     always @(posedge held_clk) begin
-        held_addr <= request_addr;
-        held_lane <= request_lane;
-        held_data <= request_data;
+        held_addr    <= request_addr;
+        held_lane    <= request_lane;
+        held_data    <= request_data;
+        held_forward <= start_read && read_request[31];
+        held_peer    <= grant_read_peer;
     end
 
     always @(posedge busy_clk) begin
         if (!core_rst_sync_n) begin
             bank_turn      <= 1'b0;
+            read_turn      <= 1'b0;
             merge_pending  <= 1'b0;
             answer_pending <= 1'b0;
         end else begin
@@ -810,10 +983,15 @@ module cpl_unit #(
             end else if (grant_peer) begin
                 bank_turn <= 1'b0;
             end
+            if (grant_read_local) begin
+                read_turn <= 1'b1;
+            end else if (grant_read_peer) begin
+                read_turn <= 1'b0;
+            end
         end
     end
 
-    // Lookup answer from the bank
+    // Lookup answer from the bank, tagged {bank, half of the reader}
     wire status_answer_clk;
 
     clock_gate u_status_answer_gate (
@@ -824,8 +1002,9 @@ module cpl_unit #(
     );
 
     always @(posedge status_answer_clk) begin
-        status_answer_tag  <= held_data[1:0];
-        status_answer_data <= held_lane ? bank_rd_data[63:33] : bank_rd_data[31:1];
+        status_answer_tag  <= {HALF_BIT, held_peer ? ~HALF_BIT : HALF_BIT};
+        status_answer_data <= held_forward ? held_data :
+                              held_lane    ? bank_rd_data[63:33] : bank_rd_data[31:1];
     end
 
     always @(posedge busy_clk) begin

@@ -493,10 +493,16 @@ module smolyan_mps #(
     wire [67:0]    parent_data;
     wire           north_cross_valid;
     wire           north_cross_ready;
-    wire [42:0]    north_cross_data;
+    wire [40:0]    north_cross_data;
     wire           south_cross_valid;
     wire           south_cross_ready;
-    wire [42:0]    south_cross_data;
+    wire [40:0]    south_cross_data;
+    wire           north_cross_read_valid;
+    wire           north_cross_read_ready;
+    wire [39:0]    north_cross_read_data;
+    wire           south_cross_read_valid;
+    wire           south_cross_read_ready;
+    wire [39:0]    south_cross_read_data;
     wire [1:0]     lookup_valid;
     wire [1:0]     lookup_ready;
     wire [8:0]     lookup_entry;
@@ -544,6 +550,12 @@ module smolyan_mps #(
         .peer_valid          (south_cross_valid),
         .peer_ready          (south_cross_ready),
         .peer_data           (south_cross_data),
+        .cross_read_valid    (north_cross_read_valid),
+        .cross_read_ready    (north_cross_read_ready),
+        .cross_read_data     (north_cross_read_data),
+        .peer_read_valid     (south_cross_read_valid),
+        .peer_read_ready     (south_cross_read_ready),
+        .peer_read_data      (south_cross_read_data),
         .lookup_valid        (lookup_valid[0]),
         .lookup_ready        (lookup_ready[0]),
         .lookup_entry        (lookup_entry),
@@ -591,6 +603,12 @@ module smolyan_mps #(
         .peer_valid          (north_cross_valid),
         .peer_ready          (north_cross_ready),
         .peer_data           (north_cross_data),
+        .cross_read_valid    (south_cross_read_valid),
+        .cross_read_ready    (south_cross_read_ready),
+        .cross_read_data     (south_cross_read_data),
+        .peer_read_valid     (north_cross_read_valid),
+        .peer_read_ready     (north_cross_read_ready),
+        .peer_read_data      (north_cross_read_data),
         .lookup_valid        (lookup_valid[1]),
         .lookup_ready        (lookup_ready[1]),
         .lookup_entry        (lookup_entry),
