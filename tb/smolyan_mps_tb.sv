@@ -894,8 +894,8 @@ module smolyan_mps_tb;
     endfunction
 
     // With the controller holding its completions, exactly the credit
-    // limit of sub-ops reaches it: four-slot batches up to the limit, then
-    // single ones that would pass a limit set too high.
+    // limit of sub-ops reaches it: four-slot batches and single ones up to
+    // the limit, then single ones that would pass a limit set too high.
     task automatic credit_probe(int channel_index, string step);
         int limit;
         int base;
@@ -905,6 +905,9 @@ module smolyan_mps_tb;
         channel[channel_index].hold = 1'b1;
         for (int i = 0; i < limit / 4; i++) begin
             four_plane_parent(0, channel_index, i, 40 + i);
+        end
+        for (int i = 0; i < limit % 4; i++) begin
+            single_parent(7, channel_index, 4 + i, 50 + i);
         end
         single_parent(5, channel_index, 6, 60);
         single_parent(6, channel_index, 7, 61);
@@ -1388,6 +1391,15 @@ module smolyan_mps_tb;
         push_config(2, 6, 16);
         credit_probe(6, "credit limit 16");
         drain(2000, "credit limit 16 release");
+
+        // Limits that are not a multiple of four, on every channel
+        for (int n = 0; n < 8; n++) begin
+            push_config(2, n, 5 + 2 * random_range(0, 5));
+            credit_probe(n, $sformatf("odd credit limit on channel %0d", n));
+            drain(2000, "odd credit limit release");
+            push_config(2, n, 16);
+        end
+        drain(1000, "credit limits restored");
     endtask
 
     // ======================================================================
@@ -1547,7 +1559,7 @@ module smolyan_mps_tb;
         // A four-slot batch behind k queued sub-ops when the reset comes, on
         // two channels, so that each drops a second pair left pending
         foreach (targets[t]) begin
-            for (int queued = 0; queued < 4; queued++) begin
+            for (int queued = 0; queued < 6; queued++) begin
                 channel[targets[t]].accept_budget = 0;
                 for (int i = 0; i < queued; i++) begin
                     single_parent(5, targets[t], i, 80 + i);
@@ -1851,6 +1863,24 @@ module smolyan_mps_tb;
             end
         end
         drain(2000, "query order");
+
+        // Error words held back: with the completion port stopped, bursts
+        // of illegal packets and reserved kinds fill every buffer on their
+        // way, and each word then leaves once, as sent.
+        for (int burst = 3; burst <= 10; burst++) begin
+            cpl_hold = 1'b1;
+            for (int i = 0; i < burst; i++) begin
+                if (random_percent(50)) begin
+                    push_config(4 + random_range(0, 3), random_range(0, 63), random_range(0, 65535));
+                end else begin
+                    push_reserved();
+                end
+            end
+            wait_cycles(60);
+            cpl_hold = 1'b0;
+            drain(2000, $sformatf("error backlog of %0d", burst));
+        end
+        query_counters("error backlog counters");
     endtask
 
     // ======================================================================
