@@ -609,6 +609,9 @@ include tests/credit_limits/credit_limits.mk
 # Status queries back to back, counted at the command port
 include tests/query_rate/query_rate.mk
 
+# Status queries among page operations, counted at the command port
+include tests/query_mixed/query_mixed.mk
+
 # Error words among two-plane pairs, counted at the command port
 include tests/error_word_rate/error_word_rate.mk
 
@@ -627,7 +630,7 @@ include tests/abort_scan/abort_scan.mk
 OWN_CHECK_DIR    := $(RUN_DIR)/own_checks
 OWN_CHECKS       := check-scan check-vt check-util check-clock check-reset-x check-idle-power check-rc check-margins gate-shadow \
                     gate-enable spare-report throughput-sweep cancel-gap completion-issue second-discard reset-record \
-                    table-sweep closed-window credit-limits query-rate error-word-rate \
+                    table-sweep closed-window credit-limits query-rate query-mixed error-word-rate \
                     core-reset-edge reset-hold error-backlog abort-scan
 
 VT_LAYOUT        ?= $(RESULTS)/6_final.odb
