@@ -1588,6 +1588,48 @@ An answer of a locator that no batch wrote reads 0 in every field but
 the locator (section 5.2). The counters read 0, 0, 0 and 5 for selects 0 to 3, and 0 for
 the reserved selects.
 
+``make query-mixed`` runs ``tests/query_mixed``, the same rule with
+status queries among page operations, in 36 runs from power-on on the
+block of the default build, with plane count 2 on every die and credit
+limits of 16. In every core cycle the host offers the next descriptor of
+a repeating pattern of two-plane pairs (one parent of two reads, the
+pairs on channels 0 to 7 in turn), single operations of opcode 5 to 7
+and status queries, half of them to the locators of completed batches.
+The controllers hold every completion in cycles 0 to 39 of each 80 and
+return them in a burst in the rest. The runs are base_1 to base_4
+(a pair and three queries), eight runs with every query in one status
+bank of one half, bursts held 20 of 40 and 60 of 120 cycles, single
+parents beside the pairs, and query shares of 1/2, 3/4 and 7/8, four
+seeds each. Each run must take 1,000 descriptors in core cycles 1,000 to
+1,999 of its stream, and a LOST line gives for each lost cycle the
+credits and identifiers possibly in use and the queries unanswered, as
+the ports show them. Every query is answered once in order with its
+locator, and an answer to a query accepted after its batch's parent
+completion has left, with no new batch at that identifier seen at the
+ports until 32 core cycles after the answer, must hold the map and the
+controller's status, ECC and retry counts (section 5.2).
+
+On release 1.8's RTL (commit 42f09ec, unchanged at edbd835) the test
+gives 79 passed, 30 failed, in about 5 s of wall time. The four base runs take
+982, 984, 994 and 990 descriptors, the one-bank runs 961 to 971 where
+the bank is 0 and 1,000 where it is 1, and 22 of the other 24 runs 956
+to 998. None of the 679 lost cycles has a credit or identifier possibly
+short, and at each of them 9 to 11 queries wait for their answers. Every
+answer and parent is as expected, with 5,116 answers checked against
+the controller's completions. A bad copy of the bench that expects bit 0
+of every retry count inverted, made with the commands below, gives 44
+passed, 65 failed: 34 of the 36 answer checks fail, and so does the
+count over all runs. The two that pass are the runs with every query in
+bank 1 of the south half, in which no answer could be compared.
+
+.. code-block:: sh
+
+   mkdir -p build/query_mixed_copy_answer_retry
+   cp --parents tests/query_mixed/query_mixed_tb.sv build/query_mixed_copy_answer_retry/
+   patch -p1 -d build/query_mixed_copy_answer_retry < tests/query_mixed/answer_retry.patch
+   make query-mixed QUERY_MIXED_BENCH=build/query_mixed_copy_answer_retry/tests/query_mixed/query_mixed_tb.sv \
+       RUN=query_mixed_answer_retry
+
 17.2 Error word rate test
 -------------------------
 
