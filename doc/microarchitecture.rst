@@ -241,7 +241,7 @@ unit (E>U) or back (U>E).
 Signal                        Width  Dir   Meaning
 ============================  =====  ====  =============================================
 ``lookup_valid[h]``           1      E>U   a lookup for half h
-``lookup_ready[h]``           1      U>E   the unit's second lookup entry is empty
+``lookup_ready[h]``           1      U>E   the unit's lookup queue has a free entry
 ``lookup_entry``              9      E>U   {batch identifier, slot}
 ``lookup_tag``                2      E>U   {identifier bit 0, half}, the answer stream
 ``map_answer_valid[h]``       1      U>E   map part of a lookup of half h

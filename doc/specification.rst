@@ -333,7 +333,7 @@ most one word and never stops the port.
 
 The completion egress takes a query from its buffer in the cycle in
 which the word arrives, provided that the query tracker has a free
-entry, that the lookup registers of both completion units can take a
+entry, that the lookup queues of both completion units can take a
 lookup and that no error word waits in the error buffer. The last
 condition lets block counter 3 count every error word that was
 accepted before the query. A block counter query reads its counter when
@@ -343,7 +343,7 @@ stages below. Cycle 0 is the cycle in which the egress takes it.
 ======  ==================================================================
 Cycle   Stage
 ======  ==================================================================
-0       tracker entry allocated, lookup written into the lookup register
+0       tracker entry allocated, lookup written into the lookup queue
         of the unit of its half
 1       lookup issued ahead of completions, stage 1 register written
 2       stage 1, map read
@@ -358,10 +358,14 @@ Cycle   Stage
 ======  ==================================================================
 
 A lookup that cannot issue (no room in its read queue, a stage 1
-stall, the clear sweep or the abort scan) stays in the lookup register.
-A second entry behind it takes the next lookup, so a unit's lookup
-ready is a register, the second entry empty, and a held lookup that
-issues makes room for the next one in the same cycle.
+stall, the clear sweep or the abort scan) stays at the head of the
+unit's lookup queue of four entries, and the lookups behind it wait in
+order. A unit's lookup ready is formed from the queue's registered
+count, and a head that issues makes room for the next lookup in the
+same cycle. A stage 1 stall on a map write costs the unit one issue
+cycle, and the three entries behind the head take the lookups of those
+cycles, so the stalls that page operations bring do not stop the
+command port.
 
 Each unit has a read queue of six entries toward each bank, beside
 its status queue, and a lookup issues only while its read queue has
@@ -555,9 +559,9 @@ writes them in the same cycle.
 The query tracker entries of ``cpl_egress`` have no reset. A core reset
 alone clears the tracker's pointers, count and waiting flags and leaves
 the fields as they were, and a channel reset alone leaves the whole
-tracker as it was. The two lookup entries of each completion unit
-behave in the same way: a core reset clears their valid flags and
-leaves their fields. From release
+tracker as it was. The lookup queue of each completion unit behaves in
+the same way: a core reset clears its pointers and count and leaves
+its four entries. From release
 1.7 the allocation of a counter query loads bits [30:16] of the status
 part from the status answer lanes, where release 1.6 loaded 0. No port
 shows this, because a counter answer uses only bits [15:0] and a status

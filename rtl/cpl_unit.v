@@ -90,28 +90,28 @@ module cpl_unit #(
     reg  [6:0]  alloc_in_id;
     reg  [2:0]  alloc_in_size;
     reg  [1:0]  alloc_in_chan;
-    reg         lookup_held;
-    reg  [8:0]  lookup_held_entry;
-    reg  [1:0]  lookup_held_tag;
-    reg         lookup_spare;
-    reg  [8:0]  lookup_spare_entry;
-    reg  [1:0]  lookup_spare_tag;
+    reg  [1:0]  lookup_write;
+    reg  [1:0]  lookup_read;
+    reg  [2:0]  lookup_count;
+    wire [43:0] lookup_store;
     wire        unit_clk;
     wire        map_in_clk;
     wire        alloc_in_clk;
-    wire        lookup_clk;
-    wire        lookup_spare_clk;
-    wire        lookup_take = lookup_valid && !lookup_spare;
     wire        lookup_issue;
 
-    // Lookup register and a second entry
-    // The second entry takes a lookup that arrives while the held one
-    // cannot issue, so ready is a register and a held lookup that issues
-    // makes room for the next one in the same cycle.
-    wire        lookup_head_load  = (!lookup_held || lookup_issue) && (lookup_spare || lookup_take);
-    wire        lookup_spare_load = lookup_held && !lookup_issue && lookup_take;
+    // Lookup queue of four entries
+    // Lookups wait here in order while the one at the head cannot issue,
+    // so ready is formed from a register, and the head that issues makes
+    // room in the same cycle. Three entries behind the head absorb the
+    // cycles in which stage 1 stalls on a map write.
+    localparam  LOOKUP_DEPTH = 4;
 
-    assign lookup_ready = !lookup_spare;
+    wire        lookup_take       = lookup_valid && lookup_ready;
+    wire        lookup_held       = (lookup_count != 3'd0);
+    wire [8:0]  lookup_held_entry = lookup_store[lookup_read*11 + 2 +: 9];
+    wire [1:0]  lookup_held_tag   = lookup_store[lookup_read*11 +: 2];
+
+    assign lookup_ready = (lookup_count != LOOKUP_DEPTH);
 
     clock_gate u_map_in_gate (
         .clk         (unit_clk),
@@ -127,19 +127,26 @@ module cpl_unit #(
         .gated_clk   (alloc_in_clk)
     );
 
-    clock_gate u_lookup_gate (
-        .clk         (unit_clk),
-        .enable      (lookup_head_load),
-        .test_enable (scan_en),
-        .gated_clk   (lookup_clk)
-    );
+    genvar lookup_index;
+    generate
+        for (lookup_index = 0; lookup_index < LOOKUP_DEPTH; lookup_index = lookup_index + 1) begin : lookup_entry_slot
+            wire       entry_clk;
+            reg [10:0] word;
 
-    clock_gate u_lookup_spare_gate (
-        .clk         (unit_clk),
-        .enable      (lookup_spare_load),
-        .test_enable (scan_en),
-        .gated_clk   (lookup_spare_clk)
-    );
+            clock_gate u_gate (
+                .clk         (unit_clk),
+                .enable      (lookup_take && (lookup_write == lookup_index)),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                word <= {lookup_entry, lookup_tag};
+            end
+
+            assign lookup_store[lookup_index*11 +: 11] = word;
+        end
+    endgenerate
 
     always @(posedge map_in_clk) begin
         map_in_id   <= map_wr_id;
@@ -153,31 +160,23 @@ module cpl_unit #(
         alloc_in_chan <= alloc_chan;
     end
 
-    always @(posedge lookup_clk) begin
-        lookup_held_entry <= lookup_spare ? lookup_spare_entry : lookup_entry;
-        lookup_held_tag   <= lookup_spare ? lookup_spare_tag   : lookup_tag;
-    end
-
-    always @(posedge lookup_spare_clk) begin
-        lookup_spare_entry <= lookup_entry;
-        lookup_spare_tag   <= lookup_tag;
-    end
-
     always @(posedge unit_clk) begin
         if (!core_rst_sync_n) begin
             map_in_valid   <= 1'b0;
             alloc_in_valid <= 1'b0;
-            lookup_held    <= 1'b0;
-            lookup_spare   <= 1'b0;
+            lookup_write   <= 2'd0;
+            lookup_read    <= 2'd0;
+            lookup_count   <= 3'd0;
         end else begin
             map_in_valid   <= map_wr_valid;
             alloc_in_valid <= alloc_valid;
-            if (lookup_held && !lookup_issue) begin
-                lookup_spare <= lookup_spare || lookup_take;
-            end else begin
-                lookup_held  <= lookup_spare || lookup_take;
-                lookup_spare <= 1'b0;
+            if (lookup_take) begin
+                lookup_write <= lookup_write + 2'd1;
             end
+            if (lookup_issue) begin
+                lookup_read <= lookup_read + 2'd1;
+            end
+            lookup_count <= lookup_count + {2'b00, lookup_take} - {2'b00, lookup_issue};
         end
     end
 
