@@ -19,7 +19,10 @@ ABORT_SCAN_CELLS := $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 # pending sub-op must be aborted exactly once in the scan's rising order
 # with status FFFFh, each identifier freed once, and the hold must end
 # after the reset. The block hands out identifiers in order, so the
-# locked bench rarely leaves such gaps at a channel reset.
+# locked bench rarely leaves such gaps at a channel reset. Copies of
+# rtl/ with mutant_19.patch (bit 1 of the tree node over identifiers 32
+# to 47 at 0) or mutant_25.patch (identifier 107 kept as a candidate)
+# applied fail it.
 .PHONY: abort-scan
 abort-scan:
 	@rm -rf $(ABORT_SCAN_DIR)

@@ -33,8 +33,11 @@ module abort_scan_tb;
     wire          update_valid;
     wire  [33:0]  update_data;
     wire          cross_valid;
-    wire  [42:0]  cross_data;
+    wire  [40:0]  cross_data;
     wire          peer_ready;
+    wire          cross_read_valid;
+    wire  [39:0]  cross_read_data;
+    wire          peer_read_ready;
     wire          lookup_ready;
     wire          map_answer_valid;
     wire  [1:0]   map_answer_tag;
@@ -77,7 +80,13 @@ module abort_scan_tb;
         .cross_data          (cross_data),
         .peer_valid          (1'b0),
         .peer_ready          (peer_ready),
-        .peer_data           (43'd0),
+        .peer_data           (41'd0),
+        .cross_read_valid    (cross_read_valid),
+        .cross_read_ready    (1'b1),
+        .cross_read_data     (cross_read_data),
+        .peer_read_valid     (1'b0),
+        .peer_read_ready     (peer_read_ready),
+        .peer_read_data      (40'd0),
         .lookup_valid        (1'b0),
         .lookup_ready        (lookup_ready),
         .lookup_entry        (9'd0),

@@ -19,7 +19,9 @@ COMPLETION_ISSUE_CELLS := $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_2201
 # holds a word with room, the unit issues unless the scan, the sweep, a
 # held lookup or a stage 1 stall has the slot, and a FIFO that offers a
 # word leaves its buffer holding one in the next cycle. Each FIFO's
-# completions issue in FIFO order, each exactly once.
+# completions issue in FIFO order, each exactly once. A copy of rtl/
+# with mutant_96.patch (the allocation match of identifier 71 inverted)
+# applied fails it.
 .PHONY: completion-issue
 completion-issue:
 	@rm -rf $(COMPLETION_ISSUE_DIR)

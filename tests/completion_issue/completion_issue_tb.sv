@@ -42,8 +42,11 @@ module completion_issue_tb;
     logic         update_ready;
     wire  [33:0]  update_data;
     wire          cross_valid;
-    wire  [42:0]  cross_data;
+    wire  [40:0]  cross_data;
     wire          peer_ready;
+    wire          cross_read_valid;
+    wire  [39:0]  cross_read_data;
+    wire          peer_read_ready;
     logic         lookup_valid;
     wire          lookup_ready;
     logic [8:0]   lookup_entry;
@@ -89,7 +92,13 @@ module completion_issue_tb;
         .cross_data          (cross_data),
         .peer_valid          (1'b0),
         .peer_ready          (peer_ready),
-        .peer_data           (43'd0),
+        .peer_data           (41'd0),
+        .cross_read_valid    (cross_read_valid),
+        .cross_read_ready    (1'b1),
+        .cross_read_data     (cross_read_data),
+        .peer_read_valid     (1'b0),
+        .peer_read_ready     (peer_read_ready),
+        .peer_read_data      (40'd0),
         .lookup_valid        (lookup_valid),
         .lookup_ready        (lookup_ready),
         .lookup_entry        (lookup_entry),
