@@ -1880,9 +1880,18 @@ Each domain's FIFO reset is formed from that domain's two synchronized
 resets, and the abort scan of a channel reset visits only identifiers
 with a pending slot, so the dispatcher's hold lasts only while
 something is left to abort (section 6.9 there). Each completion unit
-takes a lookup in every cycle and the query tracker has eight entries,
-so status queries are taken at one per core cycle, and the completion
-port serves error words and answers ahead of parent completions, so
-error words no longer hold the command port. It is a new layout from
+took a lookup in every cycle, so status queries back to back were
+taken at one per core cycle, and the completion port serves error
+words and answers ahead of parent completions, so error words no longer
+hold the command port. It is a new layout from synthesis on the same
+outline, pins, macros, power grid and spare clusters.
+
+Release 1.9 takes status queries at one per core cycle among page
+operations too, however busy the status banks are with completions.
+Each completion unit queues its status reads apart from its
+completions' writes, a status bank serves reads first and takes a
+read's lane from a write still queued for the same word, the query
+tracker has twelve entries and each unit a lookup queue of four
+(section 5.4). It keeps everything else and is a new layout from
 synthesis on the same outline, pins, macros, power grid and spare
 clusters.
