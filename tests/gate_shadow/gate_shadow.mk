@@ -65,10 +65,19 @@ gate-shadow-reference:
 # second lookup entry and the egress its eight-entry tracker, which
 # matches answers by stream. error_first.patch gives the egress's port
 # arbiter, which serves error words and answers ahead of parents.
+# Release 1.9 gives status reads read queues of their own with the
+# status banks' first turn, forwarding from the status queue, a read
+# channel between the units, a status queue word of 41 bits and a
+# tracker of twelve entries. status_read.patch holds the completion
+# unit's and the egress's sections of that change as commit afab13c made
+# it. Its hunks of the status queue entries fit release 1.7's entries,
+# which leave out the half bit, so the completion unit's copy also takes
+# half_bit.patch, which changes no output.
 GATE_SHADOW_CHANGES        ?= $(GATE_SHADOW_SRC)/chain_enable.patch $(GATE_SHADOW_SRC)/reset_fields.patch \
-                              $(GATE_SHADOW_SRC)/hold_scan.patch $(GATE_SHADOW_SRC)/lookup_entry.patch \
-                              $(GATE_SHADOW_SRC)/error_first.patch
-GATE_SHADOW_CHANGE_RELEASE ?= 1.4, 1.7 and 1.8
+                              tests/gate_enable/half_bit.patch $(GATE_SHADOW_SRC)/hold_scan.patch \
+                              $(GATE_SHADOW_SRC)/lookup_entry.patch $(GATE_SHADOW_SRC)/error_first.patch \
+                              $(GATE_SHADOW_SRC)/status_read.patch
+GATE_SHADOW_CHANGE_RELEASE ?= 1.4, 1.7, 1.8 and 1.9
 GATE_SHADOW_REFERENCE       = $(if $(GATE_SHADOW_CHANGES),$(GATE_SHADOW_DIR)/reference,$(GATE_SHADOW_SRC)/reference)
 GATE_SHADOW_MAKE_CHANGED    = python3 $(GATE_SHADOW_SRC)/make_reference.py --release $(GATE_SHADOW_RELEASE) \
                               --commit $(GATE_SHADOW_COMMIT) $(addprefix --patch ,$(GATE_SHADOW_PATCHES)) \

@@ -100,7 +100,9 @@ module gate_shadow;
     // the block's own unit. A unit gate placed in the block is therefore
     // part of what is compared. The completion units' reference is the
     // unit with the two-entry input buffers, with its unit gate and table
-    // entry gates held open.
+    // entry gates held open. From release 1.9 each unit also sends status
+    // reads to the other unit's bank over a read channel, whose inputs
+    // come from the block's unit like the status queue channel's.
     wire core_clk = `DESIGN.core_clk;
 
     // Release 1.4 adds the chain enable to the window engine. Its reference
@@ -239,6 +241,12 @@ module gate_shadow;
         .peer_valid          (`DESIGN.u_cpl_north.peer_valid),
         .peer_ready          (),
         .peer_data           (`DESIGN.u_cpl_north.peer_data),
+        .cross_read_valid    (),
+        .cross_read_ready    (`DESIGN.u_cpl_north.cross_read_ready),
+        .cross_read_data     (),
+        .peer_read_valid     (`DESIGN.u_cpl_north.peer_read_valid),
+        .peer_read_ready     (),
+        .peer_read_data      (`DESIGN.u_cpl_north.peer_read_data),
         .lookup_valid        (`DESIGN.u_cpl_north.lookup_valid),
         .lookup_ready        (),
         .lookup_entry        (`DESIGN.u_cpl_north.lookup_entry),
@@ -286,6 +294,12 @@ module gate_shadow;
         .peer_valid          (`DESIGN.u_cpl_south.peer_valid),
         .peer_ready          (),
         .peer_data           (`DESIGN.u_cpl_south.peer_data),
+        .cross_read_valid    (),
+        .cross_read_ready    (`DESIGN.u_cpl_south.cross_read_ready),
+        .cross_read_data     (),
+        .peer_read_valid     (`DESIGN.u_cpl_south.peer_read_valid),
+        .peer_read_ready     (),
+        .peer_read_data      (`DESIGN.u_cpl_south.peer_read_data),
         .lookup_valid        (`DESIGN.u_cpl_south.lookup_valid),
         .lookup_ready        (),
         .lookup_entry        (`DESIGN.u_cpl_south.lookup_entry),
@@ -491,8 +505,11 @@ module gate_shadow;
         `NORTH_OUTPUT(update_valid,        NONE);
         `NORTH_OUTPUT(update_data,         idle_groups(reference_cpl_north.update_valid, 34, 1));
         `NORTH_OUTPUT(cross_valid,         NONE);
-        `NORTH_OUTPUT(cross_data,          idle_groups(reference_cpl_north.cross_valid, 43, 1));
+        `NORTH_OUTPUT(cross_data,          idle_groups(reference_cpl_north.cross_valid, 41, 1));
         `NORTH_OUTPUT(peer_ready,          NONE);
+        `NORTH_OUTPUT(cross_read_valid,    NONE);
+        `NORTH_OUTPUT(cross_read_data,     idle_groups(reference_cpl_north.cross_read_valid, 40, 1));
+        `NORTH_OUTPUT(peer_read_ready,     NONE);
         `NORTH_OUTPUT(lookup_ready,        NONE);
         `NORTH_OUTPUT(map_answer_valid,    NONE);
         `NORTH_OUTPUT(map_answer_tag,      idle_groups(reference_cpl_north.map_answer_valid, 2, 1));
@@ -513,8 +530,11 @@ module gate_shadow;
         `SOUTH_OUTPUT(update_valid,        NONE);
         `SOUTH_OUTPUT(update_data,         idle_groups(reference_cpl_south.update_valid, 34, 1));
         `SOUTH_OUTPUT(cross_valid,         NONE);
-        `SOUTH_OUTPUT(cross_data,          idle_groups(reference_cpl_south.cross_valid, 43, 1));
+        `SOUTH_OUTPUT(cross_data,          idle_groups(reference_cpl_south.cross_valid, 41, 1));
         `SOUTH_OUTPUT(peer_ready,          NONE);
+        `SOUTH_OUTPUT(cross_read_valid,    NONE);
+        `SOUTH_OUTPUT(cross_read_data,     idle_groups(reference_cpl_south.cross_read_valid, 40, 1));
+        `SOUTH_OUTPUT(peer_read_ready,     NONE);
         `SOUTH_OUTPUT(lookup_ready,        NONE);
         `SOUTH_OUTPUT(map_answer_valid,    NONE);
         `SOUTH_OUTPUT(map_answer_tag,      idle_groups(reference_cpl_south.map_answer_valid, 2, 1));
