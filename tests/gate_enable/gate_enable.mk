@@ -29,14 +29,19 @@ GATE_ENABLE_THREADS ?= 4
 # Each entry names a unit and its file, then the instances and the
 # register blocks on its unit clock that the test lists. A memory wrapper
 # counts as one instance here, and the test takes its gates. The
-# completion unit's 19 include release 1.8's second lookup entry gate.
-GATE_ENABLE_UNITS   := cpl_unit:cpl_unit.v:19:1 parent_counter:parent_counter.v:8:1 cpl_egress:cpl_egress.v:8:0
+# completion unit's 20 include release 1.8's second lookup entry gate and
+# release 1.9's read queue entry gate, one instance in the source for
+# the twelve entries of the unit.
+GATE_ENABLE_UNITS   := cpl_unit:cpl_unit.v:20:1 parent_counter:parent_counter.v:8:1 cpl_egress:cpl_egress.v:8:0
 
 # The bench allocates batch identifiers 0 to 51 in each half and no
 # higher, so the table allocation gates are asked to be seen open only
-# for those entries (KIND:FIRST_UNREACHED:PERIOD). The sweep opens every
-# table entry gate, so that kind needs no such rule.
-GATE_ENABLE_REACHED := completion_table_allocation:52:128
+# for those entries (KIND:FIRST_UNREACHED:PERIOD, one rule a kind). The
+# sweep opens every table entry gate, so that kind needs no such rule.
+# No bench run sends a status query to an odd identifier of the south
+# half, so the south unit's read queue toward bank 1 (gates 18 to 23) is
+# never written, and its gates are asked only to be seen closed.
+GATE_ENABLE_REACHED := completion_table_allocation:52:128 read_queue_entry:18:24
 
 # --------------------------------------------------------------------------
 # Completion unit proof
@@ -55,14 +60,17 @@ GATE_ENABLE_PROOF_REFERENCE = $(GATE_ENABLE_DIR)/reference/cpl_unit_open.v $(GAT
 # queue entries, release 1.8's abort scan visits only the identifiers
 # with a pending slot (the shadow test's hold_scan.patch), and release
 # 1.8's second lookup entry makes lookup_ready a register (the unit's part
-# of lookup_entry.patch). None of them holds a load term of a listed
-# gate, and the proof's reference takes all three, so that the registers
-# of both designs pair by name and agree in function.
+# of lookup_entry.patch). Release 1.9's read queues, read channel and
+# 41-bit status queue word are the unit's part of status_read.patch.
+# None of them holds a load term of a table gate, and the proof's
+# reference takes all four, so that the registers of both designs pair by
+# name and agree in function.
 GATE_ENABLE_CHANGES        ?= $(GATE_ENABLE_SRC)/half_bit.patch $(GATE_SHADOW_SRC)/hold_scan.patch \
-                              $(GATE_SHADOW_SRC)/lookup_entry.patch
+                              $(GATE_SHADOW_SRC)/lookup_entry.patch $(GATE_SHADOW_SRC)/status_read.patch
 GATE_ENABLE_MAKE_REFERENCE  = python3 $(GATE_SHADOW_SRC)/make_reference.py --release $(GATE_SHADOW_OPEN_RELEASE) \
                               --commit $(GATE_SHADOW_OPEN_COMMIT) --change $(GATE_SHADOW_OPEN_BASE) \
                               $(addprefix --change ,$(GATE_ENABLE_CHANGES)) \
+                              $(addprefix --load-gate ,$(GATE_ENABLE_REFERENCE_LOAD_GATES)) \
                               $(addprefix --open-gate ,$(GATE_SHADOW_OPEN_GATES)) \
                               --suffix _open --out $(GATE_ENABLE_DIR)/reference $(GATE_SHADOW_OPEN_UNITS)
 GATE_ENABLE_PROOF_UNIT      = $(GATE_ENABLE_DIR)/unit/cpl_unit_loaded.v $(GATE_ENABLE_OPEN) \
@@ -75,9 +83,16 @@ GATE_ENABLE_PROOF_UNIT      = $(GATE_ENABLE_DIR)/unit/cpl_unit_loaded.v $(GATE_E
 # gate's own enable from the RTL under test: that enable is what the
 # proof checks. The reference keeps release 1.6's hold multiplexers,
 # whose load terms are fixed in its copy and never taken from the RTL
-# under test, and every other gate of both stays held open.
+# under test, and every other gate of both stays held open. Release 1.9's
+# read queue entries have no hold term in either design, so with their
+# gates open both would load every lookup into every entry and the proof
+# would not see their enables. Their gates become load enables in both:
+# in the reference with the term of status_read.patch, in the unit with
+# the term of the RTL under test.
 GATE_ENABLE_LOAD_GATES := cpl_unit:table_entry.u_entry_gate \
-                          cpl_unit:table_entry.u_alloc_gate
+                          cpl_unit:table_entry.u_alloc_gate \
+                          cpl_unit:read_entry.u_gate
+GATE_ENABLE_REFERENCE_LOAD_GATES := read_entry.u_gate
 GATE_ENABLE_MAKE_UNIT   = python3 $(GATE_SHADOW_SRC)/make_reference.py --release 'under test' --suffix _loaded \
                           $(addprefix --load-gate ,$(patsubst cpl_unit:%,%,$(filter cpl_unit:%,$(GATE_ENABLE_LOAD_GATES)))) \
                           --out $(GATE_ENABLE_DIR)/unit $(GATE_ENABLE_RTL)/cpl_unit.v
@@ -132,9 +147,11 @@ gate-enable: | $(PLATFORM_DIR)/config.mk
 	     for (i = 1; i <= length($$4); i++) { if (substr($$4, i, 1) == "1") closed[$$2, i] = 1; } \
 	     size[$$2] = length($$3); } \
 	     END { \
-	     split(reached, rule, ":"); \
+	     rules = split(reached, rule_list, " "); \
 	     for (kind in kinds) { \
 	         opened = 0; shut = 0; wanted = 0; \
+	         rule[1] = ""; \
+	         for (r = 1; r <= rules; r++) { split(rule_list[r], candidate, ":"); if (candidate[1] == kind) split(rule_list[r], rule, ":"); } \
 	         for (i = 1; i <= size[kind]; i++) { \
 	             index_of = size[kind] - i; \
 	             asked = (kind != rule[1] || index_of % rule[3] < rule[2]); \

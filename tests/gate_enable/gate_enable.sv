@@ -34,6 +34,37 @@
         end \
     end
 
+// Read queue entry gates of one unit, numbered from BASE. The write
+// pointer of each queue is counted here from the pushes since the last
+// core reset, not read from the queue.
+`define READ_GATES(UNIT, NAME, BASE) \
+    for (genvar bank = 0; bank < 2; bank++) begin : read_bank \
+        wire       pushed = UNIT.s2_valid & UNIT.s2_lookup & (UNIT.s2_data[33] == bank); \
+        logic [2:0] pointer; \
+        always @(posedge core_clk) begin \
+            if (UNIT.core_rst_sync_n === 1'b0) begin \
+                pointer <= 3'd0; \
+            end else if (UNIT.core_rst_sync_n !== 1'b1) begin \
+                pointer <= 3'bxxx; \
+            end else if (pushed === 1'b1) begin \
+                pointer <= (pointer == 3'd5) ? 3'd0 : pointer + 3'd1; \
+            end else if (pushed !== 1'b0) begin \
+                pointer <= 3'bxxx; \
+            end \
+        end \
+        for (genvar member = 0; member < 6; member++) begin : read_entry \
+            wire written = pushed & (pointer == member); \
+            always @(posedge core_clk) begin \
+                if (comparing) begin \
+                    check(READ, BASE + bank * 6 + member, written, \
+                          UNIT.read_queue[bank].read_entry[member].u_gate.enable, \
+                          $sformatf("%s bank %0d entry %0d: push %b, write pointer %0d", NAME, bank, member, \
+                                    pushed, pointer)); \
+                end \
+            end \
+        end \
+    end
+
 // Every gate below the completion unit's own gate, and the registers
 // that it clocks directly
 `define CPL_UNIT_TERMS(UNIT) \
@@ -62,6 +93,12 @@
      UNIT.status_queue[1].status_entry[0].u_gate.enable | UNIT.status_queue[1].status_entry[1].u_gate.enable | \
      UNIT.status_queue[1].status_entry[2].u_gate.enable | UNIT.status_queue[1].status_entry[3].u_gate.enable | \
      UNIT.status_queue[1].status_entry[4].u_gate.enable | UNIT.status_queue[1].status_entry[5].u_gate.enable | \
+     UNIT.read_queue[0].read_entry[0].u_gate.enable | UNIT.read_queue[0].read_entry[1].u_gate.enable | \
+     UNIT.read_queue[0].read_entry[2].u_gate.enable | UNIT.read_queue[0].read_entry[3].u_gate.enable | \
+     UNIT.read_queue[0].read_entry[4].u_gate.enable | UNIT.read_queue[0].read_entry[5].u_gate.enable | \
+     UNIT.read_queue[1].read_entry[0].u_gate.enable | UNIT.read_queue[1].read_entry[1].u_gate.enable | \
+     UNIT.read_queue[1].read_entry[2].u_gate.enable | UNIT.read_queue[1].read_entry[3].u_gate.enable | \
+     UNIT.read_queue[1].read_entry[4].u_gate.enable | UNIT.read_queue[1].read_entry[5].u_gate.enable | \
      UNIT.u_busy_gate.enable | UNIT.u_status.u_gate.enable | UNIT.u_held_gate.enable | \
      UNIT.u_status_answer_gate.enable | UNIT.u_hold_gate.enable | \
      ~UNIT.core_rst_sync_n | UNIT.map_wr_valid | UNIT.map_in_valid | UNIT.alloc_valid | UNIT.alloc_in_valid | \
@@ -105,6 +142,14 @@
      UNIT.track_entry[6].u_status_gate.enable | \
      UNIT.track_entry[7].u_allocate_gate.enable | UNIT.track_entry[7].u_map_gate.enable | \
      UNIT.track_entry[7].u_status_gate.enable | \
+     UNIT.track_entry[8].u_allocate_gate.enable | UNIT.track_entry[8].u_map_gate.enable | \
+     UNIT.track_entry[8].u_status_gate.enable | \
+     UNIT.track_entry[9].u_allocate_gate.enable | UNIT.track_entry[9].u_map_gate.enable | \
+     UNIT.track_entry[9].u_status_gate.enable | \
+     UNIT.track_entry[10].u_allocate_gate.enable | UNIT.track_entry[10].u_map_gate.enable | \
+     UNIT.track_entry[10].u_status_gate.enable | \
+     UNIT.track_entry[11].u_allocate_gate.enable | UNIT.track_entry[11].u_map_gate.enable | \
+     UNIT.track_entry[11].u_status_gate.enable | \
      UNIT.u_busy_gate.enable | UNIT.u_out_gate.enable | UNIT.u_skid_gate.enable)
 
 module gate_enable;
@@ -123,15 +168,16 @@ module gate_enable;
     localparam int INGRESS    = 7;
     localparam int ALLOCATION = 8;
     localparam int TRACKER    = 9;
-    localparam int KINDS      = 10;
+    localparam int READ       = 10;
+    localparam int KINDS      = 11;
 
     localparam int WIDEST = 256;
     localparam int SHOWN  = 5;
 
     string kind_name [KINDS] = '{"die_field", "die_flag", "expiry_entry", "ready_list_entry", "free_map_group",
                                  "completion_table_entry", "unit", "ingress_buffer_entry",
-                                 "completion_table_allocation", "query_tracker_field"};
-    int    instances [KINDS] = '{64, 64, 8, 192, 16, 256, 4, 6, 256, 24};
+                                 "completion_table_allocation", "query_tracker_field", "read_queue_entry"};
+    int    instances [KINDS] = '{64, 64, 8, 192, 16, 256, 4, 6, 256, 36, 24};
 
     longint samples      [KINDS];
     longint opened       [KINDS];
@@ -356,6 +402,22 @@ module gate_enable;
     end
 
     // ======================================================================
+    // Completion units: read queue entry gates
+    // ======================================================================
+
+    // Release 1.9 gives each unit a read queue of six entries toward each
+    // bank, each entry with its own gate and no hold term. An entry is
+    // written when a status lookup leaves stage 2 for the queue's bank,
+    // identifier bit 0, while the queue's write pointer is at the entry.
+    if (1) begin : north_read
+        `READ_GATES(`DESIGN.u_cpl_north, "u_cpl_north", 0)
+    end
+
+    if (1) begin : south_read
+        `READ_GATES(`DESIGN.u_cpl_south, "u_cpl_south", 12)
+    end
+
+    // ======================================================================
     // Command ingress: query and error buffer entry gates
     // ======================================================================
 
@@ -387,19 +449,20 @@ module gate_enable;
     // load term of its fields: the allocation fields on the entry's
     // allocation, the map part on a map answer for the entry, and the
     // status part on the allocation (a counter query's value) or a status
-    // answer for the entry. From release 1.8 the tracker has eight entries
-    // and an answer's tag is its stream {bank, half}. An answer is for the
+    // answer for the entry. From release 1.8 an answer's tag is its
+    // stream {bank, half}, and from release 1.9 the tracker has twelve
+    // entries, whose pointers wrap from 11 to 0. An answer is for the
     // first entry from the head, in allocation order, that still waits for
     // that part and whose locator gives the same stream. The waiting flags
     // and streams are kept here from the query port, not read from the
     // tracker.
     `define EGRESS `DESIGN.u_cpl_egress
 
-    localparam int TRACK_DEPTH = 8;
+    localparam int TRACK_DEPTH = 12;
 
     wire                   query_taken  = `EGRESS.query_valid & `EGRESS.query_ready;
-    wire [2:0]             track_alloc  = `EGRESS.track_alloc;
-    wire [2:0]             track_head   = `EGRESS.track_head;
+    wire [3:0]             track_alloc  = `EGRESS.track_alloc;
+    wire [3:0]             track_head   = `EGRESS.track_head;
     logic [TRACK_DEPTH-1:0] map_waiting;
     logic [TRACK_DEPTH-1:0] status_waiting;
     logic [2*TRACK_DEPTH-1:0] stream;
@@ -409,7 +472,7 @@ module gate_enable;
     // First waiting entry of a stream, counted from the head
     function automatic logic [TRACK_DEPTH-1:0] answer_entry(logic valid, logic [1:0] tag,
                                                             logic [TRACK_DEPTH-1:0] waiting,
-                                                            logic [2*TRACK_DEPTH-1:0] streams, logic [2:0] head);
+                                                            logic [2*TRACK_DEPTH-1:0] streams, logic [3:0] head);
         answer_entry = '0;
         if ($isunknown(valid) || (valid && ($isunknown(waiting) || $isunknown(head) || $isunknown(tag)))) begin
             return 'x;
