@@ -532,7 +532,7 @@ check-margins       routed WNS predicted from placement and post-CTS slack by   
                     the committed margin table                                  on other builds
 gate-shadow         release 1.1's re-gated units beside the block's, outputs    equal outputs
                     compared in all bench runs
-gate-enable         each release 1.2 and 1.7 gate's enable against its write    every cycle, proof
+gate-enable         each gate enable since release 1.2 against its write        every cycle, proof
                     terms in all bench runs, and the completion units proved    equivalent
                     against the release 1.6 unit with every gate held open,
                     except that each gate without a hold multiplexer behind
@@ -717,6 +717,25 @@ test passed 143 of 171 items on that RTL, and with them it passes 171 of
 fails the north unit and the parent counter in both ``error_query``
 runs (167 of 171).
 
+Release 1.9 gives status reads queues of their own (commit afab13c),
+and the copies take the completion unit's and the egress's sections of
+that commit as ``tests/gate_shadow/status_read.patch``. These are the
+read queues with the banks' first turn and forwarding from the status
+queue, the read channel between the units, the 41-bit status queue
+word and the twelve-entry tracker. The hunks of the status queue
+entries fit release 1.7's entries, which leave out the unit's half bit,
+so the completion unit's copy also takes
+``tests/gate_enable/half_bit.patch``, which changes no output. The
+monitor connects the read channel inputs of both copies to the block's
+units and compares ``cross_read_valid``, ``cross_read_data`` (under its
+valid) and ``peer_read_ready``. On the RTL of commit afab13c, with the
+locked testbench of commit 62deaaa, the test without the change passed
+123 of 171 items, because both completion units failed every run. With
+it the test passes 171 of 171 (run ``g_final``). The egress copy with
+eight entries had passed every run, since no run holds eight queries
+in the tracker at once. Section 12.2 gives the faulty copies that fail
+the test.
+
 Not seen by the test: a difference inside a unit that never reaches its
 outputs in these runs, outputs whose reference value is still unknown,
 a gate enable that arrives too late or a glitch (the simulation has no
@@ -728,7 +747,9 @@ covers on the netlist.
 
 The gate enable test, ``make gate-enable`` (``tests/gate_enable``),
 which ``make own-checks`` runs, checks each of the 604 clock gates that
-release 1.2 added and the 274 that release 1.7 added. For every gate it forms, from the block's registered
+release 1.2 added, the 274 that release 1.7 added, the 12 tracker field
+gates that release 1.8 added, and the 24 read queue entry gates and 12
+tracker field gates that release 1.9 added. For every gate it forms, from the block's registered
 signals, the OR of the terms that ask for a write of the registers
 behind it, as sections 7 and 12.2 of the specification describe them. It
 compares this with the gate's enable at every rising core clock edge
@@ -756,18 +777,23 @@ free map group             16      reset, a batch at a ready list head of the
 completion table entry     256     the sweep at the entry's row modulo 128, the
                                    allocation of the entry, a completion of a
                                    pending slot of the entry leaving stage 1
-unit gate                  4       every gate below it (51, 51, 17 and 40
+unit gate                  4       every gate below it (67, 67, 17 and 52
                                    gates) and the registers it clocks directly
 ingress buffer entry       6       a query or error word pushed while its
                                    buffer's write pointer is at the entry
                                    (release 1.7)
 completion table           256     the allocation of the entry, unless the sweep
 allocation                         is at its row (release 1.7)
-query tracker field        24      allocation fields: the entry's allocation;
+query tracker field        36      allocation fields: the entry's allocation;
                                    map part: a map answer for the entry;
                                    status part: the allocation or a status
                                    answer for the entry (release 1.7, eight
-                                   entries from release 1.8)
+                                   entries from release 1.8, twelve from
+                                   release 1.9)
+read queue entry           24      a status lookup leaving stage 2 for the
+                                   queue's bank while the queue's write
+                                   pointer, counted by the monitor, is at the
+                                   entry (release 1.9)
 =========================  ======  ==============================================
 
 Every identifier handed out must fall under the hand-out term. A count
@@ -775,7 +801,10 @@ of the gates and register blocks on each unit clock guards the unit
 gates' lists, and every gate must be seen open and closed over the 24
 runs. The bench allocates batch identifiers 0 to 51 of each half and
 no higher (section 9), so of the table allocation gates only those 104
-must be seen open. The sweep opens every table entry gate.
+must be seen open. The sweep opens every table entry gate. No run sends
+a status query to an odd identifier of the south half, so the south
+unit's read queue toward bank 1 is never written, and of the read queue
+entry gates only the other 18 must be seen open.
 
 From release 1.8 the tracker has eight entries and an answer's tag names
 its stream, {bank, half}, rather than the entry. The monitor keeps each
@@ -788,6 +817,17 @@ the test passes 259 of 259 items (run ``tgate``). A copy whose map gates
 open for every entry of the answer's stream, waiting or not, fails the
 tracker fields in both ``error_query`` runs (325 openings with no term),
 and a copy whose held lookup loads the wrong entry fails both proofs.
+
+From release 1.9 the tracker has twelve entries, whose pointers wrap
+from 11 to 0, and each completion unit has a read queue of six entries
+toward each bank, each entry with its own gate and no hold multiplexer.
+The monitor counts each queue's write pointer from the pushes since the
+last core reset, rather than reading it from the queue. The unit gate
+terms take the 12 read queue entry gates of each unit and the tracker
+field gates of entries 8 to 11, and the unit's count lists 20 gate
+instances. The proof's reference takes the unit's part of
+``status_read.patch``, and the read queue entries are load enables in
+both designs (section 12.1). Section 12.2 gives the results.
 
 Each completion unit is also proved against release 1.1's copy, one
 proof for each half, with every clock gate held open. Every register is
@@ -888,6 +928,15 @@ shows as a difference. Every other gate of both designs stays held
 open. Each bank is one line of ``GATE_ENABLE_LOAD_GATES``
 (``UNIT:LABEL.INSTANCE``, the gate instance within its generate block).
 
+The read queue entries of release 1.9 have no hold multiplexer in the
+reference either, since the reference takes them from
+``status_read.patch``. With their gates held open both designs would
+load every lookup into every entry and agree whatever the enables, so
+each read queue entry gate is a load enable in both designs: in the
+unit under proof with the term of the RTL under test, and in the
+reference (``GATE_ENABLE_REFERENCE_LOAD_GATES``) with the term of the
+patch, which stays fixed in the test.
+
 The proof's reference also takes release 1.7's half bit change
 (``tests/gate_enable/half_bit.patch``), since the status and update
 queue entries no longer store the unit's half. Without it the registers
@@ -911,7 +960,8 @@ compared. In ``core_reset`` at seed 1 the unknown reference samples of
 ``close_old_entry`` rise from 681 to 1,091, and no valid output has an
 unknown reference bit.
 
-The table gives the banks of release 1.7 and the checks that cover each.
+The table gives the banks of release 1.7, with the read queue entries
+of release 1.9, and the checks that cover each.
 
 ==============================  =====  ============================  ==========  ===============
 Bank                            Gates  Enable against write terms    Unit proof  Shadow copy
@@ -922,7 +972,8 @@ buffer entries
 completion table pending mask   256    completion table entry        both units  release 1.6
 completion table batch size     256    completion table allocation   both units  release 1.6
 and channel
-query tracker fields            24     query tracker field           none        release 1.1
+query tracker fields            36     query tracker field           none        release 1.1
+read queue entries              24     read queue entry              both units  release 1.6
 ==============================  =====  ============================  ==========  ===============
 
 Both tests were run on the RTL of this release (commit aa258aa, the
@@ -984,6 +1035,63 @@ simulation and the shadow test but not proved, since only the
 completion unit has a unit proof. A proof of each such unit against its
 release 1.6 copy, with the listed gates as load enables, would close
 this.
+
+12.2 Read path of release 1.9
+-----------------------------
+
+Both tests were run on the RTL of commit afab13c, with the locked
+testbench of commit 62deaaa, and on copies of its ``rtl/`` with one
+change each, given as ``GATE_ENABLE_RTL`` and as the shadow test's
+``RTL_FILES``, one run at a time on four processors (runs ``g_base``,
+``ge_base``, ``g_final``, ``ge_*`` and ``gs_*``). The first row gives the tests as they stood
+before release 1.9's changes. The patches of the two faulty copies
+of the read path are kept in ``tests/gate_enable``. The results are
+given in the table below, with the items passed and the time.
+
+=================================  ====================================  ======================
+RTL                                Gate enable test                      Shadow test
+=================================  ====================================  ======================
+afab13c, tests of release 1.8      252 of 259, 59 s: unit count (20      123 of 171, 71 s: both
+                                   instances against 19), tracker        completion units in all
+                                   fields in 4 runs, both proofs         24 runs
+                                   refused for the width of
+                                   ``cross_data``
+afab13c                            284 of 284, 71 s; both proofs         171 of 171, 59 s
+                                   equivalent
+north read queue entry 2 toward    280 of 284, 108 s: read queue         169 of 171, 49 s: north
+bank 1 opens on every push but     entries in both ``error_query`` runs  unit in both
+its own                            (30 openings with no term, 6          ``error_query`` runs
+(``read_entry_pointer.patch``)     closings with a term), their
+                                   coverage, north proof not equivalent
+tracker entry 10's map gate        282 of 284, 67 s: tracker fields in   169 of 171, 56 s:
+without lane 1's map answers       both ``error_query`` runs             egress in the same 2
+(``tracker_lane.patch``)                                                 runs
+mutant 2, north entry 58's sweep   258 of 284, 135 s: table entries in   not run
+match with bit 2 inverted          all 24 runs, their coverage, north
+                                   proof not equivalent
+mutant 96, north entry 71's        235 of 284, 109 s: table entries and  not run
+allocation match inverted          table allocation in all 24 runs,
+                                   north proof not equivalent
+mutant 20, reset term of half 1's  259 of 284, 76 s: free map groups in  not run
+free map group 2 gate stuck at 1   all 24 runs, their coverage
+north lookup entry gate without    not run                               167 of 171, 56 s: north
+its take term (section 11)                                               unit and parent counter
+                                                                         in both ``error_query``
+                                                                         runs
+=================================  ====================================  ======================
+
+Only the two ``error_query`` runs send status reads, 80 each. A monitor
+outside the tests counted them at seeds 1 and 2: 6 go to the north
+unit's read queue toward bank 0, 36 to its queue toward bank 1 and 38
+to the south unit's queue toward bank 0, and none takes its lane from
+the status queue. The tests therefore do not reach the forwarding from
+the status queue or the south unit's queue toward bank 1, and each of
+the six entries of the north queue toward bank 0 is written once a
+run. The egress copy with eight tracker entries passed every run, so no
+run holds eight queries in the tracker at once, and a full tracker of
+twelve is not reached. The status and update queue entry gates, which
+have no hold multiplexer either, are checked only within the unit gate
+terms and through the shadow test's outputs, as before.
 
 13 Release 1.4
 ==============
