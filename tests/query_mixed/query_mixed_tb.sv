@@ -139,8 +139,11 @@ module query_mixed_tb;
     // Random stream
     // ======================================================================
 
-    // One generator for the host and the controllers, seeded by each run
+    // The host's generator, seeded by each run. Every descriptor of the
+    // pattern takes the same number of draws whatever the block does, so
+    // the stream does not move with the block's timing.
     logic [63:0] random_state;
+    logic [63:0] value_seed;
 
     function automatic logic [31:0] random_word();
         random_state = random_state ^ (random_state << 13);
@@ -153,6 +156,18 @@ module query_mixed_tb;
         logic [31:0] word;
         word = random_word();
         return low + int'(word % 32'(high - low + 1));
+    endfunction
+
+    // Status, ECC and retry count that the controller returns for an
+    // operation, a hash of its serial number, so that they do not depend
+    // on when the sub-op reaches its port
+    function automatic logic [30:0] completion_value(input int serial);
+        logic [63:0] mixed;
+        mixed = value_seed + 64'(serial) * 64'h9E37_79B9_7F4A_7C15;
+        mixed = (mixed ^ (mixed >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+        mixed = (mixed ^ (mixed >> 27)) * 64'h94D0_49BB_1331_11EB;
+        mixed = mixed ^ (mixed >> 31);
+        return mixed[62:32];
     endfunction
 
     // ======================================================================
@@ -193,6 +208,8 @@ module query_mixed_tb;
     realtime      batch_left       [256][4];
     logic [46:0]  last_written     [1024];
     int           done_batches     [2][$];
+    realtime      batch_closings   [256][$];
+    int           batch_named      [256];
 
     // Channel controllers
     logic [39:0]  done_queue    [8][$];
@@ -215,6 +232,7 @@ module query_mixed_tb;
     logic [46:0]  pending_expected   [$];
     bit           pending_in_size    [$];
     logic [63:0]  pending_answer     [$];
+    realtime      pending_left       [$];
     realtime      pending_due        [$];
 
     // Counts of a run
@@ -303,9 +321,7 @@ module query_mixed_tb;
         locator    = batch * 4 + slot;
 
         // Its completion, whatever the checks below find
-        status = 16'(random_word());
-        ecc    = 8'(random_word());
-        retry  = 7'(random_word());
+        {status, ecc, retry} = completion_value(serial);
         done_queue[channel].push_back({subop[92:86], subop[85:84], status, ecc, retry});
 
         if (!sent_op.exists(serial) || op_batch.exists(serial)) begin
@@ -340,6 +356,8 @@ module query_mixed_tb;
             end
             batch_generation[batch]++;
             batch_size[batch] = size;
+            batch_closings[batch].push_back(latest);
+            batch_named[batch] = 0;
             for (int entry = 0; entry < 4; entry++) begin
                 batch_left[batch][entry] = -1.0;
             end
@@ -506,6 +524,7 @@ module query_mixed_tb;
             pending_expected.push_back(query_expected[0]);
             pending_in_size.push_back(query_in_size[0]);
             pending_answer.push_back(word);
+            pending_left.push_back($realtime);
             pending_due.push_back($realtime + REUSE_MARGIN * CORE_PERIOD);
         end
         void'(query_checkable.pop_front());
@@ -514,16 +533,27 @@ module query_mixed_tb;
         void'(query_in_size.pop_front());
     endtask
 
-    // An answer is compared once the reuse margin has passed with no new
-    // batch at its identifier seen at the channel ports. A batch that
-    // takes the identifier has its map written before its first sub-op
-    // leaves, and that sub-op reaches its port well inside the margin.
+    // An answer is compared once the reuse margin has passed, unless a
+    // new batch at its identifier, seen at the channel ports, had its
+    // last operation accepted at or before the edge at which the answer
+    // left. A batch is dispatched, and its map written, only after its
+    // last operation is accepted, so a later one cannot have changed the
+    // answer; its first sub-op reaches its port inside the margin.
+    function automatic bit taken_again(input int batch, input int generation, input realtime left);
+        for (int later = generation; later < batch_generation[batch]; later++) begin
+            if (batch_closings[batch][later] <= left) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
     task automatic settle_answers();
         int          locator;
         logic [63:0] expected;
         while (pending_due.size() != 0 && pending_due[0] <= $realtime) begin
             locator = pending_locator[0];
-            if (batch_generation[locator / 4] != pending_generation[0]) begin
+            if (taken_again(locator / 4, pending_generation[0], pending_left[0])) begin
                 reused++;
             end else begin
                 expected = answer_word(locator, pending_expected[0]);
@@ -542,6 +572,7 @@ module query_mixed_tb;
             void'(pending_expected.pop_front());
             void'(pending_in_size.pop_front());
             void'(pending_answer.pop_front());
+            void'(pending_left.pop_front());
             void'(pending_due.pop_front());
         end
     endtask
@@ -603,36 +634,59 @@ module query_mixed_tb;
         return 0;
     endfunction
 
-    // Half the queries go to a batch whose parents have completed and
-    // whose identifier has not been seen again, the highest identifier of
-    // four drawn, the others to any locator; both within the run's half
-    // and bank, where given.
+    // Every query takes four draws, in the run's half and bank where
+    // given. Half the queries name any locator. The others name a batch
+    // whose parent completions have all left and whose identifier has not
+    // been seen again: half of these the batch done last that has been
+    // named fewer than twice, its last slot and then the other slot of
+    // that pair, since its status may still wait at its bank, and half a
+    // batch drawn from all, in any slot up to the one beyond its size.
     function automatic int query_target();
-        int half;
-        int identifier;
-        int other;
-        int choices [$];
-        half = (query_half < 0) ? random_range(0, 1) : query_half;
+        logic [31:0] kind;
+        logic [31:0] pick;
+        logic [31:0] place;
+        logic [31:0] lane;
+        int          half;
+        int          identifier;
+        int          batch;
+        int          choices [$];
+
+        kind  = random_word();
+        pick  = random_word();
+        place = random_word();
+        lane  = random_word();
+        if (query_half >= 0) begin
+            half = query_half;
+        end else begin
+            half = int'(place[31]);
+        end
+        identifier = int'(place[6:0]);
+        if (query_bank >= 0) begin
+            identifier = (identifier & ~1) | query_bank;
+        end
+        if (kind[0]) begin
+            return half * 512 + identifier * 4 + int'(lane[1:0]);
+        end
+
         for (int index = 0; index < done_batches[half].size(); index++) begin
             if (query_bank < 0 || done_batches[half][index] % 2 == query_bank) begin
                 choices.push_back(done_batches[half][index]);
             end
         end
-        if (random_range(0, 1) == 1 && choices.size() != 0) begin
-            identifier = choices[random_range(0, choices.size() - 1)];
-            for (int draw = 0; draw < 3; draw++) begin
-                other = choices[random_range(0, choices.size() - 1)];
-                if (other > identifier) begin
-                    identifier = other;
+        if (choices.size() == 0) begin
+            return half * 512 + identifier * 4 + int'(lane[1:0]);
+        end
+        if (kind[2]) begin
+            for (int index = choices.size() - 1; index >= 0; index--) begin
+                batch = half * 128 + choices[index];
+                if (batch_named[batch] < 2) begin
+                    batch_named[batch]++;
+                    return batch * 4 + ((batch_named[batch] == 1) ? batch_size[batch] - 1 : batch_size[batch] % 2);
                 end
             end
-        end else begin
-            identifier = random_range(0, IDENTIFIERS - 1);
-            if (query_bank >= 0) begin
-                identifier = (identifier & ~1) | query_bank;
-            end
         end
-        return half * 512 + identifier * 4 + random_range(0, 3);
+        batch = half * 128 + choices[int'(pick % 32'(choices.size()))];
+        return batch * 4 + int'(lane % 32'(batch_size[batch] + 1));
     endfunction
 
     // Sub-op status query (3.4); the bits that a query ignores are random
@@ -863,6 +917,8 @@ module query_mixed_tb;
         for (int batch = 0; batch < 256; batch++) begin
             batch_generation[batch] = 0;
             batch_size[batch]       = 0;
+            batch_named[batch]      = 0;
+            batch_closings[batch].delete();
             for (int slot = 0; slot < 4; slot++) begin
                 batch_left[batch][slot] = -1.0;
             end
@@ -890,6 +946,7 @@ module query_mixed_tb;
         pending_expected.delete();
         pending_in_size.delete();
         pending_answer.delete();
+        pending_left.delete();
         pending_due.delete();
         for (int open = 0; open < 9; open++) begin
             lost_queries_open[open] = 0;
@@ -959,6 +1016,7 @@ module query_mixed_tb;
         query_half    = half;
         query_bank    = bank;
         random_state  = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
+        value_seed    = 64'hD1B5_4A32_D192_ED03 ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
 
         power_on(real'(random_range(0, 1110)) / 1000.0);
         @(posedge chan_clk);
