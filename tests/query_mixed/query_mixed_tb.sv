@@ -224,6 +224,7 @@ module query_mixed_tb;
     int           query_generation [$];
     logic [46:0]  query_expected   [$];
     bit           query_in_size    [$];
+    realtime      query_accepted   [$];
     int           unanswered       [1024];
 
     // Answer checks that wait for the reuse margin
@@ -260,6 +261,9 @@ module query_mixed_tb;
     int           lost_short;
     int           lost_on_query;
     int           lost_queries_open [9];
+    int           most_unanswered;
+    int           shortest_answer;
+    int           longest_answer;
 
     // Over all runs
     int           total_checked;
@@ -506,6 +510,7 @@ module query_mixed_tb;
 
     task automatic answer(input logic [63:0] word);
         int locator;
+        int wait_cycles;
         answers++;
         if (query_locator.size() == 0) begin
             answer_misses++;
@@ -514,6 +519,13 @@ module query_mixed_tb;
         end
         locator = query_locator.pop_front();
         unanswered[locator]--;
+        wait_cycles = int'(($realtime - query_accepted.pop_front()) / CORE_PERIOD + 0.5);
+        if (wait_cycles < shortest_answer) begin
+            shortest_answer = wait_cycles;
+        end
+        if (wait_cycles > longest_answer) begin
+            longest_answer = wait_cycles;
+        end
         if (word[61] != 1'b0 || int'(word[13:4]) != locator || word[3:0] != 4'd0) begin
             answer_misses++;
             $display("MISMATCH %s answer %h for a status query of locator %03h", run_name, word, locator);
@@ -589,6 +601,14 @@ module query_mixed_tb;
             endcase
         end
         settle_answers();
+    end
+
+    // Queries taken and not yet answered, after the transfers of each edge
+    always @(posedge core_clk) begin
+        #(0.05);
+        if (query_locator.size() > most_unanswered) begin
+            most_unanswered = query_locator.size();
+        end
     end
 
     // ======================================================================
@@ -767,6 +787,7 @@ module query_mixed_tb;
         batch   = locator / 4;
         unanswered[locator]++;
         query_locator.push_back(locator);
+        query_accepted.push_back($realtime);
         done = 1'b0;
         if (batch_generation[batch] == 0) begin
             never_written++;
@@ -941,6 +962,7 @@ module query_mixed_tb;
         query_generation.delete();
         query_expected.delete();
         query_in_size.delete();
+        query_accepted.delete();
         pending_locator.delete();
         pending_generation.delete();
         pending_expected.delete();
@@ -975,6 +997,9 @@ module query_mixed_tb;
         lost_cycles       = 0;
         lost_short        = 0;
         lost_on_query     = 0;
+        most_unanswered   = 0;
+        shortest_answer   = DRAIN_WAIT;
+        longest_answer    = 0;
     endtask
 
     // Power-on: both resets together, the channel clock moved while they
@@ -1049,6 +1074,8 @@ module query_mixed_tb;
         $display("FIGURE query_mixed.%s accepted_per_kcycle %0d", name, window_accepted);
         $display("FIGURE query_mixed.%s lost %0d on_query %0d short %0d unanswered_0_to_8%s", name, lost_cycles,
                  lost_on_query, lost_short, open_counts);
+        $display("FIGURE query_mixed.%s unanswered_most %0d answer_cycles_least %0d most %0d", name, most_unanswered,
+                 shortest_answer, longest_answer);
         check("rate", window_accepted == WINDOW_LENGTH,
               $sformatf("%0d of %0d descriptors taken in core cycles %0d to %0d; %0d cycles lost, %0d of them with credits or identifiers possibly short; in the window credits in use at most %0d of %0d on a channel, identifiers at most %0d of %0d in a half",
                         window_accepted, WINDOW_LENGTH, WINDOW_START, WINDOW_START + WINDOW_LENGTH - 1, lost_cycles,
