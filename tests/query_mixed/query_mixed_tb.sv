@@ -180,6 +180,7 @@ module query_mixed_tb;
     int           period_cycles;
     int           query_half;
     int           query_bank;
+    int           first_pair;
 
     // Stream cycle k is sampled at the (k+1)th core edge after the first
     // offer; -1 outside the stream.
@@ -868,8 +869,8 @@ module query_mixed_tb;
         bit taken;
         pattern_index  = 0;
         pair_pending   = 1'b0;
-        pair_channel   = 0;
-        single_channel = 4;
+        pair_channel   = first_pair;
+        single_channel = (first_pair + 4) % 8;
         cycle          = 0;
         @(posedge core_clk);
         #(0.1);
@@ -1029,7 +1030,7 @@ module query_mixed_tb;
     endfunction
 
     task automatic run(input string name, input longint seed, input string items, input int hold, input int period,
-                       input int half, input int bank, input int least_checked);
+                       input int half, input int bank, input int first_channel, input int least_checked);
         int    waited;
         int    phase;
         string open_counts;
@@ -1040,6 +1041,7 @@ module query_mixed_tb;
         period_cycles = period;
         query_half    = half;
         query_bank    = bank;
+        first_pair    = first_channel;
         random_state  = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
         value_seed    = 64'hD1B5_4A32_D192_ED03 ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
 
@@ -1053,8 +1055,8 @@ module query_mixed_tb;
         end
         repeat (20) @(posedge core_clk);
 
-        $display("RUN %s: pattern %s, completions held in core cycles 0 to %0d of every %0d, queries to %s, channel edge %0d ps after a core edge",
-                 name, items, hold - 1, period,
+        $display("RUN %s: pattern %s, pairs from channel %0d, completions held in core cycles 0 to %0d of every %0d, queries to %s, channel edge %0d ps after a core edge",
+                 name, items, first_channel, hold - 1, period,
                  (half < 0 && bank < 0) ? "any locator" :
                  $sformatf("half %0d, batch identifier bit 0 at %0d", half, bank), phase);
         stream();
@@ -1114,26 +1116,36 @@ module query_mixed_tb;
 
         // The case of section 6.5 at four seeds: pairs, then three queries
         for (int seed = 1; seed <= 4; seed++) begin
-            run($sformatf("base_%0d", seed), seed, "PQQQ", 40, 80, -1, -1, RUN_CHECKED);
+            run($sformatf("base_%0d", seed), seed, "PQQQ", 40, 80, -1, -1, 0, RUN_CHECKED);
         end
 
         // Every query to one status bank of one half, each bank of each half
         for (int seed = 1; seed <= 2; seed++) begin
-            run($sformatf("north_bank_0_%0d", seed), 10 + seed, "PQQQ", 40, 80, 0, 0, 0);
-            run($sformatf("north_bank_1_%0d", seed), 20 + seed, "PQQQ", 40, 80, 0, 1, 0);
-            run($sformatf("south_bank_0_%0d", seed), 30 + seed, "PQQQ", 40, 80, 1, 0, 0);
-            run($sformatf("south_bank_1_%0d", seed), 40 + seed, "PQQQ", 40, 80, 1, 1, 0);
+            run($sformatf("north_bank_0_%0d", seed), 10 + seed, "PQQQ", 40, 80, 0, 0, 0, 0);
+            run($sformatf("north_bank_1_%0d", seed), 20 + seed, "PQQQ", 40, 80, 0, 1, 0, 0);
+            run($sformatf("south_bank_0_%0d", seed), 30 + seed, "PQQQ", 40, 80, 1, 0, 0, 0);
+            run($sformatf("south_bank_1_%0d", seed), 40 + seed, "PQQQ", 40, 80, 1, 1, 0, 0);
+        end
+
+        // The same with bursts held 60 of 120 cycles and the queried half's
+        // pairs second in the rotation, so that a burst's completions still
+        // wait at their bank when their parents leave
+        for (int seed = 1; seed <= 2; seed++) begin
+            run($sformatf("north_bank_0_burst_%0d", seed), 110 + seed, "PQQQ", 60, 120, 0, 0, 4, 0);
+            run($sformatf("north_bank_1_burst_%0d", seed), 120 + seed, "PQQQ", 60, 120, 0, 1, 4, 0);
+            run($sformatf("south_bank_0_burst_%0d", seed), 130 + seed, "PQQQ", 60, 120, 1, 0, 0, 0);
+            run($sformatf("south_bank_1_burst_%0d", seed), 140 + seed, "PQQQ", 60, 120, 1, 1, 0, 0);
         end
 
         // Other burst shapes, single-operation parents beside the pairs,
         // and queries at other shares of the stream
         for (int seed = 1; seed <= 4; seed++) begin
-            run($sformatf("burst_20_40_%0d", seed), 50 + seed, "PQQQ", 20, 40, -1, -1, RUN_CHECKED);
-            run($sformatf("burst_60_120_%0d", seed), 60 + seed, "PQQQ", 60, 120, -1, -1, RUN_CHECKED);
-            run($sformatf("singles_%0d", seed), 70 + seed, "PQQSQ", 40, 80, -1, -1, RUN_CHECKED);
-            run($sformatf("share_1_2_%0d", seed), 80 + seed, "PQQ", 40, 80, -1, -1, RUN_CHECKED);
-            run($sformatf("share_3_4_%0d", seed), 90 + seed, "PQQQQQQ", 40, 80, -1, -1, RUN_CHECKED);
-            run($sformatf("share_7_8_%0d", seed), 100 + seed, "PQQQQQQQQQQQQQQ", 40, 80, -1, -1, RUN_CHECKED);
+            run($sformatf("burst_20_40_%0d", seed), 50 + seed, "PQQQ", 20, 40, -1, -1, 0, RUN_CHECKED);
+            run($sformatf("burst_60_120_%0d", seed), 60 + seed, "PQQQ", 60, 120, -1, -1, 0, RUN_CHECKED);
+            run($sformatf("singles_%0d", seed), 70 + seed, "PQQSQ", 40, 80, -1, -1, 0, RUN_CHECKED);
+            run($sformatf("share_1_2_%0d", seed), 80 + seed, "PQQ", 40, 80, -1, -1, 0, RUN_CHECKED);
+            run($sformatf("share_3_4_%0d", seed), 90 + seed, "PQQQQQQ", 40, 80, -1, -1, 0, RUN_CHECKED);
+            run($sformatf("share_7_8_%0d", seed), 100 + seed, "PQQQQQQQQQQQQQQ", 40, 80, -1, -1, 0, RUN_CHECKED);
         end
 
         run_name = "all";
