@@ -1697,38 +1697,113 @@ the locator (section 5.2). The counters read 0, 0, 0 and 5 for selects 0 to 3, a
 the reserved selects.
 
 ``make query-mixed`` runs ``tests/query_mixed``, the same rule with
-status queries among page operations, in 36 runs from power-on on the
+status queries among page operations, in 44 runs from power-on on the
 block of the default build, with plane count 2 on every die and credit
 limits of 16. In every core cycle the host offers the next descriptor of
 a repeating pattern of two-plane pairs (one parent of two reads, the
 pairs on channels 0 to 7 in turn), single operations of opcode 5 to 7
-and status queries, half of them to the locators of completed batches.
-The controllers hold every completion in cycles 0 to 39 of each 80 and
-return them in a burst in the rest. The runs are base_1 to base_4
-(a pair and three queries), eight runs with every query in one status
-bank of one half, bursts held 20 of 40 and 60 of 120 cycles, single
-parents beside the pairs, and query shares of 1/2, 3/4 and 7/8, four
-seeds each. Each run must take 1,000 descriptors in core cycles 1,000 to
-1,999 of its stream, and a LOST line gives for each lost cycle the
-credits and identifiers possibly in use and the queries unanswered, as
-the ports show them. Every query is answered once in order with its
-locator, and an answer to a query accepted after its batch's parent
-completion has left, with no new batch at that identifier seen at the
-ports until 32 core cycles after the answer, must hold the map and the
-controller's status, ECC and retry counts (section 5.2).
+and status queries. The controllers hold every completion in cycles 0
+to 39 of each 80 and return them in a burst in the rest. The runs are
+base_1 to base_4 (a pair and three queries), eight runs with every query
+in one status bank of one half, eight more of these with bursts held 60
+of 120 cycles and the queried half's pairs second in the rotation, and,
+at four seeds each, bursts held 20 of 40 and 60 of 120 cycles, single
+parents beside the pairs, and query shares of 1/2, 3/4 and 7/8. Each
+run must take 1,000 descriptors in core cycles 1,000 to 1,999 of its
+stream, and a LOST line gives for each lost cycle the credits and
+identifiers possibly in use and the queries unanswered, as the ports
+show them.
 
-On release 1.8's RTL (commit 42f09ec, unchanged at edbd835) the test
-gives 79 passed, 30 failed, in about 5 s of wall time. The four base runs take
-982, 984, 994 and 990 descriptors, the one-bank runs 961 to 971 where
-the bank is 0 and 1,000 where it is 1, and 22 of the other 24 runs 956
-to 998. None of the 679 lost cycles has a credit or identifier possibly
-short, and at each of them 9 to 11 queries wait for their answers. Every
-answer and parent is as expected, with 5,116 answers checked against
-the controller's completions. A bad copy of the bench that expects bit 0
-of every retry count inverted, made with the commands below, gives 44
-passed, 65 failed: 34 of the 36 answer checks fail, and so does the
-count over all runs. The two that pass are the runs with every query in
-bank 1 of the south half, in which no answer could be compared.
+Half the queries name a random locator. The others name a batch whose
+parent completions have left and whose identifier has not been seen
+again at the ports: either the batch done last, first its last slot and
+then the other slot of that pair, whose status may still wait at its
+bank, or a batch drawn from all such batches. Every descriptor takes a
+fixed number of random draws, and the controller's status, ECC and retry
+counts are a hash of the operation's serial number, so the random
+stream does not depend on the block's timing. Every query is answered
+once in order with its locator. An answer to a query accepted after its
+batch's parent completions have left must hold the map and the
+controller's status, ECC and retry counts (section 5.2), unless a new
+batch at that identifier had its last operation accepted at or before
+the edge at which the answer left. A later batch is dispatched, and its
+map written, only after that, so it cannot change the answer. The first
+sub-op of every batch must reach its port within 32 core cycles of its
+last operation's acceptance, and answers are compared 32 cycles after they leave. The
+runs with queries to any locator must compare at least 25 answers each,
+and all runs together at least 2,500. For each run a FIGURE line gives
+the most status queries unanswered at once and the shortest and longest
+time in core cycles from a query's acceptance to its answer at
+``cpl_data``.
+
+On ``rtl/`` at commit 472e8f7 the test gives 133 passed, 0 failed, in
+about 3 s of wall time. Every run takes 1,000 descriptors. Runs
+compare 62 to 434 answers each (67 at the least in the runs with a
+floor), 8,262 in all, and 2,465 more read as 0 beyond the batch size.
+At most 6 to 12 queries are unanswered at once, 12 with queries at 7 in
+8, and every answer leaves 10 to 13 core cycles after its query. The
+port count includes the cycles before a query's tracker entry is taken
+and after its grant, so the tracker holds fewer. At one query per cycle
+each cycle of waiting holds one more entry, and no answer waits more
+than 3 cycles beyond the shortest time, inside the five entries that
+the specification keeps for waits.
+
+On a copy of ``rtl/`` at commit 42f09ec (release 1.8), made with the
+commands below, the test gives 99 passed, 34 failed, every failure a
+rate check, and 8,692 answers compared, all as expected.
+
+.. code-block:: sh
+
+   mkdir -p build/rtl_1_8
+   git archive 42f09ec rtl | tar -x -C build/rtl_1_8
+   make query-mixed QUERY_MIXED_RTL=build/rtl_1_8/rtl RUN=query_mixed_1_8
+
+The table below gives the descriptors taken.
+
+======================================  ===================  ===============
+Runs                                    Descriptors taken    Rate checks
+======================================  ===================  ===============
+base                                    972 to 990           4 of 4 fail
+one bank, bursts 40 of 80               958 to 1,000         2 of 8 fail
+one bank, bursts 60 of 120              950 to 970           8 of 8 fail
+bursts 20 of 40                         995 to 1,000         3 of 4 fail
+bursts 60 of 120                        949 to 965           4 of 4 fail
+singles                                 998 to 1,000         1 of 4 fail
+shares 1/2, 3/4, 7/8                    954 to 995           12 of 12 fail
+======================================  ===================  ===============
+
+On that copy at most 10 or 11 queries are unanswered at once, and
+answers leave 10 to 28 core cycles after their queries. Of the 36 runs that the
+test had before, 26 fail on release 1.8 against 30 with the former
+draws. Each run draws its own random stream, and which runs miss
+varies with it. At eight seeds each, the one-bank runs of bank 0
+missed at 12 of 16 with the former draws and 13 of 16 with these, and
+the base runs at all 8 with both.
+
+The answer comparison was run on the bad copies listed below, each
+made from a patch in ``tests/query_mixed``. Only answer checks failed.
+
+===================  ========================================  ===========  ===================================
+Copy                 Change                                    Result       Failing answer checks
+===================  ========================================  ===========  ===================================
+answer_retry         the bench expects bit 0 of every retry    88 passed,   every run, and the count over all
+                     count inverted                            45 failed    runs (0 compared)
+merge_decides        in ``cpl_unit``, a merge of the other     121 passed,  the 8 runs of bank 0 and the 4
+                     lane decides a forwarded read             12 failed    burst runs of bank 1, 117 wrong
+                                                                            answers
+oldest_decides       in ``cpl_unit``, the oldest deciding      129 passed,  the burst runs of bank 0, 46 wrong
+                     word wins                                 4 failed     answers
+forward_unused       in ``cpl_unit``, the forwarded lane is    121 passed,  as merge_decides, 233 wrong
+                     never used                                12 failed    answers
+write_beside_read    in ``cpl_unit``, a local status write is  91 passed,   all but south_bank_0_1 and _2,
+                     granted in a cycle that starts a read     42 failed    2,591 wrong answers
+===================  ========================================  ===========  ===================================
+
+Without the burst runs of bank 0 the oldest_decides copy passes. In
+the whole test only those four runs compare answers read while two
+queued words decided the lane (43 in all, by a probe of the block's
+internals that is not part of the test), and none reads so at bank 1.
+Forwarded answers are compared about 220 times among 54,608 queries.
 
 .. code-block:: sh
 
@@ -1737,6 +1812,12 @@ bank 1 of the south half, in which no answer could be compared.
    patch -p1 -d build/query_mixed_copy_answer_retry < tests/query_mixed/answer_retry.patch
    make query-mixed QUERY_MIXED_BENCH=build/query_mixed_copy_answer_retry/tests/query_mixed/query_mixed_tb.sv \
        RUN=query_mixed_answer_retry
+   mkdir -p build/query_mixed_copy_merge_decides
+   cp -r rtl build/query_mixed_copy_merge_decides/
+   patch -p1 -d build/query_mixed_copy_merge_decides < tests/query_mixed/merge_decides.patch
+   make query-mixed QUERY_MIXED_RTL=build/query_mixed_copy_merge_decides/rtl RUN=query_mixed_merge_decides
+
+The other copies are made likewise.
 
 17.2 Error word rate test
 -------------------------
