@@ -72,11 +72,15 @@ gate-shadow-reference:
 # unit's and the egress's sections of that change as commit afab13c made
 # it. Its hunks of the status queue entries fit release 1.7's entries,
 # which leave out the half bit, so the completion unit's copy also takes
-# half_bit.patch, which changes no output.
+# half_bit.patch, which changes no output. Release 1.9 also replaces
+# each completion unit's lookup register and second entry with a lookup
+# queue of four entries, each with its own gate and no hold term, whose
+# count gives lookup ready. lookup_queue.patch is that change as commit
+# 472e8f7 made it, and its hunks fit the unit after status_read.patch.
 GATE_SHADOW_CHANGES        ?= $(GATE_SHADOW_SRC)/chain_enable.patch $(GATE_SHADOW_SRC)/reset_fields.patch \
                               tests/gate_enable/half_bit.patch $(GATE_SHADOW_SRC)/hold_scan.patch \
                               $(GATE_SHADOW_SRC)/lookup_entry.patch $(GATE_SHADOW_SRC)/error_first.patch \
-                              $(GATE_SHADOW_SRC)/status_read.patch
+                              $(GATE_SHADOW_SRC)/status_read.patch $(GATE_SHADOW_SRC)/lookup_queue.patch
 GATE_SHADOW_CHANGE_RELEASE ?= 1.4, 1.7, 1.8 and 1.9
 GATE_SHADOW_REFERENCE       = $(if $(GATE_SHADOW_CHANGES),$(GATE_SHADOW_DIR)/reference,$(GATE_SHADOW_SRC)/reference)
 GATE_SHADOW_MAKE_CHANGED    = python3 $(GATE_SHADOW_SRC)/make_reference.py --release $(GATE_SHADOW_RELEASE) \
