@@ -29,10 +29,11 @@ GATE_ENABLE_THREADS ?= 4
 # Each entry names a unit and its file, then the instances and the
 # register blocks on its unit clock that the test lists. A memory wrapper
 # counts as one instance here, and the test takes its gates. The
-# completion unit's 20 include release 1.8's second lookup entry gate and
-# release 1.9's read queue entry gate, one instance in the source for
-# the twelve entries of the unit.
-GATE_ENABLE_UNITS   := cpl_unit:cpl_unit.v:20:1 parent_counter:parent_counter.v:8:1 cpl_egress:cpl_egress.v:8:0
+# completion unit's 19 include release 1.9's read queue entry gate, one
+# instance in the source for the twelve entries of the unit, and its
+# lookup queue entry gate, one instance for the four entries, which
+# replaces the lookup register's gate and the second entry's gate.
+GATE_ENABLE_UNITS   := cpl_unit:cpl_unit.v:19:1 parent_counter:parent_counter.v:8:1 cpl_egress:cpl_egress.v:8:0
 
 # The bench allocates batch identifiers 0 to 51 in each half and no
 # higher, so the table allocation gates are asked to be seen open only
@@ -61,12 +62,14 @@ GATE_ENABLE_PROOF_REFERENCE = $(GATE_ENABLE_DIR)/reference/cpl_unit_open.v $(GAT
 # with a pending slot (the shadow test's hold_scan.patch), and release
 # 1.8's second lookup entry makes lookup_ready a register (the unit's part
 # of lookup_entry.patch). Release 1.9's read queues, read channel and
-# 41-bit status queue word are the unit's part of status_read.patch.
-# None of them holds a load term of a table gate, and the proof's
-# reference takes all four, so that the registers of both designs pair by
-# name and agree in function.
+# 41-bit status queue word are the unit's part of status_read.patch, and
+# its lookup queue of four entries, which replaces the lookup register and
+# second entry, is lookup_queue.patch. None of them holds a load term of a
+# table gate, and the proof's reference takes all five, so that the
+# registers of both designs pair by name and agree in function.
 GATE_ENABLE_CHANGES        ?= $(GATE_ENABLE_SRC)/half_bit.patch $(GATE_SHADOW_SRC)/hold_scan.patch \
-                              $(GATE_SHADOW_SRC)/lookup_entry.patch $(GATE_SHADOW_SRC)/status_read.patch
+                              $(GATE_SHADOW_SRC)/lookup_entry.patch $(GATE_SHADOW_SRC)/status_read.patch \
+                              $(GATE_SHADOW_SRC)/lookup_queue.patch
 GATE_ENABLE_MAKE_REFERENCE  = python3 $(GATE_SHADOW_SRC)/make_reference.py --release $(GATE_SHADOW_OPEN_RELEASE) \
                               --commit $(GATE_SHADOW_OPEN_COMMIT) --change $(GATE_SHADOW_OPEN_BASE) \
                               $(addprefix --change ,$(GATE_ENABLE_CHANGES)) \
@@ -84,15 +87,17 @@ GATE_ENABLE_PROOF_UNIT      = $(GATE_ENABLE_DIR)/unit/cpl_unit_loaded.v $(GATE_E
 # proof checks. The reference keeps release 1.6's hold multiplexers,
 # whose load terms are fixed in its copy and never taken from the RTL
 # under test, and every other gate of both stays held open. Release 1.9's
-# read queue entries have no hold term in either design, so with their
-# gates open both would load every lookup into every entry and the proof
-# would not see their enables. Their gates become load enables in both:
-# in the reference with the term of status_read.patch, in the unit with
-# the term of the RTL under test.
+# read queue entries and lookup queue entries have no hold term in either
+# design, so with their gates open both would load every lookup into
+# every entry and the proof would not see their enables. Their gates
+# become load enables in both: in the reference with the terms of
+# status_read.patch and lookup_queue.patch, in the unit with the terms of
+# the RTL under test.
 GATE_ENABLE_LOAD_GATES := cpl_unit:table_entry.u_entry_gate \
                           cpl_unit:table_entry.u_alloc_gate \
-                          cpl_unit:read_entry.u_gate
-GATE_ENABLE_REFERENCE_LOAD_GATES := read_entry.u_gate
+                          cpl_unit:read_entry.u_gate \
+                          cpl_unit:lookup_entry_slot.u_gate
+GATE_ENABLE_REFERENCE_LOAD_GATES := read_entry.u_gate lookup_entry_slot.u_gate
 GATE_ENABLE_MAKE_UNIT   = python3 $(GATE_SHADOW_SRC)/make_reference.py --release 'under test' --suffix _loaded \
                           $(addprefix --load-gate ,$(patsubst cpl_unit:%,%,$(filter cpl_unit:%,$(GATE_ENABLE_LOAD_GATES)))) \
                           --out $(GATE_ENABLE_DIR)/unit $(GATE_ENABLE_RTL)/cpl_unit.v

@@ -65,11 +65,40 @@
         end \
     end
 
+// Lookup queue entry gates of one unit, numbered from BASE. A take is
+// the transfer at the unit's lookup port, and the write pointer is
+// counted here from the takes since the last core reset, not read from
+// the queue.
+`define LOOKUP_GATES(UNIT, NAME, BASE) \
+    wire        taken = UNIT.lookup_valid & UNIT.lookup_ready; \
+    logic [1:0] pointer; \
+    always @(posedge core_clk) begin \
+        if (UNIT.core_rst_sync_n === 1'b0) begin \
+            pointer <= 2'd0; \
+        end else if (UNIT.core_rst_sync_n !== 1'b1) begin \
+            pointer <= 2'bxx; \
+        end else if (taken === 1'b1) begin \
+            pointer <= pointer + 2'd1; \
+        end else if (taken !== 1'b0) begin \
+            pointer <= 2'bxx; \
+        end \
+    end \
+    for (genvar member = 0; member < 4; member++) begin : queue_entry \
+        wire written = taken & (pointer == member); \
+        always @(posedge core_clk) begin \
+            if (comparing) begin \
+                check(LOOKUP, BASE + member, written, UNIT.lookup_entry_slot[member].u_gate.enable, \
+                      $sformatf("%s entry %0d: take %b, write pointer %0d", NAME, member, taken, pointer)); \
+            end \
+        end \
+    end
+
 // Every gate below the completion unit's own gate, and the registers
 // that it clocks directly
 `define CPL_UNIT_TERMS(UNIT) \
-    (UNIT.u_map_in_gate.enable | UNIT.u_alloc_in_gate.enable | UNIT.u_lookup_gate.enable | \
-     UNIT.u_lookup_spare_gate.enable | \
+    (UNIT.u_map_in_gate.enable | UNIT.u_alloc_in_gate.enable | \
+     UNIT.lookup_entry_slot[0].u_gate.enable | UNIT.lookup_entry_slot[1].u_gate.enable | \
+     UNIT.lookup_entry_slot[2].u_gate.enable | UNIT.lookup_entry_slot[3].u_gate.enable | \
      UNIT.input_buffer[0].u_entry0_gate.enable | UNIT.input_buffer[0].u_entry1_gate.enable | \
      UNIT.input_buffer[1].u_entry0_gate.enable | UNIT.input_buffer[1].u_entry1_gate.enable | \
      UNIT.input_buffer[2].u_entry0_gate.enable | UNIT.input_buffer[2].u_entry1_gate.enable | \
@@ -169,15 +198,17 @@ module gate_enable;
     localparam int ALLOCATION = 8;
     localparam int TRACKER    = 9;
     localparam int READ       = 10;
-    localparam int KINDS      = 11;
+    localparam int LOOKUP     = 11;
+    localparam int KINDS      = 12;
 
     localparam int WIDEST = 256;
     localparam int SHOWN  = 5;
 
     string kind_name [KINDS] = '{"die_field", "die_flag", "expiry_entry", "ready_list_entry", "free_map_group",
                                  "completion_table_entry", "unit", "ingress_buffer_entry",
-                                 "completion_table_allocation", "query_tracker_field", "read_queue_entry"};
-    int    instances [KINDS] = '{64, 64, 8, 192, 16, 256, 4, 6, 256, 36, 24};
+                                 "completion_table_allocation", "query_tracker_field", "read_queue_entry",
+                                 "lookup_queue_entry"};
+    int    instances [KINDS] = '{64, 64, 8, 192, 16, 256, 4, 6, 256, 36, 24, 8};
 
     longint samples      [KINDS];
     longint opened       [KINDS];
@@ -415,6 +446,22 @@ module gate_enable;
 
     if (1) begin : south_read
         `READ_GATES(`DESIGN.u_cpl_south, "u_cpl_south", 12)
+    end
+
+    // ======================================================================
+    // Completion units: lookup queue entry gates
+    // ======================================================================
+
+    // Release 1.9 gives each unit a lookup queue of four entries in place
+    // of its lookup register and second entry, each entry with its own gate
+    // and no hold term. An entry is written when a lookup is taken at the
+    // unit's port while the queue's write pointer is at the entry.
+    if (1) begin : north_lookup
+        `LOOKUP_GATES(`DESIGN.u_cpl_north, "u_cpl_north", 0)
+    end
+
+    if (1) begin : south_lookup
+        `LOOKUP_GATES(`DESIGN.u_cpl_south, "u_cpl_south", 4)
     end
 
     // ======================================================================
