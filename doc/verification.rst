@@ -736,6 +736,18 @@ eight entries had passed every run, since no run holds eight queries
 in the tracker at once. Section 12.2 gives the faulty copies that fail
 the test.
 
+Release 1.9 also replaces each completion unit's lookup register and
+second entry with a lookup queue of four entries (commit 472e8f7), and
+the completion unit's copy takes that commit's section as
+``tests/gate_shadow/lookup_queue.patch``, after ``status_read.patch``,
+whose unit its hunks fit. The unit's ports do not change, so the
+monitor connects and compares what it did before. On the RTL of commit
+472e8f7 the test passes 171 of 171 items with the change, and it also
+passed 171 of 171 without it, because no run holds two lookups in a
+unit at once. The queue and the register with its second entry first
+differ in lookup ready, which falls in neither while fewer than two
+lookups wait. Section 12.3 gives the results and the faulty copies.
+
 Not seen by the test: a difference inside a unit that never reaches its
 outputs in these runs, outputs whose reference value is still unknown,
 a gate enable that arrives too late or a glitch (the simulation has no
@@ -748,8 +760,9 @@ covers on the netlist.
 The gate enable test, ``make gate-enable`` (``tests/gate_enable``),
 which ``make own-checks`` runs, checks each of the 604 clock gates that
 release 1.2 added, the 274 that release 1.7 added, the 12 tracker field
-gates that release 1.8 added, and the 24 read queue entry gates and 12
-tracker field gates that release 1.9 added. For every gate it forms, from the block's registered
+gates that release 1.8 added, and the 24 read queue entry gates, 12
+tracker field gates and 8 lookup queue entry gates that release 1.9
+added. For every gate it forms, from the block's registered
 signals, the OR of the terms that ask for a write of the registers
 behind it, as sections 7 and 12.2 of the specification describe them. It
 compares this with the gate's enable at every rising core clock edge
@@ -777,7 +790,7 @@ free map group             16      reset, a batch at a ready list head of the
 completion table entry     256     the sweep at the entry's row modulo 128, the
                                    allocation of the entry, a completion of a
                                    pending slot of the entry leaving stage 1
-unit gate                  4       every gate below it (67, 67, 17 and 52
+unit gate                  4       every gate below it (69, 69, 17 and 52
                                    gates) and the registers it clocks directly
 ingress buffer entry       6       a query or error word pushed while its
                                    buffer's write pointer is at the entry
@@ -794,6 +807,9 @@ read queue entry           24      a status lookup leaving stage 2 for the
                                    queue's bank while the queue's write
                                    pointer, counted by the monitor, is at the
                                    entry (release 1.9)
+lookup queue entry         8       a lookup taken at the unit's lookup port
+                                   while the queue's write pointer, counted by
+                                   the monitor, is at the entry (release 1.9)
 =========================  ======  ==============================================
 
 Every identifier handed out must fall under the hand-out term. A count
@@ -828,6 +844,18 @@ field gates of entries 8 to 11, and the unit's count lists 20 gate
 instances. The proof's reference takes the unit's part of
 ``status_read.patch``, and the read queue entries are load enables in
 both designs (section 12.1). Section 12.2 gives the results.
+
+Commit 472e8f7 replaces each completion unit's lookup register and
+second entry, and their two gates, with a lookup queue of four entries,
+each with its own gate and no hold multiplexer. The monitor counts the
+queue's write pointer from the lookups taken at the unit's port since
+the last core reset. The unit gate terms take the four lookup queue
+entry gates of each unit in place of the two removed gates, and the
+unit's count lists 19 gate instances, since the four entries are one
+instance in the source. The proof's reference takes
+``tests/gate_shadow/lookup_queue.patch``, and the lookup queue entries
+are load enables in both designs (section 12.1). Section 12.3 gives the
+results.
 
 Each completion unit is also proved against release 1.1's copy, one
 proof for each half, with every clock gate held open. Every register is
@@ -935,7 +963,9 @@ load every lookup into every entry and agree whatever the enables, so
 each read queue entry gate is a load enable in both designs: in the
 unit under proof with the term of the RTL under test, and in the
 reference (``GATE_ENABLE_REFERENCE_LOAD_GATES``) with the term of the
-patch, which stays fixed in the test.
+patch, which stays fixed in the test. The lookup queue entries of
+commit 472e8f7 are treated in the same way, with the reference's term
+from ``lookup_queue.patch``.
 
 The proof's reference also takes release 1.7's half bit change
 (``tests/gate_enable/half_bit.patch``), since the status and update
@@ -960,8 +990,8 @@ compared. In ``core_reset`` at seed 1 the unknown reference samples of
 ``close_old_entry`` rise from 681 to 1,091, and no valid output has an
 unknown reference bit.
 
-The table gives the banks of release 1.7, with the read queue entries
-of release 1.9, and the checks that cover each.
+The table gives the banks of release 1.7, with the read queue and
+lookup queue entries of release 1.9, and the checks that cover each.
 
 ==============================  =====  ============================  ==========  ===============
 Bank                            Gates  Enable against write terms    Unit proof  Shadow copy
@@ -974,6 +1004,7 @@ completion table batch size     256    completion table allocation   both units 
 and channel
 query tracker fields            36     query tracker field           none        release 1.1
 read queue entries              24     read queue entry              both units  release 1.6
+lookup queue entries            8      lookup queue entry            both units  release 1.6
 ==============================  =====  ============================  ==========  ===============
 
 Both tests were run on the RTL of this release (commit aa258aa, the
@@ -1092,6 +1123,69 @@ run holds eight queries in the tracker at once, and a full tracker of
 twelve is not reached. The status and update queue entry gates, which
 have no hold multiplexer either, are checked only within the unit gate
 terms and through the shadow test's outputs, as before.
+
+12.3 Lookup queue of release 1.9
+--------------------------------
+
+Both tests were run on the RTL of commit 472e8f7, with the locked
+testbench of commit 62deaaa, and on copies of its ``rtl/`` with one
+change each, given as ``GATE_ENABLE_RTL`` and as the shadow test's
+``RTL_FILES``, one run at a time on four processors (runs ``q_*``). The
+first row gives the tests as they stood after section 12.2, and the
+last row gives the tests of this section on the RTL before commit
+472e8f7. The patches of the two faulty copies are kept in
+``tests/gate_enable``. The results are given in the table below, with
+the items passed and the time.
+
+=================================  ====================================  ======================
+RTL                                Gate enable test                      Shadow test
+=================================  ====================================  ======================
+472e8f7, tests of section 12.2     6 of 34, 78 s: unit count (19         171 of 171, 58 s
+                                   instances against 20), no verdict in
+                                   any run, since the monitor names the
+                                   removed gates, coverage, both proofs
+                                   not equivalent
+472e8f7                            309 of 309, 68 s; both proofs         171 of 171, 45 s
+                                   equivalent
+north lookup queue entry 2 opens   304 of 309, 80 s: lookup queue        169 of 171, 69 s: north
+on every take but its own          entries in both ``error_query`` runs  unit in both
+(``lookup_entry_pointer.patch``)   (23 openings with no term, 7          ``error_query`` runs
+                                   closings with a term), their
+                                   coverage (5 of 8 seen open), read
+                                   queue entry coverage (14 of 18),
+                                   north proof not equivalent
+north lookup queue entry 2 opens   304 of 309, 73 s: lookup queue        171 of 171, 55 s
+while the write pointer is at it,  entries (2,918 openings with no
+with or without a take             term) and unit gates (2,566 and
+(``lookup_entry_idle.patch``)      2,567 closings with a term) in both
+                                   ``error_query`` runs, north proof
+                                   not equivalent
+afab13c, lookup register and       5 of 34, 5 s: unit count (20          171 of 171, 47 s
+second entry                       instances against 19), no run
+                                   compiles, the unit under proof is
+                                   not made, so neither proof runs
+=================================  ====================================  ======================
+
+The first faulty copy loses lookups, and the bench fails it too, with
+53 errors in each ``error_query`` run. The second copy only opens a
+gate more often than needed. Its entry is written again before it is
+read, so the shadow test cannot see it, while the gate enable test
+fails it in the lookup queue entries, in the unit gate, whose enable
+has no term for an entry gate that opens without a take, and in the
+north proof, where the entry's load enable differs from the
+reference's.
+
+Only the two ``error_query`` runs send lookups, 42 to the north unit
+and 38 to the south unit. A monitor outside the tests read each unit's
+queue count at seeds 1 and 2. The queue never held more than one
+lookup, and every lookup issued in the cycle after it was taken, so
+lookup ready never fell and each entry was written nine to eleven
+times a run into an empty queue. The tests therefore do not reach a queue
+holding two to four lookups, a full queue, or a take in a cycle in
+which the head issues while other lookups wait. For the same reason
+the shadow test passes the RTL before commit 472e8f7 against the new
+reference (last row), and the change of its reference shows in none
+of these runs.
 
 13 Release 1.4
 ==============
