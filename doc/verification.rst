@@ -573,7 +573,8 @@ reset-hold          the block at 1.111 ns, a single after a channel reset of    
 error-backlog       the block at 1.111 ns, bursts of 3 to 12 error              stall, resume,
                     descriptors with ``cpl_ready`` held low (section 20)        every word once
 abort-scan          the north completion unit, a channel reset with batches     each abort once
-                    at chosen identifiers (section 20)                          in order, hold ends
+                    at chosen identifiers and at every identifier (section      in order, none
+                    20)                                                         dropped, hold ends
 ==================  ==========================================================  ===================
 
 9 Not checked
@@ -2305,12 +2306,26 @@ The block hands out identifiers in order, so the bench allocates
 batches of 1 to 4 slots at chosen identifiers instead, with their maps
 and no completions, then drops the channel side's FIFO reset for 30
 cycles. The rounds are 5, 42, 46, 107 and 120; 107, 47, 43 and 100;
-40 to 47; 107 alone; 127 and 107; and 33 and 42. Each round checks
-``aborts`` (every pending slot gives one counter update with severity
-FFh, that of status FFFFh, and its map, in rising identifier and slot
-order, and nothing else), ``free`` (each identifier freed once) and
-``hold`` (the hold rises during the reset and falls within 300 cycles
-after it).
+40 to 47; 107 alone; 127 and 107; 33 and 42; every identifier, 0 to
+127 (``every_id``); every even identifier (``every_even_id``); and every
+odd identifier (``every_odd_id``). In the last three rounds the batch
+sizes run through 1 to 4, and each size falls on both even and odd
+identifiers in ``every_id``. Each round checks ``aborts`` (every pending
+slot gives one counter update with severity FFh, that of status FFFFh,
+and its map, in rising identifier and slot order, and nothing else),
+``free`` (each identifier freed once), ``hold`` (the hold rises during
+the reset and falls within 300 cycles plus one for each pending sub-op
+after it) and ``drops`` (the unit's count of completions that are not
+outstanding, block counter 0 of *Smolyan-MPS interface specification*,
+sections 3.4 and 6.7, is unchanged).
+
+A scan that returns to an identifier after its last abort issues that
+slot a second time. The batch table then finds the slot no longer
+pending and drops it, so the aborts that reach the parent counters are
+still right and only ``drops`` fails. This is how the form of mutant 25
+shows at an identifier that is not the lowest of its round. On the
+lowest one the scan starts above it and comes back to it, and
+``aborts`` fails as well.
 
 ==============  ===========================  ===========  =================================================
 Test            Copy                         Result       Failing checks
@@ -2325,18 +2340,51 @@ error-backlog   ``rtl/``                     37 passed,   none; 5 descriptors ta
                                              0 failed     burst of more than 5
 error-backlog   mutant 1                     33 passed,   ``words`` of packets_5, packets_8, reserved_5 and
                                              4 failed     reserved_8: one word lost, one sent twice
-abort-scan      ``rtl/``                     18 passed,   none; the hold falls 2 or 3 cycles after the
-                                             0 failed     reset
-abort-scan      mutant 19                    0 passed,    the scan aborts 40 and 41, which hold nothing,
-                                             18 failed    then stays at 40 and the hold never ends
-abort-scan      mutant 25                    15 passed,   ``aborts`` of only_107 (none) and 107_127
-                                             3 failed     (127 before 107), ``free`` of only_107
+abort-scan      ``rtl/``                     36 passed,   none; the hold falls 2 or 3 cycles after the
+                                             0 failed     reset in the first six rounds, and lasts 331,
+                                                          230 and 171 cycles in the last three
+abort-scan      mutant 19                    9 passed,    the scan aborts 40 and 41, which hold nothing,
+                                             27 failed    then stays at 40 and the hold never ends;
+                                                          ``aborts``, ``free`` and ``hold`` of every round
+abort-scan      mutant 25                    28 passed,   ``aborts`` of only_107 (none) and 107_127
+                                             8 failed     (127 before 107), ``free`` of only_107,
+                                                          ``drops`` of four rounds with 107 and of
+                                                          every_id and every_odd_id
+abort-scan      mutant 25's form at each     128 of 128   ``every_id.drops`` in each; 1 to 8 of 36 checks
+                identifier 0 to 127          copies fail  fail per copy
 ==============  ===========================  ===========  =================================================
+
+Mutant 25's form was applied to each identifier K of 0 to 127 of the
+north unit in turn, on the RTL of commit 472e8f7, with the commands
+below. Each copy is checked to differ from ``rtl/cpl_unit.v``, and at
+most six simulations run at a time.
+
+.. code-block:: sh
+
+   mkdir -p build/scan_above
+   seq 0 127 | xargs -P 6 -I {} sh -c 'sed "/id_pending_bit/,/endgenerate/s/!scanning || (scan_id < id_index)/(((HALF == 0) \&\& (id_index == {})) ? scanning : !scanning) || (scan_id < id_index)/" rtl/cpl_unit.v > build/scan_above/cpl_unit_{}.v
+     if cmp -s rtl/cpl_unit.v build/scan_above/cpl_unit_{}.v; then echo "{} unchanged"
+     elif make -s abort-scan ABORT_SCAN_UNIT=build/scan_above/cpl_unit_{}.v RUN=scan_above_{} > /dev/null 2>&1; then echo "{} passed"
+     else echo "{} failed"; fi' | sort -n > build/scan_above/results.txt
+   awk '{ print $2 }' build/scan_above/results.txt | sort | uniq -c
+
+All 128 copies fail, each with a verdict on all 36 checks, in 13 s of
+wall time. Before the last three rounds were added, only 5 of the 128
+failed (5, 33, 40, 43 and 107, the lowest identifier of a round).
+``every_id.drops`` fails on every copy. The two rounds of every second
+identifier fail on 113 copies. They miss the identifiers 6 modulo 8,
+which hold single-slot batches in ``every_even_id`` and whose second
+issue waits for room in the status queue. The copy for K = 107 is
+mutant 25.
 
 The backlog test holds ``cpl_ready`` low with error words alone, never
 with parent completions or answers waiting, and does not send
 zero-count page operations. The abort scan test runs the north unit
 only, without completions in flight, at one start of the reset, and
 checks the status FFFFh through the severity of the counter update
-rather than by a status query. All three run on the four-state
-simulator only.
+rather than by a status query. The bench takes every word toward the
+peer unit at once, so only the even identifiers, whose status queue
+goes to the unit's own bank, wait for room (59 cycles in ``every_even_id``). The hold
+length is bounded but not checked against the 11 + A cycles of the
+interface specification, although ``every_id`` and ``every_odd_id``
+give exactly that. All three run on the four-state simulator only.

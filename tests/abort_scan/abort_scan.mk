@@ -15,14 +15,16 @@ ABORT_SCAN_CELLS := $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # One north completion unit with batches at chosen identifiers and no
 # completions, then a channel reset: identifiers 42, 43, 46 and 47 with
-# nothing at 32 to 41, identifier 107 alone and among others. Each
-# pending sub-op must be aborted exactly once in the scan's rising order
-# with status FFFFh, each identifier freed once, and the hold must end
-# after the reset. The block hands out identifiers in order, so the
-# locked bench rarely leaves such gaps at a channel reset. Copies of
-# rtl/ with mutant_19.patch (bit 1 of the tree node over identifiers 32
-# to 47 at 0) or mutant_25.patch (identifier 107 kept as a candidate)
-# applied fail it.
+# nothing at 32 to 41, identifier 107 alone and among others, then every
+# identifier, every even and every odd one. Each pending sub-op must be
+# aborted exactly once in the scan's rising order with status FFFFh, each
+# identifier freed once, no abort dropped as not outstanding, and the
+# hold must end after the reset. The block hands out identifiers in
+# order, so the locked bench rarely leaves such gaps at a channel reset.
+# Copies of rtl/ with mutant_19.patch (bit 1 of the tree node over
+# identifiers 32 to 47 at 0) or mutant_25.patch (identifier 107 kept as
+# a candidate) applied fail it, and so does the change of mutant_25.patch
+# made at any one identifier of 0 to 127.
 .PHONY: abort-scan
 abort-scan:
 	@rm -rf $(ABORT_SCAN_DIR)

@@ -117,6 +117,7 @@ module abort_scan_tb;
     int          misses;
     int          freed;
     int          free_misses;
+    int          hold_cycles;
 
     always @(posedge core_clk) begin
         if (core_rst_sync_n && update_valid) begin
@@ -133,6 +134,9 @@ module abort_scan_tb;
                 end
                 void'(expected.pop_front());
             end
+        end
+        if (core_rst_sync_n && hold) begin
+            hold_cycles++;
         end
         if (core_rst_sync_n && id_free_valid) begin
             if (!batch_live[id_free_id]) begin
@@ -192,18 +196,21 @@ module abort_scan_tb;
 
     // One round: batches at the identifiers given, none completed, then a
     // channel reset. Each slot must be aborted once in scan order, each
-    // identifier freed once, and the hold must end after the reset.
+    // identifier freed once, no abort dropped, and the hold must end
+    // after the reset.
     task automatic run_round(input string name, input int ids [$], input int sizes [$]);
         int sorted [$];
         int total;
         int waited;
         bit hold_seen;
+        logic [15:0] drops_before;
 
         expected.delete();
         updates     = 0;
         misses      = 0;
         freed       = 0;
         free_misses = 0;
+        hold_cycles = 0;
         total       = 0;
         foreach (ids[index]) begin
             start_batch(ids[index], sizes[index], index % 4);
@@ -217,6 +224,7 @@ module abort_scan_tb;
             end
         end
         repeat (4) @(posedge core_clk);
+        drops_before = drop_count;
 
         // Channel reset
         #(0.1);
@@ -228,8 +236,9 @@ module abort_scan_tb;
         end
         #(0.1);
         fifo_rst_core_n = 1'b1;
+        // The scan takes a cycle for each abort, so the limit grows with them
         waited = 0;
-        while (hold && waited < HOLD_LIMIT) begin
+        while (hold && waited < HOLD_LIMIT + total) begin
             @(posedge core_clk);
             waited++;
         end
@@ -241,9 +250,18 @@ module abort_scan_tb;
         check($sformatf("%s.free", name), freed == ids.size() && free_misses == 0,
               $sformatf("%0d of %0d identifiers freed, %0d freed wrongly", freed, ids.size(), free_misses));
         check($sformatf("%s.hold", name), hold_seen && !hold,
-              $sformatf("hold %s during the reset and %s %0d cycles after it", hold_seen ? "rose" : "stayed low",
-                        hold ? "still high" : "low", waited));
+              $sformatf("hold %s during the reset and %s %0d cycles after it, %0d cycles in all",
+                        hold_seen ? "rose" : "stayed low", hold ? "still high" : "low", waited, hold_cycles));
+        check($sformatf("%s.drops", name), drop_count == drops_before,
+              $sformatf("%0d aborts dropped as not outstanding", 16'(drop_count - drops_before)));
     endtask
+
+    int every_ids    [$];
+    int every_sizes  [$];
+    int even_ids     [$];
+    int even_sizes   [$];
+    int odd_ids      [$];
+    int odd_sizes    [$];
 
     initial begin
         core_rst_sync_n = 1'b0;
@@ -292,6 +310,24 @@ module abort_scan_tb;
         run_round("107_127", '{127, 107}, '{1, 1});
         // A control with the low half in use
         run_round("north_33_42", '{33, 42}, '{2, 2});
+
+        // Every identifier, then the even and the odd ones, sizes 1 to 4
+        // A scan that returns to an identifier after its last abort issues
+        // that slot again, which the batch table drops and counts, so the
+        // order of the aborts alone would not show it.
+        for (int id = 127; id >= 0; id--) begin
+            every_ids.push_back(id);
+            every_sizes.push_back(1 + ((id + id / 4) % 4));
+        end
+        for (int id = 0; id < 128; id += 2) begin
+            even_ids.push_back(id);
+            even_sizes.push_back(4 - ((id / 2) % 4));
+            odd_ids.push_back(id + 1);
+            odd_sizes.push_back(1 + ((id / 2 * 3) % 4));
+        end
+        run_round("every_id", every_ids, every_sizes);
+        run_round("every_even_id", even_ids, even_sizes);
+        run_round("every_odd_id", odd_ids, odd_sizes);
 
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
