@@ -627,11 +627,14 @@ include tests/error_backlog/error_backlog.mk
 # The abort scan of a channel reset at chosen identifiers
 include tests/abort_scan/abort_scan.mk
 
+# Status read lanes forwarded from every status queue state
+include tests/read_forward/read_forward.mk
+
 OWN_CHECK_DIR    := $(RUN_DIR)/own_checks
 OWN_CHECKS       := check-scan check-vt check-util check-clock check-reset-x check-idle-power check-rc check-margins gate-shadow \
                     gate-enable spare-report throughput-sweep cancel-gap completion-issue second-discard reset-record \
                     table-sweep closed-window credit-limits query-rate query-mixed error-word-rate \
-                    core-reset-edge reset-hold error-backlog abort-scan
+                    core-reset-edge reset-hold error-backlog abort-scan read-forward
 
 VT_LAYOUT        ?= $(RESULTS)/6_final.odb
 FLOORPLAN_LAYOUT ?= $(RESULTS)/2_floorplan.odb

@@ -575,6 +575,9 @@ error-backlog       the block at 1.111 ns, bursts of 3 to 12 error              
 abort-scan          the north completion unit, a channel reset with batches     each abort once
                     at chosen identifiers and at every identifier (section      in order, none
                     20)                                                         dropped, hold ends
+read-forward        a north and a south completion unit, each status queue      every lane as the
+                    held with 1 to 6 words at every read pointer while every    youngest deciding
+                    lane of its words is read (section 21)                      word gives it
 ==================  ==========================================================  ===================
 
 9 Not checked
@@ -2388,3 +2391,69 @@ goes to the unit's own bank, wait for room (59 cycles in ``every_even_id``). The
 length is bounded but not checked against the 11 + A cycles of the
 interface specification, although ``every_id`` and ``every_odd_id``
 give exactly that. All three run on the four-state simulator only.
+
+21 Read forwarding test
+=======================
+
+Mutant 26 of the draw of release 1.9 survived the locked testbench and
+every own check: the position of entry 4 of the north unit's status
+queue toward bank 1 takes bit 0 of the read pointer as 0, which shows
+only with that queue full and its read pointer at 5. ``make
+read-forward`` runs ``tests/read_forward`` on a north and a south
+completion unit (``rtl/cpl_unit.v``, or the copy named by
+``READ_FORWARD_UNIT``), with its expectations from *Smolyan-MPS block
+specification*, section 5.4. The bench plays the other unit. It holds
+the bank across with ``cross_ready`` low and the local bank by offering
+reads of the other unit in every cycle, since reads go first. Completions
+enter one at a time through the done FIFO ports, so the bench knows the
+order of each queue and, from the words written since reset, its read
+pointer. In each state every queue holds 1 to 6 words at each read
+pointer 0 to 5, four times over, drawn from batches of 1 to 4 slots on
+three identifiers, and reused identifiers queue several words for one
+bank word. Every lane of those identifiers is read, then read again
+once the queue has drained. A read toward the bank across must carry
+the forwarded flag and lane of the youngest deciding word at the read
+channel, and an answer of the local bank must be the status that the
+bank holds once the queued words are written. Answers to the other
+unit's reads are checked too. The test fails if any pair of read
+pointer and position of the deciding word is left without a forwarded
+read in either queue of either unit, or if no read meets one of the
+cases: an own-lane write or merge, an other-lane write that gives 0,
+other-lane merges passed over, older deciding words behind the youngest
+and no deciding word.
+
+On the RTL of commit 472e8f7, unchanged at commit 4a5fafd, the test
+passes 16 of 16 in about 32,300 cycles and 1 s of wall time. Each unit
+runs 288 queue states and checks 1,872 reads toward the bank across,
+1,872 answers of its own bank (north 544 and 522 forwarded), 3,744
+reads after the queue drained and about 5,950 answers to the other
+unit's reads. Each of the 36 pairs of read pointer and position gets 4
+to 31 forwarded reads in each queue, and the north queue toward bank 1
+at read pointer 5 gets 5 from position 5. The copies below were made
+from ``rtl/`` with the patch named.
+
+=============================================  ==========  ========================================
+Copy                                           Result      Failing checks
+=============================================  ==========  ========================================
+``tests/read_forward/mutant_26.patch``         15 passed,  north reads toward bank 1: 5 misses,
+                                               1 failed    every one at read pointer 5, position 5
+``tests/query_mixed/merge_decides.patch``      12 passed,  reads across and local answers of both
+(other-lane merges decide)                     4 failed    units, 136 to 146 misses each
+``tests/query_mixed/forward_unused.patch``     12 passed,  local answers of both units (425 and
+(the answer ignores the forwarded flag)        4 failed    417) and answers to the other unit's
+                                                           reads (2,983 and 2,946)
+``tests/query_mixed/oldest_decides.patch``     12 passed,  reads across and local answers of both
+(the oldest deciding word wins)                4 failed    units, 200 to 209 misses each
+=============================================  ==========  ========================================
+
+.. code-block:: sh
+
+   mkdir -p build/read_forward_copy_mutant_26
+   cp -r rtl build/read_forward_copy_mutant_26/
+   patch -p1 -d build/read_forward_copy_mutant_26 < tests/read_forward/mutant_26.patch
+   make read-forward READ_FORWARD_UNIT=build/read_forward_copy_mutant_26/rtl/cpl_unit.v RUN=read_forward_mutant_26
+
+The test sends no lookup while completions are in flight, so a queue
+never changes under a read, and it never writes the other half's words
+of a bank, whose reads therefore see only cleared words. It runs on the
+four-state simulator only.
