@@ -755,7 +755,7 @@ measurement is refused.
 6.2 Figures
 -----------
 
-The table in the flow is fitted on builds b3s2 and b3s3 of release 1.6,
+The table in the flow is fitted on builds v9s2 and v9s3 of release 1.9,
 the release netlist placed with seeds 2 and 3 on eight threads as the
 release build is, and judged on the release build, whose placer seed is
 the default. Its margins are given below. The predictions on the
@@ -764,12 +764,24 @@ release build are in the run record of the release.
 ====================  ======  ===========  ===========
 Stage                 Repair  Margin (ps)  Spread (ps)
 ====================  ======  ===========  ===========
-global placement      none    -179.0       121.8
-detailed placement    setup   +20.7        1.8
-clock tree            none    -2.0         4.0
-global route          none    -11.5        0.1
+global placement      none    -169.1       132.0
+detailed placement    setup   +27.3        32.9
+clock tree            none    -4.1         4.3
+global route          none    -15.8        18.5
 routed                none    0            0
 ====================  ======  ===========  ===========
+
+The margin at detailed placement spreads over 32.9 ps between the two
+seeds of release 1.9 (+10.9 and +43.8 ps), against 1.8 ps between
+release 1.6's, so a prediction from that stage is good to about half
+that spread on either side. Release 1.7's table, fitted on builds c2s2
+and c2s3 of its netlist (+18.6 ps at detailed placement, -4.2 ps after
+the tree), predicted release 1.9's release build 30.6 ps high from
+detailed placement, over the limit, and within 11.0 ps from the clock
+tree (run r20); it predicted v9s2 and v9s3 within 25.2 ps. Release
+1.7's table served releases 1.7 and 1.8. Release 1.6's table was fitted
+on builds b3s2 and b3s3 of its netlist (+20.7 ps at detailed placement
+with a spread of 1.8 ps, -2.0 ps after the tree).
 
 The table fitted on release 1.5's netlist (seeds 2 and 3) predicted
 b3s2 and b3s3 within 1.0 ps from detailed placement and 3.4 ps from the
