@@ -91,6 +91,11 @@ i12a   bcbff20  final report    -46       --        +6         --        0      
 i12b   7f0ec21  final report    +55       0         +6         --        0      16,816
 i13    42f09ec  final report    +39       0         +6         --        0      16,984
 r19    42f09ec  sign-off        +50       0         +6         --        0      16,984
+i14    afab13c  final report    +30       0         +6         --        0      17,322
+i15    472e8f7  final report    +27       0         +6         --        0      17,354
+r20    4a5fafd  sign-off        +39       0         +6         --        0      17,354
+v9s2   4a5fafd  final report    +38       0         --         --        0      17,354
+v9s3   4a5fafd  final report    +20       0         --         --        0      17,354
 =====  =======  ==============  ========  ========  =========  ========  =====  =============
 
 The WNS of f1 is from detailed placement; after the clock tree and its
@@ -284,4 +289,17 @@ order. Run r19 is release 1.8's record run, ``make signoff RUN=r19
 SIGNOFF_FLAGS=--record``, whose final DEF is byte for byte i13's. It
 failed only the mutant bar of the locked testbench (23 of 30), listed
 in ``signoff/pending`` with each survivor's catching own check.
+
+Builds i14 and i15 (``r20_signoff.rst``) judged release 1.9's RTL: i14
+the read queues, the banks' reads first, forwarding from the status
+queues and the twelve-entry tracker, i15 the four-entry lookup queue as
+well. Run r20 is release 1.9's record and release run, ``make signoff
+RUN=r20 SIGNOFF_FLAGS=--record`` from a clean clone, fast-forwarded to
+commit 1a1367c (tests only) before its own checks; its final DEF is
+byte for byte i15's. It ended SIGNOFF PASS, and its own checks missed
+the RC table, the clear sweep proof and, with release 1.7's table, the
+margin table. Builds v9s2 and v9s3, placement seeds 2 and 3 of the same
+netlist, fit the margin table of commit 912f7c9, with which r20's
+margin check passes. The WNS of v9s2 and v9s3 is the routed WNS that
+the margin check measures; their hold was not read.
 

@@ -9,44 +9,81 @@ one completion per parent command. It is one flat block on ASAP7 at a
 900 MHz core clock, with ten kit SRAM macros. Releases 1.0 to 1.4 are
 its 800 MHz grade.
 
-<img src="runs/layout_900.png" width="480" alt="Layout of release 1.8, run r19">
+<img src="runs/layout_900.png" width="480" alt="Layout of release 1.9, run r20">
 
-Layout of release 1.8, record run r19, drawn by `make layout-image`:
+Layout of release 1.9, record run r20, drawn by `make layout-image`:
 standard cells shaded by unit, the ten macros by instance name with
 their pin edges in yellow, the port pins by edge, the two clock trunks
 from the west edge and the M8 and M9 power straps. Signal routing is
 not drawn.
 
-**Release 1.8 is commit c1265cc.** Its RTL and flow are those of commit
-42f09ec, on which record run r19 was made; the commits between add own
-tests, the shadow and gate enable tests' references, documents and the
-pending list, and the commits after it add records only. It mends four
-faults of release 1.7 seen at the ports and keeps everything else: the
-channel handshakes at a core reset, the dispatcher's hold after a
-channel reset, the status query rate and the error word rate (below). It
+**Release 1.9 is commit 2492866.** It takes status queries at one per
+core cycle among page operations, however busy the status banks are
+with completions, and keeps everything else of release 1.8 (below). It
 is a new layout from synthesis on the same outline, pins, macros, power
-grid and spare clusters. Its record run r19 (`runs/r19_signoff.rst`,
-`make signoff RUN=r19 SIGNOFF_FLAGS=--record` on 42f09ec) passed every
+grid and spare clusters. Its record run r20 (`runs/r20_signoff.rst`) is
+`make signoff RUN=r20 SIGNOFF_FLAGS=--record` from a clean clone of
+commit 4a5fafd on an empty build folder, fast-forwarded to commit
+1a1367c (tests only; RTL, testbench, flow and sign-off configuration
+the same) before its own checks ran. It ended **SIGNOFF PASS**: every
 check and goal of the sign-off command in both modes at every corner,
-with the lock, except the mutant bar: the locked testbench catches 23 of
-the 30 mutants of the new RTL's draw, against 85%. It ended **SIGNOFF
-FAIL**, and with that miss listed in `signoff/pending` the verdict is
-SIGNOFF OPEN. No release run from a clean clone was made for 1.8; r19's
-final DEF is byte for byte that of build i13 of the same commit. The
-figures below are from r19.
+with the lock, the mutant bar included (26 of 30 and 18 of 20). Its
+final DEF is byte for byte that of build i15 of release 1.9's RTL. The
+commits after 1a1367c add the pending list's figures, the margin table
+fitted on release 1.9's seeds, and records. The figures below are from
+r20.
 
-**The block is not signed off.** The mutant bar of the sign-off
-command misses, and two own checks miss as in release 1.7: the RC
-table's median error reads 11.16% at global route against 8%, and the
-clear sweep proof of `make table-sweep` leaves a mutant undecided. All
-stand in `signoff/pending` with their figures and causes.
+**The block is not signed off.** `make signoff` in r20 ended `missed:
+own checks`: the RC table's median error reads 11.06% at global route
+against 8%, and the clear sweep proof of `make table-sweep` leaves a
+mutant undecided, both as in release 1.8; and release 1.7's margin
+table predicted r20 from detailed placement 30.6 ps off, against 30 ps.
+The margin table refitted on release 1.9's seeds v9s2 and v9s3 (commit
+912f7c9) predicts r20 within 21.9 ps and 10.9 ps, in a separate run of
+the margin check on r20's layout. The RC table and the proof stand in
+`signoff/pending` with their figures and causes.
 
-Release 1.7 is commit 87f35dc (runs r17, r17b and r18, SIGNOFF PASS),
+Release 1.8 is commit c1265cc (run r19, SIGNOFF OPEN on the mutant bar),
+release 1.7 commit 87f35dc (runs r17, r17b and r18, SIGNOFF PASS),
 release 1.6 commit afb8eac (runs s17 and s18), release 1.5 commit
 2b65d43 (runs s15 and s16), release 1.4 commit 512c766 (run s14),
 release 1.3 commit ea5b646 (run s11), release 1.2 commit afe51c8 (run
 s9), release 1.1 commit 94bf265 (run s6), release 1.0 commit 6afdd6e
 (run s5).
+
+## Release 1.9
+
+- **Status queries among page operations (RTL).** Each completion unit
+  queues its status reads in read queues of their own, beside the
+  status queues of its completions' writes. A status bank grants reads
+  ahead of writes and merges, so a read waits only for another read,
+  the second cycle of a merge already granted or the clear sweep, never
+  for completions. A read takes its lane from the youngest write still
+  queued for its word, so it never waits for a write either, and its
+  answer is what the bank holds once the writes queued ahead of it are
+  done (interface 5.2 kept). The query tracker has twelve entries and
+  each unit a lookup queue of four, whose three entries behind the
+  head take the lookups of the cycles in which stage 1 stalls on a map
+  write (specification, section 5.4). Completions now wait while
+  queries read their bank in every cycle (interface 6.6).
+- **Result.** In `make query-mixed`, 44 runs of status queries among
+  two-plane pairs and single operations with completions returned in
+  bursts, release 1.8 takes 949 to 1,000 descriptors per 1,000 cycles
+  and misses 34 rate checks; release 1.9 takes 1,000 in every run (133
+  of 133 checks), with answers 10 to 13 core cycles after their queries.
+- **New own checks.** `make query-mixed` (the rule of interface 6.5
+  with queries and page operations together, and every answer against
+  the controller's completion), `make read-forward` (forwarding from
+  each status queue at every read pointer and position, which catches
+  survivor 26), and `make abort-scan` with rounds at every identifier
+  (survivor 27 at any identifier). The shadow and gate enable tests take
+  the read path and the lookup queue as changes of their references.
+- **Locked testbench.** The new version fills the error buffer, probes
+  odd credit limits and drops a second pair behind deep queues; with
+  it the mutant bar is met (26 of 30, 86.7%).
+- **Cost.** 80,868 cells at synthesis (78,546 in 1.8), starting
+  utilization 53.83% (52.70%), setup +39.5 ps (+50.3 ps) and
+  standard-cell power 8.791 mW (8.590 mW), all within their limits.
 
 ## Release 1.8
 
@@ -162,38 +199,38 @@ and after placement's repairs.
 
 ## Targets
 
-The table gives each target of the specification against release 1.7
-(record runs r17 and r17b, equal to its release run r18) and release
-1.8 (record run r19), both at 900 MHz. Sign-off figures are the
-`signoff` command's, the others come from the project's own checks.
-Paths and power that touch the macros rest on their typical-only views
-and are estimates.
+The table gives each target of the specification against release 1.8
+(record run r19) and release 1.9 (record run r20), both at 900 MHz.
+Sign-off figures are the `signoff` command's, the others come from the
+project's own checks. Paths and power that touch the macros rest on
+their typical-only views and are estimates.
 
-| Target | Specification | Release 1.7 | Release 1.8 |
+| Target | Specification | Release 1.8 | Release 1.9 |
 |---|---|---|---|
-| Core clock, setup at SS | 1.111 ns, WNS >= 0 | +72.5 ps | +50.3 ps |
+| Core clock, setup at SS | 1.111 ns, WNS >= 0 | +50.3 ps | +39.5 ps |
 | Channel clock, setup at SS | 2.222 ns, WNS >= 0 | passes in both modes | passes in both modes |
-| Hold at SS and FF | >= 0 | +4.9 ps (FF, `ch7_done_data[14]`) | +5.6 ps (FF, `ch3_done_data[36]`) |
+| Hold at SS and FF | >= 0 | +5.6 ps (FF, `ch3_done_data[36]`) | +5.5 ps (FF, a scan shift path between channel queue entries) |
 | Command port path, inside share | 517.7 ps | passes | passes |
-| Standard-cell power, sign-off workload, TT | at most 8.945 mW, aim 8.85 mW | 8.335 mW (seeds 2 and 3: 8.422 and 8.447 mW, run a2) | 8.590 mW (no other placement seed measured) |
-| Idle power | standard cells at most 15% of full load | 14.6% (1.625 of 11.128 mW) | 14.5% (1.657 of 11.418 mW) |
+| Standard-cell power, sign-off workload, TT | at most 8.945 mW, aim 8.85 mW | 8.590 mW | 8.791 mW (no other placement seed measured) |
+| Idle power | standard cells at most 15% of full load | 14.5% (1.657 of 11.418 mW) | 14.6% (1.712 of 11.705 mW) |
 | Throughput | 1,000 page operations per 1,000 core cycles | 1,000; 302 of 302 runs of the wide sweep | 1,000; 302 of 302 runs of the wide sweep |
+| Command port with queries among page operations | one descriptor per core cycle (interface 6.5) | **missed**: 949 to 1,000 per 1,000 in `make query-mixed`, 34 rate checks fail | 1,000 in all 44 runs of `make query-mixed` |
 | Fill to first queued descriptor | at most 9 core cycles | 6 | 6 |
-| Outline | 1.3:1 at 52% starting utilization, fixed at RTL freeze | the same die; 51.87% | the same die; 52.70% (own check window 50 to 54%) |
-| Cells | about 48,000 (ceiling 96,000) | 76,410 synthesized, 25,158 registers | 78,546 synthesized, 25,432 registers |
+| Outline | 1.3:1 at 52% starting utilization, fixed at RTL freeze | the same die; 52.70% (own check window 50 to 54%) | the same die; 53.83% (own check window 50 to 54%) |
+| Cells | about 48,000 (ceiling 96,000) | 78,546 synthesized, 25,432 registers | 80,868 synthesized, 25,912 registers |
 | Spare cells | clusters within 36 um of every register | spare report 9 of 9 | spare report 9 of 9 |
-| SLVT share | at most 25% of instances | 5.02% | 4.31% |
+| SLVT share | at most 25% of instances | 4.31% | 4.91% |
 | Routing | signals M1 to M7, no violation | no router or DRC violation | no router or DRC violation |
-| Skew, core_clk and chan_clk | 80 ps | 37.7 ps and 30.0 ps | 34.2 ps and 17.0 ps |
-| Insertion delay, core_clk and chan_clk | 350 ps | 301.9 ps and 242.9 ps | 297.5 ps and 236.9 ps |
-| Static IR drop | within 2% per rail (1.35 mW per SRAM) | 0.53% | 0.54% |
-| RC table | median per-net wire capacitance error within 8% | **open**: 11.08% at global route, 11.18% on routed lengths | **open**: 11.16% at global route, 11.02% on routed lengths |
-| Margin table | placement and post-CTS predictions within 30 ps of routed WNS | -2.2 ps from placement; -20.3 ps post-CTS | -2.6 ps from placement; +4.1 ps post-CTS |
-| Coverage | 90% of lines and branches | 99.9% lines, 98.7% branches | 99.4% lines, 98.3% branches |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 (2, 9, 19, 21, 96, 110 and 111 survive, each caught by an own check) | **open**: 23 of 30, 18 of 20 (1, 2, 9, 19, 20, 23, 25, 96 and 110 survive, each caught by an own check) |
+| Skew, core_clk and chan_clk | 80 ps | 34.2 ps and 17.0 ps | 37.6 ps and 21.3 ps |
+| Insertion delay, core_clk and chan_clk | 350 ps | 297.5 ps and 236.9 ps | 305.5 ps and 242.8 ps |
+| Static IR drop | within 2% per rail (1.35 mW per SRAM) | 0.54% | 0.46% |
+| RC table | median per-net wire capacitance error within 8% | **open**: 11.16% at global route, 11.02% on routed lengths | **open**: 11.06% at global route, 11.27% on routed lengths |
+| Margin table | placement and post-CTS predictions within 30 ps of routed WNS | -2.6 ps from placement; +4.1 ps post-CTS | +21.9 ps from placement; +10.9 ps post-CTS, with the table fitted on release 1.9's seeds (release 1.7's table: +30.6 ps, a miss, in r20's own checks) |
+| Coverage | 90% of lines and branches | 99.4% lines, 98.3% branches | 99.9% lines, 98.8% branches |
+| Mutants | 85% of 30, 70% of 20 in control | **open**: 23 of 30, 18 of 20 | 26 of 30, 18 of 20 (18, 21, 26, 27, 97 and 111 survive, each caught by an own check) |
 | Scan | every chain shifts | 16 chains | 16 chains |
 | Reset | no control output unknown after reset | no unknown sample | no unknown sample |
-| Shadow and gate enable tests | reference units' outputs; gates open exactly on their terms | 171 of 171 and 259 of 259 | 171 of 171 and 259 of 259 |
+| Shadow and gate enable tests | reference units' outputs; gates open exactly on their terms | 171 of 171 and 259 of 259 | 171 of 171 and 309 of 309 |
 
 ## Releases and how to rebuild them
 
@@ -210,6 +247,7 @@ Each release is rebuilt from its own commit, on an empty build folder:
 | 1.6 | afb8eac | `git checkout afb8eac && make signoff` | the 900 MHz grade with the completion buffers (runs s17 and s18) |
 | 1.7 | 87f35dc | `git checkout 87f35dc && make signoff` | the 900 MHz grade at 52% starting utilization (runs r17, r17b and r18) |
 | 1.8 | c1265cc | `git checkout c1265cc && make signoff` | the 900 MHz grade with the four port faults of 1.7 mended (run r19, on the RTL and flow of 42f09ec) |
+| 1.9 | 2492866 | `git checkout 2492866 && make signoff` | the 900 MHz grade with status reads ahead of completions (run r20, from a clean clone of 4a5fafd fast-forwarded to 1a1367c) |
 
 The configurations of the 800 MHz grade (`signoff/smolyan_mps.toml`,
 `signoff/smolyan_mps-eco2.toml`) and release 1.4's patches live at their
@@ -222,79 +260,85 @@ layout's, and its constraints by mode carry the new periods.
 
 Closed:
 
-- The specification (`doc/`) of the 900 MHz grade with release 1.8's
-  statements of the channel handshakes at a core reset (interface 6.8),
-  the hold after a channel reset (6.9), the query path and the order
-  of the completion port (5.4), and the statements that the interface
-  and integration notes left open; the RTL, the reference model and
-  the self-checking testbench (the locked copy).
+- The specification (`doc/`) of the 900 MHz grade with release 1.9's
+  read path (block specification 5.3 and 5.4, microarchitecture 7,
+  interface 6.6) and release 1.8's statements; the RTL, the reference
+  model and the self-checking testbench (the locked copy, in its new
+  version).
 - Synthesis, the designed floorplan with macro and pin placement, power
   grid to M9, clock trunks with gate cells by level, spare cell
   clusters, clock trees, scan swap and stitching, placement, repair at
   the slow and fast corners, routing, fill, the ECO stage, GDS, final
   DEF and netlist, and the hand-off views.
-- Every check and every goal of the sign-off command for release 1.8
-  but the mutant bar, in record run r19: timing in both modes at every
-  corner, crossings with the new reset synchronizers, equivalence,
-  DRC, LVS, IR drop and the power goal (8.590 mW against 8.945 mW).
-- The four port faults of release 1.7, each with an own test that
-  fails on 1.7's RTL and passes on 1.8's: `make core-reset-edge` (130
-  of 130), `make reset-hold` (78 of 78), `make query-rate` (9 of 9)
-  and `make error-word-rate` (6 of 6), on commit 42f09ec's RTL.
-- Twenty-one of the twenty-three own checks in run r19: scan shift,
+- Every check and every goal of the sign-off command for release 1.9,
+  in record run r20 from a clean clone (SIGNOFF PASS): timing in both
+  modes at every corner, crossings, equivalence, DRC, LVS, IR drop, the
+  power goal (8.791 mW against 8.945 mW) and the mutant bar (26 of 30,
+  18 of 20).
+- The command port rule of interface 6.5 with status queries among page
+  operations: `make query-mixed` fails 34 of its 44 rate checks on
+  release 1.8's RTL and passes 133 of 133 on 1.9's.
+- Twenty-four of the twenty-seven own checks in run r20: scan shift,
   four-state reset, Vt share, utilization, skew and insertion delay,
-  idle power, the margin table, the shadow and gate enable tests, the
-  spare report, the wide throughput sweep (302 of 302), `cancel-gap`,
+  idle power, the shadow and gate enable tests, the spare report, the
+  wide throughput sweep (302 of 302), `cancel-gap`,
   `completion-issue`, `second-discard`, `reset-record`,
-  `credit-limits`, `closed-window`, `query-rate`, `error-word-rate`,
-  `core-reset-edge` and `reset-hold`. The RC table and `table-sweep`
-  miss. `make error-backlog` (37 of 37), `make abort-scan` (18 of 18)
-  and `make cancel-gap` on every channel number (8 of 8) were written
-  after r19's own checks had started and were run on the same RTL
-  beside them.
+  `credit-limits`, `closed-window`, `query-rate`, `query-mixed`,
+  `error-word-rate`, `core-reset-edge`, `reset-hold`, `error-backlog`,
+  `abort-scan` and `read-forward`. The RC table, `table-sweep` and the
+  margin table with release 1.7's table miss; the margin table fitted
+  on release 1.9's seeds passes on r20's layout in a separate run.
+- Every mutant that survives the locked testbench is caught by an own
+  check with the mutation applied to a copy of the RTL
+  (`signoff/pending`): `make gate-enable` (18, 21 and 97), `make
+  read-forward` (26), `make abort-scan` (27), `make completion-issue`
+  (97) and `make cancel-gap` (111).
 
 Open:
 
-- **Mutant bar.** The locked testbench catches 23 of the 30 mutants of
-  release 1.8's draw of all (76.7% against 85%; control 18 of 20).
-  The new RTL brings survivors 1, 19 and 25, and the testbench cannot
-  take new runs. Every survivor is caught by an own check with the
-  mutation applied to a copy of the RTL (`signoff/pending`): `make
-  error-backlog` (1), `make gate-enable` (2, 20 and 96), `make
-  credit-limits` (9), `make abort-scan` (19 and 25), `make
-  second-discard` (23) and `make cancel-gap` (110).
-- **RC table.** Release 1.0's table reads 11.16% at global route and
-  11.02% on the routed lengths of run r19 against 8%. The best
-  per-layer fit on these nets reads 10.78%. No new fit was tried.
+- **RC table.** Release 1.0's table reads 11.06% at global route and
+  11.27% on the routed lengths of run r20 against 8%. The floor of a
+  per-layer table on these nets is 11.03%; the best fit, 10.19%, needs
+  a capacitance per via cut. No new fit was tried.
 - **Clear sweep proof.** `make table-sweep` proved release 1.6's
-  mutant 26 equivalent in 784 s in run r19 but left mutant 2 undecided
-  at its limit of 780 s a proof (in r17 the two were the other way
-  round), so it fails. Mutant 2 is caught by `make gate-enable`, so no
-  survivor rests on the proof, and its equivalent verdicts are not
-  relied on (verification plan, section 16).
-- **Query rate in mixed traffic.** Status queries mixed with page
-  operations were measured at 978 to 997 descriptors per 1,000 cycles
-  with the eight-entry tracker, in a bench outside the project, because
-  status bank writes delay answers beyond the tracker's depth. A
-  sixteen-entry tracker read 999 to 1,000 there. The interface's rate
-  "whatever the mix" is therefore not shown for this mix, and no own
-  test judges it.
-- **Parent completions behind error words.** A parent completion waits
-  for as long as error words or answers are ready (interface 5.4), so a
-  host that sends illegal packets or queries back to back delays
-  parent completions without bound.
-- **Review of the change.** Release 1.8's changes to the reset
-  synchronizers, the abort scan, the query path and the completion
-  port's order have had no design review of their own.
-- **Test gaps.** No test reaches the second lookup entry of a
-  completion unit as a gate of its own (the shadow test passed a copy
-  whose gate never opens), the two reset synchronizers of one pin
+  mutant 26 equivalent in 751 s in run r20 but left mutant 2 undecided
+  at its limit of 780 s a proof, so it fails as in release 1.8. Mutant
+  2 is caught by `make gate-enable`, so no survivor rests on the proof,
+  and its equivalent verdicts are not relied on (verification plan,
+  section 16).
+- **Margin table in the sign-off run.** r20's own checks judged the
+  layout with release 1.7's table, 0.6 ps over the limit from detailed
+  placement. The table of release 1.9 (commit 912f7c9) passes on the
+  same layout, but no whole `make signoff` has run with it. Its margin
+  at detailed placement spreads by 32.9 ps between the two fit seeds.
+- **Completions behind queries.** Status reads go ahead of completions
+  at the status banks, so a host that queries one bank in every cycle
+  holds that bank's completions for as long (interface 6.6). Parent
+  completions likewise wait for as long as error words or answers are
+  ready (interface 5.4).
+- **Stage 1 stalls.** A lookup still stalls in stage 1 on a map write to
+  its batch identifier. The lookup queue's three entries behind the
+  head absorb such stalls, and `make query-mixed` loses no cycle, but a
+  host that queried every identifier in the cycles where its batch
+  starts could fill the queue and stop the command port; no test tries
+  that.
+- **Query tracker depth.** The twelve entries are argued from the
+  waits a read can meet and measured, not proved: `make query-mixed`
+  saw at most 12 queries unanswered at the ports at once and answers at
+  most 13 core cycles after their queries.
+- **Review of the change.** Releases 1.8's and 1.9's changes have had no
+  design review of their own.
+- **Test gaps.** The shadow and gate enable tests run the locked
+  testbench's traffic, which never holds more than one lookup in a
+  lookup queue and never forwards from a status queue; `make
+  read-forward` checks forwarding with no completion entering or
+  leaving a queue during a read. The two reset synchronizers of one pin
   releasing on different edges cannot be shown in a zero-delay
   simulation, and `cmd_ready` and `cpl_valid` are not judged between
   core edges.
-- **Thin hold at inputs.** The worst hold, +5.6 ps at FF, is a channel
-  input taken straight into a done FIFO word.
-- **Idle power.** 14.5% of full load against 15%.
+- **Thin hold.** The worst hold, +5.5 ps at FF, is a scan shift path
+  between two channel queue entries.
+- **Idle power.** 14.6% of full load against 15%.
 - No run holds one phase of the clocks (design review, row V5).
 - A select 3 packet's bit pattern sent as a cache read to channel 0,
   die 0 or as a reserved kind has no directed bench case (design
@@ -306,10 +350,12 @@ Open:
   fields that lost their hold multiplexer are checked by simulation
   against their write terms, not by a unit proof (verification plan,
   section 12.1).
-- The cell count is 78,546 synthesized, 64% over the planned 48,000
+- The cell count is 80,868 synthesized, 68% over the planned 48,000
   and under the ceiling of 96,000, and the starting utilization of
-  52.70% is over the specification's 52%, inside the own check's
+  53.83% is over the specification's 52%, inside the own check's
   window.
+- The sign-off command's rtl check proves 34 of 80,181 compare points,
+  data pins of the status banks, only by random simulation.
 
 ## Building and testing
 
@@ -348,8 +394,9 @@ test, the gate enable test, the spare report, the throughput sweep,
 `make cancel-gap`, `make completion-issue`, `make second-discard`,
 `make reset-record`, `make credit-limits`, `make table-sweep`, the
 window engine proof `make closed-window`, `make query-rate`, `make
-error-word-rate`, `make core-reset-edge`, `make reset-hold`, `make
-error-backlog` and `make abort-scan`).
+query-mixed`, `make error-word-rate`, `make core-reset-edge`, `make
+reset-hold`, `make error-backlog`, `make abort-scan` and `make
+read-forward`).
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make
 throughput-sweep` runs the workload over the wide sweep and the seeds
 (`THROUGHPUT_SWEEP_RANGES`, `THROUGHPUT_SWEEP_SEEDS`), `make gate-lead-check` times a clock tree
@@ -372,8 +419,8 @@ sets the thread count; runs repeat exactly at a fixed count.
 | Folder | Content |
 |---|---|
 | `rtl/` | RTL, one module per file, and the macro simulation models |
-| `tb/` | reference model and self-checking testbench, the locked copy of release 1.4's |
-| `tests/` | queue-depth simulation target, the four-state reset bench, the shadow test of the re-gated units, the gate enable test, the throughput sweep, the unit benches of one channel queue at each channel number, one completion unit, the abort scan and the second pair at a channel reset, the block benches of the descriptor record across resets, the credit limits, the channel handshakes at a core reset, the hold after a channel reset, the query and error word rates and the error backlog, and the two mutant proofs |
+| `tb/` | reference model and self-checking testbench, the locked copy |
+| `tests/` | queue-depth simulation target, the four-state reset bench, the shadow test of the re-gated units, the gate enable test, the throughput sweep, the unit benches of one channel queue at each channel number, one completion unit, the abort scan and the second pair at a channel reset, the block benches of the descriptor record across resets, the credit limits, the channel handshakes at a core reset, the hold after a channel reset, the query and error word rates, queries among page operations and the error backlog, the unit bench of read forwarding, and the two mutant proofs |
 | `doc/` | specification with the power plan, interface, microarchitecture, integration notes with the hand-off views, implementation flow, design review, verification plan |
 | `flow/` | technology set-up, cell lists, RC table, margin table, constraints, stage settings and layout scripts |
 | `scripts/` | the project's own checks, the spare report, the power breakdown and gate activity count, the unit count, the slack reports by unit, endpoint and budget, the floorplan picture, and the ECO scripts |
