@@ -1743,7 +1743,9 @@ edge that took it, in order, so a completion passes at the seventh edge
 at the earliest. The host context carries the operation's serial
 number, and every sub-op is compared with its operation (section 4.1).
 On release 1.7's RTL (commit 87f35dc) both tests fail, as section 17.3
-gives.
+gives. A third block-level test of the same rule, the mixed query test
+of release 1.9 (``make query-mixed``, end of section 17.1), returns
+completions in bursts instead and is described there.
 
 17.1 Query rate test
 --------------------
