@@ -382,7 +382,9 @@ minutes 5 seconds, and from a fresh clone of release 1.7 (commit
 87f35dc) in 13 minutes 31 seconds, each alone on the machine. From a
 fresh clone of commit 839e7b9 (release 1.8 with its pending list) it
 passed in 19 minutes 26 seconds, beside the own checks of run r19;
-its mutant run ends open on the listed miss of the mutant bar.
+its mutant run ends open on the listed miss of the mutant bar. From a
+fresh clone of commit ddfbeb7 (release 1.9 with its records) it passed
+in 16 minutes 7 seconds, alone on the machine, with the mutant bar met.
 
 `make signoff` rebuilds every stage from a clean checkout to the final
 database, the ECO stage included (its report is `build/RUN/eco.rpt`),
