@@ -164,7 +164,31 @@ to its answer: at most 12 unanswered (queries waiting in the ingress
 buffer and answers in the port's registers included) and 10 to 13 core
 cycles in r20's own checks.
 
-5 Not run
+5 Run r21
+=========
+
+Run r21 is ``make signoff RUN=r21`` from a clean clone of commit
+564a594 (release 1.9 with the refitted margin table and its records) on
+an empty build folder, under ``env -i`` as r20. Its final DEF is byte
+for byte r20's. Five minutes into the sign-off command the kernel's
+out-of-memory handler killed a synthesis process that the command had
+started and then the command itself, so ``make signoff`` ended ``missed:
+sign-off run,own checks`` without a verdict of the command. The own
+checks ran to their end: 25 of 27 passed, the margin table included
+(+21.9 ps from detailed placement, +10.9 ps from the tree); the RC
+table (11.06% and 11.27%) and the clear sweep proof (mutant 26
+equivalent in 774 s, mutant 2 undecided at 788 s) miss. The sign-off
+command was then run alone on r21's layout with the make target's
+command and ``-j 8`` (``signoff run signoff/smolyan_mps-900.toml -D
+run=r21 -j 8``, 38 minutes) and ended::
+
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS smolyan_mps-900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its record check compares the figures with ``runs/signoff.csv`` as r20
+wrote it, and all 27 agree.
+
+6 Not run
 =========
 
 Power on other placement seeds, a fit of the RC table, and a design

@@ -96,6 +96,7 @@ i15    472e8f7  final report    +27       0         +6         --        0      
 r20    4a5fafd  sign-off        +39       0         +6         --        0      17,354
 v9s2   4a5fafd  final report    +38       0         --         --        0      17,354
 v9s3   4a5fafd  final report    +20       0         --         --        0      17,354
+r21    564a594  sign-off        +39       0         +6         --        0      17,354
 =====  =======  ==============  ========  ========  =========  ========  =====  =============
 
 The WNS of f1 is from detailed placement; after the clock tree and its
@@ -302,4 +303,11 @@ margin table. Builds v9s2 and v9s3, placement seeds 2 and 3 of the same
 netlist, fit the margin table of commit 912f7c9, with which r20's
 margin check passes. The WNS of v9s2 and v9s3 is the routed WNS that
 the margin check measures; their hold was not read.
+
+Run r21 (``r20_signoff.rst``, section 5) is ``make signoff`` from a
+clean clone of 564a594, with the refitted margin table. Its final DEF
+is r20's. The sign-off command was killed for memory five minutes in;
+the own checks missed only the RC table and the clear sweep proof, and
+the sign-off command, run again alone with ``-j 8``, ended SIGNOFF PASS
+with its record equal to r20's.
 

@@ -33,15 +33,19 @@ commits after 1a1367c add the pending list's figures, the margin table
 fitted on release 1.9's seeds, and records. The figures below are from
 r20.
 
-**The block is not signed off.** `make signoff` in r20 ended `missed:
-own checks`: the RC table's median error reads 11.06% at global route
-against 8%, and the clear sweep proof of `make table-sweep` leaves a
-mutant undecided, both as in release 1.8; and release 1.7's margin
-table predicted r20 from detailed placement 30.6 ps off, against 30 ps.
-The margin table refitted on release 1.9's seeds v9s2 and v9s3 (commit
-912f7c9) predicts r20 within 21.9 ps and 10.9 ps, in a separate run of
-the margin check on r20's layout. The RC table and the proof stand in
-`signoff/pending` with their figures and causes.
+**The block is not signed off.** Two own checks miss, as in release
+1.8: the RC table's median error reads 11.06% at global route against
+8%, and the clear sweep proof of `make table-sweep` leaves a mutant
+undecided. Both stand in `signoff/pending` with their figures and
+causes. In r20 the margin table of release 1.7 also missed (30.6 ps
+off from detailed placement, against 30 ps); the table refitted on
+release 1.9's seeds v9s2 and v9s3 (commit 912f7c9) predicts the same
+layout within 21.9 ps and 10.9 ps. Run r21, `make signoff` from a clean
+clone of commit 564a594 with that table, gave the same final DEF and
+missed only the RC table and the proof among its own checks; its
+sign-off command was killed for memory five minutes in, and run again
+alone on r21's layout with `-j 8` it ended SIGNOFF PASS with its
+record equal to r20's (`runs/r20_signoff.rst`, section 5).
 
 Release 1.8 is commit c1265cc (run r19, SIGNOFF OPEN on the mutant bar),
 release 1.7 commit 87f35dc (runs r17, r17b and r18, SIGNOFF PASS),
@@ -225,7 +229,7 @@ their typical-only views and are estimates.
 | Insertion delay, core_clk and chan_clk | 350 ps | 297.5 ps and 236.9 ps | 305.5 ps and 242.8 ps |
 | Static IR drop | within 2% per rail (1.35 mW per SRAM) | 0.54% | 0.46% |
 | RC table | median per-net wire capacitance error within 8% | **open**: 11.16% at global route, 11.02% on routed lengths | **open**: 11.06% at global route, 11.27% on routed lengths |
-| Margin table | placement and post-CTS predictions within 30 ps of routed WNS | -2.6 ps from placement; +4.1 ps post-CTS | +21.9 ps from placement; +10.9 ps post-CTS, with the table fitted on release 1.9's seeds (release 1.7's table: +30.6 ps, a miss, in r20's own checks) |
+| Margin table | placement and post-CTS predictions within 30 ps of routed WNS | -2.6 ps from placement; +4.1 ps post-CTS | +21.9 ps from placement; +10.9 ps post-CTS, with the table fitted on release 1.9's seeds (runs r20 and r21; release 1.7's table: +30.6 ps, a miss, in r20's own checks) |
 | Coverage | 90% of lines and branches | 99.4% lines, 98.3% branches | 99.9% lines, 98.8% branches |
 | Mutants | 85% of 30, 70% of 20 in control | **open**: 23 of 30, 18 of 20 | 26 of 30, 18 of 20 (18, 21, 26, 27, 97 and 111 survive, each caught by an own check) |
 | Scan | every chain shifts | 16 chains | 16 chains |
@@ -286,8 +290,9 @@ Closed:
   `credit-limits`, `closed-window`, `query-rate`, `query-mixed`,
   `error-word-rate`, `core-reset-edge`, `reset-hold`, `error-backlog`,
   `abort-scan` and `read-forward`. The RC table, `table-sweep` and the
-  margin table with release 1.7's table miss; the margin table fitted
-  on release 1.9's seeds passes on r20's layout in a separate run.
+  margin table with release 1.7's table miss. In run r21, with the
+  margin table fitted on release 1.9's seeds, 25 of 27 pass and only
+  the RC table and `table-sweep` miss.
 - Every mutant that survives the locked testbench is caught by an own
   check with the mutation applied to a copy of the RTL
   (`signoff/pending`): `make gate-enable` (18, 21 and 97), `make
@@ -306,11 +311,14 @@ Open:
   2 is caught by `make gate-enable`, so no survivor rests on the proof,
   and its equivalent verdicts are not relied on (verification plan,
   section 16).
-- **Margin table in the sign-off run.** r20's own checks judged the
-  layout with release 1.7's table, 0.6 ps over the limit from detailed
-  placement. The table of release 1.9 (commit 912f7c9) passes on the
-  same layout, but no whole `make signoff` has run with it. Its margin
-  at detailed placement spreads by 32.9 ps between the two fit seeds.
+- **Margin table spread.** The table of release 1.9 (commit 912f7c9)
+  passes on r20's and r21's layout, but its margin at detailed
+  placement spreads by 32.9 ps between the two fit seeds, so that
+  prediction is loose.
+- **Sign-off memory.** The sign-off command of r21 was killed by the
+  out-of-memory handler on this 48 GB machine at its default core
+  count; with `-j 8` it ran. No `make signoff` has run to its end with
+  the sign-off command and the release 1.9 margin table in one run.
 - **Completions behind queries.** Status reads go ahead of completions
   at the status banks, so a host that queries one bank in every cycle
   holds that bank's completions for as long (interface 6.6). Parent
