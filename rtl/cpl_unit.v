@@ -102,8 +102,7 @@ module cpl_unit #(
     // Lookup queue of four entries
     // Lookups wait here in order while the one at the head cannot issue,
     // so ready is formed from a register, and the head that issues makes
-    // room in the same cycle. Three entries behind the head absorb the
-    // cycles in which stage 1 stalls on a map write.
+    // room in the same cycle.
     localparam  LOOKUP_DEPTH = 4;
 
     wire        lookup_take       = lookup_valid && lookup_ready;
@@ -193,6 +192,8 @@ module cpl_unit #(
     reg         s2_lookup;
     reg         s2_merge;
     reg  [39:0] s2_data;
+    reg         s2_map_hit;
+    reg  [15:0] s2_map_lane;
     reg  [2:0]  update_count;
     wire [5:0]  status_count;
     wire [5:0]  read_count;
@@ -231,8 +232,7 @@ module cpl_unit #(
     wire [1:0]  read_room      = {(read_count[5:3] + read1_flight) < READ_DEPTH,
                                   (read_count[2:0] + read0_flight) < READ_DEPTH};
 
-    wire        s1_stall       = s1_valid && map_in_valid && (map_in_id == s1_id);
-    wire        issue_open     = !sweep_busy && !s1_stall;
+    wire        issue_open     = !sweep_busy;
 
     // Abort scan candidate
     wire [3:0]  scan_entry     = pending_flat[scan_id*4 +: 4] & ~scan_mask;
@@ -392,7 +392,7 @@ module cpl_unit #(
     always @(posedge busy_clk) begin
         if (!core_rst_sync_n) begin
             s1_valid <= 1'b0;
-        end else if (!s1_stall) begin
+        end else begin
             s1_valid <= issue;
         end
     end
@@ -414,7 +414,7 @@ module cpl_unit #(
     wire [3:0]  remaining        = entry_pending & ~slot_onehot;
     wire        partner_in_batch = (partner_slot <= entry_last);
     wire        partner_pending  = (entry_pending & partner_onehot) != 4'd0;
-    wire        s1_advance       = s1_valid && !s1_stall;
+    wire        s1_advance       = s1_valid;
     wire        table_clear      = s1_advance && s1_hit;
     wire        s1_forward       = s1_advance && (s1_hit || s1_lookup);
 
@@ -511,7 +511,19 @@ module cpl_unit #(
     // Stage 2: credit, identifier and map
     // ======================================================================
 
+    // A map write to the row and pair that stage 1 reads
+    // Stage 1 never waits for the map. The map is written in the cycle
+    // after the registered write arrives, so a read of that row in the
+    // same cycle gets the word from before the write; stage 2 then takes
+    // the lane of the written pair from the write data and uses the
+    // macro's data only for lanes that the write leaves alone. A lookup
+    // or completion therefore sees every map write registered before or
+    // with its stage 1 cycle.
+    wire        s1_map_hit  = map_in_valid && !sweep_busy && (map_in_id == s1_id) && (map_in_pair == s1_slot[1]);
+    wire [15:0] s1_map_lane = map_in_data[s1_slot[0]*16 +: 16];
+
     wire s2_clk;
+    wire s2_map_clk;
 
     clock_gate u_s2_gate (
         .clk         (unit_clk),
@@ -520,11 +532,23 @@ module cpl_unit #(
         .gated_clk   (s2_clk)
     );
 
+    clock_gate u_s2_map_gate (
+        .clk         (unit_clk),
+        .enable      (s1_forward && s1_map_hit),
+        .test_enable (scan_en),
+        .gated_clk   (s2_map_clk)
+    );
+
     always @(posedge s2_clk) begin
         s2_lookup     <= s1_lookup;
         s2_merge      <= partner_in_batch && !partner_pending;
         s2_data       <= s1_data;
+        s2_map_hit    <= s1_map_hit;
         cred_ret_chan <= entry_chan;
+    end
+
+    always @(posedge s2_map_clk) begin
+        s2_map_lane <= s1_map_lane;
     end
 
     assign id_free_id = s2_id;
@@ -585,7 +609,7 @@ module cpl_unit #(
     );
 
     // Parent counter update and status request
-    wire [15:0] slot_map       = map_rd_data[s2_slot*16 +: 16];
+    wire [15:0] slot_map       = s2_map_hit ? s2_map_lane : map_rd_data[s2_slot*16 +: 16];
     wire [33:0] update_word    = {slot_map, s2_data[30:23], HALF_BIT, s2_id, s2_slot};
     wire [0:0]  status_op      = s2_merge ? OP_MERGE : OP_WRITE;
     wire [40:0] status_word    = {status_op, HALF_BIT, s2_id[6:1], s2_slot[1], s2_slot[0], s2_data[30:0]};

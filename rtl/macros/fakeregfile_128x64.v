@@ -17,7 +17,8 @@ module fakeregfile_128x64 (
     reg [63:0] mem [0:127];
 
     // A read of the word written in the same cycle returns the old word.
-    // The design never depends on this.
+    // The design uses from such a read only the lanes that the write
+    // masks off, which are the same before and after it.
     always @(posedge rclk) begin
         if (ren_in) begin
             rdata_out <= mem[raddr_in];
