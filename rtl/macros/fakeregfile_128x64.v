@@ -16,12 +16,16 @@ module fakeregfile_128x64 (
 
     reg [63:0] mem [0:127];
 
-    // A read of the word written in the same cycle returns the old word.
-    // The design uses from such a read only the lanes that the write
-    // masks off, which are the same before and after it.
+    // A read of the word written in the same cycle returns unknown bits
+    // in the lanes being written, so that no simulation can rely on the
+    // old or the new value there. Lanes masked off read as stored.
     always @(posedge rclk) begin
         if (ren_in) begin
-            rdata_out <= mem[raddr_in];
+            if (wen_in && (waddr_in == raddr_in)) begin
+                rdata_out <= (mem[raddr_in] & ~wmask_in) | ({64{1'bx}} & wmask_in);
+            end else begin
+                rdata_out <= mem[raddr_in];
+            end
         end
     end
 
