@@ -573,9 +573,8 @@ A completion that enters an empty buffer can be processed in the next
 core cycle, so the buffer adds no latency. The half processes one
 buffered completion in every core cycle in which a buffer holds one
 whose status bank queue and parent counter queue have room, except
-while a status query goes first, a map write to the batch identifier
-of the completion, query or abort in stage 1 holds the pipeline, the
-clear sweep runs or the abort scan of a channel reset runs (6.9). Room
+while a status query goes first, the clear sweep runs or the abort
+scan of a channel reset runs (6.9). Room
 is judged inside the unit, so at the ports the rate can be checked only
 as an upper bound. In releases 1.0 to 1.5 each channel
 had a single-entry slot there, and a channel's completions were taken at

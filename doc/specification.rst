@@ -282,8 +282,9 @@ Cycle   Stage
 0       pop, written into the buffer entry that the write pointer names
 1       issue, round robin over the four buffers, stage 1 register written
 2       stage 1, batch table entry read and the slot cleared, map read
-3       stage 2, map data, credit and identifier returned, counter and
-        status requests queued
+3       stage 2, map data or the lane of a map write met in stage 1,
+        credit and identifier returned, counter and status requests
+        queued
 from 4  counter queue to the parent counter, status queue to its bank
 ======  ==================================================================
 
@@ -302,9 +303,16 @@ cases below:
 
 * the abort scan of a channel reset runs (section 6.3);
 * the clear sweep runs;
-* a status lookup is held, since it goes first;
-* stage 1 stalls on a map write to the batch identifier of the
-  completion, query or abort that it holds.
+* a status lookup is held, since it goes first.
+
+Stage 1 never waits. The map is written in the cycle after a map write
+arrives at the unit, so a map read of the same row in that cycle finds
+the word from before the write. Stage 1 compares its identifier and
+pair with the registered map write, and on a match stage 2 takes the
+slot's lane from the write data in place of the register file's data.
+A completion, lookup or abort therefore sees every map write that
+reached the unit before its stage 1 cycle, and the design uses no
+register file data of a lane written in the cycle of its read.
 
 The status queue is that of the bank that bit 0 of the batch identifier
 selects. A queue has room when its count plus the entries of stages 1
@@ -357,15 +365,15 @@ Cycle   Stage
 8       answer in the port's output register
 ======  ==================================================================
 
-A lookup that cannot issue (no room in its read queue, a stage 1
-stall, the clear sweep or the abort scan) stays at the head of the
-unit's lookup queue of four entries, and the lookups behind it wait in
-order. A unit's lookup ready is formed from the queue's registered
-count, and a head that issues makes room for the next lookup in the
-same cycle. A stage 1 stall on a map write costs the unit one issue
-cycle, and the three entries behind the head take the lookups of those
-cycles, so the stalls that page operations bring do not stop the
-command port.
+A lookup that cannot issue (no room in its read queue, the clear sweep
+or the abort scan) stays at the head of the unit's lookup queue of four
+entries, and the lookups behind it wait in order. A unit's lookup ready
+is formed from the queue's registered count, and a head that issues
+makes room for the next lookup in the same cycle. Page operations,
+completions and map writes never hold a lookup, so with room in its
+read queue a lookup issues in the cycle after the egress takes it, and
+a lookup that meets the start of its batch in stage 1 answers with the
+map from after that start for the slot's pair.
 
 Each unit has a read queue of six entries toward each bank, beside
 its status queue, and a lookup issues only while its read queue has
