@@ -612,6 +612,9 @@ include tests/query_rate/query_rate.mk
 # Status queries among page operations, counted at the command port
 include tests/query_mixed/query_mixed.mk
 
+# Status queries across batch starts, counted at the command port
+include tests/query_start/query_start.mk
+
 # Error words among two-plane pairs, counted at the command port
 include tests/error_word_rate/error_word_rate.mk
 
@@ -633,7 +636,7 @@ include tests/read_forward/read_forward.mk
 OWN_CHECK_DIR    := $(RUN_DIR)/own_checks
 OWN_CHECKS       := check-scan check-vt check-util check-clock check-reset-x check-idle-power check-rc check-margins gate-shadow \
                     gate-enable spare-report throughput-sweep cancel-gap completion-issue second-discard reset-record \
-                    table-sweep closed-window credit-limits query-rate query-mixed error-word-rate \
+                    table-sweep closed-window credit-limits query-rate query-mixed query-start error-word-rate \
                     core-reset-edge reset-hold error-backlog abort-scan read-forward
 
 VT_LAYOUT        ?= $(RESULTS)/6_final.odb
