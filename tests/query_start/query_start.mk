@@ -23,6 +23,35 @@ QUERY_START_CELLS  := $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 # in its cycle, answer each query in order with the map from before or
 # after its batch's start and nothing else, and complete every parent
 # once when the controllers return the completions afterwards.
+#
+# Runs: 104 at depth 6 and 142 at depth 2, four checks each. K is every
+# value from 22 to 49 in each half with slots j mod 4, and in the north
+# half with slot 0; every third K with slot 0 in the south half and slot
+# 1 in the north. At depth 2 the controllers also stall: ready at one
+# channel edge in three from edge 30 (north, slot 0, every K) or in two
+# from edge 40 (south, every third K), so batches start as queue room
+# returns, up to core cycle 104 of the stream.
+#
+# Results, about 5 s of wall time:
+#   rtl/ at e07e8a0            984 passed, 0 failed; no cycle lost, the
+#                              query tracker at most 7 entries in every run
+#   release 1.9 (2492866)      836 passed, 148 failed, every failure a rate
+#                              check: all 104 runs at depth 6 lose 1 to 14
+#                              cycles (80 queries in 81 to 94 cycles, 14 at
+#                              K = 22, tracker 9), 44 of 142 at depth 2 lose
+#                              1 or 2 (6 of the 38 stalled runs)
+#   map_lane.patch on rtl/     840 passed, 144 failed, every failure an
+#                              answers check: one answer with unknown bits
+#                              in 76 of 104 runs at depth 6 (every slot 0
+#                              and slot 1 run) and 68 of 142 at depth 2
+#
+#   mkdir -p build/rtl_1_9
+#   git archive 2492866 rtl | tar -x -C build/rtl_1_9
+#   make query-start QUERY_START_RTL=build/rtl_1_9/rtl RUN=query_start_1_9
+#   mkdir -p build/query_start_copy_map_lane
+#   cp -r rtl build/query_start_copy_map_lane/
+#   patch -p1 -d build/query_start_copy_map_lane < tests/query_start/map_lane.patch
+#   make query-start QUERY_START_RTL=build/query_start_copy_map_lane/rtl RUN=query_start_map_lane
 .PHONY: query-start
 query-start:
 	@rm -rf $(QUERY_START_DIR)
