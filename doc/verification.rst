@@ -561,6 +561,9 @@ credit-limits       the block at 1.111 ns with every channel's completions      
                     16 (section 16)
 query-rate          runs of 100 status queries and of 100 counter queries       100 cycles a run,
                     back to back with nothing in flight (section 17)            answers as sent
+query-start         32 single reads taking identifiers 0 to 31 and 80 status    80 queries in 80
+                    queries back to back across their starts, queues six and    cycles, answers
+                    two deep (section 17)                                       before or after
 error-word-rate     illegal packets or reserved kinds among two-plane pairs     1,000 per 1,000
                     with plane count 2 on every die (section 17)                cycles, every word
 core-reset-edge     two blocks at 1.111 and 1.25 ns, a core reset falling       section 18
@@ -1745,7 +1748,8 @@ number, and every sub-op is compared with its operation (section 4.1).
 On release 1.7's RTL (commit 87f35dc) both tests fail, as section 17.3
 gives. A third block-level test of the same rule, the mixed query test
 of release 1.9 (``make query-mixed``, end of section 17.1), returns
-completions in bursts instead and is described there.
+completions in bursts instead and is described there, and a fourth,
+the batch start query test (``make query-start``), follows it.
 
 17.1 Query rate test
 --------------------
@@ -1918,6 +1922,65 @@ Forwarded answers are compared about 220 times among 54,608 queries.
    make query-mixed QUERY_MIXED_RTL=build/query_mixed_copy_merge_decides/rtl RUN=query_mixed_merge_decides
 
 The other copies are made likewise.
+
+``make query-start`` runs ``tests/query_start``, the same rule where
+status queries meet the start of the batches that they name
+(*Smolyan-MPS interface specification*, section 6.6), in 246 runs from
+power-on, 104 on the block of the default build and 142 with queues two
+deep. Each run sets a plane count of 4 on the 32 dies of one half and a
+read window of 40 core cycles, with credit limits of 16. In core cycles
+0 to 31 the host offers 32 reads, operation i to channel i mod 4 of the
+half, die i div 4 and plane 0, each a parent of one. Each opens a batch,
+and the batches close by their window one per cycle and take identifiers
+0 to 31 in order, since nothing returns meanwhile (*Smolyan-MPS block
+specification*, section 5.2, item 9). In the next 80 cycles, query j
+names identifier 2j - K of that half, or identifier 127, which no batch
+takes, where 2j - K lies outside 0 to 31, so K sets where the queries
+cross the starts. K takes every value from 22 to 49 in each half with
+slot j mod 4 and in the north half with slot 0, and every third value
+with slot 0 in the south half and slot 1 in the north. At depth 2 the
+controllers also hold ``chN_sub_ready`` low except at one channel edge
+in two or three, so the later batches start as queue room returns. Every
+completion is held until the last answer has left.
+
+Each run must take every descriptor in the cycle that offers it, give
+operation i identifier i (in the stalled runs, each of 0 to 31 once and
+in operation order on each channel) and complete every parent once. Every
+answer must leave in query order and equal the answer from before the
+start, every field 0, or from after it, which differs only in slot 0
+with the tag and a count of 1. Unknown bits never pass. An answer that
+leaves before its operation's window can end must be the former, and
+one to a query accepted after the batch's sub-op reached its port the
+latter. A FIGURE line gives the cycles lost and, by a probe, the most
+query tracker entries in use.
+
+On ``rtl/`` at commit e07e8a0 the test gives 984 passed, 0 failed, in
+about 5 s of wall time, with no cycle lost and at most 7 tracker
+entries in every run. The results on release 1.9's RTL (commit 2492866)
+and on a copy of ``rtl/`` with ``tests/query_start/map_lane.patch``,
+whose completion unit takes the map lane from the macro even in the
+cycle of a map write to it, are listed below.
+
+==============  ============  ================================================
+Copy            Result        Failing checks
+==============  ============  ================================================
+release 1.9     836 passed,   rate alone: every run of depth 6 loses 1 to 14
+                148 failed    cycles (80 queries in 94 cycles at K = 22) with
+                              9 tracker entries, and 44 of depth 2 lose 1 or 2
+map_lane        840 passed,   answers alone: one answer with unknown bits in
+                144 failed    76 runs of depth 6, every slot 0 and slot 1 run
+                              among them, and in 68 of depth 2
+==============  ============  ================================================
+
+.. code-block:: sh
+
+   mkdir -p build/rtl_1_9
+   git archive 2492866 rtl | tar -x -C build/rtl_1_9
+   make query-start QUERY_START_RTL=build/rtl_1_9/rtl RUN=query_start_1_9
+   mkdir -p build/query_start_copy_map_lane
+   cp -r rtl build/query_start_copy_map_lane/
+   patch -p1 -d build/query_start_copy_map_lane < tests/query_start/map_lane.patch
+   make query-start QUERY_START_RTL=build/query_start_copy_map_lane/rtl RUN=query_start_map_lane
 
 17.2 Error word rate test
 -------------------------
