@@ -35,8 +35,11 @@ VT_GROUPS_FILE  := flow/cells/vt_groups.txt
 # is built from the commits of releases 1.0 to 1.4.
 GRADE           := 900
 SIGNOFF_CONFIG  := signoff/$(DESIGN)-$(GRADE).toml
+# With a job for every core the sign-off run outgrew 48 GB of memory
+# and was stopped by the system; eight jobs stayed within it.
+SIGNOFF_JOBS    ?= 8
 SIGNOFF_FLAGS   ?=
-SIGNOFF_RUN     := $(SIGNOFF) run $(SIGNOFF_CONFIG) -D run=$(RUN) $(SIGNOFF_FLAGS)
+SIGNOFF_RUN     := $(SIGNOFF) run $(SIGNOFF_CONFIG) -D run=$(RUN) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 CI_CHECKS       := lock,design,bench,coverage,mutants
 
 # --------------------------------------------------------------------------
