@@ -544,8 +544,9 @@ throughput-sweep    the workload run at every core period from 0.900 to         
 cancel-gap          one channel queue six deep of each channel number 0 to 7,   every descriptor
                     with a gap between slots 1 and 2 of a four-slot batch, in   as written
                     the simulator
-completion-issue    one completion unit with its input buffers, in the          issue, refill and
-                    simulator                                                   order rules
+completion-issue    one completion unit with its input buffers and map writes   issue, refill,
+                    that meet stage 1, in the simulator (section 22)            order and map
+                                                                                rules
 second-discard      the block at 1.111 ns with queues six deep, a second pair   pair dropped
                     waiting at a channel reset
 reset-record        the block at 1.111 ns with a four-slot batch half taken     section 15
@@ -2522,3 +2523,54 @@ The test sends no lookup while completions are in flight, so a queue
 never changes under a read, and it never writes the other half's words
 of a bank, whose reads therefore see only cleared words. It runs on the
 four-state simulator only.
+
+22 Completion issue test
+========================
+
+``make completion-issue`` runs ``tests/completion_issue`` on one north
+completion unit fed by four done FIFOs, in the simulator, with its
+expectations from *Smolyan-MPS block specification*, section 5.3. The
+RTL is ``rtl/``, or the folder named by ``COMPLETION_ISSUE_RTL``. After
+the clear sweep the bench streams each FIFO alone, then all four back to
+back, then adds gaps, counter queue back-pressure, lookups and pair 1
+map writes that come late while the completions of pair 0 pass. A last
+phase times pair 1 map writes to meet stage 1: the pair's completions
+and a lookup of the pair leave a cycle before the write, so that either
+can reach stage 1 in the cycle in which the write is registered and
+never earlier, and other writes go out in the cycle in which the unit
+issues a pair 0 completion of their batch.
+
+In every cycle in which an input buffer holds a word with room, the
+unit must issue unless the abort scan, the clear sweep or a held lookup
+has the slot. Stage 1 must take a new word or empty in every cycle, so
+a word seen there for a second cycle is a miss and is not counted as an
+issue. Each FIFO's words must issue in FIFO order and exactly once, and
+each counter update and map answer must carry the map as written up to
+its stage 1 cycle. The bench keeps the map rows as the unit holds them
+for the answers, and compares each update with the map fields of its
+batch.
+
+On the RTL of commit e07e8a0 the test passes 11 of 11 in less than a
+second. It checks 6,741 completions and 849 map answers. In 310 cycles
+a map write meets stage 1 on its identifier: 205 with a completion of
+the other pair, 41 with a completion of the written pair and 64 with a
+lookup of the written pair. The copies below were run with
+``COMPLETION_ISSUE_RTL``.
+
+=============================================  ==========  ========================================
+Copy                                           Result      Failing checks
+=============================================  ==========  ========================================
+release 1.9's ``rtl/`` (commit 2492866),       9 passed,   ``stage1_never_held`` (305 cycles) and
+whose stage 1 stalls on a map write to its     2 failed    ``issue_every_cycle`` (234 misses)
+identifier
+``rtl/`` with stage 2 always taking the map's  9 passed,   ``map_answers`` (64) and ``fifo_order``
+data (no lane from the write data)             2 failed    (41 updates with unknown map bits)
+``rtl/`` with                                  9 passed,   ``exactly_once`` (1) and ``credits``
+``tests/completion_issue/mutant_96.patch``     2 failed    (5)
+=============================================  ==========  ========================================
+
+The misses of the second copy are exactly the meets of the written
+pair, since the register file model returns unknown bits in the lanes
+written in the cycle of a read. The test drives no channel reset, so
+the abort scan and aborts meeting map writes are left to the block's
+runs.

@@ -7,21 +7,33 @@
 COMPLETION_ISSUE_SRC   := tests/completion_issue
 COMPLETION_ISSUE_DIR    = $(OWN_CHECK_DIR)/completion_issue
 COMPLETION_ISSUE_LOG    = $(COMPLETION_ISSUE_DIR)/completion_issue.log
-COMPLETION_ISSUE_UNIT  ?= rtl/cpl_unit.v
-COMPLETION_ISSUE_FILES  = $(COMPLETION_ISSUE_UNIT) rtl/clock_gate.v rtl/regfile_128x64.v rtl/sram_256x64.v \
-                          $(sort $(wildcard rtl/macros/*.v)) scripts/idle_power_cells.v \
+COMPLETION_ISSUE_RTL   ?= rtl
+COMPLETION_ISSUE_UNIT  ?= $(COMPLETION_ISSUE_RTL)/cpl_unit.v
+COMPLETION_ISSUE_FILES  = $(COMPLETION_ISSUE_UNIT) $(addprefix $(COMPLETION_ISSUE_RTL)/,clock_gate.v regfile_128x64.v sram_256x64.v) \
+                          $(sort $(wildcard $(COMPLETION_ISSUE_RTL)/macros/*.v)) scripts/idle_power_cells.v \
                           $(COMPLETION_ISSUE_SRC)/completion_issue_tb.sv
 COMPLETION_ISSUE_CELLS := $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # One completion unit fed by four done FIFOs: a stream on each FIFO
 # alone, all four back to back, then gaps, counter queue back-pressure,
-# lookups and late map writes. In every cycle in which an input buffer
-# holds a word with room, the unit issues unless the scan, the sweep, a
-# held lookup or a stage 1 stall has the slot, and a FIFO that offers a
-# word leaves its buffer holding one in the next cycle. Each FIFO's
-# completions issue in FIFO order, each exactly once. A copy of rtl/
-# with mutant_96.patch (the allocation match of identifier 71 inverted)
-# applied fails it.
+# lookups and late map writes, then pair 1 map writes timed to meet
+# their own completions, lookups of their pair and pair 0 completions in
+# stage 1. In every cycle in which an input buffer holds a word with
+# room, the unit issues unless the scan, the sweep or a held lookup has
+# the slot, stage 1 never holds a word for a second cycle, and a FIFO
+# that offers a word leaves its buffer holding one in the next cycle.
+# Each FIFO's completions issue in FIFO order, each exactly once, and
+# every counter update and map answer carries the map as written up to
+# its stage 1 cycle. COMPLETION_ISSUE_RTL names another RTL folder.
+# On commit e07e8a0 it passes 11 of 11, with 310 cycles in which a map
+# write meets stage 1 on its identifier (205 with a completion of the
+# other pair, 41 with a completion of the written pair, 64 with a
+# lookup of it). Release 1.9's RTL (commit 2492866), whose stage 1
+# stalls on those writes, fails 2 of 11: stage 1 held in 305 cycles and
+# 234 issue misses. A copy without the stage 2 lane of the map write
+# data fails the map answers (64) and the updates (41), and a copy of
+# rtl/ with mutant_96.patch (the allocation match of identifier 71
+# inverted) fails exactly_once and credits.
 .PHONY: completion-issue
 completion-issue:
 	@rm -rf $(COMPLETION_ISSUE_DIR)

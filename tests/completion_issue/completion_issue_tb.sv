@@ -17,6 +17,7 @@ module completion_issue_tb;
     localparam int PHASE_ALL    = 2;
     localparam int PHASE_RANDOM = 3;
     localparam int PHASE_DRAIN  = 4;
+    localparam int PHASE_MEET   = 5;
 
     logic         core_clk = 1'b0;
     logic         core_rst_sync_n;
@@ -145,6 +146,10 @@ module completion_issue_tb;
     int          late_cycle [$];
     bit          late_words [$];
 
+    // Map rows as the unit holds them, and lookup answers due
+    logic [15:0] map_model  [128][4];
+    logic [17:0] answer_expected [$];
+
     // Figures and error counts per check
     int cycle;
     int phase;
@@ -166,7 +171,13 @@ module completion_issue_tb;
     int total_updates;
     int exempt_cycles;
     int held_cycles;
-    int stall_cycles;
+    int hold_misses;
+    int answer_misses;
+    int total_answers;
+    int meet_cycles;
+    int meet_other_pair;
+    int meet_completion;
+    int meet_lookup;
     int checked_cycles;
     int roomless_cycles;
     int double_cycles;
@@ -209,6 +220,11 @@ module completion_issue_tb;
     // Stimulus, driven just after each rising edge
     // ======================================================================
 
+    // What the unit issues in this cycle, formed from its registers
+    wire        issue_probe        = dut.issue;
+    wire        issue_probe_lookup = dut.lookup_issue;
+    wire [39:0] issue_probe_word   = dut.issue_word;
+
     int  next_fifo;
     int  fifo_enable;
     bit  late_maps;
@@ -218,6 +234,10 @@ module completion_issue_tb;
     int  jitter;
     int  lookahead;
     int  lookup_percent;
+    bit  meet_maps;
+    bit  meet_due;
+    logic [6:0] meet_id;
+    int  lookup_serial;
 
     task automatic start_batch(input int fifo);
         int           id;
@@ -268,7 +288,7 @@ module completion_issue_tb;
                 end
             end
             late_id.push_back(7'(id));
-            late_cycle.push_back(cycle + 80);
+            late_cycle.push_back(meet_maps ? cycle + $urandom_range(3, 40) : cycle + 80);
             late_words.push_back(1'b1);
         end else begin
             if (size > 2) begin
@@ -301,11 +321,25 @@ module completion_issue_tb;
         logic [1:0] order [$];
         int         fifo;
         bit         words;
+        bit         now;
 
-        // A late write is sent once its time has come, or while a pair 0
-        // word of its batch waits in an input buffer, so that stage 1 can
-        // meet the write
+        // In the meet phase, in one case of two, a late write goes with a
+        // pair 0 word of its batch that the unit issues in this cycle, so
+        // that the word is in stage 1 when the write is registered
         index = -1;
+        now   = 1'b0;
+        if (meet_maps && issue_probe && !issue_probe_lookup && $urandom_range(0, 1) == 1) begin
+            foreach (late_id[entry]) begin
+                if (index < 0 && late_words[entry] && late_id[entry] == issue_probe_word[39:33]) begin
+                    index = entry;
+                    now   = 1'b1;
+                end
+            end
+        end
+
+        // Else a late write is sent once its time has come, or while a
+        // pair 0 word of its batch waits in an input buffer, so that
+        // stage 1 can meet the write
         foreach (late_cycle[entry]) begin
             if (index < 0 && (late_cycle[entry] <= cycle || (late_words[entry] && buffered(late_id[entry]) && $urandom_range(0, 1) == 1))) begin
                 index = entry;
@@ -320,10 +354,22 @@ module completion_issue_tb;
         late_cycle.delete(index);
         late_words.delete(index);
 
-        map_wr_valid = 1'b1;
-        map_wr_id    = id;
-        map_wr_pair  = 1'b1;
-        map_wr_data  = {batch_map[id][3], batch_map[id][2]};
+        // In the meet phase the pair's words may leave their FIFO now and
+        // a lookup of the pair is sent now in one case of two, so that
+        // either can be in stage 1 in the cycle the write sent next cycle
+        // is registered. Neither can reach stage 1 before that cycle.
+        if (meet_maps && words && !now) begin
+            meet_due = 1'b1;
+            meet_id  = id;
+            if (lookup_ready && $urandom_range(0, 1) == 1) begin
+                lookup_valid = 1'b1;
+                lookup_entry = {id, 1'b1, 1'($urandom)};
+                lookup_tag   = 2'(lookup_serial);
+                lookup_serial++;
+            end
+        end else begin
+            send_second_pair(id);
+        end
 
         fifo = batch_chan[id];
         if (words) begin
@@ -334,10 +380,23 @@ module completion_issue_tb;
             end
             order.shuffle();
             foreach (order[entry]) begin
-                fifo_word[fifo].push_back(completion(id, order[entry]));
-                fifo_ready[fifo].push_back(cycle + 2);
+                if (meet_maps && !now) begin
+                    // Ahead of the FIFO's backlog
+                    fifo_word[fifo].push_front(completion(id, order[entry]));
+                    fifo_ready[fifo].push_front(cycle);
+                end else begin
+                    fifo_word[fifo].push_back(completion(id, order[entry]));
+                    fifo_ready[fifo].push_back(cycle + 2);
+                end
             end
         end
+    endtask
+
+    task automatic send_second_pair(input logic [6:0] id);
+        map_wr_valid = 1'b1;
+        map_wr_id    = id;
+        map_wr_pair  = 1'b1;
+        map_wr_data  = {batch_map[id][3], batch_map[id][2]};
     endtask
 
     always @(posedge core_clk) begin
@@ -348,8 +407,14 @@ module completion_issue_tb;
 
         if (phase != PHASE_SETUP) begin
             // Pair 1 map writes first, then a new batch
-            write_second_pair();
-            if (!map_wr_valid && (phase == PHASE_SINGLE || phase == PHASE_ALL || phase == PHASE_RANDOM)) begin
+            if (meet_due) begin
+                meet_due = 1'b0;
+                send_second_pair(meet_id);
+            end else begin
+                write_second_pair();
+            end
+            if (!map_wr_valid && !meet_due &&
+                (phase == PHASE_SINGLE || phase == PHASE_ALL || phase == PHASE_RANDOM || phase == PHASE_MEET)) begin
                 for (int step = 0; step < 4; step++) begin
                     int fifo;
                     fifo = (next_fifo + step) % 4;
@@ -360,11 +425,13 @@ module completion_issue_tb;
                 end
             end
 
-            // Lookups of random locators
-            if (lookup_ready && ($urandom_range(1, 100) <= lookup_percent)) begin
+            // Lookups of random locators. Tags count up, so no two
+            // lookups in a row are the same word.
+            if (!lookup_valid && lookup_ready && ($urandom_range(1, 100) <= lookup_percent)) begin
                 lookup_valid = 1'b1;
                 lookup_entry = 9'($urandom);
-                lookup_tag   = 2'($urandom);
+                lookup_tag   = 2'(lookup_serial);
+                lookup_serial++;
             end
 
             update_ready = ($urandom_range(1, 100) <= update_percent);
@@ -388,13 +455,14 @@ module completion_issue_tb;
     logic       last_hold;
     logic       last_lookup_ready;
     logic       last_s1_valid;
+    logic       last_s1_lookup;
     logic [39:0] last_s1_data;
     logic       last_update_room;
     logic [1:0] last_bank_room;
     logic       last_map_valid;
     logic [6:0] last_map_id;
-    logic       older_map_valid;
-    logic [6:0] older_map_id;
+    logic       last_map_pair;
+    logic [31:0] last_map_data;
 
     // Probes of the unit: stage 1 and the room of its request queues
     wire        s1_valid    = dut.s1_valid;
@@ -455,24 +523,48 @@ module completion_issue_tb;
     endtask
 
     always @(negedge core_clk) begin
-        bit         stall;
         bit         issued;
         bit         eligible;
         bit         exempt;
         int         candidate;
+        logic [6:0] map_id;
 
         if (core_rst_sync_n && last_valid) begin
-            // What stage 1 took in the cycle before: a stage that stalls
-            // on a map write to its own identifier holds its word.
-            stall  = last_s1_valid && older_map_valid && (older_map_id == last_s1_data[39:33]);
-            issued = s1_valid && !stall;
-            if (stall && (s1_data !== last_s1_data || !s1_valid)) begin
-                order_misses++;
-                $display("MISMATCH stall: cycle %0d, stage 1 changed while it waited on a map write", cycle - 1);
+            // Stage 1 takes a new word or empties in every cycle, so what
+            // it holds now was issued in the cycle before. Tags and
+            // completion slots make two issues in a row differ, and a word
+            // held again is no issue.
+            issued = s1_valid;
+            if (s1_valid && last_s1_valid && {s1_lookup, s1_data} === {last_s1_lookup, last_s1_data}) begin
+                issued = 1'b0;
+                hold_misses++;
+                if (hold_misses <= 10) begin
+                    $display("MISMATCH held: cycle %0d, stage 1 still holds id %0d slot %0d from the cycle before",
+                             cycle, s1_data[39:33], s1_data[32:31]);
+                end
+            end
+
+            // The map write sent in the cycle before is in the unit's
+            // input register now and reaches the macro at the next edge.
+            // Stage 1 sees it in this cycle.
+            if (last_map_valid) begin
+                for (int lane = 0; lane < 2; lane++) begin
+                    map_model[last_map_id][{last_map_pair, 1'(lane)}] = last_map_data[lane*16 +: 16];
+                end
+            end
+            map_id = s1_data[39:33];
+            if (s1_valid && last_map_valid && last_map_id == map_id) begin
+                meet_cycles++;
+                if (last_map_pair != s1_data[32]) meet_other_pair++;
+                else if (s1_lookup) meet_lookup++;
+                else meet_completion++;
+            end
+            if (issued && s1_lookup) begin
+                answer_expected.push_back({s1_data[1:0], map_model[map_id][s1_data[32:31]]});
             end
 
             // Property of the cycle before: a buffer word with room issues
-            // unless the scan, the sweep, a held lookup or a stall has the slot
+            // unless the scan, the sweep or a held lookup has the slot
             eligible  = 1'b0;
             candidate = -1;
             for (int f = 0; f < 4; f++) begin
@@ -481,10 +573,9 @@ module completion_issue_tb;
                     if (candidate < 0) candidate = f;
                 end
             end
-            exempt = last_sweep_busy || last_hold || !last_lookup_ready || stall;
+            exempt = last_sweep_busy || last_hold || !last_lookup_ready;
             if (exempt) exempt_cycles++;
             if (!last_lookup_ready) held_cycles++;
-            if (stall) stall_cycles++;
             if (eligible && !exempt) checked_cycles++;
             for (int f = 0; f < 4; f++) begin
                 if (buffer_word[f].size() != 0 && !(last_update_room && last_bank_room[buffer_word[f][0][33]])) begin
@@ -550,6 +641,24 @@ module completion_issue_tb;
             end
         end
 
+        // Map answers in issue order, each as the map held it
+        if (core_rst_sync_n && map_answer_valid) begin
+            total_answers++;
+            if (answer_expected.size() == 0) begin
+                answer_misses++;
+                $display("MISMATCH answer: cycle %0d, map answer with none due", cycle);
+            end else begin
+                if ({map_answer_tag, map_answer_data} !== answer_expected[0]) begin
+                    answer_misses++;
+                    if (answer_misses <= 10) begin
+                        $display("MISMATCH answer: cycle %0d got tag %0d map %h, expected tag %0d map %h", cycle,
+                                 map_answer_tag, map_answer_data, answer_expected[0][17:16], answer_expected[0][15:0]);
+                    end
+                end
+                void'(answer_expected.pop_front());
+            end
+        end
+
         // Parent counter updates in issue order
         if (core_rst_sync_n && update_valid && update_ready) begin
             total_updates++;
@@ -599,13 +708,14 @@ module completion_issue_tb;
         last_hold         = hold;
         last_lookup_ready = lookup_ready;
         last_s1_valid     = s1_valid;
+        last_s1_lookup    = s1_lookup;
         last_s1_data      = s1_data;
         last_update_room  = update_room;
         last_bank_room    = bank_room;
-        older_map_valid   = last_map_valid;
-        older_map_id      = last_map_id;
         last_map_valid    = map_wr_valid;
         last_map_id       = map_wr_id;
+        last_map_pair     = map_wr_pair;
+        last_map_data     = map_wr_data;
         cycle++;
     end
 
@@ -616,7 +726,7 @@ module completion_issue_tb;
     task automatic wait_drained();
         int waited;
         waited = 0;
-        while ((!fifos_empty() || update_expected.size() != 0 || late_id.size() != 0 || s1_valid ||
+        while ((!fifos_empty() || update_expected.size() != 0 || late_id.size() != 0 || meet_due || s1_valid ||
                 free_count != 128) && waited < 2000) begin
             @(posedge core_clk);
             waited++;
@@ -650,6 +760,12 @@ module completion_issue_tb;
         last_valid      = 1'b0;
         last_map_valid  = 1'b0;
         last_map_id     = 7'd0;
+        last_map_pair   = 1'b0;
+        last_map_data   = 32'd0;
+        meet_maps       = 1'b0;
+        meet_due        = 1'b0;
+        meet_id         = 7'd0;
+        lookup_serial   = 0;
         phase           = PHASE_SETUP;
         cycle           = 0;
         next_fifo       = 0;
@@ -665,6 +781,9 @@ module completion_issue_tb;
         for (int id = 0; id < 128; id++) begin
             id_free[id]       = 1'b1;
             batch_pending[id] = 4'd0;
+            for (int slot = 0; slot < 4; slot++) begin
+                map_model[id][slot] = 16'd0;
+            end
         end
         for (int f = 0; f < 4; f++) begin
             credits_due[f] = 0;
@@ -729,7 +848,23 @@ module completion_issue_tb;
         fifo_enable = 0;
         lookup_percent = 0;
         wait_drained();
+
+        // Pair 1 map writes that meet their own words and lookups in
+        // stage 1: both may reach it in the cycle the write is registered.
+        // One FIFO, short backlogs and a ready counter queue leave the
+        // pair's words few others to wait behind.
+        meet_maps      = 1'b1;
+        lookup_percent = 5;
+        lookahead      = 2;
         update_percent = 100;
+        fifo_enable    = 4'b0001;
+        phase          = PHASE_MEET;
+        while (total_popped < 4 * STREAM + 6500) @(posedge core_clk);
+        fifo_enable    = 0;
+        lookup_percent = 0;
+        wait_drained();
+        meet_maps      = 1'b0;
+        lookahead      = 10;
         phase = PHASE_DRAIN;
         wait_drained();
 
@@ -749,8 +884,15 @@ module completion_issue_tb;
             end
         end
 
-        $display("FIGURE completions %0d, cycles checked %0d, exempt %0d (held lookup %0d, stage 1 stall %0d)",
-                 total_popped, checked_cycles, exempt_cycles, held_cycles, stall_cycles);
+        if (answer_expected.size() != 0) begin
+            answer_misses++;
+            $display("MISMATCH answer: %0d map answers never given", answer_expected.size());
+        end
+
+        $display("FIGURE completions %0d, cycles checked %0d, exempt %0d (held lookup %0d)",
+                 total_popped, checked_cycles, exempt_cycles, held_cycles);
+        $display("FIGURE cycles with a map write meeting stage 1 on its identifier %0d (other pair %0d, completion of the pair %0d, lookup of the pair %0d), map answers %0d",
+                 meet_cycles, meet_other_pair, meet_completion, meet_lookup, total_answers);
         $display("FIGURE cycles with a buffer word without room %0d, with a buffer holding two words %0d",
                  roomless_cycles, double_cycles);
         report("issue_every_cycle", issue_misses, "a buffer word with room issues at once");
@@ -758,6 +900,8 @@ module completion_issue_tb;
         report("refill", refill_misses, "a FIFO with words leaves its buffer holding one");
         report("latency", latency_misses, "a word popped into an empty buffer issues in the next cycle");
         report("stream_room", room_misses, "requests to the bank across always find room");
+        report("stage1_never_held", hold_misses, "stage 1 takes a new word or empties in every cycle");
+        report("map_answers", answer_misses, $sformatf("%0d map answers as the map was written", total_answers));
         report("fifo_order", order_misses, "each FIFO's words issue and update in FIFO order");
         report("exactly_once", once_misses, $sformatf("%0d completions popped, issued and counted once", total_popped));
         report("credits", credit_misses, "one credit per completion, on its channel");
