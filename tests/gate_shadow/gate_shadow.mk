@@ -77,11 +77,17 @@ gate-shadow-reference:
 # queue of four entries, each with its own gate and no hold term, whose
 # count gives lookup ready. lookup_queue.patch is that change as commit
 # 472e8f7 made it, and its hunks fit the unit after status_read.patch.
+# After release 1.9 stage 1 of the completion unit no longer stalls on a
+# map write to its identifier, and stage 2 takes the written pair's lane
+# from the registered write data. stage1_map.patch is that change as
+# commit e803b88 made it, and its hunks fit the unit after
+# lookup_queue.patch.
 GATE_SHADOW_CHANGES        ?= $(GATE_SHADOW_SRC)/chain_enable.patch $(GATE_SHADOW_SRC)/reset_fields.patch \
                               tests/gate_enable/half_bit.patch $(GATE_SHADOW_SRC)/hold_scan.patch \
                               $(GATE_SHADOW_SRC)/lookup_entry.patch $(GATE_SHADOW_SRC)/error_first.patch \
-                              $(GATE_SHADOW_SRC)/status_read.patch $(GATE_SHADOW_SRC)/lookup_queue.patch
-GATE_SHADOW_CHANGE_RELEASE ?= 1.4, 1.7, 1.8 and 1.9
+                              $(GATE_SHADOW_SRC)/status_read.patch $(GATE_SHADOW_SRC)/lookup_queue.patch \
+                              $(GATE_SHADOW_SRC)/stage1_map.patch
+GATE_SHADOW_CHANGE_RELEASE ?= 1.4, 1.7, 1.8, 1.9 and later
 GATE_SHADOW_REFERENCE       = $(if $(GATE_SHADOW_CHANGES),$(GATE_SHADOW_DIR)/reference,$(GATE_SHADOW_SRC)/reference)
 GATE_SHADOW_MAKE_CHANGED    = python3 $(GATE_SHADOW_SRC)/make_reference.py --release $(GATE_SHADOW_RELEASE) \
                               --commit $(GATE_SHADOW_COMMIT) $(addprefix --patch ,$(GATE_SHADOW_PATCHES)) \
