@@ -29,11 +29,12 @@ GATE_ENABLE_THREADS ?= 4
 # Each entry names a unit and its file, then the instances and the
 # register blocks on its unit clock that the test lists. A memory wrapper
 # counts as one instance here, and the test takes its gates. The
-# completion unit's 19 include release 1.9's read queue entry gate, one
+# completion unit's 20 include release 1.9's read queue entry gate, one
 # instance in the source for the twelve entries of the unit, and its
 # lookup queue entry gate, one instance for the four entries, which
-# replaces the lookup register's gate and the second entry's gate.
-GATE_ENABLE_UNITS   := cpl_unit:cpl_unit.v:19:1 parent_counter:parent_counter.v:8:1 cpl_egress:cpl_egress.v:8:0
+# replaces the lookup register's gate and the second entry's gate, and
+# the gate of stage 2's map lane (stage1_map.patch).
+GATE_ENABLE_UNITS   := cpl_unit:cpl_unit.v:20:1 parent_counter:parent_counter.v:8:1 cpl_egress:cpl_egress.v:8:0
 
 # The bench allocates batch identifiers 0 to 51 in each half and no
 # higher, so the table allocation gates are asked to be seen open only
@@ -64,12 +65,14 @@ GATE_ENABLE_PROOF_REFERENCE = $(GATE_ENABLE_DIR)/reference/cpl_unit_open.v $(GAT
 # of lookup_entry.patch). Release 1.9's read queues, read channel and
 # 41-bit status queue word are the unit's part of status_read.patch, and
 # its lookup queue of four entries, which replaces the lookup register and
-# second entry, is lookup_queue.patch. None of them holds a load term of a
-# table gate, and the proof's reference takes all five, so that the
+# second entry, is lookup_queue.patch. Stage 1 without the stall on a map
+# write, with stage 2 taking the written pair's lane from the registered
+# write data, is stage1_map.patch. None of them holds a load term of a
+# table gate, and the proof's reference takes all six, so that the
 # registers of both designs pair by name and agree in function.
 GATE_ENABLE_CHANGES        ?= $(GATE_ENABLE_SRC)/half_bit.patch $(GATE_SHADOW_SRC)/hold_scan.patch \
                               $(GATE_SHADOW_SRC)/lookup_entry.patch $(GATE_SHADOW_SRC)/status_read.patch \
-                              $(GATE_SHADOW_SRC)/lookup_queue.patch
+                              $(GATE_SHADOW_SRC)/lookup_queue.patch $(GATE_SHADOW_SRC)/stage1_map.patch
 GATE_ENABLE_MAKE_REFERENCE  = python3 $(GATE_SHADOW_SRC)/make_reference.py --release $(GATE_SHADOW_OPEN_RELEASE) \
                               --commit $(GATE_SHADOW_OPEN_COMMIT) --change $(GATE_SHADOW_OPEN_BASE) \
                               $(addprefix --change ,$(GATE_ENABLE_CHANGES)) \

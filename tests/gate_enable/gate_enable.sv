@@ -112,7 +112,7 @@
      UNIT.table_group[10].u_gate.enable | UNIT.table_group[11].u_gate.enable | \
      UNIT.table_group[12].u_gate.enable | UNIT.table_group[13].u_gate.enable | \
      UNIT.table_group[14].u_gate.enable | UNIT.table_group[15].u_gate.enable | \
-     UNIT.u_s2_gate.enable | UNIT.u_drop_gate.enable | \
+     UNIT.u_s2_gate.enable | UNIT.u_s2_map_gate.enable | UNIT.u_drop_gate.enable | \
      UNIT.u_map.u_read_gate.enable | UNIT.u_map.u_write_gate.enable | UNIT.u_map_answer_gate.enable | \
      UNIT.update_entry[0].u_gate.enable | UNIT.update_entry[1].u_gate.enable | \
      UNIT.update_entry[2].u_gate.enable | UNIT.update_entry[3].u_gate.enable | \
