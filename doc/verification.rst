@@ -1195,6 +1195,40 @@ the shadow test passes the RTL before commit 472e8f7 against the new
 reference (last row), and the change of its reference shows in none
 of these runs.
 
+12.4 Stage 1 without the map write stall
+----------------------------------------
+
+Commit e803b88 takes the stall on a map write out of stage 1 of the
+completion unit, and stage 2 takes the lane of the written pair from the
+registered write data behind a gate of its own. Both tests take that
+change as ``tests/gate_shadow/stage1_map.patch``, applied after
+``lookup_queue.patch``, and the gate enable test counts 20 gate
+instances in the unit and adds the new gate's enable to the unit gate's
+terms. Both tests were run on the RTL of commit e07e8a0 and on release
+1.9's ``rtl/`` (commit 2492866), one run at a time on four processors.
+The results are given in the table below, with the items passed and the
+time.
+
+=================================  ====================================  ======================
+RTL                                Gate enable test                      Shadow test
+=================================  ====================================  ======================
+e07e8a0                            309 of 309, 90 s; both proofs         171 of 171, 51 s
+                                   equivalent
+2492866 (release 1.9)              6 of 34, 45 s: unit count (19         171 of 171, 46 s
+                                   instances against 20), no verdict in
+                                   any run, since the monitor names the
+                                   new gate, both proofs not equivalent
+=================================  ====================================  ======================
+
+The shadow test passes release 1.9's RTL against the new reference, so
+no run of the locked testbench shows a map write meeting stage 1 on its
+identifier in a way that changes an output. The completion issue test
+(section 22) covers the change. With every gate held open, the proof
+does not judge the enable of the new gate, since its register loads the
+same value in both designs and is read only in the cycle after a load.
+A copy of ``rtl/`` whose new gate loads the lane for lookups alone fails
+the completion issue test with 41 wrong counter updates.
+
 13 Release 1.4
 ==============
 
