@@ -1226,8 +1226,10 @@ identifier in a way that changes an output. The completion issue test
 (section 22) covers the change. With every gate held open, the proof
 does not judge the enable of the new gate, since its register loads the
 same value in both designs and is read only in the cycle after a load.
-A copy of ``rtl/`` whose new gate loads the lane for lookups alone fails
-the completion issue test with 41 wrong counter updates.
+A copy of ``rtl/`` whose new gate loads the lane for lookups alone
+(``tests/completion_issue/map_lane_gate.patch``) passes the gate enable
+test (309 of 309, both proofs equivalent) and the shadow test (171 of
+171), and fails the completion issue test with 41 wrong counter updates.
 
 13 Release 1.4
 ==============
@@ -2589,18 +2591,21 @@ second. It checks 6,741 completions and 849 map answers. In 310 cycles
 a map write meets stage 1 on its identifier: 205 with a completion of
 the other pair, 41 with a completion of the written pair and 64 with a
 lookup of the written pair. The copies below were run with
-``COMPLETION_ISSUE_RTL``.
+``COMPLETION_ISSUE_RTL``, and the patches are kept in
+``tests/completion_issue``.
 
 =============================================  ==========  ========================================
 Copy                                           Result      Failing checks
 =============================================  ==========  ========================================
-release 1.9's ``rtl/`` (commit 2492866),       9 passed,   ``stage1_never_held`` (305 cycles) and
-whose stage 1 stalls on a map write to its     2 failed    ``issue_every_cycle`` (234 misses)
-identifier
+release 1.9's ``rtl/`` with its macro models   9 passed,   ``stage1_never_held`` (305 cycles) and
+(commit 2492866), whose stage 1 stalls on a    2 failed    ``issue_every_cycle`` (234 misses)
+map write to its identifier
 ``rtl/`` with stage 2 always taking the map's  9 passed,   ``map_answers`` (64) and ``fifo_order``
-data (no lane from the write data)             2 failed    (41 updates with unknown map bits)
-``rtl/`` with                                  9 passed,   ``exactly_once`` (1) and ``credits``
-``tests/completion_issue/mutant_96.patch``     2 failed    (5)
+data (``map_lane_unused.patch``)               2 failed    (41 updates with unknown map bits)
+``rtl/`` whose stage 2 map lane gate opens     10 passed,  ``fifo_order`` (41 updates with the
+for lookups alone (``map_lane_gate.patch``)    1 failed    map from before the write)
+``rtl/`` with ``mutant_96.patch`` (the          9 passed,   ``exactly_once`` (1) and ``credits``
+allocation match of identifier 71 inverted)    2 failed    (5)
 =============================================  ==========  ========================================
 
 The misses of the second copy are exactly the meets of the written

@@ -30,10 +30,11 @@ COMPLETION_ISSUE_CELLS := $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_2201
 # other pair, 41 with a completion of the written pair, 64 with a
 # lookup of it). Release 1.9's RTL (commit 2492866), whose stage 1
 # stalls on those writes, fails 2 of 11: stage 1 held in 305 cycles and
-# 234 issue misses. A copy without the stage 2 lane of the map write
-# data fails the map answers (64) and the updates (41), and a copy of
-# rtl/ with mutant_96.patch (the allocation match of identifier 71
-# inverted) fails exactly_once and credits.
+# 234 issue misses. Copies of rtl/ with map_lane_unused.patch (no stage
+# 2 lane from the write data) fail the map answers (64) and the updates
+# (41), with map_lane_gate.patch (that lane loaded for lookups alone) the
+# updates (41), and with mutant_96.patch (the allocation match of
+# identifier 71 inverted) exactly_once and credits.
 .PHONY: completion-issue
 completion-issue:
 	@rm -rf $(COMPLETION_ISSUE_DIR)
