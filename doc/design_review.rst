@@ -731,8 +731,7 @@ not yet been made is marked as not run.
      - The property is stated on the buffers. The unit issues in every
        cycle in which a buffer holds a word whose status queue and
        counter queue have room, apart from the abort scan, the clear
-       sweep, a held status lookup and a stage 1 stall on a map write
-       (specification, section 5.3).
+       sweep and a held status lookup (specification, section 5.3).
      - ``make completion-issue``, a bench of one completion unit that
        asserts the property and the order of each FIFO. A copy of the
        unit with the one-cycle refill gap fails its refill and stream
@@ -782,7 +781,8 @@ findings.
        would count missed cycles.
      - minor
      - The interface (section 6.6) and the specification (section 5.3)
-       state the stall and how room is counted.
+       state every cycle in which the unit does not issue and how room
+       is counted.
      - ``make completion-issue``, which takes room from the unit.
    * - B3
      - The interface read as if the slots of earlier releases were not
