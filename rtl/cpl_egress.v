@@ -127,11 +127,9 @@ module cpl_egress (
     // Answers leave in query order. A sub-op status query collects its map
     // part from the unit of its half and its status part from the bank of
     // its identifier's bit 0, in either order. A block counter query is
-    // complete when it is taken. A status read goes ahead of completions at
-    // its bank, so an answer waits at most a few cycles past the seven from
-    // a query taken to its answer granted, for other reads and map writes
-    // but not for completions; twelve entries cover that at one query per
-    // cycle.
+    // complete when it is taken. A status read waits at most two cycles at
+    // its bank and never for completions, so at one query per cycle the
+    // tracker holds at most nine entries while the port is ready.
     localparam TRACK_DEPTH = 12;
 
     reg  [3:0]  track_alloc;
