@@ -397,14 +397,29 @@ specification*, section 5.2).
 
 The tracker entry of a query is counted from cycle 1 to its grant, and
 a query is taken only while the registered count is below the tracker
-depth, twelve entries. At one query per cycle the queries of the seven
-cycles before cycle 7 hold seven entries, and the other five cover an
-answer that waits for other reads, for a merge's second cycle or for
-stage 1 stalls. How long an answer waits does not depend on the
-completions at the status banks. An answer that waits behind error
-words or a low ``cpl_ready`` at the completion port keeps its entry,
-and the command port stops taking queries while all twelve entries are
-held.
+depth, twelve entries. With ``cpl_ready`` high and no reset, clear
+sweep or abort scan running, the map part of a status query never
+waits, and its status part waits only at its status bank, for at most
+two cycles. The lookup issues in cycle 1 and the path
+to the bank has a fixed length, so reads reach a bank at most once per
+cycle and meet there only behind the second cycle of a merge, which
+starts only while no read is offered. The read that arrives in that
+cycle waits one cycle, and a read then waits at most one more while the
+other unit's read queue has its turn or an older read of its own queue
+goes first. A bank therefore holds at most two waiting reads, so a read
+queue always has room and the lookup queue holds at most one lookup.
+Every answer is ready for its grant by cycle 9. An error word reaches
+the egress in the cycle in which its own descriptor would have brought
+a query and is granted in that cycle, so it takes the port only in
+cycles that take no query and never holds a query back. Parent
+completions go after answers. Once the answer at the tracker head is
+ready, each cycle grants it or an error word, so the count never
+exceeds nine entries, the queries taken in the nine cycles up to the
+grant of an answer that waited two cycles at its bank. The command
+port therefore never stops for the tracker while ``cpl_ready`` is high,
+and three entries are spare. An answer that waits for a low
+``cpl_ready`` keeps its entry, and the command port stops taking
+queries while all twelve entries are held.
 
 Answers leave in query order from the tracker head, but the parts of
 different entries can arrive out of query order, because the two units
