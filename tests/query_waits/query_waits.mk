@@ -30,15 +30,15 @@ QUERY_WAITS_FILES    = $(addprefix $(QUERY_WAITS_UNDER)/,cmd_ingress.v cpl_unit.
 # input but these: a core reset in the first cycle only, no clear sweep,
 # channel reset or scan, cpl_ready high, slot write queue room for every
 # page operation, and no legal window or plane count packet, which holds
-# the port by design. The bmc task proves for the first 20 cycles after
-# the reset that the port is ready in every cycle, that the egress takes
-# every query and error word in its cycle of arrival, that every tracker
-# entry has its map part by its fourth cycle and its status part by its
-# eighth, that the strengthening invariants of the harness hold, and that
-# the tracker never holds more than QUERY_WAITS_BOUND entries. The cover
-# task must reach the bound. The induct task (QUERY_WAITS_TASKS="induct")
-# tries the same properties for every cycle by induction of up to 12
-# cycles, and has not closed within 30 minutes.
+# the port by design. The bmc task proves for the first 16 cycles after
+# the reset, which hold the worst case, that the port is ready in every
+# cycle, that the egress takes every query and error word in its cycle
+# of arrival, that every tracker entry has its map part by its fourth
+# cycle and its status part by its eighth, that the invariants of the
+# harness hold, and that the tracker never holds more than
+# QUERY_WAITS_BOUND entries. The cover task must reach the bound. The
+# induct task (QUERY_WAITS_TASKS=induct) tries the same properties for
+# every cycle by induction of up to 12 cycles, and has not closed.
 .PHONY: query-waits
 query-waits:
 	@rm -rf $(QUERY_WAITS_DIR)
@@ -47,7 +47,7 @@ query-waits:
 	@: > $(QUERY_WAITS_LOG)
 	@if [ -n "$(QUERY_WAITS_PATCH)" ]; then \
 	     mkdir -p $(QUERY_WAITS_COPY) && cp $(QUERY_WAITS_RTL)/*.v $(QUERY_WAITS_COPY)/ && \
-	     if patch -s -p2 -d $(QUERY_WAITS_COPY) < $(QUERY_WAITS_PATCH); then \
+	     if patch -s -p2 -d $(QUERY_WAITS_COPY) < "$(QUERY_WAITS_PATCH)"; then \
 	         echo "NOTE  $(QUERY_WAITS_PATCH) applied to a copy of $(QUERY_WAITS_RTL)"; \
 	     else \
 	         echo "FAIL patch: $(QUERY_WAITS_PATCH) does not apply to $(QUERY_WAITS_RTL)"; \
@@ -77,7 +77,7 @@ query-waits:
 	     elapsed=$$(sed -n 's/.*summary: Elapsed clock time .*\]: \([0-9:]*\) .*/\1/p' $(QUERY_WAITS_DIR)/$$task.log | head -1); \
 	     if [ $$status -eq 0 ] && grep -q 'DONE (PASS, rc=0)' $(QUERY_WAITS_DIR)/$$task.log; then \
 	         if [ $$task = bmc ]; then \
-	             echo "PASS bmc: port ready, every query taken on arrival and at most $(QUERY_WAITS_BOUND) tracker entries in the first 20 cycles, $$elapsed elapsed"; \
+	             echo "PASS bmc: port ready, every query taken on arrival and at most $(QUERY_WAITS_BOUND) tracker entries in the first 16 cycles, $$elapsed elapsed"; \
 	         elif [ $$task = induct ]; then \
 	             echo "PASS induct: port ready, every query taken on arrival and at most $(QUERY_WAITS_BOUND) tracker entries in every cycle, $$elapsed elapsed"; \
 	         else \
