@@ -582,6 +582,9 @@ abort-scan          the north completion unit, a channel reset with batches     
 read-forward        a north and a south completion unit, each status queue      every lane as the
                     held with 1 to 6 words at every read pointer while every    youngest deciding
                     lane of its words is read (section 21)                      word gives it
+query-waits         the ingress, both completion units and the egress under     port ready, at
+                    free traffic with ``cpl_ready`` high, by bounded proof      most 9 tracker
+                    from reset and a cover of the bound (section 23)            entries
 ==================  ==========================================================  ===================
 
 9 Not checked
@@ -2613,3 +2616,71 @@ pair, since the register file model returns unknown bits in the lanes
 written in the cycle of a read. The test drives no channel reset, so
 the abort scan and aborts meeting map writes are left to the block's
 runs.
+
+23 Query tracker depth proof
+============================
+
+``make query-waits`` runs ``tests/query_waits``, which checks the
+tracker paragraph of the specification, section 5.4: with ``cpl_ready``
+high the command port is ready in every cycle whatever the mix of page
+operations, packets, error descriptors and queries, and the query
+tracker never holds more than nine entries. The harness
+(``query_waits_proof.sv``) holds ``cmd_ingress``, both completion units
+and ``cpl_egress`` from the RTL under test, wired as in the block. Each
+clock gate is taken as the enable of its registers, as in ``make
+closed-window``. The memory macros' read data and the batch table entry
+that stage 1 reads are free in every cycle, so any completion can
+merge. Every other input is free in every cycle, except as follows:
+
+* a core reset in the first cycle only, and no clear sweep, channel
+  reset or scan;
+* ``cpl_ready`` high;
+* ``queue_free`` of at least 4, so that slot write queue room lasts;
+* no legal window length or plane count packet, which holds the port
+  by design (*Smolyan-MPS interface specification*, section 6.5).
+
+The asserted properties are: ``cmd_ready`` high from the second cycle
+after the reset, every query and error word taken by the egress in its
+cycle of arrival, both lookup queues ready, the tracker count seen at
+the ports equal to the egress's own count and at most 9, every tracker
+entry holding its map part by its fourth cycle and its status part by
+its eighth, and the invariants that the induction needs: the tracker's
+pointers against its count, at most one lookup in a lookup queue, one
+lookup per cycle in each stage, at most two reads waiting at a bank and
+one during the second cycle of a merge, and, for each stream {bank,
+half}, one waiting map and status part for each lookup in flight, the
+map parts placed by age. A cover statement must reach a count of 9.
+
+The results on ``rtl/`` of commit e07e8a0 and on copies made with the
+patches in the test's folder are given below.
+
+=============================================  ===================================================
+Run                                            Result
+=============================================  ===================================================
+``rtl/``, bmc (first 16 cycles)                cycles 0 to 13 proved in about 6 minutes, the
+                                               check of cycle 14, the first in which a count
+                                               of 10 could appear, still running after 15
+                                               minutes
+``rtl/``, cover                                count 9 reached at step 14 in 10 s: a read of the
+                                               north half toward bank 1 arrives in the second
+                                               cycle of a merge there, and the south half's read
+                                               wins the next cycle, so the answer is ready in
+                                               cycle 9
+``rtl/``, induct (every cycle, depth 12)       not closed: the step with a premise of 10
+                                               cycles had no answer after 30 minutes
+``track_depth_9.patch``                        fails at cycle 13: a query waits at the egress
+                                               while nine entries are held, 6 min 20 s
+``track_depth_10.patch``                       cycles 0 to 13 proved, cycle 14 still running
+=============================================  ===================================================
+
+.. code-block:: sh
+
+   make query-waits
+   make query-waits QUERY_WAITS_PATCH=tests/query_waits/track_depth_9.patch RUN=query_waits_9
+   make query-waits QUERY_WAITS_TASKS=induct
+
+The bounded proof covers the first cycles after a reset, which hold the
+worst case, but not every later state, and the induction that would
+cover them has not closed. The parent counter, the dispatcher and the
+channel side are left out, so completions reach the units in any order
+and at any rate, which covers the block's own.

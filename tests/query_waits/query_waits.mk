@@ -9,7 +9,7 @@ QUERY_WAITS_DIR      = $(OWN_CHECK_DIR)/query_waits
 QUERY_WAITS_LOG      = $(QUERY_WAITS_DIR)/query_waits.log
 QUERY_WAITS_RTL     ?= rtl
 QUERY_WAITS_BOUND   ?= 9
-QUERY_WAITS_SECONDS ?= 1800
+QUERY_WAITS_SECONDS ?= 3600
 QUERY_WAITS_TASKS   ?= bmc cover
 
 # QUERY_WAITS_PATCH names a patch of this folder, applied to a copy of
