@@ -2657,10 +2657,9 @@ patches in the test's folder are given below.
 =============================================  ===================================================
 Run                                            Result
 =============================================  ===================================================
-``rtl/``, bmc (first 16 cycles)                cycles 0 to 13 proved in about 6 minutes, the
-                                               check of cycle 14, the first in which a count
-                                               of 10 could appear, still running after 15
-                                               minutes
+``rtl/``, bmc (first 16 cycles)                cycles 0 to 15 proved in 32 minutes, cycle 14
+                                               alone, the first in which a count of 10 could
+                                               appear, taking about 9
 ``rtl/``, cover                                count 9 reached at step 14 in 10 s: a read of the
                                                north half toward bank 1 arrives in the second
                                                cycle of a merge there, and the south half's read
@@ -2670,7 +2669,7 @@ Run                                            Result
                                                cycles had no answer after 30 minutes
 ``track_depth_9.patch``                        fails at cycle 13: a query waits at the egress
                                                while nine entries are held, 6 min 20 s
-``track_depth_10.patch``                       cycles 0 to 13 proved, cycle 14 still running
+``track_depth_10.patch``                       passes, cycles 0 to 15 proved in 21 min 26 s
 =============================================  ===================================================
 
 .. code-block:: sh
