@@ -2659,7 +2659,7 @@ Run                                            Result
 =============================================  ===================================================
 ``rtl/``, bmc (first 16 cycles)                cycles 0 to 15 proved in 32 minutes, cycle 14
                                                alone, the first in which a count of 10 could
-                                               appear, taking about 9
+                                               appear, taking about 9 of them
 ``rtl/``, cover                                count 9 reached at step 14 in 10 s: a read of the
                                                north half toward bank 1 arrives in the second
                                                cycle of a merge there, and the south half's read
