@@ -29,18 +29,18 @@ b0 is that of its whole sign-off run, which passed every check but the
 record check (the record holds release 1.0's rows, and 5,888 excepted
 endpoints differ from its 5,890).
 
-=================================  ============  ============
-Figure                             r11 (1.1)     b0
-=================================  ============  ============
-``power_mw``                       39.164        39.062
-``macro_power_mw``                 29.810        29.796
-standard cells (difference)        9.354         9.266
-``clock_power_mw``                 2.794         2.807
-``sequential_power_mw``            3.418         3.407
-``combinational_power_mw``         3.142         3.052
-worst setup slack, sign-off        +27.2 ps (s6) +49.5 ps
-worst hold slack, sign-off         +3.1 ps (s6)  +8.3 ps
-=================================  ============  ============
+=================================  ==============  ============
+Figure                             r11 (1.1)       b0
+=================================  ==============  ============
+``power_mw``                       39.164          39.062
+``macro_power_mw``                 29.810          29.796
+standard cells (difference)        9.354           9.266
+``clock_power_mw``                 2.794           2.807
+``sequential_power_mw``            3.418           3.407
+``combinational_power_mw``         3.142           3.052
+worst setup slack, sign-off        +27.2 ps (s6)   +49.5 ps
+worst hold slack, sign-off         +3.1 ps (s6)    +8.3 ps
+=================================  ==============  ============
 
 The goal of release 1.2 is 0.85 of r11's 9.354 mW, 7.951 mW. The own
 idle power check gave release 1.1's database 12.733 mW at full load and
