@@ -1918,3 +1918,12 @@ tracker has twelve entries and each unit a lookup queue of four
 (section 5.4). It keeps everything else and is a new layout from
 synthesis on the same outline, pins, macros, power grid and spare
 clusters.
+
+Release 1.10 takes status queries at one per core cycle where they meet
+the start of the batches that they name. Stage 1 of each completion
+unit takes the lane of a map write to its own row from the write
+itself and never waits (section 5.3), and at most nine of the query
+tracker's twelve entries are held while the port is ready (section
+5.4). It
+keeps everything else and is a new layout from synthesis on the same
+outline, pins, macros, power grid and spare clusters.
