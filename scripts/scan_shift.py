@@ -109,6 +109,13 @@ def trace_chains(ports, aliases, cells, count):
                 if left.startswith(port):
                     port_of.setdefault(root(right), set()).add(left)
             port_of.setdefault(root(port), set()).add(port)
+            # A bit of a bus can be driven by a cell with no assign, as
+            # when hold repair buffers an output
+            bounds = re.match(r"\[(\d+):(\d+)\]", width)
+            if bounds:
+                low, high = sorted(int(bound) for bound in bounds.groups())
+                for bit in range(low, high + 1):
+                    port_of.setdefault(root(f"{port}[{bit}]"), set()).add(f"{port}[{bit}]")
 
     def successor(net, target, depth=0):
         for master, name, pin, pins in loads.get(net, []):
