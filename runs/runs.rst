@@ -97,6 +97,9 @@ r20    4a5fafd  sign-off        +39       0         +6         --        0      
 v9s2   4a5fafd  final report    +38       0         --         --        0      17,354
 v9s3   4a5fafd  final report    +20       0         --         --        0      17,354
 r21    564a594  sign-off        +39       0         +6         --        0      17,354
+i16    e803b88  final report    +23       0         +6         --        0      17,382
+r22    d16dade  sign-off        +38       0         +5         --        0      17,382
+r23    52610f3  sign-off        +38       0         +5         --        0      17,382
 =====  =======  ==============  ========  ========  =========  ========  =====  =============
 
 The WNS of f1 is from detailed placement; after the clock tree and its
@@ -311,3 +314,10 @@ the own checks missed only the RC table and the clear sweep proof, and
 the sign-off command, run again alone with ``-j 8``, ended SIGNOFF PASS
 with its record equal to r20's.
 
+Build i16 (``r23_signoff.rst``) judged release 1.10's RTL, in which
+stage 1 of the completion unit no longer waits for a map write. Runs
+r22 and r23 are ``make signoff`` from clean clones of commits d16dade
+and 52610f3 on empty build folders, with the same final DEF as i16.
+Both ended SIGNOFF PASS. r22's own checks missed the RC table, the
+clear sweep proof and the scan shift check, whose fault r23's commit
+mends; r23 is release 1.10's record run (section 4 of its record).

@@ -35,20 +35,20 @@ smolyan_mps-900,bench_ops_per_kcycle,1000
 smolyan_mps-900,bench_ops_per_kcycle_half,1000
 smolyan_mps-900,bench_ops_per_kcycle_mixed,1000
 smolyan_mps-900,bench_ops_per_kcycle_one_channel_held,1000
-smolyan_mps-900,cell_area_um2,17125.7
-smolyan_mps-900,cell_power_mw,8.79141
+smolyan_mps-900,cell_area_um2,17268.9
+smolyan_mps-900,cell_power_mw,8.71406
 smolyan_mps-900,core_area_um2,36113.8
 smolyan_mps-900,die_area_um2,37788.3
-smolyan_mps-900,excepted_endpoints,6912
+smolyan_mps-900,excepted_endpoints,6916
 smolyan_mps-900,exceptions,21
-smolyan_mps-900,hold_slack_ns,0.005541
+smolyan_mps-900,hold_slack_ns,0.005121
 smolyan_mps-900,max_delays_ns,1.111
 smolyan_mps-900,period_ns,1.111
-smolyan_mps-900,power_mw,42.1827
-smolyan_mps-900,setup_slack_ns,0.039492
-smolyan_mps-900,synth_cells,80858
-smolyan_mps-900,timed_endpoints,137509
-smolyan_mps-900,wire_length_um,834551
+smolyan_mps-900,power_mw,42.1071
+smolyan_mps-900,setup_slack_ns,0.038311
+smolyan_mps-900,synth_cells,80780
+smolyan_mps-900,timed_endpoints,137685
+smolyan_mps-900,wire_length_um,861677
 smolyan_mps-eco2,bench_commands_per_kcycle_mixed_kinds,1000
 smolyan_mps-eco2,bench_fill_latency_cycles,6
 smolyan_mps-eco2,bench_fill_latency_port_ns,17.42
