@@ -9,51 +9,82 @@ one completion per parent command. It is one flat block on ASAP7 at a
 900 MHz core clock, with ten kit SRAM macros. Releases 1.0 to 1.4 are
 its 800 MHz grade.
 
-<img src="runs/layout_900.png" width="480" alt="Layout of release 1.9, run r20">
+<img src="runs/layout_900.png" width="480" alt="Layout of release 1.10, run r23">
 
-Layout of release 1.9, record run r20, drawn by `make layout-image`:
+Layout of release 1.10, record run r23, drawn by `make layout-image`:
 standard cells shaded by unit, the ten macros by instance name with
 their pin edges in yellow, the port pins by edge, the two clock trunks
 from the west edge and the M8 and M9 power straps. Signal routing is
 not drawn.
 
-**Release 1.9 is commit 2492866.** It takes status queries at one per
-core cycle among page operations, however busy the status banks are
-with completions, and keeps everything else of release 1.8 (below). It
-is a new layout from synthesis on the same outline, pins, macros, power
-grid and spare clusters. Its record run r20 (`runs/r20_signoff.rst`) is
-`make signoff RUN=r20 SIGNOFF_FLAGS=--record` from a clean clone of
-commit 4a5fafd on an empty build folder, fast-forwarded to commit
-1a1367c (tests only; RTL, testbench, flow and sign-off configuration
-the same) before its own checks ran. It ended **SIGNOFF PASS**: every
-check and goal of the sign-off command in both modes at every corner,
-with the lock, the mutant bar included (26 of 30 and 18 of 20). Its
-final DEF is byte for byte that of build i15 of release 1.9's RTL. The
-commits after 1a1367c add the pending list's figures, the margin table
-fitted on release 1.9's seeds, and records. The figures below are from
-r20.
+**Release 1.10 is commit 52610f3.** It takes status queries at one
+per core cycle where they meet the start of the batches that they name,
+and keeps everything else of release 1.9 (below). It is a new layout
+from synthesis on the same outline, pins, macros, power grid and spare
+clusters. Its record run r23 (`runs/r23_signoff.rst`) is `make signoff
+RUN=r23 SIGNOFF_FLAGS=--record` from a clean clone of commit 52610f3 on
+an empty build folder, which ran to its end in 111 minutes. It ended
+**SIGNOFF PASS**: every check and goal of the sign-off command in both
+modes at every corner, with the lock, the mutant bar included (26 of 30
+and 18 of 20). Its final DEF is byte for byte that of build i16 and of
+run r22, an earlier `make signoff` of the same RTL and flow (commit
+d16dade). The commits after 52610f3 hold records only. The figures
+below are from r23.
 
-**The block is not signed off.** Two own checks miss, as in release
-1.8: the RC table's median error reads 11.06% at global route against
-8%, and the clear sweep proof of `make table-sweep` leaves a mutant
-undecided. Both stand in `signoff/pending` with their figures and
-causes. In r20 the margin table of release 1.7 also missed (30.6 ps
-off from detailed placement, against 30 ps); the table refitted on
-release 1.9's seeds v9s2 and v9s3 (commit 912f7c9) predicts the same
-layout within 21.9 ps and 10.9 ps. Run r21, `make signoff` from a clean
-clone of commit 564a594 with that table, gave the same final DEF and
-missed only the RC table and the proof among its own checks; its
-sign-off command was killed for memory five minutes in, and run again
-alone on r21's layout with `-j 8` it ended SIGNOFF PASS with its
-record equal to r20's (`runs/r20_signoff.rst`, section 5).
+**The block is not signed off.** Two own checks miss, as in releases
+1.8 and 1.9: the RC table's median error reads 10.95% at global route
+against 8%, and the clear sweep proof of `make table-sweep` leaves its two
+mutants undecided. Both stand in `signoff/pending` with their figures
+and causes.
 
-Release 1.8 is commit c1265cc (run r19, SIGNOFF OPEN on the mutant bar),
-release 1.7 commit 87f35dc (runs r17, r17b and r18, SIGNOFF PASS),
-release 1.6 commit afb8eac (runs s17 and s18), release 1.5 commit
-2b65d43 (runs s15 and s16), release 1.4 commit 512c766 (run s14),
-release 1.3 commit ea5b646 (run s11), release 1.2 commit afe51c8 (run
-s9), release 1.1 commit 94bf265 (run s6), release 1.0 commit 6afdd6e
-(run s5).
+Release 1.9 is commit 2492866 (runs r20 and r21, SIGNOFF PASS), release
+1.8 commit c1265cc (run r19, SIGNOFF OPEN on the mutant bar), release
+1.7 commit 87f35dc (runs r17, r17b and r18, SIGNOFF PASS), release 1.6
+commit afb8eac (runs s17 and s18), release 1.5 commit 2b65d43 (runs s15
+and s16), release 1.4 commit 512c766 (run s14), release 1.3 commit
+ea5b646 (run s11), release 1.2 commit afe51c8 (run s9), release 1.1
+commit 94bf265 (run s6), release 1.0 commit 6afdd6e (run s5).
+
+## Release 1.10
+
+- **Status queries at batch starts (RTL).** Stage 1 of a completion
+  unit no longer waits for a map write to the batch identifier that it
+  holds. Stage 1 compares its identifier and pair with the registered
+  map write, and on a match stage 2 takes the slot's lane from the
+  write data, so a lookup, completion or abort sees every map write
+  that reached the unit before its stage 1 cycle, as the wait gave, and
+  the unit issues in every cycle (specification, section 5.3). A query
+  that meets the start of its batch answers with the map from before
+  or after it, as interface 6.6 allows.
+- **Register file model.** A read of a word in the cycle in which it is
+  written returns unknown bits in the lanes being written, so every
+  simulation shows that the design uses no such lane.
+- **Query tracker depth.** At one descriptor per core cycle with
+  `cpl_ready` high, a status read waits at most two cycles at its bank
+  and error words take the port only in cycles that take no query, so
+  the tracker holds at most nine of its twelve entries (specification,
+  section 5.4).
+- **Result.** In `make query-start`, 246 runs of 32 batches starting one
+  per cycle while 80 status queries back to back cross their starts,
+  release 1.9 loses 1 to 14 cycles in every run at queue depth 6 (80
+  queries in 94 cycles) and 1 or 2 in 44 runs at depth 2, and fails 148
+  rate checks; release 1.10 passes 984 of 984 with no cycle lost and
+  at most 7 tracker entries in use.
+- **New own checks.** `make query-start` (the rule of interface 6.5 at
+  batch starts, every answer the map from before or after the start,
+  never unknown bits) and `make query-waits` (the tracker bound by
+  bounded proof on the ingress, both completion units and the egress
+  with free traffic, and a cover that reaches nine entries). `make
+  completion-issue` now judges that stage 1 never holds a word and
+  checks map answers, in a phase where map writes meet stage 1, and
+  fails on release 1.9's RTL. The shadow and gate enable tests take the
+  change as `stage1_map.patch` of their references. `make signoff` runs
+  the sign-off command with eight jobs (`SIGNOFF_JOBS`), within the
+  machine's memory.
+- **Cost.** 80,790 cells at synthesis (80,868 in 1.9), 25,946 registers
+  (25,912), starting utilization 53.91% (53.83%), setup +38.3 ps
+  (+39.5 ps), hold +5.1 ps (+5.5 ps) and standard-cell power 8.714 mW
+  (8.791 mW), all within their limits.
 
 ## Release 1.9
 
@@ -61,15 +92,14 @@ s9), release 1.1 commit 94bf265 (run s6), release 1.0 commit 6afdd6e
   queues its status reads in read queues of their own, beside the
   status queues of its completions' writes. A status bank grants reads
   ahead of writes and merges, so a read waits only for another read,
-  the second cycle of a merge already granted or the clear sweep, never
-  for completions. A read takes its lane from the youngest write still
-  queued for its word, so it never waits for a write either, and its
-  answer is what the bank holds once the writes queued ahead of it are
-  done (interface 5.2 kept). The query tracker has twelve entries and
-  each unit a lookup queue of four, whose three entries behind the
-  head take the lookups of the cycles in which stage 1 stalls on a map
-  write (specification, section 5.4). Completions now wait while
-  queries read their bank in every cycle (interface 6.6).
+  the second cycle of a merge already granted or the clear sweep,
+  never for completions. A read takes its lane from the youngest write
+  still queued for its word, so it never waits for a write either, and
+  its answer is what the bank holds once the writes queued ahead of it
+  are done (interface 5.2 kept). The query tracker has twelve entries
+  and each unit a lookup queue of four (specification, section 5.4).
+  Completions now wait while queries read their bank in every cycle
+  (interface 6.6).
 - **Result.** In `make query-mixed`, 44 runs of status queries among
   two-plane pairs and single operations with completions returned in
   bursts, release 1.8 takes 949 to 1,000 descriptors per 1,000 cycles
@@ -203,38 +233,39 @@ and after placement's repairs.
 
 ## Targets
 
-The table gives each target of the specification against release 1.8
-(record run r19) and release 1.9 (record run r20), both at 900 MHz.
+The table gives each target of the specification against release 1.9
+(record run r20) and release 1.10 (record run r23), both at 900 MHz.
 Sign-off figures are the `signoff` command's, the others come from the
 project's own checks. Paths and power that touch the macros rest on
 their typical-only views and are estimates.
 
-| Target | Specification | Release 1.8 | Release 1.9 |
+| Target | Specification | Release 1.9 | Release 1.10 |
 |---|---|---|---|
-| Core clock, setup at SS | 1.111 ns, WNS >= 0 | +50.3 ps | +39.5 ps |
+| Core clock, setup at SS | 1.111 ns, WNS >= 0 | +39.5 ps | +38.3 ps |
 | Channel clock, setup at SS | 2.222 ns, WNS >= 0 | passes in both modes | passes in both modes |
-| Hold at SS and FF | >= 0 | +5.6 ps (FF, `ch3_done_data[36]`) | +5.5 ps (FF, a scan shift path between channel queue entries) |
+| Hold at SS and FF | >= 0 | +5.5 ps (FF, a scan shift path between channel queue entries) | +5.1 ps (FF, `cmd_data[34]` to the ingress head register) |
 | Command port path, inside share | 517.7 ps | passes | passes |
-| Standard-cell power, sign-off workload, TT | at most 8.945 mW, aim 8.85 mW | 8.590 mW | 8.791 mW (no other placement seed measured) |
-| Idle power | standard cells at most 15% of full load | 14.5% (1.657 of 11.418 mW) | 14.6% (1.712 of 11.705 mW) |
+| Standard-cell power, sign-off workload, TT | at most 8.945 mW, aim 8.85 mW | 8.791 mW (no other placement seed measured) | 8.714 mW (no other placement seed measured) |
+| Idle power | standard cells at most 15% of full load | 14.6% (1.712 of 11.705 mW) | 14.3% (1.659 of 11.593 mW) |
 | Throughput | 1,000 page operations per 1,000 core cycles | 1,000; 302 of 302 runs of the wide sweep | 1,000; 302 of 302 runs of the wide sweep |
-| Command port with queries among page operations | one descriptor per core cycle (interface 6.5) | **missed**: 949 to 1,000 per 1,000 in `make query-mixed`, 34 rate checks fail | 1,000 in all 44 runs of `make query-mixed` |
+| Command port with queries among page operations | one descriptor per core cycle (interface 6.5) | 1,000 in all 44 runs of `make query-mixed` | 1,000 in all 44 runs of `make query-mixed` |
+| Command port with queries at batch starts | one descriptor per core cycle (interface 6.5) | **missed**: 1 to 14 cycles lost in every run of depth 6 of `make query-start` (80 queries in 94 cycles), 148 rate checks fail | 80 queries in 80 cycles in all 246 runs of `make query-start` |
 | Fill to first queued descriptor | at most 9 core cycles | 6 | 6 |
-| Outline | 1.3:1 at 52% starting utilization, fixed at RTL freeze | the same die; 52.70% (own check window 50 to 54%) | the same die; 53.83% (own check window 50 to 54%) |
-| Cells | about 48,000 (ceiling 96,000) | 78,546 synthesized, 25,432 registers | 80,868 synthesized, 25,912 registers |
+| Outline | 1.3:1 at 52% starting utilization, fixed at RTL freeze | the same die; 53.83% (own check window 50 to 54%) | the same die; 53.91% (own check window 50 to 54%) |
+| Cells | about 48,000 (ceiling 96,000) | 80,868 synthesized, 25,912 registers | 80,790 synthesized, 25,946 registers |
 | Spare cells | clusters within 36 um of every register | spare report 9 of 9 | spare report 9 of 9 |
-| SLVT share | at most 25% of instances | 4.31% | 4.91% |
+| SLVT share | at most 25% of instances | 4.91% | 3.62% |
 | Routing | signals M1 to M7, no violation | no router or DRC violation | no router or DRC violation |
-| Skew, core_clk and chan_clk | 80 ps | 34.2 ps and 17.0 ps | 37.6 ps and 21.3 ps |
-| Insertion delay, core_clk and chan_clk | 350 ps | 297.5 ps and 236.9 ps | 305.5 ps and 242.8 ps |
-| Static IR drop | within 2% per rail (1.35 mW per SRAM) | 0.54% | 0.46% |
-| RC table | median per-net wire capacitance error within 8% | **open**: 11.16% at global route, 11.02% on routed lengths | **open**: 11.06% at global route, 11.27% on routed lengths |
-| Margin table | placement and post-CTS predictions within 30 ps of routed WNS | -2.6 ps from placement; +4.1 ps post-CTS | +21.9 ps from placement; +10.9 ps post-CTS, with the table fitted on release 1.9's seeds (runs r20 and r21; release 1.7's table: +30.6 ps, a miss, in r20's own checks) |
-| Coverage | 90% of lines and branches | 99.4% lines, 98.3% branches | 99.9% lines, 98.8% branches |
-| Mutants | 85% of 30, 70% of 20 in control | **open**: 23 of 30, 18 of 20 | 26 of 30, 18 of 20 (18, 21, 26, 27, 97 and 111 survive, each caught by an own check) |
+| Skew, core_clk and chan_clk | 80 ps | 37.6 ps and 21.3 ps | 46.5 ps and 23.9 ps |
+| Insertion delay, core_clk and chan_clk | 350 ps | 305.5 ps and 242.8 ps | 313.1 ps and 239.5 ps |
+| Static IR drop | within 2% per rail (1.35 mW per SRAM) | 0.46% | 0.64% |
+| RC table | median per-net wire capacitance error within 8% | **open**: 11.06% at global route, 11.27% on routed lengths | **open**: 10.95% at global route, 11.14% on routed lengths |
+| Margin table | placement and post-CTS predictions within 30 ps of routed WNS | +21.9 ps from placement; +10.9 ps post-CTS, with the table fitted on release 1.9's seeds (runs r20 and r21; release 1.7's table: +30.6 ps, a miss, in r20's own checks) | -0.2 ps from placement; +14.0 ps post-CTS, with release 1.9's table |
+| Coverage | 90% of lines and branches | 99.9% lines, 98.8% branches | 99.7% lines, 98.8% branches |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 (18, 21, 26, 27, 97 and 111 survive, each caught by an own check) | 26 of 30, 18 of 20 (the same six survive, each caught by an own check) |
 | Scan | every chain shifts | 16 chains | 16 chains |
 | Reset | no control output unknown after reset | no unknown sample | no unknown sample |
-| Shadow and gate enable tests | reference units' outputs; gates open exactly on their terms | 171 of 171 and 259 of 259 | 171 of 171 and 309 of 309 |
+| Shadow and gate enable tests | reference units' outputs; gates open exactly on their terms | 171 of 171 and 309 of 309 | 171 of 171 and 309 of 309 |
 
 ## Releases and how to rebuild them
 
@@ -252,6 +283,7 @@ Each release is rebuilt from its own commit, on an empty build folder:
 | 1.7 | 87f35dc | `git checkout 87f35dc && make signoff` | the 900 MHz grade at 52% starting utilization (runs r17, r17b and r18) |
 | 1.8 | c1265cc | `git checkout c1265cc && make signoff` | the 900 MHz grade with the four port faults of 1.7 mended (run r19, on the RTL and flow of 42f09ec) |
 | 1.9 | 2492866 | `git checkout 2492866 && make signoff` | the 900 MHz grade with status reads ahead of completions (run r20, from a clean clone of 4a5fafd fast-forwarded to 1a1367c) |
+| 1.10 | 52610f3 | `git checkout 52610f3 && make signoff` | the 900 MHz grade with stage 1 never waiting for a map write (run r23, from a clean clone of 52610f3) |
 
 The configurations of the 800 MHz grade (`signoff/smolyan_mps.toml`,
 `signoff/smolyan_mps-eco2.toml`) and release 1.4's patches live at their
@@ -264,35 +296,36 @@ layout's, and its constraints by mode carry the new periods.
 
 Closed:
 
-- The specification (`doc/`) of the 900 MHz grade with release 1.9's
-  read path (block specification 5.3 and 5.4, microarchitecture 7,
-  interface 6.6) and release 1.8's statements; the RTL, the reference
-  model and the self-checking testbench (the locked copy, in its new
-  version).
+- The specification (`doc/`) of the 900 MHz grade with release 1.10's
+  completion unit and query tracker bound (block specification 5.3 and
+  5.4, interface 6.6), release 1.9's read path and release 1.8's
+  statements; the RTL, the reference model and the self-checking
+  testbench (the locked copy).
 - Synthesis, the designed floorplan with macro and pin placement, power
   grid to M9, clock trunks with gate cells by level, spare cell
   clusters, clock trees, scan swap and stitching, placement, repair at
   the slow and fast corners, routing, fill, the ECO stage, GDS, final
   DEF and netlist, and the hand-off views.
-- Every check and every goal of the sign-off command for release 1.9,
-  in record run r20 from a clean clone (SIGNOFF PASS): timing in both
+- Every check and every goal of the sign-off command for release 1.10,
+  in record run r23 from a clean clone (SIGNOFF PASS): timing in both
   modes at every corner, crossings, equivalence, DRC, LVS, IR drop, the
-  power goal (8.791 mW against 8.945 mW) and the mutant bar (26 of 30,
+  power goal (8.714 mW against 8.945 mW) and the mutant bar (26 of 30,
   18 of 20).
-- The command port rule of interface 6.5 with status queries among page
-  operations: `make query-mixed` fails 34 of its 44 rate checks on
-  release 1.8's RTL and passes 133 of 133 on 1.9's.
-- Twenty-four of the twenty-seven own checks in run r20: scan shift,
+- The command port rule of interface 6.5 with status queries at the
+  start of their batches: `make query-start` fails 148 rate checks on
+  release 1.9's RTL and passes 984 of 984 on 1.10's. Stage 1 of the
+  completion unit never waits, and `make completion-issue` judges it.
+- Twenty-seven of the twenty-nine own checks in run r23: scan shift,
   four-state reset, Vt share, utilization, skew and insertion delay,
-  idle power, the shadow and gate enable tests, the spare report, the
-  wide throughput sweep (302 of 302), `cancel-gap`,
+  idle power, the margin table, the shadow and gate enable tests, the
+  spare report, the wide throughput sweep (302 of 302), `cancel-gap`,
   `completion-issue`, `second-discard`, `reset-record`,
-  `credit-limits`, `closed-window`, `query-rate`, `query-mixed`,
-  `error-word-rate`, `core-reset-edge`, `reset-hold`, `error-backlog`,
-  `abort-scan` and `read-forward`. The RC table, `table-sweep` and the
-  margin table with release 1.7's table miss. In run r21, with the
-  margin table fitted on release 1.9's seeds, 25 of 27 pass and only
-  the RC table and `table-sweep` miss.
+  `closed-window`, `credit-limits`, `query-rate`, `query-mixed`,
+  `query-start`, `error-word-rate`, `core-reset-edge`, `reset-hold`,
+  `error-backlog`, `abort-scan`, `read-forward` and `query-waits`. The
+  RC table and `table-sweep` miss.
+- `make signoff` from a clean clone runs to its end with the sign-off
+  command's eight jobs (run r23, 111 minutes).
 - Every mutant that survives the locked testbench is caught by an own
   check with the mutation applied to a copy of the RTL
   (`signoff/pending`): `make gate-enable` (18, 21 and 97), `make
@@ -301,41 +334,51 @@ Closed:
 
 Open:
 
-- **RC table.** Release 1.0's table reads 11.06% at global route and
-  11.27% on the routed lengths of run r20 against 8%. The floor of a
-  per-layer table on these nets is 11.03%; the best fit, 10.19%, needs
-  a capacitance per via cut. No new fit was tried.
-- **Clear sweep proof.** `make table-sweep` proved release 1.6's
-  mutant 26 equivalent in 751 s in run r20 but left mutant 2 undecided
-  at its limit of 780 s a proof, so it fails as in release 1.8. Mutant
-  2 is caught by `make gate-enable`, so no survivor rests on the proof,
-  and its equivalent verdicts are not relied on (verification plan,
-  section 16).
+- **RC table.** Release 1.0's table reads 10.95% at global route and
+  11.14% on the routed lengths of run r23 against 8% (r20: 11.06% and
+  11.27%; on r20's nets the floor of a per-layer table was 11.03% and
+  the best fit, 10.19%, needed a capacitance per via cut). No new fit
+  was tried.
+- **Clear sweep proof.** `make table-sweep` left both release 1.6
+  mutants undecided at its limit of 780 s a proof in run r23 (786 s and
+  788 s), so it fails as in releases 1.8 and 1.9. Mutant 2 is caught by `make
+  gate-enable`, so no survivor rests on the proof, and its equivalent
+  verdicts are not relied on (verification plan, section 16).
 - **Margin table spread.** The table of release 1.9 (commit 912f7c9)
-  passes on r20's and r21's layout, but its margin at detailed
-  placement spreads by 32.9 ps between the two fit seeds, so that
-  prediction is loose.
-- **Sign-off memory.** The sign-off command of r21 was killed by the
-  out-of-memory handler on this 48 GB machine at its default core
-  count; with `-j 8` it ran. No `make signoff` has run to its end with
-  the sign-off command and the release 1.9 margin table in one run.
+  passes on r23's layout (-0.2 ps from detailed placement, +14.0 ps
+  from the tree), but its margin at detailed placement spread by 32.9
+  ps between its two fit seeds, so that prediction is loose. It was not
+  refitted on release 1.10's netlist.
 - **Completions behind queries.** Status reads go ahead of completions
   at the status banks, so a host that queries one bank in every cycle
   holds that bank's completions for as long (interface 6.6). Parent
   completions likewise wait for as long as error words or answers are
   ready (interface 5.4).
-- **Stage 1 stalls.** A lookup still stalls in stage 1 on a map write to
-  its batch identifier. The lookup queue's three entries behind the
-  head absorb such stalls, and `make query-mixed` loses no cycle, but a
-  host that queried every identifier in the cycles where its batch
-  starts could fill the queue and stop the command port; no test tries
-  that.
-- **Query tracker depth.** The twelve entries are argued from the
-  waits a read can meet and measured, not proved: `make query-mixed`
-  saw at most 12 queries unanswered at the ports at once and answers at
-  most 13 core cycles after their queries.
-- **Review of the change.** Releases 1.8's and 1.9's changes have had no
-  design review of their own.
+- **Query tracker depth, every later cycle.** The bound of nine
+  entries is derived in specification 5.4, and `make query-waits`
+  proves it, with the port ready and every query taken on arrival, for
+  the first 16 cycles after a reset, which hold the worst case, and
+  reaches nine entries by a cover; a copy with nine entries fails. The
+  induction that would cover every later state has not closed, and the
+  harness leaves out the parent counter, the dispatcher and the channel
+  side (verification plan, section 23).
+- **Batch start answers.** `make query-start` accepts either map for
+  most answers that meet a start, since the ports show no cycle for the
+  start of a batch closed by its window, and only slot 0 tells the two
+  apart; it returns no completion while the queries run, and it catches
+  a unit that takes the written lane from the register file only
+  through the model's unknown bits.
+- **Map lane coverage.** The locked testbench never has a map write
+  meet stage 1 on the lane that it reads (the stage 2 lane load,
+  `rtl/cpl_unit.v` lines 550 and 551, is the sign-off coverage's
+  uncovered pair), and the gate enable test's proof holds every gate
+  open, so it does not judge the lane gate's enable; only `make
+  completion-issue` does (`tests/completion_issue/map_lane_gate.patch`
+  passes the shadow and gate enable tests). `make completion-issue`
+  drives no channel reset, so aborts that meet map writes are left to
+  the block's runs.
+- **Review of the change.** The changes of releases 1.8, 1.9 and 1.10
+  have had no design review of their own.
 - **Test gaps.** The shadow and gate enable tests run the locked
   testbench's traffic, which never holds more than one lookup in a
   lookup queue and never forwards from a status queue; `make
@@ -344,9 +387,9 @@ Open:
   releasing on different edges cannot be shown in a zero-delay
   simulation, and `cmd_ready` and `cpl_valid` are not judged between
   core edges.
-- **Thin hold.** The worst hold, +5.5 ps at FF, is a scan shift path
-  between two channel queue entries.
-- **Idle power.** 14.6% of full load against 15%.
+- **Thin hold.** The worst hold, +5.1 ps at FF, is the input port
+  `cmd_data[34]` to the ingress head register.
+- **Idle power.** 14.3% of full load against 15%.
 - No run holds one phase of the clocks (design review, row V5).
 - A select 3 packet's bit pattern sent as a cache read to channel 0,
   die 0 or as a reserved kind has no directed bench case (design
@@ -358,11 +401,11 @@ Open:
   fields that lost their hold multiplexer are checked by simulation
   against their write terms, not by a unit proof (verification plan,
   section 12.1).
-- The cell count is 80,868 synthesized, 68% over the planned 48,000
+- The cell count is 80,790 synthesized, 68% over the planned 48,000
   and under the ceiling of 96,000, and the starting utilization of
-  53.83% is over the specification's 52%, inside the own check's
+  53.91% is over the specification's 52%, inside the own check's
   window.
-- The sign-off command's rtl check proves 34 of 80,181 compare points,
+- The sign-off command's rtl check proves 42 of 80,283 compare points,
   data pins of the status banks, only by random simulation.
 
 ## Building and testing
@@ -371,7 +414,7 @@ The project needs the installed `signoff` command, OpenROAD-flow-scripts
 in `$FLOW_HOME` with the ASAP7 platform, OpenROAD and KLayout, Verilator,
 Python 3 with NumPy, git (the shadow test reads release 1.1's units from
 its commit), Yosys with ABC, and sby with Yices (the proofs of `make
-table-sweep` and `make closed-window`), and the synthesis, layout,
+table-sweep`, `make closed-window` and `make query-waits`), and the synthesis, layout,
 simulation and equivalence tools named in `tools/README.rst`.
 
 The test command, which CI runs through `.ci/run`, is:
@@ -392,7 +435,9 @@ fresh clone of commit 839e7b9 (release 1.8 with its pending list) it
 passed in 19 minutes 26 seconds, beside the own checks of run r19;
 its mutant run ends open on the listed miss of the mutant bar. From a
 fresh clone of commit ddfbeb7 (release 1.9 with its records) it passed
-in 16 minutes 7 seconds, alone on the machine, with the mutant bar met.
+in 16 minutes 7 seconds, alone on the machine, with the mutant bar met. From a fresh clone of
+commit 52610f3 (release 1.10's record run) it passed in 18 minutes 53
+seconds, beside the own checks of run r23, with the mutant bar met.
 
 `make signoff` rebuilds every stage from a clean checkout to the final
 database, the ECO stage included (its report is `build/RUN/eco.rpt`),
@@ -404,9 +449,11 @@ test, the gate enable test, the spare report, the throughput sweep,
 `make cancel-gap`, `make completion-issue`, `make second-discard`,
 `make reset-record`, `make credit-limits`, `make table-sweep`, the
 window engine proof `make closed-window`, `make query-rate`, `make
-query-mixed`, `make error-word-rate`, `make core-reset-edge`, `make
-reset-hold`, `make error-backlog`, `make abort-scan` and `make
-read-forward`).
+query-mixed`, `make query-start`, `make error-word-rate`, `make
+core-reset-edge`, `make reset-hold`, `make error-backlog`, `make
+abort-scan`, `make read-forward` and the tracker proof `make
+query-waits`). The sign-off command runs with eight jobs
+(`SIGNOFF_JOBS`), which kept it within this machine's 48 GB.
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make
 throughput-sweep` runs the workload over the wide sweep and the seeds
 (`THROUGHPUT_SWEEP_RANGES`, `THROUGHPUT_SWEEP_SEEDS`), `make gate-lead-check` times a clock tree
