@@ -639,11 +639,15 @@ include tests/read_forward/read_forward.mk
 # The query tracker's depth against every wait of a query, by proof
 include tests/query_waits/query_waits.mk
 
+# Status reads toward the bank across that wait there
+include tests/cross_read_wait/cross_read_wait.mk
+
 OWN_CHECK_DIR    := $(RUN_DIR)/own_checks
 OWN_CHECKS       := check-scan check-vt check-util check-clock check-reset-x check-idle-power check-rc check-margins gate-shadow \
                     gate-enable spare-report throughput-sweep cancel-gap completion-issue second-discard reset-record \
                     table-sweep closed-window credit-limits query-rate query-mixed query-start error-word-rate \
-                    core-reset-edge reset-hold error-backlog abort-scan read-forward query-waits
+                    core-reset-edge reset-hold error-backlog abort-scan read-forward query-waits \
+                    cross-read-wait
 
 VT_LAYOUT        ?= $(RESULTS)/6_final.odb
 FLOORPLAN_LAYOUT ?= $(RESULTS)/2_floorplan.odb
