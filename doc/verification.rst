@@ -585,6 +585,9 @@ read-forward        a north and a south completion unit, each status queue      
 query-waits         the ingress, both completion units and the egress under     port ready, at
                     free traffic with ``cpl_ready`` high, by bounded proof      most 9 tracker
                     from reset and a cover of the bound (section 23)            entries
+cross-read-wait     the block at 1.111 ns, bursts of status queries at one      every answer once,
+                    bank with the halves in turn among two-plane pairs, so      port never stopped,
+                    that reads toward the bank across wait there (section 24)   20 waits of each kind
 ==================  ==========================================================  ===================
 
 9 Not checked
@@ -2683,3 +2686,123 @@ worst case, but not every later state, and the induction that would
 cover them has not closed. The parent counter, the dispatcher and the
 channel side are left out, so completions reach the units in any order
 and at any rate, which covers the block's own.
+
+24 Cross read wait test
+=======================
+
+A status read of either completion unit that goes to the bank of the
+other unit crosses the bank crossbar, and at that bank it can wait for
+the second cycle of a merge already granted and then for the owner's
+own read when that one has the turn (*Smolyan-MPS block
+specification*, section 5.4). The locked testbench and CI rarely make
+such a read wait, so a read queue toward the bank across that pops
+without its grant, and drops a read that waits, passed them. ``make
+cross-read-wait`` runs ``tests/cross_read_wait`` on the block of the
+default build at 1.111 ns, or on the copy of ``rtl/`` named by
+``CROSS_READ_WAIT_RTL``, with plane count 2 on every die and credit
+limits of 16. Its expectations come from *Smolyan-MPS interface
+specification*, sections 5 and 6, and it judges the ports only.
+
+In every core cycle the host offers the next descriptor of a repeating
+pattern: two-plane pairs of one parent on channels 0 to 7 in turn,
+singles of opcode 5 to 7, and status queries of one half toward one
+bank. The controllers take every sub-op at once and hold their
+completions for part of every period, so the bursts that follow keep
+writes and merges queued at both banks. The queries come in bursts of
+four at one bank with the two halves in turn, and the half that starts
+changes from one burst of a bank to the next, so that the first read
+of a burst can meet the second cycle of a merge and the reads behind
+it meet the other unit's read with the turn. The runs are listed
+below, with the cycles of each period in which completions are held.
+
+==================  ============================  ==========  ==================================
+Runs                Pattern                       Held        Queries
+==================  ============================  ==========  ==================================
+turns_1 to _3       ``PP0202PP2020PP1313PP3131``  30 of 60    bursts of four at one bank
+turns_short_1, _2   ``P0202P2020P1313P3131``      40 of 80    the same with one pair between
+banks_1, _2         ``PP0213PP2031PP1302PP3120``  30 of 60    bursts across both banks
+random_1, _2        ``PPxxxxPSxxxx``              20 of 40    random half and bank, singles
+held_1, _2          as turns                      30 of 60    ``cpl_ready`` low about a fifth
+                                                              of the cycles, in stretches of
+                                                              about 4
+==================  ============================  ==========  ==================================
+
+In a pattern ``P`` is a pair, ``S`` a single, ``x`` a query of a
+random half and bank, and digit ``d`` a query of half ``d / 2``
+toward bank ``d % 2``. Half
+the queries name the last batch of that half and bank whose parent
+completions have left, first its last slot and then the other slot of
+its pair, a quarter name an earlier such batch and a quarter any
+identifier of that bank. Each run offers 3,000 cycles of its pattern.
+
+Every query must be answered once, in query order, with its locator.
+The bench keeps what each locator held, in the order written: the
+controller's status, ECC and retry counts of each completion, the 0
+that the first completion of a slot pair leaves in the other lane, and
+the map of each batch start. An answer must hold a status and a map of
+its locator from the newest entry that was certain when the query was
+accepted (its parent completion had left, or its batch's first sub-op
+had reached its port) up to the newest one possible when the answer
+left, judged 40 core cycles later. An answer with one choice in both
+parts is counted as exact, the others as loose, and each run must
+compare at least 200 exactly. Every parent must complete once with its
+count, worst severity and the locator of a worst sub-op, every sub-op
+must be its operation, and no port may show unknown bits. The command
+port must take the descriptor offered in every cycle unless a channel
+may hold more than 14 of its 16 credits or a half all 128 identifiers,
+and in the held runs unless ``cpl_ready`` was low in the last 16
+cycles or 9 queries are unanswered. A port that takes nothing for 1,000
+cycles ends the run's stream.
+
+A probe inside both completion units counts, for figures, each cycle in
+which a read at the head of a read queue is not granted while its bank
+is in the second cycle of a merge, or while the bank grants the other
+unit's read. Each such cycle is one read waiting, since a read waits at
+most once for each. The test fails unless each unit's reads waited at
+least 20 times behind a merge and 20 times behind the other unit's
+read, toward the bank across and toward its own bank.
+
+On ``rtl/`` at commit e64d54c the test gives 35 passed, 0 failed, in
+about 2 s of wall time. The runs answer all 17,728 queries, 12,240 of
+them compared exactly and 5,488 loosely, with at most 17 unanswered at
+once, and no cycle is lost where the port must take the descriptor.
+The waits reached are given below.
+
+=================================  ============  ============
+Reads                              North unit    South unit
+=================================  ============  ============
+across, behind a merge             205           233
+across, behind the other's turn    290           193
+own bank, behind a merge           281           153
+own bank, behind the other's turn  467           181
+=================================  ============  ============
+
+A copy with ``tests/cross_read_wait/cross_read_pop.patch``, which pops
+the read queue toward the bank across whenever it offers a read,
+gives 11 passed, 24 failed. Every answer check and every port check
+fails. Each dropped read moves the status parts of its stream by one
+query, so 1 to 467 answers per run carry a status that the locator
+never held, and the entry left without its status holds the tracker
+head until the port stops. Nine runs end their streams with 15 queries
+unanswered (twelve tracker entries and three in the query buffer), and
+the two turns_short runs lose 714 and 724 cycles with 10 unanswered at
+the end. Both wait checks fail as well, because a read across that
+waits once is dropped and never loses a turn (0 and 3 such waits).
+Every parent check passes.
+
+.. code-block:: sh
+
+   make cross-read-wait
+   mkdir -p build/cross_read_wait_copy
+   cp -r rtl build/cross_read_wait_copy/
+   patch -p1 -d build/cross_read_wait_copy < tests/cross_read_wait/cross_read_pop.patch
+   make cross-read-wait CROSS_READ_WAIT_RTL=build/cross_read_wait_copy/rtl RUN=cross_read_wait_copy
+
+Which cycle a read reaches its bank in is fixed by the design, so the
+probe's counts depend on the clock phase and the bursts' alignment
+with merges, and a few runs reach only one or two waits of a kind. The
+minimum is over all runs. The test sends no three- or four-slot batch
+or cache chain, keeps every ``chN_sub_ready`` high and drives no reset
+in traffic. Answers whose locator was written while the query was in
+flight are accepted against every value it held in that time, and
+answers of one locator queried twice in a row are not told apart.
