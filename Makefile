@@ -42,6 +42,9 @@ SIGNOFF_FLAGS   ?=
 SIGNOFF_RUN     := $(SIGNOFF) run $(SIGNOFF_CONFIG) -D run=$(RUN) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 CI_CHECKS       := lock,design,bench,coverage,mutants
 
+# Own checks of faults that pass the locked testbench, short enough for CI
+CI_OWN_CHECKS   := cross-read-wait
+
 # --------------------------------------------------------------------------
 # Flow settings
 # --------------------------------------------------------------------------
@@ -567,6 +570,7 @@ signoff: $(RUN_DIR)/final.def $(HANDOFF_VIEWS)
 .PHONY: ci
 ci:
 	$(SIGNOFF_RUN) --only $(CI_CHECKS)
+	$(MAKE) --no-print-directory $(CI_OWN_CHECKS)
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early

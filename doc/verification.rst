@@ -2694,10 +2694,10 @@ A status read of either completion unit that goes to the bank of the
 other unit crosses the bank crossbar, and at that bank it can wait for
 the second cycle of a merge already granted and then for the owner's
 own read when that one has the turn (*Smolyan-MPS block
-specification*, section 5.4). The locked testbench and CI rarely make
-such a read wait, so a read queue toward the bank across that pops
-without its grant, and drops a read that waits, passed them. ``make
-cross-read-wait`` runs ``tests/cross_read_wait`` on the block of the
+specification*, section 5.4). The locked testbench rarely makes such
+a read wait, and a read queue toward the bank across that pops without
+its grant, so that it drops a read that waits, passes it. ``make
+cross-read-wait``, which CI runs after the sign-off checks, runs ``tests/cross_read_wait`` on the block of the
 default build at 1.111 ns, or on the copy of ``rtl/`` named by
 ``CROSS_READ_WAIT_RTL``, with plane count 2 on every die and credit
 limits of 16. Its expectations come from *Smolyan-MPS interface
