@@ -321,3 +321,9 @@ and 52610f3 on empty build folders, with the same final DEF as i16.
 Both ended SIGNOFF PASS. r22's own checks missed the RC table, the
 clear sweep proof and the scan shift check, whose fault r23's commit
 mends; r23 is release 1.10's record run (section 4 of its record).
+
+Run k3 (``k3_cross_read_pop.rst``) is ``.ci/run`` from fresh clones of
+commit 781a2bf, which runs ``make cross-read-wait`` in CI: it passed in
+18 minutes 42 seconds, and a clone with the read queue toward the bank
+across popped without its grant passed the five sign-off checks and
+failed CI at the new test (11 passed, 24 failed).
