@@ -28,8 +28,9 @@ an empty build folder, which ran to its end in 111 minutes. It ended
 modes at every corner, with the lock, the mutant bar included (26 of 30
 and 18 of 20). Its final DEF is byte for byte that of build i16 and of
 run r22, an earlier `make signoff` of the same RTL and flow (commit
-d16dade). The commits after 52610f3 hold records only. The figures
-below are from r23.
+d16dade). The commits after 52610f3 change no RTL and no flow: they
+hold records and the cross read wait test (below), which CI now runs.
+The figures below are from r23 unless they name another run.
 
 **The block is not signed off.** Two own checks miss, as in releases
 1.8 and 1.9: the RC table's median error reads 10.95% at global route
@@ -326,6 +327,16 @@ Closed:
   RC table and `table-sweep` miss.
 - `make signoff` from a clean clone runs to its end with the sign-off
   command's eight jobs (run r23, 111 minutes).
+- The read queue handshake toward the status bank across: `make
+  cross-read-wait` (verification plan, section 24) makes status reads
+  wait at the bank across, behind a merge and behind the other unit's
+  read, and judges every answer and parent at the ports. It passes 35
+  of 35 on the RTL of commit 781a2bf, in CI (run k3). A copy whose read
+  queue toward the bank across pops without its grant
+  (`tests/cross_read_wait/cross_read_pop.patch`) fails 24 checks with
+  moved and missing answers and a stopped port, and CI fails on it
+  (run k3). The test came after run r23, so r23's own checks do not
+  include it.
 - Every mutant that survives the locked testbench is caught by an own
   check with the mutation applied to a copy of the RTL
   (`signoff/pending`): `make gate-enable` (18, 21 and 97), `make
@@ -379,6 +390,21 @@ Open:
   the block's runs.
 - **Review of the change.** The changes of releases 1.8, 1.9 and 1.10
   have had no design review of their own.
+- **Own checks outside CI.** CI runs only the cross read wait test of
+  the own checks. The own checks that catch the six mutants surviving
+  the locked testbench (`signoff/pending`) run in `make signoff`, not
+  in CI, so no check of CI catches those mutants.
+- **Cross read wait test.** It accepts about a third of its answers
+  against every value that the sub-op held while the query was in
+  flight, judges the status and map parts apart, and does not tell
+  apart two queries of one sub-op in a row. Its minimum of 20 waits of
+  each kind holds over all runs, and a few runs reach only one or two.
+  It sends no three- or four-slot batch, cache chain or block counter
+  query, keeps every channel's `sub_ready` high, returns completions in
+  order and drives no reset. In the runs with `cpl_ready` low, it
+  excuses the port for 16 cycles after a low `cpl_ready` or with 9
+  queries unanswered, bounds that the bench chose. Its wait counts read
+  signals inside the completion units by name.
 - **Test gaps.** The shadow and gate enable tests run the locked
   testbench's traffic, which never holds more than one lookup in a
   lookup queue and never forwards from a status queue; `make
@@ -422,9 +448,10 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off checks lock, design, bench, coverage and mutants,
-the flow through global placement at 1.111 ns (which fails on an
-unconstrained endpoint, a constraint that matches nothing, an illegal
-macro or an unconnected supply), the equivalence proof of the placed
+the cross read wait test (`CI_OWN_CHECKS`), the flow through global
+placement at 1.111 ns (which fails on an unconstrained endpoint, a
+constraint that matches nothing, an illegal macro or an unconnected
+supply), the equivalence proof of the placed
 netlist, the early sign-off of the placed DEF and the floorplan and scan
 check. Through `.ci/run`, from a fresh clone of release 1.6 (commit afb8eac)
 with an empty home folder, it passed in 15 minutes 41 seconds, alone on
@@ -438,6 +465,9 @@ fresh clone of commit ddfbeb7 (release 1.9 with its records) it passed
 in 16 minutes 7 seconds, alone on the machine, with the mutant bar met. From a fresh clone of
 commit 52610f3 (release 1.10's record run) it passed in 18 minutes 53
 seconds, beside the own checks of run r23, with the mutant bar met.
+From a fresh clone of commit 781a2bf, which adds the cross read wait
+test, it passed in 18 minutes 42 seconds, alone on the machine (run
+k3).
 
 `make signoff` rebuilds every stage from a clean checkout to the final
 database, the ECO stage included (its report is `build/RUN/eco.rpt`),
@@ -451,9 +481,9 @@ test, the gate enable test, the spare report, the throughput sweep,
 window engine proof `make closed-window`, `make query-rate`, `make
 query-mixed`, `make query-start`, `make error-word-rate`, `make
 core-reset-edge`, `make reset-hold`, `make error-backlog`, `make
-abort-scan`, `make read-forward` and the tracker proof `make
-query-waits`). The sign-off command runs with eight jobs
-(`SIGNOFF_JOBS`), which kept it within this machine's 48 GB.
+abort-scan`, `make read-forward`, the tracker proof `make
+query-waits` and `make cross-read-wait`). The sign-off command runs
+with eight jobs (`SIGNOFF_JOBS`), which kept it within this machine's 48 GB.
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make
 throughput-sweep` runs the workload over the wide sweep and the seeds
 (`THROUGHPUT_SWEEP_RANGES`, `THROUGHPUT_SWEEP_SEEDS`), `make gate-lead-check` times a clock tree
